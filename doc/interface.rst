@@ -1,0 +1,353 @@
+Malawi-TSO interface
+====================
+
+Malawi-TSO (`malawi_tso`) takes TSO jobs from the DMA engine, fetches each
+job's payload once and sends TCP segments, and the outer IPv4 fragments of
+tunnelled segments, to the MAC as a 512-bit AXI4-Stream. This page gives what
+you see at the ports and in the registers, fully enough to verify the block
+from. The packet rules come first, then the ports, the register map, resets and
+the cases in which two requests meet on one resource.
+
+Byte and bit order
+------------------
+
+A 512-bit bus carries 64 byte lanes. Lane ``i`` is bits ``[8i+7:8i]``, and the
+first byte of a stream travels in lane 0 of its first beat. Multi-byte packet
+fields are in network order, so the most significant byte of a field comes
+first in the packet. Register fields are little-endian: bit 0 is the least
+significant bit of the 32-bit word.
+
+Jobs
+----
+
+A job is one descriptor: a payload in host memory and the number of a header
+template. The block cuts the payload into segments of at most MSS bytes, puts a
+patched copy of the template in front of each, and sends the result.
+
+Descriptor
+~~~~~~~~~~
+
+A descriptor is one 128-bit transfer on ``dma_desc_data``.
+
+======== ============= ===========================================================
+bits     field         meaning
+======== ============= ===========================================================
+43:0     ``addr``      byte address of the payload, low 44 bits
+47:44    ``template``  template number, 0 to 15
+63:48    ``length``    payload length P in bytes, 1 to 65,535
+95:64    ``seq``       TCP sequence number of the first payload byte
+111:96   ``ip_id``     inner IPv4 identification of the first segment
+125:112  ``mss``       maximum segment size M in bytes, 64 to 16,256
+127:126  reserved      ignored
+======== ============= ===========================================================
+
+The read address is ``{ADDR_HI, addr}``, 64 bits, with ``ADDR_HI`` from the
+register of that name. The block does not check the ranges. A descriptor whose
+length, MSS or template fields lie outside them gives packets that this page
+does not define, and the block goes on with the next job.
+
+Template
+~~~~~~~~
+
+The template memory holds sixteen slots of 128 bytes. Slot bytes 0 to 119 hold
+the packet's headers, starting with the Ethernet destination address. Slot bytes
+120 to 127 hold the template's fields, as one 64-bit little-endian word (byte
+120 holds bits 7:0).
+
+======== ================ =======================================================
+bits     field            meaning
+======== ================ =======================================================
+5:0      ``hdr_len``      header length H, in 2-byte units (H = 54 to 120)
+11:6     ``outer_ip``     offset of the outer IPv4 header, in 2-byte units
+17:12    ``outer_l4``     offset of the first byte after the outer IPv4 header
+23:18    ``inner_ip``     offset of the inner (or only) IPv4 header
+29:24    ``tcp``          offset of the TCP header
+43:30    ``mtu``          tunnel path MTU in bytes, 576 to 9,216
+45:44    ``kind``         0 plain TCP/IPv4, 1 IPv4 and UDP tunnel (VXLAN,
+                          Geneve), 2 IPv4 tunnel without UDP (IP in IP),
+                          3 reserved
+55:46    ``flow``         outer identification counter, 0 to 1,023
+63:56    reserved         ignored
+======== ================ =======================================================
+
+All offsets count bytes from the start of the packet. With kind 0 the fields
+``outer_ip``, ``outer_l4``, ``mtu`` and ``flow`` are ignored. The outer IPv4
+header length is OH = ``outer_l4`` - ``outer_ip``, with options included. Kind 1
+has its UDP header at ``outer_l4``. The template must satisfy ``outer_ip`` <
+``outer_l4`` <= ``inner_ip`` < ``tcp`` < H for kinds 1 and 2, and ``inner_ip`` <
+``tcp`` < H for kind 0. The inner protocol must be TCP. These are not checked.
+
+Segments
+~~~~~~~~
+
+A job of P bytes with MSS M gives N = ceil(P / M) segments. Segment k (from 0)
+holds payload bytes kM to kM + L_k - 1, with L_k = min(M, P - kM). Each segment
+is one TCP segment behind a copy of the template's H header bytes, patched as
+below. A template field that is not listed is sent as the template holds it.
+
+=========================== ======================================================
+field                       value sent for segment k
+=========================== ======================================================
+inner IPv4 total length     H - ``inner_ip`` + L_k
+inner IPv4 identification   ``ip_id`` + k, modulo 2^16
+inner IPv4 header checksum  computed over the patched inner IPv4 header
+TCP sequence number         ``seq`` + kM, modulo 2^32
+TCP flags                   the template's, with FIN and PSH cleared on every
+                            segment but the last, and CWR cleared on every
+                            segment but the first
+TCP checksum                computed over the pseudo-header (inner source and
+                            destination address, protocol 6, TCP length
+                            H - ``tcp`` + L_k), the patched TCP header and the
+                            segment's payload
+outer IPv4 total length     H - ``outer_ip`` + L_k (kinds 1 and 2, unfragmented)
+outer IPv4 identification   the flow's counter value (kinds 1 and 2)
+outer IPv4 flags, offset    MF and the 13-bit offset set to 0, DF and the
+                            reserved bit as the template holds them
+outer IPv4 header checksum  computed over the patched outer IPv4 header
+outer UDP length            H - ``outer_l4`` + L_k (kind 1)
+=========================== ======================================================
+
+The outer UDP checksum is sent as the template holds it, and must be zero. The
+outer identification counter of the template's flow is read for each segment of
+a tunnel job and incremented by one, modulo 2^16, once per segment, so that every
+outer datagram of a flow carries the next number and the fragments of one
+datagram share it. Kind 0 reads no counter.
+
+Fragments
+~~~~~~~~~
+
+For kinds 1 and 2, with ``FRAG_EN`` set in ``CUT_CFG``, a segment whose outer
+datagram H - ``outer_ip`` + L_k exceeds the MTU is sent as outer IPv4
+fragments. The outer payload is D = H - ``outer_l4`` + L_k bytes: the inner
+headers from ``outer_l4`` on, then the segment's payload. Each fragment but the
+last carries F = floor((MTU - OH) / 8) * 8 bytes of it. Fragment j carries outer
+payload bytes jF to min((j + 1)F, D) - 1.
+
+- Fragment 0 is template bytes 0 to H - 1, patched, followed by the first
+  F - (H - ``outer_l4``) bytes of the segment's payload. It carries every inner
+  header and the inner checksums.
+- Fragment j > 0 is template bytes 0 to ``outer_l4`` - 1 (the Ethernet and outer
+  IPv4 headers), patched, followed by the next payload bytes.
+- In every fragment the outer IPv4 total length is OH plus the fragment's
+  outer payload, the offset is jF / 8, MF is set on all but the last, the
+  identification is the datagram's, and the header checksum is computed for the
+  fragment. The UDP length stays that of the whole datagram.
+
+With ``FRAG_EN`` clear, such a segment is sent whole. Software must clear DF in
+a template whose segments can be fragmented.
+
+Packets on the MAC port
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Packets leave in job order, segment order and fragment order. Every beat of a
+packet but the last has all 64 bytes of ``mac_tkeep`` set. The last has
+``mac_tlast`` set and keeps lanes 0 to ((length - 1) mod 64). ``mac_tuser`` is
+meaningful with ``mac_tlast`` only and is 0 on other beats.
+
+A completion beat with ``dma_cpl_error`` set marks each payload byte in it as
+bad. Every packet of a segment that holds a bad byte, all its fragments
+included, leaves with ``mac_tuser`` set at ``mac_tlast``, which tells the MAC to
+drop it. Such packets still carry their full length and the data as read. The
+job's ``dma_done_error`` is set.
+
+Ports
+-----
+
+========================= ===== ===== ==========================================
+port                      dir   width meaning
+========================= ===== ===== ==========================================
+``core_clk``              in    1     datapath clock, 1.0 GHz
+``reg_clk``               in    1     register port clock, 100 MHz, asynchronous
+``core_rst_n``            in    1     core reset, active low, synchronous
+``reg_rst_n``             in    1     register port reset, active low,
+                                      synchronous to ``reg_clk``
+``scan_en``               in    1     scan shift enable, test enable of the
+                                      clock gates
+``scan_in``               in    16    scan chain inputs
+``scan_out``              out   16    scan chain outputs
+``dma_desc_valid``        in    1     descriptor valid
+``dma_desc_ready``        out   1     descriptor ready
+``dma_desc_data``         in    128   descriptor
+``dma_rd_valid``          out   1     read request valid
+``dma_rd_ready``          in    1     read request ready
+``dma_rd_addr``           out   64    read byte address
+``dma_rd_len``            out   13    read length in bytes, 1 to 4,096
+``dma_cpl_valid``         in    1     completion beat valid
+``dma_cpl_ready``         out   1     completion beat ready
+``dma_cpl_data``          in    512   completion data, packed from lane 0
+``dma_cpl_last``          in    1     last beat of a read
+``dma_cpl_error``         in    1     the read failed (set on every beat of it)
+``dma_done_valid``        out   1     one-cycle pulse when a job's payload has
+                                      arrived
+``dma_done_error``        out   1     with ``dma_done_valid``: a completion of the
+                                      job had its error set
+``mac_tvalid``            out   1     AXI4-Stream valid
+``mac_tready``            in    1     AXI4-Stream ready
+``mac_tdata``             out   512   packet data
+``mac_tkeep``             out   64    byte enables
+``mac_tlast``             out   1     last beat of a packet
+``mac_tuser``             out   1     with ``mac_tlast``: drop the packet
+``reg_req``               in    1     register request
+``reg_ack``               out   1     register acknowledge
+``reg_write``             in    1     1 for a write
+``reg_addr``              in    16    byte address, a multiple of 4
+``reg_wdata``             in    32    write data
+``reg_rdata``             out   32    read data, valid while ``reg_ack`` is high
+========================= ===== ===== ==========================================
+
+Before scan stitching ``scan_out`` is held at 0 and ``scan_in`` is unused.
+
+Descriptor, read and completion ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``dma_desc``, ``dma_rd`` and ``dma_cpl`` follow the AXI4-Stream rules: a
+transfer happens in a cycle with valid and ready both high, and a source holds
+its valid and data until the transfer. The block takes descriptors only while
+``ENABLE`` is set in ``CTRL`` and its descriptor queue (four entries) has room.
+
+The block splits each job into reads of 4,096 bytes, in address order, and a
+last read of the remainder, so every read but the last is a multiple of 64
+bytes. The DMA engine returns completions in request order, each read as
+ceil(length / 64) beats packed from lane 0, with ``dma_cpl_last`` on its last
+beat. The bytes of a job's completions, in order, are its payload, and a job's
+first beat starts a new beat. A failed read still returns its full length, with
+``dma_cpl_error`` set on every beat. The block may issue the reads of later
+jobs before the completions of earlier ones have arrived.
+
+``dma_done_valid`` pulses once for each job, in job order, no earlier than the
+cycle after the job's last completion beat is accepted. ``dma_done_error`` is
+set with it when any completion beat of the job had its error set.
+
+MAC port
+~~~~~~~~
+
+``mac_t*`` follows AXI4-Stream. Once ``mac_tvalid`` is high it stays high, with
+every other ``mac_t`` output stable, until the beat is taken, and each beat
+leaves exactly once. ``mac_tready`` may change in any cycle.
+
+Register port
+~~~~~~~~~~~~~
+
+The register port is a four-phase handshake on ``reg_clk``. You raise
+``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and hold
+all four until ``reg_ack`` rises. The block raises ``reg_ack`` when the access
+is done, with ``reg_rdata`` valid for a read. You then lower ``reg_req``, and the
+block lowers ``reg_ack``. ``reg_rdata`` holds its value until ``reg_ack`` falls.
+The next request may rise in the cycle after ``reg_ack`` is seen low. The block
+registers ``reg_req`` and the three qualified inputs in ``reg_clk`` before the
+request crosses to ``core_clk``, so the address and data have settled long
+before the core reads them. An access takes about six ``reg_clk`` cycles.
+
+Registers
+---------
+
+Every register is 32 bits wide at a byte address that is a multiple of 4. A
+read of an address that is not listed returns 0 and a write to it is ignored.
+The core reset sets the registers to the values given. Templates and counters
+keep their contents through either reset, and have no reset value.
+
+======= ============== ====== ========== ==========================================
+address name           access reset      fields
+======= ============== ====== ========== ==========================================
+0x0000  ``ID``         RO     0x54534F01 block identifier and revision
+0x0004  ``CTRL``       RW     0          bit 0 ``ENABLE``: accept descriptors
+0x0008  ``STATUS``     RO     0          bit 0 ``BUSY``: a job is queued or in
+                                         flight; bits 6:4 descriptors queued
+                                         (0 to 4); bits 10:8 segments in the
+                                         segment queue (0 to 4)
+0x000C  ``CUT_CFG``    RW     0x1        bit 0 ``FRAG_EN``: fragment tunnelled
+                                         segments over the MTU; bit 1 reserved
+                                         for tail-balanced fragmentation, reads 0
+0x0010  ``ADDR_HI``    RW     0          bits 19:0 are ``dma_rd_addr[63:44]``
+0x0020  ``JOB_COUNT``  RW     0          jobs done (``dma_done_valid`` pulses)
+0x0024  ``SEG_COUNT``  RW     0          segments sent (last beat of a segment's
+                                         last packet taken)
+0x0028  ``PKT_COUNT``  RW     0          packets sent (beats with ``mac_tlast``
+                                         taken)
+0x002C  ``ERR_COUNT``  RW     0          jobs done with ``dma_done_error``
+0x1000  ``TEMPLATE``   RW     kept       template n, bytes b to b + 3 at
+to                                       0x1000 + 128n + b (b a multiple of 4);
+0x17FC                                   byte b in bits 7:0
+0x2000  ``IDENT``      RW     kept       outer identification counter of flow f
+to                                       at 0x2000 + 4f, bits 15:0; bits 31:16
+0x2FFC                                   read 0 and are ignored on a write
+======= ============== ====== ========== ==========================================
+
+The four count registers wrap at 2^32. A write sets a count to the value written.
+
+Reset
+-----
+
+Both resets are synchronous, each to its own clock, and either may be asserted
+alone. The reset is fanned out through a pipeline inside the block. Every
+``dma_`` and ``mac_`` ready and valid output is low from the first ``core_clk``
+edge at which ``core_rst_n`` is sampled low until the logic behind it has left
+reset, which takes at most 8 cycles after ``core_rst_n`` is sampled high. No
+port accepts a transfer in that time. A transfer offered in the first cycle
+after the reset ends waits until the port is ready, and is taken then.
+
+A reset of ``core_clk`` alone drops every job, read, completion and packet in
+flight. ``core_rst_n`` is the transmit pipe's reset, shared with the DMA
+engine's channel and the MAC's transmit port, so the neighbours drop theirs too
+and no completion or partial packet of an old job follows the reset. It sets
+the registers to their reset values. It never cuts a register handshake short:
+an access that completed before the reset keeps ``reg_ack`` and ``reg_rdata``
+until ``reg_req`` falls, and an access whose request reaches the core during the
+reset is carried out after the reset ends.
+
+A reset of ``reg_clk`` alone lowers ``reg_ack`` and abandons the access in
+flight. A write that has already reached the core still takes effect. The core
+keeps running, and its side of the handshake clears once it sees ``reg_req``
+low. The next request after the reset is served normally.
+
+Shared resources
+----------------
+
+Template memory
+~~~~~~~~~~~~~~~
+
+A job reads its template once, into a staging copy, some time after its
+descriptor is accepted and no later than its first packet. A template write
+that completes (``reg_ack`` high) before the job's descriptor is accepted is seen
+by the job. A write that starts after the job's first packet has begun is not.
+A write in between is seen or not, and the choice is free: each 32-byte word of
+the slot is read at one instant, so a job sees, for each word, either all of its
+old or all of its new bytes. A template read through the register port returns
+the memory's contents and never delays a job by more than two cycles.
+
+Identification counters
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The counter of a flow is read and written back by the block once for each
+segment of a tunnel job. A register write to a flow's counter takes effect
+between two segments: segments built after it count on from the written value.
+Which segment comes first after it is free. A register read returns the value
+that the next datagram of the flow will carry, as far as segments already built
+go. Successive datagrams of a flow carry consecutive identification values
+across jobs.
+
+Count registers
+~~~~~~~~~~~~~~~
+
+A read returns the count at one ``core_clk`` cycle between the request and the
+acknowledge. A write in the cycle of an increment sets the written value, and
+that increment is lost.
+
+Throughput and latency
+----------------------
+
+The block sends one output beat in every cycle in which ``mac_tready`` is high
+and a segment whose payload has been summed is waiting or being sent, across
+segment, fragment and job boundaries. The output can idle at a job boundary
+while the next job's first segment is still arriving, because its checksum
+leads it.
+
+A segment's first packet leaves, with ``mac_tready`` held high, no later than
+cycle max(A + 10, E + 1), where A is the cycle in which the completion beat
+holding the segment's last payload byte was accepted and E is the cycle in
+which the previous packet's last beat was taken. The first segment of a job
+whose template differs from the previous job's has one more bound,
+S + ceil(H / 32) + 10, where S is the cycle in which the previous job's first
+packet began, and leaves no later than the largest of the three. This is the
+case in which a template change after a job with less output than the template
+fetch can idle the MAC.
