@@ -1,0 +1,197 @@
+Malawi-TSO design review
+========================
+
+The plan of the block was reviewed before any design work by working concrete
+cases through it and recomputing its budgets. Rows 1 to 11 are the faults found
+then, and rows 12 to 14 came from a second reading of the plan. Each fix is now
+part of "Malawi-TSO specification". Nothing has been run yet, so every row is
+open, with the run or check that will cover it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 34 32 22
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - 1
+     - High
+     - With ``mac_tready`` registered before use, the block loads the next beat
+       in the cycle that the MAC drops ready, so the beat on the port is lost or
+       reordered and ``mac_tdata`` changes under ``mac_tvalid``. With
+       ``dma_rd_ready`` registered, a request held until the registered ready
+       confirms it is taken twice (4 KB of duplicate completions).
+     - Each ready input drives the load enable of its port stage directly
+       (output register and one skid entry), and only the pipeline behind it
+       sees a registered copy. The ``mac_tready`` tree reaches about 650 flops
+       in the 520 ps left after its budget and the uncertainty.
+     - Open. Bench runs ``backpressure`` (seeds 1 and 2). Sign-off port timing
+       of ``mac_tready`` at SS after routing.
+   * - 2
+     - High
+     - At an SRAM column, a log shifter's 16- and 32-byte stages put 768 wires
+       across the centre, with 256 template wires, about 200 patch wires and
+       about 150 others. That is about 1,400 wires against about 1,200 usable
+       tracks.
+     - The coarse rotation is a 4:1 select by lane group, each group's word
+       running once along the strip on M6 (512 wires at every cut) and
+       registered on both sides. The fine rotation of up to 15 bytes stays
+       local. The specification keeps a table of wires against tracks at each
+       SRAM column.
+     - Open. Global-route congestion map at each SRAM column, read against that
+       table from the first placed run.
+   * - 3
+     - High
+     - With each rail fed at points on a 50 µm grid, scaling the 2.7% that this
+       kit gives at 1.6 W/mm² to the block's 2.6 to 3.3 W/mm² gives 4.3 to
+       5.6%, against a limit of 2%.
+     - The point feed modelled a chip's bumps, not this block. As a hard macro
+       the block is fed over its M9 supply pins, laid on the chip grid's pitch,
+       and analysed from them. The drop from the bumps to the pins is the
+       chip's share. The grid is sized from the workload's power.
+     - Open. Sign-off ir at every full run, against the grid derived in the
+       specification.
+   * - 4
+     - High
+     - Finished segment sums have nowhere to wait. At MSS 64 with VXLAN each
+       input beat completes a segment that leaves as three beats, so after 768
+       cycles 512 summed segments are waiting. At MSS 1,448 three are pending
+       while two contexts exist.
+     - A segment queue of four entries (sum, start word and lane, length,
+       error). The writer holds a beat that would complete a segment while the
+       queue is full.
+     - Open. Bench runs ``vxlan_frag`` and ``plain_sizes`` at MSS 64 and 1,448,
+       checking every checksum, and an assertion that the queue does not
+       overflow.
+   * - 5
+     - High
+     - With ``dma_cpl_error`` on a read's last beat only, a failing 4 KB read at
+       MSS 1,448 lets segment 0 leave by cycle 55 with a valid checksum over bad
+       data, before the error arrives at cycle 63. Holding segments for the
+       error would break the 10-cycle header latency.
+     - ``dma_cpl_error`` is set on every beat of a failed read, which still
+       returns its full length. Each packet of a segment that holds a bad byte
+       leaves with ``mac_tuser`` set at ``mac_tlast``, and the job ends with
+       ``dma_done_error``.
+     - Open. Bench run ``cpl_error``.
+   * - 6
+     - High
+     - A ``core_clk`` reset alone, with the neighbours running, leaves the DMA
+       engine owing 384 beats of an old job, which the next job takes as its
+       payload, and the MAC holding a packet without ``mac_tlast``. A register
+       read whose acknowledge was crossing is cleared, so ``reg_ack`` rises with
+       ``reg_rdata`` of 0.
+     - ``core_rst_n`` is the transmit pipe's reset, common to the block, the
+       DMA engine's channel and the MAC's transmit port, as "Malawi-TSO
+       integration" states. A core reset does not cut a register handshake
+       short. An access that completed keeps its acknowledge and data until
+       ``reg_req`` falls.
+     - Open. Bench runs ``reset_core``, ``reset_reg`` and ``reg_inflight``,
+       each with an access in the first cycle after the reset ends.
+   * - 7
+     - High
+     - One 256-bit single-port template SRAM gives 32 bytes a cycle, so short
+       jobs on alternating templates (four reads for a two-beat VXLAN packet)
+       cap the output at 50 to 75%. A job whose first segment is still arriving
+       idles the output too (a 1,448-byte job followed by one at MSS 8,948 idles
+       116 cycles), so one beat per cycle across job boundaries cannot hold.
+     - Throughput is one beat in every cycle in which a summed segment is
+       waiting or being sent. Templates of queued jobs are fetched ahead into a
+       staging copy. "Malawi-TSO interface" bounds the one remaining case, a
+       template change after a job whose output is shorter than ceil(H / 32)
+       cycles.
+       ``mac_beat_pct`` counts only the cycles in which a segment is waiting.
+     - Open. Workload run's ``FIGURE mac_beat_pct`` against 100, and bench run
+       ``template_change`` against the stated bound.
+   * - 8
+     - Medium
+     - With even and odd words and the read winning, a writer that holds one
+       word locks to the reader's parity when reads fall on alternate cycles
+       (plain TSO at MSS 64), writes only every other cycle and cannot get
+       ahead of the reader.
+     - The writer holds two consecutive words and writes whichever one's bank
+       the reader leaves free.
+     - Open. Workload run's throughput figure, and an assertion that the writer
+       does not wait while it holds a word for the free bank.
+   * - 9
+     - Medium
+     - Choosing ``HDR_CONTEXTS`` only by nearness to 48,000 cells can pick 1,
+       which costs an idle cycle a header (96% at 1,514-byte frames). The plan's
+       registers come to about 8,500 flops, not 7,500, and the SRAM inputs need
+       about 6,000 hold buffers.
+     - ``HDR_CONTEXTS`` is 2 or 3, whichever is nearer the size. The area
+       derivation uses 8,500 flops and keeps whitespace at the SRAM pin edges
+       for hold buffers.
+     - Open. Cell count at the first synthesis, and the hold buffer count after
+       repair at clock tree synthesis.
+   * - 10
+     - Medium
+     - The ECO's reserved bit reads as a constant 0, which synthesis removes
+       from the read-data mux, so the ECO would need a gate outside the
+       cutter's region.
+     - The last stage of the register read-data mux is placed in the cutter's
+       region.
+     - Open. ECO run, with sign-off's ``[frozen]`` placement outside the region
+       and the count of 300 instances.
+   * - 11
+     - Low
+     - The kit's ``fakeram_256x128`` and ``fakeram_256x64`` models OR each write
+       into the old word, so the buffer reads back wrong data once it wraps in
+       the project's simulations. A 24-byte outer IPv4 header at MTU 1,500 gives
+       1,504-byte fragments if F assumes 20 bytes.
+     - The project writes its own models of all three SRAMs. F uses the
+       template's outer header length.
+     - Open. Bench runs ``workload`` and ``plain_sizes`` over more than 32 KB
+       of payload, and ``mtu_options`` with an outer header that carries
+       options.
+   * - 12
+     - High
+     - A job's last beat can complete two segments. At MSS 1,000 a job of 1,020
+       bytes ends segment 0 (byte 999) and segment 1 (the job's end, byte 1,019)
+       in one beat. With three of the four queue entries full the beat was
+       admitted and one result was lost.
+     - The job's end counts as a second completion. Such a beat is admitted
+       only with two free entries, counting segments still in the checksum
+       pipeline, and its two results are pushed in successive cycles.
+     - Open. Bench run ``queue_corner``, and an assertion that the segment
+       queue does not overflow.
+   * - 13
+     - High
+     - A 64-bit header image bus takes 13 cycles to load a 104-byte VXLAN image.
+       One-segment jobs of 256 payload bytes on alternating templates (six
+       output beats each) then cap the output at 46%. A third context does not
+       help, because both contexts load over the same bus.
+     - The image bus is 256 bits wide, matching the template SRAM word, and the
+       patch fields have separate wires. The bus, the 512 rotator wires and the
+       lane group controls take about 830 of the 900 usable M6 tracks at each
+       SRAM column, and the patch fields cross in the south band.
+     - Open. Bench run ``template_change``, and the global-route congestion map
+       at the SRAM columns.
+   * - 14
+     - High
+     - The register request could be sampled before its address settles. With
+       ``reg_req`` early in its 4 ns input budget and ``reg_addr`` late, a
+       two-flop synchroniser at 1 GHz shows the request to the core after about
+       2 ns while the address is still changing. RTL simulation hides this
+       because all inputs change together, and setup analysis does not time the
+       asynchronous crossing.
+     - ``reg_req``, ``reg_write``, ``reg_addr`` and ``reg_wdata`` are registered
+       in ``reg_clk``, and the registered request is synchronised, so address
+       and data have settled a ``reg_clk`` period earlier. The constraints bound
+       the qualified data paths to less than one ``core_clk`` period
+       (``set_max_delay``).
+     - Open. The bench's register driver, which raises ``reg_req`` 0.2 ns and
+       changes the address 3.9 ns after the ``reg_clk`` edge, and sign-off's
+       crossings and constrained checks.
+
+Cases that were worked through and held include the outline and column widths,
+the pin counts on each edge, the buffer at the largest MSS (509 of 512 words for
+two segments), fragment sizes and offsets at MTU 576, 1,500 and 9,216, the
+10-cycle latency (8 stages, 9 with a bank conflict), the port budgets other than
+``mac_tready``, skew between clock taps, the SLVT cap, the size of the ECO
+(about 150 instances with repair) and scan chains kept within one domain. The
+expected clock insertion of 380 to 400 ps is above the first aim of 300 ps,
+which no requirement depends on because port budgets count from the mean
+arrival.

@@ -1,0 +1,889 @@
+Malawi-TSO specification
+========================
+
+Malawi-TSO (``malawi_tso``) is the transmit segmentation and tunnel
+fragmentation offload in the DMA path of a 400G SmartNIC. It takes TSO
+descriptors from the DMA engine, fetches each job's payload once, cuts it into
+TCP segments and, where a tunnel's path MTU requires it, into outer IPv4
+fragments, and sends the finished packets to the MAC as a 512-bit AXI4-Stream.
+It is built on the ASAP7 PDK at 1.0 GHz from about 48,000 placed cells and ten
+SRAM macros. The chip places two copies, one per transmit pipe, each in a 4:1
+strip with the DMA engine to the north and the MAC to the south.
+
+What you see at the ports and in the registers, the packet rules, the resets and
+the outcome of requests that meet on one resource are specified in "Malawi-TSO
+interface". This page describes how the block is built to meet that
+specification, and derives its main sizes and margins. A figure marked as an
+estimate stands until a recorded run measures it.
+
+The block is hardened flat, as a single level. The loop that limits the clock
+fans out over the whole strip, so a partition boundary would cut straight
+through it, and at this size a flat run to GDS fits within a working day.
+
+Data flow
+---------
+
+Completions arrive from the north. The payload writer registers each beat,
+writes it unchanged into the payload buffer and sums it in a 512-bit one's
+complement tree. The tree takes the segment cut as a byte mask, so a beat that
+holds the end of one segment and the start of the next gives two partial sums. A
+segment is not sent until its last byte has been summed, because its TCP
+checksum travels in front of it.
+
+A finished segment's sum, start word and lane, length and error flag wait in the
+segment queue. When a segment reaches the head of the queue, the header builder
+patches the job's template into a header, and the aligner rotates the stored
+payload in behind that header and merges the two into output beats, which leave
+to the south.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Unit
+     - Module
+     - Contents
+   * - Descriptor queue and read requester
+     - ``tso_desc_queue``, ``tso_read_req``
+     - Four descriptors in flops. Each job's payload is split into reads of
+       4,096 bytes and a last read of the remainder, so that the job's
+       completions form one packed byte stream.
+   * - Payload writer
+     - ``tso_payload_writer``
+     - Input register and skid entry, two-word write buffer, write port of the
+       payload buffer, checksum tree split at the segment cut, segment queue
+       (four entries in flops).
+   * - Segment and fragment cutter
+     - ``tso_cutter``
+     - The cut loop, the segment remainder on the input side, the ``CUT_CFG``
+       register and the last stage of the register read-data mux.
+   * - Header builder
+     - ``tso_header_builder``
+     - Template fetch into a staging copy, read-modify-write of the outer
+       identification counter, field patches, ``HDR_CONTEXTS`` header images in
+       flops.
+   * - Byte aligner
+     - ``tso_aligner``
+     - 512-bit byte rotator over two buffer words, and the header merge.
+   * - AXI4-Stream output
+     - ``tso_axis_out``
+     - Output register, skid entry, ``mac_tkeep``, ``mac_tlast`` and
+       ``mac_tuser``.
+   * - Register block
+     - ``tso_regs``, ``tso_reg_cdc``
+     - Four-phase handshake into ``core_clk``, control, status and count
+       registers, template and counter windows.
+   * - Wrappers
+     - ``tso_sram_payload``, ``tso_sram_template``, ``tso_sram_ident``,
+       ``tso_clock_gate``, ``tso_sync``
+     - SRAM macros, ICG cells and two-flop synchronisers.
+
+Every ``dma_`` and ``mac_`` output comes straight from a flop placed near its
+pin, and every data and valid input goes straight into one. The two ready inputs
+are the exception. ``mac_tready`` and ``dma_rd_ready`` each drive the load
+enable of their own port stage directly, as in a standard register slice (output
+register and one skid entry), and only the pipeline behind that stage sees a
+registered copy. ``dma_cpl_ready`` and ``dma_desc_ready`` come from flops, so
+the writer and the descriptor queue each keep a skid entry for the beat that
+arrives in the cycle after ready falls.
+
+Memories
+--------
+
+.. list-table:: SRAM macros
+   :header-rows: 1
+   :widths: 20 20 8 18 34
+
+   * - Memory
+     - Macro
+     - Count
+     - Size (µm)
+     - Organisation
+   * - Payload buffer
+     - ``fakeram_256x128``
+     - 8
+     - 16.72 x 84
+     - 512 words of 64 bytes (32 KB) in two banks of four SRAMs
+   * - Header templates
+     - ``fakeram7_64x256``
+     - 1
+     - 33.25 x 46.8
+     - 16 templates of 128 bytes, four 32-byte words each
+   * - Outer identification counters
+     - ``fakeram_256x64``
+     - 1
+     - 16.72 x 42
+     - 1,024 flows, four 16-bit counters a word
+
+Every macro is single-ported and has no write mask. Its ``rd_out`` is unknown
+after a cycle without ``ce_in``, so read data is registered in the cycle after
+each read and held there. The kit ships no behavioural model of
+``fakeram7_64x256``, and its models of the other two OR each write into the old
+word, so the project's simulations use its own models of all three.
+
+Payload buffer
+~~~~~~~~~~~~~~
+
+The buffer is one circular store of 512 words. Word ``w`` lies in bank
+``w mod 2`` at row ``w div 2``, and lane group ``g`` of that word (bytes 16g to
+16g + 15) lies in the bank's SRAM for that lane group. One segment is summed
+while the previous one is sent.
+
+A strict ping-pong, in which a bank is refilled only after its whole segment has
+left, cannot hold one beat per cycle. The next segment would start filling only
+when the previous one starts sending, and writing it takes about as long as
+sending its predecessor, which carries only H more bytes (about 104 for VXLAN).
+The header latency would then appear as a bubble on nearly every segment.
+
+With words interleaved across the banks, the reader and the writer each touch
+one bank a cycle, and the read wins a conflict. A writer that holds one word can
+lock to the reader's parity when reads fall on alternate cycles, and then writes
+only every other cycle. The writer therefore holds two consecutive words and
+writes whichever one's bank the reader leaves free, which keeps it at one word a
+cycle. It follows the words that the reader frees, and lowers ``dma_cpl_ready``
+only when the store or the segment queue is full.
+
+The largest MSS sets the buffer size. A segment of 16,256 bytes that starts at
+any lane spans at most ceil((16,256 + 63) / 64) = 255 words, and two consecutive
+ones span at most ceil((32,512 + 63) / 64) = 509 words. The largest segment can
+therefore be summed while the one before it is sent, with 3 of the 512 words to
+spare.
+
+Template and counter memories
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Template ``n`` occupies words 4n to 4n + 3 of the template SRAM. A header of H
+bytes takes ceil(H / 32) reads, which is at most 4 at H = 120. Each queued
+descriptor's template is fetched ahead into a staging copy, so the fetch is
+hidden behind the previous job's output.
+
+Flow ``f`` has its counter in word ``f div 4`` of the counter SRAM, bits 16(f
+mod 4) + 15 to 16(f mod 4). A tunnel segment costs one read and one write of
+that word. A legal tunnel header is at least 74 bytes (Ethernet 14, two IPv4
+headers of 20 and TCP 20), so every tunnel segment leaves as two output beats or
+more, and one port has a free cycle for each segment. A read of a word whose
+write-back is still in flight takes the new value from the write, to avoid
+sending one identification twice.
+
+Register writes to either window are a read-modify-write of the macro word,
+because neither macro has a write mask. Such an access holds the port for two
+cycles, so a job's fetch waits at most two cycles for it, the delay that
+"Malawi-TSO interface" allows for a template access under "Template memory".
+
+Cuts in a beat
+--------------
+
+A job's payload is at most 65,535 bytes and its MSS is 64 to 16,256 bytes.
+Because every segment but a job's last is at least 64 bytes long, a 64-byte
+payload word holds at most one segment end of that kind. The job's own end can
+fall in the same word as the end of the segment before it, so the last word of a
+job can complete two segments. With 1,020 bytes at MSS 1,000, segment 0 ends at
+byte 999 and segment 1 at byte 1,019, both in word 15 (bytes 960 to 1,023). The
+checksum tree therefore splits a beat at up to two cuts, and the segment queue
+admits such a beat only with two free entries (see "Throughput").
+
+The fragment payload is F = floor((MTU - OH) / 8) x 8, with the outer IPv4
+header length OH taken from the template.
+
+.. list-table:: Fragment payload F (bytes)
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - MTU
+     - OH = 20
+     - OH = 24
+   * - 576
+     - floor(556 / 8) x 8 = 552
+     - floor(552 / 8) x 8 = 552
+   * - 1,500
+     - floor(1,480 / 8) x 8 = 1,480
+     - floor(1,476 / 8) x 8 = 1,472
+   * - 9,216
+     - floor(9,196 / 8) x 8 = 9,192
+     - floor(9,192 / 8) x 8 = 9,192
+
+The longest outer header that IPv4 allows (60 bytes) gives F = 512 at MTU 576.
+Fragment 0 spends up to 106 - OH bytes of F on the inner headers (H = 120 after
+a 14-byte Ethernet header), which leaves it at least 466 payload bytes at MTU
+576 for every legal OH. Fragment cuts in the payload stream therefore lie at
+least 466 bytes apart, and a payload word holds at most one fragment cut besides
+the segment end. The largest outer payload, 86 + 16,256 = 16,342 bytes, has its
+last offset below 16,342 / 8 = 2,043, well within the 13-bit field.
+
+The cut loop
+------------
+
+Output beats are planned one at a time. For each beat the cutter decides how
+many header and payload bytes it carries, from the bytes left in the current
+fragment and segment, the next fragment's size in whole granules, the rotation
+for the next beat and the ``mac_tkeep`` mask. Each of these depends on the
+decision for the previous beat. The output must carry a beat in every cycle and
+packets leave in order, so the loop cannot be spread over two cycles or
+interleaved with a second stream, and it must close in one cycle at 1.0 GHz with
+no multicycle path. Its result fans out to 512 rotator bits strung along the
+397 µm strip. The input side has a smaller loop of the same kind, the segment
+remainder that places each cut and its checksum mask. Both loops live in
+``tso_cutter``.
+
+The first version computes everything per beat, in the plainest form, and is
+kept at a git tag. The restructured version plans fragment sizes, header lengths
+and rotations a packet ahead, which leaves only a beat counter in the loop, and
+replicates the registered controls per lane group. The read side runs ahead of
+the cutter by the SRAM read, the read register and the cross-lane rotator stage,
+so the cutter's controls are computed two cycles before they are used.
+``make compare`` builds the tagged version beside the current one (module names
+prefixed), runs every bench run through both in lockstep and compares every
+output port in every cycle. Its result is recorded in the runs.
+
+Pipeline and latency
+--------------------
+
+Take A as the cycle in which the completion beat holding a segment's last
+payload byte is accepted. The planned path from that beat to the segment's first
+output beat has eight stages.
+
+.. list-table:: Header path, against the bound of A + 10
+   :header-rows: 1
+   :widths: 10 30 25 35
+
+   * - Stage
+     - Step
+     - Cycle
+     - Unit
+   * - 1
+     - Input register
+     - A + 1
+     - Payload writer
+   * - 2
+     - Masked lane sums
+     - A + 2
+     - Payload writer, per lane group
+   * - 3
+     - Lane combine
+     - A + 3
+     - Checksum combiner
+   * - 4
+     - Segment accumulate
+     - A + 4
+     - Checksum combiner
+   * - 5
+     - Checksum finish
+     - A + 5
+     - Checksum combiner
+   * - 6
+     - Context patch
+     - A + 6
+     - Header builder
+   * - 7
+     - Merge
+     - A + 7
+     - Aligner, south band
+   * - 8
+     - Output register
+     - A + 8
+     - AXI4-Stream output
+
+The first beat is on the port in cycle A + 8, which leaves two cycles to the
+bound. When a segment's only word loses its write to a read of the same bank,
+the read that feeds its merge waits one cycle behind the write, and the beat
+appears in cycle A + 9.
+
+Throughput
+----------
+
+One 64-byte beat per cycle at 1.0 GHz is 512 Gb/s, which leaves room for the
+headers above the 400 Gb/s line. "Malawi-TSO interface" defines the throughput
+under "Throughput and latency", over the cycles in which a summed segment is
+waiting or being sent. The output can still idle at a job boundary while the
+next job's first segment is arriving, because that segment's checksum must be
+complete before its header can leave.
+
+A template change costs nothing unless the previous job's output is shorter than
+the fetch of the new template, which takes ceil(H / 32) cycles (at most 4). That
+is the one case in which the MAC port idles with a summed segment waiting, and
+"Malawi-TSO interface" bounds it under "Throughput and latency".
+
+``HDR_CONTEXTS`` sets how many header images are held in flops. With 2, one
+header is emitted while the next is patched. With 1, each header costs one idle
+cycle, which at 1,514-byte frames (24 beats) gives 24 / 25 = 96%, so 1 misses
+the target. A context holds an image of up to 120 bytes (960 flops), so one more
+context adds about 960 flops and their load muxes, about 2,000 cells or 4% of
+the total (estimate). ``HDR_CONTEXTS`` is set to 2 or 3, whichever brings the
+first synthesis nearer 48,000 cells.
+
+The header image bus from the template staging copy to the lane slices of the
+contexts is 256 bits wide, the width of the template SRAM word. A 120-byte image
+crosses in ceil(960 / 256) = 4 cycles, the same as its fetch, so the bus adds no
+limit of its own. The patch fields have wires of their own.
+
+The segment queue has four entries. It must not hold the writer while the output
+could run short. Two entries belong to the segments whose headers occupy the two
+contexts, and a job's last beat can complete two segments at once, so it needs
+two more. Entries are counted from the cycle in which a beat is admitted, so
+results still in the checksum pipeline hold their place, and the two results of
+such a beat are pushed in successive cycles. At small MSS the writer can run
+hundreds of segments ahead of the output (at MSS 64 with VXLAN each input beat
+completes a segment that leaves as three beats), and the full queue then holds
+it.
+
+Throughput and latency checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench asserts the bounds of "Malawi-TSO interface", section "Throughput and
+latency", for every packet that starts a segment, with the template-change bound
+for a job's first segment.
+
+The bench cannot see when a sum completes, so it takes a segment as waiting from
+the latest cycle that those bounds allow for its first beat, or from its first
+beat if that comes earlier, until its last beat is taken. The workload run
+prints ``FIGURE mac_beat_pct``, which is 100 times the beats taken at the MAC
+port over the cycles in which ``mac_tready`` was high and a segment was waiting
+in this sense. Sign-off reads it as ``bench_mac_beat_pct``, whose goal is 100.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Domain
+   * - ``core_clk``
+     - 1.0 ns
+     - 10 ns
+     - The whole datapath, the core side of the register handshake
+   * - ``reg_clk``
+     - 10 ns
+     - 10 ns
+     - The register port's side of the handshake only, asynchronous to
+       ``core_clk``
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps. Derates for on-chip
+variation are 5% early and late on cells and nets, and 10% on the SRAMs, whose
+only timing view is typical. Setup is timed at SS (0.63 V, 100 °C) and hold at
+SS and FF.
+
+Register crossing
+~~~~~~~~~~~~~~~~~
+
+``reg_req``, ``reg_write``, ``reg_addr`` and ``reg_wdata`` are registered in
+``reg_clk``, and the registered request is synchronised into ``core_clk`` by two
+flops. The acknowledge returns through a synchroniser in ``reg_clk``. Address,
+write flag and write data have settled a ``reg_clk`` period before the
+synchronised request samples them, and read data is held in ``core_clk`` flops
+while the acknowledge crosses. The constraints bound each qualified data path to
+less than one ``core_clk`` period (``set_max_delay`` with
+``-ignore_clock_latency``, and ``set_false_path -hold``), because the
+synchronised strobe that samples the word takes at least two ``core_clk`` edges.
+
+Resets
+~~~~~~
+
+Scan flops (SDFH) have no asynchronous reset, so every register resets
+synchronously to its own clock. The core reset is fanned out through a
+pipelined, replicated tree, and each ready and valid output is held low by its
+port stage until the logic behind it has left reset. The SRAMs keep their
+contents through either reset. Software loads templates and counters through the
+register port. What each reset does at the ports is given in "Malawi-TSO
+interface", section "Reset".
+
+``core_rst_n`` is the transmit pipe's reset, common to this block, the DMA
+engine's channel for the pipe and the MAC's transmit port. A reset of
+``core_clk`` alone therefore drops the jobs, reads and packets in flight on all
+three.
+
+Scan and clock gating
+~~~~~~~~~~~~~~~~~~~~~
+
+In ``shift`` both clocks run at 100 MHz and ``scan_en`` is held at 1 by case
+analysis. In ``func`` it is held at 0. Sixteen chains are stitched by location.
+One holds the ``reg_clk`` flops alone (about 85), so that no chain crosses
+domains, and the other fifteen share the ``core_clk`` flops, about
+8,415 / 15 = 561 each (estimate). Loading a chain of 561 at 100 MHz takes
+5.6 µs. No chain ends on the first stage of a synchroniser. The project's own
+shift simulation flushes every chain.
+
+Wide registers (input and read registers, aligner stages, header contexts and
+descriptor entries) are clock-gated per lane group through ``tso_clock_gate``,
+an ICG cell whose test enable is ``scan_en``.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The ten macros take 13,494 µm², from their LEF sizes:
+
+- eight ``fakeram_256x128``, 8 x 16.72 x 84 = 11,235.8 µm²
+- one ``fakeram7_64x256``, 33.25 x 46.8 = 1,556.1 µm²
+- one ``fakeram_256x64``, 16.72 x 42 = 702.2 µm²
+
+The cells are estimated at 7,050 µm². Of the 48,000 cells about 8,500 are scan
+flops (SDFHx1, 0.3645 µm² each, 3,098 µm²), and the other 39,500 average about
+0.1 µm² (3,950 µm²). At 52% utilisation with the macros counted, the core needs
+(13,494 + 7,050) / 0.52 = 39,508 µm². At 4:1 that is sqrt(4 x 39,508) = 397.5 µm
+by 99.4 µm, or about 397 x 99 µm (39,303 µm², 52.3%). The flow rounds the height
+to a multiple of eight rows (2.16 µm), so that SRAMs flush with the north edge
+keep their pins on the M4 tracks, and the width to a site, which gives
+99.36 x 397.60 µm from these estimates. The die adds a margin of 2.16 µm on each
+side. The outline is fixed at RTL freeze from the measured cell area, with the
+same utilisation and aspect ratio.
+
+Cells then fill only 7,050 / (39,303 - 13,494) = 27% of the area between the
+macros, so the block is limited by routing tracks, not by placement. The flow
+adds about 6,000 hold buffers (estimate) at the SRAM inputs, because fakeram
+inputs need about 50 ps of hold at every corner. At 0.073 µm² (BUFx2) they add
+about 440 µm², or 1.1 points of utilisation, and whitespace is kept for them
+along the SRAM pin edges.
+
+Columns
+~~~~~~~
+
+A lane group carries bytes 16g to 16g + 15 of both 512-bit buses. Each is a
+facing pair of payload SRAMs with its lane logic between them, bank 0's SRAM
+mirrored (MY) on the west and bank 1's (R0) on the east, pins inward.
+
+The centre column is 70 µm wide. Its two SRAMs take 33.25 + 16.72 = 49.97 µm,
+and the remaining 20 µm is the channel that their 660 signal pins face, with
+room for their hold buffers. Beneath the SRAMs, about 70 x 37 µm holds the
+descriptor queue, the template staging copy, the cutter, the checksum combiner
+and the read requester. After the west column (20 µm) and the centre, each lane group gets
+(397 - 90) / 4 = 76.75 µm, of which 76.75 - 2 x 16.72 = 43.31 µm is lane logic.
+The flow starts each column on a placement site, which costs up to one site
+(0.054 µm) a column.
+
+.. list-table:: Columns, west to east (estimate, x in µm from the west edge)
+   :header-rows: 1
+   :widths: 20 18 12 50
+
+   * - Column
+     - x
+     - Width
+     - Contents
+   * - West column
+     - 0 to 20.00
+     - 20.00
+     - Register port and its crossing, clock and reset entry, scan ports,
+       ``reg_clk`` tree
+   * - Lane group 0
+     - 20.00 to 96.75
+     - 76.75
+     - Bank 0 SRAM (MY), 43.31 µm of lane logic, bank 1 SRAM (R0). The lane
+       logic holds the input register slice, write path, lane checksum sums,
+       read register and the header context slice for its 16 lanes.
+   * - Lane group 1
+     - 96.75 to 173.50
+     - 76.75
+     - As lane group 0
+   * - Centre column
+     - 173.50 to 243.50
+     - 70.00
+     - Template SRAM (MY) and counter SRAM (R0) flush north, facing each other
+       across a 20 µm channel, with the cutter, checksum
+       combiner, header builder control, descriptor queue and read requester
+       beneath them
+   * - Lane group 2
+     - 243.50 to 320.25
+     - 76.75
+     - As lane group 0
+   * - Lane group 3
+     - 320.25 to 397.00
+     - 76.75
+     - As lane group 0, its bank 1 SRAM flush with the east edge
+   * - South band
+     - 0 to 397.00
+     - 15 high
+     - Cross-lane rotator stage, header merge, output register and skid entry
+
+SRAM placement
+~~~~~~~~~~~~~~
+
+Every macro has its pins on one M4 edge, from read data at the bottom, through
+write data, to address, enables and clock at the top. The 84 µm tall payload
+SRAMs cannot turn, so they stand upright and flush with the north core edge,
+over the top 84 µm of the core. Their write data and control pins then face the
+DMA input and their read data faces the band of about 99 - 84 = 15 µm along the
+south edge. Adjacent lane groups meet back to back, where no pins face each
+other.
+
+In the centre column the template SRAM (MY) stands at the west, its back to lane
+group 1, and the counter SRAM (R0) at the east, its back to lane group 2. Their
+pin edges face the 20 µm channel, which opens south onto the logic beneath them.
+Both are flush with the north edge, so the template's read data (the bottom
+12 µm of its edge) lies nearest that logic.
+
+A band of 6 µm along every SRAM pin edge is held to 30% placement density, so
+that the hold buffers of the SRAM inputs find room next to the pins.
+
+Pins
+~~~~
+
+.. list-table:: Pin edges
+   :header-rows: 1
+   :widths: 12 60 12
+
+   * - Edge
+     - Ports
+     - Pins
+   * - North
+     - ``dma_desc_*``, ``dma_rd_*``, ``dma_cpl_*``, ``dma_done_*``
+     - 727
+   * - South
+     - ``mac_t*``
+     - 580
+   * - West
+     - ``reg_*``, ``scan_*``, ``core_clk``, ``reg_clk``, ``core_rst_n``,
+       ``reg_rst_n``
+     - 120
+
+``dma_cpl_data`` and ``mac_tdata`` run in bit order from west to east, above and
+below their own lane groups. The pin order for the DMA engine and the MAC is
+written out as a file that both neighbours use, and "Malawi-TSO integration"
+says how it reads on a mirrored copy.
+
+The cutter's region
+~~~~~~~~~~~~~~~~~~~
+
+The cutter sits in its own exclusive placement region in the centre column,
+because the ECO must land there. The region spans the column less a 5 µm channel
+on each side (60 µm) and hangs below the template SRAM's halo. Its height holds
+the cutter's cells and 300 more instances of the cutter's mean cell area at 50%
+utilisation. At the block's average of 7,050 / 48,000 = 0.147 µm² an instance,
+the 300 take about 45 µm². The last stage of the register read-data mux is
+placed in the same region (see "The ECO").
+
+Horizontal tracks
+~~~~~~~~~~~~~~~~~
+
+Signals route on M2 to M7. Traffic between lane groups can cross an SRAM column
+only on M6 over the SRAMs, or through the south band on M4 and M6. Over an SRAM,
+M6 has 84 / 0.064 = 1,312 tracks. Each M6 strap of the power grid blocks about
+six tracks, two straps every 5.4 µm (84 tracks) take 14% of them, and a
+global-route adjustment of about 15% leaves about 950. The wire table counts
+900, which keeps room for the clock trunk and for pin access at the column edges
+(estimate). The south band has 15 / 0.048 = 312 M4 tracks and about 200 M6
+tracks between straps, of which about 400 are usable beside its own logic.
+
+The rotation is split so that it crosses each column once. The coarse step is a
+4:1 select by lane group, in which each group's 128-bit read word runs once
+along the strip on M6 and is registered on both sides, so each wire has a full
+cycle. The fine step, up to 15 bytes, stays inside each lane group and its
+neighbour.
+
+.. list-table:: Horizontal wires beside the centre column (estimate)
+   :header-rows: 1
+   :widths: 50 15 35
+
+   * - Wires
+     - Count
+     - Crossing
+   * - Coarse rotation (4 x 128, registered both sides)
+     - 512
+     - M6 over the SRAMs
+   * - Header image bus
+     - 256
+     - M6 over the SRAMs
+   * - Lane group controls, replicated per group
+     - about 60
+     - M6 over the SRAMs
+   * - **M6 subtotal**
+     - **about 830**
+     - **of about 900 usable**
+   * - Patch fields
+     - about 200
+     - South band
+   * - Others (register windows, status and counts, reset and scan)
+     - about 150
+     - South band
+   * - **South band subtotal**
+     - **about 350**
+     - **of about 400 usable**
+
+The cuts beside the centre column carry every bus, and those further out carry
+fewer. The global-route congestion map is read against this table from the first
+placed run on. If a column overflows, the M5 and M6 straps over the SRAMs can be
+laid at twice the pitch, which returns about 75 tracks a column. The drop over
+the macros then rises by about 2 mV, which keeps it below the drop over the
+cells because the macros draw less current per area.
+
+The mac_tready enable tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``mac_tready`` enables about 650 flops (the output register's 579 bits and the
+slice's control) from a pin in the middle of the south edge. After its 450 ps
+budget and the 30 ps setup uncertainty, 1,000 - 450 - 30 = 520 ps remain. A tree
+with a fanout of four needs ceil(log4 650) = 5 levels to reach the flops up to
+about 210 µm away. At about 50 ps a level at SS (BUFx4 and BUFx8 at 12 to 23 fF,
+from the kit's Liberty), with about 35 ps for the enable gate and 40 ps of flop
+setup, the path comes to about 325 ps, which leaves about 195 ps (estimate).
+Sign-off's port timing at SS after routing measures it.
+
+Clock tree
+----------
+
+``core_clk`` enters mid-west and runs east on a buffered trunk, at double width
+and spacing on M6 and M7, to one tap in each lane group, in the centre column
+and in the west column. Leaf trees are built from the taps. The SRAM clock pins
+are taken off before clock tree synthesis and hung on the leaf trees after it,
+because the tree builder would otherwise put them on a separate macro tree whose
+arrivals differ from the flops' and cost hold buffers. ``reg_clk`` has its own
+small tree in the west column.
+
+The taps are balanced to within 30 ps of each other. The near taps are delayed
+to match the farthest one, so the trunk's delay to lane group 3 sets the
+insertion of the whole tree.
+
+.. list-table:: Insertion delay at SS, RVT (estimate from the kit's Liberty)
+   :header-rows: 1
+   :widths: 45 35 20
+
+   * - Part
+     - Basis
+     - Delay
+   * - Trunk to lane group 3 (about 360 µm)
+     - 8 stages of BUFx12f at about 11 fF, about 32 ps each
+     - about 255 ps
+   * - Tap buffer
+     - BUFx12f at about 23 fF
+     - about 37 ps
+   * - Branch buffer
+     - BUFx4 at about 12 fF
+     - about 55 ps
+   * - Clock gate
+     - ICGx2 at about 12 fF (16 flops)
+     - about 65 ps
+   * - **Total**
+     -
+     - **about 410 ps**
+
+Buffers can stand only in the logic columns and the south band, so a trunk stage
+spans about one logic column or one back-to-back SRAM pair (about 45 µm). The
+sum, about 410 ps before derates, matches the target of about 400 ps. Port
+budgets count from the mean arrival, so the insertion moves none of them, but
+gated and ungated port flops must stay within sign-off's window around that
+mean. The SDC is sourced again after clock tree synthesis so that the budgets
+follow the tree.
+
+Power grid
+----------
+
+The grid keeps the follow-pin rails on M1 and M2, straps on M5 and M6, and a
+mesh on M7 to M9. The M9 straps are the block's supply pins, laid on the pitch
+of the chip's own M9 grid so that it runs straight through. As for any hard
+macro, the block's drop is analysed from those pins, and the drop from the
+chip's bumps to them is the chip's share of its supply tolerance. M7 straps are
+kept sparse because signals use M7 too.
+
+The block's limit is 2% of 0.7 V at TT, 14 mV per rail. The analysis puts 3 mW
+on each ``fakeram_256x128`` and 2 mW on each of the other two, 28 mW in all. The
+workload's power is estimated at 100 to 130 mW, which is 2.5 to 3.3 W/mm² over
+0.0393 mm².
+
+The M9 pitch of 21.6 µm is the one assumed for the chip's M9 grid. M7 has one
+pair of straps for each M9 pair because signals use it, M8 carries no signals
+and takes a pair every 10.8 µm, and M5 and M6 keep a pitch of 5.4 µm. The drop
+of that grid is estimated on these assumptions:
+
+- The whole 130 mW is drawn by the cell area between the macros, so the
+  current density is 0.130 / 0.7 / 25,809 = 7.2 µA/µm². The macros draw less
+  per area (3 mW / 0.7 V over 1,404 µm² is 3.1 µA/µm²).
+- Sheet resistance is 0.46 Ω/sq on M5, 0.38 on M6 and 0.40 on M7, from the
+  platform's extraction rules at minimum width, and 0.40 on M8 and M9, which is
+  the value that sign-off applies. The rails are 31 Ω/µm (M1) and 30 Ω/µm (M2)
+  at 18 nm.
+- Each strap segment between two feeds on the layer above carries the current
+  of its own pitch times its length, I = J x p x L, spread evenly. Its worst
+  drop is I x R / 8, with R its resistance between the feeds.
+- Via resistance is as in the platform's RC settings (17.2 Ω a cut for V2 and
+  V3, 11.8 for V4 and V5, 8.2 for V6 and V7, 6.3 for V8).
+
+.. list-table:: Grid and static drop per rail at 130 mW (estimate)
+   :header-rows: 1
+   :widths: 14 8 12 12 12 14 12 16
+
+   * - Layer
+     - Dir
+     - Width (µm)
+     - Pitch (µm)
+     - Fed every (µm)
+     - Current a segment
+     - R (Ω)
+     - Drop (mV)
+   * - M1, M2 rails
+     - H
+     - 0.018
+     - 0.54
+     - 5.4
+     - 21 µA
+     - 82.3
+     - 0.22
+   * - M5
+     - V
+     - 0.12
+     - 5.4
+     - 5.4
+     - 0.21 mA
+     - 20.5
+     - 0.54
+   * - M6
+     - H
+     - 0.288
+     - 5.4
+     - 21.6
+     - 0.84 mA
+     - 28.5
+     - 2.99
+   * - M7
+     - V
+     - 0.544
+     - 21.6
+     - 10.8
+     - 1.68 mA
+     - 7.94
+     - 1.67
+   * - M8
+     - H
+     - 1.6
+     - 10.8
+     - 21.6
+     - 1.68 mA
+     - 5.40
+     - 1.13
+   * - M9 (pins)
+     - V
+     - 1.6
+     - 21.6
+     - pins
+     - 10 mA a strap
+     -
+     - 0
+   * - Vias
+     -
+     -
+     -
+     -
+     -
+     -
+     - 2.7
+   * - **Total**
+     -
+     -
+     -
+     -
+     -
+     -
+     - **9.3**
+
+The pitch is that of one net, and each net's straps lie between the other's. The
+via line counts a single cut at each step from a rail up to M5 (46 Ω, 0.97 mV),
+one cut from M5 to M6 taken as two square cuts (1.24 mV), 28 cuts from M6 to M7
+at a cut pitch of 0.078 µm (0.25 mV), 75 from M7 to M8 (0.18 mV) and about 190
+from M8 to M9 at 0.114 µm (0.06 mV). At the block's average density the drop is
+about 66% of the 14 mV limit, which leaves room for a local density of about 1.5
+times the average. At 100 mW it scales to about 7.1 mV. The largest shares are
+the M6 straps and the single-cut via stacks under them, so a denser M6 or M5
+pitch is the first remedy if sign-off measures more. M7 straps take about 6% of
+M7's tracks. The 397 µm width holds 18 M9 straps of each net, about 10 mA each.
+
+These figures stand until sign-off's power and ir checks measure the workload's
+power and the drop.
+
+Synthesis and closure
+---------------------
+
+Flops use RVT, as do the clock buffers. Logic may use LVT and SLVT, with SLVT at
+most 28% of cells. Synthesis is mapped at the slow corner. Yosys maps flops to
+DFFHQx4, which has no scan twin, so that cell is barred and the project's own
+script swaps the flops for SDFH after the floorplan and stitches the chains by
+location after global placement. SDFHx1 has only an inverting output, so a
+chain's data can come out inverted. Clock gates are instantiated in the RTL.
+
+Timing repair runs at both the slow and the fast corner, and the SDC is sourced
+again after clock tree synthesis so that port budgets follow the tree. The cut
+loop closes through restructured RTL and placement, with no multicycle path. The
+flow saves a database after each stage and restarts from the stage whose inputs
+changed.
+
+The ECO
+-------
+
+Tail-balanced fragmentation lands on the cut loop after netlist freeze. When the
+bytes left after a full fragment would be fewer than 64, that fragment is cut
+short by whole granules so that the last one carries at least 64 bytes. If the
+last fragment would carry r bytes, the one before it carries
+F - 8 x ceil((64 - r) / 8). Take a VXLAN segment at MSS 1,448 with MTU 1,500 and
+OH = 20. Its outer payload is 70 + 1,448 = 1,518 bytes, which would leave as
+1,480 and 38. With the change it leaves as 1,480 - 32 = 1,448 and 70.
+
+The enable is the reserved bit 1 of ``CUT_CFG``, which lives inside
+``tso_cutter`` with its write strobe and write data already crossing into the
+cutter's region. A reserved bit that reads as 0 is a constant, which synthesis
+removes from the read-data mux, so the last stage of that mux is placed in the
+cutter's region too. The new flop, its gates and its read-back then need no
+change outside the region.
+
+The cutter's flops form one chain segment in placement order, and the region's
+clock leaves have spare fanout, so the new flop joins both. The change is a
+script on the base revision's routed database, with its RTL change as a patch in
+``eco/``, and is proved equivalent to its RTL. It is signed off by
+``signoff/malawi_tso_eco.toml`` with the same limits and a ``[frozen]`` table,
+which keeps the clock tree, pins, pin order and outline, and the placement
+outside the cutter's region. At most 300 instances may be added or moved. The
+change is estimated at about 150 instances with repair.
+
+Verification
+------------
+
+The self-checking testbench is written from this specification and checks every
+output against a reference model. Its register driver raises ``reg_req`` 0.2 ns
+and changes the address 3.9 ns after the ``reg_clk`` edge, so that a request
+seen before its address settles would read the wrong register. It has twelve
+runs.
+
+.. list-table:: Bench runs
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Run
+     - Covers
+   * - ``workload``
+     - Sustained mixed traffic, plain and tunnelled, over more than 32 KB of
+       payload. Prints ``FIGURE mac_beat_pct`` and gives the activity for power.
+   * - ``vxlan_frag``
+     - VXLAN jobs fragmented at MSS 64 and 1,448, with every checksum, offset,
+       MF bit and identification checked.
+   * - ``plain_sizes``
+     - Plain TCP jobs from 1 to 65,535 bytes at MSS 64 to 16,256, including two
+       segments of the largest MSS in the buffer at once.
+   * - ``mtu_options``
+     - MTU 576, 1,500 and 9,216 with outer headers of 20 and 24 bytes, IP in IP,
+       and ``FRAG_EN`` clear.
+   * - ``backpressure`` (seeds 1 and 2)
+     - Random ``mac_tready`` and ``dma_rd_ready`` patterns. Each beat and each
+       request is taken once and in order, and stays stable while valid and not
+       ready.
+   * - ``template_change``
+     - Short jobs on alternating templates, against the template-change bound.
+   * - ``reset_core``
+     - A ``core_clk`` reset alone in mid-traffic, with an access in the first
+       cycle after it ends.
+   * - ``reset_reg``
+     - A ``reg_clk`` reset alone in mid-traffic, with an access in the first
+       cycle after it ends.
+   * - ``reg_inflight``
+     - A register read whose acknowledge is crossing when the core reset
+       arrives, and template and counter writes that meet jobs.
+   * - ``cpl_error``
+     - ``dma_cpl_error`` at several offsets in a job, checking ``mac_tuser``,
+       ``dma_done_error`` and ``ERR_COUNT``.
+   * - ``queue_corner``
+     - A job's last beat completing two segments with three queue entries full
+       (1,020 bytes at MSS 1,000), and the queue held full at MSS 64.
+
+Every run checks the latency bounds above, except across a reset. Assertions
+check that the segment queue never overflows and that the writer does not wait
+while it holds a word for the free bank.
