@@ -236,7 +236,8 @@ block lowers ``reg_ack``. ``reg_rdata`` holds its value until ``reg_ack`` falls.
 The next request may rise in the cycle after ``reg_ack`` is seen low. The block
 registers ``reg_req`` and the three qualified inputs in ``reg_clk`` before the
 request crosses to ``core_clk``, so the address and data have settled long
-before the core reads them. An access takes about six ``reg_clk`` cycles.
+before the core reads them. ``reg_ack`` rises about five ``reg_clk`` cycles after ``reg_req``, and falls
+about five cycles after ``reg_req`` falls.
 
 Registers
 ---------

@@ -1,0 +1,656 @@
+#!/usr/bin/env python3
+"""Malawi-TSO testbench cases"""
+
+import random
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+from tso_model import (  # noqa: E402
+    BEAT_BYTES, KIND_IP_TUNNEL, KIND_PLAIN, KIND_UDP_TUNNEL, READ_BYTES, REG_ADDR_HI, REG_CTRL,
+    REG_CUT_CFG, REG_ID, REG_IDENT, REG_STATUS, REG_TEMPLATE, Descriptor, Template, TsoModel,
+    field_word,
+)
+
+ROOT = Path(__file__).resolve().parents[1]
+CASES = ROOT / "tests" / "cases"
+GENERATOR = "model/gen_cases.py"
+
+STATUS_FIELDS = 0x771
+
+FLAG_FIRST_OF_SEGMENT = 1
+FLAG_LAST_OF_SEGMENT = 2
+FLAG_FIRST_OF_JOB = 4
+
+
+# Header builders
+def mac_address(index):
+    return bytes([0x02, 0x00, 0x5E, 0x10, (index >> 8) & 0xFF, index & 0xFF])
+
+
+def ethernet(dst, src, ethertype=0x0800):
+    return dst + src + ethertype.to_bytes(2, "big")
+
+
+def ipv4(src, dst, protocol, dont_fragment=False, options=b"", tos=0, ttl=64, reserved_bit=False,
+         stale_offset=0):
+    """IPv4 header with stale length, identification and checksum, which the block patches."""
+    assert len(options) % 4 == 0
+    flags = (0x8000 if reserved_bit else 0) | (0x4000 if dont_fragment else 0) | stale_offset
+    return (bytes([0x45 + len(options) // 4, tos]) + (0xDEAD).to_bytes(2, "big") + (0xBEEF).to_bytes(2, "big")
+            + flags.to_bytes(2, "big") + bytes([ttl, protocol]) + (0x5A5A).to_bytes(2, "big")
+            + bytes(src) + bytes(dst) + options)
+
+
+def udp(source_port, dest_port):
+    return source_port.to_bytes(2, "big") + dest_port.to_bytes(2, "big") + (0xAAAA).to_bytes(2, "big") + bytes(2)
+
+
+def vxlan(vni):
+    return bytes([0x08, 0, 0, 0]) + (vni << 8).to_bytes(4, "big")
+
+
+def geneve(vni, options):
+    assert len(options) % 4 == 0
+    return (bytes([len(options) // 4, 0]) + (0x6558).to_bytes(2, "big") + (vni << 8).to_bytes(4, "big")
+            + options)
+
+
+def tcp(source_port, dest_port, ack, flags, window, options=b""):
+    """TCP header with a stale sequence number and checksum."""
+    assert len(options) % 4 == 0
+    offset = (5 + len(options) // 4) << 4
+    return (source_port.to_bytes(2, "big") + dest_port.to_bytes(2, "big") + (0x11223344).to_bytes(4, "big")
+            + ack.to_bytes(4, "big") + bytes([offset, flags]) + window.to_bytes(2, "big")
+            + (0xC0DE).to_bytes(2, "big") + bytes(2) + options)
+
+
+TCP_ACK_PSH = 0x18
+TCP_ALL_PATCHED = 0x99      # CWR, ACK, PSH and FIN, to exercise every flag rule
+TCP_TIMESTAMP = bytes([1, 1, 8, 10]) + (0x01020304).to_bytes(4, "big") + (0x0A0B0C0D).to_bytes(4, "big")
+ROUTER_ALERT = bytes([0x94, 0x04, 0, 0])
+
+
+def build_template(parts, kind, mtu=1500, flow=0, reserved=0):
+    """Concatenate headers and append the field word; parts is a list of (name, bytes)."""
+    offsets, header = {}, b""
+    for name, data in parts:
+        offsets[name] = len(header)
+        header += data
+    hdr_len = len(header)
+    assert 54 <= hdr_len <= 120
+    inner = offsets["inner_ip"]
+    tcp_at = offsets["tcp"]
+    outer = offsets.get("outer_ip", 0)
+    outer_l4 = offsets.get("outer_l4", offsets.get("inner_l2", inner))
+    word = field_word(hdr_len, outer, outer_l4, inner, tcp_at, mtu, kind, flow, reserved)
+    raw = header + bytes(120 - hdr_len) + word.to_bytes(8, "little")
+    return Template(raw)
+
+
+def plain_template(index, tcp_options=b"", flags=TCP_ACK_PSH):
+    return build_template([
+        ("l2", ethernet(mac_address(index), mac_address(0x100 + index))),
+        ("inner_ip", ipv4([10, 0, index, 1], [10, 1, index, 2], 6, dont_fragment=True, tos=0x10)),
+        ("tcp", tcp(40000 + index, 80, 0x55AA0000 + index, flags, 0xFFFF, tcp_options)),
+    ], KIND_PLAIN, mtu=9216, flow=1023, reserved=0xA5)
+
+
+def vxlan_template(index, mtu, flow, outer_options=b"", tcp_options=b"", flags=TCP_ALL_PATCHED,
+                   dont_fragment=False):
+    outer_ip = ipv4([192, 168, 0, index], [192, 168, 1, index], 17, dont_fragment=dont_fragment,
+                    options=outer_options, reserved_bit=index % 2 == 1, stale_offset=0x1FFF)
+    return build_template([
+        ("l2", ethernet(mac_address(index), mac_address(0x200 + index))),
+        ("outer_ip", outer_ip),
+        ("outer_l4", udp(0xC000 + index, 4789)),
+        ("vxlan", vxlan(0x1000 + index)),
+        ("inner_l2", ethernet(mac_address(0x300 + index), mac_address(0x400 + index))),
+        ("inner_ip", ipv4([172, 16, index, 1], [172, 17, index, 2], 6, dont_fragment=True)),
+        ("tcp", tcp(50000 + index, 443, 0x77000000 + index, flags, 0x2000, tcp_options)),
+    ], KIND_UDP_TUNNEL, mtu=mtu, flow=flow, reserved=0x3C)
+
+
+def geneve_template(index, mtu, flow):
+    option = bytes([0x01, 0x02, 0x80, 0x01]) + (0xCAFEF00D).to_bytes(4, "big")
+    return build_template([
+        ("l2", ethernet(mac_address(index), mac_address(0x500 + index))),
+        ("outer_ip", ipv4([192, 168, 2, index], [192, 168, 3, index], 17)),
+        ("outer_l4", udp(0xD000 + index, 6081)),
+        ("geneve", geneve(0x2000 + index, option)),
+        ("inner_l2", ethernet(mac_address(0x600 + index), mac_address(0x700 + index))),
+        ("inner_ip", ipv4([172, 18, index, 1], [172, 19, index, 2], 6)),
+        ("tcp", tcp(51000 + index, 8443, 0x66000000 + index, TCP_ACK_PSH, 0x1000)),
+    ], KIND_UDP_TUNNEL, mtu=mtu, flow=flow)
+
+
+def ipip_template(index, mtu, flow):
+    return build_template([
+        ("l2", ethernet(mac_address(index), mac_address(0x800 + index))),
+        ("outer_ip", ipv4([198, 51, 100, index], [203, 0, 113, index], 4, stale_offset=0x0123)),
+        ("inner_ip", ipv4([10, 9, index, 1], [10, 8, index, 2], 6)),
+        ("tcp", tcp(52000 + index, 22, 0x44000000 + index, TCP_ALL_PATCHED, 0x0800)),
+    ], KIND_IP_TUNNEL, mtu=mtu, flow=flow)
+
+
+class Case:
+    """One bench run: the stimulus script, and the model's expected result of every job."""
+
+    def __init__(self, name, seed):
+        self.name = name
+        self.seed = seed
+        self.rng = random.Random(seed)
+        self.model = TsoModel(seed)
+        self.stim = []
+        self.jobs = []
+        self.command("seed", f"{seed:08x}")
+
+    def command(self, *words):
+        self.stim.append(" ".join(str(word) for word in words))
+
+    def mode(self, *words):
+        self.command("mode", *words)
+
+    # Register accesses
+    def write(self, addr, value):
+        self.model.write(addr, value)
+        self.command("wr", f"{addr:04x}", f"{value:08x}")
+
+    def read(self, addr, mask=0xFFFFFFFF, value=None):
+        value = self.model.read(addr) if value is None else value
+        self.command("rd", f"{addr:04x}", f"{value & mask:08x}", f"{mask:08x}")
+
+    def load_template(self, slot, tmpl):
+        self.command("note", f"load template {slot}: kind {tmpl.kind}, {tmpl.hdr_len} header bytes, MTU {tmpl.mtu}")
+        words = list(range(-(-tmpl.hdr_len // 4))) + [30, 31]
+        for word in words:
+            self.write(REG_TEMPLATE + 128 * slot + 4 * word,
+                       int.from_bytes(tmpl.raw[4 * word:4 * word + 4], "little"))
+
+    def read_template(self, slot, word):
+        self.read(REG_TEMPLATE + 128 * slot + 4 * word)
+
+    def set_counter(self, flow, value):
+        self.write(REG_IDENT + 4 * flow, value)
+
+    def read_counter(self, flow):
+        self.read(REG_IDENT + 4 * flow)
+
+    def read_counts(self):
+        for index in range(4):
+            self.command("rd_count", index)
+
+    def check_reset_values(self):
+        self.read(REG_ID)
+        self.read(REG_CTRL, 0x1)
+        self.read(REG_STATUS, STATUS_FIELDS)
+        self.read(REG_CUT_CFG, 0x3)
+        self.read(REG_ADDR_HI, 0xFFFFF)
+        self.read_counts()
+
+    def enable(self):
+        self.write(REG_CTRL, 1)
+
+    # Jobs
+    def job(self, template, length, mss, addr=None, seq=None, ip_id=None, errors=(), reserved=0):
+        addr = self.rng.randrange(0, 2**44 - 2**16) if addr is None else addr
+        seq = self.rng.randrange(0, 2**32) if seq is None else seq
+        ip_id = self.rng.randrange(0, 2**16) if ip_id is None else ip_id
+        desc = Descriptor(addr, template, length, seq, ip_id, mss, reserved)
+        assert desc.addr + length < 2**44
+        self.jobs.append(self.model.job(desc, set(errors)))
+        return len(self.jobs) - 1
+
+    def push(self, index):
+        self.command("push", index)
+
+    def submit(self, *args, **kwargs):
+        index = self.job(*args, **kwargs)
+        self.push(index)
+        return index
+
+    def finish(self, flows=()):
+        self.command("wait_idle")
+        self.read(REG_STATUS, STATUS_FIELDS, 0)
+        self.read_counts()
+        for flow in flows:
+            self.read_counter(flow)
+        self.command("end")
+
+    # Output
+    def write_files(self):
+        """Write NAME.stim, the script that the bench runs, and NAME.expect, the result of every job.
+
+        An expect file has one line per item, in job order: "job INDEX DESC TEMPLATE H READS PACKETS DONE_ERROR
+        BEATS_IN", then its "read ADDR LENGTH FAILS" lines, then each "packet LENGTH TUSER FLAGS LAST_BEAT FLOW
+        IDENT_OFFSET CSUM_OFFSET IDENT" followed by its "beat DATA" lines. DATA is the 512-bit beat in hex with
+        lane 0 in the low byte, and lanes past the packet's end are zero. FLAGS holds 1 for the first packet of a
+        segment, 2 for its last and 4 for the first packet of the job. LAST_BEAT is the job's completion beat
+        that holds the segment's last payload byte. FAILS marks a read that the bench's DMA engine returns with
+        dma_cpl_error set, which is an input rather than a result.
+        """
+        title = f"# generated by {GENERATOR} for the {self.name} run from seed {self.seed:#x}; do not edit"
+        stim = [title, *self.stim]
+        expect = [title]
+        for index, result in enumerate(self.jobs):
+            expect.append(f"job {index} {result.desc.pack():032x} {result.template} {result.hdr_len} "
+                          f"{len(result.reads)} {len(result.packets)} {int(result.done_error)} "
+                          f"{result.beats_in}")
+            for read in result.reads:
+                expect.append(f"read {read.addr:016x} {read.length} {int(read.error)}")
+            for number, packet in enumerate(result.packets):
+                flags = (FLAG_FIRST_OF_SEGMENT * packet.first_of_segment
+                         | FLAG_LAST_OF_SEGMENT * packet.last_of_segment
+                         | FLAG_FIRST_OF_JOB * (number == 0))
+                expect.append(f"packet {len(packet.data)} {int(packet.tuser)} {flags} "
+                              f"{packet.last_payload_offset // BEAT_BYTES} {packet.flow} "
+                              f"{packet.ident_offset} {packet.csum_offset} {packet.ident}")
+                for beat in packet.beats():
+                    expect.append(f"beat {int.from_bytes(beat, 'little'):0128x}")
+        expect.append("end")
+        CASES.mkdir(parents=True, exist_ok=True)
+        (CASES / f"{self.name}.stim").write_text("\n".join(stim) + "\n")
+        (CASES / f"{self.name}.expect").write_text("\n".join(expect) + "\n")
+        beats = sum(len(packet.beats()) for result in self.jobs for packet in result.packets)
+        payload = sum(result.desc.length for result in self.jobs)
+        print(f"{self.name}: {len(self.jobs)} jobs, {payload} payload bytes, {beats} output beats")
+
+
+def start(name, seed, full_rate=True):
+    case = Case(name, seed)
+    case.command("watchdog", 80000)
+    if full_rate:
+        case.mode("mac_ready", 100)
+        case.mode("rd_ready", 100)
+        case.mode("desc_gap", 0)
+        case.mode("cpl_gap", 0)
+        case.mode("cpl_latency", 6, 6)
+        case.mode("latency_check", 1, 0)
+    case.check_reset_values()
+    return case
+
+
+def fragment_cut_search(tmpl, mss, wanted):
+    """An MSS and job length whose fragments include a payload end, or a last packet length, at a beat phase."""
+    frag = (tmpl.mtu - tmpl.outer_header_len) // 8 * 8
+    inner = tmpl.hdr_len - tmpl.outer_l4
+    for size in range(mss, mss + BEAT_BYTES):
+        for length in range(size + 1, 3 * size):
+            phases = set()
+            for start in range(0, length, size):
+                seg = min(size, length - start)
+                if tmpl.hdr_len - tmpl.outer_ip + seg <= tmpl.mtu:
+                    continue
+                for end in range(frag, inner + seg, frag):
+                    phases.add(("cut", (start + end - inner) % BEAT_BYTES))
+                last_packet = tmpl.outer_l4 + (inner + seg) - ((inner + seg - 1) // frag) * frag
+                phases.add(("packet", last_packet % BEAT_BYTES))
+            if wanted in phases:
+                return size, length
+    raise ValueError("no length found")
+
+
+# Runs
+def workload():
+    case = start("workload", 0x5EED0001)
+    case.write(REG_ADDR_HI, 0x00ABC)
+    case.load_template(1, vxlan_template(1, 1500, 5))
+    case.load_template(2, plain_template(2, TCP_TIMESTAMP))
+    case.load_template(3, geneve_template(3, 1500, 5))
+    case.load_template(4, ipip_template(4, 1500, 10))
+    case.load_template(5, plain_template(5, flags=TCP_ALL_PATCHED))
+    case.set_counter(5, 0xFFF0)
+    case.set_counter(10, 0x1234)
+    case.read_template(1, 31)
+    case.enable()
+    case.command("figure", 1)
+    for template, length, mss in ((1, 8000, 1448), (2, 6000, 1448), (1, 10136, 1448), (3, 4500, 1400),
+                                  (5, 9000, 8948), (4, 5000, 1460), (1, 3000, 1448), (2, 2000, 536),
+                                  (1, 2896, 1448)):
+        case.submit(template, length, mss)
+    case.command("wait_idle")
+    case.command("figure", 0)
+    case.finish(flows=(5, 10))
+    return case
+
+
+def vxlan_frag():
+    case = start("vxlan_frag", 0x5EED0002)
+    case.load_template(1, vxlan_template(1, 1500, 4))
+    case.load_template(2, vxlan_template(2, 9216, 7, dont_fragment=True))
+    case.set_counter(4, 100)
+    case.set_counter(7, 0)
+    case.enable()
+    case.submit(1, 1448 * 3 + 700, 1448)
+    case.submit(1, 8948 + 3000, 8948)
+    case.submit(2, 8948 * 2, 8948)
+    case.command("wait_idle")
+
+    # Send whole with fragmentation off
+    case.write(REG_CUT_CFG, 0)
+    case.read(REG_CUT_CFG)
+    case.submit(1, 4000, 1448)
+    case.submit(1, 8948 + 100, 8948)
+    case.command("wait_idle")
+    case.write(REG_CUT_CFG, 1)
+    case.submit(1, 1448, 1448)
+    case.finish(flows=(4, 7))
+    return case
+
+
+def plain_sizes():
+    case = start("plain_sizes", 0x5EED0003)
+    case.load_template(0, plain_template(0, flags=TCP_ALL_PATCHED))
+    case.load_template(1, plain_template(1, TCP_TIMESTAMP))
+    case.load_template(15, plain_template(15))
+
+    # Offer a descriptor before the block is enabled
+    case.submit(0, 64 * 12 + 17, 64)
+    case.command("wait_cycles", 200)
+    case.write(REG_CUT_CFG, 0x3)
+    case.read(REG_CUT_CFG)
+    case.write(REG_CUT_CFG, 0x1)
+    case.enable()
+    case.submit(1, 65535, 16256)
+    case.submit(0, 1, 1448)
+    case.submit(15, 63, 64)
+    case.submit(0, 64, 64, reserved=3)
+    case.submit(1, 128 * 5, 128)
+    case.submit(0, 65 * 6, 65)
+    case.submit(0, 74 * 3, 74)
+    case.submit(15, 75 * 3 + 1, 75)
+    case.submit(0, 5000, 1001, reserved=2)
+    case.submit(1, 3000, 777)
+    case.submit(0, 16256 + 64, 16256)
+    case.finish()
+    return case
+
+
+def mtu_options():
+    case = start("mtu_options", 0x5EED0004)
+    v576 = vxlan_template(1, 576, 4)
+    vopt = vxlan_template(2, 1500, 8, outer_options=ROUTER_ALERT)
+    ipip = ipip_template(3, 1500, 9)
+    ipip576 = ipip_template(4, 576, 9)
+    v9216 = vxlan_template(5, 9216, 6)
+    for slot, tmpl in ((1, v576), (2, vopt), (3, ipip), (4, ipip576), (5, v9216)):
+        case.load_template(slot, tmpl)
+    case.load_template(6, vxlan_template(6, 1500, 11, tcp_options=TCP_TIMESTAMP + bytes([1, 1, 1, 1])))
+    for flow, value in ((4, 0x7FFE), (8, 1), (9, 0xABCD), (6, 0), (11, 0xFFFF4242)):
+        case.set_counter(flow, value)
+    case.read_counter(11)
+    case.enable()
+    case.submit(1, 1448 * 2 + 300, 1448)
+    case.submit(2, 1448 * 2, 1448)
+    case.submit(3, 1460 * 2 + 999, 1460)
+    case.submit(4, 3000, 1000)
+    case.submit(5, 16256 + 5000, 16256)
+    case.submit(6, 4000, 1448)
+
+    # Place fragment ends on and one byte past beat boundaries
+    for tmpl, slot, mss in ((v576, 1, 1000), (ipip, 3, 1460), (vopt, 2, 1448)):
+        for wanted in (("cut", 0), ("cut", 1), ("packet", 0), ("packet", 1)):
+            size, length = fragment_cut_search(tmpl, mss, wanted)
+            case.submit(slot, length, size)
+    case.finish(flows=(4, 8, 9, 6, 11))
+    return case
+
+
+def backpressure(seed):
+    case = start(f"backpressure_{seed}", 0x5EED0100 + seed, full_rate=False)
+    case.mode("mac_ready", 55 if seed == 1 else 75)
+    case.mode("rd_ready", 40 if seed == 1 else 70)
+    case.mode("desc_gap", 40)
+    case.mode("cpl_gap", 35 if seed == 1 else 15)
+    case.mode("cpl_latency", 1, 60)
+    case.mode("latency_check", 0, 0)
+    slots = {1: vxlan_template(1, 1500, 4), 2: plain_template(2), 3: ipip_template(3, 576, 5),
+             4: vxlan_template(4, 1500, 6, outer_options=ROUTER_ALERT), 5: plain_template(5, TCP_TIMESTAMP)}
+    for slot, tmpl in slots.items():
+        case.load_template(slot, tmpl)
+    for flow in (4, 5, 6):
+        case.set_counter(flow, case.rng.randrange(0, 2**16))
+    case.write(REG_ADDR_HI, 0xFFFFF if seed == 2 else 0x00001)
+    case.enable()
+    rng = case.rng
+    total = 0
+    while total < 26000:
+        slot = rng.choice(list(slots))
+        length = rng.choice([1, 63, 64, 65, rng.randrange(1, 3000), rng.randrange(1000, 9000)])
+        mss = rng.choice([64, 536, 1000, 1448, rng.randrange(64, 9000)])
+        errors = {rng.randrange(0, -(-length // READ_BYTES))} if rng.random() < 0.15 else ()
+        case.submit(slot, length, mss, errors=errors, reserved=rng.randrange(4))
+        total += length
+        if rng.random() < 0.3:
+            case.command("rd_count", rng.randrange(4))
+        if rng.random() < 0.2:
+            case.command("rd_status")
+    case.finish(flows=(4, 5, 6))
+    return case
+
+
+def template_change():
+    case = start("template_change", 0x5EED0006)
+    for slot in range(1, 5):
+        case.load_template(slot, vxlan_template(slot, 1500, 3 + slot))
+        case.set_counter(3 + slot, 0x100 * slot)
+    case.enable()
+    case.command("figure", 2)
+    for number in range(24):
+        case.submit(1 + number % 4, 256, 1448)
+    case.command("wait_idle")
+    case.command("figure", 0)
+    case.finish(flows=(4, 5, 6, 7))
+    return case
+
+
+def reset_core():
+    case = start("reset_core", 0x5EED0007)
+    case.load_template(1, vxlan_template(1, 1500, 4))
+    case.load_template(2, plain_template(2))
+    case.set_counter(4, 10)
+    case.write(REG_ADDR_HI, 0x12345)
+    case.write(REG_CUT_CFG, 0)
+    case.enable()
+    case.submit(1, 9000, 1448)
+    case.submit(2, 6000, 1000)
+    case.submit(1, 5000, 1448)
+
+    # Reset alone in mid-traffic, offering a descriptor and a register write right after it
+    case.command("wait_packets", 5)
+    case.model.core_reset()
+    after = case.job(2, 3000, 1000)
+    case.command("core_reset", 12, after)
+    case.enable()
+    case.read(REG_CUT_CFG)
+    case.read(REG_ADDR_HI)
+    case.read_template(1, 0)
+    case.set_counter(4, 500)
+    case.submit(1, 6000, 1448)
+    case.submit(2, 8000, 1448)
+
+    # Reset with a register read in flight
+    case.command("wait_packets", 3)
+    tmpl_addr = REG_TEMPLATE + 128 * 1 + 4 * 3
+    case.command("rd_start", f"{tmpl_addr:04x}", f"{case.model.read(tmpl_addr):08x}", "ffffffff", 0)
+    case.command("wait_cycles", 25)
+    case.model.core_reset()
+    after = case.job(2, 2000, 1448)
+    case.command("core_reset", 16, after)
+    case.command("reg_join")
+    case.enable()
+    case.read_counts()
+    case.set_counter(4, 900)
+    case.submit(1, 5000, 1448)
+    case.submit(2, 7000, 1448)
+
+    # Reset while an acknowledged read is held
+    case.command("wait_packets", 2)
+    tmpl_addr = REG_TEMPLATE + 128 * 2 + 4 * 5
+    case.command("rd_start", f"{tmpl_addr:04x}", f"{case.model.read(tmpl_addr):08x}", "ffffffff", 40)
+    case.command("wait_ack")
+    case.model.core_reset()
+    after = case.job(2, 3000, 1448)
+    case.command("core_reset", 10, after)
+    case.command("reg_join")
+    case.set_counter(4, 1234)
+    case.enable()
+    case.submit(1, 4000, 1448)
+    case.finish(flows=(4,))
+    return case
+
+
+def reset_reg():
+    case = start("reset_reg", 0x5EED0008)
+    case.load_template(1, vxlan_template(1, 1500, 5))
+    case.load_template(2, plain_template(2, TCP_TIMESTAMP))
+    case.load_template(9, plain_template(9))
+    case.set_counter(5, 0x2000)
+    case.write(REG_ADDR_HI, 0x00777)
+    case.write(0x0014, 0xFFFFFFFF)
+    for addr in (0x0014, 0x0018, 0x0030, 0x0100, 0x1800, 0x1FFC, 0x3000, 0xFFFC):
+        case.read(addr)
+    case.enable()
+    for template, length, mss in ((1, 9000, 1448), (2, 12000, 1448), (1, 8000, 1448), (2, 9000, 4000),
+                                  (1, 6000, 1448)):
+        case.submit(template, length, mss)
+
+    # Abandon a read in flight
+    case.command("wait_packets", 4)
+    case.command("rd_start", f"{REG_TEMPLATE + 128 + 8:04x}",
+                 f"{case.model.read(REG_TEMPLATE + 128 + 8):08x}", "ffffffff", 0)
+    case.command("wait_cycles", 15)
+    case.command("reg_reset", 3)
+    case.read(REG_ID)
+    case.read(REG_CTRL)
+    case.read(REG_ADDR_HI)
+    case.command("rd_count", 2)
+
+    # Abandon a write in flight, which may or may not take effect
+    word = REG_TEMPLATE + 128 * 9 + 4 * 2
+    old = case.model.read(word)
+    new = old ^ 0x00FF00FF
+    case.command("wr_start", f"{word:04x}", f"{new:08x}")
+    case.command("wait_cycles", 30)
+    case.command("reg_reset", 2)
+    case.command("rd_either", f"{word:04x}", f"{old:08x}", f"{new:08x}")
+    case.write(word, old)
+
+    # Reset with the acknowledge already up
+    case.command("rd_start", f"{REG_ID:04x}", "54534f01", "ffffffff", 40)
+    case.command("wait_ack")
+    case.command("reg_reset", 4)
+    case.read(REG_CUT_CFG)
+    case.command("rd_count", 0)
+    case.finish(flows=(5,))
+    return case
+
+
+def reg_inflight():
+    case = start("reg_inflight", 0x5EED0009)
+    plain = plain_template(2)
+    case.load_template(1, vxlan_template(1, 1500, 6))
+    case.load_template(2, plain)
+    case.load_template(3, ipip_template(3, 1500, 7))
+    case.set_counter(6, 0xFFFE)
+    case.set_counter(7, 0x0042)
+    case.enable()
+    case.command("wr_count", 2, "fffffff0")
+
+    # Rewrite a template under a job that has started sending
+    first = case.submit(2, 48000, 1448)
+    case.command("wait_first", first)
+    changed = bytearray(plain.raw)
+    changed[0:12] = mac_address(0xEE1) + mac_address(0xEE2)
+    changed[14 + 8] = 17       # inner TTL
+    for word in (0, 1, 2, 5):
+        case.write(REG_TEMPLATE + 128 * 2 + 4 * word, int.from_bytes(changed[4 * word:4 * word + 4], "little"))
+    case.command("rd_count", 2)
+    case.command("rd_status")
+    case.command("wr_count", 1, "00001000")
+    case.command("rd_count", 0)
+    case.command("rd_count", 1)
+    case.submit(2, 3000, 1448)
+
+    # Rewrite a flow counter under a tunnel job
+    tunnel = case.submit(1, 20000, 1448)
+    case.submit(3, 6000, 1460)
+    case.command("wait_first", tunnel)
+    case.read_template(1, 0)
+    case.read_template(1, 31)
+    case.command("ident_write", 6, "8000")
+    case.model.write(REG_IDENT + 4 * 6, 0x8000)
+    case.command("rd_count", 3)
+    case.command("wr_count", 3, "00000007")
+    case.command("wr_count", 0, "000000ff")
+    case.submit(1, 4000, 1448)
+    case.command("rd_count", 1)
+    case.command("rd_status")
+    case.submit(3, 3000, 1460)
+    case.command("wait_idle")
+    case.command("ident_check", 6)
+    case.finish(flows=(7,))
+    return case
+
+
+def cpl_error():
+    case = start("cpl_error", 0x5EED000A)
+    case.load_template(1, plain_template(1))
+    case.load_template(2, vxlan_template(2, 1500, 4))
+    case.set_counter(4, 0x0F00)
+    case.enable()
+    case.submit(1, 12000, 1448, errors={0})
+    case.submit(1, 3000, 1448)
+    case.submit(1, 12000, 1000, errors={1})
+    case.submit(2, 9000, 1448, errors={2})
+    case.submit(1, 4136, 4100, errors={1})
+    case.submit(1, 8000, 4090, errors={1})
+    case.submit(2, 100, 1448, errors={0})
+    case.submit(2, 5000, 1448)
+    case.finish(flows=(4,))
+    return case
+
+
+def queue_corner():
+    case = start("queue_corner", 0x5EED000B)
+    case.mode("latency_check", 0, 0)
+    case.load_template(1, plain_template(1))
+    case.load_template(2, vxlan_template(2, 1500, 5))
+    case.set_counter(5, 0x0300)
+    case.enable()
+
+    # Fill the segment queue to one free entry behind a stopped MAC
+    fillers = [case.job(1, 64, 64) for _ in range(10)]
+    case.command("mac_hold", 1)
+    case.command("push_until_segq", 3, *fillers)
+    case.submit(1, 1020, 1000)
+    case.command("wait_cycles", 300)
+    case.command("rd_status")
+    case.command("mac_hold", 0)
+    case.command("wait_idle")
+
+    # Keep the queue full at MSS 64
+    case.submit(2, 64 * 48, 64)
+    case.command("wait_idle")
+    case.command("mac_hold", 1)
+    case.submit(2, 64 * 40 + 20, 64)
+    case.submit(1, 1020, 1000)
+    case.command("wait_cycles", 1500)
+    case.read(REG_STATUS, 0x701, 0x401)
+    case.command("mac_hold", 0)
+    case.finish(flows=(5,))
+    return case
+
+
+RUNS = [workload, vxlan_frag, plain_sizes, mtu_options, lambda: backpressure(1), template_change, reset_core,
+        reset_reg, reg_inflight, cpl_error, queue_corner, lambda: backpressure(2)]
+
+
+def main():
+    for run in RUNS:
+        run().write_files()
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,208 @@
+"""Reference model against hand-worked packets"""
+
+import struct
+
+import pytest
+
+from gen_cases import plain_template, vxlan_template, ipip_template, ROUTER_ALERT
+from tso_model import (
+    REG_CUT_CFG, REG_IDENT, REG_TEMPLATE, Descriptor, Template, TsoModel, checksum, field_word,
+)
+
+
+def load(model, slot, tmpl):
+    for word in range(32):
+        model.write(REG_TEMPLATE + 128 * slot + 4 * word, int.from_bytes(tmpl.raw[4 * word:4 * word + 4], "little"))
+
+
+def word16(data, offset):
+    return struct.unpack_from(">H", data, offset)[0]
+
+
+def folded_sum(data):
+    """Sum of 16-bit words with the carries folded once at the end."""
+    if len(data) % 2:
+        data = data + b"\x00"
+    total = sum(struct.unpack(f">{len(data) // 2}H", data))
+    while total >> 16:
+        total = (total & 0xFFFF) + (total >> 16)
+    return total
+
+
+def fragments(model, template, length, mss, flow=4):
+    model.write(REG_IDENT + 4 * flow, 0x1000)
+    result = model.job(Descriptor(0x1000, template, length, 0, 0, mss))
+    return result.packets
+
+
+def outer_fields(packet, outer=14):
+    total = word16(packet.data, outer + 2)
+    flags = word16(packet.data, outer + 6)
+    return total, flags >> 13 & 1, flags & 0x1FFF
+
+
+# Checksums on known headers
+def test_ipv4_checksum_of_a_known_header():
+    header = bytes.fromhex("450000730000400040110000c0a80001c0a800c7")
+    assert checksum(header) == 0xB861
+
+
+def test_checksum_pads_an_odd_byte():
+    assert checksum(b"\x01") == 0xFEFF
+    assert checksum(b"\x00\x01\xf2") == ~0xF201 & 0xFFFF
+
+
+def test_plain_segment_checksums_worked_by_hand():
+    header = (bytes(12) + b"\x08\x00"
+              + bytes.fromhex("45000000000040004006ffff0a0000010a000002")
+              + bytes.fromhex("000100020000000000000000501000000000" "0000"))
+    raw = header + bytes(120 - len(header)) + field_word(54, 0, 0, 14, 34, 1500, 0, 0).to_bytes(8, "little")
+    model = TsoModel(0)
+    load(model, 0, Template(raw))
+    result = model.job(Descriptor(0, 0, 1, 1, 0, 64), payload=b"A")
+    data = result.packets[0].data
+    # Inner IPv4: 4500 0029 0000 4000 4006 0a00 0001 0a00 0002 sums to d932
+    assert word16(data, 16) == 0x29
+    assert word16(data, 24) == 0x26CD
+    # Pseudo-header 0a00 0001 0a00 0002 0006 0015, TCP 0001 0002 0000 0001 5010 and payload 4100 sum to a532
+    assert word16(data, 34 + 16) == 0x5ACD
+    assert len(data) == 55
+
+
+def test_every_header_checksum_verifies():
+    model = TsoModel(7)
+    load(model, 1, vxlan_template(1, 1500, 4))
+    model.write(REG_IDENT + 16, 0x1234)
+    result = model.job(Descriptor(0x4000, 1, 3000, 0x89ABCDEF, 0x100, 1448))
+    for packet in result.packets:
+        assert folded_sum(packet.data[14:34]) == 0xFFFF
+    for packet in result.packets:
+        if packet.fragment == 0:
+            inner = packet.data[64:84]
+            assert folded_sum(inner) == 0xFFFF
+    whole = [p for p in result.packets if p.segment == 0]
+    segment = whole[0].data[84:] + b"".join(p.data[34:] for p in whole[1:])
+    pseudo = whole[0].data[64 + 12:64 + 20] + b"\x00\x06" + len(segment).to_bytes(2, "big")
+    assert folded_sum(pseudo + segment) == 0xFFFF
+
+
+# Fragment offsets at MTU 576, 1500 and 9216
+def test_fragments_at_mtu_576():
+    model = TsoModel(1)
+    load(model, 1, vxlan_template(1, 576, 4))
+    packets = fragments(model, 1, 1448, 1448)
+    # D = 1448 + 70 = 1518 and F = (576 - 20) // 8 * 8 = 552
+    assert [outer_fields(p) for p in packets] == [(572, 1, 0), (572, 1, 69), (434, 0, 138)]
+    assert [len(p.data) for p in packets] == [586, 586, 448]
+    assert all(word16(p.data, 18) == 0x1000 for p in packets)
+
+
+def test_fragments_at_mtu_1500():
+    model = TsoModel(2)
+    load(model, 1, vxlan_template(1, 1500, 4))
+    packets = fragments(model, 1, 1448 * 2, 1448)
+    assert [outer_fields(p) for p in packets] == [(1500, 1, 0), (58, 0, 185)] * 2
+    assert [len(p.data) for p in packets] == [1514, 72] * 2
+    assert [word16(p.data, 18) for p in packets] == [0x1000, 0x1000, 0x1001, 0x1001]
+    # The UDP length is the whole datagram's
+    assert word16(packets[0].data, 38) == 1448 + 70
+
+
+def test_no_fragments_at_mtu_9216():
+    model = TsoModel(3)
+    load(model, 1, vxlan_template(1, 9216, 4))
+    packets = fragments(model, 1, 8948, 8948)
+    assert [outer_fields(p) for p in packets] == [(9038, 0, 0)]
+    assert len(packets[0].data) == 9052
+
+
+def test_fragments_at_mtu_9216_and_mss_16256():
+    model = TsoModel(4)
+    load(model, 1, vxlan_template(1, 9216, 4))
+    packets = fragments(model, 1, 16256, 16256)
+    # D = 16326 and F = 9192
+    assert [outer_fields(p) for p in packets] == [(9212, 1, 0), (7154, 0, 1149)]
+
+
+def test_frag_en_clear_sends_whole():
+    model = TsoModel(5)
+    load(model, 1, vxlan_template(1, 1500, 4))
+    model.write(REG_CUT_CFG, 0)
+    packets = fragments(model, 1, 1448, 1448)
+    assert [outer_fields(p) for p in packets] == [(1538, 0, 0)]
+
+
+# Outer header with options
+def test_outer_header_with_options():
+    model = TsoModel(6)
+    load(model, 1, vxlan_template(1, 1500, 4, outer_options=ROUTER_ALERT))
+    packets = fragments(model, 1, 1448, 1448)
+    # OH = 24, so F = 1472 and not 1480
+    assert [outer_fields(p) for p in packets] == [(1496, 1, 0), (70, 0, 184)]
+    assert [len(p.data) for p in packets] == [1510, 84]
+    assert folded_sum(packets[1].data[14:38]) == 0xFFFF
+
+
+def test_ip_in_ip_fragments():
+    model = TsoModel(8)
+    load(model, 1, ipip_template(1, 1500, 4))
+    packets = fragments(model, 1, 1460, 1460)
+    # D = 1460 + 40 = 1500 and F = 1480
+    assert [outer_fields(p) for p in packets] == [(1500, 1, 0), (40, 0, 185)]
+
+
+# MSS 64 and 16,256
+def test_mss_64():
+    model = TsoModel(9)
+    load(model, 0, plain_template(0, flags=0x99))
+    result = model.job(Descriptor(0x200, 0, 200, 0xFFFFFFC0, 0xFFFF, 64))
+    packets = result.packets
+    assert [len(p.data) for p in packets] == [118, 118, 118, 62]
+    assert [word16(p.data, 16) for p in packets] == [104, 104, 104, 48]
+    assert [word16(p.data, 18) for p in packets] == [0xFFFF, 0, 1, 2]
+    assert [struct.unpack_from(">I", p.data, 38)[0] for p in packets] == [0xFFFFFFC0, 0, 0x40, 0x80]
+    # FIN and PSH stay on the last segment only, CWR on the first only
+    assert [p.data[47] for p in packets] == [0x90, 0x10, 0x10, 0x19]
+
+
+def test_mss_16256():
+    model = TsoModel(10)
+    load(model, 0, plain_template(0))
+    result = model.job(Descriptor(0x200, 0, 40000, 1000, 7, 16256))
+    assert [len(p.data) - 54 for p in result.packets] == [16256, 16256, 7488]
+    assert [struct.unpack_from(">I", p.data, 38)[0] for p in result.packets] == [1000, 17256, 33512]
+    assert [r.length for r in result.reads] == [4096] * 9 + [3136]
+
+
+# Reads and errors
+def test_reads_of_the_longest_job():
+    model = TsoModel(11)
+    load(model, 0, plain_template(0))
+    model.write(0x10, 0xABCDE)
+    result = model.job(Descriptor(0x123456789, 0, 65535, 0, 0, 1448))
+    assert len(result.reads) == 16
+    assert result.reads[0].addr == 0xABCDE << 44 | 0x123456789
+    assert result.reads[15].addr == result.reads[0].addr + 15 * 4096
+    assert result.reads[15].length == 4095
+
+
+@pytest.mark.parametrize("length, mss, failed, marked", [
+    (4136, 4100, 1, [True, True]),
+    (8000, 4090, 1, [False, True]),
+    (12000, 1448, 0, [True, True, True, False, False, False, False, False, False]),
+])
+def test_errors_mark_segments(length, mss, failed, marked):
+    model = TsoModel(12)
+    load(model, 0, plain_template(0))
+    result = model.job(Descriptor(0, 0, length, 0, 0, mss), {failed})
+    assert [p.tuser for p in result.packets] == marked
+    assert result.done_error
+
+
+def test_outer_identification_wraps_per_segment():
+    model = TsoModel(13)
+    load(model, 1, vxlan_template(1, 1500, 9))
+    model.write(REG_IDENT + 36, 0xFFFF)
+    result = model.job(Descriptor(0, 1, 3 * 1448, 0, 0, 1448))
+    assert [p.ident for p in result.packets] == [0xFFFF, 0xFFFF, 0, 0, 1, 1]
+    assert model.counters[9] == 2
