@@ -1,0 +1,187 @@
+// Descriptor queue
+module tso_desc_queue (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         port_hold,
+  input  logic         scan_en,
+  input  logic         cfg_enable,
+
+  input  logic         dma_desc_valid,
+  input  logic [127:0] dma_desc_data,
+  output logic         dma_desc_ready,
+
+  // read requester
+  output logic         rq_valid,
+  output logic [43:0]  rq_addr,
+  output logic [15:0]  rq_length,
+  input  logic         rq_next,
+
+  // input loop of the cutter, with the job in flight and the one behind it
+  output logic         in_valid,
+  output logic [15:0]  in_length,
+  output logic [13:0]  in_mss,
+  output logic         in_next_valid,
+  output logic [15:0]  in_next_length,
+  output logic [13:0]  in_next_mss,
+  input  logic         in_next,
+
+  // header builder, with the job being planned and the one behind it
+  output logic         job_valid,
+  output logic [3:0]   job_template,
+  output logic [15:0]  job_length,
+  output logic [31:0]  job_seq,
+  output logic [15:0]  job_ip_id,
+  output logic [13:0]  job_mss,
+  output logic         job_next_valid,
+  output logic [3:0]   job_next_template,
+  input  logic         job_next,
+
+  output logic [2:0]   count
+);
+
+  localparam int ENTRIES = 4;
+
+  logic [125:0] entry [ENTRIES];
+  logic [2:0]   head;
+  logic [2:0]   tail;
+  logic         taken;
+  logic [2:0]   write_ptr;
+  logic [2:0]   rq_ptr;
+  logic [2:0]   in_ptr;
+  logic [2:0]   job_ptr;
+  logic         release_head;
+  logic [2:0]   head_next;
+  logic [2:0]   tail_next;
+  logic [2:0]   held_next;
+  logic [ENTRIES-1:0] entry_load;
+  logic [ENTRIES-1:0] entry_clk;
+
+  // Fill the entry behind the one taken last cycle
+  // The port data goes straight into the entry flops. The entry loads in every
+  // cycle that ready is high, and becomes part of the queue only when the
+  // registered valid says a descriptor was taken.
+  assign write_ptr = tail + {2'b00, taken};
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    assign entry_load[i] = dma_desc_ready & (write_ptr[1:0] == i[1:0]);
+
+    tso_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_load[i]),
+      .test_enable (scan_en),
+      .gclk        (entry_clk[i])
+    );
+
+    logic [125:0] data;
+
+    always_ff @(posedge entry_clk[i])
+      data <= dma_desc_data[125:0];
+
+    assign entry[i] = data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || port_hold)
+      taken <= 1'b0;
+    else
+      taken <= dma_desc_valid & dma_desc_ready;
+  end
+
+  // Release the oldest entry once every reader has passed it
+  assign release_head = (head != tail) && (rq_ptr != head) && (in_ptr != head) && (job_ptr != head);
+  assign head_next = head + {2'b00, release_head};
+  assign tail_next = tail + {2'b00, taken};
+
+  // Offer ready only when one more descriptor fits behind any that may be in flight
+  // The descriptor of this cycle is not known yet, so it is counted as taken
+  // whenever ready is high.
+  assign held_next = tail_next - head_next + {2'b00, dma_desc_ready};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head <= '0;
+      tail <= '0;
+    end else begin
+      head <= head_next;
+      tail <= tail_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || port_hold)
+      dma_desc_ready <= 1'b0;
+    else
+      dma_desc_ready <= cfg_enable && (held_next < 3'd4);
+  end
+
+  // Advance each reader
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rq_ptr  <= '0;
+      in_ptr  <= '0;
+      job_ptr <= '0;
+    end else begin
+      if (rq_next)
+        rq_ptr <= rq_ptr + 3'd1;
+      if (in_next)
+        in_ptr <= in_ptr + 3'd1;
+      if (job_next)
+        job_ptr <= job_ptr + 3'd1;
+    end
+  end
+
+  // Read ports
+  // An entry holds addr (43:0), template (47:44), length (63:48), seq (95:64),
+  // ip_id (111:96) and mss (125:112).
+  logic [125:0] rq_entry;
+  logic [125:0] in_entry;
+  logic [125:0] in_next_entry;
+  logic [2:0]   in_ptr_next;
+  logic [2:0]   job_ptr_next;
+
+  assign in_ptr_next  = in_ptr + 3'd1;
+  assign job_ptr_next = job_ptr + 3'd1;
+
+  assign rq_entry       = entry[rq_ptr[1:0]];
+  assign in_entry       = entry[in_ptr[1:0]];
+  assign in_next_entry  = entry[in_ptr_next[1:0]];
+
+  assign rq_valid  = rq_ptr != tail;
+  assign rq_addr   = rq_entry[43:0];
+  assign rq_length = rq_entry[63:48];
+
+  assign in_valid       = in_ptr != tail;
+  assign in_length      = in_entry[63:48];
+  assign in_mss         = in_entry[125:112];
+  assign in_next_valid  = in_valid && (in_ptr_next != tail);
+  assign in_next_length = in_next_entry[63:48];
+  assign in_next_mss    = in_next_entry[125:112];
+
+  // Register the builder's ports from the pointer they will have next cycle
+  // An entry written this cycle becomes visible one cycle later, as its
+  // valid does.
+  logic [2:0]   job_ptr_after;
+  logic [2:0]   job_ptr_second;
+  logic [125:0] job_entry_q;
+  logic [3:0]   job_next_template_q;
+
+  assign job_ptr_after  = job_ptr + {2'b00, job_next};
+  assign job_ptr_second = job_ptr_after + 3'd1;
+
+  always_ff @(posedge clk) begin
+    job_entry_q         <= entry[job_ptr_after[1:0]];
+    job_next_template_q <= entry[job_ptr_second[1:0]][47:44];
+  end
+
+  assign job_valid         = job_ptr != tail;
+  assign job_template      = job_entry_q[47:44];
+  assign job_length        = job_entry_q[63:48];
+  assign job_seq           = job_entry_q[95:64];
+  assign job_ip_id         = job_entry_q[111:96];
+  assign job_mss           = job_entry_q[125:112];
+  assign job_next_valid    = job_valid && (job_ptr_next != tail);
+  assign job_next_template = job_next_template_q;
+
+  assign count = tail - head;
+
+endmodule

@@ -1,0 +1,1167 @@
+// Header builder
+module tso_header_builder #(
+  parameter int HDR_CONTEXTS = 2,
+  parameter int REC_BITS     = 31
+) (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+
+  // descriptor queue, with the job being planned and the one behind it
+  input  logic         job_valid,
+  input  logic [3:0]   job_template,
+  input  logic [15:0]  job_length,
+  input  logic [31:0]  job_seq,
+  input  logic [15:0]  job_ip_id,
+  input  logic [13:0]  job_mss,
+  input  logic         job_next_valid,
+  input  logic [3:0]   job_next_template,
+  output logic         job_next,
+
+  // job parameters for the packet planner
+  output logic         plan_valid,
+  output logic [15:0]  plan_length,
+  output logic [13:0]  plan_mss,
+  output logic [5:0]   plan_hdr_len,
+  output logic [5:0]   plan_outer_ip,
+  output logic [5:0]   plan_outer_l4,
+  output logic [13:0]  plan_mtu,
+  output logic [1:0]   plan_kind,
+
+  // packet records from the planner
+  input  logic         pkt_valid,
+  output logic         pkt_ready,
+  input  logic         pkt_job_last,
+  input  logic         pkt_seg_first,
+  input  logic         pkt_seg_last,
+  input  logic         pkt_seg_job_first,
+  input  logic         pkt_seg_job_last,
+  input  logic         pkt_frag0,
+  input  logic         pkt_mf,
+  input  logic [12:0]  pkt_frag_off,
+  input  logic [13:0]  pkt_seg_len,
+  input  logic [13:0]  pkt_outer_payload,
+  input  logic [6:0]   pkt_hdr_bytes,
+  input  logic [13:0]  pkt_payload,
+
+  // contexts for the beat loop
+  output logic [HDR_CONTEXTS-1:0]          ctx_ok,
+  output logic [HDR_CONTEXTS*REC_BITS-1:0] ctx_rec,
+  input  logic         pkt_start,
+  input  logic         seg_start,
+  input  logic [1:0]   seg_start_ctx,
+  input  logic [31:0]  seg_sum,
+  input  logic         seg_odd,
+  input  logic         release_valid,
+  input  logic [1:0]   release_ctx,
+  input  logic         release_next,
+  input  logic [1:0]   release_next_ctx,
+
+  // header bytes for the merge
+  input  logic [1:0]   merge_ctx,
+  input  logic         merge_hoff,
+  output logic [511:0] merge_hdr,
+  output logic [15:0]  merge_csum,
+
+  // template SRAM
+  output logic         tmpl_ce,
+  output logic         tmpl_we,
+  output logic [5:0]   tmpl_addr,
+  output logic [255:0] tmpl_wdata,
+  input  logic [255:0] tmpl_rdata,
+
+  // identification counter SRAM
+  output logic         ident_ce,
+  output logic         ident_we,
+  output logic [7:0]   ident_addr,
+  output logic [63:0]  ident_wdata,
+  input  logic [63:0]  ident_rdata,
+
+  // register windows
+  input  logic         win_req,
+  input  logic         win_template,
+  input  logic         win_write,
+  input  logic [9:0]   win_index,
+  input  logic [31:0]  win_wdata,
+  output logic         win_ack,
+  output logic [31:0]  win_rdata,
+
+  output logic         busy
+);
+
+  localparam int N = HDR_CONTEXTS;
+
+  // Template fields, in the slot's last eight bytes
+  typedef struct packed {
+    logic [9:0]  flow;
+    logic [1:0]  kind;
+    logic [13:0] mtu;
+    logic [5:0]  tcp;
+    logic [5:0]  inner_ip;
+    logic [5:0]  outer_l4;
+    logic [5:0]  outer_ip;
+    logic [5:0]  hdr_len;
+  } fields_t;
+
+  // Template sums and words that do not change from packet to packet
+  typedef struct packed {
+    logic [15:0] ip_base;
+    logic [15:0] tcp_base;
+    logic [15:0] outer_base;
+    logic [15:0] tcp_flags;
+    logic [1:0]  outer_flags;
+  } sums_t;
+
+  function automatic fields_t unpack_fields(input logic [63:0] word);
+    fields_t f;
+    f.hdr_len  = word[5:0];
+    f.outer_ip = word[11:6];
+    f.outer_l4 = word[17:12];
+    f.inner_ip = word[23:18];
+    f.tcp      = word[29:24];
+    f.mtu      = word[43:30];
+    f.kind     = word[45:44];
+    f.flow     = word[55:46];
+    return f;
+  endfunction
+
+  function automatic logic [15:0] fold16(input logic [23:0] value);
+    logic [16:0] step;
+    step = {1'b0, value[15:0]} + {9'd0, value[23:16]};
+    return step[15:0] + {15'd0, step[16]};
+  endfunction
+
+  // Register windows and SRAM arbitration
+
+  logic        win_served;
+  logic        win_start;
+  logic        win_busy;
+  logic        win_is_template;
+  logic        win_is_write;
+  logic [9:0]  win_at;
+  logic [31:0] win_data;
+  logic        ident_seg_read;
+  logic        ident_seg_hold;
+  logic        ident_seg_write;
+  logic        template_dirty_set;
+
+  // Serve one window access at a time, and hold off the next until win_req falls
+  // An access reads in its first cycle and, for a write, writes the merged word
+  // back in its second, so a template fetch waits no more than two cycles. A
+  // counter access never starts between a segment's read and write-back.
+  assign win_start = win_req & ~win_served & ~win_busy & ~(~win_template & (ident_seg_hold | ident_seg_write));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      win_served <= 1'b0;
+      win_busy   <= 1'b0;
+      win_ack    <= 1'b0;
+    end else begin
+      win_busy <= win_start;
+      win_ack  <= win_busy;
+      if (!win_req)
+        win_served <= 1'b0;
+      else if (win_start)
+        win_served <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (win_start) begin
+      win_is_template <= win_template;
+      win_is_write    <= win_write;
+      win_at          <= win_index;
+      win_data        <= win_wdata;
+    end
+  end
+
+  // Read data of the window, from the SRAM output in the cycle after the read
+  always_ff @(posedge clk) begin
+    if (win_busy) begin
+      if (win_is_template)
+        win_rdata <= tmpl_rdata[32*win_at[2:0] +: 32];
+      else
+        win_rdata <= {16'd0, ident_rdata[16*win_at[1:0] +: 16]};
+    end
+  end
+
+  logic win_tmpl_read;
+  logic win_tmpl_write;
+  logic win_ident_read;
+  logic win_ident_write;
+
+  assign win_tmpl_read   = win_start & win_template;
+  assign win_tmpl_write  = win_busy & win_is_template & win_is_write;
+  assign win_ident_read  = win_start & ~win_template;
+  assign win_ident_write = win_busy & ~win_is_template & win_is_write;
+  assign template_dirty_set = win_tmpl_write;
+
+  // Template fetch and the template's own sums
+
+  logic         fetch_active;
+  logic [1:0]   fetch_step;
+  logic [3:0]   fetch_template;
+  logic         fetch_read;
+  logic [1:0]   fetch_word;
+  logic         fetch_start;
+  logic [3:0]   fetch_start_template;
+  logic         fetch_pending;
+
+  logic [3:0]   fetch_slot;
+
+  // Read word 3 first, because it carries the fields that the sums need
+  // The first read goes out in the cycle the fetch starts.
+  assign fetch_word = fetch_step + 2'd3;
+  assign fetch_read = (fetch_active | fetch_start) & ~win_tmpl_read & ~win_tmpl_write;
+  assign fetch_slot = fetch_start ? fetch_start_template : fetch_template;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetch_active <= 1'b0;
+      fetch_step   <= '0;
+    end else if (fetch_read) begin
+      fetch_step   <= fetch_step + 2'd1;
+      fetch_active <= fetch_step != 2'd3;
+    end else if (fetch_start) begin
+      fetch_active <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_start)
+      fetch_template <= fetch_start_template;
+  end
+
+  // Template SRAM pins
+  logic [255:0] window_merged;
+
+  always_comb begin
+    window_merged = tmpl_rdata;
+    window_merged[32*win_at[2:0] +: 32] = win_data;
+  end
+
+  assign tmpl_ce    = win_tmpl_read | win_tmpl_write | fetch_read;
+  assign tmpl_we    = win_tmpl_write;
+  assign tmpl_addr  = win_tmpl_read ? win_index[8:3] : (win_tmpl_write ? win_at[8:3] : {fetch_slot, fetch_word});
+  assign tmpl_wdata = window_merged;
+
+  // Register the read data on the cycle after each fetch read
+  logic         read_valid;
+  logic [1:0]   read_word;
+  logic         data_valid;
+  logic [1:0]   data_word;
+  logic [255:0] fetch_data;
+  logic         fetch_clk;
+  logic         data_first;
+  logic         data_last;
+  logic         part_valid;
+  logic         part_last;
+  logic         word_last;
+  logic         word_valid;
+  logic         fetch_sums_done;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_valid      <= 1'b0;
+      data_valid      <= 1'b0;
+      fetch_sums_done <= 1'b0;
+    end else begin
+      read_valid      <= fetch_read;
+      data_valid      <= read_valid;
+      fetch_sums_done <= word_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_word <= fetch_word;
+    if (read_valid)
+      data_word <= read_word;
+  end
+
+  tso_clock_gate u_fetch_gate (
+    .clk         (clk),
+    .enable      (read_valid),
+    .test_enable (scan_en),
+    .gclk        (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk)
+    fetch_data <= tmpl_rdata;
+
+  assign data_first = data_valid & (data_word == 2'd3);
+  assign data_last  = data_valid & (data_word == 2'd2);
+
+  // A new fetch may start as the previous one's last word arrives, because its
+  // own first quads then land after the previous sums have been delivered.
+  logic fetch_reads_busy;
+
+  assign fetch_reads_busy = fetch_active | read_valid | (data_valid & ~data_last);
+  assign fetch_pending    = fetch_reads_busy | data_valid | part_valid | word_valid | fetch_sums_done;
+
+  // Copy the fetched words into staging
+  // Two staging copies are used in turn. Each keeps its template until the
+  // last packet of its jobs has crossed to a context, so that the next
+  // template can be fetched meanwhile.
+  logic [255:0] staging [2][4];
+  logic         fetch_buf;
+  logic         write_buf;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      fetch_buf <= 1'b0;
+    else if (fetch_start)
+      fetch_buf <= ~fetch_buf;
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_start)
+      write_buf <= fetch_buf;
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_staging
+    for (genvar k = 0; k < 4; k++) begin : g_word
+      // Bytes 120 to 127 of the slot hold the fields, not header
+      localparam int BITS = (k == 3) ? 192 : 256;
+      logic            staging_clk;
+      logic [BITS-1:0] word;
+
+      tso_clock_gate u_stage_gate (
+        .clk         (clk),
+        .enable      (data_valid && write_buf == b[0] && data_word == k[1:0]),
+        .test_enable (scan_en),
+        .gclk        (staging_clk)
+      );
+
+      always_ff @(posedge staging_clk)
+        word <= fetch_data[BITS-1:0];
+
+      assign staging[b][k] = 256'(word);
+    end
+  end
+
+  // Sum the template words that every packet shares
+  // Word 3 comes first and brings the fields with it. Each class is summed in
+  // quads of four words, registered, then in the next two cycles the quads of
+  // a word are added and the words accumulated.
+  fields_t     fetch_fields;
+  fields_t     sum_fields;
+  logic [17:0] quad_ip [4];
+  logic [17:0] quad_tcp [4];
+  logic [17:0] quad_outer [4];
+  logic [17:0] part_ip [4];
+  logic [17:0] part_tcp [4];
+  logic [17:0] part_outer [4];
+  logic        part_first;
+  logic [21:0] acc_ip;
+  logic [21:0] acc_tcp;
+  logic [21:0] acc_outer;
+  logic [15:0] found_tcp_flags;
+  logic [1:0]  found_outer_flags;
+  logic [15:0] chunk_tcp_flags;
+  logic [1:0]  chunk_outer_flags;
+  logic        chunk_has_tcp_flags;
+  logic        chunk_has_outer_flags;
+
+  assign sum_fields = data_first ? unpack_fields(fetch_data[255:192]) : fetch_fields;
+
+  always_comb begin
+    chunk_tcp_flags = '0;
+    chunk_outer_flags = '0;
+    chunk_has_tcp_flags = 1'b0;
+    chunk_has_outer_flags = 1'b0;
+    for (int n = 0; n < 4; n++) begin
+      quad_ip[n] = '0;
+      quad_tcp[n] = '0;
+      quad_outer[n] = '0;
+    end
+    for (int q = 0; q < 16; q++) begin
+      logic [5:0]  w;
+      logic [15:0] value;
+      logic [5:0]  d_ip;
+      logic [5:0]  d_tcp;
+      logic [5:0]  d_outer;
+      logic        in_ip;
+      logic        in_tcp;
+      logic        in_pseudo;
+      logic        in_outer;
+      w = {data_word, 4'(q)};
+      value = {fetch_data[16*q +: 8], fetch_data[16*q+8 +: 8]};
+      d_ip = w - sum_fields.inner_ip;
+      d_tcp = w - sum_fields.tcp;
+      d_outer = w - sum_fields.outer_ip;
+      in_ip = (w >= sum_fields.inner_ip) && (w < sum_fields.tcp) && (d_ip != 6'd1) && (d_ip != 6'd2)
+              && (d_ip != 6'd5) && (w < 6'd60);
+      in_pseudo = (w >= sum_fields.inner_ip) && (d_ip >= 6'd6) && (d_ip <= 6'd9) && (w < 6'd60);
+      in_tcp = (w >= sum_fields.tcp) && (w < sum_fields.hdr_len) && (d_tcp != 6'd2) && (d_tcp != 6'd3)
+               && (d_tcp != 6'd6) && (d_tcp != 6'd8) && (w < 6'd60);
+      in_outer = (w >= sum_fields.outer_ip) && (w < sum_fields.outer_l4) && (d_outer != 6'd1)
+                 && (d_outer != 6'd2) && (d_outer != 6'd3) && (d_outer != 6'd5) && (w < 6'd60);
+      quad_ip[q / 4]    = quad_ip[q / 4] + (in_ip ? {2'd0, value} : 18'd0);
+      quad_tcp[q / 4]   = quad_tcp[q / 4] + ((in_tcp || in_pseudo) ? {2'd0, value} : 18'd0);
+      quad_outer[q / 4] = quad_outer[q / 4] + (in_outer ? {2'd0, value} : 18'd0);
+      if (w == sum_fields.tcp + 6'd6) begin
+        chunk_tcp_flags = value;
+        chunk_has_tcp_flags = 1'b1;
+      end
+      if (w == sum_fields.outer_ip + 6'd3) begin
+        chunk_outer_flags = value[15:14];
+        chunk_has_outer_flags = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (data_first)
+      fetch_fields <= sum_fields;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      part_valid <= 1'b0;
+      part_first <= 1'b0;
+      part_last  <= 1'b0;
+    end else begin
+      part_valid <= data_valid;
+      part_first <= data_first;
+      part_last  <= data_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (data_valid) begin
+      for (int n = 0; n < 4; n++) begin
+        part_ip[n]    <= quad_ip[n];
+        part_tcp[n]   <= quad_tcp[n];
+        part_outer[n] <= quad_outer[n];
+      end
+      if (chunk_has_tcp_flags)
+        found_tcp_flags <= chunk_tcp_flags;
+      if (chunk_has_outer_flags)
+        found_outer_flags <= chunk_outer_flags;
+    end
+  end
+
+  // Add the quads of each word, then the words into the template's sums
+  // Protocol 6 of the pseudo-header starts the TCP sum.
+  logic [19:0] word_ip;
+  logic [19:0] word_tcp;
+  logic [19:0] word_outer;
+  logic        word_first;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      word_valid <= 1'b0;
+      word_first <= 1'b0;
+      word_last  <= 1'b0;
+    end else begin
+      word_valid <= part_valid;
+      word_first <= part_first;
+      word_last  <= part_last;
+    end
+  end
+
+  // Keep the fetch's extracted words, which an overlapping fetch may soon replace
+  logic [15:0] final_tcp_flags;
+  logic [1:0]  final_outer_flags;
+
+  always_ff @(posedge clk) begin
+    if (part_last) begin
+      final_tcp_flags   <= found_tcp_flags;
+      final_outer_flags <= found_outer_flags;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (part_valid) begin
+      word_ip    <= 20'(part_ip[0]) + 20'(part_ip[1]) + 20'(part_ip[2]) + 20'(part_ip[3]);
+      word_tcp   <= 20'(part_tcp[0]) + 20'(part_tcp[1]) + 20'(part_tcp[2]) + 20'(part_tcp[3]);
+      word_outer <= 20'(part_outer[0]) + 20'(part_outer[1]) + 20'(part_outer[2]) + 20'(part_outer[3]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (word_valid) begin
+      acc_ip    <= (word_first ? 22'd0 : acc_ip) + 22'(word_ip);
+      acc_tcp   <= (word_first ? 22'd6 : acc_tcp) + 22'(word_tcp);
+      acc_outer <= (word_first ? 22'd0 : acc_outer) + 22'(word_outer);
+    end
+  end
+
+  sums_t fetched_sums;
+
+  assign fetched_sums.ip_base     = fold16({2'd0, acc_ip});
+  assign fetched_sums.tcp_base    = fold16({2'd0, acc_tcp});
+  assign fetched_sums.outer_base  = fold16({2'd0, acc_outer});
+  assign fetched_sums.tcp_flags   = final_tcp_flags;
+  assign fetched_sums.outer_flags = final_outer_flags;
+
+  // Parameters of the planned job and of the next one
+
+  localparam logic [1:0] NEXT_EMPTY = 2'd0;
+  localparam logic [1:0] NEXT_WAIT  = 2'd1;
+  localparam logic [1:0] NEXT_READY = 2'd2;
+
+  logic [1:0] next_state;
+  fields_t    next_fields;
+  sums_t      next_sums;
+  logic       next_sums_valid;
+  logic       next_buf;
+  logic [1:0] next_job_id;
+
+  logic       cur_valid;
+  fields_t    cur_fields;
+  sums_t      cur_sums;
+  logic       cur_sums_valid;
+  logic       cur_buf;
+
+  logic       last_valid;
+  logic [3:0] last_template;
+  logic       dirty;
+  logic [1:0] prep_job_id;
+
+  logic [1:0] staging_full;
+  logic [1:0] staging_busy;
+  logic [1:0] staging_job [2];
+  logic       staging_free;
+  logic       xfer_go;
+
+  logic       job_done;
+  logic       cur_free;
+  logic       cur_load;
+  logic       prep_go;
+  logic       prep_same;
+  logic [3:0] prep_template;
+  logic       prep_target_valid;
+
+  // The planner's last record of the job leaves for the value stage
+  assign job_done = pkt_valid & pkt_ready & pkt_job_last;
+  assign job_next = job_done;
+
+  assign cur_free = ~cur_valid | job_done;
+  assign cur_load = cur_free & (next_state == NEXT_READY);
+
+  // Prepare the job behind the current one
+  // A job whose template is the one used last, with no template write since,
+  // reuses the parameters and the staging copy of the job before it.
+  assign prep_target_valid = cur_valid ? job_next_valid : job_valid;
+  assign prep_template     = cur_valid ? job_next_template : job_template;
+  assign prep_same = last_valid & ~dirty & ~template_dirty_set & (prep_template == last_template);
+  assign prep_go = (next_state == NEXT_EMPTY) & prep_target_valid
+                   & (prep_same ? ~fetch_pending : (~fetch_reads_busy & staging_free));
+  assign fetch_start = prep_go & ~prep_same;
+  assign fetch_start_template = prep_template;
+
+  logic       sums_to_next;
+  logic       sums_to_cur;
+  logic [1:0] fetch_job;
+  logic [1:0] sums_job;
+
+  always_ff @(posedge clk) begin
+    if (fetch_start)
+      fetch_job <= prep_job_id;
+    if (data_last)
+      sums_job <= fetch_job;
+  end
+
+  // Deliver the sums to whichever set holds the fetched job by then
+  assign sums_to_next = fetch_sums_done & (next_state != NEXT_EMPTY) & (next_job_id == sums_job);
+  assign sums_to_cur  = fetch_sums_done & ~sums_to_next;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      next_state      <= NEXT_EMPTY;
+      next_sums_valid <= 1'b0;
+      cur_valid       <= 1'b0;
+      cur_sums_valid  <= 1'b0;
+      last_valid      <= 1'b0;
+      dirty           <= 1'b0;
+      prep_job_id     <= '0;
+    end else begin
+      if (template_dirty_set)
+        dirty <= 1'b1;
+
+      if (prep_go) begin
+        prep_job_id <= prep_job_id + 2'd1;
+        last_valid  <= 1'b1;
+        if (prep_same) begin
+          next_state      <= NEXT_READY;
+          next_sums_valid <= cur_sums_valid;
+        end else begin
+          next_state      <= NEXT_WAIT;
+          next_sums_valid <= 1'b0;
+          dirty           <= template_dirty_set;
+        end
+      end
+
+      if (data_first && next_state == NEXT_WAIT)
+        next_state <= NEXT_READY;
+
+      if (sums_to_next)
+        next_sums_valid <= 1'b1;
+
+      if (cur_load) begin
+        cur_valid      <= 1'b1;
+        cur_sums_valid <= next_sums_valid | sums_to_next;
+        next_state     <= NEXT_EMPTY;
+      end else begin
+        if (job_done)
+          cur_valid <= 1'b0;
+        if (sums_to_cur)
+          cur_sums_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (prep_go) begin
+      last_template <= prep_template;
+      next_buf      <= prep_same ? ~fetch_buf : fetch_buf;
+      next_job_id   <= prep_job_id;
+      if (prep_same) begin
+        next_fields <= cur_fields;
+        next_sums   <= cur_sums;
+      end
+    end
+    if (data_first && next_state == NEXT_WAIT)
+      next_fields <= sum_fields;
+    if (sums_to_next)
+      next_sums <= fetched_sums;
+    if (cur_load) begin
+      cur_fields <= next_fields;
+      cur_sums   <= sums_to_next ? fetched_sums : next_sums;
+      cur_buf    <= next_buf;
+    end else if (sums_to_cur) begin
+      cur_sums <= fetched_sums;
+    end
+  end
+
+  assign plan_valid    = cur_valid & job_valid;
+  assign plan_length   = job_length;
+  assign plan_mss      = job_mss;
+  assign plan_hdr_len  = cur_fields.hdr_len;
+  assign plan_outer_ip = cur_fields.outer_ip;
+  assign plan_outer_l4 = cur_fields.outer_l4;
+  assign plan_mtu      = cur_fields.mtu;
+  assign plan_kind     = cur_fields.kind;
+
+  // Outer identification counter, read and written back per tunnel segment
+  // The read word is registered before the incremented counter goes back, so
+  // no path runs from the SRAM output to its input. A counter access from the
+  // register window never starts inside the three cycles.
+
+  logic        ident_need;
+  logic        ident_done;
+  logic [15:0] ident_value;
+  logic [15:0] seg_outer_id;
+  logic [1:0]  ident_lane;
+  logic [63:0] ident_word;
+  logic [63:0] ident_merged;
+  logic [7:0]  ident_addr_hold;
+
+  assign ident_need = pkt_valid & pkt_seg_first & (cur_fields.kind == 2'd1 || cur_fields.kind == 2'd2);
+  assign ident_seg_read = ident_need & ~ident_done & ~ident_seg_hold & ~ident_seg_write & ~win_ident_read
+                          & ~(win_busy & ~win_is_template);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ident_seg_hold  <= 1'b0;
+      ident_seg_write <= 1'b0;
+      ident_done      <= 1'b0;
+    end else begin
+      ident_seg_hold  <= ident_seg_read;
+      ident_seg_write <= ident_seg_hold;
+      if (pkt_ready)
+        ident_done <= 1'b0;
+      else if (ident_seg_write)
+        ident_done <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ident_seg_read) begin
+      ident_lane      <= cur_fields.flow[1:0];
+      ident_addr_hold <= cur_fields.flow[9:2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ident_seg_hold) begin
+      ident_word  <= ident_rdata;
+      ident_value <= ident_rdata[16*ident_lane +: 16];
+    end
+  end
+
+  always_comb begin
+    if (ident_seg_write) begin
+      ident_merged = ident_word;
+      ident_merged[16*ident_lane +: 16] = ident_value + 16'd1;
+    end else begin
+      ident_merged = ident_rdata;
+      ident_merged[16*win_at[1:0] +: 16] = win_data[15:0];
+    end
+  end
+
+  assign ident_ce    = win_ident_read | win_ident_write | ident_seg_read | ident_seg_write;
+  assign ident_we    = win_ident_write | ident_seg_write;
+  assign ident_addr  = ident_seg_read ? cur_fields.flow[9:2]
+                     : (win_ident_read ? win_index[9:2] : (ident_seg_write ? ident_addr_hold : win_at[9:2]));
+  assign ident_wdata = ident_merged;
+
+  // Field values of the packet
+
+  logic        v_valid;
+  logic        s_free;
+  logic        v_free;
+  logic        v_load;
+
+  logic [15:0] v_inner_len;
+  logic [15:0] v_inner_id;
+  logic [31:0] v_seq;
+  logic [15:0] v_tcp_flags;
+  logic [15:0] v_tcp_len;
+  logic [15:0] v_outer_len;
+  logic [15:0] v_outer_id;
+  logic [15:0] v_flag_off;
+  logic [15:0] v_udp_len;
+  logic [15:0] v_ip_base;
+  logic [15:0] v_tcp_base;
+  logic [15:0] v_outer_base;
+  fields_t     v_fields;
+  logic        v_buf;
+  logic        v_job_last;
+  logic [REC_BITS-1:0] v_rec;
+
+  logic [31:0] seg_seq;
+  logic [15:0] seg_id;
+  logic [31:0] seq_now;
+  logic [15:0] id_now;
+  logic [15:0] outer_id_now;
+  logic [7:0]  flags_now;
+  logic        ident_ok;
+
+  assign ident_ok = ~ident_need | ident_done;
+  assign v_load = pkt_valid & cur_valid & cur_sums_valid & ident_ok & v_free;
+  assign pkt_ready = v_load;
+
+  assign seq_now = !pkt_seg_first ? seg_seq : (pkt_seg_job_first ? job_seq : seg_seq + {18'd0, job_mss});
+  assign id_now  = !pkt_seg_first ? seg_id : (pkt_seg_job_first ? job_ip_id : seg_id + 16'd1);
+  assign outer_id_now = pkt_seg_first ? ident_value : seg_outer_id;
+
+  // Clear FIN and PSH but on the job's last segment, and CWR but on its first
+  assign flags_now = cur_sums.tcp_flags[7:0] & ~(pkt_seg_job_last ? 8'h00 : 8'h09)
+                     & ~(pkt_seg_job_first ? 8'h00 : 8'h80);
+
+  always_ff @(posedge clk) begin
+    if (v_load && pkt_seg_first) begin
+      seg_seq      <= seq_now;
+      seg_id       <= id_now;
+      seg_outer_id <= outer_id_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      v_valid <= 1'b0;
+    else if (v_load)
+      v_valid <= 1'b1;
+    else if (s_free)
+      v_valid <= 1'b0;
+  end
+
+  assign v_free = ~v_valid | s_free;
+
+  always_ff @(posedge clk) begin
+    if (v_load) begin
+      v_inner_len <= {9'd0, cur_fields.hdr_len, 1'b0} - {9'd0, cur_fields.inner_ip, 1'b0} + {2'd0, pkt_seg_len};
+      v_inner_id  <= id_now;
+      v_seq       <= seq_now;
+      v_tcp_flags <= {cur_sums.tcp_flags[15:8], flags_now};
+      v_tcp_len   <= {9'd0, cur_fields.hdr_len, 1'b0} - {9'd0, cur_fields.tcp, 1'b0} + {2'd0, pkt_seg_len};
+      v_outer_len <= {9'd0, cur_fields.outer_l4, 1'b0} - {9'd0, cur_fields.outer_ip, 1'b0}
+                     + {2'd0, pkt_outer_payload};
+      v_outer_id  <= outer_id_now;
+      v_flag_off  <= {cur_sums.outer_flags, pkt_mf, pkt_frag_off};
+      v_udp_len   <= {9'd0, cur_fields.hdr_len, 1'b0} - {9'd0, cur_fields.outer_l4, 1'b0} + {2'd0, pkt_seg_len};
+      v_ip_base    <= cur_sums.ip_base;
+      v_tcp_base   <= cur_sums.tcp_base;
+      v_outer_base <= cur_sums.outer_base;
+      v_fields    <= cur_fields;
+      v_buf       <= cur_buf;
+      v_job_last  <= pkt_job_last;
+      v_rec       <= {pkt_frag0, {cur_fields.tcp, 1'b0} + 7'd16, pkt_seg_last, pkt_seg_first, pkt_payload,
+                      pkt_hdr_bytes};
+    end
+  end
+
+  // Header checksums
+
+  logic        s_valid;
+  logic        build;
+  logic [15:0] s_inner_len;
+  logic [15:0] s_inner_id;
+  logic [15:0] s_inner_csum;
+  logic [31:0] s_seq;
+  logic [15:0] s_tcp_flags;
+  logic [15:0] s_tcp_pre;
+  logic [15:0] s_outer_len;
+  logic [15:0] s_outer_id;
+  logic [15:0] s_flag_off;
+  logic [15:0] s_outer_csum;
+  logic [15:0] s_udp_len;
+  fields_t     s_fields;
+  logic        s_buf;
+  logic        s_job_last;
+  logic [REC_BITS-1:0] s_rec;
+
+  assign s_free = ~s_valid | build;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      s_valid <= 1'b0;
+    else if (v_valid && s_free)
+      s_valid <= 1'b1;
+    else if (build)
+      s_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (v_valid && s_free) begin
+      s_inner_len  <= v_inner_len;
+      s_inner_id   <= v_inner_id;
+      s_inner_csum <= ~fold16({8'd0, v_ip_base} + {8'd0, v_inner_len} + {8'd0, v_inner_id});
+      s_seq        <= v_seq;
+      s_tcp_flags  <= v_tcp_flags;
+      s_tcp_pre    <= fold16({8'd0, v_tcp_base} + {8'd0, v_seq[31:16]} + {8'd0, v_seq[15:0]}
+                             + {8'd0, v_tcp_flags} + {8'd0, v_tcp_len});
+      s_outer_len  <= v_outer_len;
+      s_outer_id   <= v_outer_id;
+      s_flag_off   <= v_flag_off;
+      s_outer_csum <= ~fold16({8'd0, v_outer_base} + {8'd0, v_outer_len} + {8'd0, v_outer_id}
+                              + {8'd0, v_flag_off});
+      s_udp_len    <= v_udp_len;
+      s_fields     <= v_fields;
+      s_buf        <= v_buf;
+      s_job_last   <= v_job_last;
+      s_rec        <= v_rec;
+    end
+  end
+
+  // Header contexts, loaded over the 256-bit bus
+
+  logic [1:0]   build_ctx;
+  logic [1:0]   build_job;
+  logic [N-1:0] occupied;
+  logic [N-1:0] ready;
+  logic [N-1:0] early;
+  logic [N-1:0] ctx_free;
+  logic [N-1:0] ctx_soon;
+
+  // A context whose last header beat is merged in this cycle takes writes at its end
+  for (genvar c = 0; c < N; c++) begin : g_free
+    assign ctx_free[c] = ~occupied[c] | (release_valid & (release_ctx == c[1:0]));
+    assign ctx_soon[c] = ctx_free[c] | (release_next & (release_next_ctx == c[1:0]));
+  end
+
+  logic         xfer_active;
+  logic [1:0]   xfer_step;
+  logic [1:0]   xfer_count;
+  logic [1:0]   xfer_ctx;
+  logic         xfer_buf;
+  logic         xfer_last;
+  logic [1:0]   step_now;
+  logic [1:0]   chunk_now;
+  logic [1:0]   count_now;
+  logic         staging_ready;
+
+  // Transfer the packet in S from its job's staging copy once its context is free
+  // The transfer reads the words in the fetch's order, so that a fetch may
+  // refill the copy behind the job's last transfer.
+  assign staging_ready = staging_full[s_buf];
+  assign xfer_go = s_valid & ~xfer_active & ctx_free[build_ctx] & staging_ready;
+
+  assign count_now = xfer_active ? xfer_count : 2'((s_fields.hdr_len + 6'd15) >> 4) - 2'd1;
+  assign step_now  = xfer_active ? xfer_step : 2'd0;
+  assign chunk_now = (count_now == 2'd3) ? step_now + 2'd3 : step_now;
+  assign xfer_last = (xfer_go | xfer_active) & (step_now == count_now);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      xfer_active <= 1'b0;
+      xfer_step   <= '0;
+    end else if (xfer_go || xfer_active) begin
+      xfer_active <= ~xfer_last;
+      xfer_step   <= xfer_last ? 2'd0 : step_now + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (xfer_go) begin
+      xfer_count   <= count_now;
+      xfer_ctx     <= build_ctx;
+      xfer_buf     <= s_buf;
+    end
+  end
+
+  // Keep a staging copy until the last packet of its last job has started across
+  logic [1:0] staging_done;
+
+  for (genvar b = 0; b < 2; b++) begin : g_staging_state
+    logic fetch_here;
+    logic same_here;
+
+    assign fetch_here = fetch_start && fetch_buf == b[0];
+    assign same_here  = prep_go && prep_same && fetch_buf != b[0];
+    assign staging_done[b] = xfer_go && s_job_last && s_buf == b[0] && build_job == staging_job[b];
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        staging_full[b] <= 1'b0;
+        staging_busy[b] <= 1'b0;
+      end else begin
+        if (fetch_here)
+          staging_full[b] <= 1'b0;
+        else if (data_last && write_buf == b[0])
+          staging_full[b] <= 1'b1;
+        if (fetch_here || same_here)
+          staging_busy[b] <= 1'b1;
+        else if (staging_done[b])
+          staging_busy[b] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (fetch_here || same_here)
+        staging_job[b] <= prep_job_id;
+    end
+  end
+
+  assign staging_free = ~staging_busy[fetch_buf];
+
+  // The packet leaves S with its transfer's last word
+  assign build = xfer_last;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      build_ctx <= '0;
+      build_job <= '0;
+    end else if (xfer_go) begin
+      build_ctx <= (build_ctx == 2'(N - 1)) ? 2'd0 : build_ctx + 2'd1;
+      if (s_job_last)
+        build_job <= build_job + 2'd1;
+    end
+  end
+
+  // Track each context's packet
+  // ready marks a packet whose header is on its way and which has not started,
+  // and early a packet that the beat loop started before its transfer.
+  // A transfer's words land within three cycles of its start, and the beat
+  // loop's first merge comes four cycles after the start. The beat loop may
+  // also start a packet whose context is released by the next advance, since
+  // the transfer then starts with that release, at least three cycles before
+  // the merge.
+  for (genvar c = 0; c < N; c++) begin : g_state
+    logic go_here;
+    logic start_here;
+
+    assign go_here    = xfer_go && build_ctx == c[1:0];
+    assign start_here = pkt_start && seg_start_ctx == c[1:0];
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        occupied[c] <= 1'b0;
+        ready[c]    <= 1'b0;
+        early[c]    <= 1'b0;
+      end else begin
+        if (release_valid && release_ctx == c[1:0])
+          occupied[c] <= 1'b0;
+        if (go_here)
+          occupied[c] <= 1'b1;
+        if (go_here) begin
+          ready[c] <= ~start_here & ~early[c];
+          early[c] <= 1'b0;
+        end else if (start_here) begin
+          ready[c] <= 1'b0;
+          early[c] <= ~ready[c];
+        end
+      end
+    end
+  end
+
+  // Patch the words of the chunk on the bus
+  logic [959:0] image [N];
+  logic [255:0] source;
+  logic [255:0] bus;
+
+  assign source = staging[xfer_active ? xfer_buf : s_buf][chunk_now];
+
+  always_comb begin
+    logic [5:0]  at [11];
+    logic        on [11];
+    logic [15:0] value [11];
+    logic        tunnel;
+    tunnel = s_fields.kind == 2'd1 || s_fields.kind == 2'd2;
+    at[0]  = s_fields.inner_ip + 6'd1;
+    at[1]  = s_fields.inner_ip + 6'd2;
+    at[2]  = s_fields.inner_ip + 6'd5;
+    at[3]  = s_fields.tcp + 6'd2;
+    at[4]  = s_fields.tcp + 6'd3;
+    at[5]  = s_fields.tcp + 6'd6;
+    at[6]  = s_fields.outer_ip + 6'd1;
+    at[7]  = s_fields.outer_ip + 6'd2;
+    at[8]  = s_fields.outer_ip + 6'd3;
+    at[9]  = s_fields.outer_ip + 6'd5;
+    at[10] = s_fields.outer_l4 + 6'd2;
+    on[0]  = 1'b1;
+    on[1]  = 1'b1;
+    on[2]  = 1'b1;
+    on[3]  = 1'b1;
+    on[4]  = 1'b1;
+    on[5]  = 1'b1;
+    on[6]  = tunnel;
+    on[7]  = tunnel;
+    on[8]  = tunnel;
+    on[9]  = tunnel;
+    on[10] = s_fields.kind == 2'd1;
+    value[0]  = s_inner_len;
+    value[1]  = s_inner_id;
+    value[2]  = s_inner_csum;
+    value[3]  = s_seq[31:16];
+    value[4]  = s_seq[15:0];
+    value[5]  = s_tcp_flags;
+    value[6]  = s_outer_len;
+    value[7]  = s_outer_id;
+    value[8]  = s_flag_off;
+    value[9]  = s_outer_csum;
+    value[10] = s_udp_len;
+    for (int q = 0; q < 16; q++) begin
+      logic [15:0] word;
+      logic [15:0] patch;
+      logic        hit;
+      patch = '0;
+      hit = 1'b0;
+      for (int f = 0; f < 11; f++) begin
+        logic take;
+        take = on[f] && (at[f][5:4] == chunk_now) && (at[f][3:0] == 4'(q));
+        patch = patch | (value[f] & {16{take}});
+        hit = hit | take;
+      end
+      word = hit ? patch : {source[16*q +: 8], source[16*q+8 +: 8]};
+      bus[16*q +: 8]   = word[15:8];
+      bus[16*q+8 +: 8] = word[7:0];
+    end
+  end
+
+  // Load the chunk into its context, gated per lane group
+  // Chunk k holds bytes 32k to 32k+31, that is lane groups 2k and 2k+1 of
+  // half k/2.
+  for (genvar c = 0; c < N; c++) begin : g_ctx
+    for (genvar k = 0; k < 4; k++) begin : g_chunk
+      for (genvar g = 0; g < 2; g++) begin : g_group
+        // Bytes 120 to 127 of the slot hold the fields, not header
+        localparam int BITS = (k == 3 && g == 1) ? 64 : 128;
+        logic group_clk;
+
+        tso_clock_gate u_ctx_gate (
+          .clk         (clk),
+          .enable      ((xfer_go || xfer_active) && (xfer_active ? xfer_ctx : build_ctx) == c[1:0]
+                        && chunk_now == k[1:0]),
+          .test_enable (scan_en),
+          .gclk        (group_clk)
+        );
+
+        logic [BITS-1:0] part;
+
+        always_ff @(posedge group_clk)
+          part <= bus[128*g +: BITS];
+
+        assign image[c][256*k + 128*g +: BITS] = part;
+      end
+    end
+  end
+
+  // Records for the beat loop, kept with each context
+  logic [REC_BITS-1:0] stored_rec [N];
+  logic [15:0]         tcp_pre [N];
+
+  for (genvar c = 0; c < N; c++) begin : g_rec
+    always_ff @(posedge clk) begin
+      if (xfer_go && build_ctx == c[1:0]) begin
+        stored_rec[c] <= s_rec;
+        tcp_pre[c]    <= s_tcp_pre;
+      end
+    end
+
+    assign ctx_ok[c]  = ready[c] | (s_valid & (build_ctx == c[1:0]) & ~xfer_active & ctx_soon[c] & ~early[c]
+                                    & staging_ready);
+    assign ctx_rec[c*REC_BITS +: REC_BITS] = ready[c] ? stored_rec[c] : s_rec;
+  end
+
+  // TCP checksum from the header pre-sum and the payload sum
+  // The payload sum arrives only when the beat loop starts the segment, four
+  // cycles before the first merge.
+  logic [16:0] payload_fold;
+  logic [15:0] payload_sum;
+  logic [15:0] payload [N];
+
+  // Hold the sum until the packet's own transfer has started
+  // A packet started ahead of its transfer shares the context with the
+  // previous packet until then, whose checksum still reads the old sum.
+  logic        payload_wait;
+  logic [1:0]  payload_ctx;
+  logic [31:0] payload_raw;
+  logic        payload_odd;
+  logic        payload_commit;
+
+  assign payload_commit = payload_wait & (~early[payload_ctx] | (xfer_go & (build_ctx == payload_ctx)));
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      payload_wait <= 1'b0;
+    else if (seg_start)
+      payload_wait <= 1'b1;
+    else if (payload_commit)
+      payload_wait <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (seg_start) begin
+      payload_ctx <= seg_start_ctx;
+      payload_raw <= seg_sum;
+      payload_odd <= seg_odd;
+    end
+  end
+
+  // Fold the raw sum, and swap its bytes for a segment that starts at an odd offset
+  assign payload_fold = {1'b0, payload_raw[15:0]} + {1'b0, payload_raw[31:16]};
+  assign payload_sum  = payload_fold[15:0] + {15'd0, payload_fold[16]};
+
+  logic [15:0] tcp_csum [N];
+
+  // Keep each context's checksum ready in a flop
+  // Both sums settle at least three cycles before the checksum's merge.
+  for (genvar c = 0; c < N; c++) begin : g_payload
+    always_ff @(posedge clk) begin
+      if (payload_commit && payload_ctx == c[1:0])
+        payload[c] <= payload_odd ? {payload_sum[7:0], payload_sum[15:8]} : payload_sum;
+    end
+
+    always_ff @(posedge clk)
+      tcp_csum[c] <= ~fold16({8'd0, tcp_pre[c]} + {8'd0, payload[c]});
+  end
+
+  // Check that a held sum always lands before the next segment starts
+  always_ff @(posedge clk) begin
+    if (!rst)
+      assert (!(seg_start && payload_wait && !payload_commit));
+  end
+
+  // Header bytes of one beat for the merge
+  logic [959:0] merge_image;
+
+  assign merge_image = image[merge_ctx];
+  assign merge_hdr   = merge_hoff ? {64'd0, merge_image[959:512]} : merge_image[511:0];
+  assign merge_csum  = tcp_csum[merge_ctx];
+
+  assign busy = cur_valid | (next_state != NEXT_EMPTY) | fetch_active | v_valid | s_valid | (|occupied);
+
+endmodule
