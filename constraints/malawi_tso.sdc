@@ -14,7 +14,7 @@ source $constraints_dir/ports.sdc
 source $constraints_dir/crossings.sdc
 
 # Constrain the scan enable
-# It is static in functional use and changes only between shift and capture, so the core_clk budget of the
-# DMA interface is ample; sign-off holds it by case analysis in each mode instead.
-set_input_delay {*}$core_ref -max 450 [get_ports scan_en]
+# It is static in functional use and changes only between shift and capture, where sign-off holds it by case
+# analysis in each mode. Here it gets the whole core_clk cycle for its buffer tree to every scan flop.
+set_input_delay {*}$core_ref -max 0 [get_ports scan_en]
 set_input_delay {*}$core_ref -min 0 [get_ports scan_en]

@@ -39,3 +39,33 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
+
+# Budgets that the specification leaves to the block
+# The chip's reset controller releases core_rst_n from a core_clk flop, with the DMA engine's output budget.
+[[timing.port]]
+name = "core_rst_n"
+input_ns = [0.0, 0.40]
+
+# The shift mode keeps the functional budgets, and the tester has a fifth of the 10 ns shift period at the scan ports.
+[[timing.port]]
+name = "dma_*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = "mac_*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]

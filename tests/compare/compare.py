@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Lockstep comparison of the current RTL against the first cut-loop revision."""
 import json
+import os
 import re
 import shutil
 import subprocess
@@ -9,7 +10,9 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
 FIRST_TAG = "cutter-v1"
+CUTTER = "rtl/tso_cutter.sv"
 BUILD = ROOT / "build" / "compare"
+KIT_CELLS = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 MODULE = re.compile(r"^\s*module\s+(\w+)", re.M)
 
 
@@ -26,16 +29,27 @@ def prefix_modules(texts, prefix):
 
 
 def first_revision(files):
-    texts = {}
-    for name in files:
-        shown = subprocess.run(["git", "show", f"{FIRST_TAG}:{name}"], cwd=ROOT, capture_output=True, text=True)
-        if shown.returncode != 0:
-            sys.exit(f"compare: {name} is missing at tag {FIRST_TAG}: {shown.stderr.strip()}")
-        texts[name] = shown.stdout
+    # Take the cut loop from the tag and every other unit as it is now
+    texts = {name: (ROOT / name).read_text() for name in files}
+    shown = subprocess.run(["git", "show", f"{FIRST_TAG}:{CUTTER}"], cwd=ROOT, capture_output=True, text=True)
+    if shown.returncode != 0:
+        sys.exit(f"compare: {CUTTER} is missing at tag {FIRST_TAG}: {shown.stderr.strip()}")
+    texts[CUTTER] = shown.stdout
+    return texts
+
+
+def plant_difference(texts):
+    # Clear the first revision's FRAG_EN at reset, which every fragmenting run must expose
+    text = texts[CUTTER]
+    spoiled = text.replace("frag_en <= 1'b1;", "frag_en <= 1'b0;", 1)
+    if spoiled == text:
+        sys.exit("compare: the planted difference found nothing to change")
+    texts[CUTTER] = spoiled
     return texts
 
 
 def main():
+    plant = "--plant" in sys.argv[1:]
     design = json.loads((ROOT / "design.json").read_text())
     files = rtl_sources(design)
     others = [name for name in design["files"] if not name.startswith("rtl/")]
@@ -45,9 +59,13 @@ def main():
     (BUILD / "src").mkdir(parents=True)
 
     # Write both revisions with their module names prefixed
-    print(f"compare: current RTL against tag {FIRST_TAG}, {len(files)} files", flush=True)
+    print(f"compare: current RTL against {CUTTER} of tag {FIRST_TAG}", flush=True)
     current = prefix_modules({name: (ROOT / name).read_text() for name in files}, "current_")
-    first = prefix_modules(first_revision(files), "first_")
+    first = first_revision(files)
+    if plant:
+        print("compare: planting a difference in the first revision", flush=True)
+        first = plant_difference(first)
+    first = prefix_modules(first, "first_")
     sources = []
     for label, texts in (("current", current), ("first", first)):
         for name, text in texts.items():
@@ -57,7 +75,9 @@ def main():
 
     # Build the bench around the lockstep top
     top = ROOT / "tests" / "compare" / "compare_top.sv"
-    models = [str(ROOT / name) for name in others]
+    # Simulate the macros by the project's models and the clock gate by the kit's cell model
+    models = [str(path) for path in sorted((ROOT / "sim" / "models").glob("*.v"))] + [str(KIT_CELLS)]
+    models += [str(ROOT / name) for name in others]
     bench_files = [str(ROOT / name) for name in bench["files"]]
     command = ["verilator", "--binary", "--timing", "-j", "4", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--top-module", bench["top"], "-Mdir", str(BUILD / "obj"), "-o", "compare_sim",
