@@ -9,7 +9,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from tso_model import (  # noqa: E402
     BEAT_BYTES, KIND_IP_TUNNEL, KIND_PLAIN, KIND_UDP_TUNNEL, READ_BYTES, REG_ADDR_HI, REG_CTRL,
-    REG_CUT_CFG, REG_ID, REG_IDENT, REG_STATUS, REG_TEMPLATE, Descriptor, Template, TsoModel,
+    REG_CUT_CFG, REG_ID, REG_IDENT, REG_STATUS, REG_TEMPLATE, TEMPLATE_BYTES, Descriptor, Template, TsoModel,
     field_word,
 )
 
@@ -29,8 +29,14 @@ def mac_address(index):
     return bytes([0x02, 0x00, 0x5E, 0x10, (index >> 8) & 0xFF, index & 0xFF])
 
 
-def ethernet(dst, src, ethertype=0x0800):
-    return dst + src + ethertype.to_bytes(2, "big")
+def ethernet(dst, src, ethertype=0x0800, stretch=0):
+    """Ethernet header lengthened by stretch 2-byte units: 802.1Q tags, and a 2-byte field for an odd count.
+
+    The 2-byte field makes no valid Ethernet header, but the block takes every layout from the template's offsets.
+    """
+    tags = b"".join(bytes([0x81, 0x00, 0x00, 0x10 + n]) for n in range(stretch // 2))
+    odd = bytes([0x88, 0xB5]) if stretch % 2 else b""
+    return dst + src + tags + odd + ethertype.to_bytes(2, "big")
 
 
 def ipv4(src, dst, protocol, dont_fragment=False, options=b"", tos=0, ttl=64, reserved_bit=False,
@@ -70,6 +76,7 @@ TCP_ACK_PSH = 0x18
 TCP_ALL_PATCHED = 0x99      # CWR, ACK, PSH and FIN, to exercise every flag rule
 TCP_TIMESTAMP = bytes([1, 1, 8, 10]) + (0x01020304).to_bytes(4, "big") + (0x0A0B0C0D).to_bytes(4, "big")
 ROUTER_ALERT = bytes([0x94, 0x04, 0, 0])
+RECORD_ROUTE = bytes([0x07, 39, 4]) + bytes(36) + bytes(1)     # 40 bytes, the longest IPv4 options
 
 
 def build_template(parts, kind, mtu=1500, flow=0, reserved=0):
@@ -85,24 +92,27 @@ def build_template(parts, kind, mtu=1500, flow=0, reserved=0):
     outer = offsets.get("outer_ip", 0)
     outer_l4 = offsets.get("outer_l4", offsets.get("inner_l2", inner))
     word = field_word(hdr_len, outer, outer_l4, inner, tcp_at, mtu, kind, flow, reserved)
-    raw = header + bytes(120 - hdr_len) + word.to_bytes(8, "little")
+
+    # Fill the slot past the header with bytes that the block must never send or sum
+    filler = bytes((0x5B ^ (29 * i)) & 0xFF for i in range(hdr_len, 120))
+    raw = header + filler + word.to_bytes(8, "little")
     return Template(raw)
 
 
-def plain_template(index, tcp_options=b"", flags=TCP_ACK_PSH):
+def plain_template(index, tcp_options=b"", flags=TCP_ACK_PSH, stretch=0):
     return build_template([
-        ("l2", ethernet(mac_address(index), mac_address(0x100 + index))),
+        ("l2", ethernet(mac_address(index), mac_address(0x100 + index), stretch=stretch)),
         ("inner_ip", ipv4([10, 0, index, 1], [10, 1, index, 2], 6, dont_fragment=True, tos=0x10)),
         ("tcp", tcp(40000 + index, 80, 0x55AA0000 + index, flags, 0xFFFF, tcp_options)),
     ], KIND_PLAIN, mtu=9216, flow=1023, reserved=0xA5)
 
 
 def vxlan_template(index, mtu, flow, outer_options=b"", tcp_options=b"", flags=TCP_ALL_PATCHED,
-                   dont_fragment=False):
+                   dont_fragment=False, stretch=0):
     outer_ip = ipv4([192, 168, 0, index], [192, 168, 1, index], 17, dont_fragment=dont_fragment,
                     options=outer_options, reserved_bit=index % 2 == 1, stale_offset=0x1FFF)
     return build_template([
-        ("l2", ethernet(mac_address(index), mac_address(0x200 + index))),
+        ("l2", ethernet(mac_address(index), mac_address(0x200 + index), stretch=stretch)),
         ("outer_ip", outer_ip),
         ("outer_l4", udp(0xC000 + index, 4789)),
         ("vxlan", vxlan(0x1000 + index)),
@@ -125,10 +135,11 @@ def geneve_template(index, mtu, flow):
     ], KIND_UDP_TUNNEL, mtu=mtu, flow=flow)
 
 
-def ipip_template(index, mtu, flow):
+def ipip_template(index, mtu, flow, stretch=0, outer_options=b""):
     return build_template([
-        ("l2", ethernet(mac_address(index), mac_address(0x800 + index))),
-        ("outer_ip", ipv4([198, 51, 100, index], [203, 0, 113, index], 4, stale_offset=0x0123)),
+        ("l2", ethernet(mac_address(index), mac_address(0x800 + index), stretch=stretch)),
+        ("outer_ip", ipv4([198, 51, 100, index], [203, 0, 113, index], 4, options=outer_options,
+                          stale_offset=0x0123)),
         ("inner_ip", ipv4([10, 9, index, 1], [10, 8, index, 2], 6)),
         ("tcp", tcp(52000 + index, 22, 0x44000000 + index, TCP_ALL_PATCHED, 0x0800)),
     ], KIND_IP_TUNNEL, mtu=mtu, flow=flow)
@@ -163,8 +174,7 @@ class Case:
 
     def load_template(self, slot, tmpl):
         self.command("note", f"load template {slot}: kind {tmpl.kind}, {tmpl.hdr_len} header bytes, MTU {tmpl.mtu}")
-        words = list(range(-(-tmpl.hdr_len // 4))) + [30, 31]
-        for word in words:
+        for word in range(TEMPLATE_BYTES // 4):
             self.write(REG_TEMPLATE + 128 * slot + 4 * word,
                        int.from_bytes(tmpl.raw[4 * word:4 * word + 4], "little"))
 
@@ -210,13 +220,14 @@ class Case:
         self.push(index)
         return index
 
-    def finish(self, flows=()):
+    def finish(self, flows=(), end=True):
         self.command("wait_idle")
         self.read(REG_STATUS, STATUS_FIELDS, 0)
         self.read_counts()
         for flow in flows:
             self.read_counter(flow)
-        self.command("end")
+        if end:
+            self.command("end")
 
     # Output
     def write_files(self):
@@ -259,7 +270,7 @@ class Case:
 
 def start(name, seed, full_rate=True):
     case = Case(name, seed)
-    case.command("watchdog", 80000)
+    case.command("watchdog", 250000)
     if full_rate:
         case.mode("mac_ready", 100)
         case.mode("rd_ready", 100)
@@ -269,6 +280,15 @@ def start(name, seed, full_rate=True):
         case.mode("latency_check", 1, 0)
     case.check_reset_values()
     return case
+
+
+def throughput_phase(case, label, jobs):
+    """Jobs sent with mac_tready high, in a window in which the output must never idle while a summed segment waits."""
+    case.command("figure", 2, label)
+    for args in jobs:
+        case.submit(*args)
+    case.command("wait_idle")
+    case.command("figure", 0)
 
 
 def fragment_cut_search(tmpl, mss, wanted):
@@ -363,6 +383,18 @@ def plain_sizes():
     case.submit(0, 5000, 1001, reserved=2)
     case.submit(1, 3000, 777)
     case.submit(0, 16256 + 64, 16256)
+
+    # Send one-beat packets back to back
+    case.command("wait_idle")
+    throughput_phase(case, "one-beat packets", [(15, 3000, 1448)] + [(15, length, 64) for length in range(1, 11)]
+                     + [(15, 64 + 10, 64)])
+
+    # Move the headers 2 bytes at a time through the 16 lanes of a template word
+    for stretch in range(16):
+        slot = 2 + stretch % 2
+        case.command("wait_idle")
+        case.load_template(slot, plain_template(slot, flags=TCP_ALL_PATCHED, stretch=stretch))
+        case.submit(slot, 2 * 300 + 37, 300)
     case.finish()
     return case
 
@@ -393,7 +425,19 @@ def mtu_options():
         for wanted in (("cut", 0), ("cut", 1), ("packet", 0), ("packet", 1)):
             size, length = fragment_cut_search(tmpl, mss, wanted)
             case.submit(slot, length, size)
-    case.finish(flows=(4, 8, 9, 6, 11))
+
+    # Move the headers 2 bytes at a time through the lanes of a template word, fragmenting at MTU 576
+    # VXLAN headers stop at 8 steps, where H reaches 120.
+    case.set_counter(12, 0x3FF0)
+    case.set_counter(13, 0xFFFD)
+    layouts = [ipip_template(7, 576, 12, stretch=stretch) for stretch in range(16)]
+    layouts += [vxlan_template(8, 576, 13, stretch=stretch) for stretch in range(9)]
+    for number, tmpl in enumerate(layouts):
+        slot = 7 + number % 2
+        case.command("wait_idle")
+        case.load_template(slot, tmpl)
+        case.submit(slot, 2 * 700 + 100, 700)
+    case.finish(flows=(4, 8, 9, 6, 11, 12, 13))
     return case
 
 
@@ -426,22 +470,49 @@ def backpressure(seed):
             case.command("rd_count", rng.randrange(4))
         if rng.random() < 0.2:
             case.command("rd_status")
+
+    # Cut long jobs into many reads while dma_rd_ready drops
+    for length in (5 * READ_BYTES + 1000, 3 * READ_BYTES):
+        case.submit(rng.choice(list(slots)), length, rng.choice([1448, 9000]))
     case.finish(flows=(4, 5, 6))
     return case
 
 
 def template_change():
     case = start("template_change", 0x5EED0006)
+
+    # Give every template its own TCP flags and outer DF and reserved bits
+    flags = {1: TCP_ALL_PATCHED, 2: TCP_ACK_PSH, 3: 0x11, 4: 0x90}
     for slot in range(1, 5):
-        case.load_template(slot, vxlan_template(slot, 1500, 3 + slot))
+        case.load_template(slot, vxlan_template(slot, 1500, 3 + slot, flags=flags[slot], dont_fragment=slot in (2, 3)))
         case.set_counter(3 + slot, 0x100 * slot)
+    case.load_template(5, vxlan_template(5, 1500, 8, tcp_options=TCP_TIMESTAMP + bytes(4 * [1])))
+    case.load_template(6, vxlan_template(6, 1500, 9, outer_options=ROUTER_ALERT, tcp_options=TCP_TIMESTAMP))
+    case.set_counter(8, 0xFFF8)
+    case.set_counter(9, 0x0900)
     case.enable()
-    case.command("figure", 2)
-    for number in range(24):
-        case.submit(1 + number % 4, 256, 1448)
-    case.command("wait_idle")
-    case.command("figure", 0)
-    case.finish(flows=(4, 5, 6, 7))
+    throughput_phase(case, "alternating templates", [(1 + number % 4, 256, 1448) for number in range(24)])
+
+    # Send back-to-back segments at small MSS on VXLAN templates
+    throughput_phase(case, "VXLAN H 104 MSS 64", [(1, 64 * 24, 64), (1, 64 * 20 + 9, 64)])
+    throughput_phase(case, "VXLAN H 120 MSS 64, TCP options", [(5, 64 * 24, 64)])
+    throughput_phase(case, "VXLAN H 120 MSS 64, outer IPv4 options", [(6, 64 * 24, 64)])
+    throughput_phase(case, "VXLAN H 104 MSS 65", [(2, 65 * 24, 65)])
+    throughput_phase(case, "VXLAN H 104 MSS 127", [(3, 127 * 22 + 1, 127)])
+
+    # Send small-MSS jobs whose headers hold 32-byte chunks without a patched field
+    # A 32-byte L2 header leaves bytes 0 to 31 unpatched, 40 bytes of outer IPv4 options bytes 32 to 63, and a 62-byte
+    # L2 header both chunks.
+    case.load_template(10, plain_template(10, stretch=9))
+    case.load_template(11, ipip_template(11, 1500, 10, outer_options=RECORD_ROUTE))
+    case.load_template(12, plain_template(12, flags=TCP_ALL_PATCHED, stretch=24))
+    case.set_counter(10, 0x7FF0)
+    throughput_phase(case, "plain H 72 MSS 64, 32-byte L2 header", [(10, 64 * 8, 64)])
+    throughput_phase(case, "IPIP H 114 MSS 64, 40 bytes of outer IPv4 options", [(11, 64 * 8, 64)])
+    throughput_phase(case, "plain H 102 MSS 64, 62-byte L2 header", [(12, 64 * 8, 64)])
+    throughput_phase(case, "the three, alternating templates", [(slot, 64 * 6 + 3 * number, 64)
+                                                                for number in range(3) for slot in (10, 11, 12)])
+    case.finish(flows=(4, 5, 6, 7, 8, 9, 10))
     return case
 
 
@@ -543,7 +614,21 @@ def reset_reg():
     case.command("reg_reset", 4)
     case.read(REG_CUT_CFG)
     case.command("rd_count", 0)
-    case.finish(flows=(5,))
+    case.finish(flows=(5,), end=False)
+
+    # Abandon a read that waits out a core reset
+    # The register reset starts 24 cycles into the core reset, and the core reset length steps through more than one
+    # register clock period, so that in some steps the request falls just as the read starts in the core.
+    for length in range(26, 40):
+        word = REG_TEMPLATE + 128 * 2 + 4 * (length % 16)
+        case.model.core_reset()
+        case.command("reset_overlap", length, 24, 2)
+        case.command("rd_start", f"{word:04x}", f"{case.model.read(word):08x}", "ffffffff", 0)
+        case.command("reset_join")
+        case.read(REG_TEMPLATE + 128 * 1 + 4 * (length % 16))
+        case.read(REG_CUT_CFG)
+    case.check_reset_values()
+    case.command("end")
     return case
 
 
@@ -590,6 +675,16 @@ def reg_inflight():
     case.submit(3, 3000, 1460)
     case.command("wait_idle")
     case.command("ident_check", 6)
+
+    # Read a template word in the cycles in which a new job's template fetch starts
+    # The push steps one cycle at a time from the rise of reg_req, over three register clock periods.
+    for delay in range(32):
+        word = REG_TEMPLATE + 128 * 2 + 4 * (delay % 8)
+        case.command("rd_start", f"{word:04x}", f"{case.model.read(word):08x}", "ffffffff", 0)
+        case.command("wait_request")
+        case.command("wait_cycles", delay)
+        case.submit(2 + delay % 2, 100, 64)
+        case.command("wait_idle")
     case.finish(flows=(7,))
     return case
 
@@ -639,6 +734,12 @@ def queue_corner():
     case.command("wait_cycles", 1500)
     case.read(REG_STATUS, 0x701, 0x401)
     case.command("mac_hold", 0)
+    case.command("wait_idle")
+
+    # Send back-to-back plain segments at MSS 64
+    case.load_template(3, plain_template(3, TCP_TIMESTAMP))
+    throughput_phase(case, "plain H 54 MSS 64", [(1, 64 * 24, 64)])
+    throughput_phase(case, "plain H 66 MSS 64", [(3, 64 * 24, 64), (3, 64 * 20 + 33, 64)])
     case.finish(flows=(5,))
     return case
 

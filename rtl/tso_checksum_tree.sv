@@ -4,46 +4,99 @@ module tso_checksum_tree (
   input  logic [511:0] data,
   input  logic [63:0]  mask_a,
   input  logic [63:0]  mask_b,
-  output logic [18:0]  group_sum_a [4],
-  output logic [18:0]  group_sum_b [4]
+  input  logic         combine,
+  output logic [20:0]  beat_sum_a,
+  output logic [20:0]  beat_carry_a,
+  output logic [20:0]  beat_sum_b,
+  output logic [20:0]  beat_carry_b
 );
 
-  logic [15:0] word_a [32];
-  logic [15:0] word_b [32];
-  logic [18:0] sum_a [4];
-  logic [18:0] sum_b [4];
+  // Sum and carry vectors of a carry-save value
+  // Every vector at every level is at most the exact total, which fits 21 bits,
+  // so dropping the carry out of bit 20 loses nothing.
+  typedef struct packed {
+    logic [20:0] carry;
+    logic [20:0] sum;
+  } saved_t;
+
+  function automatic saved_t compress(input logic [20:0] x, input logic [20:0] y, input logic [20:0] z);
+    saved_t result;
+    result.sum   = x ^ y ^ z;
+    result.carry = {(x[19:0] & y[19:0]) | (x[19:0] & z[19:0]) | (y[19:0] & z[19:0]), 1'b0};
+    return result;
+  endfunction
+
+  function automatic saved_t compress4(input saved_t x, input saved_t y);
+    saved_t half;
+    half = compress(x.sum, x.carry, y.sum);
+    return compress(half.sum, half.carry, y.carry);
+  endfunction
+
+  // Reduce eight words to one carry-save value
+  function automatic saved_t reduce8(input logic [15:0] word [8]);
+    saved_t first;
+    saved_t second;
+    first  = compress(21'(word[0]), 21'(word[1]), 21'(word[2]));
+    second = compress(21'(word[3]), 21'(word[4]), 21'(word[5]));
+    first  = compress(first.sum, first.carry, second.sum);
+    second = compress(second.carry, 21'(word[6]), 21'(word[7]));
+    return compress4(first, second);
+  endfunction
 
   // Pair the bytes as the stream does, the even byte high
-  for (genvar w = 0; w < 32; w++) begin : g_word
-    assign word_a[w] = {data[16*w +: 8] & {8{mask_a[2*w]}}, data[16*w+8 +: 8] & {8{mask_a[2*w+1]}}};
-    assign word_b[w] = {data[16*w +: 8] & {8{mask_b[2*w]}}, data[16*w+8 +: 8] & {8{mask_b[2*w+1]}}};
+  logic [15:0] word_a [4][8];
+  logic [15:0] word_b [4][8];
+
+  for (genvar g = 0; g < 4; g++) begin : g_word
+    for (genvar w = 0; w < 8; w++) begin : g_lane
+      localparam int L = 16 * g + 2 * w;
+
+      assign word_a[g][w] = {data[8*L +: 8] & {8{mask_a[L]}}, data[8*L+8 +: 8] & {8{mask_a[L+1]}}};
+      assign word_b[g][w] = {data[8*L +: 8] & {8{mask_b[L]}}, data[8*L+8 +: 8] & {8{mask_b[L+1]}}};
+    end
   end
 
-  // Sum each lane group
-  for (genvar g = 0; g < 4; g++) begin : g_group
-    logic [16:0] pair_a [4];
-    logic [16:0] pair_b [4];
-    logic [17:0] quad_a [2];
-    logic [17:0] quad_b [2];
+  // Sum each lane group without carry propagation
+  // The sums are registered in every cycle, since the next stage uses them only after a take.
+  logic [18:0] group_sum_a [4];
+  logic [18:0] group_carry_a [4];
+  logic [18:0] group_sum_b [4];
+  logic [18:0] group_carry_b [4];
+  saved_t      group_a [4];
+  saved_t      group_b [4];
 
-    for (genvar p = 0; p < 4; p++) begin : g_pair
-      assign pair_a[p] = {1'b0, word_a[8*g + 2*p]} + {1'b0, word_a[8*g + 2*p + 1]};
-      assign pair_b[p] = {1'b0, word_b[8*g + 2*p]} + {1'b0, word_b[8*g + 2*p + 1]};
+  for (genvar g = 0; g < 4; g++) begin : g_group
+    saved_t sum_a;
+    saved_t sum_b;
+
+    assign sum_a = reduce8(word_a[g]);
+    assign sum_b = reduce8(word_b[g]);
+
+    always_ff @(posedge clk) begin
+      group_sum_a[g]   <= sum_a.sum[18:0];
+      group_carry_a[g] <= sum_a.carry[18:0];
+      group_sum_b[g]   <= sum_b.sum[18:0];
+      group_carry_b[g] <= sum_b.carry[18:0];
     end
 
-    assign quad_a[0] = {1'b0, pair_a[0]} + {1'b0, pair_a[1]};
-    assign quad_a[1] = {1'b0, pair_a[2]} + {1'b0, pair_a[3]};
-    assign quad_b[0] = {1'b0, pair_b[0]} + {1'b0, pair_b[1]};
-    assign quad_b[1] = {1'b0, pair_b[2]} + {1'b0, pair_b[3]};
-    assign sum_a[g] = {1'b0, quad_a[0]} + {1'b0, quad_a[1]};
-    assign sum_b[g] = {1'b0, quad_b[0]} + {1'b0, quad_b[1]};
+    assign group_a[g] = '{carry: 21'(group_carry_a[g]), sum: 21'(group_sum_a[g])};
+    assign group_b[g] = '{carry: 21'(group_carry_b[g]), sum: 21'(group_sum_b[g])};
   end
 
-  // Register every cycle, since the next stage uses the sums only after a take
+  // Combine the lane groups, each half of the strip first
+  // The carries are left unresolved, and the accumulate stage resolves them.
+  saved_t beat_a;
+  saved_t beat_b;
+
+  assign beat_a = compress4(compress4(group_a[0], group_a[1]), compress4(group_a[2], group_a[3]));
+  assign beat_b = compress4(compress4(group_b[0], group_b[1]), compress4(group_b[2], group_b[3]));
+
   always_ff @(posedge clk) begin
-    for (int g = 0; g < 4; g++) begin
-      group_sum_a[g] <= sum_a[g];
-      group_sum_b[g] <= sum_b[g];
+    if (combine) begin
+      beat_sum_a   <= beat_a.sum;
+      beat_carry_a <= beat_a.carry;
+      beat_sum_b   <= beat_b.sum;
+      beat_carry_b <= beat_b.carry;
     end
   end
 

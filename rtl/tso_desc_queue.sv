@@ -159,18 +159,22 @@ module tso_desc_queue (
 
   // Register the builder's ports from the pointer they will have next cycle
   // An entry written this cycle becomes visible one cycle later, as its
-  // valid does.
-  logic [2:0]   job_ptr_after;
-  logic [2:0]   job_ptr_second;
-  logic [125:0] job_entry_q;
-  logic [3:0]   job_next_template_q;
+  // valid does. Both candidate entries are read from the registered pointer
+  // and kept as nets, so that job_next, which comes late from the header
+  // builder, drives only the last mux before the flops.
+  logic [2:0]               job_ptr_second;
+  (* keep *) logic [125:44] job_entry_stay;
+  (* keep *) logic [125:44] job_entry_step;
+  logic [125:44]            job_entry_q;
+  logic [3:0]               job_next_template_q;
 
-  assign job_ptr_after  = job_ptr + {2'b00, job_next};
-  assign job_ptr_second = job_ptr_after + 3'd1;
+  assign job_ptr_second = job_ptr + 3'd2;
+  assign job_entry_stay = entry[job_ptr[1:0]][125:44];
+  assign job_entry_step = entry[job_ptr_next[1:0]][125:44];
 
   always_ff @(posedge clk) begin
-    job_entry_q         <= entry[job_ptr_after[1:0]];
-    job_next_template_q <= entry[job_ptr_second[1:0]][47:44];
+    job_entry_q         <= job_next ? job_entry_step : job_entry_stay;
+    job_next_template_q <= job_next ? entry[job_ptr_second[1:0]][47:44] : entry[job_ptr_next[1:0]][47:44];
   end
 
   assign job_valid         = job_ptr != tail;

@@ -233,11 +233,14 @@ module tso_header_builder #(
   end
 
   // Template SRAM pins
+  // The window word is merged lane by lane with constant part-selects. A
+  // part-select at a variable offset on the left becomes a shift by a negative
+  // amount in the netlist that Yosys writes, which Verilator then reads as 0.
   logic [255:0] window_merged;
 
   always_comb begin
-    window_merged = tmpl_rdata;
-    window_merged[32*win_at[2:0] +: 32] = win_data;
+    for (int lane = 0; lane < 8; lane++)
+      window_merged[32*lane +: 32] = (win_at[2:0] == 3'(lane)) ? win_data : tmpl_rdata[32*lane +: 32];
   end
 
   assign tmpl_ce    = win_tmpl_read | win_tmpl_write | fetch_read;
@@ -647,10 +650,14 @@ module tso_header_builder #(
   // Outer identification counter, read and written back per tunnel segment
   // The read word is registered before the incremented counter goes back, so
   // no path runs from the SRAM output to its input. A counter access from the
-  // register window never starts inside the three cycles.
+  // register window never starts between a segment's start and its write.
 
   logic        ident_need;
   logic        ident_done;
+  logic        ident_start;
+  logic        ident_hit;
+  logic        ident_from_word;
+  logic        ident_cached;
   logic [15:0] ident_value;
   logic [15:0] seg_outer_id;
   logic [1:0]  ident_lane;
@@ -658,27 +665,40 @@ module tso_header_builder #(
   logic [63:0] ident_merged;
   logic [7:0]  ident_addr_hold;
 
-  assign ident_need = pkt_valid & pkt_seg_first & (cur_fields.kind == 2'd1 || cur_fields.kind == 2'd2);
-  assign ident_seg_read = ident_need & ~ident_done & ~ident_seg_hold & ~ident_seg_write & ~win_ident_read
-                          & ~(win_busy & ~win_is_template);
+  // Take the counter from the word written back last when it is the same word
+  // The SRAM word then still equals the held copy, because a window write
+  // drops the copy, and the segment needs only the write. A job's segments
+  // all use one flow, so a tunnel segment then costs two cycles, not three.
+  assign ident_need  = pkt_valid & pkt_seg_first & (cur_fields.kind == 2'd1 || cur_fields.kind == 2'd2);
+  assign ident_start = ident_need & ~ident_done & ~ident_seg_hold & ~ident_seg_write & ~win_ident_read
+                       & ~(win_busy & ~win_is_template);
+  assign ident_hit   = ident_cached & (ident_addr_hold == cur_fields.flow[9:2]);
+
+  assign ident_seg_read  = ident_start & ~ident_hit;
+  assign ident_from_word = ident_start & ident_hit;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       ident_seg_hold  <= 1'b0;
       ident_seg_write <= 1'b0;
       ident_done      <= 1'b0;
+      ident_cached    <= 1'b0;
     end else begin
       ident_seg_hold  <= ident_seg_read;
-      ident_seg_write <= ident_seg_hold;
+      ident_seg_write <= ident_seg_hold | ident_from_word;
       if (pkt_ready)
         ident_done <= 1'b0;
       else if (ident_seg_write)
         ident_done <= 1'b1;
+      if (win_ident_write)
+        ident_cached <= 1'b0;
+      else if (ident_seg_write)
+        ident_cached <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ident_seg_read) begin
+    if (ident_start) begin
       ident_lane      <= cur_fields.flow[1:0];
       ident_addr_hold <= cur_fields.flow[9:2];
     end
@@ -688,16 +708,20 @@ module tso_header_builder #(
     if (ident_seg_hold) begin
       ident_word  <= ident_rdata;
       ident_value <= ident_rdata[16*ident_lane +: 16];
+    end else if (ident_from_word) begin
+      ident_value <= ident_word[16*cur_fields.flow[1:0] +: 16];
+    end else if (ident_seg_write) begin
+      ident_word <= ident_merged;
     end
   end
 
+  // Merge the counter lane by lane, as for the template window
   always_comb begin
-    if (ident_seg_write) begin
-      ident_merged = ident_word;
-      ident_merged[16*ident_lane +: 16] = ident_value + 16'd1;
-    end else begin
-      ident_merged = ident_rdata;
-      ident_merged[16*win_at[1:0] +: 16] = win_data[15:0];
+    for (int lane = 0; lane < 4; lane++) begin
+      if (ident_seg_write)
+        ident_merged[16*lane +: 16] = (ident_lane == 2'(lane)) ? ident_value + 16'd1 : ident_word[16*lane +: 16];
+      else
+        ident_merged[16*lane +: 16] = (win_at[1:0] == 2'(lane)) ? win_data[15:0] : ident_rdata[16*lane +: 16];
     end
   end
 
@@ -739,7 +763,8 @@ module tso_header_builder #(
   logic [7:0]  flags_now;
   logic        ident_ok;
 
-  assign ident_ok = ~ident_need | ident_done;
+  // The counter value is registered before its write-back, so the packet can go with the write
+  assign ident_ok = ~ident_need | ident_done | ident_seg_write;
   assign v_load = pkt_valid & cur_valid & cur_sums_valid & ident_ok & v_free;
   assign pkt_ready = v_load;
 
@@ -862,43 +887,224 @@ module tso_header_builder #(
     assign ctx_soon[c] = ctx_free[c] | (release_next & (release_next_ctx == c[1:0]));
   end
 
+  // Fields that the bus patches, with the chunk that each lies in
+  // The TCP flags are merged on the way out instead (see the merge below).
+  localparam int FIELDS = 10;
+
+  logic [5:0]  field_at [FIELDS];
+  logic        field_on [FIELDS];
+  logic [15:0] field_value [FIELDS];
+
+  always_comb begin
+    logic tunnel;
+    tunnel = s_fields.kind == 2'd1 || s_fields.kind == 2'd2;
+    field_at[0] = s_fields.inner_ip + 6'd1;
+    field_at[1] = s_fields.inner_ip + 6'd2;
+    field_at[2] = s_fields.inner_ip + 6'd5;
+    field_at[3] = s_fields.tcp + 6'd2;
+    field_at[4] = s_fields.tcp + 6'd3;
+    field_at[5] = s_fields.outer_ip + 6'd1;
+    field_at[6] = s_fields.outer_ip + 6'd2;
+    field_at[7] = s_fields.outer_ip + 6'd3;
+    field_at[8] = s_fields.outer_ip + 6'd5;
+    field_at[9] = s_fields.outer_l4 + 6'd2;
+    field_on[0] = 1'b1;
+    field_on[1] = 1'b1;
+    field_on[2] = 1'b1;
+    field_on[3] = 1'b1;
+    field_on[4] = 1'b1;
+    field_on[5] = tunnel;
+    field_on[6] = tunnel;
+    field_on[7] = tunnel;
+    field_on[8] = tunnel;
+    field_on[9] = s_fields.kind == 2'd1;
+    field_value[0] = s_inner_len;
+    field_value[1] = s_inner_id;
+    field_value[2] = s_inner_csum;
+    field_value[3] = s_seq[31:16];
+    field_value[4] = s_seq[15:0];
+    field_value[5] = s_outer_len;
+    field_value[6] = s_outer_id;
+    field_value[7] = s_flag_off;
+    field_value[8] = s_outer_csum;
+    field_value[9] = s_udp_len;
+  end
+
+  // Pick the chunks that the packet in S sends
+  // Each context records, for one staging copy, the chunks that it already
+  // holds outside the patched fields. A packet sends the chunks of its header
+  // that hold a patched field or are missing from its context.
+  logic [3:0]   have [N];
+  logic         have_buf [N];
+  logic [3:0]   have_s [N];
+  logic [3:0]   chunk_header;
+  logic [3:0]   chunk_patched;
+  logic [3:0]   chunk_need;
+
+  function automatic logic [3:0] header_chunks(input logic [5:0] hdr_len);
+    logic [2:0] count;
+    count = 3'(({1'b0, hdr_len} + 7'd15) >> 4);
+    for (int k = 0; k < 4; k++)
+      header_chunks[k] = 3'(k) < count;
+  endfunction
+
+  for (genvar c = 0; c < N; c++) begin : g_have_s
+    assign have_s[c] = (have_buf[c] == s_buf) ? have[c] : 4'd0;
+  end
+
+  assign chunk_header = header_chunks(s_fields.hdr_len);
+
+  always_comb begin
+    logic [3:0] have_here;
+    have_here = '0;
+    for (int c = 0; c < N; c++) begin
+      if (build_ctx == 2'(c))
+        have_here = have_s[c];
+    end
+    for (int k = 0; k < 4; k++) begin
+      chunk_patched[k] = 1'b0;
+      for (int f = 0; f < FIELDS; f++)
+        chunk_patched[k] = chunk_patched[k] | (field_on[f] & (field_at[f][5:4] == 2'(k)));
+    end
+    chunk_need = chunk_header & (chunk_patched | ~have_here);
+  end
+
   logic         xfer_active;
-  logic [1:0]   xfer_step;
-  logic [1:0]   xfer_count;
+  logic         xfer_on;
+  logic [3:0]   xfer_left;
   logic [1:0]   xfer_ctx;
-  logic         xfer_buf;
+  logic [1:0]   own_ctx;
+  logic [N-1:0] targets_now;
   logic         xfer_last;
-  logic [1:0]   step_now;
+  logic [3:0]   chunks_now;
+  logic [3:0]   chunks_rest;
   logic [1:0]   chunk_now;
-  logic [1:0]   count_now;
   logic         staging_ready;
 
   // Transfer the packet in S from its job's staging copy once its context is free
-  // The transfer reads the words in the fetch's order, so that a fetch may
-  // refill the copy behind the job's last transfer.
+  // A fetch may refill the copy behind the job's last transfer, but its first
+  // word lands four cycles after that transfer starts, when every chunk has
+  // been read.
   assign staging_ready = staging_full[s_buf];
   assign xfer_go = s_valid & ~xfer_active & ctx_free[build_ctx] & staging_ready;
+  assign xfer_on = xfer_go | xfer_active;
+  assign own_ctx = xfer_active ? xfer_ctx : build_ctx;
 
-  assign count_now = xfer_active ? xfer_count : 2'((s_fields.hdr_len + 6'd15) >> 4) - 2'd1;
-  assign step_now  = xfer_active ? xfer_step : 2'd0;
-  assign chunk_now = (count_now == 2'd3) ? step_now + 2'd3 : step_now;
-  assign xfer_last = (xfer_go | xfer_active) & (step_now == count_now);
+  // Write each chunk into every free context that lacks it as well
+  for (genvar c = 0; c < N; c++) begin : g_target
+    assign targets_now[c] = (own_ctx == c[1:0]) | (ctx_free[c] & ~have_s[c][chunk_now]);
+  end
+
+  assign chunks_now = xfer_active ? xfer_left : chunk_need;
+
+  // Send a patched word 3 first, then words 0 to 2, and an unpatched word 3 last
+  // The first merge can come three cycles after the start, so words 0 and 1
+  // must land in the first three cycles. Word 3 goes last when it is only
+  // missing, so that a context released meanwhile can take it too.
+  always_comb begin
+    if (chunks_now[3] && chunk_patched[3])
+      chunk_now = 2'd3;
+    else if (chunks_now[0])
+      chunk_now = 2'd0;
+    else if (chunks_now[1])
+      chunk_now = 2'd1;
+    else if (chunks_now[2])
+      chunk_now = 2'd2;
+    else
+      chunk_now = 2'd3;
+  end
+
+  assign chunks_rest = chunks_now & ~(4'd1 << chunk_now);
+  assign xfer_last   = xfer_on & (chunks_rest == 4'd0);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst)
       xfer_active <= 1'b0;
-      xfer_step   <= '0;
-    end else if (xfer_go || xfer_active) begin
+    else if (xfer_on)
       xfer_active <= ~xfer_last;
-      xfer_step   <= xfer_last ? 2'd0 : step_now + 2'd1;
-    end
   end
 
   always_ff @(posedge clk) begin
-    if (xfer_go) begin
-      xfer_count   <= count_now;
-      xfer_ctx     <= build_ctx;
-      xfer_buf     <= s_buf;
+    if (xfer_on)
+      xfer_left <= chunks_rest;
+    if (xfer_go)
+      xfer_ctx <= build_ctx;
+  end
+
+  // Fill free contexts from the staging copy of the coming packets while the bus is idle
+  // This hides the chunks without patched fields of a job whose template had
+  // to be fetched, so that its first packets send only their patched chunks.
+  fields_t      fill_fields;
+  logic         fill_buf;
+  logic         fill_go;
+  logic [3:0]   fill_lack [N];
+  logic [3:0]   fill_any;
+  logic [1:0]   fill_chunk;
+
+  assign fill_buf    = s_valid ? s_buf : (v_valid ? v_buf : cur_buf);
+  assign fill_fields = s_valid ? s_fields : (v_valid ? v_fields : cur_fields);
+
+  always_comb begin
+    fill_any = '0;
+    for (int c = 0; c < N; c++) begin
+      fill_lack[c] = '0;
+      if (ctx_free[c])
+        fill_lack[c] = header_chunks(fill_fields.hdr_len) & ~((have_buf[c] == fill_buf) ? have[c] : 4'd0);
+      fill_any = fill_any | fill_lack[c];
+    end
+    if (fill_any[3])
+      fill_chunk = 2'd3;
+    else if (fill_any[0])
+      fill_chunk = 2'd0;
+    else if (fill_any[1])
+      fill_chunk = 2'd1;
+    else
+      fill_chunk = 2'd2;
+  end
+
+  assign fill_go = (s_valid | v_valid | cur_valid) & staging_full[fill_buf] & ~xfer_on & (|fill_any);
+
+  // Track what each context holds
+  // A fetch may start to refill a copy while the last transfer from it still
+  // runs. That transfer goes on with the old words, which are then stale, so
+  // the chunks that it writes from then on are not marked as held.
+  logic       bus_buf;
+  logic [1:0] bus_chunk;
+  logic       bus_stale;
+  logic       xfer_stale;
+
+  assign bus_buf   = fill_go ? fill_buf : s_buf;
+  assign bus_chunk = fill_go ? fill_chunk : chunk_now;
+  assign bus_stale = (fetch_start & (fetch_buf == bus_buf)) | (xfer_active & xfer_stale);
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      xfer_stale <= 1'b0;
+    else if (xfer_on)
+      xfer_stale <= bus_stale & ~xfer_last;
+  end
+
+  for (genvar c = 0; c < N; c++) begin : g_have
+    logic       written;
+    logic [3:0] chunk_bit;
+
+    assign written   = (xfer_on & targets_now[c]) | (fill_go & fill_lack[c][fill_chunk]);
+    assign chunk_bit = 4'd1 << bus_chunk;
+
+    always_ff @(posedge clk) begin
+      if (rst)
+        have[c] <= '0;
+      else if (written && bus_stale)
+        have[c] <= '0;
+      else if (written)
+        have[c] <= (have_buf[c] == bus_buf) ? have[c] | chunk_bit : chunk_bit;
+      else if (fetch_start && fetch_buf == have_buf[c])
+        have[c] <= '0;
+    end
+
+    always_ff @(posedge clk) begin
+      if (written)
+        have_buf[c] <= bus_buf;
     end
   end
 
@@ -992,57 +1198,19 @@ module tso_header_builder #(
   logic [255:0] source;
   logic [255:0] bus;
 
-  assign source = staging[xfer_active ? xfer_buf : s_buf][chunk_now];
+  assign source = staging[bus_buf][bus_chunk];
 
   always_comb begin
-    logic [5:0]  at [11];
-    logic        on [11];
-    logic [15:0] value [11];
-    logic        tunnel;
-    tunnel = s_fields.kind == 2'd1 || s_fields.kind == 2'd2;
-    at[0]  = s_fields.inner_ip + 6'd1;
-    at[1]  = s_fields.inner_ip + 6'd2;
-    at[2]  = s_fields.inner_ip + 6'd5;
-    at[3]  = s_fields.tcp + 6'd2;
-    at[4]  = s_fields.tcp + 6'd3;
-    at[5]  = s_fields.tcp + 6'd6;
-    at[6]  = s_fields.outer_ip + 6'd1;
-    at[7]  = s_fields.outer_ip + 6'd2;
-    at[8]  = s_fields.outer_ip + 6'd3;
-    at[9]  = s_fields.outer_ip + 6'd5;
-    at[10] = s_fields.outer_l4 + 6'd2;
-    on[0]  = 1'b1;
-    on[1]  = 1'b1;
-    on[2]  = 1'b1;
-    on[3]  = 1'b1;
-    on[4]  = 1'b1;
-    on[5]  = 1'b1;
-    on[6]  = tunnel;
-    on[7]  = tunnel;
-    on[8]  = tunnel;
-    on[9]  = tunnel;
-    on[10] = s_fields.kind == 2'd1;
-    value[0]  = s_inner_len;
-    value[1]  = s_inner_id;
-    value[2]  = s_inner_csum;
-    value[3]  = s_seq[31:16];
-    value[4]  = s_seq[15:0];
-    value[5]  = s_tcp_flags;
-    value[6]  = s_outer_len;
-    value[7]  = s_outer_id;
-    value[8]  = s_flag_off;
-    value[9]  = s_outer_csum;
-    value[10] = s_udp_len;
     for (int q = 0; q < 16; q++) begin
       logic [15:0] word;
       logic [15:0] patch;
       logic        hit;
       patch = '0;
       hit = 1'b0;
-      for (int f = 0; f < 11; f++) begin
+      for (int f = 0; f < FIELDS; f++) begin
         logic take;
-        take = on[f] && (at[f][5:4] == chunk_now) && (at[f][3:0] == 4'(q));
-        patch = patch | (value[f] & {16{take}});
+        take = xfer_on && field_on[f] && (field_at[f][5:4] == chunk_now) && (field_at[f][3:0] == 4'(q));
+        patch = patch | (field_value[f] & {16{take}});
         hit = hit | take;
       end
       word = hit ? patch : {source[16*q +: 8], source[16*q+8 +: 8]};
@@ -1063,8 +1231,8 @@ module tso_header_builder #(
 
         tso_clock_gate u_ctx_gate (
           .clk         (clk),
-          .enable      ((xfer_go || xfer_active) && (xfer_active ? xfer_ctx : build_ctx) == c[1:0]
-                        && chunk_now == k[1:0]),
+          .enable      ((xfer_on && targets_now[c] && chunk_now == k[1:0])
+                        || (fill_go && fill_lack[c][k] && fill_chunk == k[1:0])),
           .test_enable (scan_en),
           .gclk        (group_clk)
         );
@@ -1082,12 +1250,16 @@ module tso_header_builder #(
   // Records for the beat loop, kept with each context
   logic [REC_BITS-1:0] stored_rec [N];
   logic [15:0]         tcp_pre [N];
+  logic [7:0]          flags_byte [N];
+  logic [6:0]          flags_at [N];
 
   for (genvar c = 0; c < N; c++) begin : g_rec
     always_ff @(posedge clk) begin
       if (xfer_go && build_ctx == c[1:0]) begin
         stored_rec[c] <= s_rec;
         tcp_pre[c]    <= s_tcp_pre;
+        flags_byte[c] <= s_tcp_flags[7:0];
+        flags_at[c]   <= {s_fields.tcp, 1'b0} + 7'd13;
       end
     end
 
@@ -1156,11 +1328,23 @@ module tso_header_builder #(
   end
 
   // Header bytes of one beat for the merge
+  // The TCP flags byte changes between a job's first, middle and last segments.
+  // In a tunnel header it lies in the last chunk, which would otherwise cross
+  // the bus for every packet, so it is placed here as the beat leaves.
   logic [959:0] merge_image;
+  logic [511:0] merge_half;
+  logic [7:0]   merge_flags;
+  logic [6:0]   merge_flags_at;
 
-  assign merge_image = image[merge_ctx];
-  assign merge_hdr   = merge_hoff ? {64'd0, merge_image[959:512]} : merge_image[511:0];
-  assign merge_csum  = tcp_csum[merge_ctx];
+  assign merge_image    = image[merge_ctx];
+  assign merge_half     = merge_hoff ? {64'd0, merge_image[959:512]} : merge_image[511:0];
+  assign merge_flags    = flags_byte[merge_ctx];
+  assign merge_flags_at = flags_at[merge_ctx];
+  assign merge_csum     = tcp_csum[merge_ctx];
+
+  for (genvar i = 0; i < 64; i++) begin : g_flags
+    assign merge_hdr[8*i +: 8] = (merge_flags_at == {merge_hoff, 6'(i)}) ? merge_flags : merge_half[8*i +: 8];
+  end
 
   assign busy = cur_valid | (next_state != NEXT_EMPTY) | fetch_active | v_valid | s_valid | (|occupied);
 

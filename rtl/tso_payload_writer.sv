@@ -70,6 +70,7 @@ module tso_payload_writer (
 
   // Two-word write buffer, one word for each bank
   logic [1:0]   slot_valid;
+  logic [1:0]   slot_valid_next;
   logic [9:0]   slot_word [2];
   logic [9:0]   slot_after [2];
   logic [511:0] slot_data [2];
@@ -81,6 +82,7 @@ module tso_payload_writer (
   logic [3:0]   slot_clk [2];
 
   logic [9:0]   write_word;
+  logic [9:0]   write_after;
   logic         head_bank;
   logic [1:0]   completions;
   logic [2:0]   reserved;
@@ -128,21 +130,25 @@ module tso_payload_writer (
   end
 
   // Pick the oldest beat
-  // A copy of skid_valid drives the wide select, so that the take logic sees a lightly loaded flop.
-  logic skid_select;
+  // Each lane group has its own copy of skid_valid for the wide select, so that
+  // no select net runs along the strip and the take logic sees a lightly loaded flop.
+  logic [3:0] skid_select;
 
-  (* keep *)
-  always_ff @(posedge clk) begin
-    if (rst || port_hold)
-      skid_select <= 1'b0;
-    else if (skid_load)
-      skid_select <= 1'b1;
-    else if (beat_take)
-      skid_select <= 1'b0;
+  for (genvar g = 0; g < 4; g++) begin : g_select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst || port_hold)
+        skid_select[g] <= 1'b0;
+      else if (skid_load)
+        skid_select[g] <= 1'b1;
+      else if (beat_take)
+        skid_select[g] <= 1'b0;
+    end
+
+    assign head_data[128*g +: 128] = skid_select[g] ? skid_data[128*g +: 128] : in_data[128*g +: 128];
   end
 
   assign head_valid = skid_valid | in_valid;
-  assign head_data  = skid_select ? skid_data : in_data;
   assign head_error = skid_valid ? skid_error : in_error;
 
   // Park a beat that was not taken
@@ -179,11 +185,13 @@ module tso_payload_writer (
   assign room_in_queue = ({1'b0, reserved} + {2'b00, completions}) <= 4'd4;
   assign beat_take = head_valid & plan_valid & slot_free[head_bank] & room_in_queue;
 
+  assign write_after = write_word + 10'd1;
+
   always_ff @(posedge clk) begin
     if (rst)
       write_word <= '0;
     else if (beat_take)
-      write_word <= write_word + 10'd1;
+      write_word <= write_after;
   end
 
   always_ff @(posedge clk) begin
@@ -201,34 +209,37 @@ module tso_payload_writer (
   assign read_bank[1] = rd_ce & rd_bank;
 
   for (genvar b = 0; b < 2; b++) begin : g_slot
-    logic [9:0] ahead;
+    logic [9:0] ahead_load;
+    logic [9:0] ahead_held;
 
-    assign ahead = (slot_load[b] ? write_word : slot_word[b]) - rd_free;
+    // Subtract for both words the slot can hold next, and pick one at the take
+    assign ahead_load = write_word - rd_free;
+    assign ahead_held = slot_word[b] - rd_free;
 
     always_ff @(posedge clk) begin
       if (rst)
         slot_room[b] <= 1'b0;
       else
-        slot_room[b] <= ~ahead[9];
+        slot_room[b] <= slot_load[b] ? ~ahead_load[9] : ~ahead_held[9];
     end
 
     assign slot_write[b] = slot_valid[b] & ~read_bank[b] & slot_room[b];
     assign slot_free[b]  = ~slot_valid[b] | slot_write[b];
     assign slot_load[b]  = beat_take & (head_bank == b[0]);
 
+    assign slot_valid_next[b] = slot_load[b] | (slot_valid[b] & ~slot_write[b]);
+
     always_ff @(posedge clk) begin
       if (rst)
         slot_valid[b] <= 1'b0;
-      else if (slot_load[b])
-        slot_valid[b] <= 1'b1;
-      else if (slot_write[b])
-        slot_valid[b] <= 1'b0;
+      else
+        slot_valid[b] <= slot_valid_next[b];
     end
 
     always_ff @(posedge clk) begin
       if (slot_load[b]) begin
         slot_word[b]  <= write_word;
-        slot_after[b] <= write_word + 10'd1;
+        slot_after[b] <= write_after;
       end
     end
 
@@ -283,7 +294,7 @@ module tso_payload_writer (
       job_error_acc <= 1'b0;
     end else if (beat_take) begin
       if (plan_job_last) begin
-        seg_start_pos <= {write_word + 10'd1, 6'd0};
+        seg_start_pos <= {write_after, 6'd0};
         seg_error_acc <= 1'b0;
         job_error_acc <= 1'b0;
       end else if (plan_done_a && has_b) begin
@@ -291,7 +302,7 @@ module tso_payload_writer (
         seg_error_acc <= beat_error;
         job_error_acc <= job_error_acc | beat_error;
       end else if (plan_done_a) begin
-        seg_start_pos <= {write_word + 10'd1, 6'd0};
+        seg_start_pos <= {write_after, 6'd0};
         seg_error_acc <= 1'b0;
         job_error_acc <= job_error_acc | beat_error;
       end else begin
@@ -314,19 +325,7 @@ module tso_payload_writer (
       dma_done_error <= job_error_acc | beat_error;
   end
 
-  // Sum the masked lane groups
-  logic [18:0] group_sum_a [4];
-  logic [18:0] group_sum_b [4];
-
-  tso_checksum_tree u_tree (
-    .clk         (clk),
-    .data        (head_data),
-    .mask_a      (plan_mask_a),
-    .mask_b      (plan_mask_b),
-    .group_sum_a (group_sum_a),
-    .group_sum_b (group_sum_b)
-  );
-
+  // Sum the masked lane groups and combine them, as carry-save values
   logic        sum_valid;
   logic        sum_done_a;
   logic        sum_done_b;
@@ -336,6 +335,22 @@ module tso_payload_writer (
   logic [15:0] sum_start_b;
   logic        sum_error_a;
   logic        sum_error_b;
+  logic [20:0] beat_sum_a;
+  logic [20:0] beat_carry_a;
+  logic [20:0] beat_sum_b;
+  logic [20:0] beat_carry_b;
+
+  tso_checksum_tree u_tree (
+    .clk          (clk),
+    .data         (head_data),
+    .mask_a       (plan_mask_a),
+    .mask_b       (plan_mask_b),
+    .combine      (sum_valid),
+    .beat_sum_a   (beat_sum_a),
+    .beat_carry_a (beat_carry_a),
+    .beat_sum_b   (beat_sum_b),
+    .beat_carry_b (beat_carry_b)
+  );
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -357,7 +372,7 @@ module tso_payload_writer (
     end
   end
 
-  // Combine the lane groups
+  // Follow the beat through the lane combine
   logic        beat_valid;
   logic        beat_done_a;
   logic        beat_done_b;
@@ -367,8 +382,6 @@ module tso_payload_writer (
   logic [15:0] beat_start_b;
   logic        beat_error_a;
   logic        beat_error_b;
-  logic [20:0] beat_sum_a;
-  logic [20:0] beat_sum_b;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -387,17 +400,90 @@ module tso_payload_writer (
       beat_start_b <= sum_start_b;
       beat_error_a <= sum_error_a;
       beat_error_b <= sum_error_b;
-      beat_sum_a   <= 21'(group_sum_a[0]) + 21'(group_sum_a[1]) + 21'(group_sum_a[2]) + 21'(group_sum_a[3]);
-      beat_sum_b   <= 21'(group_sum_b[0]) + 21'(group_sum_b[1]) + 21'(group_sum_b[2]) + 21'(group_sum_b[3]);
     end
   end
 
-  // Accumulate the segment
+  // Resolve the carries into the segment sum
+  // A beat sums to less than 2^21, so the low 21 bits of the accumulator pass
+  // at most one carry to the high bits, which select an incremented copy.
   logic [31:0] accumulator;
+  logic [20:0] merged_sum;
+  logic [21:0] merged_carry;
+  logic [21:0] low_total;
+  logic [10:0] high_plus;
   logic [31:0] total_a;
+  logic [21:0] total_b;
 
-  assign total_a = accumulator + {11'd0, beat_sum_a};
+  assign merged_sum   = accumulator[20:0] ^ beat_sum_a ^ beat_carry_a;
+  assign merged_carry = {(accumulator[20:0] & beat_sum_a) | (accumulator[20:0] & beat_carry_a)
+                         | (beat_sum_a & beat_carry_a), 1'b0};
 
+  // Add in parallel prefix form, with every level kept as its own net
+  // Synthesis maps the flattened block in one pass and lets every cone slow
+  // down to the worst path of the block, which turns a plain adder here into a
+  // ripple. Kept levels hold the adds to five prefix levels and the increment to four.
+  logic [21:0] add_x [2];
+  logic [21:0] add_y [2];
+  logic [21:0] add_total [2];
+
+  assign add_x[0] = {1'b0, merged_sum};
+  assign add_y[0] = merged_carry;
+  assign add_x[1] = {1'b0, beat_sum_b};
+  assign add_y[1] = {1'b0, beat_carry_b};
+
+  for (genvar n = 0; n < 2; n++) begin : g_add
+    (* keep *) logic [5:0][20:0] carry_prefix;
+    (* keep *) logic [4:0][20:0] propagate_prefix;
+
+    assign carry_prefix[0]     = add_x[n][20:0] & add_y[n][20:0];
+    assign propagate_prefix[0] = add_x[n][20:0] ^ add_y[n][20:0];
+
+    // Pass the propagate bits below twice the span, which no later level reads
+    for (genvar level = 1; level <= 5; level++) begin : g_level
+      localparam int SPAN = 1 << (level - 1);
+
+      for (genvar i = 0; i < 21; i++) begin : g_bit
+        if (i < SPAN) begin : g_carry_pass
+          assign carry_prefix[level][i] = carry_prefix[level-1][i];
+        end else begin : g_carry_merge
+          assign carry_prefix[level][i] = carry_prefix[level-1][i]
+                                          | (propagate_prefix[level-1][i] & carry_prefix[level-1][i-SPAN]);
+        end
+
+        if (level < 5 && i < 2 * SPAN) begin : g_propagate_pass
+          assign propagate_prefix[level][i] = propagate_prefix[level-1][i];
+        end else if (level < 5) begin : g_propagate_merge
+          assign propagate_prefix[level][i] = propagate_prefix[level-1][i] & propagate_prefix[level-1][i-SPAN];
+        end
+      end
+    end
+
+    assign add_total[n] = (add_x[n] ^ add_y[n]) ^ {carry_prefix[5], 1'b0};
+  end
+
+  // Increment the high bits in the same form
+  (* keep *) logic [4:0][9:0] ones_prefix;
+
+  assign ones_prefix[0] = accumulator[30:21];
+
+  for (genvar level = 1; level <= 4; level++) begin : g_ones
+    localparam int SPAN = 1 << (level - 1);
+
+    for (genvar i = 0; i < 10; i++) begin : g_bit
+      if (i < SPAN) begin : g_pass
+        assign ones_prefix[level][i] = ones_prefix[level-1][i];
+      end else begin : g_merge
+        assign ones_prefix[level][i] = ones_prefix[level-1][i] & ones_prefix[level-1][i-SPAN];
+      end
+    end
+  end
+
+  assign high_plus = accumulator[31:21] ^ {ones_prefix[4], 1'b1};
+  assign low_total = add_total[0];
+  assign total_a   = {low_total[21] ? high_plus : accumulator[31:21], low_total[20:0]};
+  assign total_b   = add_total[1];
+
+  // Accumulate the segment
   always_ff @(posedge clk) begin
     if (rst)
       accumulator <= '0;
@@ -405,7 +491,7 @@ module tso_payload_writer (
       if (!beat_done_a)
         accumulator <= total_a;
       else if (beat_has_b && !beat_done_b)
-        accumulator <= {11'd0, beat_sum_b};
+        accumulator <= {10'd0, total_b};
       else
         accumulator <= '0;
     end
@@ -416,14 +502,16 @@ module tso_payload_writer (
   logic [ENTRY_BITS-1:0] entry_b;
   logic [ENTRY_BITS-1:0] head_entry;
   logic                  queue_valid;
-  logic [9:0]            head_last_word;
-  logic [1:0]            pending_behind;
 
   assign entry_a = {beat_error_a, beat_start_a[0], beat_start_a, beat_word, total_a};
-  assign entry_b = {beat_error_b, beat_start_b[0], beat_start_b, beat_word, {11'd0, beat_sum_b}};
+  assign entry_b = {beat_error_b, beat_start_b[0], beat_start_b, beat_word, {10'd0, total_b}};
 
+  // Offer a segment only once all its words are in the SRAM
+  // The queue registers the head's readiness from the held words of the next
+  // cycle, so that seg_ready comes straight from a flop.
   tso_segment_queue #(
-    .WIDTH (ENTRY_BITS)
+    .WIDTH   (ENTRY_BITS),
+    .WORD_AT (32)
   ) u_segq (
     .clk         (clk),
     .rst         (rst),
@@ -432,21 +520,18 @@ module tso_payload_writer (
     .push_second (beat_valid & beat_done_b),
     .second      (entry_b),
     .pop         (seg_pop),
+    .held_next   (slot_valid_next),
+    .held_load   (slot_load),
+    .held_word   (slot_word),
+    .held_after  (slot_after),
+    .load_word   (write_word),
+    .load_after  (write_after),
     .head_valid  (queue_valid),
+    .head_ready  (seg_ready),
     .head        (head_entry),
     .count       (segq_count)
   );
 
-  // Offer a segment only once all its words are in the SRAM
-  // Only the newest two words can be held, so a held word at or before the
-  // segment's last word is that word or the one before it.
-  assign head_last_word = head_entry[41:32];
-
-  for (genvar b = 0; b < 2; b++) begin : g_pending
-    assign pending_behind[b] = slot_valid[b] & ((slot_word[b] == head_last_word) | (slot_after[b] == head_last_word));
-  end
-
-  assign seg_ready = queue_valid & ~(|pending_behind);
   assign seg_sum   = head_entry[31:0];
   assign seg_start = head_entry[57:42];
   assign seg_odd   = head_entry[58];

@@ -18,11 +18,16 @@ module tso_read_req (
   output logic        busy
 );
 
-  localparam logic [16:0] READ_BYTES = 17'd4096;
+  localparam logic [15:0] READ_BYTES = 16'd4096;
 
-  logic [15:0] offset;
-  logic [16:0] remaining;
+  logic        at_start;
+  logic [31:0] run_page;
+  logic [15:0] run_left;
+  logic        run_last;
+  logic        start_last;
   logic        last_read;
+  logic [31:0] page;
+  logic [15:0] left;
   logic [43:0] next_addr;
   logic [12:0] next_len;
   logic        push;
@@ -33,11 +38,15 @@ module tso_read_req (
   logic [12:0] skid_len;
 
   // Cut the job into 4 KB reads
-  // Only bits 43:12 take part in the add, because every offset is a multiple of 4 KB.
-  assign remaining = {1'b0, rq_length} - {1'b0, offset};
-  assign last_read = remaining <= READ_BYTES;
-  assign next_len  = last_read ? remaining[12:0] : 13'd4096;
-  assign next_addr = {rq_addr[43:12] + {28'd0, offset[15:12]}, rq_addr[11:0]};
+  // The first read comes straight from the queue entry. Later reads come from
+  // the page and remaining length registered at the read before, so that no
+  // adder lies between the queue and the port registers.
+  assign start_last = rq_length <= READ_BYTES;
+  assign last_read  = at_start ? start_last : run_last;
+  assign page       = at_start ? rq_addr[43:12] : run_page;
+  assign left       = at_start ? rq_length : run_left;
+  assign next_len   = last_read ? left[12:0] : 13'd4096;
+  assign next_addr  = {page, rq_addr[11:0]};
 
   assign slice_ready = ~skid_valid;
   assign push = rq_valid & slice_ready;
@@ -45,9 +54,39 @@ module tso_read_req (
 
   always_ff @(posedge clk) begin
     if (rst)
-      offset <= '0;
+      at_start <= 1'b1;
     else if (push)
-      offset <= last_read ? 16'd0 : offset + 16'd4096;
+      at_start <= last_read;
+  end
+
+  // Increment the page in parallel prefix form, with every level kept as its own net
+  // Synthesis maps the flattened block in one pass and would otherwise slow
+  // this increment down to a ripple as long as the worst path of the block.
+  (* keep *) logic [5:0][30:0] ones_prefix;
+  logic [31:0] page_plus;
+
+  assign ones_prefix[0] = page[30:0];
+
+  for (genvar level = 1; level <= 5; level++) begin : g_ones
+    localparam int SPAN = 1 << (level - 1);
+
+    for (genvar i = 0; i < 31; i++) begin : g_bit
+      if (i < SPAN) begin : g_pass
+        assign ones_prefix[level][i] = ones_prefix[level-1][i];
+      end else begin : g_merge
+        assign ones_prefix[level][i] = ones_prefix[level-1][i] & ones_prefix[level-1][i-SPAN];
+      end
+    end
+  end
+
+  assign page_plus = page ^ {ones_prefix[5], 1'b1};
+
+  always_ff @(posedge clk) begin
+    if (push && !last_read) begin
+      run_page <= page_plus;
+      run_left <= left - READ_BYTES;
+      run_last <= left <= 2 * READ_BYTES;
+    end
   end
 
   // Output register and skid entry, loaded on dma_rd_ready

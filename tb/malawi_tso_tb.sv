@@ -164,6 +164,7 @@ module malawi_tso_tb;
     longint       cycle;
     bit           checks_on;
     bit           finished;
+    bit           failed;
     int           phase;
 
     // Modes set by the script
@@ -179,9 +180,11 @@ module malawi_tso_tb;
     bit           mac_hold;
     longint       watchdog_cycles;
 
+    // Mark the failure, because $finish lets the rest of this time step run
     task automatic fail(input string message);
         $display("[%0t] ERROR: %s", $time, message);
         $display("BENCH FAIL");
+        failed = 1'b1;
         $finish;
     endtask
 
@@ -399,6 +402,10 @@ module malawi_tso_tb;
     longint       window_cycles;
     longint       window_beats;
     longint       figure_start;
+    string        figure_label;
+    int           idle_reports;
+    int           throughput_misses;
+    string        throughput_missed;
 
     function automatic bit slot_finished(input int slot);
         return slot_done_seen[slot] && slot_packets_done[slot];
@@ -594,6 +601,10 @@ module malawi_tso_tb;
         arrived = cpl_cycle[ord % CPL_RING];
         if (cycle < arrived + 1) fail("segment sent in the cycle its last payload beat arrived");
         if (mode_latency_check == 0 || mac_hold || mode_mac_ready != 100) return;
+
+        // Inside a checked throughput window a late segment start is also an idle window cycle, so the window reports
+        // it at its end. That way the rest of the window still runs and prints its figure.
+        if (mode_figure == 2) return;
         bound = arrived + LATENCY_BOUND;
         if (have_previous_packet && previous_packet_end + 1 > bound) bound = previous_packet_end + 1;
         previous_start = -1;
@@ -730,6 +741,16 @@ module malawi_tso_tb;
             if (in_window && mac_tready) begin
                 window_cycles++;
                 if (mac_taken) window_beats++;
+                else if (mode_figure == 2 && idle_reports < 8) begin
+                    int job;
+                    int p;
+                    job = slot_job[out_slot];
+                    p = job_packet_base[job] + out_packet;
+                    $display("[%0t] output idle: job %0d packet %0d beat %0d (segment last beat at cycle %0d) waiting, tvalid %b",
+                             $time, job, out_packet, out_beat,
+                             cpl_cycle[(slot_ord_base[out_slot] + packet_last_beat[p]) % CPL_RING], mac_tvalid);
+                    idle_reports++;
+                end
             end
 
             // Take new jobs from the script
@@ -1135,6 +1156,7 @@ module malawi_tso_tb;
         if (job < 0 || job >= job_count) fail($sformatf("script pushes unknown job %0d", job));
         push_request_job[push_requests % 1024] = job;
         push_requests++;
+        last_progress = cycle;
     endtask
 
     function automatic bit idle();
@@ -1153,6 +1175,25 @@ module malawi_tso_tb;
         if (job >= 0) push_job(job);
         core_rst_n = 1'b1;
         @(posedge core_clk);
+    endtask
+
+    // Start a core reset, and a register reset some cycles into it, and go on with the script while they run
+    int           resets_running;
+
+    task automatic reset_overlap(input int core_length, input int reg_delay, input int reg_length);
+        resets_running = 2;
+        fork
+            begin
+                core_reset(core_length, -1);
+                resets_running--;
+            end
+            begin
+                wait_core_cycles(reg_delay);
+                reg_reset(reg_length);
+                resets_running--;
+            end
+        join_none
+        while (core_rst_n) @(negedge core_clk);
     endtask
 
     task automatic reg_reset(input int length);
@@ -1190,6 +1231,7 @@ module malawi_tso_tb;
                 end
                 "reg_join": join_access();
                 "wait_ack": while (request_acked != request_posted) @(negedge core_clk);
+                "wait_request": while (request_taken != request_posted || reg_req !== 1'b1) @(negedge core_clk);
                 "rd_count": access(1'b0, ACCESS_COUNT_READ, 16'h0020 + 16'(4 * a[0]), '0, '1, '0, int'(a[0]));
                 "wr_count": begin
                     $display("[%0t] write %0d to count register %h under traffic", $time, a[1][31:0], 16'h0020 + 16'(4 * a[0]));
@@ -1224,6 +1266,8 @@ module malawi_tso_tb;
                 "reg_reset": begin
                     reg_reset(int'(a[0]));
                 end
+                "reset_overlap": reset_overlap(int'(a[0]), int'(a[1]), int'(a[2]));
+                "reset_join": while (resets_running != 0) @(negedge core_clk);
                 "ident_write": begin
                     join_access();
                     $display("[%0t] write %h to the counter of flow %0d under traffic", $time, a[1][15:0], a[0]);
@@ -1237,9 +1281,11 @@ module malawi_tso_tb;
                 end
                 "ident_check": access(1'b0, ACCESS_IDENT, REG_IDENT + 16'(4 * a[0]), '0, '1, '0, 0);
                 "push_until_segq": fill_segment_queue(c);
-                "figure": run_figure(int'(a[0]));
+                "figure": run_figure(int'(a[0]), command_text[c]);
                 "end": begin
                     join_access();
+                    if (throughput_misses > 0) fail($sformatf("output idled in %0d throughput windows:%s", throughput_misses,
+                                                              throughput_missed));
                     return;
                 end
                 default: fail($sformatf("unknown command %s", op));
@@ -1295,13 +1341,23 @@ module malawi_tso_tb;
         fail($sformatf("segment queue never reached %0d entries", wanted));
     endtask
 
-    task automatic run_figure(input int kind);
+    // Checked windows report at the end of the run, so that every window of the run prints its figure.
+    task automatic run_figure(input int kind, input string text);
         longint beats_scaled;
         if (kind != 0) begin
             mode_figure = kind;
             window_cycles = 0;
             window_beats = 0;
             figure_start = cycle;
+            idle_reports = 0;
+
+            // Take the label that follows "figure 2"
+            figure_label = text.len() > 9 ? text.substr(9, text.len() - 1) : "";
+            while (figure_label.len() > 0 && (figure_label.getc(figure_label.len() - 1) == "\n"
+                                              || figure_label.getc(figure_label.len() - 1) == "\r")) begin
+                figure_label = figure_label.substr(0, figure_label.len() - 2);
+            end
+            if (figure_label != "") $display("[%0t] throughput window: %s", $time, figure_label);
             return;
         end
         beats_scaled = window_cycles > 0 ? window_beats * 100000 / window_cycles : 0;
@@ -1310,8 +1366,14 @@ module malawi_tso_tb;
         if (mode_figure == 1) begin
             $display("FIGURE mac_beat_pct %0d.%03d", beats_scaled / 1000, beats_scaled % 1000);
             $display("FIGURE cycles %0d", cycle - figure_start);
-        end else if (window_beats != window_cycles || window_cycles == 0) begin
-            fail($sformatf("output idle in %0d cycles with a summed segment waiting", window_cycles - window_beats));
+        end else begin
+            $display("throughput %s: %0d.%03d%%, %0d idle cycles with a summed segment waiting", figure_label,
+                     beats_scaled / 1000, beats_scaled % 1000, window_cycles - window_beats);
+            if (window_beats != window_cycles || window_cycles == 0) begin
+                throughput_misses++;
+                throughput_missed = $sformatf("%s %s (%0d of %0d idle);", throughput_missed, figure_label,
+                                              window_cycles - window_beats, window_cycles);
+            end
         end
         mode_figure = 0;
     endtask
@@ -1338,6 +1400,7 @@ module malawi_tso_tb;
         cycle = 0;
         checks_on = 1'b0;
         finished = 1'b0;
+        failed = 1'b0;
         phase = 0;
         master_phase = 0;
         mode_mac_ready = 100;
@@ -1365,7 +1428,12 @@ module malawi_tso_tb;
         flex_flow = -1;
         window_cycles = 0;
         window_beats = 0;
+        idle_reports = 0;
+        throughput_misses = 0;
+        throughput_missed = "";
+        figure_label = "";
         busy_cycles = 0;
+        resets_running = 0;
         last_progress = 0;
         checked_beats = 0;
         checked_packets = 0;
@@ -1431,9 +1499,11 @@ module malawi_tso_tb;
 
         run_script();
         finished = 1'b1;
-        $display("[%0t] run %s finished after %0d cycles: %0d packets (%0d beats), %0d reads and %0d jobs checked",
-                 $time, test_name, cycle, checked_packets, checked_beats, checked_reads, checked_dones);
-        $display("BENCH PASS");
+        if (!failed) begin
+            $display("[%0t] run %s finished after %0d cycles: %0d packets (%0d beats), %0d reads and %0d jobs checked",
+                     $time, test_name, cycle, checked_packets, checked_beats, checked_reads, checked_dones);
+            $display("BENCH PASS");
+        end
         $finish;
     end
 
