@@ -4,8 +4,8 @@ Malawi-TSO design review
 The plan of the block was reviewed before any design work by working concrete
 cases through it and recomputing its budgets. Rows 1 to 11 are the faults found
 then, and rows 12 to 14 came from a second reading of the plan. Each fix is now
-part of "Malawi-TSO specification". Nothing has been run yet, so every row is
-open, with the run or check that will cover it.
+part of "Malawi-TSO specification". The last column says what has been run and
+passed, and what is still open with the run or check that will cover it.
 
 .. list-table::
    :header-rows: 1
@@ -27,8 +27,9 @@ open, with the run or check that will cover it.
        (output register and one skid entry), and only the pipeline behind it
        sees a registered copy. The ``mac_tready`` tree reaches about 650 flops
        in the 520 ps left after its budget and the uncertainty.
-     - Open. Bench runs ``backpressure`` (seeds 1 and 2). Sign-off port timing
-       of ``mac_tready`` at SS after routing.
+     - Bench runs ``backpressure`` (seeds 1 and 2) pass. Port timing of
+       ``mac_tready`` after routing is open: at placement, 26 endpoints behind
+       it still miss setup.
    * - 2
      - High
      - At an SRAM column, a log shifter's 16- and 32-byte stages put 768 wires
@@ -40,8 +41,9 @@ open, with the run or check that will cover it.
        registered on both sides. The fine rotation of up to 15 bytes stays
        local. The specification keeps a table of wires against tracks at each
        SRAM column.
-     - Open. Global-route congestion map at each SRAM column, read against that
-       table from the first placed run.
+     - Open. The first placed run's route guides count 900 to 975 wires on M6
+       over the columns beside the centre and about 1,500 in the south band,
+       where M2 and M4 are full (the placement record in runs/).
    * - 3
      - High
      - With each rail fed at points on a 50 µm grid, scaling the 2.7% that this
@@ -62,9 +64,9 @@ open, with the run or check that will cover it.
      - A segment queue of four entries (sum, start word and lane, length,
        error). The writer holds a beat that would complete a segment while the
        queue is full.
-     - Open. Bench runs ``vxlan_frag`` and ``plain_sizes`` at MSS 64 and 1,448,
-       checking every checksum, and an assertion that the queue does not
-       overflow.
+     - Bench runs ``vxlan_frag``, ``queue_corner`` and ``workload`` at MSS 64
+       and 1,448 pass, checking every checksum, with the segment queue's
+       overflow assertion in the RTL.
    * - 5
      - High
      - With ``dma_cpl_error`` on a read's last beat only, a failing 4 KB read at
@@ -75,7 +77,7 @@ open, with the run or check that will cover it.
        returns its full length. Each packet of a segment that holds a bad byte
        leaves with ``mac_tuser`` set at ``mac_tlast``, and the job ends with
        ``dma_done_error``.
-     - Open. Bench run ``cpl_error``.
+     - Bench run ``cpl_error`` passes.
    * - 6
      - High
      - A ``core_clk`` reset alone, with the neighbours running, leaves the DMA
@@ -88,7 +90,7 @@ open, with the run or check that will cover it.
        integration" states. A core reset does not cut a register handshake
        short. An access that completed keeps its acknowledge and data until
        ``reg_req`` falls.
-     - Open. Bench runs ``reset_core``, ``reset_reg`` and ``reg_inflight``,
+     - Bench runs ``reset_core``, ``reset_reg`` and ``reg_inflight`` pass,
        each with an access in the first cycle after the reset ends.
    * - 7
      - High
@@ -103,8 +105,9 @@ open, with the run or check that will cover it.
        template change after a job whose output is shorter than ceil(H / 32)
        cycles.
        ``mac_beat_pct`` counts only the cycles in which a segment is waiting.
-     - Open. Workload run's ``FIGURE mac_beat_pct`` against 100, and bench run
-       ``template_change`` against the stated bound.
+     - The workload run gives ``mac_beat_pct`` 100. Bench run
+       ``template_change`` is open: one window of small-MSS jobs on three
+       alternating templates reaches 94.5%.
    * - 8
      - Medium
      - With even and odd words and the read winning, a writer that holds one
@@ -113,8 +116,7 @@ open, with the run or check that will cover it.
        ahead of the reader.
      - The writer holds two consecutive words and writes whichever one's bank
        the reader leaves free.
-     - Open. Workload run's throughput figure, and an assertion that the writer
-       does not wait while it holds a word for the free bank.
+     - The workload run gives 100%, with the writer's assertion in the RTL.
    * - 9
      - Medium
      - Choosing ``HDR_CONTEXTS`` only by nearness to 48,000 cells can pick 1,
@@ -124,8 +126,9 @@ open, with the run or check that will cover it.
      - ``HDR_CONTEXTS`` is 2 or 3, whichever is nearer the size. The area
        derivation uses 8,500 flops and keeps whitespace at the SRAM pin edges
        for hold buffers.
-     - Open. Cell count at the first synthesis, and the hold buffer count after
-       repair at clock tree synthesis.
+     - The first synthesis counted 89,717 cells with 2 contexts and 100,896
+       with 3, so ``HDR_CONTEXTS`` is 2 (the synthesis record in runs/). The
+       hold buffer count after the clock tree is open.
    * - 10
      - Medium
      - The ECO's reserved bit reads as a constant 0, which synthesis removes
@@ -143,9 +146,8 @@ open, with the run or check that will cover it.
        1,504-byte fragments if F assumes 20 bytes.
      - The project writes its own models of all three SRAMs. F uses the
        template's outer header length.
-     - Open. Bench runs ``workload`` and ``plain_sizes`` over more than 32 KB
-       of payload, and ``mtu_options`` with an outer header that carries
-       options.
+     - Bench runs ``workload`` (50.5 KB) and ``mtu_options`` (an outer header
+       with options) pass on the project's SRAM models.
    * - 12
      - High
      - A job's last beat can complete two segments. At MSS 1,000 a job of 1,020
@@ -154,9 +156,9 @@ open, with the run or check that will cover it.
        admitted and one result was lost.
      - The job's end counts as a second completion. Such a beat is admitted
        only with two free entries, counting segments still in the checksum
-       pipeline, and its two results are pushed in successive cycles.
-     - Open. Bench run ``queue_corner``, and an assertion that the segment
-       queue does not overflow.
+       pipeline, and its two results are pushed in the same cycle into a queue with two write ports.
+     - Bench run ``queue_corner`` passes, with the overflow assertion in the
+       RTL.
    * - 13
      - High
      - A 64-bit header image bus takes 13 cycles to load a 104-byte VXLAN image.
@@ -167,8 +169,11 @@ open, with the run or check that will cover it.
        patch fields have separate wires. The bus, the 512 rotator wires and the
        lane group controls take about 830 of the 900 usable M6 tracks at each
        SRAM column, and the patch fields cross in the south band.
-     - Open. Bench run ``template_change``, and the global-route congestion map
-       at the SRAM columns.
+     - Fixed differently: the bus is 256 bits wide, each context keeps its
+       image between packets of a job and only chunks with a patched field
+       cross, so VXLAN segments at MSS 64 leave one beat a cycle in
+       ``template_change``. Open: that run's alternating-template window
+       (94.5%), and the congestion at the columns (row 2).
    * - 14
      - High
      - The register request could be sampled before its address settles. With
@@ -182,9 +187,10 @@ open, with the run or check that will cover it.
        and data have settled a ``reg_clk`` period earlier. The constraints bound
        the qualified data paths to less than one ``core_clk`` period
        (``set_max_delay``).
-     - Open. The bench's register driver, which raises ``reg_req`` 0.2 ns and
-       changes the address 3.9 ns after the ``reg_clk`` edge, and sign-off's
-       crossings and constrained checks.
+     - Every bench run drives ``reg_req`` 0.2 ns and the address 3.9 ns after
+       the ``reg_clk`` edge, and passes. Early sign-off's constrained check
+       passes on the placed run. The crossings check is open until the final
+       netlist.
 
 Cases that were worked through and held include the outline and column widths,
 the pin counts on each edge, the buffer at the largest MSS (509 of 512 words for

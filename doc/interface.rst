@@ -319,8 +319,8 @@ the memory's contents and never delays a job by more than two cycles.
 Identification counters
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The counter of a flow is read and written back by the block once for each
-segment of a tunnel job. A register write to a flow's counter takes effect
+The block advances a flow's counter in the memory once for each segment of a
+tunnel job. A register write to a flow's counter takes effect
 between two segments: segments built after it count on from the written value.
 Which segment comes first after it is free. A register read returns the value
 that the next datagram of the flow will carry, as far as segments already built

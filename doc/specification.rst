@@ -239,12 +239,13 @@ Pipeline and latency
 --------------------
 
 Take A as the cycle in which the completion beat holding a segment's last
-payload byte is accepted. The planned path from that beat to the segment's first
-output beat has eight stages.
+payload byte is accepted. The path from that beat to the segment's first output
+beat has nine stages as built, one more than the plan's eight, because the
+segment accumulate was split for timing.
 
 .. list-table:: Header path, against the bound of A + 10
    :header-rows: 1
-   :widths: 10 30 25 35
+   :widths: 10 40 15 35
 
    * - Stage
      - Step
@@ -255,38 +256,41 @@ output beat has eight stages.
      - A + 1
      - Payload writer
    * - 2
-     - Masked lane sums
+     - Masked lane sums, carry-save per lane group
      - A + 2
-     - Payload writer, per lane group
+     - Checksum tree
    * - 3
-     - Lane combine
+     - Lane combine, carry-save
      - A + 3
-     - Checksum combiner
+     - Checksum tree
    * - 4
-     - Segment accumulate
+     - Segment accumulate and push to the segment queue
      - A + 4
-     - Checksum combiner
+     - Payload writer, segment queue
    * - 5
-     - Checksum finish
+     - Queue head register and beat plan
      - A + 5
-     - Checksum combiner
+     - Segment queue, cutter, header builder
    * - 6
-     - Context patch
+     - SRAM read
      - A + 6
-     - Header builder
+     - Payload buffer
    * - 7
-     - Merge
+     - Read register
      - A + 7
-     - Aligner, south band
+     - Aligner
    * - 8
-     - Output register
+     - Coarse rotation
      - A + 8
-     - AXI4-Stream output
+     - Aligner
+   * - 9
+     - Fine rotation, header merge and output register
+     - A + 9
+     - Aligner, AXI4-Stream output
 
-The first beat is on the port in cycle A + 8, which leaves two cycles to the
-bound. When a segment's only word loses its write to a read of the same bank,
-the read that feeds its merge waits one cycle behind the write, and the beat
-appears in cycle A + 9.
+The first beat is on the port in cycle A + 9 in the bench's plain and workload
+runs, which leaves one cycle to the bound. When a segment's last word loses its
+write to a read of the same bank, the beat can appear in cycle A + 10.
 
 Throughput
 ----------
@@ -311,17 +315,23 @@ context adds about 960 flops and their load muxes, about 2,000 cells or 4% of
 the total (estimate). ``HDR_CONTEXTS`` is set to 2 or 3, whichever brings the
 first synthesis nearer 48,000 cells.
 
-The header image bus from the template staging copy to the lane slices of the
-contexts is 256 bits wide, the width of the template SRAM word. A 120-byte image
-crosses in ceil(960 / 256) = 4 cycles, the same as its fetch, so the bus adds no
-limit of its own. The patch fields have wires of their own.
+The header image bus from the template staging copies to the lane slices of the
+contexts is 256 bits wide, the width of the template SRAM word, and carries the
+header in 32-byte chunks that are patched as they pass. A 120-byte image crosses
+in ceil(960 / 256) = 4 cycles, the same as its fetch. A context keeps its image
+between packets of one job, and a packet sends only the chunks that hold a
+patched field or that the context lacks, so a VXLAN header (H = 104) costs three
+bus cycles a packet and a plain one (H = 54) two. That keeps back-to-back
+segments at MSS 64, whose packets are three and two beats long, at one beat per
+cycle. A header whose last patched field lies in its fourth chunk, sent with
+three-beat packets, still idles one cycle a packet.
 
 The segment queue has four entries. It must not hold the writer while the output
 could run short. Two entries belong to the segments whose headers occupy the two
 contexts, and a job's last beat can complete two segments at once, so it needs
 two more. Entries are counted from the cycle in which a beat is admitted, so
 results still in the checksum pipeline hold their place, and the two results of
-such a beat are pushed in successive cycles. At small MSS the writer can run
+such a beat are pushed in the same cycle, into a queue with two write ports. At small MSS the writer can run
 hundreds of segments ahead of the output (at MSS 64 with VXLAN each input beat
 completes a segment that leaves as three beats), and the full queue then holds
 it.
