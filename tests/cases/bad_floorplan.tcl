@@ -6,12 +6,9 @@ set block [ord::get_db_block]
 switch $::env(TSO_CASE) {
   macro-orientation {
     # Turn bank 0's SRAM of lane group 0 so that its pins face the west column
-    set inst [$block findInst u_buf_b0_g0/u_macro]
-    if {$inst eq "NULL"} {
-      foreach candidate [$block getInsts] {
-        if {[string match *u_buf_b0_g0/u_macro [$candidate getName]]} {
-          set inst $candidate
-        }
+    foreach candidate [$block getInsts] {
+      if {[string match *u_buf_b0_g0?u_macro [$candidate getName]]} {
+        set inst $candidate
       }
     }
     $inst setPlacementStatus PLACED

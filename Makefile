@@ -1,0 +1,112 @@
+# Malawi-TSO build
+
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON    ?= /usr/bin/python3
+
+# Flow settings fixed for every run
+# Runs repeat exactly only at one thread count. The platform overwrites DONT_USE_CELLS from its own
+# config, so the list goes on the command line. DFFHQx4 is added because it has no scan twin, and the
+# LVT and SLVT flops so that timing repair keeps every flop RVT.
+NUM_CORES   := 8
+DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL
+FLOW_DIR    := $(CURDIR)/build/flow
+RESULTS_DIR := $(FLOW_DIR)/results/asap7/malawi_tso/base
+REPORTS_DIR := $(FLOW_DIR)/reports/asap7/malawi_tso/base
+CASES_DIR   := $(FLOW_DIR)/cases
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(FLOW_DIR) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
+
+.PHONY: synth floorplan place place-report check-floorplan check-floorplan-fails placed-db \
+  synth-contexts pin-order layout-image clean-flow
+
+# Flow stages
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+place:
+	$(ORFS) place
+
+# Placed database for early sign-off
+placed-db: place
+	@echo $(RESULTS_DIR)/3_place.odb >$(FLOW_DIR)/placed_db.txt
+	@echo $(RESULTS_DIR)/3_place.odb
+
+# Timing and congestion at placement
+place-report: place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/place_report.tcl RUN_LOG_NAME_STEM=place_report
+
+# Floorplan and scan targets
+check-floorplan: place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	  TSO_CHECK_ODB=$(RESULTS_DIR)/3_place.odb
+
+# Bad floorplans that the check must refuse
+# Each case spoils the placed design for one check, which must then fail by that check's name.
+FLOORPLAN_CASES := macro-orientation pin-sides
+
+check-floorplan-fails: place
+	@mkdir -p $(CASES_DIR)
+	@for case in $(FLOORPLAN_CASES); do \
+	  echo "Case $$case: writing $(CASES_DIR)/$$case.odb"; \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/bad_floorplan.tcl RUN_LOG_NAME_STEM=case_$$case \
+	    TSO_CASE=$$case TSO_CHECK_ODB=$(RESULTS_DIR)/3_place.odb TSO_CASE_ODB=$(CASES_DIR)/$$case.odb \
+	    >$(CASES_DIR)/$$case.make.log 2>&1 || { cat $(CASES_DIR)/$$case.make.log; exit 1; }; \
+	  if $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_$$case \
+	      TSO_CHECK_ODB=$(CASES_DIR)/$$case.odb >$(CASES_DIR)/$$case.check.log 2>&1; then \
+	    echo "Case $$case: check_floorplan accepted the bad floorplan"; exit 1; \
+	  fi; \
+	  grep "^FAIL" $(CASES_DIR)/$$case.check.log; \
+	  grep -q "^FAIL $$case:" $(CASES_DIR)/$$case.check.log || \
+	    { echo "Case $$case: check_floorplan did not fail on $$case"; exit 1; }; \
+	  echo "Case $$case: refused as expected"; \
+	done
+
+# Cell counts at both header context counts
+SYNTH_CONTEXTS ?= 2 3
+
+synth-contexts:
+	@for contexts in $(SYNTH_CONTEXTS); do \
+	  $(ORFS) FLOW_VARIANT=contexts$$contexts VERILOG_TOP_PARAMS="HDR_CONTEXTS $$contexts" synth || exit 1; \
+	  echo "HDR_CONTEXTS = $$contexts:"; \
+	  cat $(FLOW_DIR)/reports/asap7/malawi_tso/contexts$$contexts/synth_cells.txt; \
+	done
+
+# Pin order for the neighbours
+pin-order:
+	$(PYTHON) flow/pin_order.py flow/pin_order.csv
+
+# Layout picture
+layout-image: place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/layout_image.tcl RUN_LOG_NAME_STEM=layout_image \
+	  TSO_IMAGE=$(CURDIR)/runs/malawi_tso_placed.png
+
+clean-flow:
+	rm -rf $(FLOW_DIR)
+
+# Checks of the project's own
+.PHONY: ci check-cases compare compare-fails
+
+# Run every continuous-integration step
+ci:
+	bash tests/run_ci.sh
+
+# Check that the committed cases are what the model writes
+check-cases:
+	$(PYTHON) model/gen_cases.py
+	git diff --exit-code --stat -- 'tests/cases/*.stim' 'tests/cases/*.expect'
+
+# Run the bench through both cut-loop revisions in lockstep
+compare:
+	$(PYTHON) tests/compare/compare.py
+
+# Show that the comparison fails on a planted difference
+compare-fails:
+	@if $(PYTHON) tests/compare/compare.py --plant; then \
+	  echo "compare accepted a planted difference"; exit 1; \
+	else \
+	  echo "compare refused the planted difference, as expected"; \
+	fi

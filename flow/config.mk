@@ -1,0 +1,142 @@
+# Malawi-TSO flow settings
+
+export DESIGN_NAME     = malawi_tso
+export DESIGN_NICKNAME = malawi_tso
+export PLATFORM        = asap7
+
+TSO_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_VARIANT ?= base
+
+# Design
+export VERILOG_FILES       = $(sort $(wildcard $(TSO_ROOT)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND  = slang
+
+# Every array in the RTL is a register file. Some are written through a clock gate per word, which the
+# memory mapper refuses, so no array is inferred as a memory.
+export SYNTH_SLANG_ARGS    = --no-implicit-memories
+export SDC_FILE            = $(TSO_ROOT)/constraints/malawi_tso.sdc
+export TSO_CONSTRAINTS_DIR = $(TSO_ROOT)/constraints
+export TSO_FLOW_SDC        = $(SDC_FILE)
+
+# The SDC names its period through a variable, which ORFS cannot parse for ABC.
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+TSO_MACROS = fakeram_256x128 fakeram7_64x256 fakeram_256x64
+export ADDITIONAL_LEFS = $(foreach macro,$(TSO_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(TSO_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# Synthesis
+# Flops come from the RVT library alone. The first Vt named also gives the clock buffers.
+export CORNER                  = WC
+export ASAP7_USE_VT            = RVT LVT SLVT
+export DFF_LIB_FILE            = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+export SYNTH_SCRIPT            = $(TSO_ROOT)/flow/scripts/synth.tcl
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_KEEP_MODULES      = tso_cutter
+export SYNTH_MINIMUM_KEEP_SIZE = 1000000000
+export SYNTH_ARGS              = -noabc
+export ADDER_MAP_FILE          =
+export ABC_AREA                = 0
+export TSO_SLVT_LIMIT_PCT      = 28
+export POST_SYNTH_TCL          = $(TSO_ROOT)/flow/scripts/synth_check.tcl
+
+# Floorplan
+# The outline follows from the synthesised cell area, counted with scan flops, and all macros.
+export PRE_FLOORPLAN_TCL  = $(TSO_ROOT)/flow/scripts/floorplan_outline.tcl
+export TSO_UTILIZATION    = 52
+export TSO_ASPECT_RATIO   = 4
+export TSO_DIE_MARGIN     = 2.16
+export TSO_WEST_COLUMN    = 20
+export TSO_CENTRE_COLUMN  = 70
+export FOOTPRINT_TCL      = $(TSO_ROOT)/flow/scripts/pin_place.tcl
+export TSO_PIN_ORDER      = $(TSO_ROOT)/flow/pin_order.csv
+export POST_FLOORPLAN_TCL = $(TSO_ROOT)/flow/scripts/scan_swap.tcl
+export TSO_SCAN_TIE_FANOUT = 16
+
+# Macros, cutter region and taps
+export MACRO_PLACEMENT_TCL     = $(TSO_ROOT)/flow/scripts/macro_place.tcl
+export POST_MACRO_PLACE_TCL    = $(TSO_ROOT)/flow/scripts/cutter_region.tcl
+export TSO_MACRO_HALO          = 2
+export MACRO_ROWS_HALO_X       = $(TSO_MACRO_HALO)
+export MACRO_ROWS_HALO_Y       = $(TSO_MACRO_HALO)
+export TSO_CUTTER_UTILIZATION  = 50
+export TSO_CUTTER_SPARE        = 300
+export TAPCELL_TCL             = $(TSO_ROOT)/flow/scripts/tapcell.tcl
+export TSO_TAP_DISTANCE        = 25
+export TSO_ROW_MIN_WIDTH       = 14
+
+# Power grid
+export PDN_TCL      = $(TSO_ROOT)/flow/scripts/pdn.tcl
+export POST_PDN_TCL = $(TSO_ROOT)/flow/scripts/supply_check.tcl
+
+# Placement and repair
+export CORNERS               = slow fast
+export SLOW_LIB_FILES        = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES        = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export PRE_GLOBAL_PLACE_TCL  = $(TSO_ROOT)/flow/scripts/pin_edge_reserve.tcl
+export TSO_PIN_EDGE_BAND     = 6
+export TSO_PIN_EDGE_DENSITY  = 30
+export TSO_RESERVE_CELL      = DECAPx10_ASAP7_75t_R
+export TSO_HOLD_BUFFERS      = 6000
+export GPL_TIMING_DRIVEN     = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY         = 0.60
+export HOLD_SLACK_MARGIN     = 20
+export POST_GLOBAL_PLACE_TCL = $(TSO_ROOT)/flow/scripts/global_place_check.tcl
+
+# Let legalisation move a cell across a centre SRAM
+# Port buffers of the descriptor and read ports start above the template and ident SRAMs, whose nearest
+# rows lie up to 50 um away, beyond the stock limit of 100 rows.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 250}
+export POST_DETAIL_PLACE_TCL = $(TSO_ROOT)/flow/scripts/place_check.tcl
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export TSO_REPORT_GRT_ITERATIONS = 5
+
+# Rerun stages on content
+# ORFS orders its stages by file dates and knows neither the hooks nor most settings above. Each stage below
+# also depends on a stamp holding the hash of its scripts and settings, which is rewritten only when the hash
+# changes, so an edit reruns the stage and a touch does not.
+TSO_SCRIPTS = $(TSO_ROOT)/flow/scripts
+TSO_STAMPS  = $(WORK_HOME)/stamps/$(FLOW_VARIANT)
+TSO_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
+
+tso_stamp_1_1_yosys_canonicalize = $(VERILOG_FILES) VERILOG_FILES VERILOG_TOP_PARAMS SYNTH_HDL_FRONTEND SYNTH_SLANG_ARGS
+tso_stamp_1_2_yosys = $(TSO_SCRIPTS)/synth.tcl \
+  SYNTH_ARGS SYNTH_HIERARCHICAL SYNTH_KEEP_MODULES SYNTH_MINIMUM_KEEP_SIZE ABC_AREA ADDER_MAP_FILE \
+  ASAP7_USE_VT DONT_USE_CELLS DFF_LIB_FILE ABC_CLOCK_PERIOD_IN_PS
+tso_stamp_1_synth = $(TSO_SCRIPTS)/synth_check.tcl $(TSO_SCRIPTS)/checks.tcl TSO_FLOW_SDC CORNERS TSO_SLVT_LIMIT_PCT
+tso_stamp_2_1_floorplan = $(TSO_SCRIPTS)/floorplan_outline.tcl $(TSO_SCRIPTS)/columns.tcl $(TSO_SCRIPTS)/pin_place.tcl \
+  $(TSO_SCRIPTS)/scan_swap.tcl $(TSO_SCRIPTS)/checks.tcl $(TSO_PIN_ORDER) \
+  TSO_UTILIZATION TSO_ASPECT_RATIO TSO_DIE_MARGIN TSO_WEST_COLUMN TSO_CENTRE_COLUMN TSO_SCAN_TIE_FANOUT \
+  DONT_USE_CELLS CORNERS
+tso_stamp_2_2_floorplan_macro = $(TSO_SCRIPTS)/macro_place.tcl $(TSO_SCRIPTS)/cutter_region.tcl $(TSO_SCRIPTS)/columns.tcl $(TSO_SCRIPTS)/checks.tcl \
+  MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y TSO_CUTTER_UTILIZATION TSO_CUTTER_SPARE
+tso_stamp_2_3_floorplan_tapcell = $(TSO_SCRIPTS)/tapcell.tcl MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y TSO_TAP_DISTANCE TSO_ROW_MIN_WIDTH
+tso_stamp_2_4_floorplan_pdn = $(TSO_SCRIPTS)/pdn.tcl $(TSO_SCRIPTS)/supply_check.tcl $(TSO_SCRIPTS)/checks.tcl
+tso_stamp_3_3_place_gp = $(TSO_SCRIPTS)/pin_edge_reserve.tcl $(TSO_SCRIPTS)/global_place_check.tcl \
+  $(TSO_SCRIPTS)/checks.tcl TSO_PIN_EDGE_BAND TSO_PIN_EDGE_DENSITY TSO_RESERVE_CELL TSO_MACRO_HALO \
+  GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN PLACE_DENSITY CORNERS DONT_USE_CELLS
+tso_stamp_3_4_place_resized = CORNERS DONT_USE_CELLS
+tso_stamp_3_5_place_dp = $(TSO_SCRIPTS)/place_check.tcl $(TSO_SCRIPTS)/checks.tcl DETAIL_PLACEMENT_ARGS
+
+TSO_STAGES = 1_1_yosys_canonicalize 1_2_yosys 1_synth 2_1_floorplan 2_2_floorplan_macro \
+  2_3_floorplan_tapcell 2_4_floorplan_pdn 3_3_place_gp 3_4_place_resized 3_5_place_dp
+
+tso_stage_result = $(TSO_RESULTS)/$(1)$(if $(filter 1_1_yosys_canonicalize,$(1)),.rtlil,$(if $(filter 1_2_yosys,$(1)),.v,.odb))
+
+$(foreach stage,$(TSO_STAGES),$(eval $(call tso_stage_result,$(stage)): $(TSO_STAMPS)/$(stage).sha))
+
+$(TSO_STAMPS)/%.sha: tso-force
+	@mkdir -p $(@D)
+	@{ $(foreach item,$(tso_stamp_$*),$(if $(findstring /,$(item)),cat $(item);,echo '$(item)=$($(item))';)) } \
+	  | sha256sum >$@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Stage $* changed: $@"; fi
+
+.PHONY: tso-force
+tso-force:
+
+# Leave the default goal to ORFS
+.DEFAULT_GOAL :=

@@ -1,0 +1,53 @@
+# Layout picture
+
+read_db $::env(RESULTS_DIR)/3_place.odb
+set block [ord::get_db_block]
+set boxes $::env(OBJECTS_DIR)/layout_image_boxes.txt
+
+# Write one box a line
+# Flops are coloured by their unit, other cells by kind. Combinational cells lose their module names in
+# mapping, so only the cutter's hierarchy colours them all.
+set stream [open $boxes w]
+set die [$block getDieArea]
+puts $stream "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
+set core [$block getCoreArea]
+puts $stream "core [$core xMin] [$core yMin] [$core xMax] [$core yMax]"
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set name [$inst getName]
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock]} {
+    set kind macro
+  } elseif {[string match u_cutter/* $name]} {
+    set kind cutter
+  } elseif {[string match TAPCELL* $master]} {
+    set kind tap
+  } elseif {[regexp {^SDF} $master]} {
+    set path [split $name ./]
+    set kind [expr {[llength $path] > 1 ? "flop:[lindex $path 0]" : "flop:top"}]
+  } else {
+    set kind logic
+  }
+  puts $stream "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
+set region [$block findRegion cutter]
+if {$region ne "NULL"} {
+  foreach box [$region getBoundaries] {
+    puts $stream "region [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      puts $stream "pin [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    }
+  }
+}
+close $stream
+
+# Draw the picture
+exec klayout -zz -rd boxes=$boxes -rd image=$::env(TSO_IMAGE) -rd width=1000 \
+  -r [file dirname [info script]]/layout_image.py >@ stdout 2>@ stderr

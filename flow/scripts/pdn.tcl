@@ -1,0 +1,38 @@
+# Power grid
+
+# Connect supplies
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Build rails and straps
+# Follow-pin rails on M1 and M2 and straps on M5 and M6 keep the platform's pitch of 5.4 um.
+define_pdn_grid -name core -voltage_domains CORE -pins {M9}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# Build the mesh
+# M7 carries signals too, so its straps are kept to one pair every 21.6 um, the pitch of the M9 straps
+# that are the block's supply pins. M8 is free of signals and takes a pair every 10.8 um.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.2 -pitch 21.6 -offset 2.7
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 5.4
+
+# Connect the layers
+# Vias between M6 and M7 and between M8 and M9 need a wider cut pitch than pdngen's default, or they
+# break the cut spacing of the rule deck.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Connect the SRAMs
+# Their supply pins are M4 bars across the whole macro, reached from the M5 straps above.
+define_pdn_grid -name sram -macro -voltage_domains CORE \
+  -cells {fakeram_256x128 fakeram7_64x256 fakeram_256x64} -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid sram -layers {M4 M5}

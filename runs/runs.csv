@@ -1,0 +1,3 @@
+run,commit,stage reached,setup WNS (ps),setup TNS (ps),hold WNS (ps),overflow,DRC count,cell area (um2),record
+first placement,a317b36 plus working RTL of 01:05,detailed placement,-441.3,-749320.5,-8.7 (fast; ideal clocks),22007 (global route estimate; 5 iterations),not routed,10519.8 (synthesis; flops counted as scan flops),placement.rst
+second placement,76ce1e0,detailed placement,-551.6,-860932.1,not measured,not measured,not routed,9958.5 (synthesis),placement_second.rst
