@@ -10,6 +10,8 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
 FIRST_TAG = "cutter-v1"
+# The tag's commit, for a clone that was made without tags
+FIRST_COMMIT = "a317b362e3f113cb13d00498f566bac92045c25d"
 CUTTER = "rtl/tso_cutter.sv"
 BUILD = ROOT / "build" / "compare"
 KIT_CELLS = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
@@ -32,6 +34,9 @@ def first_revision(files):
     # Take the cut loop from the tag and every other unit as it is now
     texts = {name: (ROOT / name).read_text() for name in files}
     shown = subprocess.run(["git", "show", f"{FIRST_TAG}:{CUTTER}"], cwd=ROOT, capture_output=True, text=True)
+    if shown.returncode != 0:
+        print(f"compare: no tag {FIRST_TAG} here, reading its commit {FIRST_COMMIT[:12]}", flush=True)
+        shown = subprocess.run(["git", "show", f"{FIRST_COMMIT}:{CUTTER}"], cwd=ROOT, capture_output=True, text=True)
     if shown.returncode != 0:
         sys.exit(f"compare: {CUTTER} is missing at tag {FIRST_TAG}: {shown.stderr.strip()}")
     texts[CUTTER] = shown.stdout
