@@ -51,7 +51,6 @@ export TSO_CENTRE_COLUMN  = 70
 export FOOTPRINT_TCL      = $(TSO_ROOT)/flow/scripts/pin_place.tcl
 export TSO_PIN_ORDER      = $(TSO_ROOT)/flow/pin_order.csv
 export POST_FLOORPLAN_TCL = $(TSO_ROOT)/flow/scripts/scan_swap.tcl
-export TSO_SCAN_TIE_FANOUT = 16
 
 # Macros, cutter region and taps
 export MACRO_PLACEMENT_TCL     = $(TSO_ROOT)/flow/scripts/macro_place.tcl
@@ -110,7 +109,7 @@ tso_stamp_1_2_yosys = $(TSO_SCRIPTS)/synth.tcl \
 tso_stamp_1_synth = $(TSO_SCRIPTS)/synth_check.tcl $(TSO_SCRIPTS)/checks.tcl TSO_FLOW_SDC CORNERS TSO_SLVT_LIMIT_PCT
 tso_stamp_2_1_floorplan = $(TSO_SCRIPTS)/floorplan_outline.tcl $(TSO_SCRIPTS)/columns.tcl $(TSO_SCRIPTS)/pin_place.tcl \
   $(TSO_SCRIPTS)/scan_swap.tcl $(TSO_SCRIPTS)/checks.tcl $(TSO_PIN_ORDER) \
-  TSO_UTILIZATION TSO_ASPECT_RATIO TSO_DIE_MARGIN TSO_WEST_COLUMN TSO_CENTRE_COLUMN TSO_SCAN_TIE_FANOUT \
+  TSO_UTILIZATION TSO_ASPECT_RATIO TSO_DIE_MARGIN TSO_WEST_COLUMN TSO_CENTRE_COLUMN \
   DONT_USE_CELLS CORNERS
 tso_stamp_2_2_floorplan_macro = $(TSO_SCRIPTS)/macro_place.tcl $(TSO_SCRIPTS)/cutter_region.tcl $(TSO_SCRIPTS)/columns.tcl $(TSO_SCRIPTS)/checks.tcl \
   MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y TSO_CUTTER_UTILIZATION TSO_CUTTER_SPARE

@@ -44,6 +44,15 @@ east edge was not on a site. Its edges are now snapped to the row sites.
 Timing at placement
 -------------------
 
+The tables of units and columns below are from the first placement. The last
+run, ``make place`` and the report targets from a clean state with an empty home
+folder (the clean-home placement in the table of runs), placed the RTL of the
+second placement and gave -551.6 ps of setup WNS, -860,932 ps of TNS, -8.8 ps of
+hold at the fast corner and an overflow of 23,793. Its failing endpoints are again mostly in
+the header builder (2,621 of 3,858, WNS -551.6 ps), followed by the aligner into
+the output register (543, -274.6 ps). It also shows the ``mac_tready`` enable tree
+into the output register 85 ps short on 278 endpoints.
+
 .. list-table:: Slack after detailed placement, ideal clocks
    :header-rows: 1
 

@@ -13,8 +13,8 @@ if {$scan_en_port eq "NULL" || [$scan_en_port getNet] eq "NULL"} {
 set scan_en [$scan_en_port getNet]
 
 # Tie the scan inputs low
-# The chains are stitched later by location. Until then the SI pins share tie cells, a few flops each,
-# because a tie cell for every flop would add some 13,000 cells.
+# The chains are stitched later by location. Until then each SI gets its own tie cell, as any constant
+# input does in this flow, which adds one cell for every flop.
 set tie_master [$db findMaster [lindex $::env(TIELO_CELL_AND_PORT) 0]]
 set tie_pin [lindex $::env(TIELO_CELL_AND_PORT) 1]
 set tie [odb::dbInst_create $block $tie_master scan_tie_lo]
@@ -54,8 +54,7 @@ foreach inst [$block getInsts] {
 # Split the tie and connect supplies
 # The power grid step repeats these connection rules.
 set tie_lib [get_name [get_property [lindex [get_lib_cells [$tie_master getName]] 0] library]]
-repair_tie_fanout -separation $::env(TIE_SEPARATION) -max_fanout $::env(TSO_SCAN_TIE_FANOUT) \
-  $tie_lib/[$tie_master getName]/$tie_pin
+repair_tie_fanout -separation $::env(TIE_SEPARATION) $tie_lib/[$tie_master getName]/$tie_pin
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
