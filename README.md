@@ -10,7 +10,7 @@ ten SRAM macros, through OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![Placed layout: eight payload SRAMs in facing pairs, template and counter SRAMs in the centre with the cutter's region beneath](runs/malawi_tso_placed.png)
 
-The picture is the placed block of the first placement run (runs/placement.rst), before the RTL changes of the second run.
+The picture is the placed block of the clean-home placement run (runs/runs.csv), on the RTL of commit `76ce1e0`.
 
 ## Targets and measured figures
 
@@ -21,15 +21,15 @@ Figures come from commit `76ce1e0` (RTL and bench) unless the run says otherwise
 | target | specification | measured | run |
 |---|---|---|---|
 | clock | 1.0 ns at SS with OCV; setup WNS at placement no worse than -50 ps | -552 ps WNS, -861 ns TNS at SS after placement, ideal clocks | second placement |
-| hold | met at SS and FF | -8.7 ps at FF before the clock tree (SRAM data inputs) | first placement |
+| hold | met at SS and FF | -8.8 ps at FF before the clock tree (SRAM data inputs) | clean-home placement |
 | throughput | `bench_mac_beat_pct` = 100 | 100 | bench, workload run |
 | small-MSS throughput | one beat per cycle while a summed segment waits | 100% for MSS 64 VXLAN and plain; 90.8% for one-beat packets across jobs; 94.5% for alternating templates with unpatched chunks | bench, plain_sizes and template_change |
 | header latency | first beat <= max(A + 10, E + 1) | A + 9 on plain and workload jobs; asserted on every segment of every run with `mac_tready` high | bench |
 | size | about 48,000 cells (ceiling 96,000) | 76,864 cells, 13,168 flops, 9,958 um2 of cells with `HDR_CONTEXTS` = 2 | second placement's synthesis |
 | `HDR_CONTEXTS` | 2 or 3, nearer 48,000 cells | 2 (89,717 cells against 100,896 with 3) | first synthesis, runs/synthesis.rst |
-| utilisation | 52% with macros, 4:1 | 52.0%, core 427.6 x 108.0 um | first placement |
+| utilisation | 52% with macros, 4:1 | 52.0% at the outline (core 434.7 x 108.0 um), 55.1% after placement | clean-home placement |
 | SLVT share | at most 28% of cells | 11.8% | second placement's synthesis |
-| routing | signals on M1 to M7 | global route estimate only: 22,007 overflow, M2 and M4 full in the south band | first placement |
+| routing | signals on M1 to M7 | global route estimate only: 23,793 overflow, M2 and M4 full in the south band | clean-home placement |
 | IR drop | 2% per rail | not measured yet | |
 | ECO | at most 300 instances | not started | |
 
