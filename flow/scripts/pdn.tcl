@@ -17,9 +17,11 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # Build the mesh
 # M7 carries signals too, so its straps are kept to one pair every 21.6 um, the pitch of the M9 straps
 # that are the block's supply pins. M8 is free of signals and takes a pair every 10.8 um.
+# The M9 straps of the two nets alternate every 10.8 um, so that the mirrored copy of the block lands
+# on the same chip grid as the upright one.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.2 -pitch 21.6 -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 5.4
 
 # Connect the layers
 # Vias between M6 and M7 and between M8 and M9 need a wider cut pitch than pdngen's default, or they
