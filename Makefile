@@ -17,8 +17,8 @@ CASES_DIR   := $(FLOW_DIR)/cases
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(FLOW_DIR) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place place-report check-floorplan check-floorplan-fails placed-db \
-  synth-contexts pin-order layout-image clean-flow
+.PHONY: synth floorplan place cts grt route finish place-report check-floorplan check-floorplan-fails placed-db \
+  synth-contexts pin-order layout-image routed-image clean-flow
 
 # Flow stages
 synth:
@@ -29,6 +29,18 @@ floorplan:
 
 place:
 	$(ORFS) place
+
+cts:
+	$(ORFS) cts
+
+grt:
+	$(ORFS) grt
+
+route:
+	$(ORFS) route
+
+finish:
+	$(ORFS) finish
 
 # Placed database for early sign-off
 placed-db: place
@@ -82,10 +94,57 @@ pin-order:
 # Layout picture
 layout-image: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/layout_image.tcl RUN_LOG_NAME_STEM=layout_image \
-	  TSO_IMAGE=$(CURDIR)/runs/malawi_tso_placed.png
+	  TSO_IMAGE_ODB=$(RESULTS_DIR)/3_place.odb TSO_IMAGE=$(CURDIR)/runs/malawi_tso_placed.png
+
+routed-image: finish
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/layout_image.tcl RUN_LOG_NAME_STEM=routed_image \
+	  TSO_IMAGE_ODB=$(RESULTS_DIR)/6_final.odb TSO_IMAGE=$(CURDIR)/runs/malawi_tso_routed.png
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# Measurements that sign-off does not make
+# Cells by threshold voltage, utilisation with macros, and the clock tree's insertion and skew, one corner
+# a session. MEASURE_ODB picks another database, such as the clock tree stage's.
+MEASURE_ODB  ?= $(RESULTS_DIR)/6_final.odb
+MEASURE_SPEF ?= $(if $(filter %6_final.odb,$(MEASURE_ODB)),$(RESULTS_DIR)/6_final.spef,)
+
+.PHONY: measure measure-fails signoff
+
+measure:
+	@for corner in slow fast; do \
+	  echo "Measuring $(MEASURE_ODB) at the $$corner corner"; \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/measure.tcl RUN_LOG_NAME_STEM=measure_$$corner \
+	    TSO_MEASURE_ODB=$(MEASURE_ODB) TSO_MEASURE_SPEF=$(MEASURE_SPEF) TSO_MEASURE_CORNER=$$corner \
+	    TSO_MEASURE_REPORT=$(REPORTS_DIR)/measure_$$corner.txt >$(FLOW_DIR)/measure_$$corner.log 2>&1; \
+	  status=$$?; grep "^measure:" $(FLOW_DIR)/measure_$$corner.log; \
+	  [ $$status -eq 0 ] || { echo "measure: failed at the $$corner corner, see $(FLOW_DIR)/measure_$$corner.log"; exit 1; }; \
+	done
+
+# Show that the measurement refuses a database with too many SLVT cells
+measure-fails:
+	@mkdir -p $(CASES_DIR)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/bad_slvt.tcl RUN_LOG_NAME_STEM=case_slvt \
+	  TSO_CHECK_ODB=$(MEASURE_ODB) TSO_CASE_ODB=$(CASES_DIR)/slvt.odb >$(CASES_DIR)/slvt.make.log 2>&1
+	@if $(MAKE) --no-print-directory measure MEASURE_ODB=$(CASES_DIR)/slvt.odb MEASURE_SPEF= \
+	    >$(CASES_DIR)/slvt.measure.log 2>&1; then \
+	  echo "measure accepted a database with too many SLVT cells"; exit 1; \
+	fi
+	@grep "FAIL slvt" $(CASES_DIR)/slvt.measure.log && echo "measure refused the SLVT case, as expected"
+
+# Rebuild the block to GDS and run the whole sign-off and the project's own checks
+# Every step runs even when an earlier one fails, and the target fails if any did.
+SIGNOFF_STEPS ?= measure measure-fails
+
+signoff:
+	$(MAKE) --no-print-directory finish
+	@status=0; \
+	signoff run signoff/malawi_tso.toml --out build/signoff/full || status=1; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== make $$step"; \
+	  $(MAKE) --no-print-directory $$step || { echo "=== make $$step failed"; status=1; }; \
+	done; \
+	exit $$status
 
 # Checks of the project's own
 .PHONY: ci check-cases compare compare-fails

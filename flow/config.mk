@@ -4,7 +4,7 @@ export DESIGN_NAME     = malawi_tso
 export DESIGN_NICKNAME = malawi_tso
 export PLATFORM        = asap7
 
-TSO_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+export TSO_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_VARIANT ?= base
 
 # Design
@@ -89,10 +89,33 @@ export POST_GLOBAL_PLACE_TCL = $(TSO_ROOT)/flow/scripts/global_place_check.tcl
 export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 250}
 export POST_DETAIL_PLACE_TCL = $(TSO_ROOT)/flow/scripts/place_check.tcl
 
+# Clock tree
+# The SRAM clock pins come off the net for the tree builder and are hung on its leaves afterwards. Timing
+# repair waits until the constraints have been read again on the built tree.
+export PRE_CTS_TCL            = $(TSO_ROOT)/flow/scripts/cts_prepare.tcl
+export POST_CTS_TCL           = $(TSO_ROOT)/flow/scripts/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_R
+export TNS_END_PERCENT        = 100
+# Setup repair is off while the worst paths miss by far more than sizing recovers (see runs/clock_tree.rst).
+export TSO_SETUP_REPAIR       = 0
+export TSO_TAP_SKEW_LIMIT     = 30
+export TSO_CLOCK_TRUNK        = 1
+export TSO_TRUNK_BUFFER       = BUFx12f_ASAP7_75t_R
+export TSO_PAD_BUFFER         = BUFx4_ASAP7_75t_R
+
 # Routing
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
+# The stock repair after global routing is replaced by the hook's, which runs setup repair only where it
+# is switched on, as after the clock tree.
+export MIN_ROUTING_LAYER       = M2
+export MAX_ROUTING_LAYER       = M7
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(TSO_ROOT)/flow/scripts/grt_repair.tcl
 export TSO_REPORT_GRT_ITERATIONS = 5
+
+# Final report
+# The platform gives M8 and M9 no resistance, which stops the grid analysis.
+export PRE_FINAL_REPORT_TCL = $(TSO_ROOT)/flow/scripts/final_rc.tcl
 
 # Rerun stages on content
 # ORFS orders its stages by file dates and knows neither the hooks nor most settings above. Each stage below
@@ -121,10 +144,19 @@ tso_stamp_3_3_place_gp = $(TSO_SCRIPTS)/pin_edge_reserve.tcl $(TSO_SCRIPTS)/glob
 tso_stamp_3_4_place_resized = CORNERS DONT_USE_CELLS
 tso_stamp_3_5_place_dp = $(TSO_SCRIPTS)/place_check.tcl $(TSO_SCRIPTS)/checks.tcl DETAIL_PLACEMENT_ARGS
 
-TSO_STAGES = 1_1_yosys_canonicalize 1_2_yosys 1_synth 2_1_floorplan 2_2_floorplan_macro \
-  2_3_floorplan_tapcell 2_4_floorplan_pdn 3_3_place_gp 3_4_place_resized 3_5_place_dp
+tso_stamp_4_1_cts = $(TSO_SCRIPTS)/cts_prepare.tcl $(TSO_SCRIPTS)/cts_finish.tcl $(TSO_SCRIPTS)/checks.tcl \
+  $(TSO_SCRIPTS)/clock_trunk.tcl $(TSO_SCRIPTS)/clock_balance.tcl $(TSO_SCRIPTS)/clock_arrival.tcl \
+  $(TSO_SCRIPTS)/columns.tcl TSO_CLOCK_TRUNK TSO_TRUNK_BUFFER TSO_PAD_BUFFER SKIP_CTS_REPAIR_TIMING CTS_BUF_LIST TNS_END_PERCENT TSO_SETUP_REPAIR HOLD_SLACK_MARGIN CORNERS DONT_USE_CELLS
+tso_stamp_5_1_grt = $(TSO_SCRIPTS)/grt_repair.tcl MIN_ROUTING_LAYER MAX_ROUTING_LAYER GLOBAL_ROUTE_ARGS \
+  ROUTING_LAYER_ADJUSTMENT SKIP_INCREMENTAL_REPAIR TSO_SETUP_REPAIR
+tso_stamp_6_report = $(TSO_SCRIPTS)/final_rc.tcl
 
-tso_stage_result = $(TSO_RESULTS)/$(1)$(if $(filter 1_1_yosys_canonicalize,$(1)),.rtlil,$(if $(filter 1_2_yosys,$(1)),.v,.odb))
+TSO_STAGES = 1_1_yosys_canonicalize 1_2_yosys 1_synth 2_1_floorplan 2_2_floorplan_macro \
+  2_3_floorplan_tapcell 2_4_floorplan_pdn 3_3_place_gp 3_4_place_resized 3_5_place_dp \
+  4_1_cts 5_1_grt 6_report
+
+TSO_LOGS = $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
+tso_stage_result = $(if $(filter 6_report,$(1)),$(TSO_LOGS)/6_report.log,$(TSO_RESULTS)/$(1)$(if $(filter 1_1_yosys_canonicalize,$(1)),.rtlil,$(if $(filter 1_2_yosys,$(1)),.v,.odb)))
 
 $(foreach stage,$(TSO_STAGES),$(eval $(call tso_stage_result,$(stage)): $(TSO_STAMPS)/$(stage).sha))
 

@@ -1,6 +1,6 @@
 # Layout picture
 
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(TSO_IMAGE_ODB)
 set block [ord::get_db_block]
 set boxes $::env(OBJECTS_DIR)/layout_image_boxes.txt
 

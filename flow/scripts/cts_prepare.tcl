@@ -1,0 +1,35 @@
+# Clock tree preparation
+
+source [file dirname [info script]]/checks.tcl
+
+set block [ord::get_db_block]
+
+# Estimate clock wires on M5
+# The platform's clock wire estimate assumes a far higher resistance than the M5 and M6 that the tree uses.
+set_wire_rc -clock -layer M5
+
+# Take the SRAM clock pins off the clock net
+# The tree builder would give the macros a tree of their own, clocked well ahead of the registers that
+# share their paths. They are hung on the nearest leaf of the register tree after the tree is built.
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+    error "cts_prepare: macro [$inst getName] has no connected clk pin"
+  }
+  lappend sram_pins [list [$inst getName] [[$pin getNet] getName]]
+  $pin disconnect
+}
+set ::tso_sram_clock_pins $sram_pins
+puts "cts_prepare: took [llength $sram_pins] SRAM clock pins off their nets"
+if {[llength $sram_pins] != 10} {
+  error "cts_prepare: expected 10 SRAM clock pins, found [llength $sram_pins]"
+}
+
+# Build the trunk and its taps
+if {[info exists ::env(TSO_CLOCK_TRUNK)] && $::env(TSO_CLOCK_TRUNK)} {
+  source [file dirname [info script]]/clock_trunk.tcl
+}
