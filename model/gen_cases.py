@@ -77,6 +77,8 @@ TCP_ALL_PATCHED = 0x99      # CWR, ACK, PSH and FIN, to exercise every flag rule
 TCP_TIMESTAMP = bytes([1, 1, 8, 10]) + (0x01020304).to_bytes(4, "big") + (0x0A0B0C0D).to_bytes(4, "big")
 ROUTER_ALERT = bytes([0x94, 0x04, 0, 0])
 RECORD_ROUTE = bytes([0x07, 39, 4]) + bytes(36) + bytes(1)     # 40 bytes, the longest IPv4 options
+SACK_BLOCKS = bytes([1, 1, 5, 26]) + bytes((37 * i + 11) & 0xFF for i in range(24))
+TCP_LONGEST = TCP_TIMESTAMP + SACK_BLOCKS                       # 40 bytes, the longest TCP options
 
 
 def build_template(parts, kind, mtu=1500, flow=0, reserved=0):
@@ -388,6 +390,7 @@ def plain_sizes():
     case.command("wait_idle")
     throughput_phase(case, "one-beat packets", [(15, 3000, 1448)] + [(15, length, 64) for length in range(1, 11)]
                      + [(15, 64 + 10, 64)])
+    throughput_phase(case, "two-beat packets, three-segment jobs", [(15, 64 * 3 + number, 64) for number in range(8)])
 
     # Move the headers 2 bytes at a time through the 16 lanes of a template word
     for stretch in range(16):
@@ -474,6 +477,12 @@ def backpressure(seed):
     # Cut long jobs into many reads while dma_rd_ready drops
     for length in (5 * READ_BYTES + 1000, 3 * READ_BYTES):
         case.submit(rng.choice(list(slots)), length, rng.choice([1448, 9000]))
+
+    # Carry the read address into each bit of its page number, bits 12 to 43
+    # The page of the first read has every bit set but one, so the second read's page stops the carry there.
+    for zero in range(seed - 1, 32, 2):
+        page = 0xFFFFFFFF ^ (1 << zero)
+        case.submit(2, READ_BYTES + 1 + zero, 9000, addr=page << 12 | (0x7C0 + zero))
     case.finish(flows=(4, 5, 6))
     return case
 
@@ -512,6 +521,22 @@ def template_change():
     throughput_phase(case, "plain H 102 MSS 64, 62-byte L2 header", [(12, 64 * 8, 64)])
     throughput_phase(case, "the three, alternating templates", [(slot, 64 * 6 + 3 * number, 64)
                                                                 for number in range(3) for slot in (10, 11, 12)])
+
+    # Send one-packet jobs shorter than a template fetch, so that each fetch starts as the one before ends
+    # Each template has its own TCP flags, in the 32-byte word that a fetch reads first.
+    case.command("note", "one-packet jobs on alternating templates, fetches back to back")
+    for number in range(16):
+        case.submit(1 + number % 4, 1 + 5 * number, 1448)
+    case.command("wait_idle")
+
+    # Alternate a header whose third 32-byte chunk holds only TCP options with a VXLAN header
+    # The chunk reaches the contexts while the bus is idle, ahead of the job's packets.
+    case.load_template(13, plain_template(13, TCP_LONGEST, flags=TCP_ALL_PATCHED))
+    case.command("note", "plain H 94, TCP options alone in bytes 64 to 93, against VXLAN H 104")
+    for number in range(8):
+        case.submit(13, 200 * 3 + 7 * number, 200)
+        case.submit(1, 200 * 2 + 7 * number, 200)
+    case.command("wait_idle")
     case.finish(flows=(4, 5, 6, 7, 8, 9, 10))
     return case
 
@@ -568,12 +593,39 @@ def reset_core():
     case.set_counter(4, 1234)
     case.enable()
     case.submit(1, 4000, 1448)
-    case.finish(flows=(4,))
+    case.finish(flows=(4,), end=False)
+
+    # Reset the core in each cycle of a template read's passage through the core
+    # The read must return the template word whether the reset meets it before, during or after its access.
+    for delay in range(40):
+        word = REG_TEMPLATE + 128 * 2 + 4 * (delay % 32)
+        case.model.core_reset()
+        case.command("rd_start", f"{word:04x}", f"{case.model.read(word):08x}", "ffffffff", 0)
+        case.command("wait_request")
+        case.command("wait_cycles", delay)
+        case.command("core_reset", 6)
+        case.command("reg_join")
+    case.check_reset_values()
+    case.command("end")
     return case
 
 
 def reset_reg():
     case = start("reset_reg", 0x5EED0008)
+
+    # Give each address bit of both windows its own word, and read them all back
+    # A stuck or swapped address bit makes two of these words one.
+    template_words = [REG_TEMPLATE] + [REG_TEMPLATE + 4 * (1 << bit) for bit in range(9)]
+    flows = [0, 1, 2, 3] + [4 << bit for bit in range(8)] + [1023]
+    for number, addr in enumerate(template_words):
+        case.write(addr, 0xA5000000 | number << 16 | addr)
+    for number, flow in enumerate(flows):
+        case.set_counter(flow, 0x5A00 + 17 * number)
+    for addr in template_words:
+        case.read(addr)
+    for flow in flows:
+        case.read_counter(flow)
+
     case.load_template(1, vxlan_template(1, 1500, 5))
     case.load_template(2, plain_template(2, TCP_TIMESTAMP))
     case.load_template(9, plain_template(9))
@@ -736,11 +788,29 @@ def queue_corner():
     case.command("mac_hold", 0)
     case.command("wait_idle")
 
+    # Stop the MAC while a short job arrives, so that its last word waits for the bank that the stalled read holds
+    # The stall can come in either bank's cycle, so the long job's length and the stall's moment step through both.
+    for number in range(8):
+        first = case.submit(1, 1500 + 64 * (number % 2) + 7 * number, 9000)
+        case.command("wait_first", first)
+        case.command("wait_cycles", 3 + number // 2)
+        case.command("mac_hold", 1)
+        case.submit(1, 40 + 30 * number, 9000)
+        case.command("wait_cycles", 80)
+        case.command("mac_hold", 0)
+        case.command("wait_idle")
+
     # Send back-to-back plain segments at MSS 64
     case.load_template(3, plain_template(3, TCP_TIMESTAMP))
     throughput_phase(case, "plain H 54 MSS 64", [(1, 64 * 24, 64)])
     throughput_phase(case, "plain H 66 MSS 64", [(3, 64 * 24, 64), (3, 64 * 20 + 33, 64)])
-    case.finish(flows=(5,))
+    throughput_phase(case, "VXLAN H 104 MSS 64 after plain headers", [(2, 64 * 16, 64), (2, 64 * 12 + 9, 64)])
+    case.load_template(4, ipip_template(4, 1500, 6, outer_options=RECORD_ROUTE))
+    case.set_counter(6, 0x6000)
+    throughput_phase(case, "IPIP H 114 MSS 64 after VXLAN headers", [(4, 64 * 16, 64), (4, 64 * 12 + 5, 64)])
+    throughput_phase(case, "VXLAN H 104 MSS 200, short jobs on one template",
+                     [(2, 200 * 3 + number, 200) for number in range(6)])
+    case.finish(flows=(5, 6))
     return case
 
 
