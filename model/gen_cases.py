@@ -63,10 +63,10 @@ def geneve(vni, options):
             + options)
 
 
-def tcp(source_port, dest_port, ack, flags, window, options=b""):
-    """TCP header with a stale sequence number and checksum."""
-    assert len(options) % 4 == 0
-    offset = (5 + len(options) // 4) << 4
+def tcp(source_port, dest_port, ack, flags, window, options=b"", reserved=0):
+    """TCP header with a stale sequence number and checksum; reserved sets the low four bits of the offset byte."""
+    assert len(options) % 4 == 0 and 0 <= reserved < 16
+    offset = (5 + len(options) // 4) << 4 | reserved
     return (source_port.to_bytes(2, "big") + dest_port.to_bytes(2, "big") + (0x11223344).to_bytes(4, "big")
             + ack.to_bytes(4, "big") + bytes([offset, flags]) + window.to_bytes(2, "big")
             + (0xC0DE).to_bytes(2, "big") + bytes(2) + options)
@@ -110,7 +110,7 @@ def plain_template(index, tcp_options=b"", flags=TCP_ACK_PSH, stretch=0):
 
 
 def vxlan_template(index, mtu, flow, outer_options=b"", tcp_options=b"", flags=TCP_ALL_PATCHED,
-                   dont_fragment=False, stretch=0):
+                   dont_fragment=False, stretch=0, tcp_reserved=0):
     outer_ip = ipv4([192, 168, 0, index], [192, 168, 1, index], 17, dont_fragment=dont_fragment,
                     options=outer_options, reserved_bit=index % 2 == 1, stale_offset=0x1FFF)
     return build_template([
@@ -120,7 +120,7 @@ def vxlan_template(index, mtu, flow, outer_options=b"", tcp_options=b"", flags=T
         ("vxlan", vxlan(0x1000 + index)),
         ("inner_l2", ethernet(mac_address(0x300 + index), mac_address(0x400 + index))),
         ("inner_ip", ipv4([172, 16, index, 1], [172, 17, index, 2], 6, dont_fragment=True)),
-        ("tcp", tcp(50000 + index, 443, 0x77000000 + index, flags, 0x2000, tcp_options)),
+        ("tcp", tcp(50000 + index, 443, 0x77000000 + index, flags, 0x2000, tcp_options, tcp_reserved)),
     ], KIND_UDP_TUNNEL, mtu=mtu, flow=flow, reserved=0x3C)
 
 
@@ -490,10 +490,12 @@ def backpressure(seed):
 def template_change():
     case = start("template_change", 0x5EED0006)
 
-    # Give every template its own TCP flags and outer DF and reserved bits
+    # Give every template its own TCP flags, TCP reserved and AE bits, and outer DF and reserved bits
     flags = {1: TCP_ALL_PATCHED, 2: TCP_ACK_PSH, 3: 0x11, 4: 0x90}
+    tcp_reserved = {1: 0x0, 2: 0x1, 3: 0xE, 4: 0xF}
     for slot in range(1, 5):
-        case.load_template(slot, vxlan_template(slot, 1500, 3 + slot, flags=flags[slot], dont_fragment=slot in (2, 3)))
+        case.load_template(slot, vxlan_template(slot, 1500, 3 + slot, flags=flags[slot], dont_fragment=slot in (2, 3),
+                                                tcp_reserved=tcp_reserved[slot]))
         case.set_counter(3 + slot, 0x100 * slot)
     case.load_template(5, vxlan_template(5, 1500, 8, tcp_options=TCP_TIMESTAMP + bytes(4 * [1])))
     case.load_template(6, vxlan_template(6, 1500, 9, outer_options=ROUTER_ALERT, tcp_options=TCP_TIMESTAMP))
@@ -536,6 +538,13 @@ def template_change():
     for number in range(8):
         case.submit(13, 200 * 3 + 7 * number, 200)
         case.submit(1, 200 * 2 + 7 * number, 200)
+    case.command("wait_idle")
+
+    # Cycle one-packet jobs over four headers with unpatched chunks, so that each staging copy is fetched again
+    # while the last transfer from it runs
+    case.command("note", "one-packet jobs on four templates whose headers hold unpatched chunks")
+    for number in range(16):
+        case.submit(10 + number % 4, 300 + 11 * number, 1448)
     case.command("wait_idle")
     case.finish(flows=(4, 5, 6, 7, 8, 9, 10))
     return case
@@ -728,6 +737,22 @@ def reg_inflight():
     case.command("wait_idle")
     case.command("ident_check", 6)
 
+    # Write the counters of other flows while one-segment jobs on two flows of their own read theirs
+    # The jobs alternate between the flows, so that each reads its counter from the memory and not from the
+    # word written back last.
+    case.load_template(4, vxlan_template(4, 1500, 9))
+    case.load_template(5, vxlan_template(5, 1500, 1021))
+    case.set_counter(9, 0x0990)
+    case.set_counter(1021, 0xFFF0)
+    burst = [case.submit(4 + number % 2, 40 + 7 * number % 90, 1448) for number in range(200)]
+    case.command("wait_first", burst[0])
+    others = [256 + 4 * number for number in range(8)]
+    for number, flow in enumerate(others):
+        case.set_counter(flow, 0x3000 + 0x111 * number)
+    case.command("wait_idle")
+    for flow in others + [9, 1021]:
+        case.read_counter(flow)
+
     # Read a template word in the cycles in which a new job's template fetch starts
     # The push steps one cycle at a time from the rise of reg_req, over three register clock periods.
     for delay in range(32):
@@ -736,6 +761,20 @@ def reg_inflight():
         case.command("wait_request")
         case.command("wait_cycles", delay)
         case.submit(2 + delay % 2, 100, 64)
+        case.command("wait_idle")
+
+    # Write a template word in the cycles in which a job's template fetch runs, with a job on another template behind
+    # A window write holds the template memory for two cycles, which stops the fetch halfway.
+    case.load_template(6, plain_template(6, TCP_TIMESTAMP))
+    for delay in range(32):
+        word = REG_TEMPLATE + 128 * 14 + 4 * (delay % 30)
+        value = 0x01010101 * delay ^ 0x5A5A0000
+        case.model.write(word, value)
+        case.command("wr_start", f"{word:04x}", f"{value:08x}")
+        case.command("wait_request")
+        case.command("wait_cycles", delay)
+        case.submit(2 + delay % 2, 100, 64)
+        case.submit(6, 100, 64)
         case.command("wait_idle")
     case.finish(flows=(7,))
     return case
@@ -786,6 +825,11 @@ def queue_corner():
     case.command("wait_cycles", 1500)
     case.read(REG_STATUS, 0x701, 0x401)
     case.command("mac_hold", 0)
+    case.command("wait_idle")
+
+    # Complete two segments in a job's last beat, which is cut at several lanes and ends short of the beat
+    for split, end in ((1, 2), (5, 40), (30, 31), (62, 63)):
+        case.submit(1, 64 + end, 64 + split)
     case.command("wait_idle")
 
     # Stop the MAC while a short job arrives, so that its last word waits for the bank that the stalled read holds
