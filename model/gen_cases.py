@@ -491,7 +491,8 @@ def template_change():
     case = start("template_change", 0x5EED0006)
 
     # Give every template its own TCP flags, TCP reserved and AE bits, and outer DF and reserved bits
-    flags = {1: TCP_ALL_PATCHED, 2: TCP_ACK_PSH, 3: 0x11, 4: 0x90}
+    # Between them the four set every flag bit: SYN, RST and ECE in template 3, URG in template 4.
+    flags = {1: TCP_ALL_PATCHED, 2: TCP_ACK_PSH, 3: 0x57, 4: 0xB0}
     tcp_reserved = {1: 0x0, 2: 0x1, 3: 0xE, 4: 0xF}
     for slot in range(1, 5):
         case.load_template(slot, vxlan_template(slot, 1500, 3 + slot, flags=flags[slot], dont_fragment=slot in (2, 3),
@@ -540,8 +541,8 @@ def template_change():
         case.submit(1, 200 * 2 + 7 * number, 200)
     case.command("wait_idle")
 
-    # Cycle one-packet jobs over four headers with unpatched chunks, so that each staging copy is fetched again
-    # while the last transfer from it runs
+    # Cycle one-packet jobs over four headers with unpatched chunks, so that a staging copy is refetched during its
+    # last transfer
     case.command("note", "one-packet jobs on four templates whose headers hold unpatched chunks")
     for number in range(16):
         case.submit(10 + number % 4, 300 + 11 * number, 1448)
@@ -744,7 +745,7 @@ def reg_inflight():
     case.load_template(5, vxlan_template(5, 1500, 1021))
     case.set_counter(9, 0x0990)
     case.set_counter(1021, 0xFFF0)
-    burst = [case.submit(4 + number % 2, 40 + 7 * number % 90, 1448) for number in range(200)]
+    burst = [case.submit(4 + number % 2, 40 + (7 * number) % 90, 1448) for number in range(200)]
     case.command("wait_first", burst[0])
     others = [256 + 4 * number for number in range(8)]
     for number, flow in enumerate(others):
