@@ -12,17 +12,11 @@ if {$scan_en_port eq "NULL" || [$scan_en_port getNet] eq "NULL"} {
 }
 set scan_en [$scan_en_port getNet]
 
-# Tie the scan inputs low
-# The chains are stitched later by location. Until then each SI gets its own tie cell, as any constant
-# input does in this flow, which adds one cell for every flop.
-set tie_master [$db findMaster [lindex $::env(TIELO_CELL_AND_PORT) 0]]
-set tie_pin [lindex $::env(TIELO_CELL_AND_PORT) 1]
-set tie [odb::dbInst_create $block $tie_master scan_tie_lo]
-set tie_net [odb::dbNet_create $block scan_tie_lo]
-[$tie findITerm $tie_pin] connect $tie_net
-
 # Swap every flop for the scan flop of its drive
-# SDFH has the pins of DFFHQN plus SI and SE. The new instance takes the old name, so register names survive.
+# SDFH has the pins of DFFHQN plus SI and SE. The new instance takes the old name and module, so register
+# names and the cutter's hierarchy survive. Until the chains are stitched after global placement, each SI
+# loops back from its own QN. That keeps every SI a timed endpoint without a tie cell for each flop, and
+# gives each QN the one SI load that the chain will give it.
 set swapped {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
@@ -34,6 +28,7 @@ foreach inst [$block getInsts] {
     error "scan_swap: no SDFHx${drive}_$suffix for [$inst getName]"
   }
   set name [$inst getName]
+  set module [$inst getModule]
   set connections {}
   foreach pin {D CLK QN} {
     set net [[$inst findITerm $pin] getNet]
@@ -42,19 +37,22 @@ foreach inst [$block getInsts] {
     }
   }
   odb::dbInst_destroy $inst
-  set scan [odb::dbInst_create $block $scan_master $name]
+  set scan [odb::dbInst_create $block $scan_master $name NULL 0 $module]
   foreach {pin net} $connections {
     [$scan findITerm $pin] connect $net
   }
   [$scan findITerm SE] connect $scan_en
-  [$scan findITerm SI] connect $tie_net
+  set output [[$scan findITerm QN] getNet]
+  if {$output eq "NULL"} {
+    set output [odb::dbNet_create $block "${name}_QN"]
+    [$scan findITerm QN] connect $output
+  }
+  [$scan findITerm SI] connect $output
   dict incr swapped "$master_name -> [$scan_master getName]"
 }
 
-# Split the tie and connect supplies
+# Connect supplies
 # The power grid step repeats these connection rules.
-set tie_lib [get_name [get_property [lindex [get_lib_cells [$tie_master getName]] 0] library]]
-repair_tie_fanout -separation $::env(TIE_SEPARATION) $tie_lib/[$tie_master getName]/$tie_pin
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
