@@ -83,6 +83,10 @@ export PLACE_DENSITY         = 0.60
 export HOLD_SLACK_MARGIN     = 20
 export POST_GLOBAL_PLACE_TCL = $(TSO_ROOT)/flow/scripts/global_place_check.tcl
 
+# Scan chains
+# The global placement checks stitch the chains first, while cells have places and before repair.
+export TSO_SCAN_CHAINS       = 16
+
 # Let legalisation move a cell across a centre SRAM
 # Port buffers of the descriptor and read ports start above the template and ident SRAMs, whose nearest
 # rows lie up to 50 um away, beyond the stock limit of 100 rows.
@@ -116,7 +120,8 @@ tso_stamp_2_2_floorplan_macro = $(TSO_SCRIPTS)/macro_place.tcl $(TSO_SCRIPTS)/cu
 tso_stamp_2_3_floorplan_tapcell = $(TSO_SCRIPTS)/tapcell.tcl MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y TSO_TAP_DISTANCE TSO_ROW_MIN_WIDTH
 tso_stamp_2_4_floorplan_pdn = $(TSO_SCRIPTS)/pdn.tcl $(TSO_SCRIPTS)/supply_check.tcl $(TSO_SCRIPTS)/checks.tcl
 tso_stamp_3_3_place_gp = $(TSO_SCRIPTS)/pin_edge_reserve.tcl $(TSO_SCRIPTS)/global_place_check.tcl \
-  $(TSO_SCRIPTS)/checks.tcl TSO_PIN_EDGE_BAND TSO_PIN_EDGE_DENSITY TSO_RESERVE_CELL TSO_MACRO_HALO \
+  $(TSO_SCRIPTS)/scan_stitch.tcl $(TSO_SCRIPTS)/checks.tcl TSO_SCAN_CHAINS \
+  TSO_PIN_EDGE_BAND TSO_PIN_EDGE_DENSITY TSO_RESERVE_CELL TSO_MACRO_HALO \
   GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN PLACE_DENSITY CORNERS DONT_USE_CELLS
 tso_stamp_3_4_place_resized = CORNERS DONT_USE_CELLS
 tso_stamp_3_5_place_dp = $(TSO_SCRIPTS)/place_check.tcl $(TSO_SCRIPTS)/checks.tcl DETAIL_PLACEMENT_ARGS

@@ -1,6 +1,7 @@
 # Global placement checks
 
 source [file dirname [info script]]/checks.tcl
+source [file dirname [info script]]/scan_stitch.tcl
 
 # Connect the supplies of the port buffers
 global_connect
