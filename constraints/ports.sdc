@@ -39,9 +39,24 @@ set_input_delay {*}$core_ref -min 0 [get_ports core_rst_n]
 
 # Constrain the scan ports
 # The tester drives them at the 100 MHz shift clock, so a fifth of that period is left outside the block.
-set scan_inputs [get_ports {scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
+# Chain 15 holds the reg_clk flops alone, so its two ports count from reg_clk.
+set scan_core_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14}
+set scan_inputs [get_ports [lmap chain $scan_core_chains {format {scan_in[%d]} $chain}]]
+set scan_outputs [get_ports [lmap chain $scan_core_chains {format {scan_out[%d]} $chain}]]
 set_input_delay {*}$core_ref -max 2000 $scan_inputs
 set_input_delay {*}$core_ref -min 0 $scan_inputs
 set_output_delay {*}$core_ref -max 2000 $scan_outputs
 set_output_delay {*}$core_ref -min 0 $scan_outputs
+set_input_delay {*}$reg_ref -max 2000 [get_ports {scan_in[15]}]
+set_input_delay {*}$reg_ref -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$reg_ref -max 2000 [get_ports {scan_out[15]}]
+set_output_delay {*}$reg_ref -min 0 [get_ports {scan_out[15]}]
+
+# Time the scan ports for hold alone outside shift
+# Data crosses them only while scan_en is 1, at the 10 ns shift period that the shift mode times. In func,
+# scan_en is 0, so every SI is deselected and no neighbour samples scan_out. In the flow's own mode the
+# 2 ns budgets against the 1 ns core_clk period would only hide the functional paths from repair.
+if {$tso_mode ne "shift"} {
+  set_false_path -setup -from [get_ports {scan_in[*]}]
+  set_false_path -setup -to [get_ports {scan_out[*]}]
+}
