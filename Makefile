@@ -110,3 +110,49 @@ compare-fails:
 	else \
 	  echo "compare refused the planted difference, as expected"; \
 	fi
+
+# Gate-level simulations
+# The shift simulation reads the placed database until a routed one exists. The four-state simulation runs on
+# the synthesised netlist, because Icarus cannot read the RTL's structure patterns.
+.PHONY: scan-sim scan-sim-fails xprop-sim xprop-sim-fails
+
+SIM_DIR       := $(CURDIR)/build/sim
+SCAN_ODB      ?= $(RESULTS_DIR)/3_place.odb
+SCAN_CHAINS   ?= $(RESULTS_DIR)/scan_chains.txt
+SCAN_CASES    := swap cut
+XPROP_NETLIST ?= $(RESULTS_DIR)/1_synth.v
+
+# Shift a pattern through every chain
+scan-sim: place
+	bash tests/scan/run_scan_sim.sh $(SCAN_ODB) $(SCAN_CHAINS) $(SIM_DIR)/scan
+
+# Show that the shift simulation refuses spoiled chains
+# Each case spoils one chain, which alone must then show mismatches.
+scan-sim-fails: place
+	@for case in $(SCAN_CASES); do \
+	  echo "Case $$case: simulating a netlist with one chain spoiled"; \
+	  if bash tests/scan/run_scan_sim.sh $(SCAN_ODB) $(SCAN_CHAINS) $(SIM_DIR)/scan $$case; then \
+	    echo "FAIL scan-sim-fails: case $$case passed the shift simulation"; exit 1; \
+	  fi; \
+	  spoiled=`grep -c "^scan-sim: chain .* [1-9][0-9]* mismatches" $(SIM_DIR)/scan/scan_$$case.log`; \
+	  if [ "$$spoiled" != 1 ]; then \
+	    echo "FAIL scan-sim-fails: case $$case shows $$spoiled chains with mismatches, not one"; exit 1; \
+	  fi; \
+	  echo "Case $$case: refused as expected"; \
+	done; \
+	echo "PASS scan-sim-fails: every spoiled chain is refused"
+
+# Check the control outputs after reset with unknown data
+xprop-sim: synth
+	bash tests/xprop/run_xprop_sim.sh $(XPROP_NETLIST) $(SIM_DIR)/xprop
+
+# Show that the four-state simulation refuses a control flop without reset
+xprop-sim-fails: synth
+	@echo "Case reset-removed: simulating a netlist whose mac_tvalid flop has no reset"; \
+	if bash tests/xprop/run_xprop_sim.sh $(XPROP_NETLIST) $(SIM_DIR)/xprop reset-removed; then \
+	  echo "FAIL xprop-sim-fails: the netlist without reset passed"; exit 1; \
+	fi; \
+	if ! grep -q "^xprop-sim: mac_tvalid unknown" $(SIM_DIR)/xprop/xprop_reset-removed.log; then \
+	  echo "FAIL xprop-sim-fails: mac_tvalid was not found unknown"; exit 1; \
+	fi; \
+	echo "PASS xprop-sim-fails: the control flop without reset is found"
