@@ -101,7 +101,8 @@ export TSO_REPORT_GRT_ITERATIONS = 5
 # Rerun stages on content
 # ORFS orders its stages by file dates and knows neither the hooks nor most settings above. Each stage below
 # also depends on a stamp holding the hash of its scripts and settings, which is rewritten only when the hash
-# changes, so an edit reruns the stage and a touch does not.
+# changes, so an edit reruns the stage and a touch does not. The constraint files belong to 1_synth, which
+# writes them out expanded as the SDC of every later stage.
 TSO_SCRIPTS = $(TSO_ROOT)/flow/scripts
 TSO_STAMPS  = $(WORK_HOME)/stamps/$(FLOW_VARIANT)
 TSO_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
@@ -110,7 +111,8 @@ tso_stamp_1_1_yosys_canonicalize = $(VERILOG_FILES) VERILOG_FILES VERILOG_TOP_PA
 tso_stamp_1_2_yosys = $(TSO_SCRIPTS)/synth.tcl \
   SYNTH_ARGS SYNTH_HIERARCHICAL SYNTH_KEEP_MODULES SYNTH_MINIMUM_KEEP_SIZE ABC_AREA ADDER_MAP_FILE \
   ASAP7_USE_VT DONT_USE_CELLS DFF_LIB_FILE ABC_CLOCK_PERIOD_IN_PS
-tso_stamp_1_synth = $(TSO_SCRIPTS)/synth_check.tcl $(TSO_SCRIPTS)/checks.tcl TSO_FLOW_SDC CORNERS TSO_SLVT_LIMIT_PCT
+tso_stamp_1_synth = $(TSO_SCRIPTS)/synth_check.tcl $(TSO_SCRIPTS)/checks.tcl $(wildcard $(TSO_CONSTRAINTS_DIR)/*.sdc) \
+  TSO_FLOW_SDC CORNERS TSO_SLVT_LIMIT_PCT
 tso_stamp_2_1_floorplan = $(TSO_SCRIPTS)/floorplan_outline.tcl $(TSO_SCRIPTS)/columns.tcl $(TSO_SCRIPTS)/pin_place.tcl \
   $(TSO_SCRIPTS)/scan_swap.tcl $(TSO_SCRIPTS)/checks.tcl $(TSO_PIN_ORDER) \
   TSO_UTILIZATION TSO_ASPECT_RATIO TSO_DIE_MARGIN TSO_WEST_COLUMN TSO_CENTRE_COLUMN \
