@@ -176,8 +176,10 @@ module scan_tb;
         zero_run[chain] = seen === 1'b0 ? zero_run[chain] + 1 : 0;
         scan_in[chain] = pattern(chain, cycle);
       end
-      if (clock == CORE && cycle % 250 == 0)
+      if (clock == CORE && cycle % 250 == 0) begin
         $display("scan-sim: cycle %0d of %0d", cycle, cycles);
+        $fflush();
+      end
     end
   endtask
 
@@ -200,6 +202,7 @@ module scan_tb;
     end
     cycles = 2 * longest + WINDOW;
     $display("scan-sim: %0d chains, longest %0d flops, %0d shift cycles on each clock", CHAINS, longest, cycles);
+    $fflush();
 
     fork
       shift(CORE);

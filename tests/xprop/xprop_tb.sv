@@ -120,8 +120,10 @@ module xprop_tb;
               core_controls[index], core_cycle);
         end
       end
-      if (core_cycle % 100 == 0)
+      if (core_cycle % 100 == 0) begin
         $display("xprop-sim: core_clk cycle %0d after reset", core_cycle);
+        $fflush();
+      end
     end
   end
 
