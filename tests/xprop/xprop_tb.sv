@@ -81,8 +81,7 @@ module xprop_tb;
     .reg_rdata      (reg_rdata)
   );
 
-  // Control outputs on core_clk
-  // Each is sampled by a neighbour without a qualifier, or qualifies a transfer itself.
+  // Watch the handshake and framing outputs on core_clk
   localparam int CORE_CONTROLS = 8;
   wire [CORE_CONTROLS-1:0] core_controls = {
     dma_desc_ready, dma_rd_valid, dma_cpl_ready, dma_done_valid,
