@@ -83,6 +83,10 @@ export PLACE_DENSITY         = 0.60
 export HOLD_SLACK_MARGIN     = 20
 export POST_GLOBAL_PLACE_TCL = $(TSO_ROOT)/flow/scripts/global_place_check.tcl
 
+# Scan chains
+# The global placement checks stitch the chains first, while cells have places and before repair.
+export TSO_SCAN_CHAINS       = 16
+
 # Let legalisation move a cell across a centre SRAM
 # Port buffers of the descriptor and read ports start above the template and ident SRAMs, whose nearest
 # rows lie up to 50 um away, beyond the stock limit of 100 rows.
@@ -120,7 +124,8 @@ export PRE_FINAL_REPORT_TCL = $(TSO_ROOT)/flow/scripts/final_rc.tcl
 # Rerun stages on content
 # ORFS orders its stages by file dates and knows neither the hooks nor most settings above. Each stage below
 # also depends on a stamp holding the hash of its scripts and settings, which is rewritten only when the hash
-# changes, so an edit reruns the stage and a touch does not.
+# changes, so an edit reruns the stage and a touch does not. The constraint files belong to 1_synth, which
+# writes them out expanded as the SDC of every later stage.
 TSO_SCRIPTS = $(TSO_ROOT)/flow/scripts
 TSO_STAMPS  = $(WORK_HOME)/stamps/$(FLOW_VARIANT)
 TSO_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
@@ -129,7 +134,8 @@ tso_stamp_1_1_yosys_canonicalize = $(VERILOG_FILES) VERILOG_FILES VERILOG_TOP_PA
 tso_stamp_1_2_yosys = $(TSO_SCRIPTS)/synth.tcl \
   SYNTH_ARGS SYNTH_HIERARCHICAL SYNTH_KEEP_MODULES SYNTH_MINIMUM_KEEP_SIZE ABC_AREA ADDER_MAP_FILE \
   ASAP7_USE_VT DONT_USE_CELLS DFF_LIB_FILE ABC_CLOCK_PERIOD_IN_PS
-tso_stamp_1_synth = $(TSO_SCRIPTS)/synth_check.tcl $(TSO_SCRIPTS)/checks.tcl TSO_FLOW_SDC CORNERS TSO_SLVT_LIMIT_PCT
+tso_stamp_1_synth = $(TSO_SCRIPTS)/synth_check.tcl $(TSO_SCRIPTS)/checks.tcl $(wildcard $(TSO_CONSTRAINTS_DIR)/*.sdc) \
+  TSO_FLOW_SDC CORNERS TSO_SLVT_LIMIT_PCT
 tso_stamp_2_1_floorplan = $(TSO_SCRIPTS)/floorplan_outline.tcl $(TSO_SCRIPTS)/columns.tcl $(TSO_SCRIPTS)/pin_place.tcl \
   $(TSO_SCRIPTS)/scan_swap.tcl $(TSO_SCRIPTS)/checks.tcl $(TSO_PIN_ORDER) \
   TSO_UTILIZATION TSO_ASPECT_RATIO TSO_DIE_MARGIN TSO_WEST_COLUMN TSO_CENTRE_COLUMN \
@@ -139,7 +145,8 @@ tso_stamp_2_2_floorplan_macro = $(TSO_SCRIPTS)/macro_place.tcl $(TSO_SCRIPTS)/cu
 tso_stamp_2_3_floorplan_tapcell = $(TSO_SCRIPTS)/tapcell.tcl MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y TSO_TAP_DISTANCE TSO_ROW_MIN_WIDTH
 tso_stamp_2_4_floorplan_pdn = $(TSO_SCRIPTS)/pdn.tcl $(TSO_SCRIPTS)/supply_check.tcl $(TSO_SCRIPTS)/checks.tcl
 tso_stamp_3_3_place_gp = $(TSO_SCRIPTS)/pin_edge_reserve.tcl $(TSO_SCRIPTS)/global_place_check.tcl \
-  $(TSO_SCRIPTS)/checks.tcl TSO_PIN_EDGE_BAND TSO_PIN_EDGE_DENSITY TSO_RESERVE_CELL TSO_MACRO_HALO \
+  $(TSO_SCRIPTS)/scan_stitch.tcl $(TSO_SCRIPTS)/checks.tcl TSO_SCAN_CHAINS \
+  TSO_PIN_EDGE_BAND TSO_PIN_EDGE_DENSITY TSO_RESERVE_CELL TSO_MACRO_HALO \
   GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN PLACE_DENSITY CORNERS DONT_USE_CELLS
 tso_stamp_3_4_place_resized = CORNERS DONT_USE_CELLS
 tso_stamp_3_5_place_dp = $(TSO_SCRIPTS)/place_check.tcl $(TSO_SCRIPTS)/checks.tcl DETAIL_PLACEMENT_ARGS
