@@ -134,7 +134,7 @@ measure-fails:
 
 # Rebuild the block to GDS and run the whole sign-off and the project's own checks
 # Every step runs even when an earlier one fails, and the target fails if any did.
-SIGNOFF_STEPS ?= measure measure-fails
+SIGNOFF_STEPS ?= measure measure-fails scan-sim scan-sim-fails xprop-sim xprop-sim-fails
 
 signoff:
 	$(MAKE) --no-print-directory finish
@@ -142,7 +142,8 @@ signoff:
 	signoff run signoff/malawi_tso.toml --out build/signoff/full || status=1; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "=== make $$step"; \
-	  $(MAKE) --no-print-directory $$step || { echo "=== make $$step failed"; status=1; }; \
+	  $(MAKE) --no-print-directory $$step SCAN_ODB=$(RESULTS_DIR)/6_final.odb \
+	    || { echo "=== make $$step failed"; status=1; }; \
 	done; \
 	exit $$status
 

@@ -643,9 +643,11 @@ because the tree builder would otherwise put them on a separate macro tree whose
 arrivals differ from the flops' and cost hold buffers. ``reg_clk`` has its own
 small tree in the west column.
 
-The taps are balanced to within 30 ps of each other. The near taps are delayed
-to match the farthest one, so the trunk's delay to lane group 3 sets the
-insertion of the whole tree.
+The taps are balanced to within 30 ps of each other. Each tap's register
+subtree and each clock gate is one branch, and every branch is delayed with
+buffers at its root until its mean arrival meets the latest branch's, so the
+deepest gated branch sets the insertion of the whole tree. The tree builder
+itself grows only the leaf trees, below the taps and the clock gates.
 
 .. list-table:: Insertion delay at SS, RVT (estimate from the kit's Liberty)
    :header-rows: 1

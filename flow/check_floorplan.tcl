@@ -297,8 +297,9 @@ if {$routed} {
 verdict routing-layers $faults "signals on $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), signal pins at $top_layer or below"
 
 # Check scan
-# Every flop is a scan flop whose SE reaches scan_en through buffers alone. Until the chains are stitched,
-# every SI is tied low.
+# Every flop is a scan flop whose SE reaches scan_en through buffers alone. Sixteen chains run from scan_in[i]
+# to scan_out[i] through SI and QN, and repair buffers or inverters, and every flop is on exactly one of them.
+# Chain 15 holds the reg_clk flops alone and the others core_clk flops alone.
 set faults {}
 set scan_en [[$block findBTerm scan_en] getNet]
 set reaches [dict create [$scan_en getId] 1]
@@ -327,8 +328,23 @@ proc reaches_scan_en {net} {
   }
   return $result
 }
+proc clock_source {net} {
+  while {![llength [$net getBTerms]]} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set pin [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+    set net [[$driver findITerm $pin] getNet]
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
 set flops 0
-set tied 0
 foreach inst $cells {
   set master_name [[$inst getMaster] getName]
   if {[regexp {^(DFF|DHL|DLL)} $master_name]} {
@@ -343,22 +359,63 @@ foreach inst $cells {
   if {$se eq "NULL" || ![reaches_scan_en $se]} {
     lappend faults "[$inst getName] has SE off scan_en"
   }
-  set si [[$inst findITerm SI] getNet]
-  if {$si ne "NULL"} {
-    foreach iterm [$si getITerms] {
-      if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
-        incr tied
+}
+set on_chain [dict create]
+set lengths {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set clocks {}
+  set length 0
+  while 1 {
+    set found {}
+    set ends {}
+    set nets [list $net]
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      lappend ends {*}[lmap bterm [$net getBTerms] {$bterm getName}]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          lappend found $inst
+        } elseif {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+          lappend nets [[$inst findITerm Y] getNet]
+        }
       }
     }
+    if {[llength $found] > 1} {
+      lappend faults "chain $chain branches to [llength $found] scan inputs after $length flops"
+      break
+    }
+    if {![llength $found]} {
+      if {"scan_out\[$chain\]" ni $ends} {
+        lappend faults "chain $chain ends after $length flops away from scan_out\[$chain\]"
+      }
+      break
+    }
+    set inst [lindex $found 0]
+    if {[dict exists $on_chain [$inst getName]]} {
+      lappend faults "[$inst getName] is reached twice"
+      break
+    }
+    dict set on_chain [$inst getName] $chain
+    lappend clocks [clock_source [[$inst findITerm CLK] getNet]]
+    incr length
+    set net [[$inst findITerm QN] getNet]
   }
+  set clocks [lsort -unique $clocks]
+  set expected [expr {$chain == 15 ? "reg_clk" : "core_clk"}]
+  if {$clocks ne $expected} {
+    lappend faults "chain $chain holds flops of {$clocks}, not $expected alone"
+  }
+  lappend lengths $length
 }
 if {$flops == 0} {
   lappend faults "the block has no scan flop"
 }
-if {$tied != $flops} {
-  lappend faults "[expr {$flops - $tied}] of $flops scan inputs are not tied low, and this check has no chain rule yet"
+if {[dict size $on_chain] != $flops} {
+  lappend faults "[expr {$flops - [dict size $on_chain]}] of $flops scan flops are on no chain"
 }
-verdict scan $faults "$flops flops are SDFH with SE on the scan_en tree, every SI tied low until the chains are stitched"
+verdict scan $faults "$flops flops are SDFH with SE on the scan_en tree, on 16 chains of [join $lengths {, }] flops"
 
 # Check the threshold voltage policy
 set faults {}

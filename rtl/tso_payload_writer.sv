@@ -320,8 +320,11 @@ module tso_payload_writer (
       dma_done_valid <= beat_take & plan_job_last;
   end
 
+  // Clear the error flag at reset, so that the port is never unknown while no pulse is due
   always_ff @(posedge clk) begin
-    if (beat_take && plan_job_last)
+    if (rst)
+      dma_done_error <= 1'b0;
+    else if (beat_take && plan_job_last)
       dma_done_error <= job_error_acc | beat_error;
   end
 

@@ -27,12 +27,14 @@ step() {
     grep -E "^(PASS|FAIL|SIGNOFF|compare:|Case|ci:|FIGURE)|passed|failed" "$out/$name.log" | tail -n 40 || true
 }
 
-step signoff-function signoff run signoff/malawi_tso.toml --only lock,design,bench,mutants --out build/signoff/function
+step signoff-function signoff run signoff/malawi_tso.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 step model-tests python3 -m pytest -q model/test_model.py
 step cases-current make check-cases
 step compare make compare
 step compare-fails make compare-fails
 step flow-place make place
+step xprop-sim make xprop-sim
+step xprop-sim-fails make xprop-sim-fails
 step signoff-early signoff run signoff/malawi_tso.toml --early build/flow/results/asap7/malawi_tso/base/3_place.odb --out build/signoff/early
 step check-floorplan make check-floorplan
 step check-floorplan-fails make check-floorplan-fails
