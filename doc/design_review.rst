@@ -41,9 +41,14 @@ passed, and what is still open with the run or check that will cover it.
        registered on both sides. The fine rotation of up to 15 bytes stays
        local. The specification keeps a table of wires against tracks at each
        SRAM column.
-     - Open. The first placed run's route guides count 900 to 975 wires on M6
-       over the columns beside the centre and about 1,500 in the south band,
-       where M2 and M4 are full (the placement record in runs/).
+     - Open, and the case holds in the design as built. The first placed run's
+       route guides count 900 to 975 wires on M6 over the columns beside the
+       centre and about 1,500 in the south band, where M2 and M4 are full (the
+       placement record in runs/). The first full pass then stopped in global
+       routing with about 24,000 of overflow, 99% of it at those two columns,
+       and about 1,000 of the crossing nets belong to the header builder's
+       256-bit image bus and template staging, where the fix budgets a 64-bit
+       bus (the first-pass record in runs/).
    * - 3
      - High
      - With each rail fed at points on a 50 µm grid, scaling the 2.7% that this
@@ -127,8 +132,10 @@ passed, and what is still open with the run or check that will cover it.
        derivation uses 8,500 flops and keeps whitespace at the SRAM pin edges
        for hold buffers.
      - The first synthesis counted 89,717 cells with 2 contexts and 100,896
-       with 3, so ``HDR_CONTEXTS`` is 2 (the synthesis record in runs/). The
-       hold buffer count after the clock tree is open.
+       with 3, so ``HDR_CONTEXTS`` is 2 (the synthesis record in runs/). Hold
+       repair after the clock tree of the first full pass inserted 13,761
+       buffers for 2,766 endpoints, more than twice the 6,000 allowed for. Where
+       they stand has not been traced yet (the clock-tree record in runs/).
    * - 10
      - Medium
      - The ECO's reserved bit reads as a constant 0, which synthesis removes

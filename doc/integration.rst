@@ -193,11 +193,14 @@ Scan
    * - ``scan_out[15:0]``
      - One output per chain.
 
-In the ``shift`` mode both clocks run at 100 MHz with ``scan_en`` at 1. One of
-the sixteen chains holds the ``reg_clk`` flops alone (about 85), so that no
-chain crosses domains, and the other fifteen share the ``core_clk`` flops
-(about 560 each, estimate). The scan flops have only an inverting output, so
-allow for inverted data along a chain when you build patterns.
+In the ``shift`` mode both clocks run at 100 MHz with ``scan_en`` at 1. Chain
+15 holds the ``reg_clk`` flops alone (86 on the placement of commit
+``1da15c7``), so that no chain crosses domains, and chains 0 to 14 share the
+``core_clk`` flops (872 or 873 each). ``scan_in[15]`` and ``scan_out[15]`` are
+timed against ``reg_clk``, the other scan ports against ``core_clk``. The scan
+flops have only an inverting output, so allow for inverted data along a chain
+when you build patterns. The placement writes each chain's order and inversion
+parity to ``scan_chains.txt`` in the flow's results folder.
 
 Hand-off views
 --------------

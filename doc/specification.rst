@@ -411,10 +411,15 @@ Scan and clock gating
 In ``shift`` both clocks run at 100 MHz and ``scan_en`` is held at 1 by case
 analysis. In ``func`` it is held at 0. Sixteen chains are stitched by location.
 One holds the ``reg_clk`` flops alone (about 85), so that no chain crosses
-domains, and the other fifteen share the ``core_clk`` flops, about
-8,415 / 15 = 561 each (estimate). Loading a chain of 561 at 100 MHz takes
-5.6 µs. No chain ends on the first stage of a synchroniser. The project's own
-shift simulation flushes every chain.
+domains, and the other fifteen share the ``core_clk`` flops. The plan's
+8,415 flops would give 561 a chain; the design has about 13,100, which gives
+about 870 a chain and 8.7 µs to load one at 100 MHz. The ``core_clk`` flops are
+cut into fifteen slices from west to east, each ordered as a serpentine that
+starts and ends on the west side near the scan ports, and the cutter's flops
+stay together on one chain for the ECO. Each synchroniser's first stage is
+followed directly by its own second stage, so no chain ends on a first stage
+and a first stage feeds nothing else. The project's own shift simulation
+flushes every chain.
 
 Wide registers (input and read registers, aligner stages, header contexts and
 descriptor entries) are clock-gated per lane group through ``tso_clock_gate``,

@@ -96,5 +96,31 @@ routing until that RTL lands. Hold repair runs in full: it found 2,766 endpoints
 and inserted 13,761 hold buffers, which left a worst hold slack of 16.6 ps at
 the fast corner and a setup WNS of -627 ps.
 
-Not checked here: the fast corner's insertion and skew, and the hold buffers'
-places, which the routed run's records take up.
+Each of the 13,745 hold buffers left in ``4_cts.odb`` was followed forward,
+through other hold buffers and logic, to the first register or macro pin that
+it feeds:
+
+.. list-table:: Hold buffers by the endpoint they serve
+   :header-rows: 1
+
+   * - Endpoint
+     - Buffers
+   * - Payload SRAM inputs (eight macros)
+     - 8,516
+   * - Identification and template SRAM inputs
+     - 173
+   * - Payload writer registers (completion input register and skid entry)
+     - 3,966
+   * - Descriptor queue registers
+     - 869
+   * - Others (register port, header builder, cutter, aligner, output stage)
+     - 221
+
+The SRAM inputs need their 50 ps of hold through ``BUFx2`` cells of about
+8 ps each at FF, because the platform's delay cells (``HB*xp67``) are barred
+with every other ``*xp*`` cell. The input registers behind the completion and
+descriptor ports sit on gated branches, later than the mean arrival from which
+the ports' minimum input delay of 0 counts, so each of their bits needs several
+buffers too.
+
+Not checked here: the fast corner's insertion and skew.
