@@ -176,6 +176,8 @@ module malawi_tso #(
   logic [13:0] job_mss;
   logic        job_next_valid;
   logic [3:0]  job_next_template;
+  logic [15:0] job_next_length;
+  logic [13:0] job_next_mss;
   logic        job_next;
 
   tso_desc_queue u_desc_queue (
@@ -206,6 +208,8 @@ module malawi_tso #(
     .job_mss           (job_mss),
     .job_next_valid    (job_next_valid),
     .job_next_template (job_next_template),
+    .job_next_length   (job_next_length),
+    .job_next_mss      (job_next_mss),
     .job_next          (job_next),
     .count             (st_desc_count)
   );
@@ -405,6 +409,9 @@ module malawi_tso #(
     .job_outer_l4      (plan_outer_l4),
     .job_mtu           (plan_mtu),
     .job_kind          (plan_kind),
+    .job_next_valid    (job_next_valid),
+    .job_next_length   (job_next_length),
+    .job_next_mss      (job_next_mss),
     .pkt_valid         (pkt_valid),
     .pkt_ready         (pkt_ready),
     .pkt_job_last      (pkt_job_last),

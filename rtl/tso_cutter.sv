@@ -44,6 +44,9 @@ module tso_cutter #(
   input  logic [5:0]  job_outer_l4,
   input  logic [13:0] job_mtu,
   input  logic [1:0]  job_kind,
+  input  logic        job_next_valid,
+  input  logic [15:0] job_next_length,
+  input  logic [13:0] job_next_mss,
 
   output logic        pkt_valid,
   input  logic        pkt_ready,
@@ -258,33 +261,74 @@ module tso_cutter #(
   assign inner_bytes     = hdr_bytes - outer_l4_bytes;
   assign frag_size       = {job_mtu - {6'd0, outer_hdr_bytes}} & 14'h3FF8;
 
+  // Plan the next job's first packet in the cycle that this job's last one is taken
+  // Its template fields arrive a cycle later, so the guess uses this job's, and
+  // the packet is dropped and planned again if the next job's differ.
+  logic        pkt_held;
+  logic        guess;
+  logic        guess_ok;
+  logic        dropped;
+  logic        open_eff;
+  logic        guess_now;
+  logic [5:0]  guess_hdr_len;
+  logic [5:0]  guess_outer_ip;
+  logic [5:0]  guess_outer_l4;
+  logic [13:0] guess_mtu;
+  logic [1:0]  guess_kind;
+  logic        guess_frag_en;
+  logic [13:0] mss_now;
+
+  assign guess_ok = job_valid && job_hdr_len == guess_hdr_len && job_outer_ip == guess_outer_ip
+                    && job_outer_l4 == guess_outer_l4 && job_mtu == guess_mtu && job_kind == guess_kind
+                    && frag_en == guess_frag_en;
+  assign dropped   = pkt_held & guess & ~guess_ok;
+  assign pkt_valid = pkt_held & ~dropped;
+  assign open_eff  = job_open & ~dropped;
+  assign guess_now = pkt_valid & pkt_job_last & job_next_valid;
+
   // A new job starts with its first segment in the same cycle
   assign advance_pkt   = ~pkt_valid | pkt_ready;
-  assign open_now      = ~job_open & job_valid & ~(pkt_valid & pkt_job_last);
-  assign left_now      = job_open ? payload_left : job_length;
-  assign next_fragment = job_open & in_fragments;
-  assign new_segment   = (job_open & ~in_fragments & (payload_left != 16'd0)) | open_now;
+  assign open_now      = (~open_eff & job_valid & ~(pkt_valid & pkt_job_last)) | guess_now;
+  assign left_now      = guess_now ? job_next_length : (open_eff ? payload_left : job_length);
+  assign mss_now       = guess_now ? job_next_mss : job_mss;
+  assign next_fragment = open_eff & in_fragments;
+  assign new_segment   = (open_eff & ~in_fragments & (payload_left != 16'd0)) | open_now;
 
-  assign new_seg_len      = (left_now > {2'd0, job_mss}) ? job_mss : left_now[13:0];
-  assign new_seg_job_last = left_now <= {2'd0, job_mss};
+  assign new_seg_len      = (left_now > {2'd0, mss_now}) ? mss_now : left_now[13:0];
+  assign new_seg_job_last = left_now <= {2'd0, mss_now};
   assign datagram         = {7'd0, from_outer_ip} + {1'b0, new_seg_len};
   assign new_frag         = frag_en && (job_kind == 2'd1 || job_kind == 2'd2) && (datagram > {1'b0, job_mtu});
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      pkt_valid    <= 1'b0;
+      pkt_held     <= 1'b0;
+      guess        <= 1'b0;
       job_open     <= 1'b0;
       in_fragments <= 1'b0;
     end else if (advance_pkt) begin
-      pkt_valid <= next_fragment | new_segment;
-      if (pkt_valid && pkt_job_last)
-        job_open <= 1'b0;
-      else if (open_now)
+      pkt_held <= next_fragment | new_segment;
+      guess    <= guess_now;
+      if (open_now)
         job_open <= 1'b1;
+      else if (pkt_valid && pkt_job_last)
+        job_open <= 1'b0;
+      else
+        job_open <= open_eff;
       if (next_fragment && frag_left <= frag_size)
         in_fragments <= 1'b0;
       else if (new_segment)
         in_fragments <= new_frag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance_pkt && guess_now) begin
+      guess_hdr_len  <= job_hdr_len;
+      guess_outer_ip <= job_outer_ip;
+      guess_outer_l4 <= job_outer_l4;
+      guess_mtu      <= job_mtu;
+      guess_kind     <= job_kind;
+      guess_frag_en  <= frag_en;
     end
   end
 
@@ -483,6 +527,6 @@ module tso_cutter #(
   assign pkt_start = adv & start;
   assign start_ctx = 2'(emit_ctx);
 
-  assign busy = in_active | job_open | pkt_valid | active | f_valid;
+  assign busy = in_active | job_open | pkt_held | active | f_valid;
 
 endmodule

@@ -34,6 +34,8 @@ module tso_desc_queue (
   output logic [13:0]  job_mss,
   output logic         job_next_valid,
   output logic [3:0]   job_next_template,
+  output logic [15:0]  job_next_length,
+  output logic [13:0]  job_next_mss,
   input  logic         job_next,
 
   output logic [2:0]   count
@@ -167,6 +169,8 @@ module tso_desc_queue (
   (* keep *) logic [125:44] job_entry_step;
   logic [125:44]            job_entry_q;
   logic [3:0]               job_next_template_q;
+  logic [15:0]              job_next_length_q;
+  logic [13:0]              job_next_mss_q;
 
   assign job_ptr_second = job_ptr + 3'd2;
   assign job_entry_stay = entry[job_ptr[1:0]][125:44];
@@ -175,6 +179,8 @@ module tso_desc_queue (
   always_ff @(posedge clk) begin
     job_entry_q         <= job_next ? job_entry_step : job_entry_stay;
     job_next_template_q <= job_next ? entry[job_ptr_second[1:0]][47:44] : entry[job_ptr_next[1:0]][47:44];
+    job_next_length_q   <= job_next ? entry[job_ptr_second[1:0]][63:48] : entry[job_ptr_next[1:0]][63:48];
+    job_next_mss_q      <= job_next ? entry[job_ptr_second[1:0]][125:112] : entry[job_ptr_next[1:0]][125:112];
   end
 
   assign job_valid         = job_ptr != tail;
@@ -185,6 +191,8 @@ module tso_desc_queue (
   assign job_mss           = job_entry_q[125:112];
   assign job_next_valid    = job_valid && (job_ptr_next != tail);
   assign job_next_template = job_next_template_q;
+  assign job_next_length   = job_next_length_q;
+  assign job_next_mss      = job_next_mss_q;
 
   assign count = tail - head;
 
