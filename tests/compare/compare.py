@@ -9,9 +9,9 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
-FIRST_TAG = "cutter-v1"
+FIRST_TAG = "cutter-v2"
 # The tag's commit, for a clone that was made without tags
-FIRST_COMMIT = "a317b362e3f113cb13d00498f566bac92045c25d"
+FIRST_COMMIT = "329dca3c587077852b8a08b50ee0dd9e37942c81"
 CUTTER = "rtl/tso_cutter.sv"
 BUILD = ROOT / "build" / "compare"
 KIT_CELLS = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
