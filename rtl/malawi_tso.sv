@@ -327,6 +327,8 @@ module malawi_tso #(
 
   // Cutter
   logic                             adv;
+  logic                             adv_read;
+  logic                             adv_cutter;
   logic                             plan_job_valid;
   logic [15:0]                      plan_length;
   logic [13:0]                      plan_mss;
@@ -377,7 +379,7 @@ module malawi_tso #(
   ) u_cutter (
     .clk               (core_clk),
     .rst               (rst[RST_CUTTER]),
-    .adv               (adv),
+    .adv               (adv_cutter),
     .rd_pre_valid      (rd_pre_valid),
     .rd_pre_data       (rd_pre_data),
     .rd_pre_cut        (rd_pre_cut),
@@ -579,6 +581,7 @@ module malawi_tso #(
     .rst           (rst[RST_ALIGN]),
     .scan_en       (scan_en),
     .adv           (adv),
+    .adv_read      (adv_read),
     .f_valid       (f_valid),
     .f_read        (f_read),
     .f_word        (f_word),
@@ -618,25 +621,28 @@ module malawi_tso #(
   );
 
   tso_axis_out u_axis_out (
-    .clk          (core_clk),
-    .rst          (rst[RST_OUT]),
-    .port_hold    (port_hold),
-    .in_valid     (out_valid),
-    .in_data      (out_data),
-    .in_keep      (out_keep),
-    .in_last      (out_last),
-    .in_user      (out_user),
-    .in_seg_end   (out_seg_end),
-    .in_ready     (adv),
-    .mac_tvalid   (mac_tvalid),
-    .mac_tdata    (mac_tdata),
-    .mac_tkeep    (mac_tkeep),
-    .mac_tlast    (mac_tlast),
-    .mac_tuser    (mac_tuser),
-    .mac_tready   (mac_tready),
-    .stat_packet  (stat_packet),
-    .stat_segment (stat_segment),
-    .busy         (out_busy)
+    .clk             (core_clk),
+    .rst             (rst[RST_OUT]),
+    .port_hold       (port_hold),
+    .scan_en         (scan_en),
+    .in_valid        (out_valid),
+    .in_data         (out_data),
+    .in_keep         (out_keep),
+    .in_last         (out_last),
+    .in_user         (out_user),
+    .in_seg_end      (out_seg_end),
+    .in_ready        (adv),
+    .in_ready_read   (adv_read),
+    .in_ready_cutter (adv_cutter),
+    .mac_tvalid      (mac_tvalid),
+    .mac_tdata       (mac_tdata),
+    .mac_tkeep       (mac_tkeep),
+    .mac_tlast       (mac_tlast),
+    .mac_tuser       (mac_tuser),
+    .mac_tready      (mac_tready),
+    .stat_packet     (stat_packet),
+    .stat_segment    (stat_segment),
+    .busy            (out_busy)
   );
 
   // Status

@@ -4,6 +4,7 @@ module tso_aligner (
   input  logic         rst,
   input  logic         scan_en,
   input  logic         adv,
+  input  logic         adv_read,
 
   // beat plan from the cutter
   input  logic         f_valid,
@@ -110,8 +111,8 @@ module tso_aligner (
   logic       read_now;
   logic [9:0] read_word;
 
-  assign read_now  = adv ? (f.valid & f.read) : (d.valid & d.read);
-  assign read_word = adv ? f.word : d.word;
+  assign read_now  = adv_read ? (f.valid & f.read) : (d.valid & d.read);
+  assign read_word = adv_read ? f.word : d.word;
   assign rd_ce   = read_now;
   assign rd_bank = read_word[0];
   assign rd_addr = read_word[8:1];
@@ -186,6 +187,41 @@ module tso_aligner (
     assign coarse[128*g +: 128] = coarse_group;
   end
 
+  // Register the merge controls by byte and the fine rotation by lane group
+  // Each byte's source is decided a cycle ahead, so that the header byte,
+  // which comes late from the header builder's context mux, meets only the
+  // last gate before the output register.
+  logic [63:0] take_hdr;
+  logic [63:0] take_high;
+  logic [63:0] take_low;
+  logic [63:0] take_payload;
+  logic [63:0] keep_mask;
+  logic [3:0]  fine_rot [4];
+
+  always_ff @(posedge clk) begin
+    if (adv) begin
+      for (int i = 0; i < 64; i++) begin
+        logic high;
+        logic low;
+        high = r.csum && (r.csum_lane == 6'(i));
+        low  = r.csum && (r.csum_lane + 6'd1 == 6'(i));
+        take_high[i]    <= high;
+        take_low[i]     <= low;
+        take_hdr[i]     <= ~high && ~low && (7'(i) < r.hdr);
+        take_payload[i] <= ~high && ~low && (7'(i) >= r.hdr) && (7'(i) < r.keep);
+        keep_mask[i]    <= 7'(i) < r.keep;
+      end
+    end
+  end
+
+  for (genvar g = 0; g < 4; g++) begin : g_fine_rot
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (adv)
+        fine_rot[g] <= r.rot[3:0];
+    end
+  end
+
   // Fine rotation within a lane group and its neighbour, in four byte steps
   logic [511:0] fine_step [5];
 
@@ -193,36 +229,25 @@ module tso_aligner (
 
   for (genvar b = 0; b < 4; b++) begin : g_fine
     localparam int SHIFT = 8 << b;
-    assign fine_step[b+1] = c.rot[b] ? {fine_step[b][SHIFT-1:0], fine_step[b][511:SHIFT]} : fine_step[b];
+    logic [511:0] rotated;
+
+    assign rotated = {fine_step[b][SHIFT-1:0], fine_step[b][511:SHIFT]};
+
+    for (genvar g = 0; g < 4; g++) begin : g_group
+      assign fine_step[b+1][128*g +: 128] = fine_rot[g][b] ? rotated[128*g +: 128] : fine_step[b][128*g +: 128];
+    end
   end
 
   // Merge the header and the TCP checksum
   for (genvar i = 0; i < 64; i++) begin : g_merge
-    logic is_hdr;
-    logic is_keep;
-    logic csum_high;
-    logic csum_low;
+    (* keep *) logic [7:0] early_byte;
 
-    assign is_hdr    = 7'(i) < c.hdr;
-    assign is_keep   = 7'(i) < c.keep;
-    assign csum_high = c.csum && (c.csum_lane == 6'(i));
-    assign csum_low  = c.csum && (c.csum_lane + 6'd1 == 6'(i));
-
-    always_comb begin
-      if (csum_high)
-        out_data[8*i +: 8] = merge_csum[15:8];
-      else if (csum_low)
-        out_data[8*i +: 8] = merge_csum[7:0];
-      else if (is_hdr)
-        out_data[8*i +: 8] = merge_hdr[8*i +: 8];
-      else if (is_keep)
-        out_data[8*i +: 8] = fine_step[4][8*i +: 8];
-      else
-        out_data[8*i +: 8] = 8'd0;
-    end
-
-    assign out_keep[i] = is_keep;
+    assign early_byte = ({8{take_high[i]}} & merge_csum[15:8]) | ({8{take_low[i]}} & merge_csum[7:0])
+                        | ({8{take_payload[i]}} & fine_step[4][8*i +: 8]);
+    assign out_data[8*i +: 8] = ({8{take_hdr[i]}} & merge_hdr[8*i +: 8]) | early_byte;
   end
+
+  assign out_keep = keep_mask;
 
   assign merge_ctx  = c.ctx;
   assign merge_hoff = c.hoff;

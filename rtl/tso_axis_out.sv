@@ -3,6 +3,7 @@ module tso_axis_out (
   input  logic         clk,
   input  logic         rst,
   input  logic         port_hold,
+  input  logic         scan_en,
 
   input  logic         in_valid,
   input  logic [511:0] in_data,
@@ -11,6 +12,8 @@ module tso_axis_out (
   input  logic         in_user,
   input  logic         in_seg_end,
   output logic         in_ready,
+  output logic         in_ready_read,
+  output logic         in_ready_cutter,
 
   output logic         mac_tvalid,
   output logic [511:0] mac_tdata,
@@ -24,52 +27,125 @@ module tso_axis_out (
   output logic         busy
 );
 
-  logic         skid_valid;
-  logic [511:0] skid_data;
-  logic [63:0]  skid_keep;
-  logic         skid_last;
-  logic         skid_user;
-  logic         skid_seg_end;
-  logic         out_seg_end;
-  logic         push;
-  logic         load_out;
-
-  // The pipeline behind sees only this registered ready
-  assign in_ready = ~skid_valid;
-  assign push     = in_valid & in_ready;
+  logic skid_valid;
+  logic skid_last;
+  logic skid_user;
+  logic skid_seg_end;
+  logic out_seg_end;
+  logic push;
+  logic load_out;
+  logic skid_next;
+  logic valid_next;
 
   // Output register and skid entry, loaded on mac_tready
+  assign push     = in_valid & ~skid_valid;
   assign load_out = ~mac_tvalid | mac_tready;
 
+  assign valid_next = ~port_hold & (load_out ? (skid_valid | push) : 1'b1);
+  assign skid_next  = ~port_hold & ~load_out & (skid_valid | push);
+
   always_ff @(posedge clk) begin
-    if (rst || port_hold) begin
+    if (rst) begin
       mac_tvalid <= 1'b0;
       skid_valid <= 1'b0;
-    end else if (load_out) begin
-      mac_tvalid <= skid_valid | push;
-      skid_valid <= 1'b0;
-    end else if (push) begin
-      skid_valid <= 1'b1;
+    end else begin
+      mac_tvalid <= valid_next;
+      skid_valid <= skid_next;
+    end
+  end
+
+  // Copy the registered ready for each of its users
+  // The pipeline behind sees only these. The read port and the cutter get
+  // lightly loaded copies, because their paths run on through the buffer's
+  // read select and the writer's take.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst)
+      in_ready <= 1'b1;
+    else
+      in_ready <= ~skid_next;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst)
+      in_ready_read <= 1'b1;
+    else
+      in_ready_read <= ~skid_next;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst)
+      in_ready_cutter <= 1'b1;
+    else
+      in_ready_cutter <= ~skid_next;
+  end
+
+  // Data of the port stage, one slice per lane group
+  // Each group has its own copies of the two valid flops, so that mac_tready
+  // reaches only four small select trees, and the skid entry loads whenever it
+  // is empty, so that mac_tready does not reach it at all.
+  for (genvar g = 0; g < 4; g++) begin : g_lane
+    logic         group_tvalid;
+    logic         group_skid;
+    logic         select_in;
+    logic         select_skid;
+    logic         select_hold;
+    logic         skid_clk;
+    logic [143:0] in_group;
+    logic [143:0] skid_group;
+    logic [143:0] out_group;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        group_tvalid <= 1'b0;
+        group_skid   <= 1'b0;
+      end else begin
+        group_tvalid <= valid_next;
+        group_skid   <= skid_next;
+      end
+    end
+
+    assign select_hold = group_tvalid & ~mac_tready;
+    assign select_skid = ~select_hold & group_skid;
+    assign select_in   = ~select_hold & ~group_skid;
+
+    assign in_group = {in_keep[16*g +: 16], in_data[128*g +: 128]};
+
+    tso_clock_gate u_skid_gate (
+      .clk         (clk),
+      .enable      (in_valid & ~group_skid),
+      .test_enable (scan_en),
+      .gclk        (skid_clk)
+    );
+
+    always_ff @(posedge skid_clk)
+      skid_group <= in_group;
+
+    always_ff @(posedge clk)
+      out_group <= ({144{select_in}} & in_group) | ({144{select_skid}} & skid_group)
+                   | ({144{select_hold}} & out_group);
+
+    assign mac_tdata[128*g +: 128] = out_group[127:0];
+    assign mac_tkeep[16*g +: 16]   = out_group[143:128];
+  end
+
+  // Packet end flags
+  always_ff @(posedge clk) begin
+    if (!skid_valid) begin
+      skid_last    <= in_last;
+      skid_user    <= in_user;
+      skid_seg_end <= in_seg_end;
     end
   end
 
   always_ff @(posedge clk) begin
     if (load_out) begin
-      mac_tdata   <= skid_valid ? skid_data : in_data;
-      mac_tkeep   <= skid_valid ? skid_keep : in_keep;
       mac_tlast   <= skid_valid ? skid_last : in_last;
       mac_tuser   <= skid_valid ? skid_user : in_user;
       out_seg_end <= skid_valid ? skid_seg_end : in_seg_end;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!load_out && push) begin
-      skid_data    <= in_data;
-      skid_keep    <= in_keep;
-      skid_last    <= in_last;
-      skid_user    <= in_user;
-      skid_seg_end <= in_seg_end;
     end
   end
 
