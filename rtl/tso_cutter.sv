@@ -134,13 +134,22 @@ module tso_cutter #(
   logic [15:0] job_after;
   logic        load_job;
   logic        load_next;
-  logic [13:0] seg_left_next;
-  logic [15:0] job_left_next;
-  logic [13:0] mss_next;
-  logic        active_next;
-  logic [6:0]  end_next;
-  logic        cut_next;
-  logic [6:0]  split_next;
+  logic        next_job_now;
+  logic        step;
+
+  // Keep the next state as nets, so that the writer's late take only enables the registers
+  (* keep *) logic [13:0] seg_left_next;
+  (* keep *) logic [15:0] job_left_next;
+  (* keep *) logic [13:0] mss_next;
+  (* keep *) logic        active_next;
+  (* keep *) logic [6:0]  end_next;
+  (* keep *) logic [6:0]  split_next;
+  (* keep *) logic        done_a_next;
+  (* keep *) logic        done_b_next;
+  (* keep *) logic        job_last_next;
+  (* keep *) logic [63:0] mask_a_next;
+  (* keep *) logic [63:0] mask_b_next;
+  logic                   cut_next;
 
   assign cur_end      = beat_bytes(job_left);
   assign cur_cut      = {2'b00, seg_left} < {9'd0, cur_end};
@@ -156,18 +165,12 @@ module tso_cutter #(
       left_after = seg_left - {7'd0, cur_end};
   end
 
-  assign load_job  = ~in_active & in_valid;
-  assign load_next = in_active & beat_take & cur_job_last;
-
-  // Plan the beat after this one
-  // The next state comes from the current one alone, so that the take only
-  // enables the registers.
-  logic        step;
-  logic        next_job_now;
-
+  assign load_job     = ~in_active & in_valid;
+  assign load_next    = in_active & beat_take & cur_job_last;
   assign step         = load_job | (in_active & beat_take);
   assign next_job_now = in_active & cur_job_last;
 
+  // Plan the beat after this one
   always_comb begin
     if (!in_active) begin
       active_next   = 1'b1;
@@ -187,9 +190,18 @@ module tso_cutter #(
     end
   end
 
-  assign end_next   = beat_bytes(job_left_next);
-  assign cut_next   = {2'b00, seg_left_next} < {9'd0, end_next};
-  assign split_next = cut_next ? seg_left_next[6:0] : 7'd64;
+  assign end_next      = beat_bytes(job_left_next);
+  assign cut_next      = {2'b00, seg_left_next} < {9'd0, end_next};
+  assign split_next    = cut_next ? seg_left_next[6:0] : 7'd64;
+  assign job_last_next = job_left_next <= 16'd64;
+  assign done_a_next   = cut_next | ({2'b00, seg_left_next} == {9'd0, end_next}) | job_last_next;
+  assign done_b_next   = cut_next & job_last_next;
+
+  // Build the lane masks of the checksum tree, so that each lane group gets them from a flop
+  for (genvar lane = 0; lane < 64; lane++) begin : g_mask
+    assign mask_a_next[lane] = (7'(lane) < split_next) && (7'(lane) < end_next);
+    assign mask_b_next[lane] = (7'(lane) >= split_next) && (7'(lane) < end_next);
+  end
 
   assign in_next = load_next;
 
@@ -210,19 +222,11 @@ module tso_cutter #(
       job_mss_in    <= mss_next;
       plan_end      <= end_next;
       plan_split    <= split_next;
-      plan_done_a   <= cut_next | ({2'b00, seg_left_next} == {9'd0, end_next}) | (job_left_next <= 16'd64);
-      plan_done_b   <= cut_next & (job_left_next <= 16'd64);
-      plan_job_last <= job_left_next <= 16'd64;
-    end
-  end
-
-  // Register the lane masks of the checksum tree, so that each lane group gets them from a flop
-  always_ff @(posedge clk) begin
-    if (step) begin
-      for (int lane = 0; lane < 64; lane++) begin
-        plan_mask_a[lane] <= (7'(lane) < split_next) && (7'(lane) < end_next);
-        plan_mask_b[lane] <= (7'(lane) >= split_next) && (7'(lane) < end_next);
-      end
+      plan_done_a   <= done_a_next;
+      plan_done_b   <= done_b_next;
+      plan_job_last <= job_last_next;
+      plan_mask_a   <= mask_a_next;
+      plan_mask_b   <= mask_b_next;
     end
   end
 
@@ -230,7 +234,6 @@ module tso_cutter #(
 
   logic        job_open;
   logic [15:0] payload_left;
-  logic [15:0] left_now;
   logic        in_fragments;
   logic [13:0] frag_left;
   logic [12:0] frag_offset;
@@ -244,14 +247,9 @@ module tso_cutter #(
   logic [7:0]  from_outer_ip;
   logic [6:0]  inner_bytes;
   logic [13:0] frag_size;
-  logic [14:0] datagram;
-  logic [13:0] new_seg_len;
-  logic        new_seg_job_last;
-  logic        new_frag;
-  logic        advance_pkt;
-  logic        open_now;
-  logic        new_segment;
-  logic        next_fragment;
+  logic [13:0] frag_first;
+  logic        can_frag;
+  logic        frag_last;
 
   // Fragment payload F, rounded down to 8-byte granules
   assign hdr_bytes       = {job_hdr_len, 1'b0};
@@ -260,6 +258,61 @@ module tso_cutter #(
   assign from_outer_ip   = {1'b0, job_hdr_len, 1'b0} - {1'b0, job_outer_ip, 1'b0};
   assign inner_bytes     = hdr_bytes - outer_l4_bytes;
   assign frag_size       = {job_mtu - {6'd0, outer_hdr_bytes}} & 14'h3FF8;
+  assign frag_first      = frag_size - {7'd0, inner_bytes};
+  assign can_frag        = frag_en && (job_kind == 2'd1 || job_kind == 2'd2);
+  assign frag_last       = frag_left <= frag_size;
+
+  // Cut a segment from each place that the next one can start from
+  // The rest of this job, this job's start and the next job's start go
+  // through the same steps side by side, so that the choice comes last. A
+  // datagram from_outer_ip + min(left, MSS) is over the MTU exactly when both
+  // sums are, which keeps the length select out of the fragment decision.
+  localparam int FROM_REST = 0;
+  localparam int FROM_JOB  = 1;
+  localparam int FROM_NEXT = 2;
+
+  logic [2:0][15:0] cut_left;
+  logic [2:0][13:0] cut_mss;
+  logic [2:0][13:0] cut_len;
+  logic [2:0]       cut_job_last;
+  logic [2:0]       cut_frag;
+  logic [2:0][15:0] cut_rest;
+  logic [2:0][13:0] cut_frag_left;
+  logic [2:0][13:0] cut_outer;
+
+  assign cut_left[FROM_REST] = payload_left;
+  assign cut_mss[FROM_REST]  = job_mss;
+  assign cut_left[FROM_JOB]  = job_length;
+  assign cut_mss[FROM_JOB]   = job_mss;
+  assign cut_left[FROM_NEXT] = job_next_length;
+  assign cut_mss[FROM_NEXT]  = job_next_mss;
+
+  for (genvar k = 0; k < 3; k++) begin : g_cut
+    logic                   fits;
+    logic                   left_over;
+    logic                   mss_over;
+    (* keep *) logic [13:0] len;
+    (* keep *) logic        frag;
+    (* keep *) logic [15:0] rest;
+    (* keep *) logic [13:0] frag_left_k;
+    (* keep *) logic [13:0] outer;
+
+    assign fits        = cut_left[k] <= {2'd0, cut_mss[k]};
+    assign left_over   = ({9'd0, from_outer_ip} + {1'b0, cut_left[k]}) > {3'd0, job_mtu};
+    assign mss_over    = ({7'd0, from_outer_ip} + {1'b0, cut_mss[k]}) > {1'b0, job_mtu};
+    assign len         = fits ? cut_left[k][13:0] : cut_mss[k];
+    assign frag        = can_frag & left_over & mss_over;
+    assign rest        = fits ? 16'd0 : cut_left[k] - {2'd0, cut_mss[k]};
+    assign frag_left_k = fits ? cut_left[k][13:0] - frag_first : cut_mss[k] - frag_first;
+    assign outer       = fits ? {7'd0, inner_bytes} + cut_left[k][13:0] : {7'd0, inner_bytes} + cut_mss[k];
+
+    assign cut_len[k]       = len;
+    assign cut_job_last[k]  = fits;
+    assign cut_frag[k]      = frag;
+    assign cut_rest[k]      = rest;
+    assign cut_frag_left[k] = frag_left_k;
+    assign cut_outer[k]     = outer;
+  end
 
   // Plan the next job's first packet in the cycle that this job's last one is taken
   // Its template fields arrive a cycle later, so the guess uses this job's, and
@@ -276,7 +329,6 @@ module tso_cutter #(
   logic [13:0] guess_mtu;
   logic [1:0]  guess_kind;
   logic        guess_frag_en;
-  logic [13:0] mss_now;
 
   assign guess_ok = job_valid && job_hdr_len == guess_hdr_len && job_outer_ip == guess_outer_ip
                     && job_outer_l4 == guess_outer_l4 && job_mtu == guess_mtu && job_kind == guess_kind
@@ -287,17 +339,138 @@ module tso_cutter #(
   assign guess_now = pkt_valid & pkt_job_last & job_next_valid;
 
   // A new job starts with its first segment in the same cycle
+  logic        advance_pkt;
+  logic        open_now;
+  logic        next_fragment;
+  logic        new_segment;
+  logic [1:0]  from;
+  logic [13:0] new_seg_len;
+  logic        new_seg_job_last;
+  logic        new_frag;
+
   assign advance_pkt   = ~pkt_valid | pkt_ready;
   assign open_now      = (~open_eff & job_valid & ~(pkt_valid & pkt_job_last)) | guess_now;
-  assign left_now      = guess_now ? job_next_length : (open_eff ? payload_left : job_length);
-  assign mss_now       = guess_now ? job_next_mss : job_mss;
   assign next_fragment = open_eff & in_fragments;
   assign new_segment   = (open_eff & ~in_fragments & (payload_left != 16'd0)) | open_now;
 
-  assign new_seg_len      = (left_now > {2'd0, mss_now}) ? mss_now : left_now[13:0];
-  assign new_seg_job_last = left_now <= {2'd0, mss_now};
-  assign datagram         = {7'd0, from_outer_ip} + {1'b0, new_seg_len};
-  assign new_frag         = frag_en && (job_kind == 2'd1 || job_kind == 2'd2) && (datagram > {1'b0, job_mtu});
+  assign from             = guess_now ? 2'(FROM_NEXT) : (open_eff ? 2'(FROM_REST) : 2'(FROM_JOB));
+  assign new_seg_len      = cut_len[from];
+  assign new_seg_job_last = cut_job_last[from];
+  assign new_frag         = cut_frag[from];
+
+  // Keep the planner's next state as nets, so that the header builder's late ready only enables the registers
+  (* keep *) logic        held_next;
+  (* keep *) logic        open_next;
+  (* keep *) logic        fragments_next;
+  (* keep *) logic [15:0] payload_left_next;
+  (* keep *) logic [13:0] cur_seg_len_next;
+  (* keep *) logic        cur_seg_job_first_next;
+  (* keep *) logic        cur_seg_job_last_next;
+  (* keep *) logic [13:0] frag_left_next;
+  (* keep *) logic [12:0] frag_offset_next;
+  (* keep *) logic        seg_first_next;
+  (* keep *) logic        frag0_next;
+  (* keep *) logic [13:0] seg_len_next;
+  (* keep *) logic        seg_job_first_next;
+  (* keep *) logic        seg_job_last_next;
+  (* keep *) logic [12:0] frag_off_next;
+  (* keep *) logic [6:0]  hdr_bytes_next;
+  (* keep *) logic [13:0] payload_next;
+  (* keep *) logic [13:0] outer_payload_next;
+  (* keep *) logic        mf_next;
+  (* keep *) logic        seg_last_next;
+  (* keep *) logic        job_last_next_pkt;
+
+  always_comb begin
+    held_next = next_fragment | new_segment;
+
+    if (open_now)
+      open_next = 1'b1;
+    else if (pkt_valid && pkt_job_last)
+      open_next = 1'b0;
+    else
+      open_next = open_eff;
+
+    if (next_fragment && frag_last)
+      fragments_next = 1'b0;
+    else if (new_segment)
+      fragments_next = new_frag;
+    else
+      fragments_next = in_fragments;
+  end
+
+  always_comb begin
+    payload_left_next      = payload_left;
+    cur_seg_len_next       = cur_seg_len;
+    cur_seg_job_first_next = cur_seg_job_first;
+    cur_seg_job_last_next  = cur_seg_job_last;
+    frag_left_next         = frag_left;
+    frag_offset_next       = frag_offset;
+    seg_first_next         = pkt_seg_first;
+    frag0_next             = pkt_frag0;
+    seg_len_next           = pkt_seg_len;
+    seg_job_first_next     = pkt_seg_job_first;
+    seg_job_last_next      = pkt_seg_job_last;
+    frag_off_next          = pkt_frag_off;
+    hdr_bytes_next         = pkt_hdr_bytes;
+    payload_next           = pkt_payload;
+    outer_payload_next     = pkt_outer_payload;
+    mf_next                = pkt_mf;
+    seg_last_next          = pkt_seg_last;
+    job_last_next_pkt      = pkt_job_last;
+
+    if (next_fragment) begin
+      seg_first_next     = 1'b0;
+      frag0_next         = 1'b0;
+      seg_len_next       = cur_seg_len;
+      seg_job_first_next = cur_seg_job_first;
+      seg_job_last_next  = cur_seg_job_last;
+      frag_off_next      = frag_offset;
+      hdr_bytes_next     = outer_l4_bytes;
+      if (frag_last) begin
+        payload_next       = frag_left;
+        outer_payload_next = frag_left;
+        mf_next            = 1'b0;
+        seg_last_next      = 1'b1;
+        job_last_next_pkt  = cur_seg_job_last;
+      end else begin
+        payload_next       = frag_size;
+        outer_payload_next = frag_size;
+        mf_next            = 1'b1;
+        seg_last_next      = 1'b0;
+        job_last_next_pkt  = 1'b0;
+      end
+      frag_left_next   = frag_left - frag_size;
+      frag_offset_next = frag_offset + {2'd0, frag_size[13:3]};
+    end else if (new_segment) begin
+      payload_left_next      = cut_rest[from];
+      cur_seg_len_next       = new_seg_len;
+      cur_seg_job_first_next = open_now;
+      cur_seg_job_last_next  = new_seg_job_last;
+      seg_first_next         = 1'b1;
+      frag0_next             = 1'b1;
+      seg_len_next           = new_seg_len;
+      seg_job_first_next     = open_now;
+      seg_job_last_next      = new_seg_job_last;
+      frag_off_next          = '0;
+      hdr_bytes_next         = hdr_bytes;
+      if (new_frag) begin
+        payload_next       = frag_first;
+        outer_payload_next = frag_size;
+        mf_next            = 1'b1;
+        seg_last_next      = 1'b0;
+        job_last_next_pkt  = 1'b0;
+        frag_left_next     = cut_frag_left[from];
+        frag_offset_next   = {2'd0, frag_size[13:3]};
+      end else begin
+        payload_next       = new_seg_len;
+        outer_payload_next = cut_outer[from];
+        mf_next            = 1'b0;
+        seg_last_next      = 1'b1;
+        job_last_next_pkt  = new_seg_job_last;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -306,18 +479,10 @@ module tso_cutter #(
       job_open     <= 1'b0;
       in_fragments <= 1'b0;
     end else if (advance_pkt) begin
-      pkt_held <= next_fragment | new_segment;
-      guess    <= guess_now;
-      if (open_now)
-        job_open <= 1'b1;
-      else if (pkt_valid && pkt_job_last)
-        job_open <= 1'b0;
-      else
-        job_open <= open_eff;
-      if (next_fragment && frag_left <= frag_size)
-        in_fragments <= 1'b0;
-      else if (new_segment)
-        in_fragments <= new_frag;
+      pkt_held     <= held_next;
+      guess        <= guess_now;
+      job_open     <= open_next;
+      in_fragments <= fragments_next;
     end
   end
 
@@ -334,57 +499,24 @@ module tso_cutter #(
 
   always_ff @(posedge clk) begin
     if (advance_pkt) begin
-      if (next_fragment) begin
-        pkt_seg_first     <= 1'b0;
-        pkt_frag0         <= 1'b0;
-        pkt_seg_len       <= cur_seg_len;
-        pkt_seg_job_first <= cur_seg_job_first;
-        pkt_seg_job_last  <= cur_seg_job_last;
-        pkt_frag_off      <= frag_offset;
-        pkt_hdr_bytes     <= outer_l4_bytes;
-        if (frag_left <= frag_size) begin
-          pkt_payload       <= frag_left;
-          pkt_outer_payload <= frag_left;
-          pkt_mf            <= 1'b0;
-          pkt_seg_last      <= 1'b1;
-          pkt_job_last      <= cur_seg_job_last;
-        end else begin
-          pkt_payload       <= frag_size;
-          pkt_outer_payload <= frag_size;
-          pkt_mf            <= 1'b1;
-          pkt_seg_last      <= 1'b0;
-          pkt_job_last      <= 1'b0;
-        end
-        frag_left   <= frag_left - frag_size;
-        frag_offset <= frag_offset + {2'd0, frag_size[13:3]};
-      end else if (new_segment) begin
-        payload_left      <= left_now - {2'd0, new_seg_len};
-        cur_seg_len       <= new_seg_len;
-        cur_seg_job_first <= open_now;
-        cur_seg_job_last  <= new_seg_job_last;
-        pkt_seg_first     <= 1'b1;
-        pkt_frag0         <= 1'b1;
-        pkt_seg_len       <= new_seg_len;
-        pkt_seg_job_first <= open_now;
-        pkt_seg_job_last  <= new_seg_job_last;
-        pkt_frag_off      <= '0;
-        pkt_hdr_bytes     <= hdr_bytes;
-        if (new_frag) begin
-          pkt_payload       <= frag_size - {7'd0, inner_bytes};
-          pkt_outer_payload <= frag_size;
-          pkt_mf            <= 1'b1;
-          pkt_seg_last      <= 1'b0;
-          pkt_job_last      <= 1'b0;
-          frag_left         <= new_seg_len - (frag_size - {7'd0, inner_bytes});
-          frag_offset       <= {2'd0, frag_size[13:3]};
-        end else begin
-          pkt_payload       <= new_seg_len;
-          pkt_outer_payload <= {7'd0, inner_bytes} + new_seg_len;
-          pkt_mf            <= 1'b0;
-          pkt_seg_last      <= 1'b1;
-          pkt_job_last      <= new_seg_job_last;
-        end
-      end
+      payload_left      <= payload_left_next;
+      cur_seg_len       <= cur_seg_len_next;
+      cur_seg_job_first <= cur_seg_job_first_next;
+      cur_seg_job_last  <= cur_seg_job_last_next;
+      frag_left         <= frag_left_next;
+      frag_offset       <= frag_offset_next;
+      pkt_seg_first     <= seg_first_next;
+      pkt_frag0         <= frag0_next;
+      pkt_seg_len       <= seg_len_next;
+      pkt_seg_job_first <= seg_job_first_next;
+      pkt_seg_job_last  <= seg_job_last_next;
+      pkt_frag_off      <= frag_off_next;
+      pkt_hdr_bytes     <= hdr_bytes_next;
+      pkt_payload       <= payload_next;
+      pkt_outer_payload <= outer_payload_next;
+      pkt_mf            <= mf_next;
+      pkt_seg_last      <= seg_last_next;
+      pkt_job_last      <= job_last_next_pkt;
     end
   end
 
@@ -432,14 +564,16 @@ module tso_cutter #(
   logic        src_csum;
   logic [6:0]  src_csum_byte;
   logic [6:0]  hdr_now;
+  logic [6:0]  room_now;
   logic [6:0]  pay_now;
-  logic [6:0]  keep_now;
   logic        last_now;
   logic [5:0]  lane_now;
+  logic [6:0]  lane_room;
   logic [9:0]  word_now;
   logic        two_now;
-  logic [9:0]  high_word;
-  logic        read_now;
+  logic        some_pay;
+  logic        word_here;
+  logic        word_before;
   logic [7:0]  csum_rel;
   logic        csum_now;
 
@@ -458,20 +592,51 @@ module tso_cutter #(
 
   // Split the beat between header and payload
   assign hdr_now  = (src_hdr > 7'd64) ? 7'd64 : src_hdr;
-  assign pay_now  = ({7'd0, 7'd64 - hdr_now} < src_pay) ? 7'd64 - hdr_now : src_pay[6:0];
-  assign keep_now = hdr_now + pay_now;
+  assign room_now = 7'd64 - hdr_now;
+  assign pay_now  = ({7'd0, room_now} < src_pay) ? room_now : src_pay[6:0];
   assign last_now = ({7'd0, src_hdr} + src_pay) <= 14'd64;
 
   // Find the buffer words the payload bytes come from
-  assign lane_now  = src_pos[5:0];
-  assign word_now  = src_pos[15:6];
-  assign two_now   = ({1'b0, lane_now} + pay_now) > 7'd64;
-  assign high_word = two_now ? word_now + 10'd1 : word_now;
-  assign read_now  = (pay_now != 7'd0) && (high_word == next_read);
+  // The payload runs into the next word when lane + pay > 64, that is when the
+  // lane lies past the header and the payload is longer than the lane's room.
+  // Both word matches are formed beside it, so no sum sits in front of the
+  // read decision.
+  assign lane_now    = src_pos[5:0];
+  assign lane_room   = 7'd64 - {1'b0, lane_now};
+  assign word_now    = src_pos[15:6];
+  assign two_now     = ({1'b0, lane_now} > src_hdr) && (src_pay > {7'd0, lane_room});
+  assign some_pay    = (src_hdr < 7'd64) && (src_pay != 14'd0);
+  assign word_here   = word_now == next_read;
+  assign word_before = word_now + 10'd1 == next_read;
 
   // Place the TCP checksum when this beat carries it
   assign csum_rel = {1'b0, src_csum_byte} - {1'b0, src_hoff, 6'd0};
   assign csum_now = src_csum & ~csum_rel[7] & (csum_rel[6:0] < hdr_now);
+
+  // Keep the beat's results as nets, so that the header's late ready only enables the registers
+  (* keep *) logic        read_next;
+  (* keep *) logic [9:0]  word_next;
+  (* keep *) logic        active_beat;
+  (* keep *) logic [15:0] pos_next;
+  (* keep *) logic [9:0]  next_read_next;
+  (* keep *) logic [6:0]  hdr_left_next;
+  (* keep *) logic [13:0] pay_left_next;
+  (* keep *) logic [5:0]  rot_next;
+  (* keep *) logic [6:0]  keep_next;
+  (* keep *) logic [1:0]  ctx_next;
+  (* keep *) logic        hdr_end_next;
+
+  assign read_next      = some_pay && (two_now ? word_before : word_here);
+  assign word_next      = two_now ? word_now + 10'd1 : word_now;
+  assign active_beat    = ~last_now;
+  assign pos_next       = src_pos + {9'd0, pay_now};
+  assign next_read_next = read_next ? next_read + 10'd1 : next_read;
+  assign hdr_left_next  = src_hdr - hdr_now;
+  assign pay_left_next  = src_pay - {7'd0, pay_now};
+  assign rot_next       = lane_now - hdr_now[5:0];
+  assign keep_next      = hdr_now + pay_now;
+  assign ctx_next       = active ? pkt_ctx : 2'(emit_ctx);
+  assign hdr_end_next   = (src_hdr != 7'd0) && (src_hdr <= 7'd64);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -484,10 +649,9 @@ module tso_cutter #(
     end else if (adv) begin
       f_valid <= beat;
       if (beat) begin
-        active <= ~last_now;
-        pos    <= src_pos + {9'd0, pay_now};
-        if (read_now)
-          next_read <= next_read + 10'd1;
+        active    <= active_beat;
+        pos       <= pos_next;
+        next_read <= next_read_next;
       end
       if (start) begin
         emit_ctx <= (emit_ctx == CTX_BITS'(HDR_CONTEXTS - 1)) ? '0 : emit_ctx + 1'b1;
@@ -498,26 +662,26 @@ module tso_cutter #(
 
   always_ff @(posedge clk) begin
     if (adv && beat) begin
-      hdr_left    <= src_hdr - hdr_now;
-      pay_left    <= src_pay - {7'd0, pay_now};
+      hdr_left    <= hdr_left_next;
+      pay_left    <= pay_left_next;
       hoff        <= 1'b1;
       pkt_error   <= src_error;
       pkt_seg_end <= src_seg_end;
       csum_on     <= src_csum;
       csum_byte   <= src_csum_byte;
-      f_read      <= read_now;
-      f_word      <= high_word;
+      f_read      <= read_next;
+      f_word      <= word_next;
       f_two       <= two_now;
       f_lane      <= lane_now;
-      f_rot       <= lane_now - hdr_now[5:0];
+      f_rot       <= rot_next;
       f_hdr       <= hdr_now;
-      f_keep      <= keep_now;
+      f_keep      <= keep_next;
       f_hoff      <= src_hoff;
-      f_ctx       <= active ? pkt_ctx : 2'(emit_ctx);
+      f_ctx       <= ctx_next;
       f_last      <= last_now;
       f_user      <= last_now & src_error;
       f_seg_end   <= last_now & src_seg_end;
-      f_hdr_end   <= (src_hdr != 7'd0) && (src_hdr <= 7'd64);
+      f_hdr_end   <= hdr_end_next;
       f_csum      <= csum_now;
       f_csum_lane <= csum_rel[5:0];
     end
