@@ -167,20 +167,23 @@ module tso_desc_queue (
   logic [2:0]               job_ptr_second;
   (* keep *) logic [125:44] job_entry_stay;
   (* keep *) logic [125:44] job_entry_step;
+  (* keep *) logic [33:0]   job_after_stay;
+  (* keep *) logic [33:0]   job_after_step;
   logic [125:44]            job_entry_q;
-  logic [3:0]               job_next_template_q;
-  logic [15:0]              job_next_length_q;
-  logic [13:0]              job_next_mss_q;
+  logic [33:0]              job_after_q;
 
   assign job_ptr_second = job_ptr + 3'd2;
   assign job_entry_stay = entry[job_ptr[1:0]][125:44];
   assign job_entry_step = entry[job_ptr_next[1:0]][125:44];
 
+  // Keep template, length and MSS of the job behind it the same way
+  assign job_after_stay = {job_entry_step[125:112], job_entry_step[63:48], job_entry_step[47:44]};
+  assign job_after_step = {entry[job_ptr_second[1:0]][125:112], entry[job_ptr_second[1:0]][63:48],
+                           entry[job_ptr_second[1:0]][47:44]};
+
   always_ff @(posedge clk) begin
-    job_entry_q         <= job_next ? job_entry_step : job_entry_stay;
-    job_next_template_q <= job_next ? entry[job_ptr_second[1:0]][47:44] : entry[job_ptr_next[1:0]][47:44];
-    job_next_length_q   <= job_next ? entry[job_ptr_second[1:0]][63:48] : entry[job_ptr_next[1:0]][63:48];
-    job_next_mss_q      <= job_next ? entry[job_ptr_second[1:0]][125:112] : entry[job_ptr_next[1:0]][125:112];
+    job_entry_q <= job_next ? job_entry_step : job_entry_stay;
+    job_after_q <= job_next ? job_after_step : job_after_stay;
   end
 
   assign job_valid         = job_ptr != tail;
@@ -190,9 +193,9 @@ module tso_desc_queue (
   assign job_ip_id         = job_entry_q[111:96];
   assign job_mss           = job_entry_q[125:112];
   assign job_next_valid    = job_valid && (job_ptr_next != tail);
-  assign job_next_template = job_next_template_q;
-  assign job_next_length   = job_next_length_q;
-  assign job_next_mss      = job_next_mss_q;
+  assign job_next_template = job_after_q[3:0];
+  assign job_next_length   = job_after_q[19:4];
+  assign job_next_mss      = job_after_q[33:20];
 
   assign count = tail - head;
 
