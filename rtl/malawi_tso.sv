@@ -178,6 +178,8 @@ module malawi_tso #(
   logic [3:0]  job_next_template;
   logic [15:0] job_next_length;
   logic [13:0] job_next_mss;
+  logic [15:0] cut_length;
+  logic [13:0] cut_mss;
   logic        job_next;
 
   tso_desc_queue u_desc_queue (
@@ -210,6 +212,8 @@ module malawi_tso #(
     .job_next_template (job_next_template),
     .job_next_length   (job_next_length),
     .job_next_mss      (job_next_mss),
+    .cut_length        (cut_length),
+    .cut_mss           (cut_mss),
     .job_next          (job_next),
     .count             (st_desc_count)
   );
@@ -404,8 +408,8 @@ module malawi_tso #(
     .plan_job_last     (plan_job_last),
     .beat_take         (beat_take),
     .job_valid         (plan_job_valid),
-    .job_length        (plan_length),
-    .job_mss           (plan_mss),
+    .job_length        (cut_length),
+    .job_mss           (cut_mss),
     .job_hdr_len       (plan_hdr_len),
     .job_outer_ip      (plan_outer_ip),
     .job_outer_l4      (plan_outer_l4),

@@ -297,14 +297,25 @@ module tso_cutter #(
     (* keep *) logic [13:0] frag_left_k;
     (* keep *) logic [13:0] outer;
 
+    // Keep the sums for both lengths apart, which synthesis would otherwise share behind the select
+    (* keep *) logic [13:0] outer_left;
+    (* keep *) logic [13:0] outer_mss;
+    (* keep *) logic [13:0] frag_left_left;
+    (* keep *) logic [13:0] frag_left_mss;
+
+    assign outer_left     = {7'd0, inner_bytes} + cut_left[k][13:0];
+    assign outer_mss      = {7'd0, inner_bytes} + cut_mss[k];
+    assign frag_left_left = cut_left[k][13:0] - frag_first;
+    assign frag_left_mss  = cut_mss[k] - frag_first;
+
     assign fits        = cut_left[k] <= {2'd0, cut_mss[k]};
     assign left_over   = ({9'd0, from_outer_ip} + {1'b0, cut_left[k]}) > {3'd0, job_mtu};
     assign mss_over    = ({7'd0, from_outer_ip} + {1'b0, cut_mss[k]}) > {1'b0, job_mtu};
     assign len         = fits ? cut_left[k][13:0] : cut_mss[k];
     assign frag        = can_frag & left_over & mss_over;
     assign rest        = fits ? 16'd0 : cut_left[k] - {2'd0, cut_mss[k]};
-    assign frag_left_k = fits ? cut_left[k][13:0] - frag_first : cut_mss[k] - frag_first;
-    assign outer       = fits ? {7'd0, inner_bytes} + cut_left[k][13:0] : {7'd0, inner_bytes} + cut_mss[k];
+    assign frag_left_k = fits ? frag_left_left : frag_left_mss;
+    assign outer       = fits ? outer_left : outer_mss;
 
     assign cut_len[k]       = len;
     assign cut_job_last[k]  = fits;
@@ -330,9 +341,13 @@ module tso_cutter #(
   logic [1:0]  guess_kind;
   logic        guess_frag_en;
 
-  assign guess_ok = job_valid && job_hdr_len == guess_hdr_len && job_outer_ip == guess_outer_ip
-                    && job_outer_l4 == guess_outer_l4 && job_mtu == guess_mtu && job_kind == guess_kind
-                    && frag_en == guess_frag_en;
+  // Compare the fields on their own, so that the valid sees only the result
+  (* keep *) logic same_fields;
+
+  assign same_fields = job_hdr_len == guess_hdr_len && job_outer_ip == guess_outer_ip
+                       && job_outer_l4 == guess_outer_l4 && job_mtu == guess_mtu && job_kind == guess_kind
+                       && frag_en == guess_frag_en;
+  assign guess_ok    = job_valid & same_fields;
   assign dropped   = pkt_held & guess & ~guess_ok;
   assign pkt_valid = pkt_held & ~dropped;
   assign open_eff  = job_open & ~dropped;

@@ -36,6 +36,8 @@ module tso_desc_queue (
   output logic [3:0]   job_next_template,
   output logic [15:0]  job_next_length,
   output logic [13:0]  job_next_mss,
+  output logic [15:0]  cut_length,
+  output logic [13:0]  cut_mss,
   input  logic         job_next,
 
   output logic [2:0]   count
@@ -186,6 +188,20 @@ module tso_desc_queue (
     job_after_q <= job_next ? job_after_step : job_after_stay;
   end
 
+  // Copy the job's length and MSS for the cutter
+  // The planner's segment sums start from them, so the copy is placed by its
+  // own loads instead of sharing a flop with the header builder's.
+  logic [29:0] cut_stay;
+  logic [29:0] cut_step;
+  logic [29:0] cut_q;
+
+  assign cut_stay = {job_entry_stay[125:112], job_entry_stay[63:48]};
+  assign cut_step = {job_entry_step[125:112], job_entry_step[63:48]};
+
+  (* keep *)
+  always_ff @(posedge clk)
+    cut_q <= job_next ? cut_step : cut_stay;
+
   assign job_valid         = job_ptr != tail;
   assign job_template      = job_entry_q[47:44];
   assign job_length        = job_entry_q[63:48];
@@ -196,6 +212,8 @@ module tso_desc_queue (
   assign job_next_template = job_after_q[3:0];
   assign job_next_length   = job_after_q[19:4];
   assign job_next_mss      = job_after_q[33:20];
+  assign cut_length        = cut_q[15:0];
+  assign cut_mss           = cut_q[29:16];
 
   assign count = tail - head;
 
