@@ -575,6 +575,9 @@ module malawi_tso #(
   logic         out_valid;
   logic [511:0] out_data;
   logic [63:0]  out_keep;
+  logic [511:0] out_hdr;
+  logic [63:0]  out_take_hdr;
+  logic [511:0] out_rest;
   logic         out_last;
   logic         out_user;
   logic         out_seg_end;
@@ -615,6 +618,9 @@ module malawi_tso #(
     .out_valid     (out_valid),
     .out_data      (out_data),
     .out_keep      (out_keep),
+    .out_hdr       (out_hdr),
+    .out_take_hdr  (out_take_hdr),
+    .out_rest      (out_rest),
     .out_last      (out_last),
     .out_user      (out_user),
     .out_seg_end   (out_seg_end),
@@ -632,6 +638,9 @@ module malawi_tso #(
     .in_valid        (out_valid),
     .in_data         (out_data),
     .in_keep         (out_keep),
+    .in_hdr          (out_hdr),
+    .in_take_hdr     (out_take_hdr),
+    .in_rest         (out_rest),
     .in_last         (out_last),
     .in_user         (out_user),
     .in_seg_end      (out_seg_end),

@@ -42,6 +42,9 @@ module tso_aligner (
   output logic         out_valid,
   output logic [511:0] out_data,
   output logic [63:0]  out_keep,
+  output logic [511:0] out_hdr,
+  output logic [63:0]  out_take_hdr,
+  output logic [511:0] out_rest,
   output logic         out_last,
   output logic         out_user,
   output logic         out_seg_end,
@@ -245,9 +248,14 @@ module tso_aligner (
     assign early_byte = ({8{take_high[i]}} & merge_csum[15:8]) | ({8{take_low[i]}} & merge_csum[7:0])
                         | ({8{take_payload[i]}} & fine_step[4][8*i +: 8]);
     assign out_data[8*i +: 8] = ({8{take_hdr[i]}} & merge_hdr[8*i +: 8]) | early_byte;
+    assign out_rest[8*i +: 8] = early_byte;
   end
 
   assign out_keep = keep_mask;
+
+  // Hand the header bytes and their selects to the port stage as well, so that its own select can take them last
+  assign out_hdr      = merge_hdr;
+  assign out_take_hdr = take_hdr;
 
   assign merge_ctx  = c.ctx;
   assign merge_hoff = c.hoff;

@@ -8,6 +8,9 @@ module tso_axis_out (
   input  logic         in_valid,
   input  logic [511:0] in_data,
   input  logic [63:0]  in_keep,
+  input  logic [511:0] in_hdr,
+  input  logic [63:0]  in_take_hdr,
+  input  logic [511:0] in_rest,
   input  logic         in_last,
   input  logic         in_user,
   input  logic         in_seg_end,
@@ -124,9 +127,23 @@ module tso_axis_out (
     always_ff @(posedge skid_clk)
       skid_group <= in_group;
 
+    // Take the header bytes through the last gate only
+    // in_data is in_hdr where in_take_hdr is set and in_rest elsewhere, so the
+    // select of the port stage is split the same way.
+    (* keep *) logic [127:0] pick_hdr;
+    (* keep *) logic [143:0] rest_group;
+    logic [143:0]            next_group;
+
+    for (genvar i = 0; i < 16; i++) begin : g_pick
+      assign pick_hdr[8*i +: 8] = {8{select_in & in_take_hdr[16*g + i]}};
+    end
+
+    assign rest_group = ({144{select_in}} & {in_keep[16*g +: 16], in_rest[128*g +: 128]})
+                        | ({144{select_skid}} & skid_group) | ({144{select_hold}} & out_group);
+    assign next_group = {rest_group[143:128], (pick_hdr & in_hdr[128*g +: 128]) | rest_group[127:0]};
+
     always_ff @(posedge clk)
-      out_group <= ({144{select_in}} & in_group) | ({144{select_skid}} & skid_group)
-                   | ({144{select_hold}} & out_group);
+      out_group <= next_group;
 
     assign mac_tdata[128*g +: 128] = out_group[127:0];
     assign mac_tkeep[16*g +: 16]   = out_group[143:128];
