@@ -202,13 +202,34 @@ module tso_desc_queue (
   always_ff @(posedge clk)
     cut_q <= job_next ? cut_step : cut_stay;
 
-  assign job_valid         = job_ptr != tail;
+  // Register the builder's valids for both pointers it can have next cycle
+  // They feed the planner's packet valid and the header builder's job select,
+  // so they come from flops, and job_next picks between two kept compares.
+  logic                   job_valid_q;
+  logic                   job_next_valid_q;
+  (* keep *) logic [1:0]  valid_stay;
+  (* keep *) logic [1:0]  valid_step;
+
+  assign valid_stay = {(job_ptr != tail_next) && (job_ptr_next != tail_next), job_ptr != tail_next};
+  assign valid_step = {(job_ptr_next != tail_next) && (job_ptr_second != tail_next), job_ptr_next != tail_next};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      job_valid_q      <= 1'b0;
+      job_next_valid_q <= 1'b0;
+    end else begin
+      job_valid_q      <= job_next ? valid_step[0] : valid_stay[0];
+      job_next_valid_q <= job_next ? valid_step[1] : valid_stay[1];
+    end
+  end
+
+  assign job_valid         = job_valid_q;
   assign job_template      = job_entry_q[47:44];
   assign job_length        = job_entry_q[63:48];
   assign job_seq           = job_entry_q[95:64];
   assign job_ip_id         = job_entry_q[111:96];
   assign job_mss           = job_entry_q[125:112];
-  assign job_next_valid    = job_valid && (job_ptr_next != tail);
+  assign job_next_valid    = job_next_valid_q;
   assign job_next_template = job_after_q[3:0];
   assign job_next_length   = job_after_q[19:4];
   assign job_next_mss      = job_after_q[33:20];
