@@ -341,20 +341,30 @@ module tso_cutter #(
   logic [1:0]  guess_kind;
   logic        guess_frag_en;
 
-  // Compare the fields on their own, so that the valid sees only the result
-  (* keep *) logic same_fields;
+  // Compare the fields in six groups of their own, so that the valid sees a short tree
+  // The valid goes through the header builder's take and comes back as the
+  // ready that enables the planner, all in one cycle.
+  (* keep *) logic [5:0] same_group;
+  (* keep *) logic       same_fields;
+  (* keep *) logic       pkt_valid_net;
 
-  assign same_fields = job_hdr_len == guess_hdr_len && job_outer_ip == guess_outer_ip
-                       && job_outer_l4 == guess_outer_l4 && job_mtu == guess_mtu && job_kind == guess_kind
-                       && frag_en == guess_frag_en;
-  assign guess_ok    = job_valid & same_fields;
-  assign dropped   = pkt_held & guess & ~guess_ok;
-  assign pkt_valid = pkt_held & ~dropped;
-  assign open_eff  = job_open & ~dropped;
-  assign guess_now = pkt_valid & pkt_job_last & job_next_valid;
+  assign same_group[0] = job_hdr_len == guess_hdr_len;
+  assign same_group[1] = job_outer_ip == guess_outer_ip;
+  assign same_group[2] = job_outer_l4 == guess_outer_l4;
+  assign same_group[3] = job_mtu[6:0] == guess_mtu[6:0];
+  assign same_group[4] = job_mtu[13:7] == guess_mtu[13:7];
+  assign same_group[5] = (job_kind == guess_kind) && (frag_en == guess_frag_en);
+  assign same_fields   = &same_group;
+
+  assign guess_ok      = job_valid & same_fields;
+  assign dropped       = pkt_held & guess & ~guess_ok;
+  assign pkt_valid_net = pkt_held & ~dropped;
+  assign pkt_valid     = pkt_valid_net;
+  assign open_eff      = job_open & ~dropped;
+  assign guess_now     = pkt_valid & pkt_job_last & job_next_valid;
 
   // A new job starts with its first segment in the same cycle
-  logic        advance_pkt;
+  (* keep *) logic advance_pkt;
   logic        open_now;
   logic        next_fragment;
   logic        new_segment;
