@@ -308,7 +308,30 @@ module tso_cutter #(
     assign frag_left_left = cut_left[k][13:0] - frag_first;
     assign frag_left_mss  = cut_mss[k] - frag_first;
 
-    assign fits        = cut_left[k] <= {2'd0, cut_mss[k]};
+    // Compare length and MSS in a tree of greater and equal pairs, with every level kept
+    // Synthesis would otherwise map the compare as a ripple, which sits in
+    // front of every select below.
+    (* keep *) logic [4:0][15:0] greater;
+    (* keep *) logic [4:0][15:0] equal;
+
+    assign greater[0] = cut_left[k] & ~{2'd0, cut_mss[k]};
+    assign equal[0]   = ~(cut_left[k] ^ {2'd0, cut_mss[k]});
+
+    for (genvar level = 1; level <= 4; level++) begin : g_level
+      localparam int SPAN = 1 << level;
+
+      for (genvar i = 0; i < 16 / SPAN; i++) begin : g_pair
+        assign greater[level][i] = greater[level-1][2*i+1] | (equal[level-1][2*i+1] & greater[level-1][2*i]);
+        assign equal[level][i]   = equal[level-1][2*i+1] & equal[level-1][2*i];
+      end
+
+      for (genvar i = 16 / SPAN; i < 16; i++) begin : g_unused
+        assign greater[level][i] = 1'b0;
+        assign equal[level][i]   = 1'b0;
+      end
+    end
+
+    assign fits        = ~greater[4][0];
     assign left_over   = ({9'd0, from_outer_ip} + {1'b0, cut_left[k]}) > {3'd0, job_mtu};
     assign mss_over    = ({7'd0, from_outer_ip} + {1'b0, cut_mss[k]}) > {1'b0, job_mtu};
     assign len         = fits ? cut_left[k][13:0] : cut_mss[k];
