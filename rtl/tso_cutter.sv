@@ -260,6 +260,15 @@ module tso_cutter #(
   assign frag_size       = {job_mtu - {6'd0, outer_hdr_bytes}} & 14'h3FF8;
   assign frag_first      = frag_size - {7'd0, inner_bytes};
   assign can_frag        = frag_en && (job_kind == 2'd1 || job_kind == 2'd2);
+
+  // Room left in the MTU behind the headers from the outer IPv4 header on
+  // A datagram from_outer_ip + n is over the MTU exactly when n exceeds it, so
+  // each cut needs one compare instead of a sum and a compare.
+  (* keep *) logic [15:0] mtu_room;
+  logic                   mtu_short;
+
+  assign mtu_room  = {2'd0, job_mtu} - {8'd0, from_outer_ip};
+  assign mtu_short = {6'd0, from_outer_ip} > job_mtu;
   assign frag_last       = frag_left <= frag_size;
 
   // Cut a segment from each place that the next one can start from
@@ -308,32 +317,48 @@ module tso_cutter #(
     assign frag_left_left = cut_left[k][13:0] - frag_first;
     assign frag_left_mss  = cut_mss[k] - frag_first;
 
-    // Compare length and MSS in a tree of greater and equal pairs, with every level kept
-    // Synthesis would otherwise map the compare as a ripple, which sits in
-    // front of every select below.
-    (* keep *) logic [4:0][15:0] greater;
-    (* keep *) logic [4:0][15:0] equal;
+    // Compare in trees of greater and equal pairs, with every level kept
+    // Synthesis would otherwise map each compare as a ripple, which sits in
+    // front of every select below. The three compares are length against MSS,
+    // and length and MSS against the MTU room.
+    logic [2:0][15:0] above;
+    logic [2:0][15:0] below;
+    logic [2:0]       is_greater;
 
-    assign greater[0] = cut_left[k] & ~{2'd0, cut_mss[k]};
-    assign equal[0]   = ~(cut_left[k] ^ {2'd0, cut_mss[k]});
+    assign above[0] = cut_left[k];
+    assign below[0] = {2'd0, cut_mss[k]};
+    assign above[1] = cut_left[k];
+    assign below[1] = mtu_room;
+    assign above[2] = {2'd0, cut_mss[k]};
+    assign below[2] = mtu_room;
 
-    for (genvar level = 1; level <= 4; level++) begin : g_level
-      localparam int SPAN = 1 << level;
+    for (genvar j = 0; j < 3; j++) begin : g_compare
+      (* keep *) logic [4:0][15:0] greater;
+      (* keep *) logic [4:0][15:0] equal;
 
-      for (genvar i = 0; i < 16 / SPAN; i++) begin : g_pair
-        assign greater[level][i] = greater[level-1][2*i+1] | (equal[level-1][2*i+1] & greater[level-1][2*i]);
-        assign equal[level][i]   = equal[level-1][2*i+1] & equal[level-1][2*i];
+      assign greater[0] = above[j] & ~below[j];
+      assign equal[0]   = ~(above[j] ^ below[j]);
+
+      for (genvar level = 1; level <= 4; level++) begin : g_level
+        localparam int SPAN = 1 << level;
+
+        for (genvar i = 0; i < 16 / SPAN; i++) begin : g_pair
+          assign greater[level][i] = greater[level-1][2*i+1] | (equal[level-1][2*i+1] & greater[level-1][2*i]);
+          assign equal[level][i]   = equal[level-1][2*i+1] & equal[level-1][2*i];
+        end
+
+        for (genvar i = 16 / SPAN; i < 16; i++) begin : g_unused
+          assign greater[level][i] = 1'b0;
+          assign equal[level][i]   = 1'b0;
+        end
       end
 
-      for (genvar i = 16 / SPAN; i < 16; i++) begin : g_unused
-        assign greater[level][i] = 1'b0;
-        assign equal[level][i]   = 1'b0;
-      end
+      assign is_greater[j] = greater[4][0];
     end
 
-    assign fits        = ~greater[4][0];
-    assign left_over   = ({9'd0, from_outer_ip} + {1'b0, cut_left[k]}) > {3'd0, job_mtu};
-    assign mss_over    = ({7'd0, from_outer_ip} + {1'b0, cut_mss[k]}) > {1'b0, job_mtu};
+    assign fits        = ~is_greater[0];
+    assign left_over   = mtu_short | is_greater[1];
+    assign mss_over    = mtu_short | is_greater[2];
     assign len         = fits ? cut_left[k][13:0] : cut_mss[k];
     assign frag        = can_frag & left_over & mss_over;
     assign rest        = fits ? 16'd0 : cut_left[k] - {2'd0, cut_mss[k]};
