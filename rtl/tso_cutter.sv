@@ -251,14 +251,58 @@ module tso_cutter #(
   logic        can_frag;
   logic        frag_last;
 
+  // Subtract the fragment sizes in prefix form, with every level kept
+  // Both lie behind the template fields and in front of the fragment's
+  // payload and remainder, and synthesis would otherwise map them as ripples.
+  logic [1:0][13:0] fields_minuend;
+  logic [1:0][13:0] fields_subtrahend;
+  logic [1:0][13:0] fields_diff;
+
+  assign fields_minuend[0]    = job_mtu;
+  assign fields_subtrahend[0] = {6'd0, outer_hdr_bytes};
+  assign fields_minuend[1]    = frag_size;
+  assign fields_subtrahend[1] = {7'd0, inner_bytes};
+
+  for (genvar s = 0; s < 2; s++) begin : g_diff
+    (* keep *) logic [4:0][13:0] carry;
+    (* keep *) logic [4:0][13:0] pass;
+    logic [13:0]                 half;
+
+    assign half        = fields_minuend[s] ^ ~fields_subtrahend[s];
+    assign carry[0][0] = fields_minuend[s][0] | ~fields_subtrahend[s][0];
+    assign pass[0][0]  = half[0];
+
+    for (genvar i = 1; i < 14; i++) begin : g_bit
+      assign carry[0][i] = fields_minuend[s][i] & ~fields_subtrahend[s][i];
+      assign pass[0][i]  = half[i];
+    end
+
+    for (genvar level = 1; level <= 4; level++) begin : g_level
+      localparam int SPAN = 1 << (level - 1);
+
+      for (genvar i = 0; i < 14; i++) begin : g_bit
+        if ((i / SPAN) % 2 == 1) begin : g_merge
+          localparam int FROM = (i / SPAN) * SPAN - 1;
+          assign carry[level][i] = carry[level-1][i] | (pass[level-1][i] & carry[level-1][FROM]);
+          assign pass[level][i]  = pass[level-1][i] & pass[level-1][FROM];
+        end else begin : g_pass
+          assign carry[level][i] = carry[level-1][i];
+          assign pass[level][i]  = pass[level-1][i];
+        end
+      end
+    end
+
+    assign fields_diff[s] = half ^ {carry[4][12:0], 1'b1};
+  end
+
   // Fragment payload F, rounded down to 8-byte granules
   assign hdr_bytes       = {job_hdr_len, 1'b0};
   assign outer_l4_bytes  = {job_outer_l4, 1'b0};
   assign outer_hdr_bytes = {1'b0, job_outer_l4, 1'b0} - {1'b0, job_outer_ip, 1'b0};
   assign from_outer_ip   = {1'b0, job_hdr_len, 1'b0} - {1'b0, job_outer_ip, 1'b0};
   assign inner_bytes     = hdr_bytes - outer_l4_bytes;
-  assign frag_size       = {job_mtu - {6'd0, outer_hdr_bytes}} & 14'h3FF8;
-  assign frag_first      = frag_size - {7'd0, inner_bytes};
+  assign frag_size       = fields_diff[0] & 14'h3FF8;
+  assign frag_first      = fields_diff[1];
   assign can_frag        = frag_en && (job_kind == 2'd1 || job_kind == 2'd2);
 
   // Room left in the MTU behind the headers from the outer IPv4 header on
