@@ -176,6 +176,10 @@ module malawi_tso #(
   logic [13:0] job_mss;
   logic        job_next_valid;
   logic [3:0]  job_next_template;
+  logic [15:0] job_next_length;
+  logic [13:0] job_next_mss;
+  logic [15:0] cut_length;
+  logic [13:0] cut_mss;
   logic        job_next;
 
   tso_desc_queue u_desc_queue (
@@ -206,6 +210,10 @@ module malawi_tso #(
     .job_mss           (job_mss),
     .job_next_valid    (job_next_valid),
     .job_next_template (job_next_template),
+    .job_next_length   (job_next_length),
+    .job_next_mss      (job_next_mss),
+    .cut_length        (cut_length),
+    .cut_mss           (cut_mss),
     .job_next          (job_next),
     .count             (st_desc_count)
   );
@@ -323,6 +331,8 @@ module malawi_tso #(
 
   // Cutter
   logic                             adv;
+  logic                             adv_read;
+  logic                             adv_cutter;
   logic                             plan_job_valid;
   logic [15:0]                      plan_length;
   logic [13:0]                      plan_mss;
@@ -373,7 +383,7 @@ module malawi_tso #(
   ) u_cutter (
     .clk               (core_clk),
     .rst               (rst[RST_CUTTER]),
-    .adv               (adv),
+    .adv               (adv_cutter),
     .rd_pre_valid      (rd_pre_valid),
     .rd_pre_data       (rd_pre_data),
     .rd_pre_cut        (rd_pre_cut),
@@ -398,13 +408,16 @@ module malawi_tso #(
     .plan_job_last     (plan_job_last),
     .beat_take         (beat_take),
     .job_valid         (plan_job_valid),
-    .job_length        (plan_length),
-    .job_mss           (plan_mss),
+    .job_length        (cut_length),
+    .job_mss           (cut_mss),
     .job_hdr_len       (plan_hdr_len),
     .job_outer_ip      (plan_outer_ip),
     .job_outer_l4      (plan_outer_l4),
     .job_mtu           (plan_mtu),
     .job_kind          (plan_kind),
+    .job_next_valid    (job_next_valid),
+    .job_next_length   (job_next_length),
+    .job_next_mss      (job_next_mss),
     .pkt_valid         (pkt_valid),
     .pkt_ready         (pkt_ready),
     .pkt_job_last      (pkt_job_last),
@@ -562,6 +575,9 @@ module malawi_tso #(
   logic         out_valid;
   logic [511:0] out_data;
   logic [63:0]  out_keep;
+  logic [511:0] out_hdr;
+  logic [63:0]  out_take_hdr;
+  logic [511:0] out_rest;
   logic         out_last;
   logic         out_user;
   logic         out_seg_end;
@@ -572,6 +588,7 @@ module malawi_tso #(
     .rst           (rst[RST_ALIGN]),
     .scan_en       (scan_en),
     .adv           (adv),
+    .adv_read      (adv_read),
     .f_valid       (f_valid),
     .f_read        (f_read),
     .f_word        (f_word),
@@ -601,6 +618,9 @@ module malawi_tso #(
     .out_valid     (out_valid),
     .out_data      (out_data),
     .out_keep      (out_keep),
+    .out_hdr       (out_hdr),
+    .out_take_hdr  (out_take_hdr),
+    .out_rest      (out_rest),
     .out_last      (out_last),
     .out_user      (out_user),
     .out_seg_end   (out_seg_end),
@@ -611,25 +631,31 @@ module malawi_tso #(
   );
 
   tso_axis_out u_axis_out (
-    .clk          (core_clk),
-    .rst          (rst[RST_OUT]),
-    .port_hold    (port_hold),
-    .in_valid     (out_valid),
-    .in_data      (out_data),
-    .in_keep      (out_keep),
-    .in_last      (out_last),
-    .in_user      (out_user),
-    .in_seg_end   (out_seg_end),
-    .in_ready     (adv),
-    .mac_tvalid   (mac_tvalid),
-    .mac_tdata    (mac_tdata),
-    .mac_tkeep    (mac_tkeep),
-    .mac_tlast    (mac_tlast),
-    .mac_tuser    (mac_tuser),
-    .mac_tready   (mac_tready),
-    .stat_packet  (stat_packet),
-    .stat_segment (stat_segment),
-    .busy         (out_busy)
+    .clk             (core_clk),
+    .rst             (rst[RST_OUT]),
+    .port_hold       (port_hold),
+    .scan_en         (scan_en),
+    .in_valid        (out_valid),
+    .in_data         (out_data),
+    .in_keep         (out_keep),
+    .in_hdr          (out_hdr),
+    .in_take_hdr     (out_take_hdr),
+    .in_rest         (out_rest),
+    .in_last         (out_last),
+    .in_user         (out_user),
+    .in_seg_end      (out_seg_end),
+    .in_ready        (adv),
+    .in_ready_read   (adv_read),
+    .in_ready_cutter (adv_cutter),
+    .mac_tvalid      (mac_tvalid),
+    .mac_tdata       (mac_tdata),
+    .mac_tkeep       (mac_tkeep),
+    .mac_tlast       (mac_tlast),
+    .mac_tuser       (mac_tuser),
+    .mac_tready      (mac_tready),
+    .stat_packet     (stat_packet),
+    .stat_segment    (stat_segment),
+    .busy            (out_busy)
   );
 
   // Status

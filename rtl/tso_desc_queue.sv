@@ -34,6 +34,10 @@ module tso_desc_queue (
   output logic [13:0]  job_mss,
   output logic         job_next_valid,
   output logic [3:0]   job_next_template,
+  output logic [15:0]  job_next_length,
+  output logic [13:0]  job_next_mss,
+  output logic [15:0]  cut_length,
+  output logic [13:0]  cut_mss,
   input  logic         job_next,
 
   output logic [2:0]   count
@@ -165,26 +169,72 @@ module tso_desc_queue (
   logic [2:0]               job_ptr_second;
   (* keep *) logic [125:44] job_entry_stay;
   (* keep *) logic [125:44] job_entry_step;
+  (* keep *) logic [33:0]   job_after_stay;
+  (* keep *) logic [33:0]   job_after_step;
   logic [125:44]            job_entry_q;
-  logic [3:0]               job_next_template_q;
+  logic [33:0]              job_after_q;
 
   assign job_ptr_second = job_ptr + 3'd2;
   assign job_entry_stay = entry[job_ptr[1:0]][125:44];
   assign job_entry_step = entry[job_ptr_next[1:0]][125:44];
 
+  // Keep template, length and MSS of the job behind it the same way
+  assign job_after_stay = {job_entry_step[125:112], job_entry_step[63:48], job_entry_step[47:44]};
+  assign job_after_step = {entry[job_ptr_second[1:0]][125:112], entry[job_ptr_second[1:0]][63:48],
+                           entry[job_ptr_second[1:0]][47:44]};
+
   always_ff @(posedge clk) begin
-    job_entry_q         <= job_next ? job_entry_step : job_entry_stay;
-    job_next_template_q <= job_next ? entry[job_ptr_second[1:0]][47:44] : entry[job_ptr_next[1:0]][47:44];
+    job_entry_q <= job_next ? job_entry_step : job_entry_stay;
+    job_after_q <= job_next ? job_after_step : job_after_stay;
   end
 
-  assign job_valid         = job_ptr != tail;
+  // Copy the job's length and MSS for the cutter
+  // The planner's segment sums start from them, so the copy is placed by its
+  // own loads instead of sharing a flop with the header builder's.
+  logic [29:0] cut_stay;
+  logic [29:0] cut_step;
+  logic [29:0] cut_q;
+
+  assign cut_stay = {job_entry_stay[125:112], job_entry_stay[63:48]};
+  assign cut_step = {job_entry_step[125:112], job_entry_step[63:48]};
+
+  (* keep *)
+  always_ff @(posedge clk)
+    cut_q <= job_next ? cut_step : cut_stay;
+
+  // Register the builder's valids for both pointers it can have next cycle
+  // They feed the planner's packet valid and the header builder's job select,
+  // so they come from flops, and job_next picks between two kept compares.
+  logic                   job_valid_q;
+  logic                   job_next_valid_q;
+  (* keep *) logic [1:0]  valid_stay;
+  (* keep *) logic [1:0]  valid_step;
+
+  assign valid_stay = {(job_ptr != tail_next) && (job_ptr_next != tail_next), job_ptr != tail_next};
+  assign valid_step = {(job_ptr_next != tail_next) && (job_ptr_second != tail_next), job_ptr_next != tail_next};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      job_valid_q      <= 1'b0;
+      job_next_valid_q <= 1'b0;
+    end else begin
+      job_valid_q      <= job_next ? valid_step[0] : valid_stay[0];
+      job_next_valid_q <= job_next ? valid_step[1] : valid_stay[1];
+    end
+  end
+
+  assign job_valid         = job_valid_q;
   assign job_template      = job_entry_q[47:44];
   assign job_length        = job_entry_q[63:48];
   assign job_seq           = job_entry_q[95:64];
   assign job_ip_id         = job_entry_q[111:96];
   assign job_mss           = job_entry_q[125:112];
-  assign job_next_valid    = job_valid && (job_ptr_next != tail);
-  assign job_next_template = job_next_template_q;
+  assign job_next_valid    = job_next_valid_q;
+  assign job_next_template = job_after_q[3:0];
+  assign job_next_length   = job_after_q[19:4];
+  assign job_next_mss      = job_after_q[33:20];
+  assign cut_length        = cut_q[15:0];
+  assign cut_mss           = cut_q[29:16];
 
   assign count = tail - head;
 
