@@ -158,8 +158,13 @@ module tso_axis_out (
     end
   end
 
+  // Load the flags with a beat only, so that they are never unknown while the port is idle
   always_ff @(posedge clk) begin
-    if (load_out) begin
+    if (rst) begin
+      mac_tlast   <= 1'b0;
+      mac_tuser   <= 1'b0;
+      out_seg_end <= 1'b0;
+    end else if (load_out && (skid_valid || in_valid)) begin
       mac_tlast   <= skid_valid ? skid_last : in_last;
       mac_tuser   <= skid_valid ? skid_user : in_user;
       out_seg_end <= skid_valid ? skid_seg_end : in_seg_end;
