@@ -91,6 +91,8 @@ export TSO_SCAN_CHAINS       = 16
 # Port buffers of the descriptor and read ports start above the template and ident SRAMs, whose nearest
 # rows lie up to 50 um away, beyond the stock limit of 100 rows.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 250}
+# The flow clears its own placement settings after placement, so the hooks after it read a copy.
+export TSO_DETAIL_PLACEMENT_ARGS = $(DETAIL_PLACEMENT_ARGS)
 export POST_DETAIL_PLACE_TCL = $(TSO_ROOT)/flow/scripts/place_check.tcl
 
 # Clock tree
@@ -151,7 +153,7 @@ tso_stamp_3_3_place_gp = $(TSO_SCRIPTS)/pin_edge_reserve.tcl $(TSO_SCRIPTS)/glob
 tso_stamp_3_4_place_resized = CORNERS DONT_USE_CELLS
 tso_stamp_3_5_place_dp = $(TSO_SCRIPTS)/place_check.tcl $(TSO_SCRIPTS)/checks.tcl DETAIL_PLACEMENT_ARGS
 
-tso_stamp_4_1_cts = DETAIL_PLACEMENT_ARGS $(TSO_SCRIPTS)/cts_prepare.tcl $(TSO_SCRIPTS)/cts_finish.tcl $(TSO_SCRIPTS)/checks.tcl \
+tso_stamp_4_1_cts = TSO_DETAIL_PLACEMENT_ARGS $(TSO_SCRIPTS)/cts_prepare.tcl $(TSO_SCRIPTS)/cts_finish.tcl $(TSO_SCRIPTS)/checks.tcl \
   $(TSO_SCRIPTS)/clock_trunk.tcl $(TSO_SCRIPTS)/clock_balance.tcl $(TSO_SCRIPTS)/clock_arrival.tcl \
   $(TSO_SCRIPTS)/columns.tcl TSO_CLOCK_TRUNK TSO_TRUNK_BUFFER TSO_PAD_BUFFER SKIP_CTS_REPAIR_TIMING CTS_BUF_LIST TNS_END_PERCENT TSO_SETUP_REPAIR HOLD_SLACK_MARGIN CORNERS DONT_USE_CELLS
 tso_stamp_5_1_grt = $(TSO_SCRIPTS)/grt_repair.tcl MIN_ROUTING_LAYER MAX_ROUTING_LAYER GLOBAL_ROUTE_ARGS \

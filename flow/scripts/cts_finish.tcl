@@ -88,7 +88,7 @@ if {$::env(TSO_SETUP_REPAIR)} {
   repair_timing_helper -setup
 }
 repair_timing_helper -hold
-detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
+detailed_placement {*}$::env(TSO_DETAIL_PLACEMENT_ARGS)
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max

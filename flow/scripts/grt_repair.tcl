@@ -4,7 +4,7 @@
 estimate_parasitics -global_routing
 repair_design_helper
 global_route -start_incremental
-detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
+detailed_placement {*}$::env(TSO_DETAIL_PLACEMENT_ARGS)
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
 # Repair setup where it is switched on, then hold
@@ -14,7 +14,7 @@ if {$::env(TSO_SETUP_REPAIR)} {
 }
 repair_timing_helper -hold
 global_route -start_incremental
-detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
+detailed_placement {*}$::env(TSO_DETAIL_PLACEMENT_ARGS)
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 
 # Report the result
