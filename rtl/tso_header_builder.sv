@@ -871,53 +871,70 @@ module tso_header_builder #(
     end
   end
 
-  // Header contexts, loaded over the 256-bit bus
-
-  logic [1:0]   build_ctx;
-  logic [1:0]   build_job;
-  logic [N-1:0] occupied;
-  logic [N-1:0] ready;
-  logic [N-1:0] early;
-  logic [N-1:0] ctx_free;
-  logic [N-1:0] ctx_soon;
-
-  // A context whose last header beat is merged in this cycle takes writes at its end
-  for (genvar c = 0; c < N; c++) begin : g_free
-    assign ctx_free[c] = ~occupied[c] | (release_valid & (release_ctx == c[1:0]));
-    assign ctx_soon[c] = ctx_free[c] | (release_next & (release_next_ctx == c[1:0]));
-  end
-
-  // Fields that the bus patches, with the chunk that each lies in
+  // Fields that the bus patches, placed as the packet enters S
   // The TCP flags are merged on the way out instead (see the merge below).
   localparam int FIELDS = 10;
 
-  logic [5:0]  field_at [FIELDS];
-  logic        field_on [FIELDS];
+  logic [5:0]  v_field_at [FIELDS];
+  logic        v_field_on [FIELDS];
+  logic [3:0]  v_chunk_patched;
+  logic [1:0]  s_field_chunk [FIELDS];
+  logic [3:0]  s_field_word [FIELDS];
+  logic        s_field_on [FIELDS];
+  logic [3:0]  s_chunk_patched;
+  logic [3:0]  s_chunk_header;
   logic [15:0] field_value [FIELDS];
+
+  function automatic logic [3:0] header_chunks(input logic [5:0] hdr_len);
+    logic [2:0] count;
+    count = 3'(({1'b0, hdr_len} + 7'd15) >> 4);
+    for (int k = 0; k < 4; k++)
+      header_chunks[k] = 3'(k) < count;
+  endfunction
 
   always_comb begin
     logic tunnel;
-    tunnel = s_fields.kind == 2'd1 || s_fields.kind == 2'd2;
-    field_at[0] = s_fields.inner_ip + 6'd1;
-    field_at[1] = s_fields.inner_ip + 6'd2;
-    field_at[2] = s_fields.inner_ip + 6'd5;
-    field_at[3] = s_fields.tcp + 6'd2;
-    field_at[4] = s_fields.tcp + 6'd3;
-    field_at[5] = s_fields.outer_ip + 6'd1;
-    field_at[6] = s_fields.outer_ip + 6'd2;
-    field_at[7] = s_fields.outer_ip + 6'd3;
-    field_at[8] = s_fields.outer_ip + 6'd5;
-    field_at[9] = s_fields.outer_l4 + 6'd2;
-    field_on[0] = 1'b1;
-    field_on[1] = 1'b1;
-    field_on[2] = 1'b1;
-    field_on[3] = 1'b1;
-    field_on[4] = 1'b1;
-    field_on[5] = tunnel;
-    field_on[6] = tunnel;
-    field_on[7] = tunnel;
-    field_on[8] = tunnel;
-    field_on[9] = s_fields.kind == 2'd1;
+    tunnel = v_fields.kind == 2'd1 || v_fields.kind == 2'd2;
+    v_field_at[0] = v_fields.inner_ip + 6'd1;
+    v_field_at[1] = v_fields.inner_ip + 6'd2;
+    v_field_at[2] = v_fields.inner_ip + 6'd5;
+    v_field_at[3] = v_fields.tcp + 6'd2;
+    v_field_at[4] = v_fields.tcp + 6'd3;
+    v_field_at[5] = v_fields.outer_ip + 6'd1;
+    v_field_at[6] = v_fields.outer_ip + 6'd2;
+    v_field_at[7] = v_fields.outer_ip + 6'd3;
+    v_field_at[8] = v_fields.outer_ip + 6'd5;
+    v_field_at[9] = v_fields.outer_l4 + 6'd2;
+    v_field_on[0] = 1'b1;
+    v_field_on[1] = 1'b1;
+    v_field_on[2] = 1'b1;
+    v_field_on[3] = 1'b1;
+    v_field_on[4] = 1'b1;
+    v_field_on[5] = tunnel;
+    v_field_on[6] = tunnel;
+    v_field_on[7] = tunnel;
+    v_field_on[8] = tunnel;
+    v_field_on[9] = v_fields.kind == 2'd1;
+    for (int k = 0; k < 4; k++) begin
+      v_chunk_patched[k] = 1'b0;
+      for (int f = 0; f < FIELDS; f++)
+        v_chunk_patched[k] = v_chunk_patched[k] | (v_field_on[f] & (v_field_at[f][5:4] == 2'(k)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (v_valid && s_free) begin
+      for (int f = 0; f < FIELDS; f++) begin
+        s_field_chunk[f] <= v_field_at[f][5:4];
+        s_field_word[f]  <= v_field_at[f][3:0];
+        s_field_on[f]    <= v_field_on[f];
+      end
+      s_chunk_patched <= v_chunk_patched;
+      s_chunk_header  <= header_chunks(v_fields.hdr_len);
+    end
+  end
+
+  always_comb begin
     field_value[0] = s_inner_len;
     field_value[1] = s_inner_id;
     field_value[2] = s_inner_csum;
@@ -930,6 +947,33 @@ module tso_header_builder #(
     field_value[9] = s_udp_len;
   end
 
+  // Header contexts, loaded over the 256-bit bus
+  // A chunk is chosen in one cycle and written into its contexts in the next,
+  // from the bus register, so that the wires to the lane slices get a whole
+  // cycle.
+
+  logic [1:0]   build_ctx;
+  logic [1:0]   build_job;
+  logic [N-1:0] occupied;
+  logic [N-1:0] handover;
+  logic [N-1:0] ready;
+  logic [N-1:0] released;
+  logic [N-1:0] ctx_free;
+  logic [N-1:0] ctx_soon;
+  logic [N-1:0] ctx_wait;
+  logic         bus_hold;
+
+  // A context whose last header beat is merged in this cycle takes writes at its end
+  // A transfer may also start when that beat is one advance away, because its
+  // first word reaches the context a cycle later. The context is then handed
+  // over, and its writes wait in the bus register until the release comes.
+  for (genvar c = 0; c < N; c++) begin : g_free
+    assign released[c] = release_valid & (release_ctx == c[1:0]);
+    assign ctx_free[c] = ~occupied[c] | (released[c] & ~handover[c]);
+    assign ctx_soon[c] = ctx_free[c] | (~handover[c] & release_next & (release_next_ctx == c[1:0]));
+    assign ctx_wait[c] = handover[c] & ~released[c];
+  end
+
   // Pick the chunks that the packet in S sends
   // Each context records, for one staging copy, the chunks that it already
   // holds outside the patched fields. A packet sends the chunks of its header
@@ -937,39 +981,26 @@ module tso_header_builder #(
   logic [3:0]   have [N];
   logic         have_buf [N];
   logic [3:0]   have_s [N];
-  logic [3:0]   chunk_header;
-  logic [3:0]   chunk_patched;
+  logic [3:0]   have_here;
   logic [3:0]   chunk_need;
-
-  function automatic logic [3:0] header_chunks(input logic [5:0] hdr_len);
-    logic [2:0] count;
-    count = 3'(({1'b0, hdr_len} + 7'd15) >> 4);
-    for (int k = 0; k < 4; k++)
-      header_chunks[k] = 3'(k) < count;
-  endfunction
 
   for (genvar c = 0; c < N; c++) begin : g_have_s
     assign have_s[c] = (have_buf[c] == s_buf) ? have[c] : 4'd0;
   end
 
-  assign chunk_header = header_chunks(s_fields.hdr_len);
-
   always_comb begin
-    logic [3:0] have_here;
     have_here = '0;
     for (int c = 0; c < N; c++) begin
       if (build_ctx == 2'(c))
         have_here = have_s[c];
     end
-    for (int k = 0; k < 4; k++) begin
-      chunk_patched[k] = 1'b0;
-      for (int f = 0; f < FIELDS; f++)
-        chunk_patched[k] = chunk_patched[k] | (field_on[f] & (field_at[f][5:4] == 2'(k)));
-    end
-    chunk_need = chunk_header & (chunk_patched | ~have_here);
   end
 
+  assign chunk_need = s_chunk_header & (s_chunk_patched | ~have_here);
+
   logic         xfer_active;
+  logic         xfer_start;
+  logic         xfer_want;
   logic         xfer_on;
   logic [3:0]   xfer_left;
   logic [1:0]   xfer_ctx;
@@ -984,11 +1015,14 @@ module tso_header_builder #(
   // Transfer the packet in S from its job's staging copy once its context is free
   // A fetch may refill the copy behind the job's last transfer, but its first
   // word lands four cycles after that transfer starts, when every chunk has
-  // been read.
+  // been read. No fetch starts while the bus holds, which would stretch the
+  // transfer.
   assign staging_ready = staging_full[s_buf];
-  assign xfer_go = s_valid & ~xfer_active & ctx_free[build_ctx] & staging_ready;
-  assign xfer_on = xfer_go | xfer_active;
-  assign own_ctx = xfer_active ? xfer_ctx : build_ctx;
+  assign xfer_start = s_valid & ~xfer_active & ctx_soon[build_ctx] & staging_ready;
+  assign xfer_want  = xfer_start | xfer_active;
+  assign xfer_go    = xfer_start & ~bus_hold;
+  assign xfer_on    = xfer_want & ~bus_hold;
+  assign own_ctx    = xfer_active ? xfer_ctx : build_ctx;
 
   // Write each chunk into every free context that lacks it as well
   for (genvar c = 0; c < N; c++) begin : g_target
@@ -998,11 +1032,12 @@ module tso_header_builder #(
   assign chunks_now = xfer_active ? xfer_left : chunk_need;
 
   // Send a patched word 3 first, then words 0 to 2, and an unpatched word 3 last
-  // The first merge can come three cycles after the start, so words 0 and 1
-  // must land in the first three cycles. Word 3 goes last when it is only
-  // missing, so that a context released meanwhile can take it too.
+  // The first merge can come four cycles after the start and each word lands a
+  // cycle after it is sent, so words 0 and 1 must go in the first three
+  // cycles. Word 3 goes last when it is only missing, so that a context
+  // released meanwhile can take it too.
   always_comb begin
-    if (chunks_now[3] && chunk_patched[3])
+    if (chunks_now[3] && s_chunk_patched[3])
       chunk_now = 2'd3;
     else if (chunks_now[0])
       chunk_now = 2'd0;
@@ -1034,22 +1069,31 @@ module tso_header_builder #(
   // Fill free contexts from the staging copy of the coming packets while the bus is idle
   // This hides the chunks without patched fields of a job whose template had
   // to be fetched, so that its first packets send only their patched chunks.
-  fields_t      fill_fields;
   logic         fill_buf;
   logic         fill_go;
+  logic [3:0]   fill_header;
+  logic [3:0]   v_chunk_header;
+  logic [3:0]   cur_chunk_header;
   logic [3:0]   fill_lack [N];
   logic [3:0]   fill_any;
   logic [1:0]   fill_chunk;
 
+  always_ff @(posedge clk) begin
+    if (cur_load)
+      cur_chunk_header <= header_chunks(next_fields.hdr_len);
+    if (v_load)
+      v_chunk_header <= header_chunks(cur_fields.hdr_len);
+  end
+
   assign fill_buf    = s_valid ? s_buf : (v_valid ? v_buf : cur_buf);
-  assign fill_fields = s_valid ? s_fields : (v_valid ? v_fields : cur_fields);
+  assign fill_header = s_valid ? s_chunk_header : (v_valid ? v_chunk_header : cur_chunk_header);
 
   always_comb begin
     fill_any = '0;
     for (int c = 0; c < N; c++) begin
       fill_lack[c] = '0;
       if (ctx_free[c])
-        fill_lack[c] = header_chunks(fill_fields.hdr_len) & ~((have_buf[c] == fill_buf) ? have[c] : 4'd0);
+        fill_lack[c] = fill_header & ~((have_buf[c] == fill_buf) ? have[c] : 4'd0);
       fill_any = fill_any | fill_lack[c];
     end
     if (fill_any[3])
@@ -1062,19 +1106,18 @@ module tso_header_builder #(
       fill_chunk = 2'd2;
   end
 
-  assign fill_go = (s_valid | v_valid | cur_valid) & staging_full[fill_buf] & ~xfer_on & (|fill_any);
+  assign fill_go = (s_valid | v_valid | cur_valid) & staging_full[fill_buf] & ~xfer_want & ~bus_hold & (|fill_any);
 
   // Track what each context holds
-  // A fetch may start to refill a copy while the last transfer from it still
-  // runs. That transfer goes on with the old words, which are then stale, so
-  // the chunks that it writes from then on are not marked as held.
+  // A chunk counts as held from the cycle it is sent. It lands a cycle later,
+  // before any merge can read it.
   logic       bus_buf;
   logic [1:0] bus_chunk;
   logic       bus_stale;
   logic       xfer_stale;
 
-  assign bus_buf   = fill_go ? fill_buf : s_buf;
-  assign bus_chunk = fill_go ? fill_chunk : chunk_now;
+  assign bus_buf   = xfer_want ? s_buf : fill_buf;
+  assign bus_chunk = xfer_want ? chunk_now : fill_chunk;
   assign bus_stale = (fetch_start & (fetch_buf == bus_buf)) | (xfer_active & xfer_stale);
 
   always_ff @(posedge clk) begin
@@ -1084,12 +1127,15 @@ module tso_header_builder #(
       xfer_stale <= bus_stale & ~xfer_last;
   end
 
+  logic [3:0] write_now [N];
+
   for (genvar c = 0; c < N; c++) begin : g_have
     logic       written;
     logic [3:0] chunk_bit;
 
     assign written   = (xfer_on & targets_now[c]) | (fill_go & fill_lack[c][fill_chunk]);
     assign chunk_bit = 4'd1 << bus_chunk;
+    assign write_now[c] = chunk_bit & {4{written}};
 
     always_ff @(posedge clk) begin
       if (rst)
@@ -1141,7 +1187,7 @@ module tso_header_builder #(
     end
   end
 
-  assign staging_free = ~staging_busy[fetch_buf];
+  assign staging_free = ~staging_busy[fetch_buf] & ~bus_hold;
 
   // The packet leaves S with its transfer's last word
   assign build = xfer_last;
@@ -1158,13 +1204,10 @@ module tso_header_builder #(
   end
 
   // Track each context's packet
-  // ready marks a packet whose header is on its way and which has not started,
-  // and early a packet that the beat loop started before its transfer.
-  // A transfer's words land within three cycles of its start, and the beat
-  // loop's first merge comes four cycles after the start. The beat loop may
-  // also start a packet whose context is released by the next advance, since
-  // the transfer then starts with that release, at least three cycles before
-  // the merge.
+  // ready marks a packet whose header is on its way and which has not started.
+  // The beat loop starts a packet no earlier than its transfer, and its first
+  // merge comes four advances later. A handed-over context stays occupied
+  // through its previous packet's release.
   for (genvar c = 0; c < N; c++) begin : g_state
     logic go_here;
     logic start_here;
@@ -1175,21 +1218,28 @@ module tso_header_builder #(
     always_ff @(posedge clk) begin
       if (rst) begin
         occupied[c] <= 1'b0;
+        handover[c] <= 1'b0;
         ready[c]    <= 1'b0;
-        early[c]    <= 1'b0;
       end else begin
-        if (release_valid && release_ctx == c[1:0])
+        if (released[c] && !handover[c])
           occupied[c] <= 1'b0;
         if (go_here)
           occupied[c] <= 1'b1;
-        if (go_here) begin
-          ready[c] <= ~start_here & ~early[c];
-          early[c] <= 1'b0;
-        end else if (start_here) begin
+        if (go_here && !ctx_free[c])
+          handover[c] <= 1'b1;
+        else if (released[c])
+          handover[c] <= 1'b0;
+        if (go_here)
+          ready[c] <= ~start_here;
+        else if (start_here)
           ready[c] <= 1'b0;
-          early[c] <= ~ready[c];
-        end
       end
+    end
+
+    // Check that the beat loop never starts a packet ahead of its transfer
+    always_ff @(posedge clk) begin
+      if (!rst)
+        assert (!(start_here && !ready[c] && !go_here));
     end
   end
 
@@ -1209,7 +1259,7 @@ module tso_header_builder #(
       hit = 1'b0;
       for (int f = 0; f < FIELDS; f++) begin
         logic take;
-        take = xfer_on && field_on[f] && (field_at[f][5:4] == chunk_now) && (field_at[f][3:0] == 4'(q));
+        take = xfer_want && s_field_on[f] && (s_field_chunk[f] == chunk_now) && (s_field_word[f] == 4'(q));
         patch = patch | (field_value[f] & {16{take}});
         hit = hit | take;
       end
@@ -1218,6 +1268,60 @@ module tso_header_builder #(
       bus[16*q+8 +: 8] = word[7:0];
     end
   end
+
+  // Register the bus word and its writes before they cross the strip
+  // The bus holds while a write waits for its context's release. A write
+  // that also goes to a free context is then simply repeated.
+  logic         bus_valid;
+  logic         bus_load;
+  logic         bus_clk;
+  logic [255:0] bus_word;
+  logic [3:0]   bus_write [N];
+  logic         bus_first;
+  logic [1:0]   bus_ctx;
+  logic [15:0]  bus_tcp_pre;
+  logic [7:0]   bus_flags_byte;
+  logic [6:0]   bus_flags_at;
+  logic [N-1:0] bus_targets;
+
+  assign bus_load = xfer_on | fill_go;
+
+  for (genvar c = 0; c < N; c++) begin : g_bus_targets
+    assign bus_targets[c] = (|bus_write[c]) | (bus_first & (bus_ctx == c[1:0]));
+  end
+
+  assign bus_hold = bus_valid & (|(bus_targets & ctx_wait));
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      bus_valid <= 1'b0;
+    else if (!bus_hold)
+      bus_valid <= bus_load;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!bus_hold) begin
+      for (int c = 0; c < N; c++)
+        bus_write[c] <= write_now[c];
+      bus_first <= xfer_go;
+    end
+    if (xfer_go) begin
+      bus_ctx        <= build_ctx;
+      bus_tcp_pre    <= s_tcp_pre;
+      bus_flags_byte <= s_tcp_flags[7:0];
+      bus_flags_at   <= {s_fields.tcp, 1'b0} + 7'd13;
+    end
+  end
+
+  tso_clock_gate u_bus_gate (
+    .clk         (clk),
+    .enable      (bus_load),
+    .test_enable (scan_en),
+    .gclk        (bus_clk)
+  );
+
+  always_ff @(posedge bus_clk)
+    bus_word <= bus;
 
   // Load the chunk into its context, gated per lane group
   // Chunk k holds bytes 32k to 32k+31, that is lane groups 2k and 2k+1 of
@@ -1231,8 +1335,7 @@ module tso_header_builder #(
 
         tso_clock_gate u_ctx_gate (
           .clk         (clk),
-          .enable      ((xfer_on && targets_now[c] && chunk_now == k[1:0])
-                        || (fill_go && fill_lack[c][k] && fill_chunk == k[1:0])),
+          .enable      (bus_write[c][k] && !ctx_wait[c]),
           .test_enable (scan_en),
           .gclk        (group_clk)
         );
@@ -1240,7 +1343,7 @@ module tso_header_builder #(
         logic [BITS-1:0] part;
 
         always_ff @(posedge group_clk)
-          part <= bus[128*g +: BITS];
+          part <= bus_word[128*g +: BITS];
 
         assign image[c][256*k + 128*g +: BITS] = part;
       end
@@ -1248,6 +1351,9 @@ module tso_header_builder #(
   end
 
   // Records for the beat loop, kept with each context
+  // The record goes in with the transfer's start, because the beat loop reads
+  // it only when it starts the packet. The words that the merge reads wait for
+  // the first bus write, after the previous packet's release.
   logic [REC_BITS-1:0] stored_rec [N];
   logic [15:0]         tcp_pre [N];
   logic [7:0]          flags_byte [N];
@@ -1255,36 +1361,39 @@ module tso_header_builder #(
 
   for (genvar c = 0; c < N; c++) begin : g_rec
     always_ff @(posedge clk) begin
-      if (xfer_go && build_ctx == c[1:0]) begin
+      if (xfer_go && build_ctx == c[1:0])
         stored_rec[c] <= s_rec;
-        tcp_pre[c]    <= s_tcp_pre;
-        flags_byte[c] <= s_tcp_flags[7:0];
-        flags_at[c]   <= {s_fields.tcp, 1'b0} + 7'd13;
+    end
+
+    always_ff @(posedge clk) begin
+      if (bus_valid && bus_first && bus_ctx == c[1:0] && !ctx_wait[c]) begin
+        tcp_pre[c]    <= bus_tcp_pre;
+        flags_byte[c] <= bus_flags_byte;
+        flags_at[c]   <= bus_flags_at;
       end
     end
 
-    assign ctx_ok[c]  = ready[c] | (s_valid & (build_ctx == c[1:0]) & ~xfer_active & ctx_soon[c] & ~early[c]
-                                    & staging_ready);
+    assign ctx_ok[c]  = ready[c] | (xfer_go & (build_ctx == c[1:0]));
     assign ctx_rec[c*REC_BITS +: REC_BITS] = ready[c] ? stored_rec[c] : s_rec;
   end
 
   // TCP checksum from the header pre-sum and the payload sum
   // The payload sum arrives only when the beat loop starts the segment, four
-  // cycles before the first merge.
+  // advances before the first merge.
   logic [16:0] payload_fold;
   logic [15:0] payload_sum;
   logic [15:0] payload [N];
 
-  // Hold the sum until the packet's own transfer has started
-  // A packet started ahead of its transfer shares the context with the
-  // previous packet until then, whose checksum still reads the old sum.
+  // Hold the sum until the context's previous packet has been released
+  // A packet started in a handed-over context shares it with the previous
+  // packet until then, whose checksum still reads the old sum.
   logic        payload_wait;
   logic [1:0]  payload_ctx;
   logic [31:0] payload_raw;
   logic        payload_odd;
   logic        payload_commit;
 
-  assign payload_commit = payload_wait & (~early[payload_ctx] | (xfer_go & (build_ctx == payload_ctx)));
+  assign payload_commit = payload_wait & ~ctx_wait[payload_ctx];
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -1310,7 +1419,7 @@ module tso_header_builder #(
   logic [15:0] tcp_csum [N];
 
   // Keep each context's checksum ready in a flop
-  // Both sums settle at least three cycles before the checksum's merge.
+  // Both sums settle at least two cycles before the checksum's merge.
   for (genvar c = 0; c < N; c++) begin : g_payload
     always_ff @(posedge clk) begin
       if (payload_commit && payload_ctx == c[1:0])
