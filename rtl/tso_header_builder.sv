@@ -884,6 +884,11 @@ module tso_header_builder #(
   logic [3:0]  s_chunk_patched;
   logic [3:0]  s_chunk_header;
   logic [15:0] field_value [FIELDS];
+  logic [15:0] v_word_mask [4];
+  logic [3:0]  v_group [4];
+  logic [15:0] s_word_mask [4];
+  logic [3:0]  s_group [4];
+  logic [3:0]  s_group_used;
 
   function automatic logic [3:0] header_chunks(input logic [5:0] hdr_len);
     logic [2:0] count;
@@ -917,8 +922,36 @@ module tso_header_builder #(
     v_field_on[9] = v_fields.kind == 2'd1;
     for (int k = 0; k < 4; k++) begin
       v_chunk_patched[k] = 1'b0;
-      for (int f = 0; f < FIELDS; f++)
-        v_chunk_patched[k] = v_chunk_patched[k] | (v_field_on[f] & (v_field_at[f][5:4] == 2'(k)));
+      v_word_mask[k] = '0;
+      for (int f = 0; f < FIELDS; f++) begin
+        if (v_field_on[f] && v_field_at[f][5:4] == 2'(k)) begin
+          v_chunk_patched[k] = 1'b1;
+          v_word_mask[k][v_field_at[f][3:0]] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // Group the patched chunks whose words do not collide
+  // A context that holds every chunk of its header takes only the patched
+  // words. The chunks of one group share a bus cycle, each word at its own
+  // place in the bus, and each chunk goes to the first group that has room.
+  always_comb begin
+    logic [15:0] taken [4];
+    logic        placed;
+    for (int n = 0; n < 4; n++) begin
+      v_group[n] = '0;
+      taken[n] = '0;
+    end
+    for (int k = 0; k < 4; k++) begin
+      placed = !v_chunk_patched[k];
+      for (int n = 0; n < 4; n++) begin
+        if (!placed && (taken[n] & v_word_mask[k]) == 16'd0) begin
+          v_group[n][k] = 1'b1;
+          taken[n] = taken[n] | v_word_mask[k];
+          placed = 1'b1;
+        end
+      end
     end
   end
 
@@ -931,6 +964,11 @@ module tso_header_builder #(
       end
       s_chunk_patched <= v_chunk_patched;
       s_chunk_header  <= header_chunks(v_fields.hdr_len);
+      for (int n = 0; n < 4; n++) begin
+        s_word_mask[n]  <= v_word_mask[n];
+        s_group[n]      <= v_group[n];
+        s_group_used[n] <= |v_group[n];
+      end
     end
   end
 
@@ -1010,6 +1048,10 @@ module tso_header_builder #(
   logic [3:0]   chunks_now;
   logic [3:0]   chunks_rest;
   logic [1:0]   chunk_now;
+  logic [3:0]   chunk_sel;
+  logic         patch_ok;
+  logic         patch_now;
+  logic         xfer_patch;
   logic         staging_ready;
 
   // Transfer the packet in S from its job's staging copy once its context is free
@@ -1024,31 +1066,49 @@ module tso_header_builder #(
   assign xfer_on    = xfer_want & ~bus_hold;
   assign own_ctx    = xfer_active ? xfer_ctx : build_ctx;
 
+  // Send the patch groups alone when the context holds the whole header
+  // Otherwise every chunk in need crosses whole. The steps of a transfer are
+  // then its groups or its chunks.
+  assign patch_ok   = (s_chunk_header & ~have_here) == 4'd0;
+  assign patch_now  = xfer_active ? xfer_patch : patch_ok;
+  assign chunks_now = xfer_active ? xfer_left : (patch_ok ? s_group_used : chunk_need);
+
   // Write each chunk into every free context that lacks it as well
   for (genvar c = 0; c < N; c++) begin : g_target
-    assign targets_now[c] = (own_ctx == c[1:0]) | (ctx_free[c] & ~have_s[c][chunk_now]);
+    assign targets_now[c] = (own_ctx == c[1:0]) | (~patch_now & ctx_free[c] & ~have_s[c][chunk_now]);
   end
-
-  assign chunks_now = xfer_active ? xfer_left : chunk_need;
 
   // Send a patched word 3 first, then words 0 to 2, and an unpatched word 3 last
   // The first merge can come four cycles after the start and each word lands a
   // cycle after it is sent, so words 0 and 1 must go in the first three
   // cycles. Word 3 goes last when it is only missing, so that a context
-  // released meanwhile can take it too.
+  // released meanwhile can take it too. Groups go in order, and the group of
+  // chunk 0 or 1 is among the first two.
   always_comb begin
-    if (chunks_now[3] && s_chunk_patched[3])
-      chunk_now = 2'd3;
-    else if (chunks_now[0])
-      chunk_now = 2'd0;
-    else if (chunks_now[1])
-      chunk_now = 2'd1;
-    else if (chunks_now[2])
-      chunk_now = 2'd2;
-    else
-      chunk_now = 2'd3;
+    if (patch_now) begin
+      if (chunks_now[0])
+        chunk_now = 2'd0;
+      else if (chunks_now[1])
+        chunk_now = 2'd1;
+      else if (chunks_now[2])
+        chunk_now = 2'd2;
+      else
+        chunk_now = 2'd3;
+    end else begin
+      if (chunks_now[3] && s_chunk_patched[3])
+        chunk_now = 2'd3;
+      else if (chunks_now[0])
+        chunk_now = 2'd0;
+      else if (chunks_now[1])
+        chunk_now = 2'd1;
+      else if (chunks_now[2])
+        chunk_now = 2'd2;
+      else
+        chunk_now = 2'd3;
+    end
   end
 
+  assign chunk_sel   = patch_now ? s_group[chunk_now] : (4'd1 << chunk_now);
   assign chunks_rest = chunks_now & ~(4'd1 << chunk_now);
   assign xfer_last   = xfer_on & (chunks_rest == 4'd0);
 
@@ -1062,8 +1122,10 @@ module tso_header_builder #(
   always_ff @(posedge clk) begin
     if (xfer_on)
       xfer_left <= chunks_rest;
-    if (xfer_go)
-      xfer_ctx <= build_ctx;
+    if (xfer_go) begin
+      xfer_ctx   <= build_ctx;
+      xfer_patch <= patch_ok;
+    end
   end
 
   // Fill free contexts from the staging copy of the coming packets while the bus is idle
@@ -1133,7 +1195,7 @@ module tso_header_builder #(
     logic       written;
     logic [3:0] chunk_bit;
 
-    assign written   = (xfer_on & targets_now[c]) | (fill_go & fill_lack[c][fill_chunk]);
+    assign written   = (xfer_on & ~patch_now & targets_now[c]) | (fill_go & fill_lack[c][fill_chunk]);
     assign chunk_bit = 4'd1 << bus_chunk;
     assign write_now[c] = chunk_bit & {4{written}};
 
@@ -1259,7 +1321,7 @@ module tso_header_builder #(
       hit = 1'b0;
       for (int f = 0; f < FIELDS; f++) begin
         logic take;
-        take = xfer_want && s_field_on[f] && (s_field_chunk[f] == chunk_now) && (s_field_word[f] == 4'(q));
+        take = xfer_want && s_field_on[f] && chunk_sel[s_field_chunk[f]] && (s_field_word[f] == 4'(q));
         patch = patch | (field_value[f] & {16{take}});
         hit = hit | take;
       end
@@ -1277,6 +1339,8 @@ module tso_header_builder #(
   logic         bus_clk;
   logic [255:0] bus_word;
   logic [3:0]   bus_write [N];
+  logic [N-1:0] bus_patch;
+  logic [15:0]  bus_mask [4];
   logic         bus_first;
   logic [1:0]   bus_ctx;
   logic [15:0]  bus_tcp_pre;
@@ -1287,7 +1351,7 @@ module tso_header_builder #(
   assign bus_load = xfer_on | fill_go;
 
   for (genvar c = 0; c < N; c++) begin : g_bus_targets
-    assign bus_targets[c] = (|bus_write[c]) | (bus_first & (bus_ctx == c[1:0]));
+    assign bus_targets[c] = (|bus_write[c]) | bus_patch[c] | (bus_first & (bus_ctx == c[1:0]));
   end
 
   assign bus_hold = bus_valid & (|(bus_targets & ctx_wait));
@@ -1301,8 +1365,12 @@ module tso_header_builder #(
 
   always_ff @(posedge clk) begin
     if (!bus_hold) begin
-      for (int c = 0; c < N; c++)
+      for (int c = 0; c < N; c++) begin
         bus_write[c] <= write_now[c];
+        bus_patch[c] <= xfer_on & patch_now & (own_ctx == 2'(c));
+      end
+      for (int k = 0; k < 4; k++)
+        bus_mask[k] <= chunk_sel[k] ? s_word_mask[k] : 16'd0;
       bus_first <= xfer_go;
     end
     if (xfer_go) begin
@@ -1323,29 +1391,30 @@ module tso_header_builder #(
   always_ff @(posedge bus_clk)
     bus_word <= bus;
 
-  // Load the chunk into its context, gated per lane group
+  // Load the chunk into its context, gated per 16-bit word
   // Chunk k holds bytes 32k to 32k+31, that is lane groups 2k and 2k+1 of
-  // half k/2.
+  // half k/2. A whole chunk writes all its words, a patch group only its
+  // patched words.
   for (genvar c = 0; c < N; c++) begin : g_ctx
     for (genvar k = 0; k < 4; k++) begin : g_chunk
-      for (genvar g = 0; g < 2; g++) begin : g_group
-        // Bytes 120 to 127 of the slot hold the fields, not header
-        localparam int BITS = (k == 3 && g == 1) ? 64 : 128;
-        logic group_clk;
+      // Bytes 120 to 127 of the slot hold the fields, not header
+      localparam int WORDS = (k == 3) ? 12 : 16;
+
+      for (genvar w = 0; w < WORDS; w++) begin : g_word
+        logic        word_clk;
+        logic [15:0] part;
 
         tso_clock_gate u_ctx_gate (
           .clk         (clk),
-          .enable      (bus_write[c][k] && !ctx_wait[c]),
+          .enable      ((bus_write[c][k] || (bus_patch[c] && bus_mask[k][w])) && !ctx_wait[c]),
           .test_enable (scan_en),
-          .gclk        (group_clk)
+          .gclk        (word_clk)
         );
 
-        logic [BITS-1:0] part;
+        always_ff @(posedge word_clk)
+          part <= bus_word[16*w +: 16];
 
-        always_ff @(posedge group_clk)
-          part <= bus_word[128*g +: BITS];
-
-        assign image[c][256*k + 128*g +: BITS] = part;
+        assign image[c][256*k + 16*w +: 16] = part;
       end
     end
   end
