@@ -210,10 +210,12 @@ module tso_header_builder #(
   logic [3:0]   fetch_slot;
 
   // Read word 3 first, because it carries the fields that the sums need
-  // The first read goes out in the cycle the fetch starts.
+  // The first read goes out in the cycle the fetch starts. A fetch starts
+  // only when none runs, so the slot is taken from the running fetch or else
+  // from the job being prepared, and the address does not wait for the start.
   assign fetch_word = fetch_step + 2'd3;
   assign fetch_read = (fetch_active | fetch_start) & ~win_tmpl_read & ~win_tmpl_write;
-  assign fetch_slot = fetch_start ? fetch_start_template : fetch_template;
+  assign fetch_slot = fetch_active ? fetch_template : fetch_start_template;
 
   always_ff @(posedge clk) begin
     if (rst) begin
