@@ -52,8 +52,7 @@ module tso_header_builder #(
   input  logic [1:0]   seg_start_ctx,
   input  logic [31:0]  seg_sum,
   input  logic         seg_odd,
-  input  logic         release_valid,
-  input  logic [1:0]   release_ctx,
+  input  logic         beat_adv,
   input  logic         release_next,
   input  logic [1:0]   release_next_ctx,
 
@@ -123,6 +122,20 @@ module tso_header_builder #(
     f.kind     = word[45:44];
     f.flow     = word[55:46];
     return f;
+  endfunction
+
+  // Add four values in one carry-save step and one carry-propagate adder
+  function automatic logic [19:0] add4(input logic [19:0] a, input logic [19:0] b, input logic [19:0] c,
+                                       input logic [19:0] d);
+    logic [19:0] sum_abc;
+    logic [19:0] carry_abc;
+    logic [19:0] sum_all;
+    logic [19:0] carry_all;
+    sum_abc   = a ^ b ^ c;
+    carry_abc = ((a & b) | (a & c) | (b & c)) << 1;
+    sum_all   = sum_abc ^ carry_abc ^ d;
+    carry_all = ((sum_abc & carry_abc) | (sum_abc & d) | (carry_abc & d)) << 1;
+    return sum_all + carry_all;
   endfunction
 
   function automatic logic [15:0] fold16(input logic [23:0] value);
@@ -369,16 +382,15 @@ module tso_header_builder #(
 
   assign sum_fields = data_first ? unpack_fields(fetch_data[255:192]) : fetch_fields;
 
+  logic [15:0] take_ip [16];
+  logic [15:0] take_tcp [16];
+  logic [15:0] take_outer [16];
+
   always_comb begin
     chunk_tcp_flags = '0;
     chunk_outer_flags = '0;
     chunk_has_tcp_flags = 1'b0;
     chunk_has_outer_flags = 1'b0;
-    for (int n = 0; n < 4; n++) begin
-      quad_ip[n] = '0;
-      quad_tcp[n] = '0;
-      quad_outer[n] = '0;
-    end
     for (int q = 0; q < 16; q++) begin
       logic [5:0]  w;
       logic [15:0] value;
@@ -401,9 +413,9 @@ module tso_header_builder #(
                && (d_tcp != 6'd6) && (d_tcp != 6'd8) && (w < 6'd60);
       in_outer = (w >= sum_fields.outer_ip) && (w < sum_fields.outer_l4) && (d_outer != 6'd1)
                  && (d_outer != 6'd2) && (d_outer != 6'd3) && (d_outer != 6'd5) && (w < 6'd60);
-      quad_ip[q / 4]    = quad_ip[q / 4] + (in_ip ? {2'd0, value} : 18'd0);
-      quad_tcp[q / 4]   = quad_tcp[q / 4] + ((in_tcp || in_pseudo) ? {2'd0, value} : 18'd0);
-      quad_outer[q / 4] = quad_outer[q / 4] + (in_outer ? {2'd0, value} : 18'd0);
+      take_ip[q]    = in_ip ? value : 16'd0;
+      take_tcp[q]   = (in_tcp || in_pseudo) ? value : 16'd0;
+      take_outer[q] = in_outer ? value : 16'd0;
       if (w == sum_fields.tcp + 6'd6) begin
         chunk_tcp_flags = value;
         chunk_has_tcp_flags = 1'b1;
@@ -413,6 +425,15 @@ module tso_header_builder #(
         chunk_has_outer_flags = 1'b1;
       end
     end
+  end
+
+  for (genvar n = 0; n < 4; n++) begin : g_quad
+    assign quad_ip[n]    = 18'(add4(20'(take_ip[4*n]), 20'(take_ip[4*n+1]), 20'(take_ip[4*n+2]),
+                                    20'(take_ip[4*n+3])));
+    assign quad_tcp[n]   = 18'(add4(20'(take_tcp[4*n]), 20'(take_tcp[4*n+1]), 20'(take_tcp[4*n+2]),
+                                    20'(take_tcp[4*n+3])));
+    assign quad_outer[n] = 18'(add4(20'(take_outer[4*n]), 20'(take_outer[4*n+1]), 20'(take_outer[4*n+2]),
+                                    20'(take_outer[4*n+3])));
   end
 
   always_ff @(posedge clk) begin
@@ -478,9 +499,9 @@ module tso_header_builder #(
 
   always_ff @(posedge clk) begin
     if (part_valid) begin
-      word_ip    <= 20'(part_ip[0]) + 20'(part_ip[1]) + 20'(part_ip[2]) + 20'(part_ip[3]);
-      word_tcp   <= 20'(part_tcp[0]) + 20'(part_tcp[1]) + 20'(part_tcp[2]) + 20'(part_tcp[3]);
-      word_outer <= 20'(part_outer[0]) + 20'(part_outer[1]) + 20'(part_outer[2]) + 20'(part_outer[3]);
+      word_ip    <= add4(20'(part_ip[0]), 20'(part_ip[1]), 20'(part_ip[2]), 20'(part_ip[3]));
+      word_tcp   <= add4(20'(part_tcp[0]), 20'(part_tcp[1]), 20'(part_tcp[2]), 20'(part_tcp[3]));
+      word_outer <= add4(20'(part_outer[0]), 20'(part_outer[1]), 20'(part_outer[2]), 20'(part_outer[3]));
     end
   end
 
@@ -997,18 +1018,33 @@ module tso_header_builder #(
   logic [N-1:0] occupied;
   logic [N-1:0] handover;
   logic [N-1:0] ready;
+  logic [N-1:0] ready_rec;
   logic [N-1:0] released;
   logic [N-1:0] ctx_free;
   logic [N-1:0] ctx_soon;
   logic [N-1:0] ctx_wait;
   logic         bus_hold;
 
+  // Follow each context's last header beat into the merge stage
+  // This copies the merge stage's own flags, whose context select also
+  // drives the whole image mux and arrives late.
+  logic [N-1:0] last_in_merge;
+
+  for (genvar c = 0; c < N; c++) begin : g_merge_last
+    always_ff @(posedge clk) begin
+      if (rst)
+        last_in_merge[c] <= 1'b0;
+      else if (beat_adv)
+        last_in_merge[c] <= release_next & (release_next_ctx == c[1:0]);
+    end
+  end
+
   // A context whose last header beat is merged in this cycle takes writes at its end
   // A transfer may also start when that beat is one advance away, because its
   // first word reaches the context a cycle later. The context is then handed
   // over, and its writes wait in the bus register until the release comes.
   for (genvar c = 0; c < N; c++) begin : g_free
-    assign released[c] = release_valid & (release_ctx == c[1:0]);
+    assign released[c] = beat_adv & last_in_merge[c];
     assign ctx_free[c] = ~occupied[c] | (released[c] & ~handover[c]);
     assign ctx_soon[c] = ctx_free[c] | (~handover[c] & release_next & (release_next_ctx == c[1:0]));
     assign ctx_wait[c] = handover[c] & ~released[c];
@@ -1300,6 +1336,17 @@ module tso_header_builder #(
       end
     end
 
+    // Keep a second copy of ready for the record select, so that ctx_ok drives a light load
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst)
+        ready_rec[c] <= 1'b0;
+      else if (go_here)
+        ready_rec[c] <= ~start_here;
+      else if (start_here)
+        ready_rec[c] <= 1'b0;
+    end
+
     // Check that the beat loop never starts a packet ahead of its transfer
     always_ff @(posedge clk) begin
       if (!rst)
@@ -1445,7 +1492,7 @@ module tso_header_builder #(
     end
 
     assign ctx_ok[c]  = ready[c] | (xfer_go & (build_ctx == c[1:0]));
-    assign ctx_rec[c*REC_BITS +: REC_BITS] = ready[c] ? stored_rec[c] : s_rec;
+    assign ctx_rec[c*REC_BITS +: REC_BITS] = ready_rec[c] ? stored_rec[c] : s_rec;
   end
 
   // TCP checksum from the header pre-sum and the payload sum
