@@ -894,24 +894,32 @@ module tso_header_builder #(
     end
   end
 
-  // Fields that the bus patches, placed as the packet enters S
+  // Fields that the bus patches, placed as the packet enters V
   // The TCP flags are merged on the way out instead (see the merge below).
   localparam int FIELDS = 10;
 
-  logic [5:0]  v_field_at [FIELDS];
+  logic [5:0]  place_at [FIELDS];
+  logic        place_on [FIELDS];
+  logic [3:0]  place_patched;
+  logic [15:0] place_mask [4];
+  logic [3:0]  place_group [4];
+  logic [1:0]  v_field_chunk [FIELDS];
+  logic [3:0]  v_field_word [FIELDS];
   logic        v_field_on [FIELDS];
   logic [3:0]  v_chunk_patched;
+  logic [15:0] v_word_mask [4];
+  logic [3:0]  v_group [4];
+  logic [3:0]  v_group_used;
   logic [1:0]  s_field_chunk [FIELDS];
   logic [3:0]  s_field_word [FIELDS];
   logic        s_field_on [FIELDS];
   logic [3:0]  s_chunk_patched;
   logic [3:0]  s_chunk_header;
-  logic [15:0] field_value [FIELDS];
-  logic [15:0] v_word_mask [4];
-  logic [3:0]  v_group [4];
+  logic [3:0]  v_chunk_header;
   logic [15:0] s_word_mask [4];
   logic [3:0]  s_group [4];
   logic [3:0]  s_group_used;
+  logic [15:0] field_value [FIELDS];
 
   function automatic logic [3:0] header_chunks(input logic [5:0] hdr_len);
     logic [2:0] count;
@@ -922,34 +930,34 @@ module tso_header_builder #(
 
   always_comb begin
     logic tunnel;
-    tunnel = v_fields.kind == 2'd1 || v_fields.kind == 2'd2;
-    v_field_at[0] = v_fields.inner_ip + 6'd1;
-    v_field_at[1] = v_fields.inner_ip + 6'd2;
-    v_field_at[2] = v_fields.inner_ip + 6'd5;
-    v_field_at[3] = v_fields.tcp + 6'd2;
-    v_field_at[4] = v_fields.tcp + 6'd3;
-    v_field_at[5] = v_fields.outer_ip + 6'd1;
-    v_field_at[6] = v_fields.outer_ip + 6'd2;
-    v_field_at[7] = v_fields.outer_ip + 6'd3;
-    v_field_at[8] = v_fields.outer_ip + 6'd5;
-    v_field_at[9] = v_fields.outer_l4 + 6'd2;
-    v_field_on[0] = 1'b1;
-    v_field_on[1] = 1'b1;
-    v_field_on[2] = 1'b1;
-    v_field_on[3] = 1'b1;
-    v_field_on[4] = 1'b1;
-    v_field_on[5] = tunnel;
-    v_field_on[6] = tunnel;
-    v_field_on[7] = tunnel;
-    v_field_on[8] = tunnel;
-    v_field_on[9] = v_fields.kind == 2'd1;
+    tunnel = cur_fields.kind == 2'd1 || cur_fields.kind == 2'd2;
+    place_at[0] = cur_fields.inner_ip + 6'd1;
+    place_at[1] = cur_fields.inner_ip + 6'd2;
+    place_at[2] = cur_fields.inner_ip + 6'd5;
+    place_at[3] = cur_fields.tcp + 6'd2;
+    place_at[4] = cur_fields.tcp + 6'd3;
+    place_at[5] = cur_fields.outer_ip + 6'd1;
+    place_at[6] = cur_fields.outer_ip + 6'd2;
+    place_at[7] = cur_fields.outer_ip + 6'd3;
+    place_at[8] = cur_fields.outer_ip + 6'd5;
+    place_at[9] = cur_fields.outer_l4 + 6'd2;
+    place_on[0] = 1'b1;
+    place_on[1] = 1'b1;
+    place_on[2] = 1'b1;
+    place_on[3] = 1'b1;
+    place_on[4] = 1'b1;
+    place_on[5] = tunnel;
+    place_on[6] = tunnel;
+    place_on[7] = tunnel;
+    place_on[8] = tunnel;
+    place_on[9] = cur_fields.kind == 2'd1;
     for (int k = 0; k < 4; k++) begin
-      v_chunk_patched[k] = 1'b0;
-      v_word_mask[k] = '0;
+      place_patched[k] = 1'b0;
+      place_mask[k] = '0;
       for (int f = 0; f < FIELDS; f++) begin
-        if (v_field_on[f] && v_field_at[f][5:4] == 2'(k)) begin
-          v_chunk_patched[k] = 1'b1;
-          v_word_mask[k][v_field_at[f][3:0]] = 1'b1;
+        if (place_on[f] && place_at[f][5:4] == 2'(k)) begin
+          place_patched[k] = 1'b1;
+          place_mask[k][place_at[f][3:0]] = 1'b1;
         end
       end
     end
@@ -963,15 +971,15 @@ module tso_header_builder #(
     logic [15:0] taken [4];
     logic        placed;
     for (int n = 0; n < 4; n++) begin
-      v_group[n] = '0;
+      place_group[n] = '0;
       taken[n] = '0;
     end
     for (int k = 0; k < 4; k++) begin
-      placed = !v_chunk_patched[k];
+      placed = !place_patched[k];
       for (int n = 0; n < 4; n++) begin
-        if (!placed && (taken[n] & v_word_mask[k]) == 16'd0) begin
-          v_group[n][k] = 1'b1;
-          taken[n] = taken[n] | v_word_mask[k];
+        if (!placed && (taken[n] & place_mask[k]) == 16'd0) begin
+          place_group[n][k] = 1'b1;
+          taken[n] = taken[n] | place_mask[k];
           placed = 1'b1;
         end
       end
@@ -979,18 +987,34 @@ module tso_header_builder #(
   end
 
   always_ff @(posedge clk) begin
+    if (v_load) begin
+      for (int f = 0; f < FIELDS; f++) begin
+        v_field_chunk[f] <= place_at[f][5:4];
+        v_field_word[f]  <= place_at[f][3:0];
+        v_field_on[f]    <= place_on[f];
+      end
+      v_chunk_patched <= place_patched;
+      for (int n = 0; n < 4; n++) begin
+        v_word_mask[n]  <= place_mask[n];
+        v_group[n]      <= place_group[n];
+        v_group_used[n] <= |place_group[n];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (v_valid && s_free) begin
       for (int f = 0; f < FIELDS; f++) begin
-        s_field_chunk[f] <= v_field_at[f][5:4];
-        s_field_word[f]  <= v_field_at[f][3:0];
+        s_field_chunk[f] <= v_field_chunk[f];
+        s_field_word[f]  <= v_field_word[f];
         s_field_on[f]    <= v_field_on[f];
       end
       s_chunk_patched <= v_chunk_patched;
-      s_chunk_header  <= header_chunks(v_fields.hdr_len);
+      s_chunk_header  <= v_chunk_header;
       for (int n = 0; n < 4; n++) begin
         s_word_mask[n]  <= v_word_mask[n];
         s_group[n]      <= v_group[n];
-        s_group_used[n] <= |v_group[n];
+        s_group_used[n] <= v_group_used[n];
       end
     end
   end
@@ -1019,6 +1043,8 @@ module tso_header_builder #(
   logic [N-1:0] handover;
   logic [N-1:0] ready;
   logic [N-1:0] ready_rec;
+  logic [N-1:0] early;
+  logic         early_ok;
   logic [N-1:0] released;
   logic [N-1:0] ctx_free;
   logic [N-1:0] ctx_soon;
@@ -1172,7 +1198,6 @@ module tso_header_builder #(
   logic         fill_buf;
   logic         fill_go;
   logic [3:0]   fill_header;
-  logic [3:0]   v_chunk_header;
   logic [3:0]   cur_chunk_header;
   logic [3:0]   fill_lack [N];
   logic [3:0]   fill_any;
@@ -1303,11 +1328,23 @@ module tso_header_builder #(
     end
   end
 
+  // Start the packet in V while the transfer in S sends its last step
+  // Its own transfer then starts in the next cycle, into a free context that
+  // holds its whole header from the same staging copy, and sends at most two
+  // patch groups. Both land before the first merge, four advances after the
+  // start. This lets a short packet follow two packets that each need four
+  // whole chunks.
+  logic [3:0] have_v;
+
+  assign have_v   = (have_buf[build_ctx] == v_buf) ? have[build_ctx] : 4'd0;
+  assign early_ok = xfer_active & xfer_last & v_valid & (v_buf == s_buf) & staging_ready & ctx_free[build_ctx]
+                    & ((v_chunk_header & ~have_v) == 4'd0) & ~v_group_used[2];
+
   // Track each context's packet
-  // ready marks a packet whose header is on its way and which has not started.
-  // The beat loop starts a packet no earlier than its transfer, and its first
-  // merge comes four advances later. A handed-over context stays occupied
-  // through its previous packet's release.
+  // ready marks a packet whose header is on its way and which has not started,
+  // and early a packet that the beat loop started in the cycle before its
+  // transfer. A packet's first merge comes four advances after its start. A
+  // handed-over context stays occupied through its previous packet's release.
   for (genvar c = 0; c < N; c++) begin : g_state
     logic go_here;
     logic start_here;
@@ -1320,6 +1357,7 @@ module tso_header_builder #(
         occupied[c] <= 1'b0;
         handover[c] <= 1'b0;
         ready[c]    <= 1'b0;
+        early[c]    <= 1'b0;
       end else begin
         if (released[c] && !handover[c])
           occupied[c] <= 1'b0;
@@ -1329,10 +1367,13 @@ module tso_header_builder #(
           handover[c] <= 1'b1;
         else if (released[c])
           handover[c] <= 1'b0;
-        if (go_here)
-          ready[c] <= ~start_here;
-        else if (start_here)
+        if (go_here) begin
+          ready[c] <= ~start_here & ~early[c];
+          early[c] <= 1'b0;
+        end else if (start_here) begin
           ready[c] <= 1'b0;
+          early[c] <= ~ready[c];
+        end
       end
     end
 
@@ -1342,15 +1383,17 @@ module tso_header_builder #(
       if (rst)
         ready_rec[c] <= 1'b0;
       else if (go_here)
-        ready_rec[c] <= ~start_here;
+        ready_rec[c] <= ~start_here & ~early[c];
       else if (start_here)
         ready_rec[c] <= 1'b0;
     end
 
-    // Check that the beat loop never starts a packet ahead of its transfer
+    // Check that a packet starts only with or after its transfer, or just before it
     always_ff @(posedge clk) begin
-      if (!rst)
-        assert (!(start_here && !ready[c] && !go_here));
+      if (!rst) begin
+        assert (!(start_here && !ready[c] && !go_here && !(early_ok && build_ctx == c[1:0])));
+        assert (!(early[c] && !go_here));
+      end
     end
   end
 
@@ -1491,8 +1534,8 @@ module tso_header_builder #(
       end
     end
 
-    assign ctx_ok[c]  = ready[c] | (xfer_go & (build_ctx == c[1:0]));
-    assign ctx_rec[c*REC_BITS +: REC_BITS] = ready_rec[c] ? stored_rec[c] : s_rec;
+    assign ctx_ok[c]  = ready[c] | ((xfer_go | early_ok) & (build_ctx == c[1:0]));
+    assign ctx_rec[c*REC_BITS +: REC_BITS] = ready_rec[c] ? stored_rec[c] : (xfer_active ? v_rec : s_rec);
   end
 
   // TCP checksum from the header pre-sum and the payload sum
