@@ -1518,7 +1518,8 @@ module tso_header_builder #(
   logic [REC_BITS-1:0] stored_rec [N];
   logic [15:0]         tcp_pre [N];
   logic [7:0]          flags_byte [N];
-  logic [6:0]          flags_at [N];
+  logic [63:0]         flags_lane [N];
+  logic                flags_high [N];
 
   for (genvar c = 0; c < N; c++) begin : g_rec
     always_ff @(posedge clk) begin
@@ -1530,7 +1531,8 @@ module tso_header_builder #(
       if (bus_valid && bus_first && bus_ctx == c[1:0] && !ctx_wait[c]) begin
         tcp_pre[c]    <= bus_tcp_pre;
         flags_byte[c] <= bus_flags_byte;
-        flags_at[c]   <= bus_flags_at;
+        flags_lane[c] <= 64'd1 << bus_flags_at[5:0];
+        flags_high[c] <= bus_flags_at[6];
       end
     end
 
@@ -1600,20 +1602,23 @@ module tso_header_builder #(
   // Header bytes of one beat for the merge
   // The TCP flags byte changes between a job's first, middle and last segments.
   // In a tunnel header it lies in the last chunk, which would otherwise cross
-  // the bus for every packet, so it is placed here as the beat leaves.
+  // the bus for every packet, so it is placed here as the beat leaves. Its
+  // lane is kept decoded, so that each lane selects it as the image does.
   logic [959:0] merge_image;
   logic [511:0] merge_half;
   logic [7:0]   merge_flags;
-  logic [6:0]   merge_flags_at;
+  logic [63:0]  merge_flags_lane;
+  logic         merge_flags_here;
 
-  assign merge_image    = image[merge_ctx];
-  assign merge_half     = merge_hoff ? {64'd0, merge_image[959:512]} : merge_image[511:0];
-  assign merge_flags    = flags_byte[merge_ctx];
-  assign merge_flags_at = flags_at[merge_ctx];
-  assign merge_csum     = tcp_csum[merge_ctx];
+  assign merge_image      = image[merge_ctx];
+  assign merge_half       = merge_hoff ? {64'd0, merge_image[959:512]} : merge_image[511:0];
+  assign merge_flags      = flags_byte[merge_ctx];
+  assign merge_flags_lane = flags_lane[merge_ctx];
+  assign merge_flags_here = flags_high[merge_ctx] == merge_hoff;
+  assign merge_csum       = tcp_csum[merge_ctx];
 
   for (genvar i = 0; i < 64; i++) begin : g_flags
-    assign merge_hdr[8*i +: 8] = (merge_flags_at == {merge_hoff, 6'(i)}) ? merge_flags : merge_half[8*i +: 8];
+    assign merge_hdr[8*i +: 8] = (merge_flags_lane[i] && merge_flags_here) ? merge_flags : merge_half[8*i +: 8];
   end
 
   assign busy = cur_valid | (next_state != NEXT_EMPTY) | fetch_active | v_valid | s_valid | (|occupied);
