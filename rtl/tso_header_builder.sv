@@ -124,9 +124,9 @@ module tso_header_builder #(
     return f;
   endfunction
 
-  // Add four values in one carry-save step and one carry-propagate adder
-  function automatic logic [19:0] add4(input logic [19:0] a, input logic [19:0] b, input logic [19:0] c,
-                                       input logic [19:0] d);
+  // Reduce four values to a carry and a sum word, in carry-save form
+  function automatic logic [39:0] compress4(input logic [19:0] a, input logic [19:0] b, input logic [19:0] c,
+                                            input logic [19:0] d);
     logic [19:0] sum_abc;
     logic [19:0] carry_abc;
     logic [19:0] sum_all;
@@ -135,7 +135,24 @@ module tso_header_builder #(
     carry_abc = ((a & b) | (a & c) | (b & c)) << 1;
     sum_all   = sum_abc ^ carry_abc ^ d;
     carry_all = ((sum_abc & carry_abc) | (sum_abc & d) | (carry_abc & d)) << 1;
-    return sum_all + carry_all;
+    return {carry_all, sum_all};
+  endfunction
+
+  // Add four values in one carry-save step and one carry-propagate adder
+  function automatic logic [19:0] add4(input logic [19:0] a, input logic [19:0] b, input logic [19:0] c,
+                                       input logic [19:0] d);
+    logic [39:0] reduced;
+    reduced = compress4(a, b, c, d);
+    return reduced[39:20] + reduced[19:0];
+  endfunction
+
+  // Add three values in one carry-save step and one carry-propagate adder
+  function automatic logic [21:0] add3(input logic [21:0] a, input logic [21:0] b, input logic [21:0] c);
+    logic [21:0] sum_abc;
+    logic [21:0] carry_abc;
+    sum_abc   = a ^ b ^ c;
+    carry_abc = ((a & b) | (a & c) | (b & c)) << 1;
+    return sum_abc + carry_abc;
   endfunction
 
   function automatic logic [15:0] fold16(input logic [23:0] value);
@@ -380,7 +397,14 @@ module tso_header_builder #(
   logic        chunk_has_tcp_flags;
   logic        chunk_has_outer_flags;
 
-  assign sum_fields = data_first ? unpack_fields(fetch_data[255:192]) : fetch_fields;
+  // Take the fields from the SRAM output as word 3 is registered
+  // Word 3's own sums then read them from a flop, like the other words.
+  always_ff @(posedge clk) begin
+    if (read_valid && read_word == 2'd3)
+      fetch_fields <= unpack_fields(tmpl_rdata[255:192]);
+  end
+
+  assign sum_fields = fetch_fields;
 
   logic [15:0] take_ip [16];
   logic [15:0] take_tcp [16];
@@ -437,11 +461,6 @@ module tso_header_builder #(
   end
 
   always_ff @(posedge clk) begin
-    if (data_first)
-      fetch_fields <= sum_fields;
-  end
-
-  always_ff @(posedge clk) begin
     if (rst) begin
       part_valid <= 1'b0;
       part_first <= 1'b0;
@@ -469,9 +488,9 @@ module tso_header_builder #(
 
   // Add the quads of each word, then the words into the template's sums
   // Protocol 6 of the pseudo-header starts the TCP sum.
-  logic [19:0] word_ip;
-  logic [19:0] word_tcp;
-  logic [19:0] word_outer;
+  logic [39:0] word_ip;
+  logic [39:0] word_tcp;
+  logic [39:0] word_outer;
   logic        word_first;
 
   always_ff @(posedge clk) begin
@@ -497,19 +516,20 @@ module tso_header_builder #(
     end
   end
 
+  // Keep each word's sum in carry-save form, and resolve it in the accumulation
   always_ff @(posedge clk) begin
     if (part_valid) begin
-      word_ip    <= add4(20'(part_ip[0]), 20'(part_ip[1]), 20'(part_ip[2]), 20'(part_ip[3]));
-      word_tcp   <= add4(20'(part_tcp[0]), 20'(part_tcp[1]), 20'(part_tcp[2]), 20'(part_tcp[3]));
-      word_outer <= add4(20'(part_outer[0]), 20'(part_outer[1]), 20'(part_outer[2]), 20'(part_outer[3]));
+      word_ip    <= compress4(20'(part_ip[0]), 20'(part_ip[1]), 20'(part_ip[2]), 20'(part_ip[3]));
+      word_tcp   <= compress4(20'(part_tcp[0]), 20'(part_tcp[1]), 20'(part_tcp[2]), 20'(part_tcp[3]));
+      word_outer <= compress4(20'(part_outer[0]), 20'(part_outer[1]), 20'(part_outer[2]), 20'(part_outer[3]));
     end
   end
 
   always_ff @(posedge clk) begin
     if (word_valid) begin
-      acc_ip    <= (word_first ? 22'd0 : acc_ip) + 22'(word_ip);
-      acc_tcp   <= (word_first ? 22'd6 : acc_tcp) + 22'(word_tcp);
-      acc_outer <= (word_first ? 22'd0 : acc_outer) + 22'(word_outer);
+      acc_ip    <= add3(word_first ? 22'd0 : acc_ip, 22'(word_ip[39:20]), 22'(word_ip[19:0]));
+      acc_tcp   <= add3(word_first ? 22'd6 : acc_tcp, 22'(word_tcp[39:20]), 22'(word_tcp[19:0]));
+      acc_outer <= add3(word_first ? 22'd0 : acc_outer, 22'(word_outer[39:20]), 22'(word_outer[19:0]));
     end
   end
 
@@ -863,6 +883,11 @@ module tso_header_builder #(
 
   assign s_free = ~s_valid | build;
 
+  // Reduce the TCP pre-sum's words in carry-save form
+  logic [39:0] tcp_reduced;
+
+  assign tcp_reduced = compress4(20'(v_tcp_base), 20'(v_seq[31:16]), 20'(v_seq[15:0]), 20'(v_tcp_flags));
+
   always_ff @(posedge clk) begin
     if (rst)
       s_valid <= 1'b0;
@@ -879,13 +904,11 @@ module tso_header_builder #(
       s_inner_csum <= ~fold16({8'd0, v_ip_base} + {8'd0, v_inner_len} + {8'd0, v_inner_id});
       s_seq        <= v_seq;
       s_tcp_flags  <= v_tcp_flags;
-      s_tcp_pre    <= fold16({8'd0, v_tcp_base} + {8'd0, v_seq[31:16]} + {8'd0, v_seq[15:0]}
-                             + {8'd0, v_tcp_flags} + {8'd0, v_tcp_len});
+      s_tcp_pre    <= fold16({2'd0, add3(22'(tcp_reduced[39:20]), 22'(tcp_reduced[19:0]), 22'(v_tcp_len))});
       s_outer_len  <= v_outer_len;
       s_outer_id   <= v_outer_id;
       s_flag_off   <= v_flag_off;
-      s_outer_csum <= ~fold16({8'd0, v_outer_base} + {8'd0, v_outer_len} + {8'd0, v_outer_id}
-                              + {8'd0, v_flag_off});
+      s_outer_csum <= ~fold16({4'd0, add4(20'(v_outer_base), 20'(v_outer_len), 20'(v_outer_id), 20'(v_flag_off))});
       s_udp_len    <= v_udp_len;
       s_fields     <= v_fields;
       s_buf        <= v_buf;
@@ -1241,7 +1264,7 @@ module tso_header_builder #(
   logic       bus_stale;
   logic       xfer_stale;
 
-  assign bus_buf   = xfer_want ? s_buf : fill_buf;
+  assign bus_buf   = fill_buf;
   assign bus_chunk = xfer_want ? chunk_now : fill_chunk;
   assign bus_stale = (fetch_start & (fetch_buf == bus_buf)) | (xfer_active & xfer_stale);
 
@@ -1397,29 +1420,30 @@ module tso_header_builder #(
     end
   end
 
-  // Patch the words of the chunk on the bus
+  // Pick the chunk and the patched words for the bus
+  // The bus buffer is the fill buffer in every case, because a transfer
+  // runs only with a packet in S. The patched words replace the chunk's words
+  // after the bus register, so that the register takes both in parallel.
   logic [959:0] image [N];
   logic [255:0] source;
-  logic [255:0] bus;
+  logic [255:0] patch;
+  logic [15:0]  hit;
 
   assign source = staging[bus_buf][bus_chunk];
 
   always_comb begin
     for (int q = 0; q < 16; q++) begin
-      logic [15:0] word;
-      logic [15:0] patch;
-      logic        hit;
-      patch = '0;
-      hit = 1'b0;
+      logic [15:0] value;
+      value = '0;
+      hit[q] = 1'b0;
       for (int f = 0; f < FIELDS; f++) begin
         logic take;
         take = xfer_want && s_field_on[f] && chunk_sel[s_field_chunk[f]] && (s_field_word[f] == 4'(q));
-        patch = patch | (field_value[f] & {16{take}});
-        hit = hit | take;
+        value = value | (field_value[f] & {16{take}});
+        hit[q] = hit[q] | take;
       end
-      word = hit ? patch : {source[16*q +: 8], source[16*q+8 +: 8]};
-      bus[16*q +: 8]   = word[15:8];
-      bus[16*q+8 +: 8] = word[7:0];
+      patch[16*q +: 8]   = value[15:8];
+      patch[16*q+8 +: 8] = value[7:0];
     end
   end
 
@@ -1429,6 +1453,9 @@ module tso_header_builder #(
   logic         bus_valid;
   logic         bus_load;
   logic         bus_clk;
+  logic [255:0] bus_source;
+  logic [255:0] bus_patch_word;
+  logic [15:0]  bus_hit;
   logic [255:0] bus_word;
   logic [3:0]   bus_write [N];
   logic [N-1:0] bus_patch;
@@ -1480,8 +1507,15 @@ module tso_header_builder #(
     .gclk        (bus_clk)
   );
 
-  always_ff @(posedge bus_clk)
-    bus_word <= bus;
+  always_ff @(posedge bus_clk) begin
+    bus_source     <= source;
+    bus_patch_word <= patch;
+    bus_hit        <= hit;
+  end
+
+  for (genvar q = 0; q < 16; q++) begin : g_bus_word
+    assign bus_word[16*q +: 16] = bus_hit[q] ? bus_patch_word[16*q +: 16] : bus_source[16*q +: 16];
+  end
 
   // Load the chunk into its context, gated per 16-bit word
   // Chunk k holds bytes 32k to 32k+31, that is lane groups 2k and 2k+1 of
@@ -1567,8 +1601,9 @@ module tso_header_builder #(
       payload_wait <= 1'b0;
   end
 
+  // Take the sum whenever no held sum waits, so that the load does not wait for the start
   always_ff @(posedge clk) begin
-    if (seg_start) begin
+    if (!payload_wait || payload_commit) begin
       payload_ctx <= seg_start_ctx;
       payload_raw <= seg_sum;
       payload_odd <= seg_odd;
