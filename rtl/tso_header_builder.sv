@@ -53,8 +53,9 @@ module tso_header_builder #(
   input  logic [31:0]  seg_sum,
   input  logic         seg_odd,
   input  logic         beat_adv,
-  input  logic         release_next,
-  input  logic [1:0]   release_next_ctx,
+  input  logic         beat_valid,
+  input  logic         beat_hdr_end,
+  input  logic [1:0]   beat_ctx,
 
   // header bytes for the merge
   input  logic [1:0]   merge_ctx,
@@ -1074,17 +1075,25 @@ module tso_header_builder #(
   logic [N-1:0] ctx_wait;
   logic         bus_hold;
 
-  // Follow each context's last header beat into the merge stage
-  // This copies the merge stage's own flags, whose context select also
-  // drives the whole image mux and arrives late.
+  // Follow each context's last header beat from the beat plan to the merge stage
+  // These copy the aligner's own stage flags next to the logic that reads
+  // them, and the merge stage's context select also drives the whole image
+  // mux, so it arrives late.
+  logic [N-1:0] last_in_read;
+  logic [N-1:0] last_in_rotate;
   logic [N-1:0] last_in_merge;
 
   for (genvar c = 0; c < N; c++) begin : g_merge_last
     always_ff @(posedge clk) begin
-      if (rst)
-        last_in_merge[c] <= 1'b0;
-      else if (beat_adv)
-        last_in_merge[c] <= release_next & (release_next_ctx == c[1:0]);
+      if (rst) begin
+        last_in_read[c]   <= 1'b0;
+        last_in_rotate[c] <= 1'b0;
+        last_in_merge[c]  <= 1'b0;
+      end else if (beat_adv) begin
+        last_in_read[c]   <= beat_valid & beat_hdr_end & (beat_ctx == c[1:0]);
+        last_in_rotate[c] <= last_in_read[c];
+        last_in_merge[c]  <= last_in_rotate[c];
+      end
     end
   end
 
@@ -1095,7 +1104,7 @@ module tso_header_builder #(
   for (genvar c = 0; c < N; c++) begin : g_free
     assign released[c] = beat_adv & last_in_merge[c];
     assign ctx_free[c] = ~occupied[c] | (released[c] & ~handover[c]);
-    assign ctx_soon[c] = ctx_free[c] | (~handover[c] & release_next & (release_next_ctx == c[1:0]));
+    assign ctx_soon[c] = ctx_free[c] | (~handover[c] & last_in_rotate[c]);
     assign ctx_wait[c] = handover[c] & ~released[c];
   end
 
