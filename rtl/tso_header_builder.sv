@@ -1137,6 +1137,7 @@ module tso_header_builder #(
   logic         xfer_want;
   logic         xfer_on;
   logic [3:0]   xfer_left;
+  logic         xfer_one;
   logic [1:0]   xfer_ctx;
   logic [1:0]   own_ctx;
   logic [N-1:0] targets_now;
@@ -1215,9 +1216,12 @@ module tso_header_builder #(
       xfer_active <= ~xfer_last;
   end
 
+  // Note whether a single step is left, so the next cycle knows it without the priority
   always_ff @(posedge clk) begin
-    if (xfer_on)
+    if (xfer_on) begin
       xfer_left <= chunks_rest;
+      xfer_one  <= (chunks_rest != 4'd0) && ((chunks_rest & (chunks_rest - 4'd1)) == 4'd0);
+    end
     if (xfer_go) begin
       xfer_ctx   <= build_ctx;
       xfer_patch <= patch_ok;
@@ -1369,7 +1373,7 @@ module tso_header_builder #(
   logic [3:0] have_v;
 
   assign have_v   = (have_buf[build_ctx] == v_buf) ? have[build_ctx] : 4'd0;
-  assign early_ok = xfer_active & xfer_last & v_valid & (v_buf == s_buf) & staging_ready & ctx_free[build_ctx]
+  assign early_ok = xfer_active & xfer_one & ~bus_hold & v_valid & (v_buf == s_buf) & staging_ready & ctx_free[build_ctx]
                     & ((v_chunk_header & ~have_v) == 4'd0) & ~v_group_used[2];
 
   // Track each context's packet
