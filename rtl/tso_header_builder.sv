@@ -807,6 +807,11 @@ module tso_header_builder #(
   logic [7:0]  flags_now;
   logic        ident_ok;
 
+  logic [REC_BITS-1:0] pkt_rec;
+
+  assign pkt_rec = {pkt_frag0, {cur_fields.tcp, 1'b0} + 7'd16, pkt_seg_last, pkt_seg_first, pkt_payload,
+                    pkt_hdr_bytes};
+
   // The counter value is registered before its write-back, so the packet can go with the write
   assign ident_ok = ~ident_need | ident_done | ident_seg_write;
   assign v_load = pkt_valid & cur_valid & cur_sums_valid & ident_ok & v_free;
@@ -857,8 +862,7 @@ module tso_header_builder #(
       v_fields    <= cur_fields;
       v_buf       <= cur_buf;
       v_job_last  <= pkt_job_last;
-      v_rec       <= {pkt_frag0, {cur_fields.tcp, 1'b0} + 7'd16, pkt_seg_last, pkt_seg_first, pkt_payload,
-                      pkt_hdr_bytes};
+      v_rec       <= pkt_rec;
     end
   end
 
@@ -914,7 +918,6 @@ module tso_header_builder #(
       s_fields     <= v_fields;
       s_buf        <= v_buf;
       s_job_last   <= v_job_last;
-      s_rec        <= v_rec;
     end
   end
 
@@ -1372,9 +1375,22 @@ module tso_header_builder #(
   // whole chunks.
   logic [3:0] have_v;
 
-  assign have_v   = (have_buf[build_ctx] == v_buf) ? have[build_ctx] : 4'd0;
-  assign early_ok = xfer_active & xfer_one & ~bus_hold & v_valid & (v_buf == s_buf) & staging_ready & ctx_free[build_ctx]
-                    & ((v_chunk_header & ~have_v) == 4'd0) & ~v_group_used[2];
+  // While a transfer runs, the conditions on V, its staging copy and the next
+  // context can turn true but never false again, so they are taken from the
+  // cycle before.
+  logic       early_fit;
+
+  assign have_v = (have_buf[build_ctx] == v_buf) ? have[build_ctx] : 4'd0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      early_fit <= 1'b0;
+    else
+      early_fit <= xfer_active & v_valid & (v_buf == s_buf) & staging_ready & ctx_free[build_ctx]
+                   & ((v_chunk_header & ~have_v) == 4'd0) & ~v_group_used[2];
+  end
+
+  assign early_ok = xfer_active & xfer_one & ~bus_hold & early_fit;
 
   // Track each context's packet
   // ready marks a packet whose header is on its way and which has not started,
@@ -1568,6 +1584,16 @@ module tso_header_builder #(
   logic [63:0]         flags_lane [N];
   logic                flags_high [N];
 
+  // Move S's record on to the packet in V once S's transfer has started
+  // The beat loop reads S's record only in the cycle its transfer starts, and
+  // after that the record of the packet in V, which it may start early.
+  always_ff @(posedge clk) begin
+    if (v_valid && s_free)
+      s_rec <= v_rec;
+    else if (xfer_go || xfer_active)
+      s_rec <= v_load ? pkt_rec : v_rec;
+  end
+
   for (genvar c = 0; c < N; c++) begin : g_rec
     always_ff @(posedge clk) begin
       if (xfer_go && build_ctx == c[1:0])
@@ -1584,7 +1610,7 @@ module tso_header_builder #(
     end
 
     assign ctx_ok[c]  = ready[c] | ((xfer_go | early_ok) & (build_ctx == c[1:0]));
-    assign ctx_rec[c*REC_BITS +: REC_BITS] = ready_rec[c] ? stored_rec[c] : (xfer_active ? v_rec : s_rec);
+    assign ctx_rec[c*REC_BITS +: REC_BITS] = ready_rec[c] ? stored_rec[c] : s_rec;
   end
 
   // TCP checksum from the header pre-sum and the payload sum
