@@ -1210,7 +1210,16 @@ module tso_header_builder #(
 
   assign chunk_sel   = patch_now ? s_group[chunk_now] : (4'd1 << chunk_now);
   assign chunks_rest = chunks_now & ~(4'd1 << chunk_now);
-  assign xfer_last   = xfer_on & (chunks_rest == 4'd0);
+
+  // Find the last step without the priority, from at most one step being left
+  // Patch groups fill from group 0, so a packet has one group unless group 1
+  // is used.
+  logic need_one;
+  logic step_one;
+
+  assign need_one  = (chunk_need & (chunk_need - 4'd1)) == 4'd0;
+  assign step_one  = xfer_active ? xfer_one : (patch_ok ? ~s_group_used[1] : need_one);
+  assign xfer_last = xfer_on & step_one;
 
   always_ff @(posedge clk) begin
     if (rst)
