@@ -1590,8 +1590,7 @@ module tso_header_builder #(
   logic [REC_BITS-1:0] stored_rec [N];
   logic [15:0]         tcp_pre [N];
   logic [7:0]          flags_byte [N];
-  logic [63:0]         flags_lane [N];
-  logic                flags_high [N];
+  logic [127:0]        flags_lane [N];
 
   // Move S's record on to the packet in V once S's transfer has started
   // The beat loop reads S's record only in the cycle its transfer starts, and
@@ -1613,8 +1612,7 @@ module tso_header_builder #(
       if (bus_valid && bus_first && bus_ctx == c[1:0] && !ctx_wait[c]) begin
         tcp_pre[c]    <= bus_tcp_pre;
         flags_byte[c] <= bus_flags_byte;
-        flags_lane[c] <= 64'd1 << bus_flags_at[5:0];
-        flags_high[c] <= bus_flags_at[6];
+        flags_lane[c] <= 128'd1 << bus_flags_at;
       end
     end
 
@@ -1686,22 +1684,23 @@ module tso_header_builder #(
   // The TCP flags byte changes between a job's first, middle and last segments.
   // In a tunnel header it lies in the last chunk, which would otherwise cross
   // the bus for every packet, so it is placed here as the beat leaves. Its
-  // lane is kept decoded, so that each lane selects it as the image does.
+  // byte position is kept decoded, so that each lane selects it by context
+  // and half as it selects the image.
   logic [959:0] merge_image;
   logic [511:0] merge_half;
   logic [7:0]   merge_flags;
+  logic [127:0] merge_flags_image;
   logic [63:0]  merge_flags_lane;
-  logic         merge_flags_here;
 
-  assign merge_image      = image[merge_ctx];
-  assign merge_half       = merge_hoff ? {64'd0, merge_image[959:512]} : merge_image[511:0];
-  assign merge_flags      = flags_byte[merge_ctx];
-  assign merge_flags_lane = flags_lane[merge_ctx];
-  assign merge_flags_here = flags_high[merge_ctx] == merge_hoff;
-  assign merge_csum       = tcp_csum[merge_ctx];
+  assign merge_image       = image[merge_ctx];
+  assign merge_half        = merge_hoff ? {64'd0, merge_image[959:512]} : merge_image[511:0];
+  assign merge_flags       = flags_byte[merge_ctx];
+  assign merge_flags_image = flags_lane[merge_ctx];
+  assign merge_flags_lane  = merge_hoff ? merge_flags_image[127:64] : merge_flags_image[63:0];
+  assign merge_csum        = tcp_csum[merge_ctx];
 
   for (genvar i = 0; i < 64; i++) begin : g_flags
-    assign merge_hdr[8*i +: 8] = (merge_flags_lane[i] && merge_flags_here) ? merge_flags : merge_half[8*i +: 8];
+    assign merge_hdr[8*i +: 8] = merge_flags_lane[i] ? merge_flags : merge_half[8*i +: 8];
   end
 
   assign busy = cur_valid | (next_state != NEXT_EMPTY) | fetch_active | v_valid | s_valid | (|occupied);
