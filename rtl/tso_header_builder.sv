@@ -1079,9 +1079,9 @@ module tso_header_builder #(
   logic         bus_hold;
 
   // Follow each context's last header beat from the beat plan to the merge stage
-  // These copy the aligner's own stage flags next to the logic that reads
-  // them, and the merge stage's context select also drives the whole image
-  // mux, so it arrives late.
+  // These flops copy the aligner's stage flags next to the logic that reads
+  // them. The aligner's own merge-stage context also selects the whole image,
+  // so its flop carries a large load and arrives late.
   logic [N-1:0] last_in_read;
   logic [N-1:0] last_in_rotate;
   logic [N-1:0] last_in_merge;
