@@ -399,13 +399,49 @@ module tso_header_builder #(
   logic        chunk_has_outer_flags;
 
   // Take the fields from the SRAM output as word 3 is registered
-  // Word 3's own sums then read them from a flop, like the other words.
   always_ff @(posedge clk) begin
     if (read_valid && read_word == 2'd3)
       fetch_fields <= unpack_fields(tmpl_rdata[255:192]);
   end
 
   assign sum_fields = fetch_fields;
+
+  // Mark the words of each class as the read data is registered
+  // Word 3 is marked from the fields on the SRAM output, the other words from
+  // the registered fields, so that the sums start from flops.
+  fields_t     mark_fields;
+  logic [15:0] mark_ip;
+  logic [15:0] mark_tcp;
+  logic [15:0] mark_outer;
+  logic [15:0] mark_tcp_flags;
+  logic [15:0] mark_outer_flags;
+
+  assign mark_fields = (read_word == 2'd3) ? unpack_fields(tmpl_rdata[255:192]) : fetch_fields;
+
+  always_ff @(posedge clk) begin
+    if (read_valid) begin
+      for (int q = 0; q < 16; q++) begin
+        logic [5:0] w;
+        logic [5:0] d_ip;
+        logic [5:0] d_tcp;
+        logic [5:0] d_outer;
+        logic       in_pseudo;
+        w = {read_word, 4'(q)};
+        d_ip = w - mark_fields.inner_ip;
+        d_tcp = w - mark_fields.tcp;
+        d_outer = w - mark_fields.outer_ip;
+        in_pseudo = (w >= mark_fields.inner_ip) && (d_ip >= 6'd6) && (d_ip <= 6'd9) && (w < 6'd60);
+        mark_ip[q] <= (w >= mark_fields.inner_ip) && (w < mark_fields.tcp) && (d_ip != 6'd1)
+                      && (d_ip != 6'd2) && (d_ip != 6'd5) && (w < 6'd60);
+        mark_tcp[q] <= in_pseudo || ((w >= mark_fields.tcp) && (w < mark_fields.hdr_len) && (d_tcp != 6'd2)
+                       && (d_tcp != 6'd3) && (d_tcp != 6'd6) && (d_tcp != 6'd8) && (w < 6'd60));
+        mark_outer[q] <= (w >= mark_fields.outer_ip) && (w < mark_fields.outer_l4) && (d_outer != 6'd1)
+                         && (d_outer != 6'd2) && (d_outer != 6'd3) && (d_outer != 6'd5) && (w < 6'd60);
+        mark_tcp_flags[q]   <= w == mark_fields.tcp + 6'd6;
+        mark_outer_flags[q] <= w == mark_fields.outer_ip + 6'd3;
+      end
+    end
+  end
 
   logic [15:0] take_ip [16];
   logic [15:0] take_tcp [16];
@@ -414,41 +450,16 @@ module tso_header_builder #(
   always_comb begin
     chunk_tcp_flags = '0;
     chunk_outer_flags = '0;
-    chunk_has_tcp_flags = 1'b0;
-    chunk_has_outer_flags = 1'b0;
+    chunk_has_tcp_flags = |mark_tcp_flags;
+    chunk_has_outer_flags = |mark_outer_flags;
     for (int q = 0; q < 16; q++) begin
-      logic [5:0]  w;
       logic [15:0] value;
-      logic [5:0]  d_ip;
-      logic [5:0]  d_tcp;
-      logic [5:0]  d_outer;
-      logic        in_ip;
-      logic        in_tcp;
-      logic        in_pseudo;
-      logic        in_outer;
-      w = {data_word, 4'(q)};
       value = {fetch_data[16*q +: 8], fetch_data[16*q+8 +: 8]};
-      d_ip = w - sum_fields.inner_ip;
-      d_tcp = w - sum_fields.tcp;
-      d_outer = w - sum_fields.outer_ip;
-      in_ip = (w >= sum_fields.inner_ip) && (w < sum_fields.tcp) && (d_ip != 6'd1) && (d_ip != 6'd2)
-              && (d_ip != 6'd5) && (w < 6'd60);
-      in_pseudo = (w >= sum_fields.inner_ip) && (d_ip >= 6'd6) && (d_ip <= 6'd9) && (w < 6'd60);
-      in_tcp = (w >= sum_fields.tcp) && (w < sum_fields.hdr_len) && (d_tcp != 6'd2) && (d_tcp != 6'd3)
-               && (d_tcp != 6'd6) && (d_tcp != 6'd8) && (w < 6'd60);
-      in_outer = (w >= sum_fields.outer_ip) && (w < sum_fields.outer_l4) && (d_outer != 6'd1)
-                 && (d_outer != 6'd2) && (d_outer != 6'd3) && (d_outer != 6'd5) && (w < 6'd60);
-      take_ip[q]    = in_ip ? value : 16'd0;
-      take_tcp[q]   = (in_tcp || in_pseudo) ? value : 16'd0;
-      take_outer[q] = in_outer ? value : 16'd0;
-      if (w == sum_fields.tcp + 6'd6) begin
-        chunk_tcp_flags = value;
-        chunk_has_tcp_flags = 1'b1;
-      end
-      if (w == sum_fields.outer_ip + 6'd3) begin
-        chunk_outer_flags = value[15:14];
-        chunk_has_outer_flags = 1'b1;
-      end
+      take_ip[q]    = mark_ip[q] ? value : 16'd0;
+      take_tcp[q]   = mark_tcp[q] ? value : 16'd0;
+      take_outer[q] = mark_outer[q] ? value : 16'd0;
+      chunk_tcp_flags   = chunk_tcp_flags | (value & {16{mark_tcp_flags[q]}});
+      chunk_outer_flags = chunk_outer_flags | (value[15:14] & {2{mark_outer_flags[q]}});
     end
   end
 
@@ -1107,7 +1118,7 @@ module tso_header_builder #(
   for (genvar c = 0; c < N; c++) begin : g_free
     assign released[c] = beat_adv & last_in_merge[c];
     assign ctx_free[c] = ~occupied[c] | (released[c] & ~handover[c]);
-    assign ctx_soon[c] = ctx_free[c] | (~handover[c] & last_in_rotate[c]);
+    assign ctx_soon[c] = ~occupied[c] | (~handover[c] & (last_in_merge[c] | last_in_rotate[c]));
     assign ctx_wait[c] = handover[c] & ~released[c];
   end
 
@@ -1184,32 +1195,39 @@ module tso_header_builder #(
   // cycles. Word 3 goes last when it is only missing, so that a context
   // released meanwhile can take it too. Groups go in order, and the group of
   // chunk 0 or 1 is among the first two.
-  always_comb begin
-    if (patch_now) begin
-      if (chunks_now[0])
-        chunk_now = 2'd0;
-      else if (chunks_now[1])
-        chunk_now = 2'd1;
-      else if (chunks_now[2])
-        chunk_now = 2'd2;
-      else
-        chunk_now = 2'd3;
-    end else begin
-      if (chunks_now[3] && s_chunk_patched[3])
-        chunk_now = 2'd3;
-      else if (chunks_now[0])
-        chunk_now = 2'd0;
-      else if (chunks_now[1])
-        chunk_now = 2'd1;
-      else if (chunks_now[2])
-        chunk_now = 2'd2;
-      else
-        chunk_now = 2'd3;
+  function automatic logic [1:0] first_step(input logic [3:0] steps, input logic groups, input logic patched3);
+    if (!groups && steps[3] && patched3)
+      first_step = 2'd3;
+    else if (steps[0])
+      first_step = 2'd0;
+    else if (steps[1])
+      first_step = 2'd1;
+    else if (steps[2])
+      first_step = 2'd2;
+    else
+      first_step = 2'd3;
+  endfunction
+
+  // Choose the first step from the packet in S, and the later steps from flops
+  // A transfer's next step is chosen with the current one. A patch transfer
+  // starts with group 0.
+  logic [1:0] start_chunk;
+  logic [1:0] xfer_next;
+  logic [3:0] xfer_next_sel;
+  logic [1:0] rest_first;
+
+  assign start_chunk = patch_ok ? 2'd0 : first_step(chunk_need, 1'b0, s_chunk_patched[3]);
+  assign chunk_now   = xfer_active ? xfer_next : start_chunk;
+  assign chunk_sel   = xfer_active ? xfer_next_sel : (patch_ok ? s_group[0] : (4'd1 << start_chunk));
+  assign chunks_rest = chunks_now & ~(4'd1 << chunk_now);
+  assign rest_first  = first_step(chunks_rest, patch_now, s_chunk_patched[3]);
+
+  always_ff @(posedge clk) begin
+    if (xfer_on) begin
+      xfer_next     <= rest_first;
+      xfer_next_sel <= patch_now ? s_group[rest_first] : (4'd1 << rest_first);
     end
   end
-
-  assign chunk_sel   = patch_now ? s_group[chunk_now] : (4'd1 << chunk_now);
-  assign chunks_rest = chunks_now & ~(4'd1 << chunk_now);
 
   // Find the last step without the priority, from at most one step being left
   // Patch groups fill from group 0, so a packet has one group unless group 1
