@@ -853,8 +853,6 @@ module tso_header_builder #(
       v_valid <= 1'b0;
   end
 
-  assign v_free = ~v_valid | s_free;
-
   always_ff @(posedge clk) begin
     if (v_load) begin
       v_inner_len <= {9'd0, cur_fields.hdr_len, 1'b0} - {9'd0, cur_fields.inner_ip, 1'b0} + {2'd0, pkt_seg_len};
@@ -1088,6 +1086,7 @@ module tso_header_builder #(
   logic [N-1:0] ctx_soon;
   logic [N-1:0] ctx_wait;
   logic         bus_hold;
+  logic         bus_wait;
 
   // Follow each context's last header beat from the beat plan to the merge stage
   // These flops copy the aligner's stage flags next to the logic that reads
@@ -1529,7 +1528,14 @@ module tso_header_builder #(
     assign bus_targets[c] = (|bus_write[c]) | bus_patch[c] | (bus_first & (bus_ctx == c[1:0]));
   end
 
+  assign bus_wait = bus_valid & (|(bus_targets & handover));
   assign bus_hold = bus_valid & (|(bus_targets & ctx_wait));
+
+  // Take a new packet into V only when S surely moves on
+  // A bus write that waits for a hand-over may still be let go by this
+  // cycle's release. V does not count on that, so that its load does not
+  // wait for the pipeline's advance.
+  assign v_free = ~v_valid | ~s_valid | (xfer_want & step_one & ~bus_wait);
 
   always_ff @(posedge clk) begin
     if (rst)
