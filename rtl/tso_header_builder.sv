@@ -1531,11 +1531,12 @@ module tso_header_builder #(
   assign bus_wait = bus_valid & (|(bus_targets & handover));
   assign bus_hold = bus_valid & (|(bus_targets & ctx_wait));
 
-  // Take a new packet into V only when S surely moves on
-  // A bus write that waits for a hand-over may still be let go by this
-  // cycle's release. V does not count on that, so that its load does not
-  // wait for the pipeline's advance.
-  assign v_free = ~v_valid | ~s_valid | (xfer_want & step_one & ~bus_wait);
+  // Take a new packet into V when S is empty or its transfer sends its last step
+  // V's load, the planner's ready and the job's end are taken from flops, so
+  // V does not refill in the cycle that a one-step transfer starts, nor when a
+  // bus write that waits for a hand-over may still be let go by this cycle's
+  // release.
+  assign v_free = ~v_valid | ~s_valid | (xfer_active & xfer_one & ~bus_wait);
 
   always_ff @(posedge clk) begin
     if (rst)
