@@ -1416,7 +1416,7 @@ module tso_header_builder #(
                    & ((v_chunk_header & ~have_v) == 4'd0) & ~v_group_used[2];
   end
 
-  assign early_ok = xfer_active & xfer_one & ~bus_hold & early_fit;
+  assign early_ok = xfer_active & xfer_one & ~bus_wait & early_fit;
 
   // Track each context's packet
   // ready marks a packet whose header is on its way and which has not started,
@@ -1641,7 +1641,10 @@ module tso_header_builder #(
       end
     end
 
-    assign ctx_ok[c]  = ready[c] | ((xfer_go | early_ok) & (build_ctx == c[1:0]));
+    // Offer a transfer that starts now only when no bus write waits for a hand-over
+    // Such a write may still be let go by this cycle's release, but the beat
+    // loop's start should not wait for the pipeline's advance.
+    assign ctx_ok[c]  = ready[c] | (((xfer_start & ~bus_wait) | early_ok) & (build_ctx == c[1:0]));
     assign ctx_rec[c*REC_BITS +: REC_BITS] = ready_rec[c] ? stored_rec[c] : s_rec;
   end
 
