@@ -139,12 +139,37 @@ module tso_header_builder #(
     return {carry_all, sum_all};
   endfunction
 
+  // Add two values through a parallel-prefix carry network
+  // The mapped adders otherwise ripple through most of their width.
+  function automatic logic [21:0] add_prefix(input logic [21:0] a, input logic [21:0] b);
+    logic [21:0] generate_bits;
+    logic [21:0] propagate_bits;
+    logic [21:0] generate_next;
+    logic [21:0] propagate_next;
+    generate_bits  = a & b;
+    propagate_bits = a | b;
+    for (int span = 1; span < 22; span = span * 2) begin
+      for (int i = 0; i < 22; i++) begin
+        if (i >= span) begin
+          generate_next[i]  = generate_bits[i] | (propagate_bits[i] & generate_bits[i-span]);
+          propagate_next[i] = propagate_bits[i] & propagate_bits[i-span];
+        end else begin
+          generate_next[i]  = generate_bits[i];
+          propagate_next[i] = propagate_bits[i];
+        end
+      end
+      generate_bits  = generate_next;
+      propagate_bits = propagate_next;
+    end
+    return a ^ b ^ {generate_bits[20:0], 1'b0};
+  endfunction
+
   // Add four values in one carry-save step and one carry-propagate adder
   function automatic logic [19:0] add4(input logic [19:0] a, input logic [19:0] b, input logic [19:0] c,
                                        input logic [19:0] d);
     logic [39:0] reduced;
     reduced = compress4(a, b, c, d);
-    return reduced[39:20] + reduced[19:0];
+    return 20'(add_prefix(22'(reduced[39:20]), 22'(reduced[19:0])));
   endfunction
 
   // Add three values in one carry-save step and one carry-propagate adder
@@ -153,7 +178,7 @@ module tso_header_builder #(
     logic [21:0] carry_abc;
     sum_abc   = a ^ b ^ c;
     carry_abc = ((a & b) | (a & c) | (b & c)) << 1;
-    return sum_abc + carry_abc;
+    return add_prefix(sum_abc, carry_abc);
   endfunction
 
   function automatic logic [15:0] fold16(input logic [23:0] value);
