@@ -917,10 +917,18 @@ module tso_header_builder #(
   logic [15:0] s_udp_len;
   fields_t     s_fields;
   logic        s_buf;
+  logic        s_buf_ctl;
   logic        s_job_last;
   logic [REC_BITS-1:0] s_rec;
 
   assign s_free = ~s_valid | build;
+
+  // Keep a copy of S's staging copy for the control logic, apart from the wide data selects
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (v_valid && s_free)
+      s_buf_ctl <= v_buf;
+  end
 
   // Reduce the TCP pre-sum's words in carry-save form
   logic [39:0] tcp_reduced;
@@ -1157,7 +1165,7 @@ module tso_header_builder #(
   logic [3:0]   chunk_need;
 
   for (genvar c = 0; c < N; c++) begin : g_have_s
-    assign have_s[c] = (have_buf[c] == s_buf) ? have[c] : 4'd0;
+    assign have_s[c] = (have_buf[c] == s_buf_ctl) ? have[c] : 4'd0;
   end
 
   always_comb begin
@@ -1194,7 +1202,7 @@ module tso_header_builder #(
   // word lands four cycles after that transfer starts, when every chunk has
   // been read. No fetch starts while the bus holds, which would stretch the
   // transfer.
-  assign staging_ready = staging_full[s_buf];
+  assign staging_ready = staging_full[s_buf_ctl];
   assign xfer_start = s_valid & ~xfer_active & ctx_soon[build_ctx] & staging_ready;
   assign xfer_want  = xfer_start | xfer_active;
   assign xfer_go    = xfer_start & ~bus_hold;
