@@ -1557,10 +1557,6 @@ module tso_header_builder #(
 
   assign bus_load = xfer_on | fill_go;
 
-  for (genvar c = 0; c < N; c++) begin : g_bus_targets
-    assign bus_targets[c] = (|bus_write[c]) | bus_patch[c] | (bus_first & (bus_ctx == c[1:0]));
-  end
-
   assign bus_wait = bus_valid & (|(bus_targets & handover));
   assign bus_hold = bus_valid & (|(bus_targets & ctx_wait));
 
@@ -1588,6 +1584,18 @@ module tso_header_builder #(
         bus_mask[k] <= chunk_sel[k] ? s_word_mask[k] : 16'd0;
       bus_first <= xfer_go;
     end
+  end
+
+  // Register the contexts that each bus write goes to, for the hold and the beat loop's offer
+  always_ff @(posedge clk) begin
+    if (!bus_hold) begin
+      for (int c = 0; c < N; c++)
+        bus_targets[c] <= (|write_now[c]) | (xfer_on & patch_now & (own_ctx == 2'(c)))
+                          | (xfer_go & (build_ctx == 2'(c)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (xfer_go) begin
       bus_ctx        <= build_ctx;
       bus_tcp_pre    <= s_tcp_pre;
