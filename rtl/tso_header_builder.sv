@@ -52,10 +52,10 @@ module tso_header_builder #(
   input  logic [1:0]   seg_start_ctx,
   input  logic [31:0]  seg_sum,
   input  logic         seg_odd,
-  input  logic         release_valid,
-  input  logic [1:0]   release_ctx,
-  input  logic         release_next,
-  input  logic [1:0]   release_next_ctx,
+  input  logic         beat_adv,
+  input  logic         beat_valid,
+  input  logic         beat_hdr_end,
+  input  logic [1:0]   beat_ctx,
 
   // header bytes for the merge
   input  logic [1:0]   merge_ctx,
@@ -123,6 +123,62 @@ module tso_header_builder #(
     f.kind     = word[45:44];
     f.flow     = word[55:46];
     return f;
+  endfunction
+
+  // Reduce four values to a carry and a sum word, in carry-save form
+  function automatic logic [39:0] compress4(input logic [19:0] a, input logic [19:0] b, input logic [19:0] c,
+                                            input logic [19:0] d);
+    logic [19:0] sum_abc;
+    logic [19:0] carry_abc;
+    logic [19:0] sum_all;
+    logic [19:0] carry_all;
+    sum_abc   = a ^ b ^ c;
+    carry_abc = ((a & b) | (a & c) | (b & c)) << 1;
+    sum_all   = sum_abc ^ carry_abc ^ d;
+    carry_all = ((sum_abc & carry_abc) | (sum_abc & d) | (carry_abc & d)) << 1;
+    return {carry_all, sum_all};
+  endfunction
+
+  // Add two values through a parallel-prefix carry network
+  // The mapped adders otherwise ripple through most of their width.
+  function automatic logic [21:0] add_prefix(input logic [21:0] a, input logic [21:0] b);
+    logic [21:0] generate_bits;
+    logic [21:0] propagate_bits;
+    logic [21:0] generate_next;
+    logic [21:0] propagate_next;
+    generate_bits  = a & b;
+    propagate_bits = a | b;
+    for (int span = 1; span < 22; span = span * 2) begin
+      for (int i = 0; i < 22; i++) begin
+        if (i >= span) begin
+          generate_next[i]  = generate_bits[i] | (propagate_bits[i] & generate_bits[i-span]);
+          propagate_next[i] = propagate_bits[i] & propagate_bits[i-span];
+        end else begin
+          generate_next[i]  = generate_bits[i];
+          propagate_next[i] = propagate_bits[i];
+        end
+      end
+      generate_bits  = generate_next;
+      propagate_bits = propagate_next;
+    end
+    return a ^ b ^ {generate_bits[20:0], 1'b0};
+  endfunction
+
+  // Add four values in one carry-save step and one carry-propagate adder
+  function automatic logic [19:0] add4(input logic [19:0] a, input logic [19:0] b, input logic [19:0] c,
+                                       input logic [19:0] d);
+    logic [39:0] reduced;
+    reduced = compress4(a, b, c, d);
+    return 20'(add_prefix(22'(reduced[39:20]), 22'(reduced[19:0])));
+  endfunction
+
+  // Add three values in one carry-save step and one carry-propagate adder
+  function automatic logic [21:0] add3(input logic [21:0] a, input logic [21:0] b, input logic [21:0] c);
+    logic [21:0] sum_abc;
+    logic [21:0] carry_abc;
+    sum_abc   = a ^ b ^ c;
+    carry_abc = ((a & b) | (a & c) | (b & c)) << 1;
+    return add_prefix(sum_abc, carry_abc);
   endfunction
 
   function automatic logic [15:0] fold16(input logic [23:0] value);
@@ -210,10 +266,12 @@ module tso_header_builder #(
   logic [3:0]   fetch_slot;
 
   // Read word 3 first, because it carries the fields that the sums need
-  // The first read goes out in the cycle the fetch starts.
+  // The first read goes out in the cycle the fetch starts. A fetch starts
+  // only when none runs, so the slot is taken from the running fetch or else
+  // from the job being prepared, and the address does not wait for the start.
   assign fetch_word = fetch_step + 2'd3;
   assign fetch_read = (fetch_active | fetch_start) & ~win_tmpl_read & ~win_tmpl_write;
-  assign fetch_slot = fetch_start ? fetch_start_template : fetch_template;
+  assign fetch_slot = fetch_active ? fetch_template : fetch_start_template;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -365,57 +423,78 @@ module tso_header_builder #(
   logic        chunk_has_tcp_flags;
   logic        chunk_has_outer_flags;
 
-  assign sum_fields = data_first ? unpack_fields(fetch_data[255:192]) : fetch_fields;
+  // Take the fields from the SRAM output as word 3 is registered
+  always_ff @(posedge clk) begin
+    if (read_valid && read_word == 2'd3)
+      fetch_fields <= unpack_fields(tmpl_rdata[255:192]);
+  end
 
-  always_comb begin
-    chunk_tcp_flags = '0;
-    chunk_outer_flags = '0;
-    chunk_has_tcp_flags = 1'b0;
-    chunk_has_outer_flags = 1'b0;
-    for (int n = 0; n < 4; n++) begin
-      quad_ip[n] = '0;
-      quad_tcp[n] = '0;
-      quad_outer[n] = '0;
-    end
-    for (int q = 0; q < 16; q++) begin
-      logic [5:0]  w;
-      logic [15:0] value;
-      logic [5:0]  d_ip;
-      logic [5:0]  d_tcp;
-      logic [5:0]  d_outer;
-      logic        in_ip;
-      logic        in_tcp;
-      logic        in_pseudo;
-      logic        in_outer;
-      w = {data_word, 4'(q)};
-      value = {fetch_data[16*q +: 8], fetch_data[16*q+8 +: 8]};
-      d_ip = w - sum_fields.inner_ip;
-      d_tcp = w - sum_fields.tcp;
-      d_outer = w - sum_fields.outer_ip;
-      in_ip = (w >= sum_fields.inner_ip) && (w < sum_fields.tcp) && (d_ip != 6'd1) && (d_ip != 6'd2)
-              && (d_ip != 6'd5) && (w < 6'd60);
-      in_pseudo = (w >= sum_fields.inner_ip) && (d_ip >= 6'd6) && (d_ip <= 6'd9) && (w < 6'd60);
-      in_tcp = (w >= sum_fields.tcp) && (w < sum_fields.hdr_len) && (d_tcp != 6'd2) && (d_tcp != 6'd3)
-               && (d_tcp != 6'd6) && (d_tcp != 6'd8) && (w < 6'd60);
-      in_outer = (w >= sum_fields.outer_ip) && (w < sum_fields.outer_l4) && (d_outer != 6'd1)
-                 && (d_outer != 6'd2) && (d_outer != 6'd3) && (d_outer != 6'd5) && (w < 6'd60);
-      quad_ip[q / 4]    = quad_ip[q / 4] + (in_ip ? {2'd0, value} : 18'd0);
-      quad_tcp[q / 4]   = quad_tcp[q / 4] + ((in_tcp || in_pseudo) ? {2'd0, value} : 18'd0);
-      quad_outer[q / 4] = quad_outer[q / 4] + (in_outer ? {2'd0, value} : 18'd0);
-      if (w == sum_fields.tcp + 6'd6) begin
-        chunk_tcp_flags = value;
-        chunk_has_tcp_flags = 1'b1;
-      end
-      if (w == sum_fields.outer_ip + 6'd3) begin
-        chunk_outer_flags = value[15:14];
-        chunk_has_outer_flags = 1'b1;
+  assign sum_fields = fetch_fields;
+
+  // Mark the words of each class as the read data is registered
+  // Word 3 is marked from the fields on the SRAM output, the other words from
+  // the registered fields, so that the sums start from flops.
+  fields_t     mark_fields;
+  logic [15:0] mark_ip;
+  logic [15:0] mark_tcp;
+  logic [15:0] mark_outer;
+  logic [15:0] mark_tcp_flags;
+  logic [15:0] mark_outer_flags;
+
+  assign mark_fields = (read_word == 2'd3) ? unpack_fields(tmpl_rdata[255:192]) : fetch_fields;
+
+  always_ff @(posedge clk) begin
+    if (read_valid) begin
+      for (int q = 0; q < 16; q++) begin
+        logic [5:0] w;
+        logic [5:0] d_ip;
+        logic [5:0] d_tcp;
+        logic [5:0] d_outer;
+        logic       in_pseudo;
+        w = {read_word, 4'(q)};
+        d_ip = w - mark_fields.inner_ip;
+        d_tcp = w - mark_fields.tcp;
+        d_outer = w - mark_fields.outer_ip;
+        in_pseudo = (w >= mark_fields.inner_ip) && (d_ip >= 6'd6) && (d_ip <= 6'd9) && (w < 6'd60);
+        mark_ip[q] <= (w >= mark_fields.inner_ip) && (w < mark_fields.tcp) && (d_ip != 6'd1)
+                      && (d_ip != 6'd2) && (d_ip != 6'd5) && (w < 6'd60);
+        mark_tcp[q] <= in_pseudo || ((w >= mark_fields.tcp) && (w < mark_fields.hdr_len) && (d_tcp != 6'd2)
+                       && (d_tcp != 6'd3) && (d_tcp != 6'd6) && (d_tcp != 6'd8) && (w < 6'd60));
+        mark_outer[q] <= (w >= mark_fields.outer_ip) && (w < mark_fields.outer_l4) && (d_outer != 6'd1)
+                         && (d_outer != 6'd2) && (d_outer != 6'd3) && (d_outer != 6'd5) && (w < 6'd60);
+        mark_tcp_flags[q]   <= w == mark_fields.tcp + 6'd6;
+        mark_outer_flags[q] <= w == mark_fields.outer_ip + 6'd3;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (data_first)
-      fetch_fields <= sum_fields;
+  logic [15:0] take_ip [16];
+  logic [15:0] take_tcp [16];
+  logic [15:0] take_outer [16];
+
+  always_comb begin
+    chunk_tcp_flags = '0;
+    chunk_outer_flags = '0;
+    chunk_has_tcp_flags = |mark_tcp_flags;
+    chunk_has_outer_flags = |mark_outer_flags;
+    for (int q = 0; q < 16; q++) begin
+      logic [15:0] value;
+      value = {fetch_data[16*q +: 8], fetch_data[16*q+8 +: 8]};
+      take_ip[q]    = mark_ip[q] ? value : 16'd0;
+      take_tcp[q]   = mark_tcp[q] ? value : 16'd0;
+      take_outer[q] = mark_outer[q] ? value : 16'd0;
+      chunk_tcp_flags   = chunk_tcp_flags | (value & {16{mark_tcp_flags[q]}});
+      chunk_outer_flags = chunk_outer_flags | (value[15:14] & {2{mark_outer_flags[q]}});
+    end
+  end
+
+  for (genvar n = 0; n < 4; n++) begin : g_quad
+    assign quad_ip[n]    = 18'(add4(20'(take_ip[4*n]), 20'(take_ip[4*n+1]), 20'(take_ip[4*n+2]),
+                                    20'(take_ip[4*n+3])));
+    assign quad_tcp[n]   = 18'(add4(20'(take_tcp[4*n]), 20'(take_tcp[4*n+1]), 20'(take_tcp[4*n+2]),
+                                    20'(take_tcp[4*n+3])));
+    assign quad_outer[n] = 18'(add4(20'(take_outer[4*n]), 20'(take_outer[4*n+1]), 20'(take_outer[4*n+2]),
+                                    20'(take_outer[4*n+3])));
   end
 
   always_ff @(posedge clk) begin
@@ -446,9 +525,9 @@ module tso_header_builder #(
 
   // Add the quads of each word, then the words into the template's sums
   // Protocol 6 of the pseudo-header starts the TCP sum.
-  logic [19:0] word_ip;
-  logic [19:0] word_tcp;
-  logic [19:0] word_outer;
+  logic [39:0] word_ip;
+  logic [39:0] word_tcp;
+  logic [39:0] word_outer;
   logic        word_first;
 
   always_ff @(posedge clk) begin
@@ -474,19 +553,20 @@ module tso_header_builder #(
     end
   end
 
+  // Keep each word's sum in carry-save form, and resolve it in the accumulation
   always_ff @(posedge clk) begin
     if (part_valid) begin
-      word_ip    <= 20'(part_ip[0]) + 20'(part_ip[1]) + 20'(part_ip[2]) + 20'(part_ip[3]);
-      word_tcp   <= 20'(part_tcp[0]) + 20'(part_tcp[1]) + 20'(part_tcp[2]) + 20'(part_tcp[3]);
-      word_outer <= 20'(part_outer[0]) + 20'(part_outer[1]) + 20'(part_outer[2]) + 20'(part_outer[3]);
+      word_ip    <= compress4(20'(part_ip[0]), 20'(part_ip[1]), 20'(part_ip[2]), 20'(part_ip[3]));
+      word_tcp   <= compress4(20'(part_tcp[0]), 20'(part_tcp[1]), 20'(part_tcp[2]), 20'(part_tcp[3]));
+      word_outer <= compress4(20'(part_outer[0]), 20'(part_outer[1]), 20'(part_outer[2]), 20'(part_outer[3]));
     end
   end
 
   always_ff @(posedge clk) begin
     if (word_valid) begin
-      acc_ip    <= (word_first ? 22'd0 : acc_ip) + 22'(word_ip);
-      acc_tcp   <= (word_first ? 22'd6 : acc_tcp) + 22'(word_tcp);
-      acc_outer <= (word_first ? 22'd0 : acc_outer) + 22'(word_outer);
+      acc_ip    <= add3(word_first ? 22'd0 : acc_ip, 22'(word_ip[39:20]), 22'(word_ip[19:0]));
+      acc_tcp   <= add3(word_first ? 22'd6 : acc_tcp, 22'(word_tcp[39:20]), 22'(word_tcp[19:0]));
+      acc_outer <= add3(word_first ? 22'd0 : acc_outer, 22'(word_outer[39:20]), 22'(word_outer[19:0]));
     end
   end
 
@@ -763,6 +843,11 @@ module tso_header_builder #(
   logic [7:0]  flags_now;
   logic        ident_ok;
 
+  logic [REC_BITS-1:0] pkt_rec;
+
+  assign pkt_rec = {pkt_frag0, {cur_fields.tcp, 1'b0} + 7'd16, pkt_seg_last, pkt_seg_first, pkt_payload,
+                    pkt_hdr_bytes};
+
   // The counter value is registered before its write-back, so the packet can go with the write
   assign ident_ok = ~ident_need | ident_done | ident_seg_write;
   assign v_load = pkt_valid & cur_valid & cur_sums_valid & ident_ok & v_free;
@@ -793,8 +878,6 @@ module tso_header_builder #(
       v_valid <= 1'b0;
   end
 
-  assign v_free = ~v_valid | s_free;
-
   always_ff @(posedge clk) begin
     if (v_load) begin
       v_inner_len <= {9'd0, cur_fields.hdr_len, 1'b0} - {9'd0, cur_fields.inner_ip, 1'b0} + {2'd0, pkt_seg_len};
@@ -813,8 +896,7 @@ module tso_header_builder #(
       v_fields    <= cur_fields;
       v_buf       <= cur_buf;
       v_job_last  <= pkt_job_last;
-      v_rec       <= {pkt_frag0, {cur_fields.tcp, 1'b0} + 7'd16, pkt_seg_last, pkt_seg_first, pkt_payload,
-                      pkt_hdr_bytes};
+      v_rec       <= pkt_rec;
     end
   end
 
@@ -835,10 +917,23 @@ module tso_header_builder #(
   logic [15:0] s_udp_len;
   fields_t     s_fields;
   logic        s_buf;
+  logic        s_buf_ctl;
   logic        s_job_last;
   logic [REC_BITS-1:0] s_rec;
 
   assign s_free = ~s_valid | build;
+
+  // Keep a copy of S's staging copy for the control logic, apart from the wide data selects
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (v_valid && s_free)
+      s_buf_ctl <= v_buf;
+  end
+
+  // Reduce the TCP pre-sum's words in carry-save form
+  logic [39:0] tcp_reduced;
+
+  assign tcp_reduced = compress4(20'(v_tcp_base), 20'(v_seq[31:16]), 20'(v_seq[15:0]), 20'(v_tcp_flags));
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -856,68 +951,144 @@ module tso_header_builder #(
       s_inner_csum <= ~fold16({8'd0, v_ip_base} + {8'd0, v_inner_len} + {8'd0, v_inner_id});
       s_seq        <= v_seq;
       s_tcp_flags  <= v_tcp_flags;
-      s_tcp_pre    <= fold16({8'd0, v_tcp_base} + {8'd0, v_seq[31:16]} + {8'd0, v_seq[15:0]}
-                             + {8'd0, v_tcp_flags} + {8'd0, v_tcp_len});
+      s_tcp_pre    <= fold16({2'd0, add3(22'(tcp_reduced[39:20]), 22'(tcp_reduced[19:0]), 22'(v_tcp_len))});
       s_outer_len  <= v_outer_len;
       s_outer_id   <= v_outer_id;
       s_flag_off   <= v_flag_off;
-      s_outer_csum <= ~fold16({8'd0, v_outer_base} + {8'd0, v_outer_len} + {8'd0, v_outer_id}
-                              + {8'd0, v_flag_off});
+      s_outer_csum <= ~fold16({4'd0, add4(20'(v_outer_base), 20'(v_outer_len), 20'(v_outer_id), 20'(v_flag_off))});
       s_udp_len    <= v_udp_len;
       s_fields     <= v_fields;
       s_buf        <= v_buf;
       s_job_last   <= v_job_last;
-      s_rec        <= v_rec;
     end
   end
 
-  // Header contexts, loaded over the 256-bit bus
-
-  logic [1:0]   build_ctx;
-  logic [1:0]   build_job;
-  logic [N-1:0] occupied;
-  logic [N-1:0] ready;
-  logic [N-1:0] early;
-  logic [N-1:0] ctx_free;
-  logic [N-1:0] ctx_soon;
-
-  // A context whose last header beat is merged in this cycle takes writes at its end
-  for (genvar c = 0; c < N; c++) begin : g_free
-    assign ctx_free[c] = ~occupied[c] | (release_valid & (release_ctx == c[1:0]));
-    assign ctx_soon[c] = ctx_free[c] | (release_next & (release_next_ctx == c[1:0]));
-  end
-
-  // Fields that the bus patches, with the chunk that each lies in
+  // Fields that the bus patches, placed as the packet enters V
   // The TCP flags are merged on the way out instead (see the merge below).
   localparam int FIELDS = 10;
 
-  logic [5:0]  field_at [FIELDS];
-  logic        field_on [FIELDS];
+  logic [5:0]  place_at [FIELDS];
+  logic        place_on [FIELDS];
+  logic [3:0]  place_patched;
+  logic [15:0] place_mask [4];
+  logic [3:0]  place_group [4];
+  logic [1:0]  v_field_chunk [FIELDS];
+  logic [3:0]  v_field_word [FIELDS];
+  logic        v_field_on [FIELDS];
+  logic [3:0]  v_chunk_patched;
+  logic [15:0] v_word_mask [4];
+  logic [3:0]  v_group [4];
+  logic [3:0]  v_group_used;
+  logic [1:0]  s_field_chunk [FIELDS];
+  logic [3:0]  s_field_word [FIELDS];
+  logic        s_field_on [FIELDS];
+  logic [3:0]  s_chunk_patched;
+  logic [3:0]  s_chunk_header;
+  logic [3:0]  v_chunk_header;
+  logic [15:0] s_word_mask [4];
+  logic [3:0]  s_group [4];
+  logic [3:0]  s_group_used;
   logic [15:0] field_value [FIELDS];
+
+  function automatic logic [3:0] header_chunks(input logic [5:0] hdr_len);
+    logic [2:0] count;
+    count = 3'(({1'b0, hdr_len} + 7'd15) >> 4);
+    for (int k = 0; k < 4; k++)
+      header_chunks[k] = 3'(k) < count;
+  endfunction
 
   always_comb begin
     logic tunnel;
-    tunnel = s_fields.kind == 2'd1 || s_fields.kind == 2'd2;
-    field_at[0] = s_fields.inner_ip + 6'd1;
-    field_at[1] = s_fields.inner_ip + 6'd2;
-    field_at[2] = s_fields.inner_ip + 6'd5;
-    field_at[3] = s_fields.tcp + 6'd2;
-    field_at[4] = s_fields.tcp + 6'd3;
-    field_at[5] = s_fields.outer_ip + 6'd1;
-    field_at[6] = s_fields.outer_ip + 6'd2;
-    field_at[7] = s_fields.outer_ip + 6'd3;
-    field_at[8] = s_fields.outer_ip + 6'd5;
-    field_at[9] = s_fields.outer_l4 + 6'd2;
-    field_on[0] = 1'b1;
-    field_on[1] = 1'b1;
-    field_on[2] = 1'b1;
-    field_on[3] = 1'b1;
-    field_on[4] = 1'b1;
-    field_on[5] = tunnel;
-    field_on[6] = tunnel;
-    field_on[7] = tunnel;
-    field_on[8] = tunnel;
-    field_on[9] = s_fields.kind == 2'd1;
+    tunnel = cur_fields.kind == 2'd1 || cur_fields.kind == 2'd2;
+    place_at[0] = cur_fields.inner_ip + 6'd1;
+    place_at[1] = cur_fields.inner_ip + 6'd2;
+    place_at[2] = cur_fields.inner_ip + 6'd5;
+    place_at[3] = cur_fields.tcp + 6'd2;
+    place_at[4] = cur_fields.tcp + 6'd3;
+    place_at[5] = cur_fields.outer_ip + 6'd1;
+    place_at[6] = cur_fields.outer_ip + 6'd2;
+    place_at[7] = cur_fields.outer_ip + 6'd3;
+    place_at[8] = cur_fields.outer_ip + 6'd5;
+    place_at[9] = cur_fields.outer_l4 + 6'd2;
+    place_on[0] = 1'b1;
+    place_on[1] = 1'b1;
+    place_on[2] = 1'b1;
+    place_on[3] = 1'b1;
+    place_on[4] = 1'b1;
+    place_on[5] = tunnel;
+    place_on[6] = tunnel;
+    place_on[7] = tunnel;
+    place_on[8] = tunnel;
+    place_on[9] = cur_fields.kind == 2'd1;
+    for (int k = 0; k < 4; k++) begin
+      place_patched[k] = 1'b0;
+      place_mask[k] = '0;
+      for (int f = 0; f < FIELDS; f++) begin
+        if (place_on[f] && place_at[f][5:4] == 2'(k)) begin
+          place_patched[k] = 1'b1;
+          place_mask[k][place_at[f][3:0]] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // Group the patched chunks whose words do not collide
+  // A context that holds every chunk of its header takes only the patched
+  // words. The chunks of one group share a bus cycle, each word at its own
+  // place in the bus, and each chunk goes to the first group that has room.
+  always_comb begin
+    logic [15:0] taken [4];
+    logic        placed;
+    for (int n = 0; n < 4; n++) begin
+      place_group[n] = '0;
+      taken[n] = '0;
+    end
+    for (int k = 0; k < 4; k++) begin
+      placed = !place_patched[k];
+      for (int n = 0; n < 4; n++) begin
+        if (!placed && (taken[n] & place_mask[k]) == 16'd0) begin
+          place_group[n][k] = 1'b1;
+          taken[n] = taken[n] | place_mask[k];
+          placed = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (v_load) begin
+      for (int f = 0; f < FIELDS; f++) begin
+        v_field_chunk[f] <= place_at[f][5:4];
+        v_field_word[f]  <= place_at[f][3:0];
+        v_field_on[f]    <= place_on[f];
+      end
+      v_chunk_patched <= place_patched;
+      for (int n = 0; n < 4; n++) begin
+        v_word_mask[n]  <= place_mask[n];
+        v_group[n]      <= place_group[n];
+        v_group_used[n] <= |place_group[n];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (v_valid && s_free) begin
+      for (int f = 0; f < FIELDS; f++) begin
+        s_field_chunk[f] <= v_field_chunk[f];
+        s_field_word[f]  <= v_field_word[f];
+        s_field_on[f]    <= v_field_on[f];
+      end
+      s_chunk_patched <= v_chunk_patched;
+      s_chunk_header  <= v_chunk_header;
+      for (int n = 0; n < 4; n++) begin
+        s_word_mask[n]  <= v_word_mask[n];
+        s_group[n]      <= v_group[n];
+        s_group_used[n] <= v_group_used[n];
+      end
+    end
+  end
+
+  always_comb begin
     field_value[0] = s_inner_len;
     field_value[1] = s_inner_id;
     field_value[2] = s_inner_csum;
@@ -930,6 +1101,59 @@ module tso_header_builder #(
     field_value[9] = s_udp_len;
   end
 
+  // Header contexts, loaded over the 256-bit bus
+  // A chunk is chosen in one cycle and written into its contexts in the next,
+  // from the bus register, so that the wires to the lane slices get a whole
+  // cycle.
+
+  logic [1:0]   build_ctx;
+  logic [1:0]   build_job;
+  logic [N-1:0] occupied;
+  logic [N-1:0] handover;
+  logic [N-1:0] ready;
+  logic [N-1:0] ready_rec;
+  logic [N-1:0] early;
+  logic         early_ok;
+  logic [N-1:0] released;
+  logic [N-1:0] ctx_free;
+  logic [N-1:0] ctx_soon;
+  logic [N-1:0] ctx_wait;
+  logic         bus_hold;
+  logic         bus_wait;
+
+  // Follow each context's last header beat from the beat plan to the merge stage
+  // These flops copy the aligner's stage flags next to the logic that reads
+  // them. The aligner's own merge-stage context also selects the whole image,
+  // so its flop carries a large load and arrives late.
+  logic [N-1:0] last_in_read;
+  logic [N-1:0] last_in_rotate;
+  logic [N-1:0] last_in_merge;
+
+  for (genvar c = 0; c < N; c++) begin : g_merge_last
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        last_in_read[c]   <= 1'b0;
+        last_in_rotate[c] <= 1'b0;
+        last_in_merge[c]  <= 1'b0;
+      end else if (beat_adv) begin
+        last_in_read[c]   <= beat_valid & beat_hdr_end & (beat_ctx == c[1:0]);
+        last_in_rotate[c] <= last_in_read[c];
+        last_in_merge[c]  <= last_in_rotate[c];
+      end
+    end
+  end
+
+  // A context whose last header beat is merged in this cycle takes writes at its end
+  // A transfer may also start when that beat is one advance away, because its
+  // first word reaches the context a cycle later. The context is then handed
+  // over, and its writes wait in the bus register until the release comes.
+  for (genvar c = 0; c < N; c++) begin : g_free
+    assign released[c] = beat_adv & last_in_merge[c];
+    assign ctx_free[c] = ~occupied[c] | (released[c] & ~handover[c]);
+    assign ctx_soon[c] = ~occupied[c] | (~handover[c] & (last_in_merge[c] | last_in_rotate[c]));
+    assign ctx_wait[c] = handover[c] & ~released[c];
+  end
+
   // Pick the chunks that the packet in S sends
   // Each context records, for one staging copy, the chunks that it already
   // holds outside the patched fields. A packet sends the chunks of its header
@@ -937,41 +1161,29 @@ module tso_header_builder #(
   logic [3:0]   have [N];
   logic         have_buf [N];
   logic [3:0]   have_s [N];
-  logic [3:0]   chunk_header;
-  logic [3:0]   chunk_patched;
+  logic [3:0]   have_here;
   logic [3:0]   chunk_need;
 
-  function automatic logic [3:0] header_chunks(input logic [5:0] hdr_len);
-    logic [2:0] count;
-    count = 3'(({1'b0, hdr_len} + 7'd15) >> 4);
-    for (int k = 0; k < 4; k++)
-      header_chunks[k] = 3'(k) < count;
-  endfunction
-
   for (genvar c = 0; c < N; c++) begin : g_have_s
-    assign have_s[c] = (have_buf[c] == s_buf) ? have[c] : 4'd0;
+    assign have_s[c] = (have_buf[c] == s_buf_ctl) ? have[c] : 4'd0;
   end
 
-  assign chunk_header = header_chunks(s_fields.hdr_len);
-
   always_comb begin
-    logic [3:0] have_here;
     have_here = '0;
     for (int c = 0; c < N; c++) begin
       if (build_ctx == 2'(c))
         have_here = have_s[c];
     end
-    for (int k = 0; k < 4; k++) begin
-      chunk_patched[k] = 1'b0;
-      for (int f = 0; f < FIELDS; f++)
-        chunk_patched[k] = chunk_patched[k] | (field_on[f] & (field_at[f][5:4] == 2'(k)));
-    end
-    chunk_need = chunk_header & (chunk_patched | ~have_here);
   end
 
+  assign chunk_need = s_chunk_header & (s_chunk_patched | ~have_here);
+
   logic         xfer_active;
+  logic         xfer_start;
+  logic         xfer_want;
   logic         xfer_on;
   logic [3:0]   xfer_left;
+  logic         xfer_one;
   logic [1:0]   xfer_ctx;
   logic [1:0]   own_ctx;
   logic [N-1:0] targets_now;
@@ -979,43 +1191,85 @@ module tso_header_builder #(
   logic [3:0]   chunks_now;
   logic [3:0]   chunks_rest;
   logic [1:0]   chunk_now;
+  logic [3:0]   chunk_sel;
+  logic         patch_ok;
+  logic         patch_now;
+  logic         xfer_patch;
   logic         staging_ready;
 
   // Transfer the packet in S from its job's staging copy once its context is free
   // A fetch may refill the copy behind the job's last transfer, but its first
   // word lands four cycles after that transfer starts, when every chunk has
-  // been read.
-  assign staging_ready = staging_full[s_buf];
-  assign xfer_go = s_valid & ~xfer_active & ctx_free[build_ctx] & staging_ready;
-  assign xfer_on = xfer_go | xfer_active;
-  assign own_ctx = xfer_active ? xfer_ctx : build_ctx;
+  // been read. No fetch starts while the bus holds, which would stretch the
+  // transfer.
+  assign staging_ready = staging_full[s_buf_ctl];
+  assign xfer_start = s_valid & ~xfer_active & ctx_soon[build_ctx] & staging_ready;
+  assign xfer_want  = xfer_start | xfer_active;
+  assign xfer_go    = xfer_start & ~bus_hold;
+  assign xfer_on    = xfer_want & ~bus_hold;
+  assign own_ctx    = xfer_active ? xfer_ctx : build_ctx;
+
+  // Send the patch groups alone when the context holds the whole header
+  // Otherwise every chunk in need crosses whole. The steps of a transfer are
+  // then its groups or its chunks.
+  assign patch_ok   = (s_chunk_header & ~have_here) == 4'd0;
+  assign patch_now  = xfer_active ? xfer_patch : patch_ok;
+  assign chunks_now = xfer_active ? xfer_left : (patch_ok ? s_group_used : chunk_need);
 
   // Write each chunk into every free context that lacks it as well
   for (genvar c = 0; c < N; c++) begin : g_target
-    assign targets_now[c] = (own_ctx == c[1:0]) | (ctx_free[c] & ~have_s[c][chunk_now]);
+    assign targets_now[c] = (own_ctx == c[1:0]) | (~patch_now & ctx_free[c] & ~have_s[c][chunk_now]);
   end
-
-  assign chunks_now = xfer_active ? xfer_left : chunk_need;
 
   // Send a patched word 3 first, then words 0 to 2, and an unpatched word 3 last
-  // The first merge can come three cycles after the start, so words 0 and 1
-  // must land in the first three cycles. Word 3 goes last when it is only
-  // missing, so that a context released meanwhile can take it too.
-  always_comb begin
-    if (chunks_now[3] && chunk_patched[3])
-      chunk_now = 2'd3;
-    else if (chunks_now[0])
-      chunk_now = 2'd0;
-    else if (chunks_now[1])
-      chunk_now = 2'd1;
-    else if (chunks_now[2])
-      chunk_now = 2'd2;
+  // The first merge can come four cycles after the start and each word lands a
+  // cycle after it is sent, so words 0 and 1 must go in the first three
+  // cycles. Word 3 goes last when it is only missing, so that a context
+  // released meanwhile can take it too. Groups go in order, and the group of
+  // chunk 0 or 1 is among the first two.
+  function automatic logic [1:0] first_step(input logic [3:0] steps, input logic groups, input logic patched3);
+    if (!groups && steps[3] && patched3)
+      first_step = 2'd3;
+    else if (steps[0])
+      first_step = 2'd0;
+    else if (steps[1])
+      first_step = 2'd1;
+    else if (steps[2])
+      first_step = 2'd2;
     else
-      chunk_now = 2'd3;
+      first_step = 2'd3;
+  endfunction
+
+  // Choose the first step from the packet in S, and the later steps from flops
+  // A transfer's next step is chosen with the current one. A patch transfer
+  // starts with group 0.
+  logic [1:0] start_chunk;
+  logic [1:0] xfer_next;
+  logic [3:0] xfer_next_sel;
+  logic [1:0] rest_first;
+
+  assign start_chunk = patch_ok ? 2'd0 : first_step(chunk_need, 1'b0, s_chunk_patched[3]);
+  assign chunk_now   = xfer_active ? xfer_next : start_chunk;
+  assign chunk_sel   = xfer_active ? xfer_next_sel : (patch_ok ? s_group[0] : (4'd1 << start_chunk));
+  assign chunks_rest = chunks_now & ~(4'd1 << chunk_now);
+  assign rest_first  = first_step(chunks_rest, patch_now, s_chunk_patched[3]);
+
+  always_ff @(posedge clk) begin
+    if (xfer_on) begin
+      xfer_next     <= rest_first;
+      xfer_next_sel <= patch_now ? s_group[rest_first] : (4'd1 << rest_first);
+    end
   end
 
-  assign chunks_rest = chunks_now & ~(4'd1 << chunk_now);
-  assign xfer_last   = xfer_on & (chunks_rest == 4'd0);
+  // Find the last step without the priority, from at most one step being left
+  // Patch groups fill from group 0, so a packet has one group unless group 1
+  // is used.
+  logic need_one;
+  logic step_one;
+
+  assign need_one  = (chunk_need & (chunk_need - 4'd1)) == 4'd0;
+  assign step_one  = xfer_active ? xfer_one : (patch_ok ? ~s_group_used[1] : need_one);
+  assign xfer_last = xfer_on & step_one;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -1024,32 +1278,45 @@ module tso_header_builder #(
       xfer_active <= ~xfer_last;
   end
 
+  // Note whether a single step is left, so the next cycle knows it without the priority
   always_ff @(posedge clk) begin
-    if (xfer_on)
+    if (xfer_on) begin
       xfer_left <= chunks_rest;
-    if (xfer_go)
-      xfer_ctx <= build_ctx;
+      xfer_one  <= (chunks_rest != 4'd0) && ((chunks_rest & (chunks_rest - 4'd1)) == 4'd0);
+    end
+    if (xfer_go) begin
+      xfer_ctx   <= build_ctx;
+      xfer_patch <= patch_ok;
+    end
   end
 
   // Fill free contexts from the staging copy of the coming packets while the bus is idle
   // This hides the chunks without patched fields of a job whose template had
   // to be fetched, so that its first packets send only their patched chunks.
-  fields_t      fill_fields;
   logic         fill_buf;
   logic         fill_go;
+  logic [3:0]   fill_header;
+  logic [3:0]   cur_chunk_header;
   logic [3:0]   fill_lack [N];
   logic [3:0]   fill_any;
   logic [1:0]   fill_chunk;
 
+  always_ff @(posedge clk) begin
+    if (cur_load)
+      cur_chunk_header <= header_chunks(next_fields.hdr_len);
+    if (v_load)
+      v_chunk_header <= header_chunks(cur_fields.hdr_len);
+  end
+
   assign fill_buf    = s_valid ? s_buf : (v_valid ? v_buf : cur_buf);
-  assign fill_fields = s_valid ? s_fields : (v_valid ? v_fields : cur_fields);
+  assign fill_header = s_valid ? s_chunk_header : (v_valid ? v_chunk_header : cur_chunk_header);
 
   always_comb begin
     fill_any = '0;
     for (int c = 0; c < N; c++) begin
       fill_lack[c] = '0;
       if (ctx_free[c])
-        fill_lack[c] = header_chunks(fill_fields.hdr_len) & ~((have_buf[c] == fill_buf) ? have[c] : 4'd0);
+        fill_lack[c] = fill_header & ~((have_buf[c] == fill_buf) ? have[c] : 4'd0);
       fill_any = fill_any | fill_lack[c];
     end
     if (fill_any[3])
@@ -1062,19 +1329,18 @@ module tso_header_builder #(
       fill_chunk = 2'd2;
   end
 
-  assign fill_go = (s_valid | v_valid | cur_valid) & staging_full[fill_buf] & ~xfer_on & (|fill_any);
+  assign fill_go = (s_valid | v_valid | cur_valid) & staging_full[fill_buf] & ~xfer_want & ~bus_hold & (|fill_any);
 
   // Track what each context holds
-  // A fetch may start to refill a copy while the last transfer from it still
-  // runs. That transfer goes on with the old words, which are then stale, so
-  // the chunks that it writes from then on are not marked as held.
+  // A chunk counts as held from the cycle it is sent. It lands a cycle later,
+  // before any merge can read it.
   logic       bus_buf;
   logic [1:0] bus_chunk;
   logic       bus_stale;
   logic       xfer_stale;
 
-  assign bus_buf   = fill_go ? fill_buf : s_buf;
-  assign bus_chunk = fill_go ? fill_chunk : chunk_now;
+  assign bus_buf   = fill_buf;
+  assign bus_chunk = xfer_want ? chunk_now : fill_chunk;
   assign bus_stale = (fetch_start & (fetch_buf == bus_buf)) | (xfer_active & xfer_stale);
 
   always_ff @(posedge clk) begin
@@ -1084,12 +1350,15 @@ module tso_header_builder #(
       xfer_stale <= bus_stale & ~xfer_last;
   end
 
+  logic [3:0] write_now [N];
+
   for (genvar c = 0; c < N; c++) begin : g_have
     logic       written;
     logic [3:0] chunk_bit;
 
-    assign written   = (xfer_on & targets_now[c]) | (fill_go & fill_lack[c][fill_chunk]);
+    assign written   = (xfer_on & ~patch_now & targets_now[c]) | (fill_go & fill_lack[c][fill_chunk]);
     assign chunk_bit = 4'd1 << bus_chunk;
+    assign write_now[c] = chunk_bit & {4{written}};
 
     always_ff @(posedge clk) begin
       if (rst)
@@ -1141,7 +1410,7 @@ module tso_header_builder #(
     end
   end
 
-  assign staging_free = ~staging_busy[fetch_buf];
+  assign staging_free = ~staging_busy[fetch_buf] & ~bus_hold;
 
   // The packet leaves S with its transfer's last word
   assign build = xfer_last;
@@ -1157,14 +1426,36 @@ module tso_header_builder #(
     end
   end
 
+  // Start the packet in V while the transfer in S sends its last step
+  // Its own transfer then starts in the next cycle, into a free context that
+  // holds its whole header from the same staging copy, and sends at most two
+  // patch groups. Both land before the first merge, four advances after the
+  // start. This lets a short packet follow two packets that each need four
+  // whole chunks.
+  logic [3:0] have_v;
+
+  // While a transfer runs, the conditions on V, its staging copy and the next
+  // context can turn true but never false again, so they are taken from the
+  // cycle before.
+  logic       early_fit;
+
+  assign have_v = (have_buf[build_ctx] == v_buf) ? have[build_ctx] : 4'd0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      early_fit <= 1'b0;
+    else
+      early_fit <= xfer_active & v_valid & (v_buf == s_buf) & staging_ready & ctx_free[build_ctx]
+                   & ((v_chunk_header & ~have_v) == 4'd0) & ~v_group_used[2];
+  end
+
+  assign early_ok = xfer_active & xfer_one & ~bus_wait & early_fit;
+
   // Track each context's packet
   // ready marks a packet whose header is on its way and which has not started,
-  // and early a packet that the beat loop started before its transfer.
-  // A transfer's words land within three cycles of its start, and the beat
-  // loop's first merge comes four cycles after the start. The beat loop may
-  // also start a packet whose context is released by the next advance, since
-  // the transfer then starts with that release, at least three cycles before
-  // the merge.
+  // and early a packet that the beat loop started in the cycle before its
+  // transfer. A packet's first merge comes four advances after its start. A
+  // handed-over context stays occupied through its previous packet's release.
   for (genvar c = 0; c < N; c++) begin : g_state
     logic go_here;
     logic start_here;
@@ -1175,13 +1466,18 @@ module tso_header_builder #(
     always_ff @(posedge clk) begin
       if (rst) begin
         occupied[c] <= 1'b0;
+        handover[c] <= 1'b0;
         ready[c]    <= 1'b0;
         early[c]    <= 1'b0;
       end else begin
-        if (release_valid && release_ctx == c[1:0])
+        if (released[c] && !handover[c])
           occupied[c] <= 1'b0;
         if (go_here)
           occupied[c] <= 1'b1;
+        if (go_here && !ctx_free[c])
+          handover[c] <= 1'b1;
+        else if (released[c])
+          handover[c] <= 1'b0;
         if (go_here) begin
           ready[c] <= ~start_here & ~early[c];
           early[c] <= 1'b0;
@@ -1191,100 +1487,225 @@ module tso_header_builder #(
         end
       end
     end
+
+    // Keep a second copy of ready for the record select, so that ctx_ok drives a light load
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst)
+        ready_rec[c] <= 1'b0;
+      else if (go_here)
+        ready_rec[c] <= ~start_here & ~early[c];
+      else if (start_here)
+        ready_rec[c] <= 1'b0;
+    end
+
+    // Check that a packet starts only with or after its transfer, or just before it
+    always_ff @(posedge clk) begin
+      if (!rst) begin
+        assert (!(start_here && !ready[c] && !go_here && !(early_ok && build_ctx == c[1:0])));
+        assert (!(early[c] && !go_here));
+      end
+    end
   end
 
-  // Patch the words of the chunk on the bus
+  // Pick the chunk and the patched words for the bus
+  // The bus buffer is the fill buffer in every case, because a transfer
+  // runs only with a packet in S. The patched words replace the chunk's words
+  // after the bus register, so that the register takes both in parallel.
   logic [959:0] image [N];
   logic [255:0] source;
-  logic [255:0] bus;
+  logic [255:0] patch;
+  logic [15:0]  hit;
 
   assign source = staging[bus_buf][bus_chunk];
 
   always_comb begin
     for (int q = 0; q < 16; q++) begin
-      logic [15:0] word;
-      logic [15:0] patch;
-      logic        hit;
-      patch = '0;
-      hit = 1'b0;
+      logic [15:0] value;
+      value = '0;
+      hit[q] = 1'b0;
       for (int f = 0; f < FIELDS; f++) begin
         logic take;
-        take = xfer_on && field_on[f] && (field_at[f][5:4] == chunk_now) && (field_at[f][3:0] == 4'(q));
-        patch = patch | (field_value[f] & {16{take}});
-        hit = hit | take;
+        take = xfer_want && s_field_on[f] && chunk_sel[s_field_chunk[f]] && (s_field_word[f] == 4'(q));
+        value = value | (field_value[f] & {16{take}});
+        hit[q] = hit[q] | take;
       end
-      word = hit ? patch : {source[16*q +: 8], source[16*q+8 +: 8]};
-      bus[16*q +: 8]   = word[15:8];
-      bus[16*q+8 +: 8] = word[7:0];
+      patch[16*q +: 8]   = value[15:8];
+      patch[16*q+8 +: 8] = value[7:0];
     end
   end
 
-  // Load the chunk into its context, gated per lane group
+  // Register the bus word and its writes before they cross the strip
+  // The bus holds while a write waits for its context's release. A write
+  // that also goes to a free context is then simply repeated.
+  logic         bus_valid;
+  logic         bus_load;
+  logic         bus_clk;
+  logic [255:0] bus_source;
+  logic [255:0] bus_patch_word;
+  logic [15:0]  bus_hit;
+  logic [255:0] bus_word;
+  logic [3:0]   bus_write [N];
+  logic [N-1:0] bus_patch;
+  logic [15:0]  bus_mask [4];
+  logic         bus_first;
+  logic [1:0]   bus_ctx;
+  logic [15:0]  bus_tcp_pre;
+  logic [7:0]   bus_flags_byte;
+  logic [6:0]   bus_flags_at;
+  logic [N-1:0] bus_targets;
+
+  assign bus_load = xfer_on | fill_go;
+
+  assign bus_wait = bus_valid & (|(bus_targets & handover));
+  assign bus_hold = bus_valid & (|(bus_targets & ctx_wait));
+
+  // Take a new packet into V when S is empty or its transfer sends its last step
+  // V's load, the planner's ready and the job's end are taken from flops, so
+  // V does not refill in the cycle that a one-step transfer starts, nor when a
+  // bus write that waits for a hand-over may still be let go by this cycle's
+  // release.
+  assign v_free = ~v_valid | ~s_valid | (xfer_active & xfer_one & ~bus_wait);
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      bus_valid <= 1'b0;
+    else if (!bus_hold)
+      bus_valid <= bus_load;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!bus_hold) begin
+      for (int c = 0; c < N; c++) begin
+        bus_write[c] <= write_now[c];
+        bus_patch[c] <= xfer_on & patch_now & (own_ctx == 2'(c));
+      end
+      for (int k = 0; k < 4; k++)
+        bus_mask[k] <= chunk_sel[k] ? s_word_mask[k] : 16'd0;
+      bus_first <= xfer_go;
+    end
+  end
+
+  // Register the contexts that each bus write goes to, for the hold and the beat loop's offer
+  always_ff @(posedge clk) begin
+    if (!bus_hold) begin
+      for (int c = 0; c < N; c++)
+        bus_targets[c] <= (|write_now[c]) | (xfer_on & patch_now & (own_ctx == 2'(c)))
+                          | (xfer_go & (build_ctx == 2'(c)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (xfer_go) begin
+      bus_ctx        <= build_ctx;
+      bus_tcp_pre    <= s_tcp_pre;
+      bus_flags_byte <= s_tcp_flags[7:0];
+      bus_flags_at   <= {s_fields.tcp, 1'b0} + 7'd13;
+    end
+  end
+
+  tso_clock_gate u_bus_gate (
+    .clk         (clk),
+    .enable      (bus_load),
+    .test_enable (scan_en),
+    .gclk        (bus_clk)
+  );
+
+  always_ff @(posedge bus_clk) begin
+    bus_source     <= source;
+    bus_patch_word <= patch;
+    bus_hit        <= hit;
+  end
+
+  for (genvar q = 0; q < 16; q++) begin : g_bus_word
+    assign bus_word[16*q +: 16] = bus_hit[q] ? bus_patch_word[16*q +: 16] : bus_source[16*q +: 16];
+  end
+
+  // Load the chunk into its context, gated per 16-bit word
   // Chunk k holds bytes 32k to 32k+31, that is lane groups 2k and 2k+1 of
-  // half k/2.
+  // half k/2. A whole chunk writes all its words, a patch group only its
+  // patched words.
   for (genvar c = 0; c < N; c++) begin : g_ctx
     for (genvar k = 0; k < 4; k++) begin : g_chunk
-      for (genvar g = 0; g < 2; g++) begin : g_group
-        // Bytes 120 to 127 of the slot hold the fields, not header
-        localparam int BITS = (k == 3 && g == 1) ? 64 : 128;
-        logic group_clk;
+      // Bytes 120 to 127 of the slot hold the fields, not header
+      localparam int WORDS = (k == 3) ? 12 : 16;
+
+      for (genvar w = 0; w < WORDS; w++) begin : g_word
+        logic        word_clk;
+        logic [15:0] part;
 
         tso_clock_gate u_ctx_gate (
           .clk         (clk),
-          .enable      ((xfer_on && targets_now[c] && chunk_now == k[1:0])
-                        || (fill_go && fill_lack[c][k] && fill_chunk == k[1:0])),
+          .enable      ((bus_write[c][k] || (bus_patch[c] && bus_mask[k][w])) && !ctx_wait[c]),
           .test_enable (scan_en),
-          .gclk        (group_clk)
+          .gclk        (word_clk)
         );
 
-        logic [BITS-1:0] part;
+        always_ff @(posedge word_clk)
+          part <= bus_word[16*w +: 16];
 
-        always_ff @(posedge group_clk)
-          part <= bus[128*g +: BITS];
-
-        assign image[c][256*k + 128*g +: BITS] = part;
+        assign image[c][256*k + 16*w +: 16] = part;
       end
     end
   end
 
   // Records for the beat loop, kept with each context
+  // The record goes in with the transfer's start, because the beat loop reads
+  // it only when it starts the packet. The words that the merge reads wait for
+  // the first bus write, after the previous packet's release.
   logic [REC_BITS-1:0] stored_rec [N];
   logic [15:0]         tcp_pre [N];
   logic [7:0]          flags_byte [N];
-  logic [6:0]          flags_at [N];
+  logic [127:0]        flags_lane [N];
+
+  // Move S's record on to the packet in V once S's transfer has started
+  // The beat loop reads S's record only in the cycle its transfer starts, and
+  // after that the record of the packet in V, which it may start early.
+  always_ff @(posedge clk) begin
+    if (v_valid && s_free)
+      s_rec <= v_rec;
+    else if (xfer_go || xfer_active)
+      s_rec <= v_load ? pkt_rec : v_rec;
+  end
 
   for (genvar c = 0; c < N; c++) begin : g_rec
     always_ff @(posedge clk) begin
-      if (xfer_go && build_ctx == c[1:0]) begin
+      if (xfer_go && build_ctx == c[1:0])
         stored_rec[c] <= s_rec;
-        tcp_pre[c]    <= s_tcp_pre;
-        flags_byte[c] <= s_tcp_flags[7:0];
-        flags_at[c]   <= {s_fields.tcp, 1'b0} + 7'd13;
+    end
+
+    always_ff @(posedge clk) begin
+      if (bus_valid && bus_first && bus_ctx == c[1:0] && !ctx_wait[c]) begin
+        tcp_pre[c]    <= bus_tcp_pre;
+        flags_byte[c] <= bus_flags_byte;
+        flags_lane[c] <= 128'd1 << bus_flags_at;
       end
     end
 
-    assign ctx_ok[c]  = ready[c] | (s_valid & (build_ctx == c[1:0]) & ~xfer_active & ctx_soon[c] & ~early[c]
-                                    & staging_ready);
-    assign ctx_rec[c*REC_BITS +: REC_BITS] = ready[c] ? stored_rec[c] : s_rec;
+    // Offer a transfer that starts now only when no bus write waits for a hand-over
+    // Such a write may still be let go by this cycle's release, but the beat
+    // loop's start should not wait for the pipeline's advance.
+    assign ctx_ok[c]  = ready[c] | (((xfer_start & ~bus_wait) | early_ok) & (build_ctx == c[1:0]));
+    assign ctx_rec[c*REC_BITS +: REC_BITS] = ready_rec[c] ? stored_rec[c] : s_rec;
   end
 
   // TCP checksum from the header pre-sum and the payload sum
   // The payload sum arrives only when the beat loop starts the segment, four
-  // cycles before the first merge.
+  // advances before the first merge.
   logic [16:0] payload_fold;
   logic [15:0] payload_sum;
   logic [15:0] payload [N];
 
-  // Hold the sum until the packet's own transfer has started
-  // A packet started ahead of its transfer shares the context with the
-  // previous packet until then, whose checksum still reads the old sum.
+  // Hold the sum until the context's previous packet has been released
+  // A packet started in a handed-over context shares it with the previous
+  // packet until then, whose checksum still reads the old sum.
   logic        payload_wait;
   logic [1:0]  payload_ctx;
   logic [31:0] payload_raw;
   logic        payload_odd;
   logic        payload_commit;
 
-  assign payload_commit = payload_wait & (~early[payload_ctx] | (xfer_go & (build_ctx == payload_ctx)));
+  assign payload_commit = payload_wait & ~ctx_wait[payload_ctx];
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -1295,8 +1716,9 @@ module tso_header_builder #(
       payload_wait <= 1'b0;
   end
 
+  // Take the sum whenever no held sum waits, so that the load does not wait for the start
   always_ff @(posedge clk) begin
-    if (seg_start) begin
+    if (!payload_wait || payload_commit) begin
       payload_ctx <= seg_start_ctx;
       payload_raw <= seg_sum;
       payload_odd <= seg_odd;
@@ -1310,7 +1732,7 @@ module tso_header_builder #(
   logic [15:0] tcp_csum [N];
 
   // Keep each context's checksum ready in a flop
-  // Both sums settle at least three cycles before the checksum's merge.
+  // Both sums settle at least two cycles before the checksum's merge.
   for (genvar c = 0; c < N; c++) begin : g_payload
     always_ff @(posedge clk) begin
       if (payload_commit && payload_ctx == c[1:0])
@@ -1330,20 +1752,24 @@ module tso_header_builder #(
   // Header bytes of one beat for the merge
   // The TCP flags byte changes between a job's first, middle and last segments.
   // In a tunnel header it lies in the last chunk, which would otherwise cross
-  // the bus for every packet, so it is placed here as the beat leaves.
+  // the bus for every packet, so it is placed here as the beat leaves. Its
+  // byte position is kept decoded, so that each lane selects it by context
+  // and half as it selects the image.
   logic [959:0] merge_image;
   logic [511:0] merge_half;
   logic [7:0]   merge_flags;
-  logic [6:0]   merge_flags_at;
+  logic [127:0] merge_flags_image;
+  logic [63:0]  merge_flags_lane;
 
-  assign merge_image    = image[merge_ctx];
-  assign merge_half     = merge_hoff ? {64'd0, merge_image[959:512]} : merge_image[511:0];
-  assign merge_flags    = flags_byte[merge_ctx];
-  assign merge_flags_at = flags_at[merge_ctx];
-  assign merge_csum     = tcp_csum[merge_ctx];
+  assign merge_image       = image[merge_ctx];
+  assign merge_half        = merge_hoff ? {64'd0, merge_image[959:512]} : merge_image[511:0];
+  assign merge_flags       = flags_byte[merge_ctx];
+  assign merge_flags_image = flags_lane[merge_ctx];
+  assign merge_flags_lane  = merge_hoff ? merge_flags_image[127:64] : merge_flags_image[63:0];
+  assign merge_csum        = tcp_csum[merge_ctx];
 
   for (genvar i = 0; i < 64; i++) begin : g_flags
-    assign merge_hdr[8*i +: 8] = (merge_flags_at == {merge_hoff, 6'(i)}) ? merge_flags : merge_half[8*i +: 8];
+    assign merge_hdr[8*i +: 8] = merge_flags_lane[i] ? merge_flags : merge_half[8*i +: 8];
   end
 
   assign busy = cur_valid | (next_state != NEXT_EMPTY) | fetch_active | v_valid | s_valid | (|occupied);
