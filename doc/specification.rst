@@ -233,7 +233,12 @@ the cutter by the SRAM read, the read register and the cross-lane rotator stage,
 so the cutter's controls are computed two cycles before they are used.
 ``make compare`` builds the tagged version beside the current one (module names
 prefixed), runs every bench run through both in lockstep and compares every
-output port in every cycle. Its result is recorded in the runs.
+output port in every cycle. Its result is recorded in the runs. The first
+version lost a cycle at each job boundary, because it opened a job only after
+the previous job's last packet had been taken. Its fix planned the next job's
+first packet in the same cycle and added three ports for the next job's length
+and MSS, so the first version with that fix is kept at tag ``cutter-v2`` and is
+the one that the restructured cutter is compared with.
 
 Pipeline and latency
 --------------------
@@ -319,12 +324,16 @@ The header image bus from the template staging copies to the lane slices of the
 contexts is 256 bits wide, the width of the template SRAM word, and carries the
 header in 32-byte chunks that are patched as they pass. A 120-byte image crosses
 in ceil(960 / 256) = 4 cycles, the same as its fetch. A context keeps its image
-between packets of one job, and a packet sends only the chunks that hold a
-patched field or that the context lacks, so a VXLAN header (H = 104) costs three
-bus cycles a packet and a plain one (H = 54) two. That keeps back-to-back
-segments at MSS 64, whose packets are three and two beats long, at one beat per
-cycle. A header whose last patched field lies in its fourth chunk, sent with
-three-beat packets, still idles one cycle a packet.
+between packets of one job, and each 16-byte word has its own clock gate. A
+packet whose context already holds the header sends only its patched words,
+grouped so that no two in one bus cycle share a word position. A plain header
+(H = 54) then costs one bus cycle a packet, and VXLAN and IPIP headers with
+outer options two. The bus word and the per-context, per-word writes are
+registered next to the staging copies before they cross the strip, so every
+long wire has a full cycle. A transfer may start one advance before its
+context is released, and its writes wait in that register until the release.
+With two contexts, one-beat packets of successive jobs can still follow each
+other at most two in three cycles.
 
 The segment queue has four entries. It must not hold the writer while the output
 could run short. Two entries belong to the segments whose headers occupy the two

@@ -46,6 +46,11 @@ After mapping, ``check_setup -loops`` finds no loop in the netlist, so the loop
 is broken in the logic as synthesised. It is left to the RTL, and sign-off's
 constrained check reads the netlist again.
 
+The warning came from a working copy of the RTL that was never committed. On
+the header builder merged in this session, Yosys ``check`` and ``scc`` at bit
+and word level report no loop, and the flow's synthesis logs have no loop
+warning.
+
 Size
 ----
 
