@@ -92,3 +92,43 @@ columns. That trial was stopped too.
 
 Not run: detailed routing, antenna repair, fill, GDS, extraction and the full
 sign-off.
+
+Second attempt on the stitched placement
+----------------------------------------
+
+The same flow ran again on the RTL of commit ``0badaaa`` (output side
+restructured, chains stitched, no scan tie cells). The trunk balanced 63
+branches to within 33 ps at a mean of 765 ps with 331 pad buffers. Hold repair
+inserted 12,970 buffers and stopped short:
+
+.. code-block:: text
+
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 12970 hold buffers.
+   worst slack max -409.09
+   worst slack min -64.86
+
+The hold misses left are on scan inputs (``u_desc_queue.g_entry[2].data[53]/SI``
+at -74 ps during repair), where a chain passes between branches of the tree.
+Global routing again kept its overflow beside the centre column and was stopped
+in its first round of extra iterations:
+
+.. list-table:: Overflow of the second attempt
+   :header-rows: 1
+
+   * - Iteration
+     - Horizontal overflow
+     - Share beside the centre column
+   * - 5
+     - 25,387
+     - 98%
+   * - 15
+     - 24,525
+     - 98%
+   * - 20
+     - 38,881
+     - 99%
+
+The output side's changes and the stitching did not open the columns. The
+header builder merged afterwards (commit ``1db71fb``) keeps the 256-bit bus, so
+the next global route waits for the bus to shrink to the plan's budget.

@@ -4,3 +4,5 @@ second placement,76ce1e0,detailed placement,-551.6,-860932.1,not measured,not me
 clean-home placement,working RTL of 02:56 (same WNS and TNS as 76ce1e0),detailed placement,-551.6,-860932.1,-8.8 (fast; ideal clocks),23793 (global route estimate; 5 iterations),not routed,12387 (placed; taps included),placement.rst
 first full pass,0688342 with the clock hooks of 759dd8c,global route (stopped; no convergence),-627.1 (after the tree; placement parasitics),-1220962.3,16.6 (fast; after hold repair),about 24000 (still above 23000 after 25 extra iterations),not routed,13964.3 (after the tree; taps included),first_pass.rst clock_tree.rst
 stitched placement,1da15c7,detailed placement,-384.4,-707963,-4.6 (fast; ideal clocks),10903 (global route estimate; 5 iterations),not routed,placed 53.96% of the core,placement_stitched.rst
+second full pass,0badaaa,global route (stopped; no convergence),-409.1 (after the tree; placement parasitics),not recorded,-64.9 (fast; hold repair stopped short),about 25000 (24525 after 15 extra iterations),not routed,not recorded,first_pass.rst
+CI placement,1db71fb,detailed placement,-147.1,-43252.9,-4.6 (fast; ideal clocks),19743 (global route estimate; 5 iterations),not routed,10901.0 (synthesis); 52.81% of the core placed,placement_merged.rst
