@@ -611,6 +611,7 @@ module tso_header_builder #(
   logic       job_done;
   logic       cur_free;
   logic       cur_load;
+  logic       job_keep;
   logic       prep_go;
   logic       prep_same;
   logic [3:0] prep_template;
@@ -622,6 +623,11 @@ module tso_header_builder #(
 
   assign cur_free = ~cur_valid | job_done;
   assign cur_load = cur_free & (next_state == NEXT_READY);
+
+  // Keep the parameters for the job behind when it is prepared as the current job ends
+  // A job that reuses the template needs nothing new, so jobs of one packet
+  // each can follow each other in every cycle.
+  assign job_keep = job_done & (next_state == NEXT_EMPTY) & prep_go & prep_same;
 
   // Prepare the job behind the current one
   // A job whose template is the one used last, with no template write since,
@@ -686,6 +692,8 @@ module tso_header_builder #(
         cur_valid      <= 1'b1;
         cur_sums_valid <= next_sums_valid | sums_to_next;
         next_state     <= NEXT_EMPTY;
+      end else if (job_keep) begin
+        next_state <= NEXT_EMPTY;
       end else begin
         if (job_done)
           cur_valid <= 1'b0;
@@ -693,6 +701,12 @@ module tso_header_builder #(
           cur_sums_valid <= 1'b1;
       end
     end
+  end
+
+  // Check that a kept job's staging copy is the one prepared last
+  always_ff @(posedge clk) begin
+    if (!rst)
+      assert (!(job_keep && cur_buf == fetch_buf));
   end
 
   always_ff @(posedge clk) begin
@@ -1114,6 +1128,9 @@ module tso_header_builder #(
   logic [N-1:0] ready_rec;
   logic [N-1:0] early;
   logic         early_ok;
+  logic         early_one;
+  logic         early_s;
+  logic         hold_sure;
   logic [N-1:0] released;
   logic [N-1:0] ctx_free;
   logic [N-1:0] ctx_soon;
@@ -1451,6 +1468,84 @@ module tso_header_builder #(
 
   assign early_ok = xfer_active & xfer_one & ~bus_wait & early_fit;
 
+  // Predict one-group transfers a cycle ahead
+  // s_fit marks a packet in S that sends one patch group into build_ctx, and
+  // v_fit a packet in V that sends one into the context after that. Both are
+  // taken from the held chunks of the cycle before, which can only grow
+  // while the bus carries the same staging copy and no stale write or fetch
+  // comes. This keeps the held-chunk compare off V's load and the offer.
+  function automatic logic [1:0] ctx_after(input logic [1:0] c);
+    return (c == 2'(N - 1)) ? 2'd0 : c + 2'd1;
+  endfunction
+
+  function automatic logic [3:0] have_from(input logic [1:0] c, input logic buffer);
+    have_from = '0;
+    for (int k = 0; k < N; k++) begin
+      if (c == 2'(k) && have_buf[k] == buffer)
+        have_from = have[k];
+    end
+  endfunction
+
+  logic       s_fit;
+  logic       v_fit;
+  logic [1:0] s_ctx_next;
+  logic [1:0] v_ctx_next;
+  logic       v_move;
+  logic       cur_two;
+  logic       fit_move;
+  logic       fit_stay;
+  logic       fit_load;
+  logic       fit_keep;
+
+  assign v_move     = v_valid & s_free;
+  assign s_ctx_next = xfer_go ? ctx_after(build_ctx) : build_ctx;
+  assign v_ctx_next = ctx_after(s_ctx_next);
+  assign cur_two    = |place_group[1];
+
+  assign fit_move = ((v_chunk_header & ~have_from(s_ctx_next, v_buf)) == 4'd0) & ~v_group_used[1]
+                    & (bus_buf == v_buf) & ~bus_stale & ~(fetch_start & (fetch_buf == v_buf));
+  assign fit_stay = patch_ok & ~s_group_used[1] & ~bus_stale;
+  assign fit_load = ((cur_chunk_header & ~have_from(v_ctx_next, cur_buf)) == 4'd0) & ~cur_two
+                    & (bus_buf == cur_buf) & ~bus_stale & ~(fetch_start & (fetch_buf == cur_buf));
+  assign fit_keep = ((v_chunk_header & ~have_from(v_ctx_next, v_buf)) == 4'd0) & ~v_group_used[1]
+                    & (bus_buf == v_buf) & ~bus_stale & ~(fetch_start & (fetch_buf == v_buf));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s_fit <= 1'b0;
+      v_fit <= 1'b0;
+    end else begin
+      if (v_move)
+        s_fit <= fit_move;
+      else
+        s_fit <= s_valid & ~xfer_go & ~xfer_active & fit_stay;
+      v_fit <= v_load ? fit_load : fit_keep;
+    end
+  end
+
+  // Start the packet in V while S sends its one patch group
+  // Its own transfer of one group then goes at the next advance. Its context
+  // may still hold the packet before the previous one, whose release then
+  // lets the writes and the payload sum in.
+  assign early_one = (N > 1) & xfer_start & s_fit & ~hold_sure & v_valid & v_fit & (v_buf == s_buf_ctl);
+
+  // Start the packet in S early when it sends one patch group
+  // The beat loop reaches it only after the packet before it has started, and
+  // its context's previous packet is then at least in the read stage, and any
+  // bus write that waits is let go by the next advance. So its transfer goes
+  // at that advance. This brings the beat loop a packet ahead of S, as the
+  // start above needs.
+  assign early_s = s_valid & ~xfer_active & s_fit & staging_ready;
+
+  // Check the one-group prediction
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(s_fit && xfer_start && !(patch_ok && step_one)));
+      assert (!(fetch_start && v_valid && fetch_buf == v_buf));
+      assert (!(fetch_start && s_valid && !xfer_active && fetch_buf == s_buf_ctl));
+    end
+  end
+
   // Track each context's packet
   // ready marks a packet whose header is on its way and which has not started,
   // and early a packet that the beat loop started in the cycle before its
@@ -1500,10 +1595,14 @@ module tso_header_builder #(
     end
 
     // Check that a packet starts only with or after its transfer, or just before it
+    // A packet started early has its transfer go by the next advance, with at
+    // most two patch groups, and with one when its context is handed over.
     always_ff @(posedge clk) begin
       if (!rst) begin
-        assert (!(start_here && !ready[c] && !go_here && !(early_ok && build_ctx == c[1:0])));
-        assert (!(early[c] && !go_here));
+        assert (!(start_here && !ready[c] && !go_here && !((early_ok || early_s) && build_ctx == c[1:0])
+                  && !(early_one && ctx_after(build_ctx) == c[1:0])));
+        assert (!(early[c] && beat_adv && !go_here));
+        assert (!(early[c] && go_here && !(patch_ok && !s_group_used[2] && (ctx_free[c] || !s_group_used[1]))));
       end
     end
   end
@@ -1557,15 +1656,15 @@ module tso_header_builder #(
 
   assign bus_load = xfer_on | fill_go;
 
-  assign bus_wait = bus_valid & (|(bus_targets & handover));
-  assign bus_hold = bus_valid & (|(bus_targets & ctx_wait));
+  assign bus_wait  = bus_valid & (|(bus_targets & handover));
+  assign bus_hold  = bus_valid & (|(bus_targets & ctx_wait));
+  assign hold_sure = bus_valid & (|(bus_targets & handover & ~last_in_merge));
 
   // Take a new packet into V when S is empty or its transfer sends its last step
-  // V's load, the planner's ready and the job's end are taken from flops, so
-  // V does not refill in the cycle that a one-step transfer starts, nor when a
-  // bus write that waits for a hand-over may still be let go by this cycle's
-  // release.
-  assign v_free = ~v_valid | ~s_valid | (xfer_active & xfer_one & ~bus_wait);
+  // The last step of a longer transfer is known from flops. A transfer of one
+  // patch group is known from s_fit and the bus hold, which this cycle's
+  // advance can lift. V then refills in every cycle of one-group packets.
+  assign v_free = ~v_valid | ~s_valid | (xfer_active & xfer_one & ~bus_wait) | (xfer_go & s_fit);
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -1658,13 +1757,28 @@ module tso_header_builder #(
   logic [7:0]          flags_byte [N];
   logic [127:0]        flags_lane [N];
 
-  // Move S's record on to the packet in V once S's transfer has started
-  // The beat loop reads S's record only in the cycle its transfer starts, and
-  // after that the record of the packet in V, which it may start early.
+  // Offer the record of the oldest packet that has neither started nor crossed
+  // That is S's packet until its transfer starts or the beat loop starts it
+  // early, and then the packet in V.
+  logic         s_open;
+  logic         s_started;
+  logic         v_started;
+  logic [N-1:0] v_start_at;
+
+  for (genvar c = 0; c < N; c++) begin : g_started
+    assign v_start_at[c] = pkt_start & (seg_start_ctx == c[1:0]) & ~ready[c]
+                           & ((early_ok & (build_ctx == c[1:0])) | (early_one & (ctx_after(build_ctx) == c[1:0])));
+  end
+
+  assign v_started = |v_start_at;
+  assign s_started = pkt_start & early_s & (seg_start_ctx == build_ctx) & ~(|(ready & (N'(1) << build_ctx)));
+  assign s_open    = v_move ? ~v_started
+                   : (s_valid & ~build & ~xfer_go & ~xfer_active & ~(|(early & (N'(1) << build_ctx))) & ~s_started);
+
   always_ff @(posedge clk) begin
-    if (v_valid && s_free)
-      s_rec <= v_rec;
-    else if (xfer_go || xfer_active)
+    if (s_open)
+      s_rec <= v_move ? v_rec : s_rec;
+    else
       s_rec <= v_load ? pkt_rec : v_rec;
   end
 
@@ -1682,71 +1796,73 @@ module tso_header_builder #(
       end
     end
 
-    // Offer a transfer that starts now only when no bus write waits for a hand-over
-    // Such a write may still be let go by this cycle's release, but the beat
-    // loop's start should not wait for the pipeline's advance.
-    assign ctx_ok[c]  = ready[c] | (((xfer_start & ~bus_wait) | early_ok) & (build_ctx == c[1:0]));
+    // Offer a transfer that starts now unless a bus write surely waits for a hand-over
+    // A write whose context's previous packet is in the merge stage is let go
+    // by the release that comes with the advance, and the beat loop starts
+    // only on an advance, so the offer does not wait for the advance itself.
+    assign ctx_ok[c]  = ready[c] | (((xfer_start & ~hold_sure) | early_ok | early_s) & (build_ctx == c[1:0]))
+                        | (early_one & (ctx_after(build_ctx) == c[1:0]));
     assign ctx_rec[c*REC_BITS +: REC_BITS] = ready_rec[c] ? stored_rec[c] : s_rec;
   end
 
   // TCP checksum from the header pre-sum and the payload sum
   // The payload sum arrives only when the beat loop starts the segment, four
   // advances before the first merge.
-  logic [16:0] payload_fold;
-  logic [15:0] payload_sum;
   logic [15:0] payload [N];
-
-  // Hold the sum until the context's previous packet has been released
-  // A packet started in a handed-over context shares it with the previous
-  // packet until then, whose checksum still reads the old sum.
-  logic        payload_wait;
-  logic [1:0]  payload_ctx;
-  logic [31:0] payload_raw;
-  logic        payload_odd;
-  logic        payload_commit;
-
-  assign payload_commit = payload_wait & ~ctx_wait[payload_ctx];
-
-  always_ff @(posedge clk) begin
-    if (rst)
-      payload_wait <= 1'b0;
-    else if (seg_start)
-      payload_wait <= 1'b1;
-    else if (payload_commit)
-      payload_wait <= 1'b0;
-  end
-
-  // Take the sum whenever no held sum waits, so that the load does not wait for the start
-  always_ff @(posedge clk) begin
-    if (!payload_wait || payload_commit) begin
-      payload_ctx <= seg_start_ctx;
-      payload_raw <= seg_sum;
-      payload_odd <= seg_odd;
-    end
-  end
-
-  // Fold the raw sum, and swap its bytes for a segment that starts at an odd offset
-  assign payload_fold = {1'b0, payload_raw[15:0]} + {1'b0, payload_raw[31:16]};
-  assign payload_sum  = payload_fold[15:0] + {15'd0, payload_fold[16]};
-
   logic [15:0] tcp_csum [N];
 
-  // Keep each context's checksum ready in a flop
-  // Both sums settle at least two cycles before the checksum's merge.
+  // Hold each context's sum until the context's previous packet has been released
+  // A packet started in a context that its previous packet still holds, by a
+  // hand-over or by an early start, shares it until then, and that packet's
+  // checksum still reads the old sum.
   for (genvar c = 0; c < N; c++) begin : g_payload
+    logic        payload_wait;
+    logic        payload_commit;
+    logic        payload_busy;
+    logic [31:0] payload_raw;
+    logic        payload_odd;
+    logic [16:0] payload_fold;
+    logic [15:0] payload_sum;
+
+    assign payload_busy   = (handover[c] | (early[c] & occupied[c])) & ~released[c];
+    assign payload_commit = payload_wait & ~payload_busy;
+
     always_ff @(posedge clk) begin
-      if (payload_commit && payload_ctx == c[1:0])
+      if (rst)
+        payload_wait <= 1'b0;
+      else if (seg_start && seg_start_ctx == c[1:0])
+        payload_wait <= 1'b1;
+      else if (payload_commit)
+        payload_wait <= 1'b0;
+    end
+
+    // Take the sum whenever no held sum waits, so that the load does not wait for the start
+    always_ff @(posedge clk) begin
+      if ((!payload_wait || payload_commit) && seg_start_ctx == c[1:0]) begin
+        payload_raw <= seg_sum;
+        payload_odd <= seg_odd;
+      end
+    end
+
+    // Fold the raw sum, and swap its bytes for a segment that starts at an odd offset
+    assign payload_fold = {1'b0, payload_raw[15:0]} + {1'b0, payload_raw[31:16]};
+    assign payload_sum  = payload_fold[15:0] + {15'd0, payload_fold[16]};
+
+    always_ff @(posedge clk) begin
+      if (payload_commit)
         payload[c] <= payload_odd ? {payload_sum[7:0], payload_sum[15:8]} : payload_sum;
     end
 
+    // Keep each context's checksum ready in a flop
+    // Both sums settle at least two cycles before the checksum's merge.
     always_ff @(posedge clk)
       tcp_csum[c] <= ~fold16({8'd0, tcp_pre[c]} + {8'd0, payload[c]});
-  end
 
-  // Check that a held sum always lands before the next segment starts
-  always_ff @(posedge clk) begin
-    if (!rst)
-      assert (!(seg_start && payload_wait && !payload_commit));
+    // Check that a held sum always lands before the context's next segment starts
+    always_ff @(posedge clk) begin
+      if (!rst)
+        assert (!(seg_start && seg_start_ctx == c[1:0] && payload_wait && !payload_commit));
+    end
   end
 
   // Header bytes of one beat for the merge
