@@ -1131,6 +1131,8 @@ module tso_header_builder #(
   logic         early_one;
   logic         early_s;
   logic         hold_sure;
+  logic         hold_lift;
+  logic         s_leaves;
   logic [N-1:0] released;
   logic [N-1:0] ctx_free;
   logic [N-1:0] ctx_soon;
@@ -1527,7 +1529,7 @@ module tso_header_builder #(
   // Its own transfer of one group then goes at the next advance. Its context
   // may still hold the packet before the previous one, whose release then
   // lets the writes and the payload sum in.
-  assign early_one = (N > 1) & xfer_start & s_fit & ~hold_sure & v_valid & v_fit & (v_buf == s_buf_ctl);
+  assign early_one = (N > 1) & s_leaves & v_valid & v_fit & (v_buf == s_buf_ctl);
 
   // Start the packet in S early when it sends one patch group
   // The beat loop reaches it only after the packet before it has started, and
@@ -1659,12 +1661,15 @@ module tso_header_builder #(
   assign bus_wait  = bus_valid & (|(bus_targets & handover));
   assign bus_hold  = bus_valid & (|(bus_targets & ctx_wait));
   assign hold_sure = bus_valid & (|(bus_targets & handover & ~last_in_merge));
+  assign hold_lift = bus_valid & (|(bus_targets & handover & last_in_merge));
 
   // Take a new packet into V when S is empty or its transfer sends its last step
   // The last step of a longer transfer is known from flops. A transfer of one
   // patch group is known from s_fit and the bus hold, which this cycle's
-  // advance can lift. V then refills in every cycle of one-group packets.
-  assign v_free = ~v_valid | ~s_valid | (xfer_active & xfer_one & ~bus_wait) | (xfer_go & s_fit);
+  // advance can lift, so V refills in every cycle of one-group packets. The
+  // advance enters last, to keep it near V's load.
+  assign s_leaves = xfer_start & s_fit & ~hold_sure;
+  assign v_free   = ~v_valid | ~s_valid | (xfer_active & xfer_one & ~bus_wait) | (s_leaves & (~hold_lift | beat_adv));
 
   always_ff @(posedge clk) begin
     if (rst)
