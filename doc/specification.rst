@@ -332,8 +332,13 @@ outer options two. The bus word and the per-context, per-word writes are
 registered next to the staging copies before they cross the strip, so every
 long wire has a full cycle. A transfer may start one advance before its
 context is released, and its writes wait in that register until the release.
-With two contexts, one-beat packets of successive jobs can still follow each
-other at most two in three cycles.
+A packet that sends a single patch group can also be started by the output a
+cycle before its transfer, which then goes at the next advance, and its
+payload sum waits in a register of its context until that release. One-beat
+packets then write each context in the cycle that releases the packet two
+ahead of them, so two contexts carry one packet a cycle. A job that uses the
+previous job's template takes over its parameters in the cycle that job ends,
+so this holds across job boundaries too.
 
 The segment queue has four entries. It must not hold the writer while the output
 could run short. Two entries belong to the segments whose headers occupy the two
