@@ -624,10 +624,6 @@ module tso_header_builder #(
   assign cur_free = ~cur_valid | job_done;
   assign cur_load = cur_free & (next_state == NEXT_READY);
 
-  // Keep the parameters for the job behind when it is prepared as the current job ends
-  // A job that reuses the template needs nothing new, so jobs of one packet
-  // each can follow each other in every cycle.
-  assign job_keep = job_done & (next_state == NEXT_EMPTY) & prep_go & prep_same;
 
   // Prepare the job behind the current one
   // A job whose template is the one used last, with no template write since,
@@ -638,6 +634,12 @@ module tso_header_builder #(
   assign prep_go = (next_state == NEXT_EMPTY) & prep_target_valid
                    & (prep_same ? ~fetch_pending : (~fetch_reads_busy & staging_free));
   assign fetch_start = prep_go & ~prep_same;
+
+  // Keep the parameters for the job behind when it is prepared as the current job ends
+  // A job that reuses the template needs nothing new, so jobs of one packet
+  // each can follow each other in every cycle. This is prep_go with the
+  // template reused, written without the fetch terms, which wait for the bus.
+  assign job_keep = job_done & (next_state == NEXT_EMPTY) & prep_target_valid & prep_same & ~fetch_pending;
   assign fetch_start_template = prep_template;
 
   logic       sums_to_next;
