@@ -47,19 +47,23 @@ export TSO_UTILIZATION    = 52
 export TSO_ASPECT_RATIO   = 4
 export TSO_DIE_MARGIN     = 2.16
 export TSO_WEST_COLUMN    = 20
-export TSO_CENTRE_COLUMN  = 70
+# The centre column is widened beyond the plan so that the template staging fits between its SRAMs.
+export TSO_CENTRE_COLUMN  = 120
 export FOOTPRINT_TCL      = $(TSO_ROOT)/flow/scripts/pin_place.tcl
 export TSO_PIN_ORDER      = $(TSO_ROOT)/flow/pin_order.csv
 export POST_FLOORPLAN_TCL = $(TSO_ROOT)/flow/scripts/scan_swap.tcl
 
-# Macros, cutter region and taps
+# Macros, placement regions and taps
 export MACRO_PLACEMENT_TCL     = $(TSO_ROOT)/flow/scripts/macro_place.tcl
-export POST_MACRO_PLACE_TCL    = $(TSO_ROOT)/flow/scripts/cutter_region.tcl
+export POST_MACRO_PLACE_TCL    = $(TSO_ROOT)/flow/scripts/centre_regions.tcl
 export TSO_MACRO_HALO          = 2
 export MACRO_ROWS_HALO_X       = $(TSO_MACRO_HALO)
 export MACRO_ROWS_HALO_Y       = $(TSO_MACRO_HALO)
 export TSO_CUTTER_UTILIZATION  = 50
 export TSO_CUTTER_SPARE        = 300
+export TSO_STAGING_UTILIZATION = 72
+export TSO_NORTH_PORT_BAND     = 10
+export TSO_STAGING_STRIP       = 10
 export TAPCELL_TCL             = $(TSO_ROOT)/flow/scripts/tapcell.tcl
 export TSO_TAP_DISTANCE        = 25
 export TSO_ROW_MIN_WIDTH       = 14
@@ -142,8 +146,8 @@ tso_stamp_2_1_floorplan = $(TSO_SCRIPTS)/floorplan_outline.tcl $(TSO_SCRIPTS)/co
   $(TSO_SCRIPTS)/scan_swap.tcl $(TSO_SCRIPTS)/checks.tcl $(TSO_PIN_ORDER) \
   TSO_UTILIZATION TSO_ASPECT_RATIO TSO_DIE_MARGIN TSO_WEST_COLUMN TSO_CENTRE_COLUMN \
   DONT_USE_CELLS CORNERS
-tso_stamp_2_2_floorplan_macro = $(TSO_SCRIPTS)/macro_place.tcl $(TSO_SCRIPTS)/cutter_region.tcl $(TSO_SCRIPTS)/columns.tcl $(TSO_SCRIPTS)/checks.tcl \
-  MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y TSO_CUTTER_UTILIZATION TSO_CUTTER_SPARE
+tso_stamp_2_2_floorplan_macro = $(TSO_SCRIPTS)/macro_place.tcl $(TSO_SCRIPTS)/centre_regions.tcl $(TSO_SCRIPTS)/cutter_region.tcl $(TSO_SCRIPTS)/staging_region.tcl $(TSO_SCRIPTS)/regions.tcl $(TSO_SCRIPTS)/columns.tcl $(TSO_SCRIPTS)/checks.tcl \
+  MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y TSO_CUTTER_UTILIZATION TSO_CUTTER_SPARE TSO_STAGING_UTILIZATION TSO_NORTH_PORT_BAND TSO_STAGING_STRIP TSO_PIN_EDGE_BAND
 tso_stamp_2_3_floorplan_tapcell = $(TSO_SCRIPTS)/tapcell.tcl MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y TSO_TAP_DISTANCE TSO_ROW_MIN_WIDTH
 tso_stamp_2_4_floorplan_pdn = $(TSO_SCRIPTS)/pdn.tcl $(TSO_SCRIPTS)/supply_check.tcl $(TSO_SCRIPTS)/checks.tcl
 tso_stamp_3_3_place_gp = $(TSO_SCRIPTS)/pin_edge_reserve.tcl $(TSO_SCRIPTS)/global_place_check.tcl \

@@ -4,6 +4,20 @@ source [file dirname [info script]]/checks.tcl
 
 set block [ord::get_db_block]
 
+# Release the placement regions other than the cutter's
+# They hold the staging and context cells in place during global placement. The clock buffers belong to
+# no region and must sit next to the flops that they drive, so only the cutter's region, which the ECO
+# keeps, stays on.
+foreach region [$block getRegions] {
+  if {[$region getName] ne "cutter"} {
+    puts "cts_prepare: releasing region [$region getName]"
+    foreach group [$region getGroups] {
+      odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+  }
+}
+
 # Estimate clock wires on M5
 # The platform's clock wire estimate assumes a far higher resistance than the M5 and M6 that the tree uses.
 set_wire_rc -clock -layer M5

@@ -25,7 +25,8 @@ set mean_area [expr {$cell_area / [llength $cells]}]
 
 # Size the region
 # It holds the cutter and the ECO's added instances at the cutter's mean cell area, at the set utilisation.
-# It spans the centre column less a channel on each side and hangs below the lower centre SRAM's halo.
+# It spans the centre column less a channel on each side and hangs below the lower centre SRAM's halo,
+# less a strip that the template staging region takes.
 set spare $::env(TSO_CUTTER_SPARE)
 set utilization [expr {$::env(TSO_CUTTER_UTILIZATION) / 100.0}]
 set area [expr {($cell_area + $spare * $mean_area) / $utilization}]
@@ -46,7 +47,8 @@ foreach inst [$block getInsts] {
   }
 }
 set halo [expr {round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
-set y1 [expr {$core_y0 + (($lowest - $halo - $core_y0) / $row_height) * $row_height}]
+set strip [expr {round($::env(TSO_STAGING_STRIP) * $dbu)}]
+set y1 [expr {$core_y0 + (($lowest - $halo - $strip - $core_y0) / $row_height) * $row_height}]
 set y0 [expr {$y1 - $rows * $row_height}]
 if {$y0 < [lindex [dict get $columns band] 1]} {
   error "cutter_region: the region would reach into the south band"

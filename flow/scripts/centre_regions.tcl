@@ -1,0 +1,4 @@
+# Placement regions
+
+source [file dirname [info script]]/cutter_region.tcl
+source [file dirname [info script]]/staging_region.tcl

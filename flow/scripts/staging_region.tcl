@@ -1,0 +1,78 @@
+# Template staging region
+
+source [file dirname [info script]]/columns.tcl
+source [file dirname [info script]]/regions.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set columns [tso_columns]
+lassign [dict get $columns core] core_x0 core_y0 core_x1 core_y1
+
+# Collect the template's side of the header builder
+# These are the staging copies, the fetch register with the template's sums, the register window, and
+# the bus register. Their wires run to the template SRAM's pins and to each other. Global placement left
+# to itself spreads them over the west lane groups, after the contexts, so that the template word
+# crosses the SRAM column beside the centre several times.
+set pattern {^u_header\.(g_staging|fetch_data|u_fetch_gate|fetch_fields|mark_|part_|word_|acc_|found_|final_|win_data|win_at|win_rdata|win_is_|bus_source|bus_patch_word|bus_hit|u_bus_gate)}
+set members [dict create]
+set template ""
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp $pattern $name]} {
+    dict set members $name $inst
+  } elseif {[string match u_tmpl_ram*u_macro $name]} {
+    set template $inst
+  }
+}
+set flops {}
+dict for {name inst} $members {
+  if {[[$inst getMaster] isSequential]} {
+    lappend flops $inst
+  }
+}
+if {[llength $flops] < 2500 || $template eq ""} {
+  error "staging_region: found [llength $flops] staging and fetch registers and template SRAM '$template'"
+}
+
+# Add the gates between these registers and the template SRAM
+set ends [concat $flops [list $template]]
+set gates [tso_path_gates $ends $ends]
+set members [dict merge $members $gates]
+
+# Place the region between the centre SRAMs and in a strip beneath them
+# The first box fills the gap between the template SRAM's pin edge and the ident SRAM, less the pin
+# band that is kept for the SRAM's hold buffers and a band along the north edge that is left to the
+# descriptor and read ports. The second box is the strip between the cutter's region and the centre
+# SRAMs' halo.
+set ident_box ""
+foreach inst [$block getInsts] {
+  if {[string match u_ident_ram*u_macro [$inst getName]]} {
+    set ident_box [$inst getBBox]
+  }
+}
+set cutter [$block findRegion cutter]
+if {$ident_box eq "" || $cutter eq "NULL"} {
+  error "staging_region: the centre SRAMs and the cutter's region must be placed first"
+}
+set template_box [$template getBBox]
+set site [[lindex [$block getRows] 0] getSite]
+set step [$site getWidth]
+set row_height [$site getHeight]
+set halo_x [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
+set halo_y [expr {round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
+set pin_band [expr {round($::env(TSO_PIN_EDGE_BAND) * $dbu)}]
+set port_band [expr {round($::env(TSO_NORTH_PORT_BAND) * $dbu)}]
+set cutter_box [lindex [$cutter getBoundaries] 0]
+set lowest [expr {min([$template_box yMin], [$ident_box yMin])}]
+
+set gap_x0 [tso_site_up [expr {[$template_box xMax] + $pin_band}] $core_x0 $step]
+set gap_x1 [expr {[$ident_box xMin] - $halo_x}]
+set gap_x1 [expr {$gap_x1 - ($gap_x1 - $core_x0) % $step}]
+set strip_y1 [expr {$core_y0 + (($lowest - $halo_y - $core_y0) / $row_height) * $row_height}]
+set gap_y1 [expr {$core_y0 + (($core_y1 - $port_band - $core_y0) / $row_height) * $row_height}]
+set boxes [list \
+  [list [$cutter_box xMin] [$cutter_box yMax] [$cutter_box xMax] $strip_y1] \
+  [list $gap_x0 $strip_y1 $gap_x1 $gap_y1]]
+
+# Fence the staging logic
+tso_fence staging EXCLUSIVE $members [dict size $gates] $boxes $::env(TSO_STAGING_UTILIZATION)
