@@ -476,16 +476,25 @@ A lane group carries bytes 16g to 16g + 15 of both 512-bit buses. Each is a
 facing pair of payload SRAMs with its lane logic between them, bank 0's SRAM
 mirrored (MY) on the west and bank 1's (R0) on the east, pins inward.
 
-The centre column is 70 µm wide. Its two SRAMs take 33.25 + 16.72 = 49.97 µm,
-and the remaining 20 µm is the channel that their 660 signal pins face, with
-room for their hold buffers. Beneath the SRAMs, about 70 x 37 µm holds the
-descriptor queue, the template staging copy, the cutter, the checksum combiner
-and the read requester. After the west column (20 µm) and the centre, each lane group gets
-(397 - 90) / 4 = 76.75 µm, of which 76.75 - 2 x 16.72 = 43.31 µm is lane logic.
+The centre column is 120 µm wide, more than the 70 µm first planned. Its two
+SRAMs take 33.25 + 16.72 = 49.97 µm, and the 70 µm between them holds the
+template's side of the header builder: the two staging copies, the fetch
+register with the template's sums, the register window and the bus register.
+These are about 2,370 µm² of cells, held at 68% in an exclusive placement
+region that fills the gap between the SRAMs and a 10 µm strip beneath them. A
+10 µm band along the north edge stays free for the descriptor and read ports,
+and the 6 µm band along the template SRAM's pin edge for its hold buffers.
+Below the strip the cutter's region spans the column, and the descriptor queue
+and read requester sit beneath it. Left to itself, global placement spread the
+staging and its sums over the west lane groups, so that each template word
+crossed the SRAM column beside the centre several times (see the run record
+"Centre column and template staging"). At the measured core width of 444.6 µm
+each lane group gets (444.6 - 20 - 120) / 4 = 76.15 µm, of which
+76.15 - 2 x 16.72 = 42.7 µm is lane logic.
 The flow starts each column on a placement site, which costs up to one site
 (0.054 µm) a column.
 
-.. list-table:: Columns, west to east (estimate, x in µm from the west edge)
+.. list-table:: Columns, west to east, as first planned with a 70 µm centre (estimate, x in µm from the west edge)
    :header-rows: 1
    :widths: 20 18 12 50
 

@@ -6,3 +6,6 @@ first full pass,0688342 with the clock hooks of 759dd8c,global route (stopped; n
 stitched placement,1da15c7,detailed placement,-384.4,-707963,-4.6 (fast; ideal clocks),10903 (global route estimate; 5 iterations),not routed,placed 53.96% of the core,placement_stitched.rst
 second full pass,0badaaa,global route (stopped; no convergence),-409.1 (after the tree; placement parasitics),not recorded,-64.9 (fast; hold repair stopped short),about 25000 (24525 after 15 extra iterations),not routed,not recorded,first_pass.rst
 CI placement,1db71fb,detailed placement,-147.1,-43252.9,-4.6 (fast; ideal clocks),19743 (global route estimate; 5 iterations),not routed,10901.0 (synthesis); 52.81% of the core placed,placement_merged.rst
+centre column trial 1,66c8abb with a 100 um centre column and a staging region,detailed placement,-311.8,-56070.8,-4.7 (fast; ideal clocks),21486 (global route estimate; 5 iterations),not routed,not recorded,centre_column.rst
+centre column trial 2,66c8abb with a 110 um centre column and staging and header control regions,detailed placement,-662.2,-555762.0,-4.6 (fast; ideal clocks),34130 (global route estimate; 5 iterations),not routed,not recorded,centre_column.rst
+centre column trial 3,9a20704 flow on the RTL of 66c8abb,detailed placement (clock tree stopped: DPL-0036),-273.0,-30080.7,-4.4 (fast; ideal clocks),7519 (global route estimate; 5 iterations),not routed,not recorded,centre_column.rst

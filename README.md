@@ -25,7 +25,7 @@ runs/runs.csv with a record each.
 | clock | 1.0 ns at SS with OCV; setup WNS at placement no worse than -50 ps | -147.1 ps WNS, -43.3 ns TNS (897 endpoints) at SS after placement, ideal clocks | CI placement |
 | hold | met at SS and FF | -64.9 ps at FF after the clock tree and hold repair (12,970 buffers; RSZ-0064, scan inputs) | second full pass (`0badaaa`) |
 | throughput | `bench_mac_beat_pct` = 100 | 100 | bench, workload run |
-| small-MSS throughput | one beat per cycle while a summed segment waits | 100% in every window but one; 93.7% for one-beat packets across jobs | bench, plain_sizes |
+| small-MSS throughput | one beat per cycle while a summed segment waits | 100% in every window, one-beat packets across jobs included | bench, plain_sizes (`fde146c`) |
 | header latency | first beat <= max(A + 10, E + 1) | asserted on every segment of every run with `mac_tready` high; passes | bench |
 | cut loop | output identical to the first version, cycle by cycle | `make compare` clean over all 12 runs against tag `cutter-v2` | CI |
 | size | about 48,000 cells (ceiling 96,000) | 84,574 cells, 14,708 flops, 10,901 um2 of cells with `HDR_CONTEXTS` = 2 | CI placement's synthesis |
@@ -34,23 +34,23 @@ runs/runs.csv with a record each.
 | SLVT share | at most 28% of cells | 10.1% at synthesis, 5.7% placed | CI placement |
 | scan | 16 chains, one for `reg_clk` | 15 chains of 970 to 978 `core_clk` flops and one of 86 `reg_clk` flops | CI placement |
 | clock tree | trunk to six taps, skew under 30 ps between taps | 63 branches balanced to 33 ps; insertion 765 ps mean at SS | second full pass |
-| routing | signals on M1 to M7 | global routing does not converge: about 25,000 overflow, 98% at the two SRAM columns beside the centre (second full pass); estimate at `1db71fb` 19,743 after 5 iterations | second full pass, CI placement |
+| routing | signals on M1 to M7 | global routing does not converge: about 25,000 overflow, 98% at the two SRAM columns beside the centre (second full pass). With the template staging fenced beside the template SRAM the estimate fell from 19,743 to 7,519 after 5 iterations; the clock tree and routing have not been run on that floorplan | second full pass, centre column trial 3 |
 | IR drop | 2% per rail | not measured (no routed database) | |
 | ECO | at most 300 instances | not started | |
 
 ## What is closed and open
 
 Closed:
-- The full RTL at full size (every unit, ten SRAMs) passes eleven of its twelve bench runs, with `mac_beat_pct` 100 on the workload, and `make compare` is clean against the first cut-loop version.
+- The full RTL at full size (every unit, ten SRAMs) passes all twelve bench runs, with `mac_beat_pct` 100 on the workload and every throughput window at 100%, and `make compare` is clean against the first cut-loop version.
+- Coverage (100% of lines and branches) and mutants (27 of 30, and 18 of 20 control mutants) run in CI and pass. Five mutants survive and are being answered with better tests.
 - Reference model with its own tests, generated cases, constraints by mode and interface, and early sign-off (lock, placement, sdc, constrained, exceptions) on the placed database.
 - The flow through placement with its own hooks: outline from the synthesised area, macro placement by lane group, pins from `flow/pin_order.csv`, the cutter's region, the power grid to M9, taps, scan flop swap and scan stitching by odb script, and checks that stop it on an unmatched constraint, an unconstrained endpoint, an illegal macro or an unconnected supply.
 - The clock tree stage: the trunk with six taps, leaf trees below taps and clock gates, branch balancing, SRAM clocks hung on ungated leaves, the constraints read again on the built tree, and hold repair at both corners.
 - The project's own checks: the floorplan and scan check, the four-state reset simulation (`make xprop-sim`), the scan-shift simulation (`make scan-sim`, outside CI, about 10 minutes) and the cell and clock measurements (`make measure`), each with a bad-input case that it refuses.
 
-Open (each with its figure in signoff/pending, the table above or runs/):
-- plain_sizes misses its one-beat window (93.7%), so the coverage and mutant checks cannot run in CI yet. In a scratch copy with that window off they reached 100% of lines and branches and 29 of 30 and 18 of 20 mutants.
-- Placed timing misses the 5% bound; the header builder's own paths and the cutter's input loop are the worst.
-- Global routing does not converge beside the centre column, where the header builder's 256-bit image bus and template staging cross the SRAM columns. Detailed routing, GDS, the full sign-off in both modes, IR drop and the hand-off views are therefore not built. `make signoff` is written but has not reached GDS.
+Open (each with its figure in the table above or runs/):
+- Placed timing misses the 5% bound; the header builder's own paths and the cutter's planner and input loop are the worst. On the new floorplan the header builder's control paths reach -273 ps (centre column trial 3).
+- Global routing has not converged. The template staging, its sums and the register window now sit in their own region between the centre SRAMs, in a centre column widened to 120 µm, which cut the route estimate from 19,743 to 7,519. The band under the west column beside the centre still overflows on M2, and the header contexts are still drawn west of the centre. Detailed routing, GDS, the full sign-off in both modes, IR drop and the hand-off views are therefore not built. `make signoff` is written but has not reached GDS.
 - Hold repair leaves scan-input misses and needs about 13,000 buffers; the clock insertion (765 ps) is nearly twice the plan's.
 - RTL freeze is not declared, so the outline still follows the synthesised area.
 - The ECO is not started. The design is not signed off.
