@@ -110,9 +110,9 @@ def plain_template(index, tcp_options=b"", flags=TCP_ACK_PSH, stretch=0):
 
 
 def vxlan_template(index, mtu, flow, outer_options=b"", tcp_options=b"", flags=TCP_ALL_PATCHED,
-                   dont_fragment=False, stretch=0, tcp_reserved=0):
+                   dont_fragment=False, stretch=0, tcp_reserved=0, outer_ttl=64):
     outer_ip = ipv4([192, 168, 0, index], [192, 168, 1, index], 17, dont_fragment=dont_fragment,
-                    options=outer_options, reserved_bit=index % 2 == 1, stale_offset=0x1FFF)
+                    options=outer_options, reserved_bit=index % 2 == 1, stale_offset=0x1FFF, ttl=outer_ttl)
     return build_template([
         ("l2", ethernet(mac_address(index), mac_address(0x200 + index), stretch=stretch)),
         ("outer_ip", outer_ip),
@@ -357,6 +357,11 @@ def vxlan_frag():
     case.command("wait_idle")
     case.write(REG_CUT_CFG, 1)
     case.submit(1, 1448, 1448)
+
+    # Sum an outer header whose template sum carries across bits 10 to 13 with no carry into bit 10
+    # An outer TTL of 55 gives such a sum in one step of the outer accumulation.
+    case.load_template(3, vxlan_template(3, 1500, 4, outer_ttl=55))
+    case.submit(3, 3000, 1448)
     case.finish(flows=(4, 7))
     return case
 
@@ -483,6 +488,25 @@ def backpressure(seed):
     for zero in range(seed - 1, 32, 2):
         page = 0xFFFFFFFF ^ (1 << zero)
         case.submit(2, READ_BYTES + 1 + zero, 9000, addr=page << 12 | (0x7C0 + zero))
+
+    # Follow runs of one-beat jobs with a job on another template, whose packets cross in whole chunks
+    # The DMA engine answers at full rate from here on, so that only the MAC holds the packets back.
+    case.command("wait_idle")
+    case.mode("rd_ready", 100)
+    case.mode("desc_gap", 0)
+    case.mode("cpl_gap", 0)
+    case.mode("cpl_latency", 6, 6)
+    case.command("note", "one-beat jobs, each run followed by a job on another template")
+    for number in range(12):
+        for step in range(1 + number % 4):
+            case.submit(2, 1 + 3 * step + number, 1448)
+        case.submit((1, 5, 4)[number % 3], 64 * (1 + number % 3) + number, 64)
+
+    # Send one-beat jobs on one template while the MAC stalls, so that transfers wait for hand-overs
+    case.command("wait_idle")
+    case.command("note", "one-beat jobs on one template under backpressure")
+    for number in range(40):
+        case.submit(2, 1 + number % 10, 1448)
     case.finish(flows=(4, 5, 6))
     return case
 
