@@ -886,7 +886,9 @@ runs.
        payload. Prints ``FIGURE mac_beat_pct`` and gives the activity for power.
    * - ``vxlan_frag``
      - VXLAN jobs fragmented at MSS 64 and 1,448, with every checksum, offset,
-       MF bit and identification checked.
+       MF bit and identification checked. One outer header (TTL 55) gives a
+       template sum that carries across bits 10 to 13 of the outer
+       accumulation.
    * - ``plain_sizes``
      - Plain TCP jobs from 1 to 65,535 bytes at MSS 64 to 16,256, including two
        segments of the largest MSS in the buffer at once.
@@ -896,7 +898,10 @@ runs.
    * - ``backpressure`` (seeds 1 and 2)
      - Random ``mac_tready`` and ``dma_rd_ready`` patterns. Each beat and each
        request is taken once and in order, and stays stable while valid and not
-       ready.
+       ready. Each run ends with the DMA engine at full rate and one-beat jobs
+       under the random ``mac_tready``, first in runs broken by jobs on other
+       templates and then on one template, so that transfers wait for
+       hand-overs.
    * - ``template_change``
      - Short jobs on alternating templates, against the template-change bound.
    * - ``reset_core``
