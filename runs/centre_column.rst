@@ -127,3 +127,25 @@ global placement. The clock tree and global routing have not been run again on
 this floorplan.
 
 Not run: the clock tree, global and detailed routing on the new floorplan.
+
+CI placement of the committed floorplan
+---------------------------------------
+
+``make ci`` from a fresh clone of ``9a20704`` (the trial 3 floorplan with the
+header builder's early start of one-group packets) with an empty home folder
+gave ``ci: 11 passed, 0 failed``, and ``make place-report`` on its database:
+
+.. code-block:: text
+
+   PASS utilisation: core 446.040 x 110.160 um, 52.00 % at the outline, 52.62 % placed
+   Timing slow  setup WNS   -263.5 ps, TNS   -45605.1 ps, hold WNS      8.5 ps
+   Timing fast  setup WNS    190.5 ps, TNS        0.0 ps, hold WNS     -5.1 ps
+   Timing: u_header -> u_header                                           744     -263.5     -35512.9
+   Timing: u_desc_queue -> u_read_req                                      79     -126.2      -3529.0
+   Total          6130382       1768214           28.84%            15 /  6 / 8109
+   Routing: u_buf_b1_g1                  band     772    679    513    545    287    409
+   Routing: u_tmpl_ram                   band    1875   1643   1131   1320    659    990
+
+The estimate is 8,109 against trial 3's 7,519 on the earlier RTL. The header
+builder's added early-start control lengthened its internal paths, and the
+descriptor queue to read requester paths reappeared at -126.2 ps.

@@ -9,3 +9,4 @@ CI placement,1db71fb,detailed placement,-147.1,-43252.9,-4.6 (fast; ideal clocks
 centre column trial 1,66c8abb with a 100 um centre column and a staging region,detailed placement,-311.8,-56070.8,-4.7 (fast; ideal clocks),21486 (global route estimate; 5 iterations),not routed,not recorded,centre_column.rst
 centre column trial 2,66c8abb with a 110 um centre column and staging and header control regions,detailed placement,-662.2,-555762.0,-4.6 (fast; ideal clocks),34130 (global route estimate; 5 iterations),not routed,not recorded,centre_column.rst
 centre column trial 3,9a20704 flow on the RTL of 66c8abb,detailed placement (clock tree stopped: DPL-0036),-273.0,-30080.7,-4.4 (fast; ideal clocks),7519 (global route estimate; 5 iterations),not routed,not recorded,centre_column.rst
+CI placement,9a20704,detailed placement,-263.5,-45605.1,-5.1 (fast; ideal clocks),8109 (global route estimate; 5 iterations),not routed,10981.2 (synthesis); 52.62% of the core placed,centre_column.rst

@@ -8,33 +8,34 @@ every packet, and sends the packets to the MAC as a 512-bit AXI4-Stream at one
 beat per cycle. The block `malawi_tso` is built flat on ASAP7 at 1.0 GHz with
 ten SRAM macros, through OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Placed layout: eight payload SRAMs in facing pairs, template and counter SRAMs in the centre with the cutter's region beneath](runs/malawi_tso_placed.png)
+![Placed layout: eight payload SRAMs in facing pairs, template and counter SRAMs in the centre with the template staging between them and the cutter's region beneath](runs/malawi_tso_placed.png)
 
-The picture is the placed block of the CI placement of commit `1db71fb` (runs/runs.csv): flops coloured by unit, the cutter's cells red in its region.
+The picture is the placed block of the CI placement of commit `9a20704` (runs/runs.csv): flops coloured by unit, the cutter's cells red in its region, the template staging region between the centre SRAMs.
 
 ## Targets and measured figures
 
-Figures come from commit `1db71fb` (the RTL, bench and flow of this README's
-last update) unless the run column names another. "CI placement" is `make ci`
-from a fresh clone of `1db71fb` with an empty home folder (11 passed, 0 failed),
-followed by `make place-report` on its placed database. The other runs are in
-runs/runs.csv with a record each.
+Figures come from commit `9a20704` unless the run column names another. "CI
+placement" is `make ci` from a fresh clone of `9a20704` with an empty home
+folder (11 passed, 0 failed), followed by `make place-report` on its placed
+database. Commits after it change only documents and bench cases; the bench,
+coverage, mutant, case and comparison steps were run again on them and pass.
+The other runs are in runs/runs.csv with a record each.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.0 ns at SS with OCV; setup WNS at placement no worse than -50 ps | -147.1 ps WNS, -43.3 ns TNS (897 endpoints) at SS after placement, ideal clocks | CI placement |
+| clock | 1.0 ns at SS with OCV; setup WNS at placement no worse than -50 ps | -263.5 ps WNS, -45.6 ns TNS (1,075 endpoints, 744 of them inside the header builder) at SS after placement, ideal clocks; -147.1 ps on the 70 µm centre column of `1db71fb` | CI placement |
 | hold | met at SS and FF | -64.9 ps at FF after the clock tree and hold repair (12,970 buffers; RSZ-0064, scan inputs) | second full pass (`0badaaa`) |
 | throughput | `bench_mac_beat_pct` = 100 | 100 | bench, workload run |
 | small-MSS throughput | one beat per cycle while a summed segment waits | 100% in every window, one-beat packets across jobs included | bench, plain_sizes (`fde146c`) |
 | header latency | first beat <= max(A + 10, E + 1) | asserted on every segment of every run with `mac_tready` high; passes | bench |
 | cut loop | output identical to the first version, cycle by cycle | `make compare` clean over all 12 runs against tag `cutter-v2` | CI |
-| size | about 48,000 cells (ceiling 96,000) | 84,574 cells, 14,708 flops, 10,901 um2 of cells with `HDR_CONTEXTS` = 2 | CI placement's synthesis |
+| size | about 48,000 cells (ceiling 96,000) | 85,260 cells, 14,742 flops, 10,981 um2 of cells with `HDR_CONTEXTS` = 2 | CI placement's synthesis |
 | `HDR_CONTEXTS` | 2 or 3, nearer 48,000 cells | 2 (89,717 cells against 100,896 with 3) | first synthesis, runs/synthesis.rst |
-| utilisation | 52% with macros, 4:1 | 52.0% at the outline (core 444.6 x 110.2 um), 52.8% after placement | CI placement |
-| SLVT share | at most 28% of cells | 10.1% at synthesis, 5.7% placed | CI placement |
-| scan | 16 chains, one for `reg_clk` | 15 chains of 970 to 978 `core_clk` flops and one of 86 `reg_clk` flops | CI placement |
+| utilisation | 52% with macros, 4:1 | 52.0% at the outline (core 446.0 x 110.2 um), 52.6% after placement | CI placement |
+| SLVT share | at most 28% of cells | 9.8% at synthesis (`c4875b6`), 5.4% placed | CI placement |
+| scan | 16 chains, one for `reg_clk` | 15 chains of 977 or 978 `core_clk` flops and one of 86 `reg_clk` flops | CI placement |
 | clock tree | trunk to six taps, skew under 30 ps between taps | 63 branches balanced to 33 ps; insertion 765 ps mean at SS | second full pass |
-| routing | signals on M1 to M7 | global routing does not converge: about 25,000 overflow, 98% at the two SRAM columns beside the centre (second full pass). With the template staging fenced beside the template SRAM the estimate fell from 19,743 to 7,519 after 5 iterations; the clock tree and routing have not been run on that floorplan | second full pass, centre column trial 3 |
+| routing | signals on M1 to M7 | global routing does not converge: about 25,000 overflow, 98% at the two SRAM columns beside the centre (second full pass). With the template staging fenced beside the template SRAM the estimate after 5 iterations fell from 19,743 (`1db71fb`) to 8,109; the clock tree and routing have not been run on that floorplan | second full pass, CI placement |
 | IR drop | 2% per rail | not measured (no routed database) | |
 | ECO | at most 300 instances | not started | |
 
@@ -42,15 +43,17 @@ runs/runs.csv with a record each.
 
 Closed:
 - The full RTL at full size (every unit, ten SRAMs) passes all twelve bench runs, with `mac_beat_pct` 100 on the workload and every throughput window at 100%, and `make compare` is clean against the first cut-loop version.
-- Coverage (100% of lines and branches) and mutants (27 of 30, and 18 of 20 control mutants) run in CI and pass. Five mutants survive and are being answered with better tests.
+- Coverage (100% of lines and branches) and mutants (28 of 30, and 18 of 20 control mutants) run in CI and pass.
 - Reference model with its own tests, generated cases, constraints by mode and interface, and early sign-off (lock, placement, sdc, constrained, exceptions) on the placed database.
 - The flow through placement with its own hooks: outline from the synthesised area, macro placement by lane group, pins from `flow/pin_order.csv`, the cutter's region, the power grid to M9, taps, scan flop swap and scan stitching by odb script, and checks that stop it on an unmatched constraint, an unconstrained endpoint, an illegal macro or an unconnected supply.
 - The clock tree stage: the trunk with six taps, leaf trees below taps and clock gates, branch balancing, SRAM clocks hung on ungated leaves, the constraints read again on the built tree, and hold repair at both corners.
 - The project's own checks: the floorplan and scan check, the four-state reset simulation (`make xprop-sim`), the scan-shift simulation (`make scan-sim`, outside CI, about 10 minutes) and the cell and clock measurements (`make measure`), each with a bad-input case that it refuses.
 
 Open (each with its figure in the table above or runs/):
-- Placed timing misses the 5% bound; the header builder's own paths and the cutter's planner and input loop are the worst. On the new floorplan the header builder's control paths reach -273 ps (centre column trial 3).
-- Global routing has not converged. The template staging, its sums and the register window now sit in their own region between the centre SRAMs, in a centre column widened to 120 µm, which cut the route estimate from 19,743 to 7,519. The band under the west column beside the centre still overflows on M2, and the header contexts are still drawn west of the centre. Detailed routing, GDS, the full sign-off in both modes, IR drop and the hand-off views are therefore not built. `make signoff` is written but has not reached GDS.
+- Placed timing misses the 5% bound. On the new floorplan the header builder's control paths are the worst (-263.5 ps), then the descriptor queue to the read requester (-126.2 ps).
+- Four mutants survive. Two (the reset value of a held-chunk flag, the condition of the template flags capture) were argued equivalent by tracing, not proved. One (a header of 64 bytes or more that starts a buffer word, in the cutter) changes only the timing of the payload read port, which the bench does not check. One (`~bus_wait` in the header builder's V refill) delays a packet only where no bound applies.
+- A weakness found by random mixed-template runs outside the bench: with `mac_tready` high, the job after a template change can start its packet 1 to 2 cycles past the header-latency bound (smallest case: a 645-byte plain job at MSS 64 on a 54-byte header, then jobs of 9 and 8 bytes on a 66-byte header; the third job's first beat is one cycle late). It is not yet a bench case and not yet fixed.
+- Global routing has not converged. The template staging, its sums and the register window now sit in their own region between the centre SRAMs, in a centre column widened to 120 µm, which cut the route estimate from 19,743 to 8,109 (CI placement). The band under the west column beside the centre still overflows on M2 (772 wires on 679 tracks), the band under the template SRAM too (1,875 on 1,643), and the header contexts are still drawn west of the centre. Detailed routing, GDS, the full sign-off in both modes, IR drop and the hand-off views are therefore not built. `make signoff` is written but has not reached GDS.
 - Hold repair leaves scan-input misses and needs about 13,000 buffers; the clock insertion (765 ps) is nearly twice the plan's.
 - RTL freeze is not declared, so the outline still follows the synthesised area.
 - The ECO is not started. The design is not signed off.
