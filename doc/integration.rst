@@ -195,8 +195,8 @@ Scan
 
 In the ``shift`` mode both clocks run at 100 MHz with ``scan_en`` at 1. Chain
 15 holds the ``reg_clk`` flops alone (86 on the placement of commit
-``1da15c7``), so that no chain crosses domains, and chains 0 to 14 share the
-``core_clk`` flops (872 or 873 each). ``scan_in[15]`` and ``scan_out[15]`` are
+``9a20704``), so that no chain crosses domains, and chains 0 to 14 share the
+``core_clk`` flops (977 or 978 each on that placement). ``scan_in[15]`` and ``scan_out[15]`` are
 timed against ``reg_clk``, the other scan ports against ``core_clk``. The scan
 flops have only an inverting output, so allow for inverted data along a chain
 when you build patterns. The placement writes each chain's order and inversion
