@@ -571,6 +571,16 @@ def template_change():
     for number in range(16):
         case.submit(10 + number % 4, 300 + 11 * number, 1448)
     case.command("wait_idle")
+
+    # Follow a long job at MSS 64 with two one-packet jobs on a longer header
+    # The second short job keeps the first one's template, so its packet has only the bound of max(A + 10, E + 1).
+    case.load_template(14, plain_template(14))
+    case.load_template(15, plain_template(15, TCP_TIMESTAMP))
+    case.command("note", "plain H 54 at MSS 64, then one-packet jobs on plain H 66")
+    case.submit(14, 645, 64)
+    case.submit(15, 9, 1448)
+    case.submit(15, 8, 1448)
+    case.command("wait_idle")
     case.finish(flows=(4, 5, 6, 7, 8, 9, 10))
     return case
 

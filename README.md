@@ -52,7 +52,7 @@ Closed:
 Open (each with its figure in the table above or runs/):
 - Placed timing misses the 5% bound. On the new floorplan the header builder's control paths are the worst (-263.5 ps), then the descriptor queue to the read requester (-126.2 ps).
 - Four mutants survive. Two (the reset value of a held-chunk flag, the condition of the template flags capture) were argued equivalent by tracing, not proved. One (a header of 64 bytes or more that starts a buffer word, in the cutter) changes only the timing of the payload read port, which the bench does not check. One (`~bus_wait` in the header builder's V refill) delays a packet only where no bound applies.
-- A weakness found by random mixed-template runs outside the bench: with `mac_tready` high, the job after a template change can start its packet 1 to 2 cycles past the header-latency bound (smallest case: a 645-byte plain job at MSS 64 on a 54-byte header, then jobs of 9 and 8 bytes on a 66-byte header; the third job's first beat is one cycle late). It is not yet a bench case and not yet fixed.
+- A weakness found by random mixed-template runs outside the bench: with `mac_tready` high, the job after a template change can start its packet 1 to 2 cycles past the header-latency bound (smallest case: a 645-byte plain job at MSS 64 on a 54-byte header, then jobs of 9 and 8 bytes on a 66-byte header; the third job's first beat is one cycle late). That case is now the last phase of the `template_change` run, which therefore fails, and the RTL is not yet fixed. While a bench run fails, the coverage and mutant checks in CI fail too.
 - Global routing has not converged. The template staging, its sums and the register window now sit in their own region between the centre SRAMs, in a centre column widened to 120 µm, which cut the route estimate from 19,743 to 8,109 (CI placement). The band under the west column beside the centre still overflows on M2 (772 wires on 679 tracks), the band under the template SRAM too (1,875 on 1,643), and the header contexts are still drawn west of the centre. Detailed routing, GDS, the full sign-off in both modes, IR drop and the hand-off views are therefore not built. `make signoff` is written but has not reached GDS.
 - Hold repair leaves scan-input misses and needs about 13,000 buffers; the clock insertion (765 ps) is nearly twice the plan's.
 - RTL freeze is not declared, so the outline still follows the synthesised area.
