@@ -1140,7 +1140,6 @@ module tso_header_builder #(
   logic [N-1:0] ctx_soon;
   logic [N-1:0] ctx_wait;
   logic         bus_hold;
-  logic         bus_wait;
 
   // Follow each context's last header beat from the beat plan to the merge stage
   // These flops copy the aligner's stage flags next to the logic that reads
@@ -1459,18 +1458,30 @@ module tso_header_builder #(
   // context can turn true but never false again, so they are taken from the
   // cycle before.
   logic       early_fit;
+  logic [3:0] v_need;
+  logic       v_steps_fit;
 
   assign have_v = (have_buf[build_ctx] == v_buf) ? have[build_ctx] : 4'd0;
+
+  // Allow whole chunks too when at most three cross and chunks 0 and 1 go first
+  // They then land before the merges that read them, four and five advances
+  // after the start, even when the first write waits for the context's
+  // release, which comes within two advances of the start. V's context is the
+  // one after build_ctx in the cycle that S's transfer starts.
+  assign v_need      = v_chunk_header
+                       & (v_chunk_patched | ~have_from(xfer_active ? build_ctx : ctx_after(build_ctx), v_buf));
+  assign v_steps_fit = steps_fit(v_need, v_chunk_patched[3], v_group_used[1]);
 
   always_ff @(posedge clk) begin
     if (rst)
       early_fit <= 1'b0;
     else
-      early_fit <= xfer_active & v_valid & (v_buf == s_buf) & staging_ready & ctx_free[build_ctx]
-                   & ((v_chunk_header & ~have_v) == 4'd0) & ~v_group_used[2];
+      early_fit <= v_valid & (v_buf == s_buf) & staging_ready
+                   & ((xfer_active & ctx_free[build_ctx] & ((v_chunk_header & ~have_v) == 4'd0) & ~v_group_used[2])
+                      | (xfer_want & v_steps_fit));
   end
 
-  assign early_ok = xfer_active & xfer_one & ~bus_wait & early_fit;
+  assign early_ok = xfer_active & xfer_one & ~hold_sure & early_fit;
 
   // Predict one-group transfers a cycle ahead
   // s_fit marks a packet in S that sends one patch group into build_ctx, and
@@ -1527,19 +1538,45 @@ module tso_header_builder #(
     end
   end
 
+  // Predict a packet in S whose whole chunks fit an early start, as s_fit does for one group
+  // The chunks in need are those of the transfer that the packet would make
+  // into build_ctx in the next cycle, which can only shrink under the same
+  // conditions as above.
+  function automatic logic steps_fit(input logic [3:0] need, input logic patched3, input logic two_groups);
+    return ~(&need) & ~(need[3] & patched3) & ~two_groups;
+  endfunction
+
+  logic s_whole;
+  logic whole_move;
+  logic whole_stay;
+
+  assign whole_move = steps_fit(v_chunk_header & (v_chunk_patched | ~have_from(s_ctx_next, v_buf)), v_chunk_patched[3],
+                                v_group_used[1])
+                      & (bus_buf == v_buf) & ~bus_stale & ~(fetch_start & (fetch_buf == v_buf));
+  assign whole_stay = steps_fit(chunk_need, s_chunk_patched[3], s_group_used[1]) & ~bus_stale;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      s_whole <= 1'b0;
+    else if (v_move)
+      s_whole <= whole_move;
+    else
+      s_whole <= s_valid & ~xfer_go & ~xfer_active & whole_stay;
+  end
+
   // Start the packet in V while S sends its one patch group
   // Its own transfer of one group then goes at the next advance. Its context
   // may still hold the packet before the previous one, whose release then
   // lets the writes and the payload sum in.
   assign early_one = (N > 1) & s_leaves & v_valid & v_fit & (v_buf == s_buf_ctl);
 
-  // Start the packet in S early when it sends one patch group
+  // Start the packet in S early when it sends one patch group, or whole chunks that fit as above
   // The beat loop reaches it only after the packet before it has started, and
   // its context's previous packet is then at least in the read stage, and any
   // bus write that waits is let go by the next advance. So its transfer goes
   // at that advance. This brings the beat loop a packet ahead of S, as the
   // start above needs.
-  assign early_s = s_valid & ~xfer_active & s_fit & staging_ready;
+  assign early_s = s_valid & ~xfer_active & (s_fit | s_whole) & staging_ready;
 
   // Check the one-group prediction
   always_ff @(posedge clk) begin
@@ -1600,13 +1637,15 @@ module tso_header_builder #(
 
     // Check that a packet starts only with or after its transfer, or just before it
     // A packet started early has its transfer go by the next advance, with at
-    // most two patch groups, and with one when its context is handed over.
+    // most two patch groups, and with one when its context is handed over, or
+    // with at most three whole chunks that send chunks 0 and 1 first.
     always_ff @(posedge clk) begin
       if (!rst) begin
         assert (!(start_here && !ready[c] && !go_here && !((early_ok || early_s) && build_ctx == c[1:0])
                   && !(early_one && ctx_after(build_ctx) == c[1:0])));
         assert (!(early[c] && beat_adv && !go_here));
-        assert (!(early[c] && go_here && !(patch_ok && !s_group_used[2] && (ctx_free[c] || !s_group_used[1]))));
+        assert (!(early[c] && go_here && !(patch_ok && !s_group_used[2] && (ctx_free[c] || !s_group_used[1]))
+                  && !(!patch_ok && steps_fit(chunk_need, s_chunk_patched[3], s_group_used[1]))));
       end
     end
   end
@@ -1660,18 +1699,18 @@ module tso_header_builder #(
 
   assign bus_load = xfer_on | fill_go;
 
-  assign bus_wait  = bus_valid & (|(bus_targets & handover));
   assign bus_hold  = bus_valid & (|(bus_targets & ctx_wait));
   assign hold_sure = bus_valid & (|(bus_targets & handover & ~last_in_merge));
   assign hold_lift = bus_valid & (|(bus_targets & handover & last_in_merge));
 
   // Take a new packet into V when S is empty or its transfer sends its last step
-  // The last step of a longer transfer is known from flops. A transfer of one
-  // patch group is known from s_fit and the bus hold, which this cycle's
-  // advance can lift, so V refills in every cycle of one-group packets. The
-  // advance enters last, to keep it near V's load.
+  // The last step of a longer transfer is known from flops, and a transfer of
+  // one patch group from s_fit. Either may wait on the bus hold, which this
+  // cycle's advance can lift, so V refills in every cycle of one-group packets
+  // and behind a last step whose write is let go. The advance enters last, to
+  // keep it near V's load.
   assign s_leaves = xfer_start & s_fit & ~hold_sure;
-  assign v_free   = ~v_valid | ~s_valid | (xfer_active & xfer_one & ~bus_wait) | (s_leaves & (~hold_lift | beat_adv));
+  assign v_free   = ~v_valid | ~s_valid | (((xfer_active & xfer_one & ~hold_sure) | s_leaves) & (~hold_lift | beat_adv));
 
   always_ff @(posedge clk) begin
     if (rst)
