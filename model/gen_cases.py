@@ -581,6 +581,11 @@ def template_change():
     case.submit(15, 9, 1448)
     case.submit(15, 8, 1448)
     case.command("wait_idle")
+    case.command("note", "plain H 66 at MSS 64, then one-beat jobs on plain H 54")
+    case.submit(15, 1500, 64)
+    case.submit(14, 1, 1448)
+    case.submit(14, 1, 1448)
+    case.command("wait_idle")
     case.finish(flows=(4, 5, 6, 7, 8, 9, 10))
     return case
 
