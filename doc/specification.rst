@@ -340,6 +340,22 @@ ahead of them, so two contexts carry one packet a cycle. A job that uses the
 previous job's template takes over its parameters in the cycle that job ends,
 so this holds across job boundaries too.
 
+After a template change neither context holds the new header, so the first
+packet on the new template sends it whole into one context and the next packet
+sends it whole into the other. A packet whose transfer sends at most three
+whole chunks, chunks 0 and 1 first, can also be started a cycle before its
+transfer. Chunks 0 and 1 then land before the first merge and the third chunk
+before the second merge, even when the first write waits for the context's
+release.
+This lets the second packet on a new plain or IPIP header follow the first
+without a gap. Because the bus carries one chunk a cycle, short packets that
+follow a template change can still fall behind while both contexts receive the
+new header. A header over 96 bytes (VXLAN, Geneve) needs four whole chunks in
+each context, one more than a start a cycle ahead of the transfer allows, and
+a later packet on a plain or IPIP header can need a start two cycles ahead of
+its transfer. Such a packet starts one or two cycles after max(A + 10, E + 1),
+which misses the bound of "Malawi-TSO interface".
+
 The segment queue has four entries. It must not hold the writer while the output
 could run short. Two entries belong to the segments whose headers occupy the two
 contexts, and a job's last beat can complete two segments at once, so it needs
@@ -913,6 +929,9 @@ runs.
        hand-overs.
    * - ``template_change``
      - Short jobs on alternating templates, against the template-change bound.
+       The last phase sends one-packet jobs on a new plain header after a long
+       job at MSS 64 (H 54 then 66, and H 66 then 54), whose second packet on
+       the new header has only the bound of max(A + 10, E + 1).
    * - ``reset_core``
      - A ``core_clk`` reset alone in mid-traffic, with an access in the first
        cycle after it ends.
