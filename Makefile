@@ -147,6 +147,111 @@ signoff:
 	done; \
 	exit $$status
 
+# Hand-off views
+# The views are written from HANDOFF_ODB and the SDC beside it, into build/handoff. Every step runs even
+# when an earlier one fails, and the target fails if any did. A database without routing gets no SPEF and
+# no GDS, and its timing models rest on placement estimates.
+HANDOFF_ODB  ?= $(RESULTS_DIR)/6_final.odb
+HANDOFF_SDC  ?= $(basename $(HANDOFF_ODB)).sdc
+HANDOFF_GDS  ?= $(basename $(HANDOFF_ODB)).gds
+HANDOFF_DIR  := $(CURDIR)/build/handoff
+HANDOFF_WORK := $(FLOW_DIR)/handoff
+HANDOFF_STEPS := handoff-layout handoff-gds handoff-sdc handoff-liberty handoff-check
+
+.PHONY: handoff handoff-source handoff-layout handoff-gds handoff-sdc handoff-liberty handoff-check handoff-fails
+
+handoff:
+	@rm -rf $(HANDOFF_DIR)
+	@status=0; \
+	for step in $(HANDOFF_STEPS); do \
+	  echo "=== make $$step"; \
+	  $(MAKE) --no-print-directory $$step || { echo "=== make $$step failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# Record the source of the views
+handoff-source:
+	@test -f $(HANDOFF_ODB) || { echo "handoff: no database at $(HANDOFF_ODB)"; exit 1; }
+	@test -f $(HANDOFF_SDC) || { echo "handoff: no SDC at $(HANDOFF_SDC)"; exit 1; }
+	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
+	@{ echo "database $(HANDOFF_ODB)"; echo "constraints $(HANDOFF_SDC)"; \
+	  echo "commit `git rev-parse --short HEAD``git diff --quiet HEAD || echo ' with local changes'`"; \
+	  echo "written `date -u '+%Y-%m-%d %H:%M UTC'`"; } >$(HANDOFF_DIR)/source.txt
+
+# Write the netlists, the abstract and the SPEF
+handoff-layout: handoff-source
+	@rm -f $(HANDOFF_DIR)/malawi_tso.v $(HANDOFF_DIR)/malawi_tso_pg.v $(HANDOFF_DIR)/malawi_tso.lef \
+	  $(HANDOFF_DIR)/malawi_tso.spef
+	@$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff.tcl RUN_LOG_NAME_STEM=handoff \
+	  TSO_HANDOFF_ODB=$(HANDOFF_ODB) TSO_HANDOFF_DIR=$(HANDOFF_DIR) >$(HANDOFF_WORK)/layout.log 2>&1; \
+	status=$$?; grep "handoff:" $(HANDOFF_WORK)/layout.log; \
+	[ $$status -eq 0 ] || { echo "handoff: failed, see $(HANDOFF_WORK)/layout.log"; exit 1; }
+
+# Copy the layout
+handoff-gds: handoff-source
+	@rm -f $(HANDOFF_DIR)/malawi_tso.gds
+	@test -f $(HANDOFF_GDS) || { echo "handoff: no GDS at $(HANDOFF_GDS), which only the final stage writes"; exit 1; }
+	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/malawi_tso.gds
+
+# Copy the constraints
+# The mode files are copied as committed, so they source each other and the sign-off's helper for the mean
+# clock arrival. The database's own SDC is written out flat.
+handoff-sdc: handoff-source
+	@rm -rf $(HANDOFF_DIR)/sdc $(HANDOFF_DIR)/malawi_tso.sdc
+	@mkdir -p $(HANDOFF_DIR)/sdc
+	cp constraints/*.sdc $(HANDOFF_DIR)/sdc/
+	cp $(HANDOFF_SDC) $(HANDOFF_DIR)/malawi_tso.sdc
+
+# Write a timing model at each corner, one session a corner
+# The models are timed from a copy of the SDC without port drivers and loads, because the model would
+# count the clock port's driver into every arc.
+handoff-liberty: handoff-source
+	@rm -f $(HANDOFF_DIR)/malawi_tso_slow.lib $(HANDOFF_DIR)/malawi_tso_fast.lib
+	@grep -v -e '^set_driving_cell ' -e '^set_load ' $(HANDOFF_SDC) >$(HANDOFF_WORK)/model.sdc
+	@if grep -q -e 'set_driving_cell' -e 'set_load' $(HANDOFF_WORK)/model.sdc; then \
+	  echo "handoff: $(HANDOFF_WORK)/model.sdc still sets a driver or a load"; exit 1; \
+	fi
+	@for corner in slow fast; do \
+	  echo "handoff: writing the $$corner model"; \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_model.tcl RUN_LOG_NAME_STEM=handoff_$$corner \
+	    TSO_HANDOFF_ODB=$(HANDOFF_ODB) TSO_HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/model.sdc \
+	    TSO_HANDOFF_SPEF=$(HANDOFF_DIR)/malawi_tso.spef TSO_HANDOFF_CORNER=$$corner \
+	    TSO_HANDOFF_DIR=$(HANDOFF_DIR) >$(HANDOFF_WORK)/model_$$corner.log 2>&1; \
+	  status=$$?; grep "handoff:\|^worst slack" $(HANDOFF_WORK)/model_$$corner.log; \
+	  [ $$status -eq 0 ] || { echo "handoff: failed at the $$corner corner, see $(HANDOFF_WORK)/model_$$corner.log"; exit 1; }; \
+	done
+
+# Check every view
+handoff-check:
+	$(PYTHON) flow/scripts/handoff_check.py $(HANDOFF_DIR)
+
+# Show that the check refuses spoiled views
+# Each case spoils one view of build/handoff in a linked copy, and the check must then fail on that view.
+# The liberty case stands for a fast model written with the slow libraries loaded.
+HANDOFF_CASES := lef-pin liberty-corner netlist-module
+
+handoff-fails:
+	@test -f $(HANDOFF_DIR)/source.txt || { echo "handoff-fails: no views in $(HANDOFF_DIR), run make handoff first"; exit 1; }
+	@for case in $(HANDOFF_CASES); do \
+	  view=$${case%%-*}; copy=$(CASES_DIR)/handoff_$$case; \
+	  rm -rf $$copy; mkdir -p $(CASES_DIR); cp -rs $(HANDOFF_DIR) $$copy; \
+	  case $$case in \
+	    lef-pin) rm $$copy/malawi_tso.lef; \
+	      sed '/^  PIN mac_tuser$$/,/^  END mac_tuser$$/d' $(HANDOFF_DIR)/malawi_tso.lef >$$copy/malawi_tso.lef ;; \
+	    liberty-corner) rm $$copy/malawi_tso_fast.lib; \
+	      sed 's/^library (malawi_tso_slow)/library (malawi_tso_fast)/' $(HANDOFF_DIR)/malawi_tso_slow.lib \
+	        >$$copy/malawi_tso_fast.lib ;; \
+	    netlist-module) rm $$copy/malawi_tso.v; \
+	      sed 's/^module malawi_tso /module malawi_tso_copy /' $(HANDOFF_DIR)/malawi_tso.v >$$copy/malawi_tso.v ;; \
+	  esac; \
+	  echo "Case $$case: checking $$copy"; \
+	  if $(PYTHON) flow/scripts/handoff_check.py $$copy >$$copy.log 2>&1; then \
+	    cat $$copy.log; echo "Case $$case: handoff-check accepted the spoiled views"; exit 1; \
+	  fi; \
+	  grep "^FAIL $$view:" $$copy.log || { cat $$copy.log; echo "Case $$case: handoff-check did not fail on $$view"; exit 1; }; \
+	  echo "Case $$case: refused as expected"; \
+	done
+
 # Checks of the project's own
 .PHONY: ci check-cases compare compare-fails
 
