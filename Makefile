@@ -148,9 +148,10 @@ signoff:
 	exit $$status
 
 # Hand-off views
-# The views are written from HANDOFF_ODB and the SDC beside it, into build/handoff. Every step runs even
-# when an earlier one fails, and the target fails if any did. A database without routing gets no SPEF and
-# no GDS, and its timing models rest on placement estimates.
+# The views are written from HANDOFF_ODB and the SDC beside it, into build/handoff. The final database is
+# built first, another one is taken as it is. Every step runs even when an earlier one fails, and the target
+# fails if any did. A database without routing gets no SPEF and no GDS, and its timing models rest on
+# placement estimates.
 HANDOFF_ODB  ?= $(RESULTS_DIR)/6_final.odb
 HANDOFF_SDC  ?= $(basename $(HANDOFF_ODB)).sdc
 HANDOFF_GDS  ?= $(basename $(HANDOFF_ODB)).gds
@@ -160,7 +161,7 @@ HANDOFF_STEPS := handoff-layout handoff-gds handoff-sdc handoff-liberty handoff-
 
 .PHONY: handoff handoff-source handoff-layout handoff-gds handoff-sdc handoff-liberty handoff-check handoff-fails
 
-handoff:
+handoff: $(if $(filter $(RESULTS_DIR)/6_final.odb,$(HANDOFF_ODB)),finish)
 	@rm -rf $(HANDOFF_DIR)
 	@status=0; \
 	for step in $(HANDOFF_STEPS); do \

@@ -205,26 +205,74 @@ parity to ``scan_chains.txt`` in the flow's results folder.
 Hand-off views
 --------------
 
-The views below are planned for both revisions, the base and the ECO, and are
-built by the ``make`` targets named in the README. None has been built yet. The
-ECO keeps the outline, pins, pin order and clock tree, so your floorplan and
-wiring stay valid across the two.
+``make handoff`` writes the views of one database into ``build/handoff``. It
+reads the flow's final database (``6_final.odb``) and the SDC written beside
+it, and ``HANDOFF_ODB`` names another database. The file ``source.txt`` in the
+same folder records the database, its SDC and the commit. The ECO keeps the
+outline, pins, pin order and clock tree, so your floorplan and wiring stay
+valid across the base and ECO views.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 30 70
 
-   * - View
+   * - File
      - Contents
-   * - GDS
-     - Layout of the block
-   * - LEF
-     - Abstract with size, pins and obstructions
-   * - Liberty
-     - Timing model, one file per corner
-   * - Netlist
-     - Verilog netlist after routing
-   * - SPEF
-     - Extracted parasitics, one file per corner
-   * - SDC
-     - Constraints of the block, by mode
+   * - ``malawi_tso.gds``
+     - Layout, copied from the final stage
+   * - ``malawi_tso.lef``
+     - Abstract with the size, the signal pins on M4 and M5, the M9 straps as
+       ``VDD`` and ``VSS`` pins, and blockages over the block on M1 to M8
+   * - ``malawi_tso.v``
+     - Netlist without supply pins, taps, fill and decaps, for timing and
+       simulation
+   * - ``malawi_tso_pg.v``
+     - Netlist with ``VDD`` and ``VSS`` and every cell, for LVS
+   * - ``malawi_tso_slow.lib``
+     - Timing model at SS, 0.63 V, 100 C
+   * - ``malawi_tso_fast.lib``
+     - Timing model at FF, 0.77 V, 0 C
+   * - ``malawi_tso.spef``
+     - Parasitics extracted with the platform's rules
+   * - ``malawi_tso.sdc``
+     - The database's constraints, written out flat, in the flow's mode with
+       ``scan_en`` free
+   * - ``sdc/``
+     - The mode constraints as committed, ``func.sdc`` and ``shift.sdc`` with
+       the files that they source
+
+M9 carries nothing but the supply straps, so the LEF leaves M9 unblocked and
+your straps can run through the block on the block's own. Note that the
+blockage covers the signal pins at the edges, and that it ends where the
+block's shapes end, 2.16 µm short of the east edge.
+
+Each timing model is written in its own session with only its corner's
+libraries loaded, because with both corners loaded the fast model takes the
+slow clock-to-output delays. Clocks are propagated and the SPEF is read. The
+model is timed from the database's SDC without ``set_driving_cell`` and
+``set_load``, because the tool would otherwise count the clock port's driver
+into every arc. On the clock tree database that driver added about 10 ps to the
+clock insertion and 20 ps to the clock-to-output arcs of the fast model. The
+arcs count from the clock pins, so they contain the insertion delay, which
+``core_clk`` and ``reg_clk`` also give as their clock tree path. They contain
+the block's own 5% derates (10% on the SRAMs) as well, so do not derate the
+model's arcs again. ``VDD`` and ``VSS`` appear in the models as plain input pins
+without timing, not as supply pins.
+
+The ASAP7 extraction rules hold one process corner, so the one SPEF serves
+both timing corners. The mode constraints source the sign-off command's helper
+for the mean clock arrival (``at_mean_arrival``). Without it, read
+``malawi_tso.sdc``, in which the mean arrival is written out as a reference pin.
+
+A database without routing gets neither a SPEF nor a GDS. ``make handoff`` then
+writes the other views, reports both as failed and exits with an error, and
+its timing models rest on the placement estimate of every wire. ``make
+handoff-check`` checks the written views (module and port bits, LEF pins
+against them, the supply pins on M9, Liberty pins and arcs at each corner with
+a shorter clock-to-output delay at the fast one, SPEF nets, both clocks in the
+SDC, and the GDS top cell), and ``make handoff-fails`` shows it refusing three
+spoiled copies.
+
+The views have so far been written only from a clock tree database of the
+current outline (450.36 x 114.48 µm), whose commit was not recorded. Its SPEF
+and GDS were refused, as above, and no top level has read the views yet.

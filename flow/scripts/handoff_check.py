@@ -99,7 +99,8 @@ def check_lef(folder, width):
     layers = re.findall(r"LAYER\s+(\S+)", obstruction.group(1))
     if "M1" not in layers or "M9" in layers:
         raise ViewError(f"blocked on {' '.join(layers)}, which must include M1 and leave M9 to the supply pins")
-    return (f"macro {size.group(1)} x {size.group(2)} um, {signal_pins} signal pins, VDD and VSS on M9, "
+    return ((float(size.group(1)), float(size.group(2))),
+            f"macro {size.group(1)} x {size.group(2)} um, {signal_pins} signal pins, VDD and VSS on M9, "
             f"blocked on {' '.join(layers)}")
 
 
@@ -162,9 +163,10 @@ def check_spef(folder):
     nets = 0
     with path.open(errors="replace") as stream:
         for line in stream:
-            if line.startswith("*DESIGN"):
-                design = line.split()[1].strip('"')
-            elif line.startswith("*D_NET"):
+            words = line.split()
+            if len(words) > 1 and words[0] == "*DESIGN":
+                design = words[1].strip('"')
+            elif words and words[0] == "*D_NET":
                 nets += 1
     if design != DESIGN:
         raise ViewError(f"{path.name} names design {design}")
@@ -188,7 +190,7 @@ def check_sdc(folder):
 
 
 # Check the layout
-def check_gds(folder):
+def check_gds(folder, size):
     path = folder / f"{DESIGN}.gds"
     if not path.is_file():
         raise ViewError(f"{path.name} is missing")
@@ -201,6 +203,9 @@ def check_gds(folder):
     box = layout.top_cell().dbbox()
     if box.empty() or box.width() <= 0:
         raise ViewError(f"{path.name} is empty")
+    if size and (abs(box.width() - size[0]) > 0.01 or abs(box.height() - size[1]) > 0.01):
+        raise ViewError(f"{path.name} measures {box.width():.3f} x {box.height():.3f} um, the LEF "
+                        f"{size[0]} x {size[1]} um")
     return f"top cell {DESIGN}, {box.width():.2f} x {box.height():.2f} um, {layout.cells()} cells"
 
 
@@ -208,7 +213,6 @@ def main():
     folder = Path(sys.argv[1])
     print(f"handoff-check: views in {folder}")
     failures = 0
-    ports = None
 
     def run(view, check, *arguments):
         nonlocal failures
@@ -222,11 +226,13 @@ def main():
         print(f"PASS {view}: {line}", flush=True)
         return result
 
+    size = None
     result = run("netlist", check_netlist, folder)
     if result:
         ports = result[0]
         width = sum(bits for _, bits in ports.values())
-        run("lef", check_lef, folder, width)
+        result = run("lef", check_lef, folder, width)
+        size = result[0] if result else None
         run("liberty", check_liberty, folder, ports)
     else:
         print("FAIL lef: not checked, because the netlist gives no ports")
@@ -234,7 +240,7 @@ def main():
         failures += 2
     run("spef", check_spef, folder)
     run("sdc", check_sdc, folder)
-    run("gds", check_gds, folder)
+    run("gds", check_gds, folder, size)
 
     if failures:
         print(f"handoff-check: {failures} of 6 views failed")

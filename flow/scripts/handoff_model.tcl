@@ -39,6 +39,7 @@ if {$unrouted_nets == 0} {
   }
   read_spef $spef_file
   puts "handoff: read $spef_file"
+  report_parasitic_annotation
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_wire_rc -clock -layer M5

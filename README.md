@@ -55,7 +55,7 @@ Open (each with its figure in the table above or runs/):
 - Placed timing misses the 5% bound. On the new floorplan the header builder's control paths are the worst (-263.5 ps), then the descriptor queue to the read requester (-126.2 ps).
 - Three mutants survive. Two (the reset value of a held-chunk flag, the condition of the template flags capture) were argued equivalent by tracing, not proved. One (a header of 64 bytes or more that starts a buffer word, in the cutter) changes only the timing of the payload read port, which the bench does not check. A fourth survivor of earlier runs, `~bus_wait` in the header builder's V refill, went with that term when `7a98193` rewrote the refill for the late starts below; no test was added for it.
 - Late starts after a template change, found by random mixed-template runs outside the bench with `mac_tready` high. The smallest case (a 645-byte plain job at MSS 64 on a 54-byte header, then jobs of 9 and 8 bytes on a 66-byte header, whose third job started one cycle late) and one-beat jobs on a 54-byte header after a 66-byte one are now the last phase of `template_change`. Both pass since `7a98193`, which lets the header builder start a packet a cycle ahead of a transfer of up to three whole chunks. The rest is open, because the header bus carries one chunk a cycle while both contexts take the new header. A header over 96 bytes needs four whole chunks in each context, and a later short packet on a new plain or IPIP header can need a start two cycles ahead of its transfer. Such packets start 1 or 2 cycles past max(A + 10, E + 1). Over the same 18,000 random jobs at full rate (300 runs of a generator that is not in the repository), late starts fell from 903 at `7791c9a` to 610 at `a13375b`. On headers of up to 96 bytes they fell from 320 to 30, and on VXLAN and Geneve headers only from 583 to 580. No bench run holds these cases yet, because a failing run would also stop the coverage and mutant checks in CI.
-- Global routing has not converged. The template staging, its sums and the register window now sit in their own region between the centre SRAMs, in a centre column widened to 120 µm, which cut the route estimate from 19,743 to 8,109 (CI placement). The band under the west column beside the centre still overflows on M2 (772 wires on 679 tracks), the band under the template SRAM too (1,875 on 1,643), and the header contexts are still drawn west of the centre. Detailed routing, GDS, the full sign-off in both modes, IR drop and the hand-off views are therefore not built. `make signoff` is written but has not reached GDS.
+- Global routing has not converged. The template staging, its sums and the register window now sit in their own region between the centre SRAMs, in a centre column widened to 120 µm, which cut the route estimate from 19,743 to 8,109 (CI placement). The band under the west column beside the centre still overflows on M2 (772 wires on 679 tracks), the band under the template SRAM too (1,875 on 1,643), and the header contexts are still drawn west of the centre. Detailed routing, GDS, the full sign-off in both modes and IR drop are therefore not built. `make handoff` has written its views only from a clock tree database, on which it refuses the SPEF and the GDS as it must. `make signoff` is written but has not reached GDS.
 - Hold repair leaves scan-input misses and needs about 13,000 buffers; the clock insertion (765 ps) is nearly twice the plan's.
 - RTL freeze is not declared, so the outline still follows the synthesised area.
 - The ECO is not started. The design is not signed off.
@@ -71,6 +71,7 @@ Open (each with its figure in the table above or runs/):
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make scan-sim`, `make xprop-sim` | the scan-shift simulation through every chain and the four-state reset simulation, each with a `-fails` target that shows it refusing a bad netlist |
 | `make measure` | SLVT share, utilisation with macros, clock insertion and skew at SS and FF (`MEASURE_ODB` picks the database), with `make measure-fails` |
+| `make handoff` | the hand-off views in `build/handoff` (GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC) from the final database or `HANDOFF_ODB`, then `make handoff-check` on them; `make handoff-fails` shows the check refusing spoiled views |
 | `make signoff` | the block to GDS, then the whole sign-off and the project's own checks (outside CI, hours) |
 
 The project needs these installed tools: `signoff` (the sign-off command, which
