@@ -238,8 +238,8 @@ valid across the base and ECO views.
      - The database's constraints, written out flat, in the flow's mode with
        ``scan_en`` free
    * - ``sdc/``
-     - The mode constraints as committed, ``func.sdc`` and ``shift.sdc`` with
-       the files that they source
+     - The constraints as committed: ``func.sdc`` and ``shift.sdc`` for the
+       two modes, the flow's ``malawi_tso.sdc``, and the files that they source
 
 M9 carries nothing but the supply straps, so the LEF leaves M9 unblocked and
 your straps can run through the block on the block's own. Note that the
@@ -252,7 +252,8 @@ slow clock-to-output delays. Clocks are propagated and the SPEF is read. The
 model is timed from the database's SDC without ``set_driving_cell`` and
 ``set_load``, because the tool would otherwise count the clock port's driver
 into every arc. On the clock tree database that driver added about 10 ps to the
-clock insertion and 20 ps to the clock-to-output arcs of the fast model. The
+clock insertion and 20 ps to the clock-to-output arcs of the fast model
+(runs/handoff_cts.rst). The
 arcs count from the clock pins, so they contain the insertion delay, which
 ``core_clk`` and ``reg_clk`` also give as their clock tree path. They contain
 the block's own 5% derates (10% on the SRAMs) as well, so do not derate the
@@ -274,5 +275,6 @@ SDC, and the GDS top cell), and ``make handoff-fails`` shows it refusing three
 spoiled copies.
 
 The views have so far been written only from a clock tree database of the
-current outline (450.36 x 114.48 µm), whose commit was not recorded. Its SPEF
-and GDS were refused, as above, and no top level has read the views yet.
+current outline (450.36 x 114.48 µm), whose commit was not recorded
+(runs/handoff_cts.rst). Its SPEF and GDS were refused, as above, and no top
+level has read the views yet.

@@ -1,6 +1,4 @@
 # Timing model at one corner
-# Only this corner's libraries are read, because with several corners loaded the fast model takes the slow
-# clock-to-output delays.
 
 source [file dirname [info script]]/routed.tcl
 
@@ -11,6 +9,8 @@ set design $::env(DESIGN_NAME)
 set model_file $::env(TSO_HANDOFF_DIR)/${design}_$corner.lib
 
 # Read the corner's libraries
+# Only this corner's libraries are read, because with several corners loaded the fast model takes the slow
+# clock-to-output delays.
 set corner_libs [string toupper $corner]_LIB_FILES
 if {$corner ni $::env(CORNERS) || ![info exists ::env($corner_libs)]} {
   error "handoff: corner $corner is not one of the flow's corners ($::env(CORNERS))"

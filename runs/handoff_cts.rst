@@ -1,0 +1,85 @@
+Hand-off views from the clock tree database
+===========================================
+
+``make handoff`` of commit ``3dc155a`` was run with ``HANDOFF_ODB`` set to a
+clock tree database (``4_cts.odb``) of the 120 µm centre column outline
+(450.36 x 114.48 µm). The commit that built that database was not recorded.
+Every view but the SPEF and the GDS was written and passed ``make
+handoff-check``, and the target failed, as it must on a database without
+routing.
+
+.. code-block:: text
+
+   handoff: wrote .../malawi_tso.lef, blocked on M1 M2 M3 M4 M5 M6 M7 M8
+   Error: handoff.tcl, 91 handoff: no SPEF written, because 103304 of 103304 signal nets in .../4_cts.odb have no routing
+   handoff: no GDS at .../4_cts.gds, which only the final stage writes
+   PASS netlist: module malawi_tso, 1427 port bits, 102506 instances, and a copy with VDD and VSS
+   PASS lef: macro 450.36 x 114.48 um, 1427 signal pins, VDD and VSS on M9, blocked on M1 M2 M3 M4 M5 M6 M7 M8
+   PASS liberty: 1427 signal pins in each corner; slow 697 setup, 713 hold and 710 output arcs, longest output 1499.9 ps; fast 697 setup, 713 hold and 710 output arcs, longest output 842.9 ps
+   FAIL spef: malawi_tso.spef is missing
+   FAIL gds: malawi_tso.gds is missing
+
+On 4 threads the netlists and the abstract took 8 s, the two timing models
+85 s and the check 1 s. Both models rest on the placement estimate of every
+wire. The sessions that wrote them reported these worst slacks in the flow's
+mode, without port drivers and loads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup (ps)
+     - Hold (ps)
+     - ``core_clk`` tree path, rise (ps)
+   * - slow
+     - -344.5
+     - -92.4
+     - 684.3 to 814.1
+   * - fast
+     - 149.3
+     - -69.8
+     - 369.0 to 460.0
+
+Port drivers in the model
+-------------------------
+
+The fast model was also written from the database's SDC with its
+``set_driving_cell`` and ``set_load`` lines, and compared arc by arc with the
+model of the run above, at the first entry of each table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arcs
+     - Count
+     - With drivers minus without, mean (ps)
+     - Range (ps)
+   * - Clock tree path
+     - 4
+     - 10.3
+     - 8.3 to 12.1
+   * - Clock to output
+     - 710
+     - 20.3
+     - 14.6 to 38.4
+   * - Hold
+     - 712
+     - 8.0
+     - -3.3 to 9.7
+   * - Setup
+     - 696
+     - -7.8
+     - -9.4 to -2.8
+
+The driver of ``core_clk`` slows the clock into every register, so the chip
+would count it twice, once in the model and once in its own tree. The models
+are therefore written from a copy of the SDC without these lines.
+
+Not checked
+-----------
+
+The SPEF, the GDS and models read with a SPEF have not been written for this
+block, because no routed database exists. No top level has read the LEF or the
+models, so pin access through the LEF blockage, which covers the signal pins at
+the edges, is unchecked. ``VDD`` and ``VSS`` appear in both models as plain
+input pins.
