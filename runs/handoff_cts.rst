@@ -1,7 +1,7 @@
 Hand-off views from the clock tree database
 ===========================================
 
-``make handoff`` of commit ``3dc155a`` was run with ``HANDOFF_ODB`` set to a
+``make handoff`` of commit ``d8acc69`` was run with ``HANDOFF_ODB`` set to a
 clock tree database (``4_cts.odb``) of the 120 µm centre column outline
 (450.36 x 114.48 µm). The commit that built that database was not recorded.
 Every view but the SPEF and the GDS was written and passed ``make
@@ -19,10 +19,10 @@ routing.
    FAIL spef: malawi_tso.spef is missing
    FAIL gds: malawi_tso.gds is missing
 
-On 4 threads the netlists and the abstract took 8 s, the two timing models
-85 s and the check 1 s. Both models rest on the placement estimate of every
-wire. The sessions that wrote them reported these worst slacks in the flow's
-mode, without port drivers and loads:
+On 4 threads the whole target took 104 s. Run alone, the netlists and the
+abstract took 8 s, the two timing models 85 s and the check 1 s. Both models
+rest on the placement estimate of every wire. The sessions that wrote them
+reported these worst slacks in the flow's mode, without port drivers and loads:
 
 .. list-table::
    :header-rows: 1
@@ -43,9 +43,9 @@ mode, without port drivers and loads:
 Port drivers in the model
 -------------------------
 
-The fast model was also written from the database's SDC with its
-``set_driving_cell`` and ``set_load`` lines, and compared arc by arc with the
-model of the run above, at the first entry of each table.
+The fast model was also written by the same script from the database's SDC
+with its ``set_driving_cell`` and ``set_load`` lines, and compared arc by arc
+with the model of the run above, at the first entry of each table.
 
 .. list-table::
    :header-rows: 1
