@@ -228,8 +228,8 @@ handoff-check:
 
 # Show that the check refuses spoiled views
 # Each case spoils one view of build/handoff in a linked copy, and the check must then fail on that view.
-# The liberty case stands for a fast model written with the slow libraries loaded.
-HANDOFF_CASES := lef-pin liberty-corner netlist-module
+# The liberty-corner case stands for a fast model written with the slow libraries loaded.
+HANDOFF_CASES := lef-pin liberty-corner liberty-syntax netlist-module
 
 handoff-fails:
 	@test -f $(HANDOFF_DIR)/source.txt || { echo "handoff-fails: no views in $(HANDOFF_DIR), run make handoff first"; exit 1; }
@@ -241,6 +241,9 @@ handoff-fails:
 	      sed '/^  PIN mac_tuser$$/,/^  END mac_tuser$$/d' $(HANDOFF_DIR)/malawi_tso.lef >$$copy/malawi_tso.lef ;; \
 	    liberty-corner) rm $$copy/malawi_tso_fast.lib; \
 	      sed 's/^library (malawi_tso_slow)/library (malawi_tso_fast)/' $(HANDOFF_DIR)/malawi_tso_slow.lib \
+	        >$$copy/malawi_tso_fast.lib ;; \
+	    liberty-syntax) rm $$copy/malawi_tso_fast.lib; \
+	      sed '/pin("core_rst_n")/,/direction/s/direction : input;/direction input;/' $(HANDOFF_DIR)/malawi_tso_fast.lib \
 	        >$$copy/malawi_tso_fast.lib ;; \
 	    netlist-module) rm $$copy/malawi_tso.v; \
 	      sed 's/^module malawi_tso /module malawi_tso_copy /' $(HANDOFF_DIR)/malawi_tso.v >$$copy/malawi_tso.v ;; \

@@ -257,8 +257,8 @@ clock insertion and 20 ps to the clock-to-output arcs of the fast model
 arcs count from the clock pins, so they contain the insertion delay, which
 ``core_clk`` and ``reg_clk`` also give as their clock tree path. They contain
 the block's own 5% derates (10% on the SRAMs) as well, so do not derate the
-model's arcs again. ``VDD`` and ``VSS`` appear in the models as plain input pins
-without timing, not as supply pins.
+model's arcs again. The tool writes ``VDD`` and ``VSS`` as plain inputs, so
+they are rewritten as supply pins (``pg_pin``) at the corner's nominal voltage.
 
 The ASAP7 extraction rules hold one process corner, so the one SPEF serves
 both timing corners. The mode constraints source the sign-off command's helper
@@ -269,10 +269,10 @@ A database without routing gets neither a SPEF nor a GDS. ``make handoff`` then
 writes the other views, reports both as failed and exits with an error, and
 its timing models rest on the placement estimate of every wire. ``make
 handoff-check`` checks the written views (module and port bits, LEF pins
-against them, the supply pins on M9, Liberty pins and arcs at each corner with
-a shorter clock-to-output delay at the fast one, SPEF nets, both clocks in the
-SDC, and the GDS top cell), and ``make handoff-fails`` shows it refusing three
-spoiled copies.
+against them, the supply pins on M9, Liberty pins, supply pins and arcs at each
+corner with a shorter clock-to-output delay at the fast one, both models read
+back by OpenROAD, SPEF nets, both clocks in the SDC, and the GDS top cell and
+size), and ``make handoff-fails`` shows it refusing four spoiled copies.
 
 The views have so far been written only from a clock tree database of the
 current outline (450.36 x 114.48 µm), whose commit was not recorded

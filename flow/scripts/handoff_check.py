@@ -2,7 +2,9 @@
 # Hand-off view check
 
 import re
+import subprocess
 import sys
+import tempfile
 from pathlib import Path
 
 DESIGN = "malawi_tso"
@@ -123,7 +125,13 @@ def check_liberty(folder, ports):
             raise ViewError(f"{DESIGN}_{corner}.lib has no cell {DESIGN}")
         if text.count("{") != text.count("}"):
             raise ViewError(f"{DESIGN}_{corner}.lib has unbalanced braces")
-        pins = set(re.findall(r"^\s*pin\s*\(\s*\"?([^\")\s]+)\"?\s*\)", text, re.M)) - set(SUPPLIES)
+        for supply, use in SUPPLIES.items():
+            pg_type = f"primary_{use.lower()}"
+            if not re.search(rf"pg_pin\(\"?{supply}\"?\)\s*\{{\s*voltage_name : {supply};\s*pg_type : {pg_type};", text):
+                raise ViewError(f"{DESIGN}_{corner}.lib has no supply pin {supply} of type {pg_type}")
+            if not re.search(rf"^\s*voltage_map\s*\(\s*{supply}\s*,", text, re.M):
+                raise ViewError(f"{DESIGN}_{corner}.lib has no voltage_map for {supply}")
+        pins = set(re.findall(r"^\s*pin\s*\(\s*\"?([^\")\s]+)\"?\s*\)", text, re.M))
         if pins != set(expected):
             extra = sorted(pins - set(expected))[:3]
             lost = sorted(set(expected) - pins)[:3]
@@ -135,6 +143,17 @@ def check_liberty(folder, ports):
                 for kind in ("setup_rising", "hold_rising", "rising_edge")}
         if min(arcs.values()) == 0:
             raise ViewError(f"{DESIGN}_{corner}.lib lacks arcs: {arcs}")
+
+        # Read the model into the timer
+        with tempfile.NamedTemporaryFile("w", suffix=".tcl") as script:
+            script.write(f"read_liberty {folder.resolve() / f'{DESIGN}_{corner}.lib'}\n"
+                         f"puts \"cells [llength [get_lib_cells {DESIGN}_{corner}/{DESIGN}]]\"\n")
+            script.flush()
+            reader = subprocess.run(["openroad", "-no_splash", "-exit", script.name],
+                                    capture_output=True, text=True)
+        if reader.returncode != 0 or "cells 1" not in reader.stdout or "Error" in reader.stdout:
+            raise ViewError(f"openroad does not read {DESIGN}_{corner}.lib: "
+                            f"{(reader.stdout + reader.stderr).strip()[-200:]}")
 
         # Find the longest clock-to-output delay
         delays = []

@@ -53,4 +53,37 @@ report_worst_slack -min
 # Source latency belongs to the chip's clock tree, so none is counted into the arcs.
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$corner -cell_name $design $model_file
+
+# Turn the supply ports into supply pins
+# The tool writes VDD and VSS as plain inputs without timing, which the chip would have to drive. They are
+# rewritten as supply pins at the library's nominal voltage.
+set stream [open $model_file]
+set model [read $stream]
+close $stream
+if {![regexp {\n\s*nom_voltage\s*:\s*([0-9.]+)\s*;} $model -> voltage]} {
+  error "handoff: $model_file gives no nominal voltage"
+}
+set voltage_maps {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] eq "POWER"} {
+    set type primary_power
+    set level $voltage
+  } elseif {[$bterm getSigType] eq "GROUND"} {
+    set type primary_ground
+    set level 0
+  } else {
+    continue
+  }
+  set name [$bterm getName]
+  append voltage_maps "  voltage_map ($name, $level);\n"
+  set pin_pattern "\n(\\s*)pin\\(\"$name\"\\) \\{\\s*direction : input;\\s*capacitance : \[0-9.\]+;\\s*\\}"
+  set pg_pin "\n\\1pg_pin(\"$name\") {\n\\1  voltage_name : $name;\n\\1  pg_type : $type;\n\\1}"
+  if {[regsub $pin_pattern $model $pg_pin model] != 1} {
+    error "handoff: $model_file has no plain pin $name to turn into a supply pin"
+  }
+}
+regsub {(\n\s*nom_voltage\s*:[^\n]*\n)} $model "\\1$voltage_maps" model
+set stream [open $model_file w]
+puts -nonewline $stream $model
+close $stream
 puts "handoff: wrote $model_file"
