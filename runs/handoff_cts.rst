@@ -1,7 +1,7 @@
 Hand-off views from the clock tree database
 ===========================================
 
-``make handoff`` of commit ``d8acc69`` was run with ``HANDOFF_ODB`` set to a
+``make handoff`` of commit ``758c358`` was run with ``HANDOFF_ODB`` set to a
 clock tree database (``4_cts.odb``) of the 120 µm centre column outline
 (450.36 x 114.48 µm). The commit that built that database was not recorded.
 Every view but the SPEF and the GDS was written and passed ``make
@@ -19,8 +19,9 @@ routing.
    FAIL spef: malawi_tso.spef is missing
    FAIL gds: malawi_tso.gds is missing
 
-On 4 threads the whole target took 104 s. Run alone, the netlists and the
-abstract took 8 s, the two timing models 85 s and the check 1 s. Both models
+On 4 threads the whole target took 104 to 122 s over three runs. Run alone,
+the netlists and the abstract took 8 s, the two timing models 85 s and the
+check 3 s, most of it reading the models back. Both models
 rest on the placement estimate of every wire. The sessions that wrote them
 reported these worst slacks in the flow's mode, without port drivers and loads:
 
@@ -81,5 +82,5 @@ Not checked
 The SPEF, the GDS and models read with a SPEF have not been written for this
 block, because no routed database exists. No top level has read the LEF or the
 models, so pin access through the LEF blockage, which covers the signal pins at
-the edges, is unchecked. ``VDD`` and ``VSS`` appear in both models as plain
-input pins.
+the edges, is unchecked, and so are the models' supply pins in a chip's power
+checks.
