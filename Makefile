@@ -158,6 +158,7 @@ HANDOFF_GDS  ?= $(basename $(HANDOFF_ODB)).gds
 HANDOFF_DIR  := $(CURDIR)/build/handoff
 HANDOFF_WORK := $(FLOW_DIR)/handoff
 HANDOFF_STEPS := handoff-layout handoff-gds handoff-sdc handoff-liberty handoff-check
+HANDOFF_TECH  := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
 .PHONY: handoff handoff-source handoff-layout handoff-gds handoff-sdc handoff-liberty handoff-check handoff-fails
 
@@ -224,7 +225,7 @@ handoff-liberty: handoff-source
 
 # Check every view
 handoff-check:
-	$(PYTHON) flow/scripts/handoff_check.py $(HANDOFF_DIR)
+	$(PYTHON) flow/scripts/handoff_check.py $(HANDOFF_DIR) $(HANDOFF_TECH)
 
 # Show that the check refuses spoiled views
 # Each case spoils one view of build/handoff in a linked copy, and the check must then fail on that view.
@@ -249,7 +250,7 @@ handoff-fails:
 	      sed 's/^module malawi_tso /module malawi_tso_copy /' $(HANDOFF_DIR)/malawi_tso.v >$$copy/malawi_tso.v ;; \
 	  esac; \
 	  echo "Case $$case: checking $$copy"; \
-	  if $(PYTHON) flow/scripts/handoff_check.py $$copy >$$copy.log 2>&1; then \
+	  if $(PYTHON) flow/scripts/handoff_check.py $$copy $(HANDOFF_TECH) >$$copy.log 2>&1; then \
 	    cat $$copy.log; echo "Case $$case: handoff-check accepted the spoiled views"; exit 1; \
 	  fi; \
 	  grep "^FAIL $$view:" $$copy.log || { cat $$copy.log; echo "Case $$case: handoff-check did not fail on $$view"; exit 1; }; \

@@ -242,7 +242,8 @@ valid across the base and ECO views.
        two modes, the flow's ``malawi_tso.sdc``, and the files that they source
 
 M9 carries nothing but the supply straps, so the LEF leaves M9 unblocked and
-your straps can run through the block on the block's own. Note that the
+your straps can run through the block on the block's own. The LEF declares
+``SYMMETRY X Y``, so that the second copy can be placed mirrored. Note that the
 blockage covers the signal pins at the edges, and that it ends where the
 block's shapes end, 2.16 µm short of the east edge.
 
@@ -270,9 +271,10 @@ writes the other views, reports both as failed and exits with an error, and
 its timing models rest on the placement estimate of every wire. ``make
 handoff-check`` checks the written views (module and port bits, LEF pins
 against them, the supply pins on M9, Liberty pins, supply pins and arcs at each
-corner with a shorter clock-to-output delay at the fast one, both models read
-back by OpenROAD, SPEF nets, both clocks in the SDC, and the GDS top cell and
-size), and ``make handoff-fails`` shows it refusing four spoiled copies.
+corner with a shorter clock-to-output delay at the fast one, the LEF and both
+models read back by OpenROAD, SPEF nets, both clocks in the SDC, and the GDS
+top cell and size), and ``make handoff-fails`` shows it refusing four spoiled
+copies.
 
 The views have so far been written only from a clock tree database of the
 current outline (450.36 x 114.48 µm), whose commit was not recorded

@@ -62,12 +62,17 @@ foreach layer [[ord::get_db_tech] getLayers] {
 }
 
 # Copy the abstract without the other blockages
+# The tool writes no symmetry, which some placers read as leaving only R0. The chip places its second copy
+# mirrored (MY), so both mirrors are declared.
 set raw [open $out_dir/$design.raw.lef]
 set lef [open $out_dir/$design.lef w]
 set in_obstruction 0
 set keep 1
 while {[gets $raw line] >= 0} {
-  if {[regexp {^\s*OBS\s*$} $line]} {
+  if {[regexp {^\s*CLASS\s+BLOCK\s*;} $line]} {
+    puts $lef $line
+    set line "  SYMMETRY X Y ;"
+  } elseif {[regexp {^\s*OBS\s*$} $line]} {
     set in_obstruction 1
   } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
     set in_obstruction 0

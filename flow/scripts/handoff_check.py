@@ -26,6 +26,20 @@ def read(path):
     return text
 
 
+def openroad(commands):
+    with tempfile.NamedTemporaryFile("w", suffix=".tcl") as script:
+        script.write(commands)
+        script.flush()
+        try:
+            reader = subprocess.run(["openroad", "-no_splash", "-exit", script.name], capture_output=True, text=True)
+        except OSError as error:
+            raise ViewError(f"openroad does not run: {error}")
+    output = reader.stdout + reader.stderr
+    if reader.returncode != 0 or "ERROR" in output or "Error" in output:
+        raise ViewError(f"openroad stopped: {output.strip()[-200:]}")
+    return reader.stdout
+
+
 def port_bits(text, name):
     match = re.search(rf"^module\s+{name}\s*\((.*?)\);(.*?)^endmodule", text, re.S | re.M)
     if not match:
@@ -64,7 +78,7 @@ def check_netlist(folder):
 
 
 # Check the abstract
-def check_lef(folder, width):
+def check_lef(folder, width, tech_lef):
     text = read(folder / f"{DESIGN}.lef")
     macro = re.search(rf"^MACRO\s+{DESIGN}\s*$(.*?)^END\s+{DESIGN}\s*$", text, re.S | re.M)
     if not macro:
@@ -72,6 +86,8 @@ def check_lef(folder, width):
     if not re.search(r"^END\s+LIBRARY", text, re.M):
         raise ViewError("no END LIBRARY")
     body = macro.group(1)
+    if not re.search(r"^\s*SYMMETRY\s+[^;]*\bY\b", body, re.M):
+        raise ViewError("no SYMMETRY that lets the chip mirror the block (MY)")
     size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", body, re.M)
     if not size or float(size.group(1)) <= 0 or float(size.group(2)) <= 0:
         raise ViewError("no positive SIZE")
@@ -101,6 +117,13 @@ def check_lef(folder, width):
     layers = re.findall(r"LAYER\s+(\S+)", obstruction.group(1))
     if "M1" not in layers or "M9" in layers:
         raise ViewError(f"blocked on {' '.join(layers)}, which must include M1 and leave M9 to the supply pins")
+
+    # Read the abstract into the database
+    master = openroad(f"read_lef {tech_lef}\nread_lef {(folder / f'{DESIGN}.lef').resolve()}\n"
+                      f"set master [[ord::get_db] findMaster {DESIGN}]\n"
+                      f"puts \"master [llength [$master getMTerms]] [$master getSymmetryY]\"\n")
+    if f"master {signal_pins + len(SUPPLIES)} 1" not in master:
+        raise ViewError(f"openroad reads the abstract differently: {master.strip()[-120:]}")
     return ((float(size.group(1)), float(size.group(2))),
             f"macro {size.group(1)} x {size.group(2)} um, {signal_pins} signal pins, VDD and VSS on M9, "
             f"blocked on {' '.join(layers)}")
@@ -145,15 +168,10 @@ def check_liberty(folder, ports):
             raise ViewError(f"{DESIGN}_{corner}.lib lacks arcs: {arcs}")
 
         # Read the model into the timer
-        with tempfile.NamedTemporaryFile("w", suffix=".tcl") as script:
-            script.write(f"read_liberty {folder.resolve() / f'{DESIGN}_{corner}.lib'}\n"
+        cells = openroad(f"read_liberty {folder.resolve() / f'{DESIGN}_{corner}.lib'}\n"
                          f"puts \"cells [llength [get_lib_cells {DESIGN}_{corner}/{DESIGN}]]\"\n")
-            script.flush()
-            reader = subprocess.run(["openroad", "-no_splash", "-exit", script.name],
-                                    capture_output=True, text=True)
-        if reader.returncode != 0 or "cells 1" not in reader.stdout or "Error" in reader.stdout:
-            raise ViewError(f"openroad does not read {DESIGN}_{corner}.lib: "
-                            f"{(reader.stdout + reader.stderr).strip()[-200:]}")
+        if "cells 1" not in cells:
+            raise ViewError(f"openroad finds no cell {DESIGN} in {DESIGN}_{corner}.lib")
 
         # Find the longest clock-to-output delay
         delays = []
@@ -230,6 +248,7 @@ def check_gds(folder, size):
 
 def main():
     folder = Path(sys.argv[1])
+    tech_lef = Path(sys.argv[2])
     print(f"handoff-check: views in {folder}")
     failures = 0
 
@@ -250,7 +269,7 @@ def main():
     if result:
         ports = result[0]
         width = sum(bits for _, bits in ports.values())
-        result = run("lef", check_lef, folder, width)
+        result = run("lef", check_lef, folder, width, tech_lef)
         size = result[0] if result else None
         run("liberty", check_liberty, folder, ports)
     else:
