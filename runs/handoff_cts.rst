@@ -1,7 +1,7 @@
 Hand-off views from the clock tree database
 ===========================================
 
-``make handoff`` of commit ``758c358`` was run with ``HANDOFF_ODB`` set to a
+``make handoff`` of commit ``2cc9bd3`` was run with ``HANDOFF_ODB`` set to a
 clock tree database (``4_cts.odb``) of the 120 µm centre column outline
 (450.36 x 114.48 µm). The commit that built that database was not recorded.
 Every view but the SPEF and the GDS was written and passed ``make
@@ -11,7 +11,7 @@ routing.
 .. code-block:: text
 
    handoff: wrote .../malawi_tso.lef, blocked on M1 M2 M3 M4 M5 M6 M7 M8
-   Error: handoff.tcl, 91 handoff: no SPEF written, because 103304 of 103304 signal nets in .../4_cts.odb have no routing
+   Error: handoff.tcl, 96 handoff: no SPEF written, because 103304 of 103304 signal nets in .../4_cts.odb have no routing
    handoff: no GDS at .../4_cts.gds, which only the final stage writes
    PASS netlist: module malawi_tso, 1427 port bits, 102506 instances, and a copy with VDD and VSS
    PASS lef: macro 450.36 x 114.48 um, 1427 signal pins, VDD and VSS on M9, blocked on M1 M2 M3 M4 M5 M6 M7 M8
@@ -19,9 +19,9 @@ routing.
    FAIL spef: malawi_tso.spef is missing
    FAIL gds: malawi_tso.gds is missing
 
-On 4 threads the whole target took 104 to 122 s over three runs. Run alone,
+On 4 threads the whole target took 104 to 122 s over four runs. Run alone,
 the netlists and the abstract took 8 s, the two timing models 85 s and the
-check 3 s, most of it reading the models back. Both models
+check 3 s, most of it reading the LEF and the models back. Both models
 rest on the placement estimate of every wire. The sessions that wrote them
 reported these worst slacks in the flow's mode, without port drivers and loads:
 
