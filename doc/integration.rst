@@ -245,7 +245,9 @@ M9 carries nothing but the supply straps, so the LEF leaves M9 unblocked and
 your straps can run through the block on the block's own. The LEF declares
 ``SYMMETRY X Y``, so that the second copy can be placed mirrored. Note that the
 blockage covers the signal pins at the edges, and that it ends where the
-block's shapes end, 2.16 µm short of the east edge.
+block's shapes end, 2.16 µm short of the east edge. OpenROAD's router reaches
+the pins from outside the block all the same, as a small top level showed
+(runs/handoff_cts.rst).
 
 Each timing model is written in its own session with only its corner's
 libraries loaded, because with both corners loaded the fast model takes the
@@ -278,5 +280,5 @@ copies.
 
 The views have so far been written only from a clock tree database of the
 current outline (450.36 x 114.48 µm), whose commit was not recorded
-(runs/handoff_cts.rst). Its SPEF and GDS were refused, as above, and no top
-level has read the views yet.
+(runs/handoff_cts.rst). Its SPEF and GDS were refused, as above, and apart
+from that small top level no chip has read the views yet.

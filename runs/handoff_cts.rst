@@ -76,11 +76,33 @@ The driver of ``core_clk`` slows the clock into every register, so the chip
 would count it twice, once in the model and once in its own tree. The models
 are therefore written from a copy of the SDC without these lines.
 
+Pin access through the blockage
+-------------------------------
+
+The LEF blocks M1 to M8 over the whole block, its signal pins at the edges
+included. To see whether a router still reaches them, a top level of three
+RVT buffers and the block (at the SS libraries and the slow model) was
+floorplanned in one OpenROAD session, with the block placed at (30, 30) µm.
+Its three nets went to ``core_rst_n`` on the west edge (M4),
+``dma_desc_valid`` on the north edge and ``mac_tvalid`` on the south edge (both
+M5). Global and detailed routing on M2 to M7 reported no violations, and each
+route ends inside its pin from outside the block:
+
+.. code-block:: text
+
+   [INFO DRT-0166] Complete pin access.
+   drc 0
+   - n1 ( u_west Y ) ( u_block core_rst_n ) + USE SIGNAL
+     NEW M4 ( 27909 84492 ) ( 30012 * 0 )
+   - n2 ( u_north Y ) ( u_block dma_desc_valid ) + USE SIGNAL
+     NEW M5 ( 205308 144464 0 ) ( * 144780 )
+
+The session was run by hand and is not kept as a target.
+
 Not checked
 -----------
 
 The SPEF, the GDS and models read with a SPEF have not been written for this
-block, because no routed database exists. No top level has read the LEF or the
-models, so pin access through the LEF blockage, which covers the signal pins at
-the edges, is unchecked, and so are the models' supply pins in a chip's power
-checks.
+block, because no routed database exists. Apart from the top level above, no
+chip has read the LEF or the models, and the models' supply pins have not been
+through a chip's power checks.
