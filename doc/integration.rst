@@ -256,11 +256,11 @@ model is timed from the database's SDC without ``set_driving_cell`` and
 ``set_load``, because the tool would otherwise count the clock port's driver
 into every arc. On the clock tree database that driver added about 10 ps to the
 clock insertion and 20 ps to the clock-to-output arcs of the fast model
-(runs/handoff_cts.rst). The
-arcs count from the clock pins, so they contain the insertion delay, which
-``core_clk`` and ``reg_clk`` also give as their clock tree path. They contain
-the block's own 5% derates (10% on the SRAMs) as well, so do not derate the
-model's arcs again. The tool writes ``VDD`` and ``VSS`` as plain inputs, so
+(runs/handoff_cts.rst). The arcs count from the clock pins, so they contain the
+insertion delay, which ``core_clk`` and ``reg_clk`` also give as their clock
+tree path. The models contain no on-chip variation, because the tool leaves
+out the SDC's derates (runs/handoff_cts.rst). Derate the model's arcs at the
+top level as you derate your own cells. The tool writes ``VDD`` and ``VSS`` as plain inputs, so
 they are rewritten as supply pins (``pg_pin``) at the corner's nominal voltage.
 
 The ASAP7 extraction rules hold one process corner, so the one SPEF serves

@@ -76,6 +76,16 @@ The driver of ``core_clk`` slows the clock into every register, so the chip
 would count it twice, once in the model and once in its own tree. The models
 are therefore written from a copy of the SDC without these lines.
 
+Derates in the model
+--------------------
+
+The SDC sets 5% derates on cells and nets and 10% on the SRAMs. The fast model
+was written once more by the same script from the model SDC without its
+``set_timing_derate`` lines, and every arc (712 hold, 696 setup, 710 clock to
+output, 4 clock tree paths) came out exactly as in the model with them. The
+tool leaves the derates out, so the models carry no on-chip variation, and the
+integration notes ask the chip to derate the model's arcs.
+
 Pin access through the blockage
 -------------------------------
 
