@@ -2,3 +2,4 @@
 
 source [file dirname [info script]]/cutter_region.tcl
 source [file dirname [info script]]/staging_region.tcl
+source [file dirname [info script]]/context_region.tcl

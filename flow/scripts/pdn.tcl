@@ -34,7 +34,12 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Connect the SRAMs
-# Their supply pins are M4 bars across the whole macro, reached from the M5 straps above.
+# Their supply pins are M4 bars across the whole macro, reached from the M5 straps above. Over the
+# macros M6 is the only horizontal layer left to signals, so its straps there are laid at twice the
+# core pitch. The core grid then leaves M6 over the macros to this grid, while its M5 straps still
+# run across them.
 define_pdn_grid -name sram -macro -voltage_domains CORE \
   -cells {fakeram_256x128 fakeram7_64x256 fakeram_256x64} -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
