@@ -510,6 +510,19 @@ each lane group gets (444.6 - 20 - 120) / 4 = 76.15 µm, of which
 The flow starts each column on a placement site, which costs up to one site
 (0.054 µm) a column.
 
+Each lane group's slice of the header contexts sits in its own exclusive region
+at the foot of its lane logic, just above the south band, between the 6 µm pin
+bands of its two SRAMs. Word w of chunk k holds header bytes 32k + 2w and
+32k + 2w + 1, which the merge sends on output lane group
+((32k + 2w) mod 64) / 16. A group holds 512 context flops and 32 clock gates
+(384 and 24 in group 3, whose chunk 3 words end at byte 120), about 195 µm², at
+60% in a 30.9 µm wide box. Without the regions global placement drew the
+contexts of all four groups west of the centre, after the staging logic. The
+lane groups' aligner and port registers and the header builder's control are
+left to global placement, which clusters the aligner under the centre column.
+Fencing them as the table below draws it raised the route estimate sevenfold
+(see the run record "Global route convergence").
+
 .. list-table:: Columns, west to east, as first planned with a 70 µm centre (estimate, x in µm from the west edge)
    :header-rows: 1
    :widths: 20 18 12 50
@@ -663,6 +676,16 @@ placed run on. If a column overflows, the M5 and M6 straps over the SRAMs can be
 laid at twice the pitch, which returns about 75 tracks a column. The drop over
 the macros then rises by about 2 mV, which keeps it below the drop over the
 cells because the macros draw less current per area.
+
+Both measures are in the flow. The M6 straps over every SRAM are laid at twice
+the pitch by the macro grid, while the M5 straps, which reach the SRAMs' M4
+supply bars, keep the core pitch. Global routing derates M4 to M7 by this
+table's 15% and M2 and M3 by the platform's 25%, since only M2 and M3 serve cell
+pins. The measured crossings are far above this table: about 2,100 nets cross
+the column west of the centre, about 900 of them on M6 over the SRAM. The
+difference is the header builder's control, which global placement keeps in
+lane group 1, and the aligner's cluster under the centre (see the run record
+"Global route convergence").
 
 The mac_tready enable tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
