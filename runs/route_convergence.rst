@@ -143,3 +143,85 @@ derating and the M6 straps, with the RTL of ``39bfda4``):
    * - Setup WNS / TNS at SS
      - -263.5 ps / -45.6 ns (1,075 endpoints)
      - -222.5 ps / -33.8 ns (977 endpoints)
+
+Full pass on ``773ffc4``
+------------------------
+
+``make finish`` at 8 threads on that placement built the tree and repaired hold,
+then global routing stopped short of convergence. From its log:
+
+.. code-block:: text
+
+   clock_balance: round 5, 168 branches, mean 847.0 ps, earliest 830.9, latest 863.9
+   clock_balance: 1546 pad buffers
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 12919 hold buffers.
+   worst slack min -89.34
+
+The overflow in the congestion reports that global routing writes every five
+iterations: 4,339, 2,943, 3,116, 3,418 and 3,027. It was stopped in the
+twenty-sixth iteration. A second run of the same stage with ten iterations and
+``-allow_congestion`` took the non-default rule off one clock net after each
+ten iterations and started again, so it was stopped too; its overflow after
+five iterations was 2,611.
+
+The overflowing cells of the report after 25 iterations lie in two places:
+over the template SRAM's pin edge (x 198 to 212 µm, y 45 to 112 µm) and at the
+payload SRAM column west of the centre (x 155 to 178 µm). Tracing every net
+named in those cells to its registers (the same odb script as above) gave:
+
+.. code-block:: text
+
+   template pin edge: 1577 nets
+     248 hdr.build,hdr.handover,hdr.have,hdr.last => hdr.bus_
+     140 hdr.bus_ => hdr.bus_,hdr.g_ctx
+     109 hdr.g_staging => hdr.bus_,hdr.g_staging
+     105 hdr.build,hdr.cur,hdr.g_staging,hdr.handover => hdr.bus_
+   column west of the centre: 2480 nets
+     368 u_aligner => u_aligner
+     280 hdr.build,hdr.handover,hdr.have,hdr.last => hdr.bus_
+     274 hdr.tcp,u_aligner => u_axis_out
+     258 hdr.bus_ => hdr.g_ctx
+
+The header builder's transfer control stays in lane group 1 (its registers lie
+at x 80 to 180 µm), and the gates that form each bus bit's select sit with it,
+so every bit of the bus register crosses both places on its way to the
+staging region.
+
+The worst setup path after the tree, at SS with placement parasitics, runs from
+the TCP sum register to the current job's sums inside the header builder, 17
+gates deep (-264.4 ps). The clock costs it about 37 ps beyond the ideal
+clocks: launch and capture share the centre tap's subtree up to its first
+buffer, and the rest is skew and derate on the two leaf branches.
+
+Bus register selects in the staging region
+------------------------------------------
+
+To keep the select gates beside the bus register, a trial added the whole
+fan-in of the bus register's 528 flops, back to registers (2,865 more gates,
+308 µm²), to the staging region, and deepened the strip under the centre SRAMs
+from 10 to 13 µm so that the region stayed below 72%. ``make place-report`` at
+8 threads:
+
+.. code-block:: text
+
+   Timing slow  setup WNS   -470.8 ps, TNS  -417901.3 ps, hold WNS     13.1 ps
+   Timing: u_header -> u_header                                          1732     -470.8    -364901.4
+   Total          6684006       1782655           26.67%            12 /  4 / 1898
+   Routing: u_buf_b1_g1                  over      21      0     34      0    969   1312
+   Routing: u_buf_b1_g1                  band     725    679    535    545    313    409
+
+The estimate rose from 1,272 to 1,898 and the worst path fell to -470.8 ps. The
+fan-in reaches deep into the transfer control, whose own inputs then crossed the
+column instead. The trial was dropped. A select that is registered beside the
+bus register, one flop per group of words, would cut these crossings to the few
+state bits that form it. That is an RTL change that was not made here.
+
+Not run
+-------
+
+Detailed routing, GDS and the full sign-off, because global routing did not
+converge on any floorplan. The hold margin (20 ps) was not changed, although it
+alone puts about 2,700 scan inputs below repair's target on the tree of
+``9a20704`` (slack between 0 and 20 ps with the hold buffers removed, by a
+script run by hand).

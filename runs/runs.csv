@@ -16,3 +16,5 @@ context region trial,7791c9a with the header contexts fenced by lane group,detai
 output path region trial,7791c9a with contexts and each lane group's aligner and port registers fenced in the band,detailed placement,-244.5,-86620.5,-5.2 (fast; ideal clocks),58247 (global route estimate; 5 iterations),not routed,not recorded,route_convergence.rst
 header control region trial,39bfda4 with contexts and the header control fenced under the cutter,detailed placement,-825.3,-895011.4,-4.6 (fast; ideal clocks),86158 (global route estimate; 5 iterations),not routed,not recorded,route_convergence.rst
 contexts with derating and straps,39bfda4 with the context regions and M6 straps at twice the pitch over the SRAMs and M4 to M7 derated by 15%,detailed placement,-222.5,-33784.0,-4.7 (fast; ideal clocks),1272 (global route estimate; 5 iterations),not routed,not recorded,route_convergence.rst
+full pass,773ffc4,global route (stopped; no convergence after 25 extra iterations),-264.4 (core_clk after the tree; placement parasitics),-188990.0 (all groups; flow log after hold repair),-89.3 (fast; after hold repair; 12919 hold buffers),3027 (after 25 extra iterations),not routed,10982.5 (synthesis),route_convergence.rst
+bus select region trial,773ffc4 with the bus register's fan-in in the staging region and a 13 um strip,detailed placement,-470.8,-417901.3,-5.0 (fast; ideal clocks),1898 (global route estimate; 5 iterations),not routed,not recorded,route_convergence.rst

@@ -8,36 +8,35 @@ every packet, and sends the packets to the MAC as a 512-bit AXI4-Stream at one
 beat per cycle. The block `malawi_tso` is built flat on ASAP7 at 1.0 GHz with
 ten SRAM macros, through OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Placed layout: eight payload SRAMs in facing pairs, template and counter SRAMs in the centre with the template staging between them and the cutter's region beneath](runs/malawi_tso_placed.png)
+![Placed layout: eight payload SRAMs in facing pairs, template and counter SRAMs in the centre with the template staging between them, the cutter's region beneath, and the header contexts at the foot of each lane group](runs/malawi_tso_placed.png)
 
-The picture is the placed block of the CI placement of commit `9a20704` (runs/runs.csv): flops coloured by unit, the cutter's cells red in its region, the template staging region between the centre SRAMs.
+The picture is the placed block of the CI placement of commit `773ffc4` (runs/runs.csv): flops coloured by unit, the cutter's cells red in its region, the template staging region between the centre SRAMs and the context regions at the foot of each lane group.
 
 ## Targets and measured figures
 
-Figures come from commit `9a20704` unless the run column names another. "CI
-placement" is `make ci` from a fresh clone of `9a20704` with an empty home
-folder (11 passed, 0 failed), followed by `make place-report` on its placed
-database. Commits after it change only documents and bench cases, except
-`7a98193`, which changes the header builder's early start. The bench, coverage,
-mutant, case and comparison steps were run again on `a13375b` and pass, and
-`make synth` was run on it, but the flow has not been run past synthesis since
-`9a20704`. The other runs are in runs/runs.csv with a record each.
+Figures come from commit `773ffc4` unless the run column names another. "CI
+placement" is `make ci` from a fresh clone of `773ffc4` with an empty home
+folder (11 passed, 0 failed, 36 minutes), whose placed database is identical to
+the one that `make place-report` measured in the working tree. "Full pass" is
+`make finish` on the same placement: the clock tree, hold repair and global
+routing, which was stopped without convergence (runs/route_convergence.rst).
+The other runs are in runs/runs.csv with a record each.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.0 ns at SS with OCV; setup WNS at placement no worse than -50 ps | -263.5 ps WNS, -45.6 ns TNS (1,075 endpoints, 744 of them inside the header builder) at SS after placement, ideal clocks; -147.1 ps on the 70 µm centre column of `1db71fb` | CI placement |
-| hold | met at SS and FF | -64.9 ps at FF after the clock tree and hold repair (12,970 buffers; RSZ-0064, scan inputs) | second full pass (`0badaaa`) |
+| clock | 1.0 ns at SS with OCV; setup WNS at placement no worse than -50 ps | -222.5 ps WNS, -33.8 ns TNS (977 endpoints, 681 of them inside the header builder) at SS after placement, ideal clocks. After the tree the worst `core_clk` path is -264.4 ps (placement parasitics) | CI placement, full pass |
+| hold | met at SS and FF | -89.3 ps at FF after the clock tree and hold repair (12,919 buffers; RSZ-0064) | full pass |
 | throughput | `bench_mac_beat_pct` = 100 | 100 | bench, workload run |
-| small-MSS throughput | one beat per cycle while a summed segment waits | 100% in every window, one-beat packets across jobs included | bench, plain_sizes (`fde146c`) |
-| header latency | first beat <= max(A + 10, E + 1) | asserted on every segment of every run with `mac_tready` high; passes. Random runs outside the bench still find starts 1 or 2 cycles late after a template change (below) | bench (`a13375b`) |
+| small-MSS throughput | one beat per cycle while a summed segment waits | 100% in every window, one-beat packets across jobs included | bench, plain_sizes |
+| header latency | first beat <= max(A + 10, E + 1) | asserted on every segment of every run with `mac_tready` high; passes. Random runs outside the bench still find starts 1 or 2 cycles late after a template change (below) | bench |
 | cut loop | output identical to the first version, cycle by cycle | `make compare` clean over all 12 runs against tag `cutter-v2` | CI |
-| size | about 48,000 cells (ceiling 96,000) | 85,260 cells, 14,742 flops, 10,981 um2 of cells with `HDR_CONTEXTS` = 2; 85,285 cells and 14,743 flops at `a13375b` | CI placement's synthesis, `make synth` on `a13375b` |
+| size | about 48,000 cells (ceiling 96,000) | 85,285 cells, 14,743 flops, 10,982.5 um2 of cells with `HDR_CONTEXTS` = 2 | CI placement's synthesis |
 | `HDR_CONTEXTS` | 2 or 3, nearer 48,000 cells | 2 (89,717 cells against 100,896 with 3) | first synthesis, runs/synthesis.rst |
 | utilisation | 52% with macros, 4:1 | 52.0% at the outline (core 446.0 x 110.2 um), 52.6% after placement | CI placement |
-| SLVT share | at most 28% of cells | 9.8% at synthesis (`c4875b6`), 5.4% placed | CI placement |
-| scan | 16 chains, one for `reg_clk` | 15 chains of 977 or 978 `core_clk` flops and one of 86 `reg_clk` flops | CI placement |
-| clock tree | trunk to six taps, skew under 30 ps between taps | 63 branches balanced to 33 ps; insertion 765 ps mean at SS | second full pass |
-| routing | signals on M1 to M7 | global routing does not converge: about 25,000 overflow, 98% at the two SRAM columns beside the centre (second full pass). With the template staging fenced beside the template SRAM the estimate after 5 iterations fell from 19,743 (`1db71fb`) to 8,109; the clock tree and routing have not been run on that floorplan | second full pass, CI placement |
+| SLVT share | at most 28% of cells | 10.3% at synthesis, 6.0% placed | CI placement |
+| scan | 16 chains, one for `reg_clk` | 15 chains of 962 to 991 `core_clk` flops and one of 86 `reg_clk` flops | CI placement |
+| clock tree | trunk to six taps, skew under 30 ps between taps | 168 branches balanced to 33 ps (830.9 to 863.9 ps at SS) with 1,546 pad buffers; mean insertion 847 ps | full pass |
+| routing | signals on M1 to M7 | global routing does not converge: overflow 4,339 after 5 extra iterations, 2,943 to 3,418 from 10 to 25; route estimate at placement 1,272 (8,109 at `9a20704`) | full pass, CI placement |
 | IR drop | 2% per rail | not measured (no routed database) | |
 | ECO | at most 300 instances | not started | |
 
@@ -45,18 +44,19 @@ mutant, case and comparison steps were run again on `a13375b` and pass, and
 
 Closed:
 - The full RTL at full size (every unit, ten SRAMs) passes all twelve bench runs, with `mac_beat_pct` 100 on the workload and every throughput window at 100%, and `make compare` is clean against the first cut-loop version.
-- Coverage (100% of lines and branches) and mutants (29 of 30, and 18 of 20 control mutants, at `a13375b`) run in CI and pass.
+- Coverage (100% of lines and branches) and mutants (29 of 30, and 18 of 20 control mutants) run in CI and pass.
 - Reference model with its own tests, generated cases, constraints by mode and interface, and early sign-off (lock, placement, sdc, constrained, exceptions) on the placed database.
-- The flow through placement with its own hooks: outline from the synthesised area, macro placement by lane group, pins from `flow/pin_order.csv`, the cutter's region, the power grid to M9, taps, scan flop swap and scan stitching by odb script, and checks that stop it on an unmatched constraint, an unconstrained endpoint, an illegal macro or an unconnected supply.
+- The flow through placement with its own hooks: outline from the synthesised area, macro placement by lane group, pins from `flow/pin_order.csv`, the cutter's region, the template staging region, the context region of each lane group, the power grid to M9 with M6 straps at twice the pitch over the SRAMs, taps, scan flop swap and scan stitching by odb script, and checks that stop it on an unmatched constraint, an unconstrained endpoint, an illegal macro or an unconnected supply.
 - The clock tree stage: the trunk with six taps, leaf trees below taps and clock gates, branch balancing, SRAM clocks hung on ungated leaves, the constraints read again on the built tree, and hold repair at both corners.
+- The hand-off views (`make handoff`): netlists, LEF, timing models at SS and FF each written in a session of its own, and SDC, with a check that refuses four spoiled views. They have been written only from a clock-tree database, on which the target refuses the SPEF and the GDS as it must.
 - The project's own checks: the floorplan and scan check, the four-state reset simulation (`make xprop-sim`), the scan-shift simulation (`make scan-sim`, outside CI, about 10 minutes) and the cell and clock measurements (`make measure`), each with a bad-input case that it refuses.
 
 Open (each with its figure in the table above or runs/):
-- Placed timing misses the 5% bound. On the new floorplan the header builder's control paths are the worst (-263.5 ps), then the descriptor queue to the read requester (-126.2 ps).
+- Placed timing misses the 5% bound. The header builder's control paths are the worst (-222.5 ps at placement, -264.4 ps after the tree, from the TCP sum register to the current job's sums).
 - Three mutants survive. Two (the reset value of a held-chunk flag, the condition of the template flags capture) were argued equivalent by tracing, not proved. One (a header of 64 bytes or more that starts a buffer word, in the cutter) changes only the timing of the payload read port, which the bench does not check. A fourth survivor of earlier runs, `~bus_wait` in the header builder's V refill, went with that term when `7a98193` rewrote the refill for the late starts below; no test was added for it.
 - Late starts after a template change, found by random mixed-template runs outside the bench with `mac_tready` high. The smallest case (a 645-byte plain job at MSS 64 on a 54-byte header, then jobs of 9 and 8 bytes on a 66-byte header, whose third job started one cycle late) and one-beat jobs on a 54-byte header after a 66-byte one are now the last phase of `template_change`. Both pass since `7a98193`, which lets the header builder start a packet a cycle ahead of a transfer of up to three whole chunks. The rest is open, because the header bus carries one chunk a cycle while both contexts take the new header. A header over 96 bytes needs four whole chunks in each context, and a later short packet on a new plain or IPIP header can need a start two cycles ahead of its transfer. Such packets start 1 or 2 cycles past max(A + 10, E + 1). Over the same 18,000 random jobs at full rate (300 runs of a generator that is not in the repository), late starts fell from 903 at `7791c9a` to 610 at `a13375b`. On headers of up to 96 bytes they fell from 320 to 30, and on VXLAN and Geneve headers only from 583 to 580. No bench run holds these cases yet, because a failing run would also stop the coverage and mutant checks in CI.
-- Global routing has not converged. The template staging, its sums and the register window now sit in their own region between the centre SRAMs, in a centre column widened to 120 µm, which cut the route estimate from 19,743 to 8,109 (CI placement). The band under the west column beside the centre still overflows on M2 (772 wires on 679 tracks), the band under the template SRAM too (1,875 on 1,643), and the header contexts are still drawn west of the centre. Detailed routing, GDS, the full sign-off in both modes and IR drop are therefore not built. `make handoff` has written its views only from a clock tree database, on which it refuses the SPEF and the GDS as it must. `make signoff` is written but has not reached GDS.
-- Hold repair leaves scan-input misses and needs about 13,000 buffers; the clock insertion (765 ps) is nearly twice the plan's.
+- Global routing has not converged. The context regions, the M6 straps at twice the pitch over the SRAMs and the 15% derating of M4 to M7 cut the route estimate from 8,109 to 1,272, but after the tree and about 13,000 hold buffers global routing stays near 3,000 overflow. It sits over the template SRAM's pin edge and at the SRAM column west of the centre, and the largest group of nets there runs from the header builder's transfer control, which global placement keeps in lane group 1, to the select gates of the bus register (248 and 280 of the nets in the overflowing cells at the two spots). Detailed routing, GDS, the full sign-off in both modes and IR drop are therefore not built, and `make signoff` has not reached GDS.
+- Hold repair needs about 13,000 buffers. On the tree of `9a20704`, 7,476 of its 12,950 buffers drove scan inputs, whose slack comes from the flow's 20 ps hold margin and from skew between neighbouring flops, and the worst misses were port and gated registers that the tree clocked about 150 ps later than their launching flops at FF. The clock insertion (847 ps) is about twice the plan's.
 - RTL freeze is not declared, so the outline still follows the synthesised area.
 - The ECO is not started. The design is not signed off.
 
