@@ -158,6 +158,17 @@ then global routing stopped short of convergence. From its log:
    [INFO RSZ-0032] Inserted 12919 hold buffers.
    worst slack min -89.34
 
+``make measure`` on the tree (SLVT share, utilisation and clock arrivals at
+each corner):
+
+.. code-block:: text
+
+   measure: cells 102479, SLVT 5557 (5.4%, limit 28%)
+   measure: utilisation with macros 56.0% (cells and taps 14021.7 um2, macros 13494.2 um2, core 49135.8 um2)
+   measure: core_clk registers 14667: insertion mean 851.9 ps, min 815.9, max 918.6, skew 102.6 ps
+   measure: skew between column means 23.5 ps (limit 30 ps)
+   measure: port registers 1244: farthest 34.3 ps from the mean arrival
+
 The overflow in the congestion reports that global routing writes every five
 iterations: 4,339, 2,943, 3,116, 3,418 and 3,027. It was stopped in the
 twenty-sixth iteration. A second run of the same stage with ten iterations and

@@ -35,7 +35,7 @@ The other runs are in runs/runs.csv with a record each.
 | utilisation | 52% with macros, 4:1 | 52.0% at the outline (core 446.0 x 110.2 um), 52.6% after placement | CI placement |
 | SLVT share | at most 28% of cells | 10.3% at synthesis, 6.0% placed | CI placement |
 | scan | 16 chains, one for `reg_clk` | 15 chains of 962 to 991 `core_clk` flops and one of 86 `reg_clk` flops | CI placement |
-| clock tree | trunk to six taps, skew under 30 ps between taps | 168 branches balanced to 33 ps (830.9 to 863.9 ps at SS) with 1,546 pad buffers; mean insertion 847 ps | full pass |
+| clock tree | trunk to six taps, skew under 30 ps between taps | 23.5 ps between column means at SS (23.3 at FF); 102.6 ps between any two of 14,667 registers at SS; mean insertion 851.9 ps at SS, 461.6 at FF; port registers within 34.3 ps of the mean arrival; 1,546 pad buffers balance 168 branches | full pass, `make measure` on its tree |
 | routing | signals on M1 to M7 | global routing does not converge: overflow 4,339 after 5 extra iterations, 2,943 to 3,418 from 10 to 25; route estimate at placement 1,272 (8,109 at `9a20704`) | full pass, CI placement |
 | IR drop | 2% per rail | not measured (no routed database) | |
 | ECO | at most 300 instances | not started | |
@@ -56,7 +56,7 @@ Open (each with its figure in the table above or runs/):
 - Three mutants survive. Two (the reset value of a held-chunk flag, the condition of the template flags capture) were argued equivalent by tracing, not proved. One (a header of 64 bytes or more that starts a buffer word, in the cutter) changes only the timing of the payload read port, which the bench does not check. A fourth survivor of earlier runs, `~bus_wait` in the header builder's V refill, went with that term when `7a98193` rewrote the refill for the late starts below; no test was added for it.
 - Late starts after a template change, found by random mixed-template runs outside the bench with `mac_tready` high. The smallest case (a 645-byte plain job at MSS 64 on a 54-byte header, then jobs of 9 and 8 bytes on a 66-byte header, whose third job started one cycle late) and one-beat jobs on a 54-byte header after a 66-byte one are now the last phase of `template_change`. Both pass since `7a98193`, which lets the header builder start a packet a cycle ahead of a transfer of up to three whole chunks. The rest is open, because the header bus carries one chunk a cycle while both contexts take the new header. A header over 96 bytes needs four whole chunks in each context, and a later short packet on a new plain or IPIP header can need a start two cycles ahead of its transfer. Such packets start 1 or 2 cycles past max(A + 10, E + 1). Over the same 18,000 random jobs at full rate (300 runs of a generator that is not in the repository), late starts fell from 903 at `7791c9a` to 610 at `a13375b`. On headers of up to 96 bytes they fell from 320 to 30, and on VXLAN and Geneve headers only from 583 to 580. No bench run holds these cases yet, because a failing run would also stop the coverage and mutant checks in CI.
 - Global routing has not converged. The context regions, the M6 straps at twice the pitch over the SRAMs and the 15% derating of M4 to M7 cut the route estimate from 8,109 to 1,272, but after the tree and about 13,000 hold buffers global routing stays near 3,000 overflow. It sits over the template SRAM's pin edge and at the SRAM column west of the centre, and the largest group of nets there runs from the header builder's transfer control, which global placement keeps in lane group 1, to the select gates of the bus register (248 and 280 of the nets in the overflowing cells at the two spots). Detailed routing, GDS, the full sign-off in both modes and IR drop are therefore not built, and `make signoff` has not reached GDS.
-- Hold repair needs about 13,000 buffers. On the tree of `9a20704`, 7,476 of its 12,950 buffers drove scan inputs, whose slack comes from the flow's 20 ps hold margin and from skew between neighbouring flops, and the worst misses were port and gated registers that the tree clocked about 150 ps later than their launching flops at FF. The clock insertion (847 ps) is about twice the plan's.
+- Hold repair needs about 13,000 buffers. On the tree of `9a20704`, 7,476 of its 12,950 buffers drove scan inputs, whose slack comes from the flow's 20 ps hold margin and from skew between neighbouring flops, and the worst misses were port and gated registers that the tree clocked about 150 ps later than their launching flops at FF. The clock insertion (851.9 ps mean at SS) is about twice the plan's.
 - RTL freeze is not declared, so the outline still follows the synthesised area.
 - The ECO is not started. The design is not signed off.
 
