@@ -137,7 +137,6 @@ module tso_desc_queue (
   // Read ports
   // An entry holds addr (43:0), template (47:44), length (63:48), seq (95:64),
   // ip_id (111:96) and mss (125:112).
-  logic [125:0] rq_entry;
   logic [125:0] in_entry;
   logic [125:0] in_next_entry;
   logic [2:0]   in_ptr_next;
@@ -146,13 +145,10 @@ module tso_desc_queue (
   assign in_ptr_next  = in_ptr + 3'd1;
   assign job_ptr_next = job_ptr + 3'd1;
 
-  assign rq_entry       = entry[rq_ptr[1:0]];
   assign in_entry       = entry[in_ptr[1:0]];
   assign in_next_entry  = entry[in_ptr_next[1:0]];
 
   assign rq_valid  = rq_ptr != tail;
-  assign rq_addr   = rq_entry[43:0];
-  assign rq_length = rq_entry[63:48];
 
   assign in_valid       = in_ptr != tail;
   assign in_length      = in_entry[63:48];
@@ -160,6 +156,25 @@ module tso_desc_queue (
   assign in_next_valid  = in_valid && (in_ptr_next != tail);
   assign in_next_length = in_next_entry[63:48];
   assign in_next_mss    = in_next_entry[125:112];
+
+  // Register the requester's entry from the pointer it will have next cycle
+  // An entry at or behind the tail is never written while the pointer can
+  // reach it, so the copy always equals the entry that rq_valid offers. This
+  // keeps the pointer's select out of the page increment and the port stage.
+  logic [2:0]              rq_ptr_next;
+  (* keep *) logic [59:0]  rq_entry_stay;
+  (* keep *) logic [59:0]  rq_entry_step;
+  logic [59:0]             rq_entry_q;
+
+  assign rq_ptr_next   = rq_ptr + 3'd1;
+  assign rq_entry_stay = {entry[rq_ptr[1:0]][63:48], entry[rq_ptr[1:0]][43:0]};
+  assign rq_entry_step = {entry[rq_ptr_next[1:0]][63:48], entry[rq_ptr_next[1:0]][43:0]};
+
+  always_ff @(posedge clk)
+    rq_entry_q <= rq_next ? rq_entry_step : rq_entry_stay;
+
+  assign rq_addr   = rq_entry_q[43:0];
+  assign rq_length = rq_entry_q[59:44];
 
   // Register the builder's ports from the pointer they will have next cycle
   // An entry written this cycle becomes visible one cycle later, as its
