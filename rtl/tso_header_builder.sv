@@ -562,11 +562,56 @@ module tso_header_builder #(
     end
   end
 
+  // Accumulate with the carry network written out and every level kept
+  // Synthesis otherwise maps the loop as a ripple through most of its width.
+  logic [2:0][21:0] acc_now;
+  logic [2:0][39:0] word_now;
+  logic [2:0][21:0] acc_sum;
+
+  assign acc_now  = {acc_outer, acc_tcp, acc_ip};
+  assign word_now = {word_outer, word_tcp, word_ip};
+
+  for (genvar s = 0; s < 3; s++) begin : g_acc
+    localparam logic [21:0] START = (s == 1) ? 22'd6 : 22'd0;
+
+    logic [21:0]                 first;
+    logic [21:0]                 high;
+    logic [21:0]                 low;
+    logic [21:0]                 sum_abc;
+    logic [21:0]                 carry_abc;
+    (* keep *) logic [5:0][21:0] carry;
+    (* keep *) logic [5:0][21:0] pass;
+
+    assign first     = word_first ? START : acc_now[s];
+    assign high      = 22'(word_now[s][39:20]);
+    assign low       = 22'(word_now[s][19:0]);
+    assign sum_abc   = first ^ high ^ low;
+    assign carry_abc = ((first & high) | (first & low) | (high & low)) << 1;
+    assign carry[0]  = sum_abc & carry_abc;
+    assign pass[0]   = sum_abc | carry_abc;
+
+    for (genvar level = 1; level <= 5; level++) begin : g_level
+      localparam int SPAN = 1 << (level - 1);
+
+      for (genvar i = 0; i < 22; i++) begin : g_bit
+        if (i >= SPAN) begin : g_merge
+          assign carry[level][i] = carry[level-1][i] | (pass[level-1][i] & carry[level-1][i-SPAN]);
+          assign pass[level][i]  = pass[level-1][i] & pass[level-1][i-SPAN];
+        end else begin : g_pass
+          assign carry[level][i] = carry[level-1][i];
+          assign pass[level][i]  = pass[level-1][i];
+        end
+      end
+    end
+
+    assign acc_sum[s] = sum_abc ^ carry_abc ^ {carry[5][20:0], 1'b0};
+  end
+
   always_ff @(posedge clk) begin
     if (word_valid) begin
-      acc_ip    <= add3(word_first ? 22'd0 : acc_ip, 22'(word_ip[39:20]), 22'(word_ip[19:0]));
-      acc_tcp   <= add3(word_first ? 22'd6 : acc_tcp, 22'(word_tcp[39:20]), 22'(word_tcp[19:0]));
-      acc_outer <= add3(word_first ? 22'd0 : acc_outer, 22'(word_outer[39:20]), 22'(word_outer[19:0]));
+      acc_ip    <= acc_sum[0];
+      acc_tcp   <= acc_sum[1];
+      acc_outer <= acc_sum[2];
     end
   end
 
@@ -734,14 +779,26 @@ module tso_header_builder #(
     end
   end
 
+  // Keep a copy of the job's fields for the planner
+  // The planner's packet valid compares them and comes back as V's load, so
+  // the copy is placed by the planner instead of sharing a flop with the
+  // builder's own loads.
+  fields_t plan_fields;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (cur_load)
+      plan_fields <= next_fields;
+  end
+
   assign plan_valid    = cur_valid & job_valid;
   assign plan_length   = job_length;
   assign plan_mss      = job_mss;
-  assign plan_hdr_len  = cur_fields.hdr_len;
-  assign plan_outer_ip = cur_fields.outer_ip;
-  assign plan_outer_l4 = cur_fields.outer_l4;
-  assign plan_mtu      = cur_fields.mtu;
-  assign plan_kind     = cur_fields.kind;
+  assign plan_hdr_len  = plan_fields.hdr_len;
+  assign plan_outer_ip = plan_fields.outer_ip;
+  assign plan_outer_l4 = plan_fields.outer_l4;
+  assign plan_mtu      = plan_fields.mtu;
+  assign plan_kind     = plan_fields.kind;
 
   // Outer identification counter, read and written back per tunnel segment
   // The read word is registered before the incremented counter goes back, so
@@ -1185,8 +1242,12 @@ module tso_header_builder #(
   logic [3:0]   have_here;
   logic [3:0]   chunk_need;
 
+  // The held chunks as seen from S's staging copy and from the fill's come from flops (see g_have)
+  logic [3:0]   have_s_q [N];
+  logic [3:0]   have_fill_q [N];
+
   for (genvar c = 0; c < N; c++) begin : g_have_s
-    assign have_s[c] = (have_buf[c] == s_buf_ctl) ? have[c] : 4'd0;
+    assign have_s[c] = have_s_q[c];
   end
 
   always_comb begin
@@ -1217,13 +1278,14 @@ module tso_header_builder #(
   logic         patch_now;
   logic         xfer_patch;
   logic         staging_ready;
+  logic         staging_ready_q;
 
   // Transfer the packet in S from its job's staging copy once its context is free
   // A fetch may refill the copy behind the job's last transfer, but its first
   // word lands four cycles after that transfer starts, when every chunk has
   // been read. No fetch starts while the bus holds, which would stretch the
   // transfer.
-  assign staging_ready = staging_full[s_buf_ctl];
+  assign staging_ready = staging_ready_q;
   assign xfer_start = s_valid & ~xfer_active & ctx_soon[build_ctx] & staging_ready;
   assign xfer_want  = xfer_start | xfer_active;
   assign xfer_go    = xfer_start & ~bus_hold;
@@ -1329,15 +1391,40 @@ module tso_header_builder #(
       v_chunk_header <= header_chunks(cur_fields.hdr_len);
   end
 
-  assign fill_buf    = s_valid ? s_buf : (v_valid ? v_buf : cur_buf);
-  assign fill_header = s_valid ? s_chunk_header : (v_valid ? v_chunk_header : cur_chunk_header);
+  // Register the fill's staging copy and header from the stages' next state
+  // Both select the bus word, which then starts from flops.
+  logic       s_valid_next;
+  logic       s_buf_next;
+  logic       fill_buf_next;
+  logic       v_valid_next;
+  logic       v_buf_next;
+  logic       cur_buf_next;
+  logic [3:0] s_header_next;
+  logic [3:0] v_header_next;
+  logic [3:0] cur_header_next;
+
+  assign s_valid_next    = ~rst & ((v_valid & s_free) | (s_valid & ~build));
+  assign v_valid_next    = ~rst & (v_load | (v_valid & ~s_free));
+  assign s_buf_next      = (v_valid && s_free) ? v_buf : s_buf_ctl;
+  assign v_buf_next      = v_load ? cur_buf : v_buf;
+  assign cur_buf_next    = cur_load ? next_buf : cur_buf;
+  assign s_header_next   = (v_valid && s_free) ? v_chunk_header : s_chunk_header;
+  assign v_header_next   = v_load ? header_chunks(cur_fields.hdr_len) : v_chunk_header;
+  assign cur_header_next = cur_load ? header_chunks(next_fields.hdr_len) : cur_chunk_header;
+
+  assign fill_buf_next = s_valid_next ? s_buf_next : (v_valid_next ? v_buf_next : cur_buf_next);
+
+  always_ff @(posedge clk) begin
+    fill_buf    <= fill_buf_next;
+    fill_header <= s_valid_next ? s_header_next : (v_valid_next ? v_header_next : cur_header_next);
+  end
 
   always_comb begin
     fill_any = '0;
     for (int c = 0; c < N; c++) begin
       fill_lack[c] = '0;
       if (ctx_free[c])
-        fill_lack[c] = fill_header & ~((have_buf[c] == fill_buf) ? have[c] : 4'd0);
+        fill_lack[c] = fill_header & ~have_fill_q[c];
       fill_any = fill_any | fill_lack[c];
     end
     if (fill_any[3])
@@ -1376,30 +1463,44 @@ module tso_header_builder #(
   for (genvar c = 0; c < N; c++) begin : g_have
     logic       written;
     logic [3:0] chunk_bit;
+    logic [3:0] have_next;
+    logic       have_buf_next;
 
     assign written   = (xfer_on & ~patch_now & targets_now[c]) | (fill_go & fill_lack[c][fill_chunk]);
     assign chunk_bit = 4'd1 << bus_chunk;
     assign write_now[c] = chunk_bit & {4{written}};
 
-    always_ff @(posedge clk) begin
+    always_comb begin
       if (rst)
-        have[c] <= '0;
+        have_next = '0;
       else if (written && bus_stale)
-        have[c] <= '0;
+        have_next = '0;
       else if (written)
-        have[c] <= (have_buf[c] == bus_buf) ? have[c] | chunk_bit : chunk_bit;
+        have_next = (have_buf[c] == bus_buf) ? have[c] | chunk_bit : chunk_bit;
       else if (fetch_start && fetch_buf == have_buf[c])
-        have[c] <= '0;
+        have_next = '0;
+      else
+        have_next = have[c];
     end
 
+    assign have_buf_next = written ? bus_buf : have_buf[c];
+
     always_ff @(posedge clk) begin
-      if (written)
-        have_buf[c] <= bus_buf;
+      have[c]     <= have_next;
+      have_buf[c] <= have_buf_next;
+    end
+
+    // Compare the context's staging copy with S's and the fill's a cycle ahead
+    // This keeps the compare out of the transfer's chunk choice and the fill.
+    always_ff @(posedge clk) begin
+      have_s_q[c]    <= (have_buf_next == s_buf_next) ? have_next : 4'd0;
+      have_fill_q[c] <= (have_buf_next == fill_buf_next) ? have_next : 4'd0;
     end
   end
 
   // Keep a staging copy until the last packet of its last job has started across
   logic [1:0] staging_done;
+  logic [1:0] staging_full_next;
 
   for (genvar b = 0; b < 2; b++) begin : g_staging_state
     logic fetch_here;
@@ -1409,15 +1510,14 @@ module tso_header_builder #(
     assign same_here  = prep_go && prep_same && fetch_buf != b[0];
     assign staging_done[b] = xfer_go && s_job_last && s_buf == b[0] && build_job == staging_job[b];
 
+    assign staging_full_next[b] = fetch_here ? 1'b0 : ((data_last && write_buf == b[0]) | staging_full[b]);
+
     always_ff @(posedge clk) begin
       if (rst) begin
         staging_full[b] <= 1'b0;
         staging_busy[b] <= 1'b0;
       end else begin
-        if (fetch_here)
-          staging_full[b] <= 1'b0;
-        else if (data_last && write_buf == b[0])
-          staging_full[b] <= 1'b1;
+        staging_full[b] <= staging_full_next[b];
         if (fetch_here || same_here)
           staging_busy[b] <= 1'b1;
         else if (staging_done[b])
@@ -1432,6 +1532,15 @@ module tso_header_builder #(
   end
 
   assign staging_free = ~staging_busy[fetch_buf] & ~bus_hold;
+
+  // Register whether S's staging copy is full, from the copy S holds next
+  // This takes the staging select out of the transfer's start.
+  always_ff @(posedge clk) begin
+    if (rst)
+      staging_ready_q <= 1'b0;
+    else
+      staging_ready_q <= staging_full_next[s_buf_next];
+  end
 
   // The packet leaves S with its transfer's last word
   assign build = xfer_last;
@@ -1620,7 +1729,14 @@ module tso_header_builder #(
   logic [255:0] patch;
   logic [15:0]  hit;
 
-  assign source = staging[bus_buf][bus_chunk];
+  // Select the staging copy first, from its flop, and the chunk last
+  (* keep *) logic [3:0][255:0] copy_words;
+
+  for (genvar k = 0; k < 4; k++) begin : g_copy
+    assign copy_words[k] = bus_buf ? staging[1][k] : staging[0][k];
+  end
+
+  assign source = copy_words[bus_chunk];
 
   always_comb begin
     for (int q = 0; q < 16; q++) begin
@@ -1767,27 +1883,35 @@ module tso_header_builder #(
   // Offer the record of the oldest packet that has neither started nor crossed
   // That is S's packet until its transfer starts or the beat loop starts it
   // early, and then the packet in V.
-  logic         s_open;
-  logic         s_started;
-  logic         v_started;
-  logic [N-1:0] v_start_at;
+  // Form the record for either outcome of the beat loop's start
+  // The start comes back late from the cutter, so it only picks between two
+  // records that are ready by then.
+  logic                       s_stays;
+  logic                       s_start_here;
+  logic [N-1:0]               v_start_here;
+  logic                       s_open_idle;
+  logic                       s_open_start;
+  logic [REC_BITS-1:0]        rec_open;
+  logic [REC_BITS-1:0]        rec_closed;
+  (* keep *) logic [REC_BITS-1:0] s_rec_idle;
+  (* keep *) logic [REC_BITS-1:0] s_rec_start;
 
   for (genvar c = 0; c < N; c++) begin : g_started
-    assign v_start_at[c] = pkt_start & (seg_start_ctx == c[1:0]) & ~ready[c]
-                           & ((early_ok & (build_ctx == c[1:0])) | (early_one & (ctx_after(build_ctx) == c[1:0])));
+    assign v_start_here[c] = (seg_start_ctx == c[1:0]) & ~ready[c]
+                             & ((early_ok & (build_ctx == c[1:0])) | (early_one & (ctx_after(build_ctx) == c[1:0])));
   end
 
-  assign v_started = |v_start_at;
-  assign s_started = pkt_start & early_s & (seg_start_ctx == build_ctx) & ~(|(ready & (N'(1) << build_ctx)));
-  assign s_open    = v_move ? ~v_started
-                   : (s_valid & ~build & ~xfer_go & ~xfer_active & ~(|(early & (N'(1) << build_ctx))) & ~s_started);
+  assign s_start_here = early_s & (seg_start_ctx == build_ctx) & ~(|(ready & (N'(1) << build_ctx)));
+  assign s_stays      = s_valid & ~build & ~xfer_go & ~xfer_active & ~(|(early & (N'(1) << build_ctx)));
+  assign s_open_idle  = v_move | s_stays;
+  assign s_open_start = v_move ? ~(|v_start_here) : (s_stays & ~s_start_here);
+  assign rec_open     = v_move ? v_rec : s_rec;
+  assign rec_closed   = v_load ? pkt_rec : v_rec;
+  assign s_rec_idle   = s_open_idle ? rec_open : rec_closed;
+  assign s_rec_start  = s_open_start ? rec_open : rec_closed;
 
-  always_ff @(posedge clk) begin
-    if (s_open)
-      s_rec <= v_move ? v_rec : s_rec;
-    else
-      s_rec <= v_load ? pkt_rec : v_rec;
-  end
+  always_ff @(posedge clk)
+    s_rec <= pkt_start ? s_rec_start : s_rec_idle;
 
   for (genvar c = 0; c < N; c++) begin : g_rec
     always_ff @(posedge clk) begin
