@@ -333,6 +333,7 @@ module malawi_tso #(
   logic                             adv;
   logic                             adv_read;
   logic                             adv_cutter;
+  logic                             adv_header;
   logic                             plan_job_valid;
   logic [15:0]                      plan_length;
   logic [13:0]                      plan_mss;
@@ -525,7 +526,7 @@ module malawi_tso #(
     .seg_start_ctx     (start_ctx),
     .seg_sum           (seg_sum),
     .seg_odd           (seg_odd),
-    .beat_adv          (adv),
+    .beat_adv          (adv_header),
     .beat_valid        (f_valid),
     .beat_hdr_end      (f_hdr_end),
     .beat_ctx          (f_ctx),
@@ -647,6 +648,7 @@ module malawi_tso #(
     .in_ready        (adv),
     .in_ready_read   (adv_read),
     .in_ready_cutter (adv_cutter),
+    .in_ready_header (adv_header),
     .mac_tvalid      (mac_tvalid),
     .mac_tdata       (mac_tdata),
     .mac_tkeep       (mac_tkeep),

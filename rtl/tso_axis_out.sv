@@ -17,6 +17,7 @@ module tso_axis_out (
   output logic         in_ready,
   output logic         in_ready_read,
   output logic         in_ready_cutter,
+  output logic         in_ready_header,
 
   output logic         mac_tvalid,
   output logic [511:0] mac_tdata,
@@ -60,7 +61,8 @@ module tso_axis_out (
   // Copy the registered ready for each of its users
   // The pipeline behind sees only these. The read port and the cutter get
   // lightly loaded copies, because their paths run on through the buffer's
-  // read select and the writer's take.
+  // read select and the writer's take, and the header builder one of its own
+  // for the context release that selects the bus word.
   (* keep *)
   always_ff @(posedge clk) begin
     if (rst)
@@ -83,6 +85,14 @@ module tso_axis_out (
       in_ready_cutter <= 1'b1;
     else
       in_ready_cutter <= ~skid_next;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst)
+      in_ready_header <= 1'b1;
+    else
+      in_ready_header <= ~skid_next;
   end
 
   // Data of the port stage, one slice per lane group
