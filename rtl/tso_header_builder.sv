@@ -301,7 +301,6 @@ module tso_header_builder #(
       window_merged[32*lane +: 32] = (win_at[2:0] == 3'(lane)) ? win_data : tmpl_rdata[32*lane +: 32];
   end
 
-  assign tmpl_ce    = win_tmpl_read | win_tmpl_write | fetch_read;
   assign tmpl_we    = win_tmpl_write;
   assign tmpl_addr  = win_tmpl_read ? win_index[8:3] : (win_tmpl_write ? win_at[8:3] : {fetch_slot, fetch_word});
   assign tmpl_wdata = window_merged;
@@ -617,9 +616,49 @@ module tso_header_builder #(
 
   sums_t fetched_sums;
 
-  assign fetched_sums.ip_base     = fold16({2'd0, acc_ip});
-  assign fetched_sums.tcp_base    = fold16({2'd0, acc_tcp});
-  assign fetched_sums.outer_base  = fold16({2'd0, acc_outer});
+  // Fold each sum to 16 bits in one end-around-carry adder, every level kept
+  // The carry out of bit 15 enters at bit 0 through the same prefix network,
+  // which gives the one's-complement fold without a second adder.
+  logic [2:0][15:0] folded;
+
+  for (genvar s = 0; s < 3; s++) begin : g_fold
+    logic [15:0]                 upper;
+    logic [15:0]                 lower;
+    (* keep *) logic [4:0][15:0] carry;
+    (* keep *) logic [4:0][15:0] pass;
+    logic [15:0]                 carry_in;
+
+    assign lower    = acc_now[s][15:0];
+    assign upper    = {10'd0, acc_now[s][21:16]};
+    assign carry[0] = lower & upper;
+    assign pass[0]  = lower ^ upper;
+
+    for (genvar level = 1; level <= 4; level++) begin : g_level
+      localparam int SPAN = 1 << (level - 1);
+
+      for (genvar i = 0; i < 16; i++) begin : g_bit
+        if (i >= SPAN) begin : g_merge
+          assign carry[level][i] = carry[level-1][i] | (pass[level-1][i] & carry[level-1][i-SPAN]);
+          assign pass[level][i]  = pass[level-1][i] & pass[level-1][i-SPAN];
+        end else begin : g_pass
+          assign carry[level][i] = carry[level-1][i];
+          assign pass[level][i]  = pass[level-1][i];
+        end
+      end
+    end
+
+    assign carry_in[0] = carry[4][15];
+
+    for (genvar i = 1; i < 16; i++) begin : g_in
+      assign carry_in[i] = carry[4][i-1] | (pass[4][i-1] & carry[4][15]);
+    end
+
+    assign folded[s] = pass[0] ^ carry_in;
+  end
+
+  assign fetched_sums.ip_base     = folded[0];
+  assign fetched_sums.tcp_base    = folded[1];
+  assign fetched_sums.outer_base  = folded[2];
   assign fetched_sums.tcp_flags   = final_tcp_flags;
   assign fetched_sums.outer_flags = final_outer_flags;
 
@@ -679,6 +718,16 @@ module tso_header_builder #(
   assign prep_go = (next_state == NEXT_EMPTY) & prep_target_valid
                    & (prep_same ? ~fetch_pending : (~fetch_reads_busy & staging_free));
   assign fetch_start = prep_go & ~prep_same;
+
+  // Enable the template SRAM from a fetch start that ignores this cycle's template write
+  // That write enables the SRAM itself, so the write's path through the
+  // template compare is left out of the enable.
+  logic prep_kept;
+  logic fetch_ask;
+
+  assign prep_kept = last_valid & ~dirty & (prep_template == last_template);
+  assign fetch_ask = (next_state == NEXT_EMPTY) & prep_target_valid & ~prep_kept & ~fetch_reads_busy & staging_free;
+  assign tmpl_ce   = win_tmpl_read | win_tmpl_write | fetch_active | fetch_ask;
 
   // Keep the parameters for the job behind when it is prepared as the current job ends
   // A job that reuses the template needs nothing new, so jobs of one packet
@@ -783,22 +832,23 @@ module tso_header_builder #(
   // The planner's packet valid compares them and comes back as V's load, so
   // the copy is placed by the planner instead of sharing a flop with the
   // builder's own loads.
-  fields_t plan_fields;
+  logic [33:0] plan_fields;
 
   (* keep *)
   always_ff @(posedge clk) begin
     if (cur_load)
-      plan_fields <= next_fields;
+      plan_fields <= {next_fields.kind, next_fields.mtu, next_fields.outer_l4, next_fields.outer_ip,
+                      next_fields.hdr_len};
   end
 
   assign plan_valid    = cur_valid & job_valid;
   assign plan_length   = job_length;
   assign plan_mss      = job_mss;
-  assign plan_hdr_len  = plan_fields.hdr_len;
-  assign plan_outer_ip = plan_fields.outer_ip;
-  assign plan_outer_l4 = plan_fields.outer_l4;
-  assign plan_mtu      = plan_fields.mtu;
-  assign plan_kind     = plan_fields.kind;
+  assign plan_hdr_len  = plan_fields[5:0];
+  assign plan_outer_ip = plan_fields[11:6];
+  assign plan_outer_l4 = plan_fields[17:12];
+  assign plan_mtu      = plan_fields[31:18];
+  assign plan_kind     = plan_fields[33:32];
 
   // Outer identification counter, read and written back per tunnel segment
   // The read word is registered before the incremented counter goes back, so
@@ -822,12 +872,20 @@ module tso_header_builder #(
   // The SRAM word then still equals the held copy, because a window write
   // drops the copy, and the segment needs only the write. A job's segments
   // all use one flow, so a tunnel segment then costs two cycles, not three.
-  assign ident_need  = pkt_valid & pkt_seg_first & (cur_fields.kind == 2'd1 || cur_fields.kind == 2'd2);
-  assign ident_start = ident_need & ~ident_done & ~ident_seg_hold & ~ident_seg_write & ~win_ident_read
-                       & ~(win_busy & ~win_is_template);
-  assign ident_hit   = ident_cached & (ident_addr_hold == cur_fields.flow[9:2]);
+  // The planner's valid enters the start, the SRAM address and the enable last
+  logic            cur_tunnel;
+  (* keep *) logic ident_start_rest;
+  (* keep *) logic ident_read_rest;
 
-  assign ident_seg_read  = ident_start & ~ident_hit;
+  assign cur_tunnel       = cur_fields.kind == 2'd1 || cur_fields.kind == 2'd2;
+  assign ident_need       = pkt_valid & pkt_seg_first & cur_tunnel;
+  assign ident_start_rest = pkt_seg_first & cur_tunnel & ~ident_done & ~ident_seg_hold & ~ident_seg_write
+                            & ~win_ident_read & ~(win_busy & ~win_is_template);
+  assign ident_start      = pkt_valid & ident_start_rest;
+  assign ident_hit        = ident_cached & (ident_addr_hold == cur_fields.flow[9:2]);
+  assign ident_read_rest  = ident_start_rest & ~ident_hit;
+
+  assign ident_seg_read  = pkt_valid & ident_read_rest;
   assign ident_from_word = ident_start & ident_hit;
 
   always_ff @(posedge clk) begin
@@ -878,10 +936,14 @@ module tso_header_builder #(
     end
   end
 
-  assign ident_ce    = win_ident_read | win_ident_write | ident_seg_read | ident_seg_write;
-  assign ident_we    = win_ident_write | ident_seg_write;
-  assign ident_addr  = ident_seg_read ? cur_fields.flow[9:2]
-                     : (win_ident_read ? win_index[9:2] : (ident_seg_write ? ident_addr_hold : win_at[9:2]));
+  (* keep *) logic       ident_ce_rest;
+  (* keep *) logic [7:0] ident_addr_rest;
+
+  assign ident_ce_rest   = win_ident_read | win_ident_write | ident_seg_write;
+  assign ident_addr_rest = win_ident_read ? win_index[9:2] : (ident_seg_write ? ident_addr_hold : win_at[9:2]);
+  assign ident_ce        = ident_ce_rest | ident_seg_read;
+  assign ident_we        = win_ident_write | ident_seg_write;
+  assign ident_addr      = ident_seg_read ? cur_fields.flow[9:2] : ident_addr_rest;
   assign ident_wdata = ident_merged;
 
   // Field values of the packet
@@ -922,8 +984,13 @@ module tso_header_builder #(
                     pkt_hdr_bytes};
 
   // The counter value is registered before its write-back, so the packet can go with the write
-  assign ident_ok = ~ident_need | ident_done | ident_seg_write;
-  assign v_load = pkt_valid & cur_valid & cur_sums_valid & ident_ok & v_free;
+  // Let the planner's valid enter V's load last
+  (* keep *) logic v_load_rest;
+
+  assign ident_ok    = ~ident_need | ident_done | ident_seg_write;
+  assign v_load_rest = cur_valid & cur_sums_valid & v_free
+                       & (~(pkt_seg_first & cur_tunnel) | ident_done | ident_seg_write);
+  assign v_load      = pkt_valid & v_load_rest;
   assign pkt_ready = v_load;
 
   assign seq_now = !pkt_seg_first ? seg_seq : (pkt_seg_job_first ? job_seq : seg_seq + {18'd0, job_mss});
@@ -934,8 +1001,20 @@ module tso_header_builder #(
   assign flags_now = cur_sums.tcp_flags[7:0] & ~(pkt_seg_job_last ? 8'h00 : 8'h09)
                      & ~(pkt_seg_job_first ? 8'h00 : 8'h80);
 
-  always_ff @(posedge clk) begin
-    if (v_load && pkt_seg_first) begin
+  // Clock V's registers through a gate on the load
+  // The load comes late from the planner, so it reaches one gate instead of
+  // the enables of every V register.
+  logic v_clk;
+
+  tso_clock_gate u_v_gate (
+    .clk         (clk),
+    .enable      (v_load),
+    .test_enable (scan_en),
+    .gclk        (v_clk)
+  );
+
+  always_ff @(posedge v_clk) begin
+    if (pkt_seg_first) begin
       seg_seq      <= seq_now;
       seg_id       <= id_now;
       seg_outer_id <= outer_id_now;
@@ -951,26 +1030,24 @@ module tso_header_builder #(
       v_valid <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
-    if (v_load) begin
-      v_inner_len <= {9'd0, cur_fields.hdr_len, 1'b0} - {9'd0, cur_fields.inner_ip, 1'b0} + {2'd0, pkt_seg_len};
-      v_inner_id  <= id_now;
-      v_seq       <= seq_now;
-      v_tcp_flags <= {cur_sums.tcp_flags[15:8], flags_now};
-      v_tcp_len   <= {9'd0, cur_fields.hdr_len, 1'b0} - {9'd0, cur_fields.tcp, 1'b0} + {2'd0, pkt_seg_len};
-      v_outer_len <= {9'd0, cur_fields.outer_l4, 1'b0} - {9'd0, cur_fields.outer_ip, 1'b0}
-                     + {2'd0, pkt_outer_payload};
-      v_outer_id  <= outer_id_now;
-      v_flag_off  <= {cur_sums.outer_flags, pkt_mf, pkt_frag_off};
-      v_udp_len   <= {9'd0, cur_fields.hdr_len, 1'b0} - {9'd0, cur_fields.outer_l4, 1'b0} + {2'd0, pkt_seg_len};
-      v_ip_base    <= cur_sums.ip_base;
-      v_tcp_base   <= cur_sums.tcp_base;
-      v_outer_base <= cur_sums.outer_base;
-      v_fields    <= cur_fields;
-      v_buf       <= cur_buf;
-      v_job_last  <= pkt_job_last;
-      v_rec       <= pkt_rec;
-    end
+  always_ff @(posedge v_clk) begin
+    v_inner_len <= {9'd0, cur_fields.hdr_len, 1'b0} - {9'd0, cur_fields.inner_ip, 1'b0} + {2'd0, pkt_seg_len};
+    v_inner_id  <= id_now;
+    v_seq       <= seq_now;
+    v_tcp_flags <= {cur_sums.tcp_flags[15:8], flags_now};
+    v_tcp_len   <= {9'd0, cur_fields.hdr_len, 1'b0} - {9'd0, cur_fields.tcp, 1'b0} + {2'd0, pkt_seg_len};
+    v_outer_len <= {9'd0, cur_fields.outer_l4, 1'b0} - {9'd0, cur_fields.outer_ip, 1'b0}
+                   + {2'd0, pkt_outer_payload};
+    v_outer_id  <= outer_id_now;
+    v_flag_off  <= {cur_sums.outer_flags, pkt_mf, pkt_frag_off};
+    v_udp_len   <= {9'd0, cur_fields.hdr_len, 1'b0} - {9'd0, cur_fields.outer_l4, 1'b0} + {2'd0, pkt_seg_len};
+    v_ip_base    <= cur_sums.ip_base;
+    v_tcp_base   <= cur_sums.tcp_base;
+    v_outer_base <= cur_sums.outer_base;
+    v_fields    <= cur_fields;
+    v_buf       <= cur_buf;
+    v_job_last  <= pkt_job_last;
+    v_rec       <= pkt_rec;
   end
 
   // Header checksums
@@ -1128,19 +1205,17 @@ module tso_header_builder #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (v_load) begin
-      for (int f = 0; f < FIELDS; f++) begin
-        v_field_chunk[f] <= place_at[f][5:4];
-        v_field_word[f]  <= place_at[f][3:0];
-        v_field_on[f]    <= place_on[f];
-      end
-      v_chunk_patched <= place_patched;
-      for (int n = 0; n < 4; n++) begin
-        v_word_mask[n]  <= place_mask[n];
-        v_group[n]      <= place_group[n];
-        v_group_used[n] <= |place_group[n];
-      end
+  always_ff @(posedge v_clk) begin
+    for (int f = 0; f < FIELDS; f++) begin
+      v_field_chunk[f] <= place_at[f][5:4];
+      v_field_word[f]  <= place_at[f][3:0];
+      v_field_on[f]    <= place_on[f];
+    end
+    v_chunk_patched <= place_patched;
+    for (int n = 0; n < 4; n++) begin
+      v_word_mask[n]  <= place_mask[n];
+      v_group[n]      <= place_group[n];
+      v_group_used[n] <= |place_group[n];
     end
   end
 
@@ -1392,31 +1467,42 @@ module tso_header_builder #(
   end
 
   // Register the fill's staging copy and header from the stages' next state
-  // Both select the bus word, which then starts from flops.
-  logic       s_valid_next;
-  logic       s_buf_next;
-  logic       fill_buf_next;
-  logic       v_valid_next;
-  logic       v_buf_next;
-  logic       cur_buf_next;
-  logic [3:0] s_header_next;
-  logic [3:0] v_header_next;
-  logic [3:0] cur_header_next;
+  // Both select the bus word, which then starts from flops. The next state is
+  // formed for V loading and for V not loading, because the load comes late
+  // from the planner, and the load picks between them last.
+  logic                  s_valid_next;
+  logic                  s_buf_next;
+  logic [3:0]            s_header_next;
+  logic                  v_stays;
+  logic                  cur_load_idle;
+  logic                  cur_load_with_v;
+  logic                  fill_buf_next;
+  (* keep *) logic [1:0] fill_buf_if;
+  (* keep *) logic [3:0] fill_header_idle;
+  (* keep *) logic [3:0] fill_header_load;
 
   assign s_valid_next    = ~rst & ((v_valid & s_free) | (s_valid & ~build));
-  assign v_valid_next    = ~rst & (v_load | (v_valid & ~s_free));
   assign s_buf_next      = (v_valid && s_free) ? v_buf : s_buf_ctl;
-  assign v_buf_next      = v_load ? cur_buf : v_buf;
-  assign cur_buf_next    = cur_load ? next_buf : cur_buf;
   assign s_header_next   = (v_valid && s_free) ? v_chunk_header : s_chunk_header;
-  assign v_header_next   = v_load ? header_chunks(cur_fields.hdr_len) : v_chunk_header;
-  assign cur_header_next = cur_load ? header_chunks(next_fields.hdr_len) : cur_chunk_header;
+  assign v_stays         = ~rst & v_valid & ~s_free;
+  assign cur_load_idle   = ~cur_valid & (next_state == NEXT_READY);
+  assign cur_load_with_v = (~cur_valid | pkt_job_last) & (next_state == NEXT_READY);
 
-  assign fill_buf_next = s_valid_next ? s_buf_next : (v_valid_next ? v_buf_next : cur_buf_next);
+  assign fill_buf_if[0] = s_valid_next ? s_buf_next : (v_stays ? v_buf : (cur_load_idle ? next_buf : cur_buf));
+  assign fill_buf_if[1] = s_valid_next ? s_buf_next : (~rst ? cur_buf : (cur_load_with_v ? next_buf : cur_buf));
+
+  assign fill_header_idle = s_valid_next ? s_header_next
+                          : (v_stays ? v_chunk_header
+                             : (cur_load_idle ? header_chunks(next_fields.hdr_len) : cur_chunk_header));
+  assign fill_header_load = s_valid_next ? s_header_next
+                          : (~rst ? header_chunks(cur_fields.hdr_len)
+                             : (cur_load_with_v ? header_chunks(next_fields.hdr_len) : cur_chunk_header));
+
+  assign fill_buf_next = v_load ? fill_buf_if[1] : fill_buf_if[0];
 
   always_ff @(posedge clk) begin
     fill_buf    <= fill_buf_next;
-    fill_header <= s_valid_next ? s_header_next : (v_valid_next ? v_header_next : cur_header_next);
+    fill_header <= v_load ? fill_header_load : fill_header_idle;
   end
 
   always_comb begin
