@@ -819,14 +819,35 @@ module tso_header_builder #(
       next_fields <= sum_fields;
     if (sums_to_next)
       next_sums <= fetched_sums;
-    if (cur_load) begin
-      cur_fields <= next_fields;
-      cur_sums   <= sums_to_next ? fetched_sums : next_sums;
-      cur_buf    <= next_buf;
-    end else if (sums_to_cur) begin
-      cur_sums <= fetched_sums;
-    end
   end
+
+  // Clock the current job's registers through gates on their loads
+  // The load follows the planner's late valid through V's load, so it
+  // reaches two gates instead of the enables of every register.
+  logic cur_clk;
+  logic cur_sums_clk;
+
+  tso_clock_gate u_cur_gate (
+    .clk         (clk),
+    .enable      (cur_load),
+    .test_enable (scan_en),
+    .gclk        (cur_clk)
+  );
+
+  tso_clock_gate u_cur_sums_gate (
+    .clk         (clk),
+    .enable      (cur_load | sums_to_cur),
+    .test_enable (scan_en),
+    .gclk        (cur_sums_clk)
+  );
+
+  always_ff @(posedge cur_clk) begin
+    cur_fields <= next_fields;
+    cur_buf    <= next_buf;
+  end
+
+  always_ff @(posedge cur_sums_clk)
+    cur_sums <= (cur_load && !sums_to_next) ? next_sums : fetched_sums;
 
   // Keep a copy of the job's fields for the planner
   // The planner's packet valid compares them and comes back as V's load, so
@@ -835,11 +856,8 @@ module tso_header_builder #(
   logic [33:0] plan_fields;
 
   (* keep *)
-  always_ff @(posedge clk) begin
-    if (cur_load)
-      plan_fields <= {next_fields.kind, next_fields.mtu, next_fields.outer_l4, next_fields.outer_ip,
-                      next_fields.hdr_len};
-  end
+  always_ff @(posedge cur_clk)
+    plan_fields <= {next_fields.kind, next_fields.mtu, next_fields.outer_l4, next_fields.outer_ip, next_fields.hdr_len};
 
   assign plan_valid    = cur_valid & job_valid;
   assign plan_length   = job_length;
@@ -1467,42 +1485,43 @@ module tso_header_builder #(
   end
 
   // Register the fill's staging copy and header from the stages' next state
-  // Both select the bus word, which then starts from flops. The next state is
-  // formed for V loading and for V not loading, because the load comes late
-  // from the planner, and the load picks between them last.
+  // Both select the bus word, which then starts from flops. V holds a packet
+  // next cycle with S empty only when it loads now, and the load comes late
+  // from the planner, so it picks between the two cases last.
   logic                  s_valid_next;
   logic                  s_buf_next;
   logic [3:0]            s_header_next;
-  logic                  v_stays;
   logic                  cur_load_idle;
-  logic                  cur_load_with_v;
   logic                  fill_buf_next;
   (* keep *) logic [1:0] fill_buf_if;
   (* keep *) logic [3:0] fill_header_idle;
   (* keep *) logic [3:0] fill_header_load;
 
-  assign s_valid_next    = ~rst & ((v_valid & s_free) | (s_valid & ~build));
-  assign s_buf_next      = (v_valid && s_free) ? v_buf : s_buf_ctl;
-  assign s_header_next   = (v_valid && s_free) ? v_chunk_header : s_chunk_header;
-  assign v_stays         = ~rst & v_valid & ~s_free;
-  assign cur_load_idle   = ~cur_valid & (next_state == NEXT_READY);
-  assign cur_load_with_v = (~cur_valid | pkt_job_last) & (next_state == NEXT_READY);
+  assign s_valid_next  = (v_valid & s_free) | (s_valid & ~build);
+  assign s_buf_next    = (v_valid && s_free) ? v_buf : s_buf_ctl;
+  assign s_header_next = (v_valid && s_free) ? v_chunk_header : s_chunk_header;
+  assign cur_load_idle = ~cur_valid & (next_state == NEXT_READY);
 
-  assign fill_buf_if[0] = s_valid_next ? s_buf_next : (v_stays ? v_buf : (cur_load_idle ? next_buf : cur_buf));
-  assign fill_buf_if[1] = s_valid_next ? s_buf_next : (~rst ? cur_buf : (cur_load_with_v ? next_buf : cur_buf));
+  assign fill_buf_if[0] = s_valid_next ? s_buf_next : (cur_load_idle ? next_buf : cur_buf);
+  assign fill_buf_if[1] = s_valid_next ? s_buf_next : cur_buf;
 
   assign fill_header_idle = s_valid_next ? s_header_next
-                          : (v_stays ? v_chunk_header
-                             : (cur_load_idle ? header_chunks(next_fields.hdr_len) : cur_chunk_header));
-  assign fill_header_load = s_valid_next ? s_header_next
-                          : (~rst ? header_chunks(cur_fields.hdr_len)
-                             : (cur_load_with_v ? header_chunks(next_fields.hdr_len) : cur_chunk_header));
+                          : (cur_load_idle ? header_chunks(next_fields.hdr_len) : cur_chunk_header);
+  assign fill_header_load = s_valid_next ? s_header_next : header_chunks(cur_fields.hdr_len);
 
   assign fill_buf_next = v_load ? fill_buf_if[1] : fill_buf_if[0];
 
+  // Reset both
+  // The stages are empty after a reset, so the fill and the transfers that read
+  // them stay idle until the copies follow the stages again.
   always_ff @(posedge clk) begin
-    fill_buf    <= fill_buf_next;
-    fill_header <= v_load ? fill_header_load : fill_header_idle;
+    if (rst) begin
+      fill_buf    <= 1'b0;
+      fill_header <= '0;
+    end else begin
+      fill_buf    <= fill_buf_next;
+      fill_header <= v_load ? fill_header_load : fill_header_idle;
+    end
   end
 
   always_comb begin
