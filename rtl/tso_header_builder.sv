@@ -1231,9 +1231,18 @@ module tso_header_builder #(
     end
     v_chunk_patched <= place_patched;
     for (int n = 0; n < 4; n++) begin
-      v_word_mask[n]  <= place_mask[n];
-      v_group[n]      <= place_group[n];
-      v_group_used[n] <= |place_group[n];
+      v_word_mask[n] <= place_mask[n];
+      v_group[n]     <= place_group[n];
+    end
+  end
+
+  // Keep the used groups on the ungated clock
+  // Group 0 is used by every header, so its flop would take a constant from
+  // the gated clock alone and be left without a timed path.
+  always_ff @(posedge clk) begin
+    if (v_load) begin
+      for (int n = 0; n < 4; n++)
+        v_group_used[n] <= |place_group[n];
     end
   end
 
