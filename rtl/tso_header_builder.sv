@@ -1533,6 +1533,17 @@ module tso_header_builder #(
     end
   end
 
+  function automatic logic [1:0] fill_first(input logic [3:0] lacking);
+    if (lacking[3])
+      fill_first = 2'd3;
+    else if (lacking[0])
+      fill_first = 2'd0;
+    else if (lacking[1])
+      fill_first = 2'd1;
+    else
+      fill_first = 2'd2;
+  endfunction
+
   always_comb begin
     fill_any = '0;
     for (int c = 0; c < N; c++) begin
@@ -1541,15 +1552,30 @@ module tso_header_builder #(
         fill_lack[c] = fill_header & ~have_fill_q[c];
       fill_any = fill_any | fill_lack[c];
     end
-    if (fill_any[3])
-      fill_chunk = 2'd3;
-    else if (fill_any[0])
-      fill_chunk = 2'd0;
-    else if (fill_any[1])
-      fill_chunk = 2'd1;
-    else
-      fill_chunk = 2'd2;
   end
+
+  // Choose the fill's chunk for either value of the advance, which picks last
+  // The advance releases contexts, so the bus word's chunk select would
+  // otherwise wait for the release to pass the held chunks and the priority.
+  logic [3:0]            fill_any_still;
+  logic [3:0]            fill_any_adv;
+  (* keep *) logic [1:0] fill_chunk_still;
+  (* keep *) logic [1:0] fill_chunk_adv;
+
+  always_comb begin
+    fill_any_still = '0;
+    fill_any_adv   = '0;
+    for (int c = 0; c < N; c++) begin
+      if (!occupied[c])
+        fill_any_still = fill_any_still | (fill_header & ~have_fill_q[c]);
+      if (!occupied[c] || (last_in_merge[c] && !handover[c]))
+        fill_any_adv = fill_any_adv | (fill_header & ~have_fill_q[c]);
+    end
+  end
+
+  assign fill_chunk_still = fill_first(fill_any_still);
+  assign fill_chunk_adv   = fill_first(fill_any_adv);
+  assign fill_chunk       = beat_adv ? fill_chunk_adv : fill_chunk_still;
 
   assign fill_go = (s_valid | v_valid | cur_valid) & staging_full[fill_buf] & ~xfer_want & ~bus_hold & (|fill_any);
 
