@@ -958,10 +958,15 @@ module tso_header_builder #(
   (* keep *) logic [7:0] ident_addr_rest;
 
   assign ident_ce_rest   = win_ident_read | win_ident_write | ident_seg_write;
-  assign ident_addr_rest = win_ident_read ? win_index[9:2] : (ident_seg_write ? ident_addr_hold : win_at[9:2]);
+  // Show the flow's word on the address whenever no other access needs it
+  // A segment's read then leaves the address alone and only enables the
+  // SRAM. In idle cycles the address differs from the window's, which the
+  // SRAM ignores while its enable is low.
+  assign ident_addr_rest = win_ident_read ? win_index[9:2]
+                         : (ident_seg_write ? ident_addr_hold : (win_ident_write ? win_at[9:2] : cur_fields.flow[9:2]));
   assign ident_ce        = ident_ce_rest | ident_seg_read;
   assign ident_we        = win_ident_write | ident_seg_write;
-  assign ident_addr      = ident_seg_read ? cur_fields.flow[9:2] : ident_addr_rest;
+  assign ident_addr      = ident_addr_rest;
   assign ident_wdata = ident_merged;
 
   // Field values of the packet
@@ -1345,20 +1350,17 @@ module tso_header_builder #(
   logic [3:0]   chunk_need;
 
   // The held chunks as seen from S's staging copy and from the fill's come from flops (see g_have)
+  // So do those of the context that S builds into, which start the chunk choice.
+  logic [3:0]   have_s_d [N];
   logic [3:0]   have_s_q [N];
   logic [3:0]   have_fill_q [N];
+  logic [3:0]   have_here_q;
 
   for (genvar c = 0; c < N; c++) begin : g_have_s
     assign have_s[c] = have_s_q[c];
   end
 
-  always_comb begin
-    have_here = '0;
-    for (int c = 0; c < N; c++) begin
-      if (build_ctx == 2'(c))
-        have_here = have_s[c];
-    end
-  end
+  assign have_here = have_here_q;
 
   assign chunk_need = s_chunk_header & (s_chunk_patched | ~have_here);
 
@@ -1632,8 +1634,10 @@ module tso_header_builder #(
 
     // Compare the context's staging copy with S's and the fill's a cycle ahead
     // This keeps the compare out of the transfer's chunk choice and the fill.
+    assign have_s_d[c] = (have_buf_next == s_buf_next) ? have_next : 4'd0;
+
     always_ff @(posedge clk) begin
-      have_s_q[c]    <= (have_buf_next == s_buf_next) ? have_next : 4'd0;
+      have_s_q[c]    <= have_s_d[c];
       have_fill_q[c] <= (have_buf_next == fill_buf_next) ? have_next : 4'd0;
     end
   end
@@ -1693,6 +1697,19 @@ module tso_header_builder #(
       build_ctx <= (build_ctx == 2'(N - 1)) ? 2'd0 : build_ctx + 2'd1;
       if (s_job_last)
         build_job <= build_job + 2'd1;
+    end
+  end
+
+  // Register the held chunks of the context that S builds into next
+  logic [1:0] build_ctx_next;
+
+  assign build_ctx_next = rst ? 2'd0 : (xfer_go ? ((build_ctx == 2'(N - 1)) ? 2'd0 : build_ctx + 2'd1) : build_ctx);
+
+  always_ff @(posedge clk) begin
+    have_here_q <= '0;
+    for (int c = 0; c < N; c++) begin
+      if (build_ctx_next == 2'(c))
+        have_here_q <= have_s_d[c];
     end
   end
 
