@@ -2080,7 +2080,31 @@ module tso_header_builder #(
     // only on an advance, so the offer does not wait for the advance itself.
     assign ctx_ok[c]  = ready[c] | (((xfer_start & ~hold_sure) | early_ok | early_s) & (build_ctx == c[1:0]))
                         | (early_one & (ctx_after(build_ctx) == c[1:0]));
-    assign ctx_rec[c*REC_BITS +: REC_BITS] = ready_rec[c] ? stored_rec[c] : s_rec;
+
+    // Register the offered record from the next state of its select and of both records
+    // The beat loop's start comes late from the cutter, so it picks last
+    // between the offers for a start and for none.
+    logic                           go_rec;
+    logic                           start_ctx_here;
+    logic                           ready_idle;
+    logic                           ready_start;
+    logic [REC_BITS-1:0]            stored_next;
+    (* keep *) logic [REC_BITS-1:0] offer_idle;
+    (* keep *) logic [REC_BITS-1:0] offer_start;
+    logic [REC_BITS-1:0]            offer;
+
+    assign go_rec         = xfer_go && build_ctx == c[1:0];
+    assign start_ctx_here = seg_start_ctx == c[1:0];
+    assign stored_next    = go_rec ? s_rec : stored_rec[c];
+    assign ready_idle     = ~rst & (go_rec ? ~early[c] : ready_rec[c]);
+    assign ready_start    = ~rst & ~start_ctx_here & (go_rec ? ~early[c] : ready_rec[c]);
+    assign offer_idle     = ready_idle ? stored_next : s_rec_idle;
+    assign offer_start    = ready_start ? stored_next : s_rec_start;
+
+    always_ff @(posedge clk)
+      offer <= pkt_start ? offer_start : offer_idle;
+
+    assign ctx_rec[c*REC_BITS +: REC_BITS] = offer;
   end
 
   // TCP checksum from the header pre-sum and the payload sum
