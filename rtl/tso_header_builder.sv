@@ -616,7 +616,7 @@ module tso_header_builder #(
 
   sums_t fetched_sums;
 
-  // Fold each sum to 16 bits in one end-around-carry adder, every level kept
+  // Fold each next sum to 16 bits in one end-around-carry adder, every level kept
   // The carry out of bit 15 enters at bit 0 through the same prefix network,
   // which gives the one's-complement fold without a second adder.
   logic [2:0][15:0] folded;
@@ -628,8 +628,8 @@ module tso_header_builder #(
     (* keep *) logic [4:0][15:0] pass;
     logic [15:0]                 carry_in;
 
-    assign lower    = acc_now[s][15:0];
-    assign upper    = {10'd0, acc_now[s][21:16]};
+    assign lower    = acc_sum[s][15:0];
+    assign upper    = {10'd0, acc_sum[s][21:16]};
     assign carry[0] = lower & upper;
     assign pass[0]  = lower ^ upper;
 
@@ -656,9 +656,17 @@ module tso_header_builder #(
     assign folded[s] = pass[0] ^ carry_in;
   end
 
-  assign fetched_sums.ip_base     = folded[0];
-  assign fetched_sums.tcp_base    = folded[1];
-  assign fetched_sums.outer_base  = folded[2];
+  // Register the folded sums beside the accumulators, whose last value they follow
+  logic [2:0][15:0] acc_folded;
+
+  always_ff @(posedge clk) begin
+    if (word_valid)
+      acc_folded <= folded;
+  end
+
+  assign fetched_sums.ip_base     = acc_folded[0];
+  assign fetched_sums.tcp_base    = acc_folded[1];
+  assign fetched_sums.outer_base  = acc_folded[2];
   assign fetched_sums.tcp_flags   = final_tcp_flags;
   assign fetched_sums.outer_flags = final_outer_flags;
 
@@ -849,14 +857,24 @@ module tso_header_builder #(
   always_ff @(posedge cur_sums_clk)
     cur_sums <= (cur_load && !sums_to_next) ? next_sums : fetched_sums;
 
+  // Keep a copy of the job's fields for the planner
+  // The planner's packet valid compares them and comes back as V's load, so
+  // the copy is placed by the planner instead of sharing a flop with the
+  // builder's own loads.
+  logic [33:0] plan_fields;
+
+  (* keep *)
+  always_ff @(posedge cur_clk)
+    plan_fields <= {next_fields.kind, next_fields.mtu, next_fields.outer_l4, next_fields.outer_ip, next_fields.hdr_len};
+
   assign plan_valid    = cur_valid & job_valid;
   assign plan_length   = job_length;
   assign plan_mss      = job_mss;
-  assign plan_hdr_len  = cur_fields.hdr_len;
-  assign plan_outer_ip = cur_fields.outer_ip;
-  assign plan_outer_l4 = cur_fields.outer_l4;
-  assign plan_mtu      = cur_fields.mtu;
-  assign plan_kind     = cur_fields.kind;
+  assign plan_hdr_len  = plan_fields[5:0];
+  assign plan_outer_ip = plan_fields[11:6];
+  assign plan_outer_l4 = plan_fields[17:12];
+  assign plan_mtu      = plan_fields[31:18];
+  assign plan_kind     = plan_fields[33:32];
 
   // Outer identification counter, read and written back per tunnel segment
   // The read word is registered before the incremented counter goes back, so
