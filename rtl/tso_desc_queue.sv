@@ -137,37 +137,52 @@ module tso_desc_queue (
   // Read ports
   // An entry holds addr (43:0), template (47:44), length (63:48), seq (95:64),
   // ip_id (111:96) and mss (125:112).
-  logic [125:0] in_entry;
-  logic [125:0] in_next_entry;
   logic [2:0]   in_ptr_next;
   logic [2:0]   job_ptr_next;
 
   assign in_ptr_next  = in_ptr + 3'd1;
   assign job_ptr_next = job_ptr + 3'd1;
 
-  assign in_entry       = entry[in_ptr[1:0]];
-  assign in_next_entry  = entry[in_ptr_next[1:0]];
+
+  // Register the input loop's two entries from the pointer it will have next cycle, as for the requester
+  logic [2:0]              in_ptr_second;
+  (* keep *) logic [59:0]  in_entries_stay;
+  (* keep *) logic [59:0]  in_entries_step;
+  logic [59:0]             in_entries_q;
+
+  assign in_ptr_second   = in_ptr + 3'd2;
+  assign in_entries_stay = {entry[in_ptr_next[1:0]][125:112], entry[in_ptr_next[1:0]][63:48],
+                            entry[in_ptr[1:0]][125:112], entry[in_ptr[1:0]][63:48]};
+  assign in_entries_step = {entry[in_ptr_second[1:0]][125:112], entry[in_ptr_second[1:0]][63:48],
+                            entry[in_ptr_next[1:0]][125:112], entry[in_ptr_next[1:0]][63:48]};
+
+  always_ff @(posedge clk)
+    in_entries_q <= in_next ? in_entries_step : in_entries_stay;
 
   assign rq_valid  = rq_ptr != tail;
 
   assign in_valid       = in_ptr != tail;
-  assign in_length      = in_entry[63:48];
-  assign in_mss         = in_entry[125:112];
+  assign in_length      = in_entries_q[15:0];
+  assign in_mss         = in_entries_q[29:16];
   assign in_next_valid  = in_valid && (in_ptr_next != tail);
-  assign in_next_length = in_next_entry[63:48];
-  assign in_next_mss    = in_next_entry[125:112];
+  assign in_next_length = in_entries_q[45:30];
+  assign in_next_mss    = in_entries_q[59:46];
 
   // Register the requester's entry from the pointer it will have next cycle
-  // An entry that rq_valid offers was written a cycle before at least and is
-  // not written again while it is offered, so the copy always equals it. This
+  // An entry at or behind the tail is never written while the pointer can
+  // reach it, so the copy always equals the entry that rq_valid offers. This
   // keeps the pointer's select out of the page increment and the port stage.
-  logic [1:0]  rq_slot_next;
-  logic [59:0] rq_entry_q;
+  logic [2:0]              rq_ptr_next;
+  (* keep *) logic [59:0]  rq_entry_stay;
+  (* keep *) logic [59:0]  rq_entry_step;
+  logic [59:0]             rq_entry_q;
 
-  assign rq_slot_next = rq_ptr[1:0] + {1'b0, rq_next};
+  assign rq_ptr_next   = rq_ptr + 3'd1;
+  assign rq_entry_stay = {entry[rq_ptr[1:0]][63:48], entry[rq_ptr[1:0]][43:0]};
+  assign rq_entry_step = {entry[rq_ptr_next[1:0]][63:48], entry[rq_ptr_next[1:0]][43:0]};
 
   always_ff @(posedge clk)
-    rq_entry_q <= {entry[rq_slot_next][63:48], entry[rq_slot_next][43:0]};
+    rq_entry_q <= rq_next ? rq_entry_step : rq_entry_stay;
 
   assign rq_addr   = rq_entry_q[43:0];
   assign rq_length = rq_entry_q[59:44];

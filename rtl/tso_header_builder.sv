@@ -616,7 +616,7 @@ module tso_header_builder #(
 
   sums_t fetched_sums;
 
-  // Fold each next sum to 16 bits in one end-around-carry adder, every level kept
+  // Fold each sum to 16 bits in one end-around-carry adder, every level kept
   // The carry out of bit 15 enters at bit 0 through the same prefix network,
   // which gives the one's-complement fold without a second adder.
   logic [2:0][15:0] folded;
@@ -628,8 +628,8 @@ module tso_header_builder #(
     (* keep *) logic [4:0][15:0] pass;
     logic [15:0]                 carry_in;
 
-    assign lower    = acc_sum[s][15:0];
-    assign upper    = {10'd0, acc_sum[s][21:16]};
+    assign lower    = acc_now[s][15:0];
+    assign upper    = {10'd0, acc_now[s][21:16]};
     assign carry[0] = lower & upper;
     assign pass[0]  = lower ^ upper;
 
@@ -656,17 +656,9 @@ module tso_header_builder #(
     assign folded[s] = pass[0] ^ carry_in;
   end
 
-  // Register the folded sums beside the accumulators, whose last value they follow
-  logic [2:0][15:0] acc_folded;
-
-  always_ff @(posedge clk) begin
-    if (word_valid)
-      acc_folded <= folded;
-  end
-
-  assign fetched_sums.ip_base     = acc_folded[0];
-  assign fetched_sums.tcp_base    = acc_folded[1];
-  assign fetched_sums.outer_base  = acc_folded[2];
+  assign fetched_sums.ip_base     = folded[0];
+  assign fetched_sums.tcp_base    = folded[1];
+  assign fetched_sums.outer_base  = folded[2];
   assign fetched_sums.tcp_flags   = final_tcp_flags;
   assign fetched_sums.outer_flags = final_outer_flags;
 
@@ -966,15 +958,10 @@ module tso_header_builder #(
   (* keep *) logic [7:0] ident_addr_rest;
 
   assign ident_ce_rest   = win_ident_read | win_ident_write | ident_seg_write;
-  // Show the flow's word on the address whenever no other access needs it
-  // A segment's read then leaves the address alone and only enables the
-  // SRAM. In idle cycles the address differs from the window's, which the
-  // SRAM ignores while its enable is low.
-  assign ident_addr_rest = win_ident_read ? win_index[9:2]
-                         : (ident_seg_write ? ident_addr_hold : (win_ident_write ? win_at[9:2] : cur_fields.flow[9:2]));
+  assign ident_addr_rest = win_ident_read ? win_index[9:2] : (ident_seg_write ? ident_addr_hold : win_at[9:2]);
   assign ident_ce        = ident_ce_rest | ident_seg_read;
   assign ident_we        = win_ident_write | ident_seg_write;
-  assign ident_addr      = ident_addr_rest;
+  assign ident_addr      = ident_seg_read ? cur_fields.flow[9:2] : ident_addr_rest;
   assign ident_wdata = ident_merged;
 
   // Field values of the packet
@@ -1358,17 +1345,20 @@ module tso_header_builder #(
   logic [3:0]   chunk_need;
 
   // The held chunks as seen from S's staging copy and from the fill's come from flops (see g_have)
-  // So do those of the context that S builds into, which start the chunk choice.
-  logic [3:0]   have_s_d [N];
   logic [3:0]   have_s_q [N];
   logic [3:0]   have_fill_q [N];
-  logic [3:0]   have_here_q;
 
   for (genvar c = 0; c < N; c++) begin : g_have_s
     assign have_s[c] = have_s_q[c];
   end
 
-  assign have_here = have_here_q;
+  always_comb begin
+    have_here = '0;
+    for (int c = 0; c < N; c++) begin
+      if (build_ctx == 2'(c))
+        have_here = have_s[c];
+    end
+  end
 
   assign chunk_need = s_chunk_header & (s_chunk_patched | ~have_here);
 
@@ -1642,10 +1632,8 @@ module tso_header_builder #(
 
     // Compare the context's staging copy with S's and the fill's a cycle ahead
     // This keeps the compare out of the transfer's chunk choice and the fill.
-    assign have_s_d[c] = (have_buf_next == s_buf_next) ? have_next : 4'd0;
-
     always_ff @(posedge clk) begin
-      have_s_q[c]    <= have_s_d[c];
+      have_s_q[c]    <= (have_buf_next == s_buf_next) ? have_next : 4'd0;
       have_fill_q[c] <= (have_buf_next == fill_buf_next) ? have_next : 4'd0;
     end
   end
@@ -1705,19 +1693,6 @@ module tso_header_builder #(
       build_ctx <= (build_ctx == 2'(N - 1)) ? 2'd0 : build_ctx + 2'd1;
       if (s_job_last)
         build_job <= build_job + 2'd1;
-    end
-  end
-
-  // Register the held chunks of the context that S builds into next
-  logic [1:0] build_ctx_next;
-
-  assign build_ctx_next = rst ? 2'd0 : (xfer_go ? ((build_ctx == 2'(N - 1)) ? 2'd0 : build_ctx + 2'd1) : build_ctx);
-
-  always_ff @(posedge clk) begin
-    have_here_q <= '0;
-    for (int c = 0; c < N; c++) begin
-      if (build_ctx_next == 2'(c))
-        have_here_q <= have_s_d[c];
     end
   end
 
@@ -2098,31 +2073,7 @@ module tso_header_builder #(
     // only on an advance, so the offer does not wait for the advance itself.
     assign ctx_ok[c]  = ready[c] | (((xfer_start & ~hold_sure) | early_ok | early_s) & (build_ctx == c[1:0]))
                         | (early_one & (ctx_after(build_ctx) == c[1:0]));
-
-    // Register the offered record from the next state of its select and of both records
-    // The beat loop's start comes late from the cutter, so it picks last
-    // between the offers for a start and for none.
-    logic                           go_rec;
-    logic                           start_ctx_here;
-    logic                           ready_idle;
-    logic                           ready_start;
-    logic [REC_BITS-1:0]            stored_next;
-    (* keep *) logic [REC_BITS-1:0] offer_idle;
-    (* keep *) logic [REC_BITS-1:0] offer_start;
-    logic [REC_BITS-1:0]            offer;
-
-    assign go_rec         = xfer_go && build_ctx == c[1:0];
-    assign start_ctx_here = seg_start_ctx == c[1:0];
-    assign stored_next    = go_rec ? s_rec : stored_rec[c];
-    assign ready_idle     = ~rst & (go_rec ? ~early[c] : ready_rec[c]);
-    assign ready_start    = ~rst & ~start_ctx_here & (go_rec ? ~early[c] : ready_rec[c]);
-    assign offer_idle     = ready_idle ? stored_next : s_rec_idle;
-    assign offer_start    = ready_start ? stored_next : s_rec_start;
-
-    always_ff @(posedge clk)
-      offer <= pkt_start ? offer_start : offer_idle;
-
-    assign ctx_rec[c*REC_BITS +: REC_BITS] = offer;
+    assign ctx_rec[c*REC_BITS +: REC_BITS] = ready_rec[c] ? stored_rec[c] : s_rec;
   end
 
   // TCP checksum from the header pre-sum and the payload sum
