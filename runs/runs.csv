@@ -10,3 +10,5 @@ centre column trial 1,66c8abb with a 100 um centre column and a staging region,d
 centre column trial 2,66c8abb with a 110 um centre column and staging and header control regions,detailed placement,-662.2,-555762.0,-4.6 (fast; ideal clocks),34130 (global route estimate; 5 iterations),not routed,not recorded,centre_column.rst
 centre column trial 3,9a20704 flow on the RTL of 66c8abb,detailed placement (clock tree stopped: DPL-0036),-273.0,-30080.7,-4.4 (fast; ideal clocks),7519 (global route estimate; 5 iterations),not routed,not recorded,centre_column.rst
 CI placement,9a20704,detailed placement,-263.5,-45605.1,-5.1 (fast; ideal clocks),8109 (global route estimate; 5 iterations),not routed,10981.2 (synthesis); 52.62% of the core placed,centre_column.rst
+header control trial t7,8b49dd3 (RTL of ae7433d),detailed placement,-92.1,-8040.5,-4.5 (fast; ideal clocks),15186 (global route estimate; 5 iterations),not routed,11135.2 (synthesis),header_control.rst
+header control trial t11,7e96df8,detailed placement,-139.9,-34017.1,-4.5 (fast; ideal clocks),20339 (global route estimate; 5 iterations),not routed,not recorded,header_control.rst
