@@ -134,10 +134,10 @@ Trials
      - -139.9 ps / -34.0 ns (831)
      - 20,339
 
-The route estimate got worse in every trial, from 8,109 to 15,186 on t7,
-because the added flops and kept networks of the header builder's control
-widen the wiring around the template staging. Routing has not been tried on
-any of them.
+The route estimate got worse in every trial, from 8,109 to 15,186 on t7. Its
+cause was not traced. The added flops and kept networks of the header
+builder's control are the likely source. Routing has not been tried on any of
+these placements.
 
 Hold at FF before the tree stayed between -4.5 and -5.0 ps in every placed
 trial (-5.1 ps in the reference).
