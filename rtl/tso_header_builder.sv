@@ -301,7 +301,6 @@ module tso_header_builder #(
       window_merged[32*lane +: 32] = (win_at[2:0] == 3'(lane)) ? win_data : tmpl_rdata[32*lane +: 32];
   end
 
-  assign tmpl_ce    = win_tmpl_read | win_tmpl_write | fetch_read;
   assign tmpl_we    = win_tmpl_write;
   assign tmpl_addr  = win_tmpl_read ? win_index[8:3] : (win_tmpl_write ? win_at[8:3] : {fetch_slot, fetch_word});
   assign tmpl_wdata = window_merged;
@@ -562,19 +561,104 @@ module tso_header_builder #(
     end
   end
 
+  // Accumulate with the carry network written out and every level kept
+  // Synthesis otherwise maps the loop as a ripple through most of its width.
+  logic [2:0][21:0] acc_now;
+  logic [2:0][39:0] word_now;
+  logic [2:0][21:0] acc_sum;
+
+  assign acc_now  = {acc_outer, acc_tcp, acc_ip};
+  assign word_now = {word_outer, word_tcp, word_ip};
+
+  for (genvar s = 0; s < 3; s++) begin : g_acc
+    localparam logic [21:0] START = (s == 1) ? 22'd6 : 22'd0;
+
+    logic [21:0]                 first;
+    logic [21:0]                 high;
+    logic [21:0]                 low;
+    logic [21:0]                 sum_abc;
+    logic [21:0]                 carry_abc;
+    (* keep *) logic [5:0][21:0] carry;
+    (* keep *) logic [5:0][21:0] pass;
+
+    assign first     = word_first ? START : acc_now[s];
+    assign high      = 22'(word_now[s][39:20]);
+    assign low       = 22'(word_now[s][19:0]);
+    assign sum_abc   = first ^ high ^ low;
+    assign carry_abc = ((first & high) | (first & low) | (high & low)) << 1;
+    assign carry[0]  = sum_abc & carry_abc;
+    assign pass[0]   = sum_abc | carry_abc;
+
+    for (genvar level = 1; level <= 5; level++) begin : g_level
+      localparam int SPAN = 1 << (level - 1);
+
+      for (genvar i = 0; i < 22; i++) begin : g_bit
+        if (i >= SPAN) begin : g_merge
+          assign carry[level][i] = carry[level-1][i] | (pass[level-1][i] & carry[level-1][i-SPAN]);
+          assign pass[level][i]  = pass[level-1][i] & pass[level-1][i-SPAN];
+        end else begin : g_pass
+          assign carry[level][i] = carry[level-1][i];
+          assign pass[level][i]  = pass[level-1][i];
+        end
+      end
+    end
+
+    assign acc_sum[s] = sum_abc ^ carry_abc ^ {carry[5][20:0], 1'b0};
+  end
+
   always_ff @(posedge clk) begin
     if (word_valid) begin
-      acc_ip    <= add3(word_first ? 22'd0 : acc_ip, 22'(word_ip[39:20]), 22'(word_ip[19:0]));
-      acc_tcp   <= add3(word_first ? 22'd6 : acc_tcp, 22'(word_tcp[39:20]), 22'(word_tcp[19:0]));
-      acc_outer <= add3(word_first ? 22'd0 : acc_outer, 22'(word_outer[39:20]), 22'(word_outer[19:0]));
+      acc_ip    <= acc_sum[0];
+      acc_tcp   <= acc_sum[1];
+      acc_outer <= acc_sum[2];
     end
   end
 
   sums_t fetched_sums;
 
-  assign fetched_sums.ip_base     = fold16({2'd0, acc_ip});
-  assign fetched_sums.tcp_base    = fold16({2'd0, acc_tcp});
-  assign fetched_sums.outer_base  = fold16({2'd0, acc_outer});
+  // Fold each sum to 16 bits in one end-around-carry adder, every level kept
+  // The carry out of bit 15 enters at bit 0 through the same prefix network,
+  // which gives the one's-complement fold without a second adder.
+  logic [2:0][15:0] folded;
+
+  for (genvar s = 0; s < 3; s++) begin : g_fold
+    logic [15:0]                 upper;
+    logic [15:0]                 lower;
+    (* keep *) logic [4:0][15:0] carry;
+    (* keep *) logic [4:0][15:0] pass;
+    logic [15:0]                 carry_in;
+
+    assign lower    = acc_now[s][15:0];
+    assign upper    = {10'd0, acc_now[s][21:16]};
+    assign carry[0] = lower & upper;
+    assign pass[0]  = lower ^ upper;
+
+    for (genvar level = 1; level <= 4; level++) begin : g_level
+      localparam int SPAN = 1 << (level - 1);
+
+      for (genvar i = 0; i < 16; i++) begin : g_bit
+        if (i >= SPAN) begin : g_merge
+          assign carry[level][i] = carry[level-1][i] | (pass[level-1][i] & carry[level-1][i-SPAN]);
+          assign pass[level][i]  = pass[level-1][i] & pass[level-1][i-SPAN];
+        end else begin : g_pass
+          assign carry[level][i] = carry[level-1][i];
+          assign pass[level][i]  = pass[level-1][i];
+        end
+      end
+    end
+
+    assign carry_in[0] = carry[4][15];
+
+    for (genvar i = 1; i < 16; i++) begin : g_in
+      assign carry_in[i] = carry[4][i-1] | (pass[4][i-1] & carry[4][15]);
+    end
+
+    assign folded[s] = pass[0] ^ carry_in;
+  end
+
+  assign fetched_sums.ip_base     = folded[0];
+  assign fetched_sums.tcp_base    = folded[1];
+  assign fetched_sums.outer_base  = folded[2];
   assign fetched_sums.tcp_flags   = final_tcp_flags;
   assign fetched_sums.outer_flags = final_outer_flags;
 
@@ -634,6 +718,16 @@ module tso_header_builder #(
   assign prep_go = (next_state == NEXT_EMPTY) & prep_target_valid
                    & (prep_same ? ~fetch_pending : (~fetch_reads_busy & staging_free));
   assign fetch_start = prep_go & ~prep_same;
+
+  // Enable the template SRAM from a fetch start that ignores this cycle's template write
+  // That write enables the SRAM itself, so the write's path through the
+  // template compare is left out of the enable.
+  logic prep_kept;
+  logic fetch_ask;
+
+  assign prep_kept = last_valid & ~dirty & (prep_template == last_template);
+  assign fetch_ask = (next_state == NEXT_EMPTY) & prep_target_valid & ~prep_kept & ~fetch_reads_busy & staging_free;
+  assign tmpl_ce   = win_tmpl_read | win_tmpl_write | fetch_active | fetch_ask;
 
   // Keep the parameters for the job behind when it is prepared as the current job ends
   // A job that reuses the template needs nothing new, so jobs of one packet
@@ -725,23 +819,54 @@ module tso_header_builder #(
       next_fields <= sum_fields;
     if (sums_to_next)
       next_sums <= fetched_sums;
-    if (cur_load) begin
-      cur_fields <= next_fields;
-      cur_sums   <= sums_to_next ? fetched_sums : next_sums;
-      cur_buf    <= next_buf;
-    end else if (sums_to_cur) begin
-      cur_sums <= fetched_sums;
-    end
   end
+
+  // Clock the current job's registers through gates on their loads
+  // The load follows the planner's late valid through V's load, so it
+  // reaches two gates instead of the enables of every register.
+  logic cur_clk;
+  logic cur_sums_clk;
+
+  tso_clock_gate u_cur_gate (
+    .clk         (clk),
+    .enable      (cur_load),
+    .test_enable (scan_en),
+    .gclk        (cur_clk)
+  );
+
+  tso_clock_gate u_cur_sums_gate (
+    .clk         (clk),
+    .enable      (cur_load | sums_to_cur),
+    .test_enable (scan_en),
+    .gclk        (cur_sums_clk)
+  );
+
+  always_ff @(posedge cur_clk) begin
+    cur_fields <= next_fields;
+    cur_buf    <= next_buf;
+  end
+
+  always_ff @(posedge cur_sums_clk)
+    cur_sums <= (cur_load && !sums_to_next) ? next_sums : fetched_sums;
+
+  // Keep a copy of the job's fields for the planner
+  // The planner's packet valid compares them and comes back as V's load, so
+  // the copy is placed by the planner instead of sharing a flop with the
+  // builder's own loads.
+  logic [33:0] plan_fields;
+
+  (* keep *)
+  always_ff @(posedge cur_clk)
+    plan_fields <= {next_fields.kind, next_fields.mtu, next_fields.outer_l4, next_fields.outer_ip, next_fields.hdr_len};
 
   assign plan_valid    = cur_valid & job_valid;
   assign plan_length   = job_length;
   assign plan_mss      = job_mss;
-  assign plan_hdr_len  = cur_fields.hdr_len;
-  assign plan_outer_ip = cur_fields.outer_ip;
-  assign plan_outer_l4 = cur_fields.outer_l4;
-  assign plan_mtu      = cur_fields.mtu;
-  assign plan_kind     = cur_fields.kind;
+  assign plan_hdr_len  = plan_fields[5:0];
+  assign plan_outer_ip = plan_fields[11:6];
+  assign plan_outer_l4 = plan_fields[17:12];
+  assign plan_mtu      = plan_fields[31:18];
+  assign plan_kind     = plan_fields[33:32];
 
   // Outer identification counter, read and written back per tunnel segment
   // The read word is registered before the incremented counter goes back, so
@@ -765,12 +890,20 @@ module tso_header_builder #(
   // The SRAM word then still equals the held copy, because a window write
   // drops the copy, and the segment needs only the write. A job's segments
   // all use one flow, so a tunnel segment then costs two cycles, not three.
-  assign ident_need  = pkt_valid & pkt_seg_first & (cur_fields.kind == 2'd1 || cur_fields.kind == 2'd2);
-  assign ident_start = ident_need & ~ident_done & ~ident_seg_hold & ~ident_seg_write & ~win_ident_read
-                       & ~(win_busy & ~win_is_template);
-  assign ident_hit   = ident_cached & (ident_addr_hold == cur_fields.flow[9:2]);
+  // The planner's valid enters the start, the SRAM address and the enable last
+  logic            cur_tunnel;
+  (* keep *) logic ident_start_rest;
+  (* keep *) logic ident_read_rest;
 
-  assign ident_seg_read  = ident_start & ~ident_hit;
+  assign cur_tunnel       = cur_fields.kind == 2'd1 || cur_fields.kind == 2'd2;
+  assign ident_need       = pkt_valid & pkt_seg_first & cur_tunnel;
+  assign ident_start_rest = pkt_seg_first & cur_tunnel & ~ident_done & ~ident_seg_hold & ~ident_seg_write
+                            & ~win_ident_read & ~(win_busy & ~win_is_template);
+  assign ident_start      = pkt_valid & ident_start_rest;
+  assign ident_hit        = ident_cached & (ident_addr_hold == cur_fields.flow[9:2]);
+  assign ident_read_rest  = ident_start_rest & ~ident_hit;
+
+  assign ident_seg_read  = pkt_valid & ident_read_rest;
   assign ident_from_word = ident_start & ident_hit;
 
   always_ff @(posedge clk) begin
@@ -821,10 +954,14 @@ module tso_header_builder #(
     end
   end
 
-  assign ident_ce    = win_ident_read | win_ident_write | ident_seg_read | ident_seg_write;
-  assign ident_we    = win_ident_write | ident_seg_write;
-  assign ident_addr  = ident_seg_read ? cur_fields.flow[9:2]
-                     : (win_ident_read ? win_index[9:2] : (ident_seg_write ? ident_addr_hold : win_at[9:2]));
+  (* keep *) logic       ident_ce_rest;
+  (* keep *) logic [7:0] ident_addr_rest;
+
+  assign ident_ce_rest   = win_ident_read | win_ident_write | ident_seg_write;
+  assign ident_addr_rest = win_ident_read ? win_index[9:2] : (ident_seg_write ? ident_addr_hold : win_at[9:2]);
+  assign ident_ce        = ident_ce_rest | ident_seg_read;
+  assign ident_we        = win_ident_write | ident_seg_write;
+  assign ident_addr      = ident_seg_read ? cur_fields.flow[9:2] : ident_addr_rest;
   assign ident_wdata = ident_merged;
 
   // Field values of the packet
@@ -865,8 +1002,13 @@ module tso_header_builder #(
                     pkt_hdr_bytes};
 
   // The counter value is registered before its write-back, so the packet can go with the write
-  assign ident_ok = ~ident_need | ident_done | ident_seg_write;
-  assign v_load = pkt_valid & cur_valid & cur_sums_valid & ident_ok & v_free;
+  // Let the planner's valid enter V's load last
+  (* keep *) logic v_load_rest;
+
+  assign ident_ok    = ~ident_need | ident_done | ident_seg_write;
+  assign v_load_rest = cur_valid & cur_sums_valid & v_free
+                       & (~(pkt_seg_first & cur_tunnel) | ident_done | ident_seg_write);
+  assign v_load      = pkt_valid & v_load_rest;
   assign pkt_ready = v_load;
 
   assign seq_now = !pkt_seg_first ? seg_seq : (pkt_seg_job_first ? job_seq : seg_seq + {18'd0, job_mss});
@@ -877,8 +1019,20 @@ module tso_header_builder #(
   assign flags_now = cur_sums.tcp_flags[7:0] & ~(pkt_seg_job_last ? 8'h00 : 8'h09)
                      & ~(pkt_seg_job_first ? 8'h00 : 8'h80);
 
-  always_ff @(posedge clk) begin
-    if (v_load && pkt_seg_first) begin
+  // Clock V's registers through a gate on the load
+  // The load comes late from the planner, so it reaches one gate instead of
+  // the enables of every V register.
+  logic v_clk;
+
+  tso_clock_gate u_v_gate (
+    .clk         (clk),
+    .enable      (v_load),
+    .test_enable (scan_en),
+    .gclk        (v_clk)
+  );
+
+  always_ff @(posedge v_clk) begin
+    if (pkt_seg_first) begin
       seg_seq      <= seq_now;
       seg_id       <= id_now;
       seg_outer_id <= outer_id_now;
@@ -894,26 +1048,24 @@ module tso_header_builder #(
       v_valid <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
-    if (v_load) begin
-      v_inner_len <= {9'd0, cur_fields.hdr_len, 1'b0} - {9'd0, cur_fields.inner_ip, 1'b0} + {2'd0, pkt_seg_len};
-      v_inner_id  <= id_now;
-      v_seq       <= seq_now;
-      v_tcp_flags <= {cur_sums.tcp_flags[15:8], flags_now};
-      v_tcp_len   <= {9'd0, cur_fields.hdr_len, 1'b0} - {9'd0, cur_fields.tcp, 1'b0} + {2'd0, pkt_seg_len};
-      v_outer_len <= {9'd0, cur_fields.outer_l4, 1'b0} - {9'd0, cur_fields.outer_ip, 1'b0}
-                     + {2'd0, pkt_outer_payload};
-      v_outer_id  <= outer_id_now;
-      v_flag_off  <= {cur_sums.outer_flags, pkt_mf, pkt_frag_off};
-      v_udp_len   <= {9'd0, cur_fields.hdr_len, 1'b0} - {9'd0, cur_fields.outer_l4, 1'b0} + {2'd0, pkt_seg_len};
-      v_ip_base    <= cur_sums.ip_base;
-      v_tcp_base   <= cur_sums.tcp_base;
-      v_outer_base <= cur_sums.outer_base;
-      v_fields    <= cur_fields;
-      v_buf       <= cur_buf;
-      v_job_last  <= pkt_job_last;
-      v_rec       <= pkt_rec;
-    end
+  always_ff @(posedge v_clk) begin
+    v_inner_len <= {9'd0, cur_fields.hdr_len, 1'b0} - {9'd0, cur_fields.inner_ip, 1'b0} + {2'd0, pkt_seg_len};
+    v_inner_id  <= id_now;
+    v_seq       <= seq_now;
+    v_tcp_flags <= {cur_sums.tcp_flags[15:8], flags_now};
+    v_tcp_len   <= {9'd0, cur_fields.hdr_len, 1'b0} - {9'd0, cur_fields.tcp, 1'b0} + {2'd0, pkt_seg_len};
+    v_outer_len <= {9'd0, cur_fields.outer_l4, 1'b0} - {9'd0, cur_fields.outer_ip, 1'b0}
+                   + {2'd0, pkt_outer_payload};
+    v_outer_id  <= outer_id_now;
+    v_flag_off  <= {cur_sums.outer_flags, pkt_mf, pkt_frag_off};
+    v_udp_len   <= {9'd0, cur_fields.hdr_len, 1'b0} - {9'd0, cur_fields.outer_l4, 1'b0} + {2'd0, pkt_seg_len};
+    v_ip_base    <= cur_sums.ip_base;
+    v_tcp_base   <= cur_sums.tcp_base;
+    v_outer_base <= cur_sums.outer_base;
+    v_fields    <= cur_fields;
+    v_buf       <= cur_buf;
+    v_job_last  <= pkt_job_last;
+    v_rec       <= pkt_rec;
   end
 
   // Header checksums
@@ -1071,19 +1223,26 @@ module tso_header_builder #(
     end
   end
 
+  always_ff @(posedge v_clk) begin
+    for (int f = 0; f < FIELDS; f++) begin
+      v_field_chunk[f] <= place_at[f][5:4];
+      v_field_word[f]  <= place_at[f][3:0];
+      v_field_on[f]    <= place_on[f];
+    end
+    v_chunk_patched <= place_patched;
+    for (int n = 0; n < 4; n++) begin
+      v_word_mask[n] <= place_mask[n];
+      v_group[n]     <= place_group[n];
+    end
+  end
+
+  // Keep the used groups on the ungated clock
+  // Group 0 is used by every header, so its flop would take a constant from
+  // the gated clock alone and be left without a timed path.
   always_ff @(posedge clk) begin
     if (v_load) begin
-      for (int f = 0; f < FIELDS; f++) begin
-        v_field_chunk[f] <= place_at[f][5:4];
-        v_field_word[f]  <= place_at[f][3:0];
-        v_field_on[f]    <= place_on[f];
-      end
-      v_chunk_patched <= place_patched;
-      for (int n = 0; n < 4; n++) begin
-        v_word_mask[n]  <= place_mask[n];
-        v_group[n]      <= place_group[n];
+      for (int n = 0; n < 4; n++)
         v_group_used[n] <= |place_group[n];
-      end
     end
   end
 
@@ -1184,8 +1343,12 @@ module tso_header_builder #(
   logic [3:0]   have_here;
   logic [3:0]   chunk_need;
 
+  // The held chunks as seen from S's staging copy and from the fill's come from flops (see g_have)
+  logic [3:0]   have_s_q [N];
+  logic [3:0]   have_fill_q [N];
+
   for (genvar c = 0; c < N; c++) begin : g_have_s
-    assign have_s[c] = (have_buf[c] == s_buf_ctl) ? have[c] : 4'd0;
+    assign have_s[c] = have_s_q[c];
   end
 
   always_comb begin
@@ -1216,13 +1379,14 @@ module tso_header_builder #(
   logic         patch_now;
   logic         xfer_patch;
   logic         staging_ready;
+  logic         staging_ready_q;
 
   // Transfer the packet in S from its job's staging copy once its context is free
   // A fetch may refill the copy behind the job's last transfer, but its first
   // word lands four cycles after that transfer starts, when every chunk has
   // been read. No fetch starts while the bus holds, which would stretch the
   // transfer.
-  assign staging_ready = staging_full[s_buf_ctl];
+  assign staging_ready = staging_ready_q;
   assign xfer_start = s_valid & ~xfer_active & ctx_soon[build_ctx] & staging_ready;
   assign xfer_want  = xfer_start | xfer_active;
   assign xfer_go    = xfer_start & ~bus_hold;
@@ -1328,26 +1492,89 @@ module tso_header_builder #(
       v_chunk_header <= header_chunks(cur_fields.hdr_len);
   end
 
-  assign fill_buf    = s_valid ? s_buf : (v_valid ? v_buf : cur_buf);
-  assign fill_header = s_valid ? s_chunk_header : (v_valid ? v_chunk_header : cur_chunk_header);
+  // Register the fill's staging copy and header from the stages' next state
+  // Both select the bus word, which then starts from flops. V holds a packet
+  // next cycle with S empty only when it loads now, and the load comes late
+  // from the planner, so it picks between the two cases last.
+  logic                  s_valid_next;
+  logic                  s_buf_next;
+  logic [3:0]            s_header_next;
+  logic                  cur_load_idle;
+  logic                  fill_buf_next;
+  (* keep *) logic [1:0] fill_buf_if;
+  (* keep *) logic [3:0] fill_header_idle;
+  (* keep *) logic [3:0] fill_header_load;
+
+  assign s_valid_next  = (v_valid & s_free) | (s_valid & ~build);
+  assign s_buf_next    = (v_valid && s_free) ? v_buf : s_buf_ctl;
+  assign s_header_next = (v_valid && s_free) ? v_chunk_header : s_chunk_header;
+  assign cur_load_idle = ~cur_valid & (next_state == NEXT_READY);
+
+  assign fill_buf_if[0] = s_valid_next ? s_buf_next : (cur_load_idle ? next_buf : cur_buf);
+  assign fill_buf_if[1] = s_valid_next ? s_buf_next : cur_buf;
+
+  assign fill_header_idle = s_valid_next ? s_header_next
+                          : (cur_load_idle ? header_chunks(next_fields.hdr_len) : cur_chunk_header);
+  assign fill_header_load = s_valid_next ? s_header_next : header_chunks(cur_fields.hdr_len);
+
+  assign fill_buf_next = v_load ? fill_buf_if[1] : fill_buf_if[0];
+
+  // Reset both
+  // The stages are empty after a reset, so the fill and the transfers that read
+  // them stay idle until the copies follow the stages again.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_buf    <= 1'b0;
+      fill_header <= '0;
+    end else begin
+      fill_buf    <= fill_buf_next;
+      fill_header <= v_load ? fill_header_load : fill_header_idle;
+    end
+  end
+
+  function automatic logic [1:0] fill_first(input logic [3:0] lacking);
+    if (lacking[3])
+      fill_first = 2'd3;
+    else if (lacking[0])
+      fill_first = 2'd0;
+    else if (lacking[1])
+      fill_first = 2'd1;
+    else
+      fill_first = 2'd2;
+  endfunction
 
   always_comb begin
     fill_any = '0;
     for (int c = 0; c < N; c++) begin
       fill_lack[c] = '0;
       if (ctx_free[c])
-        fill_lack[c] = fill_header & ~((have_buf[c] == fill_buf) ? have[c] : 4'd0);
+        fill_lack[c] = fill_header & ~have_fill_q[c];
       fill_any = fill_any | fill_lack[c];
     end
-    if (fill_any[3])
-      fill_chunk = 2'd3;
-    else if (fill_any[0])
-      fill_chunk = 2'd0;
-    else if (fill_any[1])
-      fill_chunk = 2'd1;
-    else
-      fill_chunk = 2'd2;
   end
+
+  // Choose the fill's chunk for either value of the advance, which picks last
+  // The advance releases contexts, so the bus word's chunk select would
+  // otherwise wait for the release to pass the held chunks and the priority.
+  logic [3:0]            fill_any_still;
+  logic [3:0]            fill_any_adv;
+  (* keep *) logic [1:0] fill_chunk_still;
+  (* keep *) logic [1:0] fill_chunk_adv;
+
+  always_comb begin
+    fill_any_still = '0;
+    fill_any_adv   = '0;
+    for (int c = 0; c < N; c++) begin
+      if (!occupied[c])
+        fill_any_still = fill_any_still | (fill_header & ~have_fill_q[c]);
+      if (!occupied[c] || (last_in_merge[c] && !handover[c]))
+        fill_any_adv = fill_any_adv | (fill_header & ~have_fill_q[c]);
+    end
+  end
+
+  assign fill_chunk_still = fill_first(fill_any_still);
+  assign fill_chunk_adv   = fill_first(fill_any_adv);
+  assign fill_chunk       = beat_adv ? fill_chunk_adv : fill_chunk_still;
 
   assign fill_go = (s_valid | v_valid | cur_valid) & staging_full[fill_buf] & ~xfer_want & ~bus_hold & (|fill_any);
 
@@ -1375,30 +1602,44 @@ module tso_header_builder #(
   for (genvar c = 0; c < N; c++) begin : g_have
     logic       written;
     logic [3:0] chunk_bit;
+    logic [3:0] have_next;
+    logic       have_buf_next;
 
     assign written   = (xfer_on & ~patch_now & targets_now[c]) | (fill_go & fill_lack[c][fill_chunk]);
     assign chunk_bit = 4'd1 << bus_chunk;
     assign write_now[c] = chunk_bit & {4{written}};
 
-    always_ff @(posedge clk) begin
+    always_comb begin
       if (rst)
-        have[c] <= '0;
+        have_next = '0;
       else if (written && bus_stale)
-        have[c] <= '0;
+        have_next = '0;
       else if (written)
-        have[c] <= (have_buf[c] == bus_buf) ? have[c] | chunk_bit : chunk_bit;
+        have_next = (have_buf[c] == bus_buf) ? have[c] | chunk_bit : chunk_bit;
       else if (fetch_start && fetch_buf == have_buf[c])
-        have[c] <= '0;
+        have_next = '0;
+      else
+        have_next = have[c];
     end
 
+    assign have_buf_next = written ? bus_buf : have_buf[c];
+
     always_ff @(posedge clk) begin
-      if (written)
-        have_buf[c] <= bus_buf;
+      have[c]     <= have_next;
+      have_buf[c] <= have_buf_next;
+    end
+
+    // Compare the context's staging copy with S's and the fill's a cycle ahead
+    // This keeps the compare out of the transfer's chunk choice and the fill.
+    always_ff @(posedge clk) begin
+      have_s_q[c]    <= (have_buf_next == s_buf_next) ? have_next : 4'd0;
+      have_fill_q[c] <= (have_buf_next == fill_buf_next) ? have_next : 4'd0;
     end
   end
 
   // Keep a staging copy until the last packet of its last job has started across
   logic [1:0] staging_done;
+  logic [1:0] staging_full_next;
 
   for (genvar b = 0; b < 2; b++) begin : g_staging_state
     logic fetch_here;
@@ -1408,15 +1649,14 @@ module tso_header_builder #(
     assign same_here  = prep_go && prep_same && fetch_buf != b[0];
     assign staging_done[b] = xfer_go && s_job_last && s_buf == b[0] && build_job == staging_job[b];
 
+    assign staging_full_next[b] = fetch_here ? 1'b0 : ((data_last && write_buf == b[0]) | staging_full[b]);
+
     always_ff @(posedge clk) begin
       if (rst) begin
         staging_full[b] <= 1'b0;
         staging_busy[b] <= 1'b0;
       end else begin
-        if (fetch_here)
-          staging_full[b] <= 1'b0;
-        else if (data_last && write_buf == b[0])
-          staging_full[b] <= 1'b1;
+        staging_full[b] <= staging_full_next[b];
         if (fetch_here || same_here)
           staging_busy[b] <= 1'b1;
         else if (staging_done[b])
@@ -1431,6 +1671,15 @@ module tso_header_builder #(
   end
 
   assign staging_free = ~staging_busy[fetch_buf] & ~bus_hold;
+
+  // Register whether S's staging copy is full, from the copy S holds next
+  // This takes the staging select out of the transfer's start.
+  always_ff @(posedge clk) begin
+    if (rst)
+      staging_ready_q <= 1'b0;
+    else
+      staging_ready_q <= staging_full_next[s_buf_next];
+  end
 
   // The packet leaves S with its transfer's last word
   assign build = xfer_last;
@@ -1659,7 +1908,14 @@ module tso_header_builder #(
   logic [255:0] patch;
   logic [15:0]  hit;
 
-  assign source = staging[bus_buf][bus_chunk];
+  // Select the staging copy first, from its flop, and the chunk last
+  (* keep *) logic [3:0][255:0] copy_words;
+
+  for (genvar k = 0; k < 4; k++) begin : g_copy
+    assign copy_words[k] = bus_buf ? staging[1][k] : staging[0][k];
+  end
+
+  assign source = copy_words[bus_chunk];
 
   always_comb begin
     for (int q = 0; q < 16; q++) begin
@@ -1806,27 +2062,35 @@ module tso_header_builder #(
   // Offer the record of the oldest packet that has neither started nor crossed
   // That is S's packet until its transfer starts or the beat loop starts it
   // early, and then the packet in V.
-  logic         s_open;
-  logic         s_started;
-  logic         v_started;
-  logic [N-1:0] v_start_at;
+  // Form the record for either outcome of the beat loop's start
+  // The start comes back late from the cutter, so it only picks between two
+  // records that are ready by then.
+  logic                       s_stays;
+  logic                       s_start_here;
+  logic [N-1:0]               v_start_here;
+  logic                       s_open_idle;
+  logic                       s_open_start;
+  logic [REC_BITS-1:0]        rec_open;
+  logic [REC_BITS-1:0]        rec_closed;
+  (* keep *) logic [REC_BITS-1:0] s_rec_idle;
+  (* keep *) logic [REC_BITS-1:0] s_rec_start;
 
   for (genvar c = 0; c < N; c++) begin : g_started
-    assign v_start_at[c] = pkt_start & (seg_start_ctx == c[1:0]) & ~ready[c]
-                           & ((early_ok & (build_ctx == c[1:0])) | (early_one & (ctx_after(build_ctx) == c[1:0])));
+    assign v_start_here[c] = (seg_start_ctx == c[1:0]) & ~ready[c]
+                             & ((early_ok & (build_ctx == c[1:0])) | (early_one & (ctx_after(build_ctx) == c[1:0])));
   end
 
-  assign v_started = |v_start_at;
-  assign s_started = pkt_start & early_s & (seg_start_ctx == build_ctx) & ~(|(ready & (N'(1) << build_ctx)));
-  assign s_open    = v_move ? ~v_started
-                   : (s_valid & ~build & ~xfer_go & ~xfer_active & ~(|(early & (N'(1) << build_ctx))) & ~s_started);
+  assign s_start_here = early_s & (seg_start_ctx == build_ctx) & ~(|(ready & (N'(1) << build_ctx)));
+  assign s_stays      = s_valid & ~build & ~xfer_go & ~xfer_active & ~(|(early & (N'(1) << build_ctx)));
+  assign s_open_idle  = v_move | s_stays;
+  assign s_open_start = v_move ? ~(|v_start_here) : (s_stays & ~s_start_here);
+  assign rec_open     = v_move ? v_rec : s_rec;
+  assign rec_closed   = v_load ? pkt_rec : v_rec;
+  assign s_rec_idle   = s_open_idle ? rec_open : rec_closed;
+  assign s_rec_start  = s_open_start ? rec_open : rec_closed;
 
-  always_ff @(posedge clk) begin
-    if (s_open)
-      s_rec <= v_move ? v_rec : s_rec;
-    else
-      s_rec <= v_load ? pkt_rec : v_rec;
-  end
+  always_ff @(posedge clk)
+    s_rec <= pkt_start ? s_rec_start : s_rec_idle;
 
   for (genvar c = 0; c < N; c++) begin : g_rec
     always_ff @(posedge clk) begin

@@ -18,3 +18,5 @@ header control region trial,39bfda4 with contexts and the header control fenced 
 contexts with derating and straps,39bfda4 with the context regions and M6 straps at twice the pitch over the SRAMs and M4 to M7 derated by 15%,detailed placement,-222.5,-33784.0,-4.7 (fast; ideal clocks),1272 (global route estimate; 5 iterations),not routed,not recorded,route_convergence.rst
 full pass,773ffc4,global route (stopped; no convergence after 25 extra iterations),-264.4 (core_clk after the tree; placement parasitics),-188990.0 (all groups; flow log after hold repair),-89.3 (fast; after hold repair; 12919 hold buffers),3027 (after 25 extra iterations),not routed,10982.5 (synthesis),route_convergence.rst
 bus select region trial,773ffc4 with the bus register's fan-in in the staging region and a 13 um strip,detailed placement,-470.8,-417901.3,-5.0 (fast; ideal clocks),1898 (global route estimate; 5 iterations),not routed,not recorded,route_convergence.rst
+header control trial t7,8b49dd3 (RTL of ae7433d),detailed placement,-92.1,-8040.5,-4.5 (fast; ideal clocks),15186 (global route estimate; 5 iterations),not routed,11135.2 (synthesis),header_control.rst
+header control trial t11,7e96df8,detailed placement,-139.9,-34017.1,-4.5 (fast; ideal clocks),20339 (global route estimate; 5 iterations),not routed,not recorded,header_control.rst
