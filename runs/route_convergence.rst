@@ -228,11 +228,41 @@ column instead. The trial was dropped. A select that is registered beside the
 bus register, one flop per group of words, would cut these crossings to the few
 state bits that form it. That is an RTL change that was not made here.
 
+Hold margin
+-----------
+
+With the hold buffers of the tree of ``9a20704`` removed (a script run by
+hand), 4,680 scan inputs had negative hold slack at FF, down to -120 ps, and
+about 2,700 more lay between 0 and 20 ps, below the repair's 20 ps margin. The
+scan input's own hold requirement in the kit's Liberty is about -6 ps and has no
+condition on the scan enable, so every chain link is timed in every mode. About
+1,200 data inputs were also negative, down to -170 ps, on port and gated
+registers. The clock tree of ``773ffc4`` was built again in the CI clone with
+``HOLD_SLACK_MARGIN`` = 5:
+
+.. list-table:: Hold repair after the tree of ``773ffc4``
+   :header-rows: 1
+
+   * - Margin
+     - Endpoints below it
+     - Hold buffers
+     - Worst hold at FF after repair
+   * - 20 ps
+     - 10,394
+     - 12,919
+     - -89.3 ps
+   * - 5 ps
+     - 7,667
+     - 17,539
+     - -44.8 ps
+
+The smaller margin repaired further and took more buffers, not fewer, so the
+buffers come from the skew between neighbouring registers rather than from the
+margin. The margin stays at 20 ps. The spread of register arrivals (102.6 ps at
+SS) is the thing to reduce.
+
 Not run
 -------
 
 Detailed routing, GDS and the full sign-off, because global routing did not
-converge on any floorplan. The hold margin (20 ps) was not changed, although it
-alone puts about 2,700 scan inputs below repair's target on the tree of
-``9a20704`` (slack between 0 and 20 ps with the hold buffers removed, by a
-script run by hand).
+converge on any floorplan.
