@@ -213,3 +213,31 @@ four that the README lists.
 Not run: the clock tree, routing and sign-off timing on any of these
 placements, the scan and four-state simulations, and the early sign-off.
 The 5% bound (-50 ps) is not met by any trial.
+
+CI placement after the merge
+----------------------------
+
+The branch was merged into the floorplan of ``773ffc4`` (context regions, M6
+straps at twice the pitch over the SRAMs, M4 to M7 derated by 15%) and the
+late-start fix of ``7a98193``, as ``73b9490``. ``make ci`` from a fresh clone
+with an empty home folder gave ``ci: 11 passed, 0 failed`` (32 minutes), with
+coverage at 100% and mutants at 30 of 30 and 17 of 20 control. ``make
+place-report`` on its database:
+
+.. code-block:: text
+
+   Synthesis: cells        87891
+   Synthesis: cell area    11162.2 um2
+   PASS utilisation: core 440.748 x 112.320 um, 52.00 % at the outline, 52.47 % placed
+   Timing slow  setup WNS   -329.9 ps, TNS   -73077.2 ps, hold WNS     10.1 ps
+   Timing: u_header -> u_header                                           325     -329.9     -37374.8
+   Timing: u_header -> u_cutter                                           165     -138.7     -16438.1
+   Total          6749508       1914630           28.37%            13 /  3 / 1751
+
+The cell area passed the outline step, so the core became 2.16 µm taller and
+5.3 µm narrower and every column moved. The worst path runs from
+``u_header.cur_valid`` through three buffers and 14 gates to
+``u_header.next_sums[0]``; three of its nets carry 8 fF from a x1 gate with
+slews of 132 to 154 ps. The 773ffc4 placement of the earlier RTL on the same
+floorplan scripts gave -222.5 ps and 1,272. Which part of the difference comes
+from the RTL and which from the outline and placement spread was not measured.

@@ -21,3 +21,4 @@ bus select region trial,773ffc4 with the bus register's fan-in in the staging re
 header control trial t7,8b49dd3 (RTL of ae7433d),detailed placement,-92.1,-8040.5,-4.5 (fast; ideal clocks),15186 (global route estimate; 5 iterations),not routed,11135.2 (synthesis),header_control.rst
 header control trial t11,7e96df8,detailed placement,-139.9,-34017.1,-4.5 (fast; ideal clocks),20339 (global route estimate; 5 iterations),not routed,not recorded,header_control.rst
 hold margin trial,773ffc4 with HOLD_SLACK_MARGIN 5 (CI clone),clock tree,-418.4 (all groups; flow log),not recorded,-44.8 (fast; after hold repair; 17539 hold buffers),not routed,not routed,not recorded,route_convergence.rst
+CI placement,73b9490,detailed placement,-329.9,-73077.2,-4.4 (fast; ideal clocks),1751 (global route estimate; 5 iterations),not routed,11162.2 (synthesis); 52.47% of the core placed,header_control.rst
