@@ -3,7 +3,9 @@ Hand-off views from the clock tree database
 
 ``make handoff`` of commit ``2cc9bd3`` was run with ``HANDOFF_ODB`` set to a
 clock tree database (``4_cts.odb``) of the 120 µm centre column outline
-(450.36 x 114.48 µm). The commit that built that database was not recorded.
+(450.36 x 114.48 µm). That database is the clock tree of ``make grt`` on
+``7791c9a``, whose placement equals the CI placement of ``9a20704``
+(runs/route_convergence.rst).
 Every view but the SPEF and the GDS was written and passed ``make
 handoff-check``, and the target failed, as it must on a database without
 routing.

@@ -10,7 +10,7 @@ centre column trial 1,66c8abb with a 100 um centre column and a staging region,d
 centre column trial 2,66c8abb with a 110 um centre column and staging and header control regions,detailed placement,-662.2,-555762.0,-4.6 (fast; ideal clocks),34130 (global route estimate; 5 iterations),not routed,not recorded,centre_column.rst
 centre column trial 3,9a20704 flow on the RTL of 66c8abb,detailed placement (clock tree stopped: DPL-0036),-273.0,-30080.7,-4.4 (fast; ideal clocks),7519 (global route estimate; 5 iterations),not routed,not recorded,centre_column.rst
 CI placement,9a20704,detailed placement,-263.5,-45605.1,-5.1 (fast; ideal clocks),8109 (global route estimate; 5 iterations),not routed,10981.2 (synthesis); 52.62% of the core placed,centre_column.rst
-hand-off views,2cc9bd3 on a clock tree database of unrecorded commit,clock tree (database read; no SPEF or GDS),-344.5 (slow; placement parasitics; no port drivers),not recorded,-69.8 (fast; placement parasitics; no port drivers),not measured,not routed,not recorded,handoff_cts.rst
+hand-off views,2cc9bd3 on the clock tree database of 7791c9a,clock tree (database read; no SPEF or GDS),-344.5 (slow; placement parasitics; no port drivers),not recorded,-69.8 (fast; placement parasitics; no port drivers),not measured,not routed,not recorded,handoff_cts.rst
 clock tree and global route on 9a20704,9a20704 (RTL of 7791c9a),global route (stopped; no convergence after 43 extra iterations),-344.5 (after the tree and hold repair; placement parasitics),-198200.1,-79.0 (after hold repair; 12950 hold buffers),not converged,not routed,not recorded,route_convergence.rst
 context region trial,7791c9a with the header contexts fenced by lane group,detailed placement,-266.9,-75739.5,-4.9 (fast; ideal clocks),6346 (global route estimate; 5 iterations),not routed,not recorded,route_convergence.rst
 output path region trial,7791c9a with contexts and each lane group's aligner and port registers fenced in the band,detailed placement,-244.5,-86620.5,-5.2 (fast; ideal clocks),58247 (global route estimate; 5 iterations),not routed,not recorded,route_convergence.rst
