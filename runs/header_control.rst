@@ -241,3 +241,20 @@ The cell area passed the outline step, so the core became 2.16 µm taller and
 slews of 132 to 154 ps. The 773ffc4 placement of the earlier RTL on the same
 floorplan scripts gave -222.5 ps and 1,272. Which part of the difference comes
 from the RTL and which from the outline and placement spread was not measured.
+
+``make grt`` in the same clone (8 threads) built the tree and repaired hold, and
+global routing was still running when these figures were taken:
+
+.. code-block:: text
+
+   clock_balance: round 5, 171 branches, mean 838.6 ps, earliest 822.0, latest 857.9
+   [INFO RSZ-0046] Found 11244 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 9409 hold buffers.
+   worst slack min -91.36
+   measure: core_clk registers 14809: insertion mean 847.6 ps, min 800.6, max 906.8, skew 106.2 ps
+   measure: skew between column means 28.7 ps (limit 30 ps)
+
+The congestion reports gave an overflow of 4,907 after five extra iterations and
+3,592 after ten, again mostly at x 140 to 220 µm, the column west of the centre
+and the template SRAM. The run was left unfinished.

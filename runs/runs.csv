@@ -22,3 +22,4 @@ header control trial t7,8b49dd3 (RTL of ae7433d),detailed placement,-92.1,-8040.
 header control trial t11,7e96df8,detailed placement,-139.9,-34017.1,-4.5 (fast; ideal clocks),20339 (global route estimate; 5 iterations),not routed,not recorded,header_control.rst
 hold margin trial,773ffc4 with HOLD_SLACK_MARGIN 5 (CI clone),clock tree,-418.4 (all groups; flow log),not recorded,-44.8 (fast; after hold repair; 17539 hold buffers),not routed,not routed,not recorded,route_convergence.rst
 CI placement,73b9490,detailed placement,-329.9,-73077.2,-4.4 (fast; ideal clocks),1751 (global route estimate; 5 iterations),not routed,11162.2 (synthesis); 52.47% of the core placed,header_control.rst
+full pass,73b9490,global route (left running; overflow 3592 after 10 extra iterations),not recorded,not recorded,-91.4 (fast; after hold repair; 9409 hold buffers),3592 (after 10 extra iterations; unfinished),not routed,11162.2 (synthesis),header_control.rst

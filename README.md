@@ -39,7 +39,7 @@ runs/runs.csv with a record each.
 | SLVT share | at most 28% of cells | 10.3% at synthesis, 6.0% placed | CI placement |
 | scan | 16 chains, one for `reg_clk` | 15 chains of 962 to 991 `core_clk` flops and one of 86 `reg_clk` flops | CI placement |
 | clock tree | trunk to six taps, skew under 30 ps between taps | 23.5 ps between column means at SS (23.3 at FF); 102.6 ps between any two of 14,667 registers at SS; mean insertion 851.9 ps at SS, 461.6 at FF; port registers within 34.3 ps of the mean arrival; 1,546 pad buffers balance 168 branches | full pass, `make measure` on its tree |
-| routing | signals on M1 to M7 | global routing does not converge: overflow 4,339 after 5 extra iterations, 2,943 to 3,418 from 10 to 25; route estimate at placement 1,272 (8,109 at `9a20704`, 1,751 at `73b9490`) | full pass, CI placement, CI placement of `73b9490` |
+| routing | signals on M1 to M7 | global routing does not converge: overflow 4,339 after 5 extra iterations, 2,943 to 3,418 from 10 to 25 (4,907 and 3,592 after 5 and 10 at `73b9490`); route estimate at placement 1,272 (8,109 at `9a20704`, 1,751 at `73b9490`) | full pass, CI placement, CI placement of `73b9490` |
 | IR drop | 2% per rail | not measured (no routed database) | |
 | ECO | at most 300 instances | not started | |
 
