@@ -56,7 +56,7 @@ Closed:
 
 Open (each with its figure in the table above or runs/):
 - Placed timing misses the 5% bound. The header builder's control paths are the worst (-222.5 ps at placement, -264.4 ps after the tree, from the TCP sum register to the current job's sums). The merged timing restructuring placed -92.1 ps on the floorplan of `9a20704`, but -329.9 ps in the CI placement of `73b9490`, from the current job's valid flag to the next job's sums through long nets with slews up to 154 ps. Its cell area passed the step at which the outline grows from 110.16 to 112.32 µm, so the whole floorplan moved, and placements of small RTL steps differed by 100 to 250 ps (runs/header_control.rst). Placement runs design repair only, so weak drivers stay on long nets.
-- Three control mutants survive at `73b9490`. The condition of the template flags capture (`part_last`) was argued equivalent by tracing, not proved. A header of 64 bytes or more that starts a buffer word, in the cutter, changes only the timing of the payload read port, which the bench does not check. `~cur_valid` stuck at 0 in the header builder's `cur_load_idle`, new with the timing restructuring, delays the switch of the fill to a new job's staging copy by a cycle, which no bench output shows; it has no test yet. A survivor of earlier runs, `~bus_wait` in the header builder's V refill, went with that term when `7a98193` rewrote the refill for the late starts below; no test was added for it.
+- Three control mutants survive at `73b9490`. The condition of the template flags capture (`part_last`) was argued equivalent by tracing, not proved. A header of 64 bytes or more that starts a buffer word, in the cutter, changes only the timing of the payload read port, which the bench does not check. `~cur_valid` stuck at 0 in the header builder's `cur_load_idle` changes only `mac_tdata` while `mac_tvalid` is low, which the interface does not define, so no test can be derived for it. The term is true for one cycle, when a job loads into an idle builder. A job whose template is fetched loads as the fetch's first word arrives, and its staging copy is full only after the last word, at least three cycles later, so the fill cannot use that copy in the cycle anyway. A job that keeps the template already has the fill's copy. The mutant fills from the previous job's copy instead and may write one of its chunks into a free context. That chunk is not counted as held for the new copy, so every later packet in the context still sends its own. It reaches the port only through the idle output register, which keeps loading the header lanes of the last beat from the context in the merge stage. Run in lockstep against the RTL outside the repository, the twelve bench runs showed no difference at any port, and 800 random mixed-template runs with 1,808 such extra fills differed only in `mac_tdata`, in 12 cycles with `mac_tvalid` low. A survivor of earlier runs, `~bus_wait` in the header builder's V refill, went with that term when `7a98193` rewrote the refill for the late starts below; no test was added for it.
 - Late starts after a template change, found by random mixed-template runs outside the bench with `mac_tready` high. The smallest case (a 645-byte plain job at MSS 64 on a 54-byte header, then jobs of 9 and 8 bytes on a 66-byte header, whose third job started one cycle late) and one-beat jobs on a 54-byte header after a 66-byte one are now the last phase of `template_change`. Both pass since `7a98193`, which lets the header builder start a packet a cycle ahead of a transfer of up to three whole chunks. The rest is open, because the header bus carries one chunk a cycle while both contexts take the new header. A header over 96 bytes needs four whole chunks in each context, and a later short packet on a new plain or IPIP header can need a start two cycles ahead of its transfer. Such packets start 1 or 2 cycles past max(A + 10, E + 1). Over the same 18,000 random jobs at full rate (300 runs of a generator that is not in the repository), late starts fell from 903 at `7791c9a` to 610 at `a13375b`. On headers of up to 96 bytes they fell from 320 to 30, and on VXLAN and Geneve headers only from 583 to 580. No bench run holds these cases yet, because a failing run would also stop the coverage and mutant checks in CI.
 - Global routing has not converged. The context regions, the M6 straps at twice the pitch over the SRAMs and the 15% derating of M4 to M7 cut the route estimate from 8,109 to 1,272, but after the tree and about 13,000 hold buffers global routing stays near 3,000 overflow. It sits over the template SRAM's pin edge and at the SRAM column west of the centre, and the largest group of nets there runs from the header builder's transfer control, which global placement keeps in lane group 1, to the select gates of the bus register (248 and 280 of the nets in the overflowing cells at the two spots). Detailed routing, GDS, the full sign-off in both modes and IR drop are therefore not built, and `make signoff` has not reached GDS.
 - Hold repair needs about 13,000 buffers. On the tree of `9a20704`, 7,476 of its 12,950 buffers drove scan inputs, whose slack comes from the flow's 20 ps hold margin and from skew between neighbouring flops, and the worst misses were port and gated registers that the tree clocked about 150 ps later than their launching flops at FF. The clock insertion (851.9 ps mean at SS) is about twice the plan's.
