@@ -41,10 +41,12 @@ export TSO_SLVT_LIMIT_PCT      = 28
 export POST_SYNTH_TCL          = $(TSO_ROOT)/flow/scripts/synth_check.tcl
 
 # Floorplan
-# The outline follows from the synthesised cell area, counted with scan flops, and all macros.
+# The outline was fixed at RTL freeze: 12,247.3 um2 of cells (flops counted as scan flops) and 13,494.2 um2
+# of macros at 52% in a 4:1 core, with the height rounded to 2.16 um.
 export PRE_FLOORPLAN_TCL  = $(TSO_ROOT)/flow/scripts/floorplan_outline.tcl
 export TSO_UTILIZATION    = 52
 export TSO_ASPECT_RATIO   = 4
+export TSO_CORE_SIZE      = 440.748 112.320
 export TSO_DIE_MARGIN     = 2.16
 export TSO_WEST_COLUMN    = 20
 # The centre column is widened beyond the plan so that the template staging fits between its SRAMs.
@@ -147,7 +149,7 @@ tso_stamp_1_synth = $(TSO_SCRIPTS)/synth_check.tcl $(TSO_SCRIPTS)/checks.tcl $(w
   TSO_FLOW_SDC CORNERS TSO_SLVT_LIMIT_PCT
 tso_stamp_2_1_floorplan = $(TSO_SCRIPTS)/floorplan_outline.tcl $(TSO_SCRIPTS)/fastroute.tcl $(TSO_SCRIPTS)/columns.tcl $(TSO_SCRIPTS)/pin_place.tcl \
   $(TSO_SCRIPTS)/scan_swap.tcl $(TSO_SCRIPTS)/checks.tcl $(TSO_PIN_ORDER) \
-  TSO_UTILIZATION TSO_ASPECT_RATIO TSO_DIE_MARGIN TSO_WEST_COLUMN TSO_CENTRE_COLUMN \
+  TSO_UTILIZATION TSO_ASPECT_RATIO TSO_CORE_SIZE TSO_DIE_MARGIN TSO_WEST_COLUMN TSO_CENTRE_COLUMN \
   DONT_USE_CELLS CORNERS
 tso_stamp_2_2_floorplan_macro = $(TSO_SCRIPTS)/macro_place.tcl $(TSO_SCRIPTS)/centre_regions.tcl $(TSO_SCRIPTS)/cutter_region.tcl $(TSO_SCRIPTS)/staging_region.tcl $(TSO_SCRIPTS)/context_region.tcl $(TSO_SCRIPTS)/regions.tcl $(TSO_SCRIPTS)/columns.tcl $(TSO_SCRIPTS)/checks.tcl \
   MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y TSO_CUTTER_UTILIZATION TSO_CUTTER_SPARE TSO_STAGING_UTILIZATION TSO_NORTH_PORT_BAND TSO_STAGING_STRIP TSO_CONTEXT_UTILIZATION TSO_PIN_EDGE_BAND
@@ -158,7 +160,7 @@ tso_stamp_3_3_place_gp = $(TSO_SCRIPTS)/pin_edge_reserve.tcl $(TSO_SCRIPTS)/glob
   TSO_PIN_EDGE_BAND TSO_PIN_EDGE_DENSITY TSO_RESERVE_CELL TSO_MACRO_HALO \
   GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN PLACE_DENSITY CORNERS DONT_USE_CELLS
 tso_stamp_3_4_place_resized = CORNERS DONT_USE_CELLS
-tso_stamp_3_5_place_dp = $(TSO_SCRIPTS)/place_check.tcl $(TSO_SCRIPTS)/checks.tcl DETAIL_PLACEMENT_ARGS
+tso_stamp_3_5_place_dp = $(TSO_SCRIPTS)/place_check.tcl $(TSO_SCRIPTS)/checks.tcl DETAIL_PLACEMENT_ARGS TNS_END_PERCENT CORNERS DONT_USE_CELLS
 
 tso_stamp_4_1_cts = TSO_DETAIL_PLACEMENT_ARGS $(TSO_SCRIPTS)/cts_prepare.tcl $(TSO_SCRIPTS)/cts_finish.tcl $(TSO_SCRIPTS)/checks.tcl \
   $(TSO_SCRIPTS)/clock_trunk.tcl $(TSO_SCRIPTS)/clock_balance.tcl $(TSO_SCRIPTS)/clock_arrival.tcl \

@@ -29,17 +29,11 @@ foreach inst [$block getInsts] {
 }
 
 # Size the core
-# The area at the target utilisation sets the outline. The height is rounded to eight rows (2.16 um),
-# the common step of the rows and the M4 tracks, so that SRAMs flush with the north edge keep their pins
-# on track. The width then holds the area, rounded to a site.
-set row_height 0.27
-set site_width 0.054
-set core_step 2.16
+# The outline is fixed at RTL freeze from the cell area that the frozen netlist measured, at the target
+# utilisation and aspect ratio. Its height is a whole number of eight-row steps (2.16 um), the common step
+# of the rows and the M4 tracks, so that SRAMs flush with the north edge keep their pins on track.
+lassign $::env(TSO_CORE_SIZE) width height
 set utilization [expr {$::env(TSO_UTILIZATION) / 100.0}]
-set aspect $::env(TSO_ASPECT_RATIO)
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set height [expr {round(sqrt($core_area / $aspect) / $core_step) * $core_step}]
-set width [expr {round($core_area / $height / $site_width) * $site_width}]
 
 # Set die and core
 set margin $::env(TSO_DIE_MARGIN)
@@ -55,7 +49,7 @@ foreach line [list \
   [format "cell area        %10.1f um2 (%d flops counted as scan flops)" $cell_area $flops] \
   [format "macro area       %10.1f um2" $macro_area] \
   [format "utilisation      %10.1f %%" [expr {100 * $utilization}]] \
-  [format "core             %10.3f x %.3f um (aspect %.2f)" $width $height [expr {$width / $height}]] \
+  [format "core             %10.3f x %.3f um (aspect %.2f, fixed at RTL freeze)" $width $height [expr {$width / $height}]] \
   [format "core utilisation %10.2f %%" [expr {100 * ($cell_area + $macro_area) / ($width * $height)}]] \
   "core area        $::env(CORE_AREA)" \
   "die area         $::env(DIE_AREA)"] {
