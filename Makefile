@@ -288,7 +288,8 @@ compare-fails:
 
 SIM_DIR       := $(CURDIR)/build/sim
 SCAN_ODB      ?= $(RESULTS_DIR)/3_place.odb
-SCAN_CHAINS   ?= $(RESULTS_DIR)/scan_chains.txt
+# The clock tree stage orders the chains again, so a later database has its own chain list.
+SCAN_CHAINS   ?= $(if $(filter %3_place.odb,$(SCAN_ODB)),$(RESULTS_DIR)/scan_chains.txt,$(RESULTS_DIR)/scan_chains_cts.txt)
 SCAN_CASES    := swap cut
 XPROP_NETLIST ?= $(RESULTS_DIR)/1_synth.v
 

@@ -110,8 +110,10 @@ export POST_CTS_TCL           = $(TSO_ROOT)/flow/scripts/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_R
 export TNS_END_PERCENT        = 100
-# Setup repair is off while the worst paths miss by far more than sizing recovers (see runs/clock_tree.rst).
-export TSO_SETUP_REPAIR       = 0
+export TSO_SETUP_REPAIR       = 1
+# Hold repair may use the kit's delay cells, which the platform's list of cells not to use leaves out with
+# every other cell of below unit drive.
+export TSO_HOLD_CELLS         = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export TSO_TAP_SKEW_LIMIT     = 30
 export TSO_CLOCK_TRUNK        = 1
 export TSO_TRUNK_BUFFER       = BUFx12f_ASAP7_75t_R
@@ -163,10 +165,10 @@ tso_stamp_3_4_place_resized = CORNERS DONT_USE_CELLS
 tso_stamp_3_5_place_dp = $(TSO_SCRIPTS)/place_check.tcl $(TSO_SCRIPTS)/checks.tcl DETAIL_PLACEMENT_ARGS TNS_END_PERCENT CORNERS DONT_USE_CELLS
 
 tso_stamp_4_1_cts = TSO_DETAIL_PLACEMENT_ARGS $(TSO_SCRIPTS)/cts_prepare.tcl $(TSO_SCRIPTS)/cts_finish.tcl $(TSO_SCRIPTS)/checks.tcl \
-  $(TSO_SCRIPTS)/clock_trunk.tcl $(TSO_SCRIPTS)/clock_balance.tcl $(TSO_SCRIPTS)/clock_arrival.tcl \
-  $(TSO_SCRIPTS)/columns.tcl TSO_CLOCK_TRUNK TSO_TRUNK_BUFFER TSO_PAD_BUFFER SKIP_CTS_REPAIR_TIMING CTS_BUF_LIST TNS_END_PERCENT TSO_SETUP_REPAIR HOLD_SLACK_MARGIN CORNERS DONT_USE_CELLS
+  $(TSO_SCRIPTS)/clock_trunk.tcl $(TSO_SCRIPTS)/clock_balance.tcl $(TSO_SCRIPTS)/clock_arrival.tcl $(TSO_SCRIPTS)/scan_reorder.tcl \
+  $(TSO_SCRIPTS)/columns.tcl TSO_CLOCK_TRUNK TSO_TRUNK_BUFFER TSO_PAD_BUFFER SKIP_CTS_REPAIR_TIMING CTS_BUF_LIST TNS_END_PERCENT TSO_SETUP_REPAIR TSO_HOLD_CELLS HOLD_SLACK_MARGIN CORNERS DONT_USE_CELLS
 tso_stamp_5_1_grt = $(TSO_SCRIPTS)/grt_repair.tcl $(TSO_SCRIPTS)/fastroute.tcl MIN_ROUTING_LAYER MAX_ROUTING_LAYER GLOBAL_ROUTE_ARGS \
-  ROUTING_LAYER_ADJUSTMENT SKIP_INCREMENTAL_REPAIR TSO_SETUP_REPAIR
+  ROUTING_LAYER_ADJUSTMENT SKIP_INCREMENTAL_REPAIR TSO_SETUP_REPAIR TSO_HOLD_CELLS
 tso_stamp_6_report = $(TSO_SCRIPTS)/final_rc.tcl
 
 TSO_STAGES = 1_1_yosys_canonicalize 1_2_yosys 1_synth 2_1_floorplan 2_2_floorplan_macro \

@@ -72,6 +72,9 @@ if {[info exists ::env(TSO_CLOCK_TRUNK)] && $::env(TSO_CLOCK_TRUNK)} {
   source [file dirname [info script]]/clock_balance.tcl
 }
 
+# Order each scan chain by clock leaf
+source [file dirname [info script]]/scan_reorder.tcl
+
 # Time the built tree
 # Port budgets count from the mean arrival, so the constraints are read again now that the tree exists.
 read_sdc $::env(TSO_FLOW_SDC)
@@ -87,7 +90,14 @@ report_worst_slack -min
 if {$::env(TSO_SETUP_REPAIR)} {
   repair_timing_helper -setup
 }
+# Let hold repair use the delay cells, which give two to three times a buffer's delay for their area
+foreach cell $::env(TSO_HOLD_CELLS) {
+  unset_dont_use [get_lib_cells */$cell]
+}
 repair_timing_helper -hold
+foreach cell $::env(TSO_HOLD_CELLS) {
+  set_dont_use [get_lib_cells */$cell]
+}
 detailed_placement {*}$::env(TSO_DETAIL_PLACEMENT_ARGS)
 check_placement -verbose
 estimate_parasitics -placement
