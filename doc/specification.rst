@@ -448,7 +448,11 @@ cut into fifteen slices from west to east, each ordered as a serpentine that
 starts and ends on the west side near the scan ports, and the cutter's flops
 stay together on one chain for the ECO. Each synchroniser's first stage is
 followed directly by its own second stage, so no chain ends on a first stage
-and a first stage feeds nothing else. The project's own shift simulation
+and a first stage feeds nothing else. Once the clock tree is built, each chain
+keeps its flops but is ordered again by clock leaf. The flops of one leaf net
+follow each other, and the leaves follow the placement's path. A shift path
+between two flops on one leaf has almost no skew, while one between different
+branches of the tree needs hold buffers. The project's own shift simulation
 flushes every chain.
 
 Wide registers (input and read registers, aligner stages, header contexts and
@@ -477,6 +481,13 @@ keep their pins on the M4 tracks, and the width to a site, which gives
 99.36 x 397.60 µm from these estimates. The die adds a margin of 2.16 µm on each
 side. The outline is fixed at RTL freeze from the measured cell area, with the
 same utilisation and aspect ratio.
+
+At RTL freeze the netlist has 87,891 cells and 14,885 flops. Counted with scan
+flops its cells take 12,247.3 µm², so the core needs (12,247.3 + 13,494.2) /
+0.52 = 49,503 µm². At 4:1 and with the same rounding that is 112.320 µm by
+440.748 µm (aspect 3.92), and the die is 445.068 x 116.640 µm (0.0519 mm²). The
+floorplan script now takes this outline as fixed, and the floorplan check fails
+if the synthesised cell area moves it more than half a point from 52%.
 
 Cells then fill only 7,050 / (39,303 - 13,494) = 27% of the area between the
 macros, so the block is limited by routing tracks, not by placement. The flow
@@ -882,7 +893,11 @@ location after global placement. SDFHx1 has only an inverting output, so a
 chain's data can come out inverted. Clock gates are instantiated in the RTL.
 
 Timing repair runs at both the slow and the fast corner, and the SDC is sourced
-again after clock tree synthesis so that port budgets follow the tree. The cut
+again after clock tree synthesis so that port budgets follow the tree. Setup is
+repaired on placement parasitics after detailed placement, because global
+placement leaves single-drive gates on long nets, and again after the tree.
+Hold is repaired after the tree with the kit's delay cells (HB1 to HB4) allowed,
+which the platform otherwise bars with its other cells below unit drive. The cut
 loop closes through restructured RTL and placement, with no multicycle path. The
 flow saves a database after each stage and restarts from the stage whose inputs
 changed.
