@@ -129,7 +129,7 @@ for {set round 1} {$round <= 5} {incr round} {
       lassign [[$input getInst] getLocation] x y
       insert_buffer -buffer_cell $pad_cell -load_pins [sta::find_pin "[[$input getInst] getName]/[[$input getMTerm] getName]"] \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name clock_pad_$pads -net_name clock_pad_$pads
+        -buffer_name clock_pad_$pads -net_name clock_pad_net_$pads
       incr pads
       dict set padded $name 1
     }

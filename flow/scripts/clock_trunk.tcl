@@ -56,7 +56,7 @@ foreach name $names {
   $trunk setLocation [expr {($x0 + $x1) / 2}] $band_y
   $trunk setPlacementStatus PLACED
   [$trunk findITerm A] connect $previous
-  set trunk_net [odb::dbNet_create $block clock_trunk_$name]
+  set trunk_net [odb::dbNet_create $block clock_trunk_net_$name]
   $trunk_net setSigType CLOCK
   [$trunk findITerm Y] connect $trunk_net
 
@@ -72,7 +72,7 @@ foreach name $names {
   $tap setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
   $tap setPlacementStatus PLACED
   [$tap findITerm A] connect $trunk_net
-  set tap_net [odb::dbNet_create $block clock_tap_$name]
+  set tap_net [odb::dbNet_create $block clock_tap_net_$name]
   $tap_net setSigType CLOCK
   [$tap findITerm Y] connect $tap_net
   foreach pin [dict get $sinks $name] {

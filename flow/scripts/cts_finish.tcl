@@ -84,6 +84,25 @@ report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 
+# Keep timing repair off the balanced tree
+# Setup repair would otherwise move the trunk's buffers to faster cells and split its long wires, which
+# shifts the taps apart after balancing. The flag stays in the database for the repair after routing.
+unset_dont_use $::tso_fast_buffers
+set_dont_use $::env(DONT_USE_CELLS)
+set kept 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      [$pin getInst] setDoNotTouch 1
+      incr kept
+    }
+  }
+}
+puts "cts_finish: $kept clock tree cells kept from repair"
+
 # Repair setup and hold at both corners
 # Setup repair can be left out while the worst paths miss by more than sizing can recover, since it then
 # runs for hours on paths that need RTL changes. Hold repair always runs.

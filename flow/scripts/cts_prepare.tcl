@@ -18,6 +18,11 @@ foreach region [$block getRegions] {
   }
 }
 
+# Keep the tree's buffers RVT
+# The tree builder's repair of long clock wires picks from every buffer that may be used.
+set ::tso_fast_buffers [get_lib_cells {*/BUF*_ASAP7_75t_L */BUF*_ASAP7_75t_SL}]
+set_dont_use $::tso_fast_buffers
+
 # Estimate clock wires on M5
 # The platform's clock wire estimate assumes a far higher resistance than the M5 and M6 that the tree uses.
 set_wire_rc -clock -layer M5
