@@ -124,6 +124,7 @@ export TSO_PAD_BUFFER         = BUFx4_ASAP7_75t_R
 # is switched on, as after the clock tree.
 # The floorplan stage reads the track derating, so the placer sees it too.
 export FASTROUTE_TCL           = $(TSO_ROOT)/flow/scripts/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL    = $(TSO_ROOT)/flow/scripts/grt_prepare.tcl
 export MIN_ROUTING_LAYER       = M2
 export MAX_ROUTING_LAYER       = M7
 export SKIP_INCREMENTAL_REPAIR = 1
@@ -167,7 +168,7 @@ tso_stamp_3_5_place_dp = $(TSO_SCRIPTS)/place_check.tcl $(TSO_SCRIPTS)/checks.tc
 tso_stamp_4_1_cts = TSO_DETAIL_PLACEMENT_ARGS $(TSO_SCRIPTS)/cts_prepare.tcl $(TSO_SCRIPTS)/cts_finish.tcl $(TSO_SCRIPTS)/checks.tcl \
   $(TSO_SCRIPTS)/clock_trunk.tcl $(TSO_SCRIPTS)/clock_balance.tcl $(TSO_SCRIPTS)/clock_arrival.tcl $(TSO_SCRIPTS)/scan_reorder.tcl \
   $(TSO_SCRIPTS)/columns.tcl TSO_CLOCK_TRUNK TSO_TRUNK_BUFFER TSO_PAD_BUFFER SKIP_CTS_REPAIR_TIMING CTS_BUF_LIST TNS_END_PERCENT TSO_SETUP_REPAIR TSO_HOLD_CELLS HOLD_SLACK_MARGIN CORNERS DONT_USE_CELLS
-tso_stamp_5_1_grt = $(TSO_SCRIPTS)/grt_repair.tcl $(TSO_SCRIPTS)/fastroute.tcl MIN_ROUTING_LAYER MAX_ROUTING_LAYER GLOBAL_ROUTE_ARGS \
+tso_stamp_5_1_grt = $(TSO_SCRIPTS)/grt_prepare.tcl $(TSO_SCRIPTS)/grt_repair.tcl $(TSO_SCRIPTS)/fastroute.tcl MIN_ROUTING_LAYER MAX_ROUTING_LAYER GLOBAL_ROUTE_ARGS \
   ROUTING_LAYER_ADJUSTMENT SKIP_INCREMENTAL_REPAIR TSO_SETUP_REPAIR TSO_HOLD_CELLS
 tso_stamp_6_report = $(TSO_SCRIPTS)/final_rc.tcl
 

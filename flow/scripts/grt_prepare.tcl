@@ -1,0 +1,8 @@
+# Global routing preparation
+
+# Derate M6 less than the other upper layers
+# M6 serves no cell or macro pin, and over the SRAM columns, where the block runs short of tracks, its
+# wires cross 17 to 50 um without a via. Its straps are already blockages, so routing keeps only 5% of
+# its tracks for the vias to M5 and M7. Placement keeps the 15% that the floorplan stage sets for M4 to
+# M7, so that it spreads cells for the tighter estimate.
+set_global_routing_layer_adjustment M6 0.05
