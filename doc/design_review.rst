@@ -134,8 +134,12 @@ passed, and what is still open with the run or check that will cover it.
      - The first synthesis counted 89,717 cells with 2 contexts and 100,896
        with 3, so ``HDR_CONTEXTS`` is 2 (the synthesis record in runs/). Hold
        repair after the clock tree of the first full pass inserted 13,761
-       buffers for 2,766 endpoints, more than twice the 6,000 allowed for. Where
-       they stand has not been traced yet (the clock-tree record in runs/).
+       buffers for 2,766 endpoints, more than twice the 6,000 allowed for. Most
+       of them drove scan inputs between flops on different clock branches.
+       With the chains ordered again by clock leaf after the tree and the kit's
+       delay cells allowed, the tree of ``35692ff`` needed 6,037 hold cells for
+       4,572 endpoints and met hold at FF in the flow's own timing (the
+       hold-repair record in runs/).
    * - 10
      - Medium
      - The ECO's reserved bit reads as a constant 0, which synthesis removes

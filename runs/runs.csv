@@ -23,3 +23,6 @@ header control trial t11,7e96df8,detailed placement,-139.9,-34017.1,-4.5 (fast; 
 hold margin trial,773ffc4 with HOLD_SLACK_MARGIN 5 (CI clone),clock tree,-418.4 (all groups; flow log),not recorded,-44.8 (fast; after hold repair; 17539 hold buffers),not routed,not routed,not recorded,route_convergence.rst
 CI placement,73b9490,detailed placement,-329.9,-73077.2,-4.4 (fast; ideal clocks),1751 (global route estimate; 5 iterations),not routed,11162.2 (synthesis); 52.47% of the core placed,header_control.rst
 full pass,73b9490,global route (left running; overflow 3592 after 10 extra iterations),not recorded,not recorded,-91.4 (fast; after hold repair; 9409 hold buffers),3592 (after 10 extra iterations; unfinished),not routed,11162.2 (synthesis),header_control.rst
+CI placement,c74e837,detailed placement,-40.0,-1496.9,-4.4 (fast; ideal clocks),1802 (global route estimate; 5 iterations),not routed,11162.2 (synthesis); 12247.3 with scan flops at the fixed outline,placement_repair.rst
+delay cells trial,b20b477 without the scan order (CI placement of c74e837),clock tree,-142.5 (all groups; flow log),-19118.1 (flow log),-77.4 (fast; after hold repair; 11576 hold cells),6095 (after 5 extra iterations; stopped),not routed,not recorded,hold_repair.rst
+scan order trial,b20b477 (CI placement of c74e837),global route (stopped),-141.8 (all groups; flow log),not recorded,12.9 (fast; after hold repair; 6208 hold cells),4114 (after 5 extra iterations),not routed,not recorded,hold_repair.rst
