@@ -104,3 +104,31 @@ The first tree's netlist could not be read by the shift simulation: the trunk
 script gave its nets the names of its buffers (``clock_tap_lane1`` for both), which
 Verilog refuses in one module. The nets are now named ``clock_tap_net_*``,
 ``clock_trunk_net_*`` and ``clock_pad_net_*``.
+
+Tree kept from setup repair
+---------------------------
+
+``make measure`` on the tree of ``b20b477`` failed its skew check: the column
+means spread over 108.8 ps, against 28.7 ps on the tree of ``73b9490``. Setup
+repair after the tree had swapped four trunk buffers to SLVT, and the tree
+builder's own repair of long clock wires had used SLVT buffers. The tree's
+buffers are now kept RVT while it is built, and every cell that drives a clock
+net is marked do-not-touch before repair (``35692ff``, 3,849 cells):
+
+.. code-block:: text
+
+   cts_finish: 3849 clock tree cells kept from repair
+       final |      17 |    1224 |      281 |     23 |   161 |    +0.2% |  -74.921 | ...
+   [INFO RSZ-0046] Found 4572 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 3621 hold buffers.
+   worst slack max -82.24
+   worst slack min 13.61
+   measure: skew between column means 27.6 ps (limit 30 ps)
+   measure: port registers 1547: farthest 69.8 ps from the mean arrival
+
+Setup after repair improved from -135.2 to -74.9 ps, since the taps no longer
+moved apart, and the database holds 6,037 hold cells (6,011 of them
+``HB4xp67``). At FF the column means lie within 16.1 ps and the port registers
+within 72.6 ps of the mean. Sign-off's window for port registers is 5% of the
+period, so that figure is a miss to trace. It was 34.3 ps on the tree of
+``773ffc4``.
