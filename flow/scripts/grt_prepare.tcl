@@ -6,3 +6,17 @@
 # its tracks for the vias to M5 and M7. Placement keeps the 15% that the floorplan stage sets for M4 to
 # M7, so that it spreads cells for the tighter estimate.
 set_global_routing_layer_adjustment M6 0.05
+
+# Keep the non-default rule on the trunk alone
+# The tree builder gives the root nets of each leaf tree a wide-spacing rule of its own. Those roots run
+# through the columns that are short of tracks, where global routing would otherwise drop the rules one
+# net at a time and start its iterations again.
+set cleared 0
+foreach net [[ord::get_db_block] getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] ne "clock_trunk"} {
+    $net setNonDefaultRule NULL
+    incr cleared
+  }
+}
+puts "grt_prepare: took the non-default rule off $cleared leaf tree nets"

@@ -10,36 +10,34 @@ ten SRAM macros, through OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![Placed layout: eight payload SRAMs in facing pairs, template and counter SRAMs in the centre with the template staging between them, the cutter's region beneath, and the header contexts at the foot of each lane group](runs/malawi_tso_placed.png)
 
-The picture is the placed block of the CI placement of commit `773ffc4` (runs/runs.csv): flops coloured by unit, the cutter's cells red in its region, the template staging region between the centre SRAMs and the context regions at the foot of each lane group.
+The picture is the placed block of the CI placement of commit `c74e837` (runs/runs.csv): flops coloured by unit, the cutter's cells red in its region, the template staging region between the centre SRAMs and the context regions at the foot of each lane group.
 
 ## Targets and measured figures
 
-Figures come from commit `773ffc4` unless the run column names another. "CI
-placement" is `make ci` from a fresh clone of `773ffc4` with an empty home
-folder (11 passed, 0 failed, 36 minutes), whose placed database is identical to
-the one that `make place-report` measured in the working tree. "Full pass" is
-`make finish` on the same placement: the clock tree, hold repair and global
-routing, which was stopped without convergence (runs/route_convergence.rst).
-"CI placement of `73b9490`" is the same for the merge of the header builder's
-timing restructuring (runs/header_control.rst), which is the RTL of every later
-commit; later commits change only documents and runs/. The other runs are in
-runs/runs.csv with a record each.
+The RTL is frozen at the RTL of `73b9490` (runs/rtl_freeze.rst), and every
+figure below is of that RTL. "CI placement" is `make ci` from a fresh clone of
+`c74e837` with an empty home folder (11 passed, 0 failed), whose placed
+database is bit-identical to the one that `make place-report` measured in the
+working tree. "Tree" is `make cts` at 8 threads on that placement with the
+flow of `35692ff` and `make measure` on its database. "Global route" is `make
+grt` on that tree with the flow of GRT_COMMIT. The other runs are in runs/runs.csv with a
+record each.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.0 ns at SS with OCV; setup WNS at placement no worse than -50 ps | -222.5 ps WNS, -33.8 ns TNS (977 endpoints, 681 of them inside the header builder) at SS after placement, ideal clocks. After the tree the worst `core_clk` path is -264.4 ps (placement parasitics). With the timing restructuring merged: -329.9 ps, -73.1 ns (796 endpoints); the same RTL placed -92.1 ps on the floorplan of `9a20704` | CI placement, full pass, CI placement of `73b9490` |
-| hold | met at SS and FF | -89.3 ps at FF after the clock tree and hold repair (12,919 buffers; RSZ-0064) | full pass |
+| clock | 1.0 ns at SS with OCV; setup WNS at placement no worse than -50 ps | -40.0 ps WNS, -1.5 ns TNS (86 endpoints, 76 of them inside the cutter) at SS after placement, ideal clocks (-329.9 ps before setup repair at placement). After the tree -82.2 ps in the flow's own timing (placement parasitics) | CI placement, tree |
+| hold | met at SS and FF | +13.6 ps at FF after the tree and hold repair (6,037 hold cells, 6,011 of them delay cells) in the flow's own timing | tree |
 | throughput | `bench_mac_beat_pct` = 100 | 100 | bench, workload run |
 | small-MSS throughput | one beat per cycle while a summed segment waits | 100% in every window, one-beat packets across jobs included | bench, plain_sizes |
 | header latency | first beat <= max(A + 10, E + 1) | asserted on every segment of every run with `mac_tready` high; passes. Random runs outside the bench still find starts 1 or 2 cycles late after a template change (below) | bench |
 | cut loop | output identical to the first version, cycle by cycle | `make compare` clean over all 12 runs against tag `cutter-v2` | CI |
-| size | about 48,000 cells (ceiling 96,000) | 85,285 cells, 14,743 flops, 10,982.5 um2 of cells with `HDR_CONTEXTS` = 2; 87,891 cells, 14,885 flops, 11,162.2 um2 at `73b9490` | CI placement's synthesis, CI placement of `73b9490` |
+| size | about 48,000 cells (ceiling 96,000) | 87,891 cells, 14,885 flops, 11,162.2 um2 of cells with `HDR_CONTEXTS` = 2; 98,028 cells after the tree | CI placement's synthesis, tree |
 | `HDR_CONTEXTS` | 2 or 3, nearer 48,000 cells | 2 (89,717 cells against 100,896 with 3) | first synthesis, runs/synthesis.rst |
-| utilisation | 52% with macros, 4:1 | 52.0% at the outline (core 446.0 x 110.2 um), 52.6% after placement; 52.0% in a core of 440.7 x 112.3 um at `73b9490` | CI placement, CI placement of `73b9490` |
-| SLVT share | at most 28% of cells | 10.3% at synthesis, 6.0% placed | CI placement |
-| scan | 16 chains, one for `reg_clk` | 15 chains of 962 to 991 `core_clk` flops and one of 86 `reg_clk` flops | CI placement |
-| clock tree | trunk to six taps, skew under 30 ps between taps | 23.5 ps between column means at SS (23.3 at FF); 102.6 ps between any two of 14,667 registers at SS; mean insertion 851.9 ps at SS, 461.6 at FF; port registers within 34.3 ps of the mean arrival; 1,546 pad buffers balance 168 branches | full pass, `make measure` on its tree |
-| routing | signals on M1 to M7 | global routing does not converge: overflow 4,339 after 5 extra iterations, 2,943 to 3,418 from 10 to 25 (4,907 and 3,592 after 5 and 10 at `73b9490`); route estimate at placement 1,272 (8,109 at `9a20704`, 1,751 at `73b9490`) | full pass, CI placement, CI placement of `73b9490` |
+| utilisation | 52% with macros, 4:1, fixed at RTL freeze | 52.0% at the outline, fixed at core 440.748 x 112.320 um (die 445.068 x 116.640 um, 0.0519 mm2); 55.4% with macros after the tree | CI placement, tree |
+| SLVT share | at most 28% of cells | 10.3% at synthesis, 7.0% of 98,028 cells after the tree | CI placement, tree |
+| scan | 16 chains, one for `reg_clk` | 15 chains of 986 or 987 `core_clk` flops and one of 86 `reg_clk` flops; after the tree each is ordered by clock leaf (84% of links within one leaf), and `make scan-sim` passes on the tree's netlist | CI placement, tree of `b20b477` |
+| clock tree | trunk to six taps, skew under 30 ps between taps | 27.6 ps between column means at SS (16.1 at FF); 105.2 ps between any two of 14,809 registers at SS; mean insertion 851.5 ps at SS, 461.7 at FF; port registers up to 69.8 ps from the mean arrival at SS (72.6 at FF); 1,568 pad buffers balance 171 branches | tree |
+| routing | signals on M1 to M7 | GRT_ROW | global route |
 | IR drop | 2% per rail | not measured (no routed database) | |
 | ECO | at most 300 instances | not started | |
 
@@ -47,20 +45,21 @@ runs/runs.csv with a record each.
 
 Closed:
 - The full RTL at full size (every unit, ten SRAMs) passes all twelve bench runs, with `mac_beat_pct` 100 on the workload and every throughput window at 100%, and `make compare` is clean against the first cut-loop version.
-- Coverage (100% of lines and branches) and mutants (30 of 30, and 17 of 20 control mutants with 2 more proved equivalent, at `73b9490`) run in CI and pass.
+- Placed timing at SS meets the 5% bound: -40.0 ps with setup repaired on placement parasitics after detailed placement (runs/placement_repair.rst).
+- RTL freeze, with the outline fixed in the floorplan script (runs/rtl_freeze.rst).
+- Coverage (100% of lines and branches) and mutants (30 of 30, and 17 of 20 control mutants with 2 more proved equivalent) run in CI and pass.
 - Reference model with its own tests, generated cases, constraints by mode and interface, and early sign-off (lock, placement, sdc, constrained, exceptions) on the placed database.
-- The flow through placement with its own hooks: outline from the synthesised area, macro placement by lane group, pins from `flow/pin_order.csv`, the cutter's region, the template staging region, the context region of each lane group, the power grid to M9 with M6 straps at twice the pitch over the SRAMs, taps, scan flop swap and scan stitching by odb script, and checks that stop it on an unmatched constraint, an unconstrained endpoint, an illegal macro or an unconnected supply.
-- The clock tree stage: the trunk with six taps, leaf trees below taps and clock gates, branch balancing, SRAM clocks hung on ungated leaves, the constraints read again on the built tree, and hold repair at both corners.
+- The flow through placement with its own hooks: the fixed outline, macro placement by lane group, pins from `flow/pin_order.csv`, the cutter's region, the template staging region, the context region of each lane group, the power grid to M9 with M6 straps at twice the pitch over the SRAMs, taps, scan flop swap and scan stitching by odb script, setup repair after detailed placement, and checks that stop it on an unmatched constraint, an unconstrained endpoint, an illegal macro or an unconnected supply.
+- The clock tree stage: the trunk with six taps, leaf trees below taps and clock gates, branch balancing, SRAM clocks hung on ungated leaves, the scan chains ordered again by clock leaf, the constraints read again on the built tree, setup repair with the tree kept untouched, and hold repair at both corners with the kit's delay cells (runs/hold_repair.rst).
 - The hand-off views (`make handoff`): netlists, LEF, timing models at SS and FF each written in a session of its own, and SDC, with a check that refuses four spoiled views. They have been written only from a clock-tree database, on which the target refuses the SPEF and the GDS as it must.
 - The project's own checks: the floorplan and scan check, the four-state reset simulation (`make xprop-sim`), the scan-shift simulation (`make scan-sim`, outside CI, about 10 minutes) and the cell and clock measurements (`make measure`), each with a bad-input case that it refuses.
 
 Open (each with its figure in the table above or runs/):
-- Placed timing misses the 5% bound. The header builder's control paths are the worst (-222.5 ps at placement, -264.4 ps after the tree, from the TCP sum register to the current job's sums). The merged timing restructuring placed -92.1 ps on the floorplan of `9a20704`, but -329.9 ps in the CI placement of `73b9490`, from the current job's valid flag to the next job's sums through long nets with slews up to 154 ps. Its cell area passed the step at which the outline grows from 110.16 to 112.32 µm, so the whole floorplan moved, and placements of small RTL steps differed by 100 to 250 ps (runs/header_control.rst). Placement runs design repair only, so weak drivers stay on long nets.
-- Three control mutants survive at `73b9490`. The condition of the template flags capture (`part_last`) was argued equivalent by tracing, not proved. A header of 64 bytes or more that starts a buffer word, in the cutter, changes only the timing of the payload read port, which the bench does not check. `~cur_valid` stuck at 0 in the header builder's `cur_load_idle` changes only `mac_tdata` while `mac_tvalid` is low, which the interface does not define, so no test can be derived for it. The term is true for one cycle, when a job loads into an idle builder. A job whose template is fetched loads as the fetch's first word arrives, and its staging copy is full only after the last word, at least three cycles later, so the fill cannot use that copy in the cycle anyway. A job that keeps the template already has the fill's copy. The mutant fills from the previous job's copy instead and may write one of its chunks into a free context. That chunk is not counted as held for the new copy, so every later packet in the context still sends its own. It reaches the port only through the idle output register, which keeps loading the header lanes of the last beat from the context in the merge stage. Run in lockstep against the RTL outside the repository, the twelve bench runs showed no difference at any port, and 800 random mixed-template runs with 1,808 such extra fills differed only in `mac_tdata`, in 12 cycles with `mac_tvalid` low. A survivor of earlier runs, `~bus_wait` in the header builder's V refill, went with that term when `7a98193` rewrote the refill for the late starts below; no test was added for it.
+GRT_OPEN
+- Port registers lie up to 69.8 ps from the mean clock arrival at SS after the tree, where sign-off's window for port registers is 5% of the period (50 ps). It was 34.3 ps on the tree of `773ffc4`; the cause has not been traced.
+- Three control mutants survive. The condition of the template flags capture (`part_last`) was argued equivalent by tracing, not proved. A header of 64 bytes or more that starts a buffer word, in the cutter, changes only the timing of the payload read port, which the bench does not check. `~cur_valid` stuck at 0 in the header builder's `cur_load_idle` changes only `mac_tdata` while `mac_tvalid` is low, which the interface does not define, so no test can be derived for it. The term is true for one cycle, when a job loads into an idle builder. A job whose template is fetched loads as the fetch's first word arrives, and its staging copy is full only after the last word, at least three cycles later, so the fill cannot use that copy in the cycle anyway. A job that keeps the template already has the fill's copy. The mutant fills from the previous job's copy instead and may write one of its chunks into a free context. That chunk is not counted as held for the new copy, so every later packet in the context still sends its own. It reaches the port only through the idle output register, which keeps loading the header lanes of the last beat from the context in the merge stage. Run in lockstep against the RTL outside the repository, the twelve bench runs showed no difference at any port, and 800 random mixed-template runs with 1,808 such extra fills differed only in `mac_tdata`, in 12 cycles with `mac_tvalid` low. A survivor of earlier runs, `~bus_wait` in the header builder's V refill, went with that term when `7a98193` rewrote the refill for the late starts below; no test was added for it.
 - Late starts after a template change, found by random mixed-template runs outside the bench with `mac_tready` high. The smallest case (a 645-byte plain job at MSS 64 on a 54-byte header, then jobs of 9 and 8 bytes on a 66-byte header, whose third job started one cycle late) and one-beat jobs on a 54-byte header after a 66-byte one are now the last phase of `template_change`. Both pass since `7a98193`, which lets the header builder start a packet a cycle ahead of a transfer of up to three whole chunks. The rest is open, because the header bus carries one chunk a cycle while both contexts take the new header. A header over 96 bytes needs four whole chunks in each context, and a later short packet on a new plain or IPIP header can need a start two cycles ahead of its transfer. Such packets start 1 or 2 cycles past max(A + 10, E + 1). Over the same 18,000 random jobs at full rate (300 runs of a generator that is not in the repository), late starts fell from 903 at `7791c9a` to 610 at `a13375b`. On headers of up to 96 bytes they fell from 320 to 30, and on VXLAN and Geneve headers only from 583 to 580. No bench run holds these cases yet, because a failing run would also stop the coverage and mutant checks in CI.
-- Global routing has not converged. The context regions, the M6 straps at twice the pitch over the SRAMs and the 15% derating of M4 to M7 cut the route estimate from 8,109 to 1,272, but after the tree and about 13,000 hold buffers global routing stays near 3,000 overflow. It sits over the template SRAM's pin edge and at the SRAM column west of the centre, and the largest group of nets there runs from the header builder's transfer control, which global placement keeps in lane group 1, to the select gates of the bus register (248 and 280 of the nets in the overflowing cells at the two spots). Detailed routing, GDS, the full sign-off in both modes and IR drop are therefore not built, and `make signoff` has not reached GDS.
-- Hold repair needs about 13,000 buffers. On the tree of `9a20704`, 7,476 of its 12,950 buffers drove scan inputs, whose slack comes from the flow's 20 ps hold margin and from skew between neighbouring flops, and the worst misses were port and gated registers that the tree clocked about 150 ps later than their launching flops at FF. The clock insertion (851.9 ps mean at SS) is about twice the plan's.
-- RTL freeze is not declared, so the outline still follows the synthesised area.
+- The clock insertion (851.5 ps mean at SS) is about twice the plan's, because every branch is padded to the latest one.
 - The ECO is not started. The design is not signed off.
 
 ## Using the repository
