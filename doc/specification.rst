@@ -692,7 +692,10 @@ Both measures are in the flow. The M6 straps over every SRAM are laid at twice
 the pitch by the macro grid, while the M5 straps, which reach the SRAMs' M4
 supply bars, keep the core pitch. Global routing derates M4 to M7 by this
 table's 15% and M2 and M3 by the platform's 25%, since only M2 and M3 serve cell
-pins. The measured crossings are far above this table: about 2,100 nets cross
+pins. Global routing itself derates M6 by only 5%, because M6 serves no pin and
+its wires cross the SRAM columns without a via, while placement keeps the 15%
+so that it spreads cells for the tighter estimate. The measured crossings are
+far above this table: about 2,100 nets cross
 the column west of the centre, about 900 of them on M6 over the SRAM. The
 difference is the header builder's control, which global placement keeps in
 lane group 1, and the aligner's cluster under the centre (see the run record
@@ -725,7 +728,11 @@ The taps are balanced to within 30 ps of each other. Each tap's register
 subtree and each clock gate is one branch, and every branch is delayed with
 buffers at its root until its mean arrival meets the latest branch's, so the
 deepest gated branch sets the insertion of the whole tree. The tree builder
-itself grows only the leaf trees, below the taps and the clock gates.
+itself grows only the leaf trees, below the taps and the clock gates. Only the
+trunk keeps a non-default rule, and the rules that the tree builder gives the
+roots of its leaf trees are taken off before global routing. Every cell that
+drives a clock net is kept from timing repair once the branches are balanced,
+and the tree's buffers stay RVT.
 
 .. list-table:: Insertion delay at SS, RVT (estimate from the kit's Liberty)
    :header-rows: 1

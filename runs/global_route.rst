@@ -1,0 +1,88 @@
+Global route on the frozen RTL
+==============================
+
+These runs took the trees of runs/hold_repair.rst into global routing (``make
+grt``, 8 threads) and read the congestion reports that it writes every five
+extra iterations. Some estimates were made by hand on a tree's database with
+the stage's track settings and no timing (``global_route -allow_congestion
+-congestion_iterations 10``, 4 threads), which routes clock nets as signals;
+they are marked as such and compared only with each other.
+
+Where the overflow sits
+-----------------------
+
+On the tree of ``b20b477`` the stage's overflow was 4,114 after five extra
+iterations and 3,394 after ten. Nearly all of it is horizontal, at x 150 to
+180 µm, the payload SRAM column west of the centre (``u_buf_b1_g1``, x 155.6 to
+172.3 µm) and its pin edge:
+
+.. code-block:: text
+
+   total {'Horizontal': 3394, 'Vertical': 6} gcells 2833
+   Horizontal by x: 150:950 160:1688 170:395 180:16 190:207 200:109 210:25
+   Horizontal by y: 0:137 10:157 20:165 30:537 40:568 50:588 60:479 70:202 ...
+
+Over the SRAM only M6 runs horizontally, and 1,223 nets cross the column between
+y 30 and 67 µm (traced back and forward to registers by an odb script run by
+hand, not committed). The largest groups are the header builder's patch words
+on their way to the bus register (256 nets, with about 110 more from the
+field registers) and the bus word on its way back to the contexts of lane
+groups 0 and 1 (245 nets). Both come from the header builder's control, which
+global placement keeps in lane group 1.
+
+Estimates by hand on the tree of the delay-cell trial (chains still by
+location) and on that of ``b20b477`` separate the causes:
+
+.. list-table:: Overflow after five extra iterations (estimates by hand)
+   :header-rows: 1
+
+   * - Database
+     - Settings
+     - Overflow
+   * - Delay-cell trial
+     - as the stage
+     - 6,057
+   * - Delay-cell trial, all 11,576 hold cells removed
+     - as the stage
+     - 5,028
+   * - ``b20b477``
+     - as the stage
+     - 4,011
+   * - ``b20b477``
+     - M6 derated by 5% instead of 15%
+     - 534
+
+Hold cells account for a fifth of the overflow, and the column's own share
+barely moves without them (2,072 to 1,955 at x 160 to 170 µm). The M6
+tracks over the column decide it.
+
+M6 derating in global routing
+-----------------------------
+
+M6 serves no cell or macro pin, and over the SRAM columns its wires cross 17 to
+50 µm without a via, so the 15% that placement assumes for M4 to M7 is more than
+routing there needs. ``flow/scripts/grt_prepare.tcl`` derates M6 by 5% for
+global routing alone (``c9b7e7f``); placement and its estimate keep 15%. On the
+tree of ``35692ff``:
+
+.. code-block:: text
+
+   M6         Horizontal    1295410       1141428          11.89%
+   congestion-5    total 1077
+   congestion-10   total 552
+   congestion-15   total 247
+   congestion-20   total 838
+   congestion-25   total 524
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_aligner.g_read\[1\].u_read_gate.gclk
+   [INFO GRT-0102] Start extra iteration 1/30
+
+After its 30 iterations the router took the non-default rule off one clock net
+and started 30 more, as it had done on every earlier floorplan. The rule came
+from the tree builder, which gives the root net of each of its leaf trees a
+wide-spacing rule (415 nets), while the plan puts the rule on the trunk. The run
+was stopped there.
+
+The stage now takes the tree builder's rules off before routing and keeps the
+trunk's (26 nets), and global routing hands the overflow that its 30 iterations
+leave to detailed routing (``-allow_congestion``), whose DRC count then judges
+the result (``476ce3d``).

@@ -20,8 +20,8 @@ figure below is of that RTL. "CI placement" is `make ci` from a fresh clone of
 database is bit-identical to the one that `make place-report` measured in the
 working tree. "Tree" is `make cts` at 8 threads on that placement with the
 flow of `35692ff` and `make measure` on its database. "Global route" is `make
-grt` on that tree with the flow of GRT_COMMIT. The other runs are in runs/runs.csv with a
-record each.
+grt` on that tree with the flow of GRT_COMMIT (runs/global_route.rst). The other
+runs are in runs/runs.csv with a record each.
 
 | target | specification | measured | run |
 |---|---|---|---|
