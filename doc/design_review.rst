@@ -48,7 +48,11 @@ passed, and what is still open with the run or check that will cover it.
        routing with about 24,000 of overflow, 99% of it at those two columns,
        and about 1,000 of the crossing nets belong to the header builder's
        256-bit image bus and template staging, where the fix budgets a 64-bit
-       bus (the first-pass record in runs/).
+       bus (the first-pass record in runs/). On the frozen RTL, with M6 derated
+       by 5% for routing, global routing left 170 of overflow after 25
+       iterations, at the column west of the centre, where the header
+       builder's patch and bus words cross twice (the global-route record in
+       runs/).
    * - 3
      - High
      - With each rail fed at points on a 50 µm grid, scaling the 2.7% that this

@@ -86,3 +86,51 @@ The stage now takes the tree builder's rules off before routing and keeps the
 trunk's (26 nets), and global routing hands the overflow that its 30 iterations
 leave to detailed routing (``-allow_congestion``), whose DRC count then judges
 the result (``476ce3d``).
+
+On the same tree with the flow of ``476ce3d``:
+
+.. code-block:: text
+
+   grt_prepare: took the non-default rule off 415 leaf tree nets
+   congestion-5    total 992
+   congestion-10   total 500
+   congestion-15   total 260
+   congestion-20   total 197
+   congestion-25   total 170
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clock_trunk_net_lane1
+   [INFO GRT-0102] Start extra iteration 1/30
+
+The overflow left after 25 iterations is 170, all of it horizontal at x 150 to
+220 µm (120 at x 160 to 180 µm). After 30 the router took the rule off the
+trunk's net into lane group 1, which crosses that column, and started its
+iterations again. That run was still going when these records were written, so
+no global routes were saved and detailed routing has not started.
+
+.. list-table:: Global routing of the frozen RTL (stage overflow)
+   :header-rows: 1
+
+   * - Tree and flow
+     - M6 derating
+     - After 5
+     - After 10
+     - After 25
+   * - ``b20b477``
+     - 15%
+     - 4,114
+     - 3,394
+     - not reached
+   * - ``35692ff`` with ``c9b7e7f``
+     - 5%
+     - 1,077
+     - 552
+     - 524
+   * - ``35692ff`` with ``476ce3d``
+     - 5%, rule on the trunk alone
+     - 992
+     - 500
+     - 170
+
+Not run: detailed routing, GDS, the full sign-off, IR drop and power. The last
+overflow still lies where the header builder's buses cross the column, so the
+remedy that this points to is to keep those buses from crossing it twice, which
+is an RTL or placement change, not a routing setting.
