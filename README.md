@@ -26,7 +26,7 @@ runs are in runs/runs.csv with a record each.
 | target | specification | measured | run |
 |---|---|---|---|
 | clock | 1.0 ns at SS with OCV; setup WNS at placement no worse than -50 ps | -40.0 ps WNS, -1.5 ns TNS (86 endpoints, 76 of them inside the cutter) at SS after placement, ideal clocks (-329.9 ps before setup repair at placement). After the tree -82.2 ps in the flow's own timing (placement parasitics) | CI placement, tree |
-| hold | met at SS and FF | +13.6 ps at FF after the tree and hold repair (6,037 hold cells, 6,011 of them delay cells) in the flow's own timing | tree |
+| hold | met at SS and FF | +13.6 ps, the worst of SS and FF, after the tree and hold repair (6,037 hold cells, 6,011 of them delay cells) in the flow's own timing | tree |
 | throughput | `bench_mac_beat_pct` = 100 | 100 | bench, workload run |
 | small-MSS throughput | one beat per cycle while a summed segment waits | 100% in every window, one-beat packets across jobs included | bench, plain_sizes |
 | header latency | first beat <= max(A + 10, E + 1) | asserted on every segment of every run with `mac_tready` high; passes. Random runs outside the bench still find starts 1 or 2 cycles late after a template change (below) | bench |
