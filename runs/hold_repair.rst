@@ -130,5 +130,16 @@ Setup after repair improved from -135.2 to -74.9 ps, since the taps no longer
 moved apart, and the database holds 6,037 hold cells (6,011 of them
 ``HB4xp67``). At FF the column means lie within 16.1 ps and the port registers
 within 72.6 ps of the mean. Sign-off's window for port registers is 5% of the
-period, so that figure is a miss to trace. It was 34.3 ps on the tree of
-``773ffc4``.
+period, so that figure is a miss. It was 34.3 ps on the tree of ``773ffc4``.
+Listing the farthest registers (the measurement script with a line added, run by
+hand) shows only descriptor entry registers, which take ``dma_desc_data``
+straight from the pins behind one clock gate per entry:
+
+.. code-block:: text
+
+   offender 69.81 u_desc_queue.g_entry\[1\].data\[47\]$_DFF_P_ 921.32
+   offender 69.07 u_desc_queue.g_entry\[2\].data\[47\]$_DFF_P_ 920.58
+   offender 60.07 u_desc_queue.g_entry\[3\].data\[47\]$_DFF_P_ 911.59
+
+The balancing pads each gated branch to the latest branch's mean, so the late
+leaves of these four gates stay late.
