@@ -21,7 +21,10 @@ database is bit-identical to the one that `make place-report` measured in the
 working tree. "Tree" is `make cts` at 8 threads on that placement with the
 flow of `35692ff` and `make measure` on its database. "Global route" is `make
 grt` on that tree with the flow of `476ce3d` (runs/global_route.rst). The other
-runs are in runs/runs.csv with a record each.
+runs are in runs/runs.csv with a record each. A dry run of `.ci/run` from a
+fresh clone of `476ce3d` with an empty home folder also gave 11 passed, 0
+failed, in 42 minutes; the commits after it change only the README, doc/ and
+runs/.
 
 | target | specification | measured | run |
 |---|---|---|---|
