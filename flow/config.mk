@@ -125,9 +125,6 @@ export TSO_PAD_BUFFER         = BUFx4_ASAP7_75t_R
 # The floorplan stage reads the track derating, so the placer sees it too.
 export FASTROUTE_TCL           = $(TSO_ROOT)/flow/scripts/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL    = $(TSO_ROOT)/flow/scripts/grt_prepare.tcl
-# Global routing hands what overflow its iterations leave to detailed routing, whose DRC count then
-# judges the result. The overflow stands in the stage's log and congestion reports.
-export GLOBAL_ROUTE_ARGS       = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export MIN_ROUTING_LAYER       = M2
 export MAX_ROUTING_LAYER       = M7
 export SKIP_INCREMENTAL_REPAIR = 1

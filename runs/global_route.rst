@@ -84,7 +84,7 @@ was stopped there.
 
 The stage now takes the tree builder's rules off before routing and keeps the
 trunk's (26 nets), and global routing hands the overflow that its 30 iterations
-leave to detailed routing (``-allow_congestion``), whose DRC count then judges
+leave to detailed routing (``-allow_congestion``), whose DRC count was to judge
 the result (``476ce3d``).
 
 On the same tree with the flow of ``476ce3d``:
@@ -98,13 +98,27 @@ On the same tree with the flow of ``476ce3d``:
    congestion-20   total 197
    congestion-25   total 170
    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clock_trunk_net_lane1
-   [INFO GRT-0102] Start extra iteration 1/30
+   congestion-5    total 557       (second round)
+   congestion-30   total 128
+   M2              981710        411152           41.88%             1 /  0 / 33
+   M4             1137783        474722           41.72%             1 /  0 / 49
+   M6             1141428        467777           40.98%             2 /  0 / 59
+   Total          6887659       2110002           30.63%             5 /  0 / 142
+   [WARNING GRT-0115] Global routing finished with congestion.
+   Took 3315 seconds: global_route ... -allow_congestion -verbose
+   global_route -end_incremental -congestion_report_file .../congestion_post_recover_power.rpt
+   [ERROR GRT-0116] Global routing finished with congestion.
 
-The overflow left after 25 iterations is 170, all of it horizontal at x 150 to
-220 µm (120 at x 160 to 180 µm). After 30 the router took the rule off the
-trunk's net into lane group 1, which crosses that column, and started its
-iterations again. That run was still going when these records were written, so
-no global routes were saved and detailed routing has not started.
+After its first 30 iterations the router took the rule off the trunk's net into
+lane group 1, which crosses the column, and ran 30 more. It ended with 142 of
+overflow, at most two wires over on any edge, all of it horizontal at x 150 to
+180 µm (M2 33, M4 49, M6 59). The stage then failed anyway: the platform's
+global-route script routes again incrementally after its power recovery, and
+that call takes no ``-allow_congestion``, so any overflow that the main call
+leaves stops the stage before the project's hook runs. No global routes were
+saved, and ``-allow_congestion`` was taken out of the settings again, since it
+cannot do what it was put in for. Global routing must reach zero overflow on its
+own.
 
 .. list-table:: Global routing of the frozen RTL (stage overflow)
    :header-rows: 1
@@ -128,7 +142,7 @@ no global routes were saved and detailed routing has not started.
      - 5%, rule on the trunk alone
      - 992
      - 500
-     - 170
+     - 170 (142 after a second round of 30)
 
 Not run: detailed routing, GDS, the full sign-off, IR drop and power. The last
 overflow still lies where the header builder's buses cross the column, so the

@@ -28,4 +28,5 @@ delay cells trial,b20b477 without the scan order (CI placement of c74e837),clock
 scan order trial,b20b477 (CI placement of c74e837),global route (stopped),-141.8 (all groups; flow log),not recorded,12.9 (fast; after hold repair; 6208 hold cells),4114 (after 5 extra iterations),not routed,not recorded,hold_repair.rst
 tree kept from repair,35692ff (CI placement of c74e837),clock tree,-82.2 (all groups; flow log),-6281.0 (flow log),13.6 (fast; after hold repair; 6037 hold cells),not routed,not routed,not recorded,hold_repair.rst
 M6 derating trial,c9b7e7f (tree of 35692ff),global route (stopped after 30 extra iterations; GRT-0273 restart),not recorded,not recorded,not recorded,524 (after 25 extra iterations),not routed,not recorded,global_route.rst
-trunk rule alone,476ce3d (tree of 35692ff),global route (left running after 30 extra iterations; GRT-0273 restart),not recorded,not recorded,not recorded,170 (after 25 extra iterations),not routed,not recorded,global_route.rst
+trunk rule alone,476ce3d (tree of 35692ff),global route (30 extra iterations; GRT-0273 restart),not recorded,not recorded,not recorded,170 (after 25 extra iterations),not routed,not recorded,global_route.rst
+trunk rule alone (second round),476ce3d (tree of 35692ff),global route (stage failed at its incremental pass; GRT-0116),not recorded,not recorded,not recorded,142 (after 30 more extra iterations),not routed,not recorded,global_route.rst
