@@ -73,7 +73,7 @@ misses at FF from 7,190 to 3,184, and those at scan inputs from 4,797 to 808.
    worst slack max -141.78
    worst slack min 12.89
 
-.. list-table:: Hold repair on one placement (tree of ``b20b477``)
+.. list-table:: Hold repair on the CI placement of ``c74e837`` (delay-cell trial and ``b20b477``)
    :header-rows: 1
 
    * - Figure
