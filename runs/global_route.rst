@@ -148,3 +148,47 @@ Not run: detailed routing, GDS, the full sign-off, IR drop and power. The last
 overflow still lies where the header builder's buses cross the column, so the
 remedy that this points to is to keep those buses from crossing it twice, which
 is an RTL or placement change, not a routing setting.
+
+Patch fields beside the bus register (trial)
+--------------------------------------------
+
+The header fields of the packet in S (``s_inner_*``, ``s_seq``, ``s_outer_*``,
+``s_flag_off``, ``s_udp_len`` and ``s_field_*``) feed nothing but the patch
+words. A trial on branch ``wt-patch`` added them to the staging region, so that
+the gates that form the patch words joined it too, and deepened the strip under
+the centre SRAMs from 10 to 15 µm to keep the region below 72%. ``make
+place-report`` at 4 threads, from the floorplan of ``c74e837``:
+
+.. code-block:: text
+
+   Region: staging cells 18915, 15338 of them gates, 2823.5 um2
+   Region: utilisation 69.7 %
+   Timing slow  setup WNS   -123.7 ps, TNS    -2158.4 ps, hold WNS      9.0 ps
+   Timing: u_header -> u_header                                            49     -123.7      -1140.2
+   Total          6748725       1893074           28.05%            10 /  2 / 1352
+   Routing: u_buf_b1_g1                  over      29      0     35      0    964   1313
+   Routing: u_buf_b1_g1                  band     779    735    550    590    325    442
+
+.. list-table:: Placement with the S fields in the staging region
+   :header-rows: 1
+
+   * - Figure
+     - CI placement of ``c74e837``
+     - Trial
+   * - Setup WNS / TNS at SS
+     - -40.0 ps / -1.5 ns
+     - -123.7 ps / -2.2 ns
+   * - Route estimate overflow (five iterations)
+     - 1,802
+     - 1,352
+   * - M6 wires over ``u_buf_b1_g1``
+     - 979
+     - 964
+   * - M2 and M4 wires in the band under it
+     - 835 and 630
+     - 779 and 550
+
+The estimate fell by a quarter, but in the south band, not over the SRAM, and the
+worst path now runs from V's IP header base to S's inner checksum
+(``v_ip_base[0]`` to ``s_inner_csum[0]``), whose finishing logic now crosses the
+column. The trial misses the placed bound, so it is not taken.
