@@ -23,8 +23,8 @@ flow of `35692ff` and `make measure` on its database. "Global route" is `make
 grt` on that tree with the flow of `476ce3d` (runs/global_route.rst). The other
 runs are in runs/runs.csv with a record each. A dry run of `.ci/run` from a
 fresh clone of `476ce3d` with an empty home folder also gave 11 passed, 0
-failed, in 42 minutes; the commits after it change only the README, doc/ and
-runs/.
+failed, in 42 minutes; the commits after it change only the README, doc/,
+runs/ and the settings of the global-route stage, which CI does not run.
 
 | target | specification | measured | run |
 |---|---|---|---|
