@@ -191,4 +191,19 @@ place-report`` at 4 threads, from the floorplan of ``c74e837``:
 The estimate fell by a quarter, but in the south band, not over the SRAM, and the
 worst path now runs from V's IP header base to S's inner checksum
 (``v_ip_base[0]`` to ``s_inner_csum[0]``), whose finishing logic now crosses the
-column. The trial misses the placed bound, so it is not taken.
+column. The trial misses the placed bound.
+
+Its clock tree (the flow of ``f12d5e6``, 8 threads) ended at -188.9 ps of setup
+and +11.3 ps of hold in the flow's timing, and global routing gave no less
+overflow than the committed flow on its own tree, so the quarter that the
+estimate had lost did not survive the tree:
+
+.. code-block:: text
+
+   congestion-5    total 840
+   congestion-10   total 502
+   congestion-15   total 273
+   congestion-20   total 718
+   congestion-25   total 435
+
+The run was stopped there, and the trial is not taken.

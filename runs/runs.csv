@@ -30,4 +30,4 @@ tree kept from repair,35692ff (CI placement of c74e837),clock tree,-82.2 (all gr
 M6 derating trial,c9b7e7f (tree of 35692ff),global route (stopped after 30 extra iterations; GRT-0273 restart),not recorded,not recorded,not recorded,524 (after 25 extra iterations),not routed,not recorded,global_route.rst
 trunk rule alone,476ce3d (tree of 35692ff),global route (30 extra iterations; GRT-0273 restart),not recorded,not recorded,not recorded,170 (after 25 extra iterations),not routed,not recorded,global_route.rst
 trunk rule alone (second round),476ce3d (tree of 35692ff),global route (stage failed at its incremental pass; GRT-0116),not recorded,not recorded,not recorded,142 (after 30 more extra iterations),not routed,not recorded,global_route.rst
-S fields in staging region (trial),wt-patch from c74e837 (4 threads),detailed placement,-123.7,-2158.4,-4.3 (fast; ideal clocks),1352 (global route estimate; 5 iterations),not routed,not recorded,global_route.rst
+S fields in staging region (trial),wt-patch from c74e837 (placement at 4 threads; tree and global route at 8),global route (stopped; 435 after 25 extra iterations),-123.7,-2158.4,-4.3 (fast; ideal clocks),1352 (global route estimate; 5 iterations),not routed,not recorded,global_route.rst
