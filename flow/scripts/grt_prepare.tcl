@@ -20,3 +20,18 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "grt_prepare: took the non-default rule off $cleared leaf tree nets"
+
+# Let every pass of the stage finish with overflow
+# Global routing leaves a little overflow over the payload SRAM column west of the centre, where only M6
+# crosses the SRAM and the south band carries the rest. The stage's first pass takes GLOBAL_ROUTE_ARGS
+# with -allow_congestion, but its later incremental passes get no such option and stop on the same
+# overflow, so they get it here. Detailed routing then resolves what is left, and its DRC count judges it.
+if {$::env(TSO_GRT_ALLOW_CONGESTION)} {
+  rename global_route tso_global_route
+  proc global_route {args} {
+    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    tso_global_route {*}$args
+  }
+}
