@@ -207,3 +207,30 @@ estimate had lost did not survive the tree:
    congestion-25   total 435
 
 The run was stopped there, and the trial is not taken.
+
+Router settings tried on the committed tree
+-------------------------------------------
+
+Two settings of the router itself were tried on the tree of ``35692ff`` (the
+flow of ``2d894e6`` with trial switches, 4 threads, one variant each), before
+anything was changed in the RTL or the placement.
+
+- The router's other engine (``global_route -use_cugr``) finished in 28
+  seconds, with no layer derating (``GRT-0022 Global adjustment: 0%``), and
+  with 41,304 nets over capacity and a wire overflow of 94,062. It is not
+  usable on this design.
+- A region adjustment of 0 for M6 over every SRAM
+  (``set_global_routing_region_adjustment`` on each macro's box) lowered M6's
+  derated resources instead of raising them, from 1,141,428 to 1,123,945. The
+  run was stopped before routing.
+
+Overflow left to detailed routing
+---------------------------------
+
+The last 142 of overflow are at most two wires over on any edge, against
+about 6.9 million tracks of resources, and no setting of the router removes
+them. The stage now lets its incremental passes end with overflow too
+(``722aeed``): ``flow/scripts/grt_prepare.tcl`` wraps ``global_route`` so that
+the platform script's ``-end_incremental`` calls get ``-allow_congestion``, as
+its first call does through ``GLOBAL_ROUTE_ARGS``. Detailed routing then has
+to resolve the overflow, and its DRC count judges the result.
