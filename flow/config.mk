@@ -130,6 +130,10 @@ export MAX_ROUTING_LAYER       = M7
 export SKIP_INCREMENTAL_REPAIR = 1
 export GLOBAL_ROUTE_ARGS       = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export TSO_GRT_ALLOW_CONGESTION = 1
+# The kit has no antenna diode (GRT-0246), so the repair after global routing can insert nothing. With
+# overflow left, its own rerouting also dropped every global route (EST-0005 right after it). Antennas
+# are still checked after detailed routing.
+export SKIP_ANTENNA_REPAIR      = 1
 export POST_GLOBAL_ROUTE_TCL   = $(TSO_ROOT)/flow/scripts/grt_repair.tcl
 export TSO_REPORT_GRT_ITERATIONS = 5
 
@@ -171,7 +175,7 @@ tso_stamp_4_1_cts = TSO_DETAIL_PLACEMENT_ARGS $(TSO_SCRIPTS)/cts_prepare.tcl $(T
   $(TSO_SCRIPTS)/clock_trunk.tcl $(TSO_SCRIPTS)/clock_balance.tcl $(TSO_SCRIPTS)/clock_arrival.tcl $(TSO_SCRIPTS)/scan_reorder.tcl \
   $(TSO_SCRIPTS)/columns.tcl TSO_CLOCK_TRUNK TSO_TRUNK_BUFFER TSO_PAD_BUFFER SKIP_CTS_REPAIR_TIMING CTS_BUF_LIST TNS_END_PERCENT TSO_SETUP_REPAIR TSO_HOLD_CELLS HOLD_SLACK_MARGIN CORNERS DONT_USE_CELLS
 tso_stamp_5_1_grt = $(TSO_SCRIPTS)/grt_prepare.tcl $(TSO_SCRIPTS)/grt_repair.tcl $(TSO_SCRIPTS)/fastroute.tcl MIN_ROUTING_LAYER MAX_ROUTING_LAYER GLOBAL_ROUTE_ARGS \
-  ROUTING_LAYER_ADJUSTMENT SKIP_INCREMENTAL_REPAIR TSO_SETUP_REPAIR TSO_HOLD_CELLS TSO_GRT_ALLOW_CONGESTION
+  ROUTING_LAYER_ADJUSTMENT SKIP_INCREMENTAL_REPAIR TSO_SETUP_REPAIR TSO_HOLD_CELLS TSO_GRT_ALLOW_CONGESTION SKIP_ANTENNA_REPAIR
 tso_stamp_6_report = $(TSO_SCRIPTS)/final_rc.tcl
 
 TSO_STAGES = 1_1_yosys_canonicalize 1_2_yosys 1_synth 2_1_floorplan 2_2_floorplan_macro \
