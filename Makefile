@@ -8,6 +8,9 @@ PYTHON    ?= /usr/bin/python3
 # config, so the list goes on the command line. DFFHQx4 is added because it has no scan twin, and the
 # LVT and SLVT flops so that timing repair keeps every flop RVT.
 NUM_CORES   := 8
+# Detailed routing takes most of a full run and gains the most from threads, so it gets its own count. The
+# stages before it keep theirs, since route depends on grt.
+ROUTE_CORES := 14
 DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL
 FLOW_DIR    := $(CURDIR)/build/flow
 RESULTS_DIR := $(FLOW_DIR)/results/asap7/malawi_tso/base
@@ -36,10 +39,10 @@ cts:
 grt:
 	$(ORFS) grt
 
-route:
-	$(ORFS) route
+route: grt
+	$(ORFS) route NUM_CORES=$(ROUTE_CORES)
 
-finish:
+finish: route
 	$(ORFS) finish
 
 # Placed database for early sign-off
