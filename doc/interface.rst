@@ -195,7 +195,9 @@ port                      dir   width meaning
 ``reg_rdata``             out   32    read data, valid while ``reg_ack`` is high
 ========================= ===== ===== ==========================================
 
-In the RTL ``scan_out`` is held at 0 and ``scan_in`` is unused. The chains
+In the RTL ``scan_out`` is held at 0 and ``scan_in`` is unused. In the
+netlist it shows the last flop of each chain, so while ``scan_en`` is low its
+value is not defined. The chains
 from ``scan_in[i]`` to ``scan_out[i]`` exist only in the netlist after
 placement, where chain 15 holds the ``reg_clk`` flops and its two ports are
 timed against ``reg_clk``.

@@ -29,10 +29,29 @@ name = "fakeram_256x64"
 model = ["sim/models/fakeram_256x64.v"]
 
 # Register port
+# The request is registered on reg_clk before it is synchronised into core_clk, and the acknowledge is
+# synchronised back. Address, write flag and data cross held, loaded by the synchronised request, and the
+# read data crosses held, loaded by the synchronised acknowledge.
 [[crossing]]
 scheme = "synchroniser"
-from = ["reg_req"]
-reason = "the registered register request, synchronised into core_clk, and the acknowledge synchronised back"
+from = ["u_reg_cdc.port_req", "u_reg_cdc.done"]
+reason = "the registered request into core_clk and the access's done flag back into reg_clk, two flops each"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_cdc.port_write", "u_reg_cdc.port_addr", "u_reg_cdc.port_wdata"]
+reason = "held from the request until the acknowledge falls, and loaded on core_clk by the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_cdc.core_rdata"]
+reason = "held from the access's end until the request falls, and loaded on reg_clk by the synchronised acknowledge"
+
+# Inputs the block does not read
+[[allow]]
+what = "unread_input"
+names = ["dma_cpl_last", "dma_desc_data[126]", "dma_desc_data[127]"]
+reason = "the block counts each read's completion beats from its length, so it needs no last flag, and descriptor bits 127:126 are reserved and ignored"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -686,7 +686,7 @@ module malawi_tso_tb;
 
         // Output checks that hold in every cycle
         if (checks_on) begin
-            if (scan_out !== 16'h0) fail($sformatf("scan_out is %h, not 0", scan_out));
+            if ($isunknown(scan_out)) fail($sformatf("scan_out is unknown: %h", scan_out));
             if (was_reset && (dma_desc_ready !== 1'b0 || dma_rd_valid !== 1'b0 || dma_cpl_ready !== 1'b0
                               || dma_done_valid !== 1'b0 || mac_tvalid !== 1'b0)) begin
                 fail($sformatf("ready or valid high in core reset: desc_ready %b rd_valid %b cpl_ready %b done %b tvalid %b",
