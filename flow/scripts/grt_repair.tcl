@@ -1,5 +1,18 @@
 # Repair on global route parasitics
 
+# Release the clock gates
+# The clock tree stage kept every clock driver from repair, and a kept gate's enable pin cannot take a
+# buffer either, which stopped design repair here (RSZ-3006 on a read-register gate's enable). The gates
+# drive clock nets, which design repair leaves alone, so only their enable nets change.
+set released 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    incr released
+  }
+}
+puts "grt_repair: released $released clock gates for repair"
+
 # Repair slew, capacitance and fanout
 estimate_parasitics -global_routing
 repair_design_helper
