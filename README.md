@@ -40,7 +40,7 @@ runs/ and the settings of the global-route stage, which CI does not run.
 | SLVT share | at most 28% of cells | 10.3% at synthesis, 7.0% of 98,028 cells after the tree | CI placement, tree |
 | scan | 16 chains, one for `reg_clk` | 15 chains of 986 or 987 `core_clk` flops and one of 86 `reg_clk` flops; after the tree each is ordered by clock leaf (84% of links within one leaf), and `make scan-sim` passes on the tree's netlist | CI placement, tree of `b20b477` |
 | clock tree | trunk to six taps, skew under 30 ps between taps | 27.6 ps between column means at SS (16.1 at FF); 105.2 ps between any two of 14,809 registers at SS; mean insertion 851.5 ps at SS, 461.7 at FF; port registers up to 69.8 ps from the mean arrival at SS (72.6 at FF); 1,568 pad buffers balance 171 branches | tree |
-| routing | signals on M1 to M7 | global routing does not converge: with M6 derated by 5% for routing and the non-default rule on the trunk alone, overflow 992, 500, 260, 197 and 170 after 5 to 25 extra iterations (4,114 and 3,394 after 5 and 10 on the tree of `b20b477` with 15%); after 30 the router took the rule off a trunk net, ran 30 more and ended at 142 (M2 33, M4 49, M6 59), then the stage stopped on its incremental pass (GRT-0116). Route estimate at placement 1,802 | global route, CI placement |
+| routing | signals on M1 to M7 | global routing leaves 142 of overflow (M2 33, M4 49, M6 59; at most two wires over on any edge, x 150 to 180 µm) after two rounds of 30 extra iterations, the same in a fresh clone of `722aeed`; the stage now hands it to detailed routing. Detailed routing: ROUTE_STATUS | global route, route stage |
 | IR drop | 2% per rail | not measured (no routed database) | |
 | ECO | at most 300 instances | not started | |
 
@@ -56,9 +56,11 @@ Closed:
 - The clock tree stage: the trunk with six taps, leaf trees below taps and clock gates, branch balancing, SRAM clocks hung on ungated leaves, the scan chains ordered again by clock leaf, the constraints read again on the built tree, setup repair with the tree kept untouched, and hold repair at both corners with the kit's delay cells (runs/hold_repair.rst).
 - The hand-off views (`make handoff`): netlists, LEF, timing models at SS and FF each written in a session of its own, and SDC, with a check that refuses four spoiled views. They have been written only from a clock-tree database, on which the target refuses the SPEF and the GDS as it must.
 - The project's own checks: the floorplan and scan check, the four-state reset simulation (`make xprop-sim`), the scan-shift simulation (`make scan-sim`, outside CI, about 10 minutes) and the cell and clock measurements (`make measure`), each with a bad-input case that it refuses.
+- On the clock-tree netlist, sign-off's gate-level bench (24 of 24 runs), equivalence with the synthesised netlist, structure and clock-domain crossings pass (runs/route_stage.rst).
 
 Open (each with its figure in the table above or runs/):
-- Global routing has not converged, so detailed routing, GDS, the full sign-off in both modes, IR drop and power are not built, and `make signoff` has not reached GDS. The overflow sits over the payload SRAM column west of the centre, where only M6 runs horizontally. Between y 30 and 67 µm 1,223 nets cross it, about 600 of them the header builder's patch words on their way to the bus register and the bus word on its way back to the contexts of lane groups 0 and 1, because global placement keeps the header builder's control in lane group 1 (runs/global_route.rst). M6 derated by 5% instead of 15% brought the overflow from about 3,400 to 142, and with 15% the hold cells account for about a fifth of it. The platform's global-route stage stops on any overflow at its incremental pass, so the last 142 must go before detailed routing can start.
+- The block is not routed in detail yet, so GDS, the full sign-off in both modes, IR drop and power are not built, and `make signoff` has not reached GDS. Global routing ends with 142 of overflow over the payload SRAM column west of the centre, where only M6 runs horizontally. Between y 30 and 67 µm 1,223 nets cross it, about 600 of them the header builder's patch words on their way to the bus register and the bus word on its way back to the contexts of lane groups 0 and 1, because global placement keeps the header builder's control in lane group 1 (runs/global_route.rst). The stage now lets all its passes end with that overflow and leaves it to detailed routing, whose DRC count is to judge it. Two stops of the stage after routing were found and mended on the way (runs/route_stage.rst). ROUTE_OPEN
+- Sign-off's rtl check fails on the clock-tree netlist: 276 registers in the header builder's bus, patch and flag registers differ from the RTL, next to 3,217 that it could not match (signoff/pending). The synthesised and the clock-tree netlists pass every bench run and are proved equal to each other, but the cause is not traced.
 - Port registers lie up to 69.8 ps from the mean clock arrival at SS after the tree, where sign-off's window for port registers is 5% of the period (50 ps). It was 34.3 ps on the tree of `773ffc4`. The 25 farthest are all descriptor entry registers (`u_desc_queue.g_entry[*].data`), which take `dma_desc_data` straight from the pins behind one clock gate per entry, at 898 to 921 ps against the mean of 851.5 ps (the measurement script with its offenders listed, run by hand). Their gated leaf trees are balanced by their mean, not by their latest register.
 - Three control mutants survive. The condition of the template flags capture (`part_last`) was argued equivalent by tracing, not proved. A header of 64 bytes or more that starts a buffer word, in the cutter, changes only the timing of the payload read port, which the bench does not check. `~cur_valid` stuck at 0 in the header builder's `cur_load_idle` changes only `mac_tdata` while `mac_tvalid` is low, which the interface does not define, so no test can be derived for it. The term is true for one cycle, when a job loads into an idle builder. A job whose template is fetched loads as the fetch's first word arrives, and its staging copy is full only after the last word, at least three cycles later, so the fill cannot use that copy in the cycle anyway. A job that keeps the template already has the fill's copy. The mutant fills from the previous job's copy instead and may write one of its chunks into a free context. That chunk is not counted as held for the new copy, so every later packet in the context still sends its own. It reaches the port only through the idle output register, which keeps loading the header lanes of the last beat from the context in the merge stage. Run in lockstep against the RTL outside the repository, the twelve bench runs showed no difference at any port, and 800 random mixed-template runs with 1,808 such extra fills differed only in `mac_tdata`, in 12 cycles with `mac_tvalid` low. A survivor of earlier runs, `~bus_wait` in the header builder's V refill, went with that term when `7a98193` rewrote the refill for the late starts below; no test was added for it.
 - Late starts after a template change, found by random mixed-template runs outside the bench with `mac_tready` high. The smallest case (a 645-byte plain job at MSS 64 on a 54-byte header, then jobs of 9 and 8 bytes on a 66-byte header, whose third job started one cycle late) and one-beat jobs on a 54-byte header after a 66-byte one are now the last phase of `template_change`. Both pass since `7a98193`, which lets the header builder start a packet a cycle ahead of a transfer of up to three whole chunks. The rest is open, because the header bus carries one chunk a cycle while both contexts take the new header. A header over 96 bytes needs four whole chunks in each context, and a later short packet on a new plain or IPIP header can need a start two cycles ahead of its transfer. Such packets start 1 or 2 cycles past max(A + 10, E + 1). Over the same 18,000 random jobs at full rate (300 runs of a generator that is not in the repository), late starts fell from 903 at `7791c9a` to 610 at `a13375b`. On headers of up to 96 bytes they fell from 320 to 30, and on VXLAN and Geneve headers only from 583 to 580. No bench run holds these cases yet, because a failing run would also stop the coverage and mutant checks in CI.
