@@ -105,3 +105,29 @@ next to the unmatched ones. Since the synthesised and the tree's netlists pass
 every bench run and are proved equal, a fault in synthesis is not likely, but
 it is not excluded either, and the cause is not traced. The check stands in
 signoff/pending with its figure.
+
+The run with both changes
+-------------------------
+
+With the antenna repair skipped and the clock gates released (``fe68c86`` and
+later, 8 threads), the stage ended its global routing at the same 142 of
+overflow (2,719 s) and went on into its repair on global-route parasitics:
+
+.. code-block:: text
+
+   Took 625 seconds: repair_design -verbose
+          10 |       3 |       4 |            0 |    +0.0% | -144.836 | -26829.750 | u_aligner.g_read[0].prev_group[29]$_DFF_P_/D
+         100 |      85 |       4 |            0 |    +0.1% | -98.117 | -17503.393 | u_aligner.g_read[0].prev_group[58]$_DFF_P_/D
+
+Setup repair started at -144.8 ps, on the aligner's read registers of lane
+group 0, against -82.2 ps after the tree on placement parasitics. It was still
+running when this session's runs ended, so this stage has not written its
+database, and detailed routing, GDS and the full sign-off are not run.
+
+A trial of the same hook on a global routing with no extra iterations (flow
+variant ``gt``, 4 threads) passed the whole repair (793 s) and ended at
+-88.0 ps of setup, +18.9 ps of hold and -5.98 ns of TNS. Detailed routing of
+that trial, started only to see how the router copes (12 threads), went from
+101,226 violations in its first iteration to 52,111 after the second and was
+then stopped. It says nothing of the committed flow, whose global routing has
+far less overflow.

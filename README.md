@@ -20,11 +20,13 @@ figure below is of that RTL. "CI placement" is `make ci` from a fresh clone of
 database is bit-identical to the one that `make place-report` measured in the
 working tree. "Tree" is `make cts` at 8 threads on that placement with the
 flow of `35692ff` and `make measure` on its database. "Global route" is `make
-grt` on that tree with the flow of `476ce3d` (runs/global_route.rst). The other
-runs are in runs/runs.csv with a record each. A dry run of `.ci/run` from a
-fresh clone of `476ce3d` with an empty home folder also gave 11 passed, 0
-failed, in 42 minutes; the commits after it change only the README, doc/,
-runs/ and the settings of the global-route stage, which CI does not run.
+grt` on that tree with the flow of `476ce3d` (runs/global_route.rst). "Route
+stage" is `make route` on the same tree with the flow of `fe68c86` to `e42507e`
+(runs/route_stage.rst). The other runs are in runs/runs.csv with a record each.
+A dry run of `.ci/run` from a fresh clone of `476ce3d` with an empty home
+folder gave 11 passed, 0 failed, in 42 minutes.
+A dry run of `e42507e` the same way gave 11 passed, 0 failed, in 36 minutes,
+beside a routing run; the commits after it change only the README and runs/.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -40,7 +42,7 @@ runs/ and the settings of the global-route stage, which CI does not run.
 | SLVT share | at most 28% of cells | 10.3% at synthesis, 7.0% of 98,028 cells after the tree | CI placement, tree |
 | scan | 16 chains, one for `reg_clk` | 15 chains of 986 or 987 `core_clk` flops and one of 86 `reg_clk` flops; after the tree each is ordered by clock leaf (84% of links within one leaf), and `make scan-sim` passes on the tree's netlist | CI placement, tree of `b20b477` |
 | clock tree | trunk to six taps, skew under 30 ps between taps | 27.6 ps between column means at SS (16.1 at FF); 105.2 ps between any two of 14,809 registers at SS; mean insertion 851.5 ps at SS, 461.7 at FF; port registers up to 69.8 ps from the mean arrival at SS (72.6 at FF); 1,568 pad buffers balance 171 branches | tree |
-| routing | signals on M1 to M7 | global routing leaves 142 of overflow (M2 33, M4 49, M6 59; at most two wires over on any edge, x 150 to 180 µm) after two rounds of 30 extra iterations, the same in a fresh clone of `722aeed`; the stage now hands it to detailed routing. Detailed routing: ROUTE_STATUS | global route, route stage |
+| routing | signals on M1 to M7 | global routing leaves 142 of overflow (M2 33, M4 49, M6 59; at most two wires over on any edge, x 150 to 180 µm) after two rounds of 30 extra iterations, the same in a fresh clone of `722aeed`; the stage now hands it to detailed routing. Detailed routing was not reached: the stage with this setting ran to its own repair, where design repair took 625 s and setup repair started at -144.8 ps (flow timing on global-route parasitics), and it was still repairing when the session's runs ended | global route, route stage |
 | IR drop | 2% per rail | not measured (no routed database) | |
 | ECO | at most 300 instances | not started | |
 
@@ -59,7 +61,7 @@ Closed:
 - On the clock-tree netlist, sign-off's gate-level bench (24 of 24 runs), equivalence with the synthesised netlist, structure and clock-domain crossings pass (runs/route_stage.rst).
 
 Open (each with its figure in the table above or runs/):
-- The block is not routed in detail yet, so GDS, the full sign-off in both modes, IR drop and power are not built, and `make signoff` has not reached GDS. Global routing ends with 142 of overflow over the payload SRAM column west of the centre, where only M6 runs horizontally. Between y 30 and 67 µm 1,223 nets cross it, about 600 of them the header builder's patch words on their way to the bus register and the bus word on its way back to the contexts of lane groups 0 and 1, because global placement keeps the header builder's control in lane group 1 (runs/global_route.rst). The stage now lets all its passes end with that overflow and leaves it to detailed routing, whose DRC count is to judge it. Two stops of the stage after routing were found and mended on the way (runs/route_stage.rst). ROUTE_OPEN
+- The block is not routed in detail yet, so GDS, the full sign-off in both modes, IR drop and power are not built, and `make signoff` has not reached GDS. Global routing ends with 142 of overflow over the payload SRAM column west of the centre, where only M6 runs horizontally. Between y 30 and 67 µm 1,223 nets cross it, about 600 of them the header builder's patch words on their way to the bus register and the bus word on its way back to the contexts of lane groups 0 and 1, because global placement keeps the header builder's control in lane group 1 (runs/global_route.rst). The stage now lets all its passes end with that overflow and leaves it to detailed routing, whose DRC count is to judge it. Two stops of the stage after routing were found and mended on the way (runs/route_stage.rst).
 - Sign-off's rtl check fails on the clock-tree netlist: 276 registers in the header builder's bus, patch and flag registers differ from the RTL, next to 3,217 that it could not match (signoff/pending). The synthesised and the clock-tree netlists pass every bench run and are proved equal to each other, but the cause is not traced.
 - Port registers lie up to 69.8 ps from the mean clock arrival at SS after the tree, where sign-off's window for port registers is 5% of the period (50 ps). It was 34.3 ps on the tree of `773ffc4`. The 25 farthest are all descriptor entry registers (`u_desc_queue.g_entry[*].data`), which take `dma_desc_data` straight from the pins behind one clock gate per entry, at 898 to 921 ps against the mean of 851.5 ps (the measurement script with its offenders listed, run by hand). Their gated leaf trees are balanced by their mean, not by their latest register.
 - Three control mutants survive. The condition of the template flags capture (`part_last`) was argued equivalent by tracing, not proved. A header of 64 bytes or more that starts a buffer word, in the cutter, changes only the timing of the payload read port, which the bench does not check. `~cur_valid` stuck at 0 in the header builder's `cur_load_idle` changes only `mac_tdata` while `mac_tvalid` is low, which the interface does not define, so no test can be derived for it. The term is true for one cycle, when a job loads into an idle builder. A job whose template is fetched loads as the fetch's first word arrives, and its staging copy is full only after the last word, at least three cycles later, so the fill cannot use that copy in the cycle anyway. A job that keeps the template already has the fill's copy. The mutant fills from the previous job's copy instead and may write one of its chunks into a free context. That chunk is not counted as held for the new copy, so every later packet in the context still sends its own. It reaches the port only through the idle output register, which keeps loading the header lanes of the last beat from the context in the merge stage. Run in lockstep against the RTL outside the repository, the twelve bench runs showed no difference at any port, and 800 random mixed-template runs with 1,808 such extra fills differed only in `mac_tdata`, in 12 cycles with `mac_tvalid` low. A survivor of earlier runs, `~bus_wait` in the header builder's V refill, went with that term when `7a98193` rewrote the refill for the late starts below; no test was added for it.
