@@ -127,7 +127,7 @@ database, and detailed routing, GDS and the full sign-off are not run.
 A trial of the same hook on a global routing with no extra iterations (flow
 variant ``gt``, 4 threads) passed the whole repair (793 s) and ended at
 -88.0 ps of setup, +18.9 ps of hold and -5.98 ns of TNS. Detailed routing of
-that trial, started only to see how the router copes (12 threads), went from
-101,226 violations in its first iteration to 52,111 after the second and was
-then stopped. It says nothing of the committed flow, whose global routing has
+that trial, started only to see how the router copes (12 threads), had 101,226
+violations after its first pass and 52,111 after the next, and was then
+stopped. It says nothing of the committed flow, whose global routing has
 far less overflow.
