@@ -121,7 +121,9 @@ export TSO_PAD_BUFFER         = BUFx4_ASAP7_75t_R
 
 # Routing
 # The stock repair after global routing is replaced by the hook's, which runs setup repair only where it
-# is switched on, as after the clock tree.
+# is switched on. It is off here: with the overflow routed round, setup repair on global-route parasitics
+# started at -376 ps on 2,293 endpoints and made 270 moves in 15 minutes without passing -277 ps, so setup
+# is left to a repair on the routed database.
 # The floorplan stage reads the track derating, so the placer sees it too.
 export FASTROUTE_TCL           = $(TSO_ROOT)/flow/scripts/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL    = $(TSO_ROOT)/flow/scripts/grt_prepare.tcl
@@ -135,6 +137,12 @@ export TSO_GRT_ALLOW_CONGESTION = 1
 # are still checked after detailed routing.
 export SKIP_ANTENNA_REPAIR      = 1
 export POST_GLOBAL_ROUTE_TCL   = $(TSO_ROOT)/flow/scripts/grt_repair.tcl
+export TSO_GRT_SETUP_REPAIR    = 0
+# Bound detailed routing to 20 iterations, so that a pass with overflow left still reaches GDS in a working
+# day. The violations it leaves are counted by sign-off's routing and drc checks.
+export DETAILED_ROUTE_END_ITERATION = 20
+# With no diode to insert, each round of antenna repair after detailed routing could only route again.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export TSO_REPORT_GRT_ITERATIONS = 5
 
 # Final report
@@ -175,7 +183,7 @@ tso_stamp_4_1_cts = TSO_DETAIL_PLACEMENT_ARGS $(TSO_SCRIPTS)/cts_prepare.tcl $(T
   $(TSO_SCRIPTS)/clock_trunk.tcl $(TSO_SCRIPTS)/clock_balance.tcl $(TSO_SCRIPTS)/clock_arrival.tcl $(TSO_SCRIPTS)/scan_reorder.tcl \
   $(TSO_SCRIPTS)/columns.tcl TSO_CLOCK_TRUNK TSO_TRUNK_BUFFER TSO_PAD_BUFFER SKIP_CTS_REPAIR_TIMING CTS_BUF_LIST TNS_END_PERCENT TSO_SETUP_REPAIR TSO_HOLD_CELLS HOLD_SLACK_MARGIN CORNERS DONT_USE_CELLS
 tso_stamp_5_1_grt = $(TSO_SCRIPTS)/grt_prepare.tcl $(TSO_SCRIPTS)/grt_repair.tcl $(TSO_SCRIPTS)/fastroute.tcl MIN_ROUTING_LAYER MAX_ROUTING_LAYER GLOBAL_ROUTE_ARGS \
-  ROUTING_LAYER_ADJUSTMENT SKIP_INCREMENTAL_REPAIR TSO_SETUP_REPAIR TSO_HOLD_CELLS TSO_GRT_ALLOW_CONGESTION SKIP_ANTENNA_REPAIR
+  ROUTING_LAYER_ADJUSTMENT SKIP_INCREMENTAL_REPAIR TSO_GRT_SETUP_REPAIR TSO_HOLD_CELLS TSO_GRT_ALLOW_CONGESTION SKIP_ANTENNA_REPAIR
 tso_stamp_6_report = $(TSO_SCRIPTS)/final_rc.tcl
 
 TSO_STAGES = 1_1_yosys_canonicalize 1_2_yosys 1_synth 2_1_floorplan 2_2_floorplan_macro \

@@ -22,7 +22,7 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 
 # Repair setup where it is switched on, then hold
 estimate_parasitics -global_routing
-if {$::env(TSO_SETUP_REPAIR)} {
+if {$::env(TSO_GRT_SETUP_REPAIR)} {
   repair_timing_helper -setup
 }
 foreach cell $::env(TSO_HOLD_CELLS) {
