@@ -121,23 +121,24 @@ export TSO_PAD_BUFFER         = BUFx4_ASAP7_75t_R
 
 # Routing
 # The stock repair after global routing is replaced by the hook's, which runs setup repair only where it
-# is switched on. It is off here: with the overflow routed round, setup repair on global-route parasitics
-# started at -376 ps on 2,293 endpoints and made 270 moves in 15 minutes without passing -277 ps, so setup
-# is left to a repair on the routed database.
+# is switched on, as after the clock tree.
 # The floorplan stage reads the track derating, so the placer sees it too.
 export FASTROUTE_TCL           = $(TSO_ROOT)/flow/scripts/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL    = $(TSO_ROOT)/flow/scripts/grt_prepare.tcl
 export MIN_ROUTING_LAYER       = M2
 export MAX_ROUTING_LAYER       = M7
 export SKIP_INCREMENTAL_REPAIR = 1
-export GLOBAL_ROUTE_ARGS       = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+# Global routing stops after five rounds of rip-up and leaves the rest of its overflow to detailed routing.
+# Sixty rounds brought the overflow from about 1,100 to 142 in 53 minutes, but the detours they made left
+# setup at -376 ps on 2,293 endpoints and hold at -179 ps on 1,200, which repair could not mend in hours.
+export GLOBAL_ROUTE_ARGS       = -congestion_iterations 5 -allow_congestion -verbose
 export TSO_GRT_ALLOW_CONGESTION = 1
 # The kit has no antenna diode (GRT-0246), so the repair after global routing can insert nothing. With
 # overflow left, its own rerouting also dropped every global route (EST-0005 right after it). Antennas
 # are still checked after detailed routing.
 export SKIP_ANTENNA_REPAIR      = 1
 export POST_GLOBAL_ROUTE_TCL   = $(TSO_ROOT)/flow/scripts/grt_repair.tcl
-export TSO_GRT_SETUP_REPAIR    = 0
+export TSO_GRT_SETUP_REPAIR    = 1
 # Bound detailed routing to 20 iterations, so that a pass with overflow left still reaches GDS in a working
 # day. The violations it leaves are counted by sign-off's routing and drc checks.
 export DETAILED_ROUTE_END_ITERATION = 20
