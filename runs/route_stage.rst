@@ -116,13 +116,21 @@ overflow (2,719 s) and went on into its repair on global-route parasitics:
 .. code-block:: text
 
    Took 625 seconds: repair_design -verbose
-          10 |       3 |       4 |            0 |    +0.0% | -144.836 | -26829.750 | u_aligner.g_read[0].prev_group[29]$_DFF_P_/D
-         100 |      85 |       4 |            0 |    +0.1% | -98.117 | -17503.393 | u_aligner.g_read[0].prev_group[58]$_DFF_P_/D
+   [INFO RSZ-0094] Found 2276 endpoints with setup violations.
+          0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -351.790 |   -37449.9 |  -182064.2 |   2276 | u_header.bus_patch_word\[76\]$_DFF_P_/D
+       final |      15 |    1256 |      119 |     10 |    85 |    +0.1% | -282.516 |   -27306.1 |  -138516.7 |   2160 | u_cutter/pkt_outer_payload\[3\]$_DFFE_PP_/D
+   Took 1751 seconds: repair_timing -setup_margin 0 -hold_margin 20 -repair_tns 100 -setup -verbose
+   [INFO RSZ-0046] Found 1201 endpoints with hold violations.
+           0 |       0 |       0 |            0 |    +0.0% | -178.898 | -27800.242 | u_aligner.g_read[0].prev_group[84]$_DFF_P_/SI
+         810 |     140 |      62 |            0 |    +0.3% | -81.850 | -1981.976 | u_aligner.g_read[0].prev_group[44]$_DFF_P_/D
 
-Setup repair started at -144.8 ps, on the aligner's read registers of lane
-group 0, against -82.2 ps after the tree on placement parasitics. It was still
-running when this session's runs ended, so this stage has not written its
-database, and detailed routing, GDS and the full sign-off are not run.
+Setup repair started at -351.8 ps on 2,276 endpoints and gave up at -282.5 ps
+after 1,751 s. Hold repair then started at -178.9 ps on 1,201 endpoints, on
+the aligner's read registers of lane group 0, against +13.6 ps after the tree
+on placement parasitics, and had reached -81.9 ps after 810 iterations when
+this session's runs ended. An earlier version of this record took the hold
+figures for setup. The stage has not written its database, and detailed
+routing, GDS and the full sign-off are not run.
 
 A trial of the same hook on a global routing with no extra iterations (flow
 variant ``gt``, 4 threads) passed the whole repair (793 s) and ended at

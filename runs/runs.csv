@@ -33,4 +33,4 @@ trunk rule alone (second round),476ce3d (tree of 35692ff),global route (stage fa
 S fields in staging region (trial),wt-patch from c74e837 (placement at 4 threads; tree and global route at 8),global route (stopped; 435 after 25 extra iterations),-123.7,-2158.4,-4.3 (fast; ideal clocks),1352 (global route estimate; 5 iterations),not routed,not recorded,global_route.rst
 clean checkout through global route,722aeed (fresh clone; placement bit-identical to CI placement of c74e837),global route (stage failed after routing; EST-0005),not recorded,not recorded,not recorded,142 (after a second round of 30 extra iterations),not routed,not recorded,route_stage.rst
 antenna repair skipped,9e304a1 (tree of 35692ff),global route (stage failed in the hook's repair; RSZ-3006),not recorded,not recorded,not recorded,142 (after a second round of 30 extra iterations),not routed,not recorded,route_stage.rst
-clock gates released,fe68c86 to e42507e (tree of 35692ff),global route (hook's setup repair still running at session end),-98.1 (global-route parasitics; after 100 repair iterations),-17503.4,not recorded,142 (after a second round of 30 extra iterations),not routed,not recorded,route_stage.rst
+clock gates released,fe68c86 to e42507e (tree of 35692ff),global route (hook's hold repair still running at session end),-282.5 (global-route parasitics; after setup repair),-27306.1,-81.9 (after 810 hold repair iterations; -178.9 before),142 (after a second round of 30 extra iterations),not routed,not recorded,route_stage.rst
