@@ -121,7 +121,8 @@ export TSO_PAD_BUFFER         = BUFx4_ASAP7_75t_R
 
 # Routing
 # The stock repair after global routing is replaced by the hook's, which runs setup repair only where it
-# is switched on, as after the clock tree.
+# is switched on. It is off here, since on global-route parasitics it took 25 minutes to bring 2,021 failing
+# endpoints from -156.7 to -105.7 ps and had not ended. Setup is left to a repair on the routed database.
 # The floorplan stage reads the track derating, so the placer sees it too.
 export FASTROUTE_TCL           = $(TSO_ROOT)/flow/scripts/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL    = $(TSO_ROOT)/flow/scripts/grt_prepare.tcl
@@ -138,7 +139,7 @@ export TSO_GRT_ALLOW_CONGESTION = 1
 # are still checked after detailed routing.
 export SKIP_ANTENNA_REPAIR      = 1
 export POST_GLOBAL_ROUTE_TCL   = $(TSO_ROOT)/flow/scripts/grt_repair.tcl
-export TSO_GRT_SETUP_REPAIR    = 1
+export TSO_GRT_SETUP_REPAIR    = 0
 # Bound detailed routing to 20 iterations, so that a pass with overflow left still reaches GDS in a working
 # day. The violations it leaves are counted by sign-off's routing and drc checks.
 export DETAILED_ROUTE_END_ITERATION = 20
