@@ -103,3 +103,59 @@ density in the dense regions (the cutter's and the template staging regions,
 and the hold buffers at the SRAM pin edges) as much as to the column crossing,
 which the layout of the violation markers has to confirm. That is the next
 work, with the detailed-routing report written at an earlier iteration.
+
+Checks on the global-route netlist
+----------------------------------
+
+With the global-route database in place of the final one (a copy of the
+configuration, not committed), ``signoff run --only
+size,gatesim,equiv,rtl,structure,crossings`` gave:
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 37 s
+   PASS  structure    7 of 7 items passed, 43 s
+   PASS  equiv        6 of 6 items passed, 100 s
+   PASS  crossings    5 of 5 items passed, 105 s
+   PASS  gatesim      24 of 24 items passed, 272 s
+   FAIL  rtl          5 of 6 items passed, 344 s
+           fail registers: 3493 of 15026 registers' next states differ from the RTL: u_header.bus_hit[0], ...
+
+The rtl check fails as on the tree's netlist. Its cause was traced in trials on
+the tree's netlist. Sign-off reads the RTL without ``--no-implicit-memories``,
+so it takes an unpacked array such as ``logic [3:0] have [N]`` as separate
+words, and names their bits ``have[0][2]``. The flow reads it as one vector in
+which context 0 holds the top bits, so the netlist's flops are ``have[4]`` to
+``have[7]`` for context 0. Those registers stay unmatched, and a one-bit array
+such as ``have_buf [N]`` gets the same names on both sides for different
+contexts, so its registers are compared with the other context's. With
+``have``, ``have_fill_q``, ``bus_write``, ``flags_lane`` and ``have_buf``
+declared packed in context order (``logic [0:N-1][3:0] have``), which keeps the
+flow's names, the check left 916 registers not proved, and the bench still
+passed. The rest are the patch bus registers, compared across fields through
+``v_field_on`` and ``s_field_on`` in the same way, 128 flag-lane registers that
+synthesis removed as constant (the flag offset is always odd), and the output
+and skid registers behind them. Declaring the two field arrays packed as well
+made the check match far fewer registers (6,084 not proved), which is not
+understood. The change is an RTL change after the freeze and needs a new
+netlist and layout, so it is not on the main line yet.
+
+``make scan-sim`` on the global-route netlist, with the chains of the tree:
+
+.. code-block:: text
+
+   scan-sim: 16 chains, longest 987 flops, 2102 shift cycles on each clock
+   PASS scan-sim: 16 chains shift their patterns through, each in exactly its length
+   scan-sim: ran in 672 s
+
+``make measure`` on the same database (wire estimates, no parasitics) gave
+98,898 cells, 7.0% SLVT, 55.6% utilisation with macros, 27.5 ps between
+column means at SS (16.1 at FF), and port registers up to 72.8 ps from the
+mean arrival at SS (74.0 at FF).
+
+Not run
+-------
+
+Detailed routing did not end, so the final database, GDS, SPEF, the full
+sign-off (timing in both modes and at both corners, power, IR drop, DRC, LVS,
+antennas) and the routed picture do not exist for this pass.

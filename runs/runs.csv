@@ -34,3 +34,6 @@ S fields in staging region (trial),wt-patch from c74e837 (placement at 4 threads
 clean checkout through global route,722aeed (fresh clone; placement bit-identical to CI placement of c74e837),global route (stage failed after routing; EST-0005),not recorded,not recorded,not recorded,142 (after a second round of 30 extra iterations),not routed,not recorded,route_stage.rst
 antenna repair skipped,9e304a1 (tree of 35692ff),global route (stage failed in the hook's repair; RSZ-3006),not recorded,not recorded,not recorded,142 (after a second round of 30 extra iterations),not routed,not recorded,route_stage.rst
 clock gates released,fe68c86 to e42507e (tree of 35692ff),global route (hook's hold repair still running at session end),-282.5 (global-route parasitics; after setup repair),-27306.1,-81.9 (after 810 hold repair iterations; -178.9 before),142 (after a second round of 30 extra iterations),not routed,not recorded,route_stage.rst
+sixty rounds of rip-up,a13fad3 (tree of 35692ff),global route (stopped in the hook's setup repair after 15 minutes),-277.1 (global-route parasitics; -376.3 before setup repair),-36136.6,not recorded,142 (after a second round of 30 extra iterations),not routed,not recorded,first_route.rst
+five rounds with setup repair,db200a2 (tree of 35692ff),global route (stopped in the hook's setup repair after 25 minutes),-105.7 (global-route parasitics; -156.7 before setup repair),-13544.7,not recorded,670 (after 5 extra iterations),not routed,not recorded,first_route.rst
+first routed pass,6666a3b (tree of 35692ff),detailed route (stopped after 4 of 20 iterations),-172.7 (global-route parasitics; no setup repair after global routing),-102801.7,-8.7 (global-route parasitics),670 (after 5 extra iterations),22004 (detailed route after 4 iterations),14015.9 (cells and taps; 98898 cells),first_route.rst
