@@ -43,7 +43,7 @@ beside a routing run; the commits after it change only the README and runs/.
 | `HDR_CONTEXTS` | 2 or 3, nearer 48,000 cells | 2 (89,717 cells against 100,896 with 3) | first synthesis, runs/synthesis.rst |
 | utilisation | 52% with macros, 4:1, fixed at RTL freeze | 52.0% at the outline, fixed at core 440.748 x 112.320 um (die 445.068 x 116.640 um, 0.0519 mm2); 55.4% with macros after the tree, 55.6% after global routing | CI placement, tree, routed pass |
 | SLVT share | at most 28% of cells | 10.3% at synthesis, 7.0% of 98,028 cells after the tree, 7.0% of 98,898 after global routing | CI placement, tree, routed pass |
-| scan | 16 chains, one for `reg_clk` | 15 chains of 986 or 987 `core_clk` flops and one of 86 `reg_clk` flops; after the tree each is ordered by clock leaf (84% of links within one leaf), and `make scan-sim` passes on the tree's netlist | CI placement, tree of `b20b477` |
+| scan | 16 chains, one for `reg_clk` | 15 chains of 986 or 987 `core_clk` flops and one of 86 `reg_clk` flops; after the tree each is ordered by clock leaf (84% of links within one leaf), and `make scan-sim` passes on the tree's netlist and on the global-route netlist | CI placement, tree of `b20b477`, routed pass |
 | clock tree | trunk to six taps, skew under 30 ps between taps | 27.6 ps between column means at SS (16.1 at FF); 105.2 ps between any two of 14,809 registers at SS; mean insertion 851.5 ps at SS, 461.7 at FF; port registers up to 69.8 ps from the mean arrival at SS (72.6 at FF); 1,568 pad buffers balance 171 branches. On the global-route database (wire estimates, no parasitics): 27.5 ps between column means, 108.6 ps between any two registers, port registers up to 72.8 ps from the mean at SS (74.0 at FF) | tree, routed pass |
 | routing | signals on M1 to M7 | five rounds of rip-up in global routing leave 670 of overflow (M6 453, M4 146, M2 67) in 4.5 min; sixty rounds left 142 in 53 min but detoured nets so far that repair on them could not end (setup -376 ps, hold -179 ps). Detailed routing with the 670: 76,371, 35,353, 36,002 and 22,004 violations after its first four iterations, about 17 minutes each at 40 GB; stopped, so there is no routed database or GDS | routed pass |
 | IR drop | 2% per rail | not measured (no routed database) | routed pass |
@@ -61,7 +61,7 @@ Closed:
 - The clock tree stage: the trunk with six taps, leaf trees below taps and clock gates, branch balancing, SRAM clocks hung on ungated leaves, the scan chains ordered again by clock leaf, the constraints read again on the built tree, setup repair with the tree kept untouched, and hold repair at both corners with the kit's delay cells (runs/hold_repair.rst).
 - The hand-off views (`make handoff`): netlists, LEF, timing models at SS and FF each written in a session of its own, and SDC, with a check that refuses four spoiled views. They have been written only from a clock-tree database, on which the target refuses the SPEF and the GDS as it must.
 - The project's own checks: the floorplan and scan check, the four-state reset simulation (`make xprop-sim`), the scan-shift simulation (`make scan-sim`, outside CI, about 10 minutes) and the cell and clock measurements (`make measure`), each with a bad-input case that it refuses.
-- On the clock-tree netlist, sign-off's gate-level bench (24 of 24 runs), equivalence with the synthesised netlist, structure and clock-domain crossings pass (runs/route_stage.rst).
+- Sign-off's gate-level bench (24 of 24 runs), equivalence with the synthesised netlist, structure and clock-domain crossings pass on the clock-tree netlist and again on the global-route netlist, and its size check passes (runs/route_stage.rst, runs/first_route.rst).
 
 Open (each with its figure in the table above or runs/):
 - The block is not routed in detail, so GDS, the full sign-off in both modes, IR drop and power are not built, and `make signoff` has not reached GDS. With five rounds of rip-up, global routing leaves 670 of overflow, most of it on M6 over the payload SRAM column west of the centre, where the header builder's patch and bus words cross (runs/global_route.rst). Detailed routing brought its violations from 76,371 to 22,004 in four iterations of about 17 minutes, most of them on M2 to M4, and was stopped because the bound of 20 iterations would have taken five hours more (runs/first_route.rst). Its 40 GB leave no room for a second run beside it. The crowding of M2 to M4 in the dense regions and the column crossing are the next work, before timing.
