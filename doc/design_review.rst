@@ -52,7 +52,10 @@ passed, and what is still open with the run or check that will cover it.
        by 5% for routing, global routing left 170 of overflow after 25
        iterations, at the column west of the centre, where the header
        builder's patch and bus words cross twice (the global-route record in
-       runs/).
+       runs/). With five rounds of rip-up the first routed pass leaves 670 of
+       overflow, 453 of it on M6, and detailed routing still had 22,004
+       violations after four iterations, most of them on M2 to M4 (the record
+       of the first routed pass in runs/).
    * - 3
      - High
      - With each rail fed at points on a 50 µm grid, scaling the 2.7% that this
