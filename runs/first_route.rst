@@ -101,8 +101,25 @@ wire and M5 128 mm, so the vertical layers above M3 are nearly free while M2
 to M4 are crowded. The violations on the lower layers point to the cell
 density in the dense regions (the cutter's and the template staging regions,
 and the hold buffers at the SRAM pin edges) as much as to the column crossing,
-which the layout of the violation markers has to confirm. That is the next
-work, with the detailed-routing report written at an earlier iteration.
+which the layout of the violation markers has to confirm. A count of cell
+area in 10 um squares of the global-route database (a script run by hand, not
+in the repository) supports it. Over the free area the block is 52% full on
+average, but seven squares are 89 to 98% full, all inside the template
+staging region (x 210 to 270 um, y 60 to 110 um), which is sized for 72%:
+
+.. code-block:: text
+
+   bin 21,6     density 0.98 cells 97.5 free 100.0
+   bin 26,9     density 0.95 cells 94.9 free 100.0
+   bin 26,8     density 0.94 cells 93.8 free 100.0
+   bin 21,10    density 0.92 cells 92.5 free 100.0
+   density 0.8: 5 bins
+   density 0.9: 6 bins
+
+The repair after the tree and after global routing adds its buffers there
+without regard to the region's budget. That and the column crossing are the
+next work, with the detailed-routing report written at an earlier iteration to
+place the violations.
 
 Checks on the global-route netlist
 ----------------------------------
