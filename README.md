@@ -29,7 +29,8 @@ are in runs/runs.csv with a record each.
 A dry run of `.ci/run` from a fresh clone of `476ce3d` with an empty home
 folder gave 11 passed, 0 failed, in 42 minutes.
 A dry run of `e42507e` the same way gave 11 passed, 0 failed, in 36 minutes,
-beside a routing run; the commits after it change only the README and runs/.
+beside a routing run, and one of `88a1730` gave 11 passed, 0 failed, in 47
+minutes; the commits after it change only the README, runs/ and doc/.
 
 | target | specification | measured | run |
 |---|---|---|---|
