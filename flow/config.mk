@@ -140,9 +140,10 @@ export TSO_GRT_ALLOW_CONGESTION = 1
 export SKIP_ANTENNA_REPAIR      = 1
 export POST_GLOBAL_ROUTE_TCL   = $(TSO_ROOT)/flow/scripts/grt_repair.tcl
 export TSO_GRT_SETUP_REPAIR    = 0
-# Bound detailed routing to 20 iterations, so that a pass with overflow left still reaches GDS in a working
-# day. The violations it leaves are counted by sign-off's routing and drc checks.
-export DETAILED_ROUTE_END_ITERATION = 20
+# Bound detailed routing to 6 iterations, so that a pass with overflow left still reaches GDS in a working
+# day. At 14 threads each of the first four iterations took 17 to 20 minutes with 22,004 violations left
+# after the fourth. The violations it leaves are counted by sign-off's routing and drc checks.
+export DETAILED_ROUTE_END_ITERATION = 6
 # With no diode to insert, each round of antenna repair after detailed routing could only route again.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export TSO_REPORT_GRT_ITERATIONS = 5
