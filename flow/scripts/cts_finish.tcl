@@ -75,6 +75,14 @@ if {[info exists ::env(TSO_CLOCK_TRUNK)] && $::env(TSO_CLOCK_TRUNK)} {
 # Order each scan chain by clock leaf
 source [file dirname [info script]]/scan_reorder.tcl
 
+# Tie the tree's cells to the supplies
+# The trunk, the taps, the pad buffers and the tree builder's buffers are added after the grid's
+# global_connect. It must run before the tree is marked as not to be touched, because global_connect
+# leaves such cells alone.
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
 # Time the built tree
 # Port budgets count from the mean arrival, so the constraints are read again now that the tree exists.
 read_sdc $::env(TSO_FLOW_SDC)
@@ -119,6 +127,8 @@ foreach cell $::env(TSO_HOLD_CELLS) {
 }
 detailed_placement {*}$::env(TSO_DETAIL_PLACEMENT_ARGS)
 check_placement -verbose
+
+tso_check_supplies "clock tree"
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min

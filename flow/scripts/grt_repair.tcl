@@ -1,5 +1,7 @@
 # Repair on global route parasitics
 
+source [file dirname [info script]]/checks.tcl
+
 # Release the clock gates
 # The clock tree stage kept every clock driver from repair, and a kept gate's enable pin cannot take a
 # buffer either, which stopped design repair here (RSZ-3006 on a read-register gate's enable). The gates
@@ -35,6 +37,9 @@ foreach cell $::env(TSO_HOLD_CELLS) {
 global_route -start_incremental
 detailed_placement {*}$::env(TSO_DETAIL_PLACEMENT_ARGS)
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+
+# Check that every cell added by the repair is on its supplies
+tso_check_supplies "global routing"
 
 # Report the result
 estimate_parasitics -global_routing

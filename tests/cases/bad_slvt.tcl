@@ -13,6 +13,10 @@ foreach inst [$block getInsts] {
   if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $name -> stem flavour] || [regexp {^(TAPCELL|FILLER|DECAP|SDF|ICG)} $name]} {
     continue
   }
+  # Leave the clock tree's cells, which the tree stage marks as not to be touched
+  if {[$inst isDoNotTouch]} {
+    continue
+  }
   incr index
   if {$index % 2} {
     continue
