@@ -101,7 +101,8 @@ layout-image: place
 
 routed-image: finish
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/layout_image.tcl RUN_LOG_NAME_STEM=routed_image \
-	  TSO_IMAGE_ODB=$(RESULTS_DIR)/6_final.odb TSO_IMAGE=$(CURDIR)/runs/malawi_tso_routed.png
+	  TSO_IMAGE_ODB=$(RESULTS_DIR)/6_final.odb TSO_IMAGE=$(CURDIR)/runs/malawi_tso_routed.png \
+	  TSO_IMAGE_MARKERS=$(REPORTS_DIR)/5_route_drc.rpt
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

@@ -11,6 +11,7 @@ STYLE = {
     "macro": (0xc8c8c8, True),
     "region": (0xffd040, False),
     "pin": (0xffffff, True),
+    "marker": (0xff00ff, True),
 }
 FLOP_COLOURS = [0x60c060, 0xd080ff, 0xffa040, 0x40d0d0, 0xf0f060, 0xff70b0, 0xa0a0ff, 0x90e090, 0xe0b080]
 
@@ -38,7 +39,7 @@ view.cellview(index).layout().assign(layout)
 view.select_cell(view.cellview(index).layout().top_cell().cell_index(), index)
 view.clear_layers()
 flops = sorted(kind for kind in numbers if kind.startswith("flop:"))
-order = [kind for kind in ["core", "logic", "tap"] + flops + ["cutter", "macro", "region", "pin"] if kind in numbers]
+order = [kind for kind in ["core", "logic", "tap"] + flops + ["cutter", "macro", "region", "pin", "marker"] if kind in numbers]
 for kind in order:
     if kind in STYLE:
         colour, filled = STYLE[kind]

@@ -46,6 +46,24 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+
+# Add the detailed router's violations, each drawn at least 1 um wide so that it shows
+if {[info exists ::env(TSO_IMAGE_MARKERS)] && $::env(TSO_IMAGE_MARKERS) ne ""} {
+  set dbu [$block getDbUnitsPerMicron]
+  set report [open $::env(TSO_IMAGE_MARKERS)]
+  set markers 0
+  while {[gets $report line] >= 0} {
+    if {[regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $line -> x0 y0 x1 y1]} {
+      set x [expr {($x0 + $x1) / 2.0}]
+      set y [expr {($y0 + $y1) / 2.0}]
+      puts $stream [format "marker %d %d %d %d" [expr {round(($x - 0.5) * $dbu)}] [expr {round(($y - 0.5) * $dbu)}] \
+        [expr {round(($x + 0.5) * $dbu)}] [expr {round(($y + 0.5) * $dbu)}]]
+      incr markers
+    }
+  }
+  close $report
+  puts "Layout picture: $markers violations from $::env(TSO_IMAGE_MARKERS)"
+}
 close $stream
 
 # Draw the picture
