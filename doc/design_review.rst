@@ -55,7 +55,11 @@ passed, and what is still open with the run or check that will cover it.
        runs/). With five rounds of rip-up the first routed pass leaves 670 of
        overflow, 453 of it on M6, and detailed routing still had 22,004
        violations after four iterations, most of them on M2 to M4 (the record
-       of the first routed pass in runs/).
+       of the first routed pass in runs/). The first sign-off pass, bounded to
+       seven iterations, left 16,221 violations, 16,206 of them between x =
+       140 and 240 µm: at the template SRAM's pin edge and the template
+       staging region, and in the south band beside the column west of the
+       centre (the record of the first sign-off pass in runs/).
    * - 3
      - High
      - With each rail fed at points on a 50 µm grid, scaling the 2.7% that this
@@ -66,7 +70,9 @@ passed, and what is still open with the run or check that will cover it.
        and analysed from them. The drop from the bumps to the pins is the
        chip's share. The grid is sized from the workload's power.
      - Open. Sign-off ir at every full run, against the grid derived in the
-       specification.
+       specification. The first sign-off pass read 15.47% on VDD and 15.15% on
+       VSS, worst at a payload SRAM, with the workload at 77.95 mW (the record
+       of the first sign-off pass in runs/).
    * - 4
      - High
      - Finished segment sums have nowhere to wait. At MSS 64 with VXLAN each

@@ -8,9 +8,9 @@ every packet, and sends the packets to the MAC as a 512-bit AXI4-Stream at one
 beat per cycle. The block `malawi_tso` is built flat on ASAP7 at 1.0 GHz with
 ten SRAM macros, through OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Placed layout: eight payload SRAMs in facing pairs, template and counter SRAMs in the centre with the template staging between them, the cutter's region beneath, and the header contexts at the foot of each lane group](runs/malawi_tso_placed.png)
+![Routed layout: eight payload SRAMs in facing pairs, template and counter SRAMs in the centre with the template staging between them, the cutter's region beneath, and the detailed router's violations in magenta west of the centre](runs/malawi_tso_routed.png)
 
-The picture is the placed block of the CI placement of commit `c74e837` (runs/runs.csv): flops coloured by unit, the cutter's cells red in its region, the template staging region between the centre SRAMs and the context regions at the foot of each lane group.
+The picture is the routed block of the sign-off pass (runs/first_signoff.rst): flops coloured by unit, the cutter's cells red in its region, and the 16,221 violations that detailed routing left in magenta. They lie along the template SRAM's pin edge, under its west end and in the south band beside the SRAM column of lane group 1.
 
 ## Targets and measured figures
 
@@ -26,6 +26,12 @@ stage" is `make route` on the same tree with the flow of `fe68c86` to `e42507e`
 the flow of `6666a3b`, stopped in detailed routing, and `make measure` on its
 global-route database without parasitics (runs/first_route.rst). The other runs
 are in runs/runs.csv with a record each.
+"Sign-off pass" is `make finish` from an empty build folder at the flow of
+`8add559` (RTL of `73b9490`), whose placement, tree and global route repeat
+the runs above to the picosecond, then the final stage again at `58574b1`
+(supplies of the clock cells) and `signoff run signoff/malawi_tso.toml
+--record` on its database, with `make measure` and `make scan-sim` on the same
+database (runs/first_signoff.rst).
 A dry run of `.ci/run` from a fresh clone of `476ce3d` with an empty home
 folder gave 11 passed, 0 failed, in 42 minutes.
 A dry run of `e42507e` the same way gave 11 passed, 0 failed, in 36 minutes,
@@ -34,20 +40,21 @@ minutes; the commits after it change only the README, runs/ and doc/.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.0 ns at SS with OCV; setup WNS at placement no worse than -50 ps | -40.0 ps WNS, -1.5 ns TNS (86 endpoints, 76 of them inside the cutter) at SS after placement, ideal clocks (-329.9 ps before setup repair at placement). After the tree -82.2 ps in the flow's own timing (placement parasitics). After global routing -172.7 ps, -102.8 ns TNS on global-route parasitics, with setup repair left out of that stage | CI placement, tree, routed pass |
-| hold | met at SS and FF | +13.6 ps, the worst of SS and FF, after the tree and hold repair (6,037 hold cells, 6,011 of them delay cells) in the flow's own timing; -8.7 ps after global routing and hold repair there (890 endpoints from -76.3 ps, to a 20 ps margin) | tree, routed pass |
+| clock | 1.0 ns at SS with OCV; setup WNS at placement no worse than -50 ps | Sign-off: -271.6 ps at SS in `func`, 3,012 endpoints, TNS -224.6 ns; +58.8 ps at TT, +135.5 at FF; `shift` +696.9 ps at SS. Flow's own timing: -40.0 ps after placement (ideal clocks), -82.2 ps after the tree, -165.7 ps after global routing, with no setup repair after the tree | sign-off pass |
+| hold | met at SS and FF | Sign-off: -27.9 ps at FF (74 endpoints, TNS -0.59 ns), -4.1 ps at TT (3 endpoints), +5.0 ps at SS, the same in both modes. Flow's own timing: +13.6 ps after the tree, -14.4 ps after global routing and its hold repair | sign-off pass |
 | throughput | `bench_mac_beat_pct` = 100 | 100 | bench, workload run |
 | small-MSS throughput | one beat per cycle while a summed segment waits | 100% in every window, one-beat packets across jobs included | bench, plain_sizes |
 | header latency | first beat <= max(A + 10, E + 1) | asserted on every segment of every run with `mac_tready` high; passes. Random runs outside the bench still find starts 1 or 2 cycles late after a template change (below) | bench |
 | cut loop | output identical to the first version, cycle by cycle | `make compare` clean over all 12 runs against tag `cutter-v2` | CI |
-| size | about 48,000 cells (ceiling 96,000) | 87,891 cells, 14,885 flops, 11,162.2 um2 of cells with `HDR_CONTEXTS` = 2; 98,028 cells after the tree, 98,898 after global routing | CI placement's synthesis, tree, routed pass |
+| size | about 48,000 cells (ceiling 96,000) | 87,891 cells, 14,885 flops, 11,162.2 um2 of cells with `HDR_CONTEXTS` = 2 at synthesis; 98,898 cells and 13,841.7 um2 on the final database (sign-off's size check passes) | CI placement's synthesis, sign-off pass |
 | `HDR_CONTEXTS` | 2 or 3, nearer 48,000 cells | 2 (89,717 cells against 100,896 with 3) | first synthesis, runs/synthesis.rst |
-| utilisation | 52% with macros, 4:1, fixed at RTL freeze | 52.0% at the outline, fixed at core 440.748 x 112.320 um (die 445.068 x 116.640 um, 0.0519 mm2); 55.4% with macros after the tree, 55.6% after global routing | CI placement, tree, routed pass |
-| SLVT share | at most 28% of cells | 10.3% at synthesis, 7.0% of 98,028 cells after the tree, 7.0% of 98,898 after global routing | CI placement, tree, routed pass |
-| scan | 16 chains, one for `reg_clk` | 15 chains of 986 or 987 `core_clk` flops and one of 86 `reg_clk` flops; after the tree each is ordered by clock leaf (84% of links within one leaf), and `make scan-sim` passes on the tree's netlist and on the global-route netlist | CI placement, tree of `b20b477`, routed pass |
-| clock tree | trunk to six taps, skew under 30 ps between taps | 27.6 ps between column means at SS (16.1 at FF); 105.2 ps between any two of 14,809 registers at SS; mean insertion 851.5 ps at SS, 461.7 at FF; port registers up to 69.8 ps from the mean arrival at SS (72.6 at FF); 1,568 pad buffers balance 171 branches. On the global-route database (wire estimates, no parasitics): 27.5 ps between column means, 108.6 ps between any two registers, port registers up to 72.8 ps from the mean at SS (74.0 at FF) | tree, routed pass |
-| routing | signals on M1 to M7 | five rounds of rip-up in global routing leave 670 of overflow (M6 453, M4 146, M2 67) in 4.5 min; sixty rounds left 142 in 53 min but detoured nets so far that repair on them could not end (setup -376 ps, hold -179 ps). Detailed routing with the 670: 76,371, 35,353, 36,002 and 22,004 violations after its first four iterations, about 17 minutes each at 40 GB; stopped, so there is no routed database or GDS | routed pass |
-| IR drop | 2% per rail | not measured (no routed database) | routed pass |
+| utilisation | 52% with macros, 4:1, fixed at RTL freeze | 52.0% at the outline, fixed at core 440.748 x 112.320 um (die 445.068 x 116.640 um, 0.0519 mm2); 55.6% with macros on the final database | CI placement, sign-off pass |
+| SLVT share | at most 28% of cells | 10.3% at synthesis, 7.0% of 98,898 cells on the final database | CI placement, sign-off pass |
+| scan | 16 chains, one for `reg_clk` | 15 chains of 986 or 987 `core_clk` flops and one of 86 `reg_clk` flops; after the tree each is ordered by clock leaf (84% of links within one leaf), and `make scan-sim` passes on the tree's netlist, the global-route netlist and the final netlist | CI placement, tree of `b20b477`, sign-off pass |
+| clock tree | trunk to six taps, skew under 30 ps between taps | 27.6 ps between column means at SS (16.1 at FF); 105.2 ps between any two of 14,809 registers at SS; mean insertion 851.5 ps at SS, 461.7 at FF; port registers up to 69.8 ps from the mean arrival at SS (72.6 at FF); 1,568 pad buffers balance 171 branches. On the final database with extracted parasitics: 47.0 ps between column means at SS (46.5 at FF), mean insertion 851.8 ps at SS and 471.7 at FF, port registers up to 137.2 ps from the mean at SS; sign-off's port window: 130.1 ps at SS against 50, and 272.8 ps of clock slew at the descriptor entry registers | tree, sign-off pass |
+| routing | signals on M1 to M7 | signals on M2 to M7. Global routing leaves 670 of overflow after five rounds of rip-up. Detailed routing, bounded to seven iterations (111 min, 42 GB), leaves 16,221 violations, 16,206 of them between x = 140 and 240 um; sign-off counts 16,105 router violations and 4,455 shorts, 1,073 deck violations (DRC) and 366 LVS shorts. Antennas: the kit has no rules (N/A) | sign-off pass |
+| IR drop | 2% per rail | 15.47% on VDD, 15.15% on VSS, worst at the payload SRAM west of lane group 1 | sign-off pass |
+| power | estimated 100 to 130 mW | 77.95 mW at TT on the workload, 56.2 mW of it in the SRAMs' views (an estimate: typical-only SRAM views) | sign-off pass |
 | ECO | at most 300 instances | not started | |
 
 ## What is closed and open
@@ -62,13 +69,16 @@ Closed:
 - The clock tree stage: the trunk with six taps, leaf trees below taps and clock gates, branch balancing, SRAM clocks hung on ungated leaves, the scan chains ordered again by clock leaf, the constraints read again on the built tree, setup repair with the tree kept untouched, and hold repair at both corners with the kit's delay cells (runs/hold_repair.rst).
 - The hand-off views (`make handoff`): netlists, LEF, timing models at SS and FF each written in a session of its own, and SDC, with a check that refuses four spoiled views. They have been written only from a clock-tree database, on which the target refuses the SPEF and the GDS as it must.
 - The project's own checks: the floorplan and scan check, the four-state reset simulation (`make xprop-sim`), the scan-shift simulation (`make scan-sim`, outside CI, about 10 minutes) and the cell and clock measurements (`make measure`), each with a bad-input case that it refuses.
-- Sign-off's gate-level bench (24 of 24 runs), equivalence with the synthesised netlist, structure and clock-domain crossings pass on the clock-tree netlist and again on the global-route netlist, and its size check passes (runs/route_stage.rst, runs/first_route.rst).
+- The block reaches GDS from an empty build folder (`make finish`), and the full sign-off has run on it in both modes at SS, TT and FF (runs/first_signoff.rst). Of its checks lock, design, bench, coverage, mutants, gatesim (24 of 24 on both netlists), size, equiv, structure, crossings, placement, macros, grid, parasitics, corners, power, sdc, constrained, exceptions and goals pass. The verdict is SIGNOFF FAIL, with every miss now a row of signoff/pending.
+- The hand-off views (`make handoff`) written from the routed database, with SPEF and GDS, pass their check.
 
 Open (each with its figure in the table above or runs/):
-- The block is not routed in detail, so GDS, the full sign-off in both modes, IR drop and power are not built, and `make signoff` has not reached GDS. With five rounds of rip-up, global routing leaves 670 of overflow, most of it on M6 over the payload SRAM column west of the centre, where the header builder's patch and bus words cross (runs/global_route.rst). Detailed routing brought its violations from 76,371 to 22,004 in four iterations of about 17 minutes, most of them on M2 to M4, and was stopped because the bound of 20 iterations would have taken five hours more (runs/first_route.rst). Its 40 GB leave no room for a second run beside it. The crowding of M2 to M4 in the dense regions and the column crossing are the next work, before timing.
-- Setup after global routing is -172.7 ps (TNS -102.8 ns) on global-route parasitics, with setup repair left to a repair on the routed database, which is not written yet. The worst paths are the header builder's patch words, the cutter's fragment counters and the checksum tree's beat sums.
-- Sign-off's rtl check fails on the clock-tree and global-route netlists: 3,493 of 15,026 registers are not proved (signoff/pending). The cause is traced to bit names. Sign-off reads the header builder's per-context arrays as separate words, while the flow reads them with `--no-implicit-memories` as one vector with context 0 in the top bits, so their registers and all they feed go unmatched or are paired with the other context's. Declared as packed arrays in context order, they fell to 916 in trials on the same netlist, but that RTL change is not built through the flow yet. Gate-level bench (24 of 24), equivalence, structure and crossings pass on the global-route netlist.
-- Port registers lie up to 69.8 ps from the mean clock arrival at SS after the tree, where sign-off's window for port registers is 5% of the period (50 ps). It was 34.3 ps on the tree of `773ffc4`. The 25 farthest are all descriptor entry registers (`u_desc_queue.g_entry[*].data`), which take `dma_desc_data` straight from the pins behind one clock gate per entry, at 898 to 921 ps against the mean of 851.5 ps (the measurement script with its offenders listed, run by hand). Their gated leaf trees are balanced by their mean, not by their latest register.
+- Routing is not clean. Detailed routing, bounded to seven iterations, leaves 16,221 violations, nearly all between x = 140 and 240 um: along the template SRAM's pin edge, where its 530 pins, the hold buffers of its inputs and the template staging region meet, under its west end, and in the south band beside the SRAM column of lane group 1. Global routing's 670 of overflow lies in the same span, and the cell density there reaches 95 to 98% in 10 um squares. Sign-off counts 1,073 deck violations and 366 LVS shorts from them. The staging logic and the template SRAM's hold buffers must be spread before routing is tried again (runs/first_signoff.rst).
+- Setup misses by 271.6 ps at SS (3,012 endpoints, TNS -224.6 ns) and hold by 27.9 ps at FF (74 endpoints), with 1,324 pins over the slew limit, all in the crowded span. No repair has run after global routing for setup, or after detailed routing at all.
+- Static IR drop is 15.47% on VDD and 15.15% on VSS against 2%, worst at a payload SRAM, whose M4 supply bars are reached only from the M5 straps. The grid is not yet sized from the workload's 77.9 mW.
+- The clock tree and global routing have not run again with the fix that ties the clock cells to the supplies (`622e757`); on this database only the final stage did (`58574b1`). Column means of the tree lie 47.0 ps apart with extracted parasitics, against the plan's 30 ps.
+- Sign-off's rtl check fails on the final netlist as on the earlier ones: 3,493 of 15,026 registers are not proved (signoff/pending). The cause is traced to bit names. Sign-off reads the header builder's per-context arrays as separate words, while the flow reads them with `--no-implicit-memories` as one vector with context 0 in the top bits, so their registers and all they feed go unmatched or are paired with the other context's. With every register array declared packed, trials on a fresh synthesis left 914, but that RTL change is not built through the flow yet. Most of the rest are flops that synthesis removes because they only load a constant, and removing those from the RTL in trials made the check lose the `cur_fields` registers instead, which is not understood (runs/first_signoff.rst).
+- Port registers lie up to 130.1 ps from the mean clock arrival at SS in sign-off (291 of 1,830 over), against its window of 5% of the period (50 ps), and the clock slew at those registers reaches 272.8 ps against 60. After the tree they were up to 69.8 ps away. It was 34.3 ps on the tree of `773ffc4`. The 25 farthest are all descriptor entry registers (`u_desc_queue.g_entry[*].data`), which take `dma_desc_data` straight from the pins behind one clock gate per entry, at 898 to 921 ps against the mean of 851.5 ps (the measurement script with its offenders listed, run by hand). Their gated leaf trees are balanced by their mean, not by their latest register.
 - Three control mutants survive. The condition of the template flags capture (`part_last`) was argued equivalent by tracing, not proved. A header of 64 bytes or more that starts a buffer word, in the cutter, changes only the timing of the payload read port, which the bench does not check. `~cur_valid` stuck at 0 in the header builder's `cur_load_idle` changes only `mac_tdata` while `mac_tvalid` is low, which the interface does not define, so no test can be derived for it. The term is true for one cycle, when a job loads into an idle builder. A job whose template is fetched loads as the fetch's first word arrives, and its staging copy is full only after the last word, at least three cycles later, so the fill cannot use that copy in the cycle anyway. A job that keeps the template already has the fill's copy. The mutant fills from the previous job's copy instead and may write one of its chunks into a free context. That chunk is not counted as held for the new copy, so every later packet in the context still sends its own. It reaches the port only through the idle output register, which keeps loading the header lanes of the last beat from the context in the merge stage. Run in lockstep against the RTL outside the repository, the twelve bench runs showed no difference at any port, and 800 random mixed-template runs with 1,808 such extra fills differed only in `mac_tdata`, in 12 cycles with `mac_tvalid` low. A survivor of earlier runs, `~bus_wait` in the header builder's V refill, went with that term when `7a98193` rewrote the refill for the late starts below; no test was added for it.
 - Late starts after a template change, found by random mixed-template runs outside the bench with `mac_tready` high. The smallest case (a 645-byte plain job at MSS 64 on a 54-byte header, then jobs of 9 and 8 bytes on a 66-byte header, whose third job started one cycle late) and one-beat jobs on a 54-byte header after a 66-byte one are now the last phase of `template_change`. Both pass since `7a98193`, which lets the header builder start a packet a cycle ahead of a transfer of up to three whole chunks. The rest is open, because the header bus carries one chunk a cycle while both contexts take the new header. A header over 96 bytes needs four whole chunks in each context, and a later short packet on a new plain or IPIP header can need a start two cycles ahead of its transfer. Such packets start 1 or 2 cycles past max(A + 10, E + 1). Over the same 18,000 random jobs at full rate (300 runs of a generator that is not in the repository), late starts fell from 903 at `7791c9a` to 610 at `a13375b`. On headers of up to 96 bytes they fell from 320 to 30, and on VXLAN and Geneve headers only from 583 to 580. No bench run holds these cases yet, because a failing run would also stop the coverage and mutant checks in CI.
 - The clock insertion (851.5 ps mean at SS) is about twice the plan's, because every branch is padded to the latest one.
