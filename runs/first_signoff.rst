@@ -152,7 +152,13 @@ passed                lock, design, bench, coverage, mutants, gatesim,
                       constrained, exceptions, goals
 ====================  =====================================================
 
-Every miss is a row of signoff/pending. The run wrote runs/signoff.csv.
+Every miss is a row of signoff/pending. The run wrote runs/signoff.csv. A
+second run on the same database, with those rows, ended:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF OPEN malawi_tso (not signed off): 21 passed; open: rtl, routing, ir, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The slew misses are the scan-enable pins of the staging and bus registers, in
 the crowded span, where the scan-enable net has detoured around the

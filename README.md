@@ -36,7 +36,9 @@ A dry run of `.ci/run` from a fresh clone of `476ce3d` with an empty home
 folder gave 11 passed, 0 failed, in 42 minutes.
 A dry run of `e42507e` the same way gave 11 passed, 0 failed, in 36 minutes,
 beside a routing run, and one of `88a1730` gave 11 passed, 0 failed, in 47
-minutes; the commits after it change only the README, runs/ and doc/.
+minutes. A dry run of `58574b1` the same way gave 11 passed, 0 failed, in 49
+minutes, beside the sign-off run; the commits after it change only the README,
+runs/, doc/ and signoff/pending.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -69,7 +71,7 @@ Closed:
 - The clock tree stage: the trunk with six taps, leaf trees below taps and clock gates, branch balancing, SRAM clocks hung on ungated leaves, the scan chains ordered again by clock leaf, the constraints read again on the built tree, setup repair with the tree kept untouched, and hold repair at both corners with the kit's delay cells (runs/hold_repair.rst).
 - The hand-off views (`make handoff`): netlists, LEF, timing models at SS and FF each written in a session of its own, and SDC, with a check that refuses four spoiled views. They have been written only from a clock-tree database, on which the target refuses the SPEF and the GDS as it must.
 - The project's own checks: the floorplan and scan check, the four-state reset simulation (`make xprop-sim`), the scan-shift simulation (`make scan-sim`, outside CI, about 10 minutes) and the cell and clock measurements (`make measure`), each with a bad-input case that it refuses.
-- The block reaches GDS from an empty build folder (`make finish`), and the full sign-off has run on it in both modes at SS, TT and FF (runs/first_signoff.rst). Of its checks lock, design, bench, coverage, mutants, gatesim (24 of 24 on both netlists), size, equiv, structure, crossings, placement, macros, grid, parasitics, corners, power, sdc, constrained, exceptions and goals pass. The verdict is SIGNOFF FAIL, with every miss now a row of signoff/pending.
+- The block reaches GDS from an empty build folder (`make finish`), and the full sign-off has run on it in both modes at SS, TT and FF (runs/first_signoff.rst). Of its checks lock, design, bench, coverage, mutants, gatesim (24 of 24 on both netlists), size, equiv, structure, crossings, placement, macros, grid, parasitics, corners, power, sdc, constrained, exceptions and goals pass. The run's verdict was SIGNOFF FAIL. With every miss as a row of signoff/pending, a second run on the same database gave `SIGNOFF OPEN` (open: rtl, routing, ir, drc, lvs, slack, clocks, electrical), and its record check found all 17 figures within 2% of runs/signoff.csv. The block is not signed off.
 - The hand-off views (`make handoff`) written from the routed database, with SPEF and GDS, pass their check.
 
 Open (each with its figure in the table above or runs/):
