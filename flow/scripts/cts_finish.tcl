@@ -128,6 +128,8 @@ foreach cell $::env(TSO_HOLD_CELLS) {
 detailed_placement {*}$::env(TSO_DETAIL_PLACEMENT_ARGS)
 check_placement -verbose
 
+# Tie the repair's cells to the supplies and check every cell
+global_connect
 tso_check_supplies "clock tree"
 estimate_parasitics -placement
 report_worst_slack -max

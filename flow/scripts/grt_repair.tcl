@@ -38,7 +38,10 @@ global_route -start_incremental
 detailed_placement {*}$::env(TSO_DETAIL_PLACEMENT_ARGS)
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 
-# Check that every cell added by the repair is on its supplies
+# Tie the repair's cells to the supplies and check every cell
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
 tso_check_supplies "global routing"
 
 # Report the result
