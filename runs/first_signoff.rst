@@ -90,8 +90,17 @@ did not tie them either. A test on the final database showed it: after
 cells were released first, all 470,654 were tied and every grid passed
 ``check_power_grid``. The tree stage now ties the supplies before it marks the
 tree (``622e757``), the final stage ties them with the cells released and
-checks them (``58574b1``), and global routing checks them too. Only the final
-stage was run again on this routed database (``make do-6_report do-gds`` of
+checks them (``58574b1``), and global routing checks them too. The tree
+stage's check then stopped its first run, in the trial below:
+
+.. code-block:: text
+
+   Error: cts.tcl, 90 tso_check_supplies: 13182 of 218710 supply pins are not connected to their supply
+
+Setup and hold repair add their buffers after the stage's first
+``global_connect``, and in the pass above the final stage's own
+``global_connect`` had tied them. The tree and global-route stages now connect
+again after repair (``3b08723``). Only the final stage was run again on this routed database (``make do-6_report do-gds`` of
 ORFS at the flow of ``58574b1``), because the other two changes rerun the tree
 stage. The grid check then passed.
 
@@ -219,6 +228,21 @@ Removing them from the RTL (the last two rows) made synthesis merge the
 ``cur_fields`` registers differently, and the check then left them without
 partners, so thousands more failed, the ``mac_tvalid`` output among them. That
 is not understood yet.
+
+Staging registers without their gates (trial)
+----------------------------------------------
+
+A trial in a separate work tree fenced only the 3,361 staging registers and
+left their 12,739 gates to the placer's density target (35.1% of the region
+instead of 70.3%). In 10 um squares of the placed database, squares at 60% or
+more fell from 50 to 37 and those at 90% or more from 3 to 2, but the hottest
+square at the template SRAM's pin edge stayed at 96%. It holds 134 of
+placement's repair buffers, 64 hold cells, 41 descriptor entry registers and
+36 staging registers, so the descriptor entries and the pin edge's buffers
+have to move as well. Setup after placement fell from -40.0 to -137.2 ps, and
+the tree's mean insertion rose to 911.6 ps. The trial is not adopted. It
+stopped in the tree stage on the supply check above, so it has no global
+route.
 
 Not run
 -------
