@@ -100,7 +100,7 @@ stage's check then stopped its first run, in the trial below:
 Setup and hold repair add their buffers after the stage's first
 ``global_connect``, and in the pass above the final stage's own
 ``global_connect`` had tied them. The tree and global-route stages now connect
-again after repair (``3b08723``). Only the final stage was run again on this routed database (``make do-6_report do-gds`` of
+again after repair (``3b08723``). A rerun of the trial's tree stage with that fix was stopped in its setup repair at session end, so the fix has not yet been seen to pass the check. Only the final stage was run again on this routed database (``make do-6_report do-gds`` of
 ORFS at the flow of ``58574b1``), because the other two changes rerun the tree
 stage. The grid check then passed.
 
