@@ -38,7 +38,8 @@ A dry run of `e42507e` the same way gave 11 passed, 0 failed, in 36 minutes,
 beside a routing run, and one of `88a1730` gave 11 passed, 0 failed, in 47
 minutes. A dry run of `58574b1` the same way gave 11 passed, 0 failed, in 49
 minutes, beside the sign-off run; the commits after it change only the README,
-runs/, doc/ and signoff/pending.
+runs/, doc/, signoff/pending and the tree and global-route scripts, which CI
+does not run.
 
 | target | specification | measured | run |
 |---|---|---|---|
