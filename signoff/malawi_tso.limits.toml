@@ -1,7 +1,7 @@
 # Malawi-TSO: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 96000                       # ceiling: twice the planned 48,000
+cells = 96000                       # planned cells; synthesis may reach 1.5 times this
 
 [limits]
 ir_drop_pct = 2                     # static drop per rail
@@ -66,3 +66,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_mac_beat_pct"
 min = 100
+
+# Outline fixed at RTL freeze: 52% utilisation with the macros, 4:1, die 445.068 x 116.640 um
+[[goal]]
+figure = "die_area_um2"
+max = 51913
