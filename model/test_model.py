@@ -4,9 +4,10 @@ import struct
 
 import pytest
 
-from gen_cases import plain_template, vxlan_template, ipip_template, ROUTER_ALERT
+from gen_cases import plain_template, vxlan_template, ipip_template, ROUTER_ALERT, TCP_TIMESTAMP
 from tso_model import (
-    REG_CUT_CFG, REG_IDENT, REG_TEMPLATE, Descriptor, Template, TsoModel, checksum, field_word,
+    REG_CUT_CFG, REG_IDENT, REG_JOB_COUNT, REG_OUT_JOB_COUNT, REG_TEMPLATE, Descriptor, Template, TsoModel, checksum,
+    field_word,
 )
 
 
@@ -206,3 +207,40 @@ def test_outer_identification_wraps_per_segment():
     result = model.job(Descriptor(0, 1, 3 * 1448, 0, 0, 1448))
     assert [p.ident for p in result.packets] == [0xFFFF, 0xFFFF, 0, 0, 1, 1]
     assert model.counters[9] == 2
+
+
+# Template reuse
+def test_out_job_count_gives_each_slot_its_last_job():
+    model = TsoModel(14)
+    for slot in range(4):
+        load(model, slot, plain_template(slot))
+    for slot in (0, 1, 2, 3, 1):
+        model.job(Descriptor(0x100, slot, 100, 0, 0, 1448))
+    assert model.read(REG_OUT_JOB_COUNT) == 5
+    assert [model.reuse_count(slot) for slot in range(5)] == [1, 5, 3, 4, 0]
+
+
+def test_out_job_count_ignores_writes_and_clears_on_core_reset():
+    model = TsoModel(15)
+    load(model, 2, plain_template(2))
+    model.job(Descriptor(0x100, 2, 3000, 0, 0, 1448))
+    model.job(Descriptor(0x100, 2, 10, 0, 0, 1448))
+    model.write(REG_OUT_JOB_COUNT, 0x12345678)
+    model.write(REG_JOB_COUNT, 0)
+    assert model.read(REG_OUT_JOB_COUNT) == 2
+    assert model.read(REG_JOB_COUNT) == 0
+    model.core_reset()
+    assert model.read(REG_OUT_JOB_COUNT) == 0
+    assert model.reuse_count(2) == 0
+
+
+def test_a_job_keeps_the_template_of_its_submission():
+    model = TsoModel(16)
+    old, new = plain_template(3), plain_template(0x33, TCP_TIMESTAMP)
+    load(model, 3, old)
+    before = model.job(Descriptor(0x100, 3, 60, 0, 0, 1448))
+    load(model, 3, new)
+    after = model.job(Descriptor(0x100, 3, 60, 0, 0, 1448))
+    assert before.packets[0].data[:12] == old.raw[:12]
+    assert after.packets[0].data[:12] == new.raw[:12]
+    assert [len(p.data) for p in before.packets + after.packets] == [114, 126]

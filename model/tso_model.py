@@ -28,6 +28,7 @@ REG_JOB_COUNT = 0x0020
 REG_SEG_COUNT = 0x0024
 REG_PKT_COUNT = 0x0028
 REG_ERR_COUNT = 0x002C
+REG_OUT_JOB_COUNT = 0x0030
 REG_TEMPLATE = 0x1000
 REG_IDENT = 0x2000
 
@@ -177,6 +178,7 @@ class Counts:
     segments: int = 0
     packets: int = 0
     errors: int = 0
+    out_jobs: int = 0
 
 
 class TsoModel:
@@ -191,6 +193,7 @@ class TsoModel:
         self.ctrl = 0
         self.counts = Counts()
         self.in_use = set()
+        self.last_job = {}
 
     # Register writes
     def write(self, addr, value):
@@ -229,7 +232,8 @@ class TsoModel:
                   REG_ADDR_HI: self.addr_hi, REG_JOB_COUNT: self.counts.jobs & 0xFFFFFFFF,
                   REG_SEG_COUNT: self.counts.segments & 0xFFFFFFFF,
                   REG_PKT_COUNT: self.counts.packets & 0xFFFFFFFF,
-                  REG_ERR_COUNT: self.counts.errors & 0xFFFFFFFF}
+                  REG_ERR_COUNT: self.counts.errors & 0xFFFFFFFF,
+                  REG_OUT_JOB_COUNT: self.counts.out_jobs & 0xFFFFFFFF}
         return values.get(addr, 0)
 
     def core_reset(self):
@@ -241,6 +245,11 @@ class TsoModel:
         for flow in self.in_use:
             self.counters[flow] = None
         self.in_use = set()
+        self.last_job = {}
+
+    def reuse_count(self, slot):
+        """OUT_JOB_COUNT value from which the slot may be rewritten: the number of its last job since the core reset."""
+        return self.last_job.get(slot, 0) & 0xFFFFFFFF
 
     # Jobs
     def reads(self, desc, error_reads=()):
@@ -272,6 +281,8 @@ class TsoModel:
         self.counts.segments += count
         self.counts.packets += len(packets)
         self.counts.errors += done_error
+        self.counts.out_jobs += 1
+        self.last_job[desc.template] = self.counts.out_jobs
         if tmpl.tunnel:
             self.in_use.add(tmpl.flow)
         return JobResult(desc, desc.template, tmpl.hdr_len, reads, packets, done_error, count,

@@ -96,6 +96,7 @@ module malawi_tso #(
   logic        stat_job_error;
   logic        stat_segment;
   logic        stat_packet;
+  logic        stat_job_out;
   logic        st_busy;
   logic [2:0]  st_desc_count;
   logic [2:0]  st_segq_count;
@@ -144,6 +145,7 @@ module malawi_tso #(
     .stat_job_error (stat_job_error),
     .stat_segment   (stat_segment),
     .stat_packet    (stat_packet),
+    .stat_job_out   (stat_job_out),
     .st_busy        (st_busy),
     .st_desc_count  (st_desc_count),
     .st_segq_count  (st_segq_count),
@@ -551,6 +553,7 @@ module malawi_tso #(
     .win_wdata         (win_wdata),
     .win_ack           (win_ack),
     .win_rdata         (win_rdata),
+    .job_out           (stat_job_out),
     .busy              (header_busy)
   );
 

@@ -86,6 +86,9 @@ module tso_header_builder #(
   output logic         win_ack,
   output logic [31:0]  win_rdata,
 
+  // a job's last header has left its staging copy
+  output logic         job_out,
+
   output logic         busy
 );
 
@@ -2196,6 +2199,16 @@ module tso_header_builder #(
 
   for (genvar i = 0; i < 64; i++) begin : g_flags
     assign merge_hdr[8*i +: 8] = merge_flags_lane[i] ? merge_flags : merge_half[8*i +: 8];
+  end
+
+  // Mark each job whose last packet has read the last word of its header from the staging copy
+  // Software may rewrite the job's template slot from then on, because its
+  // packets take their header from the contexts and the bus register alone.
+  always_ff @(posedge clk) begin
+    if (rst)
+      job_out <= 1'b0;
+    else
+      job_out <= build & s_job_last;
   end
 
   assign busy = cur_valid | (next_state != NEXT_EMPTY) | fetch_active | v_valid | s_valid | (|occupied);

@@ -21,6 +21,7 @@ module tso_regs (
   input  logic        stat_job_error,
   input  logic        stat_segment,
   input  logic        stat_packet,
+  input  logic        stat_job_out,
   input  logic        st_busy,
   input  logic [2:0]  st_desc_count,
   input  logic [2:0]  st_segq_count,
@@ -45,6 +46,7 @@ module tso_regs (
   localparam logic [15:0] ADDR_SEG_COUNT = 16'h0024;
   localparam logic [15:0] ADDR_PKT_COUNT = 16'h0028;
   localparam logic [15:0] ADDR_ERR_COUNT = 16'h002C;
+  localparam logic [15:0] ADDR_OUT_JOB_COUNT = 16'h0030;
 
   logic        sel_ctrl;
   logic        sel_cut_cfg;
@@ -69,6 +71,9 @@ module tso_regs (
   logic        err_pulse;
   logic        seg_pulse;
   logic        pkt_pulse;
+
+  logic        out_pulse;
+  logic [31:0] out_job_count;
 
   logic [31:0] read_word;
 
@@ -154,6 +159,20 @@ module tso_regs (
       err_count <= err_count + 32'd1;
   end
 
+  // Count jobs past their template, read-only
+  // A write could lose an increment, and software waiting for the count
+  // would then wait for ever.
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      out_pulse     <= 1'b0;
+      out_job_count <= '0;
+    end else begin
+      out_pulse <= stat_job_out;
+      if (out_pulse)
+        out_job_count <= out_job_count + 32'd1;
+    end
+  end
+
   // Select read data
   always_comb begin
     case (acc_addr)
@@ -165,6 +184,7 @@ module tso_regs (
       ADDR_SEG_COUNT: read_word = seg_count;
       ADDR_PKT_COUNT: read_word = pkt_count;
       ADDR_ERR_COUNT: read_word = err_count;
+      ADDR_OUT_JOB_COUNT: read_word = out_job_count;
       default:        read_word = '0;
     endcase
   end
