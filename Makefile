@@ -262,7 +262,7 @@ handoff-fails:
 	done
 
 # Checks of the project's own
-.PHONY: ci check-cases compare compare-fails
+.PHONY: ci check-cases compare compare-fails reuse-fails
 
 # Run every continuous-integration step
 ci:
@@ -284,6 +284,10 @@ compare-fails:
 	else \
 	  echo "compare refused the planted difference, as expected"; \
 	fi
+
+# Show that the template reuse phase fails when the template is rewritten before OUT_JOB_COUNT allows it
+reuse-fails:
+	$(PYTHON) tests/reuse/reuse_fails.py
 
 # Gate-level simulations
 # The shift simulation reads the placed database until a routed one exists. The four-state simulation runs on

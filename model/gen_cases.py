@@ -9,8 +9,8 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from tso_model import (  # noqa: E402
     BEAT_BYTES, KIND_IP_TUNNEL, KIND_PLAIN, KIND_UDP_TUNNEL, READ_BYTES, REG_ADDR_HI, REG_CTRL,
-    REG_CUT_CFG, REG_ID, REG_IDENT, REG_STATUS, REG_TEMPLATE, TEMPLATE_BYTES, Descriptor, Template, TsoModel,
-    field_word,
+    REG_CUT_CFG, REG_ID, REG_IDENT, REG_OUT_JOB_COUNT, REG_STATUS, REG_TEMPLATE, TEMPLATE_BYTES, Descriptor,
+    Template, TsoModel, field_word,
 )
 
 ROOT = Path(__file__).resolve().parents[1]
@@ -192,6 +192,7 @@ class Case:
     def read_counts(self):
         for index in range(4):
             self.command("rd_count", index)
+        self.command("rd_out_count")
 
     def check_reset_values(self):
         self.read(REG_ID)
@@ -681,7 +682,8 @@ def reset_reg():
     case.set_counter(5, 0x2000)
     case.write(REG_ADDR_HI, 0x00777)
     case.write(0x0014, 0xFFFFFFFF)
-    for addr in (0x0014, 0x0018, 0x0030, 0x0100, 0x1800, 0x1FFC, 0x3000, 0xFFFC):
+    case.write(REG_OUT_JOB_COUNT, 0xFFFFFFFF)
+    for addr in (0x0014, 0x0018, 0x0034, 0x0100, 0x1800, 0x1FFC, 0x3000, 0xFFFC, REG_OUT_JOB_COUNT):
         case.read(addr)
     case.enable()
     for template, length, mss in ((1, 9000, 1448), (2, 12000, 1448), (1, 8000, 1448), (2, 9000, 4000),
@@ -816,7 +818,53 @@ def reg_inflight():
         case.submit(2 + delay % 2, 100, 64)
         case.submit(6, 100, 64)
         case.command("wait_idle")
-    case.finish(flows=(7,))
+    template_reuse(case)
+    case.finish(flows=(7, 20))
+    return case
+
+
+def template_reuse(case, early=False):
+    """Rewrite template 3 as soon as OUT_JOB_COUNT allows it, with the last job on it still held in the block.
+
+    A's fragments hold both header contexts while the MAC is stopped, so that B's staging copy stays busy and D's
+    template fetch waits for the MAC. With early set, the rewrite comes as soon as D's payload has arrived instead,
+    which D's packet must show.
+    """
+    case.command("note", "template reuse: jobs A to D on templates 0 to 3 behind a stopped MAC")
+    case.load_template(0, vxlan_template(0, 576, 20))
+    case.load_template(1, plain_template(1))
+    case.load_template(2, plain_template(2, TCP_TIMESTAMP))
+    case.load_template(3, plain_template(3, flags=TCP_ALL_PATCHED))
+    case.set_counter(20, 0x2000)
+    case.mode("latency_check", 0, 0)
+    case.command("mac_hold", 1)
+    jobs = [case.submit(0, 1400, 1448), case.submit(1, 100, 1448), case.submit(2, 90, 1448),
+            case.submit(3, 60, 1448)]
+    case.command("wait_done", jobs[-1])
+    rewrite = plain_template(0x33, TCP_TIMESTAMP, flags=TCP_ALL_PATCHED)
+    if early:
+        case.load_template(3, rewrite)
+
+    # Let the MAC take A to C, then wait for the count to pass D, which is still held in the block
+    before = sum(len(packet.beats()) for index in jobs[:-1] for packet in case.jobs[index].packets)
+    case.command("mac_take", before)
+    case.command("wait_out_count", case.model.reuse_count(3))
+    if not early:
+        case.load_template(3, rewrite)
+    case.command("mac_hold", 0)
+    case.command("wait_idle")
+    case.mode("latency_check", 1, 0)
+
+    # Send a job on the new contents
+    case.submit(3, 60, 1448)
+    case.command("wait_idle")
+
+
+def template_reuse_early():
+    case = start("template_reuse_early", 0x5EED000C)
+    case.enable()
+    template_reuse(case, early=True)
+    case.finish(flows=(20,))
     return case
 
 
@@ -902,8 +950,12 @@ RUNS = [workload, vxlan_frag, plain_sizes, mtu_options, lambda: backpressure(1),
         reset_reg, reg_inflight, cpl_error, queue_corner, lambda: backpressure(2)]
 
 
+# Cases that the bench must fail, each shown by a make target of its own
+FAILING = [template_reuse_early]
+
+
 def main():
-    for run in RUNS:
+    for run in RUNS + FAILING:
         run().write_files()
 
 

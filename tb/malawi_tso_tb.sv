@@ -178,6 +178,7 @@ module malawi_tso_tb;
     int           mode_latency_slack;
     int           mode_figure;
     bit           mac_hold;
+    int           mac_budget;
     longint       watchdog_cycles;
 
     // Mark the failure, because $finish lets the rest of this time step run
@@ -891,7 +892,8 @@ module malawi_tso_tb;
                 check_output_beat();
                 last_progress = cycle;
             end
-            mac_tready <= !mac_hold && (mode_mac_ready >= 100 || int'(rng_mac % 100) < mode_mac_ready);
+            if (mac_taken && mac_budget > 0) mac_budget--;
+            mac_tready <= (!mac_hold || mac_budget > 0) && (mode_mac_ready >= 100 || int'(rng_mac % 100) < mode_mac_ready);
             rng_mac <= next_random(rng_mac);
 
             if (slots_finished < slots_accepted || desc_slot < slots_pushed) busy_cycles++;
@@ -912,6 +914,7 @@ module malawi_tso_tb;
     localparam int ACCESS_IDENT = 5;
     localparam int ACCESS_PROBE = 6;
     localparam int ACCESS_ABANDON = 7;
+    localparam int ACCESS_OUT_COUNT = 8;
 
     int           request_posted;
     int           request_taken;
@@ -926,6 +929,14 @@ module malawi_tso_tb;
     int           request_hold;
     int           request_index;
     logic [31:0]  probe_value;
+
+    // OUT_JOB_COUNT lies between the jobs sent whole when the request rose and the jobs accepted by its acknowledge
+    localparam logic [15:0] REG_OUT_JOB_COUNT = 16'h0030;
+    localparam int OUT_COUNT_POLLS = 200;
+
+    int           req_out_sent;
+    int           req_out_phase;
+    logic [31:0]  out_count_value;
 
     int           master_state;
     int           master_timer;
@@ -962,6 +973,8 @@ module malawi_tso_tb;
         req_slots_finished = slots_finished;
         req_slots_accepted = slots_accepted;
         req_outstanding = slots_finished < slots_accepted;
+        req_out_sent = out_slot;
+        req_out_phase = phase;
         req_busy_cycles = busy_cycles;
         if (request_addr >= 16'h1000 && request_addr < 16'h1800) template_access_active = 1'b1;
         if (request_write && request_addr == REG_CTRL) begin
@@ -1033,6 +1046,13 @@ module malawi_tso_tb;
                 end
                 probe_value = value;
                 $display("[%0t] STATUS = %h", $time, value);
+            end
+            ACCESS_OUT_COUNT: begin
+                if (req_out_phase == phase && (value < 32'(req_out_sent) || value > 32'(slots_accepted))) begin
+                    fail($sformatf("OUT_JOB_COUNT read %0d, expected %0d to %0d", value, req_out_sent, slots_accepted));
+                end
+                out_count_value = value;
+                $display("[%0t] OUT_JOB_COUNT = %0d (%0d to %0d)", $time, value, req_out_sent, slots_accepted);
             end
             ACCESS_IDENT: begin
                 logic [15:0] expect_ident;
@@ -1261,6 +1281,7 @@ module malawi_tso_tb;
                     if (a[0] != 0) $display("[%0t] hold mac_tready low", $time);
                     else $display("[%0t] release mac_tready", $time);
                     mac_hold = a[0] != 0;
+                    mac_budget = 0;
                 end
                 "core_reset": core_reset(int'(a[0]), int'($signed(a[1])));
                 "reg_reset": begin
@@ -1281,6 +1302,18 @@ module malawi_tso_tb;
                 end
                 "ident_check": access(1'b0, ACCESS_IDENT, REG_IDENT + 16'(4 * a[0]), '0, '1, '0, 0);
                 "push_until_segq": fill_segment_queue(c);
+                "rd_out_count": access(1'b0, ACCESS_OUT_COUNT, REG_OUT_JOB_COUNT, '0, '1, '0, 0);
+                "wait_out_count": wait_out_count(a[0][31:0]);
+                "wait_done": begin
+                    while (!slot_lookup_done(int'(a[0]))) @(negedge core_clk);
+                    $display("[%0t] job %0d has all its payload", $time, a[0]);
+                end
+                "mac_take": begin
+                    $display("[%0t] let the MAC take %0d beats", $time, a[0]);
+                    mac_hold = 1'b1;
+                    mac_budget = int'(a[0]);
+                    while (mac_budget > 0) @(negedge core_clk);
+                end
                 "figure": run_figure(int'(a[0]), command_text[c]);
                 "end": begin
                     join_access();
@@ -1300,6 +1333,22 @@ module malawi_tso_tb;
         end
         return 1'b0;
     endfunction
+
+    function automatic bit slot_lookup_done(input int job);
+        for (int s = 0; s < slots_pushed; s++) begin
+            if (slot_job[s] == job && slot_done_seen[s]) return 1'b1;
+        end
+        return 1'b0;
+    endfunction
+
+    // Read OUT_JOB_COUNT until it reaches a job's number, each read checked against the ports
+    task automatic wait_out_count(input logic [31:0] wanted);
+        for (int poll = 0; poll < OUT_COUNT_POLLS; poll++) begin
+            access(1'b0, ACCESS_OUT_COUNT, REG_OUT_JOB_COUNT, '0, '1, '0, 0);
+            if (out_count_value >= wanted) return;
+        end
+        fail($sformatf("OUT_JOB_COUNT stays below %0d after %0d reads", wanted, OUT_COUNT_POLLS));
+    endtask
 
     task automatic run_mode(input int c);
         string name;
@@ -1413,6 +1462,7 @@ module malawi_tso_tb;
         mode_latency_slack = 0;
         mode_figure = 0;
         mac_hold = 1'b0;
+        mac_budget = 0;
         watchdog_cycles = 400000;
         push_requests = 0;
         push_requests_taken = 0;
