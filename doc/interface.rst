@@ -252,34 +252,38 @@ read of an address that is not listed returns 0 and a write to it is ignored.
 The core reset sets the registers to the values given. Templates and counters
 keep their contents through either reset, and have no reset value.
 
-======= ============== ====== ========== ==========================================
-address name           access reset      fields
-======= ============== ====== ========== ==========================================
-0x0000  ``ID``         RO     0x54534F01 block identifier and revision
-0x0004  ``CTRL``       RW     0          bit 0 ``ENABLE``: accept descriptors
-0x0008  ``STATUS``     RO     0          bit 0 ``BUSY``: a job is queued or in
-                                         flight; bits 6:4 descriptors queued
-                                         (0 to 4); bits 10:8 segments in the
-                                         segment queue (0 to 4)
-0x000C  ``CUT_CFG``    RW     0x1        bit 0 ``FRAG_EN``: fragment tunnelled
-                                         segments over the MTU; bit 1 reserved
-                                         for tail-balanced fragmentation, reads 0
-0x0010  ``ADDR_HI``    RW     0          bits 19:0 are ``dma_rd_addr[63:44]``
-0x0020  ``JOB_COUNT``  RW     0          jobs done (``dma_done_valid`` pulses)
-0x0024  ``SEG_COUNT``  RW     0          segments sent (last beat of a segment's
-                                         last packet taken)
-0x0028  ``PKT_COUNT``  RW     0          packets sent (beats with ``mac_tlast``
-                                         taken)
-0x002C  ``ERR_COUNT``  RW     0          jobs done with ``dma_done_error``
-0x1000  ``TEMPLATE``   RW     kept       template n, bytes b to b + 3 at
-to                                       0x1000 + 128n + b (b a multiple of 4);
-0x17FC                                   byte b in bits 7:0
-0x2000  ``IDENT``      RW     kept       outer identification counter of flow f
-to                                       at 0x2000 + 4f, bits 15:0; bits 31:16
-0x2FFC                                   read 0 and are ignored on a write
-======= ============== ====== ========== ==========================================
+======= ================= ====== ========== ==========================================
+address name              access reset      fields
+======= ================= ====== ========== ==========================================
+0x0000  ``ID``            RO     0x54534F01 block identifier and revision
+0x0004  ``CTRL``          RW     0          bit 0 ``ENABLE``: accept descriptors
+0x0008  ``STATUS``        RO     0          bit 0 ``BUSY``: a job is queued or in
+                                            flight; bits 6:4 descriptors queued
+                                            (0 to 4); bits 10:8 segments in the
+                                            segment queue (0 to 4)
+0x000C  ``CUT_CFG``       RW     0x1        bit 0 ``FRAG_EN``: fragment tunnelled
+                                            segments over the MTU; bit 1 reserved
+                                            for tail-balanced fragmentation, reads 0
+0x0010  ``ADDR_HI``       RW     0          bits 19:0 are ``dma_rd_addr[63:44]``
+0x0020  ``JOB_COUNT``     RW     0          jobs done (``dma_done_valid`` pulses)
+0x0024  ``SEG_COUNT``     RW     0          segments sent (last beat of a segment's
+                                            last packet taken)
+0x0028  ``PKT_COUNT``     RW     0          packets sent (beats with ``mac_tlast``
+                                            taken)
+0x002C  ``ERR_COUNT``     RW     0          jobs done with ``dma_done_error``
+0x0030  ``OUT_JOB_COUNT`` RO     0          jobs whose last packet has entered the
+                                            output stage (see "Rewriting a
+                                            template slot")
+0x1000  ``TEMPLATE``      RW     kept       template n, bytes b to b + 3 at
+to                                          0x1000 + 128n + b (b a multiple of 4);
+0x17FC                                      byte b in bits 7:0
+0x2000  ``IDENT``         RW     kept       outer identification counter of flow f
+to                                          at 0x2000 + 4f, bits 15:0; bits 31:16
+0x2FFC                                      read 0 and are ignored on a write
+======= ================= ====== ========== ==========================================
 
-The four count registers wrap at 2^32. A write sets a count to the value written.
+The five count registers wrap at 2^32. A write sets any of the first four to the
+value written. ``OUT_JOB_COUNT`` ignores writes, so that it never loses a job.
 
 Reset
 -----
@@ -299,12 +303,16 @@ and no completion or partial packet of an old job follows the reset. It sets
 the registers to their reset values. It never cuts a register handshake short:
 an access that completed before the reset keeps ``reg_ack`` and ``reg_rdata``
 until ``reg_req`` falls, and an access whose request reaches the core during the
-reset is carried out after the reset ends.
+reset is carried out after the reset ends. Because no job survives it,
+``OUT_JOB_COUNT`` restarts from 0 and you may rewrite every template slot at
+once.
 
 A reset of ``reg_clk`` alone lowers ``reg_ack`` and abandons the access in
 flight. A write that has already reached the core still takes effect. The core
 keeps running, and its side of the handshake clears once it sees ``reg_req``
-low. The next request after the reset is served normally.
+low. The next request after the reset is served normally. The registers keep
+their values, so the job numbers that you keep against ``OUT_JOB_COUNT`` stay
+valid.
 
 Shared resources
 ----------------
@@ -320,6 +328,44 @@ A write in between is seen or not, and the choice is free: each 32-byte word of
 the slot is read at one instant, so a job sees, for each word, either all of its
 old or all of its new bytes. A template read through the register port returns
 the memory's contents and never delays a job by more than two cycles.
+
+Rewriting a template slot
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``dma_done_valid`` tells you that a job's payload has arrived, not that its
+template has been read. A job whose payload is in can still wait for its
+template fetch until the packets ahead of it have left, for example behind a
+stopped MAC. Use ``OUT_JOB_COUNT`` instead, which counts each job once, in job
+order, when the job has entered the output stage. To rewrite slot n while jobs
+run:
+
+1. Number the jobs in the order in which their descriptors are accepted,
+   starting from 1 after the last core reset, and keep L, the number of the
+   last job on slot n.
+2. Read ``OUT_JOB_COUNT`` until it is L or more. Compare modulo 2^32, with fewer
+   than 2^31 jobs outstanding.
+3. Write the slot. Jobs accepted after the write's ``reg_ack`` see the new
+   contents, as above.
+
+If no job on slot n has been accepted since the last core reset, you may write
+at once.
+
+The output stage holds the header contexts, in which each packet's header is
+assembled from its job's staging copy of the template, and the aligner and port
+registers behind them. A job enters it in the cycle in which the last 32-byte
+word of its last packet's header is read from the staging copy onto the header
+bus. From then on its packets take their headers from the bus register and the
+contexts, which no template write changes, and neither the template slot nor
+the staging copy is read for the job again. A write to the slot therefore
+cannot reach the job's packets, even while they wait behind a stopped MAC.
+
+``OUT_JOB_COUNT`` includes a job in every read whose request rises after the
+last beat of the job's last packet has been taken. A job of one packet whose
+payload has arrived is counted within 1,000 ``core_clk`` cycles after the last
+beat before its own is taken, even while ``mac_tready`` stays low. The count
+never includes a job whose descriptor was still unaccepted when the read's
+``reg_ack`` rose. It says nothing about the job's payload, whose arrival
+``dma_done_valid`` reports.
 
 Identification counters
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -157,6 +157,22 @@ bytes takes ceil(H / 32) reads, which is at most 4 at H = 120. Each queued
 descriptor's template is fetched ahead into a staging copy, so the fetch is
 hidden behind the previous job's output.
 
+There are two staging copies, used in turn, and the job after the one being
+planned is fetched into the free one. A copy stays busy until the header
+transfer of its last job's last packet starts. Behind a stopped MAC the fetch
+can therefore wait long after the job's payload has arrived. Take A, a VXLAN job
+whose one segment leaves as three fragments at MTU 576, then B, C and D on other
+templates. A's second and third fragments hold both header contexts, B waits
+behind them with its staging copy busy, and D, which needs that copy, is fetched
+only after the MAC has taken beats of A again. ``dma_done_valid`` for D comes
+long before. The header builder therefore marks a job in the cycle in which its
+last packet's last header word leaves the staging copy for the header bus, and
+the register block counts the marks in ``OUT_JOB_COUNT`` three cycles later.
+After the mark the job's headers live in the bus register and the contexts,
+which no template write reaches. The next job on the slot fetches it after the
+write, because after any template write even a job on the previous job's
+template fetches it again.
+
 Flow ``f`` has its counter in word ``f div 4`` of the counter SRAM, bits 16(f
 mod 4) + 15 to 16(f mod 4). A tunnel segment costs one read and one write of
 that word. A legal tunnel header is at least 74 bytes (Ethernet 14, two IPv4
@@ -985,7 +1001,13 @@ runs.
        cycle after it ends.
    * - ``reg_inflight``
      - A register read whose acknowledge is crossing when the core reset
-       arrives, and template and counter writes that meet jobs.
+       arrives, and template and counter writes that meet jobs. The last phase
+       holds the MAC behind the jobs A to D above, reads ``OUT_JOB_COUNT`` with
+       one beat let out after each read, rewrites template 3 as soon as the
+       count passes D, and checks that D leaves with its own header while a
+       later job on template 3 takes the new one. ``make reuse-fails`` runs the
+       same phase with the rewrite at D's ``dma_done_valid``, and requires the
+       bench to fail on D's header.
    * - ``cpl_error``
      - ``dma_cpl_error`` at several offsets in a job, checking ``mac_tuser``,
        ``dma_done_error`` and ``ERR_COUNT``.

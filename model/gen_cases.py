@@ -827,8 +827,9 @@ def template_reuse(case, early=False):
     """Rewrite template 3 as soon as OUT_JOB_COUNT allows it, with the last job on it still held in the block.
 
     A's fragments hold both header contexts while the MAC is stopped, so that B's staging copy stays busy and D's
-    template fetch waits for the MAC. With early set, the rewrite comes as soon as D's payload has arrived instead,
-    which D's packet must show.
+    template fetch waits for the MAC. The bench then lets the MAC take one beat after each read of the count, up
+    to the last beat of C. With early set, the rewrite comes as soon as D's payload has arrived instead, which D's
+    packet must show.
     """
     case.command("note", "template reuse: jobs A to D on templates 0 to 3 behind a stopped MAC")
     case.load_template(0, vxlan_template(0, 576, 20))
@@ -845,10 +846,9 @@ def template_reuse(case, early=False):
     if early:
         case.load_template(3, rewrite)
 
-    # Let the MAC take A to C, then wait for the count to pass D, which is still held in the block
+    # Read the count until it passes D, which stays in the block
     before = sum(len(packet.beats()) for index in jobs[:-1] for packet in case.jobs[index].packets)
-    case.command("mac_take", before)
-    case.command("wait_out_count", case.model.reuse_count(3))
+    case.command("wait_out_count", case.model.reuse_count(3), before)
     if not early:
         case.load_template(3, rewrite)
     case.command("mac_hold", 0)

@@ -1303,16 +1303,10 @@ module malawi_tso_tb;
                 "ident_check": access(1'b0, ACCESS_IDENT, REG_IDENT + 16'(4 * a[0]), '0, '1, '0, 0);
                 "push_until_segq": fill_segment_queue(c);
                 "rd_out_count": access(1'b0, ACCESS_OUT_COUNT, REG_OUT_JOB_COUNT, '0, '1, '0, 0);
-                "wait_out_count": wait_out_count(a[0][31:0]);
+                "wait_out_count": wait_out_count(a[0][31:0], int'(a[1]));
                 "wait_done": begin
                     while (!slot_lookup_done(int'(a[0]))) @(negedge core_clk);
                     $display("[%0t] job %0d has all its payload", $time, a[0]);
-                end
-                "mac_take": begin
-                    $display("[%0t] let the MAC take %0d beats", $time, a[0]);
-                    mac_hold = 1'b1;
-                    mac_budget = int'(a[0]);
-                    while (mac_budget > 0) @(negedge core_clk);
                 end
                 "figure": run_figure(int'(a[0]), command_text[c]);
                 "end": begin
@@ -1341,11 +1335,22 @@ module malawi_tso_tb;
         return 1'b0;
     endfunction
 
-    // Read OUT_JOB_COUNT until it reaches a job's number, each read checked against the ports
-    task automatic wait_out_count(input logic [31:0] wanted);
+    // Read OUT_JOB_COUNT until it reaches a job's number, letting the held MAC take one beat after each read
+    // The MAC takes no more than the given number of beats, so that the job's own packets stay in the block.
+    task automatic wait_out_count(input logic [31:0] wanted, input int beats);
+        int taken;
+        taken = 0;
         for (int poll = 0; poll < OUT_COUNT_POLLS; poll++) begin
             access(1'b0, ACCESS_OUT_COUNT, REG_OUT_JOB_COUNT, '0, '1, '0, 0);
-            if (out_count_value >= wanted) return;
+            if (out_count_value >= wanted) begin
+                $display("[%0t] OUT_JOB_COUNT reached %0d after the MAC took %0d beats", $time, wanted, taken);
+                return;
+            end
+            if (taken < beats) begin
+                mac_budget = 1;
+                while (mac_budget > 0) @(negedge core_clk);
+                taken++;
+            end
         end
         fail($sformatf("OUT_JOB_COUNT stays below %0d after %0d reads", wanted, OUT_COUNT_POLLS));
     endtask
