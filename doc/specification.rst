@@ -1005,9 +1005,11 @@ runs.
        holds the MAC behind the jobs A to D above, reads ``OUT_JOB_COUNT`` with
        one beat let out after each read, rewrites template 3 as soon as the
        count passes D, and checks that D leaves with its own header while a
-       later job on template 3 takes the new one. ``make reuse-fails`` runs the
-       same phase with the rewrite at D's ``dma_done_valid``, and requires the
-       bench to fail on D's header.
+       later job on template 3 takes the new one. Eight random rounds follow,
+       each rewriting a slot as soon as the count passes its last job, a
+       one-packet job behind a stopped MAC. ``make reuse-fails`` runs the
+       directed phase with the rewrite at D's ``dma_done_valid``, and requires
+       the bench to fail on D's header.
    * - ``cpl_error``
      - ``dma_cpl_error`` at several offsets in a job, checking ``mac_tuser``,
        ``dma_done_error`` and ``ERR_COUNT``.

@@ -180,6 +180,12 @@ class Case:
             self.write(REG_TEMPLATE + 128 * slot + 4 * word,
                        int.from_bytes(tmpl.raw[4 * word:4 * word + 4], "little"))
 
+    def load_header(self, slot, tmpl):
+        """Write only the words that hold the header and the fields, which is all that a job reads."""
+        self.command("note", f"load the header of template {slot}: kind {tmpl.kind}, {tmpl.hdr_len} header bytes")
+        for word in [*range(-(-tmpl.hdr_len // 4)), 30, 31]:
+            self.write(REG_TEMPLATE + 128 * slot + 4 * word, int.from_bytes(tmpl.raw[4 * word:4 * word + 4], "little"))
+
     def read_template(self, slot, word):
         self.read(REG_TEMPLATE + 128 * slot + 4 * word)
 
@@ -819,7 +825,8 @@ def reg_inflight():
         case.submit(6, 100, 64)
         case.command("wait_idle")
     template_reuse(case)
-    case.finish(flows=(7, 20))
+    template_reuse_random(case, 8)
+    case.finish(flows=(7, 20, 21, 22, 23))
     return case
 
 
@@ -832,10 +839,10 @@ def template_reuse(case, early=False):
     packet must show.
     """
     case.command("note", "template reuse: jobs A to D on templates 0 to 3 behind a stopped MAC")
-    case.load_template(0, vxlan_template(0, 576, 20))
-    case.load_template(1, plain_template(1))
-    case.load_template(2, plain_template(2, TCP_TIMESTAMP))
-    case.load_template(3, plain_template(3, flags=TCP_ALL_PATCHED))
+    case.load_header(0, vxlan_template(0, 576, 20))
+    case.load_header(1, plain_template(1))
+    case.load_header(2, plain_template(2, TCP_TIMESTAMP))
+    case.load_header(3, plain_template(3, flags=TCP_ALL_PATCHED))
     case.set_counter(20, 0x2000)
     case.mode("latency_check", 0, 0)
     case.command("mac_hold", 1)
@@ -844,13 +851,13 @@ def template_reuse(case, early=False):
     case.command("wait_done", jobs[-1])
     rewrite = plain_template(0x33, TCP_TIMESTAMP, flags=TCP_ALL_PATCHED)
     if early:
-        case.load_template(3, rewrite)
+        case.load_header(3, rewrite)
 
     # Read the count until it passes D, which stays in the block
     before = sum(len(packet.beats()) for index in jobs[:-1] for packet in case.jobs[index].packets)
     case.command("wait_out_count", case.model.reuse_count(3), before)
     if not early:
-        case.load_template(3, rewrite)
+        case.load_header(3, rewrite)
     case.command("mac_hold", 0)
     case.command("wait_idle")
     case.mode("latency_check", 1, 0)
@@ -858,6 +865,46 @@ def template_reuse(case, early=False):
     # Send a job on the new contents
     case.submit(3, 60, 1448)
     case.command("wait_idle")
+
+
+def template_reuse_random(case, rounds):
+    """Rewrite a random slot as soon as OUT_JOB_COUNT allows it, each time behind a stopped MAC.
+
+    Each round ends with a one-packet job on the slot, after up to two jobs on any slot. The MAC takes no beat of
+    that job before the rewrite, and rounds overlap unless the block is let run idle between them.
+    """
+    rng = case.rng
+    case.command("note", "template reuse: random slots rewritten as soon as the count allows")
+
+    def any_template(slot):
+        index = rng.randrange(16, 200)
+        return rng.choice([lambda: plain_template(index, flags=TCP_ALL_PATCHED, stretch=rng.randrange(8)),
+                           lambda: plain_template(index, TCP_TIMESTAMP),
+                           lambda: vxlan_template(index, rng.choice([576, 1500]), 20 + slot),
+                           lambda: ipip_template(index, rng.choice([576, 1500]), 20 + slot)])()
+
+    for slot in range(4):
+        case.load_header(slot, any_template(slot))
+        case.set_counter(20 + slot, rng.randrange(2**16))
+    case.mode("latency_check", 0, 0)
+    unsent = []
+    for _ in range(rounds):
+        slot = rng.randrange(4)
+        case.command("mac_hold", 1)
+        jobs = [case.submit(rng.randrange(4), rng.choice([1, 40, 300, 1400, rng.randrange(1, 1448)]), 1448)
+                for _ in range(rng.randrange(3))]
+        last = case.submit(slot, rng.choice([1, 60, 200, 400]), 1448)
+        case.command("wait_cycles", 600)
+        before = sum(len(packet.beats()) for index in unsent + jobs for packet in case.jobs[index].packets)
+        unsent += jobs + [last]
+        case.command("wait_out_count", case.model.reuse_count(slot), before)
+        case.load_header(slot, any_template(slot))
+        case.command("mac_hold", 0)
+        if rng.random() < 0.5:
+            case.command("wait_idle")
+            unsent = []
+    case.command("wait_idle")
+    case.mode("latency_check", 1, 0)
 
 
 def template_reuse_early():
