@@ -181,7 +181,7 @@ class Case:
                        int.from_bytes(tmpl.raw[4 * word:4 * word + 4], "little"))
 
     def load_header(self, slot, tmpl):
-        """Write only the words that hold the header and the fields, which is all that a job reads."""
+        """Write only the words that hold the header and the fields, which are all that a job uses."""
         self.command("note", f"load the header of template {slot}: kind {tmpl.kind}, {tmpl.hdr_len} header bytes")
         for word in [*range(-(-tmpl.hdr_len // 4)), 30, 31]:
             self.write(REG_TEMPLATE + 128 * slot + 4 * word, int.from_bytes(tmpl.raw[4 * word:4 * word + 4], "little"))

@@ -67,7 +67,7 @@ Closed:
 - Placed timing at SS meets the 5% bound: -40.0 ps with setup repaired on placement parasitics after detailed placement (runs/placement_repair.rst).
 - RTL freeze, with the outline fixed in the floorplan script (runs/rtl_freeze.rst).
 - Coverage (100% of lines and branches) and mutants (30 of 30, and 17 of 20 control mutants with 2 more proved equivalent) run in CI and pass.
-- Template reuse: `OUT_JOB_COUNT` (0x0030) counts each job once its last header has left the staging copy, and software rewrites a slot once the count passes the slot's last job. The `reg_inflight` run rewrites template 3 as soon as the count allows it, with job D still held behind a stopped MAC, and D leaves with its own header; `make reuse-fails` shows the same phase failing with the rewrite at D's `dma_done_valid`.
+- Template reuse: `OUT_JOB_COUNT` (0x0030) counts each job once its last header has left the staging copy, and software rewrites a slot once the count passes the slot's last job. The `reg_inflight` run rewrites template 3 as soon as the count allows it, with job D still held behind a stopped MAC, and D leaves with its own header, and eight random rounds do the same on random slots; `make reuse-fails` shows the same phase failing with the rewrite at D's `dma_done_valid`.
 - Reference model with its own tests, generated cases, constraints by mode and interface, and early sign-off (lock, placement, sdc, constrained, exceptions) on the placed database.
 - The flow through placement with its own hooks: the fixed outline, macro placement by lane group, pins from `flow/pin_order.csv`, the cutter's region, the template staging region, the context region of each lane group, the power grid to M9 with M6 straps at twice the pitch over the SRAMs, taps, scan flop swap and scan stitching by odb script, setup repair after detailed placement, and checks that stop it on an unmatched constraint, an unconstrained endpoint, an illegal macro or an unconnected supply.
 - The clock tree stage: the trunk with six taps, leaf trees below taps and clock gates, branch balancing, SRAM clocks hung on ungated leaves, the scan chains ordered again by clock leaf, the constraints read again on the built tree, setup repair with the tree kept untouched, and hold repair at both corners with the kit's delay cells (runs/hold_repair.rst).
