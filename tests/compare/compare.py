@@ -16,6 +16,7 @@ CUTTER = "rtl/tso_cutter.sv"
 BUILD = ROOT / "build" / "compare"
 KIT_CELLS = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 MODULE = re.compile(r"^\s*module\s+(\w+)", re.M)
+ASSERTION = re.compile(r"\[([^\]]*)\] %Error: (\S+:\d+): Assertion failed in \S+: 'assert' failed")
 
 
 def rtl_sources(design):
@@ -78,13 +79,13 @@ def main():
             path.write_text(text)
             sources.append(str(path))
 
-    # Build the bench around the lockstep top
+    # Build the bench around the lockstep top, with the RTL's assertions evaluated in every cycle
     top = ROOT / "tests" / "compare" / "compare_top.sv"
     # Simulate the macros by the project's models and the clock gate by the kit's cell model
     models = [str(path) for path in sorted((ROOT / "sim" / "models").glob("*.v"))] + [str(KIT_CELLS)]
     models += [str(ROOT / name) for name in others]
     bench_files = [str(ROOT / name) for name in bench["files"]]
-    command = ["verilator", "--binary", "--timing", "-j", "4", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+    command = ["verilator", "--binary", "--timing", "--assert", "-j", "2", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--top-module", bench["top"], "-Mdir", str(BUILD / "obj"), "-o", "compare_sim",
                str(top), *sources, *models, *bench_files]
     for folder in design.get("inc") or []:
@@ -107,14 +108,18 @@ def main():
         (BUILD / f"{name}.log").write_text(log)
         summary = re.search(r"COMPARE cycles (\d+) core_mismatches (\d+) reg_mismatches (\d+)", log)
         passed = "BENCH PASS" in log and "BENCH FAIL" not in log
+        fired = ASSERTION.findall(log)
         if summary is None:
-            rows.append((name, "no summary", "-", "-", passed))
+            rows.append((name, "no summary", "-", "-", passed, fired))
         else:
-            rows.append((name, summary.group(1), summary.group(2), summary.group(3), passed))
+            rows.append((name, summary.group(1), summary.group(2), summary.group(3), passed, fired))
         print(f"compare: {name}: cycles {rows[-1][1]} core mismatches {rows[-1][2]} "
-              f"register mismatches {rows[-1][3]} bench {'PASS' if passed else 'FAIL'}", flush=True)
+              f"register mismatches {rows[-1][3]} assertions failed {len(fired)} "
+              f"bench {'PASS' if passed else 'FAIL'}", flush=True)
+        for time, where in fired:
+            print(f"compare: {name}: assertion {where} failed at {time}", flush=True)
 
-    clean = all(row[2] == "0" and row[3] == "0" for row in rows)
+    clean = all(row[2] == "0" and row[3] == "0" and not row[5] for row in rows)
     print(f"compare: {'CLEAN' if clean else 'DIFFERENT'} over {len(rows)} runs")
     return 0 if clean else 1
 
