@@ -1366,6 +1366,7 @@ module malawi_tso_tb;
         if (mode_figure == 1) begin
             $display("FIGURE mac_beat_pct %0d.%03d", beats_scaled / 1000, beats_scaled % 1000);
             $display("FIGURE cycles %0d", cycle - figure_start);
+            report_input_rules();
         end else begin
             $display("throughput %s: %0d.%03d%%, %0d idle cycles with a summed segment waiting", figure_label,
                      beats_scaled / 1000, beats_scaled % 1000, window_cycles - window_beats);
@@ -1377,6 +1378,276 @@ module malawi_tso_tb;
         end
         mode_figure = 0;
     endtask
+
+    // Input rules
+    // Both rules of "Throughput at the inputs" are counted from port transfers alone. A cycle counts as required
+    // when the rule wants dma_cpl_ready high, or dma_rd_valid high with dma_rd_ready high, and as met when it is.
+    localparam int HELD_WORDS_FULL = 515;
+    localparam int SEGMENTS_FULL = 4;
+    localparam int READ_DELAY = 3;
+    localparam int RESET_CYCLES = 8;
+    // mac_tready history bits, bit i standing for the cycle i + 1 before the judged one
+    localparam int MAC_LOW_FROM = 1;
+    localparam int MAC_LOW_TO = 2;
+
+    int           packet_payload [MAX_PACKETS];
+    int           packet_header [MAX_PACKETS];
+    bit           input_prepared;
+    bit           input_everywhere;
+    longint       input_reset_age;
+    longint       input_desc_bytes;
+    longint       input_desc_recent [READ_DELAY - 1];
+    longint       input_read_bytes;
+    longint       input_beats;
+    longint       input_words_sent;
+    longint       input_segments_done;
+    longint       input_segments_started;
+    int           input_cpl_slot;
+    int           input_cpl_beat;
+    longint       input_cpl_next_end;
+    int           input_out_slot;
+    int           input_out_packet;
+    int           input_out_beat;
+    longint       input_out_payload;
+    longint       input_out_word_base;
+    bit [7:0]     input_mac_low;
+    longint       cpl_required;
+    longint       cpl_met;
+    longint       read_required;
+    longint       read_met;
+    int           input_reports;
+    longint       span_first;
+    longint       span_last;
+    longint       span_beats;
+
+    // Split each segment's payload over its packets
+    // Fragments after the first carry the outer headers only, whose length is what the segment's payload leaves.
+    task automatic prepare_input_rules();
+        for (int j = 0; j < job_count; j++) begin
+            int length;
+            int mss;
+            int segment;
+            int p;
+            length = int'(job_desc[j][63:48]);
+            mss = int'(job_desc[j][125:112]);
+            segment = 0;
+            p = job_packet_base[j];
+            while (p < job_packet_base[j] + job_packets[j]) begin
+                int count;
+                int segment_payload;
+                int rest;
+                int others;
+                segment_payload = length - segment * mss < mss ? length - segment * mss : mss;
+                count = 1;
+                while (!(packet_flags[p + count - 1] & FLAG_LAST_OF_SEGMENT)) count++;
+                packet_header[p] = job_hdr_len[j];
+                packet_payload[p] = packet_len[p] - job_hdr_len[j];
+                rest = segment_payload - packet_payload[p];
+                others = 0;
+                for (int k = 1; k < count; k++) others += packet_len[p + k];
+                if (count == 1 ? rest != 0 : (others - rest) % (count - 1) != 0) begin
+                    fail($sformatf("input rules: job %0d segment %0d does not split into %0d packets", j, segment, count));
+                end
+                for (int k = 1; k < count; k++) begin
+                    packet_header[p + k] = (others - rest) / (count - 1);
+                    packet_payload[p + k] = packet_len[p + k] - packet_header[p + k];
+                end
+                p += count;
+                segment++;
+            end
+        end
+        input_prepared = 1'b1;
+    endtask
+
+    task automatic clear_input_rules();
+        input_reset_age = 0;
+        input_desc_bytes = 0;
+        for (int i = 0; i < READ_DELAY - 1; i++) input_desc_recent[i] = 0;
+        input_read_bytes = 0;
+        input_beats = 0;
+        input_words_sent = 0;
+        input_segments_done = 0;
+        input_segments_started = 0;
+        input_cpl_slot = 0;
+        input_cpl_beat = 0;
+        input_cpl_next_end = -1;
+        input_out_slot = 0;
+        input_out_packet = 0;
+        input_out_beat = 0;
+        input_out_payload = 0;
+        input_out_word_base = 0;
+        input_mac_low = '0;
+    endtask
+
+    function automatic longint first_end(input int job);
+        int length;
+        int mss;
+        length = int'(job_desc[job][63:48]);
+        mss = int'(job_desc[job][125:112]);
+        return (length < mss ? length : mss) - 1;
+    endfunction
+
+    // Count the segment ends in an accepted completion beat
+    task automatic count_cpl_beat();
+        int job;
+        longint length;
+        longint mss;
+        job = slot_job[input_cpl_slot];
+        length = longint'(job_desc[job][63:48]);
+        mss = longint'(job_desc[job][125:112]);
+        if (input_cpl_beat == 0) input_cpl_next_end = first_end(job);
+        while (input_cpl_next_end < 64 * (input_cpl_beat + 1) && input_cpl_next_end < length) begin
+            input_segments_done++;
+            input_cpl_next_end = input_cpl_next_end == length - 1 ? length
+                                 : (input_cpl_next_end + mss < length - 1 ? input_cpl_next_end + mss : length - 1);
+        end
+        input_beats++;
+        input_cpl_beat++;
+        if (input_cpl_beat == job_beats_in[job]) begin
+            input_cpl_beat = 0;
+            input_cpl_slot++;
+        end
+    endtask
+
+    // Count the payload words whose last byte a MAC beat sent, and the segments it began
+    task automatic count_mac_beat();
+        int job;
+        int p;
+        int beats;
+        longint sent;
+        longint length;
+        job = slot_job[input_out_slot];
+        p = job_packet_base[job] + input_out_packet;
+        beats = (packet_len[p] + 63) / 64;
+        length = longint'(job_desc[job][63:48]);
+        if (input_out_beat == 0 && (packet_flags[p] & FLAG_FIRST_OF_SEGMENT)) input_segments_started++;
+        sent = 64 * (input_out_beat + 1) - packet_header[p];
+        if (sent < 0) sent = 0;
+        if (sent > packet_payload[p]) sent = packet_payload[p];
+        sent += input_out_payload;
+        input_words_sent = input_out_word_base + (sent == length ? job_beats_in[job] : sent / 64);
+        input_out_beat++;
+        if (input_out_beat == beats) begin
+            input_out_beat = 0;
+            input_out_payload += packet_payload[p];
+            input_out_packet++;
+            if (input_out_packet == job_packets[job]) begin
+                input_out_packet = 0;
+                input_out_payload = 0;
+                input_out_word_base += job_beats_in[job];
+                input_out_slot++;
+            end
+        end
+    endtask
+
+    always @(posedge core_clk) begin
+        bit counting;
+        bit low_allowed;
+        longint held;
+        longint pending;
+        longint due;
+        longint accepted;
+
+        if (!input_prepared && job_count > 0) prepare_input_rules();
+        counting = checks_on && !finished && (mode_figure == 1 || input_everywhere);
+
+        if (!core_rst_n || !rst_sampled) begin
+            clear_input_rules();
+        end else begin
+            input_reset_age++;
+
+            // Judge this cycle from the transfers of the cycles before it
+            held = input_beats - input_words_sent;
+            pending = input_segments_done - input_segments_started;
+            due = input_desc_bytes;
+            for (int i = 0; i < READ_DELAY - 1; i++) due -= input_desc_recent[i];
+            low_allowed = held >= HELD_WORDS_FULL || pending >= SEGMENTS_FULL
+                          || input_mac_low[MAC_LOW_TO:MAC_LOW_FROM] != '0;
+            if (counting && input_reset_age > RESET_CYCLES) begin
+                if (!low_allowed) begin
+                    cpl_required++;
+                    if (dma_cpl_ready === 1'b1) cpl_met++;
+                    else if (input_reports < 8) begin
+                        $display("[%0t] input rules: dma_cpl_ready low with %0d words held, %0d segments waiting",
+                                 $time, held, pending);
+                        input_reports++;
+                    end
+                end
+                if (dma_rd_ready && input_read_bytes < due) begin
+                    read_required++;
+                    if (dma_rd_valid === 1'b1) read_met++;
+                    else if (input_reports < 8) begin
+                        $display("[%0t] input rules: read held back with %0d of %0d bytes requested", $time,
+                                 input_read_bytes, due);
+                        input_reports++;
+                    end
+                end
+            end
+
+            // Count this cycle's transfers
+            accepted = dma_desc_valid && dma_desc_ready === 1'b1 ? longint'(dma_desc_data[63:48]) : 0;
+            for (int i = READ_DELAY - 2; i > 0; i--) input_desc_recent[i] = input_desc_recent[i - 1];
+            input_desc_recent[0] = accepted;
+            input_desc_bytes += accepted;
+            if (dma_rd_valid === 1'b1 && dma_rd_ready) input_read_bytes += longint'(dma_rd_len);
+            if (dma_cpl_valid && dma_cpl_ready === 1'b1) count_cpl_beat();
+            if (checks_on && mac_tvalid === 1'b1 && mac_tready) begin
+                count_mac_beat();
+                if (mode_figure == 1) begin
+                    if (span_beats == 0) span_first = cycle;
+                    span_last = cycle;
+                    span_beats++;
+                end
+            end
+            input_mac_low = {input_mac_low[6:0], !mac_tready};
+        end
+    end
+
+    function automatic string share(input longint part, input longint whole);
+        longint scaled;
+        scaled = whole > 0 ? part * 100000 / whole : 0;
+        return $sformatf("%0d.%03d", scaled / 1000, scaled % 1000);
+    endfunction
+
+    task automatic print_input_figures();
+        $display("input rules: dma_cpl_ready high in %0d of %0d required cycles, reads offered in %0d of %0d",
+                 cpl_met, cpl_required, read_met, read_required);
+        $display("FIGURE cpl_accept_pct %s", share(cpl_met, cpl_required));
+        $display("FIGURE read_issue_pct %s", share(read_met, read_required));
+        $display("FIGURE mac_span_pct %s", share(span_beats, span_beats > 0 ? span_last - span_first + 1 : 0));
+    endtask
+
+    // Print the input figures and fail unless both rules held in every required cycle
+    task automatic report_input_rules();
+        print_input_figures();
+        if (cpl_required == 0 || read_required == 0) fail("input rules: no cycle required either input");
+        if (cpl_met != cpl_required || read_met != read_required) begin
+            fail($sformatf("input rules: dma_cpl_ready low in %0d and reads held back in %0d required cycles",
+                           cpl_required - cpl_met, read_required - read_met));
+        end
+        cpl_required = 0;
+        cpl_met = 0;
+        read_required = 0;
+        read_met = 0;
+        span_beats = 0;
+    endtask
+
+    initial begin
+        input_prepared = 1'b0;
+        input_everywhere = $test$plusargs("input_rules");
+        input_reports = 0;
+        cpl_required = 0;
+        cpl_met = 0;
+        read_required = 0;
+        read_met = 0;
+        span_beats = 0;
+        clear_input_rules();
+    end
+
+    // Print the figures of a window that a failure cut short, so that a failed run still shows them
+    final begin
+        if (input_everywhere || mode_figure == 1) print_input_figures();
+    end
 
     // Watchdog
     always @(posedge core_clk) begin
