@@ -322,18 +322,43 @@ def workload():
     case.load_template(3, geneve_template(3, 1500, 5))
     case.load_template(4, ipip_template(4, 1500, 10))
     case.load_template(5, plain_template(5, flags=TCP_ALL_PATCHED))
+    case.load_template(6, plain_template(6))
+    case.load_template(7, vxlan_template(7, 9216, 12))
     case.set_counter(5, 0xFFF0)
     case.set_counter(10, 0x1234)
+    case.set_counter(12, 0xFF00)
     case.read_template(1, 31)
     case.enable()
     case.command("figure", 1)
+
+    # Send a header every two cycles, then every three
+    case.command("note", "MSS 64 on a 54-byte plain header, two beats a segment")
+    for length in (4096, 64 * 40 + 17):
+        case.submit(6, length, 64)
+    case.command("note", "MSS 64 on a 104-byte VXLAN header, three beats a segment")
+    for length in (4096, 64 * 40 + 33):
+        case.submit(1, length, 64)
+
+    # Mix sizes, fragments and template changes
+    case.command("note", "mixed sizes, fragments and template changes")
     for template, length, mss in ((1, 8000, 1448), (2, 6000, 1448), (1, 10136, 1448), (3, 4500, 1400),
                                   (5, 9000, 8948), (4, 5000, 1460), (1, 3000, 1448), (2, 2000, 536),
                                   (1, 2896, 1448)):
         case.submit(template, length, mss)
+    for _ in range(12):
+        template = case.rng.choice((1, 2, 3, 4, 5, 6, 7))
+        mss = case.rng.choice((64, 128, 536, 1000, 1448, 1460, 4000, 8948, 9000))
+        length = min(65535, case.rng.randrange(1000, 16000))
+        case.submit(template, length, mss)
+
+    # Fill 508 of the 512 buffer words with two whole segments
+    case.command("note", "MSS 16,256, two segments in 508 buffer words")
+    case.submit(5, 65535, 16256)
+    case.submit(7, 65535, 16256)
+    case.submit(2, 2 * 16256, 16256)
     case.command("wait_idle")
     case.command("figure", 0)
-    case.finish(flows=(5, 10))
+    case.finish(flows=(5, 10, 12))
     return case
 
 
