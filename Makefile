@@ -262,7 +262,7 @@ handoff-fails:
 	done
 
 # Checks of the project's own
-.PHONY: ci check-cases compare compare-fails
+.PHONY: ci check-cases compare compare-fails input-checks-fails assert-fails
 
 # Run every continuous-integration step
 ci:
@@ -284,6 +284,14 @@ compare-fails:
 	else \
 	  echo "compare refused the planted difference, as expected"; \
 	fi
+
+# Show that the workload's input rules refuse a payload writer and a read requester at half rate
+input-checks-fails:
+	$(PYTHON) tests/plant/plant.py inputs
+
+# Show that each RTL assertion fires, alone, on a fault planted for it
+assert-fails:
+	$(PYTHON) tests/plant/plant.py assertions
 
 # Gate-level simulations
 # The shift simulation reads the placed database until a routed one exists. The four-state simulation runs on

@@ -32,6 +32,8 @@ step model-tests python3 -m pytest -q model/test_model.py
 step cases-current make check-cases
 step compare make compare
 step compare-fails make compare-fails
+step input-checks-fails make input-checks-fails
+step assert-fails make assert-fails
 step flow-place make place
 step xprop-sim make xprop-sim
 step xprop-sim-fails make xprop-sim-fails
