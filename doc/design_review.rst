@@ -83,8 +83,11 @@ passed, and what is still open with the run or check that will cover it.
        error). The writer holds a beat that would complete a segment while the
        queue is full.
      - Bench runs ``vxlan_frag``, ``queue_corner`` and ``workload`` at MSS 64
-       and 1,448 pass, checking every checksum, with the segment queue's
-       overflow assertion in the RTL.
+       and 1,448 pass, checking every checksum. The segment queue's overflow
+       assertion is evaluated in every cycle of the twelve lockstep runs of
+       ``make compare``, which are built with assertions on, and has not fired.
+       ``make assert-fails`` shows it firing, alone, when a copy of the RTL
+       admits a fifth segment.
    * - 5
      - High
      - With ``dma_cpl_error`` on a read's last beat only, a failing 4 KB read at
@@ -123,8 +126,8 @@ passed, and what is still open with the run or check that will cover it.
        template change after a job whose output is shorter than ceil(H / 32)
        cycles.
        ``mac_beat_pct`` counts only the cycles in which a segment is waiting.
-     - The workload run gives ``mac_beat_pct`` 100. Bench run
-       ``template_change`` is open: one window of small-MSS jobs on three
+     - The workload run, MSS 64 to 16,256, gives ``mac_beat_pct`` 100. Bench
+       run ``template_change`` is open: one window of small-MSS jobs on three
        alternating templates reaches 94.5%.
    * - 8
      - Medium
@@ -134,7 +137,15 @@ passed, and what is still open with the run or check that will cover it.
        ahead of the reader.
      - The writer holds two consecutive words and writes whichever one's bank
        the reader leaves free.
-     - The workload run gives 100%, with the writer's assertion in the RTL.
+     - The workload run gives ``mac_beat_pct`` 100, and its
+       ``cpl_accept_pct``, which counts ``dma_cpl_ready`` against the input
+       rule of "Malawi-TSO interface", is 100 over jobs at MSS 64 with a
+       header every two and every three beats. A copy of the writer that
+       takes a beat only every other cycle gives 60 and fails, as does the
+       header latency check in the same run (``make input-checks-fails``). The writer's assertion that no held word
+       waits for a free bank is evaluated in the twelve runs of ``make
+       compare`` and has not fired. ``make assert-fails`` shows it firing,
+       alone, when a copy of the writer also waits for the other bank's read.
    * - 9
      - Medium
      - Choosing ``HDR_CONTEXTS`` only by nearness to 48,000 cells can pick 1,
@@ -170,8 +181,9 @@ passed, and what is still open with the run or check that will cover it.
        1,504-byte fragments if F assumes 20 bytes.
      - The project writes its own models of all three SRAMs. F uses the
        template's outer header length.
-     - Bench runs ``workload`` (50.5 KB) and ``mtu_options`` (an outer header
-       with options) pass on the project's SRAM models.
+     - Bench runs ``workload`` (328 KB, wrapping the buffer about ten times)
+       and ``mtu_options`` (an outer header with options) pass on the
+       project's SRAM models.
    * - 12
      - High
      - A job's last beat can complete two segments. At MSS 1,000 a job of 1,020
@@ -181,8 +193,10 @@ passed, and what is still open with the run or check that will cover it.
      - The job's end counts as a second completion. Such a beat is admitted
        only with two free entries, counting segments still in the checksum
        pipeline, and its two results are pushed in the same cycle into a queue with two write ports.
-     - Bench run ``queue_corner`` passes, with the overflow assertion in the
-       RTL.
+     - Bench run ``queue_corner`` passes. The overflow assertion is evaluated
+       in the twelve runs of ``make compare`` and has not fired, and ``make
+       assert-fails`` shows it firing in ``queue_corner`` when a copy of the
+       writer admits beats up to five entries.
    * - 13
      - High
      - A 64-bit header image bus takes 13 cycles to load a 104-byte VXLAN image.

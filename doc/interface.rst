@@ -357,3 +357,35 @@ S + ceil(H / 32) + 10, where S is the cycle in which the previous job's first
 packet began, and leaves no later than the largest of the three. This is the
 case in which a template change after a job with less output than the template
 fetch can idle the MAC.
+
+Throughput at the inputs
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The output figure above cannot show an input that runs slow, because the
+output then waits for the input and no summed segment is waiting. The two
+input ports therefore have rules of their own, stated in transfers that you can
+count at the ports. Every count below is over the transfers of the cycles
+before cycle t, from the end of the last core reset.
+
+- W is the completion beats accepted, less the payload words that have left on
+  the MAC port. Each job's payload takes ceil(P / 64) words, word k holding its
+  bytes 64k to 64k + 63, and a word has left once the MAC port has taken the
+  beat that carries its last payload byte.
+- Q is the segments whose last payload byte has been accepted on ``dma_cpl``,
+  less the segments whose first beat has been taken on the MAC port.
+- D is the payload bytes of the descriptors accepted in cycle t - 3 or earlier,
+  and R the bytes of the reads taken.
+
+=================================== ============================================
+in cycle t                          allowed only when
+=================================== ============================================
+``dma_cpl_ready`` low               W >= 515, or Q >= 4, or ``mac_tready`` was
+                                    low in cycle t - 2 or t - 3
+``dma_rd_valid`` low while          R = D, so that every read of a descriptor
+``dma_rd_ready`` is high            accepted three cycles earlier has been taken
+=================================== ============================================
+
+Both rules are waived during a core reset and for 8 cycles after it. In every
+other cycle ``dma_cpl_ready`` is high, whether or not a beat is offered, and a
+descriptor accepted in cycle a has its first read on the port by cycle a + 3,
+each further read following in the cycle after the one before it is taken.

@@ -380,6 +380,52 @@ prints ``FIGURE mac_beat_pct``, which is 100 times the beats taken at the MAC
 port over the cycles in which ``mac_tready`` was high and a segment was waiting
 in this sense. Sign-off reads it as ``bench_mac_beat_pct``, whose goal is 100.
 
+Input rules
+~~~~~~~~~~~
+
+The rules of "Malawi-TSO interface", section "Throughput at the inputs", follow
+from the writer and the read requester as built.
+
+``dma_cpl_ready`` is a flop that falls in the cycle after the writer's oldest
+beat was not taken, because the skid entry then holds the beat behind it. A beat
+waits only for one of three things:
+
+- Room in the segment queue. A beat is admitted only while the segments counted
+  from their admission until the output takes them off the queue, plus the one
+  or two that the beat completes, fit in the four entries. A waiting beat
+  therefore sees at least five segments whose last byte has been accepted and
+  that have not begun at the MAC port, where they begin after the output has
+  taken them off the queue. One of them may begin in the cycle before ready
+  falls, which leaves Q >= 4.
+- Room in the buffer. A held word w is written only once word w - 512 has been
+  read, which the writer takes from the reader's progress two cycles earlier.
+  A beat that waits for room is word w + 2 at least, so words w + 1 and w + 2
+  have been accepted too, and w + 3 words have been accepted of which at most
+  w - 512 have been read. The reader captures a word at least three cycles
+  before the MAC port takes the beat that carries its last byte, so W >= 515.
+- The bank port. The reader wins its bank, and the two-word buffer writes one
+  word in every cycle as long as the reader does not use one bank in two
+  cycles running. It does that only when it repeats a read for an output stage
+  that a full output skid entry holds, which follows a cycle with
+  ``mac_tready`` low. Ready then falls two or three cycles after that cycle.
+
+A descriptor accepted in cycle a enters the queue in cycle a + 1, reaches the
+read requester in cycle a + 2, and its first read is in the port register in
+cycle a + 3. The requester cuts one read a cycle from the registered page and
+remaining length, and a read that arrives while ``dma_rd_ready`` is low waits in
+the skid entry, so a read is held back only when every queued descriptor's
+reads have been taken.
+
+The workload run counts both rules from the port transfers in every cycle of
+its window, and prints ``FIGURE cpl_accept_pct`` and ``FIGURE read_issue_pct``,
+each 100 times the cycles in which the rule held over the cycles in which it
+applied. The run fails unless both are 100. ``+input_rules`` counts them over
+every cycle of any run. As a diagnostic only, the workload also prints
+``FIGURE mac_span_pct``, the beats taken over every cycle from its first output
+beat to its last. ``make input-checks-fails`` plants a payload writer and a read
+requester that take a beat and a read only every other cycle, in a copy of the
+RTL, and shows the workload refusing each by its own figure.
+
 Clocks, resets and modes
 ------------------------
 
@@ -952,8 +998,12 @@ runs.
    * - Run
      - Covers
    * - ``workload``
-     - Sustained mixed traffic, plain and tunnelled, over more than 32 KB of
-       payload. Prints ``FIGURE mac_beat_pct`` and gives the activity for power.
+     - Sustained traffic over 328 KB of payload in 28 jobs, MSS 64 to 16,256.
+       Jobs at MSS 64 on a plain and a VXLAN header (a header every two and
+       every three beats), then mixed sizes with fragments and template
+       changes, then MSS 16,256, where two segments take 508 of the 512 buffer
+       words. Prints ``FIGURE mac_beat_pct``, the two input figures and
+       ``mac_span_pct``, and gives the activity for power.
    * - ``vxlan_frag``
      - VXLAN jobs fragmented at MSS 64 and 1,448, with every checksum, offset,
        MF bit and identification checked. One outer header (TTL 55) gives a
