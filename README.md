@@ -45,7 +45,7 @@ does not run.
 |---|---|---|---|
 | clock | 1.0 ns at SS with OCV; setup WNS at placement no worse than -50 ps | Sign-off: -271.6 ps at SS in `func`, 3,012 endpoints, TNS -224.6 ns; +58.8 ps at TT, +135.5 at FF; `shift` +696.9 ps at SS. Flow's own timing: -40.0 ps after placement (ideal clocks), -82.2 ps after the tree, -165.7 ps after global routing, with no setup repair after the tree | sign-off pass |
 | hold | met at SS and FF | Sign-off: -27.9 ps at FF (74 endpoints, TNS -0.59 ns), -4.1 ps at TT (3 endpoints), +5.0 ps at SS, the same in both modes. Flow's own timing: +13.6 ps after the tree, -14.4 ps after global routing and its hold repair | sign-off pass |
-| throughput | `bench_mac_beat_pct` = 100 | 100 | bench, workload run |
+| throughput | `bench_mac_beat_pct` = 100 | 100 over MSS 64 to 16,256; the input rules `cpl_accept_pct` and `read_issue_pct` 100; `mac_span_pct` 93.4 (diagnostic) | bench, workload run |
 | small-MSS throughput | one beat per cycle while a summed segment waits | 100% in every window, one-beat packets across jobs included | bench, plain_sizes |
 | header latency | first beat <= max(A + 10, E + 1) | asserted on every segment of every run with `mac_tready` high; passes. Random runs outside the bench still find starts 1 or 2 cycles late after a template change (below) | bench |
 | cut loop | output identical to the first version, cycle by cycle | `make compare` clean over all 12 runs against tag `cutter-v2` | CI |
@@ -64,6 +64,7 @@ does not run.
 
 Closed:
 - The full RTL at full size (every unit, ten SRAMs) passes all twelve bench runs, with `mac_beat_pct` 100 on the workload and every throughput window at 100%, and `make compare` is clean against the first cut-loop version.
+- The workload spans MSS 64 to 16,256 and checks the input rules of the interface, `cpl_accept_pct` and `read_issue_pct`, both 100; a writer or a read requester at half rate fails them (`make input-checks-fails`). The RTL's 11 assertions are evaluated in the twelve lockstep runs of `make compare` and none fires; `make assert-fails` fires each one alone on a planted fault.
 - Placed timing at SS meets the 5% bound: -40.0 ps with setup repaired on placement parasitics after detailed placement (runs/placement_repair.rst).
 - RTL freeze, with the outline fixed in the floorplan script (runs/rtl_freeze.rst).
 - Coverage (100% of lines and branches) and mutants (30 of 30, and 17 of 20 control mutants with 2 more proved equivalent) run in CI and pass.
@@ -91,10 +92,12 @@ Open (each with its figure in the table above or runs/):
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off of the lock, design, bench, coverage and mutants, the model's tests, the cut-loop comparison, the flow through placement with its checks, the four-state simulation, early sign-off on the placed database, and the floorplan check with its bad inputs |
+| `make ci` | the test command: sign-off of the lock, design, bench, coverage and mutants, the model's tests, the cut-loop comparison with assertions on, the planted input and assertion faults, the flow through placement with its checks, the four-state simulation, early sign-off on the placed database, and the floorplan check with its bad inputs |
 | `make synth`, `make floorplan`, `make place` | the flow stages, with results under `build/flow/` |
 | `make cts`, `make grt`, `make route`, `make finish` | the clock tree, global and detailed routing, and the final stage with GDS (detailed routing at 14 threads, every other stage at 8) |
-| `make compare` | every bench run through the first cut-loop version (tag `cutter-v2`) and the current RTL in lockstep |
+| `make compare` | every bench run through the first cut-loop version (tag `cutter-v2`) and the current RTL in lockstep, with the RTL's assertions on |
+| `make input-checks-fails` | the workload on a copy of the RTL whose payload writer, then read requester, runs at half rate, which the input rules must refuse |
+| `make assert-fails` | each of the RTL's 11 assertions on a fault planted for it in a copy of the RTL, which must fire it alone |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make scan-sim`, `make xprop-sim` | the scan-shift simulation through every chain and the four-state reset simulation, each with a `-fails` target that shows it refusing a bad netlist |
 | `make measure` | SLVT share, utilisation with macros, clock insertion and skew at SS and FF (`MEASURE_ODB` picks the database), with `make measure-fails` |
