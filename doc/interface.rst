@@ -380,7 +380,7 @@ before cycle t, from the end of the last core reset.
 in cycle t                          allowed only when
 =================================== ============================================
 ``dma_cpl_ready`` low               W >= 515, or Q >= 4, or ``mac_tready`` was
-                                    low in cycle t - 2 or t - 3
+                                    low in cycle t - 2
 ``dma_rd_valid`` low while          R = D, so that every read of a descriptor
 ``dma_rd_ready`` is high            accepted three cycles earlier has been taken
 =================================== ============================================

@@ -405,9 +405,10 @@ waits only for one of three things:
   before the MAC port takes the beat that carries its last byte, so W >= 515.
 - The bank port. The reader wins its bank, and the two-word buffer writes one
   word in every cycle as long as the reader does not use one bank in two
-  cycles running. It does that only when it repeats a read for an output stage
-  that a full output skid entry holds, which follows a cycle with
-  ``mac_tready`` low. Ready then falls two or three cycles after that cycle.
+  cycles running. It does that only when it repeats a read because the output
+  skid entry is full, which is in the cycle after one with ``mac_tready`` low.
+  The writer's beat then waits in that cycle, and ready falls in the next, two
+  cycles after ``mac_tready`` was low.
 
 A descriptor accepted in cycle a enters the queue in cycle a + 1, reaches the
 read requester in cycle a + 2, and its first read is in the port register in

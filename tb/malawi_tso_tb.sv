@@ -1386,9 +1386,8 @@ module malawi_tso_tb;
     localparam int SEGMENTS_FULL = 4;
     localparam int READ_DELAY = 3;
     localparam int RESET_CYCLES = 8;
-    // mac_tready history bits, bit i standing for the cycle i + 1 before the judged one
-    localparam int MAC_LOW_FROM = 1;
-    localparam int MAC_LOW_TO = 2;
+    // mac_tready history, bit i standing for the cycle i + 1 before the judged one
+    localparam int MAC_LOW_BIT = 1;
 
     int           packet_payload [MAX_PACKETS];
     int           packet_header [MAX_PACKETS];
@@ -1562,7 +1561,7 @@ module malawi_tso_tb;
             due = input_desc_bytes;
             for (int i = 0; i < READ_DELAY - 1; i++) due -= input_desc_recent[i];
             low_allowed = held >= HELD_WORDS_FULL || pending >= SEGMENTS_FULL
-                          || input_mac_low[MAC_LOW_TO:MAC_LOW_FROM] != '0;
+                          || input_mac_low[MAC_LOW_BIT];
             if (counting && input_reset_age > RESET_CYCLES) begin
                 if (!low_allowed) begin
                     cpl_required++;
