@@ -141,7 +141,11 @@ lock to the reader's parity when reads fall on alternate cycles, and then writes
 only every other cycle. The writer therefore holds two consecutive words and
 writes whichever one's bank the reader leaves free, which keeps it at one word a
 cycle. It follows the words that the reader frees, and lowers ``dma_cpl_ready``
-only when the store or the segment queue is full.
+when the store or the segment queue is full. It also lowers it while the reader
+repeats a read for an output that ``mac_tready`` holds, because the repeated
+read keeps one bank busy in every cycle. With ``mac_tready`` held low the writer
+therefore stops within a few beats of the reader's stall, however much of the
+buffer is free, and the buffer absorbs no more of the stall.
 
 The largest MSS sets the buffer size. A segment of 16,256 bytes that starts at
 any lane spans at most ceil((16,256 + 63) / 64) = 255 words, and two consecutive
@@ -1003,7 +1007,8 @@ runs.
        Jobs at MSS 64 on a plain and a VXLAN header (a header every two and
        every three beats), then mixed sizes with fragments and template
        changes, then MSS 16,256, where two segments take 508 of the 512 buffer
-       words. Prints ``FIGURE mac_beat_pct``, the two input figures and
+       words. The first two jobs at MSS 16,256 run with ``mac_tready`` high
+       half the time, so that the writer fills the buffer. Prints ``FIGURE mac_beat_pct``, the two input figures and
        ``mac_span_pct``, and gives the activity for power.
    * - ``vxlan_frag``
      - VXLAN jobs fragmented at MSS 64 and 1,448, with every checksum, offset,

@@ -352,9 +352,18 @@ def workload():
         case.submit(template, length, mss)
 
     # Fill 508 of the 512 buffer words with two whole segments
+    # At full rate the output follows the writer about one segment behind. With mac_tready high half the time the
+    # writer gets ahead until the buffer holds both segments and the start of a third. The latency bound applies only
+    # with mac_tready held high, so its check waits for the full-rate job.
+    case.command("wait_idle")
     case.command("note", "MSS 16,256, two segments in 508 buffer words")
+    case.mode("latency_check", 0, 0)
+    case.mode("mac_ready", 50)
     case.submit(5, 65535, 16256)
     case.submit(7, 65535, 16256)
+    case.command("wait_idle")
+    case.mode("mac_ready", 100)
+    case.mode("latency_check", 1, 0)
     case.submit(2, 2 * 16256, 16256)
     case.command("wait_idle")
     case.command("figure", 0)
