@@ -45,7 +45,7 @@ does not run.
 |---|---|---|---|
 | clock | 1.0 ns at SS with OCV; setup WNS at placement no worse than -50 ps | Sign-off: -271.6 ps at SS in `func`, 3,012 endpoints, TNS -224.6 ns; +58.8 ps at TT, +135.5 at FF; `shift` +696.9 ps at SS. Flow's own timing: -40.0 ps after placement (ideal clocks), -82.2 ps after the tree, -165.7 ps after global routing, with no setup repair after the tree | sign-off pass |
 | hold | met at SS and FF | Sign-off: -27.9 ps at FF (74 endpoints, TNS -0.59 ns), -4.1 ps at TT (3 endpoints), +5.0 ps at SS, the same in both modes. Flow's own timing: +13.6 ps after the tree, -14.4 ps after global routing and its hold repair | sign-off pass |
-| throughput | `bench_mac_beat_pct` = 100 | 100 over MSS 64 to 16,256; the input rules `cpl_accept_pct` and `read_issue_pct` 100; `mac_span_pct` 93.4 (diagnostic) | bench, workload run |
+| throughput | `bench_mac_beat_pct` = 100 | 100 over MSS 64 to 16,256; the input rules `cpl_accept_pct` and `read_issue_pct` 100; `mac_span_pct` 68.5 (diagnostic, over a phase with `mac_tready` high half the time) | bench, workload run |
 | small-MSS throughput | one beat per cycle while a summed segment waits | 100% in every window, one-beat packets across jobs included | bench, plain_sizes |
 | header latency | first beat <= max(A + 10, E + 1) | asserted on every segment of every run with `mac_tready` high; passes. Random runs outside the bench still find starts 1 or 2 cycles late after a template change (below) | bench |
 | cut loop | output identical to the first version, cycle by cycle | `make compare` clean over all 12 runs against tag `cutter-v2` | CI |
