@@ -142,10 +142,11 @@ passed, and what is still open with the run or check that will cover it.
        rule of "Malawi-TSO interface", is 100 over jobs at MSS 64 with a
        header every two and every three beats. A copy of the writer that
        takes a beat only every other cycle gives 60 and fails, as does the
-       header latency check in the same run (``make input-checks-fails``). The writer's assertion that no held word
-       waits for a free bank is evaluated in the twelve runs of ``make
-       compare`` and has not fired. ``make assert-fails`` shows it firing,
-       alone, when a copy of the writer also waits for the other bank's read.
+       header latency check in the same run (``make input-checks-fails``).
+       The writer's assertion that no held word waits for a free bank is
+       evaluated in the twelve runs of ``make compare`` and has not fired.
+       ``make assert-fails`` shows it firing, alone, when a copy of the writer
+       also waits for the other bank's read.
    * - 9
      - Medium
      - Choosing ``HDR_CONTEXTS`` only by nearness to 48,000 cells can pick 1,

@@ -1049,6 +1049,12 @@ runs.
      - A job's last beat completing two segments with three queue entries full
        (1,020 bytes at MSS 1,000), and the queue held full at MSS 64.
 
-Every run checks the latency bounds above, except across a reset. Assertions
-check that the segment queue never overflows and that the writer does not wait
-while it holds a word for the free bank.
+Every run checks the latency bounds above, except across a reset. The RTL holds
+11 assertions, among them that the segment queue never overflows and that the
+writer does not wait while it holds a word for the free bank, and eight on the
+header builder's staging copies, early starts and held sums. They are
+evaluated in every cycle of the twelve lockstep runs of ``make compare``, which
+is built with assertions on, and not in the bench runs of sign-off. ``make
+assert-fails`` plants a fault for each assertion in a copy of the RTL, one run
+at a time, and checks that exactly that assertion fires. The run stops at the
+first failed assertion.

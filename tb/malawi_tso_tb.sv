@@ -1380,8 +1380,8 @@ module malawi_tso_tb;
     endtask
 
     // Input rules
-    // Both rules of "Throughput at the inputs" are counted from port transfers alone. A cycle counts as required
-    // when the rule wants dma_cpl_ready high, or dma_rd_valid high with dma_rd_ready high, and as met when it is.
+    // Both rules are counted from port transfers alone. A cycle counts as required when the rule wants
+    // dma_cpl_ready high, or dma_rd_valid high with dma_rd_ready high, and as met when it is.
     localparam int HELD_WORDS_FULL = 515;
     localparam int SEGMENTS_FULL = 4;
     localparam int READ_DELAY = 3;
