@@ -388,7 +388,9 @@ Input rules
 ~~~~~~~~~~~
 
 The rules of "Malawi-TSO interface", section "Throughput at the inputs", follow
-from the writer and the read requester as built.
+from the writer and the read requester as built. Every read but a job's last is
+a whole multiple of 64 bytes, so every completion beat is one buffer word, and
+the counts at the ports follow the buffer word by word.
 
 ``dma_cpl_ready`` is a flop that falls in the cycle after the writer's oldest
 beat was not taken, because the skid entry then holds the beat behind it. A beat
