@@ -376,16 +376,20 @@ before cycle t, from the end of the last core reset.
 - D is the payload bytes of the descriptors accepted in cycle t - 3 or earlier,
   and R the bytes of the reads taken.
 
-=================================== ============================================
-in cycle t                          allowed only when
-=================================== ============================================
-``dma_cpl_ready`` low               W >= 515, or Q >= 4, or ``mac_tready`` was
-                                    low in cycle t - 2
-``dma_rd_valid`` low while          R = D, so that every read of a descriptor
-``dma_rd_ready`` is high            accepted three cycles earlier has been taken
-=================================== ============================================
+.. list-table:: Input rules
+   :header-rows: 1
+   :widths: 35 65
 
-Both rules are waived during a core reset and for 8 cycles after it. In every
-other cycle ``dma_cpl_ready`` is high, whether or not a beat is offered, and a
+   * - In cycle t
+     - Allowed only when
+   * - ``dma_cpl_ready`` low
+     - W >= 515, or Q >= 4, or ``mac_tready`` was low in cycle t - 2
+   * - ``dma_rd_valid`` low while ``dma_rd_ready`` is high
+     - R = D, so that every read of a descriptor accepted three cycles earlier
+       has been taken
+
+Both rules are waived during a core reset and for 8 cycles after it. Outside
+these cases ``dma_cpl_ready`` is high, whether or not a beat is offered. A
 descriptor accepted in cycle a has its first read on the port by cycle a + 3,
-each further read following in the cycle after the one before it is taken.
+and while ``dma_rd_ready`` stays high each further read follows in the cycle
+after the one before it.
