@@ -262,7 +262,7 @@ handoff-fails:
 	done
 
 # Checks of the project's own
-.PHONY: ci check-cases compare compare-fails reuse-fails
+.PHONY: ci check-cases compare compare-fails reuse-fails input-checks-fails assert-fails
 
 # Run every continuous-integration step
 ci:
@@ -288,6 +288,14 @@ compare-fails:
 # Show that the template reuse phase fails when the template is rewritten before OUT_JOB_COUNT allows it
 reuse-fails:
 	$(PYTHON) tests/reuse/reuse_fails.py
+
+# Show that the workload's input rules refuse a payload writer and a read requester at half rate
+input-checks-fails:
+	$(PYTHON) tests/plant/plant.py inputs
+
+# Show that each RTL assertion fires, alone, on a fault planted for it
+assert-fails:
+	$(PYTHON) tests/plant/plant.py assertions
 
 # Gate-level simulations
 # The shift simulation reads the placed database until a routed one exists. The four-state simulation runs on

@@ -33,6 +33,8 @@ step cases-current make check-cases
 step compare make compare
 step compare-fails make compare-fails
 step reuse-fails make reuse-fails
+step input-checks-fails make input-checks-fails
+step assert-fails make assert-fails
 step flow-place make place
 step xprop-sim make xprop-sim
 step xprop-sim-fails make xprop-sim-fails

@@ -45,7 +45,7 @@ does not run.
 |---|---|---|---|
 | clock | 1.0 ns at SS with OCV; setup WNS at placement no worse than -50 ps | Sign-off: -271.6 ps at SS in `func`, 3,012 endpoints, TNS -224.6 ns; +58.8 ps at TT, +135.5 at FF; `shift` +696.9 ps at SS. Flow's own timing: -40.0 ps after placement (ideal clocks), -82.2 ps after the tree, -165.7 ps after global routing, with no setup repair after the tree | sign-off pass |
 | hold | met at SS and FF | Sign-off: -27.9 ps at FF (74 endpoints, TNS -0.59 ns), -4.1 ps at TT (3 endpoints), +5.0 ps at SS, the same in both modes. Flow's own timing: +13.6 ps after the tree, -14.4 ps after global routing and its hold repair | sign-off pass |
-| throughput | `bench_mac_beat_pct` = 100 | 100 | bench, workload run |
+| throughput | `bench_mac_beat_pct` = 100 | 100 over MSS 64 to 16,256; the input rules `cpl_accept_pct` and `read_issue_pct` 100; `mac_span_pct` 68.5 (diagnostic, over a phase with `mac_tready` high half the time) | bench, workload run |
 | small-MSS throughput | one beat per cycle while a summed segment waits | 100% in every window, one-beat packets across jobs included | bench, plain_sizes |
 | header latency | first beat <= max(A + 10, E + 1) | asserted on every segment of every run with `mac_tready` high; passes. Random runs outside the bench still find starts 1 or 2 cycles late after a template change (below) | bench |
 | cut loop | output identical to the first version, cycle by cycle | `make compare` clean over all 12 runs against tag `cutter-v2` | CI |
@@ -64,6 +64,7 @@ does not run.
 
 Closed:
 - The full RTL at full size (every unit, ten SRAMs) passes all twelve bench runs, with `mac_beat_pct` 100 on the workload and every throughput window at 100%, and `make compare` is clean against the first cut-loop version.
+- The workload spans MSS 64 to 16,256 and checks the input rules of the interface, `cpl_accept_pct` and `read_issue_pct`, both 100; a writer or a read requester at half rate fails them (`make input-checks-fails`). The RTL's 11 assertions are evaluated in the twelve lockstep runs of `make compare` and none fires; `make assert-fails` fires each one alone on a planted fault.
 - Placed timing at SS meets the 5% bound: -40.0 ps with setup repaired on placement parasitics after detailed placement (runs/placement_repair.rst).
 - RTL freeze, with the outline fixed in the floorplan script (runs/rtl_freeze.rst).
 - Coverage (100% of lines and branches) and mutants (30 of 30, and 17 of 20 control mutants with 2 more proved equivalent) run in CI and pass.
@@ -87,16 +88,20 @@ Open (each with its figure in the table above or runs/):
 - Late starts after a template change, found by random mixed-template runs outside the bench with `mac_tready` high. The smallest case (a 645-byte plain job at MSS 64 on a 54-byte header, then jobs of 9 and 8 bytes on a 66-byte header, whose third job started one cycle late) and one-beat jobs on a 54-byte header after a 66-byte one are now the last phase of `template_change`. Both pass since `7a98193`, which lets the header builder start a packet a cycle ahead of a transfer of up to three whole chunks. The rest is open, because the header bus carries one chunk a cycle while both contexts take the new header. A header over 96 bytes needs four whole chunks in each context, and a later short packet on a new plain or IPIP header can need a start two cycles ahead of its transfer. Such packets start 1 or 2 cycles past max(A + 10, E + 1). Over the same 18,000 random jobs at full rate (300 runs of a generator that is not in the repository), late starts fell from 903 at `7791c9a` to 610 at `a13375b`. On headers of up to 96 bytes they fell from 320 to 30, and on VXLAN and Geneve headers only from 583 to 580. No bench run holds these cases yet, because a failing run would also stop the coverage and mutant checks in CI.
 - The clock insertion (851.5 ps mean at SS) is about twice the plan's, because every branch is padded to the latest one.
 - With `mac_tready` held low, a plain job of 300 bytes followed by one of 1,400 bytes keeps `dma_cpl_ready` low for about 3,300 cycles, with 5 of the 512 buffer words in use and the segment queue empty, until the MAC takes beats again. The specification says that the writer lowers it only when the store or the segment queue is full. The cause is not traced. It was found by a probe run by hand outside the repository while the template reuse test was written, and no bench run holds the case.
+- The payload buffer absorbs almost none of a MAC stall. While `mac_tready` is low the reader repeats its read of the held word in every cycle, which keeps that bank busy, so the writer stops within a few beats and `dma_cpl_ready` falls although the buffer has room. A run outside the repository that held `mac_tready` low through the workload's first MSS 16,256 job stopped the writer with 264 words held. The interface's input rule allows this, two cycles after `mac_tready` was low.
+- The workload now runs 9,676 cycles in its window (`bench_cycles`, 1,004 before) and feeds the power check's activity, so the next full sign-off's record check will find `bench_cycles`, and likely `power_mw`, away from runs/signoff.csv until they are recorded again.
 - The ECO is not started. The design is not signed off.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off of the lock, design, bench, coverage and mutants, the model's tests, the cut-loop comparison, the template reuse check, the flow through placement with its checks, the four-state simulation, early sign-off on the placed database, and the floorplan check with its bad inputs |
+| `make ci` | the test command: sign-off of the lock, design, bench, coverage and mutants, the model's tests, the cut-loop comparison with assertions on, the planted input and assertion faults, the template reuse check, the flow through placement with its checks, the four-state simulation, early sign-off on the placed database, and the floorplan check with its bad inputs |
 | `make synth`, `make floorplan`, `make place` | the flow stages, with results under `build/flow/` |
 | `make cts`, `make grt`, `make route`, `make finish` | the clock tree, global and detailed routing, and the final stage with GDS (detailed routing at 14 threads, every other stage at 8) |
-| `make compare` | every bench run through the first cut-loop version (tag `cutter-v2`) and the current RTL in lockstep |
+| `make compare` | every bench run through the first cut-loop version (tag `cutter-v2`) and the current RTL in lockstep, with the RTL's assertions on |
+| `make input-checks-fails` | the workload on a copy of the RTL whose payload writer, then read requester, runs at half rate, which the input rules must refuse |
+| `make assert-fails` | each of the RTL's 11 assertions on a fault planted for it in a copy of the RTL, which must fire it alone |
 | `make reuse-fails` | the template reuse phase of `reg_inflight` with template 3 rewritten at job D's `dma_done_valid`, which the bench must fail on D's header |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make scan-sim`, `make xprop-sim` | the scan-shift simulation through every chain and the four-state reset simulation, each with a `-fails` target that shows it refusing a bad netlist |
