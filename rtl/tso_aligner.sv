@@ -199,7 +199,7 @@ module tso_aligner (
   logic [63:0] take_low;
   logic [63:0] take_payload;
   logic [63:0] keep_mask;
-  logic [3:0]  fine_rot [4];
+  logic [3:0][3:0] fine_rot;
 
   always_ff @(posedge clk) begin
     if (adv) begin
@@ -226,7 +226,7 @@ module tso_aligner (
   end
 
   // Fine rotation within a lane group and its neighbour, in four byte steps
-  logic [511:0] fine_step [5];
+  logic [4:0][511:0] fine_step;
 
   assign fine_step[0] = coarse;
 

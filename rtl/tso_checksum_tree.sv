@@ -33,7 +33,7 @@ module tso_checksum_tree (
   endfunction
 
   // Reduce eight words to one carry-save value
-  function automatic saved_t reduce8(input logic [15:0] word [8]);
+  function automatic saved_t reduce8(input logic [7:0][15:0] word);
     saved_t first;
     saved_t second;
     first  = compress(21'(word[0]), 21'(word[1]), 21'(word[2]));
@@ -44,8 +44,8 @@ module tso_checksum_tree (
   endfunction
 
   // Pair the bytes as the stream does, the even byte high
-  logic [15:0] word_a [4][8];
-  logic [15:0] word_b [4][8];
+  logic [3:0][7:0][15:0] word_a;
+  logic [3:0][7:0][15:0] word_b;
 
   for (genvar g = 0; g < 4; g++) begin : g_word
     for (genvar w = 0; w < 8; w++) begin : g_lane
@@ -58,12 +58,12 @@ module tso_checksum_tree (
 
   // Sum each lane group without carry propagation
   // The sums are registered in every cycle, since the next stage uses them only after a take.
-  logic [18:0] group_sum_a [4];
-  logic [18:0] group_carry_a [4];
-  logic [18:0] group_sum_b [4];
-  logic [18:0] group_carry_b [4];
-  saved_t      group_a [4];
-  saved_t      group_b [4];
+  logic [3:0][18:0] group_sum_a;
+  logic [3:0][18:0] group_carry_a;
+  logic [3:0][18:0] group_sum_b;
+  logic [3:0][18:0] group_carry_b;
+  saved_t [3:0] group_a;
+  saved_t [3:0] group_b;
 
   for (genvar g = 0; g < 4; g++) begin : g_group
     saved_t sum_a;

@@ -45,7 +45,7 @@ module tso_desc_queue (
 
   localparam int ENTRIES = 4;
 
-  logic [125:0] entry [ENTRIES];
+  logic [ENTRIES-1:0][125:0] entry;
   logic [2:0]   head;
   logic [2:0]   tail;
   logic         taken;

@@ -362,7 +362,7 @@ module tso_header_builder #(
   // Two staging copies are used in turn. Each keeps its template until the
   // last packet of its jobs has crossed to a context, so that the next
   // template can be fetched meanwhile.
-  logic [255:0] staging [2][4];
+  logic [1:0][3:0][255:0] staging;
   logic         fetch_buf;
   logic         write_buf;
 
@@ -405,12 +405,12 @@ module tso_header_builder #(
   // a word are added and the words accumulated.
   fields_t     fetch_fields;
   fields_t     sum_fields;
-  logic [17:0] quad_ip [4];
-  logic [17:0] quad_tcp [4];
-  logic [17:0] quad_outer [4];
-  logic [17:0] part_ip [4];
-  logic [17:0] part_tcp [4];
-  logic [17:0] part_outer [4];
+  logic [3:0][17:0] quad_ip;
+  logic [3:0][17:0] quad_tcp;
+  logic [3:0][17:0] quad_outer;
+  logic [3:0][17:0] part_ip;
+  logic [3:0][17:0] part_tcp;
+  logic [3:0][17:0] part_outer;
   logic        part_first;
   logic [21:0] acc_ip;
   logic [21:0] acc_tcp;
@@ -467,9 +467,9 @@ module tso_header_builder #(
     end
   end
 
-  logic [15:0] take_ip [16];
-  logic [15:0] take_tcp [16];
-  logic [15:0] take_outer [16];
+  logic [15:0][15:0] take_ip;
+  logic [15:0][15:0] take_tcp;
+  logic [15:0][15:0] take_outer;
 
   always_comb begin
     chunk_tcp_flags = '0;
@@ -688,7 +688,7 @@ module tso_header_builder #(
 
   logic [1:0] staging_full;
   logic [1:0] staging_busy;
-  logic [1:0] staging_job [2];
+  logic [1:0][1:0] staging_job;
   logic       staging_free;
   logic       xfer_go;
 
@@ -1135,28 +1135,28 @@ module tso_header_builder #(
   // The TCP flags are merged on the way out instead (see the merge below).
   localparam int FIELDS = 10;
 
-  logic [5:0]  place_at [FIELDS];
-  logic        place_on [FIELDS];
+  logic [FIELDS-1:0][5:0] place_at;
+  logic [FIELDS-1:0] place_on;
   logic [3:0]  place_patched;
-  logic [15:0] place_mask [4];
-  logic [3:0]  place_group [4];
-  logic [1:0]  v_field_chunk [FIELDS];
-  logic [3:0]  v_field_word [FIELDS];
-  logic        v_field_on [FIELDS];
+  logic [3:0][15:0] place_mask;
+  logic [3:0][3:0] place_group;
+  logic [FIELDS-1:0][1:0] v_field_chunk;
+  logic [FIELDS-1:0][3:0] v_field_word;
+  logic [FIELDS-1:0] v_field_on;
   logic [3:0]  v_chunk_patched;
-  logic [15:0] v_word_mask [4];
-  logic [3:0]  v_group [4];
+  logic [3:0][15:0] v_word_mask;
+  logic [3:0][3:0] v_group;
   logic [3:0]  v_group_used;
-  logic [1:0]  s_field_chunk [FIELDS];
-  logic [3:0]  s_field_word [FIELDS];
-  logic        s_field_on [FIELDS];
+  logic [FIELDS-1:0][1:0] s_field_chunk;
+  logic [FIELDS-1:0][3:0] s_field_word;
+  logic [FIELDS-1:0] s_field_on;
   logic [3:0]  s_chunk_patched;
   logic [3:0]  s_chunk_header;
   logic [3:0]  v_chunk_header;
-  logic [15:0] s_word_mask [4];
-  logic [3:0]  s_group [4];
+  logic [3:0][15:0] s_word_mask;
+  logic [3:0][3:0] s_group;
   logic [3:0]  s_group_used;
-  logic [15:0] field_value [FIELDS];
+  logic [FIELDS-1:0][15:0] field_value;
 
   function automatic logic [3:0] header_chunks(input logic [5:0] hdr_len);
     logic [2:0] count;
@@ -1205,7 +1205,7 @@ module tso_header_builder #(
   // words. The chunks of one group share a bus cycle, each word at its own
   // place in the bus, and each chunk goes to the first group that has room.
   always_comb begin
-    logic [15:0] taken [4];
+    logic [3:0][15:0] taken;
     logic        placed;
     for (int n = 0; n < 4; n++) begin
       place_group[n] = '0;
@@ -1337,15 +1337,15 @@ module tso_header_builder #(
   // Each context records, for one staging copy, the chunks that it already
   // holds outside the patched fields. A packet sends the chunks of its header
   // that hold a patched field or are missing from its context.
-  logic [3:0]   have [N];
-  logic         have_buf [N];
-  logic [3:0]   have_s [N];
+  logic [N-1:0][3:0] have;
+  logic [N-1:0] have_buf;
+  logic [N-1:0][3:0] have_s;
   logic [3:0]   have_here;
   logic [3:0]   chunk_need;
 
   // The held chunks as seen from S's staging copy and from the fill's come from flops (see g_have)
-  logic [3:0]   have_s_q [N];
-  logic [3:0]   have_fill_q [N];
+  logic [N-1:0][3:0] have_s_q;
+  logic [N-1:0][3:0] have_fill_q;
 
   for (genvar c = 0; c < N; c++) begin : g_have_s
     assign have_s[c] = have_s_q[c];
@@ -1481,7 +1481,7 @@ module tso_header_builder #(
   logic         fill_go;
   logic [3:0]   fill_header;
   logic [3:0]   cur_chunk_header;
-  logic [3:0]   fill_lack [N];
+  logic [N-1:0][3:0] fill_lack;
   logic [3:0]   fill_any;
   logic [1:0]   fill_chunk;
 
@@ -1597,7 +1597,7 @@ module tso_header_builder #(
       xfer_stale <= bus_stale & ~xfer_last;
   end
 
-  logic [3:0] write_now [N];
+  logic [N-1:0][3:0] write_now;
 
   for (genvar c = 0; c < N; c++) begin : g_have
     logic       written;
@@ -1903,7 +1903,7 @@ module tso_header_builder #(
   // The bus buffer is the fill buffer in every case, because a transfer
   // runs only with a packet in S. The patched words replace the chunk's words
   // after the bus register, so that the register takes both in parallel.
-  logic [959:0] image [N];
+  logic [N-1:0][959:0] image;
   logic [255:0] source;
   logic [255:0] patch;
   logic [15:0]  hit;
@@ -1943,9 +1943,9 @@ module tso_header_builder #(
   logic [255:0] bus_patch_word;
   logic [15:0]  bus_hit;
   logic [255:0] bus_word;
-  logic [3:0]   bus_write [N];
+  logic [N-1:0][3:0] bus_write;
   logic [N-1:0] bus_patch;
-  logic [15:0]  bus_mask [4];
+  logic [3:0][15:0] bus_mask;
   logic         bus_first;
   logic [1:0]   bus_ctx;
   logic [15:0]  bus_tcp_pre;
@@ -2054,10 +2054,10 @@ module tso_header_builder #(
   // The record goes in with the transfer's start, because the beat loop reads
   // it only when it starts the packet. The words that the merge reads wait for
   // the first bus write, after the previous packet's release.
-  logic [REC_BITS-1:0] stored_rec [N];
-  logic [15:0]         tcp_pre [N];
-  logic [7:0]          flags_byte [N];
-  logic [127:0]        flags_lane [N];
+  logic [N-1:0][REC_BITS-1:0] stored_rec;
+  logic [N-1:0][15:0] tcp_pre;
+  logic [N-1:0][7:0] flags_byte;
+  logic [N-1:0][127:0] flags_lane;
 
   // Offer the record of the oldest packet that has neither started nor crossed
   // That is S's packet until its transfer starts or the beat loop starts it
@@ -2118,8 +2118,8 @@ module tso_header_builder #(
   // TCP checksum from the header pre-sum and the payload sum
   // The payload sum arrives only when the beat loop starts the segment, four
   // advances before the first merge.
-  logic [15:0] payload [N];
-  logic [15:0] tcp_csum [N];
+  logic [N-1:0][15:0] payload;
+  logic [N-1:0][15:0] tcp_csum;
 
   // Hold each context's sum until the context's previous packet has been released
   // A packet started in a context that its previous packet still holds, by a

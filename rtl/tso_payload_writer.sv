@@ -71,15 +71,15 @@ module tso_payload_writer (
   // Two-word write buffer, one word for each bank
   logic [1:0]   slot_valid;
   logic [1:0]   slot_valid_next;
-  logic [9:0]   slot_word [2];
-  logic [9:0]   slot_after [2];
-  logic [511:0] slot_data [2];
+  logic [1:0][9:0] slot_word;
+  logic [1:0][9:0] slot_after;
+  logic [1:0][511:0] slot_data;
   logic [1:0]   slot_room;
   logic [1:0]   slot_write;
   logic [1:0]   slot_free;
   logic [1:0]   slot_load;
   logic [1:0]   read_bank;
-  logic [3:0]   slot_clk [2];
+  logic [1:0][3:0] slot_clk;
 
   logic [9:0]   write_word;
   logic [9:0]   write_after;
@@ -425,9 +425,9 @@ module tso_payload_writer (
   // Synthesis maps the flattened block in one pass and lets every cone slow
   // down to the worst path of the block, which turns a plain adder here into a
   // ripple. Kept levels hold the adds to five prefix levels and the increment to four.
-  logic [21:0] add_x [2];
-  logic [21:0] add_y [2];
-  logic [21:0] add_total [2];
+  logic [1:0][21:0] add_x;
+  logic [1:0][21:0] add_y;
+  logic [1:0][21:0] add_total;
 
   assign add_x[0] = {1'b0, merged_sum};
   assign add_y[0] = merged_carry;

@@ -17,8 +17,8 @@ module tso_segment_queue #(
   // words the writer holds for the SRAM, one slot a bank, and how they change this cycle
   input  logic [1:0]       held_next,
   input  logic [1:0]       held_load,
-  input  logic [9:0]       held_word [2],
-  input  logic [9:0]       held_after [2],
+  input  logic [1:0][9:0]  held_word,
+  input  logic [1:0][9:0]  held_after,
   input  logic [9:0]       load_word,
   input  logic [9:0]       load_after,
 
@@ -30,7 +30,7 @@ module tso_segment_queue #(
 
   localparam int ENTRIES = 4;
 
-  logic [WIDTH-1:0] entry [ENTRIES];
+  logic [ENTRIES-1:0][WIDTH-1:0] entry;
   logic [1:0]       read_ptr;
   logic [1:0]       write_ptr;
   logic [1:0]       write_ptr_second;
