@@ -647,7 +647,6 @@ module tso_cutter #(
   logic [13:0]         pay_left;
   logic [15:0]         pos;
   logic [9:0]          next_read;
-  logic                hoff;
   logic                pkt_error;
   logic                pkt_seg_end;
   logic                csum_on;
@@ -701,7 +700,7 @@ module tso_cutter #(
   assign src_hdr       = active ? hdr_left : rec_hl;
   assign src_pay       = active ? pay_left : rec_pl;
   assign src_pos       = (active || !rec_seg_first) ? pos : seg_start;
-  assign src_hoff      = active ? hoff : 1'b0;
+  assign src_hoff      = active;
   assign src_error     = (active || !rec_seg_first) ? pkt_error : seg_error;
   assign src_seg_end   = active ? pkt_seg_end : rec_seg_last;
   assign src_csum      = active ? csum_on : rec_csum;
@@ -781,7 +780,6 @@ module tso_cutter #(
     if (adv && beat) begin
       hdr_left    <= hdr_left_next;
       pay_left    <= pay_left_next;
-      hoff        <= 1'b1;
       pkt_error   <= src_error;
       pkt_seg_end <= src_seg_end;
       csum_on     <= src_csum;

@@ -1143,6 +1143,7 @@ module tso_header_builder #(
   logic [FIELDS-1:0][1:0] v_field_chunk;
   logic [FIELDS-1:0][3:0] v_field_word;
   logic [FIELDS-1:0] v_field_on;
+  logic [FIELDS-1:5] v_outer_on;
   logic [3:0]  v_chunk_patched;
   logic [3:0][15:0] v_word_mask;
   logic [3:0][3:0] v_group;
@@ -1150,6 +1151,7 @@ module tso_header_builder #(
   logic [FIELDS-1:0][1:0] s_field_chunk;
   logic [FIELDS-1:0][3:0] s_field_word;
   logic [FIELDS-1:0] s_field_on;
+  logic [FIELDS-1:5] s_outer_on;
   logic [3:0]  s_chunk_patched;
   logic [3:0]  s_chunk_header;
   logic [3:0]  v_chunk_header;
@@ -1223,12 +1225,18 @@ module tso_header_builder #(
     end
   end
 
+  // Register only the enables of the outer fields
+  // Fields 0 to 4 are patched in every header, so their enables are tied
+  // high instead of kept in flops that synthesis would remove.
+  assign v_field_on = {v_outer_on, 5'b11111};
+  assign s_field_on = {s_outer_on, 5'b11111};
+
   always_ff @(posedge v_clk) begin
     for (int f = 0; f < FIELDS; f++) begin
       v_field_chunk[f] <= place_at[f][5:4];
       v_field_word[f]  <= place_at[f][3:0];
-      v_field_on[f]    <= place_on[f];
     end
+    v_outer_on <= place_on[FIELDS-1:5];
     v_chunk_patched <= place_patched;
     for (int n = 0; n < 4; n++) begin
       v_word_mask[n] <= place_mask[n];
@@ -1251,8 +1259,8 @@ module tso_header_builder #(
       for (int f = 0; f < FIELDS; f++) begin
         s_field_chunk[f] <= v_field_chunk[f];
         s_field_word[f]  <= v_field_word[f];
-        s_field_on[f]    <= v_field_on[f];
       end
+      s_outer_on      <= v_outer_on;
       s_chunk_patched <= v_chunk_patched;
       s_chunk_header  <= v_chunk_header;
       for (int n = 0; n < 4; n++) begin
@@ -1950,7 +1958,7 @@ module tso_header_builder #(
   logic [1:0]   bus_ctx;
   logic [15:0]  bus_tcp_pre;
   logic [7:0]   bus_flags_byte;
-  logic [6:0]   bus_flags_at;
+  logic [6:0]   bus_flags_word;
   logic [N-1:0] bus_targets;
 
   assign bus_load = xfer_on | fill_go;
@@ -2001,7 +2009,7 @@ module tso_header_builder #(
       bus_ctx        <= build_ctx;
       bus_tcp_pre    <= s_tcp_pre;
       bus_flags_byte <= s_tcp_flags[7:0];
-      bus_flags_at   <= {s_fields.tcp, 1'b0} + 7'd13;
+      bus_flags_word <= {1'b0, s_fields.tcp} + 7'd6;
     end
   end
 
@@ -2057,7 +2065,7 @@ module tso_header_builder #(
   logic [N-1:0][REC_BITS-1:0] stored_rec;
   logic [N-1:0][15:0] tcp_pre;
   logic [N-1:0][7:0] flags_byte;
-  logic [N-1:0][127:0] flags_lane;
+  logic [N-1:0][63:0] flags_lane;
 
   // Offer the record of the oldest packet that has neither started nor crossed
   // That is S's packet until its transfer starts or the beat loop starts it
@@ -2102,7 +2110,7 @@ module tso_header_builder #(
       if (bus_valid && bus_first && bus_ctx == c[1:0] && !ctx_wait[c]) begin
         tcp_pre[c]    <= bus_tcp_pre;
         flags_byte[c] <= bus_flags_byte;
-        flags_lane[c] <= 128'd1 << bus_flags_at;
+        flags_lane[c] <= 64'd1 << bus_flags_word;
       end
     end
 
@@ -2179,23 +2187,25 @@ module tso_header_builder #(
   // The TCP flags byte changes between a job's first, middle and last segments.
   // In a tunnel header it lies in the last chunk, which would otherwise cross
   // the bus for every packet, so it is placed here as the beat leaves. Its
-  // byte position is kept decoded, so that each lane selects it by context
-  // and half as it selects the image.
+  // position is kept decoded, one bit a 16-bit word since the flags byte is
+  // always the second byte of its word, so that each lane selects it by
+  // context and half as it selects the image.
   logic [959:0] merge_image;
   logic [511:0] merge_half;
   logic [7:0]   merge_flags;
-  logic [127:0] merge_flags_image;
-  logic [63:0]  merge_flags_lane;
+  logic [63:0]  merge_flags_image;
+  logic [31:0]  merge_flags_lane;
 
   assign merge_image       = image[merge_ctx];
   assign merge_half        = merge_hoff ? {64'd0, merge_image[959:512]} : merge_image[511:0];
   assign merge_flags       = flags_byte[merge_ctx];
   assign merge_flags_image = flags_lane[merge_ctx];
-  assign merge_flags_lane  = merge_hoff ? merge_flags_image[127:64] : merge_flags_image[63:0];
+  assign merge_flags_lane  = merge_hoff ? merge_flags_image[63:32] : merge_flags_image[31:0];
   assign merge_csum        = tcp_csum[merge_ctx];
 
-  for (genvar i = 0; i < 64; i++) begin : g_flags
-    assign merge_hdr[8*i +: 8] = merge_flags_lane[i] ? merge_flags : merge_half[8*i +: 8];
+  for (genvar i = 0; i < 32; i++) begin : g_flags
+    assign merge_hdr[16*i +: 8]   = merge_half[16*i +: 8];
+    assign merge_hdr[16*i+8 +: 8] = merge_flags_lane[i] ? merge_flags : merge_half[16*i+8 +: 8];
   end
 
   assign busy = cur_valid | (next_state != NEXT_EMPTY) | fetch_active | v_valid | s_valid | (|occupied);
