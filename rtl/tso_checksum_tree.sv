@@ -58,10 +58,12 @@ module tso_checksum_tree (
 
   // Sum each lane group without carry propagation
   // The sums are registered in every cycle, since the next stage uses them only after a take.
-  logic [3:0][18:0] group_sum_a;
-  logic [3:0][18:0] group_carry_a;
-  logic [3:0][18:0] group_sum_b;
-  logic [3:0][18:0] group_carry_b;
+  // Only the bits that a group's sum and carry can set are kept, which leaves out sum bit 18
+  // and carry bits 0, 1 and 18.
+  logic [3:0][17:0] group_sum_a;
+  logic [3:0][17:2] group_carry_a;
+  logic [3:0][17:0] group_sum_b;
+  logic [3:0][17:2] group_carry_b;
   saved_t [3:0] group_a;
   saved_t [3:0] group_b;
 
@@ -73,14 +75,14 @@ module tso_checksum_tree (
     assign sum_b = reduce8(word_b[g]);
 
     always_ff @(posedge clk) begin
-      group_sum_a[g]   <= sum_a.sum[18:0];
-      group_carry_a[g] <= sum_a.carry[18:0];
-      group_sum_b[g]   <= sum_b.sum[18:0];
-      group_carry_b[g] <= sum_b.carry[18:0];
+      group_sum_a[g]   <= sum_a.sum[17:0];
+      group_carry_a[g] <= sum_a.carry[17:2];
+      group_sum_b[g]   <= sum_b.sum[17:0];
+      group_carry_b[g] <= sum_b.carry[17:2];
     end
 
-    assign group_a[g] = '{carry: 21'(group_carry_a[g]), sum: 21'(group_sum_a[g])};
-    assign group_b[g] = '{carry: 21'(group_carry_b[g]), sum: 21'(group_sum_b[g])};
+    assign group_a[g] = '{carry: {3'd0, group_carry_a[g], 2'd0}, sum: 21'(group_sum_a[g])};
+    assign group_b[g] = '{carry: {3'd0, group_carry_b[g], 2'd0}, sum: 21'(group_sum_b[g])};
   end
 
   // Combine the lane groups, each half of the strip first
@@ -91,13 +93,25 @@ module tso_checksum_tree (
   assign beat_a = compress4(compress4(group_a[0], group_a[1]), compress4(group_a[2], group_a[3]));
   assign beat_b = compress4(compress4(group_b[0], group_b[1]), compress4(group_b[2], group_b[3]));
 
+  // Register the bits that a beat's sum and carry can set
+  // Sum bit 20 and carry bits 0, 1 and 20 are always zero.
+  logic [19:0] held_sum_a;
+  logic [19:2] held_carry_a;
+  logic [19:0] held_sum_b;
+  logic [19:2] held_carry_b;
+
   always_ff @(posedge clk) begin
     if (combine) begin
-      beat_sum_a   <= beat_a.sum;
-      beat_carry_a <= beat_a.carry;
-      beat_sum_b   <= beat_b.sum;
-      beat_carry_b <= beat_b.carry;
+      held_sum_a   <= beat_a.sum[19:0];
+      held_carry_a <= beat_a.carry[19:2];
+      held_sum_b   <= beat_b.sum[19:0];
+      held_carry_b <= beat_b.carry[19:2];
     end
   end
+
+  assign beat_sum_a   = {1'b0, held_sum_a};
+  assign beat_carry_a = {1'b0, held_carry_a, 2'd0};
+  assign beat_sum_b   = {1'b0, held_sum_b};
+  assign beat_carry_b = {1'b0, held_carry_b, 2'd0};
 
 endmodule
