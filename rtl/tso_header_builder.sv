@@ -849,24 +849,17 @@ module tso_header_builder #(
   always_ff @(posedge cur_sums_clk)
     cur_sums <= (cur_load && !sums_to_next) ? next_sums : fetched_sums;
 
-  // Keep a copy of the job's fields for the planner
-  // The planner's packet valid compares them and comes back as V's load, so
-  // the copy is placed by the planner instead of sharing a flop with the
-  // builder's own loads.
-  logic [33:0] plan_fields;
-
-  (* keep *)
-  always_ff @(posedge cur_clk)
-    plan_fields <= {next_fields.kind, next_fields.mtu, next_fields.outer_l4, next_fields.outer_ip, next_fields.hdr_len};
-
+  // Give the planner the job's fields from their own registers
+  // A separate copy for the planner would load the same value on the same
+  // clock, and synthesis merges such a copy back into these registers.
   assign plan_valid    = cur_valid & job_valid;
   assign plan_length   = job_length;
   assign plan_mss      = job_mss;
-  assign plan_hdr_len  = plan_fields[5:0];
-  assign plan_outer_ip = plan_fields[11:6];
-  assign plan_outer_l4 = plan_fields[17:12];
-  assign plan_mtu      = plan_fields[31:18];
-  assign plan_kind     = plan_fields[33:32];
+  assign plan_hdr_len  = cur_fields.hdr_len;
+  assign plan_outer_ip = cur_fields.outer_ip;
+  assign plan_outer_l4 = cur_fields.outer_l4;
+  assign plan_mtu      = cur_fields.mtu;
+  assign plan_kind     = cur_fields.kind;
 
   // Outer identification counter, read and written back per tunnel segment
   // The read word is registered before the incremented counter goes back, so
