@@ -1951,7 +1951,7 @@ module tso_header_builder #(
   logic [1:0]   bus_ctx;
   logic [15:0]  bus_tcp_pre;
   logic [7:0]   bus_flags_byte;
-  logic [6:0]   bus_flags_word;
+  logic [5:0]   bus_flags_word;
   logic [N-1:0] bus_targets;
 
   assign bus_load = xfer_on | fill_go;
@@ -2002,7 +2002,7 @@ module tso_header_builder #(
       bus_ctx        <= build_ctx;
       bus_tcp_pre    <= s_tcp_pre;
       bus_flags_byte <= s_tcp_flags[7:0];
-      bus_flags_word <= {1'b0, s_fields.tcp} + 7'd6;
+      bus_flags_word <= s_fields.tcp + 6'd6;
     end
   end
 
