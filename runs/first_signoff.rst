@@ -226,8 +226,8 @@ patches, the even flag lanes and bit 0 of the flag offset), and the check then
 compares the RTL from states in which those flops hold the other value.
 Removing them from the RTL (the last two rows) made synthesis merge the
 ``cur_fields`` registers differently, and the check then left them without
-partners, so thousands more failed, the ``mac_tvalid`` output among them. That
-is not understood yet.
+partners, so thousands more failed, the ``mac_tvalid`` output among them. The
+cause and the fix are in runs/rtl_check.rst.
 
 Staging registers without their gates (trial)
 ----------------------------------------------

@@ -80,7 +80,7 @@ Open (each with its figure in the table above or runs/):
 - Setup misses by 271.6 ps at SS (3,012 endpoints, TNS -224.6 ns) and hold by 27.9 ps at FF (74 endpoints), with 1,324 pins over the slew limit, all in the crowded span. No repair has run after global routing for setup, or after detailed routing at all.
 - Static IR drop is 15.47% on VDD and 15.15% on VSS against 2%, worst at a payload SRAM, whose M4 supply bars are reached only from the M5 straps. The grid is not yet sized from the workload's 77.9 mW.
 - The clock tree and global routing have not run to the end with the fix that ties the clock cells and the repair's cells to the supplies (`622e757`, `3b08723`); on this database only the final stage did (`58574b1`). A trial of the tree stage at `622e757` stopped on its own supply check (13,182 pins of repair cells), which `3b08723` answers; that fix has not yet run in a tree stage to its end. Column means of the tree lie 47.0 ps apart with extracted parasitics, against the plan's 30 ps.
-- Sign-off's rtl check fails on the final netlist as on the earlier ones: 3,493 of 15,026 registers are not proved (signoff/pending). The cause is traced to bit names. Sign-off reads the header builder's per-context arrays as separate words, while the flow reads them with `--no-implicit-memories` as one vector with context 0 in the top bits, so their registers and all they feed go unmatched or are paired with the other context's. With every register array declared packed, trials on a fresh synthesis left 914, but that RTL change is not built through the flow yet. Most of the rest are flops that synthesis removes because they only load a constant, and removing those from the RTL in trials made the check lose the `cur_fields` registers instead, which is not understood (runs/first_signoff.rst).
+- Sign-off's rtl check fails on the final netlist as on the earlier ones: 3,493 of 15,026 registers are not proved (signoff/pending). The cause was in the RTL. Register arrays were unpacked, which sign-off and the flow number differently, and flops that only load a constant were left for synthesis to remove. With every register array packed, those flops removed and the planner's merged copy of the job's fields dropped, the check passes on a fresh synthesis of `501d8e5` (15,062 of 15,076 registers proved, 14 resting on random cycles). That RTL has not been built past the floorplan stage (runs/rtl_check.rst).
 - Port registers lie up to 130.1 ps from the mean clock arrival at SS in sign-off (291 of 1,830 over), against its window of 5% of the period (50 ps), and the clock slew at those registers reaches 272.8 ps against 60. After the tree they were up to 69.8 ps away. It was 34.3 ps on the tree of `773ffc4`. The 25 farthest are all descriptor entry registers (`u_desc_queue.g_entry[*].data`), which take `dma_desc_data` straight from the pins behind one clock gate per entry, at 898 to 921 ps against the mean of 851.5 ps (the measurement script with its offenders listed, run by hand). Their gated leaf trees are balanced by their mean, not by their latest register.
 - Three control mutants survive. The condition of the template flags capture (`part_last`) was argued equivalent by tracing, not proved. A header of 64 bytes or more that starts a buffer word, in the cutter, changes only the timing of the payload read port, which the bench does not check. `~cur_valid` stuck at 0 in the header builder's `cur_load_idle` changes only `mac_tdata` while `mac_tvalid` is low, which the interface does not define, so no test can be derived for it. The term is true for one cycle, when a job loads into an idle builder. A job whose template is fetched loads as the fetch's first word arrives, and its staging copy is full only after the last word, at least three cycles later, so the fill cannot use that copy in the cycle anyway. A job that keeps the template already has the fill's copy. The mutant fills from the previous job's copy instead and may write one of its chunks into a free context. That chunk is not counted as held for the new copy, so every later packet in the context still sends its own. It reaches the port only through the idle output register, which keeps loading the header lanes of the last beat from the context in the merge stage. Run in lockstep against the RTL outside the repository, the twelve bench runs showed no difference at any port, and 800 random mixed-template runs with 1,808 such extra fills differed only in `mac_tdata`, in 12 cycles with `mac_tvalid` low. A survivor of earlier runs, `~bus_wait` in the header builder's V refill, went with that term when `7a98193` rewrote the refill for the late starts below; no test was added for it.
 - Late starts after a template change, found by random mixed-template runs outside the bench with `mac_tready` high. The smallest case (a 645-byte plain job at MSS 64 on a 54-byte header, then jobs of 9 and 8 bytes on a 66-byte header, whose third job started one cycle late) and one-beat jobs on a 54-byte header after a 66-byte one are now the last phase of `template_change`. Both pass since `7a98193`, which lets the header builder start a packet a cycle ahead of a transfer of up to three whole chunks. The rest is open, because the header bus carries one chunk a cycle while both contexts take the new header. A header over 96 bytes needs four whole chunks in each context, and a later short packet on a new plain or IPIP header can need a start two cycles ahead of its transfer. Such packets start 1 or 2 cycles past max(A + 10, E + 1). Over the same 18,000 random jobs at full rate (300 runs of a generator that is not in the repository), late starts fell from 903 at `7791c9a` to 610 at `a13375b`. On headers of up to 96 bytes they fell from 320 to 30, and on VXLAN and Geneve headers only from 583 to 580. No bench run holds these cases yet, because a failing run would also stop the coverage and mutant checks in CI.
