@@ -365,7 +365,7 @@ module tso_header_builder #(
   // Two staging copies are used in turn. Each keeps its template until the
   // last packet of its jobs has crossed to a context, so that the next
   // template can be fetched meanwhile.
-  logic [255:0] staging [2][4];
+  logic [1:0][3:0][255:0] staging;
   logic         fetch_buf;
   logic         write_buf;
 
@@ -408,12 +408,12 @@ module tso_header_builder #(
   // a word are added and the words accumulated.
   fields_t     fetch_fields;
   fields_t     sum_fields;
-  logic [17:0] quad_ip [4];
-  logic [17:0] quad_tcp [4];
-  logic [17:0] quad_outer [4];
-  logic [17:0] part_ip [4];
-  logic [17:0] part_tcp [4];
-  logic [17:0] part_outer [4];
+  logic [3:0][17:0] quad_ip;
+  logic [3:0][17:0] quad_tcp;
+  logic [3:0][17:0] quad_outer;
+  logic [3:0][17:0] part_ip;
+  logic [3:0][17:0] part_tcp;
+  logic [3:0][17:0] part_outer;
   logic        part_first;
   logic [21:0] acc_ip;
   logic [21:0] acc_tcp;
@@ -470,9 +470,9 @@ module tso_header_builder #(
     end
   end
 
-  logic [15:0] take_ip [16];
-  logic [15:0] take_tcp [16];
-  logic [15:0] take_outer [16];
+  logic [15:0][15:0] take_ip;
+  logic [15:0][15:0] take_tcp;
+  logic [15:0][15:0] take_outer;
 
   always_comb begin
     chunk_tcp_flags = '0;
@@ -691,7 +691,7 @@ module tso_header_builder #(
 
   logic [1:0] staging_full;
   logic [1:0] staging_busy;
-  logic [1:0] staging_job [2];
+  logic [1:0][1:0] staging_job;
   logic       staging_free;
   logic       xfer_go;
 
@@ -852,24 +852,17 @@ module tso_header_builder #(
   always_ff @(posedge cur_sums_clk)
     cur_sums <= (cur_load && !sums_to_next) ? next_sums : fetched_sums;
 
-  // Keep a copy of the job's fields for the planner
-  // The planner's packet valid compares them and comes back as V's load, so
-  // the copy is placed by the planner instead of sharing a flop with the
-  // builder's own loads.
-  logic [33:0] plan_fields;
-
-  (* keep *)
-  always_ff @(posedge cur_clk)
-    plan_fields <= {next_fields.kind, next_fields.mtu, next_fields.outer_l4, next_fields.outer_ip, next_fields.hdr_len};
-
+  // Give the planner the job's fields from their own registers
+  // A separate copy for the planner would load the same value on the same
+  // clock, and synthesis merges such a copy back into these registers.
   assign plan_valid    = cur_valid & job_valid;
   assign plan_length   = job_length;
   assign plan_mss      = job_mss;
-  assign plan_hdr_len  = plan_fields[5:0];
-  assign plan_outer_ip = plan_fields[11:6];
-  assign plan_outer_l4 = plan_fields[17:12];
-  assign plan_mtu      = plan_fields[31:18];
-  assign plan_kind     = plan_fields[33:32];
+  assign plan_hdr_len  = cur_fields.hdr_len;
+  assign plan_outer_ip = cur_fields.outer_ip;
+  assign plan_outer_l4 = cur_fields.outer_l4;
+  assign plan_mtu      = cur_fields.mtu;
+  assign plan_kind     = cur_fields.kind;
 
   // Outer identification counter, read and written back per tunnel segment
   // The read word is registered before the incremented counter goes back, so
@@ -1138,28 +1131,30 @@ module tso_header_builder #(
   // The TCP flags are merged on the way out instead (see the merge below).
   localparam int FIELDS = 10;
 
-  logic [5:0]  place_at [FIELDS];
-  logic        place_on [FIELDS];
+  logic [FIELDS-1:0][5:0] place_at;
+  logic [FIELDS-1:0] place_on;
   logic [3:0]  place_patched;
-  logic [15:0] place_mask [4];
-  logic [3:0]  place_group [4];
-  logic [1:0]  v_field_chunk [FIELDS];
-  logic [3:0]  v_field_word [FIELDS];
-  logic        v_field_on [FIELDS];
+  logic [3:0][15:0] place_mask;
+  logic [3:0][3:0] place_group;
+  logic [FIELDS-1:0][1:0] v_field_chunk;
+  logic [FIELDS-1:0][3:0] v_field_word;
+  logic [FIELDS-1:0] v_field_on;
+  logic [FIELDS-1:5] v_outer_on;
   logic [3:0]  v_chunk_patched;
-  logic [15:0] v_word_mask [4];
-  logic [3:0]  v_group [4];
+  logic [3:0][15:0] v_word_mask;
+  logic [3:0][3:0] v_group;
   logic [3:0]  v_group_used;
-  logic [1:0]  s_field_chunk [FIELDS];
-  logic [3:0]  s_field_word [FIELDS];
-  logic        s_field_on [FIELDS];
+  logic [FIELDS-1:0][1:0] s_field_chunk;
+  logic [FIELDS-1:0][3:0] s_field_word;
+  logic [FIELDS-1:0] s_field_on;
+  logic [FIELDS-1:5] s_outer_on;
   logic [3:0]  s_chunk_patched;
   logic [3:0]  s_chunk_header;
   logic [3:0]  v_chunk_header;
-  logic [15:0] s_word_mask [4];
-  logic [3:0]  s_group [4];
+  logic [3:0][15:0] s_word_mask;
+  logic [3:0][3:0] s_group;
   logic [3:0]  s_group_used;
-  logic [15:0] field_value [FIELDS];
+  logic [FIELDS-1:0][15:0] field_value;
 
   function automatic logic [3:0] header_chunks(input logic [5:0] hdr_len);
     logic [2:0] count;
@@ -1208,7 +1203,7 @@ module tso_header_builder #(
   // words. The chunks of one group share a bus cycle, each word at its own
   // place in the bus, and each chunk goes to the first group that has room.
   always_comb begin
-    logic [15:0] taken [4];
+    logic [3:0][15:0] taken;
     logic        placed;
     for (int n = 0; n < 4; n++) begin
       place_group[n] = '0;
@@ -1226,12 +1221,18 @@ module tso_header_builder #(
     end
   end
 
+  // Register only the enables of the outer fields
+  // Fields 0 to 4 are patched in every header, so their enables are tied
+  // high instead of kept in flops that synthesis would remove.
+  assign v_field_on = {v_outer_on, 5'b11111};
+  assign s_field_on = {s_outer_on, 5'b11111};
+
   always_ff @(posedge v_clk) begin
     for (int f = 0; f < FIELDS; f++) begin
       v_field_chunk[f] <= place_at[f][5:4];
       v_field_word[f]  <= place_at[f][3:0];
-      v_field_on[f]    <= place_on[f];
     end
+    v_outer_on <= place_on[FIELDS-1:5];
     v_chunk_patched <= place_patched;
     for (int n = 0; n < 4; n++) begin
       v_word_mask[n] <= place_mask[n];
@@ -1254,8 +1255,8 @@ module tso_header_builder #(
       for (int f = 0; f < FIELDS; f++) begin
         s_field_chunk[f] <= v_field_chunk[f];
         s_field_word[f]  <= v_field_word[f];
-        s_field_on[f]    <= v_field_on[f];
       end
+      s_outer_on      <= v_outer_on;
       s_chunk_patched <= v_chunk_patched;
       s_chunk_header  <= v_chunk_header;
       for (int n = 0; n < 4; n++) begin
@@ -1340,15 +1341,15 @@ module tso_header_builder #(
   // Each context records, for one staging copy, the chunks that it already
   // holds outside the patched fields. A packet sends the chunks of its header
   // that hold a patched field or are missing from its context.
-  logic [3:0]   have [N];
-  logic         have_buf [N];
-  logic [3:0]   have_s [N];
+  logic [N-1:0][3:0] have;
+  logic [N-1:0] have_buf;
+  logic [N-1:0][3:0] have_s;
   logic [3:0]   have_here;
   logic [3:0]   chunk_need;
 
   // The held chunks as seen from S's staging copy and from the fill's come from flops (see g_have)
-  logic [3:0]   have_s_q [N];
-  logic [3:0]   have_fill_q [N];
+  logic [N-1:0][3:0] have_s_q;
+  logic [N-1:0][3:0] have_fill_q;
 
   for (genvar c = 0; c < N; c++) begin : g_have_s
     assign have_s[c] = have_s_q[c];
@@ -1484,7 +1485,7 @@ module tso_header_builder #(
   logic         fill_go;
   logic [3:0]   fill_header;
   logic [3:0]   cur_chunk_header;
-  logic [3:0]   fill_lack [N];
+  logic [N-1:0][3:0] fill_lack;
   logic [3:0]   fill_any;
   logic [1:0]   fill_chunk;
 
@@ -1600,7 +1601,7 @@ module tso_header_builder #(
       xfer_stale <= bus_stale & ~xfer_last;
   end
 
-  logic [3:0] write_now [N];
+  logic [N-1:0][3:0] write_now;
 
   for (genvar c = 0; c < N; c++) begin : g_have
     logic       written;
@@ -1906,7 +1907,7 @@ module tso_header_builder #(
   // The bus buffer is the fill buffer in every case, because a transfer
   // runs only with a packet in S. The patched words replace the chunk's words
   // after the bus register, so that the register takes both in parallel.
-  logic [959:0] image [N];
+  logic [N-1:0][959:0] image;
   logic [255:0] source;
   logic [255:0] patch;
   logic [15:0]  hit;
@@ -1946,14 +1947,14 @@ module tso_header_builder #(
   logic [255:0] bus_patch_word;
   logic [15:0]  bus_hit;
   logic [255:0] bus_word;
-  logic [3:0]   bus_write [N];
+  logic [N-1:0][3:0] bus_write;
   logic [N-1:0] bus_patch;
-  logic [15:0]  bus_mask [4];
+  logic [3:0][15:0] bus_mask;
   logic         bus_first;
   logic [1:0]   bus_ctx;
   logic [15:0]  bus_tcp_pre;
   logic [7:0]   bus_flags_byte;
-  logic [6:0]   bus_flags_at;
+  logic [5:0]   bus_flags_word;
   logic [N-1:0] bus_targets;
 
   assign bus_load = xfer_on | fill_go;
@@ -2004,7 +2005,7 @@ module tso_header_builder #(
       bus_ctx        <= build_ctx;
       bus_tcp_pre    <= s_tcp_pre;
       bus_flags_byte <= s_tcp_flags[7:0];
-      bus_flags_at   <= {s_fields.tcp, 1'b0} + 7'd13;
+      bus_flags_word <= s_fields.tcp + 6'd6;
     end
   end
 
@@ -2057,10 +2058,10 @@ module tso_header_builder #(
   // The record goes in with the transfer's start, because the beat loop reads
   // it only when it starts the packet. The words that the merge reads wait for
   // the first bus write, after the previous packet's release.
-  logic [REC_BITS-1:0] stored_rec [N];
-  logic [15:0]         tcp_pre [N];
-  logic [7:0]          flags_byte [N];
-  logic [127:0]        flags_lane [N];
+  logic [N-1:0][REC_BITS-1:0] stored_rec;
+  logic [N-1:0][15:0] tcp_pre;
+  logic [N-1:0][7:0] flags_byte;
+  logic [N-1:0][63:0] flags_lane;
 
   // Offer the record of the oldest packet that has neither started nor crossed
   // That is S's packet until its transfer starts or the beat loop starts it
@@ -2105,7 +2106,7 @@ module tso_header_builder #(
       if (bus_valid && bus_first && bus_ctx == c[1:0] && !ctx_wait[c]) begin
         tcp_pre[c]    <= bus_tcp_pre;
         flags_byte[c] <= bus_flags_byte;
-        flags_lane[c] <= 128'd1 << bus_flags_at;
+        flags_lane[c] <= 64'd1 << bus_flags_word;
       end
     end
 
@@ -2121,8 +2122,8 @@ module tso_header_builder #(
   // TCP checksum from the header pre-sum and the payload sum
   // The payload sum arrives only when the beat loop starts the segment, four
   // advances before the first merge.
-  logic [15:0] payload [N];
-  logic [15:0] tcp_csum [N];
+  logic [N-1:0][15:0] payload;
+  logic [N-1:0][15:0] tcp_csum;
 
   // Hold each context's sum until the context's previous packet has been released
   // A packet started in a context that its previous packet still holds, by a
@@ -2182,23 +2183,25 @@ module tso_header_builder #(
   // The TCP flags byte changes between a job's first, middle and last segments.
   // In a tunnel header it lies in the last chunk, which would otherwise cross
   // the bus for every packet, so it is placed here as the beat leaves. Its
-  // byte position is kept decoded, so that each lane selects it by context
-  // and half as it selects the image.
+  // position is kept decoded, one bit a 16-bit word since the flags byte is
+  // always the second byte of its word, so that each lane selects it by
+  // context and half as it selects the image.
   logic [959:0] merge_image;
   logic [511:0] merge_half;
   logic [7:0]   merge_flags;
-  logic [127:0] merge_flags_image;
-  logic [63:0]  merge_flags_lane;
+  logic [63:0]  merge_flags_image;
+  logic [31:0]  merge_flags_lane;
 
   assign merge_image       = image[merge_ctx];
   assign merge_half        = merge_hoff ? {64'd0, merge_image[959:512]} : merge_image[511:0];
   assign merge_flags       = flags_byte[merge_ctx];
   assign merge_flags_image = flags_lane[merge_ctx];
-  assign merge_flags_lane  = merge_hoff ? merge_flags_image[127:64] : merge_flags_image[63:0];
+  assign merge_flags_lane  = merge_hoff ? merge_flags_image[63:32] : merge_flags_image[31:0];
   assign merge_csum        = tcp_csum[merge_ctx];
 
-  for (genvar i = 0; i < 64; i++) begin : g_flags
-    assign merge_hdr[8*i +: 8] = merge_flags_lane[i] ? merge_flags : merge_half[8*i +: 8];
+  for (genvar i = 0; i < 32; i++) begin : g_flags
+    assign merge_hdr[16*i +: 8]   = merge_half[16*i +: 8];
+    assign merge_hdr[16*i+8 +: 8] = merge_flags_lane[i] ? merge_flags : merge_half[16*i+8 +: 8];
   end
 
   // Mark each job whose last packet has read the last word of its header from the staging copy
