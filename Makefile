@@ -285,6 +285,9 @@ compare-fails:
 	  echo "compare refused the planted difference, as expected"; \
 	fi
 
+# The ECO revision
+include eco/eco.mk
+
 # Gate-level simulations
 # The shift simulation reads the placed database until a routed one exists. The four-state simulation runs on
 # the synthesised netlist, because Icarus cannot read the RTL's structure patterns.

@@ -8,9 +8,9 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from tso_model import (  # noqa: E402
-    BEAT_BYTES, KIND_IP_TUNNEL, KIND_PLAIN, KIND_UDP_TUNNEL, READ_BYTES, REG_ADDR_HI, REG_CTRL,
-    REG_CUT_CFG, REG_ID, REG_IDENT, REG_STATUS, REG_TEMPLATE, TEMPLATE_BYTES, Descriptor, Template, TsoModel,
-    field_word,
+    BEAT_BYTES, CUT_CFG_TAIL_BAL, KIND_IP_TUNNEL, KIND_PLAIN, KIND_UDP_TUNNEL, READ_BYTES, REG_ADDR_HI, REG_CTRL,
+    REG_CUT_CFG, REG_ID, REG_IDENT, REG_STATUS, REG_TEMPLATE, TAIL_BYTES, TEMPLATE_BYTES, Descriptor, Template,
+    TsoModel, field_word, fragment_sizes,
 )
 
 ROOT = Path(__file__).resolve().parents[1]
@@ -150,11 +150,12 @@ def ipip_template(index, mtu, flow, stretch=0, outer_options=b""):
 class Case:
     """One bench run: the stimulus script, and the model's expected result of every job."""
 
-    def __init__(self, name, seed):
+    def __init__(self, name, seed, revision="base"):
         self.name = name
         self.seed = seed
+        self.revision = revision
         self.rng = random.Random(seed)
-        self.model = TsoModel(seed)
+        self.model = TsoModel(seed, revision)
         self.stim = []
         self.jobs = []
         self.command("seed", f"{seed:08x}")
@@ -167,6 +168,9 @@ class Case:
 
     # Register accesses
     def write(self, addr, value):
+        # Keep TAIL_BAL set in the ECO revision's copies of the base runs
+        if self.revision == "eco" and addr == REG_CUT_CFG:
+            value |= CUT_CFG_TAIL_BAL
         self.model.write(addr, value)
         self.command("wr", f"{addr:04x}", f"{value:08x}")
 
@@ -270,8 +274,15 @@ class Case:
         print(f"{self.name}: {len(self.jobs)} jobs, {payload} payload bytes, {beats} output beats")
 
 
+# Revision of the runs that start() makes: the base runs, or their copies for the ECO revision
+REVISION = "base"
+
+
 def start(name, seed, full_rate=True):
-    case = Case(name, seed)
+    if REVISION == "eco":
+        name = f"eco_{name}"
+        seed ^= 0xEC000000
+    case = Case(name, seed, REVISION)
     case.command("watchdog", 250000)
     if full_rate:
         case.mode("mac_ready", 100)
@@ -281,6 +292,9 @@ def start(name, seed, full_rate=True):
         case.mode("cpl_latency", 6, 6)
         case.mode("latency_check", 1, 0)
     case.check_reset_values()
+    if case.revision == "eco":
+        case.write(REG_CUT_CFG, 0x1)
+        case.read(REG_CUT_CFG)
     return case
 
 
@@ -898,13 +912,118 @@ def queue_corner():
     return case
 
 
+def tail_cut_search(tmpl, mss, wanted):
+    """An MSS and job length whose balanced fragments put a payload end, or a packet length, at a beat phase.
+
+    The job is one full segment and a second one whose tail is balanced.
+    """
+    frag = (tmpl.mtu - tmpl.outer_header_len) // 8 * 8
+    inner = tmpl.hdr_len - tmpl.outer_l4
+    for size in range(mss, mss + BEAT_BYTES):
+        for count in (2, 3):
+            for rest in range(1, TAIL_BYTES):
+                second = (count - 1) * frag + rest - inner
+                if second > size or tmpl.hdr_len - tmpl.outer_ip + second <= tmpl.mtu:
+                    continue
+                sizes = fragment_sizes(inner + second, frag, balance=True)
+                phases = {("cut", (size + sum(sizes[:-1]) - inner) % BEAT_BYTES),
+                          ("packet", (tmpl.outer_l4 + sizes[-2]) % BEAT_BYTES),
+                          ("packet", (tmpl.outer_l4 + sizes[-1]) % BEAT_BYTES)}
+                if wanted in phases:
+                    return size, size + second
+    raise ValueError("no length found")
+
+
+def tail_balance():
+    """Tail-balanced fragmentation, for the ECO revision only."""
+    case = start("tail_balance", 0x5EED000C)
+    v1500 = vxlan_template(1, 1500, 4)
+    v576 = vxlan_template(2, 576, 5)
+    v9216 = vxlan_template(3, 9216, 6)
+    vopt = vxlan_template(4, 1500, 7, outer_options=ROUTER_ALERT)
+    ipip = ipip_template(5, 1500, 8)
+    ipip576 = ipip_template(6, 576, 9, outer_options=RECORD_ROUTE)
+    slots = {1: v1500, 2: v576, 3: v9216, 4: vopt, 5: ipip, 6: ipip576}
+    for slot, tmpl in slots.items():
+        case.load_template(slot, tmpl)
+    for flow in range(4, 10):
+        case.set_counter(flow, 0x1111 * flow)
+    case.write(REG_CUT_CFG, 0x3)
+    case.read(REG_CUT_CFG)
+    case.enable()
+
+    # Leave remainders of 0, 8, 56, 63, 64 and 65 bytes after two and three full fragments
+    # With two fragments the one cut short is fragment 0, which carries the inner headers.
+    for slot, tmpl in slots.items():
+        frag = (tmpl.mtu - tmpl.outer_header_len) // 8 * 8
+        inner = tmpl.hdr_len - tmpl.outer_l4
+        case.command("note", f"template {slot}: F {frag}, {inner} bytes of inner headers")
+        for count in (2, 3):
+            for rest in (0, 8, 56, 63, 64, 65):
+                length = (count - 1) * frag + (rest or frag) - inner
+                if length <= 16256:
+                    case.submit(slot, length, length)
+        case.command("wait_idle")
+
+    # Send jobs of several balanced segments back to back
+    throughput_phase(case, "VXLAN MSS 1448 at MTU 1500, balanced", [(1, 1448 * 6, 1448), (1, 1448 * 4 + 500, 1448)])
+    throughput_phase(case, "IPIP at MTU 576 with 40 bytes of options, balanced",
+                     [(6, 1000 * 5 + 37, 1000), (6, 583 * 6, 583)])
+
+    # Place balanced fragment ends on and one byte past beat boundaries
+    # Packet lengths reach those phases only with 64 bytes up to the outer payload, an IPIP header with 30 bytes of
+    # VLAN tags.
+    for slot, mss in ((1, 1400), (2, 1000), (4, 1410), (5, 1440)):
+        for wanted in (("cut", 0), ("cut", 1)):
+            size, length = tail_cut_search(slots[slot], mss, wanted)
+            case.submit(slot, length, size)
+    tagged = ipip_template(7, 1500, 10, stretch=15)
+    case.load_template(7, tagged)
+    case.set_counter(10, 0xFFFF)
+    for wanted in (("cut", 0), ("cut", 1), ("packet", 0), ("packet", 1)):
+        size, length = tail_cut_search(tagged, 1460, wanted)
+        case.submit(7, length, size)
+    case.command("wait_idle")
+
+    # Balance nothing with FRAG_EN clear, then go back to the base cut
+    case.write(REG_CUT_CFG, 0x2)
+    case.read(REG_CUT_CFG)
+    case.submit(1, 1480 + 8 - 70, 1448 + 40)
+    case.command("wait_idle")
+    case.write(REG_CUT_CFG, 0x1)
+    case.read(REG_CUT_CFG)
+    case.submit(1, 1480 + 8 - 70, 1448 + 40)
+    case.submit(2, 2 * 552 + 8 - 70, 2000)
+    case.command("wait_idle")
+
+    # Send random jobs on every template with the bit set
+    case.write(REG_CUT_CFG, 0x3)
+    rng = case.rng
+    for _ in range(40):
+        slot = rng.choice(list(slots))
+        length = rng.choice([rng.randrange(1, 3000), rng.randrange(1000, 6000)])
+        mss = rng.choice([536, 1000, 1448, 8948, rng.randrange(64, 16257)])
+        case.submit(slot, length, mss)
+    case.finish(flows=tuple(range(4, 11)))
+    return case
+
+
 RUNS = [workload, vxlan_frag, plain_sizes, mtu_options, lambda: backpressure(1), template_change, reset_core,
         reset_reg, reg_inflight, cpl_error, queue_corner, lambda: backpressure(2)]
 
+# The ECO revision's own runs: copies of the base runs with TAIL_BAL set, and the run of the ECO alone
+# The bench holds twelve runs, so the copy of the second backpressure run is left out.
+ECO_RUNS = RUNS[:-1]
+
 
 def main():
+    global REVISION
     for run in RUNS:
         run().write_files()
+    REVISION = "eco"
+    for run in ECO_RUNS:
+        run().write_files()
+    tail_balance().write_files()
 
 
 if __name__ == "__main__":

@@ -1,12 +1,13 @@
 """Reference model against hand-worked packets"""
 
+import random
 import struct
 
 import pytest
 
 from gen_cases import plain_template, vxlan_template, ipip_template, ROUTER_ALERT
 from tso_model import (
-    REG_CUT_CFG, REG_IDENT, REG_TEMPLATE, Descriptor, Template, TsoModel, checksum, field_word,
+    REG_CUT_CFG, REG_IDENT, REG_TEMPLATE, Descriptor, Template, TsoModel, checksum, field_word, fragment_sizes,
 )
 
 
@@ -206,3 +207,98 @@ def test_outer_identification_wraps_per_segment():
     result = model.job(Descriptor(0, 1, 3 * 1448, 0, 0, 1448))
     assert [p.ident for p in result.packets] == [0xFFFF, 0xFFFF, 0, 0, 1, 1]
     assert model.counters[9] == 2
+
+
+# Tail-balanced fragmentation in the ECO revision
+def balanced(template_slot, tmpl, length, cut_cfg=0x3, seed=20):
+    model = TsoModel(seed, "eco")
+    load(model, template_slot, tmpl)
+    model.write(REG_CUT_CFG, cut_cfg)
+    return fragments(model, template_slot, length, length)
+
+
+# VXLAN at MTU 1500: 70 bytes of inner headers and F = 1480
+@pytest.mark.parametrize("rest, fields", [
+    (0, [(1500, 1, 0), (1500, 0, 185)]),
+    (8, [(1444, 1, 0), (84, 0, 178)]),
+    (56, [(1492, 1, 0), (84, 0, 184)]),
+    (63, [(1492, 1, 0), (91, 0, 184)]),
+    (64, [(1500, 1, 0), (84, 0, 185)]),
+    (65, [(1500, 1, 0), (85, 0, 185)]),
+])
+def test_tail_of_two_fragments(rest, fields):
+    length = (2 * 1480 if rest == 0 else 1480 + rest) - 70
+    packets = balanced(1, vxlan_template(1, 1500, 4), length)
+    assert [outer_fields(p) for p in packets] == fields
+    # Only fragment 0 carries the inner headers, and their checksums still verify
+    assert folded_sum(packets[0].data[64:84]) == 0xFFFF
+    assert all(folded_sum(p.data[14:34]) == 0xFFFF for p in packets)
+    segment = packets[0].data[84:] + b"".join(p.data[34:] for p in packets[1:])
+    assert len(segment) == 20 + length
+    pseudo = packets[0].data[64 + 12:64 + 20] + b"\x00\x06" + len(segment).to_bytes(2, "big")
+    assert folded_sum(pseudo + segment) == 0xFFFF
+
+
+def test_tail_of_three_fragments_at_mtu_576():
+    # F = 552 and D = 2 x 552 + 8, so fragment 1 gives up 56 bytes
+    packets = balanced(1, vxlan_template(1, 576, 4), 2 * 552 + 8 - 70)
+    assert [outer_fields(p) for p in packets] == [(572, 1, 0), (516, 1, 69), (84, 0, 131)]
+    assert [len(p.data) for p in packets] == [586, 530, 98]
+
+
+def test_tail_at_mtu_9216():
+    # F = 9192 and a remainder of 30 bytes moves 5 granules
+    packets = balanced(1, vxlan_template(1, 9216, 4), 9192 + 30 - 70)
+    assert [outer_fields(p) for p in packets] == [(9172, 1, 0), (90, 0, 1144)]
+
+
+def test_tail_with_outer_options():
+    # OH = 24 gives F = 1472, and an outer payload up to MTU - OH = 1476 leaves whole
+    tmpl = vxlan_template(1, 1500, 4, outer_options=ROUTER_ALERT)
+    assert [outer_fields(p) for p in balanced(1, tmpl, 1476 - 70)] == [(1500, 0, 0)]
+    # A 5-byte remainder takes 8 granules
+    packets = balanced(1, tmpl, 1472 + 5 - 70)
+    assert [outer_fields(p) for p in packets] == [(1432, 1, 0), (93, 0, 176)]
+    assert folded_sum(packets[1].data[14:38]) == 0xFFFF
+
+
+def test_tail_of_ip_in_ip():
+    # 40 bytes of inner headers and F = 1480
+    packets = balanced(1, ipip_template(1, 1500, 4), 1480 + 63 - 40)
+    assert [outer_fields(p) for p in packets] == [(1492, 1, 0), (91, 0, 184)]
+
+
+def test_tail_left_alone_with_the_bit_clear():
+    packets = balanced(1, vxlan_template(1, 1500, 4), 1480 + 8 - 70, cut_cfg=0x1)
+    assert [outer_fields(p) for p in packets] == [(1500, 1, 0), (28, 0, 185)]
+
+
+def test_tail_balance_alone_sends_whole():
+    packets = balanced(1, vxlan_template(1, 1500, 4), 1480 + 8 - 70, cut_cfg=0x2)
+    assert [outer_fields(p) for p in packets] == [(1508, 0, 0)]
+
+
+def test_tail_bit_reads_back_only_in_the_eco_revision():
+    for revision, value in (("base", 0x1), ("eco", 0x3)):
+        model = TsoModel(21, revision)
+        model.write(REG_CUT_CFG, 0xFFFFFFFF)
+        assert model.read(REG_CUT_CFG) == value
+        model.core_reset()
+        assert model.read(REG_CUT_CFG) == 0x1
+
+
+def test_fragment_sizes_against_the_closed_form():
+    rng = random.Random(22)
+    for _ in range(20000):
+        frag = 8 * rng.randrange(64, 1150)
+        total = rng.randrange(frag + 1, 16342 + 1)
+        plain = fragment_sizes(total, frag)
+        sizes = fragment_sizes(total, frag, balance=True)
+        assert sum(sizes) == total and all(size % 8 == 0 for size in sizes[:-1])
+        rest = total % frag
+        if 0 < rest < 64:
+            # The last fragment carries 64 bytes and the remainder's odd bytes
+            assert sizes[-1] == 64 + rest % 8
+            assert sizes[:-2] == plain[:-2] and sizes[-2] == frag - 8 * (8 - rest // 8)
+        else:
+            assert sizes == plain

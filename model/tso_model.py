@@ -17,6 +17,8 @@ TCP_CWR = 0x80
 
 ID_VALUE = 0x54534F01
 CUT_CFG_FRAG_EN = 0x1
+CUT_CFG_TAIL_BAL = 0x2
+TAIL_BYTES = 64
 
 # Register addresses
 REG_ID = 0x0000
@@ -60,6 +62,20 @@ def ones_sum(data, start=0):
 
 def checksum(data, start=0):
     return ~ones_sum(data, start) & 0xFFFF
+
+
+def fragment_sizes(total, frag, balance=False):
+    """Outer payload bytes of each fragment of a datagram with total bytes of outer payload."""
+    sizes = [frag] * (total // frag)
+    if total % frag:
+        sizes.append(total % frag)
+
+    # Cut the fragment before a short last one by whole granules
+    if balance and len(sizes) > 1 and sizes[-1] < TAIL_BYTES:
+        moved = 8 * -(-(TAIL_BYTES - sizes[-1]) // 8)
+        sizes[-2] -= moved
+        sizes[-1] += moved
+    return sizes
 
 
 def host_byte(address, seed):
@@ -180,10 +196,17 @@ class Counts:
 
 
 class TsoModel:
-    """Register state, templates and counters of one block, with the packets of each job."""
+    """Register state, templates and counters of one block, with the packets of each job.
 
-    def __init__(self, seed):
+    The ECO revision ("eco") adds tail-balanced fragmentation, enabled by TAIL_BAL in CUT_CFG, which the base
+    revision reads as 0.
+    """
+
+    def __init__(self, seed, revision="base"):
+        assert revision in ("base", "eco")
         self.seed = seed
+        self.revision = revision
+        self.cut_cfg_bits = CUT_CFG_FRAG_EN | (CUT_CFG_TAIL_BAL if revision == "eco" else 0)
         self.templates = {}
         self.counters = {}
         self.cut_cfg = CUT_CFG_FRAG_EN
@@ -204,7 +227,7 @@ class TsoModel:
         elif addr == REG_CTRL:
             self.ctrl = value & 0x1
         elif addr == REG_CUT_CFG:
-            self.cut_cfg = value & CUT_CFG_FRAG_EN
+            self.cut_cfg = value & self.cut_cfg_bits
         elif addr == REG_ADDR_HI:
             self.addr_hi = value & 0xFFFFF
         elif addr == REG_JOB_COUNT:
@@ -337,11 +360,13 @@ class TsoModel:
         # Cut the outer datagram into fragments
         frag = (tmpl.mtu - oh) // 8 * 8
         outer_payload = bytes(hdr[l4:]) + payload
-        total = len(outer_payload)
-        count_frag = -(-total // frag)
+        sizes = fragment_sizes(len(outer_payload), frag, bool(self.cut_cfg & CUT_CFG_TAIL_BAL))
         packets = []
-        for j in range(count_frag):
-            part = outer_payload[j * frag:min((j + 1) * frag, total)]
-            head = outer_header(hdr[:l4], oh + len(part), j * frag // 8, int(j != count_frag - 1))
-            packets.append(packet(bytes(head) + part, j, j == 0, j == count_frag - 1, tmpl.flow, ident))
+        start = 0
+        for j, size in enumerate(sizes):
+            part = outer_payload[start:start + size]
+            last = j == len(sizes) - 1
+            head = outer_header(hdr[:l4], oh + size, start // 8, int(not last))
+            packets.append(packet(bytes(head) + part, j, j == 0, last, tmpl.flow, ident))
+            start += size
         return packets
