@@ -66,7 +66,11 @@ def main():
         if not path.exists():
             sys.exit(f"compare_eco: {path} is missing, run make eco-rtl first")
         eco[name] = path.read_text()
-    if eco == {name: (ROOT / name).read_text() for name in files}:
+    same = eco == {name: (ROOT / name).read_text() for name in files}
+    for path in sorted(ECO_RTL.glob("*.sv")):
+        if f"rtl/{path.name}" not in files:
+            eco[f"rtl/{path.name}"] = path.read_text()
+    if same:
         sys.exit("compare_eco: the ECO revision's RTL equals the base RTL, so the patch was not applied")
     print("compare_eco: ECO revision (build/eco/rtl) against the base RTL (rtl/)", flush=True)
     if plant:

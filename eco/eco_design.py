@@ -27,6 +27,11 @@ def main():
             if not (ROOT / name).exists():
                 sys.exit(f"eco_design: {name} is missing, run make eco-rtl first")
         files.append(name)
+    # Add the files that the patch creates
+    for path in sorted((ROOT / ECO_RTL).glob("*.sv")):
+        name = f"{ECO_RTL}/{path.name}"
+        if name not in files:
+            files.append(name)
     design["files"] = files
 
     # Run the ECO revision's copy of each base run, and the run of the ECO itself
