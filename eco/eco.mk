@@ -41,3 +41,39 @@ eco-compare-fails: eco-rtl
 	else \
 	  echo "eco-compare refused the planted difference, as expected"; \
 	fi
+
+# Layout of the ECO revision on the base revision's final database
+# The stage patches a copy of the start database, so the base's own results stay as they are. It stops before
+# routing when more than ECO_LIMIT instances are added or moved.
+ECO_START      ?= $(RESULTS_DIR)/6_final.odb
+ECO_LIMIT      ?= 300
+ECO_ITERATIONS ?= 6
+ECO_LAYOUT     := $(ECO_DIR)/layout
+ECO_LIBERTY    := $(FLOW_HOME)/platforms/asap7/lib/NLDM/*_SS_nldm_*.lib*
+
+.PHONY: eco-patch eco-layout eco-layout-fails
+
+# Find the changed registers and copy their fan-in cones from the new netlist
+eco-patch: eco-synth
+	@mkdir -p $(ECO_LAYOUT)
+	@test -f $(ECO_START) || { echo "eco: no start database at $(ECO_START)"; exit 1; }
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco_netlist.tcl RUN_LOG_NAME_STEM=eco_netlist \
+	  TSO_ECO_START=$(ECO_START) TSO_ECO_NETLIST=$(ECO_LAYOUT)/start.v >$(ECO_LAYOUT)/netlist.log 2>&1
+	$(PYTHON) eco/cone_patch.py --new $(ECO_RESULTS)/1_synth.v --db $(ECO_LAYOUT)/start.v \
+	  --liberty "$(ECO_LIBERTY)" --tcl $(ECO_LAYOUT)/patch.tcl --report $(ECO_LAYOUT)/patch.txt --limit $(ECO_LIMIT)
+
+# Place, repair, count, route and fill the patch, then write the final database and GDS
+eco-layout: eco-patch
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco_layout.tcl RUN_LOG_NAME_STEM=eco_layout \
+	  TSO_ECO_START=$(ECO_START) TSO_ECO_PATCH=$(ECO_LAYOUT)/patch.tcl TSO_ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb \
+	  TSO_ECO_REPORT=$(ECO_LAYOUT)/layout.txt TSO_ECO_LIMIT=$(ECO_LIMIT) TSO_ECO_DRC=$(ECO_LAYOUT)/route_drc.rpt \
+	  TSO_ECO_ROUTE_ITERATIONS=$(ECO_ITERATIONS) TSO_ROOT=$(CURDIR)
+	cp $(basename $(ECO_START)).sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ECO_ORFS) do-6_report do-gds
+
+# Show that the stage stops when the patch is over its limit
+eco-layout-fails: eco-synth
+	@if $(MAKE) --no-print-directory eco-patch ECO_LIMIT=20 >$(ECO_LAYOUT)/fails.log 2>&1; then \
+	  echo "eco-layout accepted a patch over a limit of 20 instances"; exit 1; \
+	fi
+	@grep "FAIL" $(ECO_LAYOUT)/fails.log && echo "eco-layout refused the patch over its limit, as expected"
