@@ -264,6 +264,8 @@ address name           access reset      fields
 0x000C  ``CUT_CFG``    RW     0x1        bit 0 ``FRAG_EN``: fragment tunnelled
                                          segments over the MTU; bit 1 reserved
                                          for tail-balanced fragmentation, reads 0
+                                         (``TAIL_BAL`` in the ECO revision, see
+                                         "ECO revision")
 0x0010  ``ADDR_HI``    RW     0          bits 19:0 are ``dma_rd_addr[63:44]``
 0x0020  ``JOB_COUNT``  RW     0          jobs done (``dma_done_valid`` pulses)
 0x0024  ``SEG_COUNT``  RW     0          segments sent (last beat of a segment's
@@ -280,6 +282,74 @@ to                                       at 0x2000 + 4f, bits 15:0; bits 31:16
 ======= ============== ====== ========== ==========================================
 
 The four count registers wrap at 2^32. A write sets a count to the value written.
+
+ECO revision: tail-balanced fragmentation
+-----------------------------------------
+
+The ECO revision of the block adds one function, for a customer whose
+middleboxes drop small fragments. The function and its register bit await that
+customer's approval. Until it is given, software must leave ``TAIL_BAL`` clear,
+and the block then behaves exactly as the base revision. The base revision
+reads the bit as 0 and ignores a write to it.
+
+================ ============ ====== ==========================================
+register, bit    name         reset  meaning
+================ ============ ====== ==========================================
+``CUT_CFG`` [1]  ``TAIL_BAL`` 0      balance the tail of a fragmented segment,
+                                     as below (awaiting the customer's
+                                     approval)
+================ ============ ====== ==========================================
+
+Rule
+~~~~
+
+``TAIL_BAL`` acts only where ``FRAG_EN`` is set and a segment of kind 1 or 2 is
+sent as fragments (see "Fragments"). With D the segment's outer payload and F the
+fragment payload, the base revision sends fragments of F bytes and a last one
+of r = D mod F bytes, or of F bytes when r is 0. The remainder r counts outer
+IPv4 payload bytes, so for a segment of two fragments the inner headers of
+fragment 0 are part of what r is taken after.
+
+When 0 < r < 64, the fragment before the last gives up g whole granules to the
+last one:
+
+- g = ceil((64 - r) / 8), which is 8 - floor(r / 8);
+- the fragment before the last carries F - 8g bytes of outer payload;
+- the last fragment carries r + 8g bytes, which is 64 + (r mod 8).
+
+Every other fragment, and every segment with r = 0 or r >= 64, is cut as in the
+base revision. A segment that is not fragmented, a plain job and a segment sent
+with ``FRAG_EN`` clear are never changed, so ``TAIL_BAL`` alone has no effect.
+When the fragment cut short is fragment 0, it loses payload bytes only and still
+carries every inner header. Within the ranges of this page F is at least 512
+bytes and the inner headers at most 106 - OH bytes, so fragment 0 keeps at least
+342 payload bytes, and balancing is always possible.
+
+The fields follow the new sizes. The offset of each fragment is the outer
+payload of the fragments before it in 8-byte units, so the last fragment's
+offset is ((n - 1)F - 8g) / 8 for n fragments. MF is set on every fragment but
+the last, the outer total length is OH plus the fragment's outer payload, and
+the header checksum is computed for each fragment. The identification and the
+UDP length stay those of the whole datagram.
+
+For a VXLAN template at MTU 1,500 with OH = 20 (F = 1,480, 70 bytes of inner
+headers), a one-segment job of L bytes gives these fragments:
+
+======= ==== ================== ================================
+L       r    base revision      ECO revision with ``TAIL_BAL``
+======= ==== ================== ================================
+2,890   0    1,480 + 1,480      1,480 + 1,480
+1,418   8    1,480 + 8          1,424 + 64 (last offset 178)
+1,466   56   1,480 + 56         1,472 + 64 (last offset 184)
+1,473   63   1,480 + 63         1,472 + 71 (last offset 184)
+1,474   64   1,480 + 64         1,480 + 64
+1,475   65   1,480 + 65         1,480 + 65
+======= ==== ================== ================================
+
+A write that changes ``TAIL_BAL`` while jobs are in flight applies to the
+segments planned after it. A segment that is being cut at that moment may follow
+either setting, and each segment follows one of them whole. The core reset
+clears ``TAIL_BAL``.
 
 Reset
 -----

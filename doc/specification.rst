@@ -912,29 +912,132 @@ changed.
 The ECO
 -------
 
-Tail-balanced fragmentation lands on the cut loop after netlist freeze. When the
-bytes left after a full fragment would be fewer than 64, that fragment is cut
-short by whole granules so that the last one carries at least 64 bytes. If the
-last fragment would carry r bytes, the one before it carries
-F - 8 x ceil((64 - r) / 8). Take a VXLAN segment at MSS 1,448 with MTU 1,500 and
-OH = 20. Its outer payload is 70 + 1,448 = 1,518 bytes, which would leave as
-1,480 and 38. With the change it leaves as 1,480 - 32 = 1,448 and 70.
+Tail-balanced fragmentation lands on the cut loop after netlist freeze, as the
+ECO revision of the block. When the bytes left after a full fragment would be
+fewer than 64, that fragment is cut short by whole granules so that the last one
+carries at least 64 bytes. If the last fragment would carry r bytes, the one
+before it carries F - 8 x ceil((64 - r) / 8) and the last 64 + (r mod 8). Take a
+VXLAN segment at MSS 1,448 with MTU 1,500 and OH = 20. Its outer payload is
+70 + 1,448 = 1,518 bytes, which would leave as 1,480 and 38. With the change it
+leaves as 1,480 - 32 = 1,448 and 70. "Malawi-TSO interface", section "ECO
+revision: tail-balanced fragmentation", gives the rule in full, and the
+reference model (``fragment_sizes`` in ``model/tso_model.py``) follows it.
 
-The enable is the reserved bit 1 of ``CUT_CFG``, which lives inside
-``tso_cutter`` with its write strobe and write data already crossing into the
-cutter's region. A reserved bit that reads as 0 is a constant, which synthesis
-removes from the read-data mux, so the last stage of that mux is placed in the
-cutter's region too. The new flop, its gates and its read-back then need no
-change outside the region.
+Logic
+~~~~~
 
-The cutter's flops form one chain segment in placement order, and the region's
-clock leaves have spare fanout, so the new flop joins both. The change is a
-script on the base revision's routed database, with its RTL change as a patch in
-``eco/``, and is proved equivalent to its RTL. It is signed off by
-``signoff/malawi_tso_eco.toml`` with the same limits and a ``[frozen]`` table,
-which keeps the clock tree, pins, pin order and outline, and the placement
-outside the cutter's region. At most 300 instances may be added or moved. The
-change is estimated at about 150 instances with repair.
+The enable is the reserved bit 1 of ``CUT_CFG`` (``TAIL_BAL``), a flop
+``frag_bal`` beside ``frag_en`` inside ``tso_cutter``, whose write strobe and
+write data already cross into the cutter's region. A reserved bit that reads as
+0 is a constant, which synthesis removes from the read-data mux, so the last
+stage of that mux is placed in the cutter's region too. The new flop, its gates
+and its read-back then need no change outside the region.
+
+The balance itself is a module of its own, ``tso_tail_balance`` (instance
+``u_cutter.u_tail``). It takes the values that the packet planner's registers
+load, after their enable: bytes left in the segment (``frag_left``), the next
+fragment's offset, the packet's payload and outer payload, and its MF bit.
+When the planner loads a fragment with more to follow, ``TAIL_BAL`` is set and
+the bytes left behind it are fewer than 64 (bits 13:6 of ``frag_left`` clear),
+it moves g = 8 - floor(r / 8) granules. Payload and outer payload lose 8g
+bytes, the next offset loses g, and the bytes left become 64 + (r mod 8), so
+the next fragment is the last. The first fragment of a segment and every later
+one pass through the same select, because both load the same registers.
+
+The module sits behind the registers' enable on purpose. The base netlist holds
+each of its inputs as the net at a register's D pin, so the ECO copies only the
+module's own cells, and its hierarchy is kept in synthesis (``eco/config.mk``)
+so that synthesis cannot merge them into the planner's next-state logic. With
+the select inside that logic instead, a trial copied 1,296 cells. The price is
+timing: the header builder's late ready (``pkt_ready``) now reaches these
+registers through the module's subtractor, where it used to reach only their
+enable.
+
+The change is ``eco/tail_balance.patch``, which ``make eco-rtl`` applies to a
+copy of the base RTL in ``build/eco/rtl``. The base RTL, its flow settings and
+scripts stay as they are, so the base revision keeps building from its own
+files. The patch assumes these names and lines of ``tso_cutter.sv``, and a
+rebase must keep them: the ``CUT_CFG`` block with ``frag_en`` and the read-back
+``{31'd0, frag_en}``, the planner's nets ``advance_pkt``, ``held_next``,
+``mf_next``, ``frag_left_next``, ``frag_offset_next``, ``payload_next`` and
+``outer_payload_next``, and the planner's register block under
+``if (advance_pkt)``, in which ``frag_left``, ``frag_offset``, ``pkt_payload``,
+``pkt_outer_payload`` and ``pkt_mf`` load without a reset.
+
+Verification
+~~~~~~~~~~~~
+
+The ECO revision has its own design description, ``build/eco/design.json``,
+written by ``make eco-design`` from the base's with the patched RTL. Its twelve
+bench runs are copies of the base runs with ``TAIL_BAL`` set from the start
+(``eco_workload`` to ``eco_queue_corner``, without the second backpressure
+seed), and ``eco_tail_balance``. That run leaves remainders of 0, 8, 56, 63,
+64 and 65 bytes after two and three full fragments on VXLAN at MTU 576, 1,500
+and 9,216, VXLAN with a 24-byte outer header, IP in IP at MTU 1,500 and IP in
+IP at MTU 576 with a 60-byte outer header. It places balanced fragment ends on
+and one byte past beat boundaries, sends balanced jobs back to back in windows
+of the throughput figure, checks that ``TAIL_BAL`` alone changes nothing, and
+ends with 40 random jobs. The bench compares every byte of every packet with
+the model, which covers each fragment's offset, MF bit, lengths and checksums,
+and it asserts the header latency on every run.
+
+``make eco-compare`` runs the twelve base runs through the ECO revision and the
+base RTL in lockstep with ``TAIL_BAL`` clear and compares every output port in
+every cycle. ``plain_sizes`` writes the reserved bit to read it back, so it runs
+from a copy of its case with the bit held clear. ``make eco-compare-fails``
+sets ``TAIL_BAL`` at reset in the ECO revision, which the comparison must
+refuse. The ECO's sign-off configuration draws every mutant in the cutter, by
+keeping every other unit free of mutants.
+
+Layout
+~~~~~~
+
+``make eco-layout`` is the ECO stage, run on the base revision's final database
+(``ECO_START``). It works in this order:
+
+#. Synthesise the ECO revision's RTL with the base's settings
+   (``make eco-synth``, results under the flow variant ``eco``).
+#. Write the start database's netlist and run ``eco/cone_patch.py`` on both
+   netlists. Registers pair by name, without the cell type that synthesis
+   appends. A random simulation of both netlists over the same register,
+   port and macro values (4,096 patterns) finds the registers whose next state
+   changed, and any net that depends on a new register counts as changed. Each
+   changed register's fan-in cone is copied from the new netlist down to nets
+   that the database already holds (same signature, at least 64 ones and 64
+   zeros). The patch is written as odb commands. A register that synthesis
+   had merged in the base (``pkt_payload[0]`` with ``pkt_outer_payload[0]``)
+   is paired with its twin.
+#. In one OpenROAD session (``eco/eco_layout.tcl``): start incremental global
+   routing, apply the patch, give the new flop the clock leaf, scan enable and
+   chain place of ``frag_en``, sweep the cutter's gates that drive nothing,
+   place the new cells at the mean of their pins inside the region, take the
+   filler out of the region and legalise only the new cells, every other cell
+   locked.
+#. Repair setup at SS and hold at FF and TT, with every cell and net outside
+   the region kept untouched, and legalise the repair cells the same way.
+#. Count the instances added and moved against the start and stop above 300
+   (``ECO_LIMIT``), before any routing.
+#. Fill the region, connect the supplies, destroy the wires of every net whose
+   pins changed, finish incremental global routing, route in detail
+   (``ECO_ITERATIONS``) and write ``6_1_fill.odb``; the flow's final report and
+   GDS steps then write ``6_final.odb`` and ``6_final.gds`` of the variant.
+
+``make eco-layout-fails`` shows the stage stopping on a patch over a limit of
+20 instances. The shift mode's hold is not repaired by the stage, because it
+loads one set of constraints; the new flop's shift paths are checked by the
+ECO's sign-off in both modes.
+
+Sign-off
+~~~~~~~~
+
+``signoff/malawi_tso_eco.toml`` includes the same locked limits as the base.
+Its ``[frozen]`` table starts from the base's final database and keeps the
+clock tree, the placement, the ports, the pins, their order and the outline.
+The cutter's region may change, so its cells (``u_cutter/*``), the new cells
+(``eco_*``) and the filler are listed under ``except``, and the new flop is a
+new sink of a region leaf. A goal bounds ``cells_added + cells_moved`` to 300.
+``equiv`` compares the final netlist with the ECO revision's synthesis, and
+``rtl`` with its RTL.
 
 Verification
 ------------

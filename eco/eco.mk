@@ -10,11 +10,19 @@ ECO_CORES   ?= 4
 .PHONY: eco-rtl eco-synth
 
 # Apply the patch to a copy of the base RTL
+# The copy is made aside and only files whose content changed are replaced, so that synthesis does not rerun
+# on dates alone.
 eco-rtl:
-	@rm -rf $(ECO_DIR)/rtl
-	@mkdir -p $(ECO_DIR)/rtl
-	cp rtl/*.sv $(ECO_DIR)/rtl/
-	patch -p1 --no-backup-if-mismatch -d $(ECO_DIR) <$(ECO_PATCH)
+	@rm -rf $(ECO_DIR)/patched
+	@mkdir -p $(ECO_DIR)/patched/rtl $(ECO_DIR)/rtl
+	cp rtl/*.sv $(ECO_DIR)/patched/rtl/
+	patch -p1 --no-backup-if-mismatch -d $(ECO_DIR)/patched <$(ECO_PATCH)
+	@for file in $(ECO_DIR)/patched/rtl/*.sv; do \
+	  cmp -s $$file $(ECO_DIR)/rtl/$${file##*/} || cp $$file $(ECO_DIR)/rtl/; \
+	done
+	@for file in $(ECO_DIR)/rtl/*.sv; do \
+	  test -f $(ECO_DIR)/patched/rtl/$${file##*/} || rm $$file; \
+	done
 
 # Synthesise the ECO revision with the base flow's settings
 eco-synth: eco-rtl

@@ -242,18 +242,20 @@ foreach inst $added {
 }
 
 # Take the filler out of the region, so that the new cells find free sites
-set fillers 0
+# Each filler is put back later by its name and place wherever no new cell took the site.
+set fillers {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
     continue
   }
   set bbox [$inst getBBox]
   if {[$bbox xMin] >= $rx0 && [$bbox xMax] <= $rx1 && [$bbox yMin] >= $ry0 && [$bbox yMax] <= $ry1} {
+    lappend fillers [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] \
+      [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
     odb::dbInst_destroy $inst
-    incr fillers
   }
 }
-tso_say "removed $fillers filler cells from the region"
+tso_say "took [llength $fillers] filler cells out of the region"
 
 # Legalise only the new and resized cells, with every other cell locked
 proc tso_legalise {} {
@@ -339,7 +341,32 @@ if {$count_added + $moved > $limit} {
   exit 1
 }
 
-# Fill and connect the supplies
+# Put the filler back where no new cell stands, fill the rest and connect the supplies
+set boxes {}
+foreach inst $added {
+  set bbox [$inst getBBox]
+  lappend boxes [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+}
+set restored 0
+foreach filler $fillers {
+  lassign $filler name master x y orient fx0 fy0 fx1 fy1
+  set free 1
+  foreach box $boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$fx0 < $bx1 && $bx0 < $fx1 && $fy0 < $by1 && $by0 < $fy1} {
+      set free 0
+      break
+    }
+  }
+  if {$free} {
+    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr restored
+  }
+}
+tso_say "put back $restored of [llength $fillers] filler cells"
 filler_placement $::env(FILL_CELLS)
 global_connect
 

@@ -35,14 +35,6 @@ module = "tso_axis_out"
 reason = "unchanged by the ECO; the base revision's own mutants cover it"
 
 [[mutants.keep]]
-module = "tso_checksum_tree"
-reason = "unchanged by the ECO; the base revision's own mutants cover it"
-
-[[mutants.keep]]
-module = "tso_clock_gate"
-reason = "unchanged by the ECO; the base revision's own mutants cover it"
-
-[[mutants.keep]]
 module = "tso_desc_queue"
 reason = "unchanged by the ECO; the base revision's own mutants cover it"
 
@@ -71,10 +63,6 @@ module = "tso_reset_pipe"
 reason = "unchanged by the ECO; the base revision's own mutants cover it"
 
 [[mutants.keep]]
-module = "tso_segment_queue"
-reason = "unchanged by the ECO; the base revision's own mutants cover it"
-
-[[mutants.keep]]
 module = "tso_sram_ident"
 reason = "unchanged by the ECO; the base revision's own mutants cover it"
 
@@ -84,10 +72,6 @@ reason = "unchanged by the ECO; the base revision's own mutants cover it"
 
 [[mutants.keep]]
 module = "tso_sram_template"
-reason = "unchanged by the ECO; the base revision's own mutants cover it"
-
-[[mutants.keep]]
-module = "tso_sync"
 reason = "unchanged by the ECO; the base revision's own mutants cover it"
 
 [[mode]]
