@@ -160,8 +160,11 @@ passed, and what is still open with the run or check that will cover it.
        cutter's region.
      - The last stage of the register read-data mux is placed in the cutter's
        region.
-     - Open. ECO run, with sign-off's ``[frozen]`` placement outside the region
-       and the count of 300 instances.
+     - The ECO stage's trial on the sign-off pass's database added 136
+       instances and moved none, all inside the cutter's region, with the new
+       flop on a clock leaf of the region and in the cutter's chain
+       (runs/eco_trial.rst). Open: sign-off's ``[frozen]`` check on the ECO
+       revision.
    * - 11
      - Low
      - The kit's ``fakeram_256x128`` and ``fakeram_256x64`` models OR each write

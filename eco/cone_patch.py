@@ -346,8 +346,10 @@ def main():
     parser.add_argument("--db", required=True, help="netlist written from the routed database")
     parser.add_argument("--liberty", required=True, help="glob of the Liberty files")
     parser.add_argument("--scope", default="u_cutter/", help="instance prefix of the changed unit")
-    parser.add_argument("--tcl", required=True)
-    parser.add_argument("--report", required=True)
+    parser.add_argument("--tcl")
+    parser.add_argument("--report")
+    parser.add_argument("--check", action="store_true",
+                        help="only compare the registers' next states, which must all match after the patch")
     parser.add_argument("--limit", type=int, default=300)
     args = parser.parse_args()
 
@@ -458,6 +460,13 @@ def main():
         if depends_on_new(new_d) or new_sim.value(new_d) != db_sim.value(db_d):
             changed.append(key)
     print(f"cone_patch: {len(changed)} registers change: {', '.join(changed)}", flush=True)
+    if args.check:
+        if changed or added:
+            print(f"cone_patch: FAIL {len(changed)} registers load another next state than the new netlist's, "
+                  f"and {len(added)} are missing")
+            return 1
+        print(f"cone_patch: PASS all {len(new_registers)} registers load the new netlist's next state")
+        return 0
 
     created = {}
     mapped = {}

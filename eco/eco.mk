@@ -76,6 +76,8 @@ eco-layout: eco-patch
 	  TSO_ECO_START=$(ECO_START) TSO_ECO_PATCH=$(ECO_LAYOUT)/patch.tcl TSO_ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb \
 	  TSO_ECO_REPORT=$(ECO_LAYOUT)/layout.txt TSO_ECO_LIMIT=$(ECO_LIMIT) TSO_ECO_DRC=$(ECO_LAYOUT)/route_drc.rpt \
 	  TSO_ECO_ROUTE_ITERATIONS=$(ECO_ITERATIONS) TSO_ROOT=$(CURDIR)
+	$(PYTHON) eco/eco_chains.py $(dir $(ECO_START))scan_chains_cts.txt $(ECO_LAYOUT)/layout.txt \
+	  $(ECO_RESULTS)/scan_chains_cts.txt
 	cp $(basename $(ECO_START)).sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(ECO_ORFS) do-6_report do-gds
 
@@ -85,3 +87,32 @@ eco-layout-fails: eco-synth
 	  echo "eco-layout accepted a patch over a limit of 20 instances"; exit 1; \
 	fi
 	@grep "FAIL" $(ECO_LAYOUT)/fails.log && echo "eco-layout refused the patch over its limit, as expected"
+
+.PHONY: eco-check eco-check-fails
+
+# Check by simulation that every register of the ECO database loads the new netlist's next state
+ECO_CHECK_ODB ?= $(ECO_RESULTS)/6_1_fill.odb
+
+eco-check:
+	@mkdir -p $(ECO_LAYOUT)
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco_netlist.tcl RUN_LOG_NAME_STEM=eco_check_netlist \
+	  TSO_ECO_START=$(ECO_CHECK_ODB) TSO_ECO_NETLIST=$(ECO_LAYOUT)/check.v >$(ECO_LAYOUT)/check_netlist.log 2>&1
+	$(PYTHON) eco/cone_patch.py --check --new $(ECO_RESULTS)/1_synth.v --db $(ECO_LAYOUT)/check.v --liberty "$(ECO_LIBERTY)"
+
+# Show that the check refuses the unpatched start database
+eco-check-fails:
+	@if $(MAKE) --no-print-directory eco-check ECO_CHECK_ODB=$(ECO_START) >$(ECO_LAYOUT)/check_fails.log 2>&1; then \
+	  echo "eco-check accepted the unpatched database"; exit 1; \
+	fi
+	@grep "FAIL" $(ECO_LAYOUT)/check_fails.log && echo "eco-check refused the unpatched database, as expected"
+
+.PHONY: eco-timing
+
+# Report the worst setup paths into the cutter at SS, on the start or the ECO database
+ECO_TIMING_ODB ?= $(ECO_RESULTS)/6_1_fill.odb
+
+eco-timing:
+	@mkdir -p $(ECO_LAYOUT)
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco_timing.tcl RUN_LOG_NAME_STEM=eco_timing \
+	  TSO_ECO_TIMING_ODB=$(ECO_TIMING_ODB) TSO_ROOT=$(CURDIR) >$(ECO_LAYOUT)/timing_$(notdir $(basename $(ECO_TIMING_ODB))).log 2>&1
+	@grep -A80 "^eco: timing" $(ECO_LAYOUT)/timing_$(notdir $(basename $(ECO_TIMING_ODB))).log | grep -v "^\[WARNING"

@@ -297,16 +297,72 @@ foreach net [$block getNets] {
 }
 tso_say "kept [llength $kept_insts] cells and [llength $kept_nets] nets outside the region untouched"
 
-# Repair setup at SS, then hold at FF and TT (the SDC's times are in ps)
+# Repair setup at SS by sizing the region's cells
+# The resizer stops with ODB-0373 when it buffers a net that is kept, so only sizing runs here.
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -skip_pin_swap -max_passes 20
-repair_timing -hold -hold_margin 5 -max_passes 20
+repair_timing -setup -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -skip_last_gasp \
+  -max_passes 10
 foreach inst $kept_insts {
   $inst setDoNotTouch 0
 }
 foreach net $kept_nets {
   $net setDoNotTouch 0
+}
+
+# Repair hold at FF and TT with delay cells in front of the changed and new registers (the SDC's times are in ps)
+# Each round puts one delay cell before every data pin that still misses, beside its register.
+set hold_cell [$db findMaster HB1xp67_ASAP7_75t_R]
+set hold_pins {}
+foreach line [split [string trim [exec cat $::env(TSO_ECO_PATCH)]] "\n"] {
+  if {[regexp {^tso_eco_reconnect \{([^\}]+)\} D} $line -> name] || [regexp {^tso_eco_register \{([^\}]+)\}} $line -> name]} {
+    lappend hold_pins $name
+  }
+}
+set hold_added 0
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  set missing {}
+  foreach name $hold_pins {
+    if {[catch {get_pins "[string map {[ \\[ ] \\]} $name]/D"} pin] || ![llength $pin]} {
+      tso_say "no timing pin for $name/D, left out of hold repair"
+      continue
+    }
+    set worst ""
+    foreach corner {fast typical} {
+      foreach path [find_timing_paths -to $pin -path_delay min -corner $corner -group_path_count 1] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+        }
+      }
+    }
+    if {$worst ne "" && $worst < 5} {
+      lappend missing $name
+    }
+  }
+  if {![llength $missing]} {
+    break
+  }
+  foreach name $missing {
+    set register [$block findInst $name]
+    set iterm [$register findITerm D]
+    set source [$iterm getNet]
+    incr hold_added
+    set net [odb::dbNet_create $block "eco_hold_net_$hold_added"]
+    set buffer [odb::dbInst_create $block $hold_cell "eco_hold_$hold_added"]
+    $group addInst $buffer
+    [$buffer findITerm A] connect $source
+    $iterm disconnect
+    $iterm connect $net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}[$register getLocation]
+    $buffer setPlacementStatus PLACED
+    lappend added $buffer
+    dict set touched [$source getName] 1
+    dict set touched [$net getName] 1
+  }
+  tso_say "hold round $round: [llength $missing] data pins under 5 ps, a delay cell before each"
 }
 foreach inst [$block getInsts] {
   if {![dict exists $start_places [$inst getName]] && [lsearch -exact $added $inst] < 0
@@ -367,7 +423,46 @@ foreach filler $fillers {
   }
 }
 tso_say "put back $restored of [llength $fillers] filler cells"
+
+# Fill the gaps that the new cells left, and drop the new filler that lands on a filler put back
+# The placer's grid predates the filler put back, so it fills those sites again.
+set kept_fill {}
+foreach filler $fillers {
+  lassign $filler name master x y orient fx0 fy0 fx1 fy1
+  if {[$block findInst $name] ne "NULL"} {
+    dict lappend kept_fill $fy0 [list $fx0 $fx1]
+  }
+}
+set before_fill {}
+foreach inst [$block getInsts] {
+  dict set before_fill [$inst getName] 1
+}
 filler_placement $::env(FILL_CELLS)
+set dropped 0
+set placed 0
+foreach inst [$block getInsts] {
+  if {[dict exists $before_fill [$inst getName]]} {
+    continue
+  }
+  set bbox [$inst getBBox]
+  set clash 0
+  if {[dict exists $kept_fill [$bbox yMin]]} {
+    foreach span [dict get $kept_fill [$bbox yMin]] {
+      lassign $span fx0 fx1
+      if {[$bbox xMin] < $fx1 && $fx0 < [$bbox xMax]} {
+        set clash 1
+        break
+      }
+    }
+  }
+  if {$clash} {
+    odb::dbInst_destroy $inst
+    incr dropped
+  } else {
+    incr placed
+  }
+}
+tso_say "filled $placed gaps with new filler cells"
 global_connect
 
 # Route the changed nets again

@@ -4,9 +4,13 @@ design = "build/eco/design.json"
 patience = 4
 
 # The ECO revision's RTL and runs are written by make eco-rtl, and its layout by make eco-layout.
+# -D stage=6_1_fill judges the routed database before the final report writes 6_final.odb.
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/results/asap7/malawi_tso/eco/1_synth.v"
-odb = "build/flow/results/asap7/malawi_tso/eco/6_final.odb"
+odb = "build/flow/results/asap7/malawi_tso/eco/$stage.odb"
 gds = "build/flow/results/asap7/malawi_tso/eco/6_final.gds"
 
 # Start from the base revision's final database
