@@ -108,11 +108,14 @@ eco-check-fails:
 
 .PHONY: eco-timing
 
-# Report the worst setup paths into the cutter at SS, on the start or the ECO database
-ECO_TIMING_ODB ?= $(ECO_RESULTS)/6_1_fill.odb
+# Report the worst setup paths at SS and hold paths at FF into the cutter, on the start or the ECO database
+ECO_TIMING_ODB  ?= $(ECO_RESULTS)/6_1_fill.odb
+ECO_TIMING_MODE ?= func
+ECO_TIMING_LOG   = $(ECO_LAYOUT)/timing_$(notdir $(basename $(ECO_TIMING_ODB)))_$(ECO_TIMING_MODE).log
 
 eco-timing:
 	@mkdir -p $(ECO_LAYOUT)
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco_timing.tcl RUN_LOG_NAME_STEM=eco_timing \
-	  TSO_ECO_TIMING_ODB=$(ECO_TIMING_ODB) TSO_ROOT=$(CURDIR) >$(ECO_LAYOUT)/timing_$(notdir $(basename $(ECO_TIMING_ODB))).log 2>&1
-	@grep -A80 "^eco: timing" $(ECO_LAYOUT)/timing_$(notdir $(basename $(ECO_TIMING_ODB))).log | grep -v "^\[WARNING"
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco_timing.tcl RUN_LOG_NAME_STEM=eco_timing_$(ECO_TIMING_MODE) \
+	  TSO_ECO_TIMING_ODB=$(ECO_TIMING_ODB) TSO_ECO_TIMING_MODE=$(ECO_TIMING_MODE) TSO_ROOT=$(CURDIR) \
+	  >$(ECO_TIMING_LOG) 2>&1
+	@grep -A200 "^eco: timing" $(ECO_TIMING_LOG) | grep -v "^\[WARNING"

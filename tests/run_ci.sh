@@ -32,6 +32,9 @@ step model-tests python3 -m pytest -q model/test_model.py
 step cases-current make check-cases
 step compare make compare
 step compare-fails make compare-fails
+step eco-bench make eco-bench
+step eco-compare make eco-compare
+step eco-compare-fails make eco-compare-fails
 step flow-place make place
 step xprop-sim make xprop-sim
 step xprop-sim-fails make xprop-sim-fails
