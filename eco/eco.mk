@@ -75,7 +75,7 @@ eco-layout: eco-patch
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco_layout.tcl RUN_LOG_NAME_STEM=eco_layout \
 	  TSO_ECO_START=$(ECO_START) TSO_ECO_PATCH=$(ECO_LAYOUT)/patch.tcl TSO_ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb \
 	  TSO_ECO_REPORT=$(ECO_LAYOUT)/layout.txt TSO_ECO_LIMIT=$(ECO_LIMIT) TSO_ECO_DRC=$(ECO_LAYOUT)/route_drc.rpt \
-	  TSO_ECO_ROUTE_ITERATIONS=$(ECO_ITERATIONS) TSO_ROOT=$(CURDIR)
+	  TSO_ECO_ROUTE_ITERATIONS=$(ECO_ITERATIONS) TSO_ECO_PLACED=$(ECO_RESULTS)/5_eco_placed.odb TSO_ROOT=$(CURDIR)
 	$(PYTHON) eco/eco_chains.py $(dir $(ECO_START))scan_chains_cts.txt $(ECO_LAYOUT)/layout.txt \
 	  $(ECO_RESULTS)/scan_chains_cts.txt
 	cp $(basename $(ECO_START)).sdc $(ECO_RESULTS)/6_1_fill.sdc

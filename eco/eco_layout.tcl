@@ -481,8 +481,38 @@ foreach inst $added {
   }
 }
 global_route -end_incremental
+write_db $::env(TSO_ECO_PLACED)
+tso_say "wrote $::env(TSO_ECO_PLACED) before detailed routing"
+
+# Route in detail, freeing the nets of pins that lose their access
+# On a routed block the router can stop on a pin of an untouched net whose neighbours' wires block every access
+# point (DRT-1231). That net's wires are destroyed too and the router runs again, up to three times.
 set_thread_count $::env(NUM_CORES)
-detailed_route -output_drc $::env(TSO_ECO_DRC) -droute_end_iter $::env(TSO_ECO_ROUTE_ITERATIONS) -verbose 1
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $::env(TSO_ECO_DRC) -droute_end_iter $::env(TSO_ECO_ROUTE_ITERATIONS) \
+        -verbose 1} message]} {
+    break
+  }
+  set log [file join $::env(LOG_DIR) eco_layout.log]
+  if {![regexp {Pin (\S+)/(\S+) does not have access point} $message -> name pin] && [file exists $log]} {
+    regexp {.*Pin (\S+)/(\S+) does not have access point} [exec tail -n 200 $log] -> name pin
+  }
+  if {$attempt >= 3 || ![info exists pin]} {
+    tso_say "FAIL detailed routing stopped: $message"
+    close $report
+    exit 1
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ ""} $name]]
+  }
+  set net [[$inst findITerm $pin] getNet]
+  tso_say "detailed routing stopped on $name/$pin without access; destroying the wires of [$net getName] and routing again"
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  unset pin
+}
 global_connect
 
 write_db $::env(TSO_ECO_OUT)

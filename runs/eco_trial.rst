@@ -87,6 +87,32 @@ enable would leave the ready path alone, but it needs the planner's next-state
 nets, which the base netlist does not hold, and copying their cones broke the
 limit of 300 in the first trial.
 
+A second form of the module was tried by hand and not adopted. It formed the
+short fragment's sizes from the fragment sizes F and F less the inner headers,
+which settle early, and added the remainder's granules last with a carry
+select, so that only the compare and a 3-bit add would wait for the planner.
+Its cone patch asked for 369 cells, because the base netlist holds no net with
+those fragment sizes and the patch copied their subtractors too.
+
+Routing
+-------
+
+Incremental global routing kept the guides of every net, and detailed routing
+(one iteration, 4 threads) spent 13 minutes on pin access for 337,149 pins.
+Three minutes into its first iteration it stopped on a pin of the header
+builder, outside the region and on a net that the stage had not touched:
+
+.. code-block:: text
+
+   [INFO DRT-0267] cpu time = 00:50:02, elapsed time = 00:13:24, memory = 5654.63 (MB), peak = 5693.96 (MB)
+   [INFO DRT-0157] Number of guides:     1178248
+       Completing 10% with 0 violations.
+   [ERROR DRT-1231] Pin u_header.have_s\[0\]$_SDFF_PN0_/SE does not have access point
+
+The stage now writes its database before detailed routing
+(``5_eco_placed.odb``), and on such a stop destroys the wires of that pin's net
+and routes again, up to three times.
+
 What did not run or was not judged
 ----------------------------------
 
