@@ -1033,9 +1033,10 @@ Sign-off
 ``signoff/malawi_tso_eco.toml`` includes the same locked limits as the base.
 Its ``[frozen]`` table starts from the base's final database and keeps the
 clock tree, the placement, the ports, the pins, their order and the outline.
-The cutter's region may change, so its cells (``u_cutter/*``), the new cells
-(``eco_*``) and the filler are listed under ``except``, and the new flop is a
-new sink of a region leaf. A goal bounds ``cells_added + cells_moved`` to 300.
+The cutter's region may change, so its cells (``u_cutter/*``) are listed
+under ``except``: the stage removes the cutter's gates that the patch leaves
+without loads, and the new flop is a new sink of a region leaf. Added cells
+and filler are not changes of the start's placement. A goal bounds ``cells_added + cells_moved`` to 300.
 ``equiv`` compares the final netlist with the ECO revision's synthesis, and
 ``rtl`` with its RTL.
 

@@ -1,6 +1,7 @@
 # Malawi-TSO ECO layout stage
 # Run in openroad through the flow's run target with TSO_ECO_START (the base's final database), TSO_ECO_PATCH
-# (the cone patch), TSO_ECO_OUT (the ECO's database), TSO_ECO_REPORT, TSO_ECO_LIMIT and TSO_ECO_ROUTE_ITERATIONS.
+# (the cone patch), TSO_ECO_PLACED and TSO_ECO_OUT (the ECO's databases before and after detailed routing),
+# TSO_ECO_REPORT, TSO_ECO_DRC, TSO_ECO_LIMIT and TSO_ECO_ROUTE_ITERATIONS.
 
 set limit $::env(TSO_ECO_LIMIT)
 set report_file $::env(TSO_ECO_REPORT)

@@ -14,14 +14,14 @@ odb = "build/flow/results/asap7/malawi_tso/eco/$stage.odb"
 gds = "build/flow/results/asap7/malawi_tso/eco/6_final.gds"
 
 # Start from the base revision's final database
-# The cutter's region may change: its own cells (u_cutter/*, the flow's repair cells in it included), the new
-# cells that the ECO stage names eco_*, and the filler that the stage takes out of the region and puts back.
-# The new CUT_CFG flop joins a clock leaf of the region, which adds a sink to the tree.
+# Only the cutter's region may change. The stage removes cutter gates that the patch leaves without loads, and the
+# new CUT_CFG flop joins a clock leaf of the region, which adds a sink to the tree. Added cells and filler are not
+# changes of the start's placement.
 [frozen]
 start = "build/flow/results/asap7/malawi_tso/base/6_final.odb"
 keep = ["clock_tree", "placement", "ports", "pins", "pin_order", "outline"]
-except = ["u_cutter/*", "eco_*", "FILLER*"]
-reason = "the ECO lands in the cutter's fenced region, and its new flop frag_bal is a new sink of a region leaf"
+except = ["u_cutter/*"]
+reason = "the ECO lands in the cutter's fenced region: cutter gates that drive nothing after the patch are removed, and the new flop frag_bal is a new sink of a region leaf"
 
 # At most 300 instances added or moved
 [[goal]]
