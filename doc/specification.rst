@@ -949,9 +949,10 @@ each of its inputs as the net at a register's D pin, so the ECO copies only the
 module's own cells, and its hierarchy is kept in synthesis (``eco/config.mk``)
 so that synthesis cannot merge them into the planner's next-state logic. With
 the select inside that logic instead, a trial copied 1,296 cells. The price is
-timing: the header builder's late ready (``pkt_ready``) now reaches these
-registers through the module's subtractor, where it used to reach only their
-enable.
+timing. The module's compare waits for the bytes left behind the fragment,
+which come last out of the planner (from the template fields through the
+fragment size), and its select then drives 55 register inputs, so the cut
+loop's worst path grows by the compare, a buffer tree and the select.
 
 The change is ``eco/tail_balance.patch``, which ``make eco-rtl`` applies to a
 copy of the base RTL in ``build/eco/rtl``. The base RTL, its flow settings and

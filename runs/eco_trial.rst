@@ -74,18 +74,50 @@ Layout
      - -78.6 ps
      - -288.9 ps
 
+Sign-off's frozen check on the stage's database before detailed routing
+(``signoff run signoff/malawi_tso_eco.toml --only frozen,goals -D
+stage=5_eco_placed``) passed all seven items, with the clock tree's one change
+(the new sink) and the placement's two (the swept gates) inside the cutter's
+region:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 162 s
+           note: clock_tree: frozen.except allows 1 changes
+           note: placement: frozen.except allows 2 changes
+   figures: cells_added 136, cells_removed 2, cells_resized 39, cells_moved 0, nets_rerouted 1009, eco_instances 136
+
+Its goal on ``cells_added + cells_moved`` passed at 136. The run's other goals
+report no figure, since ``--only`` left out the bench and the layout checks. The
+stage's own check (``make eco-check`` on the same database) found every one of
+the 15,052 registers loading the new netlist's next state, and it refuses the
+unpatched start database (``make eco-check-fails``).
+
 Slacks here are on placement parasitics (``estimate_parasitics -placement``)
 for both columns, because the stage repairs before routing, and they are not
 sign-off's. The base's worst cutter path runs from the template fields
 (``u_header.plan_fields[19]``) through the fragment size into ``frag_left``
-(report of ``make eco-timing`` on the base). The ECO adds the tail balance's
-compare, subtractor and select behind the planner's enable, so the header
-builder's ready and the fragment size now both reach those registers through
-about 210 ps more. Setup repair could only size cells inside the region and
-did not recover it. This is the ECO's main open point: a select ahead of the
-enable would leave the ready path alone, but it needs the planner's next-state
-nets, which the base netlist does not hold, and copying their cones broke the
-limit of 300 in the first trial.
+(``make eco-timing`` on the base). After the stage the same path goes on from
+the bytes left (``u_cutter/_10275_``, the net of ``frag_left_load``) through the
+tail balance's compare, its buffer tree and the select into ``pkt_payload[8]``:
+
+.. code-block:: text
+
+     2    2.4   19.3   27.7 1864.5 v u_cutter/_10275_/Y (AO21x2_ASAP7_75t_SL)
+     1    2.1   27.6   42.3 1906.8 v eco_13/Y (OR4x1_ASAP7_75t_SL)
+     1    1.4   22.7   39.3 1946.1 v eco_14/Y (OR4x1_ASAP7_75t_SL)
+    10   12.8   21.8   27.2 1973.3 v eco_15/Y (BUFx6f_ASAP7_75t_SL)
+    10    7.6   12.4   21.1 1994.4 v eco_33/Y (BUFx12f_ASAP7_75t_SL)
+     1    3.5   37.8   47.0 2041.4 v eco_133/Y (OR4x1_ASAP7_75t_SL)
+     1    1.8   32.8   20.3 2061.7 ^ eco_134/Y (XNOR2x1_ASAP7_75t_SL)
+                            -288.9   slack (VIOLATED)
+
+The ECO adds about 210 ps behind the planner's latest net. Setup repair could
+only size cells inside the region and did not recover it. This is the ECO's main open point. For every fragment after the first, the
+compare could be made early from the registered bytes left and F, leaving only
+the first fragment's case on the late net; but those inputs are not nets of
+the base either, and copying the planner's next-state cones broke the limit of
+300 in the first trial.
 
 A second form of the module was tried by hand and not adopted. It formed the
 short fragment's sizes from the fragment sizes F and F less the inner headers,
