@@ -148,7 +148,10 @@ and routes again, up to three times.
 What did not run or was not judged
 ----------------------------------
 
-- Hold in the shift mode was not repaired or checked by the stage.
+- Hold in the shift mode is not repaired by the stage. ``make eco-timing
+  ECO_TIMING_MODE=shift`` on the database before detailed routing found the
+  worst hold into the cutter's registers at FF at +0.3 ps (``acc_rdata[15]``,
+  a path that the ECO did not touch), on placement parasitics.
 - Setup repair could not buffer: with the cells and nets outside the region
   kept, the resizer stopped on a kept net (``ODB-0373``) in the first try, so
   only sizing runs.
