@@ -1014,14 +1014,21 @@ Layout
    place the new cells at the mean of their pins inside the region, take the
    filler out of the region and legalise only the new cells, every other cell
    locked.
-#. Repair setup at SS and hold at FF and TT, with every cell and net outside
-   the region kept untouched, and legalise the repair cells the same way.
+#. Repair setup at SS by sizing, with every cell and net outside the region
+   kept untouched, and hold at FF and TT with a delay cell in front of each
+   changed or new register whose data pin misses by less than 5 ps, then
+   legalise the repair cells the same way. The resizer cannot buffer here,
+   because it stops on a kept net (ODB-0373).
 #. Count the instances added and moved against the start and stop above 300
    (``ECO_LIMIT``), before any routing.
-#. Fill the region, connect the supplies, destroy the wires of every net whose
-   pins changed, finish incremental global routing, route in detail
-   (``ECO_ITERATIONS``) and write ``6_1_fill.odb``; the flow's final report and
-   GDS steps then write ``6_final.odb`` and ``6_final.gds`` of the variant.
+#. Put the filler back by name and place where no new cell stands, fill the
+   gaps, connect the supplies, destroy the wires of every net whose pins
+   changed, finish incremental global routing and write ``5_eco_placed.odb``.
+#. Route in detail (``ECO_ITERATIONS``). A stop on a pin without access
+   (DRT-1231) frees that pin's net and routes again, up to three times. The
+   stage writes ``6_1_fill.odb``, and the flow's final report and GDS steps
+   then write ``6_final.odb`` and ``6_final.gds`` of the variant, with the scan
+   chain list that ``scan-sim`` reads.
 
 ``make eco-layout-fails`` shows the stage stopping on a patch over a limit of
 20 instances. The shift mode's hold is not repaired by the stage, because it
