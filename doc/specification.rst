@@ -987,8 +987,9 @@ base RTL in lockstep with ``TAIL_BAL`` clear and compares every output port in
 every cycle. ``plain_sizes`` writes the reserved bit to read it back, so it runs
 from a copy of its case with the bit held clear. ``make eco-compare-fails``
 sets ``TAIL_BAL`` at reset in the ECO revision, which the comparison must
-refuse. The ECO's sign-off configuration draws every mutant in the cutter, by
-keeping every other unit free of mutants.
+refuse. The ECO's sign-off configuration draws its mutants in the cutter and the top
+level, by keeping the other units free of them, so that some land on the
+ECO's lines.
 
 Layout
 ~~~~~~
