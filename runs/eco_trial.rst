@@ -145,6 +145,24 @@ The stage now writes its database before detailed routing
 (``5_eco_placed.odb``), and on such a stop destroys the wires of that pin's net
 and routes again, up to three times.
 
+In the second try the router printed the same error and one more for another
+untouched pin of the header builder, and went on. Six and a half minutes into
+its first iteration it held 39.7 GB, which left 3 GB free on the shared
+machine, so the run was stopped:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_header.have_s\[0\]$_SDFF_PN0_/SE does not have access point
+   [ERROR DRT-1231] Pin u_header.g_staging\[0\].g_word\[2\].word\[33\]$_DFF_P_/D does not have access point
+       Completing 20% with 0 violations.
+       elapsed time = 00:06:26, memory = 36952.97 (MB).
+
+A detailed route over the whole block repeats the base's own, which took 42 GB
+at 14 threads. The ECO's 1,009 changed nets must be routed with every other
+net held, for example made special with its shapes as special wires as the
+closing notes of the sign-off tool describe, and that was not tried. So the
+ECO revision has no routed database and no GDS yet.
+
 What did not run or was not judged
 ----------------------------------
 

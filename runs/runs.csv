@@ -38,4 +38,4 @@ sixty rounds of rip-up,a13fad3 (tree of 35692ff),global route (stopped in the ho
 five rounds with setup repair,db200a2 (tree of 35692ff),global route (stopped in the hook's setup repair after 25 minutes),-105.7 (global-route parasitics; -156.7 before setup repair),-13544.7,not recorded,670 (after 5 extra iterations),not routed,not recorded,first_route.rst
 first routed pass,6666a3b (tree of 35692ff),detailed route (stopped after 4 of 20 iterations),-172.7 (global-route parasitics; no setup repair after global routing),-102801.7,-8.7 (global-route parasitics),670 (after 5 extra iterations),22004 (detailed route after 4 iterations),14015.9 (cells and taps; 98898 cells),first_route.rst
 first sign-off pass,58574b1 (flow of 8add559 from an empty build; final stage again at 58574b1),GDS and full sign-off,-271.6 (sign-off; func SS),-224600,-27.9 (sign-off; FF),670 (global route; 5 extra iterations),16221 (router after 7 iterations); 1073 (deck),13841.7 (98898 cells),first_signoff.rst
-ECO trial on the sign-off pass's database,eco branch (patch of a504f6e; stage of 2067bc2 to this record),ECO patch placed and repaired; detailed routing stopped on DRT-1231 (first try),-288.9 (cutter endpoints; placement parasitics; -78.6 before),not measured,no hold miss under 5 ps at FF or TT on the changed registers,not measured,not measured,not measured (136 instances added and 0 moved; sign-off frozen 7 of 7),eco_trial.rst
+ECO trial on the sign-off pass's database,eco branch (patch of a504f6e; stage of 2067bc2 to this record),ECO patch placed and repaired; detailed routing not finished (DRT-1231 on untouched pins; 39.7 GB at 20% of the first iteration; stopped),-288.9 (cutter endpoints; placement parasitics; -78.6 before),not measured,no hold miss under 5 ps at FF or TT on the changed registers,not measured,not measured,not measured (136 instances added and 0 moved; sign-off frozen 7 of 7),eco_trial.rst
