@@ -87,7 +87,15 @@ region:
            note: placement: frozen.except allows 2 changes
    figures: cells_added 136, cells_removed 2, cells_resized 39, cells_moved 0, nets_rerouted 1009, eco_instances 136
 
-Its goal on ``cells_added + cells_moved`` passed at 136. The run's other goals
+Its goal on ``cells_added + cells_moved`` passed at 136. Sign-off's equivalence
+check on the same database (``--only equiv -D stage=5_eco_placed``) proved it
+against the ECO revision's resynthesised netlist:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 48 s
+           note: compared only with scan_en = 0
+ The run's other goals
 report no figure, since ``--only`` left out the bench and the layout checks. The
 stage's own check (``make eco-check`` on the same database) found every one of
 the 15,052 registers loading the new netlist's next state, and it refuses the
@@ -159,8 +167,8 @@ machine, so the run was stopped:
 
 A detailed route over the whole block repeats the base's own, which took 42 GB
 at 14 threads. The ECO's 1,009 changed nets must be routed with every other
-net held, for example made special with its shapes as special wires as the
-closing notes of the sign-off tool describe, and that was not tried. So the
+net held, for example made special with its shapes as special wires as ``signoff help
+closing`` describes, and that was not tried. So the
 ECO revision has no routed database and no GDS yet.
 
 What did not run or was not judged
