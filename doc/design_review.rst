@@ -163,8 +163,9 @@ passed, and what is still open with the run or check that will cover it.
      - The ECO stage's trial on the sign-off pass's database added 136
        instances and moved none, all inside the cutter's region, with the new
        flop on a clock leaf of the region and in the cutter's chain
-       (runs/eco_trial.rst). Open: sign-off's ``[frozen]`` check on the ECO
-       revision.
+       (runs/eco_trial.rst). Sign-off's ``[frozen]`` check passed on that
+       database before detailed routing. Open: routing and the full sign-off
+       of the ECO revision.
    * - 11
      - Low
      - The kit's ``fakeram_256x128`` and ``fakeram_256x64`` models OR each write

@@ -1032,7 +1032,12 @@ Layout
    chain list that ``scan-sim`` reads.
 
 ``make eco-layout-fails`` shows the stage stopping on a patch over a limit of
-20 instances. The shift mode's hold is not repaired by the stage, because it
+20 instances, ``make eco-check`` simulates every register of the ECO database
+against the new netlist (``make eco-check-fails`` shows it refusing the
+unpatched start), and ``make eco-timing`` reports the cut loop's worst paths in
+either mode. Detailed routing in the stage still covers the whole block, which
+took 39.7 GB before the trial stopped it. Routing only the changed nets, with
+every other net held, is open. The shift mode's hold is not repaired by the stage, because it
 loads one set of constraints; the new flop's shift paths are checked by the
 ECO's sign-off in both modes.
 
