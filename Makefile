@@ -138,7 +138,7 @@ measure-fails:
 
 # Rebuild the block to GDS and run the whole sign-off and the project's own checks
 # Every step runs even when an earlier one fails, and the target fails if any did.
-SIGNOFF_STEPS ?= measure measure-fails scan-sim scan-sim-fails xprop-sim xprop-sim-fails
+SIGNOFF_STEPS ?= measure measure-fails scan-sim scan-sim-fails xprop-sim xprop-sim-fails eco-signoff
 
 signoff:
 	$(MAKE) --no-print-directory finish

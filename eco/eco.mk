@@ -51,8 +51,9 @@ eco-compare-fails: eco-rtl
 	fi
 
 # Layout of the ECO revision on the base revision's final database
-# The stage patches a copy of the start database, so the base's own results stay as they are. It stops before
-# routing when more than ECO_LIMIT instances are added or moved.
+# The stage reads the start database and writes the variant's own, so the base's results stay as they are. It
+# stops before routing when more than ECO_LIMIT instances are added or moved. It does not build the base: make
+# finish does.
 ECO_START      ?= $(RESULTS_DIR)/6_final.odb
 ECO_LIMIT      ?= 300
 ECO_ITERATIONS ?= 6
@@ -119,3 +120,9 @@ eco-timing:
 	  TSO_ECO_TIMING_ODB=$(ECO_TIMING_ODB) TSO_ECO_TIMING_MODE=$(ECO_TIMING_MODE) TSO_ROOT=$(CURDIR) \
 	  >$(ECO_TIMING_LOG) 2>&1
 	@grep -A200 "^eco: timing" $(ECO_TIMING_LOG) | grep -v "^\[WARNING"
+
+.PHONY: eco-signoff
+
+# Build the ECO revision on the base's final database and run its whole sign-off
+eco-signoff: eco-design eco-layout
+	signoff run signoff/malawi_tso_eco.toml --out build/signoff/eco_full
