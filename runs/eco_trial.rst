@@ -101,6 +101,24 @@ stage's own check (``make eco-check`` on the same database) found every one of
 the 15,052 registers loading the new netlist's next state, and it refuses the
 unpatched start database (``make eco-check-fails``).
 
+Its rtl check (``--only rtl -D stage=5_eco_placed``) fails as the base's does,
+on 3,493 of 15,027 registers, with the same 3,941 points not proved as in the
+sign-off pass of the base and the same eight in the cutter (``hoff`` and the
+beat loop's outputs it feeds). None of the ECO's registers is among them.
+
+.. code-block:: text
+
+   FAIL  rtl          5 of 6 items passed, 305 s
+           fail registers: 3493 of 15027 registers' next states differ from the RTL: u_header.bus_hit[0], ...
+
+The shift simulation through every chain (``tests/scan/run_scan_sim.sh`` on
+the same database, with the chain list that ``eco/eco_chains.py`` writes)
+passed, with the new flop in chain 7, now 988 flops long:
+
+.. code-block:: text
+
+   PASS scan-sim: 16 chains shift their patterns through, each in exactly its length
+
 Slacks here are on placement parasitics (``estimate_parasitics -placement``)
 for both columns, because the stage repairs before routing, and they are not
 sign-off's. The base's worst cutter path runs from the template fields
