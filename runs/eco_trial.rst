@@ -1,9 +1,8 @@
 ECO trial on the sign-off pass's database
 =========================================
 
-The ECO stage (``make eco-layout ECO_CORES=4 ECO_ITERATIONS=1``) ran at
-``eco`` branch commits of this record on a copy of the routed database of the
-first sign-off pass (runs/first_signoff.rst), that is the base revision built
+The ECO stage (``make eco-layout ECO_CORES=4 ECO_ITERATIONS=1``) ran from the
+``eco`` branch on a copy of the routed database of the first sign-off pass (runs/first_signoff.rst), that is the base revision built
 from the RTL of ``73b9490`` with the flow of ``8add559``. That base is older
 than today's flow, and the RTL branches in flight (packed register arrays,
 constant flops removed, the header builder's late starts) will change the RTL
@@ -66,7 +65,7 @@ Layout
      - 0
    * - cells resized inside the region by setup repair
      -
-     - 64
+     - 39 (64 resizer moves, 27 up and 37 to a faster Vt)
    * - hold cells (data pins of the changed and new registers under 5 ps at FF or TT)
      -
      - 0
@@ -87,17 +86,18 @@ region:
            note: placement: frozen.except allows 2 changes
    figures: cells_added 136, cells_removed 2, cells_resized 39, cells_moved 0, nets_rerouted 1009, eco_instances 136
 
-Its goal on ``cells_added + cells_moved`` passed at 136. Sign-off's equivalence
-check on the same database (``--only equiv -D stage=5_eco_placed``) proved it
-against the ECO revision's resynthesised netlist:
+Its goal on ``cells_added + cells_moved`` passed at 136. The run's other goals
+report no figure, since ``--only`` left out the bench and the layout checks.
+Sign-off's equivalence check on the same database (``--only equiv -D
+stage=5_eco_placed``) proved it against the ECO revision's resynthesised
+netlist:
 
 .. code-block:: text
 
    PASS  equiv        6 of 6 items passed, 48 s
            note: compared only with scan_en = 0
- The run's other goals
-report no figure, since ``--only`` left out the bench and the layout checks. The
-stage's own check (``make eco-check`` on the same database) found every one of
+
+The stage's own check (``make eco-check`` on the same database) found every one of
 the 15,052 registers loading the new netlist's next state, and it refuses the
 unpatched start database (``make eco-check-fails``).
 
@@ -139,11 +139,11 @@ tail balance's compare, its buffer tree and the select into ``pkt_payload[8]``:
                             -288.9   slack (VIOLATED)
 
 The ECO adds about 210 ps behind the planner's latest net. Setup repair could
-only size cells inside the region and did not recover it. This is the ECO's main open point. For every fragment after the first, the
-compare could be made early from the registered bytes left and F, leaving only
-the first fragment's case on the late net; but those inputs are not nets of
-the base either, and copying the planner's next-state cones broke the limit of
-300 in the first trial.
+only size cells inside the region and did not recover it. This is the ECO's
+main open point. For every fragment after the first, the compare could be made
+early from the registered bytes left and F, leaving only the first fragment's
+case on the late net. But F is no net of the base either, and copying the
+planner's next-state cones broke the limit of 300 in the first trial.
 
 A second form of the module was tried by hand and not adopted. It formed the
 short fragment's sizes from the fragment sizes F and F less the inner headers,
@@ -185,9 +185,9 @@ machine, so the run was stopped:
 
 A detailed route over the whole block repeats the base's own, which took 42 GB
 at 14 threads. The ECO's 1,009 changed nets must be routed with every other
-net held, for example made special with its shapes as special wires as ``signoff help
-closing`` describes, and that was not tried. So the
-ECO revision has no routed database and no GDS yet.
+net held, for example made special with its shapes as special wires, as
+``signoff help closing`` describes. That was not tried, so the ECO revision
+has no routed database and no GDS yet.
 
 What did not run or was not judged
 ----------------------------------
