@@ -985,11 +985,10 @@ and it asserts the header latency on every run.
 ``make eco-compare`` runs the twelve base runs through the ECO revision and the
 base RTL in lockstep with ``TAIL_BAL`` clear and compares every output port in
 every cycle. ``plain_sizes`` writes the reserved bit to read it back, so it runs
-from a copy of its case with the bit held clear. ``make eco-compare-fails``
-sets ``TAIL_BAL`` at reset in the ECO revision, which the comparison must
-refuse. The ECO's sign-off configuration draws its mutants in the cutter and the top
-level, by keeping the other units free of them, so that some land on the
-ECO's lines.
+from a copy of its case with the bit held clear. ``make eco-compare-fails`` sets
+``TAIL_BAL`` at reset in the ECO revision, which the comparison must refuse. The
+ECO's sign-off configuration draws its mutants in the cutter and the top level,
+by keeping the other units free of them, so that some land on the ECO's lines.
 
 Layout
 ~~~~~~
@@ -1031,28 +1030,27 @@ Layout
    then write ``6_final.odb`` and ``6_final.gds`` of the variant, with the scan
    chain list that ``scan-sim`` reads.
 
-``make eco-layout-fails`` shows the stage stopping on a patch over a limit of
-20 instances, ``make eco-check`` simulates every register of the ECO database
+``make eco-layout-fails`` shows the stage stopping on a patch over a limit of 20
+instances, ``make eco-check`` simulates every register of the ECO database
 against the new netlist (``make eco-check-fails`` shows it refusing the
 unpatched start), and ``make eco-timing`` reports the cut loop's worst paths in
 either mode. Detailed routing in the stage still covers the whole block, which
 took 39.7 GB before the trial stopped it. Routing only the changed nets, with
-every other net held, is open. The shift mode's hold is not repaired by the stage, because it
-loads one set of constraints; the new flop's shift paths are checked by the
-ECO's sign-off in both modes.
+every other net held, is open. The stage does not repair hold in the shift mode,
+because it loads one set of constraints. The ECO's sign-off times both modes.
 
 Sign-off
 ~~~~~~~~
 
-``signoff/malawi_tso_eco.toml`` includes the same locked limits as the base.
-Its ``[frozen]`` table starts from the base's final database and keeps the
-clock tree, the placement, the ports, the pins, their order and the outline.
-The cutter's region may change, so its cells (``u_cutter/*``) are listed
-under ``except``: the stage removes the cutter's gates that the patch leaves
-without loads, and the new flop is a new sink of a region leaf. Added cells
-and filler are not changes of the start's placement. A goal bounds ``cells_added + cells_moved`` to 300.
-``equiv`` compares the final netlist with the ECO revision's synthesis, and
-``rtl`` with its RTL.
+``signoff/malawi_tso_eco.toml`` includes the same locked limits as the base. Its
+``[frozen]`` table starts from the base's final database and keeps the clock
+tree, the placement, the ports, the pins, their order and the outline. The
+cutter's region may change, so its cells (``u_cutter/*``) are listed under
+``except``. The stage removes the cutter's gates that the patch leaves without
+loads, and the new flop is a new sink of a region leaf. Added cells and filler
+are not changes of the start's placement. A goal bounds ``cells_added +
+cells_moved`` to 300. ``equiv`` compares the final netlist with the ECO
+revision's synthesis, and ``rtl`` with its RTL.
 
 Verification
 ------------
