@@ -111,6 +111,15 @@ beat loop's outputs it feeds). None of the ECO's registers is among them.
    FAIL  rtl          5 of 6 items passed, 305 s
            fail registers: 3493 of 15027 registers' next states differ from the RTL: u_header.bus_hit[0], ...
 
+Gate-level simulation (``--only gatesim -D stage=5_eco_placed``) ran all
+twelve bench runs of the ECO revision, ``eco_tail_balance`` among them, on its
+synthesised netlist and on the netlist of the patched database, from three
+random starts and from all ones:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 246 s
+
 The shift simulation through every chain (``tests/scan/run_scan_sim.sh`` on
 the same database, with the chain list that ``eco/eco_chains.py`` writes)
 passed, with the new flop in chain 7, now 988 flops long:

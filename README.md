@@ -85,7 +85,7 @@ Open (each with its figure in the table above or runs/):
 - Three control mutants survive. The condition of the template flags capture (`part_last`) was argued equivalent by tracing, not proved. A header of 64 bytes or more that starts a buffer word, in the cutter, changes only the timing of the payload read port, which the bench does not check. `~cur_valid` stuck at 0 in the header builder's `cur_load_idle` changes only `mac_tdata` while `mac_tvalid` is low, which the interface does not define, so no test can be derived for it. The term is true for one cycle, when a job loads into an idle builder. A job whose template is fetched loads as the fetch's first word arrives, and its staging copy is full only after the last word, at least three cycles later, so the fill cannot use that copy in the cycle anyway. A job that keeps the template already has the fill's copy. The mutant fills from the previous job's copy instead and may write one of its chunks into a free context. That chunk is not counted as held for the new copy, so every later packet in the context still sends its own. It reaches the port only through the idle output register, which keeps loading the header lanes of the last beat from the context in the merge stage. Run in lockstep against the RTL outside the repository, the twelve bench runs showed no difference at any port, and 800 random mixed-template runs with 1,808 such extra fills differed only in `mac_tdata`, in 12 cycles with `mac_tvalid` low. A survivor of earlier runs, `~bus_wait` in the header builder's V refill, went with that term when `7a98193` rewrote the refill for the late starts below; no test was added for it.
 - Late starts after a template change, found by random mixed-template runs outside the bench with `mac_tready` high. The smallest case (a 645-byte plain job at MSS 64 on a 54-byte header, then jobs of 9 and 8 bytes on a 66-byte header, whose third job started one cycle late) and one-beat jobs on a 54-byte header after a 66-byte one are now the last phase of `template_change`. Both pass since `7a98193`, which lets the header builder start a packet a cycle ahead of a transfer of up to three whole chunks. The rest is open, because the header bus carries one chunk a cycle while both contexts take the new header. A header over 96 bytes needs four whole chunks in each context, and a later short packet on a new plain or IPIP header can need a start two cycles ahead of its transfer. Such packets start 1 or 2 cycles past max(A + 10, E + 1). Over the same 18,000 random jobs at full rate (300 runs of a generator that is not in the repository), late starts fell from 903 at `7791c9a` to 610 at `a13375b`. On headers of up to 96 bytes they fell from 320 to 30, and on VXLAN and Geneve headers only from 583 to 580. No bench run holds these cases yet, because a failing run would also stop the coverage and mutant checks in CI.
 - The clock insertion (851.5 ps mean at SS) is about twice the plan's, because every branch is padded to the latest one.
-- The ECO revision (tail-balanced fragmentation, `TAIL_BAL` in `CUT_CFG`, awaiting the customer's approval) passes its twelve bench runs through sign-off with `mac_beat_pct` 100 and the header latency asserted, its coverage and mutant checks with the mutants drawn in the cutter and the top level (29 of 30, and 16 of 20 control mutants; four land on the ECO's lines, and the one of them that survives leaves the read-back register loading in every cycle, while the register crossing copies it only in the cycle after a read loads it, so it is equivalent by tracing and not proved), and `make eco-compare` is clean over the twelve base runs with the bit clear. Its layout stage has run only as a trial on the sign-off pass's database (runs/eco_trial.rst). Up to detailed routing it added 136 instances and moved none, and on that database sign-off's frozen check passed (7 of 7, `eco_instances` 136), its equivalence check proved the netlist against the ECO revision's synthesis, its rtl check failed exactly as the base's does (3,493 registers, none of the ECO's), and the shift simulation passed on all 16 chains with the new flop in chain 7. Open: the cut loop's setup slack at SS fell by about 210 ps on placement parasitics, because the balance's compare and select follow the planner's latest net, the bytes left behind a fragment; and detailed routing over the whole block stopped on untouched pins without access (DRT-1231) and then grew to 39.7 GB, so it was stopped, and the ECO revision has no routed database, GDS or full sign-off run. The changed nets must be routed with every other net held. The design is not signed off.
+- The ECO revision (tail-balanced fragmentation, `TAIL_BAL` in `CUT_CFG`, awaiting the customer's approval) passes its twelve bench runs through sign-off with `mac_beat_pct` 100 and the header latency asserted, its coverage and mutant checks with the mutants drawn in the cutter and the top level (29 of 30, and 16 of 20 control mutants; four land on the ECO's lines, and the one of them that survives leaves the read-back register loading in every cycle, while the register crossing copies it only in the cycle after a read loads it, so it is equivalent by tracing and not proved), and `make eco-compare` is clean over the twelve base runs with the bit clear. Its layout stage has run only as a trial on the sign-off pass's database (runs/eco_trial.rst). Up to detailed routing it added 136 instances and moved none, and on that database sign-off's frozen check passed (7 of 7, `eco_instances` 136), its equivalence check proved the netlist against the ECO revision's synthesis, its gate-level simulation passed all twelve ECO runs on both netlists (24 of 24), its rtl check failed exactly as the base's does (3,493 registers, none of the ECO's), and the shift simulation passed on all 16 chains with the new flop in chain 7. Open: the cut loop's setup slack at SS fell by about 210 ps on placement parasitics, because the balance's compare and select follow the planner's latest net, the bytes left behind a fragment; and detailed routing over the whole block stopped on untouched pins without access (DRT-1231) and then grew to 39.7 GB, so it was stopped, and the ECO revision has no routed database, GDS or full sign-off run. The changed nets must be routed with every other net held. The design is not signed off.
 
 ## Using the repository
 
