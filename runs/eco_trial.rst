@@ -195,8 +195,10 @@ machine, so the run was stopped:
 A detailed route over the whole block repeats the base's own, which took 42 GB
 at 14 threads. The ECO's 1,009 changed nets must be routed with every other
 net held, for example made special with its shapes as special wires, as
-``signoff help closing`` describes. That was not tried, so the ECO revision
-has no routed database and no GDS yet.
+``signoff help closing`` describes. A first script that copied each routed
+net's wire into special boxes in odb crashed (signal 11) within its first 500
+nets, as those notes warn for a database, and the path through DEF was not
+tried. So the ECO revision has no routed database and no GDS yet.
 
 What did not run or was not judged
 ----------------------------------
