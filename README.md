@@ -102,7 +102,7 @@ Open (each with its figure in the table above or runs/):
 | `make signoff` | the block to GDS, then the whole sign-off and the project's own checks (outside CI, hours) |
 | `make eco-rtl`, `make eco-synth` | the ECO revision's RTL (eco/tail_balance.patch on a copy of rtl/ in build/eco/rtl) and its synthesis |
 | `make eco-bench`, `make eco-compare` | the ECO revision's twelve bench runs through sign-off, and the base runs through the ECO revision and the base RTL in lockstep with `TAIL_BAL` clear; `make eco-compare-fails` shows the comparison refusing a planted difference |
-| `make eco-layout` | the ECO stage on the base's final database (`ECO_START`): cone patch, placement in the cutter's region, repair, count against 300, incremental routing, fill and GDS; `make eco-layout-fails` shows it stopping over its limit |
+| `make eco-layout` | the ECO stage on the base's final database (`ECO_START`): cone patch, placement in the cutter's region, repair, count against 300, incremental routing, fill and GDS; `make eco-layout-fails` shows it stopping over its limit, `make eco-check` simulates every register of the ECO database against the new netlist (`make eco-check-fails` refuses the unpatched start), and `make eco-timing` reports the cut loop's worst paths |
 
 The project needs these installed tools: `signoff` (the sign-off command, which
 judges every check; only its `SIGNOFF PASS` counts as signed off), OpenROAD and
