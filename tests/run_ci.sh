@@ -35,6 +35,9 @@ step compare-fails make compare-fails
 step reuse-fails make reuse-fails
 step input-checks-fails make input-checks-fails
 step assert-fails make assert-fails
+step eco-bench make eco-bench
+step eco-compare make eco-compare
+step eco-compare-fails make eco-compare-fails
 step flow-place make place
 step xprop-sim make xprop-sim
 step xprop-sim-fails make xprop-sim-fails

@@ -58,7 +58,7 @@ does not run.
 | routing | signals on M1 to M7 | signals on M2 to M7. Global routing leaves 670 of overflow after five rounds of rip-up. Detailed routing, bounded to seven iterations (111 min, 42 GB), leaves 16,221 violations, 16,206 of them between x = 140 and 240 um; sign-off counts 16,105 router violations and 4,455 shorts, 1,073 deck violations (DRC) and 366 LVS shorts. Antennas: the kit has no rules (N/A) | sign-off pass |
 | IR drop | 2% per rail | 15.47% on VDD, 15.15% on VSS, worst at the payload SRAM west of lane group 1 | sign-off pass |
 | power | estimated 100 to 130 mW | 77.95 mW at TT on the workload, 56.2 mW of it in the SRAMs' views (an estimate: typical-only SRAM views) | sign-off pass |
-| ECO | at most 300 instances | not started | |
+| ECO | at most 300 instances | 136 added, 0 moved, all in the cutter's region (sign-off frozen 7 of 7, equiv passes); the cut loop's setup slack at SS fell from -78.6 to -288.9 ps (placement parasitics); not routed | ECO trial on the sign-off pass's database, up to detailed routing (runs/eco_trial.rst) |
 
 ## What is closed and open
 
@@ -90,13 +90,14 @@ Open (each with its figure in the table above or runs/):
 - With `mac_tready` held low, a plain job of 300 bytes followed by one of 1,400 bytes keeps `dma_cpl_ready` low for about 3,300 cycles, with 5 of the 512 buffer words in use and the segment queue empty, until the MAC takes beats again. The specification says that the writer lowers it only when the store or the segment queue is full. The cause is not traced. It was found by a probe run by hand outside the repository while the template reuse test was written, and no bench run holds the case.
 - The payload buffer absorbs almost none of a MAC stall. While `mac_tready` is low the reader repeats its read of the held word in every cycle, which keeps that bank busy, so the writer stops within a few beats and `dma_cpl_ready` falls although the buffer has room. A run outside the repository that held `mac_tready` low through the workload's first MSS 16,256 job stopped the writer with 264 words held. The interface's input rule allows this, two cycles after `mac_tready` was low.
 - The workload now runs 9,676 cycles in its window (`bench_cycles`, 1,004 before) and feeds the power check's activity, so the next full sign-off's record check will find `bench_cycles`, and likely `power_mw`, away from runs/signoff.csv until they are recorded again.
-- The ECO is not started. The design is not signed off.
+- The ECO revision (tail-balanced fragmentation, `TAIL_BAL` in `CUT_CFG`, awaiting the customer's approval) passes its twelve bench runs through sign-off with `mac_beat_pct` 100 and the header latency asserted, its coverage and mutant checks with the mutants drawn in the cutter and the top level (29 of 30, and 16 of 20 control mutants; four land on the ECO's lines, and the one of them that survives leaves the read-back register loading in every cycle, while the register crossing copies it only in the cycle after a read loads it, so it is equivalent by tracing and not proved), and `make eco-compare` is clean over the twelve base runs with the bit clear. Its layout stage has run only as a trial on the sign-off pass's database (runs/eco_trial.rst). Up to detailed routing it added 136 instances and moved none, and on that database sign-off's frozen check passed (7 of 7, `eco_instances` 136), its equivalence check proved the netlist against the ECO revision's synthesis, its gate-level simulation passed all twelve ECO runs on both netlists (24 of 24), its rtl check failed exactly as the base's does (3,493 registers, none of the ECO's), and the shift simulation passed on all 16 chains with the new flop in chain 7. Open: the cut loop's setup slack at SS fell by about 210 ps on placement parasitics, because the balance's compare and select follow the planner's latest net, the bytes left behind a fragment; and detailed routing over the whole block stopped on untouched pins without access (DRT-1231) and then grew to 39.7 GB, so it was stopped, and the ECO revision has no routed database, GDS or full sign-off run. The changed nets must be routed with every other net held. The design is not signed off.
+- The design is not signed off.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off of the lock, design, bench, coverage and mutants, the model's tests, the cut-loop comparison with assertions on, the planted input and assertion faults, the template reuse check, the flow through placement with its checks, the four-state simulation, early sign-off on the placed database, and the floorplan check with its bad inputs |
+| `make ci` | the test command: sign-off of the lock, design, bench, coverage and mutants, the model's tests, the cut-loop comparison with assertions on, the planted input and assertion faults, the template reuse check, the ECO revision's bench and lockstep comparison with its bad input, the flow through placement with its checks, the four-state simulation, early sign-off on the placed database, and the floorplan check with its bad inputs |
 | `make synth`, `make floorplan`, `make place` | the flow stages, with results under `build/flow/` |
 | `make cts`, `make grt`, `make route`, `make finish` | the clock tree, global and detailed routing, and the final stage with GDS (detailed routing at 14 threads, every other stage at 8) |
 | `make compare` | every bench run through the first cut-loop version (tag `cutter-v2`) and the current RTL in lockstep, with the RTL's assertions on |
@@ -108,6 +109,9 @@ Open (each with its figure in the table above or runs/):
 | `make measure` | SLVT share, utilisation with macros, clock insertion and skew at SS and FF (`MEASURE_ODB` picks the database), with `make measure-fails` |
 | `make handoff` | the hand-off views in `build/handoff` (GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC) from the final database or `HANDOFF_ODB`, then `make handoff-check` on them; `make handoff-fails` shows the check refusing spoiled views |
 | `make signoff` | the block to GDS, then the whole sign-off and the project's own checks (outside CI, hours) |
+| `make eco-rtl`, `make eco-synth` | the ECO revision's RTL (eco/tail_balance.patch on a copy of rtl/ in build/eco/rtl) and its synthesis |
+| `make eco-bench`, `make eco-compare` | the ECO revision's twelve bench runs through sign-off, and the base runs through the ECO revision and the base RTL in lockstep with `TAIL_BAL` clear; `make eco-compare-fails` shows the comparison refusing a planted difference |
+| `make eco-layout` | the ECO stage on the base's final database (`ECO_START`): cone patch, placement in the cutter's region, repair, count against 300, incremental routing, fill and GDS; `make eco-layout-fails` shows it stopping over its limit, `make eco-check` simulates every register of the ECO database against the new netlist (`make eco-check-fails` refuses the unpatched start), and `make eco-timing` reports the cut loop's worst paths |
 
 The project needs these installed tools: `signoff` (the sign-off command, which
 judges every check; only its `SIGNOFF PASS` counts as signed off), OpenROAD and
