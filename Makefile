@@ -107,6 +107,19 @@ routed-image: finish
 clean-flow:
 	rm -rf $(FLOW_DIR)
 
+# Cell density and router markers by bin, as the run records quote them
+DENSITY_ODB   ?= $(RESULTS_DIR)/3_place.odb
+DENSITY_BIN   ?= 10
+MARKER_REPORT ?= $(REPORTS_DIR)/5_route_drc.rpt
+
+.PHONY: density markers
+
+density:
+	TSO_DENSITY_ODB=$(DENSITY_ODB) TSO_DENSITY_BIN=$(DENSITY_BIN) openroad -no_init -exit flow/scripts/density_bins.tcl
+
+markers:
+	$(PYTHON) flow/scripts/marker_bins.py $(MARKER_REPORT)
+
 # Measurements that sign-off does not make
 # Cells by threshold voltage, utilisation with macros, and the clock tree's insertion and skew, one corner
 # a session. MEASURE_ODB picks another database, such as the clock tree stage's.

@@ -63,9 +63,14 @@ export MACRO_ROWS_HALO_X       = $(TSO_MACRO_HALO)
 export MACRO_ROWS_HALO_Y       = $(TSO_MACRO_HALO)
 export TSO_CUTTER_UTILIZATION  = 50
 export TSO_CUTTER_SPARE        = 300
-export TSO_STAGING_UTILIZATION = 72
+export TSO_STAGING_UTILIZATION = 65
 export TSO_NORTH_PORT_BAND     = 10
-export TSO_STAGING_STRIP       = 10
+export TSO_STAGING_STRIP       = 14
+# The template SRAM's 512 data pins each turn on M5 or M3 at its edge, which takes 12.3 um of M5
+# tracks a group, about 14 um after the routing adjustment.
+export TSO_TEMPLATE_CHANNEL    = 14
+export TSO_TEMPLATE_CHANNEL_UTILIZATION = 60
+export TSO_DESCRIPTOR_UTILIZATION = 60
 export TSO_CONTEXT_UTILIZATION = 60
 export TAPCELL_TCL             = $(TSO_ROOT)/flow/scripts/tapcell.tcl
 export TSO_TAP_DISTANCE        = 25
@@ -118,6 +123,8 @@ export TSO_TAP_SKEW_LIMIT     = 30
 export TSO_CLOCK_TRUNK        = 1
 export TSO_TRUNK_BUFFER       = BUFx12f_ASAP7_75t_R
 export TSO_PAD_BUFFER         = BUFx4_ASAP7_75t_R
+export TSO_TEMPLATE_CLOCK_LEVELS = 2
+export TSO_CLOCK_BALANCE_PCT  = 90
 
 # Routing
 # The stock repair after global routing is replaced by the hook's, which runs setup repair only where it
@@ -171,8 +178,8 @@ tso_stamp_2_1_floorplan = $(TSO_SCRIPTS)/floorplan_outline.tcl $(TSO_SCRIPTS)/fa
   $(TSO_SCRIPTS)/scan_swap.tcl $(TSO_SCRIPTS)/checks.tcl $(TSO_PIN_ORDER) \
   TSO_UTILIZATION TSO_ASPECT_RATIO TSO_CORE_SIZE TSO_DIE_MARGIN TSO_WEST_COLUMN TSO_CENTRE_COLUMN \
   DONT_USE_CELLS CORNERS
-tso_stamp_2_2_floorplan_macro = $(TSO_SCRIPTS)/macro_place.tcl $(TSO_SCRIPTS)/centre_regions.tcl $(TSO_SCRIPTS)/cutter_region.tcl $(TSO_SCRIPTS)/staging_region.tcl $(TSO_SCRIPTS)/context_region.tcl $(TSO_SCRIPTS)/regions.tcl $(TSO_SCRIPTS)/columns.tcl $(TSO_SCRIPTS)/checks.tcl \
-  MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y TSO_CUTTER_UTILIZATION TSO_CUTTER_SPARE TSO_STAGING_UTILIZATION TSO_NORTH_PORT_BAND TSO_STAGING_STRIP TSO_CONTEXT_UTILIZATION TSO_PIN_EDGE_BAND
+tso_stamp_2_2_floorplan_macro = $(TSO_SCRIPTS)/macro_place.tcl $(TSO_SCRIPTS)/centre_regions.tcl $(TSO_SCRIPTS)/cutter_region.tcl $(TSO_SCRIPTS)/template_channel.tcl $(TSO_SCRIPTS)/descriptor_region.tcl $(TSO_SCRIPTS)/staging_region.tcl $(TSO_SCRIPTS)/context_region.tcl $(TSO_SCRIPTS)/regions.tcl $(TSO_SCRIPTS)/columns.tcl $(TSO_SCRIPTS)/checks.tcl \
+  MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y TSO_CUTTER_UTILIZATION TSO_CUTTER_SPARE TSO_STAGING_UTILIZATION TSO_NORTH_PORT_BAND TSO_STAGING_STRIP TSO_TEMPLATE_CHANNEL TSO_TEMPLATE_CHANNEL_UTILIZATION TSO_DESCRIPTOR_UTILIZATION TSO_CONTEXT_UTILIZATION TSO_PIN_EDGE_BAND
 tso_stamp_2_3_floorplan_tapcell = $(TSO_SCRIPTS)/tapcell.tcl MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y TSO_TAP_DISTANCE TSO_ROW_MIN_WIDTH
 tso_stamp_2_4_floorplan_pdn = $(TSO_SCRIPTS)/pdn.tcl $(TSO_SCRIPTS)/supply_check.tcl $(TSO_SCRIPTS)/checks.tcl
 tso_stamp_3_3_place_gp = $(TSO_SCRIPTS)/pin_edge_reserve.tcl $(TSO_SCRIPTS)/global_place_check.tcl \
@@ -184,7 +191,7 @@ tso_stamp_3_5_place_dp = $(TSO_SCRIPTS)/place_check.tcl $(TSO_SCRIPTS)/checks.tc
 
 tso_stamp_4_1_cts = TSO_DETAIL_PLACEMENT_ARGS $(TSO_SCRIPTS)/cts_prepare.tcl $(TSO_SCRIPTS)/cts_finish.tcl $(TSO_SCRIPTS)/checks.tcl \
   $(TSO_SCRIPTS)/clock_trunk.tcl $(TSO_SCRIPTS)/clock_balance.tcl $(TSO_SCRIPTS)/clock_arrival.tcl $(TSO_SCRIPTS)/scan_reorder.tcl \
-  $(TSO_SCRIPTS)/columns.tcl TSO_CLOCK_TRUNK TSO_TRUNK_BUFFER TSO_PAD_BUFFER SKIP_CTS_REPAIR_TIMING CTS_BUF_LIST TNS_END_PERCENT TSO_SETUP_REPAIR TSO_HOLD_CELLS HOLD_SLACK_MARGIN CORNERS DONT_USE_CELLS
+  $(TSO_SCRIPTS)/columns.tcl TSO_CLOCK_TRUNK TSO_TRUNK_BUFFER TSO_PAD_BUFFER TSO_TEMPLATE_CLOCK_LEVELS TSO_CLOCK_BALANCE_PCT SKIP_CTS_REPAIR_TIMING CTS_BUF_LIST TNS_END_PERCENT TSO_SETUP_REPAIR TSO_HOLD_CELLS HOLD_SLACK_MARGIN CORNERS DONT_USE_CELLS
 tso_stamp_5_1_grt = $(TSO_SCRIPTS)/grt_prepare.tcl $(TSO_SCRIPTS)/grt_repair.tcl $(TSO_SCRIPTS)/fastroute.tcl MIN_ROUTING_LAYER MAX_ROUTING_LAYER GLOBAL_ROUTE_ARGS \
   ROUTING_LAYER_ADJUSTMENT SKIP_INCREMENTAL_REPAIR TSO_GRT_SETUP_REPAIR TSO_HOLD_CELLS TSO_GRT_ALLOW_CONGESTION SKIP_ANTENNA_REPAIR
 tso_stamp_6_report = $(TSO_SCRIPTS)/final_rc.tcl

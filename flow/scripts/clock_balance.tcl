@@ -96,16 +96,36 @@ proc tso_branch_means {branches} {
 }
 
 # Delay early branches with buffers in front of them
-# The first round adds one buffer to each early branch, which gives the delay of a buffer there. The
-# next three add as many as each branch's gap to the latest branch needs, and a fifth only measures.
+# The target is the branch mean at TSO_CLOCK_BALANCE_PCT of the branches, fixed in the first round, so
+# that the few latest branches do not set the insertion of the whole tree. Those are reported, to be
+# made earlier at their cause. The first round adds one buffer to each early branch, which gives the
+# delay of a buffer there. The next three add as many as each branch's gap to the target needs, and a
+# fifth only measures.
 set branches [tso_branches $block]
 set step ""
 set pads 0
+set target ""
 for {set round 1} {$round <= 5} {incr round} {
   set means [tso_branch_means $branches]
   lassign [tso_stats [dict values $means]] mean earliest latest
   puts [format "clock_balance: round %d, %d branches, mean %.1f ps, earliest %.1f, latest %.1f" \
     $round [dict size $means] $mean $earliest $latest]
+  if {$target eq ""} {
+    set sorted [lsort -real [dict values $means]]
+    set target [lindex $sorted [expr {int(floor(($::env(TSO_CLOCK_BALANCE_PCT) / 100.0) * ([llength $sorted] - 1)))}]]
+    puts [format "clock_balance: target %.1f ps, the mean of the branch at %s%% of %d" $target \
+      $::env(TSO_CLOCK_BALANCE_PCT) [llength $sorted]]
+    foreach {name time} [lsort -stride 2 -index 1 -real -decreasing $means] {
+      if {$time <= $target} {
+        break
+      }
+      lassign [dict get $branches $name] input net
+      lassign [[$input getInst] getLocation] x y
+      puts [format "clock_balance: late branch %-56s %.1f ps, %d registers, root at %.1f %.1f um" $name $time \
+        [llength [tso_registers_below $net]] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+  }
+  set latest $target
   if {$round > 1 && $step eq ""} {
     set reductions {}
     dict for {name time} $means {

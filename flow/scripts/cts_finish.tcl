@@ -60,6 +60,20 @@ foreach entry $::tso_sram_clock_pins {
       set best $net
     }
   }
+
+  # Take the template SRAM's clock from higher in the tree
+  # Its inputs need about 50 ps of hold. Clocked a few buffers ahead of the registers that launch into
+  # it, it meets that without hold buffers in its pin channel, and its read path gains the same time.
+  if {[string match u_tmpl_ram* $inst_name]} {
+    for {set level 0} {$level < $::env(TSO_TEMPLATE_CLOCK_LEVELS)} {incr level} {
+      set input [[[$best getFirstOutput] getInst] findITerm A]
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        break
+      }
+      set best [$input getNet]
+    }
+    puts "cts_finish: $inst_name clk taken $level buffers ahead of its leaf"
+  }
   $pin connect $best
   puts "cts_finish: $inst_name clk on [$best getName], driver [format %.1f [expr {$best_distance / 1000.0}]] um away"
 }

@@ -4,12 +4,13 @@ source [file dirname [info script]]/checks.tcl
 
 set block [ord::get_db_block]
 
-# Release the placement regions other than the cutter's
-# They hold the staging and context cells in place during global placement. The clock buffers belong to
-# no region and must sit next to the flops that they drive, so only the cutter's region, which the ECO
-# keeps, stays on.
+# Release the context regions
+# They hold the context cells in place during placement. The clock buffers belong to no region and must
+# sit next to the flops that they drive. The cutter's region, which the ECO keeps, stays on, and so do
+# the template SRAM's pin channel, which the repair's buffers must keep out of, and the descriptor
+# entries' region, whose gated trees must stay compact.
 foreach region [$block getRegions] {
-  if {[$region getName] ne "cutter"} {
+  if {[$region getName] ni {cutter template_channel descriptor}} {
     puts "cts_prepare: releasing region [$region getName]"
     foreach group [$region getGroups] {
       odb::dbGroup_destroy $group

@@ -3,6 +3,18 @@
 source [file dirname [info script]]/checks.tcl
 source [file dirname [info script]]/scan_stitch.tcl
 
+# Release the staging region
+# It spreads the staging logic over the centre in global placement. The repair's buffers and the
+# legaliser may then use its room, rather than the nearest space outside it.
+set staging [[ord::get_db_block] findRegion staging]
+if {$staging ne "NULL"} {
+  foreach group [$staging getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $staging
+  puts "Staging region released"
+}
+
 # Connect the supplies of the port buffers
 global_connect
 

@@ -1,7 +1,7 @@
 # Pin edge reservation
 
 # Hold room for the SRAM hold buffers
-# Placement may fill a band along each SRAM pin edge only to TSO_PIN_EDGE_DENSITY, so fixed decap cells
+# The template SRAM is left out, since its pin channel is fenced. Placement may fill a band along each SRAM pin edge only to TSO_PIN_EDGE_DENSITY, so fixed decap cells
 # hold the rest of the band, next to the macro's halo, until detailed placement ends. Placement blockages
 # would do the same, but the global placer adds every blockage to the fixed area of the cutter's region
 # and then diverges.
@@ -24,7 +24,7 @@ foreach inst [$block getInsts] {
 # Fill each row beside a pin edge
 set count 0
 foreach macro [$block getInsts] {
-  if {![[$macro getMaster] isBlock]} {
+  if {![[$macro getMaster] isBlock] || [string match u_tmpl_ram* [$macro getName]]} {
     continue
   }
   set box [$macro getBBox]

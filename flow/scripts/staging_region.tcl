@@ -18,7 +18,7 @@ set members [dict create]
 set template ""
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[regexp $pattern $name]} {
+  if {[regexp $pattern $name] && [$inst getGroup] eq "NULL"} {
     dict set members $name $inst
   } elseif {[string match u_tmpl_ram*u_macro $name]} {
     set template $inst
@@ -34,16 +34,20 @@ if {[llength $flops] < 2500 || $template eq ""} {
   error "staging_region: found [llength $flops] staging and fetch registers and template SRAM '$template'"
 }
 
-# Add the gates between these registers and the template SRAM
+# Add the gates between these registers, the template SRAM and its channel
 set ends [concat $flops [list $template]]
+foreach inst [$block getInsts] {
+  if {[$inst getGroup] ne "NULL" && [[$inst getGroup] getName] eq "template_channel"} {
+    lappend ends $inst
+  }
+}
 set gates [tso_path_gates $ends $ends]
 set members [dict merge $members $gates]
 
 # Place the region between the centre SRAMs and in a strip beneath them
-# The first box fills the gap between the template SRAM's pin edge and the ident SRAM, less the pin
-# band that is kept for the SRAM's hold buffers and a band along the north edge that is left to the
-# descriptor and read ports. The second box is the strip between the cutter's region and the centre
-# SRAMs' halo.
+# The first box fills the gap between the template SRAM's pin channel and the ident SRAM, less a band
+# along the north edge that is left to the descriptor entries and the descriptor and read ports. The
+# second box is the strip between the cutter's region and the centre SRAMs' halo.
 set ident_box ""
 foreach inst [$block getInsts] {
   if {[string match u_ident_ram*u_macro [$inst getName]]} {
@@ -51,8 +55,9 @@ foreach inst [$block getInsts] {
   }
 }
 set cutter [$block findRegion cutter]
-if {$ident_box eq "" || $cutter eq "NULL"} {
-  error "staging_region: the centre SRAMs and the cutter's region must be placed first"
+set channel [$block findRegion template_channel]
+if {$ident_box eq "" || $cutter eq "NULL" || $channel eq "NULL"} {
+  error "staging_region: the centre SRAMs, the cutter's region and the template channel must be placed first"
 }
 set template_box [$template getBBox]
 set site [[lindex [$block getRows] 0] getSite]
@@ -60,12 +65,11 @@ set step [$site getWidth]
 set row_height [$site getHeight]
 set halo_x [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
 set halo_y [expr {round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
-set pin_band [expr {round($::env(TSO_PIN_EDGE_BAND) * $dbu)}]
 set port_band [expr {round($::env(TSO_NORTH_PORT_BAND) * $dbu)}]
 set cutter_box [lindex [$cutter getBoundaries] 0]
 set lowest [expr {min([$template_box yMin], [$ident_box yMin])}]
 
-set gap_x0 [tso_site_up [expr {[$template_box xMax] + $pin_band}] $core_x0 $step]
+set gap_x0 [[lindex [$channel getBoundaries] 0] xMax]
 set gap_x1 [expr {[$ident_box xMin] - $halo_x}]
 set gap_x1 [expr {$gap_x1 - ($gap_x1 - $core_x0) % $step}]
 set strip_y1 [expr {$core_y0 + (($lowest - $halo_y - $core_y0) / $row_height) * $row_height}]

@@ -1,0 +1,51 @@
+# Descriptor entry region
+
+source [file dirname [info script]]/columns.tcl
+source [file dirname [info script]]/regions.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set columns [tso_columns]
+lassign [dict get $columns core] core_x0 core_y0 core_x1 core_y1
+
+# Collect the descriptor entries
+# Each entry takes dma_desc_data straight from the pins behind its own clock gate. Left to itself the
+# placer draws each entry bit towards its consumers all along the strip, and the gated tree of one entry
+# then spans the strip, with the worst clock slew and port skew of the block.
+set pattern {^u_desc_queue\.g_entry\\?\[[0-9]+\\?\]\.}
+set members [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp $pattern [$inst getName]]} {
+    dict set members [$inst getName] $inst
+  }
+}
+if {[dict size $members] < 400} {
+  error "descriptor_region: found [dict size $members] descriptor entry cells"
+}
+
+# Place the region under the north port band
+# It spans the gap between the template SRAM's pin channel and the ident SRAM's halo, from the top of
+# the staging region to the core's north edge, where the descriptor pins are.
+set channel [$block findRegion template_channel]
+set ident_box ""
+foreach inst [$block getInsts] {
+  if {[string match u_ident_ram*u_macro [$inst getName]]} {
+    set ident_box [$inst getBBox]
+  }
+}
+if {$channel eq "NULL" || $ident_box eq ""} {
+  error "descriptor_region: the template channel and the ident SRAM must be placed first"
+}
+set site [[lindex [$block getRows] 0] getSite]
+set step [$site getWidth]
+set row_height [$site getHeight]
+set halo_x [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
+set port_band [expr {round($::env(TSO_NORTH_PORT_BAND) * $dbu)}]
+set x0 [[lindex [$channel getBoundaries] 0] xMax]
+set x1 [expr {[$ident_box xMin] - $halo_x}]
+set x1 [expr {$x1 - ($x1 - $core_x0) % $step}]
+set y0 [expr {$core_y0 + (($core_y1 - $port_band - $core_y0) / $row_height) * $row_height}]
+set y1 [expr {$core_y0 + (($core_y1 - $core_y0) / $row_height) * $row_height}]
+
+# Fence the entries
+tso_fence descriptor EXCLUSIVE $members 0 [list [list $x0 $y0 $x1 $y1]] $::env(TSO_DESCRIPTOR_UTILIZATION)
