@@ -3,7 +3,8 @@ Malawi-TSO design review
 
 The plan of the block was reviewed before any design work by working concrete
 cases through it and recomputing its budgets. Rows 1 to 11 are the faults found
-then, and rows 12 to 14 came from a second reading of the plan. Each fix is now
+then, rows 12 to 14 came from a second reading of the plan, and rows 15 to 21
+from a review of the plan's revision after the first full pass. Each fix is now
 part of "Malawi-TSO specification". The last column says what has been run and
 passed, and what is still open with the run or check that will cover it.
 
@@ -234,6 +235,82 @@ passed, and what is still open with the run or check that will cover it.
        the ``reg_clk`` edge, and passes. Early sign-off's constrained check
        passes on the placed run. The crossings check is open until the final
        netlist.
+   * - 15
+     - High
+     - A payload writer or read requester that runs at half rate passes the
+       goal figure. ``mac_beat_pct`` counts only cycles in which a summed
+       segment waits, and with slow input the output waits on input, so no
+       such cycle is lost.
+     - The interface states, at the ports, when ``dma_cpl_ready`` may be low and
+       when a read may be held back while ``dma_rd_ready`` is high. The workload
+       run counts both rules, which must read 100.
+     - Workload run: ``cpl_accept_pct`` and ``read_issue_pct`` 100. ``make
+       input-checks-fails`` refuses a writer at half rate (60) and a read
+       requester at half rate (54.2).
+   * - 16
+     - High
+     - Software cannot tell when a template slot may be rewritten.
+       ``dma_done_valid`` reports payload arrival, while the job's headers may
+       still be fetched from the slot, so a rewrite after it can change a
+       queued job's header.
+     - ``OUT_JOB_COUNT`` counts the jobs whose last header has left its staging
+       copy. A slot may be rewritten once the count passes the last job on it.
+     - Phase of ``reg_inflight``: the MAC is stopped behind four one-segment
+       jobs on templates 0 to 3, template 3 is rewritten when the count allows
+       it, and D leaves with its own header. ``make reuse-fails`` refuses a
+       rewrite at D's ``dma_done_valid``.
+   * - 17
+     - High
+     - A throughput figure over every cycle from the first output beat to the
+       last cannot reach 100, because a job's first segment is summed before
+       its header leaves and the four-entry segment queue bounds the writer's
+       lead (about 92% on a mixed 64 KB workload).
+     - ``mac_beat_pct`` keeps its windowed definition as the goal, and the input
+       rules of row 15 catch slow input. The figure over every cycle is printed
+       as a diagnostic.
+     - Workload run: ``mac_beat_pct`` 100, ``mac_span_pct`` 68.6 (diagnostic).
+   * - 18
+     - High
+     - A goal workload of MSS 536 to 8,948 never needs a header more often than
+       every 10 cycles and holds at most 280 buffer words, so a slow header
+       builder or a writer locked to alternate cycles passes it.
+     - The workload spans MSS 64 to 16,256, with phases at MSS 64 (plain and
+       VXLAN) and at 16,256, where two segments take 508 buffer words.
+     - Workload run: 28 jobs, ``mac_beat_pct`` 100 with both input rules at 100,
+       and the buffer reaching 520 words held.
+   * - 19
+     - High
+     - The template SRAM's read-data and write-data pins lie on every M4 track.
+       Their 256 nets a group each turn on M5, which takes about 12.3 µm of
+       tracks, so a channel narrower than that in front of the edge brings back
+       the router's violations there.
+     - A 12 µm channel in front of the pin edge holds only the cells that drive
+       or take its pins, fenced. Descriptor entries, port buffers and repair
+       buffers stay out, and the SRAM's clock is taken two buffers earlier in
+       the tree so that its inputs need no hold buffers.
+     - CHANNEL_RESULT
+   * - 20
+     - High
+     - An ECO stage that repairs after routing and fill, at SS only, leaves its
+       buffers unrouted, misses hold at FF and can touch drivers outside the
+       cutter's region.
+     - The ECO stage brings in only the new logic, repairs inside the region
+       with every other cell untouched, legalises only changed cells, counts
+       the instances and stops above 300, then routes, fills and connects the
+       supplies.
+     - ECO trial on the base database of the first sign-off pass: 136
+       instances added, none moved. Its detailed routing did not finish, and
+       the cut loop lost about 210 ps at SS on placement parasitics (open).
+   * - 21
+     - Medium
+     - The grid calculation used the measured 78 mW, of which 56 mW were the
+       SRAM views, while the drop analysis takes the macros at 28 mW. A payload
+       SRAM's M4 supply bars also reached the grid only through the M5 straps,
+       which run down to the core grid below the macro.
+     - The calculation uses 28 mW of macros and the cells' workload power
+       (about 22 mW). Each SRAM gets M7 straps tied to its M6 straps and to the
+       core grid's M8.
+     - GRID_RESULT
 
 Cases that were worked through and held include the outline and column widths,
 the pin counts on each edge, the buffer at the largest MSS (509 of 512 words for

@@ -955,8 +955,71 @@ the M6 straps and the single-cut via stacks under them, so a denser M6 or M5
 pitch is the first remedy if sign-off measures more. M7 straps take about 6% of
 M7's tracks. The 397 µm width holds 18 M9 straps of each net, about 10 mA each.
 
-These figures stand until sign-off's power and ir checks measure the workload's
-power and the drop.
+The table above assumed 130 mW. The first full pass measured 21.7 mW in the
+cells on the workload, and the drop analysis adds the macros at the
+specification's 28 mW, so the grid carries about 50 mW (71 mA). The cells' share
+of the table then scales to about 9.3 x 21.7 / 130 = 1.6 mV.
+
+SRAM supply
+~~~~~~~~~~~
+
+Each SRAM draws its current through M4 supply bars that cross the macro every
+0.768 µm. At 3 mW a payload SRAM draws 3 / 0.7 = 4.3 mA, and the template and
+counter SRAMs 2.9 mA each. In the first pass the macro grid had M6 straps but
+no M7, so that current ran down the M5 straps to the core grid below the macro,
+and sign-off measured 15.5% of drop at ``u_buf_b0_g1``. The macro grid now
+straps the bars on M5 every 2.16 µm, ties the M5 straps to M6 straps every
+10.8 µm, and ties the M6 straps to M7 straps laid over the macro every 5.4 µm,
+which reach the core grid's M8 straps every 10.8 µm.
+
+.. list-table:: Drop from a payload SRAM's supply bars to the M9 pins, per rail, at 4.3 mA (estimate)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Step
+     - Resistance
+     - Drop (mV)
+   * - M4 to M5, 8 straps x 109 bars, one cut each
+     - 0.015 Ω
+     - 0.06
+   * - M5 straps to the nearest M6 strap
+     - 41.7 Ω a 10.8 µm segment
+     - 0.35
+   * - M5 to M6, 64 crossings of one to two cuts
+     - 0.18 Ω
+     - 0.8
+   * - M6 straps to the nearest M7 strap
+     - 7.1 Ω a 5.4 µm segment
+     - 0.16
+   * - M6 to M7, 24 crossings
+     - 0.02 Ω
+     - 0.08
+   * - M7 straps to the nearest M8 strap
+     - 8.0 Ω a 10.8 µm segment
+     - 0.18
+   * - M8 to the nearest M9 pin, up to 10.8 µm
+     - 2.7 Ω
+     - 1.5
+   * - **Total, with the cells' 1.6 mV**
+     -
+     - **about 4.7 (0.7%)**
+
+Over an SRAM column the macro grid's M6 straps take about 96 of the 1,312 M6
+tracks (eight pairs of about 12 tracks), as in the track table above, and its
+M7 straps about 24% of M7's tracks over the macro, which vertical signals
+hardly use there.
+
+Sign-off's ir check takes its power from an extracted, routed database, so it
+cannot judge a grid before routing. ``make ir-estimate`` stands in on a placed
+database. It feeds the grid over the M9 pins with the kit's sheet resistances,
+as sign-off does, puts the specification's power on the macros and each cell's
+power from an earlier sign-off run on the cells. On the routed database of the
+first sign-off pass it read 8.0% at ``u_buf_b0_g1`` where sign-off read 15.5% at
+the same SRAM, so it reads low by a factor of about two, for a cause not found.
+The flow's own drop figure in its final report (9.8% on that database) takes
+M8 and M9 at the extraction rules' resistance, about a fiftieth of the kit's
+0.40 Ω a square that sign-off applies, and the SRAMs at their views' power, so
+it is not quoted.
 
 Synthesis and closure
 ---------------------
