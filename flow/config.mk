@@ -50,7 +50,7 @@ export TSO_CORE_SIZE      = 440.748 112.320
 export TSO_DIE_MARGIN     = 2.16
 export TSO_WEST_COLUMN    = 20
 # The centre column is widened beyond the plan so that the template staging fits between its SRAMs.
-export TSO_CENTRE_COLUMN  = 120
+export TSO_CENTRE_COLUMN  = 140
 export FOOTPRINT_TCL      = $(TSO_ROOT)/flow/scripts/pin_place.tcl
 export TSO_PIN_ORDER      = $(TSO_ROOT)/flow/pin_order.csv
 export POST_FLOORPLAN_TCL = $(TSO_ROOT)/flow/scripts/scan_swap.tcl
@@ -65,7 +65,7 @@ export TSO_CUTTER_UTILIZATION  = 50
 export TSO_CUTTER_SPARE        = 300
 export TSO_STAGING_UTILIZATION = 65
 export TSO_NORTH_PORT_BAND     = 10
-export TSO_STAGING_STRIP       = 14
+export TSO_STAGING_STRIP       = 10
 # The template SRAM's 512 data pins each turn on M5 or M3 at its edge, which takes 12.3 um of M5
 # tracks a group, about 14 um after the routing adjustment.
 export TSO_TEMPLATE_CHANNEL    = 14

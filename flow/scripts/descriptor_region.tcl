@@ -24,8 +24,9 @@ if {[dict size $members] < 400} {
 }
 
 # Place the region under the north port band
-# It spans the gap between the template SRAM's pin channel and the ident SRAM's halo, from the top of
-# the staging region to the core's north edge, where the descriptor pins are.
+# It spans the gap between the template SRAM's pin channel and the ident SRAM's halo along the core's
+# north edge, where the descriptor pins are, and is as tall as the entries need at its utilisation.
+# Fenced area that the entries leave empty would push other centre logic into the lane groups.
 set channel [$block findRegion template_channel]
 set ident_box ""
 foreach inst [$block getInsts] {
@@ -44,8 +45,10 @@ set port_band [expr {round($::env(TSO_NORTH_PORT_BAND) * $dbu)}]
 set x0 [[lindex [$channel getBoundaries] 0] xMax]
 set x1 [expr {[$ident_box xMin] - $halo_x}]
 set x1 [expr {$x1 - ($x1 - $core_x0) % $step}]
-set y0 [expr {$core_y0 + (($core_y1 - $port_band - $core_y0) / $row_height) * $row_height}]
 set y1 [expr {$core_y0 + (($core_y1 - $core_y0) / $row_height) * $row_height}]
+set area [expr {[tso_cell_area $members] * $dbu * $dbu}]
+set rows [expr {int(ceil(100.0 * $area / $::env(TSO_DESCRIPTOR_UTILIZATION) / ($x1 - $x0) / $row_height))}]
+set y0 [expr {max($y1 - $rows * $row_height, $core_y0 + (($core_y1 - $port_band - $core_y0) / $row_height) * $row_height)}]
 
 # Fence the entries
 tso_fence descriptor EXCLUSIVE $members 0 [list [list $x0 $y0 $x1 $y1]] $::env(TSO_DESCRIPTOR_UTILIZATION)

@@ -45,8 +45,8 @@ set gates [tso_path_gates $ends $ends]
 set members [dict merge $members $gates]
 
 # Place the region between the centre SRAMs and in a strip beneath them
-# The first box fills the gap between the template SRAM's pin channel and the ident SRAM, less a band
-# along the north edge that is left to the descriptor entries and the descriptor and read ports. The
+# The first box fills the gap between the template SRAM's pin channel and the ident SRAM, up to the
+# descriptor entries' region along the north edge. The
 # second box is the strip between the cutter's region and the centre SRAMs' halo.
 set ident_box ""
 foreach inst [$block getInsts] {
@@ -73,7 +73,8 @@ set gap_x0 [[lindex [$channel getBoundaries] 0] xMax]
 set gap_x1 [expr {[$ident_box xMin] - $halo_x}]
 set gap_x1 [expr {$gap_x1 - ($gap_x1 - $core_x0) % $step}]
 set strip_y1 [expr {$core_y0 + (($lowest - $halo_y - $core_y0) / $row_height) * $row_height}]
-set gap_y1 [expr {$core_y0 + (($core_y1 - $port_band - $core_y0) / $row_height) * $row_height}]
+set descriptor [$block findRegion descriptor]
+set gap_y1 [expr {$descriptor eq "NULL" ? $core_y0 + (($core_y1 - $port_band - $core_y0) / $row_height) * $row_height : [[lindex [$descriptor getBoundaries] 0] yMin]}]
 set boxes [list \
   [list [$cutter_box xMin] [$cutter_box yMax] [$cutter_box xMax] $strip_y1] \
   [list $gap_x0 $strip_y1 $gap_x1 $gap_y1]]
