@@ -120,6 +120,34 @@ density:
 markers:
 	$(PYTHON) flow/scripts/marker_bins.py $(MARKER_REPORT)
 
+# Static drop before routing
+# Sign-off's ir check needs a routed, extracted database for its power, so a placed grid is judged here.
+# The cells take their power from an earlier full sign-off run.
+IR_ODB   ?= $(RESULTS_DIR)/3_place.odb
+IR_POWER ?= build/signoff/full/power/instances.tsv
+
+.PHONY: ir-estimate ir-estimate-fails
+
+ir-estimate:
+	@test -f $(IR_POWER) || { echo "FAIL ir_estimate: no power table at $(IR_POWER); run the full sign-off first"; exit 1; }
+	@mkdir -p $(FLOW_DIR)/ir
+	TSO_IR_ODB=$(IR_ODB) TSO_IR_POWER=$(IR_POWER) TSO_IR_LIMIT_PCT=2 TSO_IR_REPORT=$(FLOW_DIR)/ir/estimate.txt \
+	  openroad -no_init -exit flow/scripts/ir_estimate.tcl >$(FLOW_DIR)/ir/estimate.log 2>&1; \
+	  status=$$?; grep -E "ir_estimate" $(FLOW_DIR)/ir/estimate.log; exit $$status
+
+# Show that the estimate refuses a grid without the SRAMs' M7 straps
+ir-estimate-fails:
+	@mkdir -p $(CASES_DIR)
+	TSO_CHECK_ODB=$(IR_ODB) TSO_CASE_ODB=$(CASES_DIR)/grid.odb openroad -no_init -exit tests/cases/bad_grid.tcl \
+	  >$(CASES_DIR)/grid.log 2>&1 || { cat $(CASES_DIR)/grid.log; exit 1; }
+	@grep "Case grid" $(CASES_DIR)/grid.log
+	@if $(MAKE) --no-print-directory ir-estimate IR_ODB=$(CASES_DIR)/grid.odb >$(CASES_DIR)/grid.ir.log 2>&1; then \
+	  cat $(CASES_DIR)/grid.ir.log; echo "FAIL ir-estimate-fails: the grid without SRAM straps passed"; exit 1; \
+	fi
+	@grep "^FAIL ir_estimate" $(CASES_DIR)/grid.ir.log || \
+	  { cat $(CASES_DIR)/grid.ir.log; echo "FAIL ir-estimate-fails: the estimate did not refuse the grid"; exit 1; }
+	@echo "PASS ir-estimate-fails: the grid without SRAM straps is refused"
+
 # Measurements that sign-off does not make
 # Cells by threshold voltage, utilisation with macros, and the clock tree's insertion and skew, one corner
 # a session. MEASURE_ODB picks another database, such as the clock tree stage's.

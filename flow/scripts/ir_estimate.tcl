@@ -1,6 +1,6 @@
 # Static drop estimate before routing
 # Run in openroad with TSO_IR_ODB, TSO_IR_POWER (an instance power table of an earlier sign-off run:
-# instance, cell, then total watts in the last column) and TSO_IR_REPORT. Sign-off's ir check takes its
+# instance, cell, then total watts in the last column), TSO_IR_LIMIT_PCT and TSO_IR_REPORT. Sign-off's ir check takes its
 # power from an extracted, routed database, so a placed grid is judged here first, fed over the block's
 # supply pins as sign-off feeds it. Macros take the specification's figures, and a cell that the table
 # does not hold takes the table's mean cell power. No Liberty is read, so no other power is added.
@@ -61,10 +61,14 @@ puts "ir_estimate: $line"
 puts $report $line
 
 # Analyse each rail
+set failures {}
 foreach net {VDD VSS} {
   set voltage [expr {$net eq "VDD" ? 0.7 : 0.0}]
   set_pdnsim_net_voltage -net $net -voltage $voltage
-  analyze_power_grid -net $net -voltage_file $::env(TSO_IR_REPORT).$net.csv
+  if {[catch {analyze_power_grid -net $net -voltage_file $::env(TSO_IR_REPORT).$net.csv} message]} {
+    puts "FAIL ir_estimate: $net could not be solved: $message"
+    exit 1
+  }
   set worst 0.0
   set where ""
   set file [open $::env(TSO_IR_REPORT).$net.csv]
@@ -82,5 +86,13 @@ foreach net {VDD VSS} {
     [expr {100.0 * $worst / 0.7}] $where]
   puts "ir_estimate: $line"
   puts $report $line
+  if {100.0 * $worst / 0.7 > $::env(TSO_IR_LIMIT_PCT)} {
+    lappend failures $net
+  }
 }
 close $report
+if {[llength $failures]} {
+  puts "FAIL ir_estimate: [join $failures {, }] above $::env(TSO_IR_LIMIT_PCT)% of 0.7 V"
+  exit 1
+}
+puts "PASS ir_estimate: both rails within $::env(TSO_IR_LIMIT_PCT)% of 0.7 V"
