@@ -262,7 +262,7 @@ handoff-fails:
 	done
 
 # Checks of the project's own
-.PHONY: ci check-cases compare compare-fails
+.PHONY: ci check-cases compare compare-fails random-jobs random-jobs-fails
 
 # Run every continuous-integration step
 ci:
@@ -283,6 +283,20 @@ compare-fails:
 	  echo "compare accepted a planted difference"; exit 1; \
 	else \
 	  echo "compare refused the planted difference, as expected"; \
+	fi
+
+# Random mixed-template jobs at full rate, which fail on more late header starts than tests/random allows
+random-jobs:
+	$(PYTHON) tests/random/random_jobs.py
+
+# Show that the random jobs fail with the header builder of RANDOM_BAD, which starts packets late
+RANDOM_BAD ?= 8285cb5
+
+random-jobs-fails:
+	@if $(PYTHON) tests/random/random_jobs.py --header-from $(RANDOM_BAD) --runs 20; then \
+	  echo "random-jobs accepted the header builder of $(RANDOM_BAD)"; exit 1; \
+	else \
+	  echo "random-jobs refused the header builder of $(RANDOM_BAD), as expected"; \
 	fi
 
 # Gate-level simulations

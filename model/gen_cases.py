@@ -232,7 +232,7 @@ class Case:
             self.command("end")
 
     # Output
-    def write_files(self):
+    def write_files(self, folder=CASES, quiet=False):
         """Write NAME.stim, the script that the bench runs, and NAME.expect, the result of every job.
 
         An expect file has one line per item, in job order: "job INDEX DESC TEMPLATE H READS PACKETS DONE_ERROR
@@ -262,12 +262,13 @@ class Case:
                 for beat in packet.beats():
                     expect.append(f"beat {int.from_bytes(beat, 'little'):0128x}")
         expect.append("end")
-        CASES.mkdir(parents=True, exist_ok=True)
-        (CASES / f"{self.name}.stim").write_text("\n".join(stim) + "\n")
-        (CASES / f"{self.name}.expect").write_text("\n".join(expect) + "\n")
-        beats = sum(len(packet.beats()) for result in self.jobs for packet in result.packets)
-        payload = sum(result.desc.length for result in self.jobs)
-        print(f"{self.name}: {len(self.jobs)} jobs, {payload} payload bytes, {beats} output beats")
+        folder.mkdir(parents=True, exist_ok=True)
+        (folder / f"{self.name}.stim").write_text("\n".join(stim) + "\n")
+        (folder / f"{self.name}.expect").write_text("\n".join(expect) + "\n")
+        if not quiet:
+            beats = sum(len(packet.beats()) for result in self.jobs for packet in result.packets)
+            payload = sum(result.desc.length for result in self.jobs)
+            print(f"{self.name}: {len(self.jobs)} jobs, {payload} payload bytes, {beats} output beats")
 
 
 def start(name, seed, full_rate=True):

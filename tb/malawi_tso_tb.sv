@@ -120,6 +120,7 @@ module malawi_tso_tb;
 
     // Case tables
     string        test_name;
+    string        case_dir;
     string        case_base;
     int           run_seed;
     logic [31:0]  mem_seed;
@@ -176,6 +177,8 @@ module malawi_tso_tb;
     int           mode_cpl_latency_max;
     int           mode_latency_check;
     int           mode_latency_slack;
+    longint       late_starts;
+    longint       checked_starts;
     int           mode_figure;
     bit           mac_hold;
     longint       watchdog_cycles;
@@ -616,10 +619,19 @@ module malawi_tso_tb;
         end
         slack = mode_latency_slack;
         if (template_access_active || cycle - template_access_end < 64) slack += 2;
+        checked_starts++;
         if (cycle > bound + slack) begin
-            fail($sformatf("header latency: job %0d packet %0d started at cycle %0d, bound %0d (A=%0d, E=%0d, S=%0d)",
-                           job, p - job_packet_base[job], cycle, bound + slack, arrived,
-                           have_previous_packet ? previous_packet_end : -1, previous_start));
+            // Mode 2 counts late starts and goes on, for random runs that report how many they find
+            if (mode_latency_check == 2) begin
+                late_starts++;
+                $display("[%0t] late start: job %0d packet %0d started at cycle %0d, %0d past bound %0d (A=%0d, E=%0d, S=%0d)",
+                         $time, job, p - job_packet_base[job], cycle, cycle - bound - slack, bound + slack, arrived,
+                         have_previous_packet ? previous_packet_end : -1, previous_start);
+            end else begin
+                fail($sformatf("header latency: job %0d packet %0d started at cycle %0d, bound %0d (A=%0d, E=%0d, S=%0d)",
+                               job, p - job_packet_base[job], cycle, bound + slack, arrived,
+                               have_previous_packet ? previous_packet_end : -1, previous_start));
+            end
         end
     endtask
 
@@ -1411,6 +1423,8 @@ module malawi_tso_tb;
         mode_cpl_latency_max = 6;
         mode_latency_check = 0;
         mode_latency_slack = 0;
+        late_starts = 0;
+        checked_starts = 0;
         mode_figure = 0;
         mac_hold = 1'b0;
         watchdog_cycles = 400000;
@@ -1470,12 +1484,13 @@ module malawi_tso_tb;
 
         $timeformat(-9, 1, " ns", 0);
 
-        // Find the case
+        // Find the case, in tests/cases unless +cases names another folder
         if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-        if ($value$plusargs("seed=%d", run_seed)) case_base = $sformatf("tests/cases/%s_%0d", test_name, run_seed);
+        if (!$value$plusargs("cases=%s", case_dir)) case_dir = "tests/cases";
+        if ($value$plusargs("seed=%d", run_seed)) case_base = $sformatf("%s/%s_%0d", case_dir, test_name, run_seed);
         else begin
             run_seed = 0;
-            case_base = $sformatf("tests/cases/%s", test_name);
+            case_base = $sformatf("%s/%s", case_dir, test_name);
         end
         $display("malawi_tso_tb: run %s, core_clk %0.3f ns, cases %s", test_name, core_period, case_base);
         load_expect();
@@ -1502,6 +1517,7 @@ module malawi_tso_tb;
         if (!failed) begin
             $display("[%0t] run %s finished after %0d cycles: %0d packets (%0d beats), %0d reads and %0d jobs checked",
                      $time, test_name, cycle, checked_packets, checked_beats, checked_reads, checked_dones);
+            $display("latency: %0d segment starts checked, %0d late", checked_starts, late_starts);
             $display("BENCH PASS");
         end
         $finish;

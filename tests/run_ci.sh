@@ -32,6 +32,7 @@ step model-tests python3 -m pytest -q model/test_model.py
 step cases-current make check-cases
 step compare make compare
 step compare-fails make compare-fails
+step random-jobs make random-jobs
 step flow-place make place
 step xprop-sim make xprop-sim
 step xprop-sim-fails make xprop-sim-fails

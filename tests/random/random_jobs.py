@@ -1,0 +1,238 @@
+#!/usr/bin/env python3
+"""Random mixed-template jobs at full rate"""
+import argparse
+import json
+import copy
+import os
+import re
+import subprocess
+import sys
+import time
+from concurrent.futures import ProcessPoolExecutor
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "model"))
+
+import numpy  # noqa: E402
+import tso_model  # noqa: E402
+from gen_cases import (  # noqa: E402
+    RECORD_ROUTE, ROUTER_ALERT, SACK_BLOCKS, TCP_ALL_PATCHED, TCP_LONGEST, TCP_TIMESTAMP, geneve_template,
+    ipip_template, plain_template, start, vxlan_template,
+)
+
+BUILD = ROOT / "build" / "random"
+KNOWN = Path(__file__).resolve().parent / "known_late_starts.txt"
+KIT_CELLS = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+HEADER = "rtl/tso_header_builder.sv"
+
+# Fixed seeds, one bench run each
+SEEDS = [0x5EED2000 + number for number in range(100)]
+JOBS_PER_RUN = 180
+SLOTS = 6
+
+# Bench table sizes, with room to spare
+MAX_PACKETS = 3800
+MAX_BEATS = 7600
+
+LATE = re.compile(r"late start: job (\d+) packet (\d+) started at cycle (\d+), (\d+) past bound")
+SUMMARY = re.compile(r"latency: (\d+) segment starts checked, (\d+) late")
+
+
+def host_bytes(address, length, seed):
+    """The model's host memory, computed for a whole read at once."""
+    mask = 0xFFFFFFFF
+    at = numpy.arange(address, address + length, dtype=numpy.uint64)
+    x = (at & mask) ^ (((at >> 32) * 0x9E3779B9) & mask) ^ seed
+    x ^= x >> 16
+    x = (x * 0x7FEB352D) & mask
+    x ^= x >> 15
+    x = (x * 0x846CA68B) & mask
+    x ^= x >> 16
+    return (x & 0xFF).astype(numpy.uint8).tobytes()
+
+
+tso_model.host_bytes = host_bytes
+
+
+def random_template(rng, slot):
+    """A template of any kind, with its header between 54 and 120 bytes."""
+    while True:
+        kind = rng.choice(["plain", "plain", "ipip", "vxlan", "vxlan", "geneve"])
+        mtu = rng.choice([576, 1500, 1500, 9216, rng.randrange(576, 9217)])
+        flow = rng.randrange(1024)
+        try:
+            if kind == "plain":
+                options = rng.choice([b"", b"", TCP_TIMESTAMP, TCP_LONGEST, SACK_BLOCKS])
+                flags = rng.choice([0x18, TCP_ALL_PATCHED, rng.randrange(256)])
+                return plain_template(slot, options, flags=flags, stretch=rng.randrange(16))
+            if kind == "ipip":
+                options = rng.choice([b"", b"", ROUTER_ALERT, RECORD_ROUTE])
+                return ipip_template(slot, mtu, flow, stretch=rng.randrange(16), outer_options=options)
+            if kind == "vxlan":
+                return vxlan_template(slot, mtu, flow, outer_options=rng.choice([b"", b"", ROUTER_ALERT]),
+                                      tcp_options=rng.choice([b"", b"", TCP_TIMESTAMP]),
+                                      flags=rng.randrange(256), stretch=rng.randrange(4),
+                                      tcp_reserved=rng.randrange(16))
+            return geneve_template(slot, mtu, flow)
+        except AssertionError:
+            continue
+
+
+def random_job(rng, short):
+    length = rng.choice([rng.randrange(1, 65), rng.randrange(1, 65), rng.randrange(65, 400),
+                         rng.randrange(400, 3000), rng.randrange(3000, 12000)])
+    mss = rng.choice([64, 64, rng.randrange(64, 256), 536, 1448, 1460, rng.randrange(64, 9001), 16256])
+    if short:
+        length = rng.randrange(1, 200)
+    return length, mss
+
+
+def make_case(seed, folder):
+    """Write one run's cases and return the header length of every job."""
+    case = start(f"random_{seed:08x}", seed)
+    case.command("watchdog", 2000000)
+    case.mode("latency_check", 2, 0)
+    rng = case.rng
+    hdr = {}
+    for slot in range(SLOTS):
+        tmpl = random_template(rng, slot)
+        case.load_template(slot, tmpl)
+        if tmpl.tunnel:
+            case.set_counter(tmpl.flow, rng.randrange(2**16))
+        hdr[slot] = tmpl.hdr_len
+    case.enable()
+
+    # Change template often, and keep one for a few jobs now and then
+    slot = 0
+    packets = 0
+    beats = 0
+    lengths = []
+    while len(case.jobs) < JOBS_PER_RUN:
+        if rng.random() < 0.6:
+            slot = rng.randrange(SLOTS)
+        # Keep four packets and eight beats for every job still to come
+        left = JOBS_PER_RUN - len(case.jobs)
+        length, mss = random_job(rng, packets + 4 * left > MAX_PACKETS // 2 or beats + 8 * left > MAX_BEATS // 2)
+
+        # Drop a job that would overflow the bench's tables, with the model's counters as they were
+        saved = copy.deepcopy((case.model.counters, case.model.counts, case.model.in_use))
+        index = case.job(slot, length, mss)
+        result = case.jobs[index]
+        job_beats = sum(len(packet.beats()) for packet in result.packets)
+        if packets + len(result.packets) > MAX_PACKETS or beats + job_beats > MAX_BEATS:
+            case.jobs.pop()
+            case.model.counters, case.model.counts, case.model.in_use = saved
+            continue
+        packets += len(result.packets)
+        beats += job_beats
+        case.push(index)
+        lengths.append(hdr[slot])
+    case.finish()
+    case.write_files(folder, quiet=True)
+    return case.name, lengths
+
+
+def build(header_from):
+    """Build the bench with Verilator, with the header builder of another revision if asked."""
+    design = json.loads((ROOT / "design.json").read_text())
+    sources = [ROOT / name for name in design["files"]]
+    if header_from:
+        shown = subprocess.run(["git", "show", f"{header_from}:{HEADER}"], cwd=ROOT, capture_output=True, text=True)
+        if shown.returncode != 0:
+            sys.exit(f"random: no {HEADER} at {header_from}: {shown.stderr.strip()}")
+        copy = BUILD / "src" / Path(HEADER).name
+        copy.parent.mkdir(parents=True, exist_ok=True)
+        copy.write_text(shown.stdout)
+        sources = [copy if path == ROOT / HEADER else path for path in sources]
+        print(f"random: header builder taken from {header_from}", flush=True)
+    models = sorted((ROOT / "sim" / "models").glob("*.v")) + [KIT_CELLS]
+    bench = [ROOT / name for name in design["bench"]["files"]]
+    command = ["verilator", "--binary", "--timing", "-j", "2", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+               "--top-module", design["bench"]["top"], "-Mdir", str(BUILD / "obj"), "-o", "random_sim",
+               *map(str, sources), *map(str, models), *map(str, bench)]
+    print("random: building the bench", flush=True)
+    built = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+    (BUILD / "build.log").write_text(built.stdout + built.stderr)
+    if built.returncode != 0:
+        sys.exit(f"random: build failed, see {BUILD / 'build.log'}")
+
+
+def run_one(seed):
+    """Generate one run, simulate it and count its late starts."""
+    folder = BUILD / "cases"
+    name, lengths = make_case(seed, folder)
+    period = json.loads((ROOT / "design.json").read_text())["clocks"][0]["period_ns"]
+    sim = subprocess.run([str(BUILD / "obj" / "random_sim"), f"+test={name}", f"+cases={folder}",
+                          f"+period_ns={period}"], cwd=ROOT, capture_output=True, text=True, timeout=900)
+    log = sim.stdout + sim.stderr
+    (BUILD / f"{name}.log").write_text(log)
+    summary = SUMMARY.search(log)
+    passed = "BENCH PASS" in log and "BENCH FAIL" not in log and summary is not None
+    late = [(int(job), int(packet), lengths[int(job)], int(past)) for job, packet, _, past in LATE.findall(log)]
+    for suffix in (".stim", ".expect"):
+        (folder / f"{name}{suffix}").unlink()
+    return {"seed": seed, "name": name, "passed": passed, "jobs": len(lengths),
+            "starts": int(summary.group(1)) if summary else 0, "late": late}
+
+
+def known_count():
+    for line in KNOWN.read_text().splitlines():
+        line = line.strip()
+        if line and not line.startswith("#"):
+            return int(line)
+    sys.exit(f"random: no count in {KNOWN}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--runs", type=int, default=len(SEEDS), help="take the first RUNS seeds")
+    parser.add_argument("--header-from", help="a git revision whose header builder is simulated")
+    parser.add_argument("--no-build", action="store_true", help="reuse the bench built last")
+    parser.add_argument("--jobs", type=int, default=2, help="runs simulated at once")
+    args = parser.parse_args()
+
+    BUILD.mkdir(parents=True, exist_ok=True)
+    (BUILD / "cases").mkdir(exist_ok=True)
+    if not args.no_build:
+        build(args.header_from)
+    allowed = known_count()
+    seeds = SEEDS[:args.runs]
+    print(f"random: {len(seeds)} runs of {JOBS_PER_RUN} jobs, {args.jobs} at once, "
+          f"{allowed} late starts known", flush=True)
+
+    began = time.time()
+    results = []
+    with ProcessPoolExecutor(max_workers=args.jobs) as pool:
+        for number, result in enumerate(pool.map(run_one, seeds), 1):
+            results.append(result)
+            state = "PASS" if result["passed"] else "FAIL"
+            print(f"random: run {number}/{len(seeds)} {result['name']}: bench {state}, {result['jobs']} jobs, "
+                  f"{result['starts']} segment starts, {len(result['late'])} late "
+                  f"({time.time() - began:.0f} s)", flush=True)
+            for job, packet, hdr_len, past in result["late"]:
+                print(f"random:   job {job} packet {packet} on a {hdr_len}-byte header, {past} cycles late", flush=True)
+
+    late = [entry for result in results for entry in result["late"]]
+    jobs = sum(result["jobs"] for result in results)
+    starts = sum(result["starts"] for result in results)
+    long_headers = sum(1 for entry in late if entry[2] > 96)
+    failed = [result["name"] for result in results if not result["passed"]]
+    print(f"random: {len(late)} late starts over {jobs} jobs and {starts} segment starts "
+          f"({len(late) - long_headers} on headers of up to 96 bytes, {long_headers} on longer ones)")
+    status = 0
+    if failed:
+        print(f"FAIL random: bench failed in {len(failed)} runs: {' '.join(failed)}")
+        status = 1
+    if len(late) > allowed:
+        print(f"FAIL random: {len(late)} late starts, more than the {allowed} known")
+        status = 1
+    elif len(late) < allowed:
+        print(f"random: {len(late)} late starts, fewer than the {allowed} known; lower the count in {KNOWN.name}")
+    if status == 0:
+        print(f"PASS random: {len(late)} late starts, {allowed} known")
+    return status
+
+
+if __name__ == "__main__":
+    sys.exit(main())
