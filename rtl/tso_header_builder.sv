@@ -673,6 +673,7 @@ module tso_header_builder #(
   sums_t      next_sums;
   logic       next_sums_valid;
   logic       next_buf;
+  logic       next_new;
   logic [1:0] next_job_id;
 
   logic       cur_valid;
@@ -680,6 +681,7 @@ module tso_header_builder #(
   sums_t      cur_sums;
   logic       cur_sums_valid;
   logic       cur_buf;
+  logic       cur_new;
 
   logic       last_valid;
   logic [3:0] last_template;
@@ -808,6 +810,7 @@ module tso_header_builder #(
   always_ff @(posedge clk) begin
     if (prep_go) begin
       last_template <= prep_template;
+      next_new      <= last_valid & (prep_template != last_template);
       next_buf      <= prep_same ? ~fetch_buf : fetch_buf;
       next_job_id   <= prep_job_id;
       if (prep_same) begin
@@ -844,6 +847,16 @@ module tso_header_builder #(
   always_ff @(posedge cur_clk) begin
     cur_fields <= next_fields;
     cur_buf    <= next_buf;
+  end
+
+  // Clear the new-template mark when a job keeps the template without a load
+  always_ff @(posedge clk) begin
+    if (rst)
+      cur_new <= 1'b0;
+    else if (cur_load)
+      cur_new <= next_new;
+    else if (job_keep)
+      cur_new <= 1'b0;
   end
 
   always_ff @(posedge cur_sums_clk)
@@ -986,6 +999,7 @@ module tso_header_builder #(
   fields_t     v_fields;
   logic        v_buf;
   logic        v_job_last;
+  logic        v_new;
   logic [REC_BITS-1:0] v_rec;
 
   logic [31:0] seg_seq;
@@ -1065,6 +1079,7 @@ module tso_header_builder #(
     v_fields    <= cur_fields;
     v_buf       <= cur_buf;
     v_job_last  <= pkt_job_last;
+    v_new       <= pkt_seg_job_first & pkt_seg_first & cur_new;
     v_rec       <= pkt_rec;
   end
 
@@ -1087,6 +1102,7 @@ module tso_header_builder #(
   logic        s_buf;
   logic        s_buf_ctl;
   logic        s_job_last;
+  logic        s_new;
   logic [REC_BITS-1:0] s_rec;
 
   assign s_free = ~s_valid | build;
@@ -1128,6 +1144,7 @@ module tso_header_builder #(
       s_fields     <= v_fields;
       s_buf        <= v_buf;
       s_job_last   <= v_job_last;
+      s_new        <= v_new;
     end
   end
 
@@ -1455,6 +1472,44 @@ module tso_header_builder #(
   assign step_one  = xfer_active ? xfer_one : (patch_ok ? ~s_group_used[1] : need_one);
   assign xfer_last = xfer_on & step_one;
 
+  // Count the cycles since the previous job's first packet entered V
+  // That packet starts no earlier, so the count is at most the time since its start.
+  logic       job_entry;
+  logic [3:0] since_job;
+  logic [3:0] v_since;
+  logic [3:0] s_since;
+
+  function automatic logic [3:0] count_up(input logic [3:0] value);
+    return (value == 4'd15) ? value : value + 4'd1;
+  endfunction
+
+  assign job_entry = v_load & pkt_seg_job_first & pkt_seg_first;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      since_job <= 4'd15;
+      v_since   <= 4'd15;
+      s_since   <= 4'd15;
+    end else begin
+      since_job <= job_entry ? 4'd1 : count_up(since_job);
+      v_since   <= v_load ? count_up(since_job) : count_up(v_since);
+      s_since   <= (v_valid && s_free) ? count_up(v_since) : count_up(s_since);
+    end
+  end
+
+  // Hold a job's first packet on a new template until its transfer's last step
+  // The packet behind it on the same staging copy goes to the other context,
+  // which lacks the header too, and its transfer can start only after this
+  // one ends. Starting this packet later lets that one follow it without a
+  // gap. The hold ends in time for the template-change bound of S + ceil(H /
+  // 32) + 10, which the previous job's first start gives this packet.
+  logic       s_hold;
+  logic [4:0] s_hold_end;
+
+  assign s_hold_end = 5'd9 + 5'(s_chunk_header[0]) + 5'(s_chunk_header[1]) + 5'(s_chunk_header[2])
+                      + 5'(s_chunk_header[3]);
+  assign s_hold     = s_valid & s_new & ~step_one & ({1'b0, s_since} <= s_hold_end);
+
   always_ff @(posedge clk) begin
     if (rst)
       xfer_active <= 1'b0;
@@ -1721,12 +1776,19 @@ module tso_header_builder #(
                        & (v_chunk_patched | ~have_from(xfer_active ? build_ctx : ctx_after(build_ctx), v_buf));
   assign v_steps_fit = steps_fit(v_need, v_chunk_patched[3], v_group_used[1]);
 
+  // Count the chunk that S's last whole step sends next as held by V's free context too
+  logic [3:0] s_last_whole;
+
+  assign s_last_whole = (~patch_now & ~bus_stale & (chunks_rest != 4'd0) & ((chunks_rest & (chunks_rest - 4'd1)) == 4'd0))
+                        ? chunks_rest : 4'd0;
+
   always_ff @(posedge clk) begin
     if (rst)
       early_fit <= 1'b0;
     else
       early_fit <= v_valid & (v_buf == s_buf) & staging_ready
-                   & ((xfer_active & ctx_free[build_ctx] & ((v_chunk_header & ~have_v) == 4'd0) & ~v_group_used[2])
+                   & ((xfer_active & ctx_free[build_ctx] & ((v_chunk_header & ~(have_v | s_last_whole)) == 4'd0)
+                       & ~v_group_used[2])
                       | (xfer_want & v_steps_fit));
   end
 
@@ -2110,7 +2172,8 @@ module tso_header_builder #(
     // A write whose context's previous packet is in the merge stage is let go
     // by the release that comes with the advance, and the beat loop starts
     // only on an advance, so the offer does not wait for the advance itself.
-    assign ctx_ok[c]  = ready[c] | (((xfer_start & ~hold_sure) | early_ok | early_s) & (build_ctx == c[1:0]))
+    assign ctx_ok[c]  = (ready[c] & ~(s_hold & xfer_active & (xfer_ctx == c[1:0])))
+                        | (((((xfer_start & ~hold_sure) | early_s) & ~s_hold) | early_ok) & (build_ctx == c[1:0]))
                         | (early_one & (ctx_after(build_ctx) == c[1:0]));
     assign ctx_rec[c*REC_BITS +: REC_BITS] = ready_rec[c] ? stored_rec[c] : s_rec;
   end

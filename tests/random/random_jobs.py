@@ -148,7 +148,7 @@ def build(header_from):
         print(f"random: header builder taken from {header_from}", flush=True)
     models = sorted((ROOT / "sim" / "models").glob("*.v")) + [KIT_CELLS]
     bench = [ROOT / name for name in design["bench"]["files"]]
-    command = ["verilator", "--binary", "--timing", "-j", "2", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+    command = ["verilator", "--binary", "--timing", "--assert", "-j", "2", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--top-module", design["bench"]["top"], "-Mdir", str(BUILD / "obj"), "-o", "random_sim",
                *map(str, sources), *map(str, models), *map(str, bench)]
     print("random: building the bench", flush=True)
