@@ -91,6 +91,9 @@ module tso_header_builder #(
 
   localparam int N = HDR_CONTEXTS;
 
+  // Records inside the builder carry whether the packet is its job's first
+  localparam int ITEM_BITS = REC_BITS + 1;
+
   // Template fields, in the slot's last eight bytes
   typedef struct packed {
     logic [9:0]  flow;
@@ -1000,7 +1003,7 @@ module tso_header_builder #(
   logic        v_buf;
   logic        v_job_last;
   logic        v_new;
-  logic [REC_BITS-1:0] v_rec;
+  logic [ITEM_BITS-1:0] v_rec;
 
   logic [31:0] seg_seq;
   logic [15:0] seg_id;
@@ -1010,10 +1013,10 @@ module tso_header_builder #(
   logic [7:0]  flags_now;
   logic        ident_ok;
 
-  logic [REC_BITS-1:0] pkt_rec;
+  logic [ITEM_BITS-1:0] pkt_rec;
 
-  assign pkt_rec = {pkt_frag0, {cur_fields.tcp, 1'b0} + 7'd16, pkt_seg_last, pkt_seg_first, pkt_payload,
-                    pkt_hdr_bytes};
+  assign pkt_rec = {pkt_seg_job_first & pkt_seg_first, pkt_frag0, {cur_fields.tcp, 1'b0} + 7'd16, pkt_seg_last,
+                    pkt_seg_first, pkt_payload, pkt_hdr_bytes};
 
   // The counter value is registered before its write-back, so the packet can go with the write
   // Let the planner's valid enter V's load last
@@ -1103,7 +1106,7 @@ module tso_header_builder #(
   logic        s_buf_ctl;
   logic        s_job_last;
   logic        s_new;
-  logic [REC_BITS-1:0] s_rec;
+  logic [ITEM_BITS-1:0] s_rec;
 
   assign s_free = ~s_valid | build;
 
@@ -1472,29 +1475,21 @@ module tso_header_builder #(
   assign step_one  = xfer_active ? xfer_one : (patch_ok ? ~s_group_used[1] : need_one);
   assign xfer_last = xfer_on & step_one;
 
-  // Count the cycles since the previous job's first packet entered V
-  // That packet starts no earlier, so the count is at most the time since its start.
-  logic       job_entry;
-  logic [3:0] since_job;
-  logic [3:0] v_since;
-  logic [3:0] s_since;
+  // Count the cycles since the beat loop started the last job's first packet
+  logic         job_started;
+  logic [3:0]   since_job;
+  logic [N-1:0] stored_first;
+  logic [N-1:0] offered_first;
 
-  function automatic logic [3:0] count_up(input logic [3:0] value);
-    return (value == 4'd15) ? value : value + 4'd1;
-  endfunction
-
-  assign job_entry = v_load & pkt_seg_job_first & pkt_seg_first;
+  assign job_started = pkt_start & offered_first[seg_start_ctx];
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst)
       since_job <= 4'd15;
-      v_since   <= 4'd15;
-      s_since   <= 4'd15;
-    end else begin
-      since_job <= job_entry ? 4'd1 : count_up(since_job);
-      v_since   <= v_load ? count_up(since_job) : count_up(v_since);
-      s_since   <= (v_valid && s_free) ? count_up(v_since) : count_up(s_since);
-    end
+    else if (job_started)
+      since_job <= 4'd1;
+    else if (since_job != 4'd15)
+      since_job <= since_job + 4'd1;
   end
 
   // Hold a job's first packet on a new template until its transfer's last step
@@ -1508,7 +1503,7 @@ module tso_header_builder #(
 
   assign s_hold_end = 5'd9 + 5'(s_chunk_header[0]) + 5'(s_chunk_header[1]) + 5'(s_chunk_header[2])
                       + 5'(s_chunk_header[3]);
-  assign s_hold     = s_valid & s_new & ~step_one & ({1'b0, s_since} <= s_hold_end);
+  assign s_hold     = s_valid & s_new & ~step_one & ({1'b0, since_job} <= s_hold_end);
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -2132,10 +2127,10 @@ module tso_header_builder #(
   logic [N-1:0]               v_start_here;
   logic                       s_open_idle;
   logic                       s_open_start;
-  logic [REC_BITS-1:0]        rec_open;
-  logic [REC_BITS-1:0]        rec_closed;
-  (* keep *) logic [REC_BITS-1:0] s_rec_idle;
-  (* keep *) logic [REC_BITS-1:0] s_rec_start;
+  logic [ITEM_BITS-1:0]        rec_open;
+  logic [ITEM_BITS-1:0]        rec_closed;
+  (* keep *) logic [ITEM_BITS-1:0] s_rec_idle;
+  (* keep *) logic [ITEM_BITS-1:0] s_rec_start;
 
   for (genvar c = 0; c < N; c++) begin : g_started
     assign v_start_here[c] = (seg_start_ctx == c[1:0]) & ~ready[c]
@@ -2156,8 +2151,10 @@ module tso_header_builder #(
 
   for (genvar c = 0; c < N; c++) begin : g_rec
     always_ff @(posedge clk) begin
-      if (xfer_go && build_ctx == c[1:0])
-        stored_rec[c] <= s_rec;
+      if (xfer_go && build_ctx == c[1:0]) begin
+        stored_rec[c]   <= s_rec[REC_BITS-1:0];
+        stored_first[c] <= s_rec[REC_BITS];
+      end
     end
 
     always_ff @(posedge clk) begin
@@ -2175,7 +2172,8 @@ module tso_header_builder #(
     assign ctx_ok[c]  = (ready[c] & ~(s_hold & xfer_active & (xfer_ctx == c[1:0])))
                         | (((((xfer_start & ~hold_sure) | early_s) & ~s_hold) | early_ok) & (build_ctx == c[1:0]))
                         | (early_one & (ctx_after(build_ctx) == c[1:0]));
-    assign ctx_rec[c*REC_BITS +: REC_BITS] = ready_rec[c] ? stored_rec[c] : s_rec;
+    assign ctx_rec[c*REC_BITS +: REC_BITS] = ready_rec[c] ? stored_rec[c] : s_rec[REC_BITS-1:0];
+    assign offered_first[c] = ready_rec[c] ? stored_first[c] : s_rec[REC_BITS];
   end
 
   // TCP checksum from the header pre-sum and the payload sum
