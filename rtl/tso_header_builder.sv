@@ -1782,7 +1782,8 @@ module tso_header_builder #(
       early_fit <= 1'b0;
     else
       early_fit <= v_valid & (v_buf == s_buf) & staging_ready
-                   & ((xfer_active & ctx_free[build_ctx] & ((v_chunk_header & ~(have_v | s_last_whole)) == 4'd0)
+                   & ((xfer_active & ~handover[build_ctx]
+                       & ((v_chunk_header & ~(have_v | (ctx_free[build_ctx] ? s_last_whole : 4'd0))) == 4'd0)
                        & ~v_group_used[2])
                       | (xfer_want & v_steps_fit));
   end
@@ -1950,7 +1951,7 @@ module tso_header_builder #(
         assert (!(start_here && !ready[c] && !go_here && !((early_ok || early_s) && build_ctx == c[1:0])
                   && !(early_one && ctx_after(build_ctx) == c[1:0])));
         assert (!(early[c] && beat_adv && !go_here));
-        assert (!(early[c] && go_here && !(patch_ok && !s_group_used[2] && (ctx_free[c] || !s_group_used[1]))
+        assert (!(early[c] && go_here && !(patch_ok && !s_group_used[2])
                   && !(!patch_ok && steps_fit(chunk_need, s_chunk_patched[3], s_group_used[1]))));
       end
     end
