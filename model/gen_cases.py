@@ -587,7 +587,31 @@ def template_change():
     case.submit(14, 1, 1448)
     case.submit(14, 1, 1448)
     case.command("wait_idle")
-    case.finish(flows=(4, 5, 6, 7, 8, 9, 10))
+
+    # Follow a short job with two short packets on a new header that both contexts lack
+    # Each case is the smallest that random mixed-template runs found late; the first packet on the new header may wait
+    # within its template-change bound, and the packet behind it then has only max(A + 10, E + 1).
+    case.load_template(0, plain_template(0, stretch=3))
+    case.load_template(7, geneve_template(7, 1500, 11))
+    case.load_template(8, plain_template(8, stretch=8))
+    case.load_template(9, ipip_template(9, 1500, 12, stretch=4, outer_options=ROUTER_ALERT))
+    case.set_counter(11, 0x1100)
+    case.set_counter(12, 0xFFFE)
+    case.command("note", "plain H 60, then a Geneve H 112 job of two segments at MSS 64")
+    case.submit(0, 15, 238)
+    case.submit(7, 95, 64)
+    case.command("wait_idle")
+    case.command("note", "plain H 70 at MSS 64, then two one-packet jobs on Geneve H 112")
+    case.submit(8, 154, 64)
+    case.submit(7, 3, 16256)
+    case.submit(7, 197, 1460)
+    case.command("wait_idle")
+    case.command("note", "plain H 70 at MSS 64, then two one-packet jobs on IPIP H 86")
+    case.submit(8, 79, 64)
+    case.submit(9, 35, 1460)
+    case.submit(9, 38, 88)
+    case.command("wait_idle")
+    case.finish(flows=(4, 5, 6, 7, 8, 9, 10, 11, 12))
     return case
 
 
