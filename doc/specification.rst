@@ -347,14 +347,34 @@ whole chunks, chunks 0 and 1 first, can also be started a cycle before its
 transfer. Chunks 0 and 1 then land before the first merge and the third chunk
 before the second merge, even when the first write waits for the context's
 release.
-This lets the second packet on a new plain or IPIP header follow the first
-without a gap. Because the bus carries one chunk a cycle, short packets that
-follow a template change can still fall behind while both contexts receive the
-new header. A header over 96 bytes (VXLAN, Geneve) needs four whole chunks in
-each context, one more than a start a cycle ahead of the transfer allows, and
-a later packet on a plain or IPIP header can need a start two cycles ahead of
-its transfer. Such a packet starts one or two cycles after max(A + 10, E + 1),
-which misses the bound of "Malawi-TSO interface".
+
+Because the bus carries one chunk a cycle, the second packet's transfer can
+start only after the first one's ends, and a header over 96 bytes (VXLAN,
+Geneve) needs four whole chunks in each context. The first packet of a job
+whose template number differs from the previous job's is therefore offered to
+the output only in the last step of its transfer. The next packet's transfer
+then starts no later than the cycle after that step, so it can follow the
+first packet without a gap. The hold uses the template-change bound of
+"Malawi-TSO interface", S + ceil(H / 32) + 10. The builder marks each job's
+first packet in its records, counts the cycles since the previous job's first
+packet started, and ends the hold in time for that bound.
+
+The packet in V can also start a cycle before its transfer of up to two patch
+groups into a context that its previous packet still holds. That packet
+started two packets earlier, so it is released no later than two
+advances after the start, and both groups still land before the merges that
+read them. A chunk that the last step of a whole transfer writes into V's free
+context counts as held for this start.
+
+One case still misses the bound. The first packet on the new header has no
+slack when the previous job started long before, so that E + 1 is its bound.
+If both contexts lack a header over 96 bytes and the packets are two beats
+long, the cycles between each context's release and its first merges are
+fewer than the bus cycles that the two headers need (eight chunks, or seven
+when the last chunk holds no patched field and crosses once for both). The
+second packet then starts one cycle after max(A + 10, E + 1). A third packet
+can also need a start two cycles ahead of its transfer, which the builder does
+not make. ``make random-jobs`` counts these late starts (see "Verification").
 
 The segment queue has four entries. It must not hold the writer while the output
 could run short. Two entries belong to the segments whose headers occupy the two
@@ -974,9 +994,12 @@ runs.
        hand-overs.
    * - ``template_change``
      - Short jobs on alternating templates, against the template-change bound.
-       The last phase sends one-packet jobs on a new plain header after a long
+       The last phases send one-packet jobs on a new plain header after a long
        job at MSS 64 (H 54 then 66, and H 66 then 54), whose second packet on
-       the new header has only the bound of max(A + 10, E + 1).
+       the new header has only the bound of max(A + 10, E + 1), and the three
+       smallest late-start cases that random runs found: plain H 60 then a
+       Geneve H 112 job of two segments, and plain H 70 then two one-packet
+       jobs on Geneve H 112 or on IPIP H 86.
    * - ``reset_core``
      - A ``core_clk`` reset alone in mid-traffic, with an access in the first
        cycle after it ends.
@@ -996,3 +1019,15 @@ runs.
 Every run checks the latency bounds above, except across a reset. Assertions
 check that the segment queue never overflows and that the writer does not wait
 while it holds a word for the free bank.
+
+``make random-jobs`` runs the bench, built with assertions, on random
+mixed-template jobs at full rate with ``mac_tready`` high: 100 fixed seeds of
+180 jobs each, 18,000 jobs in all. The jobs mix plain, IPIP, VXLAN and Geneve
+templates with headers of 54 to 120 bytes, change template on most jobs, and
+carry 1 to 11,999 bytes at MSS 64 to 16,256 with fragmentation on. The
+generator takes every expected packet from the reference model. The bench
+counts late starts against max(A + 10, E + 1) and the template-change bound
+instead of stopping at the first one. The step fails on any other bench error
+and when it counts more late starts than ``tests/random/known_late_starts.txt``
+allows. ``make random-jobs-fails`` shows it failing with an earlier header
+builder.

@@ -47,7 +47,7 @@ does not run.
 | hold | met at SS and FF | Sign-off: -27.9 ps at FF (74 endpoints, TNS -0.59 ns), -4.1 ps at TT (3 endpoints), +5.0 ps at SS, the same in both modes. Flow's own timing: +13.6 ps after the tree, -14.4 ps after global routing and its hold repair | sign-off pass |
 | throughput | `bench_mac_beat_pct` = 100 | 100 | bench, workload run |
 | small-MSS throughput | one beat per cycle while a summed segment waits | 100% in every window, one-beat packets across jobs included | bench, plain_sizes |
-| header latency | first beat <= max(A + 10, E + 1) | asserted on every segment of every run with `mac_tready` high; passes. Random runs outside the bench still find starts 1 or 2 cycles late after a template change (below) | bench |
+| header latency | first beat <= max(A + 10, E + 1) | asserted on every segment of every run with `mac_tready` high; passes. Over 18,000 random mixed-template jobs 6 segments start one cycle late after a template change (below) | bench, `make random-jobs` (runs/late_starts.rst) |
 | cut loop | output identical to the first version, cycle by cycle | `make compare` clean over all 12 runs against tag `cutter-v2` | CI |
 | size | about 48,000 cells (ceiling 96,000) | 87,891 cells, 14,885 flops, 11,162.2 um2 of cells with `HDR_CONTEXTS` = 2 at synthesis; 98,898 cells and 13,841.7 um2 on the final database (sign-off's size check passes) | CI placement's synthesis, sign-off pass |
 | `HDR_CONTEXTS` | 2 or 3, nearer 48,000 cells | 2 (89,717 cells against 100,896 with 3) | first synthesis, runs/synthesis.rst |
@@ -83,7 +83,7 @@ Open (each with its figure in the table above or runs/):
 - Sign-off's rtl check fails on the final netlist as on the earlier ones: 3,493 of 15,026 registers are not proved (signoff/pending). The cause is traced to bit names. Sign-off reads the header builder's per-context arrays as separate words, while the flow reads them with `--no-implicit-memories` as one vector with context 0 in the top bits, so their registers and all they feed go unmatched or are paired with the other context's. With every register array declared packed, trials on a fresh synthesis left 914, but that RTL change is not built through the flow yet. Most of the rest are flops that synthesis removes because they only load a constant, and removing those from the RTL in trials made the check lose the `cur_fields` registers instead, which is not understood (runs/first_signoff.rst).
 - Port registers lie up to 130.1 ps from the mean clock arrival at SS in sign-off (291 of 1,830 over), against its window of 5% of the period (50 ps), and the clock slew at those registers reaches 272.8 ps against 60. After the tree they were up to 69.8 ps away. It was 34.3 ps on the tree of `773ffc4`. The 25 farthest are all descriptor entry registers (`u_desc_queue.g_entry[*].data`), which take `dma_desc_data` straight from the pins behind one clock gate per entry, at 898 to 921 ps against the mean of 851.5 ps (the measurement script with its offenders listed, run by hand). Their gated leaf trees are balanced by their mean, not by their latest register.
 - Three control mutants survive. The condition of the template flags capture (`part_last`) was argued equivalent by tracing, not proved. A header of 64 bytes or more that starts a buffer word, in the cutter, changes only the timing of the payload read port, which the bench does not check. `~cur_valid` stuck at 0 in the header builder's `cur_load_idle` changes only `mac_tdata` while `mac_tvalid` is low, which the interface does not define, so no test can be derived for it. The term is true for one cycle, when a job loads into an idle builder. A job whose template is fetched loads as the fetch's first word arrives, and its staging copy is full only after the last word, at least three cycles later, so the fill cannot use that copy in the cycle anyway. A job that keeps the template already has the fill's copy. The mutant fills from the previous job's copy instead and may write one of its chunks into a free context. That chunk is not counted as held for the new copy, so every later packet in the context still sends its own. It reaches the port only through the idle output register, which keeps loading the header lanes of the last beat from the context in the merge stage. Run in lockstep against the RTL outside the repository, the twelve bench runs showed no difference at any port, and 800 random mixed-template runs with 1,808 such extra fills differed only in `mac_tdata`, in 12 cycles with `mac_tvalid` low. A survivor of earlier runs, `~bus_wait` in the header builder's V refill, went with that term when `7a98193` rewrote the refill for the late starts below; no test was added for it.
-- Late starts after a template change, found by random mixed-template runs outside the bench with `mac_tready` high. The smallest case (a 645-byte plain job at MSS 64 on a 54-byte header, then jobs of 9 and 8 bytes on a 66-byte header, whose third job started one cycle late) and one-beat jobs on a 54-byte header after a 66-byte one are now the last phase of `template_change`. Both pass since `7a98193`, which lets the header builder start a packet a cycle ahead of a transfer of up to three whole chunks. The rest is open, because the header bus carries one chunk a cycle while both contexts take the new header. A header over 96 bytes needs four whole chunks in each context, and a later short packet on a new plain or IPIP header can need a start two cycles ahead of its transfer. Such packets start 1 or 2 cycles past max(A + 10, E + 1). Over the same 18,000 random jobs at full rate (300 runs of a generator that is not in the repository), late starts fell from 903 at `7791c9a` to 610 at `a13375b`. On headers of up to 96 bytes they fell from 320 to 30, and on VXLAN and Geneve headers only from 583 to 580. No bench run holds these cases yet, because a failing run would also stop the coverage and mutant checks in CI.
+- Late starts after a template change. `make random-jobs` runs 18,000 random mixed-template jobs at full rate through the bench with `mac_tready` high and counts 6 segments that start one cycle past max(A + 10, E + 1), all on headers over 96 bytes (runs/late_starts.rst). The header builder of `8285cb5` gave 550 (10 on headers of up to 96 bytes). The step runs in CI and fails when it counts more than the 6 in `tests/random/known_late_starts.txt`. Four of the six follow a job that started long before, so the first packet on the new header has no slack, and both contexts lack a header over 96 bytes while two-beat packets follow. The bus then has fewer cycles between the contexts' releases and their first merges than the two headers' chunks need. The other two need a start two cycles ahead of a transfer, which the header builder does not make. The smallest cases that the fix mended are the last phase of `template_change`; the six that still fail are held only by the random step, because a failing bench run would also stop the coverage and mutant checks in CI.
 - The clock insertion (851.5 ps mean at SS) is about twice the plan's, because every branch is padded to the latest one.
 - The ECO is not started. The design is not signed off.
 
@@ -91,10 +91,11 @@ Open (each with its figure in the table above or runs/):
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off of the lock, design, bench, coverage and mutants, the model's tests, the cut-loop comparison, the flow through placement with its checks, the four-state simulation, early sign-off on the placed database, and the floorplan check with its bad inputs |
+| `make ci` | the test command: sign-off of the lock, design, bench, coverage and mutants, the model's tests, the cut-loop comparison, the random mixed-template jobs, the flow through placement with its checks, the four-state simulation, early sign-off on the placed database, and the floorplan check with its bad inputs |
 | `make synth`, `make floorplan`, `make place` | the flow stages, with results under `build/flow/` |
 | `make cts`, `make grt`, `make route`, `make finish` | the clock tree, global and detailed routing, and the final stage with GDS (detailed routing at 14 threads, every other stage at 8) |
 | `make compare` | every bench run through the first cut-loop version (tag `cutter-v2`) and the current RTL in lockstep |
+| `make random-jobs` | 18,000 random mixed-template jobs at full rate through the bench, counting late header starts against the count in `tests/random/known_late_starts.txt` (about 2 minutes at 2 threads); `make random-jobs-fails` shows it failing with the header builder of `8285cb5` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make scan-sim`, `make xprop-sim` | the scan-shift simulation through every chain and the four-state reset simulation, each with a `-fails` target that shows it refusing a bad netlist |
 | `make measure` | SLVT share, utilisation with macros, clock insertion and skew at SS and FF (`MEASURE_ODB` picks the database), with `make measure-fails` |
