@@ -91,7 +91,7 @@ module tso_header_builder #(
 
   localparam int N = HDR_CONTEXTS;
 
-  // Records inside the builder carry whether the packet is its job's first
+  // Records inside the builder also mark a job's first packet
   localparam int ITEM_BITS = REC_BITS + 1;
 
   // Template fields, in the slot's last eight bytes
@@ -1493,11 +1493,11 @@ module tso_header_builder #(
   end
 
   // Hold a job's first packet on a new template until its transfer's last step
-  // The packet behind it on the same staging copy goes to the other context,
-  // which lacks the header too, and its transfer can start only after this
-  // one ends. Starting this packet later lets that one follow it without a
-  // gap. The hold ends in time for the template-change bound of S + ceil(H /
-  // 32) + 10, which the previous job's first start gives this packet.
+  // The packet behind it goes to the other context, which lacks the header
+  // too, and its transfer can start only after this one ends. Starting this
+  // packet later lets that one follow it without a gap. The hold ends in time
+  // for this packet's own bound, S + ceil(H / 32) + 10 from the start of the
+  // previous job's first packet.
   logic       s_hold;
   logic [4:0] s_hold_end;
 
@@ -1746,11 +1746,12 @@ module tso_header_builder #(
   end
 
   // Start the packet in V while the transfer in S sends its last step
-  // Its own transfer then starts in the next cycle, into a free context that
-  // holds its whole header from the same staging copy, and sends at most two
-  // patch groups. Both land before the first merge, four advances after the
-  // start. This lets a short packet follow two packets that each need four
-  // whole chunks.
+  // Its own transfer then starts in the next cycle, into a context that holds
+  // its whole header from the same staging copy, and sends at most two patch
+  // groups. The context may still hold the packet two places ahead, which
+  // started at least two advances earlier and is released within two advances
+  // of this start, so both groups land before the merges that read them. This
+  // lets a short packet follow two packets that each need four whole chunks.
   logic [3:0] have_v;
 
   // While a transfer runs, the conditions on V, its staging copy and the next
@@ -1774,8 +1775,8 @@ module tso_header_builder #(
   // Count the chunk that S's last whole step sends next as held by V's free context too
   logic [3:0] s_last_whole;
 
-  assign s_last_whole = (~patch_now & ~bus_stale & (chunks_rest != 4'd0) & ((chunks_rest & (chunks_rest - 4'd1)) == 4'd0))
-                        ? chunks_rest : 4'd0;
+  assign s_last_whole = (~patch_now & ~bus_stale & (chunks_rest != 4'd0)
+                         & ((chunks_rest & (chunks_rest - 4'd1)) == 4'd0)) ? chunks_rest : 4'd0;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -1944,8 +1945,8 @@ module tso_header_builder #(
 
     // Check that a packet starts only with or after its transfer, or just before it
     // A packet started early has its transfer go by the next advance, with at
-    // most two patch groups, and with one when its context is handed over, or
-    // with at most three whole chunks that send chunks 0 and 1 first.
+    // most two patch groups, or with at most three whole chunks that send
+    // chunks 0 and 1 first.
     always_ff @(posedge clk) begin
       if (!rst) begin
         assert (!(start_here && !ready[c] && !go_here && !((early_ok || early_s) && build_ctx == c[1:0])
@@ -2128,8 +2129,8 @@ module tso_header_builder #(
   logic [N-1:0]               v_start_here;
   logic                       s_open_idle;
   logic                       s_open_start;
-  logic [ITEM_BITS-1:0]        rec_open;
-  logic [ITEM_BITS-1:0]        rec_closed;
+  logic [ITEM_BITS-1:0]       rec_open;
+  logic [ITEM_BITS-1:0]       rec_closed;
   (* keep *) logic [ITEM_BITS-1:0] s_rec_idle;
   (* keep *) logic [ITEM_BITS-1:0] s_rec_start;
 
