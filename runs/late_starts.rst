@@ -99,10 +99,24 @@ random step runs in CI and fails above the count of 6 in
 cases that pass, because a failing bench run would also stop the coverage and
 mutant checks.
 
+Worked by hand on one of the four, the case fits if a context takes chunks 0
+and 1 as soon as its previous packet's first header beat has merged, instead
+of at its last header beat. That needs a wait for each half of a context in
+the bus hold, which lies on the header builder's longest paths, and a later
+write of the TCP pre-sum and flags. It was not tried.
+
+Two further runs were made by hand with scripts that are not committed, on the
+same RTL. 200 more seeds (36,000 jobs) at full rate counted 19 late starts,
+all one cycle and on headers over 96 bytes, with every bench check passing.
+100 seeds with ``mac_tready`` high 70% of the time, reads and completions
+delayed at random, and the latency check off passed every run, which checks
+the packets' data, order and handshakes under stalls.
+
 Checks
 ------
 
-On ``715edbb``: ``signoff run signoff/malawi_tso.toml --only
+On ``715edbb``, and again on ``b15b1fb``, which changes only comments in the
+header builder: ``signoff run signoff/malawi_tso.toml --only
 bench,coverage,mutants`` passes (16 of 16 bench items, ``bench_mac_beat_pct``
 100, ``bench_cycles`` 1004, 100% of lines and branches, 30 of 30 mutants, 17 of
 20 control mutants with the three survivors that the README lists). ``make

@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Random mixed-template jobs at full rate"""
 import argparse
-import json
 import copy
+import json
 import os
 import re
 import subprocess
@@ -52,6 +52,8 @@ def host_bytes(address, length, seed):
     return (x & 0xFF).astype(numpy.uint8).tobytes()
 
 
+# Give the model this host memory in place of its own, byte by byte, which takes most of the generation time
+# The bench computes every byte itself, so a difference fails the run.
 tso_model.host_bytes = host_bytes
 
 
