@@ -83,7 +83,7 @@ Open (each with its figure in the table above or runs/):
 - Sign-off's rtl check fails on the final netlist as on the earlier ones: 3,493 of 15,026 registers are not proved (signoff/pending). The cause is traced to bit names. Sign-off reads the header builder's per-context arrays as separate words, while the flow reads them with `--no-implicit-memories` as one vector with context 0 in the top bits, so their registers and all they feed go unmatched or are paired with the other context's. With every register array declared packed, trials on a fresh synthesis left 914, but that RTL change is not built through the flow yet. Most of the rest are flops that synthesis removes because they only load a constant, and removing those from the RTL in trials made the check lose the `cur_fields` registers instead, which is not understood (runs/first_signoff.rst).
 - Port registers lie up to 130.1 ps from the mean clock arrival at SS in sign-off (291 of 1,830 over), against its window of 5% of the period (50 ps), and the clock slew at those registers reaches 272.8 ps against 60. After the tree they were up to 69.8 ps away. It was 34.3 ps on the tree of `773ffc4`. The 25 farthest are all descriptor entry registers (`u_desc_queue.g_entry[*].data`), which take `dma_desc_data` straight from the pins behind one clock gate per entry, at 898 to 921 ps against the mean of 851.5 ps (the measurement script with its offenders listed, run by hand). Their gated leaf trees are balanced by their mean, not by their latest register.
 - Three control mutants survive. The condition of the template flags capture (`part_last`) was argued equivalent by tracing, not proved. A header of 64 bytes or more that starts a buffer word, in the cutter, changes only the timing of the payload read port, which the bench does not check. `~cur_valid` stuck at 0 in the header builder's `cur_load_idle` changes only `mac_tdata` while `mac_tvalid` is low, which the interface does not define, so no test can be derived for it. The term is true for one cycle, when a job loads into an idle builder. A job whose template is fetched loads as the fetch's first word arrives, and its staging copy is full only after the last word, at least three cycles later, so the fill cannot use that copy in the cycle anyway. A job that keeps the template already has the fill's copy. The mutant fills from the previous job's copy instead and may write one of its chunks into a free context. That chunk is not counted as held for the new copy, so every later packet in the context still sends its own. It reaches the port only through the idle output register, which keeps loading the header lanes of the last beat from the context in the merge stage. Run in lockstep against the RTL outside the repository, the twelve bench runs showed no difference at any port, and 800 random mixed-template runs with 1,808 such extra fills differed only in `mac_tdata`, in 12 cycles with `mac_tvalid` low. A survivor of earlier runs, `~bus_wait` in the header builder's V refill, went with that term when `7a98193` rewrote the refill for the late starts below; no test was added for it.
-- Late starts after a template change. `make random-jobs` runs 18,000 random mixed-template jobs at full rate through the bench with `mac_tready` high and counts 6 segments that start one cycle past max(A + 10, E + 1), all on headers over 96 bytes (runs/late_starts.rst). The header builder of `8285cb5` gave 550 (10 on headers of up to 96 bytes). The step runs in CI and fails when it counts more than the 6 in `tests/random/known_late_starts.txt`. Four of the six follow a job that started long before, so the first packet on the new header has no slack, and both contexts lack a header over 96 bytes while two-beat packets follow. The bus then has fewer cycles between the contexts' releases and their first merges than the two headers' chunks need. The other two need a start two cycles ahead of a transfer, which the header builder does not make. The smallest cases that the fix mended are the last phase of `template_change`; the six that still fail are held only by the random step, because a failing bench run would also stop the coverage and mutant checks in CI.
+- Late starts after a template change. `make random-jobs` runs 18,000 random mixed-template jobs at full rate through the bench with `mac_tready` high and counts 6 segments that start one cycle past max(A + 10, E + 1), all on headers over 96 bytes (runs/late_starts.rst). The header builder of `8285cb5` gave 550 (10 on headers of up to 96 bytes). The step runs in CI and fails when it counts more than the 6 in `tests/random/known_late_starts.txt`. Four of the six follow a job that started long before, so the first packet on the new header has no slack, and both contexts lack a header over 96 bytes while two-beat packets follow. The bus then has fewer cycles between the contexts' releases and their first merges than the two headers' chunks need. The other two need a start two cycles ahead of a transfer, which the header builder does not make. The smallest cases that the fix mended are the last phase of `template_change`; the six that still fail are held only by the random step, because a failing bench run would also stop the coverage and mutant checks in CI. The fix changes the header builder after the RTL freeze. Its synthesis adds 12 flops and 3.2 um2 of cells, but placement and timing have not run on it, so every flow and sign-off figure above is still of the frozen RTL of `73b9490`.
 - The clock insertion (851.5 ps mean at SS) is about twice the plan's, because every branch is padded to the latest one.
 - The ECO is not started. The design is not signed off.
 
