@@ -94,6 +94,9 @@ module tso_header_builder #(
 
   localparam int N = HDR_CONTEXTS;
 
+  // Records inside the builder also mark a job's first packet
+  localparam int ITEM_BITS = REC_BITS + 1;
+
   // Template fields, in the slot's last eight bytes
   typedef struct packed {
     logic [9:0]  flow;
@@ -676,6 +679,7 @@ module tso_header_builder #(
   sums_t      next_sums;
   logic       next_sums_valid;
   logic       next_buf;
+  logic       next_new;
   logic [1:0] next_job_id;
 
   logic       cur_valid;
@@ -683,6 +687,7 @@ module tso_header_builder #(
   sums_t      cur_sums;
   logic       cur_sums_valid;
   logic       cur_buf;
+  logic       cur_new;
 
   logic       last_valid;
   logic [3:0] last_template;
@@ -811,6 +816,7 @@ module tso_header_builder #(
   always_ff @(posedge clk) begin
     if (prep_go) begin
       last_template <= prep_template;
+      next_new      <= last_valid & (prep_template != last_template);
       next_buf      <= prep_same ? ~fetch_buf : fetch_buf;
       next_job_id   <= prep_job_id;
       if (prep_same) begin
@@ -847,6 +853,16 @@ module tso_header_builder #(
   always_ff @(posedge cur_clk) begin
     cur_fields <= next_fields;
     cur_buf    <= next_buf;
+  end
+
+  // Clear the new-template mark when a job keeps the template without a load
+  always_ff @(posedge clk) begin
+    if (rst)
+      cur_new <= 1'b0;
+    else if (cur_load)
+      cur_new <= next_new;
+    else if (job_keep)
+      cur_new <= 1'b0;
   end
 
   always_ff @(posedge cur_sums_clk)
@@ -982,7 +998,8 @@ module tso_header_builder #(
   fields_t     v_fields;
   logic        v_buf;
   logic        v_job_last;
-  logic [REC_BITS-1:0] v_rec;
+  logic        v_new;
+  logic [ITEM_BITS-1:0] v_rec;
 
   logic [31:0] seg_seq;
   logic [15:0] seg_id;
@@ -992,10 +1009,10 @@ module tso_header_builder #(
   logic [7:0]  flags_now;
   logic        ident_ok;
 
-  logic [REC_BITS-1:0] pkt_rec;
+  logic [ITEM_BITS-1:0] pkt_rec;
 
-  assign pkt_rec = {pkt_frag0, {cur_fields.tcp, 1'b0} + 7'd16, pkt_seg_last, pkt_seg_first, pkt_payload,
-                    pkt_hdr_bytes};
+  assign pkt_rec = {pkt_seg_job_first & pkt_seg_first, pkt_frag0, {cur_fields.tcp, 1'b0} + 7'd16, pkt_seg_last,
+                    pkt_seg_first, pkt_payload, pkt_hdr_bytes};
 
   // The counter value is registered before its write-back, so the packet can go with the write
   // Let the planner's valid enter V's load last
@@ -1061,6 +1078,7 @@ module tso_header_builder #(
     v_fields    <= cur_fields;
     v_buf       <= cur_buf;
     v_job_last  <= pkt_job_last;
+    v_new       <= pkt_seg_job_first & pkt_seg_first & cur_new;
     v_rec       <= pkt_rec;
   end
 
@@ -1083,7 +1101,8 @@ module tso_header_builder #(
   logic        s_buf;
   logic        s_buf_ctl;
   logic        s_job_last;
-  logic [REC_BITS-1:0] s_rec;
+  logic        s_new;
+  logic [ITEM_BITS-1:0] s_rec;
 
   assign s_free = ~s_valid | build;
 
@@ -1124,6 +1143,7 @@ module tso_header_builder #(
       s_fields     <= v_fields;
       s_buf        <= v_buf;
       s_job_last   <= v_job_last;
+      s_new        <= v_new;
     end
   end
 
@@ -1459,6 +1479,36 @@ module tso_header_builder #(
   assign step_one  = xfer_active ? xfer_one : (patch_ok ? ~s_group_used[1] : need_one);
   assign xfer_last = xfer_on & step_one;
 
+  // Count the cycles since the beat loop started the last job's first packet
+  logic         job_started;
+  logic [3:0]   since_job;
+  logic [N-1:0] stored_first;
+  logic [N-1:0] offered_first;
+
+  assign job_started = pkt_start & offered_first[seg_start_ctx];
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      since_job <= 4'd15;
+    else if (job_started)
+      since_job <= 4'd1;
+    else if (since_job != 4'd15)
+      since_job <= since_job + 4'd1;
+  end
+
+  // Hold a job's first packet on a new template until its transfer's last step
+  // The packet behind it goes to the other context, which lacks the header
+  // too, and its transfer can start only after this one ends. Starting this
+  // packet later lets that one follow it without a gap. The hold ends in time
+  // for this packet's own bound, S + ceil(H / 32) + 10 from the start of the
+  // previous job's first packet.
+  logic       s_hold;
+  logic [4:0] s_hold_end;
+
+  assign s_hold_end = 5'd9 + 5'(s_chunk_header[0]) + 5'(s_chunk_header[1]) + 5'(s_chunk_header[2])
+                      + 5'(s_chunk_header[3]);
+  assign s_hold     = s_valid & s_new & ~step_one & ({1'b0, since_job} <= s_hold_end);
+
   always_ff @(posedge clk) begin
     if (rst)
       xfer_active <= 1'b0;
@@ -1700,11 +1750,12 @@ module tso_header_builder #(
   end
 
   // Start the packet in V while the transfer in S sends its last step
-  // Its own transfer then starts in the next cycle, into a free context that
-  // holds its whole header from the same staging copy, and sends at most two
-  // patch groups. Both land before the first merge, four advances after the
-  // start. This lets a short packet follow two packets that each need four
-  // whole chunks.
+  // Its own transfer then starts in the next cycle, into a context that holds
+  // its whole header from the same staging copy, and sends at most two patch
+  // groups. The context may still hold the packet two places ahead, which
+  // started at least two advances earlier and is released within two advances
+  // of this start, so both groups land before the merges that read them. This
+  // lets a short packet follow two packets that each need four whole chunks.
   logic [3:0] have_v;
 
   // While a transfer runs, the conditions on V, its staging copy and the next
@@ -1725,12 +1776,20 @@ module tso_header_builder #(
                        & (v_chunk_patched | ~have_from(xfer_active ? build_ctx : ctx_after(build_ctx), v_buf));
   assign v_steps_fit = steps_fit(v_need, v_chunk_patched[3], v_group_used[1]);
 
+  // Count the chunk that S's last whole step sends next as held by V's free context too
+  logic [3:0] s_last_whole;
+
+  assign s_last_whole = (~patch_now & ~bus_stale & (chunks_rest != 4'd0)
+                         & ((chunks_rest & (chunks_rest - 4'd1)) == 4'd0)) ? chunks_rest : 4'd0;
+
   always_ff @(posedge clk) begin
     if (rst)
       early_fit <= 1'b0;
     else
       early_fit <= v_valid & (v_buf == s_buf) & staging_ready
-                   & ((xfer_active & ctx_free[build_ctx] & ((v_chunk_header & ~have_v) == 4'd0) & ~v_group_used[2])
+                   & ((xfer_active & ~handover[build_ctx]
+                       & ((v_chunk_header & ~(have_v | (ctx_free[build_ctx] ? s_last_whole : 4'd0))) == 4'd0)
+                       & ~v_group_used[2])
                       | (xfer_want & v_steps_fit));
   end
 
@@ -1890,14 +1949,14 @@ module tso_header_builder #(
 
     // Check that a packet starts only with or after its transfer, or just before it
     // A packet started early has its transfer go by the next advance, with at
-    // most two patch groups, and with one when its context is handed over, or
-    // with at most three whole chunks that send chunks 0 and 1 first.
+    // most two patch groups, or with at most three whole chunks that send
+    // chunks 0 and 1 first.
     always_ff @(posedge clk) begin
       if (!rst) begin
         assert (!(start_here && !ready[c] && !go_here && !((early_ok || early_s) && build_ctx == c[1:0])
                   && !(early_one && ctx_after(build_ctx) == c[1:0])));
         assert (!(early[c] && beat_adv && !go_here));
-        assert (!(early[c] && go_here && !(patch_ok && !s_group_used[2] && (ctx_free[c] || !s_group_used[1]))
+        assert (!(early[c] && go_here && !(patch_ok && !s_group_used[2])
                   && !(!patch_ok && steps_fit(chunk_need, s_chunk_patched[3], s_group_used[1]))));
       end
     end
@@ -2074,10 +2133,10 @@ module tso_header_builder #(
   logic [N-1:0]               v_start_here;
   logic                       s_open_idle;
   logic                       s_open_start;
-  logic [REC_BITS-1:0]        rec_open;
-  logic [REC_BITS-1:0]        rec_closed;
-  (* keep *) logic [REC_BITS-1:0] s_rec_idle;
-  (* keep *) logic [REC_BITS-1:0] s_rec_start;
+  logic [ITEM_BITS-1:0]       rec_open;
+  logic [ITEM_BITS-1:0]       rec_closed;
+  (* keep *) logic [ITEM_BITS-1:0] s_rec_idle;
+  (* keep *) logic [ITEM_BITS-1:0] s_rec_start;
 
   for (genvar c = 0; c < N; c++) begin : g_started
     assign v_start_here[c] = (seg_start_ctx == c[1:0]) & ~ready[c]
@@ -2098,8 +2157,10 @@ module tso_header_builder #(
 
   for (genvar c = 0; c < N; c++) begin : g_rec
     always_ff @(posedge clk) begin
-      if (xfer_go && build_ctx == c[1:0])
-        stored_rec[c] <= s_rec;
+      if (xfer_go && build_ctx == c[1:0]) begin
+        stored_rec[c]   <= s_rec[REC_BITS-1:0];
+        stored_first[c] <= s_rec[REC_BITS];
+      end
     end
 
     always_ff @(posedge clk) begin
@@ -2114,9 +2175,11 @@ module tso_header_builder #(
     // A write whose context's previous packet is in the merge stage is let go
     // by the release that comes with the advance, and the beat loop starts
     // only on an advance, so the offer does not wait for the advance itself.
-    assign ctx_ok[c]  = ready[c] | (((xfer_start & ~hold_sure) | early_ok | early_s) & (build_ctx == c[1:0]))
+    assign ctx_ok[c]  = (ready[c] & ~(s_hold & xfer_active & (xfer_ctx == c[1:0])))
+                        | (((((xfer_start & ~hold_sure) | early_s) & ~s_hold) | early_ok) & (build_ctx == c[1:0]))
                         | (early_one & (ctx_after(build_ctx) == c[1:0]));
-    assign ctx_rec[c*REC_BITS +: REC_BITS] = ready_rec[c] ? stored_rec[c] : s_rec;
+    assign ctx_rec[c*REC_BITS +: REC_BITS] = ready_rec[c] ? stored_rec[c] : s_rec[REC_BITS-1:0];
+    assign offered_first[c] = ready_rec[c] ? stored_first[c] : s_rec[REC_BITS];
   end
 
   // TCP checksum from the header pre-sum and the payload sum

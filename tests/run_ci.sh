@@ -38,6 +38,7 @@ step assert-fails make assert-fails
 step eco-bench make eco-bench
 step eco-compare make eco-compare
 step eco-compare-fails make eco-compare-fails
+step random-jobs make random-jobs
 step flow-place make place
 step xprop-sim make xprop-sim
 step xprop-sim-fails make xprop-sim-fails
