@@ -331,3 +331,36 @@ xprop-sim-fails: synth
 	  echo "FAIL xprop-sim-fails: mac_tvalid was not found unknown"; exit 1; \
 	fi; \
 	echo "PASS xprop-sim-fails: the control flop without reset is found"
+
+# Surviving mutants
+# The proof compares the header builder with its mutant by k-induction from a start of zeros (about 45
+# minutes at two threads, outside CI). The lockstep run shows the cutter's mutant reaching a port.
+.PHONY: mutant-proofs mutant-proofs-fails mutant-ports mutant-ports-fails
+
+MUTANT_DIR := $(CURDIR)/build
+
+mutant-proofs:
+	$(PYTHON) tests/mutants/prove_mutant.py part_last
+
+# Show that the proof refuses a mutant that changes the template sums
+mutant-proofs-fails:
+	@if $(PYTHON) tests/mutants/prove_mutant.py part_last --spoil >$(MUTANT_DIR)/mutant_proofs_fails.log 2>&1; then \
+	  cat $(MUTANT_DIR)/mutant_proofs_fails.log; echo "FAIL mutant-proofs-fails: the spoiled mutant was proved"; exit 1; \
+	fi
+	@cat $(MUTANT_DIR)/mutant_proofs_fails.log
+	@grep -q "returned FAIL for basecase" $(MUTANT_DIR)/mutant_proofs_fails.log || \
+	  { echo "FAIL mutant-proofs-fails: no counterexample from the start"; exit 1; }
+	@echo "PASS mutant-proofs-fails: the spoiled mutant is refused with a counterexample"
+
+mutant-ports:
+	$(PYTHON) tests/mutants/show_mutant.py cutter_header
+
+# Show that the lockstep run finds no difference between the RTL and itself
+mutant-ports-fails:
+	@if $(PYTHON) tests/mutants/show_mutant.py cutter_header --unchanged >$(MUTANT_DIR)/mutant_ports_fails.log 2>&1; then \
+	  cat $(MUTANT_DIR)/mutant_ports_fails.log; echo "FAIL mutant-ports-fails: a difference was reported without a mutant"; exit 1; \
+	fi
+	@cat $(MUTANT_DIR)/mutant_ports_fails.log
+	@grep -q "no core output differs" $(MUTANT_DIR)/mutant_ports_fails.log || \
+	  { echo "FAIL mutant-ports-fails: the run did not complete"; exit 1; }
+	@echo "PASS mutant-ports-fails: the RTL against itself shows no difference"
