@@ -172,11 +172,12 @@ def main():
             print(line, flush=True)
     status = re.search(r"DONE \((\w+), rc=\d+\)", log)
     status = status.group(1) if status else "ERROR"
-    failed = sorted(set(re.findall(r"failed assertion miter\.\S*equal_(\S+)", log)))
-    if failed:
-        print(f"prove {label}: differing signals: {', '.join(failed)}", flush=True)
+    # Name the signals of each counterexample; only the base case's is a trace from the start
+    for case, text in re.findall(r"counterexample trace \[(\w+)\]:.*?\n((?:.*failed assertion.*\n)+)", log):
+        failed = sorted(set(re.findall(r"failed assertion miter\.\S*equal_(\S+)", text)))
         ports = sorted({port for signal in failed for port in reaches.get(signal, [])})
-        print(f"prove {label}: differing output ports: {', '.join(ports) or 'none'}", flush=True)
+        print(f"prove {label}: {case} counterexample, differing signals: {', '.join(failed)}; "
+              f"output ports among them: {', '.join(ports) or 'none'}", flush=True)
     print(f"prove {label}: {status}", flush=True)
     return 0 if status == "PASS" else 1
 

@@ -66,7 +66,7 @@ Closed:
 - The full RTL at full size (every unit, ten SRAMs) passes all twelve bench runs, with `mac_beat_pct` 100 on the workload and every throughput window at 100%, and `make compare` is clean against the first cut-loop version.
 - Placed timing at SS meets the 5% bound: -40.0 ps with setup repaired on placement parasitics after detailed placement (runs/placement_repair.rst).
 - RTL freeze, with the outline fixed in the floorplan script (runs/rtl_freeze.rst).
-- Coverage (100% of lines and branches) and mutants (30 of 30, and 17 of 20 control mutants with 2 more proved equivalent) run in CI and pass.
+- Coverage (100% of lines and branches) and mutants (30 of 30, and 17 of 20 control mutants with 2 more proved equivalent) run in CI and pass. One more control mutant, the condition of the template flags capture (`part_last`) in the header builder, is proved equivalent at the builder's ports by the project's own proof (`make mutant-proofs`, outside CI, 42 minutes; runs/surviving_mutants.rst), which sign-off does not read.
 - Reference model with its own tests, generated cases, constraints by mode and interface, and early sign-off (lock, placement, sdc, constrained, exceptions) on the placed database.
 - The flow through placement with its own hooks: the fixed outline, macro placement by lane group, pins from `flow/pin_order.csv`, the cutter's region, the template staging region, the context region of each lane group, the power grid to M9 with M6 straps at twice the pitch over the SRAMs, taps, scan flop swap and scan stitching by odb script, setup repair after detailed placement, and checks that stop it on an unmatched constraint, an unconstrained endpoint, an illegal macro or an unconnected supply.
 - The clock tree stage: the trunk with six taps, leaf trees below taps and clock gates, branch balancing, SRAM clocks hung on ungated leaves, the scan chains ordered again by clock leaf, the constraints read again on the built tree, setup repair with the tree kept untouched, and hold repair at both corners with the kit's delay cells (runs/hold_repair.rst).
@@ -82,8 +82,9 @@ Open (each with its figure in the table above or runs/):
 - The clock tree and global routing have not run to the end with the fix that ties the clock cells and the repair's cells to the supplies (`622e757`, `3b08723`); on this database only the final stage did (`58574b1`). A trial of the tree stage at `622e757` stopped on its own supply check (13,182 pins of repair cells), which `3b08723` answers; that fix has not yet run in a tree stage to its end. Column means of the tree lie 47.0 ps apart with extracted parasitics, against the plan's 30 ps.
 - Sign-off's rtl check fails on the final netlist as on the earlier ones: 3,493 of 15,026 registers are not proved (signoff/pending). The cause is traced to bit names. Sign-off reads the header builder's per-context arrays as separate words, while the flow reads them with `--no-implicit-memories` as one vector with context 0 in the top bits, so their registers and all they feed go unmatched or are paired with the other context's. With every register array declared packed, trials on a fresh synthesis left 914, but that RTL change is not built through the flow yet. Most of the rest are flops that synthesis removes because they only load a constant, and removing those from the RTL in trials made the check lose the `cur_fields` registers instead, which is not understood (runs/first_signoff.rst).
 - Port registers lie up to 130.1 ps from the mean clock arrival at SS in sign-off (291 of 1,830 over), against its window of 5% of the period (50 ps), and the clock slew at those registers reaches 272.8 ps against 60. After the tree they were up to 69.8 ps away. It was 34.3 ps on the tree of `773ffc4`. The 25 farthest are all descriptor entry registers (`u_desc_queue.g_entry[*].data`), which take `dma_desc_data` straight from the pins behind one clock gate per entry, at 898 to 921 ps against the mean of 851.5 ps (the measurement script with its offenders listed, run by hand). Their gated leaf trees are balanced by their mean, not by their latest register.
-- Three control mutants survive. The condition of the template flags capture (`part_last`) was argued equivalent by tracing, not proved. A header of 64 bytes or more that starts a buffer word, in the cutter, changes only the timing of the payload read port, which the bench does not check. `~cur_valid` stuck at 0 in the header builder's `cur_load_idle` changes only `mac_tdata` while `mac_tvalid` is low, which the interface does not define, so no test can be derived for it. The term is true for one cycle, when a job loads into an idle builder. A job whose template is fetched loads as the fetch's first word arrives, and its staging copy is full only after the last word, at least three cycles later, so the fill cannot use that copy in the cycle anyway. A job that keeps the template already has the fill's copy. The mutant fills from the previous job's copy instead and may write one of its chunks into a free context. That chunk is not counted as held for the new copy, so every later packet in the context still sends its own. It reaches the port only through the idle output register, which keeps loading the header lanes of the last beat from the context in the merge stage. Run in lockstep against the RTL outside the repository, the twelve bench runs showed no difference at any port, and 800 random mixed-template runs with 1,808 such extra fills differed only in `mac_tdata`, in 12 cycles with `mac_tvalid` low. A survivor of earlier runs, `~bus_wait` in the header builder's V refill, went with that term when `7a98193` rewrote the refill for the late starts below; no test was added for it.
+- Three control mutants survive in sign-off's count. The `part_last` one is proved equivalent (above). The cutter's `src_hdr < 64` stuck at 1 reads a payload word in the header-only beat of a header of 64 bytes or more that starts the word, a beat early. It reaches a port: in lockstep on `backpressure` seed 2 it raises `dma_cpl_ready` one cycle earlier than the RTL at 20,761 ns (`make mutant-ports`). The specification does not set that cycle, so no bench check can be derived, and no proof can exist. `~cur_valid` stuck at 0 in the header builder's `cur_load_idle` changes only `mac_tdata` while `mac_tvalid` is low, which the interface does not define, so no test can be derived for it. The term is true for one cycle, when a job loads into an idle builder. A job whose template is fetched loads as the fetch's first word arrives, and its staging copy is full only after the last word, at least three cycles later, so the fill cannot use that copy in the cycle anyway. A job that keeps the template already has the fill's copy. The mutant fills from the previous job's copy instead and may write one of its chunks into a free context. That chunk is not counted as held for the new copy, so every later packet in the context still sends its own. It reaches the port only through the idle output register, which keeps loading the header lanes of the last beat from the context in the merge stage. Run in lockstep against the RTL outside the repository, the twelve bench runs showed no difference at any port, and 800 random mixed-template runs with 1,808 such extra fills differed only in `mac_tdata`, in 12 cycles with `mac_tvalid` low. A survivor of earlier runs, `~bus_wait` in the header builder's V refill, went with that term when `7a98193` rewrote the refill for the late starts below; no test was added for it.
 - Late starts after a template change, found by random mixed-template runs outside the bench with `mac_tready` high. The smallest case (a 645-byte plain job at MSS 64 on a 54-byte header, then jobs of 9 and 8 bytes on a 66-byte header, whose third job started one cycle late) and one-beat jobs on a 54-byte header after a 66-byte one are now the last phase of `template_change`. Both pass since `7a98193`, which lets the header builder start a packet a cycle ahead of a transfer of up to three whole chunks. The rest is open, because the header bus carries one chunk a cycle while both contexts take the new header. A header over 96 bytes needs four whole chunks in each context, and a later short packet on a new plain or IPIP header can need a start two cycles ahead of its transfer. Such packets start 1 or 2 cycles past max(A + 10, E + 1). Over the same 18,000 random jobs at full rate (300 runs of a generator that is not in the repository), late starts fell from 903 at `7791c9a` to 610 at `a13375b`. On headers of up to 96 bytes they fell from 320 to 30, and on VXLAN and Geneve headers only from 583 to 580. No bench run holds these cases yet, because a failing run would also stop the coverage and mutant checks in CI.
+- `dma_cpl_ready` falls in some cycles in which neither the store nor the segment queue is full, which the specification's payload buffer section rules out. While the MAC stalls the reader, its read is repeated and keeps its bank, so the writer's held word for that bank waits, and with both held words waiting the completion beat is not taken. In `backpressure` seed 2 this happens at 20,761 ns with about 10 of the 512 words in use (runs/surviving_mutants.rst). A bench check of the rule would fail on the RTL, so none is in the bench.
 - The clock insertion (851.5 ps mean at SS) is about twice the plan's, because every branch is padded to the latest one.
 - The ECO is not started. The design is not signed off.
 
@@ -96,6 +97,7 @@ Open (each with its figure in the table above or runs/):
 | `make cts`, `make grt`, `make route`, `make finish` | the clock tree, global and detailed routing, and the final stage with GDS (detailed routing at 14 threads, every other stage at 8) |
 | `make compare` | every bench run through the first cut-loop version (tag `cutter-v2`) and the current RTL in lockstep |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+| `make mutant-proofs`, `make mutant-ports` | the equivalence proof of the `part_last` mutant (42 minutes) and the lockstep run that shows the cutter's mutant at a port, each with a `-fails` target that shows it refusing a bad input |
 | `make scan-sim`, `make xprop-sim` | the scan-shift simulation through every chain and the four-state reset simulation, each with a `-fails` target that shows it refusing a bad netlist |
 | `make measure` | SLVT share, utilisation with macros, clock insertion and skew at SS and FF (`MEASURE_ODB` picks the database), with `make measure-fails` |
 | `make handoff` | the hand-off views in `build/handoff` (GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC) from the final database or `HANDOFF_ODB`, then `make handoff-check` on them; `make handoff-fails` shows the check refusing spoiled views |
