@@ -334,7 +334,8 @@ xprop-sim-fails: synth
 
 # Surviving mutants
 # The proof compares the header builder with its mutant by k-induction from a start of zeros (about 45
-# minutes at two threads, outside CI). The lockstep run shows the cutter's mutant reaching a port.
+# minutes at two threads, outside CI), and its bad-input case takes about 30 minutes at one thread. The
+# lockstep run shows the cutter's mutant reaching a port.
 .PHONY: mutant-proofs mutant-proofs-fails mutant-ports mutant-ports-fails
 
 MUTANT_DIR := $(CURDIR)/build
@@ -345,10 +346,10 @@ mutant-proofs:
 # Show that the proof refuses a mutant that changes the template sums
 mutant-proofs-fails:
 	@if $(PYTHON) tests/mutants/prove_mutant.py part_last --spoil >$(MUTANT_DIR)/mutant_proofs_fails.log 2>&1; then \
-	  cat $(MUTANT_DIR)/mutant_proofs_fails.log; echo "FAIL mutant-proofs-fails: the spoiled mutant was proved"; exit 1; \
+	  cat $(MUTANT_DIR)/mutant_proofs_fails.log; echo "FAIL mutant-proofs-fails: the spoiled mutant was not refused"; exit 1; \
 	fi
 	@cat $(MUTANT_DIR)/mutant_proofs_fails.log
-	@grep -q "returned FAIL for basecase" $(MUTANT_DIR)/mutant_proofs_fails.log || \
+	@grep -q "basecase counterexample" $(MUTANT_DIR)/mutant_proofs_fails.log || \
 	  { echo "FAIL mutant-proofs-fails: no counterexample from the start"; exit 1; }
 	@echo "PASS mutant-proofs-fails: the spoiled mutant is refused with a counterexample"
 

@@ -52,8 +52,10 @@ the header builder (``tests/mutants/prove_mutant.py part_last``):
    SBY  6:56:35 [proof] summary: successful proof by k-induction.
    prove part_last: PASS
 
-The run took 42 minutes on two threads (63 minutes of CPU), so it stays outside
-CI. Smaller depths were not tried.
+The first run took 42 minutes on two threads (63 minutes of CPU), beside other
+jobs. ``make mutant-proofs`` with the committed script passed again in 32
+minutes (47 minutes of CPU), so it stays outside CI. Smaller depths were not
+tried.
 
 What is proved: from a start of zeros, with ``scan_en`` low, the header
 builder and its mutant give the same value on every output bit in every cycle,
@@ -68,9 +70,10 @@ covers whatever the rest of the block drives.
 ``make mutant-proofs-fails`` runs the same script on a spoiled mutant that
 copies the flags on ``data_last``, a cycle before the last word's flags have
 been found. The ninth cycle from the zero start is the first in which the
-sums can differ, so this case runs at depth 10. The script refused it with a
-counterexample from the zero start, in which the template sums register and
-the flags it feeds differ in cycle 9, before they reach an output:
+sums can differ, so this case checks 10 cycles from the start. The script
+refused it with a counterexample from the zero start, in which the template
+sums register and the flags it feeds differ in cycle 9, before they reach an
+output:
 
 .. code-block:: text
 
@@ -79,8 +82,12 @@ the flags it feeds differ in cycle 9, before they reach an output:
    SBY  7:59:37 [proof] summary:   failed assertion miter.equal_flags_now at  step 9
    prove part_last_spoiled: FAIL
 
-That run took 33 minutes and was made with the script itself before its report
-of the differing signals was split by counterexample.
+That run took 33 minutes with induction alongside, which failed as well but
+gives no trace from the start. The target now runs the check from the start
+alone (sby's ``bmc`` mode at depth 10), on one thread.
+``make mutant-proofs-fails`` in that form was started at 09:08 and had not
+ended when this record was written, so the target itself has not yet been seen
+to refuse the spoiled mutant; the script has.
 
 A run of ``dprove`` (yosys-abc) on the same miter written as AIGER, with
 ``scan_en`` tied low, ended undecided after 13 minutes and is not used.
@@ -140,7 +147,7 @@ What stands
 mutant        before                                      after
 ============  ==========================================  ==========================================
 106           argued equivalent by tracing                proved equivalent at the header builder's
-                                                          ports (``make mutant-proofs``, 42 min)
+                                                          ports (``make mutant-proofs``, 32 min)
 95            thought to change only the read port's      reaches ``dma_cpl_ready`` in
               timing                                      ``backpressure`` seed 2; survivor
 104           changes ``mac_tdata`` while ``mac_tvalid``  unchanged
@@ -150,3 +157,9 @@ mutant        before                                      after
 Sign-off does not read the project's proof, so its mutant check still lists 95
 and 106 as survivors. It passes with 17 of 20 control mutants against its bar
 of 14.
+
+On this branch, which changes no RTL and no bench, ``signoff run
+signoff/malawi_tso.toml -j 1 --only bench,coverage,mutants`` passed: bench 16
+of 16, coverage 3 of 3, mutants 2 of 2 with the same three survivors and 97 set
+aside (13 minutes at one core). ``make mutant-ports`` and ``make
+mutant-ports-fails`` passed through make.

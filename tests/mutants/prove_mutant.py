@@ -160,11 +160,13 @@ def main():
     script = "read_json miter.json; setundef -init -zero; write_rtlil miter.il"
     if run(["yosys", "-q", "-p", script], work / "zero.log", work) != 0:
         sys.exit(f"prove: writing the miter failed, see {work / 'zero.log'}")
+    # A spoiled mutant needs only the check from the start, whose counterexample is a real trace
     depth = proof["spoiled_depth"] if arguments.spoil else proof["depth"]
+    mode = "bmc" if arguments.spoil else "prove"
     (work / "proof.sby").write_text(
-        "[options]\nmode prove\ndepth {depth}\n\n[engines]\nsmtbmc yices\n\n"
-        "[script]\nread_rtlil miter.il\nprep -top miter\n\n[files]\nmiter.il\n".format(depth=depth))
-    print(f"prove {label}: k-induction at depth {depth}", flush=True)
+        "[options]\nmode {mode}\ndepth {depth}\n\n[engines]\nsmtbmc yices\n\n"
+        "[script]\nread_rtlil miter.il\nprep -top miter\n\n[files]\nmiter.il\n".format(mode=mode, depth=depth))
+    print(f"prove {label}: {'bounded check' if arguments.spoil else 'k-induction'} at depth {depth}", flush=True)
     run(["sby", "-f", "proof.sby"], work / "sby.log", work)
     log = (work / "sby.log").read_text()
     for line in log.splitlines():
@@ -173,7 +175,8 @@ def main():
     status = re.search(r"DONE \((\w+), rc=\d+\)", log)
     status = status.group(1) if status else "ERROR"
     # Name the signals of each counterexample; only the base case's is a trace from the start
-    for case, text in re.findall(r"counterexample trace \[(\w+)\]:.*?\n((?:.*failed assertion.*\n)+)", log):
+    for case, text in re.findall(r"counterexample trace(?: \[(\w+)\])?:.*?\n((?:.*failed assertion.*\n)+)", log):
+        case = case or "basecase"
         failed = sorted(set(re.findall(r"failed assertion miter\.\S*equal_(\S+)", text)))
         ports = sorted({port for signal in failed for port in reaches.get(signal, [])})
         print(f"prove {label}: {case} counterexample, differing signals: {', '.join(failed)}; "

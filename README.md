@@ -66,7 +66,7 @@ Closed:
 - The full RTL at full size (every unit, ten SRAMs) passes all twelve bench runs, with `mac_beat_pct` 100 on the workload and every throughput window at 100%, and `make compare` is clean against the first cut-loop version.
 - Placed timing at SS meets the 5% bound: -40.0 ps with setup repaired on placement parasitics after detailed placement (runs/placement_repair.rst).
 - RTL freeze, with the outline fixed in the floorplan script (runs/rtl_freeze.rst).
-- Coverage (100% of lines and branches) and mutants (30 of 30, and 17 of 20 control mutants with 2 more proved equivalent) run in CI and pass. One more control mutant, the condition of the template flags capture (`part_last`) in the header builder, is proved equivalent at the builder's ports by the project's own proof (`make mutant-proofs`, outside CI, 42 minutes; runs/surviving_mutants.rst), which sign-off does not read.
+- Coverage (100% of lines and branches) and mutants (30 of 30, and 17 of 20 control mutants with 2 more proved equivalent) run in CI and pass. One more control mutant, the condition of the template flags capture (`part_last`) in the header builder, is proved equivalent at the builder's ports by the project's own proof (`make mutant-proofs`, outside CI, 32 to 42 minutes; runs/surviving_mutants.rst), which sign-off does not read.
 - Reference model with its own tests, generated cases, constraints by mode and interface, and early sign-off (lock, placement, sdc, constrained, exceptions) on the placed database.
 - The flow through placement with its own hooks: the fixed outline, macro placement by lane group, pins from `flow/pin_order.csv`, the cutter's region, the template staging region, the context region of each lane group, the power grid to M9 with M6 straps at twice the pitch over the SRAMs, taps, scan flop swap and scan stitching by odb script, setup repair after detailed placement, and checks that stop it on an unmatched constraint, an unconstrained endpoint, an illegal macro or an unconnected supply.
 - The clock tree stage: the trunk with six taps, leaf trees below taps and clock gates, branch balancing, SRAM clocks hung on ungated leaves, the scan chains ordered again by clock leaf, the constraints read again on the built tree, setup repair with the tree kept untouched, and hold repair at both corners with the kit's delay cells (runs/hold_repair.rst).
@@ -97,7 +97,7 @@ Open (each with its figure in the table above or runs/):
 | `make cts`, `make grt`, `make route`, `make finish` | the clock tree, global and detailed routing, and the final stage with GDS (detailed routing at 14 threads, every other stage at 8) |
 | `make compare` | every bench run through the first cut-loop version (tag `cutter-v2`) and the current RTL in lockstep |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
-| `make mutant-proofs`, `make mutant-ports` | the equivalence proof of the `part_last` mutant (42 minutes) and the lockstep run that shows the cutter's mutant at a port, each with a `-fails` target that shows it refusing a bad input |
+| `make mutant-proofs`, `make mutant-ports` | the equivalence proof of the `part_last` mutant (32 to 42 minutes) and the lockstep run that shows the cutter's mutant at a port, each with a `-fails` target that shows it refusing a bad input |
 | `make scan-sim`, `make xprop-sim` | the scan-shift simulation through every chain and the four-state reset simulation, each with a `-fails` target that shows it refusing a bad netlist |
 | `make measure` | SLVT share, utilisation with macros, clock insertion and skew at SS and FF (`MEASURE_ODB` picks the database), with `make measure-fails` |
 | `make handoff` | the hand-off views in `build/handoff` (GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC) from the final database or `HANDOFF_ODB`, then `make handoff-check` on them; `make handoff-fails` shows the check refusing spoiled views |
