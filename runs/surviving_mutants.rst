@@ -62,15 +62,15 @@ builder and its mutant give the same value on every output bit in every cycle,
 whatever the inputs. The rest of the block is the same in both and sees the
 builder only through those outputs, so every port of the block is equal too.
 What is assumed: the clock gate cell loads its flops exactly when ``ENA`` or
-``SE`` is high at the rising edge, as its Verilog model does, and ``scan_en`` is
+``SE`` is high before the rising edge, as an integrated clock gate does, and ``scan_en`` is
 low in functional operation, as sign-off's ``[[inserted]]`` entry holds it. The
 template SRAM's read data, the window and the beat loop are free inputs, which
 covers whatever the rest of the block drives.
 
 ``make mutant-proofs-fails`` runs the same script on a spoiled mutant that
 copies the flags on ``data_last``, a cycle before the last word's flags have
-been found. The ninth cycle from the zero start is the first in which the
-sums can differ, so this case checks 10 cycles from the start. The script
+been found. Its difference needs a whole fetch to reach the sums, which from
+the zero start takes nine cycles, so this case checks 10 cycles from the start. The script
 refused it with a counterexample from the zero start, in which the template
 sums register and the flags it feeds differ in cycle 9, before they reach an
 output:
