@@ -67,7 +67,7 @@ Closed:
 - The workload spans MSS 64 to 16,256 and checks the input rules of the interface, `cpl_accept_pct` and `read_issue_pct`, both 100; a writer or a read requester at half rate fails them (`make input-checks-fails`). The RTL's 11 assertions are evaluated in the twelve lockstep runs of `make compare` and none fires; `make assert-fails` fires each one alone on a planted fault.
 - Placed timing at SS meets the 5% bound: -40.0 ps with setup repaired on placement parasitics after detailed placement (runs/placement_repair.rst).
 - RTL freeze, with the outline fixed in the floorplan script (runs/rtl_freeze.rst).
-- Coverage (100% of lines and branches) and mutants (30 of 30, and 17 of 20 control mutants with 2 more proved equivalent) run in CI and pass.
+- Coverage (100% of lines and branches) and mutants (30 of 30, and 17 of 20 control mutants with 2 more proved equivalent) run in CI and pass. One more control mutant, the condition of the template flags capture (`part_last`) in the header builder, is proved equivalent at the builder's ports by the project's own proof (`make mutant-proofs`, outside CI, 32 to 42 minutes; runs/surviving_mutants.rst), which sign-off does not read.
 - Template reuse: `OUT_JOB_COUNT` (0x0030) counts each job once its last header has left the staging copy, and software rewrites a slot once the count passes the slot's last job. The `reg_inflight` run rewrites template 3 as soon as the count allows it, with job D still held behind a stopped MAC, and D leaves with its own header, and eight random rounds do the same on random slots; `make reuse-fails` shows the same phase failing with the rewrite at D's `dma_done_valid`.
 - Reference model with its own tests, generated cases, constraints by mode and interface, and early sign-off (lock, placement, sdc, constrained, exceptions) on the placed database.
 - The flow through placement with its own hooks: the fixed outline, macro placement by lane group, pins from `flow/pin_order.csv`, the cutter's region, the template staging region, the context region of each lane group, the power grid to M9 with M6 straps at twice the pitch over the SRAMs, taps, scan flop swap and scan stitching by odb script, setup repair after detailed placement, and checks that stop it on an unmatched constraint, an unconstrained endpoint, an illegal macro or an unconnected supply.
@@ -84,8 +84,9 @@ Open (each with its figure in the table above or runs/):
 - The clock tree and global routing have not run to the end with the fix that ties the clock cells and the repair's cells to the supplies (`622e757`, `3b08723`); on this database only the final stage did (`58574b1`). A trial of the tree stage at `622e757` stopped on its own supply check (13,182 pins of repair cells), which `3b08723` answers; that fix has not yet run in a tree stage to its end. Column means of the tree lie 47.0 ps apart with extracted parasitics, against the plan's 30 ps.
 - Sign-off's rtl check fails on the final netlist as on the earlier ones: 3,493 of 15,026 registers are not proved (signoff/pending). The cause was in the RTL. Register arrays were unpacked, which sign-off and the flow number differently, and flops that only load a constant were left for synthesis to remove. With every register array packed, those flops removed and the planner's merged copy of the job's fields dropped, the check passes on a fresh synthesis of `501d8e5` (15,062 of 15,076 registers proved, 14 resting on random cycles). That RTL has not been built past the floorplan stage (runs/rtl_check.rst).
 - Port registers lie up to 130.1 ps from the mean clock arrival at SS in sign-off (291 of 1,830 over), against its window of 5% of the period (50 ps), and the clock slew at those registers reaches 272.8 ps against 60. After the tree they were up to 69.8 ps away. It was 34.3 ps on the tree of `773ffc4`. The 25 farthest are all descriptor entry registers (`u_desc_queue.g_entry[*].data`), which take `dma_desc_data` straight from the pins behind one clock gate per entry, at 898 to 921 ps against the mean of 851.5 ps (the measurement script with its offenders listed, run by hand). Their gated leaf trees are balanced by their mean, not by their latest register.
-- Three control mutants survive. The condition of the template flags capture (`part_last`) was argued equivalent by tracing, not proved. A header of 64 bytes or more that starts a buffer word, in the cutter, changes only the timing of the payload read port, which the bench does not check. `~cur_valid` stuck at 0 in the header builder's `cur_load_idle` changes only `mac_tdata` while `mac_tvalid` is low, which the interface does not define, so no test can be derived for it. The term is true for one cycle, when a job loads into an idle builder. A job whose template is fetched loads as the fetch's first word arrives, and its staging copy is full only after the last word, at least three cycles later, so the fill cannot use that copy in the cycle anyway. A job that keeps the template already has the fill's copy. The mutant fills from the previous job's copy instead and may write one of its chunks into a free context. That chunk is not counted as held for the new copy, so every later packet in the context still sends its own. It reaches the port only through the idle output register, which keeps loading the header lanes of the last beat from the context in the merge stage. Run in lockstep against the RTL outside the repository, the twelve bench runs showed no difference at any port, and 800 random mixed-template runs with 1,808 such extra fills differed only in `mac_tdata`, in 12 cycles with `mac_tvalid` low. A survivor of earlier runs, `~bus_wait` in the header builder's V refill, went with that term when `7a98193` rewrote the refill for the late starts below; no test was added for it.
+- Three control mutants survive in sign-off's count. The `part_last` one is proved equivalent (above). The cutter's `src_hdr < 64` stuck at 1 reads a payload word in the header-only beat of a header of 64 bytes or more that starts the word, a beat early. It reaches a port: in lockstep on `backpressure` seed 2 it raises `dma_cpl_ready` one cycle earlier than the RTL at 20,761 ns (`make mutant-ports`). The specification does not set that cycle, so no bench check can be derived, and no proof can exist. `~cur_valid` stuck at 0 in the header builder's `cur_load_idle` changes only `mac_tdata` while `mac_tvalid` is low, which the interface does not define, so no test can be derived for it. The term is true for one cycle, when a job loads into an idle builder. A job whose template is fetched loads as the fetch's first word arrives, and its staging copy is full only after the last word, at least three cycles later, so the fill cannot use that copy in the cycle anyway. A job that keeps the template already has the fill's copy. The mutant fills from the previous job's copy instead and may write one of its chunks into a free context. That chunk is not counted as held for the new copy, so every later packet in the context still sends its own. It reaches the port only through the idle output register, which keeps loading the header lanes of the last beat from the context in the merge stage. Run in lockstep against the RTL outside the repository, the twelve bench runs showed no difference at any port, and 800 random mixed-template runs with 1,808 such extra fills differed only in `mac_tdata`, in 12 cycles with `mac_tvalid` low. A survivor of earlier runs, `~bus_wait` in the header builder's V refill, went with that term when `7a98193` rewrote the refill for the late starts below; no test was added for it.
 - Late starts after a template change. `make random-jobs` runs 18,000 random mixed-template jobs at full rate through the bench with `mac_tready` high and counts 6 segments that start one cycle past max(A + 10, E + 1), all on headers over 96 bytes (runs/late_starts.rst). The header builder of `8285cb5` gave 550 (10 on headers of up to 96 bytes). The step runs in CI and fails when it counts more than the 6 in `tests/random/known_late_starts.txt`. Four of the six follow a job that started long before, so the first packet on the new header has no slack, and both contexts lack a header over 96 bytes while two-beat packets follow. The bus then has fewer cycles between the contexts' releases and their first merges than the two headers' chunks need. The other two need a start two cycles ahead of a transfer, which the header builder does not make. The smallest cases that the fix mended are the last phase of `template_change`; the six that still fail are held only by the random step, because a failing bench run would also stop the coverage and mutant checks in CI. The fix changes the header builder after the RTL freeze. Its synthesis adds 12 flops and 3.2 um2 of cells, but placement and timing have not run on it, so every flow and sign-off figure above is still of the frozen RTL of `73b9490`.
+- `dma_cpl_ready` falls in some cycles in which neither the store nor the segment queue is full, which the specification's payload buffer section rules out. While the MAC stalls the reader, its read is repeated and keeps its bank, so the writer's held word for that bank waits, and with both held words waiting the completion beat is not taken. In `backpressure` seed 2 this happens at 20,761 ns with about 10 of the 512 words in use (runs/surviving_mutants.rst). A bench check of the rule would fail on the RTL, so none is in the bench.
 - The clock insertion (851.5 ps mean at SS) is about twice the plan's, because every branch is padded to the latest one.
 - With `mac_tready` held low, a plain job of 300 bytes followed by one of 1,400 bytes keeps `dma_cpl_ready` low for about 3,300 cycles, with 5 of the 512 buffer words in use and the segment queue empty, until the MAC takes beats again. The specification says that the writer lowers it only when the store or the segment queue is full. The cause is not traced. It was found by a probe run by hand outside the repository while the template reuse test was written, and no bench run holds the case.
 - The payload buffer absorbs almost none of a MAC stall. While `mac_tready` is low the reader repeats its read of the held word in every cycle, which keeps that bank busy, so the writer stops within a few beats and `dma_cpl_ready` falls although the buffer has room. A run outside the repository that held `mac_tready` low through the workload's first MSS 16,256 job stopped the writer with 264 words held. The interface's input rule allows this, two cycles after `mac_tready` was low.
@@ -106,6 +107,7 @@ Open (each with its figure in the table above or runs/):
 | `make reuse-fails` | the template reuse phase of `reg_inflight` with template 3 rewritten at job D's `dma_done_valid`, which the bench must fail on D's header |
 | `make random-jobs` | 18,000 random mixed-template jobs at full rate through the bench, counting late header starts against the count in `tests/random/known_late_starts.txt` (about 2 minutes at 2 threads); `make random-jobs-fails` shows it failing with the header builder of `8285cb5` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+| `make mutant-proofs`, `make mutant-ports` | the equivalence proof of the `part_last` mutant (32 to 42 minutes) and the lockstep run that shows the cutter's mutant at a port, each with a `-fails` target that shows it refusing a bad input |
 | `make scan-sim`, `make xprop-sim` | the scan-shift simulation through every chain and the four-state reset simulation, each with a `-fails` target that shows it refusing a bad netlist |
 | `make measure` | SLVT share, utilisation with macros, clock insertion and skew at SS and FF (`MEASURE_ODB` picks the database), with `make measure-fails` |
 | `make handoff` | the hand-off views in `build/handoff` (GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC) from the final database or `HANDOFF_ODB`, then `make handoff-check` on them; `make handoff-fails` shows the check refusing spoiled views |
