@@ -592,21 +592,25 @@ A lane group carries bytes 16g to 16g + 15 of both 512-bit buses. Each is a
 facing pair of payload SRAMs with its lane logic between them, bank 0's SRAM
 mirrored (MY) on the west and bank 1's (R0) on the east, pins inward.
 
-The centre column is 120 µm wide, more than the 70 µm first planned. Its two
-SRAMs take 33.25 + 16.72 = 49.97 µm, and the 70 µm between them holds the
-template's side of the header builder: the two staging copies, the fetch
-register with the template's sums, the register window and the bus register.
-These are about 2,370 µm² of cells, held at 68% in an exclusive placement
-region that fills the gap between the SRAMs and a 10 µm strip beneath them. A
-10 µm band along the north edge stays free for the descriptor and read ports,
-and the 6 µm band along the template SRAM's pin edge for its hold buffers.
-Below the strip the cutter's region spans the column, and the descriptor queue
-and read requester sit beneath it. Left to itself, global placement spread the
-staging and its sums over the west lane groups, so that each template word
-crossed the SRAM column beside the centre several times (see the run record
-"Centre column and template staging"). At the measured core width of 444.6 µm
-each lane group gets (444.6 - 20 - 120) / 4 = 76.15 µm, of which
-76.15 - 2 x 16.72 = 42.7 µm is lane logic.
+The centre column is 140 µm wide, twice the 70 µm first planned. Its two SRAMs
+take 33.25 + 16.72 = 49.97 µm. The template SRAM's read-data and write-data
+pins sit on every M4 track of its east edge, and each of their 512 nets turns on
+M5 or M3 at the edge, which takes 12.3 µm of M5 tracks a group. A fenced
+channel of 12 µm in front of the edge (14 µm from the macro, halo included)
+holds only the 884 cells on its signal pins, the fetch register's first stage
+and the read-modify-write and field muxes, at 26%. It stays fenced to the end,
+so repair and hold buffers keep out of it. The descriptor entries (504 flops
+and four clock gates) are fenced along the north edge between the channel and
+the counter SRAM, 4.3 µm tall at 58%, next to the ``dma_desc_data`` pins. The
+template's side of the header builder, about 2,310 µm² of staging copies, fetch
+sums, register window and bus register, is held at 50% in an exclusive region
+that fills the rest of the gap between the SRAMs and a 10 µm strip beneath them
+during global placement, and is released after it so that repair buffers can
+stand among its cells. The cutter's region spans the column below the strip,
+and the descriptor queue's control and the read requester sit beneath it. The
+wider centre leaves each lane group about 37.7 µm of lane logic. The run record
+"Centre revision, grid and clock trials" gives the placements and global
+routes of this floorplan and of the narrower ones tried.
 The flow starts each column on a placement site, which costs up to one site
 (0.054 µm) a column.
 
@@ -683,8 +687,12 @@ pin edges face the 20 µm channel, which opens south onto the logic beneath them
 Both are flush with the north edge, so the template's read data (the bottom
 12 µm of its edge) lies nearest that logic.
 
-A band of 6 µm along every SRAM pin edge is held to 30% placement density, so
-that the hold buffers of the SRAM inputs find room next to the pins.
+A band of 6 µm along every payload and counter SRAM pin edge is held to 30%
+placement density, so that the hold buffers of the SRAM inputs find room next to
+the pins. The template SRAM has its channel instead, and its clock pin is hung
+two buffers above the nearest leaf of the register tree, so that it is clocked
+ahead of the registers that launch into it and its inputs meet their 50 ps of
+hold without buffers.
 
 Pins
 ~~~~
@@ -815,8 +823,11 @@ small tree in the west column.
 
 The taps are balanced to within 30 ps of each other. Each tap's register
 subtree and each clock gate is one branch, and every branch is delayed with
-buffers at its root until its mean arrival meets the latest branch's, so the
-deepest gated branch sets the insertion of the whole tree. The tree builder
+buffers at its root until its mean arrival meets a target, the mean of the
+branch at 90% of the branches (``TSO_CLOCK_BALANCE_PCT``). Padding every branch
+to the latest one set the insertion of the whole tree by its deepest gated
+branch (851.5 ps at SS on the first pass). The branches later than the target
+are reported, to be made earlier at their cause. The tree builder
 itself grows only the leaf trees, below the taps and the clock gates. Only the
 trunk keeps a non-default rule, and the rules that the tree builder gives the
 roots of its leaf trees are taken off before global routing. Every cell that

@@ -40,3 +40,6 @@ first routed pass,6666a3b (tree of 35692ff),detailed route (stopped after 4 of 2
 first sign-off pass,58574b1 (flow of 8add559 from an empty build; final stage again at 58574b1),GDS and full sign-off,-271.6 (sign-off; func SS),-224600,-27.9 (sign-off; FF),670 (global route; 5 extra iterations),16221 (router after 7 iterations); 1073 (deck),13841.7 (98898 cells),first_signoff.rst
 rtl check on a fresh synthesis,501d8e5,floorplan (for the rtl check only),not measured,not measured,not measured,not measured,not routed,11087.0 (synthesis),rtl_check.rst
 ECO trial on the sign-off pass's database,eco branch (patch of a504f6e; stage of 2067bc2 to this record),ECO patch placed and repaired; detailed routing not finished (DRT-1231 on untouched pins; 39.7 GB at 20% of the first iteration; stopped),-288.9 (cutter endpoints; placement parasitics; -78.6 before),not measured,no hold miss under 5 ps at FF or TT on the changed registers,not measured,not measured,not measured (136 instances added and 0 moved; sign-off frozen 7 of 7),eco_trial.rst
+centre trial B,fbcb3e0 (RTL of 73b9490),global route,-286.0 (after global-route repair; placement -94.9),-207100,-40.4 (after its hold repair),4792 (5 extra iterations),not routed,not measured,centre_revision.rst
+centre trial D,df1c217 (RTL of 73b9490),global route,-312.4 (after global-route repair; placement -51.3; tree -151.3),-169900,9.5 (after its hold repair),3018 (5 extra iterations),not routed,not measured,centre_revision.rst
+centre trials A C E,working tree; 387f2f6 (RTL of 73b9490),placement (stopped),-1419.8 / -1061.7 (repair start) / -470.6,not measured,not measured,not measured,not routed,not measured,centre_revision.rst

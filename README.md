@@ -14,8 +14,12 @@ The picture is the routed block of the sign-off pass (runs/first_signoff.rst): f
 
 ## Targets and measured figures
 
-The RTL is frozen at the RTL of `73b9490` (runs/rtl_freeze.rst), and every
-figure below is of that RTL. "CI placement" is `make ci` from a fresh clone of
+The RTL was frozen at `73b9490` (runs/rtl_freeze.rst), and every layout and
+sign-off figure below is of that RTL. The revision after the first full pass
+(packed register arrays and no constant-load flops for the rtl check, the
+late-start fix, `OUT_JOB_COUNT`, the input rules and the new workload) has run
+through the bench, coverage, mutants, the lockstep comparison and CI's
+placement only. "CI placement" is `make ci` from a fresh clone of
 `c74e837` with an empty home folder (11 passed, 0 failed), whose placed
 database is bit-identical to the one that `make place-report` measured in the
 working tree. "Tree" is `make cts` at 8 threads on that placement with the
@@ -37,9 +41,13 @@ folder gave 11 passed, 0 failed, in 42 minutes.
 A dry run of `e42507e` the same way gave 11 passed, 0 failed, in 36 minutes,
 beside a routing run, and one of `88a1730` gave 11 passed, 0 failed, in 47
 minutes. A dry run of `58574b1` the same way gave 11 passed, 0 failed, in 49
-minutes, beside the sign-off run; the commits after it change only the README,
-runs/, doc/, signoff/pending and the tree and global-route scripts, which CI
-does not run.
+minutes, beside the sign-off run.
+"Centre trials" are the placements, trees and global routes of the plan's
+revised centre column, SRAM grid and branch balancing on the frozen netlist,
+at the flows of `fbcb3e0` (trial B) and `df1c217` (trial D, the flow now held),
+with `make density` and `make ir-estimate` on their placements
+(runs/centre_revision.rst).
+CI_SENTENCE
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -54,9 +62,9 @@ does not run.
 | utilisation | 52% with macros, 4:1, fixed at RTL freeze | 52.0% at the outline, fixed at core 440.748 x 112.320 um (die 445.068 x 116.640 um, 0.0519 mm2); 55.6% with macros on the final database | CI placement, sign-off pass |
 | SLVT share | at most 28% of cells | 10.3% at synthesis, 7.0% of 98,898 cells on the final database | CI placement, sign-off pass |
 | scan | 16 chains, one for `reg_clk` | 15 chains of 986 or 987 `core_clk` flops and one of 86 `reg_clk` flops; after the tree each is ordered by clock leaf (84% of links within one leaf), and `make scan-sim` passes on the tree's netlist, the global-route netlist and the final netlist | CI placement, tree of `b20b477`, sign-off pass |
-| clock tree | trunk to six taps, skew under 30 ps between taps | 27.6 ps between column means at SS (16.1 at FF); 105.2 ps between any two of 14,809 registers at SS; mean insertion 851.5 ps at SS, 461.7 at FF; port registers up to 69.8 ps from the mean arrival at SS (72.6 at FF); 1,568 pad buffers balance 171 branches. On the final database with extracted parasitics: 47.0 ps between column means at SS (46.5 at FF), mean insertion 851.8 ps at SS and 471.7 at FF, port registers up to 137.2 ps from the mean at SS; sign-off's port window: 130.1 ps at SS against 50, and 272.8 ps of clock slew at the descriptor entry registers | tree, sign-off pass |
-| routing | signals on M1 to M7 | signals on M2 to M7. Global routing leaves 670 of overflow after five rounds of rip-up. Detailed routing, bounded to seven iterations (111 min, 42 GB), leaves 16,221 violations, 16,206 of them between x = 140 and 240 um; sign-off counts 16,105 router violations and 4,455 shorts, 1,073 deck violations (DRC) and 366 LVS shorts. Antennas: the kit has no rules (N/A) | sign-off pass |
-| IR drop | 2% per rail | 15.47% on VDD, 15.15% on VSS, worst at the payload SRAM west of lane group 1 | sign-off pass |
+| clock tree | trunk to six taps, skew under 30 ps between taps | 27.6 ps between column means at SS (16.1 at FF); 105.2 ps between any two of 14,809 registers at SS; mean insertion 851.5 ps at SS, 461.7 at FF; port registers up to 69.8 ps from the mean arrival at SS (72.6 at FF); 1,568 pad buffers balance 171 branches. On the final database with extracted parasitics: 47.0 ps between column means at SS (46.5 at FF), mean insertion 851.8 ps at SS and 471.7 at FF, port registers up to 137.2 ps from the mean at SS; sign-off's port window: 130.1 ps at SS against 50, and 272.8 ps of clock slew at the descriptor entry registers. Centre trial D, branches padded to the 90th percentile: 726 pad buffers, branch means 663.6 to 737.0 ps at SS (mean 691.2) on placement parasitics, not measured further | tree, sign-off pass, centre trial D |
+| routing | signals on M1 to M7 | Centre trial D: global routing leaves 3,018 of overflow after five rounds, worse than the first pass's 670, at the SRAM column west of the centre and along the template channel's east edge; not routed further. Sign-off pass: signals on M2 to M7. Global routing leaves 670 of overflow after five rounds of rip-up. Detailed routing, bounded to seven iterations (111 min, 42 GB), leaves 16,221 violations, 16,206 of them between x = 140 and 240 um; sign-off counts 16,105 router violations and 4,455 shorts, 1,073 deck violations (DRC) and 366 LVS shorts. Antennas: the kit has no rules (N/A) | sign-off pass, centre trial D |
+| IR drop | 2% per rail | Centre trial B, own estimate before routing with the SRAMs' M7 straps: 0.65% on VDD, 0.48% on VSS (the estimate read 8.0% where sign-off read 15.5% on the first pass, so it reads low by up to a factor of two). Sign-off pass: 15.47% on VDD, 15.15% on VSS, worst at the payload SRAM west of lane group 1, before the SRAM straps | centre trial B (`make ir-estimate`), sign-off pass |
 | power | estimated 100 to 130 mW | 77.95 mW at TT on the workload, 56.2 mW of it in the SRAMs' views (an estimate: typical-only SRAM views) | sign-off pass |
 | ECO | at most 300 instances | 136 added, 0 moved, all in the cutter's region (sign-off frozen 7 of 7, equiv passes); the cut loop's setup slack at SS fell from -78.6 to -288.9 ps (placement parasitics); not routed | ECO trial on the sign-off pass's database, up to detailed routing (runs/eco_trial.rst) |
 
@@ -64,13 +72,13 @@ does not run.
 
 Closed:
 - The full RTL at full size (every unit, ten SRAMs) passes all twelve bench runs, with `mac_beat_pct` 100 on the workload and every throughput window at 100%, and `make compare` is clean against the first cut-loop version.
-- The workload spans MSS 64 to 16,256 and checks the input rules of the interface, `cpl_accept_pct` and `read_issue_pct`, both 100; a writer or a read requester at half rate fails them (`make input-checks-fails`). The RTL's 11 assertions are evaluated in the twelve lockstep runs of `make compare` and none fires; `make assert-fails` fires each one alone on a planted fault.
+- The workload spans MSS 64 to 16,256 and checks the input rules of the interface, `cpl_accept_pct` and `read_issue_pct`, both 100; a writer or a read requester at half rate fails them (`make input-checks-fails`). The RTL's 11 assertions are evaluated in the twelve lockstep runs of `make compare` and none fires; `make assert-fails` fires nine of them alone on a planted fault; two planted faults no longer fire their assertion since the late-start change and are listed as known misses (`tests/plant/known_misses.txt`).
 - Placed timing at SS meets the 5% bound: -40.0 ps with setup repaired on placement parasitics after detailed placement (runs/placement_repair.rst).
 - RTL freeze, with the outline fixed in the floorplan script (runs/rtl_freeze.rst).
 - Coverage (100% of lines and branches) and mutants (30 of 30, and 17 of 20 control mutants with 2 more proved equivalent) run in CI and pass. One more control mutant, the condition of the template flags capture (`part_last`) in the header builder, is proved equivalent at the builder's ports by the project's own proof (`make mutant-proofs`, outside CI, 32 to 42 minutes; runs/surviving_mutants.rst), which sign-off does not read.
 - Template reuse: `OUT_JOB_COUNT` (0x0030) counts each job once its last header has left the staging copy, and software rewrites a slot once the count passes the slot's last job. The `reg_inflight` run rewrites template 3 as soon as the count allows it, with job D still held behind a stopped MAC, and D leaves with its own header, and eight random rounds do the same on random slots; `make reuse-fails` shows the same phase failing with the rewrite at D's `dma_done_valid`.
 - Reference model with its own tests, generated cases, constraints by mode and interface, and early sign-off (lock, placement, sdc, constrained, exceptions) on the placed database.
-- The flow through placement with its own hooks: the fixed outline, macro placement by lane group, pins from `flow/pin_order.csv`, the cutter's region, the template staging region, the context region of each lane group, the power grid to M9 with M6 straps at twice the pitch over the SRAMs, taps, scan flop swap and scan stitching by odb script, setup repair after detailed placement, and checks that stop it on an unmatched constraint, an unconstrained endpoint, an illegal macro or an unconnected supply.
+- The flow through placement with its own hooks: the fixed outline, macro placement by lane group, pins from `flow/pin_order.csv`, the cutter's region, the template SRAM's fenced pin channel, the descriptor entries' region along the north edge, the template staging region, the context region of each lane group, the power grid to M9 with M6 straps at twice the pitch and M7 straps over the SRAMs, taps, scan flop swap and scan stitching by odb script, setup repair after detailed placement, and checks that stop it on an unmatched constraint, an unconstrained endpoint, an illegal macro or an unconnected supply.
 - The clock tree stage: the trunk with six taps, leaf trees below taps and clock gates, branch balancing, SRAM clocks hung on ungated leaves, the scan chains ordered again by clock leaf, the constraints read again on the built tree, setup repair with the tree kept untouched, and hold repair at both corners with the kit's delay cells (runs/hold_repair.rst).
 - The hand-off views (`make handoff`): netlists, LEF, timing models at SS and FF each written in a session of its own, and SDC, with a check that refuses four spoiled views. They have been written only from a clock-tree database, on which the target refuses the SPEF and the GDS as it must.
 - The project's own checks: the floorplan and scan check, the four-state reset simulation (`make xprop-sim`), the scan-shift simulation (`make scan-sim`, outside CI, about 10 minutes) and the cell and clock measurements (`make measure`), each with a bad-input case that it refuses.
@@ -78,20 +86,20 @@ Closed:
 - The hand-off views (`make handoff`) written from the routed database, with SPEF and GDS, pass their check.
 
 Open (each with its figure in the table above or runs/):
-- Routing is not clean. Detailed routing, bounded to seven iterations, leaves 16,221 violations, nearly all between x = 140 and 240 um: along the template SRAM's pin edge, where its 530 pins, the hold buffers of its inputs and the template staging region meet, under its west end, and in the south band beside the SRAM column of lane group 1. Global routing's 670 of overflow lies in the same span, and the cell density there reaches 95 to 98% in 10 um squares. Sign-off counts 1,073 deck violations and 366 LVS shorts from them. The staging logic and the template SRAM's hold buffers must be spread before routing is tried again (runs/first_signoff.rst).
+- Routing is not clean. Centre trial D, with the plan's channel in front of the template SRAM's pins, a 140 um centre and staging at 50%, brought placement to -51.3 ps and the 10 um bins at or above 60% from 50 to 29, but its global route ends with 3,018 of overflow: about 1,900 at the SRAM column west of the centre and about 1,000 along the channel's east edge, where the 512 data nets leave the channel and the repair buffers of those nets pile up outside the fence (runs/centre_revision.rst). Three other placements of the same kind began their repair a full cycle short, among them every scan-enable pin, for a cause not found; the scan-enable tree is not yet a designed tree. On the sign-off pass, detailed routing, bounded to seven iterations, leaves 16,221 violations, nearly all between x = 140 and 240 um: along the template SRAM's pin edge, where its 530 pins, the hold buffers of its inputs and the template staging region meet, under its west end, and in the south band beside the SRAM column of lane group 1. Global routing's 670 of overflow lies in the same span, and the cell density there reaches 95 to 98% in 10 um squares. Sign-off counts 1,073 deck violations and 366 LVS shorts from them. The staging logic and the template SRAM's hold buffers must be spread before routing is tried again (runs/first_signoff.rst).
 - Setup misses by 271.6 ps at SS (3,012 endpoints, TNS -224.6 ns) and hold by 27.9 ps at FF (74 endpoints), with 1,324 pins over the slew limit, all in the crowded span. No repair has run after global routing for setup, or after detailed routing at all.
-- Static IR drop is 15.47% on VDD and 15.15% on VSS against 2%, worst at a payload SRAM, whose M4 supply bars are reached only from the M5 straps. The grid is not yet sized from the workload's 77.9 mW.
+- Static IR drop: sign-off read 15.47% on VDD and 15.15% on VSS on the first pass, worst at a payload SRAM, whose current ran down its M5 straps to the core grid below it. The SRAM grid now has M7 straps over each macro tied to M6 and M8, sized in the specification for 28 mW of macros and 21.7 mW of cells (about 4.7 mV, 0.7%), and the own estimate on a placed database reads 0.65%. Sign-off's ir check needs a routed database and has not run on the new grid. The flow's own final-report figure is no longer quoted (see "Malawi-TSO specification", section "SRAM supply").
 - The clock tree and global routing have not run to the end with the fix that ties the clock cells and the repair's cells to the supplies (`622e757`, `3b08723`); on this database only the final stage did (`58574b1`). A trial of the tree stage at `622e757` stopped on its own supply check (13,182 pins of repair cells), which `3b08723` answers; that fix has not yet run in a tree stage to its end. Column means of the tree lie 47.0 ps apart with extracted parasitics, against the plan's 30 ps.
 - Sign-off's rtl check fails on the final netlist as on the earlier ones: 3,493 of 15,026 registers are not proved (signoff/pending). The cause was in the RTL. Register arrays were unpacked, which sign-off and the flow number differently, and flops that only load a constant were left for synthesis to remove. With every register array packed, those flops removed and the planner's merged copy of the job's fields dropped, the check passes on a fresh synthesis of `501d8e5` (15,062 of 15,076 registers proved, 14 resting on random cycles). That RTL has not been built past the floorplan stage (runs/rtl_check.rst).
 - Port registers lie up to 130.1 ps from the mean clock arrival at SS in sign-off (291 of 1,830 over), against its window of 5% of the period (50 ps), and the clock slew at those registers reaches 272.8 ps against 60. After the tree they were up to 69.8 ps away. It was 34.3 ps on the tree of `773ffc4`. The 25 farthest are all descriptor entry registers (`u_desc_queue.g_entry[*].data`), which take `dma_desc_data` straight from the pins behind one clock gate per entry, at 898 to 921 ps against the mean of 851.5 ps (the measurement script with its offenders listed, run by hand). Their gated leaf trees are balanced by their mean, not by their latest register.
 - Three control mutants survive in sign-off's count. The `part_last` one is proved equivalent (above). The cutter's `src_hdr < 64` stuck at 1 reads a payload word in the header-only beat of a header of 64 bytes or more that starts the word, a beat early. It reaches a port: in lockstep on `backpressure` seed 2 it raises `dma_cpl_ready` one cycle earlier than the RTL at 20,761 ns (`make mutant-ports`). The specification does not set that cycle, so no bench check can be derived, and no proof can exist. `~cur_valid` stuck at 0 in the header builder's `cur_load_idle` changes only `mac_tdata` while `mac_tvalid` is low, which the interface does not define, so no test can be derived for it. The term is true for one cycle, when a job loads into an idle builder. A job whose template is fetched loads as the fetch's first word arrives, and its staging copy is full only after the last word, at least three cycles later, so the fill cannot use that copy in the cycle anyway. A job that keeps the template already has the fill's copy. The mutant fills from the previous job's copy instead and may write one of its chunks into a free context. That chunk is not counted as held for the new copy, so every later packet in the context still sends its own. It reaches the port only through the idle output register, which keeps loading the header lanes of the last beat from the context in the merge stage. Run in lockstep against the RTL outside the repository, the twelve bench runs showed no difference at any port, and 800 random mixed-template runs with 1,808 such extra fills differed only in `mac_tdata`, in 12 cycles with `mac_tvalid` low. A survivor of earlier runs, `~bus_wait` in the header builder's V refill, went with that term when `7a98193` rewrote the refill for the late starts below; no test was added for it.
 - Late starts after a template change. `make random-jobs` runs 18,000 random mixed-template jobs at full rate through the bench with `mac_tready` high and counts 6 segments that start one cycle past max(A + 10, E + 1), all on headers over 96 bytes (runs/late_starts.rst). The header builder of `8285cb5` gave 550 (10 on headers of up to 96 bytes). The step runs in CI and fails when it counts more than the 6 in `tests/random/known_late_starts.txt`. Four of the six follow a job that started long before, so the first packet on the new header has no slack, and both contexts lack a header over 96 bytes while two-beat packets follow. The bus then has fewer cycles between the contexts' releases and their first merges than the two headers' chunks need. The other two need a start two cycles ahead of a transfer, which the header builder does not make. The smallest cases that the fix mended are the last phase of `template_change`; the six that still fail are held only by the random step, because a failing bench run would also stop the coverage and mutant checks in CI. The fix changes the header builder after the RTL freeze. Its synthesis adds 12 flops and 3.2 um2 of cells, but placement and timing have not run on it, so every flow and sign-off figure above is still of the frozen RTL of `73b9490`.
 - `dma_cpl_ready` falls in some cycles in which neither the store nor the segment queue is full, which the specification's payload buffer section rules out. While the MAC stalls the reader, its read is repeated and keeps its bank, so the writer's held word for that bank waits, and with both held words waiting the completion beat is not taken. In `backpressure` seed 2 this happens at 20,761 ns with about 10 of the 512 words in use (runs/surviving_mutants.rst). A bench check of the rule would fail on the RTL, so none is in the bench.
-- The clock insertion (851.5 ps mean at SS) is about twice the plan's, because every branch is padded to the latest one.
+- The clock insertion (851.5 ps mean at SS) is about twice the plan's. Padding to the 90th percentile of the branches brought it to 691 ps on placement parasitics in centre trial D, with branch means 74 ps apart. The late branches are lane group 3's gated input and slot registers, at the end of the trunk's six-buffer chain, and the aligner's read registers; the trunk itself is still a chain from the west edge. The descriptor entries, whose gated trees spanned the strip, are now fenced along the north edge; their port skew and slew have not been measured since.
 - With `mac_tready` held low, a plain job of 300 bytes followed by one of 1,400 bytes keeps `dma_cpl_ready` low for about 3,300 cycles, with 5 of the 512 buffer words in use and the segment queue empty, until the MAC takes beats again. The specification says that the writer lowers it only when the store or the segment queue is full. The cause is not traced. It was found by a probe run by hand outside the repository while the template reuse test was written, and no bench run holds the case.
 - The payload buffer absorbs almost none of a MAC stall. While `mac_tready` is low the reader repeats its read of the held word in every cycle, which keeps that bank busy, so the writer stops within a few beats and `dma_cpl_ready` falls although the buffer has room. A run outside the repository that held `mac_tready` low through the workload's first MSS 16,256 job stopped the writer with 264 words held. The interface's input rule allows this, two cycles after `mac_tready` was low.
 - The workload now runs 9,676 cycles in its window (`bench_cycles`, 1,004 before) and feeds the power check's activity, so the next full sign-off's record check will find `bench_cycles`, and likely `power_mw`, away from runs/signoff.csv until they are recorded again.
-- The ECO revision (tail-balanced fragmentation, `TAIL_BAL` in `CUT_CFG`, awaiting the customer's approval) passes its twelve bench runs through sign-off with `mac_beat_pct` 100 and the header latency asserted, its coverage and mutant checks with the mutants drawn in the cutter and the top level (29 of 30, and 16 of 20 control mutants; four land on the ECO's lines, and the one of them that survives leaves the read-back register loading in every cycle, while the register crossing copies it only in the cycle after a read loads it, so it is equivalent by tracing and not proved), and `make eco-compare` is clean over the twelve base runs with the bit clear. Its layout stage has run only as a trial on the sign-off pass's database (runs/eco_trial.rst). Up to detailed routing it added 136 instances and moved none, and on that database sign-off's frozen check passed (7 of 7, `eco_instances` 136), its equivalence check proved the netlist against the ECO revision's synthesis, its gate-level simulation passed all twelve ECO runs on both netlists (24 of 24), its rtl check failed exactly as the base's does (3,493 registers, none of the ECO's), and the shift simulation passed on all 16 chains with the new flop in chain 7. Open: the cut loop's setup slack at SS fell by about 210 ps on placement parasitics, because the balance's compare and select follow the planner's latest net, the bytes left behind a fragment; and detailed routing over the whole block stopped on untouched pins without access (DRT-1231) and then grew to 39.7 GB, so it was stopped, and the ECO revision has no routed database, GDS or full sign-off run. The changed nets must be routed with every other net held. The design is not signed off.
+- The ECO revision (tail-balanced fragmentation, `TAIL_BAL` in `CUT_CFG`, awaiting the customer's approval) passes its twelve bench runs through sign-off with `mac_beat_pct` 100 and the header latency asserted, its coverage and mutant checks with the mutants drawn in the cutter and the top level (29 of 30, and 16 of 20 control mutants; four land on the ECO's lines, and the one of them that survives leaves the read-back register loading in every cycle, while the register crossing copies it only in the cycle after a read loads it, so it is equivalent by tracing and not proved), and `make eco-compare` is clean over the twelve base runs with the bit clear. Its layout stage has run only as a trial on the sign-off pass's database (runs/eco_trial.rst). Up to detailed routing it added 136 instances and moved none, and on that database sign-off's frozen check passed (7 of 7, `eco_instances` 136), its equivalence check proved the netlist against the ECO revision's synthesis, its gate-level simulation passed all twelve ECO runs on both netlists (24 of 24), its rtl check failed exactly as the base's does (3,493 registers, none of the ECO's), and the shift simulation passed on all 16 chains with the new flop in chain 7. Open: the cut loop's setup slack at SS fell by about 210 ps on placement parasitics, because the balance's compare and select follow the planner's latest net, the bytes left behind a fragment; and detailed routing over the whole block stopped on untouched pins without access (DRT-1231) and then grew to 39.7 GB, so it was stopped, and the ECO revision has no routed database, GDS or full sign-off run. The changed nets must be routed with every other net held.
 - The design is not signed off.
 
 ## Using the repository
@@ -107,6 +115,8 @@ Open (each with its figure in the table above or runs/):
 | `make reuse-fails` | the template reuse phase of `reg_inflight` with template 3 rewritten at job D's `dma_done_valid`, which the bench must fail on D's header |
 | `make random-jobs` | 18,000 random mixed-template jobs at full rate through the bench, counting late header starts against the count in `tests/random/known_late_starts.txt` (about 2 minutes at 2 threads); `make random-jobs-fails` shows it failing with the header builder of `8285cb5` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+| `make density`, `make markers` | cell density in 10 um bins of a database (`DENSITY_ODB`) and the detailed router's markers by type, layer and bin (`MARKER_REPORT`), as the run records quote them |
+| `make ir-estimate` | static drop on a placed database (`IR_ODB`) against 2% per rail, fed over the M9 pins, with the specification's macro power and the cells' power from an earlier full sign-off; `make ir-estimate-fails` shows it refusing a grid without the SRAMs' M7 straps |
 | `make mutant-proofs`, `make mutant-ports` | the equivalence proof of the `part_last` mutant (32 to 42 minutes) and the lockstep run that shows the cutter's mutant at a port, each with a `-fails` target that shows it refusing a bad input |
 | `make scan-sim`, `make xprop-sim` | the scan-shift simulation through every chain and the four-state reset simulation, each with a `-fails` target that shows it refusing a bad netlist |
 | `make measure` | SLVT share, utilisation with macros, clock insertion and skew at SS and FF (`MEASURE_ODB` picks the database), with `make measure-fails` |
