@@ -288,7 +288,11 @@ passed, and what is still open with the run or check that will cover it.
        or take its pins, fenced. Descriptor entries, port buffers and repair
        buffers stay out, and the SRAM's clock is taken two buffers earlier in
        the tree so that its inputs need no hold buffers.
-     - CHANNEL_RESULT
+     - Centre trial D (run record "Centre revision, grid and clock trials"):
+       global routing leaves 3,018 of overflow, about 1,000 of it along the
+       channel's east edge, where the 512 data nets leave the channel and the
+       repair buffers of those nets stand outside the fence. Open: the traffic
+       out of the channel must spread in y; detailed routing has not run.
    * - 20
      - High
      - An ECO stage that repairs after routing and fill, at SS only, leaves its
@@ -310,7 +314,10 @@ passed, and what is still open with the run or check that will cover it.
      - The calculation uses 28 mW of macros and the cells' workload power
        (about 22 mW). Each SRAM gets M7 straps tied to its M6 straps and to the
        core grid's M8.
-     - GRID_RESULT
+     - The specification's calculation gives about 4.7 mV (0.7%) at a payload
+       SRAM. ``make ir-estimate`` reads 0.65% on VDD and 0.48% on VSS on a
+       placed database. Open: sign-off's ir check, which needs a routed
+       database, has not run on the new grid.
 
 Cases that were worked through and held include the outline and column widths,
 the pin counts on each edge, the buffer at the largest MSS (509 of 512 words for
