@@ -89,7 +89,7 @@ Open (each with its figure in the table above or runs/):
 - Routing is not clean. Centre trial D, with the plan's channel in front of the template SRAM's pins, a 140 um centre and staging at 50%, brought placement to -51.3 ps and the 10 um bins at or above 60% from 50 to 29, but its global route ends with 3,018 of overflow: about 1,900 at the SRAM column west of the centre and about 1,000 along the channel's east edge, where the 512 data nets leave the channel and the repair buffers of those nets pile up outside the fence (runs/centre_revision.rst). Three other placements of the same kind began their repair a full cycle short, among them every scan-enable pin, for a cause not found; the scan-enable tree is not yet a designed tree. On the sign-off pass, detailed routing, bounded to seven iterations, leaves 16,221 violations, nearly all between x = 140 and 240 um: along the template SRAM's pin edge, where its 530 pins, the hold buffers of its inputs and the template staging region meet, under its west end, and in the south band beside the SRAM column of lane group 1. Global routing's 670 of overflow lies in the same span, and the cell density there reaches 95 to 98% in 10 um squares. Sign-off counts 1,073 deck violations and 366 LVS shorts from them. The staging logic and the template SRAM's hold buffers must be spread before routing is tried again (runs/first_signoff.rst).
 - Setup misses by 271.6 ps at SS (3,012 endpoints, TNS -224.6 ns) and hold by 27.9 ps at FF (74 endpoints), with 1,324 pins over the slew limit, all in the crowded span. No repair has run after global routing for setup, or after detailed routing at all.
 - Static IR drop: sign-off read 15.47% on VDD and 15.15% on VSS on the first pass, worst at a payload SRAM, whose current ran down its M5 straps to the core grid below it. The SRAM grid now has M7 straps over each macro tied to M6 and M8, sized in the specification for 28 mW of macros and 21.7 mW of cells (about 4.7 mV, 0.7%), and the own estimate on a placed database reads 0.65%. Sign-off's ir check needs a routed database and has not run on the new grid. The flow's own final-report figure is no longer quoted (see "Malawi-TSO specification", section "SRAM supply").
-- The clock tree and global routing have not run to the end with the fix that ties the clock cells and the repair's cells to the supplies (`622e757`, `3b08723`); on this database only the final stage did (`58574b1`). A trial of the tree stage at `622e757` stopped on its own supply check (13,182 pins of repair cells), which `3b08723` answers; that fix has not yet run in a tree stage to its end. Column means of the tree lie 47.0 ps apart with extracted parasitics, against the plan's 30 ps.
+- The fixes that tie the clock cells and the repair's cells to the supplies (`622e757`, `3b08723`) ran to the end of the tree and global-route stages in centre trials B and D, whose supply checks passed (205,034 to 208,016 pins at the tree, 207,222 at global route in D); they have not yet run through detailed routing. Column means of the first pass's tree lay 47.0 ps apart with extracted parasitics, against the plan's 30 ps.
 - Sign-off's rtl check fails on the final netlist as on the earlier ones: 3,493 of 15,026 registers are not proved (signoff/pending). The cause was in the RTL. Register arrays were unpacked, which sign-off and the flow number differently, and flops that only load a constant were left for synthesis to remove. With every register array packed, those flops removed and the planner's merged copy of the job's fields dropped, the check passes on a fresh synthesis of `501d8e5` (15,062 of 15,076 registers proved, 14 resting on random cycles). That RTL has not been built past the floorplan stage (runs/rtl_check.rst).
 - Port registers lie up to 130.1 ps from the mean clock arrival at SS in sign-off (291 of 1,830 over), against its window of 5% of the period (50 ps), and the clock slew at those registers reaches 272.8 ps against 60. After the tree they were up to 69.8 ps away. It was 34.3 ps on the tree of `773ffc4`. The 25 farthest are all descriptor entry registers (`u_desc_queue.g_entry[*].data`), which take `dma_desc_data` straight from the pins behind one clock gate per entry, at 898 to 921 ps against the mean of 851.5 ps (the measurement script with its offenders listed, run by hand). Their gated leaf trees are balanced by their mean, not by their latest register.
 - Three control mutants survive in sign-off's count. The `part_last` one is proved equivalent (above). The cutter's `src_hdr < 64` stuck at 1 reads a payload word in the header-only beat of a header of 64 bytes or more that starts the word, a beat early. It reaches a port: in lockstep on `backpressure` seed 2 it raises `dma_cpl_ready` one cycle earlier than the RTL at 20,761 ns (`make mutant-ports`). The specification does not set that cycle, so no bench check can be derived, and no proof can exist. `~cur_valid` stuck at 0 in the header builder's `cur_load_idle` changes only `mac_tdata` while `mac_tvalid` is low, which the interface does not define, so no test can be derived for it. The term is true for one cycle, when a job loads into an idle builder. A job whose template is fetched loads as the fetch's first word arrives, and its staging copy is full only after the last word, at least three cycles later, so the fill cannot use that copy in the cycle anyway. A job that keeps the template already has the fill's copy. The mutant fills from the previous job's copy instead and may write one of its chunks into a free context. That chunk is not counted as held for the new copy, so every later packet in the context still sends its own. It reaches the port only through the idle output register, which keeps loading the header lanes of the last beat from the context in the merge stage. Run in lockstep against the RTL outside the repository, the twelve bench runs showed no difference at any port, and 800 random mixed-template runs with 1,808 such extra fills differed only in `mac_tdata`, in 12 cycles with `mac_tvalid` low. A survivor of earlier runs, `~bus_wait` in the header builder's V refill, went with that term when `7a98193` rewrote the refill for the late starts below; no test was added for it.
