@@ -47,7 +47,10 @@ revised centre column, SRAM grid and branch balancing on the frozen netlist,
 at the flows of `fbcb3e0` (trial B) and `df1c217` (trial D, the flow now held),
 with `make density` and `make ir-estimate` on their placements
 (runs/centre_revision.rst).
-CI_SENTENCE
+A dry run of `.ci/run` from a fresh clone of `cfd9556` with an empty home
+folder gave 18 passed, 0 failed, in 44 minutes, beside the centre trials; the
+commits after it change only the README, runs/, doc/ and signoff/pending, which
+CI does not run.
 
 | target | specification | measured | run |
 |---|---|---|---|
