@@ -193,17 +193,22 @@ signoff:
 	exit $$status
 
 # Hand-off views
-# The views are written from HANDOFF_ODB and the SDC beside it, into build/handoff. The final database is
+# The views are written from HANDOFF_ODB and the SDC beside it, into HANDOFF_DIR. The final database is
 # built first, another one is taken as it is. Every step runs even when an earlier one fails, and the target
 # fails if any did. A database without routing gets no SPEF and no GDS, and its timing models rest on
-# placement estimates.
-HANDOFF_ODB  ?= $(RESULTS_DIR)/6_final.odb
-HANDOFF_SDC  ?= $(basename $(HANDOFF_ODB)).sdc
-HANDOFF_GDS  ?= $(basename $(HANDOFF_ODB)).gds
-HANDOFF_DIR  := $(CURDIR)/build/handoff
-HANDOFF_WORK := $(FLOW_DIR)/handoff
-HANDOFF_STEPS := handoff-layout handoff-gds handoff-sdc handoff-liberty handoff-check
-HANDOFF_TECH  := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+# placement estimates. The ECO revision's views are written the same way by make eco-handoff.
+HANDOFF_ODB       ?= $(RESULTS_DIR)/6_final.odb
+HANDOFF_SDC       ?= $(basename $(HANDOFF_ODB)).sdc
+HANDOFF_GDS       ?= $(basename $(HANDOFF_ODB)).gds
+HANDOFF_DIR       ?= $(CURDIR)/build/handoff
+HANDOFF_WORK      ?= $(FLOW_DIR)/handoff
+HANDOFF_REVISION  ?= base
+HANDOFF_BASE_DIR  ?=
+HANDOFF_STEPS     := handoff-layout handoff-gds handoff-sdc handoff-liberty handoff-check
+HANDOFF_CORNERS   := slow typical fast
+HANDOFF_MODES     := func shift
+HANDOFF_TECH      := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+HANDOFF_PIN_ORDER := flow/pin_order.csv
 
 .PHONY: handoff handoff-source handoff-layout handoff-gds handoff-sdc handoff-liberty handoff-check handoff-fails
 
@@ -221,7 +226,7 @@ handoff-source:
 	@test -f $(HANDOFF_ODB) || { echo "handoff: no database at $(HANDOFF_ODB)"; exit 1; }
 	@test -f $(HANDOFF_SDC) || { echo "handoff: no SDC at $(HANDOFF_SDC)"; exit 1; }
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
-	@{ echo "database $(HANDOFF_ODB)"; echo "constraints $(HANDOFF_SDC)"; \
+	@{ echo "revision $(HANDOFF_REVISION)"; echo "database $(HANDOFF_ODB)"; echo "constraints $(HANDOFF_SDC)"; \
 	  echo "commit `git rev-parse --short HEAD``git diff --quiet HEAD || echo ' with local changes'`"; \
 	  echo "written `date -u '+%Y-%m-%d %H:%M UTC'`"; } >$(HANDOFF_DIR)/source.txt
 
@@ -240,25 +245,34 @@ handoff-gds: handoff-source
 	@test -f $(HANDOFF_GDS) || { echo "handoff: no GDS at $(HANDOFF_GDS), which only the final stage writes"; exit 1; }
 	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/malawi_tso.gds
 
-# Copy the constraints
-# The mode files are copied as committed, so they source each other and the sign-off's helper for the mean
-# clock arrival. The database's own SDC is written out flat.
+# Write the constraints
+# The mode files are copied as committed, and they source each other and the sign-off command's helper for
+# the mean clock arrival. Each mode is also written out flat from the database, one session a mode, with the
+# mean arrival as a reference pin. The database's own SDC, in the flow's mode, is copied as it is.
 handoff-sdc: handoff-source
-	@rm -rf $(HANDOFF_DIR)/sdc $(HANDOFF_DIR)/malawi_tso.sdc
+	@rm -rf $(HANDOFF_DIR)/sdc $(HANDOFF_DIR)/malawi_tso.sdc $(HANDOFF_MODES:%=$(HANDOFF_DIR)/malawi_tso_%.sdc)
 	@mkdir -p $(HANDOFF_DIR)/sdc
 	cp constraints/*.sdc $(HANDOFF_DIR)/sdc/
 	cp $(HANDOFF_SDC) $(HANDOFF_DIR)/malawi_tso.sdc
+	@for mode in $(HANDOFF_MODES); do \
+	  echo "handoff: writing the $$mode constraints"; \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_$$mode \
+	    TSO_HANDOFF_ODB=$(HANDOFF_ODB) TSO_HANDOFF_SPEF=$(HANDOFF_DIR)/malawi_tso.spef TSO_HANDOFF_MODE=$$mode \
+	    TSO_HANDOFF_DIR=$(HANDOFF_DIR) >$(HANDOFF_WORK)/sdc_$$mode.log 2>&1; \
+	  status=$$?; grep "handoff:\|^worst slack" $(HANDOFF_WORK)/sdc_$$mode.log; \
+	  [ $$status -eq 0 ] || { echo "handoff: failed in the $$mode mode, see $(HANDOFF_WORK)/sdc_$$mode.log"; exit 1; }; \
+	done
 
 # Write a timing model at each corner, one session a corner
 # The models are timed from a copy of the SDC without port drivers and loads, because the model would
 # count the clock port's driver into every arc.
 handoff-liberty: handoff-source
-	@rm -f $(HANDOFF_DIR)/malawi_tso_slow.lib $(HANDOFF_DIR)/malawi_tso_fast.lib
+	@rm -f $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/malawi_tso_%.lib)
 	@grep -v -e '^set_driving_cell ' -e '^set_load ' $(HANDOFF_SDC) >$(HANDOFF_WORK)/model.sdc
 	@if grep -q -e 'set_driving_cell' -e 'set_load' $(HANDOFF_WORK)/model.sdc; then \
 	  echo "handoff: $(HANDOFF_WORK)/model.sdc still sets a driver or a load"; exit 1; \
 	fi
-	@for corner in slow fast; do \
+	@for corner in $(HANDOFF_CORNERS); do \
 	  echo "handoff: writing the $$corner model"; \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_model.tcl RUN_LOG_NAME_STEM=handoff_$$corner \
 	    TSO_HANDOFF_ODB=$(HANDOFF_ODB) TSO_HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/model.sdc \
@@ -269,33 +283,50 @@ handoff-liberty: handoff-source
 	done
 
 # Check every view
+# The ECO revision's views are also held to the base's outline and pins.
 handoff-check:
-	$(PYTHON) flow/scripts/handoff_check.py $(HANDOFF_DIR) $(HANDOFF_TECH)
+	$(PYTHON) flow/scripts/handoff_check.py $(HANDOFF_DIR) $(HANDOFF_TECH) $(HANDOFF_PIN_ORDER) \
+	  $(if $(HANDOFF_BASE_DIR),--base $(HANDOFF_BASE_DIR))
 
 # Show that the check refuses spoiled views
-# Each case spoils one view of build/handoff in a linked copy, and the check must then fail on that view.
-# The liberty-corner case stands for a fast model written with the slow libraries loaded.
-HANDOFF_CASES := lef-pin liberty-corner liberty-syntax netlist-module
+# Each case spoils one view in a linked copy of the base's views, or of the ECO revision's for the eco case,
+# and the check must then fail on that view. The liberty-corner and liberty-typical cases stand for a model
+# written with the slow libraries loaded, order-swap for two pins of dma_cpl_data in each other's places,
+# and eco-pin for an ECO that changed the shape of a pin.
+HANDOFF_CASES := lef-pin order-swap liberty-corner liberty-typical liberty-syntax netlist-module sdc-mode eco-pin
 
 handoff-fails:
 	@test -f $(HANDOFF_DIR)/source.txt || { echo "handoff-fails: no views in $(HANDOFF_DIR), run make handoff first"; exit 1; }
+	@test -f $(ECO_HANDOFF_DIR)/source.txt || \
+	  { echo "handoff-fails: no views in $(ECO_HANDOFF_DIR), run make eco-handoff first"; exit 1; }
 	@for case in $(HANDOFF_CASES); do \
-	  view=$${case%%-*}; copy=$(CASES_DIR)/handoff_$$case; \
-	  rm -rf $$copy; mkdir -p $(CASES_DIR); cp -rs $(HANDOFF_DIR) $$copy; \
+	  view=$${case%%-*}; copy=$(CASES_DIR)/handoff_$$case; source=$(HANDOFF_DIR); base=; \
+	  if [ $$view = eco ]; then source=$(ECO_HANDOFF_DIR); base="--base $(HANDOFF_DIR)"; fi; \
+	  rm -rf $$copy; mkdir -p $(CASES_DIR); cp -rs $$source $$copy; \
 	  case $$case in \
 	    lef-pin) rm $$copy/malawi_tso.lef; \
-	      sed '/^  PIN mac_tuser$$/,/^  END mac_tuser$$/d' $(HANDOFF_DIR)/malawi_tso.lef >$$copy/malawi_tso.lef ;; \
+	      sed '/^  PIN mac_tuser$$/,/^  END mac_tuser$$/d' $$source/malawi_tso.lef >$$copy/malawi_tso.lef ;; \
+	    order-swap) rm $$copy/malawi_tso.lef; \
+	      sed -e 's/^\(  \(PIN\|END\) dma_cpl_data\)\[0\]$$/\1[swapped]/' -e 's/^\(  \(PIN\|END\) dma_cpl_data\)\[1\]$$/\1[0]/' \
+	        -e 's/^\(  \(PIN\|END\) dma_cpl_data\)\[swapped\]$$/\1[1]/' $$source/malawi_tso.lef >$$copy/malawi_tso.lef ;; \
 	    liberty-corner) rm $$copy/malawi_tso_fast.lib; \
-	      sed 's/^library (malawi_tso_slow)/library (malawi_tso_fast)/' $(HANDOFF_DIR)/malawi_tso_slow.lib \
+	      sed 's/^library (malawi_tso_slow)/library (malawi_tso_fast)/' $$source/malawi_tso_slow.lib \
 	        >$$copy/malawi_tso_fast.lib ;; \
+	    liberty-typical) rm $$copy/malawi_tso_typical.lib; \
+	      sed 's/^library (malawi_tso_slow)/library (malawi_tso_typical)/' $$source/malawi_tso_slow.lib \
+	        >$$copy/malawi_tso_typical.lib ;; \
 	    liberty-syntax) rm $$copy/malawi_tso_fast.lib; \
-	      sed '/pin("core_rst_n")/,/direction/s/direction : input;/direction input;/' $(HANDOFF_DIR)/malawi_tso_fast.lib \
+	      sed '/pin("core_rst_n")/,/direction/s/direction : input;/direction input;/' $$source/malawi_tso_fast.lib \
 	        >$$copy/malawi_tso_fast.lib ;; \
 	    netlist-module) rm $$copy/malawi_tso.v; \
-	      sed 's/^module malawi_tso /module malawi_tso_copy /' $(HANDOFF_DIR)/malawi_tso.v >$$copy/malawi_tso.v ;; \
+	      sed 's/^module malawi_tso /module malawi_tso_copy /' $$source/malawi_tso.v >$$copy/malawi_tso.v ;; \
+	    sdc-mode) rm $$copy/malawi_tso_func.sdc; cp $$source/malawi_tso_shift.sdc $$copy/malawi_tso_func.sdc ;; \
+	    eco-pin) rm $$copy/malawi_tso.lef; \
+	      awk '/^  PIN mac_tvalid$$/ { pin = 1 } pin && /RECT/ { $$5 += 0.192; pin = 0 } { print }' \
+	        $$source/malawi_tso.lef >$$copy/malawi_tso.lef ;; \
 	  esac; \
 	  echo "Case $$case: checking $$copy"; \
-	  if $(PYTHON) flow/scripts/handoff_check.py $$copy $(HANDOFF_TECH) >$$copy.log 2>&1; then \
+	  if $(PYTHON) flow/scripts/handoff_check.py $$copy $(HANDOFF_TECH) $(HANDOFF_PIN_ORDER) $$base >$$copy.log 2>&1; then \
 	    cat $$copy.log; echo "Case $$case: handoff-check accepted the spoiled views"; exit 1; \
 	  fi; \
 	  grep "^FAIL $$view:" $$copy.log || { cat $$copy.log; echo "Case $$case: handoff-check did not fail on $$view"; exit 1; }; \

@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 # Hand-off view check
 
+import argparse
+import csv
 import re
 import subprocess
 import sys
@@ -8,9 +10,14 @@ import tempfile
 from pathlib import Path
 
 DESIGN = "malawi_tso"
-CORNERS = ("slow", "fast")
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
-MODE_SDC = ("func.sdc", "shift.sdc", "clocks.sdc", "ports.sdc", "crossings.sdc")
+COMMITTED_SDC = ("func.sdc", "shift.sdc", "malawi_tso.sdc", "clocks.sdc", "ports.sdc", "crossings.sdc")
+
+# Corners from slow to fast, with the kit's nominal supply of each
+CORNERS = {"slow": 0.63, "typical": 0.70, "fast": 0.77}
+
+# Modes written flat, with their core_clk period (ps) and scan_en value
+MODES = {"func": (1000, 0), "shift": (10000, 1)}
 
 
 class ViewError(Exception):
@@ -94,6 +101,7 @@ def check_lef(folder, width, tech_lef):
 
     pins = re.findall(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", body, re.S | re.M)
     signal_pins = 0
+    straps = {}
     for name, pin in pins:
         use = re.search(r"USE\s+(\w+)", pin)
         if name in SUPPLIES:
@@ -101,6 +109,8 @@ def check_lef(folder, width, tech_lef):
                 raise ViewError(f"{name} is not USE {SUPPLIES[name]}")
             if "LAYER M9" not in pin:
                 raise ViewError(f"{name} has no M9 shape")
+            straps[name] = sorted((float(x0), float(x1)) for x0, x1 in re.findall(
+                r"RECT\s+([\d.]+)\s+[\d.]+\s+([\d.]+)\s+[\d.]+\s*;", pin.split("LAYER M9")[1]))
         elif "RECT" not in pin:
             raise ViewError(f"pin {name} has no shape")
         else:
@@ -110,6 +120,8 @@ def check_lef(folder, width, tech_lef):
         raise ViewError(f"no supply pin {' '.join(sorted(missing))}")
     if signal_pins != width:
         raise ViewError(f"{signal_pins} signal pins, but the netlist has {width} port bits")
+
+    grid = check_straps(straps, float(size.group(1)))
 
     obstruction = re.search(r"^\s*OBS\s*$(.*?)^\s*END\s*$", body, re.S | re.M)
     if not obstruction:
@@ -125,8 +137,103 @@ def check_lef(folder, width, tech_lef):
     if f"master {signal_pins + len(SUPPLIES)} 1" not in master:
         raise ViewError(f"openroad reads the abstract differently: {master.strip()[-120:]}")
     return ((float(size.group(1)), float(size.group(2))),
-            f"macro {size.group(1)} x {size.group(2)} um, {signal_pins} signal pins, VDD and VSS on M9, "
+            f"macro {size.group(1)} x {size.group(2)} um, {signal_pins} signal pins, {grid}, "
             f"blocked on {' '.join(layers)}")
+
+
+# Check that both copies land on one supply grid
+# Every strap of a net must have one width and one pitch, and the nets must alternate at half that pitch, so
+# that the mirrored copy, which reverses their order across the width, fits the same chip grid.
+def check_straps(straps, width):
+    pitches = set()
+    widths = set()
+    for name in SUPPLIES:
+        boxes = straps.get(name, [])
+        if len(boxes) < 2:
+            raise ViewError(f"{name} has {len(boxes)} M9 straps, too few to give a pitch")
+        widths |= {round(x1 - x0, 3) for x0, x1 in boxes}
+        pitches |= {round(b[0] - a[0], 3) for a, b in zip(boxes, boxes[1:])}
+    if len(widths) != 1 or len(pitches) != 1:
+        raise ViewError(f"the M9 straps have widths {sorted(widths)} and pitches {sorted(pitches)} um, not one of each")
+    pitch = pitches.pop()
+    offset = round((straps["VDD"][0][0] - straps["VSS"][0][0]) % pitch, 3)
+    if abs(offset - pitch / 2) > 0.001:
+        raise ViewError(f"VDD straps lie {offset} um east of VSS at a pitch of {pitch} um, not half a pitch, "
+                        f"so the mirrored copy cannot share the chip's grid")
+
+    # Find where a mirrored copy's origin falls on the grid, against an R0 copy at 0
+    centre = (straps["VSS"][0][0] + straps["VSS"][0][1]) / 2
+    shift = round((2 * centre - width) % pitch, 3)
+    return (f"VDD {len(straps['VDD'])} and VSS {len(straps['VSS'])} straps on M9, {widths.pop()} um wide at "
+            f"{pitch} um with VDD {offset} um east of VSS, mirrored copy's origin {shift} um mod {pitch} from an R0 copy's")
+
+
+# Check the pin order in both orientations
+# The block is placed once as it is (R0) and once mirrored about the vertical axis (MY), and each pin is
+# found where the tool puts it. On the mirrored copy the north and south orders run east to west, and the
+# west edge's pins stand on the east edge in the same order.
+def check_order(folder, tech_lef, pin_order):
+    rows = []
+    with open(pin_order) as stream:
+        for row in csv.DictReader(line for line in stream if not line.startswith("#")):
+            rows.append((row["edge"], int(row["order"]), row["port"]))
+    if not rows:
+        raise ViewError(f"{pin_order} lists no pins")
+
+    placed = openroad(f"read_lef {tech_lef}\nread_lef {(folder / f'{DESIGN}.lef').resolve()}\n"
+                      f"set db [ord::get_db]\n"
+                      f"set master [$db findMaster {DESIGN}]\n"
+                      f"set top [odb::dbBlock_create [odb::dbChip_create $db [$db getTech]] top]\n"
+                      f"puts \"size [$master getWidth] [$master getHeight]\"\n"
+                      f"foreach orient {{R0 MY}} {{\n"
+                      f"  set inst [odb::dbInst_create $top $master copy_$orient]\n"
+                      f"  $inst setOrient $orient\n"
+                      f"  $inst setLocation 0 0\n"
+                      f"  foreach iterm [$inst getITerms] {{\n"
+                      f"    set box [$iterm getBBox]\n"
+                      f"    puts \"pin $orient [[$iterm getMTerm] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]\"\n"
+                      f"  }}\n"
+                      f"}}\n")
+    size = re.search(r"^size (\d+) (\d+)$", placed, re.M)
+    if not size:
+        raise ViewError("openroad gives no size for the placed block")
+    width, height = int(size.group(1)), int(size.group(2))
+    boxes = {}
+    for orient, name, *box in re.findall(r"^pin (R0|MY) (\S+) (-?\d+) (-?\d+) (-?\d+) (-?\d+)$", placed, re.M):
+        boxes[orient, name] = [int(value) for value in box]
+
+    notes = []
+    for orient in ("R0", "MY"):
+        # Find each pin on its edge
+        edges = {}
+        for edge, order, port in rows:
+            if (orient, port) not in boxes:
+                raise ViewError(f"{port} of {pin_order} has no pin in the LEF")
+            x0, y0, x1, y1 = boxes[orient, port]
+            side = "east" if orient == "MY" and edge == "west" else edge
+            touches = {"north": y1 == height, "south": y0 == 0, "west": x0 == 0, "east": x1 == width}
+            if not touches[side]:
+                raise ViewError(f"{orient}: {port} is not on the {side} edge ({x0} {y0} {x1} {y1} in DBU)")
+            along = (x0 + x1) / 2 if edge in ("north", "south") else (y0 + y1) / 2
+            edges.setdefault((edge, side), []).append((order, along, port))
+
+        # Follow each edge's order
+        for (edge, side), pins in sorted(edges.items()):
+            pins.sort()
+            falling = orient == "MY" and edge in ("north", "south")
+            for (_, first, first_port), (_, second, second_port) in zip(pins, pins[1:]):
+                if (second < first) if falling else (second > first):
+                    continue
+                heading = "east to west" if falling else ("west to east" if side in ("north", "south")
+                                                          else "south to north")
+                raise ViewError(f"{orient}: {second_port} does not follow {first_port} {heading} on the {side} edge")
+        sides = ", ".join(f"{len(pins)} {side}" for (edge, side), pins in sorted(edges.items()))
+        notes.append(f"{orient} {sides}")
+    extra = {name for orient, name in boxes if orient == "R0"} - {port for _, _, port in rows} - set(SUPPLIES)
+    if extra:
+        raise ViewError(f"LEF pins not in {pin_order}: {' '.join(sorted(extra)[:3])}")
+    return (f"{len(rows)} pins in the order of {pin_order}; " + "; ".join(notes) +
+            "; north and south run east to west on MY")
 
 
 # Check the timing models
@@ -140,10 +247,14 @@ def check_liberty(folder, ports):
                 expected[f"{port}[{bit}]"] = direction
     worst_output = {}
     notes = []
-    for corner in CORNERS:
+    for corner, voltage in CORNERS.items():
         text = read(folder / f"{DESIGN}_{corner}.lib")
         if not re.search(rf"^library\s*\(\s*\"?{DESIGN}_{corner}\"?\s*\)", text, re.M):
             raise ViewError(f"{DESIGN}_{corner}.lib is not library {DESIGN}_{corner}")
+        nominal = re.search(r"^\s*nom_voltage\s*:\s*([\d.]+)\s*;", text, re.M)
+        if not nominal or abs(float(nominal.group(1)) - voltage) > 0.001:
+            found = nominal.group(1) if nominal else "none"
+            raise ViewError(f"{DESIGN}_{corner}.lib has nominal voltage {found}, not the {corner} corner's {voltage}")
         if not re.search(rf"^\s*cell\s*\(\s*\"?{DESIGN}\"?\s*\)", text, re.M):
             raise ViewError(f"{DESIGN}_{corner}.lib has no cell {DESIGN}")
         if text.count("{") != text.count("}"):
@@ -181,13 +292,26 @@ def check_liberty(folder, ports):
         if not delays:
             raise ViewError(f"{DESIGN}_{corner}.lib has no clock-to-output delays")
         worst_output[corner] = max(delays)
-        notes.append(f"{corner} {arcs['setup_rising']} setup, {arcs['hold_rising']} hold and "
-                     f"{arcs['rising_edge']} output arcs, longest output {worst_output[corner]:.1f} ps")
 
-    # Catch a fast model written with the slow libraries loaded
-    if worst_output["fast"] >= worst_output["slow"]:
-        raise ViewError(f"the fast model's longest output delay ({worst_output['fast']:.1f} ps) is not shorter "
-                        f"than the slow model's ({worst_output['slow']:.1f} ps)")
+        # Read the clock tree path of core_clk
+        tree = {}
+        clock = re.search(r"pin\(\"?core_clk\"?\)\s*\{(.*?)\n    \}", text, re.S)
+        for kind in ("min", "max"):
+            path = re.search(rf"timing_type : {kind}_clock_tree_path;\s*cell_rise\(scalar\)\s*\{{\s*"
+                             rf"values\(\"([\d.]+)\"\)", clock.group(1) if clock else "")
+            if not path:
+                raise ViewError(f"{DESIGN}_{corner}.lib gives core_clk no {kind} clock tree path")
+            tree[kind] = float(path.group(1))
+        notes.append(f"{corner} at {voltage} V {arcs['setup_rising']} setup, {arcs['hold_rising']} hold and "
+                     f"{arcs['rising_edge']} output arcs, longest output {worst_output[corner]:.1f} ps, "
+                     f"core_clk tree {tree['min']:.1f} to {tree['max']:.1f} ps")
+
+    # Catch a model written with another corner's libraries loaded
+    order = list(CORNERS)
+    for slower, faster in zip(order, order[1:]):
+        if worst_output[faster] >= worst_output[slower]:
+            raise ViewError(f"the {faster} model's longest output delay ({worst_output[faster]:.1f} ps) is not "
+                            f"shorter than the {slower} model's ({worst_output[slower]:.1f} ps)")
     return f"{len(expected)} signal pins in each corner; " + "; ".join(notes)
 
 
@@ -214,16 +338,34 @@ def check_spef(folder):
 
 # Check the constraints
 def check_sdc(folder):
-    for name in MODE_SDC:
+    for name in COMMITTED_SDC:
         read(folder / "sdc" / name)
-    text = read(folder / f"{DESIGN}.sdc")
-    clocks = re.findall(r"^create_clock\s+-name\s+(\S+)", text, re.M)
-    if sorted(clocks) != ["core_clk", "reg_clk"]:
-        raise ViewError(f"{DESIGN}.sdc creates clocks {clocks}")
-    for command in ("set_input_delay", "set_output_delay", "set_driving_cell", "set_load"):
-        if not re.search(rf"^{command}\s", text, re.M):
-            raise ViewError(f"{DESIGN}.sdc has no {command}")
-    return f"{' '.join(MODE_SDC)} as committed, and {DESIGN}.sdc of the database with both clocks"
+    notes = []
+    for mode, (period, scan_enable) in {"flow": (1000, None), **MODES}.items():
+        name = f"{DESIGN}.sdc" if mode == "flow" else f"{DESIGN}_{mode}.sdc"
+        text = read(folder / name)
+        if re.search(r"^\s*source\s", text, re.M):
+            raise ViewError(f"{name} sources another file, so it is not flat")
+        clocks = dict(re.findall(r"^create_clock\s+-name\s+(\S+)\s+-period\s+([\d.]+)", text, re.M))
+        if sorted(clocks) != ["core_clk", "reg_clk"]:
+            raise ViewError(f"{name} creates clocks {sorted(clocks)}")
+        if float(clocks["core_clk"]) != period:
+            raise ViewError(f"{name} gives core_clk a period of {clocks['core_clk']} ps, not the {mode} mode's {period}")
+        case = re.findall(r"^set_case_analysis\s+(\d)\s+\[get_ports \{?scan_en\}?\]", text, re.M)
+        if case != ([] if scan_enable is None else [str(scan_enable)]):
+            raise ViewError(f"{name} holds scan_en at {case or 'nothing'}, which is not the {mode} mode")
+        for command in ("set_input_delay", "set_output_delay", "set_driving_cell", "set_load", "set_timing_derate"):
+            if not re.search(rf"^{command}\s", text, re.M):
+                raise ViewError(f"{name} has no {command}")
+
+        # Budgets must count from the mean clock arrival
+        delays = re.findall(r"^set_(?:input|output)_delay\s.*", text, re.M)
+        referenced = sum("-reference_pin" in delay for delay in delays)
+        if referenced != len(delays):
+            raise ViewError(f"{name}: {len(delays) - referenced} of {len(delays)} port delays have no reference pin "
+                            f"at the mean clock arrival")
+        notes.append(f"{name} {mode} mode, {len(delays)} port delays")
+    return f"{' '.join(COMMITTED_SDC)} as committed; flat " + ", ".join(notes)
 
 
 # Check the layout
@@ -246,16 +388,46 @@ def check_gds(folder, size):
     return f"top cell {DESIGN}, {box.width():.2f} x {box.height():.2f} um, {layout.cells()} cells"
 
 
+# Check that the ECO revision keeps the base's outline and pins
+def check_eco(folder, base):
+    if not (base / "source.txt").is_file():
+        raise ViewError(f"no base views in {base} to compare with, run make handoff first")
+    abstracts = {}
+    for name, where in (("ECO", folder), ("base", base)):
+        text = read(where / f"{DESIGN}.lef")
+        size = re.search(r"^\s*SIZE\s+(.*?)\s*;", text, re.M)
+        pins = {pin: " ".join(body.split())
+                for pin, body in re.findall(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", text, re.S | re.M)}
+        abstracts[name] = (size.group(1) if size else None, pins)
+    (size, pins), (base_size, base_pins) = abstracts["ECO"], abstracts["base"]
+    if size != base_size:
+        raise ViewError(f"the ECO abstract measures {size}, the base's {base_size}")
+    if set(pins) != set(base_pins):
+        changed = sorted(set(pins) ^ set(base_pins))
+        raise ViewError(f"the ECO abstract and the base's have different pins: {' '.join(changed[:3])}")
+    moved = sorted(pin for pin in pins if pins[pin] != base_pins[pin])
+    if moved:
+        raise ViewError(f"{len(moved)} pins differ in shape or place from the base's: {' '.join(moved[:3])}")
+    return f"size {size} um and all {len(pins)} pins as in {base}"
+
+
 def main():
-    folder = Path(sys.argv[1])
-    tech_lef = Path(sys.argv[2])
-    print(f"handoff-check: views in {folder}")
+    parser = argparse.ArgumentParser()
+    parser.add_argument("folder", type=Path)
+    parser.add_argument("tech_lef", type=Path)
+    parser.add_argument("pin_order", type=Path)
+    parser.add_argument("--base", type=Path, help="the base revision's views, which an ECO's must match")
+    arguments = parser.parse_args()
+    folder = arguments.folder
+    print(f"handoff-check: views in {folder}", flush=True)
+    checked = 0
     failures = 0
 
-    def run(view, check, *arguments):
-        nonlocal failures
+    def run(view, check, *values):
+        nonlocal checked, failures
+        checked += 1
         try:
-            result = check(*arguments)
+            result = check(*values)
         except ViewError as error:
             print(f"FAIL {view}: {error}", flush=True)
             failures += 1
@@ -264,26 +436,34 @@ def main():
         print(f"PASS {view}: {line}", flush=True)
         return result
 
+    def skip(view, reason):
+        nonlocal checked, failures
+        checked += 1
+        failures += 1
+        print(f"FAIL {view}: not checked, because {reason}", flush=True)
+
     size = None
     result = run("netlist", check_netlist, folder)
     if result:
         ports = result[0]
         width = sum(bits for _, bits in ports.values())
-        result = run("lef", check_lef, folder, width, tech_lef)
+        result = run("lef", check_lef, folder, width, arguments.tech_lef)
         size = result[0] if result else None
         run("liberty", check_liberty, folder, ports)
     else:
-        print("FAIL lef: not checked, because the netlist gives no ports")
-        print("FAIL liberty: not checked, because the netlist gives no ports")
-        failures += 2
+        skip("lef", "the netlist gives no ports")
+        skip("liberty", "the netlist gives no ports")
+    run("order", check_order, folder, arguments.tech_lef, arguments.pin_order)
     run("spef", check_spef, folder)
     run("sdc", check_sdc, folder)
     run("gds", check_gds, folder, size)
+    if arguments.base:
+        run("eco", check_eco, folder, arguments.base)
 
     if failures:
-        print(f"handoff-check: {failures} of 6 views failed")
+        print(f"handoff-check: {failures} of {checked} views failed")
         return 1
-    print("handoff-check: every view passed")
+    print(f"handoff-check: all {checked} views passed")
     return 0
 
 
