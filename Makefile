@@ -290,10 +290,12 @@ handoff-check:
 
 # Show that the check refuses spoiled views
 # Each case spoils one view in a linked copy of the base's views, or of the ECO revision's for the eco case,
-# and the check must then fail on that view. The liberty-corner and liberty-typical cases stand for a model
-# written with the slow libraries loaded, order-swap for two pins of dma_cpl_data in each other's places,
-# and eco-pin for an ECO that changed the shape of a pin.
-HANDOFF_CASES := lef-pin order-swap liberty-corner liberty-typical liberty-syntax netlist-module sdc-mode eco-pin
+# and the check must then fail on that view. The liberty-corner case stands for a model written with the slow
+# libraries loaded, and liberty-typical for one that names the typical supply all the same. The lef-straps
+# case moves every VDD strap off the half pitch and widens one VSS strap, sdc-source puts the committed
+# func.sdc in place of the flat one, and sdc-reference drops the reference pins.
+HANDOFF_CASES := lef-pin lef-straps order-swap liberty-corner liberty-typical liberty-syntax netlist-module \
+  sdc-mode sdc-source sdc-reference eco-pin
 
 handoff-fails:
 	@test -f $(HANDOFF_DIR)/source.txt || { echo "handoff-fails: no views in $(HANDOFF_DIR), run make handoff first"; exit 1; }
@@ -306,6 +308,10 @@ handoff-fails:
 	  case $$case in \
 	    lef-pin) rm $$copy/malawi_tso.lef; \
 	      sed '/^  PIN mac_tuser$$/,/^  END mac_tuser$$/d' $$source/malawi_tso.lef >$$copy/malawi_tso.lef ;; \
+	    lef-straps) rm $$copy/malawi_tso.lef; \
+	      awk '/^  PIN VDD$$/ { vdd = 1 } /^  END VDD$$/ { vdd = 0 } /^  PIN VSS$$/ { vss = 1 } \
+	        vdd && /^ *RECT / { $$2 += 1; $$4 += 1 } vss && /^ *RECT / { $$4 += 0.1; vss = 0 } { print }' \
+	        $$source/malawi_tso.lef >$$copy/malawi_tso.lef ;; \
 	    order-swap) rm $$copy/malawi_tso.lef; \
 	      sed -e 's/^\(  \(PIN\|END\) dma_cpl_data\)\[0\]$$/\1[swapped]/' -e 's/^\(  \(PIN\|END\) dma_cpl_data\)\[1\]$$/\1[0]/' \
 	        -e 's/^\(  \(PIN\|END\) dma_cpl_data\)\[swapped\]$$/\1[1]/' $$source/malawi_tso.lef >$$copy/malawi_tso.lef ;; \
@@ -313,16 +319,20 @@ handoff-fails:
 	      sed 's/^library (malawi_tso_slow)/library (malawi_tso_fast)/' $$source/malawi_tso_slow.lib \
 	        >$$copy/malawi_tso_fast.lib ;; \
 	    liberty-typical) rm $$copy/malawi_tso_typical.lib; \
-	      sed 's/^library (malawi_tso_slow)/library (malawi_tso_typical)/' $$source/malawi_tso_slow.lib \
-	        >$$copy/malawi_tso_typical.lib ;; \
+	      sed -e 's/^library (malawi_tso_slow)/library (malawi_tso_typical)/' \
+	        -e 's/^\(  nom_voltage *: \)0.63;/\10.7;/' -e 's/^\(  voltage_map (VDD, \)0.63);/\10.7);/' \
+	        $$source/malawi_tso_slow.lib >$$copy/malawi_tso_typical.lib ;; \
 	    liberty-syntax) rm $$copy/malawi_tso_fast.lib; \
 	      sed '/pin("core_rst_n")/,/direction/s/direction : input;/direction input;/' $$source/malawi_tso_fast.lib \
 	        >$$copy/malawi_tso_fast.lib ;; \
 	    netlist-module) rm $$copy/malawi_tso.v; \
 	      sed 's/^module malawi_tso /module malawi_tso_copy /' $$source/malawi_tso.v >$$copy/malawi_tso.v ;; \
 	    sdc-mode) rm $$copy/malawi_tso_func.sdc; cp $$source/malawi_tso_shift.sdc $$copy/malawi_tso_func.sdc ;; \
+	    sdc-source) rm $$copy/malawi_tso_func.sdc; cp constraints/func.sdc $$copy/malawi_tso_func.sdc ;; \
+	    sdc-reference) rm $$copy/malawi_tso_func.sdc; \
+	      sed 's/ -reference_pin \[get_pins {[^}]*}\]//' $$source/malawi_tso_func.sdc >$$copy/malawi_tso_func.sdc ;; \
 	    eco-pin) rm $$copy/malawi_tso.lef; \
-	      awk '/^  PIN mac_tvalid$$/ { pin = 1 } pin && /RECT/ { $$5 += 0.192; pin = 0 } { print }' \
+	      awk '/^  PIN mac_tvalid$$/ { pin = 1 } pin && /^ *RECT / { $$5 += 0.192; pin = 0 } { print }' \
 	        $$source/malawi_tso.lef >$$copy/malawi_tso.lef ;; \
 	  esac; \
 	  echo "Case $$case: checking $$copy"; \

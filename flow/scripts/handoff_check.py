@@ -153,19 +153,50 @@ def check_straps(straps, width):
             raise ViewError(f"{name} has {len(boxes)} M9 straps, too few to give a pitch")
         widths |= {round(x1 - x0, 3) for x0, x1 in boxes}
         pitches |= {round(b[0] - a[0], 3) for a, b in zip(boxes, boxes[1:])}
+    problems = []
     if len(widths) != 1 or len(pitches) != 1:
-        raise ViewError(f"the M9 straps have widths {sorted(widths)} and pitches {sorted(pitches)} um, not one of each")
-    pitch = pitches.pop()
+        problems.append(f"the M9 straps have widths {sorted(widths)} and pitches {sorted(pitches)} um, not one of each")
+    pitch = min(pitches)
     offset = round((straps["VDD"][0][0] - straps["VSS"][0][0]) % pitch, 3)
     if abs(offset - pitch / 2) > 0.001:
-        raise ViewError(f"VDD straps lie {offset} um east of VSS at a pitch of {pitch} um, not half a pitch, "
+        problems.append(f"VDD straps lie {offset} um east of VSS at a pitch of {pitch} um, not half a pitch, "
                         f"so the mirrored copy cannot share the chip's grid")
+    if problems:
+        raise ViewError("; ".join(problems))
 
     # Find where a mirrored copy's origin falls on the grid, against an R0 copy at 0
     centre = (straps["VSS"][0][0] + straps["VSS"][0][1]) / 2
     shift = round((2 * centre - width) % pitch, 3)
-    return (f"VDD {len(straps['VDD'])} and VSS {len(straps['VSS'])} straps on M9, {widths.pop()} um wide at "
+    return (f"VDD {len(straps['VDD'])} and VSS {len(straps['VSS'])} straps on M9, {min(widths)} um wide at "
             f"{pitch} um with VDD {offset} um east of VSS, mirrored copy's origin {shift} um mod {pitch} from an R0 copy's")
+
+
+# Follow the pin order on one copy
+def order_edges(orient, rows, boxes, width, height, pin_order):
+    # Find each pin on its edge
+    edges = {}
+    for edge, order, port in rows:
+        if (orient, port) not in boxes:
+            raise ViewError(f"{port} of {pin_order} has no pin in the LEF")
+        x0, y0, x1, y1 = boxes[orient, port]
+        side = "east" if orient == "MY" and edge == "west" else edge
+        touches = {"north": y1 == height, "south": y0 == 0, "west": x0 == 0, "east": x1 == width}
+        if not touches[side]:
+            raise ViewError(f"{port} is not on the {side} edge ({x0} {y0} {x1} {y1} in DBU)")
+        along = (x0 + x1) / 2 if edge in ("north", "south") else (y0 + y1) / 2
+        edges.setdefault((edge, side), []).append((order, along, port))
+
+    # Follow each edge's order
+    for (edge, side), pins in sorted(edges.items()):
+        pins.sort()
+        falling = orient == "MY" and edge in ("north", "south")
+        for (_, first, first_port), (_, second, second_port) in zip(pins, pins[1:]):
+            if (second < first) if falling else (second > first):
+                continue
+            heading = "east to west" if falling else ("west to east" if side in ("north", "south")
+                                                      else "south to north")
+            raise ViewError(f"{second_port} does not follow {first_port} {heading} on the {side} edge")
+    return ", ".join(f"{len(pins)} {side}" for (edge, side), pins in sorted(edges.items()))
 
 
 # Check the pin order in both orientations
@@ -202,33 +233,16 @@ def check_order(folder, tech_lef, pin_order):
     for orient, name, *box in re.findall(r"^pin (R0|MY) (\S+) (-?\d+) (-?\d+) (-?\d+) (-?\d+)$", placed, re.M):
         boxes[orient, name] = [int(value) for value in box]
 
+    # Each orientation reports its first fault
     notes = []
+    problems = []
     for orient in ("R0", "MY"):
-        # Find each pin on its edge
-        edges = {}
-        for edge, order, port in rows:
-            if (orient, port) not in boxes:
-                raise ViewError(f"{port} of {pin_order} has no pin in the LEF")
-            x0, y0, x1, y1 = boxes[orient, port]
-            side = "east" if orient == "MY" and edge == "west" else edge
-            touches = {"north": y1 == height, "south": y0 == 0, "west": x0 == 0, "east": x1 == width}
-            if not touches[side]:
-                raise ViewError(f"{orient}: {port} is not on the {side} edge ({x0} {y0} {x1} {y1} in DBU)")
-            along = (x0 + x1) / 2 if edge in ("north", "south") else (y0 + y1) / 2
-            edges.setdefault((edge, side), []).append((order, along, port))
-
-        # Follow each edge's order
-        for (edge, side), pins in sorted(edges.items()):
-            pins.sort()
-            falling = orient == "MY" and edge in ("north", "south")
-            for (_, first, first_port), (_, second, second_port) in zip(pins, pins[1:]):
-                if (second < first) if falling else (second > first):
-                    continue
-                heading = "east to west" if falling else ("west to east" if side in ("north", "south")
-                                                          else "south to north")
-                raise ViewError(f"{orient}: {second_port} does not follow {first_port} {heading} on the {side} edge")
-        sides = ", ".join(f"{len(pins)} {side}" for (edge, side), pins in sorted(edges.items()))
-        notes.append(f"{orient} {sides}")
+        try:
+            notes.append(f"{orient} {order_edges(orient, rows, boxes, width, height, pin_order)}")
+        except ViewError as error:
+            problems.append(f"{orient}: {error}")
+    if problems:
+        raise ViewError("; ".join(problems))
     extra = {name for orient, name in boxes if orient == "R0"} - {port for _, _, port in rows} - set(SUPPLIES)
     if extra:
         raise ViewError(f"LEF pins not in {pin_order}: {' '.join(sorted(extra)[:3])}")
@@ -337,34 +351,38 @@ def check_spef(folder):
 
 
 # Check the constraints
+# Every problem of every file is listed, so that one spoiled file shows each check that it breaks.
 def check_sdc(folder):
     for name in COMMITTED_SDC:
         read(folder / "sdc" / name)
     notes = []
+    problems = []
     for mode, (period, scan_enable) in {"flow": (1000, None), **MODES}.items():
         name = f"{DESIGN}.sdc" if mode == "flow" else f"{DESIGN}_{mode}.sdc"
         text = read(folder / name)
         if re.search(r"^\s*source\s", text, re.M):
-            raise ViewError(f"{name} sources another file, so it is not flat")
+            problems.append(f"{name} sources another file, so it is not flat")
         clocks = dict(re.findall(r"^create_clock\s+-name\s+(\S+)\s+-period\s+([\d.]+)", text, re.M))
         if sorted(clocks) != ["core_clk", "reg_clk"]:
-            raise ViewError(f"{name} creates clocks {sorted(clocks)}")
-        if float(clocks["core_clk"]) != period:
-            raise ViewError(f"{name} gives core_clk a period of {clocks['core_clk']} ps, not the {mode} mode's {period}")
+            problems.append(f"{name} creates clocks {sorted(clocks)}")
+        elif float(clocks["core_clk"]) != period:
+            problems.append(f"{name} gives core_clk a period of {clocks['core_clk']} ps, not the {mode} mode's {period}")
         case = re.findall(r"^set_case_analysis\s+(\d)\s+\[get_ports \{?scan_en\}?\]", text, re.M)
         if case != ([] if scan_enable is None else [str(scan_enable)]):
-            raise ViewError(f"{name} holds scan_en at {case or 'nothing'}, which is not the {mode} mode")
+            problems.append(f"{name} holds scan_en at {case or 'nothing'}, which is not the {mode} mode")
         for command in ("set_input_delay", "set_output_delay", "set_driving_cell", "set_load", "set_timing_derate"):
             if not re.search(rf"^{command}\s", text, re.M):
-                raise ViewError(f"{name} has no {command}")
+                problems.append(f"{name} has no {command}")
 
         # Budgets must count from the mean clock arrival
         delays = re.findall(r"^set_(?:input|output)_delay\s.*", text, re.M)
         referenced = sum("-reference_pin" in delay for delay in delays)
         if referenced != len(delays):
-            raise ViewError(f"{name}: {len(delays) - referenced} of {len(delays)} port delays have no reference pin "
+            problems.append(f"{name}: {len(delays) - referenced} of {len(delays)} port delays have no reference pin "
                             f"at the mean clock arrival")
         notes.append(f"{name} {mode} mode, {len(delays)} port delays")
+    if problems:
+        raise ViewError("; ".join(problems))
     return f"{' '.join(COMMITTED_SDC)} as committed; flat " + ", ".join(notes)
 
 
