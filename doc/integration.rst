@@ -569,8 +569,8 @@ so you can read them without the sign-off command's helper that the committed
 mode files source (``at_mean_arrival``). The flat files keep the drivers,
 loads and derates. Their reference register can differ from the one in the
 flow's SDC, which the clock tree stage chose before routing. In the
-flat ``shift`` mode at SS, hold misses by 0.64 ps from ``scan_in[8]`` to a
-register that is clocked 121 ps after the reference (runs/handoff.rst).
+flat ``shift`` mode at SS, hold misses by 0.64 ps from ``scan_in[8]`` to an
+aligner register clocked late against the reference (runs/handoff.rst).
 
 A database without routing gets neither a SPEF nor a GDS. ``make handoff`` then
 writes the other views, reports both as failed and exits with an error, and its
