@@ -292,10 +292,11 @@ handoff-check:
 # Each case spoils one view in a linked copy of the base's views, or of the ECO revision's for the eco case,
 # and the check must then fail on that view. The liberty-corner case stands for a model written with the slow
 # libraries loaded, and liberty-typical for one that names the typical supply all the same. The lef-straps
-# case moves every VDD strap off the half pitch and widens one VSS strap, sdc-source puts the committed
-# func.sdc in place of the flat one, and sdc-reference drops the reference pins.
-HANDOFF_CASES := lef-pin lef-straps order-swap liberty-corner liberty-typical liberty-syntax netlist-module \
-  sdc-mode sdc-source sdc-reference eco-pin
+# case moves every VDD strap off the half pitch and widens one VSS strap, order-edge lifts mac_tvalid off the
+# south edge, sdc-source puts the committed func.sdc in place of the flat one, and sdc-reference drops the
+# reference pins.
+HANDOFF_CASES := lef-pin lef-straps order-swap order-edge liberty-corner liberty-typical liberty-tree \
+  liberty-syntax netlist-module sdc-mode sdc-source sdc-reference eco-pin
 
 handoff-fails:
 	@test -f $(HANDOFF_DIR)/source.txt || { echo "handoff-fails: no views in $(HANDOFF_DIR), run make handoff first"; exit 1; }
@@ -315,6 +316,9 @@ handoff-fails:
 	    order-swap) rm $$copy/malawi_tso.lef; \
 	      sed -e 's/^\(  \(PIN\|END\) dma_cpl_data\)\[0\]$$/\1[swapped]/' -e 's/^\(  \(PIN\|END\) dma_cpl_data\)\[1\]$$/\1[0]/' \
 	        -e 's/^\(  \(PIN\|END\) dma_cpl_data\)\[swapped\]$$/\1[1]/' $$source/malawi_tso.lef >$$copy/malawi_tso.lef ;; \
+	    order-edge) rm $$copy/malawi_tso.lef; \
+	      awk '/^  PIN mac_tvalid$$/ { pin = 1 } pin && /^ *RECT / { $$3 += 1; $$5 += 1; pin = 0 } { print }' \
+	        $$source/malawi_tso.lef >$$copy/malawi_tso.lef ;; \
 	    liberty-corner) rm $$copy/malawi_tso_fast.lib; \
 	      sed 's/^library (malawi_tso_slow)/library (malawi_tso_fast)/' $$source/malawi_tso_slow.lib \
 	        >$$copy/malawi_tso_fast.lib ;; \
@@ -322,6 +326,9 @@ handoff-fails:
 	      sed -e 's/^library (malawi_tso_slow)/library (malawi_tso_typical)/' \
 	        -e 's/^\(  nom_voltage *: \)0.63;/\10.7;/' -e 's/^\(  voltage_map (VDD, \)0.63);/\10.7);/' \
 	        $$source/malawi_tso_slow.lib >$$copy/malawi_tso_typical.lib ;; \
+	    liberty-tree) rm $$copy/malawi_tso_typical.lib; \
+	      sed 's/timing_type : min_clock_tree_path;/timing_type : combinational;/' $$source/malawi_tso_typical.lib \
+	        >$$copy/malawi_tso_typical.lib ;; \
 	    liberty-syntax) rm $$copy/malawi_tso_fast.lib; \
 	      sed '/pin("core_rst_n")/,/direction/s/direction : input;/direction input;/' $$source/malawi_tso_fast.lib \
 	        >$$copy/malawi_tso_fast.lib ;; \

@@ -590,7 +590,7 @@ timing models and flat mode files rest on the placement estimate of every wire.
 - for the ECO revision, its LEF against the base's, pin by pin.
 
 ``make handoff-fails`` needs the views of both revisions and shows the check
-refusing eleven spoiled copies, among them a TT model with the SS delays under
+refusing thirteen spoiled copies, among them a TT model with the SS delays under
 the typical supply, ``VDD`` straps off the half pitch, two swapped
 ``dma_cpl_data`` pins, which both orientations refuse, and an ECO abstract with
 one pin changed.

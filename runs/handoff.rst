@@ -106,22 +106,29 @@ comparable with the base's extracted figures.
 Spoiled views
 -------------
 
-``make handoff-fails`` then refused all eleven spoiled copies, each on its own
-view, in 1 min 38 s:
+``make handoff-fails`` then refused eleven spoiled copies, each on its own
+view. Two more cases were added after the run, a pin lifted off its edge and a
+typical model without its clock tree path, and ``make handoff-fails`` of the
+next commit refused all thirteen on the same views, in 2 min 1 s:
 
 .. code-block:: text
 
    FAIL lef: the M9 straps have widths [1.6, 1.7] and pitches [21.6] um, not one of each; VDD straps lie 11.8 um east of VSS at a pitch of 21.6 um, not half a pitch, so the mirrored copy cannot share the chip's grid
    FAIL order: R0: dma_cpl_data[1] does not follow dma_cpl_data[0] west to east on the north edge; MY: dma_cpl_data[1] does not follow dma_cpl_data[0] east to west on the north edge
+   FAIL order: R0: mac_tvalid is not on the south edge (217296 1000 217320 1192 in DBU); MY: mac_tvalid is not on the south edge (227748 1000 227772 1192 in DBU)
    FAIL liberty: malawi_tso_fast.lib has nominal voltage 0.63, not the fast corner's 0.77
    FAIL liberty: the typical model's longest output delay (1509.0 ps) is not shorter than the slow model's (1509.0 ps)
+   FAIL liberty: malawi_tso_typical.lib gives core_clk no min clock tree path
    FAIL sdc: malawi_tso_func.sdc gives core_clk a period of 10000.0000 ps, not the func mode's 1000; malawi_tso_func.sdc holds scan_en at ['1'], which is not the func mode
    FAIL sdc: malawi_tso_func.sdc: 2848 of 2848 port delays have no reference pin at the mean clock arrival
    FAIL eco: 1 pins differ in shape or place from the base's: mac_tvalid
 
-The other four cases (a missing pin, a Liberty syntax error, a renamed module
-and the committed ``func.sdc`` in place of the flat one) failed as well. A
-first form of the ``eco-pin`` and ``lef-straps`` cases matched ``RECT`` inside
+The other four cases (a missing pin, which the order check also refuses, a
+Liberty syntax error, a renamed module and the committed ``func.sdc`` in place
+of the flat one, which is refused as not flat) failed as well. Run by hand on
+the ECO views with a base folder that does not exist, the check failed its eco
+view (``no base views in build/no_such_views to compare with``). A first form
+of the ``eco-pin`` and ``lef-straps`` cases matched ``RECT`` inside
 ``DIRECTION`` and spoiled that line instead of a shape. The check refused both,
 but ``lef-straps`` through OpenROAD's LEF reader and not the strap check, so
 both cases now match the ``RECT`` statement alone.
