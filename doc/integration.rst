@@ -198,11 +198,12 @@ released. Bring the block up in this order:
    ends. One that reaches the core while it is still in reset is carried out
    once the reset ends.
 
-This order is derived from the RTL of the crossing and the reset tree. The
-four-state simulation (``make xprop-sim``) of the synthesised netlist holds
-both resets low for about 50 ns with every data input unknown and releases them
-together, after which no control output is unknown (runs/first_signoff.rst). The other orders have not been
-simulated.
+This order is derived from the RTL of the crossing and the reset tree, and a
+four-state probe bore it out (runs/handoff.rst). With every data input unknown,
+no control output was unknown after the resets were released together at
+30 ns, or 20 ns apart in either order. With ``core_rst_n`` released at 4 ns,
+before any ``reg_clk`` edge had sampled ``reg_rst_n``, ``dma_desc_ready``
+stayed unknown.
 
 Register clock
 --------------

@@ -108,8 +108,8 @@ Spoiled views
 
 ``make handoff-fails`` then refused eleven spoiled copies, each on its own
 view. Two more cases were added after the run, a pin lifted off its edge and a
-typical model without its clock tree path, and ``make handoff-fails`` of the
-next commit refused all thirteen on the same views, in 2 min 1 s:
+typical model without its clock tree path, and ``make handoff-fails`` of
+``ebb3c9a`` refused all thirteen on the same views, in 2 min 1 s:
 
 .. code-block:: text
 
@@ -132,6 +132,44 @@ of the ``eco-pin`` and ``lef-straps`` cases matched ``RECT`` inside
 ``DIRECTION`` and spoiled that line instead of a shape. The check refused both,
 but ``lef-straps`` through OpenROAD's LEF reader and not the strap check, so
 both cases now match the ``RECT`` statement alone.
+
+Power-up order
+--------------
+
+The power-up order in "Malawi-TSO integration" was probed by hand outside the
+repository, with a copy of the testbench of ``make xprop-sim`` whose two resets
+are released at times given on the command line, on the synthesised netlist of
+the sign-off pass (Icarus, every data input unknown, ``reg_req`` low, 400
+``core_clk`` cycles checked after the later release):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``core_rst_n`` released (ns)
+     - ``reg_rst_n`` released (ns)
+     - Result
+   * - 30.25
+     - 30.25
+     - no control output unknown
+   * - 30.25
+     - 50.25
+     - no control output unknown
+   * - 50.25
+     - 30.25
+     - no control output unknown
+   * - 50.25
+     - 50.25
+     - no control output unknown
+   * - 4.25
+     - 50.25
+     - ``dma_desc_ready`` unknown in all 400 cycles
+   * - 4.25
+     - 4.25
+     - ``reg_ack`` and ``dma_desc_ready`` unknown
+
+The first ``reg_clk`` rising edge comes at 10 ns, so at 4.25 ns the register
+crossing's request had never been reset, and the core could start a register
+access from it. The probe's testbench is not kept in the repository.
 
 Not checked
 -----------
