@@ -28,6 +28,14 @@ tso_handoff_parasitics $block $odb_file $spef_file
 report_worst_slack -max
 report_worst_slack -min
 
+# Report the clock insertion for the chip's tree
+# The sign-off command's helper gives the mean arrival at the registers, midway between early and late.
+source /opt/signoff/sdc.tcl
+foreach clock {core_clk reg_clk} {
+  puts [format "handoff: %s mean arrival at the registers %.1f ps at the %s corner" $clock \
+    [mean_clock_arrival $clock] $corner]
+}
+
 # Write the model
 # Source latency belongs to the chip's clock tree, so none is counted into the arcs.
 set_clock_latency -source 0 [all_clocks]
