@@ -299,30 +299,37 @@ Your tree ends at the clock pins, and the block's own insertion follows.
 
 .. list-table:: Clock insertion of the views' database (ps)
    :header-rows: 1
-   :widths: 14 30 28 28
+   :widths: 10 18 18 27 27
 
    * - Corner
-     - ``core_clk`` mean at the registers
+     - ``core_clk`` mean
+     - ``reg_clk`` mean
      - ``core_clk`` tree path in the model, rise
      - ``reg_clk`` tree path in the model, rise
    * - SS
-     - 851.8
+     - 774.0
+     - 72.5
      - 708.6 to 951.5
      - 68.1 to 76.4
    * - TT
-     - not measured
+     - 558.7
+     - 52.3
      - 499.6 to 722.6
      - 49.1 to 55.3
    * - FF
-     - 471.7
+     - 434.2
+     - 40.7
      - 380.1 to 585.3
      - 38.1 to 43.2
 
-The means are those of ``make measure`` with extracted parasitics
-(runs/first_signoff.rst), which measures SS and FF only. The tree paths are the
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the timing models
-(runs/handoff.rst), which carry no derate. The mean at SS is about twice the
-specification's target of about 400 ps, and is open.
+The means are taken over the registers as the port budgets take them, midway
+between each register's early and late arrival, but without the port driver,
+in the sessions that wrote the timing models (runs/handoff.rst). The tree paths are the models'
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which carry no
+derate. ``make measure`` takes the late arrival with its 5% derate and reads
+851.8 ps at SS and 471.7 ps at FF on the same database (runs/first_signoff.rst).
+The mean at SS is about twice the specification's target of about 400 ps, and
+is open.
 
 The budgets below are the longest delay outside the block, counted from the
 mean arrival of the clock at the block's registers, so the insertion moves none

@@ -1,7 +1,7 @@
 Hand-off views of the sign-off pass and the ECO trial
 =====================================================
 
-``make handoff`` of commit ``cb72728`` was run at 2 threads with
+``make handoff`` of commit ``5d84a58`` was run at 2 threads with
 ``HANDOFF_ODB`` set to a saved copy of the routed database of the sign-off pass
 (runs/first_signoff.rst), that is the base revision built from the RTL of
 ``73b9490`` with the flow of ``8add559`` and the final stage of ``58574b1``.
@@ -15,7 +15,7 @@ SDC and commit.
 Base revision
 -------------
 
-Every view was written and passed ``make handoff-check``, in 9 min 28 s:
+Every view was written and passed ``make handoff-check``, in 9 min 33 s:
 
 .. code-block:: text
 
@@ -70,6 +70,23 @@ reported +5.0 ps there with its own choice of reference, which was not traced.
 The hold misses of the model sessions are those of the flow's mode, in which
 ``scan_en`` is free.
 
+Each model session also reported the mean clock arrival at the registers, as
+the sign-off command's helper takes it for the port budgets (midway between
+the early and the late arrival of each register, without a port driver):
+
+.. code-block:: text
+
+   handoff: core_clk mean arrival at the registers 774.0 ps at the slow corner
+   handoff: reg_clk mean arrival at the registers 72.5 ps at the slow corner
+   handoff: core_clk mean arrival at the registers 558.7 ps at the typical corner
+   handoff: reg_clk mean arrival at the registers 52.3 ps at the typical corner
+   handoff: core_clk mean arrival at the registers 434.2 ps at the fast corner
+   handoff: reg_clk mean arrival at the registers 40.7 ps at the fast corner
+
+``make measure`` on the same database read 851.8 ps at SS and 471.7 ps at FF
+(runs/first_signoff.rst), because it takes the late arrival, with the 5% late
+derate and the port driver.
+
 The extraction writes parasitics for every driver but 1,241, which the models'
 sessions list. They are the three inputs that the block does not read
 (``dma_cpl_last``, ``dma_desc_data[127:126]``), 1,237 dummy loads of the clock
@@ -81,7 +98,7 @@ ECO revision
 
 The ECO trial's database holds the base's routing, but 1,143 of its 99,852
 signal nets have no routing, because the stage's detailed routing was stopped. The target therefore wrote no SPEF, found no GDS and
-failed, as it must, in 5 min 21 s. Every other view was written, and the
+failed, as it must, in 5 min 27 s. Every other view was written, and the
 models and flat mode files rest on the placement estimate of every wire:
 
 .. code-block:: text
@@ -99,17 +116,16 @@ models and flat mode files rest on the placement estimate of every wire:
 The LEF, order and SDC views passed as for the base. The ECO netlist holds 134
 instances more than the base's (136 added, 2 swept, as in the trial), and the
 new ``CUT_CFG`` flop ``u_cutter/frag_bal``, which the base's lacks. The
-sessions on estimates read -276.56 ps of setup at SS in ``func``, and hold of
-+17.10 ps there and +3.98 to +21.42 ps in the models' sessions, which are not
-comparable with the base's extracted figures.
+sessions on estimates read -276.56 ps of setup at SS in ``func``, hold of
++17.10 ps there and +3.98 to +21.42 ps in the models' sessions, and a mean
+``core_clk`` arrival of 765.4, 546.8 and 421.6 ps at SS, TT and FF. None of
+these is comparable with the base's extracted figures.
 
 Spoiled views
 -------------
 
-``make handoff-fails`` then refused eleven spoiled copies, each on its own
-view. Two more cases were added after the run, a pin lifted off its edge and a
-typical model without its clock tree path, and ``make handoff-fails`` of
-``ebb3c9a`` refused all thirteen on the same views, in 2 min 1 s:
+``make handoff-fails`` then refused all thirteen spoiled copies, each on its
+own view, in 2 min 9 s:
 
 .. code-block:: text
 
