@@ -60,13 +60,14 @@ sessions the flat mode files at SS, both with the SPEF:
      - -27.91
      -
 
-The ``func`` session repeats sign-off to the picosecond. In the ``shift``
-session hold misses by 0.64 ps, from ``scan_in[8]`` through its input buffers
-to ``u_aligner.take_high[63]``, whose clock arrives at 857.4 ps on the late
-path, against 736.6 ps on the early path at the register that the flat file
-takes as its mean arrival (``u_header.have_buf[0]``). It is the port-register skew that
-sign-off's clocks check already counts (runs/first_signoff.rst). Sign-off
-reported +5.0 ps there with its own choice of reference, which was not traced.
+The ``func`` session repeats sign-off's slacks as its record rounds them. In
+the ``shift`` session hold misses by 0.64 ps, from ``scan_in[8]`` through its
+input buffers to ``u_aligner.take_high[63]``, whose clock arrives at 857.4 ps
+on the late path, against 736.6 ps on the early path at the register that the
+flat file takes as its mean arrival (``u_header.have_buf[0]``). It is the
+port-register skew that sign-off's clocks check already counts
+(runs/first_signoff.rst). Sign-off reported +5.0 ps there with its own choice
+of reference, which was not traced.
 The hold misses of the model sessions are those of the flow's mode, in which
 ``scan_en`` is free.
 
@@ -97,8 +98,9 @@ ECO revision
 ------------
 
 The ECO trial's database holds the base's routing, but 1,143 of its 99,852
-signal nets have no routing, because the stage's detailed routing was stopped. The target therefore wrote no SPEF, found no GDS and
-failed, as it must, in 5 min 27 s. Every other view was written, and the
+signal nets have no routing, because the stage's detailed routing was stopped.
+The target therefore wrote no SPEF, found no GDS and failed, as it must, in
+5 min 27 s. Every other view was written, and the
 models and flat mode files rest on the placement estimate of every wire:
 
 .. code-block:: text
