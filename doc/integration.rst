@@ -493,7 +493,8 @@ Hand-off views
 and ``make eco-handoff`` those of the ECO revision into ``build/handoff_eco``.
 The first reads the flow's final database (``6_final.odb``) and the SDC written
 beside it, and builds it first if needed. The second reads the ECO stage's
-final database and the base's SDC that the stage copies beside it.
+final database, which it builds with ``make eco-layout`` when it is missing,
+and the base's SDC that the stage copies beside it.
 ``HANDOFF_ODB`` and ``HANDOFF_SDC``, or ``ECO_HANDOFF_ODB`` and
 ``ECO_HANDOFF_SDC``, name another database, which is taken as it is. The file
 ``source.txt`` in each folder records the revision, the database, its SDC and

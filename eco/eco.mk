@@ -125,13 +125,14 @@ eco-timing:
 
 # Hand-off views of the ECO revision
 # They are written as the base's, from the stage's final database and the base's SDC that the stage copies,
-# and held to the base's outline and pins, so make handoff comes first. Another database, such as the
-# stage's placed one, is taken as it is.
+# and held to the base's outline and pins, so make handoff comes first. The stage runs only when its final
+# database is missing, because it has no check of its own on dates. Another database, such as the stage's
+# placed one, is taken as it is.
 ECO_HANDOFF_ODB ?= $(ECO_RESULTS)/6_final.odb
 ECO_HANDOFF_SDC ?= $(ECO_RESULTS)/6_1_fill.sdc
 ECO_HANDOFF_DIR := $(CURDIR)/build/handoff_eco
 
-eco-handoff: $(if $(filter $(ECO_RESULTS)/6_final.odb,$(ECO_HANDOFF_ODB)),eco-layout)
+eco-handoff: $(if $(filter $(ECO_RESULTS)/6_final.odb,$(ECO_HANDOFF_ODB)),$(if $(wildcard $(ECO_HANDOFF_ODB)),,eco-layout))
 	$(MAKE) --no-print-directory handoff HANDOFF_ODB=$(ECO_HANDOFF_ODB) HANDOFF_SDC=$(ECO_HANDOFF_SDC) \
 	  HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_WORK=$(FLOW_DIR)/handoff_eco HANDOFF_REVISION=eco \
 	  HANDOFF_BASE_DIR=$(HANDOFF_DIR)
