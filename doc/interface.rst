@@ -252,7 +252,38 @@ read of an address that is not listed returns 0 and a write to it is ignored.
 The core reset sets the registers to the values given. Templates and counters
 keep their contents through either reset, and have no reset value.
 
-======= ================= ====== ========== ===================================
+======= ================= ====== ========== ==========================================
+address name              access reset      fields
+======= ================= ====== ========== ==========================================
+0x0000  ``ID``            RO     0x54534F01 block identifier and revision
+0x0004  ``CTRL``          RW     0          bit 0 ``ENABLE``: accept descriptors
+0x0008  ``STATUS``        RO     0          bit 0 ``BUSY``: a job is queued or in
+                                            flight; bits 6:4 descriptors queued
+                                            (0 to 4); bits 10:8 segments in the
+                                            segment queue (0 to 4)
+0x000C  ``CUT_CFG``       RW     0x1        bit 0 ``FRAG_EN``: fragment tunnelled
+                                            segments over the MTU; bit 1 reserved
+                                            for tail-balanced fragmentation, reads 0
+                                            (``TAIL_BAL`` in the ECO revision, see
+                                            "ECO revision")
+0x0010  ``ADDR_HI``       RW     0          bits 19:0 are ``dma_rd_addr[63:44]``
+0x0020  ``JOB_COUNT``     RW     0          jobs done (``dma_done_valid`` pulses)
+0x0024  ``SEG_COUNT``     RW     0          segments sent (last beat of a segment's
+                                            last packet taken)
+0x0028  ``PKT_COUNT``     RW     0          packets sent (beats with ``mac_tlast``
+                                            taken)
+0x002C  ``ERR_COUNT``     RW     0          jobs done with ``dma_done_error``
+0x0030  ``OUT_JOB_COUNT`` RO     0          jobs whose last packet has entered the
+                                            output stage (see "Rewriting a
+                                            template slot")
+0x1000  ``TEMPLATE``      RW     kept       template n, bytes b to b + 3 at
+to                                          0x1000 + 128n + b (b a multiple of 4);
+0x17FC                                      byte b in bits 7:0
+0x2000  ``IDENT``         RW     kept       outer identification counter of flow f
+to                                          at 0x2000 + 4f, bits 15:0; bits 31:16
+0x2FFC                                      read 0 and are ignored on a write
+======= ================= ====== ========== ==========================================
+
 The five count registers wrap at 2^32. A write sets any of the first four to the
 value written. ``OUT_JOB_COUNT`` ignores writes, so that it never loses a job.
 
