@@ -1322,6 +1322,8 @@ module tso_header_builder #(
   logic [N-1:0] ctx_free;
   logic [N-1:0] ctx_soon;
   logic [N-1:0] ctx_wait;
+  logic [N-1:0] ctx_block;
+  logic [N-1:0] bus_soon;
   logic         bus_hold;
 
   // Follow each context's last header beat from the beat plan to the merge stage
@@ -1355,6 +1357,7 @@ module tso_header_builder #(
     assign ctx_free[c] = ~occupied[c] | (released[c] & ~handover[c]);
     assign ctx_soon[c] = ~occupied[c] | (~handover[c] & (last_in_merge[c] | last_in_rotate[c]));
     assign ctx_wait[c] = handover[c] & ~released[c];
+    assign ctx_block[c] = ctx_wait[c] | (bus_soon[c] & ~released[c]);
   end
 
   // Pick the chunks that the packet in S sends
@@ -1424,9 +1427,12 @@ module tso_header_builder #(
   assign patch_now  = xfer_active ? xfer_patch : patch_ok;
   assign chunks_now = xfer_active ? xfer_left : (patch_ok ? s_group_used : chunk_need);
 
-  // Write each chunk into every free context that lacks it as well
+  // Write each chunk into every other context that lacks it and is free or released at the next advance
+  // A write into a context not yet released waits in the bus register for the
+  // release, as a hand-over's does. The last whole chunk of a packet on a new
+  // header then also reaches the context of the packet behind it.
   for (genvar c = 0; c < N; c++) begin : g_target
-    assign targets_now[c] = (own_ctx == c[1:0]) | (~patch_now & ctx_free[c] & ~have_s[c][chunk_now]);
+    assign targets_now[c] = (own_ctx == c[1:0]) | (~patch_now & ctx_soon[c] & ~have_s[c][chunk_now]);
   end
 
   // Send a patched word 3 first, then words 0 to 2, and an unpatched word 3 last
@@ -1767,20 +1773,37 @@ module tso_header_builder #(
 
   assign have_v = (have_buf[build_ctx] == v_buf) ? have[build_ctx] : 4'd0;
 
+  // Count the chunk that S's last whole step sends next as held by V's context too
+  // That step writes it into V's context when the context is free or is
+  // released at the advance after it, which the state of its last header beat
+  // and this cycle's advance tell.
+  logic [3:0] s_last_whole;
+  logic [1:0] v_ctx;
+  logic       v_ctx_shared;
+  logic [3:0] v_shared;
+
+  assign s_last_whole = (~patch_now & ~bus_stale & (chunks_rest != 4'd0)
+                         & ((chunks_rest & (chunks_rest - 4'd1)) == 4'd0)) ? chunks_rest : 4'd0;
+  assign v_ctx        = xfer_active ? build_ctx : ctx_after(build_ctx);
+
+  always_comb begin
+    v_ctx_shared = 1'b0;
+    for (int c = 0; c < N; c++) begin
+      if (v_ctx == 2'(c))
+        v_ctx_shared = ~handover[c]
+                       & (~occupied[c] | last_in_merge[c] | last_in_rotate[c] | (last_in_read[c] & beat_adv));
+    end
+  end
+
+  assign v_shared = v_ctx_shared ? s_last_whole : 4'd0;
+
   // Allow whole chunks too when at most three cross and chunks 0 and 1 go first
   // They then land before the merges that read them, four and five advances
   // after the start, even when the first write waits for the context's
   // release, which comes within two advances of the start. V's context is the
   // one after build_ctx in the cycle that S's transfer starts.
-  assign v_need      = v_chunk_header
-                       & (v_chunk_patched | ~have_from(xfer_active ? build_ctx : ctx_after(build_ctx), v_buf));
-  assign v_steps_fit = steps_fit(v_need, v_chunk_patched[3], v_group_used[1]);
-
-  // Count the chunk that S's last whole step sends next as held by V's free context too
-  logic [3:0] s_last_whole;
-
-  assign s_last_whole = (~patch_now & ~bus_stale & (chunks_rest != 4'd0)
-                         & ((chunks_rest & (chunks_rest - 4'd1)) == 4'd0)) ? chunks_rest : 4'd0;
+  assign v_need      = v_chunk_header & (v_chunk_patched | ~(have_from(v_ctx, v_buf) | v_shared));
+  assign v_steps_fit = steps_fit(v_need, v_chunk_patched[3]);
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -1788,7 +1811,7 @@ module tso_header_builder #(
     else
       early_fit <= v_valid & (v_buf == s_buf) & staging_ready
                    & ((xfer_active & ~handover[build_ctx]
-                       & ((v_chunk_header & ~(have_v | (ctx_free[build_ctx] ? s_last_whole : 4'd0))) == 4'd0)
+                       & ((v_chunk_header & ~(have_v | v_shared)) == 4'd0)
                        & ~v_group_used[2])
                       | (xfer_want & v_steps_fit));
   end
@@ -1854,18 +1877,18 @@ module tso_header_builder #(
   // The chunks in need are those of the transfer that the packet would make
   // into build_ctx in the next cycle, which can only shrink under the same
   // conditions as above.
-  function automatic logic steps_fit(input logic [3:0] need, input logic patched3, input logic two_groups);
-    return ~(&need) & ~(need[3] & patched3) & ~two_groups;
+  // The number of patch groups does not matter, because the chunks cross whole.
+  function automatic logic steps_fit(input logic [3:0] need, input logic patched3);
+    return ~(&need) & ~(need[3] & patched3);
   endfunction
 
   logic s_whole;
   logic whole_move;
   logic whole_stay;
 
-  assign whole_move = steps_fit(v_chunk_header & (v_chunk_patched | ~have_from(s_ctx_next, v_buf)), v_chunk_patched[3],
-                                v_group_used[1])
+  assign whole_move = steps_fit(v_chunk_header & (v_chunk_patched | ~have_from(s_ctx_next, v_buf)), v_chunk_patched[3])
                       & (bus_buf == v_buf) & ~bus_stale & ~(fetch_start & (fetch_buf == v_buf));
-  assign whole_stay = steps_fit(chunk_need, s_chunk_patched[3], s_group_used[1]) & ~bus_stale;
+  assign whole_stay = steps_fit(chunk_need, s_chunk_patched[3]) & ~bus_stale;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -1957,7 +1980,7 @@ module tso_header_builder #(
                   && !(early_one && ctx_after(build_ctx) == c[1:0])));
         assert (!(early[c] && beat_adv && !go_here));
         assert (!(early[c] && go_here && !(patch_ok && !s_group_used[2])
-                  && !(!patch_ok && steps_fit(chunk_need, s_chunk_patched[3], s_group_used[1]))));
+                  && !(!patch_ok && steps_fit(chunk_need, s_chunk_patched[3]))));
       end
     end
   end
@@ -2018,9 +2041,9 @@ module tso_header_builder #(
 
   assign bus_load = xfer_on | fill_go;
 
-  assign bus_hold  = bus_valid & (|(bus_targets & ctx_wait));
-  assign hold_sure = bus_valid & (|(bus_targets & handover & ~last_in_merge));
-  assign hold_lift = bus_valid & (|(bus_targets & handover & last_in_merge));
+  assign bus_hold  = bus_valid & (|(bus_targets & ctx_block));
+  assign hold_sure = bus_valid & (|(bus_targets & (handover | bus_soon) & ~last_in_merge));
+  assign hold_lift = bus_valid & (|(bus_targets & (handover | bus_soon) & last_in_merge));
 
   // Take a new packet into V when S is empty or its transfer sends its last step
   // The last step of a longer transfer is known from flops, and a transfer of
@@ -2056,6 +2079,16 @@ module tso_header_builder #(
       for (int c = 0; c < N; c++)
         bus_targets[c] <= (|write_now[c]) | (xfer_on & patch_now & (own_ctx == 2'(c)))
                           | (xfer_go & (build_ctx == 2'(c)));
+    end
+  end
+
+  // Mark the shared writes into another context before its release
+  always_ff @(posedge clk) begin
+    if (rst)
+      bus_soon <= '0;
+    else if (!bus_hold) begin
+      for (int c = 0; c < N; c++)
+        bus_soon[c] <= (|write_now[c]) & ~ctx_free[c] & ~(xfer_on & (own_ctx == 2'(c)));
     end
   end
 
@@ -2100,7 +2133,7 @@ module tso_header_builder #(
 
         tso_clock_gate u_ctx_gate (
           .clk         (clk),
-          .enable      ((bus_write[c][k] || (bus_patch[c] && bus_mask[k][w])) && !ctx_wait[c]),
+          .enable      ((bus_write[c][k] || (bus_patch[c] && bus_mask[k][w])) && !ctx_block[c]),
           .test_enable (scan_en),
           .gclk        (word_clk)
         );
