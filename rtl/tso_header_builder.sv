@@ -1312,7 +1312,9 @@ module tso_header_builder #(
   logic [N-1:0] ready;
   logic [N-1:0] ready_rec;
   logic [N-1:0] early;
+  logic [N-1:0] lead;
   logic         early_ok;
+  logic         early_lead;
   logic         early_one;
   logic         early_s;
   logic         hold_sure;
@@ -1394,6 +1396,7 @@ module tso_header_builder #(
   logic         xfer_on;
   logic [3:0]   xfer_left;
   logic         xfer_one;
+  logic         xfer_two;
   logic [1:0]   xfer_ctx;
   logic [1:0]   own_ctx;
   logic [N-1:0] targets_now;
@@ -1522,11 +1525,16 @@ module tso_header_builder #(
       xfer_active <= ~xfer_last;
   end
 
-  // Note whether a single step is left, so the next cycle knows it without the priority
+  // Note whether one or two steps are left, so the next cycle knows it without the priority
+  logic [3:0] rest_less;
+
+  assign rest_less = chunks_rest & (chunks_rest - 4'd1);
+
   always_ff @(posedge clk) begin
     if (xfer_on) begin
       xfer_left <= chunks_rest;
-      xfer_one  <= (chunks_rest != 4'd0) && ((chunks_rest & (chunks_rest - 4'd1)) == 4'd0);
+      xfer_one  <= (chunks_rest != 4'd0) && (rest_less == 4'd0);
+      xfer_two  <= (rest_less != 4'd0) && ((rest_less & (rest_less - 4'd1)) == 4'd0);
     end
     if (xfer_go) begin
       xfer_ctx   <= build_ctx;
@@ -1816,7 +1824,29 @@ module tso_header_builder #(
                       | (xfer_want & v_steps_fit));
   end
 
-  assign early_ok = xfer_active & xfer_one & ~hold_sure & early_fit;
+  // Start the packet in V two cycles before its transfer of patch groups
+  // S's transfer then has two steps left, and V's context holds its whole
+  // header from S's staging copy, so its transfer goes at the second advance
+  // after the start. Its first group lands before the first merge, and a
+  // second group only before the second merge, so it may carry no word of
+  // chunks 0 and 1. S's own context must not wait for a release, so that both
+  // of S's steps go.
+  logic       lead_fit;
+  logic [1:0] s_ctx;
+
+  assign s_ctx = xfer_active ? xfer_ctx : build_ctx;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      lead_fit <= 1'b0;
+    else
+      lead_fit <= v_valid & (v_buf == s_buf) & staging_ready & ~handover[v_ctx] & ~handover[s_ctx]
+                  & ((v_chunk_header & ~have_from(v_ctx, v_buf)) == 4'd0)
+                  & ~v_group_used[2] & ~(v_group_used[1] & (|v_group[1][1:0]));
+  end
+
+  assign early_lead = xfer_active & xfer_two & ~hold_sure & lead_fit;
+  assign early_ok   = (xfer_active & xfer_one & ~hold_sure & early_fit) | early_lead;
 
   // Predict one-group transfers a cycle ahead
   // s_fit marks a packet in S that sends one patch group into build_ctx, and
@@ -1925,7 +1955,9 @@ module tso_header_builder #(
   // Track each context's packet
   // ready marks a packet whose header is on its way and which has not started,
   // and early a packet that the beat loop started in the cycle before its
-  // transfer. A packet's first merge comes four advances after its start. A
+  // transfer. lead marks a packet started two cycles before its transfer for
+  // one cycle, after which it counts as early. A packet's first merge comes
+  // four advances after its start. A
   // handed-over context stays occupied through its previous packet's release.
   for (genvar c = 0; c < N; c++) begin : g_state
     logic go_here;
@@ -1940,6 +1972,7 @@ module tso_header_builder #(
         handover[c] <= 1'b0;
         ready[c]    <= 1'b0;
         early[c]    <= 1'b0;
+        lead[c]     <= 1'b0;
       end else begin
         if (released[c] && !handover[c])
           occupied[c] <= 1'b0;
@@ -1954,8 +1987,11 @@ module tso_header_builder #(
           early[c] <= 1'b0;
         end else if (start_here) begin
           ready[c] <= 1'b0;
-          early[c] <= ~ready[c];
+          early[c] <= ~ready[c] & ~(early_lead & (build_ctx == c[1:0]));
+        end else if (lead[c]) begin
+          early[c] <= 1'b1;
         end
+        lead[c] <= start_here & ~go_here & ~ready[c] & early_lead & (build_ctx == c[1:0]);
       end
     end
 
@@ -2166,6 +2202,7 @@ module tso_header_builder #(
   logic [N-1:0]               v_start_here;
   logic                       s_open_idle;
   logic                       s_open_start;
+  logic                       v_lead;
   logic [ITEM_BITS-1:0]       rec_open;
   logic [ITEM_BITS-1:0]       rec_closed;
   (* keep *) logic [ITEM_BITS-1:0] s_rec_idle;
@@ -2178,8 +2215,8 @@ module tso_header_builder #(
 
   assign s_start_here = early_s & (seg_start_ctx == build_ctx) & ~(|(ready & (N'(1) << build_ctx)));
   assign s_stays      = s_valid & ~build & ~xfer_go & ~xfer_active & ~(|(early & (N'(1) << build_ctx)));
-  assign s_open_idle  = v_move | s_stays;
-  assign s_open_start = v_move ? ~(|v_start_here) : (s_stays & ~s_start_here);
+  assign s_open_idle  = (v_move & ~v_lead) | s_stays;
+  assign s_open_start = v_move ? (~v_lead & ~(|v_start_here)) : (s_stays & ~s_start_here);
   assign rec_open     = v_move ? v_rec : s_rec;
   assign rec_closed   = v_load ? pkt_rec : v_rec;
   assign s_rec_idle   = s_open_idle ? rec_open : rec_closed;
@@ -2187,6 +2224,16 @@ module tso_header_builder #(
 
   always_ff @(posedge clk)
     s_rec <= pkt_start ? s_rec_start : s_rec_idle;
+
+  // Mark a packet in V that started two cycles ahead, so that its move to S passes the offer on
+  always_ff @(posedge clk) begin
+    if (rst)
+      v_lead <= 1'b0;
+    else if (v_move)
+      v_lead <= 1'b0;
+    else if (pkt_start && early_lead && seg_start_ctx == build_ctx && !(|(ready & (N'(1) << build_ctx))))
+      v_lead <= 1'b1;
+  end
 
   for (genvar c = 0; c < N; c++) begin : g_rec
     always_ff @(posedge clk) begin
@@ -2234,7 +2281,7 @@ module tso_header_builder #(
     logic [16:0] payload_fold;
     logic [15:0] payload_sum;
 
-    assign payload_busy   = (handover[c] | (early[c] & occupied[c])) & ~released[c];
+    assign payload_busy   = (handover[c] | ((early[c] | lead[c]) & occupied[c])) & ~released[c];
     assign payload_commit = payload_wait & ~payload_busy;
 
     always_ff @(posedge clk) begin
