@@ -666,7 +666,57 @@ def template_change():
     case.submit(9, 35, 1460)
     case.submit(9, 38, 88)
     case.command("wait_idle")
-    case.finish(flows=(4, 5, 6, 7, 8, 9, 10, 11, 12))
+
+    # Follow a long job at MSS 64 with short jobs on a header over 96 bytes that both contexts lack
+    # These are the smallest cases of the late starts that random runs found after the cases above passed. In the
+    # first three the packet behind the first one on the new header needs a start a cycle before its transfer, with
+    # the unpatched last chunk of the first one's transfer already in its context. In the last two a packet needs a
+    # start two cycles before its transfer of patch groups.
+    case.load_template(1, vxlan_template(1, 576, 21, outer_options=ROUTER_ALERT, flags=121, stretch=2,
+                                         tcp_reserved=5))
+    case.load_template(2, plain_template(2, TCP_TIMESTAMP, flags=153, stretch=5))
+    case.load_template(3, ipip_template(3, 6753, 22, stretch=4, outer_options=ROUTER_ALERT))
+    case.load_template(4, ipip_template(4, 1500, 23, stretch=2))
+    case.load_template(5, plain_template(5, SACK_BLOCKS, flags=192, stretch=11))
+    case.load_template(6, vxlan_template(6, 576, 24, flags=157, tcp_reserved=5))
+    case.load_template(7, vxlan_template(7, 1500, 25, tcp_options=TCP_TIMESTAMP, flags=50, stretch=1,
+                                         tcp_reserved=4))
+    case.load_template(8, vxlan_template(8, 1500, 26, tcp_options=TCP_TIMESTAMP, flags=0, tcp_reserved=5))
+    case.load_template(9, vxlan_template(9, 9216, 27, outer_options=ROUTER_ALERT, flags=185, stretch=3,
+                                         tcp_reserved=7))
+    case.load_template(10, ipip_template(10, 576, 28, stretch=5, outer_options=ROUTER_ALERT))
+    case.load_template(11, geneve_template(11, 4636, 29))
+    for flow in range(21, 30):
+        case.set_counter(flow, 0x100 * (flow - 20))
+    case.command("note", "VXLAN H 112 at MSS 64, then two one-packet jobs on plain H 104")
+    case.submit(1, 4230, 64)
+    case.submit(5, 5, 1460)
+    case.submit(5, 663, 64)
+    case.command("wait_idle")
+    case.command("note", "plain H 76 at MSS 64, then a one-packet and a two-packet job on VXLAN H 104")
+    case.submit(2, 2317, 64)
+    case.submit(6, 19, 74)
+    case.submit(6, 238, 16256)
+    case.command("wait_idle")
+    case.command("note", "IPIP H 78 at MSS 64, then two jobs on VXLAN H 118")
+    case.submit(4, 9198, 64)
+    case.submit(7, 9, 1460)
+    case.submit(7, 223, 64)
+    case.command("wait_idle")
+    case.command("note", "IPIP H 86 and VXLAN H 116 jobs, then three jobs on VXLAN H 114")
+    case.submit(3, 184, 64)
+    case.submit(8, 125, 1448)
+    case.submit(9, 14, 7045)
+    case.submit(9, 13, 64)
+    case.submit(9, 170, 209)
+    case.command("wait_idle")
+    case.command("note", "IPIP H 88 at MSS 64, then three jobs on Geneve H 112")
+    case.submit(10, 1790, 64)
+    case.submit(11, 14, 250)
+    case.submit(11, 2, 187)
+    case.submit(11, 41, 1460)
+    case.command("wait_idle")
+    case.finish(flows=(4, 5, 6, 7, 8, 9, 10, 11, 12, *range(21, 30)))
     return case
 
 
