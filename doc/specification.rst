@@ -362,11 +362,15 @@ so this holds across job boundaries too.
 
 After a template change neither context holds the new header, so the first
 packet on the new template sends it whole into one context and the next packet
-sends it whole into the other. A packet whose transfer sends at most three
-whole chunks, chunks 0 and 1 first, can also be started a cycle before its
-transfer. Chunks 0 and 1 then land before the first merge and the third chunk
-before the second merge, even when the first write waits for the context's
-release.
+sends it whole into the other. A whole chunk is written into every context
+that lacks it and is free or is released at the next advance. A write into a
+context not yet released waits in the bus register for the release, as a
+hand-over's write does, so a chunk without a patched field crosses once for
+both packets. A packet whose transfer sends at most three whole chunks, chunks
+0 and 1 first, can also be started a cycle before its transfer, whatever its
+patch groups. Chunks 0 and 1 then land before the first merge and the third
+chunk before the second merge, even when the first write waits for the
+context's release.
 
 Because the bus carries one chunk a cycle, the second packet's transfer can
 start only after the first one's ends, and a header over 96 bytes (VXLAN,
@@ -383,18 +387,27 @@ The packet in V can also start a cycle before its transfer of up to two patch
 groups into a context that its previous packet still holds. That packet
 started two packets earlier, so it is released no later than two
 advances after the start, and both groups still land before the merges that
-read them. A chunk that the last step of a whole transfer writes into V's free
-context counts as held for this start.
+read them. A chunk that the last step of a whole transfer writes into V's
+context, free or released at the next advance, counts as held for this start
+and for the start before a transfer of whole chunks.
+
+The packet in V can also start two cycles before its transfer, while S's
+transfer still has two steps to go, when its context holds its whole header
+from the same staging copy and it sends one patch group, or two of which the
+second holds no word of chunks 0 and 1. S's own context must wait for no
+release, so both of S's steps go, and V's transfer goes at the second advance
+after the start. Its first group then lands before the first merge and its
+second before the second merge. A packet behind a transfer of four whole
+chunks then follows it without a gap.
 
 One case still misses the bound. The first packet on the new header has no
 slack when the previous job started long before, so that E + 1 is its bound.
-If both contexts lack a header over 96 bytes and the packets are two beats
-long, the cycles between each context's release and its first merges are
-fewer than the bus cycles that the two headers need (eight chunks, or seven
-when the last chunk holds no patched field and crosses once for both). The
-second packet then starts one cycle after max(A + 10, E + 1). A third packet
-can also need a start two cycles ahead of its transfer, which the builder does
-not make. ``make random-jobs`` counts these late starts (see "Verification").
+If both contexts lack a header over 96 bytes whose every chunk holds a patched
+field, and the packets are two beats long, the two headers need eight bus
+cycles between the first context's release and the second packet's last
+merge, where there are seven. The second packet then starts one cycle after
+max(A + 10, E + 1). ``make random-jobs`` counts these late starts (see
+"Verification").
 
 The segment queue has four entries. It must not hold the writer while the output
 could run short. Two entries belong to the segments whose headers occupy the two
@@ -1260,10 +1273,13 @@ runs.
      - Short jobs on alternating templates, against the template-change bound.
        The last phases send one-packet jobs on a new plain header after a long
        job at MSS 64 (H 54 then 66, and H 66 then 54), whose second packet on
-       the new header has only the bound of max(A + 10, E + 1), and the three
+       the new header has only the bound of max(A + 10, E + 1), and the eight
        smallest late-start cases that random runs found: plain H 60 then a
-       Geneve H 112 job of two segments, and plain H 70 then two one-packet
-       jobs on Geneve H 112 or on IPIP H 86.
+       Geneve H 112 job of two segments, plain H 70 then two one-packet
+       jobs on Geneve H 112 or on IPIP H 86, and five in which a job at MSS 64
+       (VXLAN H 112, plain H 76, IPIP H 78, IPIP H 86 or IPIP H 88) is
+       followed by short jobs on a header over 96 bytes (plain H 104, VXLAN H
+       104, 114 or 118, or Geneve H 112).
    * - ``reset_core``
      - A ``core_clk`` reset alone in mid-traffic, with an access in the first
        cycle after it ends.

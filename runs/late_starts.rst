@@ -5,8 +5,8 @@ Every bench run met the header latency bound, max(A + 10, E + 1) with the
 template-change bound for a job's first segment, but random mixed-template jobs
 had found segments that started one or two cycles late after a template
 change. These runs put such a generator into the repository as ``make
-random-jobs`` and took the count down in three steps of the header builder.
-Each count below is over the same 100 fixed seeds of 180 jobs (18,000 jobs,
+random-jobs`` and took the count down in five steps of the header builder,
+from 550 to 1. Each count below is over the same 100 fixed seeds of 180 jobs (18,000 jobs,
 87,374 segment starts), at full rate with ``mac_tready`` high.
 
 Cause
@@ -79,31 +79,137 @@ chunk alone gave 503.
      - 6
      - 0
      - 6
+   * - ``10b06e9``
+     - 3
+     - 0
+     - 3
+   * - ``c8b6450``
+     - 1
+     - 0
+     - 1
 
 The smallest late cases, reduced from the random runs by hand-run scripts that
-are not committed, are now the last phase of ``template_change``. All three
-start a packet one cycle late with the header builder of ``8285cb5`` and pass
-now.
+are not committed, are now the last phases of ``template_change``: three from
+``715edbb`` and five from ``3d6feb8`` (below). Each starts a packet one cycle
+late with the header builder that came before its fix and passes now.
+
+The last six
+------------
+
+The six late starts that ``457acf4`` left were traced cycle by cycle in the
+random runs, with a probe bound into the header builder that printed its
+stage, bus and context state. Each is the first packet of a job that keeps the
+template of the job before it, which had one packet on a new header over 96
+bytes, after a long job at MSS 64. The bench's count mode with the header
+builder of ``509bac7`` reports them as follows:
+
+.. code-block:: text
+
+   late start: job 24 packet 0 started at cycle 24261, 1 past bound 24260 (A=24241, E=24259, S=-1)
+   late start: job 20 packet 0 started at cycle 24000, 1 past bound 23999 (A=23985, E=23998, S=-1)
+   late start: job 27 packet 0 started at cycle 24738, 1 past bound 24737 (A=24718, E=24736, S=-1)
+   late start: job 137 packet 0 started at cycle 26584, 1 past bound 26583 (A=26572, E=26582, S=-1)
+   late start: job 28 packet 0 started at cycle 24475, 1 past bound 24474 (A=24455, E=24473, S=-1)
+   late start: job 19 packet 0 started at cycle 23692, 1 past bound 23691 (A=23672, E=23690, S=-1)
+
+In the first three the first packet on the new header sends four whole chunks,
+the last of which holds no patched field. The second packet's context is
+released in the cycle after that last chunk is sent, and the chunk went only
+into the first packet's context, because a whole chunk was also written only
+into contexts free in that cycle. The second packet then needed four whole
+chunks between its context's release and its second merge, one cycle more
+than there was. ``10b06e9`` writes a whole chunk also into a context released
+at the next advance, and the write waits in the bus register for the release
+as a hand-over's write does. The last chunk then counts as held for the
+packet in V, which starts a cycle before its transfer of the other three. The
+check for that start had also refused packets with two patch groups, which
+do not matter when the chunks cross whole, so the same commit drops that
+condition from the start and from its assertion.
+
+In the next two the packet in V holds its whole header in its context and
+sends one or two patch groups, but S's transfer of four whole chunks still has
+two steps to go when the packet's start is due. ``c8b6450`` lets the beat loop
+start it then, two cycles before its transfer, when S's own context waits for
+no release and a second patch group carries no word of chunks 0 and 1. The
+packet is marked for one cycle and then counts as started early, so its
+transfer goes by the next advance, its payload sum waits for the release as
+before, and its move from V to S passes the offer on to the packet behind it.
+
+The sixth is the case worked by hand above: both packets need four whole
+chunks, every chunk holds a patched field, and seven bus cycles lie between
+the first context's release and the second packet's last merge. It is left
+open (below).
+
+.. list-table:: Random late starts fixed by ``10b06e9`` and ``c8b6450``
+   :header-rows: 1
+
+   * - Seed
+     - Late job
+     - Headers (bytes)
+     - Fixed by
+   * - ``0x5eed2018``
+     - 24
+     - VXLAN 112, then plain 104
+     - ``10b06e9``
+   * - ``0x5eed201b``
+     - 20
+     - plain 76, then VXLAN 104
+     - ``10b06e9``
+   * - ``0x5eed2055``
+     - 27
+     - IPIP 78, then VXLAN 118
+     - ``10b06e9``
+   * - ``0x5eed2011``
+     - 137
+     - VXLAN 116, then VXLAN 114
+     - ``c8b6450``
+   * - ``0x5eed204b``
+     - 28
+     - IPIP 88, then Geneve 112
+     - ``c8b6450``
+   * - ``0x5eed2043``
+     - 19
+     - IPIP 100, then Geneve 112
+     - open
+
+Each of the five was reduced to the last two to four jobs before the late one
+and the late job itself, on the same templates, and these are the five new
+phases at the end of ``template_change``. With the bench's count mode, the
+header builder of ``509bac7`` starts one packet one cycle late in each phase
+(jobs 106, 109, 112, 117 and 121 of the run), and the builder of ``c8b6450``
+starts none.
 
 What remains
 ------------
 
-Six late starts remain, each one cycle. In four of them the previous job
-started long before, so the first packet on the new header has only E + 1 and
-cannot wait. Both contexts lack a header over 96 bytes and the packets are two
-beats long, so the cycles between each context's release and its first merges
-are fewer than the chunks that the two headers need. The other two need a
-start two cycles ahead of a transfer, which the builder does not make. The
-random step runs in CI and fails above the count of 6 in
-``tests/random/known_late_starts.txt``. The template_change run holds only
-cases that pass, because a failing bench run would also stop the coverage and
-mutant checks.
+One late start remains (seed ``0x5eed2043``, job 19), one cycle on a Geneve
+header of 112 bytes. The previous job started long before, so the first packet
+on the new header has only E + 1 and cannot wait, and both packets are two
+beats long. Every chunk of the header holds a patched field, so no chunk can
+cross once for both contexts, and the two headers need eight bus cycles where
+the releases and merges leave seven. The case fits if a context takes chunks
+0 and 1 as soon as its previous packet's first header beat has merged, instead
+of at its last header beat, with chunks 0 and 1 sent first. That needs a wait
+for each half of a context in the bus hold, which lies on the header builder's
+longest paths, and a later write of the TCP pre-sum and flags. It was not
+tried. The case reduces to three jobs on the same templates (IPIP H 100 at MSS
+64 with 3,608 bytes, then Geneve H 112 jobs of 14 bytes at MSS 3,742 and 25
+bytes at MSS 1,460), which start a packet one cycle late with the header
+builders of both ``509bac7`` and ``c8b6450``. The random step runs in CI and fails above the count of 1 in
+``tests/random/known_late_starts.txt``, and the case is held only by that
+step, because a failing bench run would also stop the coverage and mutant
+checks.
 
-Worked by hand on one of the four, the case fits if a context takes chunks 0
-and 1 as soon as its previous packet's first header beat has merged, instead
-of at its last header beat. That needs a wait for each half of a context in
-the bus hold, which lies on the header builder's longest paths, and a later
-write of the TCP pre-sum and flags. It was not tried.
+The hand-run checks of ``457acf4`` below (200 more seeds, and 100 seeds under
+random stalls) were not repeated on the new header builder.
+
+Checks
+------
+
+CHECKS_NEW
+
+Checks of ``457acf4``
+~~~~~~~~~~~~~~~~~~~~~
 
 Two further runs were made by hand with scripts that are not committed, on the
 same RTL. 200 more seeds (36,000 jobs) at full rate counted 19 late starts,
@@ -111,9 +217,6 @@ all one cycle and on headers over 96 bytes, with every bench check passing.
 100 seeds with ``mac_tready`` high 70% of the time, reads and completions
 delayed at random, and the latency check off passed every run, which checks
 the packets' data, order and handshakes under stalls.
-
-Checks
-------
 
 On ``715edbb``, and again on ``b15b1fb``, which changes only comments in the
 header builder: ``signoff run signoff/malawi_tso.toml --only

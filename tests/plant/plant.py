@@ -63,19 +63,22 @@ ASSERTIONS = [
      "    assign staging_done[b] = xfer_go && s_job_last && s_buf == b[0] && build_job == staging_job[b];",
      "    assign staging_done[b] = xfer_go && s_job_last && s_buf == b[0] && (build_job == staging_job[b] || ({}));",
      "+test=backpressure +seed=1"),
+    # The beat loop never waits for the header builder's offer in the workload, so an offer or start that comes too
+    # early changes nothing there. These two faults run where the beat loop does wait, behind the new-template hold
+    # and under random backpressure.
     ("offer-before-transfer", assertion_at(HEADER, "start_here && !ready[c]"), HEADER,
      "    assign ctx_ok[c]  = (ready[c] & ~(s_hold & xfer_active & (xfer_ctx == c[1:0])))",
      "    assign ctx_ok[c]  = (ready[c] & ~(s_hold & xfer_active & (xfer_ctx == c[1:0])))"
      " | (({}) & s_valid & (build_ctx == c[1:0]))",
-     "+test=workload"),
+     "+test=template_change"),
     ("early-transfer-held", assertion_at(HEADER, "early[c] && beat_adv"), HEADER,
      "  assign xfer_go    = xfer_start & ~bus_hold;",
      "  assign xfer_go    = xfer_start & ~bus_hold & ~(({}) & s_fit);",
      "+test=workload"),
     ("early-any-chunks", assertion_at(HEADER, "early[c] && go_here"), HEADER,
-     "  assign early_s = s_valid & ~xfer_active & (s_fit | s_whole) & staging_ready;",
-     "  assign early_s = s_valid & ~xfer_active & (s_fit | s_whole | ({})) & staging_ready;",
-     "+test=workload"),
+     "      early_fit <= v_valid & (v_buf == s_buf) & staging_ready",
+     "      early_fit <= ({}) ? (v_valid & xfer_want) : v_valid & (v_buf == s_buf) & staging_ready",
+     "+test=backpressure +seed=1"),
     ("sum-held-past-release", assertion_at(HEADER, "seg_start && seg_start_ctx"), HEADER,
      "    assign payload_busy   = (handover[c] | ((early[c] | lead[c]) & occupied[c])) & ~released[c];",
      "    assign payload_busy   = (handover[c] | ((early[c] | lead[c]) & occupied[c])) & ~(released[c] & !({}));",
