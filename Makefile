@@ -345,14 +345,16 @@ include eco/eco.mk
 random-jobs:
 	$(PYTHON) tests/random/random_jobs.py
 
-# Show that the random jobs fail with the header builder of RANDOM_BAD, which starts packets late
-RANDOM_BAD ?= 8285cb5
+# Show that the random jobs fail with the header builder of RANDOM_BAD, which starts 3 packets late in the first 30 seeds
+# Only a refusal for late starts (status 1) counts. A build or bench failure does not.
+RANDOM_BAD ?= 509bac7
 
 random-jobs-fails:
-	@if $(PYTHON) tests/random/random_jobs.py --header-from $(RANDOM_BAD) --runs 20; then \
-	  echo "random-jobs accepted the header builder of $(RANDOM_BAD)"; exit 1; \
+	@$(PYTHON) tests/random/random_jobs.py --header-from $(RANDOM_BAD) --runs 30; status=$$?; \
+	if [ $$status -eq 1 ]; then \
+	  echo "random-jobs refused the header builder of $(RANDOM_BAD) for its late starts, as expected"; \
 	else \
-	  echo "random-jobs refused the header builder of $(RANDOM_BAD), as expected"; \
+	  echo "random-jobs-fails: expected a refusal for late starts (status 1), got status $$status"; exit 1; \
 	fi
 
 # Gate-level simulations

@@ -1323,5 +1323,6 @@ generator takes every expected packet from the reference model. The bench
 counts late starts against max(A + 10, E + 1) and the template-change bound
 instead of stopping at the first one. The step fails on any other bench error
 and when it counts more late starts than ``tests/random/known_late_starts.txt``
-allows. ``make random-jobs-fails`` shows it failing with an earlier header
-builder.
+allows. ``make random-jobs-fails`` shows it refused for its late starts with
+an earlier header builder, and fails when the run stops for any other reason,
+such as a bench that does not build.

@@ -716,7 +716,22 @@ def template_change():
     case.submit(11, 2, 187)
     case.submit(11, 41, 1460)
     case.command("wait_idle")
-    case.finish(flows=(4, 5, 6, 7, 8, 9, 10, 11, 12, *range(21, 30)))
+
+    # Start a packet that waited in its context for its payload while a start two cycles ahead is offered there
+    # The packet's own sum must not wait for the context's release, which is its own.
+    case.load_template(12, plain_template(12))
+    case.load_template(13, ipip_template(13, 1500, 30, stretch=4))
+    case.load_template(14, vxlan_template(14, 1500, 31, tcp_options=TCP_TIMESTAMP))
+    case.load_template(15, vxlan_template(15, 1500, 32))
+    for flow in range(30, 33):
+        case.set_counter(flow, 0x300 + flow)
+    case.command("note", "plain H 54 at MSS 64, IPIP H 82 at MSS 536, then VXLAN H 116 and H 104 at MSS 64")
+    case.submit(12, 1735, 64)
+    case.submit(13, 1691, 536)
+    case.submit(14, 973, 64)
+    case.submit(15, 604, 64)
+    case.command("wait_idle")
+    case.finish(flows=(4, 5, 6, 7, 8, 9, 10, 11, 12, *range(21, 33)))
     return case
 
 

@@ -99,9 +99,9 @@ The last six
 The six late starts that ``457acf4`` left were traced cycle by cycle in the
 random runs, with a probe bound into the header builder that printed its
 stage, bus and context state. Each is the first packet of a job that keeps the
-template of the job before it, which had one packet on a new header over 96
-bytes, after a long job at MSS 64. The bench's count mode with the header
-builder of ``509bac7`` reports them as follows:
+template of the job before it, shortly after a change to a header over 96
+bytes. The bench's count mode with the header builder of ``509bac7`` reports
+them as follows:
 
 .. code-block:: text
 
@@ -135,8 +135,8 @@ packet is marked for one cycle and then counts as started early, so its
 transfer goes by the next advance, its payload sum waits for the release as
 before, and its move from V to S passes the offer on to the packet behind it.
 
-The sixth is the case worked by hand above: both packets need four whole
-chunks, every chunk holds a patched field, and seven bus cycles lie between
+The sixth is of the kind that was worked by hand on the earlier count (see
+"What remains"): both packets need four whole chunks, every chunk holds a patched field, and seven bus cycles lie between
 the first context's release and the second packet's last merge. It is left
 open (below).
 
@@ -195,18 +195,148 @@ longest paths, and a later write of the TCP pre-sum and flags. It was not
 tried. The case reduces to three jobs on the same templates (IPIP H 100 at MSS
 64 with 3,608 bytes, then Geneve H 112 jobs of 14 bytes at MSS 3,742 and 25
 bytes at MSS 1,460), which start a packet one cycle late with the header
-builders of both ``509bac7`` and ``c8b6450``. The random step runs in CI and fails above the count of 1 in
-``tests/random/known_late_starts.txt``, and the case is held only by that
-step, because a failing bench run would also stop the coverage and mutant
+builders of both ``509bac7`` and ``c8b6450``. The random step runs in CI and
+fails above the count of 1 in ``tests/random/known_late_starts.txt``, and the
+case is held only by that step, because a failing bench run would also stop the coverage and mutant
 checks.
 
 The hand-run checks of ``457acf4`` below (200 more seeds, and 100 seeds under
 random stalls) were not repeated on the new header builder.
 
+Planted assertion faults
+------------------------
+
+``make assert-fails`` had listed two planted faults as known misses since the
+first pass: an offer of build_ctx to a packet in S before its transfer
+(``offer-before-transfer``) and an early start in S for any chunks
+(``early-any-chunks``). Neither fired its assertion in the workload. A probe
+bound into the header builder of ``c8b6450`` counted the cycles in which the
+beat loop could start a packet (not mid-packet, and its segment summed if the
+packet starts one) in the context that the builder fills next, with a packet
+in S, while that context was not offered. The workload has none, so a fault
+that only offers or starts a packet earlier changes nothing there. In the
+twelve runs, the only such cycles in which S's packet has not begun its
+transfer lie under the new-template hold (17 in ``template_change``, 231 in
+``reg_inflight``, 2 in ``plain_sizes``, and 5 and 11 in the ``backpressure``
+runs of seeds 1 and 2), and the hold also masks ``early_s``, so the planted
+early start in S cannot act in any run. The other 5 and 4 cycles of the
+``backpressure`` runs wait for the packet in V while S's transfer runs.
+
+The offer fault is kept and now runs on ``template_change``, where it passes
+the hold and lets the beat loop start the packet behind two cycles before its
+transfer. The early-start fault is planted one stage later, as V's start at S's
+last step for any chunks (``early_fit`` forced to V's presence), and runs on
+``backpressure`` seed 1, where a packet that needs four whole chunks starts a
+cycle before its transfer. Both fire their assertion alone, and
+``tests/plant/known_misses.txt`` lists none:
+
+.. code-block:: text
+
+   Case offer-before-transfer: tso_header_builder.sv:2015 fired at 34987.0 ns in malawi_tso_tb.dut.u_header.g_state[0] (+test=template_change), as expected
+   Case early-any-chunks: tso_header_builder.sv:2018 fired at 25909.0 ns in malawi_tso_tb.dut.u_header.g_state[1] (+test=backpressure +seed=1), as expected
+   PASS plant assertions: each of 11 planted faults was caught as planned
+
 Checks
 ------
 
-CHECKS_NEW
+The steps of ``10b06e9`` and ``c8b6450`` were checked on ``4aa40c8``, whose
+RTL is that of ``c8b6450``. The CI steps ran one by one at 2 threads with
+``tests/run_ci.sh``, up to and including the random jobs:
+
+- ``signoff run signoff/malawi_tso.toml --only lock,design,bench,coverage,mutants``
+  passes (design 14 of 14, bench 16 of 16 with ``bench_mac_beat_pct`` 100,
+  ``bench_cycles`` 9,668 against 9,676 before, 100% of lines and branches).
+  Its mutants item passes with 29 of 30 mutants (30 of 30 before) and 15 of
+  20 control mutants, 2 more proved equivalent and 1 set aside (17 of 20
+  before). The three new survivors are listed below.
+- ``make check-cases`` is clean, and the model's tests pass.
+- ``make compare`` is clean over all 12 runs (105 s), and ``make
+  compare-fails``, ``make reuse-fails`` and ``make input-checks-fails`` refuse
+  their planted faults.
+- ``make assert-fails`` fires each of the 11 assertions alone (above).
+- ``make eco-bench``, ``make eco-compare`` and ``make eco-compare-fails``
+  pass. The ECO revision's copy of ``template_change`` holds the new phases
+  too.
+- ``make random-jobs`` passes at its count, in 85 s:
+
+.. code-block:: text
+
+   random: 1 late starts over 18000 jobs and 87374 segment starts (0 on headers of up to 96 bytes, 1 on longer ones)
+   PASS random: 1 late starts, 1 known
+
+``make random-jobs-fails`` had passed on a build failure. It took the header
+builder of ``8285cb5``, which lacks the ``job_out`` port that the template
+reuse work added after it, so the bench did not build, and the step counted
+that as the refusal it wanted. ``random_jobs.py`` now stops with status 2 on
+a build or bench failure and returns 1 only for more late starts than known,
+and the target accepts only status 1. It takes the header builder of
+``509bac7`` over the first 30 seeds, which start 3 packets late:
+
+RANDOM_FAILS
+
+With ``RANDOM_BAD=8285cb5`` the target now fails:
+
+.. code-block:: text
+
+   FAIL random: build failed, see build/random/build.log
+   random-jobs-fails: expected a refusal for late starts (status 1), got status 2
+
+``make synth NUM_CORES=2`` on ``c8b6450`` gives 86,155 cells (10 of them
+SRAM macros) and 14,938 flops in the synthesis statistics, and 24,320.7 µm²
+with the macros. The new flops are the shared-write marks (``bus_soon``), the
+two-step note (``xfer_two``), the fit and marks of the start two cycles ahead
+(``lead_fit``, ``lead``, ``v_lead``). With ``2_1_floorplan.odb`` of ``make
+floorplan`` as the database, in a copy of signoff/malawi_tso.toml outside the
+repository, sign-off's rtl check passes:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 330 s
+           note: compared only with scan_en = 0
+           note: not a full proof: 14 of 47306 compare points rest on 20000 random cycles (u_cutter.f_csum_lane[0], u_cutter.f_ctx[1], u_cutter.f_hdr[0] and 11 more)
+
+Its registers item reads 15,114 of 15,128 next states proved.
+
+FLOW_REST
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+Sign-off's draw put three mutants on the new lines that no bench run
+catches:
+
+.. list-table:: New survivors of sign-off's mutants check
+   :header-rows: 1
+
+   * - Mutant
+     - Where
+     - What was run
+   * - ``have_buf[0]`` stuck at 0 in ``have_from``
+     - the held chunks that V's early start counts (``v_need``)
+     - 12 bench runs, and 100 random seeds with and without assertions:
+       not caught
+   * - ``ready[0]`` stuck at 0 in ``~ready[c]``
+     - the mark of a start two cycles ahead (``lead``)
+     - 12 bench runs and 100 random seeds without assertions: not caught.
+       With assertions, seed ``0x5eed2055`` fires the check that an early
+       start's transfer goes by the next advance
+   * - ``v_ctx[0]`` stuck at 0 as the index of ``handover``
+     - the check of V's context in ``lead_fit``
+     - 12 bench runs, and 100 random seeds with and without assertions:
+       not caught
+
+The first needs a packet in V that the beat loop wants at S's last step,
+whose context holds another staging copy's chunks that cover all but
+patched ones, and which truly needs four whole chunks. The second needs the
+beat loop to start a packet that is already in its context in the cycle in
+which a start two cycles ahead is offered there. Its wrong mark then holds the
+packet's payload sum until the context's release. The third reads the other
+context's hand-over. By the start order, V's context was released from its
+packet four places ahead by the cycle of the start, so the term seems
+redundant, but that is reasoning and not a proof. No bench phase was found
+that reaches any of the three within the time of these runs. Each was run in
+a copy of the RTL in which a plusarg selects it, with scripts that are not
+committed.
 
 Checks of ``457acf4``
 ~~~~~~~~~~~~~~~~~~~~~

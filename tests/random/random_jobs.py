@@ -39,6 +39,12 @@ LATE = re.compile(r"late start: job (\d+) packet (\d+) started at cycle (\d+), (
 SUMMARY = re.compile(r"latency: (\d+) segment starts checked, (\d+) late")
 
 
+def stop(message):
+    """Stop on anything but a late start, with a status of its own, so that a refusal for late starts is told apart."""
+    print(f"FAIL {message}", flush=True)
+    sys.exit(2)
+
+
 def host_bytes(address, length, seed):
     """The model's host memory, computed for a whole read at once."""
     mask = 0xFFFFFFFF
@@ -142,7 +148,7 @@ def build(header_from):
     if header_from:
         shown = subprocess.run(["git", "show", f"{header_from}:{HEADER}"], cwd=ROOT, capture_output=True, text=True)
         if shown.returncode != 0:
-            sys.exit(f"random: no {HEADER} at {header_from}: {shown.stderr.strip()}")
+            stop(f"random: no {HEADER} at {header_from}: {shown.stderr.strip()}")
         copy = BUILD / "src" / Path(HEADER).name
         copy.parent.mkdir(parents=True, exist_ok=True)
         copy.write_text(shown.stdout)
@@ -157,7 +163,7 @@ def build(header_from):
     built = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
     (BUILD / "build.log").write_text(built.stdout + built.stderr)
     if built.returncode != 0:
-        sys.exit(f"random: build failed, see {BUILD / 'build.log'}")
+        stop(f"random: build failed, see {BUILD / 'build.log'}")
 
 
 def run_one(seed):
@@ -183,7 +189,7 @@ def known_count():
         line = line.strip()
         if line and not line.startswith("#"):
             return int(line)
-    sys.exit(f"random: no count in {KNOWN}")
+    stop(f"random: no count in {KNOWN}")
 
 
 def main():
@@ -223,12 +229,12 @@ def main():
     print(f"random: {len(late)} late starts over {jobs} jobs and {starts} segment starts "
           f"({len(late) - long_headers} on headers of up to 96 bytes, {long_headers} on longer ones)")
     status = 0
-    if failed:
-        print(f"FAIL random: bench failed in {len(failed)} runs: {' '.join(failed)}")
-        status = 1
     if len(late) > allowed:
         print(f"FAIL random: {len(late)} late starts, more than the {allowed} known")
         status = 1
+    if failed:
+        print(f"FAIL random: bench failed in {len(failed)} runs: {' '.join(failed)}")
+        status = 2
     elif len(late) < allowed:
         print(f"random: {len(late)} late starts, fewer than the {allowed} known; lower the count in {KNOWN.name}")
     if status == 0:
