@@ -200,6 +200,24 @@ fails above the count of 1 in ``tests/random/known_late_starts.txt``, and the
 case is held only by that step, because a failing bench run would also stop the coverage and mutant
 checks.
 
+The fixed seeds understate how often late starts occur. A search of 500
+small random cases of three to six jobs at full rate, run by hand outside the
+repository while the mutants below were looked into, found two more with the
+header builder of ``c8b6450``, one cycle each:
+
+- plain H 54 at MSS 64 (2,118 bytes), then a Geneve H 112 job of 324 bytes at
+  MSS 64, whose second packet starts late, as it does with ``509bac7``;
+- plain H 54 at MSS 64 (522 bytes), then jobs of 13 bytes at MSS 1,448 and 30
+  bytes at MSS 64 on plain H 104, whose second job starts late, two cycles
+  late with ``509bac7``.
+
+In the second the first packet on the new header sends chunks 0, 1, 2 and 3,
+of which only chunk 1 holds a patched field, and only chunks 2 and 3 reach
+the next context after its release. Worked by hand from its trace, it fits if
+that packet sends its unpatched chunk 0 third and chunk 3 last, so that the
+next packet needs only chunks 1 and 2. That order was not tried. Neither case
+is in a bench run.
+
 The hand-run checks of ``457acf4`` below (200 more seeds, and 100 seeds under
 random stalls) were not repeated on the new header builder.
 
@@ -248,8 +266,15 @@ RTL is that of ``c8b6450``. The CI steps ran one by one at 2 threads with
   ``bench_cycles`` 9,668 against 9,676 before, 100% of lines and branches).
   Its mutants item passes with 29 of 30 mutants (30 of 30 before) and 15 of
   20 control mutants, 2 more proved equivalent and 1 set aside (17 of 20
-  before). The three new survivors are listed below.
+  before). Of the three new survivors below, one is caught by a phase added
+  to ``template_change`` after this run. On ``aea0bdb``, with that phase,
+  ``--only design,bench,coverage,mutants`` passes with 1,545 of 1,545 lines
+  and 752 of 752 branches, 29 of 30 mutants and 16 of 20 control mutants.
 - ``make check-cases`` is clean, and the model's tests pass.
+- On ``aea0bdb``, which adds a phase to ``template_change`` and changes only
+  cases and test scripts, ``make check-cases``, ``make compare`` (clean over
+  12 runs), ``make eco-bench``, ``make eco-compare`` (clean over 12 runs) and
+  ``make assert-fails`` (11 of 11) passed again.
 - ``make compare`` is clean over all 12 runs (105 s), and ``make
   compare-fails``, ``make reuse-fails`` and ``make input-checks-fails`` refuse
   their planted faults.
@@ -257,7 +282,8 @@ RTL is that of ``c8b6450``. The CI steps ran one by one at 2 threads with
 - ``make eco-bench``, ``make eco-compare`` and ``make eco-compare-fails``
   pass. The ECO revision's copy of ``template_change`` holds the new phases
   too.
-- ``make random-jobs`` passes at its count, in 85 s:
+- ``make random-jobs`` passes at its count, in 85 s, and again on ``aea0bdb``
+  after the change of its exit status:
 
 .. code-block:: text
 
@@ -272,7 +298,11 @@ a build or bench failure and returns 1 only for more late starts than known,
 and the target accepts only status 1. It takes the header builder of
 ``509bac7`` over the first 30 seeds, which start 3 packets late:
 
-RANDOM_FAILS
+.. code-block:: text
+
+   random: 3 late starts over 5400 jobs and 26357 segment starts (0 on headers of up to 96 bytes, 3 on longer ones)
+   FAIL random: 3 late starts, more than the 1 known
+   random-jobs refused the header builder of 509bac7 for its late starts, as expected
 
 With ``RANDOM_BAD=8285cb5`` the target now fails:
 
@@ -285,7 +315,8 @@ With ``RANDOM_BAD=8285cb5`` the target now fails:
 SRAM macros) and 14,938 flops in the synthesis statistics, and 24,320.7 µm²
 with the macros. The new flops are the shared-write marks (``bus_soon``), the
 two-step note (``xfer_two``), the fit and marks of the start two cycles ahead
-(``lead_fit``, ``lead``, ``v_lead``). With ``2_1_floorplan.odb`` of ``make
+(``lead_fit``, ``lead``, ``v_lead``), seven in the RTL. The synthesis of
+``509bac7`` was not run here, so the change against it is not given. With ``2_1_floorplan.odb`` of ``make
 floorplan`` as the database, in a copy of signoff/malawi_tso.toml outside the
 repository, sign-off's rtl check passes:
 
@@ -297,13 +328,21 @@ repository, sign-off's rtl check passes:
 
 Its registers item reads 15,114 of 15,128 next states proved.
 
-FLOW_REST
+The rest of CI's steps then ran on the same RTL, at 2 threads, one by one.
+``make place`` passed in 1,795 s, with no unconstrained endpoint, every macro
+legal and every supply connected, and its log ends at a worst slack of -11.17
+ps and a TNS of -280.89 ps on placement parasitics. ``make xprop-sim``,
+``make xprop-sim-fails``, early sign-off on its ``3_place.odb`` (placement,
+exceptions, constrained and sdc), ``make check-floorplan`` (8 of 8) and
+``make check-floorplan-fails`` passed. The header builder's new terms were not
+looked for among the worst paths, so the flow's figures in the README are not
+replaced by these.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
 Sign-off's draw put three mutants on the new lines that no bench run
-catches:
+caught:
 
 .. list-table:: New survivors of sign-off's mutants check
    :header-rows: 1
@@ -313,30 +352,33 @@ catches:
      - What was run
    * - ``have_buf[0]`` stuck at 0 in ``have_from``
      - the held chunks that V's early start counts (``v_need``)
-     - 12 bench runs, and 100 random seeds with and without assertions:
-       not caught
+     - not caught by the 12 bench runs, the 100 random seeds or 500 small
+       random cases
    * - ``ready[0]`` stuck at 0 in ``~ready[c]``
      - the mark of a start two cycles ahead (``lead``)
-     - 12 bench runs and 100 random seeds without assertions: not caught.
-       With assertions, seed ``0x5eed2055`` fires the check that an early
-       start's transfer goes by the next advance
+     - caught in 28 of the 100 random seeds, each time by the check that an
+       early start's transfer goes by the next advance, and by the new last
+       phase of ``template_change``
    * - ``v_ctx[0]`` stuck at 0 as the index of ``handover``
      - the check of V's context in ``lead_fit``
-     - 12 bench runs, and 100 random seeds with and without assertions:
-       not caught
+     - not caught by the 12 bench runs, the 100 random seeds or 500 small
+       random cases
 
-The first needs a packet in V that the beat loop wants at S's last step,
-whose context holds another staging copy's chunks that cover all but
-patched ones, and which truly needs four whole chunks. The second needs the
-beat loop to start a packet that is already in its context in the cycle in
-which a start two cycles ahead is offered there. Its wrong mark then holds the
-packet's payload sum until the context's release. The third reads the other
+Each was run in a copy of the RTL in which a plusarg selects it, with scripts
+that are not committed. The RTL's assertions were evaluated in these runs, as
+they are in every Verilator build of the bench here, also without
+``--assert``. The second needs the beat loop to start a packet that waited in
+its context for its payload, in the cycle in which a start two cycles ahead
+is offered there. A search of small random cases found one (job 45 of the
+search, seed ``0x5eed302d``), and its last four jobs are now the last phase of
+``template_change``, which passes on the RTL and fails on the mutant. The
+first needs a packet in V that the beat loop wants at S's last step, whose
+context holds another staging copy's chunks covering all but its patched
+ones, and which truly needs four whole chunks. The third reads the other
 context's hand-over. By the start order, V's context was released from its
-packet four places ahead by the cycle of the start, so the term seems
-redundant, but that is reasoning and not a proof. No bench phase was found
-that reaches any of the three within the time of these runs. Each was run in
-a copy of the RTL in which a plusarg selects it, with scripts that are not
-committed.
+packet four places ahead by the cycle of the start, so the term looks
+redundant, but that is reasoning and not a proof. No test of the first and the
+third was found, and they stay as survivors.
 
 Checks of ``457acf4``
 ~~~~~~~~~~~~~~~~~~~~~
