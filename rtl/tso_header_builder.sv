@@ -1312,7 +1312,9 @@ module tso_header_builder #(
   logic [N-1:0] ready;
   logic [N-1:0] ready_rec;
   logic [N-1:0] early;
+  logic [N-1:0] lead;
   logic         early_ok;
+  logic         early_lead;
   logic         early_one;
   logic         early_s;
   logic         hold_sure;
@@ -1322,6 +1324,8 @@ module tso_header_builder #(
   logic [N-1:0] ctx_free;
   logic [N-1:0] ctx_soon;
   logic [N-1:0] ctx_wait;
+  logic [N-1:0] ctx_block;
+  logic [N-1:0] bus_soon;
   logic         bus_hold;
 
   // Follow each context's last header beat from the beat plan to the merge stage
@@ -1355,6 +1359,7 @@ module tso_header_builder #(
     assign ctx_free[c] = ~occupied[c] | (released[c] & ~handover[c]);
     assign ctx_soon[c] = ~occupied[c] | (~handover[c] & (last_in_merge[c] | last_in_rotate[c]));
     assign ctx_wait[c] = handover[c] & ~released[c];
+    assign ctx_block[c] = ctx_wait[c] | (bus_soon[c] & ~released[c]);
   end
 
   // Pick the chunks that the packet in S sends
@@ -1391,6 +1396,7 @@ module tso_header_builder #(
   logic         xfer_on;
   logic [3:0]   xfer_left;
   logic         xfer_one;
+  logic         xfer_two;
   logic [1:0]   xfer_ctx;
   logic [1:0]   own_ctx;
   logic [N-1:0] targets_now;
@@ -1424,9 +1430,12 @@ module tso_header_builder #(
   assign patch_now  = xfer_active ? xfer_patch : patch_ok;
   assign chunks_now = xfer_active ? xfer_left : (patch_ok ? s_group_used : chunk_need);
 
-  // Write each chunk into every free context that lacks it as well
+  // Write each chunk into every other context that lacks it and is free or released at the next advance
+  // A write into a context not yet released waits in the bus register for the
+  // release, as a hand-over's does. The last whole chunk of a packet on a new
+  // header then also reaches the context of the packet behind it.
   for (genvar c = 0; c < N; c++) begin : g_target
-    assign targets_now[c] = (own_ctx == c[1:0]) | (~patch_now & ctx_free[c] & ~have_s[c][chunk_now]);
+    assign targets_now[c] = (own_ctx == c[1:0]) | (~patch_now & ctx_soon[c] & ~have_s[c][chunk_now]);
   end
 
   // Send a patched word 3 first, then words 0 to 2, and an unpatched word 3 last
@@ -1516,11 +1525,16 @@ module tso_header_builder #(
       xfer_active <= ~xfer_last;
   end
 
-  // Note whether a single step is left, so the next cycle knows it without the priority
+  // Note whether one or two steps are left, so the next cycle knows it without the priority
+  logic [3:0] rest_less;
+
+  assign rest_less = chunks_rest & (chunks_rest - 4'd1);
+
   always_ff @(posedge clk) begin
     if (xfer_on) begin
       xfer_left <= chunks_rest;
-      xfer_one  <= (chunks_rest != 4'd0) && ((chunks_rest & (chunks_rest - 4'd1)) == 4'd0);
+      xfer_one  <= (chunks_rest != 4'd0) && (rest_less == 4'd0);
+      xfer_two  <= (rest_less != 4'd0) && ((rest_less & (rest_less - 4'd1)) == 4'd0);
     end
     if (xfer_go) begin
       xfer_ctx   <= build_ctx;
@@ -1767,20 +1781,37 @@ module tso_header_builder #(
 
   assign have_v = (have_buf[build_ctx] == v_buf) ? have[build_ctx] : 4'd0;
 
+  // Count the chunk that S's last whole step sends next as held by V's context too
+  // That step writes it into V's context when the context is free or is
+  // released at the advance after it, which the state of its last header beat
+  // and this cycle's advance tell.
+  logic [3:0] s_last_whole;
+  logic [1:0] v_ctx;
+  logic       v_ctx_shared;
+  logic [3:0] v_shared;
+
+  assign s_last_whole = (~patch_now & ~bus_stale & (chunks_rest != 4'd0)
+                         & ((chunks_rest & (chunks_rest - 4'd1)) == 4'd0)) ? chunks_rest : 4'd0;
+  assign v_ctx        = xfer_active ? build_ctx : ctx_after(build_ctx);
+
+  always_comb begin
+    v_ctx_shared = 1'b0;
+    for (int c = 0; c < N; c++) begin
+      if (v_ctx == 2'(c))
+        v_ctx_shared = ~handover[c]
+                       & (~occupied[c] | last_in_merge[c] | last_in_rotate[c] | (last_in_read[c] & beat_adv));
+    end
+  end
+
+  assign v_shared = v_ctx_shared ? s_last_whole : 4'd0;
+
   // Allow whole chunks too when at most three cross and chunks 0 and 1 go first
   // They then land before the merges that read them, four and five advances
   // after the start, even when the first write waits for the context's
   // release, which comes within two advances of the start. V's context is the
   // one after build_ctx in the cycle that S's transfer starts.
-  assign v_need      = v_chunk_header
-                       & (v_chunk_patched | ~have_from(xfer_active ? build_ctx : ctx_after(build_ctx), v_buf));
-  assign v_steps_fit = steps_fit(v_need, v_chunk_patched[3], v_group_used[1]);
-
-  // Count the chunk that S's last whole step sends next as held by V's free context too
-  logic [3:0] s_last_whole;
-
-  assign s_last_whole = (~patch_now & ~bus_stale & (chunks_rest != 4'd0)
-                         & ((chunks_rest & (chunks_rest - 4'd1)) == 4'd0)) ? chunks_rest : 4'd0;
+  assign v_need      = v_chunk_header & (v_chunk_patched | ~(have_from(v_ctx, v_buf) | v_shared));
+  assign v_steps_fit = steps_fit(v_need, v_chunk_patched[3]);
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -1788,12 +1819,34 @@ module tso_header_builder #(
     else
       early_fit <= v_valid & (v_buf == s_buf) & staging_ready
                    & ((xfer_active & ~handover[build_ctx]
-                       & ((v_chunk_header & ~(have_v | (ctx_free[build_ctx] ? s_last_whole : 4'd0))) == 4'd0)
+                       & ((v_chunk_header & ~(have_v | v_shared)) == 4'd0)
                        & ~v_group_used[2])
                       | (xfer_want & v_steps_fit));
   end
 
-  assign early_ok = xfer_active & xfer_one & ~hold_sure & early_fit;
+  // Start the packet in V two cycles before its transfer of patch groups
+  // S's transfer then has two steps left, and V's context holds its whole
+  // header from S's staging copy, so its transfer goes at the second advance
+  // after the start. Its first group lands before the first merge, and a
+  // second group only before the second merge, so it may carry no word of
+  // chunks 0 and 1. S's own context must not wait for a release, so that both
+  // of S's steps go.
+  logic       lead_fit;
+  logic [1:0] s_ctx;
+
+  assign s_ctx = xfer_active ? xfer_ctx : build_ctx;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      lead_fit <= 1'b0;
+    else
+      lead_fit <= v_valid & (v_buf == s_buf) & staging_ready & ~handover[v_ctx] & ~handover[s_ctx]
+                  & ((v_chunk_header & ~have_from(v_ctx, v_buf)) == 4'd0)
+                  & ~v_group_used[2] & ~(v_group_used[1] & (|v_group[1][1:0]));
+  end
+
+  assign early_lead = xfer_active & xfer_two & ~hold_sure & lead_fit;
+  assign early_ok   = (xfer_active & xfer_one & ~hold_sure & early_fit) | early_lead;
 
   // Predict one-group transfers a cycle ahead
   // s_fit marks a packet in S that sends one patch group into build_ctx, and
@@ -1854,18 +1907,18 @@ module tso_header_builder #(
   // The chunks in need are those of the transfer that the packet would make
   // into build_ctx in the next cycle, which can only shrink under the same
   // conditions as above.
-  function automatic logic steps_fit(input logic [3:0] need, input logic patched3, input logic two_groups);
-    return ~(&need) & ~(need[3] & patched3) & ~two_groups;
+  // The number of patch groups does not matter, because the chunks cross whole.
+  function automatic logic steps_fit(input logic [3:0] need, input logic patched3);
+    return ~(&need) & ~(need[3] & patched3);
   endfunction
 
   logic s_whole;
   logic whole_move;
   logic whole_stay;
 
-  assign whole_move = steps_fit(v_chunk_header & (v_chunk_patched | ~have_from(s_ctx_next, v_buf)), v_chunk_patched[3],
-                                v_group_used[1])
+  assign whole_move = steps_fit(v_chunk_header & (v_chunk_patched | ~have_from(s_ctx_next, v_buf)), v_chunk_patched[3])
                       & (bus_buf == v_buf) & ~bus_stale & ~(fetch_start & (fetch_buf == v_buf));
-  assign whole_stay = steps_fit(chunk_need, s_chunk_patched[3], s_group_used[1]) & ~bus_stale;
+  assign whole_stay = steps_fit(chunk_need, s_chunk_patched[3]) & ~bus_stale;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -1902,7 +1955,9 @@ module tso_header_builder #(
   // Track each context's packet
   // ready marks a packet whose header is on its way and which has not started,
   // and early a packet that the beat loop started in the cycle before its
-  // transfer. A packet's first merge comes four advances after its start. A
+  // transfer. lead marks a packet started two cycles before its transfer for
+  // one cycle, after which it counts as early. A packet's first merge comes
+  // four advances after its start. A
   // handed-over context stays occupied through its previous packet's release.
   for (genvar c = 0; c < N; c++) begin : g_state
     logic go_here;
@@ -1917,6 +1972,7 @@ module tso_header_builder #(
         handover[c] <= 1'b0;
         ready[c]    <= 1'b0;
         early[c]    <= 1'b0;
+        lead[c]     <= 1'b0;
       end else begin
         if (released[c] && !handover[c])
           occupied[c] <= 1'b0;
@@ -1931,8 +1987,11 @@ module tso_header_builder #(
           early[c] <= 1'b0;
         end else if (start_here) begin
           ready[c] <= 1'b0;
-          early[c] <= ~ready[c];
+          early[c] <= ~ready[c] & ~(early_lead & (build_ctx == c[1:0]));
+        end else if (lead[c]) begin
+          early[c] <= 1'b1;
         end
+        lead[c] <= start_here & ~go_here & ~ready[c] & early_lead & (build_ctx == c[1:0]);
       end
     end
 
@@ -1957,7 +2016,7 @@ module tso_header_builder #(
                   && !(early_one && ctx_after(build_ctx) == c[1:0])));
         assert (!(early[c] && beat_adv && !go_here));
         assert (!(early[c] && go_here && !(patch_ok && !s_group_used[2])
-                  && !(!patch_ok && steps_fit(chunk_need, s_chunk_patched[3], s_group_used[1]))));
+                  && !(!patch_ok && steps_fit(chunk_need, s_chunk_patched[3]))));
       end
     end
   end
@@ -2018,9 +2077,9 @@ module tso_header_builder #(
 
   assign bus_load = xfer_on | fill_go;
 
-  assign bus_hold  = bus_valid & (|(bus_targets & ctx_wait));
-  assign hold_sure = bus_valid & (|(bus_targets & handover & ~last_in_merge));
-  assign hold_lift = bus_valid & (|(bus_targets & handover & last_in_merge));
+  assign bus_hold  = bus_valid & (|(bus_targets & ctx_block));
+  assign hold_sure = bus_valid & (|(bus_targets & (handover | bus_soon) & ~last_in_merge));
+  assign hold_lift = bus_valid & (|(bus_targets & (handover | bus_soon) & last_in_merge));
 
   // Take a new packet into V when S is empty or its transfer sends its last step
   // The last step of a longer transfer is known from flops, and a transfer of
@@ -2056,6 +2115,16 @@ module tso_header_builder #(
       for (int c = 0; c < N; c++)
         bus_targets[c] <= (|write_now[c]) | (xfer_on & patch_now & (own_ctx == 2'(c)))
                           | (xfer_go & (build_ctx == 2'(c)));
+    end
+  end
+
+  // Mark the shared writes into another context before its release
+  always_ff @(posedge clk) begin
+    if (rst)
+      bus_soon <= '0;
+    else if (!bus_hold) begin
+      for (int c = 0; c < N; c++)
+        bus_soon[c] <= (|write_now[c]) & ~ctx_free[c] & ~(xfer_on & (own_ctx == 2'(c)));
     end
   end
 
@@ -2100,7 +2169,7 @@ module tso_header_builder #(
 
         tso_clock_gate u_ctx_gate (
           .clk         (clk),
-          .enable      ((bus_write[c][k] || (bus_patch[c] && bus_mask[k][w])) && !ctx_wait[c]),
+          .enable      ((bus_write[c][k] || (bus_patch[c] && bus_mask[k][w])) && !ctx_block[c]),
           .test_enable (scan_en),
           .gclk        (word_clk)
         );
@@ -2133,6 +2202,7 @@ module tso_header_builder #(
   logic [N-1:0]               v_start_here;
   logic                       s_open_idle;
   logic                       s_open_start;
+  logic                       v_lead;
   logic [ITEM_BITS-1:0]       rec_open;
   logic [ITEM_BITS-1:0]       rec_closed;
   (* keep *) logic [ITEM_BITS-1:0] s_rec_idle;
@@ -2145,8 +2215,8 @@ module tso_header_builder #(
 
   assign s_start_here = early_s & (seg_start_ctx == build_ctx) & ~(|(ready & (N'(1) << build_ctx)));
   assign s_stays      = s_valid & ~build & ~xfer_go & ~xfer_active & ~(|(early & (N'(1) << build_ctx)));
-  assign s_open_idle  = v_move | s_stays;
-  assign s_open_start = v_move ? ~(|v_start_here) : (s_stays & ~s_start_here);
+  assign s_open_idle  = (v_move & ~v_lead) | s_stays;
+  assign s_open_start = v_move ? (~v_lead & ~(|v_start_here)) : (s_stays & ~s_start_here);
   assign rec_open     = v_move ? v_rec : s_rec;
   assign rec_closed   = v_load ? pkt_rec : v_rec;
   assign s_rec_idle   = s_open_idle ? rec_open : rec_closed;
@@ -2154,6 +2224,16 @@ module tso_header_builder #(
 
   always_ff @(posedge clk)
     s_rec <= pkt_start ? s_rec_start : s_rec_idle;
+
+  // Mark a packet in V that started two cycles ahead, so that its move to S passes the offer on
+  always_ff @(posedge clk) begin
+    if (rst)
+      v_lead <= 1'b0;
+    else if (v_move)
+      v_lead <= 1'b0;
+    else if (pkt_start && early_lead && seg_start_ctx == build_ctx && !(|(ready & (N'(1) << build_ctx))))
+      v_lead <= 1'b1;
+  end
 
   for (genvar c = 0; c < N; c++) begin : g_rec
     always_ff @(posedge clk) begin
@@ -2201,7 +2281,7 @@ module tso_header_builder #(
     logic [16:0] payload_fold;
     logic [15:0] payload_sum;
 
-    assign payload_busy   = (handover[c] | (early[c] & occupied[c])) & ~released[c];
+    assign payload_busy   = (handover[c] | ((early[c] | lead[c]) & occupied[c])) & ~released[c];
     assign payload_commit = payload_wait & ~payload_busy;
 
     always_ff @(posedge clk) begin

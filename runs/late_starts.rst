@@ -5,8 +5,8 @@ Every bench run met the header latency bound, max(A + 10, E + 1) with the
 template-change bound for a job's first segment, but random mixed-template jobs
 had found segments that started one or two cycles late after a template
 change. These runs put such a generator into the repository as ``make
-random-jobs`` and took the count down in three steps of the header builder.
-Each count below is over the same 100 fixed seeds of 180 jobs (18,000 jobs,
+random-jobs`` and took the count down in five steps of the header builder,
+from 550 to 1. Each count below is over the same 100 fixed seeds of 180 jobs (18,000 jobs,
 87,374 segment starts), at full rate with ``mac_tready`` high.
 
 Cause
@@ -79,31 +79,309 @@ chunk alone gave 503.
      - 6
      - 0
      - 6
+   * - ``10b06e9``
+     - 3
+     - 0
+     - 3
+   * - ``c8b6450``
+     - 1
+     - 0
+     - 1
 
 The smallest late cases, reduced from the random runs by hand-run scripts that
-are not committed, are now the last phase of ``template_change``. All three
-start a packet one cycle late with the header builder of ``8285cb5`` and pass
-now.
+are not committed, are now the last phases of ``template_change``: three from
+``715edbb`` and five from ``3d6feb8`` (below). Each starts a packet one cycle
+late with the header builder that came before its fix and passes now.
+
+The last six
+------------
+
+The six late starts that ``457acf4`` left were traced cycle by cycle in the
+random runs, with a probe bound into the header builder that printed its
+stage, bus and context state. Each is the first packet of a job that keeps the
+template of the job before it, shortly after a change to a header over 96
+bytes. The bench's count mode with the header builder of ``509bac7`` reports
+them as follows:
+
+.. code-block:: text
+
+   late start: job 24 packet 0 started at cycle 24261, 1 past bound 24260 (A=24241, E=24259, S=-1)
+   late start: job 20 packet 0 started at cycle 24000, 1 past bound 23999 (A=23985, E=23998, S=-1)
+   late start: job 27 packet 0 started at cycle 24738, 1 past bound 24737 (A=24718, E=24736, S=-1)
+   late start: job 137 packet 0 started at cycle 26584, 1 past bound 26583 (A=26572, E=26582, S=-1)
+   late start: job 28 packet 0 started at cycle 24475, 1 past bound 24474 (A=24455, E=24473, S=-1)
+   late start: job 19 packet 0 started at cycle 23692, 1 past bound 23691 (A=23672, E=23690, S=-1)
+
+In the first three the first packet on the new header sends four whole chunks,
+the last of which holds no patched field. The second packet's context is
+released in the cycle after that last chunk is sent, and the chunk went only
+into the first packet's context, because a whole chunk was also written only
+into contexts free in that cycle. The second packet then needed four whole
+chunks between its context's release and its second merge, one cycle more
+than there was. ``10b06e9`` writes a whole chunk also into a context released
+at the next advance, and the write waits in the bus register for the release
+as a hand-over's write does. The last chunk then counts as held for the
+packet in V, which starts a cycle before its transfer of the other three. The
+check for that start had also refused packets with two patch groups, which
+do not matter when the chunks cross whole, so the same commit drops that
+condition from the start and from its assertion.
+
+In the next two the packet in V holds its whole header in its context and
+sends one or two patch groups, but S's transfer of four whole chunks still has
+two steps to go when the packet's start is due. ``c8b6450`` lets the beat loop
+start it then, two cycles before its transfer, when S's own context waits for
+no release and a second patch group carries no word of chunks 0 and 1. The
+packet is marked for one cycle and then counts as started early, so its
+transfer goes by the next advance, its payload sum waits for the release as
+before, and its move from V to S passes the offer on to the packet behind it.
+
+The sixth is of the kind that was worked by hand on the earlier count (see
+"What remains"): both packets need four whole chunks, every chunk holds a patched field, and seven bus cycles lie between
+the first context's release and the second packet's last merge. It is left
+open (below).
+
+.. list-table:: Random late starts fixed by ``10b06e9`` and ``c8b6450``
+   :header-rows: 1
+
+   * - Seed
+     - Late job
+     - Headers (bytes)
+     - Fixed by
+   * - ``0x5eed2018``
+     - 24
+     - VXLAN 112, then plain 104
+     - ``10b06e9``
+   * - ``0x5eed201b``
+     - 20
+     - plain 76, then VXLAN 104
+     - ``10b06e9``
+   * - ``0x5eed2055``
+     - 27
+     - IPIP 78, then VXLAN 118
+     - ``10b06e9``
+   * - ``0x5eed2011``
+     - 137
+     - VXLAN 116, then VXLAN 114
+     - ``c8b6450``
+   * - ``0x5eed204b``
+     - 28
+     - IPIP 88, then Geneve 112
+     - ``c8b6450``
+   * - ``0x5eed2043``
+     - 19
+     - IPIP 100, then Geneve 112
+     - open
+
+Each of the five was reduced to the last two to four jobs before the late one
+and the late job itself, on the same templates, and these are the five new
+phases at the end of ``template_change``. With the bench's count mode, the
+header builder of ``509bac7`` starts one packet one cycle late in each phase
+(jobs 106, 109, 112, 117 and 121 of the run), and the builder of ``c8b6450``
+starts none.
 
 What remains
 ------------
 
-Six late starts remain, each one cycle. In four of them the previous job
-started long before, so the first packet on the new header has only E + 1 and
-cannot wait. Both contexts lack a header over 96 bytes and the packets are two
-beats long, so the cycles between each context's release and its first merges
-are fewer than the chunks that the two headers need. The other two need a
-start two cycles ahead of a transfer, which the builder does not make. The
-random step runs in CI and fails above the count of 6 in
-``tests/random/known_late_starts.txt``. The template_change run holds only
-cases that pass, because a failing bench run would also stop the coverage and
-mutant checks.
+One late start remains (seed ``0x5eed2043``, job 19), one cycle on a Geneve
+header of 112 bytes. The previous job started long before, so the first packet
+on the new header has only E + 1 and cannot wait, and both packets are two
+beats long. Every chunk of the header holds a patched field, so no chunk can
+cross once for both contexts, and the two headers need eight bus cycles where
+the releases and merges leave seven. The case fits if a context takes chunks
+0 and 1 as soon as its previous packet's first header beat has merged, instead
+of at its last header beat, with chunks 0 and 1 sent first. That needs a wait
+for each half of a context in the bus hold, which lies on the header builder's
+longest paths, and a later write of the TCP pre-sum and flags. It was not
+tried. The case reduces to three jobs on the same templates (IPIP H 100 at MSS
+64 with 3,608 bytes, then Geneve H 112 jobs of 14 bytes at MSS 3,742 and 25
+bytes at MSS 1,460), which start a packet one cycle late with the header
+builders of both ``509bac7`` and ``c8b6450``. The random step runs in CI and
+fails above the count of 1 in ``tests/random/known_late_starts.txt``, and the
+case is held only by that step, because a failing bench run would also stop the coverage and mutant
+checks.
 
-Worked by hand on one of the four, the case fits if a context takes chunks 0
-and 1 as soon as its previous packet's first header beat has merged, instead
-of at its last header beat. That needs a wait for each half of a context in
-the bus hold, which lies on the header builder's longest paths, and a later
-write of the TCP pre-sum and flags. It was not tried.
+The fixed seeds understate how often late starts occur. A search of 500
+small random cases of three to six jobs at full rate, run by hand outside the
+repository while the mutants below were looked into, found two more with the
+header builder of ``c8b6450``, one cycle each:
+
+- plain H 54 at MSS 64 (2,118 bytes), then a Geneve H 112 job of 324 bytes at
+  MSS 64, whose second packet starts late, as it does with ``509bac7``;
+- plain H 54 at MSS 64 (522 bytes), then jobs of 13 bytes at MSS 1,448 and 30
+  bytes at MSS 64 on plain H 104, whose second job starts late, two cycles
+  late with ``509bac7``.
+
+In the second the first packet on the new header sends chunks 0, 1, 2 and 3,
+of which only chunk 1 holds a patched field, and only chunks 2 and 3 reach
+the next context after its release. Worked by hand from its trace, it fits if
+that packet sends its unpatched chunk 0 third and chunk 3 last, so that the
+next packet needs only chunks 1 and 2. That order was not tried. Neither case
+is in a bench run.
+
+The hand-run checks of ``457acf4`` below (200 more seeds, and 100 seeds under
+random stalls) were not repeated on the new header builder.
+
+Planted assertion faults
+------------------------
+
+``make assert-fails`` had listed two planted faults as known misses since the
+first pass: an offer of build_ctx to a packet in S before its transfer
+(``offer-before-transfer``) and an early start in S for any chunks
+(``early-any-chunks``). Neither fired its assertion in the workload. A probe
+bound into the header builder of ``c8b6450`` counted the cycles in which the
+beat loop could start a packet (not mid-packet, and its segment summed if the
+packet starts one) in the context that the builder fills next, with a packet
+in S, while that context was not offered. The workload has none, so a fault
+that only offers or starts a packet earlier changes nothing there. In the
+twelve runs, the only such cycles in which S's packet has not begun its
+transfer lie under the new-template hold (17 in ``template_change``, 231 in
+``reg_inflight``, 2 in ``plain_sizes``, and 5 and 11 in the ``backpressure``
+runs of seeds 1 and 2), and the hold also masks ``early_s``, so the planted
+early start in S cannot act in any run. The other 5 and 4 cycles of the
+``backpressure`` runs wait for the packet in V while S's transfer runs.
+
+The offer fault is kept and now runs on ``template_change``, where it passes
+the hold and lets the beat loop start the packet behind two cycles before its
+transfer. The early-start fault is planted one stage later, as V's start at S's
+last step for any chunks (``early_fit`` forced to V's presence), and runs on
+``backpressure`` seed 1, where a packet that needs four whole chunks starts a
+cycle before its transfer. Both fire their assertion alone, and
+``tests/plant/known_misses.txt`` lists none:
+
+.. code-block:: text
+
+   Case offer-before-transfer: tso_header_builder.sv:2015 fired at 34987.0 ns in malawi_tso_tb.dut.u_header.g_state[0] (+test=template_change), as expected
+   Case early-any-chunks: tso_header_builder.sv:2018 fired at 25909.0 ns in malawi_tso_tb.dut.u_header.g_state[1] (+test=backpressure +seed=1), as expected
+   PASS plant assertions: each of 11 planted faults was caught as planned
+
+Checks
+------
+
+The steps of ``10b06e9`` and ``c8b6450`` were checked on ``4aa40c8``, whose
+RTL is that of ``c8b6450``. The CI steps ran one by one at 2 threads with
+``tests/run_ci.sh``, up to and including the random jobs:
+
+- ``signoff run signoff/malawi_tso.toml --only lock,design,bench,coverage,mutants``
+  passes (design 14 of 14, bench 16 of 16 with ``bench_mac_beat_pct`` 100,
+  ``bench_cycles`` 9,668 against 9,676 before, 100% of lines and branches).
+  Its mutants item passes with 29 of 30 mutants (30 of 30 before) and 15 of
+  20 control mutants, 2 more proved equivalent and 1 set aside (17 of 20
+  before). Of the three new survivors below, one is caught by a phase added
+  to ``template_change`` after this run. On ``aea0bdb``, with that phase,
+  ``--only design,bench,coverage,mutants`` passes with 1,545 of 1,545 lines
+  and 752 of 752 branches, 29 of 30 mutants and 16 of 20 control mutants.
+- ``make check-cases`` is clean, and the model's tests pass.
+- On ``aea0bdb``, which adds a phase to ``template_change`` and changes only
+  cases and test scripts, ``make check-cases``, ``make compare`` (clean over
+  12 runs), ``make eco-bench``, ``make eco-compare`` (clean over 12 runs) and
+  ``make assert-fails`` (11 of 11) passed again.
+- ``make compare`` is clean over all 12 runs (105 s), and ``make
+  compare-fails``, ``make reuse-fails`` and ``make input-checks-fails`` refuse
+  their planted faults.
+- ``make assert-fails`` fires each of the 11 assertions alone (above).
+- ``make eco-bench``, ``make eco-compare`` and ``make eco-compare-fails``
+  pass. The ECO revision's copy of ``template_change`` holds the new phases
+  too.
+- ``make random-jobs`` passes at its count, in 85 s, and again on ``aea0bdb``
+  after the change of its exit status:
+
+.. code-block:: text
+
+   random: 1 late starts over 18000 jobs and 87374 segment starts (0 on headers of up to 96 bytes, 1 on longer ones)
+   PASS random: 1 late starts, 1 known
+
+``make random-jobs-fails`` had passed on a build failure. It took the header
+builder of ``8285cb5``, which lacks the ``job_out`` port that the template
+reuse work added after it, so the bench did not build, and the step counted
+that as the refusal it wanted. ``random_jobs.py`` now stops with status 2 on
+a build or bench failure and returns 1 only for more late starts than known,
+and the target accepts only status 1. It takes the header builder of
+``509bac7`` over the first 30 seeds, which start 3 packets late:
+
+.. code-block:: text
+
+   random: 3 late starts over 5400 jobs and 26357 segment starts (0 on headers of up to 96 bytes, 3 on longer ones)
+   FAIL random: 3 late starts, more than the 1 known
+   random-jobs refused the header builder of 509bac7 for its late starts, as expected
+
+With ``RANDOM_BAD=8285cb5`` the target now fails:
+
+.. code-block:: text
+
+   FAIL random: build failed, see build/random/build.log
+   random-jobs-fails: expected a refusal for late starts (status 1), got status 2
+
+``make synth NUM_CORES=2`` on ``c8b6450`` gives 86,155 cells (10 of them
+SRAM macros) and 14,938 flops in the synthesis statistics, and 24,320.7 µm²
+with the macros. The new flops are the shared-write marks (``bus_soon``), the
+two-step note (``xfer_two``), the fit and marks of the start two cycles ahead
+(``lead_fit``, ``lead``, ``v_lead``), seven in the RTL. The synthesis of
+``509bac7`` was not run here, so the change against it is not given. With ``2_1_floorplan.odb`` of ``make
+floorplan`` as the database, in a copy of signoff/malawi_tso.toml outside the
+repository, sign-off's rtl check passes:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 330 s
+           note: compared only with scan_en = 0
+           note: not a full proof: 14 of 47306 compare points rest on 20000 random cycles (u_cutter.f_csum_lane[0], u_cutter.f_ctx[1], u_cutter.f_hdr[0] and 11 more)
+
+Its registers item reads 15,114 of 15,128 next states proved.
+
+The rest of CI's steps then ran on the same RTL, at 2 threads, one by one.
+``make place`` passed in 1,795 s, with no unconstrained endpoint, every macro
+legal and every supply connected, and its log ends at a worst slack of -11.17
+ps and a TNS of -280.89 ps on placement parasitics. ``make xprop-sim``,
+``make xprop-sim-fails``, early sign-off on its ``3_place.odb`` (placement,
+exceptions, constrained and sdc), ``make check-floorplan`` (8 of 8) and
+``make check-floorplan-fails`` passed. The header builder's new terms were not
+looked for among the worst paths, so the flow's figures in the README are not
+replaced by these.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+Sign-off's draw put three mutants on the new lines that no bench run
+caught:
+
+.. list-table:: New survivors of sign-off's mutants check
+   :header-rows: 1
+
+   * - Mutant
+     - Where
+     - What was run
+   * - ``have_buf[0]`` stuck at 0 in ``have_from``
+     - the held chunks that V's early start counts (``v_need``)
+     - not caught by the 12 bench runs, the 100 random seeds or 500 small
+       random cases
+   * - ``ready[0]`` stuck at 0 in ``~ready[c]``
+     - the mark of a start two cycles ahead (``lead``)
+     - caught in 28 of the 100 random seeds, each time by the check that an
+       early start's transfer goes by the next advance, and by the new last
+       phase of ``template_change``
+   * - ``v_ctx[0]`` stuck at 0 as the index of ``handover``
+     - the check of V's context in ``lead_fit``
+     - not caught by the 12 bench runs, the 100 random seeds or 500 small
+       random cases
+
+Each was run in a copy of the RTL in which a plusarg selects it, with scripts
+that are not committed. The RTL's assertions were evaluated in these runs, as
+they are in every Verilator build of the bench here, also without
+``--assert``. The second needs the beat loop to start a packet that waited in
+its context for its payload, in the cycle in which a start two cycles ahead
+is offered there. A search of small random cases found one (job 45 of the
+search, seed ``0x5eed302d``), and its last four jobs are now the last phase of
+``template_change``, which passes on the RTL and fails on the mutant. The
+first needs a packet in V that the beat loop wants at S's last step, whose
+context holds another staging copy's chunks covering all but its patched
+ones, and which truly needs four whole chunks. The third reads the other
+context's hand-over. By the start order, V's context was released from its
+packet four places ahead by the cycle of the start, so the term looks
+redundant, but that is reasoning and not a proof. No test of the first and the
+third was found, and they stay as survivors.
+
+Checks of ``457acf4``
+~~~~~~~~~~~~~~~~~~~~~
 
 Two further runs were made by hand with scripts that are not committed, on the
 same RTL. 200 more seeds (36,000 jobs) at full rate counted 19 late starts,
@@ -111,9 +389,6 @@ all one cycle and on headers over 96 bytes, with every bench check passing.
 100 seeds with ``mac_tready`` high 70% of the time, reads and completions
 delayed at random, and the latency check off passed every run, which checks
 the packets' data, order and handshakes under stalls.
-
-Checks
-------
 
 On ``715edbb``, and again on ``b15b1fb``, which changes only comments in the
 header builder: ``signoff run signoff/malawi_tso.toml --only
