@@ -83,10 +83,9 @@ Closed:
 - Reference model with its own tests, generated cases, constraints by mode and interface, and early sign-off (lock, placement, sdc, constrained, exceptions) on the placed database.
 - The flow through placement with its own hooks: the fixed outline, macro placement by lane group, pins from `flow/pin_order.csv`, the cutter's region, the template SRAM's fenced pin channel, the descriptor entries' region along the north edge, the template staging region, the context region of each lane group, the power grid to M9 with M6 straps at twice the pitch and M7 straps over the SRAMs, taps, scan flop swap and scan stitching by odb script, setup repair after detailed placement, and checks that stop it on an unmatched constraint, an unconstrained endpoint, an illegal macro or an unconnected supply.
 - The clock tree stage: the trunk with six taps, leaf trees below taps and clock gates, branch balancing, SRAM clocks hung on ungated leaves, the scan chains ordered again by clock leaf, the constraints read again on the built tree, setup repair with the tree kept untouched, and hold repair at both corners with the kit's delay cells (runs/hold_repair.rst).
-- The hand-off views (`make handoff`): netlists, LEF, timing models at SS and FF each written in a session of its own, and SDC, with a check that refuses four spoiled views. They have been written only from a clock-tree database, on which the target refuses the SPEF and the GDS as it must.
+- The hand-off views of both revisions (`make handoff`, `make eco-handoff`): GDS, LEF, netlists with and without supplies, timing models at SS, TT and FF each written in a session of its own from an SDC without port drivers, one SPEF for every corner (the kit's extraction rules hold one corner), and flat SDCs of the `func`, `shift` and flow modes. On the sign-off pass's routed database every view passes `make handoff-check`, which also holds the LEF pins to `flow/pin_order.csv` as placed and mirrored (MY) and the M9 straps to the chip's pitch, and `make handoff-fails` refuses 13 spoiled copies. The ECO views come from the ECO trial's unrouted database, so they lack the SPEF and GDS, which the check reports (runs/handoff.rst). "Malawi-TSO integration" gives the pin order for both neighbours and the mirrored copy, the supply pins, the clock insertion at each corner, the resets and their power-up order, and the register map with the ECO bit awaiting approval.
 - The project's own checks: the floorplan and scan check, the four-state reset simulation (`make xprop-sim`), the scan-shift simulation (`make scan-sim`, outside CI, about 10 minutes) and the cell and clock measurements (`make measure`), each with a bad-input case that it refuses.
 - The block reaches GDS from an empty build folder (`make finish`), and the full sign-off has run on it in both modes at SS, TT and FF (runs/first_signoff.rst). Of its checks lock, design, bench, coverage, mutants, gatesim (24 of 24 on both netlists), size, equiv, structure, crossings, placement, macros, grid, parasitics, corners, power, sdc, constrained, exceptions and goals pass. The run's verdict was SIGNOFF FAIL. With every miss as a row of signoff/pending, a second run on the same database gave `SIGNOFF OPEN` (open: rtl, routing, ir, drc, lvs, slack, clocks, electrical), and its record check found all 17 figures within 2% of runs/signoff.csv. The block is not signed off.
-- The hand-off views (`make handoff`) written from the routed database, with SPEF and GDS, pass their check.
 
 Open (each with its figure in the table above or runs/):
 - Routing is not clean. Centre trial D, with the plan's channel in front of the template SRAM's pins, a 140 um centre and staging at 50%, brought placement to -51.3 ps and the 10 um bins at or above 60% from 50 to 29, but its global route ends with 3,018 of overflow: about 1,900 at the SRAM column west of the centre and about 1,000 along the channel's east edge, where the 512 data nets leave the channel and the repair buffers of those nets pile up outside the fence (runs/centre_revision.rst). Three other placements of the same kind began their repair a full cycle short, among them every scan-enable pin, for a cause not found; the scan-enable tree is not yet a designed tree. On the sign-off pass, detailed routing, bounded to seven iterations, leaves 16,221 violations, nearly all between x = 140 and 240 um: along the template SRAM's pin edge, where its 530 pins, the hold buffers of its inputs and the template staging region meet, under its west end, and in the south band beside the SRAM column of lane group 1. Global routing's 670 of overflow lies in the same span, and the cell density there reaches 95 to 98% in 10 um squares. Sign-off counts 1,073 deck violations and 366 LVS shorts from them. The staging logic and the template SRAM's hold buffers must be spread before routing is tried again (runs/first_signoff.rst).
@@ -124,7 +123,7 @@ Open (each with its figure in the table above or runs/):
 | `make mutant-proofs`, `make mutant-ports` | the equivalence proof of the `part_last` mutant (32 to 42 minutes) and the lockstep run that shows the cutter's mutant at a port, each with a `-fails` target that shows it refusing a bad input |
 | `make scan-sim`, `make xprop-sim` | the scan-shift simulation through every chain and the four-state reset simulation, each with a `-fails` target that shows it refusing a bad netlist |
 | `make measure` | SLVT share, utilisation with macros, clock insertion and skew at SS and FF (`MEASURE_ODB` picks the database), with `make measure-fails` |
-| `make handoff` | the hand-off views in `build/handoff` (GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC) from the final database or `HANDOFF_ODB`, then `make handoff-check` on them; `make handoff-fails` shows the check refusing spoiled views |
+| `make handoff` | the hand-off views in `build/handoff` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of each mode; `make eco-handoff` writes the ECO revision's into `build/handoff_eco`) from the final database or `HANDOFF_ODB`, then `make handoff-check` on them; `make handoff-fails` shows the check refusing spoiled views |
 | `make signoff` | the block to GDS, then the whole sign-off and the project's own checks (outside CI, hours) |
 | `make eco-rtl`, `make eco-synth` | the ECO revision's RTL (eco/tail_balance.patch on a copy of rtl/ in build/eco/rtl) and its synthesis |
 | `make eco-bench`, `make eco-compare` | the ECO revision's twelve bench runs through sign-off, and the base runs through the ECO revision and the base RTL in lockstep with `TAIL_BAL` clear; `make eco-compare-fails` shows the comparison refusing a planted difference |
