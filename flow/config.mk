@@ -49,8 +49,9 @@ export TSO_ASPECT_RATIO   = 4
 export TSO_CORE_SIZE      = 440.748 112.320
 export TSO_DIE_MARGIN     = 2.16
 export TSO_WEST_COLUMN    = 20
-# The centre column is widened beyond the plan so that the template staging fits between its SRAMs.
-export TSO_CENTRE_COLUMN  = 140
+# The centre column is widened beyond the plan so that the template staging and the header builder's
+# packet stages fit between its SRAMs. Each lane group keeps 32.7 um of logic between its SRAMs.
+export TSO_CENTRE_COLUMN  = 160
 export FOOTPRINT_TCL      = $(TSO_ROOT)/flow/scripts/pin_place.tcl
 export TSO_PIN_ORDER      = $(TSO_ROOT)/flow/pin_order.csv
 export POST_FLOORPLAN_TCL = $(TSO_ROOT)/flow/scripts/scan_swap.tcl
@@ -94,6 +95,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY         = 0.60
 export HOLD_SLACK_MARGIN     = 20
 export POST_GLOBAL_PLACE_TCL = $(TSO_ROOT)/flow/scripts/global_place_check.tcl
+export POST_RESIZE_TCL       = $(TSO_ROOT)/flow/scripts/channel_buffers.tcl
 
 # Scan chains
 # The global placement checks stitch the chains first, while cells have places and before repair.
@@ -186,7 +188,7 @@ tso_stamp_3_3_place_gp = $(TSO_SCRIPTS)/pin_edge_reserve.tcl $(TSO_SCRIPTS)/glob
   $(TSO_SCRIPTS)/scan_stitch.tcl $(TSO_SCRIPTS)/checks.tcl TSO_SCAN_CHAINS \
   TSO_PIN_EDGE_BAND TSO_PIN_EDGE_DENSITY TSO_RESERVE_CELL TSO_MACRO_HALO \
   GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN PLACE_DENSITY CORNERS DONT_USE_CELLS
-tso_stamp_3_4_place_resized = CORNERS DONT_USE_CELLS
+tso_stamp_3_4_place_resized = $(TSO_SCRIPTS)/channel_buffers.tcl CORNERS DONT_USE_CELLS
 tso_stamp_3_5_place_dp = $(TSO_SCRIPTS)/place_check.tcl $(TSO_SCRIPTS)/checks.tcl DETAIL_PLACEMENT_ARGS TNS_END_PERCENT CORNERS DONT_USE_CELLS
 
 tso_stamp_4_1_cts = TSO_DETAIL_PLACEMENT_ARGS $(TSO_SCRIPTS)/cts_prepare.tcl $(TSO_SCRIPTS)/cts_finish.tcl $(TSO_SCRIPTS)/checks.tcl \

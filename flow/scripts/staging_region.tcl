@@ -9,11 +9,12 @@ set columns [tso_columns]
 lassign [dict get $columns core] core_x0 core_y0 core_x1 core_y1
 
 # Collect the template's side of the header builder
-# These are the staging copies, the fetch register with the template's sums, the register window, and
-# the bus register. Their wires run to the template SRAM's pins and to each other. Global placement left
-# to itself spreads them over the west lane groups, after the contexts, so that the template word
-# crosses the SRAM column beside the centre several times.
-set pattern {^u_header\.(g_staging|fetch_data|u_fetch_gate|fetch_fields|mark_|part_|word_|acc_|found_|final_|win_data|win_at|win_rdata|win_is_|bus_source|bus_patch_word|bus_hit|u_bus_gate)}
+# These are the staging copies, the fetch register with the template's sums, the register window, the
+# packet stages V and S with their fields, and the bus register with its controls. Their wires run to the
+# template SRAM's pins and to each other. Left out of the region, the V and S stages were pushed by it over
+# the lane logic of groups 0 and 1, and 366 nets of the patch logic then crossed the SRAM column west of
+# the centre on their way to the bus register.
+set pattern {^u_header\.(g_staging|fetch_|u_fetch_gate|mark_|part_|word_|acc_|found_|final_|win_|bus_|u_bus_gate|v_|u_v_gate|s_|seg_|next_|cur_|u_cur_gate|u_cur_sums_gate|plan_|last_template|ident_addr_hold|ident_cached|have|xfer_)}
 set members [dict create]
 set template ""
 foreach inst [$block getInsts] {
