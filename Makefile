@@ -435,3 +435,41 @@ mutant-ports-fails:
 	@grep -q "no core output differs" $(MUTANT_DIR)/mutant_ports_fails.log || \
 	  { echo "FAIL mutant-ports-fails: the run did not complete"; exit 1; }
 	@echo "PASS mutant-ports-fails: the RTL against itself shows no difference"
+
+# Scan-enable tree
+# The tree script runs on a copy of a placed database: the stock buffers come off scan_en, the tree is built,
+# design repair runs as in the flow's next stage and detailed placement legalises it. Each bad case spoils the
+# database before the tree is built, and the tree script must then stop, except released-leaf, which moves a
+# leaf buffer away and clears the tree's marks, so that design repair rebuilds the leaf and the trial stops.
+SCAN_TREE_ODB   ?= $(RESULTS_DIR)/3_place.odb
+SCAN_TREE_DIR   := $(FLOW_DIR)/scan_tree
+SCAN_TREE_CASES := no-sinks open-sink stray-load released-leaf
+
+.PHONY: scan-tree-check scan-tree-fails
+
+scan-tree-check:
+	@test -f $(SCAN_TREE_ODB) || { echo "FAIL scan-tree-check: no database at $(SCAN_TREE_ODB)"; exit 1; }
+	@mkdir -p $(SCAN_TREE_DIR)
+	@$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/scan_tree_trial.tcl RUN_LOG_NAME_STEM=scan_tree \
+	  TSO_SCAN_TREE_ODB=$(SCAN_TREE_ODB) TSO_SCAN_TREE_OUT=$(SCAN_TREE_DIR)/scan_tree.odb \
+	  >$(SCAN_TREE_DIR)/trial.log 2>&1; \
+	status=$$?; grep "^scan_enable_tree\|^scan_tree_trial\|^Error" $(SCAN_TREE_DIR)/trial.log; \
+	[ $$status -eq 0 ] || { echo "FAIL scan-tree-check: see $(SCAN_TREE_DIR)/trial.log"; exit 1; }; \
+	echo "PASS scan-tree-check: tree built, kept through design repair and legalised"
+
+scan-tree-fails:
+	@test -f $(SCAN_TREE_ODB) || { echo "FAIL scan-tree-fails: no database at $(SCAN_TREE_ODB)"; exit 1; }
+	@mkdir -p $(SCAN_TREE_DIR)
+	@for case in $(SCAN_TREE_CASES); do \
+	  echo "Case $$case: building the tree on a spoiled copy of $(SCAN_TREE_ODB)"; \
+	  if $(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/scan_tree_trial.tcl RUN_LOG_NAME_STEM=scan_tree_$$case \
+	      TSO_SCAN_TREE_ODB=$(SCAN_TREE_ODB) TSO_CASE=$$case >$(SCAN_TREE_DIR)/$$case.log 2>&1; then \
+	    echo "FAIL scan-tree-fails: case $$case passed"; exit 1; \
+	  fi; \
+	  stage=`[ $$case = released-leaf ] && echo scan_tree_trial || echo scan_enable_tree`; \
+	  grep "^Case $$case" $(SCAN_TREE_DIR)/$$case.log; \
+	  grep "^Error: .*$$stage:" $(SCAN_TREE_DIR)/$$case.log || \
+	    { tail -n 20 $(SCAN_TREE_DIR)/$$case.log; echo "FAIL scan-tree-fails: case $$case did not stop in $$stage"; exit 1; }; \
+	  echo "Case $$case: refused as expected"; \
+	done; \
+	echo "PASS scan-tree-fails: every spoiled database is refused"
