@@ -438,12 +438,13 @@ mutant-ports-fails:
 
 # Scan-enable tree
 # The tree script runs on a copy of a placed database: the stock buffers come off scan_en, the tree is built,
-# design repair runs as in the flow's next stage and detailed placement legalises it. Each bad case spoils the
-# database before the tree is built, and the tree script must then stop, except released-leaf, which moves a
-# leaf buffer away and clears the tree's marks, so that design repair rebuilds the leaf and the trial stops.
+# design and setup repair run as in the flow's next stages and detailed placement legalises it. Each bad case
+# spoils the database or the slew limit before the tree is built, and the tree script must then stop, except
+# released-leaf, which moves a leaf buffer away and clears the tree's marks, so that design repair rebuilds
+# the leaf and the trial stops.
 SCAN_TREE_ODB   ?= $(RESULTS_DIR)/3_place.odb
 SCAN_TREE_DIR   := $(FLOW_DIR)/scan_tree
-SCAN_TREE_CASES := no-sinks open-sink stray-load released-leaf
+SCAN_TREE_CASES := no-sinks open-sink stray-load slew-limit released-leaf
 
 .PHONY: scan-tree-check scan-tree-fails
 

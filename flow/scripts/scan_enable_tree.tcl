@@ -3,10 +3,11 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Tree sizes, in um and sinks
+# Set the tree's sizes, in um and sinks
 # A leaf drives at most 40 SE pins (1.02 fF each at SS) within 24 um, so about 41 fF of pins and 20 fF of
 # wire. A BUFx12f gives about 85 ps of slew into that at SS, a quarter of sign-off's 320 ps. Every level
-# above drives at most 8 buffers, and its span doubles a level so that the top of the tree stays small.
+# above drives at most 8 buffers within a span limit that starts at 60 um and doubles a level. The trunk's
+# repeaters stand 90 um apart or less.
 set leaf_fanout 40
 set leaf_span 24.0
 set upper_fanout 8
@@ -14,7 +15,7 @@ set trunk_step 90.0
 set leaf_cell BUFx12f_ASAP7_75t_R
 set upper_cell BUFx16f_ASAP7_75t_L
 set trunk_cell BUFx16f_ASAP7_75t_L
-set slew_limit 320.0
+set slew_limit [expr {[info exists ::env(TSO_SCAN_TREE_SLEW_LIMIT)] ? $::env(TSO_SCAN_TREE_SLEW_LIMIT) : 320.0}]
 
 # Follow a net through buffers to its loads
 # Returns the buffers and the load pins, and fails on a load that is neither a buffer nor an enable pin.
@@ -170,14 +171,15 @@ set core_box [$block getCoreArea]
 set core [list [expr {[$core_box xMin] / double($dbu)}] [expr {[$core_box yMin] / double($dbu)}] \
   [expr {[$core_box xMax] / double($dbu)}] [expr {[$core_box yMax] / double($dbu)}]]
 set halo [expr {[info exists ::env(TSO_MACRO_HALO)] ? $::env(TSO_MACRO_HALO) : 2}]
-set blocked {}
+set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
-    lappend blocked [list [expr {[$box xMin] / double($dbu) - $halo}] [expr {[$box yMin] / double($dbu) - $halo}] \
+    lappend macros [list [expr {[$box xMin] / double($dbu) - $halo}] [expr {[$box yMin] / double($dbu) - $halo}] \
       [expr {[$box xMax] / double($dbu) + $halo}] [expr {[$box yMax] / double($dbu) + $halo}]]
   }
 }
+set blocked $macros
 foreach region [$block getRegions] {
   if {[$region getRegionType] ne "EXCLUSIVE"} {
     continue
@@ -189,12 +191,21 @@ foreach region [$block getRegions] {
 }
 
 # Group the sinks into leaves
+# Global placement leaves some cells over the SRAMs, which legalisation then moves to the nearest free
+# rows. Each such sink is grouped where it will land, so that no leaf spans an SRAM.
 set points {}
+set moved 0
 foreach iterm $sinks {
   set box [[$iterm getInst] getBBox]
-  lappend points [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] $iterm]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  lassign [scan_tree_clear $x $y $macros $core] next_x next_y
+  if {$next_x != $x || $next_y != $y} {
+    incr moved
+  }
+  lappend points [list $next_x $next_y $iterm]
 }
+puts "scan_enable_tree: $moved sinks over an SRAM or its halo, grouped at the nearest free place"
 set groups [scan_tree_split $points $leaf_fanout $leaf_span]
 
 # Build each level at the centroids of its groups
@@ -319,6 +330,7 @@ foreach inst $buffers {
 $port_net setDoNotTouch 1
 
 # Report slew and arrival at the scan-enable pins
+# The pin properties take the worst over the flow's corners, which for both figures is SS.
 estimate_parasitics -placement
 set worst_slew 0.0
 set worst_arrival 0.0
@@ -340,6 +352,9 @@ foreach pin [get_pins -of_objects [get_nets scan_enable_leaf_*_y] -filter "direc
     set arrival_pin [get_full_name $pin]
   }
 }
-puts [format "scan_enable_tree: worst slew %.1f ps at %s, %d pins over %.0f ps" $worst_slew $slew_pin $over $slew_limit]
-puts [format "scan_enable_tree: worst arrival %.1f ps at %s" $worst_arrival $arrival_pin]
+puts [format "scan_enable_tree: worst slew at SS %.1f ps at %s, %d pins over %.0f ps" $worst_slew $slew_pin $over $slew_limit]
+puts [format "scan_enable_tree: worst arrival at SS %.1f ps at %s" $worst_arrival $arrival_pin]
 puts "scan_enable_tree: $kept buffers and their nets kept from repair"
+if {$over} {
+  error "scan_enable_tree: $over scan-enable pins over $slew_limit ps of slew"
+}

@@ -1,5 +1,6 @@
 # Scan-enable tree trial
 
+# Load the placed database
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(TSO_SCAN_TREE_ODB)
@@ -33,6 +34,11 @@ proc trial_report {label} {
 switch $case {
   "" {
     trial_report "database as read"
+  }
+  slew-limit {
+    # Hold the tree to a limit that no leaf of 40 pins can meet
+    set ::env(TSO_SCAN_TREE_SLEW_LIMIT) 50
+    puts "Case slew-limit: scan-enable slew limited to 50 ps"
   }
   moved-leaf -
   released-leaf {
@@ -105,6 +111,7 @@ if {$case in {moved-leaf released-leaf}} {
 
 # Repair the design as the flow's next stages do
 # The tree must come through design and setup repair with no buffer added, removed or resized.
+# List the tree's buffers with their cells
 proc trial_tree {} {
   set tree {}
   foreach inst [[ord::get_db_block] getInsts] {
