@@ -217,6 +217,11 @@ revision, grid and clock trials", section "Trials".
      - 1,311.8 ps
      - 528.4 ps
 
+The hook built 445 leaves, 56, 7, 2 and 1 buffers above them and a trunk of
+3 (514 buffers, 8 from the port to every SE pin). After both stages the tree
+was as built, with the same 514 cells, all still marked and no other buffer
+on ``scan_en``, read from the database of each stage.
+
 The tree takes every SE pin out of the failing set, and the repair then works
 on the remaining paths only. It does not cure the start a cycle short. Both
 copies begin their repair at about -920 ps on the same paths
