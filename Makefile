@@ -456,7 +456,7 @@ scan-tree-check:
 	  >$(SCAN_TREE_DIR)/trial.log 2>&1; \
 	status=$$?; grep "^scan_enable_tree\|^scan_tree_trial\|^Error" $(SCAN_TREE_DIR)/trial.log; \
 	[ $$status -eq 0 ] || { echo "FAIL scan-tree-check: see $(SCAN_TREE_DIR)/trial.log"; exit 1; }; \
-	echo "PASS scan-tree-check: tree built, kept through design repair and legalised"
+	echo "PASS scan-tree-check: tree built, kept through design and setup repair, and legalised"
 
 scan-tree-fails:
 	@test -f $(SCAN_TREE_ODB) || { echo "FAIL scan-tree-fails: no database at $(SCAN_TREE_ODB)"; exit 1; }

@@ -153,7 +153,7 @@ The trial's own lines:
    scan_tree_trial: design and setup repair left the tree's 488 buffers as built
    scan_tree_trial: 488 tree buffers legal, moved at most 3.5 um
    scan_tree_trial: designed tree, after legalisation: 15050 SE pins, worst slew 89.9 ps, 0 over 320 ps, worst arrival 540.6 ps
-   PASS scan-tree-check: tree built, kept through design repair and legalised
+   PASS scan-tree-check: tree built, kept through design and setup repair, and legalised
 
 Design repair inserted 12 buffers on 7 other nets and setup repair worked on
 28 other endpoints, and neither changed the tree. The worst SE pins are now
