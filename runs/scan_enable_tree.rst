@@ -148,7 +148,7 @@ The trial's own lines:
 .. code-block:: text
 
    scan_tree_trial: database as read: 15050 SE pins, worst slew 411.2 ps, 91 over 320 ps, worst arrival 706.2 ps
-   scan_tree_trial: tree built in 25 s
+   scan_tree_trial: tree built in 21 s
    scan_tree_trial: designed tree, before legalisation: 15050 SE pins, worst slew 84.2 ps, 0 over 320 ps, worst arrival 542.7 ps
    scan_tree_trial: design and setup repair left the tree's 488 buffers as built
    scan_tree_trial: 488 tree buffers legal, moved at most 3.5 um
