@@ -138,8 +138,15 @@ proc tso_eco_register {name master pins} {
   if {$neighbour eq ""} {
     error "eco: no CUT_CFG flop u_cutter/frag_en to take the clock leaf and chain from"
   }
+  # Lift the leaf nets' marks for the connection
+  # The scan-enable tree and the clock tree mark their nets not to be touched, and the database refuses a
+  # new pin on a marked net (ODB-0373). The mark is set again once the flop is on the leaf.
   foreach pin {CLK SE} {
-    [$inst findITerm $pin] connect [[$neighbour findITerm $pin] getNet]
+    set leaf [[$neighbour findITerm $pin] getNet]
+    set held [$leaf isDoNotTouch]
+    $leaf setDoNotTouch 0
+    [$inst findITerm $pin] connect $leaf
+    $leaf setDoNotTouch $held
   }
   set chain [[$neighbour findITerm QN] getNet]
   set next ""

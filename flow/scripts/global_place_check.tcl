@@ -15,6 +15,9 @@ if {$staging ne "NULL"} {
   puts "Staging region released"
 }
 
+# Build the scan-enable tree
+source [file dirname [info script]]/scan_enable_tree.tcl
+
 # Connect the supplies of the port buffers
 global_connect
 
