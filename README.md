@@ -53,9 +53,11 @@ centre trial D, trial F with the header builder's packet stages in the staging
 region and a 160 um centre, and trial I, which adds the designed scan-enable
 tree (runs/revised_placement.rst).
 A dry run of `.ci/run` from a fresh clone of `cfd9556` with an empty home
-folder gave 18 passed, 0 failed, in 44 minutes, beside the centre trials; the
-commits after it change only the README, runs/, doc/ and signoff/pending, which
-CI does not run.
+folder gave 18 passed, 0 failed, in 44 minutes, beside the centre trials. One
+of `334b43b` (trial F's flow with the scan-enable tree, the late-start steps
+and the hand-off views) gave 18 passed, 0 failed, in 52 minutes, beside trial
+I at 8 threads, with its placement at -251.6 ps; the commits after it change
+only the README, runs/, doc/ and signoff/pending, which CI does not run.
 
 | target | specification | measured | run |
 |---|---|---|---|
