@@ -6,7 +6,8 @@ late-start and template reuse changes) through synthesis, placement, the
 tree and global routing, which the earlier centre trials
 (runs/centre_revision.rst) had run only on the netlist of the RTL freeze. Each
 ran from an empty build folder at 8 threads (trial F at 4) and was judged at
-placement and global routing. None reached detailed routing.
+placement and global routing. Trial I holds the flow that the repository now
+has. None reached detailed routing.
 
 Trials
 ------
@@ -43,7 +44,11 @@ Trials
    * - I (``527c6e1``)
      - F with the scan-enable network built as a tree
        (runs/scan_enable_tree.rst)
-     - see below
+     - Scan-enable tree: 529 buffers, worst SE slew 140.9 ps and arrival
+       516.2 ps at SS, no pin over 320 ps. Placement -249.1 ps, TNS
+       -5.94 ns. Tree: 722 pad buffers, after repair -320.8 ps setup and
+       +7.0 ps hold, TNS -32.5 ns. Global route 10,607 overflow after five
+       rounds.
 
 Global routing of the base and of F (five rounds of rip-up):
 
@@ -53,6 +58,8 @@ Global routing of the base and of F (five rounds of rip-up):
          overflow by 20 um column of x: 140:7678 160:1193 180:371 200:10323 220:4856 300:26
    F     M2 3565  M3 783   M4 3315  M5 506  M6 2284  M7 391  Total 10844
          overflow by 20 um column of x: 120:67 140:241 160:5 180:1646 200:8864 320:2
+   I     M2 3569  M3 770   M4 3221  M5 499  M6 2204  M7 344  Total 10607
+         overflow by 20 um column of x: 120:49 140:211 160:18 180:1599 200:8699 300:6
 
 Diagnosis
 ---------

@@ -43,3 +43,7 @@ ECO trial on the sign-off pass's database,eco branch (patch of a504f6e; stage of
 centre trial B,fbcb3e0 (RTL of 73b9490),global route,-286.0 (after global-route repair; placement -94.9),-207100,-40.4 (after its hold repair),4792 (5 extra iterations),not routed,not measured,centre_revision.rst
 centre trial D,df1c217 (RTL of 73b9490),global route,-312.4 (after global-route repair; placement -51.3; tree -151.3),-169900,9.5 (after its hold repair),3018 (5 extra iterations),not routed,not measured,centre_revision.rst
 centre trials A C E,working tree; 387f2f6 (RTL of 73b9490),placement (stopped),-1419.8 / -1061.7 (repair start) / -470.6,not measured,not measured,not measured,not routed,not measured,centre_revision.rst
+revised RTL with the flow of trial D,509bac7,global route (its repair stopped),-164.5 (after the tree; placement -64.4),-12553.5 (after the tree),12.5 (after the tree),24486 (5 extra iterations),not routed,not measured,revised_placement.rst
+revised RTL trial F,ff9e8f9 (RTL of 509bac7),global route (its repair stopped),-333.0 (after the tree; placement -251.1),-13513.5 (after the tree),10.0 (after the tree),10844 (5 extra iterations),not routed,not measured,revised_placement.rst
+revised RTL trial G,5db5be0 (RTL of 509bac7),placement (stopped),-262.3,-112725.6,not measured,not measured,not routed,not measured,revised_placement.rst
+revised RTL trial I,527c6e1 (RTL of 509bac7),global route,-320.8 (after the tree; placement -249.1),-32462.1 (after the tree),7.0 (after the tree),10607 (5 extra iterations),not routed,not measured,revised_placement.rst
