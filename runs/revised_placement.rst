@@ -107,3 +107,11 @@ Not run
 Detailed routing, the final stage, sign-off and ``make measure`` on any of
 these trials; the repair after global routing of the base and of F, which
 were stopped to free the machine.
+
+Picture
+-------
+
+``runs/malawi_tso_placed.png`` is trial I's placed database, drawn by the
+flow's ``layout_image.tcl`` (as ``make layout-image`` does): flops coloured by
+unit, the header builder's (cyan) now all within the 160 µm centre, the
+cutter's cells red in its region.
