@@ -14,12 +14,12 @@ The picture is the routed block of the sign-off pass (runs/first_signoff.rst): f
 
 ## Targets and measured figures
 
-The RTL was frozen at `73b9490` (runs/rtl_freeze.rst), and every layout and
-sign-off figure below is of that RTL. The revision after the first full pass
-(packed register arrays and no constant-load flops for the rtl check, the
-late-start fix, `OUT_JOB_COUNT`, the input rules and the new workload) has run
-through the bench, coverage, mutants, the lockstep comparison and CI's
-placement only. "CI placement" is `make ci` from a fresh clone of
+The RTL was frozen at `73b9490` (runs/rtl_freeze.rst), and every sign-off
+figure below is of that RTL. The revision after the first full pass (packed
+register arrays and no constant-load flops for the rtl check, the late-start
+fix, `OUT_JOB_COUNT`, the input rules and the new workload) has run through
+the bench, coverage, mutants, the lockstep comparison, CI's placement and the
+revised-RTL trials up to global routing, and has not been routed in detail. "CI placement" is `make ci` from a fresh clone of
 `c74e837` with an empty home folder (11 passed, 0 failed), whose placed
 database is bit-identical to the one that `make place-report` measured in the
 working tree. "Tree" is `make cts` at 8 threads on that placement with the
