@@ -318,6 +318,21 @@ passed, and what is still open with the run or check that will cover it.
        SRAM. ``make ir-estimate`` reads 0.65% on VDD and 0.48% on VSS on a
        placed database. Open: sign-off's ir check, which needs a routed
        database, has not run on the new grid.
+   * - 22
+     - High
+     - The staging region, exclusive in global placement, filled the 140 um
+       centre, and the header builder's packet stages V and S went to the lane
+       logic of groups 0 and 1. 1,171 of the 2,438 nets across the SRAM column
+       west of the centre were the builder's, 366 of them in the patch logic
+       ahead of the bus register. On the revised RTL that flow left 24,486 of
+       global-route overflow.
+     - V, S, their fields and the bus controls join the staging region, and
+       the centre column is 160 um, so that the region stays near 60%. Each
+       lane group keeps 32.7 um of logic between its SRAMs.
+     - Trials F and I of runs/revised_placement.rst: the column's overflow
+       fell from 8,871 to 313 and 278, the total to 10,844 and 10,607. Open:
+       the template channel's east edge, and setup after the tree
+       (-320.8 ps in I against -164.5 ps with the earlier flow).
 
 Cases that were worked through and held include the outline and column widths,
 the pin counts on each edge, the buffer at the largest MSS (509 of 512 words for
