@@ -605,7 +605,7 @@ A lane group carries bytes 16g to 16g + 15 of both 512-bit buses. Each is a
 facing pair of payload SRAMs with its lane logic between them, bank 0's SRAM
 mirrored (MY) on the west and bank 1's (R0) on the east, pins inward.
 
-The centre column is 140 µm wide, twice the 70 µm first planned. Its two SRAMs
+The centre column is 160 µm wide, more than twice the 70 µm first planned. Its two SRAMs
 take 33.25 + 16.72 = 49.97 µm. The template SRAM's read-data and write-data
 pins sit on every M4 track of its east edge, and each of their 512 nets turns on
 M5 or M3 at the edge, which takes 12.3 µm of M5 tracks a group. A fenced
@@ -615,15 +615,19 @@ and the read-modify-write and field muxes, at 26%. It stays fenced to the end,
 so repair and hold buffers keep out of it. The descriptor entries (504 flops
 and four clock gates) are fenced along the north edge between the channel and
 the counter SRAM, 4.3 µm tall at 58%, next to the ``dma_desc_data`` pins. The
-template's side of the header builder, about 2,310 µm² of staging copies, fetch
-sums, register window and bus register, is held at 50% in an exclusive region
+template's side of the header builder, about 3,570 µm² of staging copies, fetch
+sums, register window, the packet stages V and S with their fields, and the bus
+register with its controls, is held at 62% in an exclusive region
 that fills the rest of the gap between the SRAMs and a 10 µm strip beneath them
 during global placement, and is released after it so that repair buffers can
 stand among its cells. The cutter's region spans the column below the strip,
 and the descriptor queue's control and the read requester sit beneath it. The
-wider centre leaves each lane group about 37.7 µm of lane logic. The run record
-"Centre revision, grid and clock trials" gives the placements and global
-routes of this floorplan and of the narrower ones tried.
+wider centre leaves each lane group about 32.7 µm of lane logic. V and S are
+in the region because, left outside it, they were pushed over the lane logic
+of groups 0 and 1 and their patch logic crossed the SRAM column west of the
+centre. The run records "Centre revision, grid and clock trials" and "Placement
+trials on the revised RTL" give the placements and global routes of this
+floorplan and of the narrower ones tried.
 The flow starts each column on a placement site, which costs up to one site
 (0.054 µm) a column.
 
