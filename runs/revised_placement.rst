@@ -48,7 +48,8 @@ Trials
        516.2 ps at SS, no pin over 320 ps. Placement -249.1 ps, TNS
        -5.94 ns. Tree: 722 pad buffers, after repair -320.8 ps setup and
        +7.0 ps hold, TNS -32.5 ns. Global route 10,607 overflow after five
-       rounds.
+       rounds; after its hold repair (no setup repair runs there) -652.6 ps
+       setup, TNS -292.5 ns, +7.4 ps hold on global-route parasitics.
 
 Global routing of the base and of F (five rounds of rip-up):
 

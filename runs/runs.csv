@@ -46,4 +46,4 @@ centre trials A C E,working tree; 387f2f6 (RTL of 73b9490),placement (stopped),-
 revised RTL with the flow of trial D,509bac7,global route (its repair stopped),-164.5 (after the tree; placement -64.4),-12553.5 (after the tree),12.5 (after the tree),24486 (5 extra iterations),not routed,not measured,revised_placement.rst
 revised RTL trial F,ff9e8f9 (RTL of 509bac7),global route (its repair stopped),-333.0 (after the tree; placement -251.1),-13513.5 (after the tree),10.0 (after the tree),10844 (5 extra iterations),not routed,not measured,revised_placement.rst
 revised RTL trial G,5db5be0 (RTL of 509bac7),placement (stopped),-262.3,-112725.6,not measured,not measured,not routed,not measured,revised_placement.rst
-revised RTL trial I,527c6e1 (RTL of 509bac7),global route,-320.8 (after the tree; placement -249.1),-32462.1 (after the tree),7.0 (after the tree),10607 (5 extra iterations),not routed,not measured,revised_placement.rst
+revised RTL trial I,527c6e1 (RTL of 509bac7),global route,-652.6 (after global-route hold repair; tree -320.8; placement -249.1),-292506.6 (after global-route hold repair),7.4 (after global-route hold repair),10607 (5 extra iterations),not routed,not measured,revised_placement.rst
