@@ -45,10 +45,12 @@ foreach inst [$block getInsts] {
 set gates [tso_path_gates $ends $ends]
 set members [dict merge $members $gates]
 
-# Place the region between the centre SRAMs and in a strip beneath them
-# The first box fills the gap between the template SRAM's pin channel and the ident SRAM, up to the
-# descriptor entries' region along the north edge. The
-# second box is the strip between the cutter's region and the centre SRAMs' halo.
+# Place the region between the centre SRAMs
+# The box fills the gap between the template SRAM's pin channel and the ident SRAM, from the cutter's region
+# up to the descriptor entries' region along the north edge. It must stay one rectangle. Global placement
+# keeps a region's cells within its bounding box only, so an earlier L-shaped region, with a strip under
+# both centre SRAMs, left 1,410 of its 4,608 registers over the template SRAM and in its channel, and
+# detailed placement then piled them at 100% density along the channel's east edge.
 set ident_box ""
 foreach inst [$block getInsts] {
   if {[string match u_ident_ram*u_macro [$inst getName]]} {
@@ -60,25 +62,19 @@ set channel [$block findRegion template_channel]
 if {$ident_box eq "" || $cutter eq "NULL" || $channel eq "NULL"} {
   error "staging_region: the centre SRAMs, the cutter's region and the template channel must be placed first"
 }
-set template_box [$template getBBox]
 set site [[lindex [$block getRows] 0] getSite]
 set step [$site getWidth]
 set row_height [$site getHeight]
 set halo_x [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
-set halo_y [expr {round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
 set port_band [expr {round($::env(TSO_NORTH_PORT_BAND) * $dbu)}]
 set cutter_box [lindex [$cutter getBoundaries] 0]
-set lowest [expr {min([$template_box yMin], [$ident_box yMin])}]
 
 set gap_x0 [[lindex [$channel getBoundaries] 0] xMax]
 set gap_x1 [expr {[$ident_box xMin] - $halo_x}]
 set gap_x1 [expr {$gap_x1 - ($gap_x1 - $core_x0) % $step}]
-set strip_y1 [expr {$core_y0 + (($lowest - $halo_y - $core_y0) / $row_height) * $row_height}]
 set descriptor [$block findRegion descriptor]
 set gap_y1 [expr {$descriptor eq "NULL" ? $core_y0 + (($core_y1 - $port_band - $core_y0) / $row_height) * $row_height : [[lindex [$descriptor getBoundaries] 0] yMin]}]
-set boxes [list \
-  [list [$cutter_box xMin] [$cutter_box yMax] [$cutter_box xMax] $strip_y1] \
-  [list $gap_x0 $strip_y1 $gap_x1 $gap_y1]]
+set boxes [list [list $gap_x0 [$cutter_box yMax] $gap_x1 $gap_y1]]
 
 # Fence the staging logic
 tso_fence staging EXCLUSIVE $members [dict size $gates] $boxes $::env(TSO_STAGING_UTILIZATION)
