@@ -615,13 +615,23 @@ and the read-modify-write and field muxes, at 26%. It stays fenced to the end,
 so repair and hold buffers keep out of it. The descriptor entries (504 flops
 and four clock gates) are fenced along the north edge between the channel and
 the counter SRAM, 4.3 µm tall at 58%, next to the ``dma_desc_data`` pins. The
-template's side of the header builder, about 3,570 µm² of staging copies, fetch
+template's side of the header builder, about 3,600 µm² of staging copies, fetch
 sums, register window, the packet stages V and S with their fields, and the bus
-register with its controls, is held at 62% in an exclusive region
-that fills the rest of the gap between the SRAMs and a 10 µm strip beneath them
-during global placement, and is released after it so that repair buffers can
-stand among its cells. The cutter's region spans the column below the strip,
-and the descriptor queue's control and the read requester sit beneath it. The
+register with its controls, is held at 66.5% in an exclusive region of one box,
+94.0 x 57.5 µm, which fills the gap between the channel and the counter SRAM
+from the cutter's region up to the descriptor entries. It holds them during
+global placement and is released after it, so that repair buffers can stand
+among its cells. The region must be a single rectangle, because global
+placement keeps a region's cells within its bounding box and not within its
+boxes. An earlier region with a strip under both centre SRAMs left a third of
+its registers over the template SRAM and in its channel, and detailed placement
+then piled them at full density along the channel's east edge. Global placement
+also takes one target density for every region, so it is set at 0.72, above
+the staging region's utilisation. Below it, placement diverged and fell back to
+a snapshot at 19% overflow.
+The cutter's region spans the column 12 µm below the centre SRAMs' halo, 150.0 x
+8.6 µm at 55% (58% with the ECO's 300 instances), and the descriptor queue's
+control and the read requester sit beneath it. The
 wider centre leaves each lane group about 32.7 µm of lane logic. V and S are
 in the region because, left outside it, they were pushed over the lane logic
 of groups 0 and 1 and their patch logic crossed the SRAM column west of the

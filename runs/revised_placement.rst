@@ -6,8 +6,9 @@ late-start and template reuse changes) through synthesis, placement, the
 tree and global routing, which the earlier centre trials
 (runs/centre_revision.rst) had run only on the netlist of the RTL freeze. Each
 ran from an empty build folder at 8 threads (trial F at 4) and was judged at
-placement and global routing. Trial I holds the flow that the repository now
-has. None reached detailed routing.
+placement and global routing. None reached detailed routing. Trial J, which
+followed them, found why their placements spread so badly and holds the flow
+that the repository now has (runs/placement_convergence.rst).
 
 Trials
 ------

@@ -47,3 +47,4 @@ revised RTL with the flow of trial D,509bac7,global route (its repair stopped),-
 revised RTL trial F,ff9e8f9 (RTL of 509bac7),global route (its repair stopped),-333.0 (after the tree; placement -251.1),-13513.5 (after the tree),10.0 (after the tree),10844 (5 extra iterations),not routed,not measured,revised_placement.rst
 revised RTL trial G,5db5be0 (RTL of 509bac7),placement (stopped),-262.3,-112725.6,not measured,not measured,not routed,not measured,revised_placement.rst
 revised RTL trial I,527c6e1 (RTL of 509bac7),global route,-652.6 (after global-route hold repair; tree -320.8; placement -249.1),-292506.6 (after global-route hold repair),7.4 (after global-route hold repair),10607 (5 extra iterations),not routed,not measured,revised_placement.rst
+revised RTL trial J,d47368d (RTL of ef230cf),global route,-266.2 (after the tree; placement -8.5; func at SS on placement parasitics -78.3),-22123.1 (after the tree),6.3 (after the tree),366 (5 extra iterations),not routed,not measured,placement_convergence.rst
