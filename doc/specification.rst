@@ -1133,6 +1133,9 @@ timing. The module's compare waits for the bytes left behind the fragment,
 which come last out of the planner (from the template fields through the
 fragment size), and its select then drives 55 register inputs, so the cut
 loop's worst path grows by the compare, a buffer tree and the select.
+Deciding a later fragment from the registered bytes left does not remove this,
+because fragment 0 of a job started from the next-job entry is still decided in
+the cycle that its sizes arrive (runs/eco_balance_rework.rst).
 
 The change is ``eco/tail_balance.patch``, which ``make eco-rtl`` applies to a
 copy of the base RTL in ``build/eco/rtl``. The base RTL, its flow settings and

@@ -161,6 +161,12 @@ select, so that only the compare and a 3-bit add would wait for the planner.
 Its cone patch asked for 369 cells, because the base netlist holds no net with
 those fragment sizes and the patch copied their subtractors too.
 
+A third form decided every later fragment from the registered bytes left and
+kept the last fragment's offset in a register. On the same database it reached
+-260.5 ps with 307 instances and was not adopted, because fragment 0 of a job
+started from the next-job entry is still decided after its sizes arrive
+(runs/eco_balance_rework.rst).
+
 Routing
 -------
 

@@ -76,7 +76,7 @@ only the README, runs/, doc/ and signoff/pending, which CI does not run.
 | routing | signals on M1 to M7 | Revised-RTL trials, global routing after five rounds: 24,486 of overflow with the flow of trial D, 10,844 in trial F and 10,607 in trial I, the flow now held (the column west of the centre cleared, the template channel's east edge left); trial I after the tree -320.8 ps setup, +7.0 ps hold, and after global routing -652.6 ps setup (TNS -292.5 ns) and +7.4 ps hold with no setup repair there. Centre trial D: global routing leaves 3,018 of overflow after five rounds, worse than the first pass's 670, at the SRAM column west of the centre and along the template channel's east edge; not routed further. Sign-off pass: signals on M2 to M7. Global routing leaves 670 of overflow after five rounds of rip-up. Detailed routing, bounded to seven iterations (111 min, 42 GB), leaves 16,221 violations, 16,206 of them between x = 140 and 240 um; sign-off counts 16,105 router violations and 4,455 shorts, 1,073 deck violations (DRC) and 366 LVS shorts. Antennas: the kit has no rules (N/A) | sign-off pass, centre trial D |
 | IR drop | 2% per rail | Centre trial B, own estimate before routing with the SRAMs' M7 straps: 0.65% on VDD, 0.48% on VSS (the estimate read 8.0% where sign-off read 15.5% on the first pass, so it reads low by up to a factor of two). Sign-off pass: 15.47% on VDD, 15.15% on VSS, worst at the payload SRAM west of lane group 1, before the SRAM straps | centre trial B (`make ir-estimate`), sign-off pass |
 | power | estimated 100 to 130 mW | 77.95 mW at TT on the workload, 56.2 mW of it in the SRAMs' views (an estimate: typical-only SRAM views) | sign-off pass |
-| ECO | at most 300 instances | 136 added, 0 moved, all in the cutter's region (sign-off frozen 7 of 7, equiv passes); the cut loop's setup slack at SS fell from -78.6 to -288.9 ps (placement parasitics); not routed | ECO trial on the sign-off pass's database, up to detailed routing (runs/eco_trial.rst) |
+| ECO | at most 300 instances | 136 added, 0 moved, all in the cutter's region (sign-off frozen 7 of 7, equiv passes); the cut loop's setup slack at SS fell from -78.6 to -288.9 ps (placement parasitics); a rework that decides later fragments from registers reached -260.5 ps with 307 instances and was not adopted (runs/eco_balance_rework.rst); not routed | ECO trial on the sign-off pass's database, up to detailed routing (runs/eco_trial.rst) |
 
 ## What is closed and open
 
@@ -110,7 +110,7 @@ Open (each with its figure in the table above or runs/):
 - With `mac_tready` held low, a plain job of 300 bytes followed by one of 1,400 bytes keeps `dma_cpl_ready` low for about 3,300 cycles, with 5 of the 512 buffer words in use and the segment queue empty, until the MAC takes beats again. The specification says that the writer lowers it only when the store or the segment queue is full. The cause is not traced. It was found by a probe run by hand outside the repository while the template reuse test was written, and no bench run holds the case.
 - The payload buffer absorbs almost none of a MAC stall. While `mac_tready` is low the reader repeats its read of the held word in every cycle, which keeps that bank busy, so the writer stops within a few beats and `dma_cpl_ready` falls although the buffer has room. A run outside the repository that held `mac_tready` low through the workload's first MSS 16,256 job stopped the writer with 264 words held. The interface's input rule allows this, two cycles after `mac_tready` was low.
 - The workload now runs 9,668 cycles in its window with the header builder of `c8b6450` (`bench_cycles`; 9,676 with that of `457acf4`, and 1,004 before the new workload) and feeds the power check's activity, so the next full sign-off's record check will find `bench_cycles`, and likely `power_mw`, away from runs/signoff.csv until they are recorded again.
-- The ECO revision (tail-balanced fragmentation, `TAIL_BAL` in `CUT_CFG`, awaiting the customer's approval) passes its twelve bench runs through sign-off with `mac_beat_pct` 100 and the header latency asserted, its coverage and mutant checks with the mutants drawn in the cutter and the top level (29 of 30, and 16 of 20 control mutants; four land on the ECO's lines, and the one of them that survives leaves the read-back register loading in every cycle, while the register crossing copies it only in the cycle after a read loads it, so it is equivalent by tracing and not proved), and `make eco-compare` is clean over the twelve base runs with the bit clear. Its layout stage has run only as a trial on the sign-off pass's database (runs/eco_trial.rst). Up to detailed routing it added 136 instances and moved none, and on that database sign-off's frozen check passed (7 of 7, `eco_instances` 136), its equivalence check proved the netlist against the ECO revision's synthesis, its gate-level simulation passed all twelve ECO runs on both netlists (24 of 24), its rtl check failed exactly as the base's does (3,493 registers, none of the ECO's), and the shift simulation passed on all 16 chains with the new flop in chain 7. Open: the cut loop's setup slack at SS fell by about 210 ps on placement parasitics, because the balance's compare and select follow the planner's latest net, the bytes left behind a fragment; and detailed routing over the whole block stopped on untouched pins without access (DRT-1231) and then grew to 39.7 GB, so it was stopped, and the ECO revision has no routed database, GDS or full sign-off run. The changed nets must be routed with every other net held.
+- The ECO revision (tail-balanced fragmentation, `TAIL_BAL` in `CUT_CFG`, awaiting the customer's approval) passes its twelve bench runs through sign-off with `mac_beat_pct` 100 and the header latency asserted, its coverage and mutant checks with the mutants drawn in the cutter and the top level (29 of 30, and 16 of 20 control mutants; four land on the ECO's lines, and the one of them that survives leaves the read-back register loading in every cycle, while the register crossing copies it only in the cycle after a read loads it, so it is equivalent by tracing and not proved), and `make eco-compare` is clean over the twelve base runs with the bit clear. Its layout stage has run only as a trial on the sign-off pass's database (runs/eco_trial.rst). Up to detailed routing it added 136 instances and moved none, and on that database sign-off's frozen check passed (7 of 7, `eco_instances` 136), its equivalence check proved the netlist against the ECO revision's synthesis, its gate-level simulation passed all twelve ECO runs on both netlists (24 of 24), its rtl check failed exactly as the base's does (3,493 registers, none of the ECO's), and the shift simulation passed on all 16 chains with the new flop in chain 7. Open: the cut loop's setup slack at SS fell by about 210 ps on placement parasitics, because the balance's compare and select follow the planner's latest net, the bytes left behind a fragment, and a rework that decides later fragments from registers moved it only to -260.5 ps and took 307 instances, because fragment 0 of a job is still decided in the cycle that its sizes arrive (runs/eco_balance_rework.rst); and detailed routing over the whole block stopped on untouched pins without access (DRT-1231) and then grew to 39.7 GB, so it was stopped, and the ECO revision has no routed database, GDS or full sign-off run. The changed nets must be routed with every other net held.
 - The design is not signed off.
 
 ## Using the repository
