@@ -134,11 +134,10 @@ for that start and the module's block test:
      - -288.9 ps
      - -260.5 ps
 
-The first form's figures are those of runs/eco_trial.rst, taken with the stage
-of that record at 4 threads. It was not run again with today's stage, whose
-only change since lifts the clock and scan-enable leaves' marks while a new
-flop joins them. Both columns are a trial's, on the database of the frozen RTL,
-and not the ECO revision that will be signed off.
+The first form was run again with today's stage, at 2 threads and on the same
+database, and gave the figures of runs/eco_trial.rst exactly (136 instances,
+64 resizer moves, -288.9 ps). Both columns are a trial's, on the database of the
+frozen RTL, and not the ECO revision that will be signed off.
 
 What is open
 ------------
