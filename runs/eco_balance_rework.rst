@@ -125,9 +125,9 @@ for that start and the module's block test:
      -
      - 136
      - 307
-   * - cells resized by setup repair
+   * - resizer moves in setup repair (RSZ-0051)
      -
-     - 39
+     - 64
      - 227
    * - cut loop's worst setup slack at SS
      - -78.6 ps
