@@ -72,7 +72,7 @@ fragment decision's compares with it.
 Layout
 ------
 
-The stage ran from the ``eco4`` branch, with runs/eco_balance_rework.patch on a
+The stage ran from ``9a05d9e``, with runs/eco_balance_rework.patch on a
 copy of the RTL of ``73b9490`` and ``ECO_START`` on the routed database of the
 first sign-off pass of that frozen RTL (the same database as the first trial),
 at ``ECO_CORES=2``. ``ECO_LIMIT`` was raised to 400 for this trial only, so that
