@@ -66,10 +66,9 @@ export MACRO_ROWS_HALO_Y       = $(TSO_MACRO_HALO)
 # is packed closer (61% with the ECO's 300 instances) and hangs 12 um below the SRAMs' halo.
 export TSO_CUTTER_UTILIZATION  = 58
 export TSO_CUTTER_SPARE        = 300
-export TSO_STAGING_UTILIZATION = 71
+export TSO_STAGING_UTILIZATION = 70
 export TSO_NORTH_PORT_BAND     = 10
 export TSO_STAGING_STRIP       = 12
-export TSO_REQUESTER_UTILIZATION = 70
 # The template SRAM's 512 data pins each turn on M5 or M3 at its edge, which takes 12.3 um of M5
 # tracks a group, about 14 um after the routing adjustment.
 export TSO_TEMPLATE_CHANNEL    = 14
@@ -98,7 +97,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Global placement takes one target density for every region, and below the staging region's own
 # utilisation it diverged and fell back to a snapshot at 19% overflow, which detailed placement then had
 # to resolve by moving 15,000 cells.
-export PLACE_DENSITY         = 0.75
+export PLACE_DENSITY         = 0.72
 export HOLD_SLACK_MARGIN     = 20
 export POST_GLOBAL_PLACE_TCL = $(TSO_ROOT)/flow/scripts/global_place_check.tcl
 export POST_RESIZE_TCL       = $(TSO_ROOT)/flow/scripts/channel_buffers.tcl
@@ -186,8 +185,8 @@ tso_stamp_2_1_floorplan = $(TSO_SCRIPTS)/floorplan_outline.tcl $(TSO_SCRIPTS)/fa
   $(TSO_SCRIPTS)/scan_swap.tcl $(TSO_SCRIPTS)/checks.tcl $(TSO_PIN_ORDER) \
   TSO_UTILIZATION TSO_ASPECT_RATIO TSO_CORE_SIZE TSO_DIE_MARGIN TSO_WEST_COLUMN TSO_CENTRE_COLUMN \
   DONT_USE_CELLS CORNERS
-tso_stamp_2_2_floorplan_macro = $(TSO_SCRIPTS)/macro_place.tcl $(TSO_SCRIPTS)/centre_regions.tcl $(TSO_SCRIPTS)/cutter_region.tcl $(TSO_SCRIPTS)/template_channel.tcl $(TSO_SCRIPTS)/descriptor_region.tcl $(TSO_SCRIPTS)/staging_region.tcl $(TSO_SCRIPTS)/requester_region.tcl $(TSO_SCRIPTS)/context_region.tcl $(TSO_SCRIPTS)/regions.tcl $(TSO_SCRIPTS)/columns.tcl $(TSO_SCRIPTS)/checks.tcl \
-  MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y TSO_CUTTER_UTILIZATION TSO_CUTTER_SPARE TSO_STAGING_UTILIZATION TSO_REQUESTER_UTILIZATION TSO_NORTH_PORT_BAND TSO_STAGING_STRIP TSO_TEMPLATE_CHANNEL TSO_TEMPLATE_CHANNEL_UTILIZATION TSO_DESCRIPTOR_UTILIZATION TSO_CONTEXT_UTILIZATION TSO_PIN_EDGE_BAND
+tso_stamp_2_2_floorplan_macro = $(TSO_SCRIPTS)/macro_place.tcl $(TSO_SCRIPTS)/centre_regions.tcl $(TSO_SCRIPTS)/cutter_region.tcl $(TSO_SCRIPTS)/template_channel.tcl $(TSO_SCRIPTS)/descriptor_region.tcl $(TSO_SCRIPTS)/staging_region.tcl $(TSO_SCRIPTS)/context_region.tcl $(TSO_SCRIPTS)/regions.tcl $(TSO_SCRIPTS)/columns.tcl $(TSO_SCRIPTS)/checks.tcl \
+  MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y TSO_CUTTER_UTILIZATION TSO_CUTTER_SPARE TSO_STAGING_UTILIZATION TSO_NORTH_PORT_BAND TSO_STAGING_STRIP TSO_TEMPLATE_CHANNEL TSO_TEMPLATE_CHANNEL_UTILIZATION TSO_DESCRIPTOR_UTILIZATION TSO_CONTEXT_UTILIZATION TSO_PIN_EDGE_BAND
 tso_stamp_2_3_floorplan_tapcell = $(TSO_SCRIPTS)/tapcell.tcl MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y TSO_TAP_DISTANCE TSO_ROW_MIN_WIDTH
 tso_stamp_2_4_floorplan_pdn = $(TSO_SCRIPTS)/pdn.tcl $(TSO_SCRIPTS)/supply_check.tcl $(TSO_SCRIPTS)/checks.tcl
 tso_stamp_3_3_place_gp = $(TSO_SCRIPTS)/pin_edge_reserve.tcl $(TSO_SCRIPTS)/global_place_check.tcl $(TSO_SCRIPTS)/scan_enable_tree.tcl \

@@ -3,19 +3,16 @@
 source [file dirname [info script]]/checks.tcl
 source [file dirname [info script]]/scan_stitch.tcl
 
-# Release the staging and requester regions
-# They spread the staging logic over the centre and hold the read requester under its pins in global
-# placement. The repair's buffers and the legaliser may then use their room, rather than the nearest space
-# outside them.
-foreach name {staging requester} {
-  set region [[ord::get_db_block] findRegion $name]
-  if {$region ne "NULL"} {
-    foreach group [$region getGroups] {
-      odb::dbGroup_destroy $group
-    }
-    odb::dbRegion_destroy $region
-    puts "Region $name released"
+# Release the staging region
+# It spreads the staging logic over the centre in global placement. The repair's buffers and the
+# legaliser may then use its room, rather than the nearest space outside it.
+set staging [[ord::get_db_block] findRegion staging]
+if {$staging ne "NULL"} {
+  foreach group [$staging getGroups] {
+    odb::dbGroup_destroy $group
   }
+  odb::dbRegion_destroy $staging
+  puts "Staging region released"
 }
 
 # Build the scan-enable tree

@@ -46,8 +46,7 @@ set gates [tso_path_gates $ends $ends]
 set members [dict merge $members $gates]
 
 # Place the region between the centre SRAMs
-# The box fills the gap between the template SRAM's pin channel and the ident SRAM or the read requester's
-# region, from the cutter's region
+# The box fills the gap between the template SRAM's pin channel and the ident SRAM, from the cutter's region
 # up to the descriptor entries' region along the north edge. It must stay one rectangle. Global placement
 # keeps a region's cells within its bounding box only, so an earlier L-shaped region, with a strip under
 # both centre SRAMs, left 1,410 of its 4,608 registers over the template SRAM and in its channel, and
@@ -73,10 +72,6 @@ set cutter_box [lindex [$cutter getBoundaries] 0]
 set gap_x0 [[lindex [$channel getBoundaries] 0] xMax]
 set gap_x1 [expr {[$ident_box xMin] - $halo_x}]
 set gap_x1 [expr {$gap_x1 - ($gap_x1 - $core_x0) % $step}]
-set requester [$block findRegion requester]
-if {$requester ne "NULL"} {
-  set gap_x1 [expr {min($gap_x1, [[lindex [$requester getBoundaries] 0] xMin])}]
-}
 set descriptor [$block findRegion descriptor]
 set gap_y1 [expr {$descriptor eq "NULL" ? $core_y0 + (($core_y1 - $port_band - $core_y0) / $row_height) * $row_height : [[lindex [$descriptor getBoundaries] 0] yMin]}]
 set boxes [list [list $gap_x0 [$cutter_box yMax] $gap_x1 $gap_y1]]
