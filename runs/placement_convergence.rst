@@ -123,7 +123,37 @@ What remains of the overflow lies east of the staging region, around the
 counter SRAM and the SRAM column of lane group 2 (x = 280 to 340 µm), in the
 band under the counter SRAM and in the south band under the column.
 
+The stage's hold repair on global-route parasitics (59 buffers, 31 minutes)
+ended at -84.3 ps on the scan-enable pin of an aligner read register, a pin
+of the scan-enable tree that repair may not touch and that sign-off does not
+time with ``scan_en`` held by case analysis. After it the flow's own mode read
+-326.4 ps setup and TNS -234.7 ns on global-route parasitics.
+
+Two follow-ups
+--------------
+
+More rounds of rip-up do not clear the rest cheaply. A global route of the
+tree's database with 40 rounds instead of five, run by hand at 4 threads,
+took 73 minutes and left 38 of overflow, and its detours took setup in the
+flow's own mode to -525.2 ps (TNS -555.4 ns) on global-route parasitics.
+
+The read requester's registers had been placed in the lane logic of groups 2
+and 3 (the ``dma_rd_addr`` registers at a median x of 401.7 µm), about 100 µm
+east of their pins at x = 251 to 308 µm above the counter SRAM, because the
+fenced centre left them no room nearer. The nets between them, their pins and
+the descriptor entries made most of the overflow around x = 280 to 340 µm (the
+``dma_rd_addr`` nets and the entries' nets alone 968 of the 8,656 net
+crossings of the overflowed cells between x = 275 and 345 µm). Trial K (``e36afed``) fenced the
+requester and its copy of the descriptor fields (1,935 cells, 247.4 µm²) at
+70% under the counter SRAM, with the staging box ending at its west edge
+(69.5%) and a target density of 0.75. Placement converged, but at -205.1 ps
+(TNS -30.4 ns, led by the header builder's bus registers), and a global route
+of its placement left 3,620 of overflow, 3,583 of it at x = 300 to 340 µm, so
+the requester's fence congested the space under the counter SRAM instead.
+``d803b8a`` reverts it, and the flow is trial J's.
+
 Not run
 -------
 
-``make measure``, sign-off and the layout picture on this trial.
+Detailed routing, since global routing has not reached zero overflow, and
+sign-off. Trial K was stopped after placement.

@@ -76,7 +76,7 @@ only the README, runs/, doc/ and signoff/pending, which CI does not run.
 | SLVT share | at most 28% of cells | 10.3% at synthesis, 7.0% of 98,898 cells on the final database | CI placement, sign-off pass |
 | scan | 16 chains, one for `reg_clk` | 15 chains of 986 or 987 `core_clk` flops and one of 86 `reg_clk` flops; after the tree each is ordered by clock leaf (84% of links within one leaf), and `make scan-sim` passes on the tree's netlist, the global-route netlist and the final netlist | CI placement, tree of `b20b477`, sign-off pass |
 | clock tree | trunk to six taps, skew under 30 ps between taps | 27.6 ps between column means at SS (16.1 at FF); 105.2 ps between any two of 14,809 registers at SS; mean insertion 851.5 ps at SS, 461.7 at FF; port registers up to 69.8 ps from the mean arrival at SS (72.6 at FF); 1,568 pad buffers balance 171 branches. On the final database with extracted parasitics: 47.0 ps between column means at SS (46.5 at FF), mean insertion 851.8 ps at SS and 471.7 at FF, port registers up to 137.2 ps from the mean at SS; sign-off's port window: 130.1 ps at SS against 50, and 272.8 ps of clock slew at the descriptor entry registers. Centre trial D, branches padded to the 90th percentile: 726 pad buffers, branch means 663.6 to 737.0 ps at SS (mean 691.2) on placement parasitics, not measured further | tree, sign-off pass, centre trial D |
-| routing | signals on M1 to M7 | Trial J, the flow now held: global placement converges, and global routing after the tree leaves 366 of overflow after five rounds (trial I 10,607), at the counter SRAM and the SRAM column of lane group 2; after the tree -266.2 ps setup in the flow's own mode (scan-enable pins of the west column's crossing registers), -78.3 ps in `func` at SS on placement parasitics (285 endpoints, by hand with OpenSTA), +6.3 ps hold. Earlier revised-RTL trials, global routing after five rounds: 24,486 of overflow with the flow of trial D, 10,844 in trial F and 10,607 in trial I (the column west of the centre cleared, the template channel's east edge left); trial I after the tree -320.8 ps setup, +7.0 ps hold, and after global routing -652.6 ps setup (TNS -292.5 ns) and +7.4 ps hold with no setup repair there. Centre trial D: global routing leaves 3,018 of overflow after five rounds, worse than the first pass's 670, at the SRAM column west of the centre and along the template channel's east edge; not routed further. Sign-off pass: signals on M2 to M7. Global routing leaves 670 of overflow after five rounds of rip-up. Detailed routing, bounded to seven iterations (111 min, 42 GB), leaves 16,221 violations, 16,206 of them between x = 140 and 240 um; sign-off counts 16,105 router violations and 4,455 shorts, 1,073 deck violations (DRC) and 366 LVS shorts. Antennas: the kit has no rules (N/A) | sign-off pass, centre trial D |
+| routing | signals on M1 to M7 | Trial J, the flow now held: global placement converges, and global routing after the tree leaves 366 of overflow after five rounds (trial I 10,607), at the counter SRAM and the SRAM column of lane group 2; after the tree -266.2 ps setup in the flow's own mode (scan-enable pins of the west column's crossing registers), -78.3 ps in `func` at SS on placement parasitics (285 endpoints, by hand with OpenSTA), +6.3 ps hold; after the global route's hold repair -326.4 ps in the flow's mode on global-route parasitics. Forty rounds of rip-up by hand leave 38 of overflow but take setup to -525.2 ps; trial K, which fenced the read requester under the counter SRAM, left 3,620 and was reverted. Earlier revised-RTL trials, global routing after five rounds: 24,486 of overflow with the flow of trial D, 10,844 in trial F and 10,607 in trial I (the column west of the centre cleared, the template channel's east edge left); trial I after the tree -320.8 ps setup, +7.0 ps hold, and after global routing -652.6 ps setup (TNS -292.5 ns) and +7.4 ps hold with no setup repair there. Centre trial D: global routing leaves 3,018 of overflow after five rounds, worse than the first pass's 670, at the SRAM column west of the centre and along the template channel's east edge; not routed further. Sign-off pass: signals on M2 to M7. Global routing leaves 670 of overflow after five rounds of rip-up. Detailed routing, bounded to seven iterations (111 min, 42 GB), leaves 16,221 violations, 16,206 of them between x = 140 and 240 um; sign-off counts 16,105 router violations and 4,455 shorts, 1,073 deck violations (DRC) and 366 LVS shorts. Antennas: the kit has no rules (N/A) | sign-off pass, centre trial D |
 | IR drop | 2% per rail | Centre trial B, own estimate before routing with the SRAMs' M7 straps: 0.65% on VDD, 0.48% on VSS (the estimate read 8.0% where sign-off read 15.5% on the first pass, so it reads low by up to a factor of two). Sign-off pass: 15.47% on VDD, 15.15% on VSS, worst at the payload SRAM west of lane group 1, before the SRAM straps | centre trial B (`make ir-estimate`), sign-off pass |
 | power | estimated 100 to 130 mW | 77.95 mW at TT on the workload, 56.2 mW of it in the SRAMs' views (an estimate: typical-only SRAM views) | sign-off pass |
 | ECO | at most 300 instances | 136 added, 0 moved, all in the cutter's region (sign-off frozen 7 of 7, equiv passes); the cut loop's setup slack at SS fell from -78.6 to -288.9 ps (placement parasitics); a rework that decides later fragments from registers reached -260.5 ps with 307 instances and was not adopted (runs/eco_balance_rework.rst); not routed | ECO trial on the sign-off pass's database, up to detailed routing (runs/eco_trial.rst) |
@@ -99,7 +99,7 @@ Closed:
 - The block reaches GDS from an empty build folder (`make finish`), and the full sign-off has run on it in both modes at SS, TT and FF (runs/first_signoff.rst). Of its checks lock, design, bench, coverage, mutants, gatesim (24 of 24 on both netlists), size, equiv, structure, crossings, placement, macros, grid, parasitics, corners, power, sdc, constrained, exceptions and goals pass. The run's verdict was SIGNOFF FAIL. With every miss as a row of signoff/pending, a second run on the same database gave `SIGNOFF OPEN` (open: rtl, routing, ir, drc, lvs, slack, clocks, electrical), and its record check found all 17 figures within 2% of runs/signoff.csv. The block is not signed off.
 
 Open (each with its figure in the table above or runs/):
-- Routing is not clean. The earlier trials' global placement fell back to a snapshot at 18 to 19% overflow, because the staging region's L shape let a third of its registers lie over the template SRAM and its channel (the placer keeps a region's cells within its bounding box) and its target density was below the region's utilisation. Detailed placement then moved 15,087 cells by more than 2 um and piled about 2,000 against the channel's east edge. With one box and a target density of 0.72 (trial J) placement converges at -8.5 ps, and global routing after the tree leaves 366 of overflow after five rounds, east of the staging region around the counter SRAM and the SRAM column of lane group 2 (runs/placement_convergence.rst). The history below is of the trials before it. On the revised RTL the flow of centre trial D leaves 24,486 of overflow after five rounds of global routing. Trial F, which takes the header builder's packet stages V and S and their fields into the staging region and widens the centre to 160 um, leaves 10,844, and trial I, which adds the scan-enable tree, 10,607: the SRAM column west of the centre is nearly clear (313, from 8,871), and the rest lies along the template channel's east edge, where about 2,000 nets of the template's read stage cross within the SRAM's height. Holding the read stage together beside the channel (trial G) made it worse, because the fetch register's outputs still fan out to 1,920 staging words spread over the centre (runs/revised_placement.rst). Centre trial D, with the plan's channel in front of the template SRAM's pins, a 140 um centre and staging at 50%, brought placement to -51.3 ps and the 10 um bins at or above 60% from 50 to 29, but its global route ends with 3,018 of overflow: about 1,900 at the SRAM column west of the centre and about 1,000 along the channel's east edge, where the 512 data nets leave the channel and the repair buffers of those nets pile up outside the fence (runs/centre_revision.rst). Three other placements of the same kind began their repair a full cycle short, among them every scan-enable pin, for a cause not found. The scan-enable network is now a designed tree (below), which took every SE pin out of the failing set on a rerun of one of them (trial E) but left its other paths as short as before, so the cause is still open. On the sign-off pass, detailed routing, bounded to seven iterations, leaves 16,221 violations, nearly all between x = 140 and 240 um: along the template SRAM's pin edge, where its 530 pins, the hold buffers of its inputs and the template staging region meet, under its west end, and in the south band beside the SRAM column of lane group 1. Global routing's 670 of overflow lies in the same span, and the cell density there reaches 95 to 98% in 10 um squares. Sign-off counts 1,073 deck violations and 366 LVS shorts from them. The staging logic and the template SRAM's hold buffers must be spread before routing is tried again (runs/first_signoff.rst).
+- Routing is not clean. The earlier trials' global placement fell back to a snapshot at 18 to 19% overflow, because the staging region's L shape let a third of its registers lie over the template SRAM and its channel (the placer keeps a region's cells within its bounding box) and its target density was below the region's utilisation. Detailed placement then moved 15,087 cells by more than 2 um and piled about 2,000 against the channel's east edge. With one box and a target density of 0.72 (trial J) placement converges at -8.5 ps, and global routing after the tree leaves 366 of overflow after five rounds, east of the staging region around the counter SRAM and the SRAM column of lane group 2 (runs/placement_convergence.rst). Most of that overflow comes from the read requester, whose registers the fenced centre pushed about 100 um east of their pins into lane groups 2 and 3; fencing it under the counter SRAM (trial K) congested that space instead (3,620). Detailed routing has not run on the revised RTL. The history below is of the trials before it. On the revised RTL the flow of centre trial D leaves 24,486 of overflow after five rounds of global routing. Trial F, which takes the header builder's packet stages V and S and their fields into the staging region and widens the centre to 160 um, leaves 10,844, and trial I, which adds the scan-enable tree, 10,607: the SRAM column west of the centre is nearly clear (313, from 8,871), and the rest lies along the template channel's east edge, where about 2,000 nets of the template's read stage cross within the SRAM's height. Holding the read stage together beside the channel (trial G) made it worse, because the fetch register's outputs still fan out to 1,920 staging words spread over the centre (runs/revised_placement.rst). Centre trial D, with the plan's channel in front of the template SRAM's pins, a 140 um centre and staging at 50%, brought placement to -51.3 ps and the 10 um bins at or above 60% from 50 to 29, but its global route ends with 3,018 of overflow: about 1,900 at the SRAM column west of the centre and about 1,000 along the channel's east edge, where the 512 data nets leave the channel and the repair buffers of those nets pile up outside the fence (runs/centre_revision.rst). Three other placements of the same kind began their repair a full cycle short, among them every scan-enable pin, for a cause not found. The scan-enable network is now a designed tree (below), which took every SE pin out of the failing set on a rerun of one of them (trial E) but left its other paths as short as before, so the cause is still open. On the sign-off pass, detailed routing, bounded to seven iterations, leaves 16,221 violations, nearly all between x = 140 and 240 um: along the template SRAM's pin edge, where its 530 pins, the hold buffers of its inputs and the template staging region meet, under its west end, and in the south band beside the SRAM column of lane group 1. Global routing's 670 of overflow lies in the same span, and the cell density there reaches 95 to 98% in 10 um squares. Sign-off counts 1,073 deck violations and 366 LVS shorts from them. The staging logic and the template SRAM's hold buffers must be spread before routing is tried again (runs/first_signoff.rst).
 - Setup misses by 271.6 ps at SS (3,012 endpoints, TNS -224.6 ns) and hold by 27.9 ps at FF (74 endpoints), with 1,324 pins over the slew limit, all in the crowded span. No repair has run after global routing for setup, or after detailed routing at all.
 - Static IR drop: sign-off read 15.47% on VDD and 15.15% on VSS on the first pass, worst at a payload SRAM, whose current ran down its M5 straps to the core grid below it. The SRAM grid now has M7 straps over each macro tied to M6 and M8, sized in the specification for 28 mW of macros and 21.7 mW of cells (about 4.7 mV, 0.7%), and the own estimate on a placed database reads 0.65%. Sign-off's ir check needs a routed database and has not run on the new grid. The flow's own final-report figure is no longer quoted (see "Malawi-TSO specification", section "SRAM supply").
 - The fixes that tie the clock cells and the repair's cells to the supplies (`622e757`, `3b08723`) ran to the end of the tree and global-route stages in centre trials B and D, whose supply checks passed (205,034 to 208,016 pins at the tree, 207,222 at global route in D); they have not yet run through detailed routing. Column means of the first pass's tree lay 47.0 ps apart with extracted parasitics, against the plan's 30 ps.
