@@ -119,6 +119,24 @@ runs from the writer's checksum tree (``group_a``) to ``held_sum_a`` through
 two long-wire buffers, launched at 775.8 ps and captured at 626.5 ps of clock
 insertion.
 
+``make measure`` on the tree's database (placement parasitics) reads at SS:
+
+.. code-block:: text
+
+   measure: cells 95761, SLVT 6913 (7.2%, limit 28%)
+   measure: core_clk registers 14862: insertion mean 692.8 ps, min 631.9, max 826.6, skew 194.7 ps
+   measure:   column west      45 registers: mean 751.3 ps, min 748.9, max 754.9
+   measure:   column centre  8495 registers: mean 688.7 ps, min 631.9, max 826.6
+   measure:   column lane2   1710 registers: mean 683.1 ps, min 664.2, max 721.3
+   measure: skew between column means 68.2 ps (limit 30 ps)
+   measure: port registers 1689: farthest 43.6 ps from the mean arrival
+   measure: FAIL skew: column means spread over 68.2 ps
+
+The port registers now lie within the 50 ps window on this estimate (130.1 ps
+in the first pass's sign-off), but the column means spread over 68.2 ps, led
+by the west column's 45 registers. The script stops at the first failing
+corner, so FF was not measured.
+
 What remains of the overflow lies east of the staging region, around the
 counter SRAM and the SRAM column of lane group 2 (x = 280 to 340 µm), in the
 band under the counter SRAM and in the south band under the column.
