@@ -75,8 +75,8 @@ only the README, runs/, doc/ and signoff/pending, which CI does not run.
 | utilisation | 52% with macros, 4:1, fixed at RTL freeze | 52.0% at the outline, fixed at core 440.748 x 112.320 um (die 445.068 x 116.640 um, 0.0519 mm2); 55.6% with macros on the final database | CI placement, sign-off pass |
 | SLVT share | at most 28% of cells | 10.3% at synthesis, 7.0% of 98,898 cells on the final database | CI placement, sign-off pass |
 | scan | 16 chains, one for `reg_clk` | 15 chains of 986 or 987 `core_clk` flops and one of 86 `reg_clk` flops; after the tree each is ordered by clock leaf (84% of links within one leaf), and `make scan-sim` passes on the tree's netlist, the global-route netlist and the final netlist | CI placement, tree of `b20b477`, sign-off pass |
-| clock tree | trunk to six taps, skew under 30 ps between taps | Trial J (revised RTL) after the tree, placement parasitics: 68.2 ps between column means at SS, insertion mean 692.8 ps, port registers within 43.6 ps of the mean. Frozen RTL: 27.6 ps between column means at SS (16.1 at FF); 105.2 ps between any two of 14,809 registers at SS; mean insertion 851.5 ps at SS, 461.7 at FF; port registers up to 69.8 ps from the mean arrival at SS (72.6 at FF); 1,568 pad buffers balance 171 branches. On the final database with extracted parasitics: 47.0 ps between column means at SS (46.5 at FF), mean insertion 851.8 ps at SS and 471.7 at FF, port registers up to 137.2 ps from the mean at SS; sign-off's port window: 130.1 ps at SS against 50, and 272.8 ps of clock slew at the descriptor entry registers. Centre trial D, branches padded to the 90th percentile: 726 pad buffers, branch means 663.6 to 737.0 ps at SS (mean 691.2) on placement parasitics, not measured further | tree, sign-off pass, centre trial D |
-| routing | signals on M1 to M7 | Trial J, the flow now held: global placement converges, and global routing after the tree leaves 366 of overflow after five rounds (trial I 10,607), at the counter SRAM and the SRAM column of lane group 2; after the tree -266.2 ps setup in the flow's own mode (scan-enable pins of the west column's crossing registers), -78.3 ps in `func` at SS on placement parasitics (285 endpoints, by hand with OpenSTA), +6.3 ps hold; after the global route's hold repair -326.4 ps in the flow's mode on global-route parasitics. Forty rounds of rip-up by hand leave 38 of overflow but take setup to -525.2 ps; trial K, which fenced the read requester under the counter SRAM, left 3,620 and was reverted. Earlier revised-RTL trials, global routing after five rounds: 24,486 of overflow with the flow of trial D, 10,844 in trial F and 10,607 in trial I (the column west of the centre cleared, the template channel's east edge left); trial I after the tree -320.8 ps setup, +7.0 ps hold, and after global routing -652.6 ps setup (TNS -292.5 ns) and +7.4 ps hold with no setup repair there. Centre trial D: global routing leaves 3,018 of overflow after five rounds, worse than the first pass's 670, at the SRAM column west of the centre and along the template channel's east edge; not routed further. Sign-off pass: signals on M2 to M7. Global routing leaves 670 of overflow after five rounds of rip-up. Detailed routing, bounded to seven iterations (111 min, 42 GB), leaves 16,221 violations, 16,206 of them between x = 140 and 240 um; sign-off counts 16,105 router violations and 4,455 shorts, 1,073 deck violations (DRC) and 366 LVS shorts. Antennas: the kit has no rules (N/A) | sign-off pass, centre trial D |
+| clock tree | trunk to six taps, skew under 30 ps between taps | Trial J (revised RTL) after the tree, placement parasitics: 68.2 ps between column means at SS, insertion mean 692.8 ps, port registers within 43.6 ps of the mean. Frozen RTL: 27.6 ps between column means at SS (16.1 at FF); 105.2 ps between any two of 14,809 registers at SS; mean insertion 851.5 ps at SS, 461.7 at FF; port registers up to 69.8 ps from the mean arrival at SS (72.6 at FF); 1,568 pad buffers balance 171 branches. On the final database with extracted parasitics: 47.0 ps between column means at SS (46.5 at FF), mean insertion 851.8 ps at SS and 471.7 at FF, port registers up to 137.2 ps from the mean at SS; sign-off's port window: 130.1 ps at SS against 50, and 272.8 ps of clock slew at the descriptor entry registers. Centre trial D, branches padded to the 90th percentile: 726 pad buffers, branch means 663.6 to 737.0 ps at SS (mean 691.2) on placement parasitics, not measured further | trial J, tree, sign-off pass, centre trial D |
+| routing | signals on M1 to M7 | Trial J, the flow now held: global placement converges, and global routing after the tree leaves 366 of overflow after five rounds (trial I 10,607), at the counter SRAM and the SRAM column of lane group 2; after the tree -266.2 ps setup in the flow's own mode (scan-enable pins of the west column's crossing registers), -78.3 ps in `func` at SS on placement parasitics (285 endpoints, by hand with OpenSTA), +6.3 ps hold; after the global route's hold repair -326.4 ps in the flow's mode on global-route parasitics. Forty rounds of rip-up by hand leave 38 of overflow but take setup to -525.2 ps; trial K, which fenced the read requester under the counter SRAM, left 3,620 and was reverted. Earlier revised-RTL trials, global routing after five rounds: 24,486 of overflow with the flow of trial D, 10,844 in trial F and 10,607 in trial I (the column west of the centre cleared, the template channel's east edge left); trial I after the tree -320.8 ps setup, +7.0 ps hold, and after global routing -652.6 ps setup (TNS -292.5 ns) and +7.4 ps hold with no setup repair there. Centre trial D: global routing leaves 3,018 of overflow after five rounds, worse than the first pass's 670, at the SRAM column west of the centre and along the template channel's east edge; not routed further. Sign-off pass: signals on M2 to M7. Global routing leaves 670 of overflow after five rounds of rip-up. Detailed routing, bounded to seven iterations (111 min, 42 GB), leaves 16,221 violations, 16,206 of them between x = 140 and 240 um; sign-off counts 16,105 router violations and 4,455 shorts, 1,073 deck violations (DRC) and 366 LVS shorts. Antennas: the kit has no rules (N/A) | trial J, sign-off pass, centre trial D |
 | IR drop | 2% per rail | Centre trial B, own estimate before routing with the SRAMs' M7 straps: 0.65% on VDD, 0.48% on VSS (the estimate read 8.0% where sign-off read 15.5% on the first pass, so it reads low by up to a factor of two). Sign-off pass: 15.47% on VDD, 15.15% on VSS, worst at the payload SRAM west of lane group 1, before the SRAM straps | centre trial B (`make ir-estimate`), sign-off pass |
 | power | estimated 100 to 130 mW | 77.95 mW at TT on the workload, 56.2 mW of it in the SRAMs' views (an estimate: typical-only SRAM views) | sign-off pass |
 | ECO | at most 300 instances | 136 added, 0 moved, all in the cutter's region (sign-off frozen 7 of 7, equiv passes); the cut loop's setup slack at SS fell from -78.6 to -288.9 ps (placement parasitics); a rework that decides later fragments from registers reached -260.5 ps with 307 instances and was not adopted (runs/eco_balance_rework.rst); not routed | ECO trial on the sign-off pass's database, up to detailed routing (runs/eco_trial.rst) |
