@@ -66,7 +66,7 @@ export MACRO_ROWS_HALO_Y       = $(TSO_MACRO_HALO)
 # is packed closer (61% with the ECO's 300 instances) and hangs 12 um below the SRAMs' halo.
 export TSO_CUTTER_UTILIZATION  = 58
 export TSO_CUTTER_SPARE        = 300
-export TSO_STAGING_UTILIZATION = 72
+export TSO_STAGING_UTILIZATION = 70
 export TSO_NORTH_PORT_BAND     = 10
 export TSO_STAGING_STRIP       = 12
 # The template SRAM's 512 data pins each turn on M5 or M3 at its edge, which takes 12.3 um of M5
@@ -97,7 +97,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Global placement takes one target density for every region, and below the staging region's own
 # utilisation it diverged and fell back to a snapshot at 19% overflow, which detailed placement then had
 # to resolve by moving 15,000 cells.
-export PLACE_DENSITY         = 0.75
+export PLACE_DENSITY         = 0.72
 export HOLD_SLACK_MARGIN     = 20
 export POST_GLOBAL_PLACE_TCL = $(TSO_ROOT)/flow/scripts/global_place_check.tcl
 export POST_RESIZE_TCL       = $(TSO_ROOT)/flow/scripts/channel_buffers.tcl

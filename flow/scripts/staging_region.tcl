@@ -14,7 +14,7 @@ lassign [dict get $columns core] core_x0 core_y0 core_x1 core_y1
 # template SRAM's pins and to each other. Left out of the region, the V and S stages were pushed by it over
 # the lane logic of groups 0 and 1, and 366 nets of the patch logic then crossed the SRAM column west of
 # the centre on their way to the bus register.
-set pattern {^u_header\.(g_staging|fetch_|u_fetch_gate|mark_|part_|word_|acc_|found_|final_|win_|bus_|u_bus_gate|v_|u_v_gate|s_|seg_|next_|cur_|u_cur_gate|u_cur_sums_gate|plan_|last_template|ident_addr_hold|ident_cached|have|xfer_)|^u_read_req\.|^u_desc_queue\.rq_(entry_q|ptr)}
+set pattern {^u_header\.(g_staging|fetch_|u_fetch_gate|mark_|part_|word_|acc_|found_|final_|win_|bus_|u_bus_gate|v_|u_v_gate|s_|seg_|next_|cur_|u_cur_gate|u_cur_sums_gate|plan_|last_template|ident_addr_hold|ident_cached|have|xfer_)}
 set members [dict create]
 set template ""
 foreach inst [$block getInsts] {
