@@ -170,8 +170,42 @@ of its placement left 3,620 of overflow, 3,583 of it at x = 300 to 340 µm, so
 the requester's fence congested the space under the counter SRAM instead.
 ``d803b8a`` reverts it, and the flow is trial J's.
 
+Trial L (``f7acce4``) put the requester and its copy of the descriptor fields
+into the staging region instead (71.1%), so that global placement could draw
+them towards their pins within it, at target densities of 0.75 (L1) and 0.72
+(L2). Both converged. A global route of each placement, run by hand as for
+trial J, left less overflow but in the same place, and placement setup was
+much worse, though on global-route parasitics L2 read better than J:
+
+.. list-table:: Placements of trials J and L, global route of the placed database after five rounds
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Trial
+     - setup after placement
+     - overflow
+     - setup on global-route parasitics
+   * - J
+     - -8.5 ps, TNS -0.10 ns
+     - 575
+     - -294.5 ps, TNS -137.7 ns
+   * - L1 (0.75)
+     - -218.2 ps, TNS -9.40 ns
+     - 379
+     - -325.4 ps, TNS -153.4 ns
+   * - L2 (0.72)
+     - -193.9 ps, TNS -1.36 ns
+     - 316
+     - -246.4 ps, TNS -139.2 ns
+
+``f343107`` reverts it too. The overflow left in every trial lies where the
+centre's traffic to lane groups 2 and 3 must pass the counter SRAM and the
+payload SRAM of group 2, which stand side by side with no gap. That column
+is the next place to work on, together with the requester's placement near
+its pins.
+
 Not run
 -------
 
 Detailed routing, since global routing has not reached zero overflow, and
-sign-off. Trial K was stopped after placement.
+sign-off. Trials K and L were stopped after placement.

@@ -50,3 +50,4 @@ revised RTL trial I,527c6e1 (RTL of 509bac7),global route,-652.6 (after global-r
 revised RTL trial J,d47368d (RTL of ef230cf),global route with its hold repair,-326.4 (after global-route hold repair; tree -266.2; placement -8.5; func at SS after the tree on placement parasitics -78.3),-234682.6 (after global-route hold repair; tree -22123.1),-84.3 (after global-route hold repair; a scan-enable pin kept from repair; tree +6.3),366 (5 extra iterations; 38 after 40 by hand),not routed,not measured,placement_convergence.rst
 ECO rework on the sign-off pass's database,9a05d9e (runs/eco_balance_rework.patch on the RTL of 73b9490; stage of ef230cf),ECO patch placed and repaired (ECO_LIMIT raised to 400 for the trial; stopped before detailed routing),-260.5 (cutter endpoints; placement parasitics; -78.6 before),not measured,+0.3 (fast; worst into the cutter's registers; placement parasitics),not measured,not routed,not measured (307 instances added and 0 moved; over the limit of 300),eco_balance_rework.rst
 revised RTL trial K,e36afed (RTL of ef230cf),placement (stopped),-205.1,-30374.8,not measured,3620 (global route of the placed database by hand; 5 extra iterations),not routed,not measured,placement_convergence.rst
+revised RTL trial L,f7acce4 (RTL of ef230cf),placement (stopped),-218.2 (L1 at 0.75; L2 at 0.72 -193.9),-9400.7 (L1; L2 -1357.8),not measured,379 (L1; L2 316; global route of the placed database by hand; 5 extra iterations),not routed,not measured,placement_convergence.rst
