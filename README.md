@@ -99,7 +99,7 @@ Closed:
 - The block reaches GDS from an empty build folder (`make finish`), and the full sign-off has run on it in both modes at SS, TT and FF (runs/first_signoff.rst). Of its checks lock, design, bench, coverage, mutants, gatesim (24 of 24 on both netlists), size, equiv, structure, crossings, placement, macros, grid, parasitics, corners, power, sdc, constrained, exceptions and goals pass. The run's verdict was SIGNOFF FAIL. With every miss as a row of signoff/pending, a second run on the same database gave `SIGNOFF OPEN` (open: rtl, routing, ir, drc, lvs, slack, clocks, electrical), and its record check found all 17 figures within 2% of runs/signoff.csv. The block is not signed off.
 
 Open (each with its figure in the table above or runs/):
-- Routing is not clean. The earlier trials' global placement fell back to a snapshot at 18 to 19% overflow, because the staging region's L shape let a third of its registers lie over the template SRAM and its channel (the placer keeps a region's cells within its bounding box) and its target density was below the region's utilisation. Detailed placement then moved 15,087 cells by more than 2 um and piled about 2,000 against the channel's east edge. With one box and a target density of 0.72 (trial J) placement converges at -8.5 ps, and global routing after the tree leaves 366 of overflow after five rounds, east of the staging region around the counter SRAM and the SRAM column of lane group 2 (runs/placement_convergence.rst). Most of that overflow comes from the read requester, whose registers the fenced centre pushed about 100 um east of their pins into lane groups 2 and 3; fencing it under the counter SRAM (trial K) congested that space instead (3,620). Detailed routing has not run on the revised RTL. The history below is of the trials before it. On the revised RTL the flow of centre trial D leaves 24,486 of overflow after five rounds of global routing. Trial F, which takes the header builder's packet stages V and S and their fields into the staging region and widens the centre to 160 um, leaves 10,844, and trial I, which adds the scan-enable tree, 10,607: the SRAM column west of the centre is nearly clear (313, from 8,871), and the rest lies along the template channel's east edge, where about 2,000 nets of the template's read stage cross within the SRAM's height. Holding the read stage together beside the channel (trial G) made it worse, because the fetch register's outputs still fan out to 1,920 staging words spread over the centre (runs/revised_placement.rst). Centre trial D, with the plan's channel in front of the template SRAM's pins, a 140 um centre and staging at 50%, brought placement to -51.3 ps and the 10 um bins at or above 60% from 50 to 29, but its global route ends with 3,018 of overflow: about 1,900 at the SRAM column west of the centre and about 1,000 along the channel's east edge, where the 512 data nets leave the channel and the repair buffers of those nets pile up outside the fence (runs/centre_revision.rst). Three other placements of the same kind began their repair a full cycle short, among them every scan-enable pin, for a cause not found. The scan-enable network is now a designed tree (below), which took every SE pin out of the failing set on a rerun of one of them (trial E) but left its other paths as short as before, so the cause is still open. On the sign-off pass, detailed routing, bounded to seven iterations, leaves 16,221 violations, nearly all between x = 140 and 240 um: along the template SRAM's pin edge, where its 530 pins, the hold buffers of its inputs and the template staging region meet, under its west end, and in the south band beside the SRAM column of lane group 1. Global routing's 670 of overflow lies in the same span, and the cell density there reaches 95 to 98% in 10 um squares. Sign-off counts 1,073 deck violations and 366 LVS shorts from them. The staging logic and the template SRAM's hold buffers must be spread before routing is tried again (runs/first_signoff.rst).
+- Routing is not clean. The earlier trials' global placement fell back to a snapshot at 18 to 19% overflow, because the staging region's L shape let a third of its registers lie over the template SRAM and its channel (the placer keeps a region's cells within its bounding box) and its target density was below the region's utilisation. Detailed placement then moved 15,087 cells by more than 2 um and piled about 2,000 against the channel's east edge. With one box and a target density of 0.72 (trial J) placement converges at -8.5 ps, and global routing after the tree leaves 366 of overflow after five rounds, east of the staging region around the counter SRAM and the SRAM column of lane group 2 (runs/placement_convergence.rst). Most of that overflow comes from the read requester, whose registers the fenced centre pushed about 100 um east of their pins into lane groups 2 and 3; fencing it under the counter SRAM (trial K) congested that space instead (3,620), and taking it into the staging region (trial L) cut the placed overflow from 575 to 316 at a cost of about 190 ps of placement setup; neither was kept. Detailed routing has not run on the revised RTL. The history below is of the trials before it. On the revised RTL the flow of centre trial D leaves 24,486 of overflow after five rounds of global routing. Trial F, which takes the header builder's packet stages V and S and their fields into the staging region and widens the centre to 160 um, leaves 10,844, and trial I, which adds the scan-enable tree, 10,607: the SRAM column west of the centre is nearly clear (313, from 8,871), and the rest lies along the template channel's east edge, where about 2,000 nets of the template's read stage cross within the SRAM's height. Holding the read stage together beside the channel (trial G) made it worse, because the fetch register's outputs still fan out to 1,920 staging words spread over the centre (runs/revised_placement.rst). Centre trial D, with the plan's channel in front of the template SRAM's pins, a 140 um centre and staging at 50%, brought placement to -51.3 ps and the 10 um bins at or above 60% from 50 to 29, but its global route ends with 3,018 of overflow: about 1,900 at the SRAM column west of the centre and about 1,000 along the channel's east edge, where the 512 data nets leave the channel and the repair buffers of those nets pile up outside the fence (runs/centre_revision.rst). Three other placements of the same kind began their repair a full cycle short, among them every scan-enable pin, for a cause not found. The scan-enable network is now a designed tree (below), which took every SE pin out of the failing set on a rerun of one of them (trial E) but left its other paths as short as before, so the cause is still open. On the sign-off pass, detailed routing, bounded to seven iterations, leaves 16,221 violations, nearly all between x = 140 and 240 um: along the template SRAM's pin edge, where its 530 pins, the hold buffers of its inputs and the template staging region meet, under its west end, and in the south band beside the SRAM column of lane group 1. Global routing's 670 of overflow lies in the same span, and the cell density there reaches 95 to 98% in 10 um squares. Sign-off counts 1,073 deck violations and 366 LVS shorts from them. The staging logic and the template SRAM's hold buffers must be spread before routing is tried again (runs/first_signoff.rst).
 - Setup misses by 271.6 ps at SS (3,012 endpoints, TNS -224.6 ns) and hold by 27.9 ps at FF (74 endpoints), with 1,324 pins over the slew limit, all in the crowded span. No repair has run after global routing for setup, or after detailed routing at all.
 - Static IR drop: sign-off read 15.47% on VDD and 15.15% on VSS on the first pass, worst at a payload SRAM, whose current ran down its M5 straps to the core grid below it. The SRAM grid now has M7 straps over each macro tied to M6 and M8, sized in the specification for 28 mW of macros and 21.7 mW of cells (about 4.7 mV, 0.7%), and the own estimate on a placed database reads 0.65%. Sign-off's ir check needs a routed database and has not run on the new grid. The flow's own final-report figure is no longer quoted (see "Malawi-TSO specification", section "SRAM supply").
 - The fixes that tie the clock cells and the repair's cells to the supplies (`622e757`, `3b08723`) ran to the end of the tree and global-route stages in centre trials B and D, whose supply checks passed (205,034 to 208,016 pins at the tree, 207,222 at global route in D); they have not yet run through detailed routing. Column means of the first pass's tree lay 47.0 ps apart with extracted parasitics, against the plan's 30 ps.
