@@ -60,7 +60,10 @@ folder gave 18 passed, 0 failed, in 44 minutes, beside the centre trials. One
 of `334b43b` (trial F's flow with the scan-enable tree, the late-start steps
 and the hand-off views) gave 18 passed, 0 failed, in 52 minutes, beside trial
 I at 8 threads, with its placement at -251.6 ps; the commits after it change
-only the README, runs/, doc/ and signoff/pending, which CI does not run.
+only the README, runs/, doc/ and signoff/pending, which CI does not run. One of `d47368d` (trial J's flow) gave 18
+passed, 0 failed, in 44 minutes, beside trial J, and one of `f402ce3` the same
+in 44 minutes; the flow of `f402ce3` is that of `d47368d`, since trials K and L
+were each added and reverted.
 
 | target | specification | measured | run |
 |---|---|---|---|
