@@ -47,7 +47,7 @@ set members [dict merge $members $gates]
 
 # Place the region between the centre SRAMs
 # The box fills the gap between the template SRAM's pin channel and the ident SRAM, from the cutter's region
-# up to the descriptor entries' region along the north edge. It must stay one rectangle. Global placement
+# up to the descriptor queue's region along the north edge. It must stay one rectangle. Global placement
 # keeps a region's cells within its bounding box only, so an earlier L-shaped region, with a strip under
 # both centre SRAMs, left 1,410 of its 4,608 registers over the template SRAM and in its channel, and
 # detailed placement then piled them at 100% density along the channel's east edge.
