@@ -612,14 +612,19 @@ M5 or M3 at the edge, which takes 12.3 µm of M5 tracks a group. A fenced
 channel of 12 µm in front of the edge (14 µm from the macro, halo included)
 holds only the 884 cells on its signal pins, the fetch register's first stage
 and the read-modify-write and field muxes, at 26%. It stays fenced to the end,
-so repair and hold buffers keep out of it. The descriptor entries (504 flops
-and four clock gates) are fenced along the north edge between the channel and
-the counter SRAM, 4.3 µm tall at 58%, next to the ``dma_desc_data`` pins. The
+so repair and hold buffers keep out of it. The descriptor queue and the read
+requester (969 flops, four clock gates and the gates between them, 690 µm²) are
+fenced along the north edge between the channel and the counter SRAM, 12.4 µm
+tall at 59%, next to the ``dma_desc_data`` and ``dma_rd`` pins. The queue's
+copies of its head entries belong there, because each of their bits selects
+among four entry bits. Left outside, the copies and the requester were placed in
+lane groups 2 and 3 and drew about 490 nets across the SRAM column east of the
+centre. The
 template's side of the header builder, about 3,600 µm² of staging copies, fetch
 sums, register window, the packet stages V and S with their fields, and the bus
-register with its controls, is held at 66.5% in an exclusive region of one box,
-94.0 x 57.5 µm, which fills the gap between the channel and the counter SRAM
-from the cutter's region up to the descriptor entries. It holds them during
+register with its controls, is held at 68.8% in an exclusive region of one box,
+94.0 x 55.6 µm, which fills the gap between the channel and the counter SRAM
+from the cutter's region up to the descriptor queue's region. It holds them during
 global placement and is released after it, so that repair buffers can stand
 among its cells. The region must be a single rectangle, because global
 placement keeps a region's cells within its bounding box and not within its
@@ -629,9 +634,9 @@ then piled them at full density along the channel's east edge. Global placement
 also takes one target density for every region, so it is set at 0.72, above
 the staging region's utilisation. Below it, placement diverged and fell back to
 a snapshot at 19% overflow.
-The cutter's region spans the column 12 µm below the centre SRAMs' halo, 150.0 x
-8.6 µm at 55% (58% with the ECO's 300 instances), and the descriptor queue's
-control and the read requester sit beneath it. The
+The cutter's region spans the column 19 µm below the centre SRAMs' halo, 150.0 x
+8.6 µm at 55% (58% with the ECO's 300 instances), so that the staging region
+gets back below what the descriptor queue's region takes above. The
 wider centre leaves each lane group about 32.7 µm of lane logic. V and S are
 in the region because, left outside it, they were pushed over the lane logic
 of groups 0 and 1 and their patch logic crossed the SRAM column west of the
@@ -764,8 +769,8 @@ Horizontal tracks
 Signals route on M2 to M7. Traffic between lane groups can cross an SRAM column
 only on M6 over the SRAMs, or through the south band on M4 and M6. Over an SRAM,
 M6 has 84 / 0.064 = 1,312 tracks. Each M6 strap of the power grid blocks about
-six tracks, two straps every 5.4 µm (84 tracks) take 14% of them, and a
-global-route adjustment of about 15% leaves about 950. The wire table counts
+six tracks, so two straps every 5.4 µm (84 tracks) would take 14% of them, and a
+global-route adjustment of about 15% would leave about 950. The wire table counts
 900, which keeps room for the clock trunk and for pin access at the column edges
 (estimate). The south band has 15 / 0.048 = 312 M4 tracks and about 200 M6
 tracks between straps, of which about 400 are usable beside its own logic.
@@ -812,18 +817,57 @@ laid at twice the pitch, which returns about 75 tracks a column. The drop over
 the macros then rises by about 2 mV, which keeps it below the drop over the
 cells because the macros draw less current per area.
 
-Both measures are in the flow. The M6 straps over every SRAM are laid at twice
-the pitch by the macro grid, while the M5 straps, which reach the SRAMs' M4
-supply bars, keep the core pitch. Global routing derates M4 to M7 by this
-table's 15% and M2 and M3 by the platform's 25%, since only M2 and M3 serve cell
-pins. Global routing itself derates M6 by only 5%, because M6 serves no pin and
-its wires cross the SRAM columns without a via, while placement keeps the 15%
-so that it spreads cells for the tighter estimate. The measured crossings are
-far above this table: about 2,100 nets cross
-the column west of the centre, about 900 of them on M6 over the SRAM. The
-difference is the header builder's control, which global placement keeps in
-lane group 1, and the aligner's cluster under the centre (see the run record
-"Global route convergence").
+Both measures are in the flow, and further. The M6 straps over every SRAM are
+laid every 21.6 µm by the macro grid (about 48 tracks), and the core grid's M6
+straps every 10.8 µm, while the M5 straps, which reach the SRAMs' M4 supply
+bars, keep their pitch. Global routing derates M4 to M7 by this table's 15% and
+M2 and M3 by the platform's 25%, since only M2 and M3 serve cell pins. Global
+routing itself derates M6 by only 5%, because M6 serves no pin and its wires
+cross the SRAM columns without a via, while placement keeps the 15% so that it
+spreads cells for the tighter estimate.
+
+The measured crossings are far above the wire table, because the header
+builder, the descriptor queue and the cutter talk to every lane group. The route
+guides of trial N's global route (run record "Descriptor queue beside its
+entries"), which ends with no overflow, count the wires across each SRAM
+column, over the SRAM and in the south band below it (y < 30.5 µm), at the
+middle of the SRAM so that no pin is counted. The usable tracks after straps and
+adjustment are about 1,200 on M6 over an SRAM, and in the band about 590 on M2,
+500 on M4 and 390 on M6.
+
+.. list-table:: Route guides across the SRAM columns, trial N after global routing
+   :header-rows: 1
+   :widths: 34 14 13 13 13
+
+   * - SRAM column (cut at x)
+     - M6 over the SRAM
+     - M2 in the band
+     - M4 in the band
+     - M6 in the band
+   * - lane groups 0 and 1 (78.9 µm)
+     - 399
+     - 171
+     - 197
+     - 155
+   * - west of the centre (144.0 µm)
+     - 652
+     - 505
+     - 397
+     - 311
+   * - east of the centre (320.7 µm)
+     - 766
+     - 550
+     - 433
+     - 336
+   * - lane groups 2 and 3 (369.0 µm)
+     - 390
+     - 157
+     - 171
+     - 170
+
+East of the centre the band's M2 runs at 93% of its usable tracks and M6 over
+the SRAM at 64%. Before the descriptor queue was fenced beside its entries,
+2,294 nets crossed that column and global routing ended with overflow there.
 
 The mac_tready enable tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -909,8 +953,10 @@ workload's power is estimated at 100 to 130 mW, which is 2.5 to 3.3 W/mm² over
 
 The M9 pitch of 21.6 µm is the one assumed for the chip's M9 grid. M7 has one
 pair of straps for each M9 pair because signals use it, M8 carries no signals
-and takes a pair every 10.8 µm, and M5 and M6 keep a pitch of 5.4 µm. The drop
-of that grid is estimated on these assumptions:
+and takes a pair every 10.8 µm. M5 keeps a pitch of 5.4 µm, and M6 has a pair
+every 10.8 µm, because M6 also carries the block's horizontal traffic beside
+the SRAM columns (see "Horizontal tracks"). The drop of that grid is estimated
+on these assumptions:
 
 - The whole 130 mW is drawn by the cell area between the macros, so the
   current density is 0.130 / 0.7 / 25,809 = 7.2 µA/µm². The macros draw less
@@ -949,18 +995,18 @@ of that grid is estimated on these assumptions:
      - V
      - 0.12
      - 5.4
-     - 5.4
-     - 0.21 mA
-     - 20.5
-     - 0.54
+     - 10.8
+     - 0.42 mA
+     - 41.4
+     - 2.17
    * - M6
      - H
      - 0.288
-     - 5.4
+     - 10.8
      - 21.6
-     - 0.84 mA
+     - 1.68 mA
      - 28.5
-     - 2.99
+     - 5.99
    * - M7
      - V
      - 0.544
@@ -1000,23 +1046,24 @@ of that grid is estimated on these assumptions:
      -
      -
      -
-     - **9.3**
+     - **15.4**
 
 The pitch is that of one net, and each net's straps lie between the other's. The
 via line counts a single cut at each step from a rail up to M5 (46 Ω, 0.97 mV),
-one cut from M5 to M6 taken as two square cuts (1.24 mV), 28 cuts from M6 to M7
-at a cut pitch of 0.078 µm (0.25 mV), 75 from M7 to M8 (0.18 mV) and about 190
-from M8 to M9 at 0.114 µm (0.06 mV). At the block's average density the drop is
-about 66% of the 14 mV limit, which leaves room for a local density of about 1.5
-times the average. At 100 mW it scales to about 7.1 mV. The largest shares are
-the M6 straps and the single-cut via stacks under them, so a denser M6 or M5
-pitch is the first remedy if sign-off measures more. M7 straps take about 6% of
-M7's tracks. The 397 µm width holds 18 M9 straps of each net, about 10 mA each.
+one cut from M5 to M6 taken as two square cuts (2.48 mV), 28 cuts from M6 to M7
+at a cut pitch of 0.078 µm (0.50 mV), 75 from M7 to M8 (0.18 mV) and about 190
+from M8 to M9 at 0.114 µm (0.06 mV). At 130 mW the drop would be about 110% of
+the 14 mV limit. The grid is sized for the workload's measured power instead
+(below), which leaves it at about a fifth of the limit. The largest shares are
+the M6 straps and the single-cut via stacks under them. With M6 at 5.4 µm the
+estimate was 9.3 mV at 130 mW, so a denser M6 pitch is the first remedy if
+sign-off measures more, at the cost of the tracks that it gave back. M7 straps
+take about 6% of M7's tracks. The 397 µm width holds 18 M9 straps of each net, about 10 mA each.
 
 The table above assumed 130 mW. The first full pass measured 21.7 mW in the
 cells on the workload, and the drop analysis adds the macros at the
 specification's 28 mW, so the grid carries about 50 mW (71 mA). The cells' share
-of the table then scales to about 9.3 x 21.7 / 130 = 1.6 mV.
+of the table then scales to about 15.4 x 21.7 / 130 = 2.6 mV.
 
 SRAM supply
 ~~~~~~~~~~~
@@ -1027,7 +1074,7 @@ counter SRAMs 2.9 mA each. In the first pass the macro grid had M6 straps but
 no M7, so that current ran down the M5 straps to the core grid below the macro,
 and sign-off measured 15.5% of drop at ``u_buf_b0_g1``. The macro grid now
 straps the bars on M5 every 2.16 µm, ties the M5 straps to M6 straps every
-10.8 µm, and ties the M6 straps to M7 straps laid over the macro every 5.4 µm,
+21.6 µm, and ties the M6 straps to M7 straps laid over the macro every 5.4 µm,
 which reach the core grid's M8 straps every 10.8 µm.
 
 .. list-table:: Drop from a payload SRAM's supply bars to the M9 pins, per rail, at 4.3 mA (estimate)
@@ -1041,29 +1088,29 @@ which reach the core grid's M8 straps every 10.8 µm.
      - 0.015 Ω
      - 0.06
    * - M5 straps to the nearest M6 strap
-     - 41.7 Ω a 10.8 µm segment
-     - 0.35
-   * - M5 to M6, 64 crossings of one to two cuts
-     - 0.18 Ω
-     - 0.8
+     - 83.4 Ω a 21.6 µm segment
+     - 1.4
+   * - M5 to M6, 32 crossings of one to two cuts
+     - 0.36 Ω
+     - 1.6
    * - M6 straps to the nearest M7 strap
      - 7.1 Ω a 5.4 µm segment
+     - 0.32
+   * - M6 to M7, 12 crossings
+     - 0.04 Ω
      - 0.16
-   * - M6 to M7, 24 crossings
-     - 0.02 Ω
-     - 0.08
    * - M7 straps to the nearest M8 strap
      - 8.0 Ω a 10.8 µm segment
      - 0.18
    * - M8 to the nearest M9 pin, up to 10.8 µm
      - 2.7 Ω
      - 1.5
-   * - **Total, with the cells' 1.6 mV**
+   * - **Total, with the cells' 2.6 mV**
      -
-     - **about 4.7 (0.7%)**
+     - **about 7.8 (1.1%)**
 
-Over an SRAM column the macro grid's M6 straps take about 96 of the 1,312 M6
-tracks (eight pairs of about 12 tracks), as in the track table above, and its
+Over an SRAM column the macro grid's M6 straps take about 48 of the 1,312 M6
+tracks (four pairs of about 12 tracks), as in the track table above, and its
 M7 straps about 24% of M7's tracks over the macro, which vertical signals
 hardly use there.
 

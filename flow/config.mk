@@ -144,10 +144,12 @@ export PRE_GLOBAL_ROUTE_TCL    = $(TSO_ROOT)/flow/scripts/grt_prepare.tcl
 export MIN_ROUTING_LAYER       = M2
 export MAX_ROUTING_LAYER       = M7
 export SKIP_INCREMENTAL_REPAIR = 1
-# Global routing stops after five rounds of rip-up and leaves the rest of its overflow to detailed routing.
-# Sixty rounds brought the overflow from about 1,100 to 142 in 53 minutes, but the detours they made left
-# setup at -376 ps on 2,293 endpoints and hold at -179 ps on 1,200, which repair could not mend in hours.
-export GLOBAL_ROUTE_ARGS       = -congestion_iterations 5 -allow_congestion -verbose
+# Global routing must end with no overflow, so its first pass runs without -allow_congestion. After the
+# tree, five rounds of rip-up left 35 at the counter SRAM's west edge, so it gets up to 30. Rounds only
+# finish a route that is nearly clean: on an earlier floorplan with about 1,100 of overflow, sixty of them
+# reached 142 and left setup at -376 ps. The incremental passes after repair keep the option, and their
+# congestion reports are read.
+export GLOBAL_ROUTE_ARGS       = -congestion_iterations 30 -verbose
 export TSO_GRT_ALLOW_CONGESTION = 1
 # The kit has no antenna diode (GRT-0246), so the repair after global routing can insert nothing. With
 # overflow left, its own rerouting also dropped every global route (EST-0005 right after it). Antennas
@@ -155,10 +157,6 @@ export TSO_GRT_ALLOW_CONGESTION = 1
 export SKIP_ANTENNA_REPAIR      = 1
 export POST_GLOBAL_ROUTE_TCL   = $(TSO_ROOT)/flow/scripts/grt_repair.tcl
 export TSO_GRT_SETUP_REPAIR    = 0
-# Bound detailed routing to 6 iterations, so that a pass with overflow left still reaches GDS in a working
-# day. At 14 threads each of the first four iterations took 17 to 20 minutes with 22,004 violations left
-# after the fourth. The violations it leaves are counted by sign-off's routing and drc checks.
-export DETAILED_ROUTE_END_ITERATION = 6
 # With no diode to insert, each round of antenna repair after detailed routing could only route again.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export TSO_REPORT_GRT_ITERATIONS = 5
