@@ -1392,6 +1392,7 @@ module tso_header_builder #(
 
   logic         xfer_active;
   logic         xfer_start;
+  logic         xfer_stale;
   logic         xfer_want;
   logic         xfer_on;
   logic [3:0]   xfer_left;
@@ -1414,8 +1415,8 @@ module tso_header_builder #(
   // Transfer the packet in S from its job's staging copy once its context is free
   // A fetch may refill the copy behind the job's last transfer, but its first
   // word lands four cycles after that transfer starts, when every chunk has
-  // been read. No fetch starts while the bus holds, which would stretch the
-  // transfer.
+  // been read. No fetch starts while the bus holds, or while a later step may
+  // still be held (see staging_free), which would stretch the transfer.
   assign staging_ready = staging_ready_q;
   assign xfer_start = s_valid & ~xfer_active & ctx_soon[build_ctx] & staging_ready;
   assign xfer_want  = xfer_start | xfer_active;
@@ -1435,7 +1436,8 @@ module tso_header_builder #(
   // release, as a hand-over's does. The last whole chunk of a packet on a new
   // header then also reaches the context of the packet behind it.
   for (genvar c = 0; c < N; c++) begin : g_target
-    assign targets_now[c] = (own_ctx == c[1:0]) | (~patch_now & ctx_soon[c] & ~have_s[c][chunk_now]);
+    assign targets_now[c] = (own_ctx == c[1:0])
+                            | (~patch_now & ~(xfer_active & xfer_stale) & ctx_soon[c] & ~have_s[c][chunk_now]);
   end
 
   // Send a patched word 3 first, then words 0 to 2, and an unpatched word 3 last
@@ -1652,7 +1654,6 @@ module tso_header_builder #(
   logic       bus_buf;
   logic [1:0] bus_chunk;
   logic       bus_stale;
-  logic       xfer_stale;
 
   assign bus_buf   = fill_buf;
   assign bus_chunk = xfer_want ? chunk_now : fill_chunk;
@@ -1738,7 +1739,18 @@ module tso_header_builder #(
     end
   end
 
-  assign staging_free = ~staging_busy[fetch_buf] & ~bus_hold;
+  // Start no fetch into the staging copy of a running transfer whose later steps may wait in the bus hold
+  // A step held past the cycle in which the fetch's first word lands would
+  // read the new template. A shared write waits for the other context's
+  // release, so the fetch waits while such a context is one advance from its
+  // release. Once the fetch has started, the transfer shares no more chunks.
+  logic [N-1:0] share_soon;
+
+  for (genvar c = 0; c < N; c++) begin : g_share_soon
+    assign share_soon[c] = occupied[c] & ~handover[c] & (last_in_rotate[c] | last_in_merge[c]) & (xfer_ctx != c[1:0]);
+  end
+
+  assign staging_free = ~staging_busy[fetch_buf] & ~bus_hold & ~(xfer_active & (bus_buf == fetch_buf) & (|share_soon));
 
   // Register whether S's staging copy is full, from the copy S holds next
   // This takes the staging select out of the transfer's start.

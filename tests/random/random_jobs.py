@@ -96,11 +96,19 @@ def random_job(rng, short):
     return length, mss
 
 
-def make_case(seed, folder):
+def make_case(seed, folder, stalls=False):
     """Write one run's cases and return the header length of every job."""
     case = start(f"random_{seed:08x}", seed)
     case.command("watchdog", 2000000)
     case.mode("latency_check", 2, 0)
+
+    # Stall the MAC and delay reads and completions, which leaves the latency bound unchecked
+    if stalls:
+        case.mode("mac_ready", 70)
+        case.mode("rd_ready", 70)
+        case.mode("cpl_gap", 20)
+        case.mode("cpl_latency", 6, 30)
+        case.mode("latency_check", 0, 0)
     rng = case.rng
     hdr = {}
     for slot in range(SLOTS):
@@ -166,10 +174,10 @@ def build(header_from):
         stop(f"random: build failed, see {BUILD / 'build.log'}")
 
 
-def run_one(seed):
+def run_one(seed, stalls=False):
     """Generate one run, simulate it and count its late starts."""
     folder = BUILD / "cases"
-    name, lengths = make_case(seed, folder)
+    name, lengths = make_case(seed, folder, stalls)
     period = json.loads((ROOT / "design.json").read_text())["clocks"][0]["period_ns"]
     sim = subprocess.run([str(BUILD / "obj" / "random_sim"), f"+test={name}", f"+cases={folder}",
                           f"+period_ns={period}"], cwd=ROOT, capture_output=True, text=True, timeout=900)
@@ -195,9 +203,13 @@ def known_count():
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--runs", type=int, default=len(SEEDS), help="take the first RUNS seeds")
+    parser.add_argument("--first", type=int, default=0,
+                        help="start at seed 0x5EED2000 + FIRST, past the fixed seeds for a run by hand")
     parser.add_argument("--header-from", help="a git revision whose header builder is simulated")
     parser.add_argument("--no-build", action="store_true", help="reuse the bench built last")
     parser.add_argument("--jobs", type=int, default=2, help="runs simulated at once")
+    parser.add_argument("--stalls", action="store_true",
+                        help="stall the MAC and the DMA engine at random, for a run by hand that checks data alone")
     args = parser.parse_args()
 
     BUILD.mkdir(parents=True, exist_ok=True)
@@ -205,14 +217,14 @@ def main():
     if not args.no_build:
         build(args.header_from)
     allowed = known_count()
-    seeds = SEEDS[:args.runs]
+    seeds = [SEEDS[0] + args.first + number for number in range(args.runs)]
     print(f"random: {len(seeds)} runs of {JOBS_PER_RUN} jobs, {args.jobs} at once, "
           f"{allowed} late starts known", flush=True)
 
     began = time.time()
     results = []
     with ProcessPoolExecutor(max_workers=args.jobs) as pool:
-        for number, result in enumerate(pool.map(run_one, seeds), 1):
+        for number, result in enumerate(pool.map(run_one, seeds, [args.stalls] * len(seeds)), 1):
             results.append(result)
             state = "PASS" if result["passed"] else "FAIL"
             print(f"random: run {number}/{len(seeds)} {result['name']}: bench {state}, {result['jobs']} jobs, "
