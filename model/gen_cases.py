@@ -731,7 +731,20 @@ def template_change():
     case.submit(14, 973, 64)
     case.submit(15, 604, 64)
     case.command("wait_idle")
-    case.finish(flows=(4, 5, 6, 7, 8, 9, 10, 11, 12, *range(21, 33)))
+
+    # Follow two-beat packets whose headers span two beats with two short packets on a header over 96 bytes
+    # Every chunk of the Geneve header holds a patched field, so both contexts need four whole chunks. The first
+    # packet's transfer must start while its context's previous packet still has its second header beat to merge.
+    case.load_template(0, ipip_template(0, 1500, 33, stretch=11, outer_options=ROUTER_ALERT))
+    case.load_template(1, geneve_template(1, 1500, 34))
+    case.set_counter(33, 0x3300)
+    case.set_counter(34, 0xFFFD)
+    case.command("note", "IPIP H 100 at MSS 64, then one-packet jobs of two and three beats on Geneve H 112")
+    case.submit(0, 3608, 64)
+    case.submit(1, 14, 3742)
+    case.submit(1, 25, 1460)
+    case.command("wait_idle")
+    case.finish(flows=(4, 5, 6, 7, 8, 9, 10, 11, 12, *range(21, 35)))
     return case
 
 

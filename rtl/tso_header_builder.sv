@@ -1335,6 +1335,9 @@ module tso_header_builder #(
   logic [N-1:0] last_in_read;
   logic [N-1:0] last_in_rotate;
   logic [N-1:0] last_in_merge;
+  logic [N-1:0] beat_in_read;
+  logic [N-1:0] beat_in_rotate;
+  logic [N-1:0] beat_in_merge;
 
   for (genvar c = 0; c < N; c++) begin : g_merge_last
     always_ff @(posedge clk) begin
@@ -1342,10 +1345,16 @@ module tso_header_builder #(
         last_in_read[c]   <= 1'b0;
         last_in_rotate[c] <= 1'b0;
         last_in_merge[c]  <= 1'b0;
+        beat_in_read[c]   <= 1'b0;
+        beat_in_rotate[c] <= 1'b0;
+        beat_in_merge[c]  <= 1'b0;
       end else if (beat_adv) begin
         last_in_read[c]   <= beat_valid & beat_hdr_end & (beat_ctx == c[1:0]);
         last_in_rotate[c] <= last_in_read[c];
         last_in_merge[c]  <= last_in_rotate[c];
+        beat_in_read[c]   <= beat_valid & (beat_ctx == c[1:0]);
+        beat_in_rotate[c] <= beat_in_read[c];
+        beat_in_merge[c]  <= beat_in_rotate[c];
       end
     end
   end
@@ -1360,6 +1369,33 @@ module tso_header_builder #(
     assign ctx_soon[c] = ~occupied[c] | (~handover[c] & (last_in_merge[c] | last_in_rotate[c]));
     assign ctx_wait[c] = handover[c] & ~released[c];
     assign ctx_block[c] = ctx_wait[c] | (bus_soon[c] & ~released[c]);
+  end
+
+  // Open chunks 0 and 1 of a context once the first of its two header beats has merged
+  // That beat reads only the lower half of the image. A beat of the same
+  // context just ahead of the last header beat can only be that first beat,
+  // because packets alternate between contexts. Whole chunks 0 and 1 may
+  // then land while chunks 2 and 3 still wait for the release.
+  logic [N-1:0] low_edge;
+  logic [N-1:0] low_open;
+  logic [N-1:0] low_free;
+  logic [N-1:0] low_block;
+  logic [N-1:0] low_soon;
+
+  for (genvar c = 0; c < N; c++) begin : g_low
+    assign low_edge[c]  = last_in_rotate[c] & beat_in_merge[c];
+    assign low_free[c]  = low_open[c] | (beat_adv & low_edge[c]);
+    assign low_block[c] = ctx_block[c] & ~low_free[c];
+    assign low_soon[c]  = occupied[c] & ~handover[c] & last_in_read[c] & beat_in_rotate[c];
+
+    always_ff @(posedge clk) begin
+      if (rst)
+        low_open[c] <= 1'b0;
+      else if (released[c])
+        low_open[c] <= 1'b0;
+      else if (beat_adv && low_edge[c])
+        low_open[c] <= 1'b1;
+    end
   end
 
   // Pick the chunks that the packet in S sends
@@ -1392,7 +1428,10 @@ module tso_header_builder #(
 
   logic         xfer_active;
   logic         xfer_start;
+  logic         xfer_low;
+  logic         xfer_lower;
   logic         xfer_stale;
+  logic         low_need;
   logic         xfer_want;
   logic         xfer_on;
   logic [3:0]   xfer_left;
@@ -1419,8 +1458,8 @@ module tso_header_builder #(
   // still be held (see staging_free), which would stretch the transfer.
   assign staging_ready = staging_ready_q;
   assign xfer_start = s_valid & ~xfer_active & ctx_soon[build_ctx] & staging_ready;
-  assign xfer_want  = xfer_start | xfer_active;
-  assign xfer_go    = xfer_start & ~bus_hold;
+  assign xfer_want  = xfer_start | xfer_low | xfer_active;
+  assign xfer_go    = (xfer_start | xfer_low) & ~bus_hold;
   assign xfer_on    = xfer_want & ~bus_hold;
   assign own_ctx    = xfer_active ? xfer_ctx : build_ctx;
 
@@ -1429,6 +1468,15 @@ module tso_header_builder #(
   // then its groups or its chunks.
   assign patch_ok   = (s_chunk_header & ~have_here) == 4'd0;
   assign patch_now  = xfer_active ? xfer_patch : patch_ok;
+
+  // Start a transfer of whole chunks into the lower half a cycle earlier
+  // It sends chunks 0 and 1 first, and its later chunks wait in the bus
+  // register for the release. It must send chunk 2 or 3, so that its last
+  // write waits for the release and no other transfer takes the bus register
+  // before the TCP pre-sum is written. The start is not offered to the beat
+  // loop, which finds the packet ready from the next cycle.
+  assign low_need = ~patch_ok & (|chunk_need[1:0]) & (|chunk_need[3:2]);
+  assign xfer_low = s_valid & ~xfer_active & ~ctx_soon[build_ctx] & low_soon[build_ctx] & low_need & staging_ready;
   assign chunks_now = xfer_active ? xfer_left : (patch_ok ? s_group_used : chunk_need);
 
   // Write each chunk into every other context that lacks it and is free or released at the next advance
@@ -1467,11 +1515,26 @@ module tso_header_builder #(
   logic [3:0] xfer_next_sel;
   logic [1:0] rest_first;
 
-  assign start_chunk = patch_ok ? 2'd0 : first_step(chunk_need, 1'b0, s_chunk_patched[3]);
+  // Send chunks 0 and 1 first in a transfer into the lower half
+  function automatic logic [1:0] low_step(input logic [3:0] steps, input logic patched3);
+    if (steps[0])
+      low_step = 2'd0;
+    else if (steps[1])
+      low_step = 2'd1;
+    else
+      low_step = first_step(steps, 1'b0, patched3);
+  endfunction
+
+  logic low_now;
+
+  assign low_now     = xfer_active ? xfer_lower : ~ctx_soon[build_ctx];
+  assign start_chunk = patch_ok ? 2'd0 : (low_now ? low_step(chunk_need, s_chunk_patched[3])
+                                                  : first_step(chunk_need, 1'b0, s_chunk_patched[3]));
   assign chunk_now   = xfer_active ? xfer_next : start_chunk;
   assign chunk_sel   = xfer_active ? xfer_next_sel : (patch_ok ? s_group[0] : (4'd1 << start_chunk));
   assign chunks_rest = chunks_now & ~(4'd1 << chunk_now);
-  assign rest_first  = first_step(chunks_rest, patch_now, s_chunk_patched[3]);
+  assign rest_first  = (low_now & ~patch_now) ? low_step(chunks_rest, s_chunk_patched[3])
+                                              : first_step(chunks_rest, patch_now, s_chunk_patched[3]);
 
   always_ff @(posedge clk) begin
     if (xfer_on) begin
@@ -1541,6 +1604,7 @@ module tso_header_builder #(
     if (xfer_go) begin
       xfer_ctx   <= build_ctx;
       xfer_patch <= patch_ok;
+      xfer_lower <= ~ctx_soon[build_ctx];
     end
   end
 
@@ -1741,16 +1805,18 @@ module tso_header_builder #(
 
   // Start no fetch into the staging copy of a running transfer whose later steps may wait in the bus hold
   // A step held past the cycle in which the fetch's first word lands would
-  // read the new template. A shared write waits for the other context's
-  // release, so the fetch waits while such a context is one advance from its
-  // release. Once the fetch has started, the transfer shares no more chunks.
+  // read the new template. A transfer into the lower half waits for its
+  // release, and a shared write for the other context's release, so the
+  // fetch waits while such a context is one advance from its release. Once
+  // the fetch has started, the transfer shares no more chunks.
   logic [N-1:0] share_soon;
 
   for (genvar c = 0; c < N; c++) begin : g_share_soon
     assign share_soon[c] = occupied[c] & ~handover[c] & (last_in_rotate[c] | last_in_merge[c]) & (xfer_ctx != c[1:0]);
   end
 
-  assign staging_free = ~staging_busy[fetch_buf] & ~bus_hold & ~(xfer_active & (bus_buf == fetch_buf) & (|share_soon));
+  assign staging_free = ~staging_busy[fetch_buf] & ~bus_hold
+                        & ~(xfer_active & (bus_buf == fetch_buf) & (xfer_lower | (|share_soon)));
 
   // Register whether S's staging copy is full, from the copy S holds next
   // This takes the staging select out of the transfer's start.
@@ -2086,10 +2152,11 @@ module tso_header_builder #(
   logic [7:0]   bus_flags_byte;
   logic [5:0]   bus_flags_word;
   logic [N-1:0] bus_targets;
+  logic         bus_lower;
 
   assign bus_load = xfer_on | fill_go;
 
-  assign bus_hold  = bus_valid & (|(bus_targets & ctx_block));
+  assign bus_hold  = bus_valid & (|(bus_targets & ctx_block & ~({N{bus_lower}} & low_free)));
   assign hold_sure = bus_valid & (|(bus_targets & (handover | bus_soon) & ~last_in_merge));
   assign hold_lift = bus_valid & (|(bus_targets & (handover | bus_soon) & last_in_merge));
 
@@ -2118,6 +2185,7 @@ module tso_header_builder #(
       for (int k = 0; k < 4; k++)
         bus_mask[k] <= chunk_sel[k] ? s_word_mask[k] : 16'd0;
       bus_first <= xfer_go;
+      bus_lower <= xfer_on & ~patch_now & low_now & ~bus_chunk[1];
     end
   end
 
@@ -2175,13 +2243,18 @@ module tso_header_builder #(
       // Bytes 120 to 127 of the slot hold the fields, not header
       localparam int WORDS = (k == 3) ? 12 : 16;
 
+      // Chunks 0 and 1 wait only until the lower half opens
+      logic chunk_block;
+
+      assign chunk_block = (k < 2) ? low_block[c] : ctx_block[c];
+
       for (genvar w = 0; w < WORDS; w++) begin : g_word
         logic        word_clk;
         logic [15:0] part;
 
         tso_clock_gate u_ctx_gate (
           .clk         (clk),
-          .enable      ((bus_write[c][k] || (bus_patch[c] && bus_mask[k][w])) && !ctx_block[c]),
+          .enable      ((bus_write[c][k] || (bus_patch[c] && bus_mask[k][w])) && !chunk_block),
           .test_enable (scan_en),
           .gclk        (word_clk)
         );
@@ -2247,6 +2320,8 @@ module tso_header_builder #(
       v_lead <= 1'b1;
   end
 
+  logic [N-1:0] pre_late;
+
   for (genvar c = 0; c < N; c++) begin : g_rec
     always_ff @(posedge clk) begin
       if (xfer_go && build_ctx == c[1:0]) begin
@@ -2255,8 +2330,18 @@ module tso_header_builder #(
       end
     end
 
+    // Write the pre-sum and flags at the release when the first write went into the lower half before it
     always_ff @(posedge clk) begin
-      if (bus_valid && bus_first && bus_ctx == c[1:0] && !ctx_wait[c]) begin
+      if (rst)
+        pre_late[c] <= 1'b0;
+      else if (released[c])
+        pre_late[c] <= 1'b0;
+      else if (bus_valid && bus_first && bus_ctx == c[1:0] && ctx_wait[c] && !bus_hold)
+        pre_late[c] <= 1'b1;
+    end
+
+    always_ff @(posedge clk) begin
+      if ((bus_valid && bus_first && bus_ctx == c[1:0] && !ctx_wait[c]) || (pre_late[c] && released[c])) begin
         tcp_pre[c]    <= bus_tcp_pre;
         flags_byte[c] <= bus_flags_byte;
         flags_lane[c] <= 64'd1 << bus_flags_word;
