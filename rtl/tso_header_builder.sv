@@ -1810,13 +1810,14 @@ module tso_header_builder #(
   // fetch waits while such a context is one advance from its release. Once
   // the fetch has started, the transfer shares no more chunks.
   logic [N-1:0] share_soon;
+  logic         fetch_wait;
 
   for (genvar c = 0; c < N; c++) begin : g_share_soon
     assign share_soon[c] = occupied[c] & ~handover[c] & (last_in_rotate[c] | last_in_merge[c]) & (xfer_ctx != c[1:0]);
   end
 
-  assign staging_free = ~staging_busy[fetch_buf] & ~bus_hold
-                        & ~(xfer_active & (bus_buf == fetch_buf) & (xfer_lower | (|share_soon)));
+  assign fetch_wait   = xfer_active & (bus_buf == fetch_buf) & (xfer_lower | (|share_soon));
+  assign staging_free = ~staging_busy[fetch_buf] & ~bus_hold & ~fetch_wait;
 
   // Register whether S's staging copy is full, from the copy S holds next
   // This takes the staging select out of the transfer's start.
