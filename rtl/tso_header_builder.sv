@@ -1484,8 +1484,7 @@ module tso_header_builder #(
   // release, as a hand-over's does. The last whole chunk of a packet on a new
   // header then also reaches the context of the packet behind it.
   for (genvar c = 0; c < N; c++) begin : g_target
-    assign targets_now[c] = (own_ctx == c[1:0])
-                            | (~patch_now & ~(xfer_active & xfer_stale) & ctx_soon[c] & ~have_s[c][chunk_now]);
+    assign targets_now[c] = (own_ctx == c[1:0]) | (~patch_now & ctx_soon[c] & ~have_s[c][chunk_now]);
   end
 
   // Send a patched word 3 first, then words 0 to 2, and an unpatched word 3 last
@@ -1806,14 +1805,17 @@ module tso_header_builder #(
   // Start no fetch into the staging copy of a running transfer whose later steps may wait in the bus hold
   // A step held past the cycle in which the fetch's first word lands would
   // read the new template. A transfer into the lower half waits for its
-  // release, and a shared write for the other context's release, so the
-  // fetch waits while such a context is one advance from its release. Once
-  // the fetch has started, the transfer shares no more chunks.
+  // release, and a shared write for the other context's release. The
+  // transfer has at most three steps left when the fetch starts, so the fetch
+  // waits while another context's last header beat is three advances or less
+  // from its merge, and no later step can share a chunk that waits.
   logic [N-1:0] share_soon;
   logic         fetch_wait;
 
   for (genvar c = 0; c < N; c++) begin : g_share_soon
-    assign share_soon[c] = occupied[c] & ~handover[c] & (last_in_rotate[c] | last_in_merge[c]) & (xfer_ctx != c[1:0]);
+    assign share_soon[c] = occupied[c] & ~handover[c] & (xfer_ctx != c[1:0])
+                           & ((beat_valid & beat_hdr_end & (beat_ctx == c[1:0])) | last_in_read[c] | last_in_rotate[c]
+                              | last_in_merge[c]);
   end
 
   assign fetch_wait   = xfer_active & (bus_buf == fetch_buf) & (xfer_lower | (|share_soon));
