@@ -163,7 +163,12 @@ hidden behind the previous job's output.
 
 There are two staging copies, used in turn, and the job after the one being
 planned is fetched into the free one. A copy stays busy until the header
-transfer of its last job's last packet starts. Behind a stopped MAC the fetch
+transfer of its last job's last packet starts. A fetch into it may start while
+that transfer still runs, but not while a later step of the transfer could wait
+in the bus register for another context's release, because the step would then
+read the new template. The fetch therefore waits while the last header beat of
+another occupied context is three advances or less from its merge, and while a
+transfer into a context's lower half runs. Behind a stopped MAC the fetch
 can therefore wait long after the job's payload has arrived. Take A, a VXLAN job
 whose one segment leaves as three fragments at MTU 576, then B, C and D on other
 templates. A's second and third fragments hold both header contexts, B waits
@@ -400,14 +405,26 @@ after the start. Its first group then lands before the first merge and its
 second before the second merge. A packet behind a transfer of four whole
 chunks then follows it without a gap.
 
-One case still misses the bound. The first packet on the new header has no
-slack when the previous job started long before, so that E + 1 is its bound.
-If both contexts lack a header over 96 bytes whose every chunk holds a patched
-field, and the packets are two beats long, the two headers need eight bus
-cycles between the first context's release and the second packet's last
-merge, where there are seven. The second packet then starts one cycle after
-max(A + 10, E + 1). ``make random-jobs`` counts these late starts (see
-"Verification").
+A context's packet whose header spans two beats reads chunks 0 and 1 only in
+its first header beat. A transfer of whole chunks that needs chunk 0 or 1 and
+chunk 2 or 3 can therefore start one advance before the context's lower half
+is free, when that beat is in the rotation stage. It sends chunks 0 and 1
+first, and they land as the first header beat leaves the merge stage, while
+chunks 2 and 3 wait in the bus register for the release. The TCP pre-sum and
+flags byte of the new packet are written at the release. The packet is offered
+to the output from the cycle after this start. The start gives the bus a
+cycle that it lacks after a change to a header over 96 bytes whose every chunk
+holds a patched field. Both contexts then lack the header, and the first
+packet on it has no slack when the previous job started long before, so that
+E + 1 is its bound. Two such packets of two beats each need eight bus cycles
+between the first context's release and the second packet's last merge,
+where the releases alone leave seven.
+
+Some cases still start one cycle after max(A + 10, E + 1). Two were found by
+hand after a job on a plain header of 54 bytes at MSS 64, whose packets read
+only the lower half of their context (a Geneve H 112 job of 324 bytes at MSS
+64, and two short jobs on a plain H 104 header). ``make random-jobs`` counts
+late starts (see "Verification").
 
 The segment queue has four entries. It must not hold the writer while the output
 could run short. Two entries belong to the segments whose headers occupy the two
@@ -1290,13 +1307,14 @@ runs.
      - Short jobs on alternating templates, against the template-change bound.
        The last phases send one-packet jobs on a new plain header after a long
        job at MSS 64 (H 54 then 66, and H 66 then 54), whose second packet on
-       the new header has only the bound of max(A + 10, E + 1), and the eight
+       the new header has only the bound of max(A + 10, E + 1), and the nine
        smallest late-start cases that random runs found: plain H 60 then a
        Geneve H 112 job of two segments, plain H 70 then two one-packet
-       jobs on Geneve H 112 or on IPIP H 86, and five in which a job at MSS 64
-       (VXLAN H 112, plain H 76, IPIP H 78, IPIP H 86 or IPIP H 88) is
-       followed by short jobs on a header over 96 bytes (plain H 104, VXLAN H
-       104, 114 or 118, or Geneve H 112).
+       jobs on Geneve H 112 or on IPIP H 86, and six in which a job at MSS 64
+       (VXLAN H 112, plain H 76, IPIP H 78, IPIP H 86, IPIP H 88 or IPIP H
+       100) is followed by short jobs on a header over 96 bytes (plain H 104,
+       VXLAN H 104, 114 or 118, or Geneve H 112). The last of them needs a
+       transfer into a context's lower half.
    * - ``reset_core``
      - A ``core_clk`` reset alone in mid-traffic, with an access in the first
        cycle after it ends.
@@ -1342,4 +1360,8 @@ instead of stopping at the first one. The step fails on any other bench error
 and when it counts more late starts than ``tests/random/known_late_starts.txt``
 allows. ``make random-jobs-fails`` shows it refused for its late starts with
 an earlier header builder, and fails when the run stops for any other reason,
-such as a bench that does not build.
+such as a bench that does not build. For runs by hand, ``random_jobs.py
+--first N`` takes the seeds after the fixed ones, and ``--stalls`` holds
+``mac_tready`` and ``dma_rd_ready`` low at random and delays completions, with
+the latency check off, so that only the packets' data, order and handshakes
+are checked.

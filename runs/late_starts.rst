@@ -5,8 +5,8 @@ Every bench run met the header latency bound, max(A + 10, E + 1) with the
 template-change bound for a job's first segment, but random mixed-template jobs
 had found segments that started one or two cycles late after a template
 change. These runs put such a generator into the repository as ``make
-random-jobs`` and took the count down in five steps of the header builder,
-from 550 to 1. Each count below is over the same 100 fixed seeds of 180 jobs (18,000 jobs,
+random-jobs`` and took the count down in six steps of the header builder,
+from 550 to 0. Each count below is over the same 100 fixed seeds of 180 jobs (18,000 jobs,
 87,374 segment starts), at full rate with ``mac_tready`` high.
 
 Cause
@@ -87,6 +87,10 @@ chunk alone gave 503.
      - 1
      - 0
      - 1
+   * - ``86e3d9c``
+     - 0
+     - 0
+     - 0
 
 The smallest late cases, reduced from the random runs by hand-run scripts that
 are not committed, are now the last phases of ``template_change``: three from
@@ -179,47 +183,204 @@ header builder of ``509bac7`` starts one packet one cycle late in each phase
 (jobs 106, 109, 112, 117 and 121 of the run), and the builder of ``c8b6450``
 starts none.
 
+The last one
+------------
+
+The one late start that ``c8b6450`` left (seed ``0x5eed2043``, job 19) reduces
+to three jobs: IPIP H 100 at MSS 64 with 3,608 bytes, then Geneve H 112 jobs
+of 14 bytes at MSS 3,742 and 25 bytes at MSS 1,460. The previous job started
+long before, so the first packet on the new header has only E + 1 and cannot
+wait. Every chunk of the Geneve header holds a patched field, so no chunk can
+cross once for both contexts, and the two headers need eight bus cycles where
+the releases and merges leave seven. With a probe bound into the header
+builder the first packet's context is released at cycle 8704, its transfer
+runs from 8703 to 8706 (chunks 3, 0, 1, 2), the second transfer from 8707 to
+8710, and the second packet starts at 8707 where 8706 was due.
+
+The IPIP packets have headers of two beats, and the first header beat reads
+only chunks 0 and 1. ``86e3d9c`` opens that half of a context as the first
+header beat leaves the merge stage. A transfer of whole chunks that needs
+chunk 0 or 1 and chunk 2 or 3 may start one advance earlier, when that beat is
+in the rotation stage and the last header beat is in the read stage. It sends
+chunks 0 and 1 first, and its writes into chunks 2 and 3 wait in the bus
+register for the release, as a hand-over's do. Because the first write then
+lands before the release, the TCP pre-sum and flags byte of the context are
+written at the release instead (``pre_late``), and the transfer must have an
+upper chunk to send, so that no later transfer reloads the bus register
+before then. The start is not offered to the beat loop, which finds the
+packet ready from the next cycle, so ``ctx_ok`` is unchanged. In the same
+case the first transfer now runs from 8702 (chunks 0, 1, 3, 2), the second
+from 8706, and the second packet starts at 8706, with the header builders of
+``86e3d9c`` and ``578cf02`` alike. The probe is not committed.
+
+The new terms are flops or one gate from flops, except that the release of
+the lower half joins ``beat_adv`` at the same depth as the release of the
+whole context in the bus hold and the contexts' write enables. The flops added
+are the beat-in-stage flags of each context (6), the open lower halves (2),
+the marks of the late pre-sum (2), of a transfer into the lower half
+(``xfer_lower``) and of a bus write into it (``bus_lower``).
+
+The case is the new last phase of ``template_change``, which the header
+builder of ``f45e8f7`` starts one cycle late (job 128 of the run) and that of
+``86e3d9c`` on time:
+
+.. code-block:: text
+
+   [123654.0 ns] ERROR: header latency: job 128 packet 0 started at cycle 123653, bound 123652 (A=123633, E=123651, S=-1)
+
+Refetch under stalls
+--------------------
+
+The hand-run check under random stalls had not been repeated since
+``457acf4``. ``random_jobs.py --stalls``, added in ``f45e8f7``, holds
+``mac_tready`` and ``dma_rd_ready`` high 70% of the time, delays completions
+by 6 to 30 cycles with gaps between beats, and turns the latency check off.
+Over the 100 fixed seeds the header builder of ``f39b7cd`` (that of
+``c8b6450``) failed 14 runs, each with a wrong chunk in the second beat of
+a packet's header:
+
+.. code-block:: text
+
+   [26262.0 ns] ERROR: MAC beat mismatch in job 55 packet 0 beat 1 of 3 (162 bytes): tkeep ffffffffffffffff/ffffffffffffffff tlast 0/0 tuser 0/0 (expected/seen)
+   FAIL random: bench failed in 14 runs: random_5eed2009 random_5eed200a random_5eed2019 ...
+
+``10b06e9`` fails the same way on seed ``0x5eed202f`` and ``509bac7`` passes.
+Traced there, a transfer of four whole chunks shares chunk 2 with the next
+context, whose release a stalled MAC delays, so the bus holds. A fetch into
+the same staging copy had started in the cycle that chunk 2 was sent, which the
+bus was free for, and its first word (word 3) landed before chunk 3 was sent,
+so chunk 3 went out from the next template. ``f45e8f7`` started no fetch into
+the copy of a running transfer while another context was one advance from its
+release, and stopped the transfer's shared writes once such a fetch had
+started. All 100 stalled runs then passed, but sign-off's rtl check failed on
+that header builder: with the stop of the shared writes alone added to
+``f39b7cd`` it reports 5,272 of 14,962 registers' next states and
+``mac_tvalid`` as differing from the RTL, where ``f39b7cd`` itself passes.
+That failure was not traced. ``578cf02`` drops the stop and widens the wait
+instead (``fetch_wait``). A transfer has at most three steps left when a fetch
+into its copy starts, so the fetch waits while another occupied context's last
+header beat is in the beat plan or in the read, rotation or merge stage, and
+while a transfer into a lower half runs. No later step can then share a chunk
+that waits. No bench run holds the fault: the ``backpressure`` runs pass with
+both header builders, and the random stall runs are run by hand only.
+
 What remains
 ------------
 
-One late start remains (seed ``0x5eed2043``, job 19), one cycle on a Geneve
-header of 112 bytes. The previous job started long before, so the first packet
-on the new header has only E + 1 and cannot wait, and both packets are two
-beats long. Every chunk of the header holds a patched field, so no chunk can
-cross once for both contexts, and the two headers need eight bus cycles where
-the releases and merges leave seven. The case fits if a context takes chunks
-0 and 1 as soon as its previous packet's first header beat has merged, instead
-of at its last header beat, with chunks 0 and 1 sent first. That needs a wait
-for each half of a context in the bus hold, which lies on the header builder's
-longest paths, and a later write of the TCP pre-sum and flags. It was not
-tried. The case reduces to three jobs on the same templates (IPIP H 100 at MSS
-64 with 3,608 bytes, then Geneve H 112 jobs of 14 bytes at MSS 3,742 and 25
-bytes at MSS 1,460), which start a packet one cycle late with the header
-builders of both ``509bac7`` and ``c8b6450``. The random step runs in CI and
-fails above the count of 1 in ``tests/random/known_late_starts.txt``, and the
-case is held only by that step, because a failing bench run would also stop the coverage and mutant
-checks.
-
-The fixed seeds understate how often late starts occur. A search of 500
-small random cases of three to six jobs at full rate, run by hand outside the
-repository while the mutants below were looked into, found two more with the
-header builder of ``c8b6450``, one cycle each:
+Two cases found by the earlier hand search of small random cases still start
+one cycle late with ``578cf02``, both after a job at MSS 64 on plain H 54:
 
 - plain H 54 at MSS 64 (2,118 bytes), then a Geneve H 112 job of 324 bytes at
-  MSS 64, whose second packet starts late, as it does with ``509bac7``;
+  MSS 64, whose second packet starts late;
 - plain H 54 at MSS 64 (522 bytes), then jobs of 13 bytes at MSS 1,448 and 30
-  bytes at MSS 64 on plain H 104, whose second job starts late, two cycles
-  late with ``509bac7``.
+  bytes at MSS 64 on plain H 104, whose second job starts late (with the TCP
+  options of 40 bytes and an L2 header of 24, or of 28 and 36).
 
-In the second the first packet on the new header sends chunks 0, 1, 2 and 3,
-of which only chunk 1 holds a patched field, and only chunks 2 and 3 reach
-the next context after its release. Worked by hand from its trace, it fits if
-that packet sends its unpatched chunk 0 third and chunk 3 last, so that the
-next packet needs only chunks 1 and 2. That order was not tried. Neither case
-is in a bench run.
+The H 54 packets have one header beat, so the lower-half start does not apply.
+They do not read chunks 2 and 3 of their context at all, so a transfer could
+write those before the release; for the second case the order of the earlier record
+(the unpatched chunk 0 third and chunk 3 last) would fit too. Neither was
+tried, and neither case is in a bench run.
 
-The hand-run checks of ``457acf4`` below (200 more seeds, and 100 seeds under
-random stalls) were not repeated on the new header builder.
+400 seeds past the fixed ones (``random_jobs.py --first 100 --runs 400``,
+72,000 jobs, 343,832 segment starts) count 2 late starts of one cycle, on
+seeds ``0x5eed2084`` (job 56, plain H 104 after plain H 110 at MSS 64) and
+``0x5eed2096`` (job 3, Geneve H 112 after VXLAN H 116 at MSS 64), both on
+headers over 96 bytes. The header builder of ``f39b7cd`` counts 15 on the
+same seeds, all on headers over 96 bytes. The two were not traced. 100 of those seeds under random stalls
+(``--first 100 --runs 100 --stalls``) pass.
+
+Checks of ``578cf02``
+---------------------
+
+The checks ran one by one at 2 threads in the work tree on the RTL of
+``578cf02`` (``make assert-fails`` with the planted lines of ``261ebc8``):
+
+- ``signoff run signoff/malawi_tso.toml --only design,bench`` passes (design
+  14 of 14, bench 16 of 16, ``bench_mac_beat_pct`` 100, ``bench_cycles``
+  9,668 as before).
+- ``--only coverage,mutants`` passes with 1,580 of 1,580 lines and 771 of 771
+  branches, 29 of 30 mutants and 16 of 20 control mutants (2 more proved
+  equivalent, 1 set aside), the same counts as at ``aea0bdb``. The survivors
+  are the four of the README, ``have_buf[0]`` and ``v_ctx[0]`` among them.
+- ``make check-cases`` is clean, ``make compare`` is clean over all 12 runs
+  (83 s) and ``make compare-fails`` refuses its planted difference. The
+  comparison takes only the cut loop from tag ``cutter-v2``, so both sides
+  carry the same header builder and a change of header timing stays inside
+  it.
+- ``make assert-fails`` fires each of the 11 assertions alone. Two planted
+  faults replaced lines that the fix had changed, the early fetch in
+  ``staging_free`` and the held early transfer in ``xfer_go``, and now replace
+  their new forms:
+
+.. code-block:: text
+
+   Case fetch-into-busy-copy: tso_header_builder.sv:2031 fired at 27088.0 ns in malawi_tso_tb.dut.u_header (+test=workload), as expected
+   Case early-transfer-held: tso_header_builder.sv:2098 fired at 26468.0 ns in malawi_tso_tb.dut.u_header.g_state[0] (+test=workload), as expected
+   PASS plant assertions: each of 11 planted faults was caught as planned
+
+- ``make eco-bench`` and ``make eco-compare`` pass, the latter clean over 12
+  runs. ``make reuse-fails`` and ``make
+  input-checks-fails`` refuse their planted faults.
+- ``make random-jobs`` passes at 0, in 81 s:
+
+.. code-block:: text
+
+   random: 0 late starts over 18000 jobs and 87374 segment starts (0 on headers of up to 96 bytes, 0 on longer ones)
+   PASS random: 0 late starts, 0 known
+
+- ``make random-jobs-fails`` refuses the header builder of ``509bac7`` with 3
+  late starts over the first 30 seeds, as before.
+- 400 seeds past the fixed ones (``random_jobs.py --no-build --first 100
+  --runs 400``) count 2 late starts (above), and the 100 fixed seeds and 100
+  more under random stalls pass.
+- ``make synth NUM_CORES=2`` gives 87,076 cells (10 of them SRAM macros),
+  14,950 flops and 24,372.4 µm² with the macros, against 86,155 cells, 14,938
+  flops and 24,320.7 µm² for ``c8b6450``. Sign-off's rtl check needs a
+  database. With ``1_synth.odb`` of that synthesis, in a copy of
+  signoff/malawi_tso.toml outside the repository, it passes (7 of 7 items,
+  15,125 of 15,139 next states proved, 14 resting on 20,000 random cycles as
+  before). ``f39b7cd`` passes the same way from its own ``1_synth.odb``, and
+  from ``2_1_floorplan.odb``.
+
+Not run: placement and timing of the changed header builder. The lower-half
+release enters the bus hold and the contexts' write enables beside the
+existing release, ``ctx_ok`` does not see the new start, and the refetch wait
+reads only flops and the cutter's beat-plan registers, but no path was timed.
+
+Mutants on the late-start lines
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off still draws the two survivors of ``c8b6450`` on unchanged lines.
+Both were run by hand, each in a copy of the header builder with the mutation
+written in, and with a probe that reports the cycles in which the mutated
+fit differs from the RTL's while it can act (S's transfer with one step left
+and no sure hold for ``early_fit``, two steps left for ``lead_fit``). The
+scripts are not committed.
+
+- ``have_buf[0]`` stuck at 0 in ``v_need``. For a packet in V on staging copy 1
+  whose context 0 holds chunks of copy 1, it drops the held chunks, so the
+  early start is refused where the RTL takes it (the reverse, copy 0 against
+  held chunks of copy 1, also occurs). The probe counts such cycles in the
+  workload (199) and in random runs, but the beat loop's starts came in the
+  same cycles as with the RTL over four random seeds at full rate and one with
+  stalls, and the mutant counts the same late starts as the RTL over the first
+  300 seeds (2, both also late with the RTL). The five phases of
+  ``template_change`` that needed the early starts, run again with one or two
+  extra jobs before them and one packet more or fewer in their first job (60
+  cases), pass with the mutant. Because ``early_fit`` itself differs in
+  reachable states, a proof of equivalence by matching every register, as
+  ``make mutant-proofs`` does, cannot hold, and none was tried.
+- ``v_ctx[0]`` stuck at 0 in ``lead_fit``. With two contexts V's context is
+  never S's, so for V in context 1 the mutant drops ``~handover[v_ctx]`` and
+  keeps ``~handover[s_ctx]`` twice. The probe found no cycle in which the
+  mutated fit differs where it can act, in ten of the bench runs, five random
+  seeds at full rate and 40 seeds with stalls. No equivalence proof was run: the
+  induction of ``make mutant-proofs`` starts from any state, where the two
+  handover flags are free, so it would need an invariant tying them to S's
+  transfer.
+
+Both stay open as survivors, with no test and no proof.
 
 Planted assertion faults
 ------------------------
@@ -254,8 +415,8 @@ cycle before its transfer. Both fire their assertion alone, and
    Case early-any-chunks: tso_header_builder.sv:2018 fired at 25909.0 ns in malawi_tso_tb.dut.u_header.g_state[1] (+test=backpressure +seed=1), as expected
    PASS plant assertions: each of 11 planted faults was caught as planned
 
-Checks
-------
+Checks of ``c8b6450``
+---------------------
 
 The steps of ``10b06e9`` and ``c8b6450`` were checked on ``4aa40c8``, whose
 RTL is that of ``c8b6450``. The CI steps ran one by one at 2 threads with

@@ -71,7 +71,7 @@ were each added and reverted.
 | hold | met at SS and FF | Sign-off: -27.9 ps at FF (74 endpoints, TNS -0.59 ns), -4.1 ps at TT (3 endpoints), +5.0 ps at SS, the same in both modes. Flow's own timing: +13.6 ps after the tree, -14.4 ps after global routing and its hold repair | sign-off pass |
 | throughput | `bench_mac_beat_pct` = 100 | 100 over MSS 64 to 16,256; the input rules `cpl_accept_pct` and `read_issue_pct` 100; `mac_span_pct` 68.5 (diagnostic, over a phase with `mac_tready` high half the time) | bench, workload run |
 | small-MSS throughput | one beat per cycle while a summed segment waits | 100% in every window, one-beat packets across jobs included | bench, plain_sizes |
-| header latency | first beat <= max(A + 10, E + 1) | asserted on every segment of every run with `mac_tready` high; passes. Over 18,000 random mixed-template jobs 1 segment starts one cycle late after a template change (below) | bench, `make random-jobs` (runs/late_starts.rst) |
+| header latency | first beat <= max(A + 10, E + 1) | asserted on every segment of every run with `mac_tready` high; passes. Over 18,000 random mixed-template jobs no segment starts late since `86e3d9c` (1 before); 400 more seeds run by hand (72,000 jobs) start 2 segments one cycle late (below) | bench, `make random-jobs` (runs/late_starts.rst) |
 | cut loop | output identical to the first version, cycle by cycle | `make compare` clean over all 12 runs against tag `cutter-v2` | CI |
 | size | about 48,000 cells (ceiling 96,000) | 87,891 cells, 14,885 flops, 11,162.2 um2 of cells with `HDR_CONTEXTS` = 2 at synthesis; 98,898 cells and 13,841.7 um2 on the final database (sign-off's size check passes) | CI placement's synthesis, sign-off pass |
 | `HDR_CONTEXTS` | 2 or 3, nearer 48,000 cells | 2 (89,717 cells against 100,896 with 3) | first synthesis, runs/synthesis.rst |
@@ -91,7 +91,7 @@ Closed:
 - The workload spans MSS 64 to 16,256 and checks the input rules of the interface, `cpl_accept_pct` and `read_issue_pct`, both 100; a writer or a read requester at half rate fails them (`make input-checks-fails`). The RTL's 11 assertions are evaluated in the twelve lockstep runs of `make compare` and none fires; `make assert-fails` fires each of them alone on a fault planted for it. The faults of the early offer and of V's early start run on `template_change` and `backpressure` seed 1, because the workload has no cycle in which the beat loop waits for the header builder's offer (runs/late_starts.rst).
 - Placed timing at SS meets the 5% bound: -40.0 ps with setup repaired on placement parasitics after detailed placement (runs/placement_repair.rst).
 - RTL freeze, with the outline fixed in the floorplan script (runs/rtl_freeze.rst).
-- Coverage (100% of lines and branches) and mutants (29 of 30, and 16 of 20 control mutants with 2 more proved equivalent and 1 set aside, at `aea0bdb`; 30 of 30 and 17 of 20 before the late-start steps of `10b06e9` and `c8b6450`) run in CI and pass. One more control mutant, the condition of the template flags capture (`part_last`) in the header builder, is proved equivalent at the builder's ports by the project's own proof (`make mutant-proofs`, outside CI, 32 to 42 minutes; runs/surviving_mutants.rst), which sign-off does not read.
+- Coverage (100% of lines and branches) and mutants (29 of 30, and 16 of 20 control mutants with 2 more proved equivalent and 1 set aside, at `aea0bdb` and again at `578cf02`; 30 of 30 and 17 of 20 before the late-start steps of `10b06e9` and `c8b6450`) run in CI and pass. One more control mutant, the condition of the template flags capture (`part_last`) in the header builder, is proved equivalent at the builder's ports by the project's own proof (`make mutant-proofs`, outside CI, 32 to 42 minutes; runs/surviving_mutants.rst), which sign-off does not read.
 - Template reuse: `OUT_JOB_COUNT` (0x0030) counts each job once its last header has left the staging copy, and software rewrites a slot once the count passes the slot's last job. The `reg_inflight` run rewrites template 3 as soon as the count allows it, with job D still held behind a stopped MAC, and D leaves with its own header, and eight random rounds do the same on random slots; `make reuse-fails` shows the same phase failing with the rewrite at D's `dma_done_valid`.
 - Reference model with its own tests, generated cases, constraints by mode and interface, and early sign-off (lock, placement, sdc, constrained, exceptions) on the placed database.
 - The flow through placement with its own hooks: the fixed outline, macro placement by lane group, pins from `flow/pin_order.csv`, the cutter's region, the template SRAM's fenced pin channel, the descriptor entries' region along the north edge, the template staging region, the context region of each lane group, the power grid to M9 with M6 straps at twice the pitch and M7 straps over the SRAMs, taps, scan flop swap and scan stitching by odb script, setup repair after detailed placement, and checks that stop it on an unmatched constraint, an unconstrained endpoint, an illegal macro or an unconnected supply.
@@ -109,8 +109,9 @@ Open (each with its figure in the table above or runs/):
 - Sign-off's rtl check fails on the final netlist as on the earlier ones: 3,493 of 15,026 registers are not proved (signoff/pending). The cause was in the RTL. Register arrays were unpacked, which sign-off and the flow number differently, and flops that only load a constant were left for synthesis to remove. With every register array packed, those flops removed and the planner's merged copy of the job's fields dropped, the check passes on a fresh synthesis of `501d8e5` (15,062 of 15,076 registers proved, 14 resting on random cycles). That RTL has not been built past the floorplan stage (runs/rtl_check.rst).
 - Port registers lie up to 130.1 ps from the mean clock arrival at SS in sign-off (291 of 1,830 over), against its window of 5% of the period (50 ps), and the clock slew at those registers reaches 272.8 ps against 60. After the tree they were up to 69.8 ps away. It was 34.3 ps on the tree of `773ffc4`. The 25 farthest are all descriptor entry registers (`u_desc_queue.g_entry[*].data`), which take `dma_desc_data` straight from the pins behind one clock gate per entry, at 898 to 921 ps against the mean of 851.5 ps (the measurement script with its offenders listed, run by hand). Their gated leaf trees are balanced by their mean, not by their latest register.
 - Three control mutants survive in sign-off's count. The `part_last` one is proved equivalent (above). The cutter's `src_hdr < 64` stuck at 1 reads a payload word in the header-only beat of a header of 64 bytes or more that starts the word, a beat early. It reaches a port: in lockstep on `backpressure` seed 2 it raises `dma_cpl_ready` one cycle earlier than the RTL at 20,761 ns (`make mutant-ports`). The specification does not set that cycle, so no bench check can be derived, and no proof can exist. `~cur_valid` stuck at 0 in the header builder's `cur_load_idle` changes only `mac_tdata` while `mac_tvalid` is low, which the interface does not define, so no test can be derived for it. The term is true for one cycle, when a job loads into an idle builder. A job whose template is fetched loads as the fetch's first word arrives, and its staging copy is full only after the last word, at least three cycles later, so the fill cannot use that copy in the cycle anyway. A job that keeps the template already has the fill's copy. The mutant fills from the previous job's copy instead and may write one of its chunks into a free context. That chunk is not counted as held for the new copy, so every later packet in the context still sends its own. It reaches the port only through the idle output register, which keeps loading the header lanes of the last beat from the context in the merge stage. Run in lockstep against the RTL outside the repository, the twelve bench runs showed no difference at any port, and 800 random mixed-template runs with 1,808 such extra fills differed only in `mac_tdata`, in 12 cycles with `mac_tvalid` low. A survivor of earlier runs, `~bus_wait` in the header builder's V refill, went with that term when `7a98193` rewrote the refill for the late starts below; no test was added for it.
-- Late starts after a template change. `make random-jobs` runs 18,000 random mixed-template jobs at full rate through the bench with `mac_tready` high and counts 1 segment that starts one cycle past max(A + 10, E + 1), on a Geneve header of 112 bytes (runs/late_starts.rst). The header builder of `8285cb5` gave 550, and that of `457acf4` gave 6. The step runs in CI and fails when it counts more than the 1 in `tests/random/known_late_starts.txt`. The first packet on the new header has no slack, because the previous job started long before, both packets are two beats long, and every chunk of the header holds a patched field. The two headers then need eight bus cycles where the contexts' releases and merges leave seven. A context that took chunks 0 and 1 after its previous packet's first header beat would fit it, which was not tried. A search of 500 small random cases, run by hand outside the repository, found two more late starts of one cycle on the same RTL (after plain H 54 at MSS 64, on Geneve H 112 and on plain H 104), so the count over the fixed seeds understates them. The smallest cases that the fixes mended are the last phases of `template_change`. The one that still fails is held only by the random step, because a failing bench run would also stop the coverage and mutant checks in CI. The fixes change the header builder after the RTL freeze. A synthesis of `c8b6450` passes sign-off's rtl check, but placement and timing have not run on it, so every flow and sign-off figure above is still of the frozen RTL of `73b9490`.
-- Two mutants on the lines of the late-start steps survive in sign-off's count, which still passes: `have_buf[0]` stuck at 0 in the held chunks that V's early start counts (`v_need`), and `v_ctx[0]` stuck at 0 in the check of V's context for a start two cycles ahead (`lead_fit`). Neither is caught by the twelve bench runs, the 100 random seeds of `make random-jobs` or 500 small random cases, no test of them was found, and neither is proved equivalent. A third, `ready[0]` stuck at 0 in the mark of that start, is caught by the last phase of `template_change` (runs/late_starts.rst).
+- Late starts after a template change. `make random-jobs` runs 18,000 random mixed-template jobs at full rate through the bench with `mac_tready` high and counts no segment that starts past max(A + 10, E + 1) since `86e3d9c` (runs/late_starts.rst). The header builder of `8285cb5` gave 550, that of `457acf4` 6 and that of `c8b6450` 1. The step runs in CI and fails when it counts more than the 0 in `tests/random/known_late_starts.txt`. The last case, two packets after a template change that each need four whole chunks of a Geneve header, is fitted by a transfer that starts into the lower half of a context once its packet's first header beat is in the rotation stage, and it is now the last phase of `template_change`. Late starts remain beyond the fixed seeds. 400 more seeds run by hand (`random_jobs.py --first 100 --runs 400`, 72,000 jobs) count 2 of one cycle (15 with the header builder of `c8b6450`), on plain H 104 and Geneve H 112 after a job at MSS 64, and two small cases found by hand start one cycle late after plain H 54 at MSS 64, on Geneve H 112 and on plain H 104. None of them is in a bench run, and none was traced on the new header builder. The fixes change the header builder after the RTL freeze. Sign-off's rtl check passes on a synthesis of `578cf02` (15,125 of 15,139 next states proved, 14 on random cycles), taken from the synthesis database. Placement and timing have not run on it, so every flow and sign-off figure above is still of the frozen RTL of `73b9490`.
+- A header chunk went out from the next template under MAC stalls. With `mac_tready` and `dma_rd_ready` held low at random (`random_jobs.py --stalls`, run by hand), the header builder of `10b06e9` to `c8b6450` sent a wrong chunk in 14 of the 100 fixed seeds, because a shared write could hold a transfer in the bus after a refetch of its staging copy had started. `578cf02` holds the refetch while another context's last header beat is near its merge, and the 100 seeds and 100 more then pass (runs/late_starts.rst). No bench run holds the case, and CI does not run the stalled seeds.
+- Two mutants on the lines of the late-start steps survive in sign-off's count, which still passes (29 of 30, and 16 of 20 control mutants, on `578cf02`): `have_buf[0]` stuck at 0 in the held chunks that V's early start counts (`v_need`), and `v_ctx[0]` stuck at 0 in the check of V's context for a start two cycles ahead (`lead_fit`). No test of either was found, and neither is proved equivalent. The first changes `early_fit` in reachable states, in the workload and in random runs, but the beat loop started every packet in the same cycle as with the RTL on the seeds compared, and no late start was added over 300 random seeds or 60 variants of the `template_change` phases that need early starts. For the second a probe found no cycle in which the mutated check differs where it can act, over ten bench runs and 45 random seeds with and without stalls. A third, `ready[0]` stuck at 0 in the mark of that start, is caught by a phase of `template_change` (runs/late_starts.rst).
 - `dma_cpl_ready` falls in some cycles in which neither the store nor the segment queue is full, which the specification's payload buffer section rules out. While the MAC stalls the reader, its read is repeated and keeps its bank, so the writer's held word for that bank waits, and with both held words waiting the completion beat is not taken. In `backpressure` seed 2 this happens at 20,761 ns with about 10 of the 512 words in use (runs/surviving_mutants.rst). A bench check of the rule would fail on the RTL, so none is in the bench.
 - The clock insertion (851.5 ps mean at SS) is about twice the plan's. Padding to the 90th percentile of the branches brought it to 691 ps on placement parasitics in centre trial D, with branch means 74 ps apart. The late branches are lane group 3's gated input and slot registers, at the end of the trunk's six-buffer chain, and the aligner's read registers; the trunk itself is still a chain from the west edge. The descriptor entries, whose gated trees spanned the strip, are now fenced along the north edge; their port skew and slew have not been measured since.
 - With `mac_tready` held low, a plain job of 300 bytes followed by one of 1,400 bytes keeps `dma_cpl_ready` low for about 3,300 cycles, with 5 of the 512 buffer words in use and the segment queue empty, until the MAC takes beats again. The specification says that the writer lowers it only when the store or the segment queue is full. The cause is not traced. It was found by a probe run by hand outside the repository while the template reuse test was written, and no bench run holds the case.
