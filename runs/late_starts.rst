@@ -352,31 +352,34 @@ Mutants on the late-start lines
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off still draws the two survivors of ``c8b6450`` on unchanged lines.
-Both were run by hand, each in a copy of the header builder with the mutation
-written in, and with a probe that reports the cycles in which the mutated
-fit differs from the RTL's while it can act (S's transfer with one step left
-and no sure hold for ``early_fit``, two steps left for ``lead_fit``). The
-scripts are not committed.
+Both were run by hand, each in a copy of the header builder of ``578cf02``
+with the mutation written in, and with a probe that reports the cycles in
+which the mutated fit differs from the RTL's while it can act (S's transfer
+with one step left and no sure hold for ``early_fit``, two steps left for
+``lead_fit``). A second probe lists the cycle and context of every packet
+start, for the RTL and the mutant. The scripts are not committed.
 
 - ``have_buf[0]`` stuck at 0 in ``v_need``. For a packet in V on staging copy 1
   whose context 0 holds chunks of copy 1, it drops the held chunks, so the
   early start is refused where the RTL takes it (the reverse, copy 0 against
-  held chunks of copy 1, also occurs). The probe counts such cycles in the
-  workload (199) and in random runs, but the beat loop's starts came in the
-  same cycles as with the RTL over four random seeds at full rate and one with
-  stalls, and the mutant counts the same late starts as the RTL over the first
-  300 seeds (2, both also late with the RTL). The five phases of
-  ``template_change`` that needed the early starts, run again with one or two
-  extra jobs before them and one packet more or fewer in their first job (60
-  cases), pass with the mutant. Because ``early_fit`` itself differs in
+  held chunks of copy 1, also occurs). The first probe counts such cycles in
+  eight of the twelve bench runs (199 in the workload, 64 in
+  ``queue_corner``, 56 in ``template_change``), but the beat loop starts every
+  packet in the same cycle and context as with the RTL in all twelve runs and
+  in seven random runs (five at full rate, two with stalls). On the header
+  builder of ``86e3d9c`` the mutant counted the same late starts as the RTL
+  over the first 300 seeds (2, both also late with the RTL), and the five
+  phases of ``template_change`` that needed early starts, run again with one
+  or two extra jobs before them and one packet more or fewer in their first
+  job (60 cases), passed with it. Because ``early_fit`` itself differs in
   reachable states, a proof of equivalence by matching every register, as
   ``make mutant-proofs`` does, cannot hold, and none was tried.
 - ``v_ctx[0]`` stuck at 0 in ``lead_fit``. With two contexts V's context is
   never S's, so for V in context 1 the mutant drops ``~handover[v_ctx]`` and
   keeps ``~handover[s_ctx]`` twice. The probe found no cycle in which the
-  mutated fit differs where it can act, in ten of the bench runs, five random
-  seeds at full rate and 40 seeds with stalls. No equivalence proof was run: the
-  induction of ``make mutant-proofs`` starts from any state, where the two
+  mutated fit differs where it can act, in the twelve bench runs, five random
+  seeds at full rate and 40 seeds with stalls. No equivalence proof was run:
+  the induction of ``make mutant-proofs`` starts from any state, where the two
   handover flags are free, so it would need an invariant tying them to S's
   transfer.
 
