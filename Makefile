@@ -351,7 +351,8 @@ handoff-fails:
 	done
 
 # Checks of the project's own
-.PHONY: ci check-cases compare compare-fails reuse-fails input-checks-fails assert-fails random-jobs random-jobs-fails
+.PHONY: ci check-cases compare compare-fails reuse-fails input-checks-fails assert-fails random-jobs random-jobs-fails \
+  random-stalls random-stalls-fails
 
 # Run every continuous-integration step
 ci:
@@ -403,6 +404,23 @@ random-jobs-fails:
 	  echo "random-jobs refused the header builder of $(RANDOM_BAD) for its late starts, as expected"; \
 	else \
 	  echo "random-jobs-fails: expected a refusal for late starts (status 1), got status $$status"; exit 1; \
+	fi
+
+# Random jobs with the MAC and the DMA engine stalled at random, which check every packet's data
+# The header builder of STALL_BAD sent a chunk from the next template in 14 of these 100 seeds, so the
+# refusal must be a bench failure, not a build failure.
+STALL_BAD ?= c8b6450
+
+random-stalls:
+	$(PYTHON) tests/random/random_jobs.py --stalls
+
+random-stalls-fails:
+	@$(PYTHON) tests/random/random_jobs.py --stalls --header-from $(STALL_BAD) >build/random_stalls_fails.log 2>&1; \
+	status=$$?; tail -n 3 build/random_stalls_fails.log; \
+	if [ $$status -eq 2 ] && grep -q "^FAIL random: bench failed in" build/random_stalls_fails.log; then \
+	  echo "random-stalls refused the header builder of $(STALL_BAD) for wrong packets, as expected"; \
+	else \
+	  echo "random-stalls-fails: expected bench failures (status 2), got status $$status"; exit 1; \
 	fi
 
 # Gate-level simulations

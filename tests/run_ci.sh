@@ -39,6 +39,8 @@ step eco-bench make eco-bench
 step eco-compare make eco-compare
 step eco-compare-fails make eco-compare-fails
 step random-jobs make random-jobs
+step random-stalls make random-stalls
+step random-stalls-fails make random-stalls-fails
 step flow-place make place
 step xprop-sim make xprop-sim
 step xprop-sim-fails make xprop-sim-fails

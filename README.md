@@ -110,7 +110,7 @@ Open (each with its figure in the table above or runs/):
 - Port registers lie up to 130.1 ps from the mean clock arrival at SS in sign-off (291 of 1,830 over), against its window of 5% of the period (50 ps), and the clock slew at those registers reaches 272.8 ps against 60. After the tree they were up to 69.8 ps away. It was 34.3 ps on the tree of `773ffc4`. The 25 farthest are all descriptor entry registers (`u_desc_queue.g_entry[*].data`), which take `dma_desc_data` straight from the pins behind one clock gate per entry, at 898 to 921 ps against the mean of 851.5 ps (the measurement script with its offenders listed, run by hand). Their gated leaf trees are balanced by their mean, not by their latest register.
 - Three control mutants survive in sign-off's count. The `part_last` one is proved equivalent (above). The cutter's `src_hdr < 64` stuck at 1 reads a payload word in the header-only beat of a header of 64 bytes or more that starts the word, a beat early. It reaches a port: in lockstep on `backpressure` seed 2 it raises `dma_cpl_ready` one cycle earlier than the RTL at 20,761 ns (`make mutant-ports`). The specification does not set that cycle, so no bench check can be derived, and no proof can exist. `~cur_valid` stuck at 0 in the header builder's `cur_load_idle` changes only `mac_tdata` while `mac_tvalid` is low, which the interface does not define, so no test can be derived for it. The term is true for one cycle, when a job loads into an idle builder. A job whose template is fetched loads as the fetch's first word arrives, and its staging copy is full only after the last word, at least three cycles later, so the fill cannot use that copy in the cycle anyway. A job that keeps the template already has the fill's copy. The mutant fills from the previous job's copy instead and may write one of its chunks into a free context. That chunk is not counted as held for the new copy, so every later packet in the context still sends its own. It reaches the port only through the idle output register, which keeps loading the header lanes of the last beat from the context in the merge stage. Run in lockstep against the RTL outside the repository, the twelve bench runs showed no difference at any port, and 800 random mixed-template runs with 1,808 such extra fills differed only in `mac_tdata`, in 12 cycles with `mac_tvalid` low. A survivor of earlier runs, `~bus_wait` in the header builder's V refill, went with that term when `7a98193` rewrote the refill for the late starts below; no test was added for it.
 - Late starts after a template change. `make random-jobs` runs 18,000 random mixed-template jobs at full rate through the bench with `mac_tready` high and counts no segment that starts past max(A + 10, E + 1) since `86e3d9c` (runs/late_starts.rst). The header builder of `8285cb5` gave 550, that of `457acf4` 6 and that of `c8b6450` 1. The step runs in CI and fails when it counts more than the 0 in `tests/random/known_late_starts.txt`. The last case, two packets after a template change that each need four whole chunks of a Geneve header, is fitted by a transfer that starts into the lower half of a context once its packet's first header beat is in the rotation stage, and it is now the last phase of `template_change`. Late starts remain beyond the fixed seeds. 400 more seeds run by hand (`random_jobs.py --first 100 --runs 400`, 72,000 jobs) count 2 of one cycle (15 with the header builder of `c8b6450`), on plain H 104 and Geneve H 112 after a job at MSS 64, and two small cases found by hand start one cycle late after plain H 54 at MSS 64, on Geneve H 112 and on plain H 104. None of them is in a bench run, and none was traced on the new header builder. The fixes change the header builder after the RTL freeze. Sign-off's rtl check passes on a synthesis of `578cf02` (15,125 of 15,139 next states proved, 14 on random cycles), taken from the synthesis database. Placement and timing have not run on it, so every flow and sign-off figure above is still of the frozen RTL of `73b9490`.
-- A header chunk went out from the next template under MAC stalls. With `mac_tready` and `dma_rd_ready` held low at random (`random_jobs.py --stalls`, run by hand), the header builder of `10b06e9` to `c8b6450` sent a wrong chunk in 14 of the 100 fixed seeds, because a shared write could hold a transfer in the bus after a refetch of its staging copy had started. `578cf02` holds the refetch while another context's last header beat is near its merge, and the 100 seeds and 100 more then pass (runs/late_starts.rst). No bench run holds the case, and CI does not run the stalled seeds.
+- A header chunk went out from the next template under MAC stalls. With `mac_tready` and `dma_rd_ready` held low at random (`random_jobs.py --stalls`, run by hand), the header builder of `10b06e9` to `c8b6450` sent a wrong chunk in 14 of the 100 fixed seeds, because a shared write could hold a transfer in the bus after a refetch of its staging copy had started. `578cf02` holds the refetch while another context's last header beat is near its merge, and the 100 seeds and 100 more then pass (runs/late_starts.rst). CI now runs the 100 stalled seeds (`make random-stalls`), and `make random-stalls-fails` shows them refusing the header builder of `c8b6450` (14 runs fail). No bench run of its own holds the case.
 - Two mutants on the lines of the late-start steps survive in sign-off's count, which still passes (29 of 30, and 16 of 20 control mutants, on `578cf02`): `have_buf[0]` stuck at 0 in the held chunks that V's early start counts (`v_need`), and `v_ctx[0]` stuck at 0 in the check of V's context for a start two cycles ahead (`lead_fit`). No test of either was found, and neither is proved equivalent. The first changes `early_fit` in reachable states, in eight of the twelve bench runs, but the beat loop started every packet in the same cycle as with the RTL in all twelve and in seven random runs, and no late start was added over 300 random seeds or 60 variants of the `template_change` phases that need early starts. For the second a probe found no cycle in which the mutated check differs where it can act, over the twelve bench runs and 45 random seeds with and without stalls. A third, `ready[0]` stuck at 0 in the mark of that start, is caught by a phase of `template_change` (runs/late_starts.rst).
 - `dma_cpl_ready` falls in some cycles in which neither the store nor the segment queue is full, which the specification's payload buffer section rules out. While the MAC stalls the reader, its read is repeated and keeps its bank, so the writer's held word for that bank waits, and with both held words waiting the completion beat is not taken. In `backpressure` seed 2 this happens at 20,761 ns with about 10 of the 512 words in use (runs/surviving_mutants.rst). A bench check of the rule would fail on the RTL, so none is in the bench.
 - The clock insertion (851.5 ps mean at SS) is about twice the plan's. Padding to the 90th percentile of the branches brought it to 691 ps on placement parasitics in centre trial D, with branch means 74 ps apart. The late branches are lane group 3's gated input and slot registers, at the end of the trunk's six-buffer chain, and the aligner's read registers; the trunk itself is still a chain from the west edge. The descriptor entries, whose gated trees spanned the strip, are now fenced along the north edge; their port skew and slew have not been measured since.
@@ -132,6 +132,7 @@ Open (each with its figure in the table above or runs/):
 | `make assert-fails` | each of the RTL's 11 assertions on a fault planted for it in a copy of the RTL, which must fire it alone |
 | `make reuse-fails` | the template reuse phase of `reg_inflight` with template 3 rewritten at job D's `dma_done_valid`, which the bench must fail on D's header |
 | `make random-jobs` | 18,000 random mixed-template jobs at full rate through the bench, counting late header starts against the count in `tests/random/known_late_starts.txt` (about 2 minutes at 2 threads); `make random-jobs-fails` shows it refused for late starts with the header builder of `509bac7`, and fails on any other outcome |
+| `make random-stalls` | the same 100 seeds with the MAC and the DMA engine stalled at random, checking every packet's data (about 1.5 minutes); `make random-stalls-fails` shows them refusing the header builder of `c8b6450` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make density`, `make markers` | cell density in 10 um bins of a database (`DENSITY_ODB`) and the detailed router's markers by type, layer and bin (`MARKER_REPORT`), as the run records quote them |
 | `make ir-estimate` | static drop on a placed database (`IR_ODB`) against 2% per rail, fed over the M9 pins, with the specification's macro power and the cells' power from an earlier full sign-off; `make ir-estimate-fails` shows it refusing a grid without the SRAMs' M7 straps |
