@@ -96,3 +96,108 @@ cycle. The net at x = 150 µm, the SRAM column west of the centre, fell from
 counter SRAM's south-west corner (x = 295 to 297 µm, y = 72 to 78 µm), where
 its gcells keep 7 to 9 tracks, and along the staging region's east edge
 (x = 288 to 293 µm, y = 49 to 67 µm), one track over in each gcell.
+
+Clock tree and global routing
+-----------------------------
+
+Trial N went on through the clock tree and global routing at 8 threads, from
+its own placement. The tree's figures match trial J's, and global routing
+after the tree, which left 366 of overflow on trial J after five rounds, left
+35 on trial N, at the counter SRAM's west edge:
+
+.. code-block:: text
+
+   five rounds:   Total  6869144  2092748  30.47%   7 / 4 / 35    wirelength 1,391,595 um
+      by 10 um square (x, y): (290, 70) 15, (290, 100) 7, (290, 40..60) 8, others 5
+
+Global routing must end with no overflow, so its first pass now runs without
+``-allow_congestion`` and with up to 30 rounds (``ce63515``). It ended clean
+after 11 rounds, in 282 s, with 0.6% more wire:
+
+.. code-block:: text
+
+   [INFO GRT-0102] Start extra iteration 11/30
+   Total          6869144       2092603           30.46%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1400234 um
+
+The stage's design repair then buffered 296 nets (613 buffers) and its hold
+repair added 314 buffers in 151 s (on trial J it spent 31 minutes on a
+scan-enable pin). Neither incremental pass after them reported overflow.
+
+.. list-table:: Trials J and N after the tree and after global routing
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - J
+     - N
+   * - setup after the tree, flow's mode
+     - -266.2 ps, TNS -22.1 ns
+     - -268.7 ps, TNS -22.7 ns
+   * - hold after the tree, flow's mode
+     - +6.3 ps
+     - +9.9 ps
+   * - ``func`` at SS after the tree, register endpoints, placement parasitics
+     - -78.3 ps, 285 endpoints, TNS -5.0 ns
+     - -85.3 ps, 381 endpoints, TNS -5.9 ns
+   * - overflow after global routing
+     - 366 (five rounds)
+     - 0 (eleven rounds)
+   * - setup after the stage's repair, flow's mode, global-route parasitics
+     - -326.4 ps, TNS -234.7 ns
+     - -327.5 ps, TNS -181.5 ns
+   * - hold after the stage's repair, flow's mode
+     - -84.3 ps (scan-enable pin)
+     - +18.3 ps
+   * - ``func`` at SS after global routing, register endpoints, placement parasitics
+     - not measured
+     - -85.3 ps, 589 endpoints, TNS -11.8 ns
+
+The ``func`` figures were read by hand with OpenSTA (the SDC of the mode,
+propagated clocks, placement parasitics), since the flow's own mode times
+``scan_en`` in one core cycle and its worst paths are scan-enable pins. The
+worst ``func`` path is the same on both trials: it runs from the writer's
+checksum tree (``group_b``) to ``held_sum_b``, launched at 784.3 ps and captured
+at 610.0 ps of clock insertion, so 174 ps of skew between two leaves of the
+tree, not the route, decides it.
+
+Detailed routing
+----------------
+
+Detailed routing of trial N's global route ran at 14 threads with no bound on
+its iterations (``ce63515``), beside CI dry runs and a placement trial. Its
+violations after each iteration:
+
+.. code-block:: text
+
+   iteration    0      1      2     3     4     5     6     7     8     9    10
+   violations 60684  20826  20505  7423  5445  4769  4379  4042  3807  3262  2565
+
+Each iteration took 7 to 16 minutes, and the router's memory peaked at 42.0 GB
+of the machine's 47. The sign-off pass's route, from a global route with 670
+of overflow, had left 16,221 after its seventh iteration. The router's reports
+of iterations 5 and 10, counted in 20 µm squares by ``flow/scripts/marker_bins.py``,
+put nearly all of them in the staging region's east end beside the counter
+SRAM:
+
+.. code-block:: text
+
+   iteration 5:  markers 4769, by column 60:3 100:3 180:69 200:453 220:29 260:310 280:3896 340:3 380:3
+      worst 20 um bins (x0, y0): (280, 80) 1959, (280, 60) 1640, (200, 80) 390, (260, 80) 309
+   iteration 10: markers 2565
+      worst 20 um bins (x0, y0): (280, 80) 1286, (280, 60) 763, (260, 80) 175, (200, 80) 161
+
+In 2 x 5 µm squares the two clusters are at x = 278 to 290 µm, y = 90 to 100
+µm (about 2,300 markers at iteration 5) and at x = 286 to 295 µm, y = 60 to 70
+µm (about 1,300), below the counter SRAM's south-west corner. The first holds
+1,156 cells at 86% of its area in a 14 x 14 µm square after the global-route
+stage's repair: 137 registers of the staging copies with their write muxes,
+the template sums, and 33 hold and 44 long-wire buffers that the repairs added
+after placement. Global placement holds the staging region to its target
+density of 0.73 only on average (its final overflow was 9.9%), and the repairs
+add to the densest part. The east end of the staging region therefore needs a
+lower density before detailed routing can end clean there, not more
+iterations.
+
+The run had not ended when this record was written (iteration 11 running),
+so there is no routed database, GDS or sign-off run of trial N.

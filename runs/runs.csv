@@ -51,3 +51,5 @@ revised RTL trial J,d47368d (RTL of ef230cf),global route with its hold repair,-
 ECO rework on the sign-off pass's database,9a05d9e (runs/eco_balance_rework.patch on the RTL of 73b9490; stage of ef230cf),ECO patch placed and repaired (ECO_LIMIT raised to 400 for the trial; stopped before detailed routing),-260.5 (cutter endpoints; placement parasitics; -78.6 before),not measured,+0.3 (fast; worst into the cutter's registers; placement parasitics),not measured,not routed,not measured (307 instances added and 0 moved; over the limit of 300),eco_balance_rework.rst
 revised RTL trial K,e36afed (RTL of ef230cf),placement (stopped),-205.1,-30374.8,not measured,3620 (global route of the placed database by hand; 5 extra iterations),not routed,not measured,placement_convergence.rst
 revised RTL trial L,f7acce4 (RTL of ef230cf),placement (stopped),-218.2 (L1 at 0.75; L2 at 0.72 -193.9),-9400.7 (L1; L2 -1357.8),not measured,379 (L1; L2 316; global route of the placed database by hand; 5 extra iterations),not routed,not measured,placement_convergence.rst
+revised RTL trial M,327734d without the grid change (RTL of ef230cf),placement (stopped),-20.1,-189.9,not measured,108 (global route of the placed database by hand; 5 extra iterations),not routed,not measured,descriptor_block.rst
+revised RTL trial N,ce63515 (RTL of ef230cf),detailed routing (iteration 11 of an unbounded run; not ended),-327.5 (after global-route hold repair; flow's mode; func at SS on placement parasitics -85.3; tree -268.7; placement -13.5),-181468.1 (after global-route hold repair; tree -22711.1),+18.3 (after global-route hold repair; tree +9.9),0 (after 11 extra iterations; 35 after 5; placed database 55),2565 (router violations after iteration 10),13869.9 (after the tree; taps included),descriptor_block.rst
