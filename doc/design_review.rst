@@ -293,9 +293,9 @@ passed, and what is still open with the run or check that will cover it.
        channel's east edge, where the 512 data nets leave the channel and the
        repair buffers of those nets stand outside the fence. Trial N (run
        record "Descriptor queue beside its entries"): global routing ends with
-       no overflow, and detailed routing leaves about 200 of its 2,565
-       violations after eleven iterations at the channel's east side (x = 180
-       to 220 µm). Open: detailed routing has not ended clean.
+       no overflow, and detailed routing, stopped at 1,445 violations, had about
+       200 of its 2,565 after eleven iterations at the channel's east side (x =
+       180 to 220 µm). Open: detailed routing has not ended clean.
    * - 20
      - High
      - An ECO stage that repairs after routing and fill, at SS only, leaves its

@@ -170,8 +170,8 @@ violations after each iteration:
 
 .. code-block:: text
 
-   iteration    0      1      2     3     4     5     6     7     8     9    10
-   violations 60684  20826  20505  7423  5445  4769  4379  4042  3807  3262  2565
+   iteration    0      1      2     3     4     5     6     7     8     9    10    11    12    13
+   violations 60684  20826  20505  7423  5445  4769  4379  4042  3807  3262  2565  1993  1687  1445
 
 Each iteration took 7 to 16 minutes, and the router's memory peaked at 42.0 GB
 of the machine's 47. The sign-off pass's route, from a global route with 670
@@ -199,5 +199,19 @@ add to the densest part. The east end of the staging region therefore needs a
 lower density before detailed routing can end clean there, not more
 iterations.
 
-The run had not ended when this record was written (iteration 11 running),
-so there is no routed database, GDS or sign-off run of trial N.
+The run was stopped in its fifteenth iteration, at 1,445 violations, so that
+the work could land, and there is no routed database, GDS or sign-off run of
+trial N. From iteration 9 on each iteration removed 15 to 22% of what was
+left.
+
+A placement trial on trial N's floorplan stage (N2, not kept) tried to lower
+that density everywhere at once: the descriptor region packed to 66% and the
+cutter's region 2 µm lower, so that the staging region fell to 65.3%, with a
+global target density of 0.68. The two hotspot squares fell from 77% to 73% and
+56% of their area after detailed placement, but the lower target spread the
+unfenced logic again: 2,079 nets crossed x = 320 µm (N 1,855), and a global
+route of the placed database left 219 of overflow (N 55), 113 of it east of
+x = 300 µm, with placement setup at -29.7 ps (N -13.5) and -222.1 ps on
+global-route parasitics (N -168.1). So the density must come down in the
+staging region's east end alone, for example by a partial placement blockage
+there, and the rest of the floorplan kept as in trial N.

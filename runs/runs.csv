@@ -52,4 +52,5 @@ ECO rework on the sign-off pass's database,9a05d9e (runs/eco_balance_rework.patc
 revised RTL trial K,e36afed (RTL of ef230cf),placement (stopped),-205.1,-30374.8,not measured,3620 (global route of the placed database by hand; 5 extra iterations),not routed,not measured,placement_convergence.rst
 revised RTL trial L,f7acce4 (RTL of ef230cf),placement (stopped),-218.2 (L1 at 0.75; L2 at 0.72 -193.9),-9400.7 (L1; L2 -1357.8),not measured,379 (L1; L2 316; global route of the placed database by hand; 5 extra iterations),not routed,not measured,placement_convergence.rst
 revised RTL trial M,327734d without the grid change (RTL of ef230cf),placement (stopped),-20.1,-189.9,not measured,108 (global route of the placed database by hand; 5 extra iterations),not routed,not measured,descriptor_block.rst
-revised RTL trial N,ce63515 (RTL of ef230cf),detailed routing (iteration 11 of an unbounded run; not ended),-327.5 (after global-route hold repair; flow's mode; func at SS on placement parasitics -85.3; tree -268.7; placement -13.5),-181468.1 (after global-route hold repair; tree -22711.1),+18.3 (after global-route hold repair; tree +9.9),0 (after 11 extra iterations; 35 after 5; placed database 55),2565 (router violations after iteration 10),13869.9 (after the tree; taps included),descriptor_block.rst
+revised RTL trial N,ce63515 (RTL of ef230cf),detailed routing (unbounded; stopped in iteration 15),-327.5 (after global-route hold repair; flow's mode; func at SS on placement parasitics -85.3; tree -268.7; placement -13.5),-181468.1 (after global-route hold repair; tree -22711.1),+18.3 (after global-route hold repair; tree +9.9),0 (after 11 extra iterations; 35 after 5; placed database 55),1445 (router violations after iteration 13; 2565 after iteration 10),13869.9 (after the tree; taps included),descriptor_block.rst
+revised RTL trial N2,ce63515 with TSO_STAGING_STRIP 21; TSO_DESCRIPTOR_UTILIZATION 66; PLACE_DENSITY 0.68 (RTL of ef230cf; not committed),placement (stopped),-29.7,-309.2,not measured,219 (global route of the placed database by hand; 5 extra iterations),not routed,not measured,descriptor_block.rst

@@ -38,7 +38,7 @@ runs/runs.csv with a record each.
 | SLVT share | at most 28% of cells | 8.0% after trial N's tree | trial N (`make measure`) |
 | scan | 16 chains, one for `reg_clk` | 15 chains of 986 or 987 `core_clk` flops and one of 86 `reg_clk` flops, ordered by clock leaf after the tree; `make scan-sim` passes on the sign-off pass's netlists | CI placement, sign-off pass |
 | clock tree | skew under 30 ps between taps | Trial N after the tree, placement parasitics, SS: column means 64.4 ps apart, of which the west column's 49 registers (738.0 ps) against 673.6 to 703.0 ps for the other five; insertion mean 684.9 ps; port registers within 38.9 ps of the mean. Sign-off pass: port registers up to 130.1 ps from the mean (limit 50), clock slew 272.8 ps at the descriptor entries (limit 60) | trial N, sign-off pass |
-| routing | signals on M1 to M7, no overflow, no violations | Trial N: global routing ends with 0 overflow after 11 rounds without `-allow_congestion`; detailed routing, unbounded, came down from 60,684 violations after its first iteration to 2,565 after its eleventh, 2,176 of them in the staging region's east end beside the counter SRAM (x = 280 to 300 um), and had not ended at this writing. Sign-off pass: 16,221 router violations after seven iterations, 1,073 deck violations, 366 LVS shorts | trial N, sign-off pass |
+| routing | signals on M1 to M7, no overflow, no violations | Trial N: global routing ends with 0 overflow after 11 rounds without `-allow_congestion`; detailed routing, unbounded, came down from 60,684 violations after its first iteration to 1,445 after its fourteenth, most of them in the staging region's east end beside the counter SRAM (x = 280 to 300 um: 2,176 of the 2,565 after the eleventh), and was stopped there. Sign-off pass: 16,221 router violations after seven iterations, 1,073 deck violations, 366 LVS shorts | trial N, sign-off pass |
 | IR drop | 2% per rail | Trial N's grid, own estimate on the placed database: 0.73% on VDD, 0.58% on VSS (the estimate read about half of sign-off's figure on the first pass). Sign-off pass: 15.47% on VDD, 15.15% on VSS, before the SRAM straps | trial N (`make ir-estimate`), sign-off pass |
 | power | estimated 100 to 130 mW | 77.95 mW at TT on the workload, 56.2 mW of it in the SRAMs' views (an estimate: typical-only SRAM views) | sign-off pass |
 | ECO | at most 300 instances | 136 added, 0 moved, all in the cutter's region, on the sign-off pass's database; the cut loop's setup slack at SS fell from -78.6 to -288.9 ps on placement parasitics; not routed | runs/eco_trial.rst |
@@ -61,7 +61,7 @@ Closed:
 - The sign-off pass reached GDS from an empty build folder, and the full sign-off ran on it in both modes at SS, TT and FF. With every miss as a row of signoff/pending, its verdict was `SIGNOFF OPEN` (open: rtl, routing, ir, drc, lvs, slack, clocks, electrical).
 
 Open (each stands in signoff/pending with its figure, or in runs/):
-- Detailed routing is not clean. On trial N it came down to 2,565 violations after eleven iterations, nearly all in two clusters at the staging region's east end beside the counter SRAM, where the staging copies, the template sums and the repairs' hold and long-wire buffers reach 86% of the area in a 14 um square. Global placement holds the region to its target density only on average, so that end needs a lower density (runs/descriptor_block.rst). The sign-off pass of the frozen RTL left 16,221 router violations, 1,073 deck violations and 366 LVS shorts (runs/first_signoff.rst). Trial N has no routed database, GDS or sign-off run.
+- Detailed routing is not clean. On trial N it came down to 1,445 violations after fourteen iterations and was stopped; the router's report after eleven put 2,176 of its 2,565 in two clusters at the staging region's east end beside the counter SRAM, where the staging copies, the template sums and the repairs' hold and long-wire buffers reach 86% of the area in a 14 um square. Global placement holds the region to its target density only on average, so that end needs a lower density. Lowering it everywhere (trial N2: staging at 65.3%, target 0.68) spread the unfenced logic east again and raised the placed overflow from 55 to 219, so it must be done there alone (runs/descriptor_block.rst). The sign-off pass of the frozen RTL left 16,221 router violations, 1,073 deck violations and 366 LVS shorts (runs/first_signoff.rst). Trial N has no routed database, GDS or sign-off run.
 - Setup and hold. Trial N misses setup in `func` at SS by 85.3 ps after global routing, from clock skew: the writer's checksum combine (`held_sum`, the segment queue) was placed in lane group 1 at x = 110 to 127 um, so lane group 3's sum registers reach it over 250 um, and they are clocked up to 92 ps later. No setup repair runs after the tree's, and none yet on the routed database. The sign-off pass's figures (-271.6 ps setup, -27.9 ps hold at FF, 1,324 pins over the slew limit) are of the frozen RTL's crowded centre.
 - Clock tree. In trial N the west column's 49 registers (the register crossing) arrive 35 to 64 ps after the other columns, which stay within 29.4 ps of each other, and insertion is 684.9 ps against the plan's 450. The descriptor entries' port skew and clock slew, which failed sign-off on the first pass, have not been measured by sign-off since they were fenced.
 - Static IR drop: 15.47% on VDD and 15.15% on VSS in sign-off on the first pass, before the SRAMs got M7 straps. The grid is now sized in the specification for 28 mW of macros and 21.7 mW of cells (about 7.8 mV, 1.1% with M6 at twice the pitch), and the own estimate reads 0.73%, which read about half of sign-off's figure on the first pass. Sign-off's ir check needs a routed, extracted database of the new grid.
