@@ -736,9 +736,12 @@ pin edges face the 20 µm channel, which opens south onto the logic beneath them
 Both are flush with the north edge, so the template's read data (the bottom
 12 µm of its edge) lies nearest that logic.
 
-A band of 6 µm along every payload and counter SRAM pin edge is held to 30%
-placement density, so that the hold buffers of the SRAM inputs find room next to
-the pins. The template SRAM has its channel instead, and its clock pin is hung
+A band of 6 µm along every payload SRAM pin edge is held to 30% placement
+density, so that the hold buffers of the SRAM inputs find room next to the pins.
+The counter SRAM's pin edge gets no band, because it faces the staging region,
+whose fence already holds its density. With a band there, the global placer
+pressed the staging cells against the fence's east edge over the held band, and
+detailed placement packed them at 100% density beside it. The template SRAM has its channel instead, and its clock pin is hung
 two buffers above the nearest leaf of the register tree, so that it is clocked
 ahead of the registers that launch into it and its inputs meet their 50 ps of
 hold without buffers.

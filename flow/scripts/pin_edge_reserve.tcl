@@ -21,7 +21,18 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Collect the fenced boxes
+set fences {}
+foreach region [$block getRegions] {
+  foreach fence [$region getBoundaries] {
+    lappend fences [list [$fence xMin] [$fence yMin] [$fence xMax] [$fence yMax]]
+  }
+}
+
 # Fill each row beside a pin edge
+# A band whose middle lies inside a fence is left out. The counter SRAM's pin edge faces the staging region, whose
+# cells the global placer pressed against the fence's east edge over the fixed band, and detailed
+# placement then packed them at 100% density beside it, where the router left most of its markers.
 set count 0
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock] || [string match u_tmpl_ram* [$macro getName]]} {
@@ -34,6 +45,18 @@ foreach macro [$block getInsts] {
   } else {
     set x1 [expr {[$box xMin] - $halo}]
     set x0 [expr {$x1 - $reserve}]
+  }
+  set fenced 0
+  foreach fence $fences {
+    lassign $fence fx0 fy0 fx1 fy1
+    set middle [expr {($x0 + $x1) / 2}]
+    if {$fx0 < $middle && $middle < $fx1 && [$box yMin] < $fy1 && $fy0 < [$box yMax]} {
+      set fenced 1
+    }
+  }
+  if {$fenced} {
+    puts "Pin edge reservation: [$macro getName] faces a fenced region, no band"
+    continue
   }
   foreach row [$block getRows] {
     set row_box [$row getBBox]
