@@ -631,16 +631,16 @@ holds only the 884 cells on its signal pins, the fetch register's first stage
 and the read-modify-write and field muxes, at 26%. It stays fenced to the end,
 so repair and hold buffers keep out of it. The descriptor queue and the read
 requester (969 flops, four clock gates and the gates between them, 690 µm²) are
-fenced along the north edge between the channel and the counter SRAM, 12.4 µm
-tall at 59%, next to the ``dma_desc_data`` and ``dma_rd`` pins. The queue's
+fenced along the north edge between the channel and the counter SRAM, 11.3 µm
+tall at 65%, next to the ``dma_desc_data`` and ``dma_rd`` pins. The queue's
 copies of its head entries belong there, because each of their bits selects
 among four entry bits. Left outside, the copies and the requester were placed in
 lane groups 2 and 3 and drew about 490 nets across the SRAM column east of the
 centre. The
 template's side of the header builder, about 3,600 µm² of staging copies, fetch
 sums, register window, the packet stages V and S with their fields, and the bus
-register with its controls, is held at 68.8% in an exclusive region of one box,
-94.0 x 55.6 µm, which fills the gap between the channel and the counter SRAM
+register with its controls, is held at 65.5% in an exclusive region of one box,
+94.0 x 58.6 µm, which fills the gap between the channel and the counter SRAM
 from the cutter's region up to the descriptor queue's region. It holds them during
 global placement and is released after it, so that repair buffers can stand
 among its cells. The region must be a single rectangle, because global
@@ -650,8 +650,11 @@ its registers over the template SRAM and in its channel, and detailed placement
 then piled them at full density along the channel's east edge. Global placement
 also takes one target density for every region, so it is set at 0.72, above
 the staging region's utilisation. Below it, placement diverged and fell back to
-a snapshot at 19% overflow.
-The cutter's region spans the column 19 µm below the centre SRAMs' halo, 150.0 x
+a snapshot at 19% overflow. At 68.8% the region's east end held the header
+builder's checksum adders and patch muxes at 80 to 100% in 7 to 12 µm squares,
+where detailed routing left 1,445 violations after fourteen iterations, so the
+region was made 3 µm taller.
+The cutter's region spans the column 21 µm below the centre SRAMs' halo, 150.0 x
 8.6 µm at 55% (58% with the ECO's 300 instances), so that the staging region
 gets back below what the descriptor queue's region takes above. The
 wider centre leaves each lane group about 32.7 µm of lane logic. V and S are

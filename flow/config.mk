@@ -63,18 +63,20 @@ export TSO_MACRO_HALO          = 2
 export MACRO_ROWS_HALO_X       = $(TSO_MACRO_HALO)
 export MACRO_ROWS_HALO_Y       = $(TSO_MACRO_HALO)
 # The staging region is one rectangle between the centre SRAMs, down to the cutter's region, so the cutter
-# is packed closer (61% with the ECO's 300 instances) and hangs 19 um below the SRAMs' halo. The descriptor
-# queue's region along the north edge takes 12.4 um, and the staging region gets that height back below.
+# is packed closer (61% with the ECO's 300 instances) and hangs 21 um below the SRAMs' halo. The descriptor
+# queue's region along the north edge takes 11.3 um at 66%, and the staging region gets that height back
+# below. At 69% the staging region's densest squares held the header builder's checksum adders and patch
+# muxes at 80 to 100%, where detailed routing did not converge, so it now has 58.6 um at 65.5%.
 export TSO_CUTTER_UTILIZATION  = 58
 export TSO_CUTTER_SPARE        = 300
 export TSO_STAGING_UTILIZATION = 70
 export TSO_NORTH_PORT_BAND     = 14
-export TSO_STAGING_STRIP       = 19
+export TSO_STAGING_STRIP       = 21
 # The template SRAM's 512 data pins each turn on M5 or M3 at its edge, which takes 12.3 um of M5
 # tracks a group, about 14 um after the routing adjustment.
 export TSO_TEMPLATE_CHANNEL    = 14
 export TSO_TEMPLATE_CHANNEL_UTILIZATION = 60
-export TSO_DESCRIPTOR_UTILIZATION = 60
+export TSO_DESCRIPTOR_UTILIZATION = 66
 export TSO_CONTEXT_UTILIZATION = 60
 export TAPCELL_TCL             = $(TSO_ROOT)/flow/scripts/tapcell.tcl
 export TSO_TAP_DISTANCE        = 25
