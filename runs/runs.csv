@@ -54,3 +54,6 @@ revised RTL trial L,f7acce4 (RTL of ef230cf),placement (stopped),-218.2 (L1 at 0
 revised RTL trial M,327734d without the grid change (RTL of ef230cf),placement (stopped),-20.1,-189.9,not measured,108 (global route of the placed database by hand; 5 extra iterations),not routed,not measured,descriptor_block.rst
 revised RTL trial N,ce63515 (RTL of ef230cf),detailed routing (unbounded; stopped in iteration 15),-327.5 (after global-route hold repair; flow's mode; func at SS on placement parasitics -85.3; tree -268.7; placement -13.5),-181468.1 (after global-route hold repair; tree -22711.1),+18.3 (after global-route hold repair; tree +9.9),0 (after 11 extra iterations; 35 after 5; placed database 55),1445 (router violations after iteration 13; 2565 after iteration 10),13869.9 (after the tree; taps included),descriptor_block.rst
 revised RTL trial N2,ce63515 with TSO_STAGING_STRIP 21; TSO_DESCRIPTOR_UTILIZATION 66; PLACE_DENSITY 0.68 (RTL of ef230cf; not committed),placement (stopped),-29.7,-309.2,not measured,219 (global route of the placed database by hand; 5 extra iterations),not routed,not measured,descriptor_block.rst
+staging density trial P1,e10a94b with TSO_STAGING_STRIP 19; TSO_DESCRIPTOR_UTILIZATION 60 (RTL of 578cf02),global routing (stopped in its repair),-261.8 (after the tree; flow's mode; func at SS on placement parasitics -257.4; placement -230.7),-60567.6 (after the tree; placement -81206.4),+11.9 (after the tree),0 (after 11 extra iterations; placed database 67),not routed,not measured,staging_density.rst
+staging density trial P2,as P1 with GLOBAL_PLACEMENT_ARGS -overflow 0.05 (not committed),placement (stopped),-146.3,-86785.8,not measured,545 (global route of the placed database by hand; 5 extra iterations),not routed,not measured,staging_density.rst
+staging density trial P3,f5ad911 (RTL of 578cf02),global routing,-352.2 (after global-route hold repair; flow's mode; func at SS on placement parasitics after the tree -83.7; tree -221.1; placement -21.1),-231005.7 (after global-route hold repair; tree -22824.8; placement -529.2),-55.5 (after global-route hold repair; one scan input; tree +13.6),0 (after 24 extra iterations; placed database 108),see the next row,26803 (design area after the tree; SRAMs included),staging_density.rst
