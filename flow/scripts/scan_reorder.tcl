@@ -82,19 +82,34 @@ proc tso_leaf_order {flops cutter_prefix} {
 }
 
 # Find where a chain's first flop takes its scan input and what its last flop drives towards scan_out
+# The pin that moves to the new last flop is the one nearest scan_out whose net carries nothing else. A
+# repair buffer on the old last flop's output can also drive functional loads, and moving its input
+# once tied those loads to another flop (19 registers of the writer's checksum tree differed after the
+# tree in trial P3).
 proc tso_chain_ends {block chain flops} {
   set head [[[lindex $flops 0] findITerm SI] getNet]
   set tail_net [[[lindex $flops end] findITerm QN] getNet]
   set target [$block findBTerm "scan_out\[$chain\]"]
   set net [$target getNet]
   set tail $target
+  set dedicated 1
   while {$net ne $tail_net} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
       error "scan_reorder: scan_out\[$chain\] is not reached from [[lindex $flops end] getName] through buffers"
     }
-    set tail [[$driver getInst] findITerm A]
-    set net [$tail getNet]
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      incr loads [$iterm isInputSignal]
+    }
+    if {$loads > 1} {
+      set dedicated 0
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$dedicated} {
+      set tail $input
+    }
+    set net [$input getNet]
   }
   return [list $head $tail]
 }
