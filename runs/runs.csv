@@ -57,3 +57,4 @@ revised RTL trial N2,ce63515 with TSO_STAGING_STRIP 21; TSO_DESCRIPTOR_UTILIZATI
 staging density trial P1,e10a94b with TSO_STAGING_STRIP 19; TSO_DESCRIPTOR_UTILIZATION 60 (RTL of 578cf02),global routing (stopped in its repair),-261.8 (after the tree; flow's mode; func at SS on placement parasitics -257.4; placement -230.7),-60567.6 (after the tree; placement -81206.4),+11.9 (after the tree),0 (after 11 extra iterations; placed database 67),not routed,not measured,staging_density.rst
 staging density trial P2,as P1 with GLOBAL_PLACEMENT_ARGS -overflow 0.05 (not committed),placement (stopped),-146.3,-86785.8,not measured,545 (global route of the placed database by hand; 5 extra iterations),not routed,not measured,staging_density.rst
 staging density trial P3,f5ad911 (RTL of 578cf02),global routing,-352.2 (after global-route hold repair; flow's mode; func at SS on placement parasitics after the tree -83.7; tree -221.1; placement -21.1),-231005.7 (after global-route hold repair; tree -22824.8; placement -529.2),-55.5 (after global-route hold repair; one scan input; tree +13.6),0 (after 24 extra iterations; placed database 108),see the next row,26803 (design area after the tree; SRAMs included),staging_density.rst
+staging density trial P3 to GDS,f5ad911 with DETAILED_ROUTE_END_ITERATION 7 on the command line (RTL of 578cf02),GDS and full sign-off (SIGNOFF FAIL),-413.6 (sign-off; func at SS; TT -142.9; FF -2.6),-312300 (sign-off; func at SS; 2877 endpoints),-29.6 (sign-off; FF; one scan input; TT -18.0),0,952 (router violations after iteration 7; 866 after iteration 8 of the unbounded run; sign-off 91 LVS shorts and 59 deck violations in 108 of 540 windows),13934.4 (sign-off cell area),staging_density.rst

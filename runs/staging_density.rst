@@ -114,11 +114,14 @@ Detailed routing of trial P3
 ----------------------------
 
 Detailed routing started unbounded at 14 threads, as for trial N, and was
-stopped during its tenth iteration. Violations after each iteration:
+stopped during its tenth iteration. It was then run again from the same global
+route with ``DETAILED_ROUTE_END_ITERATION=7`` on the command line, so that the
+session could take a routed database to sign-off, and repeated the first
+eight counts exactly (69 minutes, 43.1 GB). Violations after each iteration:
 
 .. code-block:: text
 
-   P3  56373 15956 15112 3338 1587 1201 1045 952 866
+   P3  56373 15956 15112 3338 1587 1201 1045 952 866   (bounded run: 952 after iteration 7)
    N   60684 20826 20505 7423 5445 4769 4379 4042 3807 3262 2565 1993 1687 1445
 
 Iterations 0 to 3 took 15, 17, 15 and 10 minutes, and the later ones 3 to 4
@@ -143,3 +146,100 @@ left is the boundary: the nets from the staging region to lane groups 2 and 3
 leave it at its east edge, where over the counter SRAM (y above 72.5 µm)
 there is no room for their buffers, so the repair stacks them at the edge and
 in the pocket below the SRAM.
+
+The bounded run's final report has 952 markers, 870 of them in the columns at
+x = 285 and 290 µm. In the box from (288, 40) to (300, 100) µm the placed
+database holds 630 ``place`` buffers.
+
+Sign-off of trial P3
+--------------------
+
+The bounded run went on through fill, the final stage and GDS, and
+``signoff run signoff/malawi_tso.toml --out build/signoff/full --record`` ran
+on its database (20 minutes). It wrote runs/signoff.csv.
+
+.. code-block:: text
+
+   FAIL  slack        29 of 36 items passed, 280 s
+           fail setup/func/SS: -0.41364 ns (at least 0), u_header.build_ctx[1]$_SDFF_PP0_/QN to u_header.bus_patch_word[79]$_DFF_P_/D; 2877 of 31490 endpoints miss, by 312.3 ns in all
+           fail hold/func/FF: -0.029642 ns (at least 0), u_header.seg_outer_id[1]$_DFFE_PP_/QN to u_header.ident_value[6]$_DFFE_PP_/SI; 1 of 31504 endpoints miss, by 0.02964 ns in all
+   FAIL  equiv        5 of 6 items passed, 364 s
+           fail registers: 19 of 14950 registers' next states differ from the synthesised netlist: u_writer.g_in_gate[0].skid_group[21], u_writer.g_slot[0].g_gate[0].slot_group[21], u_writer.g_slot[1].g_gate[0].slot_group[21], u_writer.u_tree.group_a[13], u_writer.u_tree.group_a[14] and 14 more
+   FAIL  gatesim      12 of 24 items passed, 373 s
+   ERROR power        0 of 1 items passed, 390 s
+   OPEN  lvs          6 of 7 items passed, 481 s
+           fail shorts: 91 shorts: VDD to _000659_ to _000671_ to _001862_, VSS to net22255, ...
+   OPEN  drc          3 of 10 items passed, 842 s
+   OPEN  rtl          5 of 6 items passed, 942 s
+   OPEN  clocks       11 of 16 items passed, 1174 s
+           fail port_skew/func/SS/core_clk: 0.063425 ns (at most 0.05), u_reg_cdc.acc_addr[11]$_DFFE_PP_/CLK at 0.6782, mean 0.6148; 13 of 1830 port registers over
+           fail slew/func/TT: 87.082 ps (at most 60), u_axis_out.g_lane[0].skid_group[139]$_DFF_P_/CLK; 23 of 14950 pins over
+   SIGNOFF FAIL malawi_tso (not signed off): 17 passed; failed: gatesim, equiv, power, slack; open: rtl, routing, ir, drc, lvs, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First sign-off pass
+     - Trial P3
+   * - router violations
+     - 16,221 (7 iterations)
+     - 952 (8 iterations)
+   * - LVS shorts
+     - 366
+     - 91
+   * - deck violations
+     - 1,073
+     - 59 (108 of 540 windows)
+   * - setup, func, SS
+     - -271.6 ps, 3,012 endpoints
+     - -413.6 ps, 2,877 endpoints
+   * - hold, FF
+     - -27.9 ps, 74 endpoints
+     - -29.6 ps, 1 endpoint
+   * - port skew, SS
+     - 130.1 ps, 291 over
+     - 63.4 ps, 13 over
+   * - clock slew, TT
+     - 272.8 ps, 219 pins
+     - 87.1 ps, 23 pins
+   * - signal slew, SS
+     - 1,324 pins, worst 572 ps
+     - 1,541 pins, worst 733 ps
+   * - rtl check
+     - 3,493 of 15,026 not proved
+     - 19 of 15,139 differ
+   * - cells, SLVT
+     - 98,898, 7.0%
+     - 96,731, 6.8%
+
+``make measure`` on the same database reads the tree's column means 61.0 ps
+apart at SS: the west column's 47 registers at 706.1 ps, and the other five
+within 18.8 ps (645.1 to 663.9 ps). Insertion is 657.8 ps on average.
+Neither IR drop nor power was judged, because sign-off takes the activity
+from the workload on the final netlist, and that run fails.
+
+A fault of the flow
+~~~~~~~~~~~~~~~~~~~
+
+The equivalence failure is not a routing effect. The same 19 registers
+differ on the database after the tree (``4_cts.odb``) and not on the one
+after placement (``3_place.odb``), checked with ``--only equiv`` on copies of
+the configuration that point at those databases. Following the cone of
+``u_writer.g_in_gate[0].skid_group[21]`` back in both databases shows the
+change: the repair buffer ``wire21972``, which drives the input bit 21 of lane
+group 0 to its skid, slot and sum logic, takes ``in_group[21]`` after placement
+but ``in_group[18]`` after the tree.
+
+``in_group[21]`` was the last flop of a scan chain, and its output reached
+``scan_out`` through that buffer. The scan reorder after the tree walked back
+from ``scan_out`` through buffers to the old last flop's output, and moved the
+pin it reached last, the buffer's input, to the new last flop (``in_group[18]``),
+which took the buffer's functional loads with it. The walk now stops moving
+the pin at the first net that carries other loads as well, so that only the
+chain's own connection moves (``flow/scripts/scan_reorder.tcl``). The
+stitching at placement was not changed, and equivalence after placement passes.
+The clock tree stage run again with the fixed script from trial P3's placed
+database (8 threads) gives the same flow figures to the hundredth of a
+picosecond (-221.12 ps, hold +13.55 ps, TNS -22,824.8 ps), and
+``--only equiv`` on its ``4_cts.odb`` passes (6 of 6 items). It was not routed.
