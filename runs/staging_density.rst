@@ -115,8 +115,8 @@ Detailed routing of trial P3
 
 Detailed routing started unbounded at 14 threads, as for trial N, and was
 stopped during its tenth iteration. It was then run again from the same global
-route with ``DETAILED_ROUTE_END_ITERATION=7`` on the command line, so that the
-session could take a routed database to sign-off, and repeated the first
+route with ``DETAILED_ROUTE_END_ITERATION=7`` on the command line, so that a routed
+database could reach sign-off in the time left, and repeated the first
 eight counts exactly (69 minutes, 43.1 GB). Violations after each iteration:
 
 .. code-block:: text
