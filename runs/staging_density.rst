@@ -176,6 +176,13 @@ on its database (20 minutes). It wrote runs/signoff.csv.
            fail slew/func/TT: 87.082 ps (at most 60), u_axis_out.g_lane[0].skid_group[139]$_DFF_P_/CLK; 23 of 14950 pins over
    SIGNOFF FAIL malawi_tso (not signed off): 17 passed; failed: gatesim, equiv, power, slack; open: rtl, routing, ir, drc, lvs, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+With the new misses entered in signoff/pending, a second full run on the same
+database (``--out build/signoff/verdict``, 20 minutes) ended:
+
+.. code-block:: text
+
+   SIGNOFF OPEN malawi_tso (not signed off): 18 passed; open: gatesim, equiv, rtl, routing, power, ir, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
 .. list-table::
    :header-rows: 1
 

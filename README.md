@@ -12,7 +12,7 @@ ten SRAM macros, through OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 The picture is trial P3 after detailed placement (runs/staging_density.rst): flops coloured by unit, the cutter's cells red in its region, SRAMs grey. Its routed picture, with the router's 952 violations in magenta, is runs/malawi_tso_routed.png.
 
-The block is not signed off. The full sign-off on trial P3's database ended `SIGNOFF FAIL` (failed: gatesim, equiv, power, slack; open: rtl, routing, ir, drc, lvs, clocks, electrical), because the equivalence, gate-level and power misses were new. They now stand in signoff/pending, and the run has not been repeated with them.
+The block is not signed off. The full sign-off on trial P3's database ended `SIGNOFF FAIL` (failed: gatesim, equiv, power, slack; open: rtl, routing, ir, drc, lvs, clocks, electrical), because the equivalence, gate-level and power misses were new. With them in signoff/pending, a second full run on the same database ended `SIGNOFF OPEN` (18 passed, the record check among them; open: gatesim, equiv, rtl, routing, power, ir, drc, lvs, slack, clocks, electrical).
 
 ## Targets and measured figures
 
