@@ -75,7 +75,10 @@ All offsets count bytes from the start of the packet. With kind 0 the fields
 header length is OH = ``outer_l4`` - ``outer_ip``, with options included. Kind 1
 has its UDP header at ``outer_l4``. The template must satisfy ``outer_ip`` <
 ``outer_l4`` <= ``inner_ip`` < ``tcp`` < H for kinds 1 and 2, and ``inner_ip`` <
-``tcp`` < H for kind 0. The inner protocol must be TCP. These are not checked.
+``tcp`` < H for kind 0. Each IPv4 header runs from its offset to the next
+(``inner_ip`` to ``tcp``, ``outer_ip`` to ``outer_l4``), options included, and
+its IHL must give that length. The inner protocol must be TCP. These are not
+checked.
 
 Segments
 ~~~~~~~~
@@ -134,7 +137,9 @@ payload bytes jF to min((j + 1)F, D) - 1.
   fragment. The UDP length stays that of the whole datagram.
 
 With ``FRAG_EN`` clear, such a segment is sent whole. Software must clear DF in
-a template whose segments can be fragmented.
+a template whose segments can be fragmented. A write that changes ``FRAG_EN``
+while jobs are in flight applies to the segments planned after it. A segment
+that is being cut at that moment follows the old or the new value whole.
 
 Packets on the MAC port
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -178,7 +183,7 @@ port                      dir   width meaning
 ``dma_cpl_last``          in    1     last beat of a read
 ``dma_cpl_error``         in    1     the read failed (set on every beat of it)
 ``dma_done_valid``        out   1     one-cycle pulse when a job's payload has
-                                      arrived
+                                      been written into the payload buffer
 ``dma_done_error``        out   1     with ``dma_done_valid``: a completion of the
                                       job had its error set
 ``mac_tvalid``            out   1     AXI4-Stream valid
@@ -220,7 +225,9 @@ first beat starts a new beat. A failed read still returns its full length, with
 jobs before the completions of earlier ones have arrived.
 
 ``dma_done_valid`` pulses once for each job, in job order, no earlier than the
-cycle after the job's last completion beat is accepted. ``dma_done_error`` is
+cycle after the job's last completion beat is accepted. The pulse follows the
+write of the job's last payload word into the payload buffer, which can wait
+while ``mac_tready`` is low. ``dma_done_error`` is
 set with it when any completion beat of the job had its error set.
 
 MAC port
@@ -284,7 +291,8 @@ to                                          at 0x2000 + 4f, bits 15:0; bits 31:1
 0x2FFC                                      read 0 and are ignored on a write
 ======= ================= ====== ========== ==========================================
 
-The five count registers wrap at 2^32. A write sets any of the first four to the
+Bits that the table does not list read 0 and ignore writes. The five count
+registers wrap at 2^32. A write sets any of the first four to the
 value written. ``OUT_JOB_COUNT`` ignores writes, so that it never loses a job.
 
 ECO revision: tail-balanced fragmentation
@@ -352,14 +360,16 @@ L       r    base revision      ECO revision with ``TAIL_BAL``
 
 A write that changes ``TAIL_BAL`` while jobs are in flight applies to the
 segments planned after it. A segment that is being cut at that moment may follow
-either setting, and each segment follows one of them whole. The core reset
-clears ``TAIL_BAL``.
+either setting, and each segment follows one of them whole. Each bit of
+``CUT_CFG`` is taken on its own, so a segment can follow one write's
+``FRAG_EN`` and another's ``TAIL_BAL``. The core reset clears ``TAIL_BAL``.
 
 Reset
 -----
 
 Both resets are synchronous, each to its own clock, and either may be asserted
-alone. The reset is fanned out through a pipeline inside the block. Every
+alone. Hold ``core_rst_n`` low for at least four ``core_clk`` cycles. Hold
+``reg_req`` low while ``reg_rst_n`` is low. The reset is fanned out through a pipeline inside the block. Every
 ``dma_`` and ``mac_`` ready and valid output is low from the first ``core_clk``
 edge at which ``core_rst_n`` is sampled low until the logic behind it has left
 reset, which takes at most 8 cycles after ``core_rst_n`` is sampled high. No
@@ -507,5 +517,6 @@ before cycle t, from the end of the last core reset.
 Both rules are waived during a core reset and for 8 cycles after it. Outside
 these cases ``dma_cpl_ready`` is high, whether or not a beat is offered. A
 descriptor accepted in cycle a has its first read on the port by cycle a + 3,
-and while ``dma_rd_ready`` stays high each further read follows in the cycle
-after the one before it.
+or, if reads of earlier jobs are still waiting, in the cycle after the last of
+them is taken. While ``dma_rd_ready`` stays high each further read follows in
+the cycle after the one before it.
