@@ -221,7 +221,7 @@ class Case:
         seq = self.rng.randrange(0, 2**32) if seq is None else seq
         ip_id = self.rng.randrange(0, 2**16) if ip_id is None else ip_id
         desc = Descriptor(addr, template, length, seq, ip_id, mss, reserved)
-        assert desc.addr + length < 2**44
+        assert (self.model.addr_hi << 44) + desc.addr + length <= 2**64
         self.jobs.append(self.model.job(desc, set(errors)))
         return len(self.jobs) - 1
 
@@ -563,6 +563,30 @@ def backpressure(seed):
     case.command("note", "one-beat jobs on one template under backpressure")
     for number in range(40):
         case.submit(2, 1 + number % 10, 1448)
+
+    # Carry the read address across bit 43 into ADDR_HI, first from 0x12345, then into each of its bits
+    # A job takes ADDR_HI at its first read, so the register is rewritten only with the block idle.
+    case.command("wait_idle")
+    case.command("note", "payloads across a 2^44 boundary")
+    case.write(REG_ADDR_HI, 0x12345)
+    case.submit(2, 2 * READ_BYTES, 1448, addr=0xFFFFFFFF551)
+    for zero in range(seed - 1, 20, 2):
+        case.command("wait_idle")
+        case.write(REG_ADDR_HI, 0xFFFFF ^ (1 << zero))
+        case.submit(2, READ_BYTES + 1 + zero, 9000, addr=(2**44 - READ_BYTES) | (0x7C0 + zero))
+
+    # Rewrite ADDR_HI while a job's reads wait at the port and a second job waits behind it
+    # The first job keeps the value that it took at its first read, and the second takes the new one.
+    case.command("wait_idle")
+    case.command("note", "ADDR_HI rewritten while the reads of a job wait")
+    case.mode("rd_ready", 0)
+    case.submit(2, 3 * READ_BYTES + 100, 9000)
+    case.model.write(REG_ADDR_HI, 0x5A5A5)
+    case.submit(5, 2 * READ_BYTES + 1, 1448)
+    case.command("wait_cycles", 100)
+    case.command("wr", f"{REG_ADDR_HI:04x}", f"{0x5A5A5:08x}")
+    case.mode("rd_ready", 100)
+    case.read(REG_ADDR_HI)
     case.finish(flows=(4, 5, 6))
     return case
 
