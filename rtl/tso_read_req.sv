@@ -21,14 +21,14 @@ module tso_read_req (
   localparam logic [15:0] READ_BYTES = 16'd4096;
 
   logic        at_start;
-  logic [31:0] run_page;
+  logic [51:0] run_page;
   logic [15:0] run_left;
   logic        run_last;
   logic        start_last;
   logic        last_read;
-  logic [31:0] page;
+  logic [51:0] page;
   logic [15:0] left;
-  logic [43:0] next_addr;
+  logic [63:0] next_addr;
   logic [12:0] next_len;
   logic        push;
   logic        slice_ready;
@@ -40,10 +40,12 @@ module tso_read_req (
   // Cut the job into 4 KB reads
   // The first read comes straight from the queue entry. Later reads come from
   // the page and remaining length registered at the read before, so that no
-  // adder lies between the queue and the port registers.
+  // adder lies between the queue and the port registers. The page holds
+  // ADDR_HI as taken at the first read, so that the carry out of bit 43 is
+  // kept and a later write to ADDR_HI cannot split the job.
   assign start_last = rq_length <= READ_BYTES;
   assign last_read  = at_start ? start_last : run_last;
-  assign page       = at_start ? rq_addr[43:12] : run_page;
+  assign page       = at_start ? {cfg_addr_hi, rq_addr[43:12]} : run_page;
   assign left       = at_start ? rq_length : run_left;
   assign next_len   = last_read ? left[12:0] : 13'd4096;
   assign next_addr  = {page, rq_addr[11:0]};
@@ -62,15 +64,15 @@ module tso_read_req (
   // Increment the page in parallel prefix form, with every level kept as its own net
   // Synthesis maps the flattened block in one pass and would otherwise slow
   // this increment down to a ripple as long as the worst path of the block.
-  (* keep *) logic [5:0][30:0] ones_prefix;
-  logic [31:0] page_plus;
+  (* keep *) logic [6:0][50:0] ones_prefix;
+  logic [51:0] page_plus;
 
-  assign ones_prefix[0] = page[30:0];
+  assign ones_prefix[0] = page[50:0];
 
-  for (genvar level = 1; level <= 5; level++) begin : g_ones
+  for (genvar level = 1; level <= 6; level++) begin : g_ones
     localparam int SPAN = 1 << (level - 1);
 
-    for (genvar i = 0; i < 31; i++) begin : g_bit
+    for (genvar i = 0; i < 51; i++) begin : g_bit
       if (i < SPAN) begin : g_pass
         assign ones_prefix[level][i] = ones_prefix[level-1][i];
       end else begin : g_merge
@@ -79,7 +81,7 @@ module tso_read_req (
     end
   end
 
-  assign page_plus = page ^ {ones_prefix[5], 1'b1};
+  assign page_plus = page ^ {ones_prefix[6], 1'b1};
 
   always_ff @(posedge clk) begin
     if (push && !last_read) begin
@@ -104,14 +106,14 @@ module tso_read_req (
 
   always_ff @(posedge clk) begin
     if (!dma_rd_valid || dma_rd_ready) begin
-      dma_rd_addr <= skid_valid ? skid_addr : {cfg_addr_hi, next_addr};
+      dma_rd_addr <= skid_valid ? skid_addr : next_addr;
       dma_rd_len  <= skid_valid ? skid_len : next_len;
     end
   end
 
   always_ff @(posedge clk) begin
     if (dma_rd_valid && !dma_rd_ready && push) begin
-      skid_addr <= {cfg_addr_hi, next_addr};
+      skid_addr <= next_addr;
       skid_len  <= next_len;
     end
   end
