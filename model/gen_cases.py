@@ -911,6 +911,25 @@ def reset_reg():
         case.command("reset_join")
         case.read(REG_TEMPLATE + 128 * 1 + 4 * (length % 16))
         case.read(REG_CUT_CFG)
+
+    # Abandon a write that waits out a core reset while the master puts its next write on the bus
+    # The master drives the next write from the reg_clk edge that drives reg_rst_n low, and the core reset ends
+    # 4 to 10 core_clk cycles later, around the edge that samples reg_rst_n low. The abandoned write may land, the
+    # next one must not, since reg_req never carried it.
+    case.load_template(4, plain_template(4))
+    case.load_template(5, vxlan_template(5, 1500, 6))
+    abandoned, abandoned_value = REG_TEMPLATE + 128 * 4 + 4 * 19, 0x2B6A9BE8
+    kept, next_value = REG_TEMPLATE + 128 * 5 + 4 * 2, 0x8C90967F
+    case.write(kept, 0x82DBA715)
+    old = case.model.read(abandoned)
+    for release in range(4, 11):
+        for delay in (3, 4, 5):
+            case.model.core_reset()
+            case.command("reset_switch", f"{abandoned:04x}", f"{abandoned_value:08x}", f"{kept:04x}",
+                         f"{next_value:08x}", delay, release)
+            case.read(kept)
+            case.command("rd_either", f"{abandoned:04x}", f"{old:08x}", f"{abandoned_value:08x}")
+            case.write(abandoned, old)
     case.check_reset_values()
     case.command("end")
     return case

@@ -343,6 +343,8 @@ module malawi_tso_tb;
                     got = $sscanf(line, "%s %h %h %h", word, a[0], a[1], a[2]);
                 "rd_start":
                     got = $sscanf(line, "%s %h %h %h %d", word, a[0], a[1], a[2], a[3]);
+                "reset_switch":
+                    got = $sscanf(line, "%s %h %h %h %h %d %d", word, a[0], a[1], a[2], a[3], a[4], a[5]);
                 "wr_count", "ident_write":
                     got = $sscanf(line, "%s %d %h", word, a[0], a[1]);
                 default:
@@ -1238,6 +1240,32 @@ module malawi_tso_tb;
         reg_rst_n = 1'b1;
     endtask
 
+    // Abandon a write that waits in the core reset, with the master's next write on the bus as reg_rst_n falls
+    // The master drops reg_req and drives the next write from the reg_clk edge that drives reg_rst_n low, and the
+    // core reset ends the given number of core_clk cycles after that edge.
+    task automatic reset_switch(input logic [15:0] addr, input logic [31:0] data, input logic [15:0] next_addr,
+                                input logic [31:0] next_data, input int delay, input int core_cycles);
+        join_access();
+        @(negedge core_clk);
+        core_rst_n = 1'b0;
+        post_access(1'b1, ACCESS_PLAIN, addr, data, '1, '0, 0, 0);
+        while (request_taken != request_posted || reg_req !== 1'b1) @(negedge core_clk);
+        repeat (delay) @(posedge reg_clk);
+        #0.2;
+        $display("[%0t] register reset with a write of %h to %h waiting in the core reset, %h to %h on the bus",
+                 $time, data, addr, next_data, next_addr);
+        reg_rst_n = 1'b0;
+        reg_req = 1'b0;
+        reg_write = 1'b1;
+        reg_addr = next_addr;
+        reg_wdata = next_data;
+        repeat (core_cycles) @(negedge core_clk);
+        core_rst_n = 1'b1;
+        repeat (3) @(posedge reg_clk);
+        #0.2;
+        reg_rst_n = 1'b1;
+    endtask
+
     task automatic run_script();
         string op;
         logic [63:0] a [MAX_ARGS];
@@ -1301,6 +1329,7 @@ module malawi_tso_tb;
                 end
                 "reset_overlap": reset_overlap(int'(a[0]), int'(a[1]), int'(a[2]));
                 "reset_join": while (resets_running != 0) @(negedge core_clk);
+                "reset_switch": reset_switch(a[0][15:0], a[1][31:0], a[2][15:0], a[3][31:0], int'(a[4]), int'(a[5]));
                 "ident_write": begin
                     join_access();
                     $display("[%0t] write %h to the counter of flow %0d under traffic", $time, a[1][15:0], a[0]);
