@@ -53,10 +53,17 @@ module tso_reg_cdc (
     end
   end
 
+  // Load the qualifiers only while the registered request is low
+  // A reg_clk reset lowers port_req while the master may already drive its
+  // next access, and req_sync stays high for two more core_clk edges. Held
+  // until the edge after port_req falls, the qualifiers still belong to the
+  // abandoned access if the core starts it in that time.
   always_ff @(posedge reg_clk) begin
-    port_write <= reg_write;
-    port_addr  <= reg_addr;
-    port_wdata <= reg_wdata;
+    if (!port_req) begin
+      port_write <= reg_write;
+      port_addr  <= reg_addr;
+      port_wdata <= reg_wdata;
+    end
   end
 
   // Bring the acknowledge back
@@ -97,8 +104,8 @@ module tso_reg_cdc (
   end
 
   // Capture the qualifiers
-  // They settle at the reg_clk edge at which port_req rises and stay put
-  // while the master holds them, at least two core_clk cycles before start.
+  // They settle at the reg_clk edge at which port_req rises, at least two
+  // core_clk cycles before start, and stay put until req_sync has fallen.
   // The constraints bound their delay to less than one core_clk period.
   always_ff @(posedge core_clk) begin
     if (start) begin
