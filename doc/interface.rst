@@ -42,7 +42,12 @@ bits     field         meaning
 ======== ============= ===========================================================
 
 The read address is ``{ADDR_HI, addr}``, 64 bits, with ``ADDR_HI`` from the
-register of that name. The block does not check the ranges. A descriptor whose
+register of that name, and a payload may cross a 2^44 boundary. A job takes
+``ADDR_HI`` once, when its first read is loaded into the port register (or into
+the skid entry behind a waiting read), and every read of the job carries it. A
+write to ``ADDR_HI`` that completes before the job's descriptor is accepted is
+seen by the job, and one whose ``reg_req`` rises after the job's first read
+appears on the port is not. The block does not check the ranges. A descriptor whose
 length, MSS or template fields lie outside them gives packets that this page
 does not define, and the block goes on with the next job.
 
@@ -248,8 +253,14 @@ block lowers ``reg_ack``. ``reg_rdata`` holds its value until ``reg_ack`` falls.
 The next request may rise in the cycle after ``reg_ack`` is seen low. The block
 registers ``reg_req`` and the three qualified inputs in ``reg_clk`` before the
 request crosses to ``core_clk``, so the address and data have settled long
-before the core reads them. ``reg_ack`` rises about five ``reg_clk`` cycles after ``reg_req``, and falls
-about five cycles after ``reg_req`` falls.
+before the core reads them. Counted from the ``reg_clk`` edge that launches
+the change of ``reg_req``, ``reg_ack`` rises at most five cycles after
+``reg_req`` rises and falls at most four cycles after ``reg_req`` falls. An
+access that meets a core reset starts when the reset ends, and its ``reg_ack``
+rises at most four cycles after ``core_rst_n`` rises. The first access after a
+``reg_clk`` reset keeps these bounds when ``reg_req`` rises in the second cycle
+after ``reg_rst_n`` rises or later, and takes one cycle more when it rises in
+the first.
 
 Registers
 ---------
@@ -388,7 +399,8 @@ reset is carried out after the reset ends. Because no job survives it,
 once.
 
 A reset of ``reg_clk`` alone lowers ``reg_ack`` and abandons the access in
-flight. A write that has already reached the core still takes effect. The core
+flight. An abandoned write takes effect or not, with its own address and data,
+so write it again. The core
 keeps running, and its side of the handshake clears once it sees ``reg_req``
 low. The next request after the reset is served normally. The registers keep
 their values, so the job numbers that you keep against ``OUT_JOB_COUNT`` stay

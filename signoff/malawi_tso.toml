@@ -40,7 +40,7 @@ reason = "the registered request into core_clk and the access's done flag back i
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_cdc.port_write", "u_reg_cdc.port_addr", "u_reg_cdc.port_wdata"]
-reason = "held from the request until the acknowledge falls, and loaded on core_clk by the synchronised request"
+reason = "held from the registered request's rise until the reg_clk edge after it falls, and loaded on core_clk by the synchronised request, which falls within two core_clk edges of that request"
 
 [[crossing]]
 scheme = "qualified"
