@@ -170,6 +170,9 @@ module malawi_tso_tb;
 
     // Modes set by the script
     int           mode_mac_ready;
+    int           mode_mac_stall;
+    int           mode_mac_stall_max;
+    int           mac_stall_left;
     int           mode_rd_ready;
     int           mode_desc_gap;
     int           mode_cpl_gap;
@@ -411,6 +414,17 @@ module malawi_tso_tb;
     int           throughput_misses;
     string        throughput_missed;
 
+    // Stall window state, with the count of cycles with mac_tready low up to each recent cycle
+    localparam int LOW_RING = 65536;
+    localparam int WRITER_BEFORE = 4;
+    localparam int WRITER_AFTER = 2;
+    longint       mac_lows;
+    longint       mac_lows_upto [LOW_RING];
+    longint       stall_idle;
+    longint       stall_late;
+    int           stall_waiting;
+    longint       stall_waiting_since;
+
     function automatic bit slot_finished(input int slot);
         return slot_done_seen[slot] && slot_packets_done[slot];
     endfunction
@@ -636,6 +650,68 @@ module malawi_tso_tb;
         end
     endtask
 
+    // Tell whether mac_tready was high in every cycle from first to last, both already past
+    function automatic bit mac_high_over(input longint first, input longint last);
+        if (cycle - first >= LOW_RING - 1 || first < 1) return 1'b0;
+        return mac_lows_upto[last % LOW_RING] == mac_lows_upto[(first - 1) % LOW_RING];
+    endfunction
+
+    // Count a cycle of a window that runs under MAC stalls
+    // A cycle with mac_tready high must carry a beat while the oldest segment not yet sent is being sent, or has
+    // waited past max(A + 10, E + 1), and for a job's first segment on a new template past S + ceil(H / 32) + 10.
+    // The packet index moves on with the previous packet's last beat, so E + 1 needs no test of its own.
+    // A stall near A can hold the writer, because the reader repeats its read of one bank for a held output and
+    // the writer takes a beat only when that beat's bank word is free. The sum can then come late by more than the
+    // stall, so such a segment counts as waiting only from its first beat.
+    task automatic stall_window_cycle(input bit taken);
+        int job;
+        int p;
+        int slack;
+        longint arrived;
+        longint bound;
+        longint fetch_bound;
+        job = slot_job[out_slot];
+        p = job_packet_base[job] + out_packet;
+        if (slot_beats_done[out_slot] <= packet_last_beat[p]) return;
+        arrived = cpl_cycle[(slot_ord_base[out_slot] + packet_last_beat[p]) % CPL_RING];
+        if (out_beat == 0 && (packet_flags[p] & FLAG_FIRST_OF_SEGMENT)
+            && (cycle <= arrived + WRITER_AFTER || !mac_high_over(arrived - WRITER_BEFORE, arrived + WRITER_AFTER))) begin
+            return;
+        end
+        bound = arrived + LATENCY_BOUND;
+        if (out_beat == 0 && (packet_flags[p] & FLAG_FIRST_OF_JOB) && out_slot > 0
+            && job_template[slot_job[out_slot - 1]] != job_template[job]) begin
+            fetch_bound = slot_first_packet_cycle[out_slot - 1] + (job_hdr_len[job] + 31) / 32 + LATENCY_BOUND;
+            if (fetch_bound > bound) bound = fetch_bound;
+        end
+        slack = mode_latency_slack;
+        if (template_access_active || cycle - template_access_end < 64) slack += 2;
+        if (cycle < bound + slack || !mac_tready) return;
+        window_cycles++;
+
+        // A segment start that comes after an idle cycle of its own wait is late
+        if (taken) begin
+            window_beats++;
+            if (out_beat == 0 && stall_waiting == p) begin
+                stall_late++;
+                $display("[%0t] late start under stalls: job %0d packet %0d started at cycle %0d, idle since cycle %0d",
+                         $time, job, out_packet, cycle, stall_waiting_since);
+            end
+            stall_waiting = -1;
+            return;
+        end
+        stall_idle++;
+        if (out_beat == 0 && (packet_flags[p] & FLAG_FIRST_OF_SEGMENT) && stall_waiting != p) begin
+            stall_waiting = p;
+            stall_waiting_since = cycle;
+        end
+        if (idle_reports < 8) begin
+            $display("[%0t] output idle under stalls: cycle %0d, job %0d packet %0d beat %0d waiting since cycle %0d, tvalid %b",
+                     $time, cycle, job, out_packet, out_beat, bound + slack, mac_tvalid);
+            idle_reports++;
+        end
+    endtask
+
     // A flow counter written under traffic may switch at any segment boundary
     task automatic flex_adjust(input int p, inout logic [511:0] data);
         logic [15:0] seen;
@@ -751,7 +827,10 @@ module malawi_tso_tb;
                     in_window = 1'b1;
                 end
             end
-            if (in_window && mac_tready) begin
+            mac_lows += longint'(!mac_tready);
+            mac_lows_upto[cycle % LOW_RING] = mac_lows;
+            if (mode_figure == 3 && out_slot < slots_accepted) stall_window_cycle(mac_taken);
+            if (in_window && mac_tready && mode_figure != 3) begin
                 window_cycles++;
                 if (mac_taken) window_beats++;
                 else if (mode_figure == 2 && idle_reports < 8) begin
@@ -905,7 +984,14 @@ module malawi_tso_tb;
                 last_progress = cycle;
             end
             if (mac_taken && mac_budget > 0) mac_budget--;
-            mac_tready <= (!mac_hold || mac_budget > 0) && (mode_mac_ready >= 100 || int'(rng_mac % 100) < mode_mac_ready);
+
+            // Start a long stall now and then, in thousandths of the cycles
+            if (mac_stall_left > 0) mac_stall_left--;
+            else if (int'((rng_mac >> 16) % 1000) < mode_mac_stall) begin
+                mac_stall_left = 1 + int'((rng_mac >> 32) % 64'(mode_mac_stall_max));
+            end
+            mac_tready <= (!mac_hold || mac_budget > 0) && mac_stall_left == 0
+                          && (mode_mac_ready >= 100 || int'(rng_mac % 100) < mode_mac_ready);
             rng_mac <= next_random(rng_mac);
 
             if (slots_finished < slots_accepted || desc_slot < slots_pushed) busy_cycles++;
@@ -1376,6 +1462,10 @@ module malawi_tso_tb;
         got = $sscanf(command_text[c], "%s %s %d %d", name, name, first, second);
         case (name)
             "mac_ready": mode_mac_ready = first;
+            "mac_stall": begin
+                mode_mac_stall = first;
+                mode_mac_stall_max = second > 0 ? second : 1;
+            end
             "rd_ready": mode_rd_ready = first;
             "desc_gap": mode_desc_gap = first;
             "cpl_gap": mode_cpl_gap = first;
@@ -1416,6 +1506,9 @@ module malawi_tso_tb;
             window_beats = 0;
             figure_start = cycle;
             idle_reports = 0;
+            stall_idle = 0;
+            stall_late = 0;
+            stall_waiting = -1;
 
             // Take the label that follows "figure 2"
             figure_label = text.len() > 9 ? text.substr(9, text.len() - 1) : "";
@@ -1433,6 +1526,14 @@ module malawi_tso_tb;
             $display("FIGURE mac_beat_pct %0d.%03d", beats_scaled / 1000, beats_scaled % 1000);
             $display("FIGURE cycles %0d", cycle - figure_start);
             report_input_rules();
+        end else if (mode_figure == 3) begin
+            $display("stall throughput %s: %0d idle cycles with mac_tready high and a summed segment waiting, %0d late segment starts",
+                     figure_label, stall_idle, stall_late);
+            if (stall_idle != 0 || window_cycles == 0) begin
+                throughput_misses++;
+                throughput_missed = $sformatf("%s %s (%0d of %0d idle, %0d late starts);", throughput_missed, figure_label,
+                                              stall_idle, window_cycles, stall_late);
+            end
         end else begin
             $display("throughput %s: %0d.%03d%%, %0d idle cycles with a summed segment waiting", figure_label,
                      beats_scaled / 1000, beats_scaled % 1000, window_cycles - window_beats);
@@ -1740,6 +1841,9 @@ module malawi_tso_tb;
         phase = 0;
         master_phase = 0;
         mode_mac_ready = 100;
+        mode_mac_stall = 0;
+        mode_mac_stall_max = 1;
+        mac_stall_left = 0;
         mode_rd_ready = 100;
         mode_desc_gap = 0;
         mode_cpl_gap = 0;
@@ -1768,6 +1872,11 @@ module malawi_tso_tb;
         window_cycles = 0;
         window_beats = 0;
         idle_reports = 0;
+        stall_idle = 0;
+        stall_late = 0;
+        stall_waiting = -1;
+        stall_waiting_since = 0;
+        mac_lows = 0;
         throughput_misses = 0;
         throughput_missed = "";
         figure_label = "";

@@ -37,6 +37,7 @@ MAX_BEATS = 7600
 
 LATE = re.compile(r"late start: job (\d+) packet (\d+) started at cycle (\d+), (\d+) past bound")
 SUMMARY = re.compile(r"latency: (\d+) segment starts checked, (\d+) late")
+STALL_SUMMARY = re.compile(r"stall throughput random stalls: (\d+) idle cycles .*, (\d+) late segment starts")
 
 
 def stop(message):
@@ -103,8 +104,10 @@ def make_case(seed, folder, stalls=False):
     case.mode("latency_check", 2, 0)
 
     # Stall the MAC and delay reads and completions, which leaves the latency bound unchecked
+    # Long stalls of up to 200 cycles come now and then beside the short random ones.
     if stalls:
         case.mode("mac_ready", 70)
+        case.mode("mac_stall", 2, 200)
         case.mode("rd_ready", 70)
         case.mode("cpl_gap", 20)
         case.mode("cpl_latency", 6, 30)
@@ -118,6 +121,10 @@ def make_case(seed, folder, stalls=False):
             case.set_counter(tmpl.flow, rng.randrange(2**16))
         hdr[slot] = tmpl.hdr_len
     case.enable()
+
+    # Count idle output cycles under the stalls, against the latency bounds
+    if stalls:
+        case.command("figure", 3, "random stalls")
 
     # Change template often, and keep one for a few jobs now and then
     slot = 0
@@ -144,6 +151,9 @@ def make_case(seed, folder, stalls=False):
         beats += job_beats
         case.push(index)
         lengths.append(hdr[slot])
+    if stalls:
+        case.command("wait_idle")
+        case.command("figure", 0)
     case.finish()
     case.write_files(folder, quiet=True)
     return case.name, lengths
@@ -186,10 +196,14 @@ def run_one(seed, stalls=False):
     summary = SUMMARY.search(log)
     passed = "BENCH PASS" in log and "BENCH FAIL" not in log and summary is not None
     late = [(int(job), int(packet), lengths[int(job)], int(past)) for job, packet, _, past in LATE.findall(log)]
+    stall = STALL_SUMMARY.search(log)
+    if stalls and stall is None:
+        passed = False
     for suffix in (".stim", ".expect"):
         (folder / f"{name}{suffix}").unlink()
     return {"seed": seed, "name": name, "passed": passed, "jobs": len(lengths),
-            "starts": int(summary.group(1)) if summary else 0, "late": late}
+            "starts": int(summary.group(1)) if summary else 0, "late": late,
+            "idle": int(stall.group(1)) if stall else None, "stall_late": int(stall.group(2)) if stall else None}
 
 
 def known_count():
@@ -209,7 +223,8 @@ def main():
     parser.add_argument("--no-build", action="store_true", help="reuse the bench built last")
     parser.add_argument("--jobs", type=int, default=2, help="runs simulated at once")
     parser.add_argument("--stalls", action="store_true",
-                        help="stall the MAC and the DMA engine at random, for a run by hand that checks data alone")
+                        help="stall the MAC and the DMA engine at random, and fail on an idle output cycle with a "
+                             "summed segment waiting")
     args = parser.parse_args()
 
     BUILD.mkdir(parents=True, exist_ok=True)
@@ -227,8 +242,10 @@ def main():
         for number, result in enumerate(pool.map(run_one, seeds, [args.stalls] * len(seeds)), 1):
             results.append(result)
             state = "PASS" if result["passed"] else "FAIL"
+            idle = "" if result["idle"] is None else (f", {result['idle']} idle cycles and {result['stall_late']} "
+                                                      f"late starts under stalls")
             print(f"random: run {number}/{len(seeds)} {result['name']}: bench {state}, {result['jobs']} jobs, "
-                  f"{result['starts']} segment starts, {len(result['late'])} late "
+                  f"{result['starts']} segment starts, {len(result['late'])} late{idle} "
                   f"({time.time() - began:.0f} s)", flush=True)
             for job, packet, hdr_len, past in result["late"]:
                 print(f"random:   job {job} packet {packet} on a {hdr_len}-byte header, {past} cycles late", flush=True)
@@ -240,6 +257,12 @@ def main():
     failed = [result["name"] for result in results if not result["passed"]]
     print(f"random: {len(late)} late starts over {jobs} jobs and {starts} segment starts "
           f"({len(late) - long_headers} on headers of up to 96 bytes, {long_headers} on longer ones)")
+    if args.stalls:
+        idle = sum(result["idle"] or 0 for result in results)
+        stall_late = sum(result["stall_late"] or 0 for result in results)
+        idle_runs = sum(1 for result in results if result["idle"])
+        print(f"random: {idle} idle cycles with mac_tready high and a summed segment waiting, in {idle_runs} runs, "
+              f"and {stall_late} late segment starts under stalls")
     status = 0
     if len(late) > allowed:
         print(f"FAIL random: {len(late)} late starts, more than the {allowed} known")
