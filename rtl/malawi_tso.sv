@@ -335,7 +335,11 @@ module malawi_tso #(
   logic                             adv;
   logic                             adv_read;
   logic                             adv_cutter;
+  logic                             adv_plan;
   logic                             adv_header;
+  logic                             read_adv;
+  logic                             rotate_adv;
+  logic                             merge_adv;
   logic                             plan_job_valid;
   logic [15:0]                      plan_length;
   logic [13:0]                      plan_mss;
@@ -380,13 +384,16 @@ module malawi_tso #(
   logic [5:0]                       f_csum_lane;
   logic                             cutter_busy;
 
+  // Plan a beat whenever the plan register is empty, even while the aligner holds
+  assign adv_plan = adv_cutter | ~f_valid;
+
   tso_cutter #(
     .HDR_CONTEXTS (HDR_CONTEXTS),
     .REC_BITS     (REC_BITS)
   ) u_cutter (
     .clk               (core_clk),
     .rst               (rst[RST_CUTTER]),
-    .adv               (adv_cutter),
+    .adv               (adv_plan),
     .rd_pre_valid      (rd_pre_valid),
     .rd_pre_data       (rd_pre_data),
     .rd_pre_cut        (rd_pre_cut),
@@ -529,6 +536,9 @@ module malawi_tso #(
     .seg_sum           (seg_sum),
     .seg_odd           (seg_odd),
     .beat_adv          (adv_header),
+    .read_adv          (read_adv),
+    .rotate_adv        (rotate_adv),
+    .merge_adv         (merge_adv),
     .beat_valid        (f_valid),
     .beat_hdr_end      (f_hdr_end),
     .beat_ctx          (f_ctx),
@@ -586,6 +596,8 @@ module malawi_tso #(
   logic         out_user;
   logic         out_seg_end;
   logic         out_busy;
+  logic         read_valid;
+  logic         rotate_valid;
 
   tso_aligner u_aligner (
     .clk           (core_clk),
@@ -593,6 +605,9 @@ module malawi_tso #(
     .scan_en       (scan_en),
     .adv           (adv),
     .adv_read      (adv_read),
+    .read_adv      (read_adv),
+    .rotate_adv    (rotate_adv),
+    .merge_adv     (merge_adv),
     .f_valid       (f_valid),
     .f_read        (f_read),
     .f_word        (f_word),
@@ -619,6 +634,8 @@ module malawi_tso #(
     .merge_hoff    (merge_hoff),
     .merge_hdr     (merge_hdr),
     .merge_csum    (merge_csum),
+    .read_valid    (read_valid),
+    .rotate_valid  (rotate_valid),
     .out_valid     (out_valid),
     .out_data      (out_data),
     .out_keep      (out_keep),
@@ -648,10 +665,16 @@ module malawi_tso #(
     .in_last         (out_last),
     .in_user         (out_user),
     .in_seg_end      (out_seg_end),
+    .plan_valid      (f_valid),
+    .read_valid      (read_valid),
+    .rotate_valid    (rotate_valid),
     .in_ready        (adv),
     .in_ready_read   (adv_read),
     .in_ready_cutter (adv_cutter),
     .in_ready_header (adv_header),
+    .read_adv        (read_adv),
+    .rotate_adv      (rotate_adv),
+    .merge_adv       (merge_adv),
     .mac_tvalid      (mac_tvalid),
     .mac_tdata       (mac_tdata),
     .mac_tkeep       (mac_tkeep),

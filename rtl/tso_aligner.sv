@@ -5,6 +5,9 @@ module tso_aligner (
   input  logic         scan_en,
   input  logic         adv,
   input  logic         adv_read,
+  input  logic         read_adv,
+  input  logic         rotate_adv,
+  input  logic         merge_adv,
 
   // beat plan from the cutter
   input  logic         f_valid,
@@ -39,6 +42,8 @@ module tso_aligner (
   input  logic [15:0]  merge_csum,
 
   // merged beat
+  output logic         read_valid,
+  output logic         rotate_valid,
   output logic         out_valid,
   output logic [511:0] out_data,
   output logic [63:0]  out_keep,
@@ -95,18 +100,24 @@ module tso_aligner (
   assign f.csum      = f_csum;
   assign f.csum_lane = f_csum_lane;
 
-  // Advance the control stages together
+  // Advance each control stage when the next one takes its beat or it is empty
   always_ff @(posedge clk) begin
     if (rst) begin
       d <= '0;
       r <= '0;
       c <= '0;
-    end else if (adv) begin
-      d <= f;
-      r <= d;
-      c <= r;
+    end else begin
+      if (read_adv)
+        d <= f;
+      if (rotate_adv)
+        r <= d;
+      if (merge_adv)
+        c <= r;
     end
   end
+
+  assign read_valid   = d.valid;
+  assign rotate_valid = r.valid;
 
   // Read for the beat entering D, or again for the beat held in D
   // The SRAM output lasts one cycle, so a stalled read is repeated until the
@@ -127,7 +138,7 @@ module tso_aligner (
   logic [511:0] bank_data;
   logic [3:0]   read_clk;
 
-  assign capture = adv & d.valid & d.read;
+  assign capture = rotate_adv & d.valid & d.read;
   assign bank_data = d.word[0] ? rd_data_b1 : rd_data_b0;
 
   for (genvar g = 0; g < 4; g++) begin : g_read
@@ -177,7 +188,7 @@ module tso_aligner (
 
     tso_clock_gate u_coarse_gate (
       .clk         (clk),
-      .enable      (adv & r.valid),
+      .enable      (merge_adv & r.valid),
       .test_enable (scan_en),
       .gclk        (coarse_clk[g])
     );
@@ -202,7 +213,7 @@ module tso_aligner (
   logic [3:0][3:0] fine_rot;
 
   always_ff @(posedge clk) begin
-    if (adv) begin
+    if (merge_adv) begin
       for (int i = 0; i < 64; i++) begin
         logic high;
         logic low;
@@ -220,7 +231,7 @@ module tso_aligner (
   for (genvar g = 0; g < 4; g++) begin : g_fine_rot
     (* keep *)
     always_ff @(posedge clk) begin
-      if (adv)
+      if (merge_adv)
         fine_rot[g] <= r.rot[3:0];
     end
   end

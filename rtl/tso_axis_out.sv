@@ -14,10 +14,16 @@ module tso_axis_out (
   input  logic         in_last,
   input  logic         in_user,
   input  logic         in_seg_end,
+  input  logic         plan_valid,
+  input  logic         read_valid,
+  input  logic         rotate_valid,
   output logic         in_ready,
   output logic         in_ready_read,
   output logic         in_ready_cutter,
   output logic         in_ready_header,
+  output logic         read_adv,
+  output logic         rotate_adv,
+  output logic         merge_adv,
 
   output logic         mac_tvalid,
   output logic [511:0] mac_tdata,
@@ -58,17 +64,50 @@ module tso_axis_out (
     end
   end
 
-  // Copy the registered ready for each of its users
+  // Let each stage behind the port advance while it is empty as well
+  // An empty slot then fills during a MAC stall instead of reaching the port
+  // after it. The advances are registered like the ready, and mac_tready
+  // meets only the last gate before each flop.
+  logic ready_next;
+  logic merge_empty;
+  logic rotate_empty;
+  logic read_empty;
+  logic merge_next;
+  logic rotate_next;
+  logic read_next;
+
+  assign ready_next   = ~skid_next;
+  assign merge_empty  = merge_adv ? ~rotate_valid : ~in_valid;
+  assign rotate_empty = rotate_adv ? ~read_valid : ~rotate_valid;
+  assign read_empty   = read_adv ? ~plan_valid : ~read_valid;
+  assign merge_next   = ready_next | merge_empty;
+  assign rotate_next  = ready_next | (merge_empty | rotate_empty);
+  assign read_next    = ready_next | (merge_empty | rotate_empty | read_empty);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_adv   <= 1'b1;
+      rotate_adv <= 1'b1;
+      merge_adv  <= 1'b1;
+    end else begin
+      read_adv   <= read_next;
+      rotate_adv <= rotate_next;
+      merge_adv  <= merge_next;
+    end
+  end
+
+  // Copy the registered ready and read advance for their users
   // The pipeline behind sees only these. The read port and the cutter get
-  // lightly loaded copies, because their paths run on through the buffer's
-  // read select and the writer's take, and the header builder one of its own
-  // for the context release that selects the bus word.
+  // lightly loaded copies of the read advance, because their paths run on
+  // through the buffer's read select and the writer's take, and the header
+  // builder a ready of its own for the context release that selects the bus
+  // word.
   (* keep *)
   always_ff @(posedge clk) begin
     if (rst)
       in_ready <= 1'b1;
     else
-      in_ready <= ~skid_next;
+      in_ready <= ready_next;
   end
 
   (* keep *)
@@ -76,7 +115,7 @@ module tso_axis_out (
     if (rst)
       in_ready_read <= 1'b1;
     else
-      in_ready_read <= ~skid_next;
+      in_ready_read <= read_next;
   end
 
   (* keep *)
@@ -84,7 +123,7 @@ module tso_axis_out (
     if (rst)
       in_ready_cutter <= 1'b1;
     else
-      in_ready_cutter <= ~skid_next;
+      in_ready_cutter <= read_next;
   end
 
   (* keep *)
@@ -92,7 +131,7 @@ module tso_axis_out (
     if (rst)
       in_ready_header <= 1'b1;
     else
-      in_ready_header <= ~skid_next;
+      in_ready_header <= ready_next;
   end
 
   // Data of the port stage, one slice per lane group

@@ -53,6 +53,9 @@ module tso_header_builder #(
   input  logic [31:0]  seg_sum,
   input  logic         seg_odd,
   input  logic         beat_adv,
+  input  logic         read_adv,
+  input  logic         rotate_adv,
+  input  logic         merge_adv,
   input  logic         beat_valid,
   input  logic         beat_hdr_end,
   input  logic [1:0]   beat_ctx,
@@ -1330,8 +1333,9 @@ module tso_header_builder #(
 
   // Follow each context's last header beat from the beat plan to the merge stage
   // These flops copy the aligner's stage flags next to the logic that reads
-  // them. The aligner's own merge-stage context also selects the whole image,
-  // so its flop carries a large load and arrives late.
+  // them, and each advances with its own stage. The aligner's own merge-stage
+  // context also selects the whole image, so its flop carries a large load
+  // and arrives late.
   logic [N-1:0] last_in_read;
   logic [N-1:0] last_in_rotate;
   logic [N-1:0] last_in_merge;
@@ -1348,13 +1352,19 @@ module tso_header_builder #(
         beat_in_read[c]   <= 1'b0;
         beat_in_rotate[c] <= 1'b0;
         beat_in_merge[c]  <= 1'b0;
-      end else if (beat_adv) begin
-        last_in_read[c]   <= beat_valid & beat_hdr_end & (beat_ctx == c[1:0]);
-        last_in_rotate[c] <= last_in_read[c];
-        last_in_merge[c]  <= last_in_rotate[c];
-        beat_in_read[c]   <= beat_valid & (beat_ctx == c[1:0]);
-        beat_in_rotate[c] <= beat_in_read[c];
-        beat_in_merge[c]  <= beat_in_rotate[c];
+      end else begin
+        if (read_adv) begin
+          last_in_read[c] <= beat_valid & beat_hdr_end & (beat_ctx == c[1:0]);
+          beat_in_read[c] <= beat_valid & (beat_ctx == c[1:0]);
+        end
+        if (rotate_adv) begin
+          last_in_rotate[c] <= last_in_read[c];
+          beat_in_rotate[c] <= beat_in_read[c];
+        end
+        if (merge_adv) begin
+          last_in_merge[c] <= last_in_rotate[c];
+          beat_in_merge[c] <= beat_in_rotate[c];
+        end
       end
     end
   end
@@ -1880,7 +1890,7 @@ module tso_header_builder #(
     for (int c = 0; c < N; c++) begin
       if (v_ctx == 2'(c))
         v_ctx_shared = ~handover[c]
-                       & (~occupied[c] | last_in_merge[c] | last_in_rotate[c] | (last_in_read[c] & beat_adv));
+                       & (~occupied[c] | last_in_merge[c] | last_in_rotate[c] | (last_in_read[c] & rotate_adv));
     end
   end
 
@@ -2095,7 +2105,7 @@ module tso_header_builder #(
       if (!rst) begin
         assert (!(start_here && !ready[c] && !go_here && !((early_ok || early_s) && build_ctx == c[1:0])
                   && !(early_one && ctx_after(build_ctx) == c[1:0])));
-        assert (!(early[c] && beat_adv && !go_here));
+        assert (!(early[c] && read_adv && !go_here));
         assert (!(early[c] && go_here && !(patch_ok && !s_group_used[2])
                   && !(!patch_ok && steps_fit(chunk_need, s_chunk_patched[3]))));
       end

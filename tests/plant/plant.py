@@ -71,7 +71,7 @@ ASSERTIONS = [
      "    assign ctx_ok[c]  = (ready[c] & ~(s_hold & xfer_active & (xfer_ctx == c[1:0])))"
      " | (({}) & s_valid & (build_ctx == c[1:0]))",
      "+test=template_change"),
-    ("early-transfer-held", assertion_at(HEADER, "early[c] && beat_adv"), HEADER,
+    ("early-transfer-held", assertion_at(HEADER, "early[c] && read_adv"), HEADER,
      "  assign xfer_go    = (xfer_start | xfer_low) & ~bus_hold;",
      "  assign xfer_go    = (xfer_start | xfer_low) & ~bus_hold & ~(({}) & s_fit);",
      "+test=workload"),

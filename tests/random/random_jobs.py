@@ -25,6 +25,7 @@ BUILD = ROOT / "build" / "random"
 KNOWN = Path(__file__).resolve().parent / "known_late_starts.txt"
 KIT_CELLS = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 HEADER = "rtl/tso_header_builder.sv"
+HEADER_PORT = re.compile(r"^\s*input\s+logic\s+read_adv,", re.M)
 
 # Fixed seeds, one bench run each
 SEEDS = [0x5EED2000 + number for number in range(100)]
@@ -159,6 +160,38 @@ def make_case(seed, folder, stalls=False):
     return case.name, lengths
 
 
+# Give an older header builder the stage advances of the current pipeline
+# Its flags of the read, rotation and merge stages then move each with its own stage, as the current builder's do.
+FLAG_BLOCK = re.compile(r"^( *)end else if \(beat_adv\) begin\n((?:\1  \w+_in_(?:read|rotate|merge)\[c\] +<= [^\n]*;\n)+)\1end$", re.M)
+FLAG_LINE = re.compile(r"^ *(\w+_in_(read|rotate|merge)\[c\]) +<= ([^\n]*);$", re.M)
+OLD_PORT = "  input  logic         beat_adv,\n"
+NEW_PORTS = OLD_PORT + "  input  logic         read_adv,\n  input  logic         rotate_adv,\n  input  logic         merge_adv,\n"
+
+
+def stage_advances(text, revision):
+    """Return the builder with the stage advances, or stop if it does not take them."""
+    if HEADER_PORT.search(text):
+        return text
+    block = FLAG_BLOCK.search(text)
+    if text.count(OLD_PORT) != 1 or block is None:
+        stop(f"random: the stage advances do not apply to the header builder of {revision}")
+    indent = block.group(1)
+    lines = [f"{indent}end else begin"]
+    for stage in ("read", "rotate", "merge"):
+        lines.append(f"{indent}  if ({stage}_adv) begin")
+        for name, flag_stage, value in FLAG_LINE.findall(block.group(2)):
+            if flag_stage == stage:
+                lines.append(f"{indent}    {name} <= {value};")
+        lines.append(f"{indent}  end")
+    lines.append(f"{indent}end")
+    text = text[:block.start()] + "\n".join(lines) + text[block.end():]
+    text = text.replace(OLD_PORT, NEW_PORTS)
+    text = text.replace("(last_in_read[c] & beat_adv)", "(last_in_read[c] & rotate_adv)")
+    text = text.replace("assert (!(early[c] && beat_adv && !go_here));", "assert (!(early[c] && read_adv && !go_here));")
+    print(f"random: stage advances applied to the header builder of {revision}", flush=True)
+    return text
+
+
 def build(header_from):
     """Build the bench with Verilator, with the header builder of another revision if asked."""
     design = json.loads((ROOT / "design.json").read_text())
@@ -169,7 +202,7 @@ def build(header_from):
             stop(f"random: no {HEADER} at {header_from}: {shown.stderr.strip()}")
         copy = BUILD / "src" / Path(HEADER).name
         copy.parent.mkdir(parents=True, exist_ok=True)
-        copy.write_text(shown.stdout)
+        copy.write_text(stage_advances(shown.stdout, header_from))
         sources = [copy if path == ROOT / HEADER else path for path in sources]
         print(f"random: header builder taken from {header_from}", flush=True)
     models = sorted((ROOT / "sim" / "models").glob("*.v")) + [KIT_CELLS]
