@@ -2363,11 +2363,14 @@ module tso_header_builder #(
 
     // Offer a transfer that starts now unless a bus write surely waits for a hand-over
     // A write whose context's previous packet is in the merge stage is let go
-    // by the release that comes with the advance, and the beat loop starts
-    // only on an advance, so the offer does not wait for the advance itself.
+    // by the release that comes with the advance. The beat loop can also plan
+    // into an empty plan register while the output holds, so a packet whose
+    // transfer has not gone is offered only on an advance of the ready, and
+    // its start then comes with the release that the early starts count on.
     assign ctx_ok[c]  = (ready[c] & ~(s_hold & xfer_active & (xfer_ctx == c[1:0])))
-                        | (((((xfer_start & ~hold_sure) | early_s) & ~s_hold) | early_ok) & (build_ctx == c[1:0]))
-                        | (early_one & (ctx_after(build_ctx) == c[1:0]));
+                        | (beat_adv & ((((((xfer_start & ~hold_sure) | early_s) & ~s_hold) | early_ok)
+                                        & (build_ctx == c[1:0]))
+                                       | (early_one & (ctx_after(build_ctx) == c[1:0]))));
     assign ctx_rec[c*REC_BITS +: REC_BITS] = ready_rec[c] ? stored_rec[c] : s_rec[REC_BITS-1:0];
     assign offered_first[c] = ready_rec[c] ? stored_first[c] : s_rec[REC_BITS];
   end
