@@ -60,6 +60,24 @@ module tso_desc_queue (
   logic [ENTRIES-1:0] entry_load;
   logic [ENTRIES-1:0] entry_clk;
 
+  // Read MSS and length into their ranges
+  // The input loop places at most one segment end in a beat besides the
+  // job's end, and the beat loop and the writer are sized for a segment of
+  // 16,256 bytes, so every reader takes the same MSS of 64 to 16,256. A
+  // length of 0 is read as 1, so that the job has a beat to end on.
+  function automatic logic [13:0] legal_mss(input logic [13:0] mss);
+    if (mss < 14'd64)
+      legal_mss = 14'd64;
+    else if (mss > 14'd16256)
+      legal_mss = 14'd16256;
+    else
+      legal_mss = mss;
+  endfunction
+
+  function automatic logic [15:0] legal_length(input logic [15:0] length);
+    legal_length = (length == 16'd0) ? 16'd1 : length;
+  endfunction
+
   // Fill the entry behind the one taken last cycle
   // The port data goes straight into the entry flops. The entry loads in every
   // cycle that ready is high, and becomes part of the queue only when the
@@ -81,7 +99,7 @@ module tso_desc_queue (
     always_ff @(posedge entry_clk[i])
       data <= dma_desc_data[125:0];
 
-    assign entry[i] = data;
+    assign entry[i] = {legal_mss(data[125:112]), data[111:64], legal_length(data[63:48]), data[47:0]};
   end
 
   always_ff @(posedge clk) begin

@@ -131,6 +131,24 @@ module tso_header_builder #(
     return f;
   endfunction
 
+  // Take the fields that size the packets into their ranges
+  // The planner and the beat loop are sized for H of 54 bytes or more, and
+  // for a fragment payload larger than the inner headers, which an MTU of 576
+  // or more gives. A tunnel whose outer offsets are out of order, or lie past
+  // H, is sent as kind 0 and never fragmented. The header sums and marks still
+  // follow the fields as written.
+  function automatic fields_t legal_fields(input fields_t f);
+    fields_t legal;
+    legal = f;
+    if (f.hdr_len < 6'd27)
+      legal.hdr_len = 6'd27;
+    if (f.mtu < 14'd576)
+      legal.mtu = 14'd576;
+    if ((f.kind == 2'd1 || f.kind == 2'd2) && !(f.outer_ip < f.outer_l4 && f.outer_l4 <= legal.hdr_len))
+      legal.kind = 2'd0;
+    return legal;
+  endfunction
+
   // Reduce four values to a carry and a sum word, in carry-save form
   function automatic logic [39:0] compress4(input logic [19:0] a, input logic [19:0] b, input logic [19:0] c,
                                             input logic [19:0] d);
@@ -434,7 +452,7 @@ module tso_header_builder #(
       fetch_fields <= unpack_fields(tmpl_rdata[255:192]);
   end
 
-  assign sum_fields = fetch_fields;
+  assign sum_fields = legal_fields(fetch_fields);
 
   // Mark the words of each class as the read data is registered
   // Word 3 is marked from the fields on the SRAM output, the other words from
