@@ -186,6 +186,7 @@ class JobResult:
     done_error: bool
     segments: int
     beats_in: int
+    undefined: bool = False
 
 
 @dataclass
@@ -310,6 +311,23 @@ class TsoModel:
             self.in_use.add(tmpl.flow)
         return JobResult(desc, desc.template, tmpl.hdr_len, reads, packets, done_error, count,
                          -(-desc.length // BEAT_BYTES))
+
+    def undefined_job(self, desc):
+        """A job whose length, MSS or template fields lie outside the ranges: its packets are not defined.
+
+        It still gives one done pulse and counts once in JOB_COUNT and OUT_JOB_COUNT. Its reads are those of any
+        job when its length is in range, and not defined for a length of 0. The segments and packets it adds to
+        SEG_COUNT and PKT_COUNT are not known, nor where it leaves its template's identification counter.
+        """
+        tmpl = self.templates[desc.template]
+        reads = self.reads(desc) if desc.length > 0 else None
+        self.counts.jobs += 1
+        self.counts.out_jobs += 1
+        self.last_job[desc.template] = self.counts.out_jobs
+        if tmpl.tunnel:
+            self.counters[tmpl.flow] = None
+        return JobResult(desc, desc.template, tmpl.hdr_len, reads, None, False, None,
+                         -(-desc.length // BEAT_BYTES) if reads is not None else None, undefined=True)
 
     def segment(self, tmpl, desc, k, count, payload, tuser, last_offset):
         hdr_len = tmpl.hdr_len

@@ -5,8 +5,8 @@ module malawi_tso_tb;
 
     localparam int MAX_JOBS = 512;
     localparam int MAX_READS = 2048;
-    localparam int MAX_PACKETS = 4096;
-    localparam int MAX_BEATS = 8192;
+    localparam int MAX_PACKETS = 8192;
+    localparam int MAX_BEATS = 16384;
     localparam int MAX_COMMANDS = 4096;
     localparam int MAX_ARGS = 14;
     localparam int MAX_SLOTS = 512;
@@ -134,12 +134,15 @@ module malawi_tso_tb;
     int           job_packet_base [MAX_JOBS];
     int           job_done_error [MAX_JOBS];
     int           job_beats_in [MAX_JOBS];
+    bit           job_undefined [MAX_JOBS];
+    bit           job_any_reads [MAX_JOBS];
     int           job_count;
 
     logic [63:0]  read_addr [MAX_READS];
     int           read_len [MAX_READS];
     int           read_error [MAX_READS];
     int           read_count;
+    int           free_read_next;
 
     int           packet_len [MAX_PACKETS];
     int           packet_tuser [MAX_PACKETS];
@@ -273,12 +276,15 @@ module malawi_tso_tb;
                 job_desc[job_count] = desc;
                 job_template[job_count] = v[0];
                 job_hdr_len[job_count] = v[1];
-                job_reads[job_count] = v[2];
+                // A job outside the documented ranges has -1 packets, and -1 reads when its reads are not defined
+                job_undefined[job_count] = v[3] < 0;
+                job_any_reads[job_count] = v[2] < 0;
+                job_reads[job_count] = v[2] < 0 ? 0 : v[2];
                 job_read_base[job_count] = read_count;
-                job_packets[job_count] = v[3];
+                job_packets[job_count] = v[3] < 0 ? 0 : v[3];
                 job_packet_base[job_count] = packet_count;
                 job_done_error[job_count] = v[4];
-                job_beats_in[job_count] = v[5];
+                job_beats_in[job_count] = v[5] < 0 ? 0 : v[5];
                 job_count++;
             end else if (word == "read") begin
                 got = $sscanf(line, "%s %h %d %d", word, addr, v[0], v[1]);
@@ -310,6 +316,7 @@ module malawi_tso_tb;
             end
         end
         $fclose(fd);
+        free_read_next = read_count;
 
         // Check that every packet has its beats
         for (int p = 0; p < packet_count; p++) begin
@@ -365,9 +372,11 @@ module malawi_tso_tb;
     longint       slot_ord_base [MAX_SLOTS];
     int           slot_beats_done [MAX_SLOTS];
     longint       slot_last_cpl_cycle [MAX_SLOTS];
+    int           slot_beats_due [MAX_SLOTS];
     longint       slot_first_packet_cycle [MAX_SLOTS];
     bit           slot_done_seen [MAX_SLOTS];
     bit           slot_packets_done [MAX_SLOTS];
+    longint       slot_done_cycle [MAX_SLOTS];
     int           slots_pushed;
     int           slots_accepted;
     int           slots_finished;
@@ -456,6 +465,9 @@ module malawi_tso_tb;
     logic         mac_last_held;
     logic         mac_user_held;
     longint       last_progress;
+    longint       last_transfer;
+    longint       undefined_beats;
+    longint       undefined_packets;
     longint       checked_beats;
     longint       checked_packets;
     longint       checked_reads;
@@ -516,6 +528,38 @@ module malawi_tso_tb;
         return data;
     endfunction
 
+    // Tell whether this MAC beat is the first beat of the next job's first packet
+    function automatic bit next_job_begins();
+        int job;
+        int p;
+        int beats;
+        logic [63:0] keep;
+        if (out_slot + 1 >= slots_accepted) return 1'b0;
+        job = slot_job[out_slot + 1];
+        if (job_undefined[job] || job_packets[job] == 0) return 1'b0;
+        p = job_packet_base[job];
+        beats = (packet_len[p] + 63) / 64;
+        keep = beats == 1 ? keep_bits(packet_len[p]) : '1;
+        return mac_tkeep === keep && mac_tlast === (beats == 1) && mac_tuser === (beats == 1 ? packet_tuser[p][0] : 1'b0)
+               && ((mac_tdata ^ beat_data[packet_beat_base[p]]) & lane_mask(keep)) == '0;
+    endfunction
+
+    // End a job outside the ranges, whose packets are not checked, at a packet boundary
+    task automatic close_undefined(input int slot);
+        if (out_slot != slot) fail($sformatf("job %0d closed while the output is at job %0d", slot_job[slot], slot_job[out_slot]));
+        if (out_beat != 0) fail($sformatf("job %0d, outside the ranges, left a packet unfinished", slot_job[slot]));
+        $display("[%0t] job %0d outside the ranges: %0d packets (%0d beats) not checked", $time, slot_job[slot],
+                 undefined_packets, undefined_beats);
+        undefined_packets = 0;
+        undefined_beats = 0;
+        slot_packets_done[slot] = 1'b1;
+        if (slot_finished(slot)) slots_finished++;
+        out_slot++;
+        out_packet = 0;
+        out_beat = 0;
+        skip_input_rules(slot + 1);
+    endtask
+
     task automatic check_output_beat();
         int job;
         int p;
@@ -531,6 +575,26 @@ module malawi_tso_tb;
                            mac_tkeep, mac_tlast));
         end
         job = slot_job[out_slot];
+
+        // Take the beats of a job outside the ranges unchecked, until the next job's first packet begins
+        if (job_undefined[job]) begin
+            if (out_beat != 0 || !next_job_begins()) begin
+                if (undefined_beats == 0) slot_first_packet_cycle[out_slot] = cycle;
+                undefined_beats++;
+                out_beat++;
+                if (mac_tlast === 1'b1) begin
+                    out_beat = 0;
+                    undefined_packets++;
+                    events[COUNT_PACKETS]++;
+                    phase_packets++;
+                    have_previous_packet = 1'b1;
+                    previous_packet_end = cycle;
+                end
+                return;
+            end
+            close_undefined(out_slot);
+            job = slot_job[out_slot];
+        end
         p = job_packet_base[job] + out_packet;
         beats = (packet_len[p] + 63) / 64;
         expect_data = beat_data[packet_beat_base[p] + out_beat];
@@ -736,6 +800,9 @@ module malawi_tso_tb;
             rd_taken = dma_rd_valid === 1'b1 && dma_rd_ready;
             cpl_taken = dma_cpl_valid && dma_cpl_ready === 1'b1;
             mac_taken = mac_tvalid === 1'b1 && mac_tready;
+            if (desc_taken || dma_rd_valid === 1'b1 || cpl_taken || mac_tvalid === 1'b1 || dma_done_valid === 1'b1) begin
+                last_transfer = cycle;
+            end
 
             // Count a cycle for the throughput figure when mac_tready is high and the oldest segment not yet fully
             // sent took its last payload beat at cycle A with A + 10 <= this cycle, up to and including the cycle
@@ -775,15 +842,21 @@ module malawi_tso_tb;
                 slot_job[slots_pushed] = job;
                 slot_ord_base[slots_pushed] = next_ord_base;
                 slot_beats_done[slots_pushed] = 0;
+                slot_beats_due[slots_pushed] = job_beats_in[job];
+                slot_last_cpl_cycle[slots_pushed] = -1;
                 slot_done_seen[slots_pushed] = 1'b0;
                 slot_packets_done[slots_pushed] = 1'b0;
-                next_ord_base += job_beats_in[job];
+                next_ord_base += job_any_reads[job] ? 1024 : job_beats_in[job];
                 slots_pushed++;
             end
 
             // Descriptor source
             if (desc_taken) begin
                 if (!enable_allows()) fail("descriptor accepted while ENABLE is clear");
+                if (read_slot < slots_accepted && job_any_reads[slot_job[read_slot]]) begin
+                    fail($sformatf("job %0d, whose reads are not defined, was not settled before the next descriptor",
+                                   slot_job[read_slot]));
+                end
                 slots_accepted++;
                 desc_slot++;
                 last_progress = cycle;
@@ -807,7 +880,26 @@ module malawi_tso_tb;
             rd_pending = dma_rd_valid === 1'b1 && !dma_rd_ready;
             rd_addr_held = dma_rd_addr;
             rd_len_held = dma_rd_len;
-            if (rd_taken) begin
+            if (rd_taken && read_slot < slots_accepted && job_any_reads[slot_job[read_slot]]) begin
+                // Serve a read of a job whose reads are not defined as it comes, with no beat for a length of 0
+                int r;
+                r = free_read_next;
+                free_read_next = free_read_next + 1 < MAX_READS ? free_read_next + 1 : read_count;
+                read_addr[r] = dma_rd_addr;
+                read_len[r] = int'(dma_rd_len);
+                read_error[r] = 0;
+                slot_beats_due[read_slot] += (int'(dma_rd_len) + 63) / 64;
+                $display("[%0t] job %0d read: addr %h len %0d", $time, slot_job[read_slot], dma_rd_addr, dma_rd_len);
+                if (dma_rd_len != 0) begin
+                    if (cq_tail - cq_head >= READ_QUEUE) fail("read queue overflow in the bench");
+                    cq_slot[cq_tail % READ_QUEUE] = read_slot;
+                    cq_read[cq_tail % READ_QUEUE] = r;
+                    cq_ready[cq_tail % READ_QUEUE] = cycle + mode_cpl_latency_min;
+                    cq_tail++;
+                end
+                checked_reads++;
+                last_progress = cycle;
+            end else if (rd_taken) begin
                 int r;
                 if (read_slot >= slots_accepted) begin
                     fail($sformatf("read request with no job waiting: addr %h len %0d", dma_rd_addr, dma_rd_len));
@@ -843,7 +935,7 @@ module malawi_tso_tb;
                 ord = slot_ord_base[slot] + slot_beats_done[slot];
                 cpl_cycle[ord % CPL_RING] = cycle;
                 slot_beats_done[slot]++;
-                if (slot_beats_done[slot] == job_beats_in[slot_job[slot]]) slot_last_cpl_cycle[slot] = cycle;
+                if (slot_beats_done[slot] == slot_beats_due[slot]) slot_last_cpl_cycle[slot] = cycle;
                 last_progress = cycle;
                 cpl_beat++;
                 if (dma_cpl_last) begin
@@ -875,9 +967,9 @@ module malawi_tso_tb;
             // Completion notices
             if (checks_on && dma_done_valid === 1'b1) begin
                 if (done_slot >= slots_accepted) fail("dma_done_valid with no job in flight");
-                if (slot_beats_done[done_slot] != job_beats_in[slot_job[done_slot]] || slot_last_cpl_cycle[done_slot] >= cycle) begin
+                if (slot_beats_done[done_slot] != slot_beats_due[done_slot] || slot_last_cpl_cycle[done_slot] >= cycle) begin
                     fail($sformatf("job %0d done before its last completion beat was taken (%0d of %0d beats)",
-                                   slot_job[done_slot], slot_beats_done[done_slot], job_beats_in[slot_job[done_slot]]));
+                                   slot_job[done_slot], slot_beats_done[done_slot], slot_beats_due[done_slot]));
                 end
                 if (dma_done_error !== 1'(job_done_error[slot_job[done_slot]])) begin
                     fail($sformatf("job %0d dma_done_error %b, expected %0d", slot_job[done_slot], dma_done_error,
@@ -886,6 +978,7 @@ module malawi_tso_tb;
                 events[COUNT_JOBS]++;
                 if (job_done_error[slot_job[done_slot]] != 0) events[COUNT_ERRORS]++;
                 slot_done_seen[done_slot] = 1'b1;
+                slot_done_cycle[done_slot] = cycle;
                 if (slot_finished(done_slot)) slots_finished++;
                 if (dma_done_error) $display("[%0t] job %0d done with an error", $time, slot_job[done_slot]);
                 else $display("[%0t] job %0d done", $time, slot_job[done_slot]);
@@ -1289,6 +1382,7 @@ module malawi_tso_tb;
                     $display("[%0t] job %0d has started sending", $time, a[0]);
                 end
                 "wait_cycles": wait_core_cycles(int'(a[0]));
+                "settle": settle(int'(a[0]));
                 "mac_hold": begin
                     if (a[0] != 0) $display("[%0t] hold mac_tready low", $time);
                     else $display("[%0t] release mac_tready", $time);
@@ -1331,6 +1425,40 @@ module malawi_tso_tb;
             endcase
         end
         fail("script has no end");
+    endtask
+
+    // Wait until no port has moved for the given cycles, then close the jobs outside the ranges
+    // Each of them must have given its one dma_done_valid pulse, after its last completion beat.
+    task automatic settle(input int quiet);
+        $display("[%0t] wait for %0d cycles without a transfer", $time, quiet);
+        last_transfer = cycle;
+        while (push_requests_taken < push_requests || cycle - last_transfer < quiet) @(negedge core_clk);
+        if (desc_slot != slots_pushed) fail($sformatf("%0d descriptors never accepted", slots_pushed - desc_slot));
+        if (done_slot != slots_accepted) begin
+            fail($sformatf("job %0d gave no dma_done_valid pulse (%0d pulses for %0d jobs)", slot_job[done_slot],
+                           done_slot, slots_accepted));
+        end
+        for (int s = 0; s < slots_accepted; s++) begin
+            if (slot_beats_done[s] != slot_beats_due[s]) begin
+                fail($sformatf("job %0d took %0d of its %0d completion beats", slot_job[s], slot_beats_done[s],
+                               slot_beats_due[s]));
+            end
+            if (slot_beats_due[s] > 0 && slot_last_cpl_cycle[s] >= slot_done_cycle[s]) begin
+                fail($sformatf("job %0d done before its last completion beat was taken", slot_job[s]));
+            end
+        end
+        while (out_slot < slots_accepted) begin
+            if (!job_undefined[slot_job[out_slot]]) begin
+                fail($sformatf("job %0d: %0d of its %0d packets sent", slot_job[out_slot], out_packet,
+                               job_packets[slot_job[out_slot]]));
+            end
+            close_undefined(out_slot);
+        end
+        if (read_slot < slots_accepted && job_any_reads[slot_job[read_slot]]) begin
+            read_slot++;
+            read_index = 0;
+        end
+        if (read_slot != slots_accepted) fail($sformatf("job %0d has reads still to come", slot_job[read_slot]));
     endtask
 
     function automatic bit slot_lookup_started(input int job);
@@ -1544,6 +1672,20 @@ module malawi_tso_tb;
         input_mac_low = '0;
     endtask
 
+    // Start the counts afresh at a slot, past a job outside the ranges whose segments are not known
+    // The beats that the slot has already taken are not counted, so the rules are not judged across such a job.
+    task automatic skip_input_rules(input int slot);
+        input_cpl_slot = slot;
+        input_cpl_beat = 0;
+        input_out_slot = slot;
+        input_out_packet = 0;
+        input_out_beat = 0;
+        input_out_payload = 0;
+        input_out_word_base = input_beats;
+        input_words_sent = input_beats;
+        input_segments_started = input_segments_done;
+    endtask
+
     function automatic longint first_end(input int job);
         int length;
         int mss;
@@ -1558,6 +1700,10 @@ module malawi_tso_tb;
         longint length;
         longint mss;
         job = slot_job[input_cpl_slot];
+        if (job_undefined[job]) begin
+            input_beats++;
+            return;
+        end
         length = longint'(job_desc[job][63:48]);
         mss = longint'(job_desc[job][125:112]);
         if (input_cpl_beat == 0) input_cpl_next_end = first_end(job);
@@ -1582,6 +1728,7 @@ module malawi_tso_tb;
         longint sent;
         longint length;
         job = slot_job[input_out_slot];
+        if (job_undefined[job]) return;
         p = job_packet_base[job] + input_out_packet;
         beats = (packet_len[p] + 63) / 64;
         length = longint'(job_desc[job][63:48]);
@@ -1774,6 +1921,9 @@ module malawi_tso_tb;
         busy_cycles = 0;
         resets_running = 0;
         last_progress = 0;
+        last_transfer = 0;
+        undefined_beats = 0;
+        undefined_packets = 0;
         checked_beats = 0;
         checked_packets = 0;
         checked_reads = 0;
