@@ -198,9 +198,9 @@ class Case:
             self.write(REG_TEMPLATE + 128 * slot + 4 * word, int.from_bytes(tmpl.raw[4 * word:4 * word + 4], "little"))
 
     def write_fields(self, slot, **fields):
-        """Rewrite the field word of a loaded slot with some fields replaced, offsets in bytes and MTU in bytes.
+        """Rewrite the field word of a loaded slot with some fields replaced, H and offsets in bytes.
 
-        The values may lie outside the ranges, so they are placed as given, offsets halved.
+        The values may lie outside the ranges, so they are placed as given, H and offsets halved.
         """
         word = int.from_bytes(self.model.templates[slot].raw[120:128], "little")
         for name, value in fields.items():
@@ -208,7 +208,8 @@ class Case:
             units = value // 2 if name in ("hdr_len", "outer_ip", "outer_l4", "inner_ip", "tcp") else value
             assert 0 <= units < 1 << width
             word = word & ~(((1 << width) - 1) << shift) | units << shift
-        self.command("note", f"template {slot} fields: " + ", ".join(f"{name} {value}" for name, value in fields.items()))
+        shown = ", ".join(f"{name} {value}" for name, value in fields.items())
+        self.command("note", f"template {slot} fields: {shown}")
         self.write(REG_TEMPLATE + 128 * slot + 120, word & 0xFFFFFFFF)
         self.write(REG_TEMPLATE + 128 * slot + 124, word >> 32)
 
@@ -326,7 +327,8 @@ class Case:
         (folder / f"{self.name}.stim").write_text("\n".join(stim) + "\n")
         (folder / f"{self.name}.expect").write_text("\n".join(expect) + "\n")
         if not quiet:
-            beats = sum(len(packet.beats()) for result in self.jobs if not result.undefined for packet in result.packets)
+            beats = sum(len(packet.beats()) for result in self.jobs if not result.undefined
+                        for packet in result.packets)
             payload = sum(result.desc.length for result in self.jobs)
             print(f"{self.name}: {len(self.jobs)} jobs, {payload} payload bytes, {beats} output beats")
 
@@ -627,7 +629,7 @@ TEMPLATE_FAULTS = [
 
 
 def template_setup(case):
-    """A VXLAN template of 104 bytes at MTU 1500 on a flow of its own, whose field word is rewritten, and a plain one."""
+    """A VXLAN template of 104 bytes at MTU 1500 on a flow of its own, whose fields are rewritten, and a plain one."""
     case.load_template(14, vxlan_template(14, 1500, 901))
     case.load_template(15, plain_template(15))
 

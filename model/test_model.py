@@ -176,6 +176,23 @@ def test_mss_16256():
     assert [r.length for r in result.reads] == [4096] * 9 + [3136]
 
 
+# Jobs outside the ranges
+def test_undefined_job_counts_once_and_keeps_its_reads():
+    model = TsoModel(12)
+    load(model, 0, plain_template(0))
+    load(model, 1, vxlan_template(1, 1500, 7))
+    model.write(REG_IDENT + 4 * 7, 0x10)
+    model.job(Descriptor(0x200, 0, 100, 0, 0, 64))
+    small = model.undefined_job(Descriptor(0x1000, 0, 5000, 0, 0, 32))
+    empty = model.undefined_job(Descriptor(0x1000, 1, 0, 0, 0, 1448))
+    assert small.undefined and small.packets is None
+    assert [r.length for r in small.reads] == [4096, 904] and small.beats_in == 79
+    assert empty.reads is None and empty.beats_in is None
+    assert model.read(REG_JOB_COUNT) == 3 and model.read(REG_OUT_JOB_COUNT) == 3
+    assert model.reuse_count(0) == 2 and model.reuse_count(1) == 3
+    assert model.counters[7] is None
+
+
 # Reads and errors
 def test_reads_of_the_longest_job():
     model = TsoModel(11)

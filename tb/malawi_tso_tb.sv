@@ -540,13 +540,16 @@ module malawi_tso_tb;
         p = job_packet_base[job];
         beats = (packet_len[p] + 63) / 64;
         keep = beats == 1 ? keep_bits(packet_len[p]) : '1;
-        return mac_tkeep === keep && mac_tlast === (beats == 1) && mac_tuser === (beats == 1 ? packet_tuser[p][0] : 1'b0)
+        return mac_tkeep === keep && mac_tlast === (beats == 1)
+               && mac_tuser === (beats == 1 ? packet_tuser[p][0] : 1'b0)
                && ((mac_tdata ^ beat_data[packet_beat_base[p]]) & lane_mask(keep)) == '0;
     endfunction
 
     // End a job outside the ranges, whose packets are not checked, at a packet boundary
     task automatic close_undefined(input int slot);
-        if (out_slot != slot) fail($sformatf("job %0d closed while the output is at job %0d", slot_job[slot], slot_job[out_slot]));
+        if (out_slot != slot) begin
+            fail($sformatf("job %0d closed while the output is at job %0d", slot_job[slot], slot_job[out_slot]));
+        end
         if (out_beat != 0) fail($sformatf("job %0d, outside the ranges, left a packet unfinished", slot_job[slot]));
         $display("[%0t] job %0d outside the ranges: %0d packets (%0d beats) not checked", $time, slot_job[slot],
                  undefined_packets, undefined_beats);
