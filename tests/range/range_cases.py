@@ -19,7 +19,7 @@ from gen_cases import (  # noqa: E402
 
 BUILD = ROOT / "build" / "range"
 KIT_CELLS = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
-ERROR = re.compile(r"ERROR: (.*)")
+ERROR = re.compile(r"ERROR: (.*)|%Error: .*?([\w.]+:\d+: Assertion failed)")
 
 
 def cases():
@@ -83,7 +83,7 @@ def run(name, folder, period):
     (BUILD / f"{name}.log").write_text(log)
     passed = "BENCH PASS" in log and "BENCH FAIL" not in log
     error = ERROR.search(log)
-    return passed, error.group(1) if error else ("" if passed else "no BENCH PASS")
+    return passed, (error.group(1) or error.group(2)) if error else ("" if passed else "no BENCH PASS")
 
 
 def main():
