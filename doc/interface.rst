@@ -47,9 +47,13 @@ register of that name, and a payload may cross a 2^44 boundary. A job takes
 the skid entry behind a waiting read), and every read of the job carries it. A
 write to ``ADDR_HI`` that completes before the job's descriptor is accepted is
 seen by the job, and one whose ``reg_req`` rises after the job's first read
-appears on the port is not. The block does not check the ranges. A descriptor whose
-length, MSS or template fields lie outside them gives packets that this page
-does not define, and the block goes on with the next job.
+appears on the port is not.
+
+The block does not check the ranges. A descriptor whose length, MSS or template
+fields lie outside them gives packets that this page does not define, and the
+block goes on with the next job. Such a job still gives one ``dma_done_valid``
+pulse and counts once in ``OUT_JOB_COUNT``, in job order. A job of length 0 is
+read as one byte at ``addr``.
 
 Template
 ~~~~~~~~
