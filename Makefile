@@ -352,7 +352,7 @@ handoff-fails:
 
 # Checks of the project's own
 .PHONY: ci check-cases compare compare-fails reuse-fails input-checks-fails assert-fails random-jobs random-jobs-fails \
-  random-stalls random-stalls-fails
+  random-stalls random-stalls-fails header-latency header-latency-fails
 
 # Run every continuous-integration step
 ci:
@@ -421,6 +421,26 @@ random-stalls-fails:
 	  echo "random-stalls refused the header builder of $(STALL_BAD) for wrong packets, as expected"; \
 	else \
 	  echo "random-stalls-fails: expected bench failures (status 2), got status $$status"; exit 1; \
+	fi
+
+# Header latency across template changes, held to max(A + 10, E + 1) alone
+# The block misses that bound after a template change, so the step passes only when it counts exactly the late
+# starts listed in tests/random/known_strict_late_starts.txt, and fails on any other count.
+LATENCY_KNOWN := tests/random/known_strict_late_starts.txt
+
+header-latency:
+	$(PYTHON) tests/random/header_latency.py
+
+# Show that the step fails when the listed count is one more than the count found
+header-latency-fails:
+	@mkdir -p build
+	@listed=$$(( `grep -v '^#' $(LATENCY_KNOWN) | head -n 1` + 1 )); \
+	$(PYTHON) tests/random/header_latency.py --known $$listed >build/header_latency_fails.log 2>&1; \
+	status=$$?; tail -n 3 build/header_latency_fails.log; \
+	if [ $$status -eq 1 ] && grep -q "^FAIL latency: .* late starts, where $$listed are listed" build/header_latency_fails.log; then \
+	  echo "header-latency refused a listed count of $$listed, as expected"; \
+	else \
+	  echo "header-latency-fails: expected a refusal for the count (status 1), got status $$status"; exit 1; \
 	fi
 
 # Gate-level simulations

@@ -177,6 +177,7 @@ module malawi_tso_tb;
     int           mode_cpl_latency_max;
     int           mode_latency_check;
     int           mode_latency_slack;
+    bit           mode_latency_strict;
     longint       late_starts;
     longint       checked_starts;
     int           mode_figure;
@@ -366,6 +367,7 @@ module malawi_tso_tb;
     int           slot_beats_done [MAX_SLOTS];
     longint       slot_last_cpl_cycle [MAX_SLOTS];
     longint       slot_first_packet_cycle [MAX_SLOTS];
+    longint       slot_desc_cycle [MAX_SLOTS];
     bit           slot_done_seen [MAX_SLOTS];
     bit           slot_packets_done [MAX_SLOTS];
     int           slots_pushed;
@@ -388,6 +390,8 @@ module malawi_tso_tb;
     // Register window state, for the latency slack of template accesses
     bit           template_access_active;
     longint       template_access_end;
+    longint       template_write_start;
+    longint       template_write_end;
 
     // Enable tracking: 0 off, 1 write in flight, 2 on
     int           enable_state;
@@ -586,6 +590,7 @@ module malawi_tso_tb;
     endtask
 
     // Header latency: first beat no later than max(A + 10, E + 1), and the template fetch bound
+    // The strict mode drops the fetch bound and the slack near template accesses.
     task automatic check_segment_start(input int p);
         int job;
         int last_beat;
@@ -612,22 +617,26 @@ module malawi_tso_tb;
         bound = arrived + LATENCY_BOUND;
         if (have_previous_packet && previous_packet_end + 1 > bound) bound = previous_packet_end + 1;
         previous_start = -1;
-        if ((packet_flags[p] & FLAG_FIRST_OF_JOB) && out_slot > 0
-            && job_template[slot_job[out_slot - 1]] != job_template[job]) begin
+        if ((packet_flags[p] & FLAG_FIRST_OF_JOB) && out_slot > 0 && mode_latency_strict) begin
+            previous_start = slot_first_packet_cycle[out_slot - 1];
+        end else if ((packet_flags[p] & FLAG_FIRST_OF_JOB) && out_slot > 0
+                     && job_template[slot_job[out_slot - 1]] != job_template[job]) begin
             previous_start = slot_first_packet_cycle[out_slot - 1];
             fetch_bound = previous_start + (job_hdr_len[job] + 31) / 32 + LATENCY_BOUND;
             if (fetch_bound > bound) bound = fetch_bound;
         end
-        slack = mode_latency_slack;
-        if (template_access_active || cycle - template_access_end < 64) slack += 2;
+        slack = mode_latency_strict ? 0 : mode_latency_slack;
+        if (!mode_latency_strict && (template_access_active || cycle - template_access_end < 64)) slack += 2;
         checked_starts++;
         if (cycle > bound + slack) begin
             // Mode 2 counts late starts and goes on, for random runs that report how many they find
             if (mode_latency_check == 2) begin
                 late_starts++;
-                $display("[%0t] late start: job %0d packet %0d started at cycle %0d, %0d past bound %0d (A=%0d, E=%0d, S=%0d)",
+                $display("[%0t] late start: job %0d packet %0d started at cycle %0d, %0d past bound %0d (A=%0d, E=%0d, S=%0d, a=%0d, a0=%0d, Wr=%0d, Wa=%0d, T=%0d)",
                          $time, job, p - job_packet_base[job], cycle, cycle - bound - slack, bound + slack, arrived,
-                         have_previous_packet ? previous_packet_end : -1, previous_start);
+                         have_previous_packet ? previous_packet_end : -1, previous_start, slot_desc_cycle[out_slot],
+                         out_slot > 0 ? slot_desc_cycle[out_slot - 1] : -1, template_write_start, template_write_end,
+                         template_access_active || cycle - template_access_end < 64 ? 2 : 0);
             end else begin
                 fail($sformatf("header latency: job %0d packet %0d started at cycle %0d, bound %0d (A=%0d, E=%0d, S=%0d)",
                                job, p - job_packet_base[job], cycle, bound + slack, arrived,
@@ -784,6 +793,7 @@ module malawi_tso_tb;
             // Descriptor source
             if (desc_taken) begin
                 if (!enable_allows()) fail("descriptor accepted while ENABLE is clear");
+                slot_desc_cycle[desc_slot] = cycle;
                 slots_accepted++;
                 desc_slot++;
                 last_progress = cycle;
@@ -989,6 +999,7 @@ module malawi_tso_tb;
         req_out_phase = phase;
         req_busy_cycles = busy_cycles;
         if (request_addr >= 16'h1000 && request_addr < 16'h1800) template_access_active = 1'b1;
+        if (request_write && request_addr >= 16'h1000 && request_addr < 16'h1800) template_write_start = cycle;
         if (request_write && request_addr == REG_CTRL) begin
             enable_state = 1;
             enable_phase = phase;
@@ -1014,6 +1025,7 @@ module malawi_tso_tb;
         if (request_addr >= 16'h1000 && request_addr < 16'h1800) begin
             template_access_active = 1'b0;
             template_access_end = cycle;
+            if (request_write) template_write_end = cycle;
         end
         if (request_write && request_addr == REG_CTRL) begin
             enable_state = request_data[0] ? 2 : 0;
@@ -1387,6 +1399,7 @@ module malawi_tso_tb;
                 mode_latency_check = first;
                 mode_latency_slack = second;
             end
+            "latency_strict": mode_latency_strict = first != 0;
             default: fail($sformatf("unknown mode %s", name));
         endcase
     endtask
@@ -1747,6 +1760,7 @@ module malawi_tso_tb;
         mode_cpl_latency_max = 6;
         mode_latency_check = 0;
         mode_latency_slack = 0;
+        mode_latency_strict = 1'b0;
         late_starts = 0;
         checked_starts = 0;
         mode_figure = 0;
@@ -1762,6 +1776,8 @@ module malawi_tso_tb;
         master_state = MASTER_IDLE;
         template_access_active = 1'b0;
         template_access_end = -1000;
+        template_write_start = -1;
+        template_write_end = -1;
         enable_state = 0;
         enable_phase = 0;
         flex_flow = -1;

@@ -41,6 +41,7 @@ step eco-compare-fails make eco-compare-fails
 step random-jobs make random-jobs
 step random-stalls make random-stalls
 step random-stalls-fails make random-stalls-fails
+step header-latency make header-latency
 step flow-place make place
 step xprop-sim make xprop-sim
 step xprop-sim-fails make xprop-sim-fails

@@ -149,7 +149,7 @@ def make_case(seed, folder, stalls=False):
     return case.name, lengths
 
 
-def build(header_from):
+def build(header_from, folder=BUILD, threads=2):
     """Build the bench with Verilator, with the header builder of another revision if asked."""
     design = json.loads((ROOT / "design.json").read_text())
     sources = [ROOT / name for name in design["files"]]
@@ -157,21 +157,21 @@ def build(header_from):
         shown = subprocess.run(["git", "show", f"{header_from}:{HEADER}"], cwd=ROOT, capture_output=True, text=True)
         if shown.returncode != 0:
             stop(f"random: no {HEADER} at {header_from}: {shown.stderr.strip()}")
-        copy = BUILD / "src" / Path(HEADER).name
+        copy = folder / "src" / Path(HEADER).name
         copy.parent.mkdir(parents=True, exist_ok=True)
         copy.write_text(shown.stdout)
         sources = [copy if path == ROOT / HEADER else path for path in sources]
         print(f"random: header builder taken from {header_from}", flush=True)
     models = sorted((ROOT / "sim" / "models").glob("*.v")) + [KIT_CELLS]
     bench = [ROOT / name for name in design["bench"]["files"]]
-    command = ["verilator", "--binary", "--timing", "--assert", "-j", "2", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "--top-module", design["bench"]["top"], "-Mdir", str(BUILD / "obj"), "-o", "random_sim",
+    command = ["verilator", "--binary", "--timing", "--assert", "-j", str(threads), "-Wno-fatal", "-Wno-lint",
+               "-Wno-style", "--top-module", design["bench"]["top"], "-Mdir", str(folder / "obj"), "-o", "random_sim",
                *map(str, sources), *map(str, models), *map(str, bench)]
     print("random: building the bench", flush=True)
     built = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
-    (BUILD / "build.log").write_text(built.stdout + built.stderr)
+    (folder / "build.log").write_text(built.stdout + built.stderr)
     if built.returncode != 0:
-        stop(f"random: build failed, see {BUILD / 'build.log'}")
+        stop(f"random: build failed, see {folder / 'build.log'}")
 
 
 def run_one(seed, stalls=False):
