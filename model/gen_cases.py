@@ -744,6 +744,18 @@ def template_change():
     case.submit(1, 14, 3742)
     case.submit(1, 25, 1460)
     case.command("wait_idle")
+
+    # Follow jobs at MSS 64 with a two-segment job on a new header over 96 bytes, with completions soon after each read
+    # The first packet's transfer of four whole chunks also writes each chunk into the second packet's context, which
+    # must then start at that transfer's last step. Found by a search of small random cases.
+    case.command("note", "Geneve H 112 and plain H 104 at MSS 64, then a Geneve H 112 job of two segments")
+    case.mode("cpl_latency", 1, 4)
+    case.mode("desc_gap", 20)
+    case.submit(1, 396, 64)
+    case.submit(1, 179, 64)
+    case.submit(5, 201, 64)
+    case.submit(11, 109, 64)
+    case.command("wait_idle")
     case.finish(flows=(4, 5, 6, 7, 8, 9, 10, 11, 12, *range(21, 35)))
     return case
 

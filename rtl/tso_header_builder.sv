@@ -1886,6 +1886,16 @@ module tso_header_builder #(
 
   assign v_shared = v_ctx_shared ? s_last_whole : 4'd0;
 
+  // Count the whole chunk that the step before the last writes into V's context as held too
+  // Without it a packet whose context takes every chunk from the previous
+  // packet's transfer starts a cycle after that transfer ends. When the bus
+  // holds that step, the next cycle is not the last step, so the early start
+  // never reads the count before the chunk is sent.
+  logic [3:0] v_sent;
+
+  assign v_sent = (xfer_active & ~xfer_one & ~patch_now & ~bus_stale & targets_now[v_ctx]) ? (4'd1 << chunk_now)
+                                                                                      : 4'd0;
+
   // Allow whole chunks too when at most three cross and chunks 0 and 1 go first
   // They then land before the merges that read them, four and five advances
   // after the start, even when the first write waits for the context's
@@ -1900,7 +1910,7 @@ module tso_header_builder #(
     else
       early_fit <= v_valid & (v_buf == s_buf) & staging_ready
                    & ((xfer_active & ~handover[build_ctx]
-                       & ((v_chunk_header & ~(have_v | v_shared)) == 4'd0)
+                       & ((v_chunk_header & ~(have_v | v_shared | v_sent)) == 4'd0)
                        & ~v_group_used[2])
                       | (xfer_want & v_steps_fit));
   end
