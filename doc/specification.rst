@@ -68,7 +68,7 @@ to the south.
    * - AXI4-Stream output
      - ``tso_axis_out``
      - Output register, skid entry, ``mac_tkeep``, ``mac_tlast`` and
-       ``mac_tuser``.
+       ``mac_tuser``, the registered ready and the stage advances.
    * - Register block
      - ``tso_regs``, ``tso_reg_cdc``
      - Four-phase handshake into ``core_clk``, control, status and count
@@ -82,10 +82,13 @@ Every ``dma_`` and ``mac_`` output comes straight from a flop placed near its
 pin, and every data and valid input goes straight into one. The two ready inputs
 are the exception. ``mac_tready`` and ``dma_rd_ready`` each drive the load
 enable of their own port stage directly, as in a standard register slice (output
-register and one skid entry), and only the pipeline behind that stage sees a
-registered copy. ``dma_cpl_ready`` and ``dma_desc_ready`` come from flops, so
-the writer and the descriptor queue each keep a skid entry for the beat that
-arrives in the cycle after ready falls.
+register and one skid entry), and the pipeline behind that stage sees the ready
+only through flops. Behind the MAC port these are copies of the registered ready
+and one registered advance for each stage from the beat plan to the merge (see
+"Pipeline and latency"), and ``mac_tready`` meets one more gate in front of each
+advance. ``dma_cpl_ready`` and ``dma_desc_ready`` come from flops, so the writer
+and the descriptor queue each keep a skid entry for the beat that arrives in the
+cycle after ready falls.
 
 Memories
 --------
@@ -235,6 +238,41 @@ least 466 bytes apart, and a payload word holds at most one fragment cut besides
 the segment end. The largest outer payload, 86 + 16,256 = 16,342 bytes, has its
 last offset below 16,342 / 8 = 2,043, well within the 13-bit field.
 
+Fields outside the ranges
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The loops stay within their sizes for any descriptor and template, because the
+fields that size the packets are limited where they are taken. The descriptor queue keeps each
+descriptor in its entry flops as sent, and every reader (read requester, input
+loop, planner and header builder) sees it through limits placed between the
+entries and the read muxes. An MSS under 64 is read as 64, an MSS over 16,256 as
+16,256 and a length of 0 as 1, so a job of length 0 issues one 1-byte read at
+``addr`` and ends on its one completion beat. The header builder limits the
+template fields as they pass from its fetch register to the next job's fields,
+flop to flop. H under 54 bytes is taken as 54 and an MTU under 576 as 576, and
+a template of kind 1 or 2 is sent as kind 0, with no fragments and no counter
+read, unless ``outer_ip`` < ``outer_l4`` <= H. The header sums and the word
+marks still follow the fields as written. Without these limits a small MSS
+would place more segment ends in a beat than the input loop can, a large one
+would wrap the beat loop's 14-bit sums, a length of 0 would leave the input
+loop waiting for a beat, and a short header, a short MTU or outer offsets out of
+order would stop the header builder or give fragments that never end.
+
+H is at most 126 bytes, the largest that its field holds, so the beat loop's sum
+of header and payload bytes is at most 126 + 16,256 = 16,382, within 14 bits,
+and a segment spans at most 255 words. OH and the inner headers together take at
+most H = 126 bytes, so at MTU 576 or more F is at least floor(450 / 8) x 8 =
+448, and fragment cuts lie at least 576 - 126 - 7 = 443 payload bytes apart,
+still at most one in a word. The outer payload is at most 124 + 16,256 = 16,380
+bytes, so the last offset is at most 2,047.
+
+The packets of a job outside the ranges are not defined. The job still gives
+one ``dma_done_valid`` pulse, in job order, and counts once in ``JOB_COUNT``
+and ``OUT_JOB_COUNT`` and in ``PKT_COUNT`` for each packet that it sends. What
+it adds to ``SEG_COUNT`` is not defined, nor the value in which it leaves its
+flow's identification counter. Later jobs are not affected, apart from that
+counter.
+
 The cut loop
 ------------
 
@@ -263,7 +301,9 @@ version lost a cycle at each job boundary, because it opened a job only after
 the previous job's last packet had been taken. Its fix planned the next job's
 first packet in the same cycle and added three ports for the next job's length
 and MSS, so the first version with that fix is kept at tag ``cutter-v2`` and is
-the one that the restructured cutter is compared with.
+the one that the restructured cutter is compared with. The limits on fields
+outside the ranges and the cutter's advance lie outside ``tso_cutter``, so both
+versions take the same fields and the same advance.
 
 Pipeline and latency
 --------------------
@@ -322,6 +362,21 @@ The first beat is on the port in cycle A + 9 in the bench's plain and workload
 runs, which leaves one cycle to the bound. When a segment's last word loses its
 write to a read of the same bank, the beat can appear in cycle A + 10.
 
+The beat plan (stage 5) and the aligner's read, rotation and merge stages
+(stages 6 to 8, D, R and C in ``tso_aligner``) each load on an advance of their
+own, which ``tso_axis_out`` registers beside the ready. A stage advances when
+the stage ahead of it advances or when it is empty itself, so an empty slot
+fills while ``mac_tready`` is low and does not reach the port after the stall.
+The read register captures on the rotation stage's advance, and the coarse
+rotation and the merge controls load on the merge stage's. The cutter advances
+with the read stage or when its plan register is empty. The header builder's
+flags of the read, rotation and merge stages move with those stages, while
+context releases follow the registered ready, and a packet whose header
+transfer has not yet gone is offered to the cutter only on an advance of the
+ready. With ``mac_tready`` high every advance equals the registered ready, so
+the stages move together as in the table. An advance named on this page
+without its stage is one of the registered ready.
+
 Throughput
 ----------
 
@@ -330,7 +385,11 @@ headers above the 400 Gb/s line. "Malawi-TSO interface" defines the throughput
 under "Throughput and latency", over the cycles in which a summed segment is
 waiting or being sent. The output can still idle at a job boundary while the
 next job's first segment is arriving, because that segment's checksum must be
-complete before its header can leave.
+complete before its header can leave. Every stage behind the port advances
+while it is empty (see "Pipeline and latency"), so a MAC stall leaves no empty
+slot ahead of a waiting segment. A stall within a few cycles of A can still
+delay the sum by more than the stall lasts, because the writer waits while the
+reader repeats a read for the held output (see "Payload buffer").
 
 A template change costs nothing unless the previous job's output is shorter than
 the fetch of the new template, which takes ceil(H / 32) cycles (at most 4). That
@@ -450,6 +509,17 @@ prints ``FIGURE mac_beat_pct``, which is 100 times the beats taken at the MAC
 port over the cycles in which ``mac_tready`` was high and a segment was waiting
 in this sense. Sign-off reads it as ``bench_mac_beat_pct``, whose goal is 100.
 
+In runs under MAC stalls the latency check is off, and a stall window (bench
+command ``figure 3``) counts the idle cycles instead, in which ``mac_tready`` is high
+and no beat is taken while the oldest segment not yet sent is being sent or
+has waited past max(A + 10, E + 1), and for a job's first segment on a new
+template also past S + ceil(H / 32) + 10. A segment whose A lies from 4 cycles
+before to 2 cycles after a cycle with ``mac_tready`` low counts as waiting only
+from its first beat, because such a stall can hold the writer (see
+"Throughput"). The window reports each segment start that follows an idle cycle
+of its own wait as a late start, and the run fails on any idle cycle, or when
+the window counts no cycle at all.
+
 Input rules
 ~~~~~~~~~~~
 
@@ -487,17 +557,24 @@ read requester in cycle a + 2, and its first read is in the port register in
 cycle a + 3. The requester cuts one read a cycle from the registered page and
 remaining length, and a read that arrives while ``dma_rd_ready`` is low waits in
 the skid entry, so a read is held back only when every queued descriptor's
-reads have been taken.
+reads have been taken. The page is the read address above bit 11, 52 bits of
+``{ADDR_HI, addr[43:12]}``, taken at the job's first read and incremented
+whole by a six-level parallel-prefix increment. Read i of a job is therefore
+at ``{ADDR_HI, addr}`` + 4,096 i, and a payload may cross a 2^44 boundary.
+A job takes ``ADDR_HI`` once, at the ``core_clk`` edge that loads its first
+read into the port register, or into the skid entry behind a waiting read, and
+every read of the job carries it.
 
-The workload run counts both rules from the port transfers in every cycle of
-its window, and prints ``FIGURE cpl_accept_pct`` and ``FIGURE read_issue_pct``,
-each 100 times the cycles in which the rule held over the cycles in which it
-applied. The run fails unless both are 100. ``+input_rules`` counts them over
-every cycle of any run. As a diagnostic only, the workload also prints
-``FIGURE mac_span_pct``, the beats taken over every cycle from its first output
-beat to its last. ``make input-checks-fails`` plants a payload writer and a read
-requester that take a beat and a read only every other cycle, in a copy of the
-RTL, and shows the workload refusing each by its own figure.
+The workload run counts both rules from the port transfers in every cycle of its
+window, and prints ``FIGURE cpl_accept_pct`` and ``FIGURE read_issue_pct``, each
+100 times the cycles in which the rule held over the cycles in which it applied.
+The run fails unless both are 100. ``+input_rules`` counts them over every cycle
+of any run, and starts afresh after a job outside the ranges. As a diagnostic
+only, the workload also prints ``FIGURE mac_span_pct``, the beats taken over
+every cycle from its first output beat to its last. ``make input-checks-fails``
+plants a payload writer and a read requester that take a beat and a read only
+every other cycle, in a copy of the RTL, and shows the workload refusing each by
+its own figure.
 
 Clocks, resets and modes
 ------------------------
@@ -530,13 +607,22 @@ Register crossing
 
 ``reg_req``, ``reg_write``, ``reg_addr`` and ``reg_wdata`` are registered in
 ``reg_clk``, and the registered request is synchronised into ``core_clk`` by two
-flops. The acknowledge returns through a synchroniser in ``reg_clk``. Address,
-write flag and write data have settled a ``reg_clk`` period before the
-synchronised request samples them, and read data is held in ``core_clk`` flops
-while the acknowledge crosses. The constraints bound each qualified data path to
-less than one ``core_clk`` period (``set_max_delay`` with
-``-ignore_clock_latency``, and ``set_false_path -hold``), because the
-synchronised strobe that samples the word takes at least two ``core_clk`` edges.
+flops. The acknowledge returns through a synchroniser in ``reg_clk``. The
+registers of the write flag, address and write data (``port_write``,
+``port_addr`` and ``port_wdata``) load only while the registered request is
+low. They settle at the ``reg_clk`` edge at which the request rises, at least
+two ``core_clk`` edges before the synchronised request starts the access, and
+hold until the ``reg_clk`` edge after it falls. The synchronised request falls
+within two ``core_clk`` edges after the registered one, so a write that
+``reg_rst_n`` abandons lands with its own address and data or not at all, and
+never with what the master drives after the reset. A new request is forwarded
+only while the acknowledge is low, and not in the first cycle after
+``reg_rst_n`` rises, because the acknowledge of an abandoned access can still
+be in its synchroniser then. Read data is held in ``core_clk`` flops while the
+acknowledge crosses. The constraints bound each qualified data path to less
+than one ``core_clk`` period (``set_max_delay`` with ``-ignore_clock_latency``,
+and ``set_false_path -hold``), because the synchronised strobe that samples the
+word takes at least two ``core_clk`` edges.
 
 Resets
 ~~~~~~
@@ -1322,7 +1408,7 @@ The self-checking testbench is written from this specification and checks every
 output against a reference model. Its register driver raises ``reg_req`` 0.2 ns
 and changes the address 3.9 ns after the ``reg_clk`` edge, so that a request
 seen before its address settles would read the wrong register. It has twelve
-runs.
+runs, and its tables hold up to 8,192 packets and 16,384 output beats a run.
 
 .. list-table:: Bench runs
    :header-rows: 1
@@ -1345,17 +1431,31 @@ runs.
        accumulation.
    * - ``plain_sizes``
      - Plain TCP jobs from 1 to 65,535 bytes at MSS 64 to 16,256, including two
-       segments of the largest MSS in the buffer at once.
+       segments of the largest MSS in the buffer at once. Then lengths near
+       65,535 and MSS 64 and 16,256 at H 120, plain and VXLAN, and each
+       descriptor outside the ranges alone (MSS 0, 1, 32, 63, 16,257 and
+       16,383, and length 0), followed by a job in range. A 40,000-byte job at
+       MSS 16,383 and a 700-byte job at MSS 32 each have jobs in range queued
+       behind them. 78 jobs in 114,040 cycles.
    * - ``mtu_options``
      - MTU 576, 1,500 and 9,216 with outer headers of 20 and 24 bytes, IP in IP,
-       and ``FRAG_EN`` clear.
+       and ``FRAG_EN`` clear. Then 24 templates with fields outside the ranges
+       (H, MTU, outer offsets and kind), each with two jobs alone, followed by
+       a job on the slot written back and one on another slot, and one with
+       jobs in range queued behind it. 143 jobs in 240,580 cycles.
    * - ``backpressure`` (seeds 1 and 2)
      - Random ``mac_tready`` and ``dma_rd_ready`` patterns. Each beat and each
        request is taken once and in order, and stays stable while valid and not
        ready. Each run ends with the DMA engine at full rate and one-beat jobs
        under the random ``mac_tready``, first in runs broken by jobs on other
        templates and then on one template, so that transfers wait for
-       hand-overs.
+       hand-overs. Then payloads across a 2^44 boundary: 8,192 bytes at MSS
+       1,448 from ``ADDR_HI`` 0x12345 and ``addr`` 0xFFF_FFFF_F551, and a carry
+       into each even bit of ``ADDR_HI`` (seed 1) or each odd bit (seed 2).
+       Last, ``ADDR_HI`` is rewritten with ``dma_rd_ready`` low while job A has
+       read 0 at the port and read 1 in the skid entry and job B waits. A keeps
+       the old value on all four of its reads, and B takes the new one. A read
+       address that wraps past 2^64 is not tested.
    * - ``template_change``
      - Short jobs on alternating templates, against the template-change bound.
        The last phases send one-packet jobs on a new plain header after a long
@@ -1373,7 +1473,12 @@ runs.
        cycle after it ends.
    * - ``reset_reg``
      - A ``reg_clk`` reset alone in mid-traffic, with an access in the first
-       cycle after it ends.
+       cycle after it ends. Then a write of 0x2B6A9BE8 to 0x124C that waits in
+       a core reset is abandoned by ``reg_rst_n``, 3, 4 or 5 ``reg_clk`` edges
+       after ``reg_req`` rises, while the master drops ``reg_req`` and drives
+       its next write (0x8C90967F to 0x1288) from that edge. The core reset
+       ends 4 to 10 ``core_clk`` cycles later, 21 cases in all. 0x1288 must keep
+       0x82DBA715, and 0x124C must read its old value or 0x2B6A9BE8.
    * - ``reg_inflight``
      - A register read whose acknowledge is crossing when the core reset
        arrives, and template and counter writes that meet jobs. The last phase
@@ -1392,15 +1497,25 @@ runs.
      - A job's last beat completing two segments with three queue entries full
        (1,020 bytes at MSS 1,000), and the queue held full at MSS 64.
 
-Every run checks the latency bounds above, except across a reset. The RTL holds
-11 assertions, among them that the segment queue never overflows and that the
-writer does not wait while it holds a word for the free bank, and eight on the
-header builder's staging copies, early starts and held sums. They are
-evaluated in every cycle of the twelve lockstep runs of ``make compare``, which
-is built with assertions on, and not in the bench runs of sign-off. ``make
-assert-fails`` plants a fault for each assertion in a copy of the RTL, one run
-at a time, and checks that exactly that assertion fires. The run stops at the
-first failed assertion.
+Every run checks the latency bounds above in its phases at full rate, except
+across a reset and for a job outside the ranges. The RTL holds 11 assertions,
+among them that the segment queue never overflows and that the writer does not
+wait while it holds a word for the free bank, and eight on the header builder's
+staging copies, early starts and held sums. They are evaluated in every cycle
+of the twelve lockstep runs of ``make compare``, which is built with assertions
+on, and not in the bench runs of sign-off. ``make assert-fails`` plants a fault
+for each assertion in a copy of the RTL, one run at a time, and checks that
+exactly that assertion fires. The run stops at the first failed assertion.
+
+The bench does not check the packets of a job outside the ranges. It closes
+the job after 1,000 cycles without a transfer on any port, or when the next
+job's first packet begins. It then checks one ``dma_done_valid`` pulse after
+the job's last completion beat, ``JOB_COUNT``, ``PKT_COUNT``, ``ERR_COUNT`` and
+``OUT_JOB_COUNT`` exactly and ``STATUS`` idle, and writes ``SEG_COUNT`` to 0.
+Every later job is checked exactly. ``tests/range/range_cases.py`` runs each of
+the 35 cases outside the ranges in ``plain_sizes`` and ``mtu_options`` as a
+bench run of its own, built with assertions, and names the assertion that
+stops a run. With ``--rtl-from`` it takes the RTL of another revision.
 
 ``make random-jobs`` runs the bench, built with assertions, on random
 mixed-template jobs at full rate with ``mac_tready`` high: 100 fixed seeds of
@@ -1413,8 +1528,13 @@ instead of stopping at the first one. The step fails on any other bench error
 and when it counts more late starts than ``tests/random/known_late_starts.txt``
 allows. ``make random-jobs-fails`` shows it refused for its late starts with
 an earlier header builder, and fails when the run stops for any other reason,
-such as a bench that does not build. For runs by hand, ``random_jobs.py
---first N`` takes the seeds after the fixed ones, and ``--stalls`` holds
-``mac_tready`` and ``dma_rd_ready`` low at random and delays completions, with
-the latency check off, so that only the packets' data, order and handshakes
-are checked.
+such as a bench that does not build. ``--header-from`` gives such a header
+builder the stage advances of the current pipeline. For runs by hand,
+``random_jobs.py --first N`` takes the seeds after the fixed ones.
+
+``make random-stalls`` runs the same seeds with ``random_jobs.py --stalls``.
+It holds ``mac_tready`` and ``dma_rd_ready`` low at random, adds MAC stalls of
+up to 200 cycles (bench mode ``mac_stall``) and delays completions, with the
+latency check off. Every packet's data, order and handshakes are checked, and
+the stall window above fails a run on any idle cycle. Over the 100 seeds
+``make random-stalls`` counts no idle cycle and no late segment start.
