@@ -423,7 +423,9 @@ by the job. A write that starts after the job's first packet has begun is not.
 A write in between is seen or not, and the choice is free: each 32-byte word of
 the slot is read at one instant, so a job sees, for each word, either all of its
 old or all of its new bytes. A template read through the register port returns
-the memory's contents and never delays a job by more than two cycles.
+the memory's contents. An access to the template memory through the register
+port delays a packet by at most two cycles, in every bound below, while it is
+in progress and for 64 cycles after its ``reg_ack`` rises.
 
 Rewriting a template slot
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -494,11 +496,15 @@ A segment's first packet leaves, with ``mac_tready`` held high, no later than
 cycle max(A + 10, E + 1), where A is the cycle in which the completion beat
 holding the segment's last payload byte was accepted and E is the cycle in
 which the previous packet's last beat was taken. The first segment of a job
-whose template differs from the previous job's has one more bound,
-S + ceil(H / 32) + 10, where S is the cycle in which the previous job's first
-packet began, and leaves no later than the largest of the three. This is the
-case in which a template change after a job with less output than the template
-fetch can idle the MAC.
+that fetches its template has two more bounds, a + 18 and S + ceil(H / 32) +
+10, where a is the cycle in which its descriptor was accepted and S the cycle in
+which the previous job's first packet began, and leaves no later than the
+largest of the four. A job fetches its template when it is the first job after
+a core reset, when its template differs from the previous job's, or when it
+follows a write to the template memory made after the previous job was
+accepted. A template change after a job with less output than the template
+fetch can therefore idle the MAC, and so can a job whose first segment's last
+payload beat is accepted less than 8 cycles after its descriptor.
 
 Throughput at the inputs
 ~~~~~~~~~~~~~~~~~~~~~~~~
