@@ -352,7 +352,7 @@ handoff-fails:
 
 # Checks of the project's own
 .PHONY: ci check-cases compare compare-fails reuse-fails input-checks-fails assert-fails random-jobs random-jobs-fails \
-  random-stalls random-stalls-fails header-latency header-latency-fails
+  random-stalls random-stalls-fails header-latency header-latency-fails range-cases range-cases-fails
 
 # Run every continuous-integration step
 ci:
@@ -421,6 +421,24 @@ random-stalls-fails:
 	  echo "random-stalls refused the header builder of $(STALL_BAD) for wrong packets, as expected"; \
 	else \
 	  echo "random-stalls-fails: expected bench failures (status 2), got status $$status"; exit 1; \
+	fi
+
+# Each descriptor and template fault outside the ranges as a bench run of its own
+range-cases:
+	$(PYTHON) tests/range/range_cases.py --threads 2
+
+# Show that the fault runs refuse the RTL of RANGE_BAD, which corrupted or stopped the jobs after such a fault
+# Only failing runs count as a refusal. A build failure does not.
+RANGE_BAD ?= dfb9532
+
+range-cases-fails:
+	@mkdir -p build
+	@$(PYTHON) tests/range/range_cases.py --threads 2 --rtl-from $(RANGE_BAD) >build/range_cases_fails.log 2>&1; \
+	status=$$?; tail -n 3 build/range_cases_fails.log; \
+	if [ $$status -eq 1 ] && grep -q "^range: [0-9]* of [0-9]* runs pass" build/range_cases_fails.log; then \
+	  echo "range-cases refused the RTL of $(RANGE_BAD), as expected"; \
+	else \
+	  echo "range-cases-fails: expected failing runs (status 1), got status $$status"; exit 1; \
 	fi
 
 # Header latency across template changes, held to max(A + 10, E + 1) alone
