@@ -31,7 +31,7 @@ clone. Every other run is in runs/runs.csv with a record each.
 | clock | 1.0 ns at SS with OCV | -413.6 ps at SS in `func` (2,877 of 31,490 endpoints, TNS -312.3 ns), -142.9 ps at TT, -2.6 ps at FF; worst `u_header.build_ctx` to `bus_patch_word` at the unfinished routing; after the tree, on placement parasitics, -83.7 ps (376 endpoints) | trial P3 |
 | hold | met at SS and FF | -29.6 ps at FF and -18.0 ps at TT, one scan input (`u_header.ident_value[6]`); +3.2 ps at SS | trial P3 |
 | throughput | `bench_mac_beat_pct` = 100 | 100 over MSS 64 to 16,256; the input rules `cpl_accept_pct` and `read_issue_pct` 100 | bench, workload run |
-| header latency | first beat <= max(A + 10, E + 1) | asserted on every segment of every bench run; no late start over the 18,000 random mixed-template jobs of `make random-jobs` since `86e3d9c` (1 before); 400 more seeds run by hand (72,000 jobs) start 2 segments one cycle late | bench, `make random-jobs` (runs/late_starts.rst) |
+| header latency | first beat <= max(A + 10, E + 1) | **Missed after a template change.** A job that fetches its template (after a template change, a template write or a core reset) starts its first segment by max(A + 10, E + 1, a + 18, S + ceil(H / 32) + 10), the block's own bound in "Malawi-TSO interface". `make header-latency` counts 9,301 starts late against max(A + 10, E + 1) over 24,000 random jobs on six templates, 0.46 a job on a new template, worst 9 cycles in 8 jobs, and 2 starts one cycle late against the block's own bound. Every other segment is held to max(A + 10, E + 1): in every bench run, and with no late start over the 18,000 random jobs of `make random-jobs` | bench, `make random-jobs`, `make header-latency` (runs/port_defects.rst, runs/late_starts.rst) |
 | cut loop | output identical to the first version, cycle by cycle | `make compare` clean over all 12 runs against tag `cutter-v2`, assertions on | CI |
 | size | about 48,000 cells | 87,066 cells and 14,950 registers at synthesis of `578cf02` (the plan's revision sets about 88,000 as the planned size); 96,731 placed cells | trial P3 |
 | `HDR_CONTEXTS` | 2 or 3, nearer 48,000 cells | 2 (89,717 cells against 100,896 with 3) | runs/synthesis.rst |
@@ -88,7 +88,9 @@ Open (each stands in signoff/pending with its figure, or in runs/):
 | `make assert-fails` | each of the RTL's 11 assertions on a fault planted for it in a copy of the RTL, which must fire it alone |
 | `make reuse-fails` | the template reuse phase of `reg_inflight` with template 3 rewritten at job D's `dma_done_valid`, which the bench must fail on D's header |
 | `make random-jobs` | 18,000 random mixed-template jobs at full rate through the bench, counting late header starts against the count in `tests/random/known_late_starts.txt` (about 2 minutes at 2 threads); `make random-jobs-fails` shows it refused for late starts with the header builder of `509bac7`, and fails on any other outcome |
-| `make random-stalls` | the same 100 seeds with the MAC and the DMA engine stalled at random, checking every packet's data (about 1.5 minutes); `make random-stalls-fails` shows them refusing the header builder of `c8b6450` |
+| `make random-stalls` | the same 100 seeds with the MAC and the DMA engine stalled at random, checking every packet's data and failing on any cycle with `mac_tready` high and no beat while a summed segment waits (about 1.5 minutes); `make random-stalls-fails` shows them refusing the header builder of `c8b6450` |
+| `make header-latency` | 24,000 random jobs on six templates with every segment held to max(A + 10, E + 1) alone, passing only on the count listed in `tests/random/known_strict_late_starts.txt` (about 1 minute at 3 threads); `make header-latency-fails` shows it refusing a listed count one higher |
+| `make range-cases` | each of 35 descriptor and template faults outside the ranges as a bench run of its own, with jobs after it that must be exact; `make range-cases-fails` shows 17 of them failing on the RTL of `dfb9532` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make density`, `make markers` | cell density in 10 um bins of a database (`DENSITY_ODB`) and the detailed router's markers by type, layer and bin (`MARKER_REPORT`), as the run records quote them |
 | `make ir-estimate` | static drop on a placed database (`IR_ODB`) against 2% per rail, fed over the M9 pins, with the specification's macro power and the cells' power from an earlier full sign-off; `make ir-estimate-fails` shows it refusing a grid without the SRAMs' M7 straps |
