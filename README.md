@@ -54,6 +54,7 @@ Closed:
 - Coverage (100% of lines and branches) and mutants run in CI and pass (29 of 30, and 16 of 20 control mutants, with 2 more proved equivalent and 1 set aside). The `part_last` mutant is proved equivalent at the header builder's ports by `make mutant-proofs` (outside CI; runs/surviving_mutants.rst).
 - Template reuse: `OUT_JOB_COUNT` (0x0030) counts each job once its last header has left the staging copy. The `reg_inflight` run rewrites template 3 as soon as the count allows, with job D held behind a stopped MAC, and D leaves with its own header; `make reuse-fails` shows the phase failing with the rewrite at D's `dma_done_valid`.
 - Late header starts and stalled runs: `make random-jobs` counts no late start over its 18,000 random mixed-template jobs, and `make random-stalls` runs the same seeds with the MAC and the DMA engine stalled at random and checks every packet; both run in CI, and their `-fails` targets refuse header builders of before the fixes (runs/late_starts.rst).
+- Five defects found at the ports after RTL freeze are mended in one RTL revision, each with a bench test that failed on the frozen RTL (runs/port_defects.rst): a read whose page crossed a 2^44 boundary lost its carry into `ADDR_HI` (the `backpressure` runs); a descriptor or template outside the ranges corrupted or stopped later jobs (`plain_sizes`, `mtu_options`, and `make range-cases` with 35 faults); a `reg_clk` reset could land a waiting write with what the master drove after the abandon (`reset_reg`); a slot left empty by a MAC stall reached the port after it (`make random-stalls`); and a segment after a four-chunk header transfer started one cycle late (`template_change`).
 - RTL freeze, with the outline fixed in the floorplan script (runs/rtl_freeze.rst). The reference model with its own tests, generated cases, constraints by mode and interface, and early sign-off on the placed database.
 - The flow with its own hooks: the fixed outline, macro placement by lane group, pins from `flow/pin_order.csv`, the cutter's region, the template SRAM's fenced pin channel, the descriptor queue and read requester fenced along the north edge, the template staging region, a context region in each lane group, the power grid to M9 with M7 straps over the SRAMs, taps, the scan flop swap, scan stitching and the scan-enable tree by odb script, the clock trunk with six taps, leaf trees, branch balancing and SRAM clocks hung on ungated leaves, hold repair with the kit's delay cells, and checks that stop it on an unmatched constraint, an unconstrained endpoint, an illegal macro or an unconnected supply.
 - Global routing of the revised RTL ends with no overflow (trial N after 11 rounds, trial P3 on the RTL of `578cf02` after 24). The descriptor queue's copies of its head entries and the read requester had been placed in lane groups 2 and 3, 100 um east of the entries and pins, and drew about 490 nets across the SRAM column east of the centre; fenced beside the entries, and with M6 straps at twice the pitch, the overflow after the tree fell from 366 to 35 after five rounds and to 0 after eleven (runs/descriptor_block.rst, runs/placement_convergence.rst).
@@ -68,7 +69,9 @@ Open (each stands in signoff/pending with its figure, or in runs/):
 - Clock tree. The west column's 47 registers (the register crossing) arrive 42 to 61 ps after the other columns, which lie within 18.8 ps of each other, and port skew is 63.4 ps at SS against 50 on 13 of those registers. Clock slew is 87.1 ps at TT against 60 on 23 pins. Insertion is 657.8 ps against the plan's 450.
 - Static IR drop has not been judged by sign-off on the present grid. The grid is sized in the specification for 28 mW of macros and 21.7 mW of cells (about 7.8 mV, 1.1%), and the own estimate reads 0.73% on trial N's placed database.
 - Sign-off's rtl check: 19 of 15,139 registers differ on trial P3's final netlist, all from the scan reorder fault above; every other register is proved.
-- Late header starts beyond the fixed seeds. 400 more seeds run by hand (`random_jobs.py --first 100 --runs 400`, 72,000 jobs) start 2 segments one cycle late (15 with the header builder of `c8b6450`), on plain H 104 and Geneve H 112 after a job at MSS 64, and two small cases found by hand start one cycle late after plain H 54 at MSS 64. None is in a bench run or traced on the new header builder (runs/late_starts.rst).
+- Header latency after a template change misses the 10-cycle bound: a job that fetches its template never starts before 18 cycles after its descriptor is accepted, nor before S + ceil(H / 32) + 10. `make header-latency` counts 9,301 starts late against max(A + 10, E + 1) over 24,000 random jobs, worst 9 cycles (runs/port_defects.rst, signoff/pending `header_latency`).
+- The stall window of `make random-stalls` counts a segment whose last payload beat arrives from 4 cycles before to 2 cycles after a cycle with `mac_tready` low as waiting only from its first beat, because the stall can hold the payload writer. Those limits were set by measurement, not derived.
+- Late header starts beyond the fixed seeds. `make header-latency` finds 2 segments one cycle late against the block's own bound, a second packet after a first whose patched chunk reached only its own context. 400 more seeds run by hand (`random_jobs.py --first 100 --runs 400`, 72,000 jobs) start 2 segments one cycle late (15 with the header builder of `c8b6450`), on plain H 104 and Geneve H 112 after a job at MSS 64, and two small cases found by hand start one cycle late after plain H 54 at MSS 64. None is in a bench run or traced on the new header builder (runs/late_starts.rst).
 - Two control mutants on the late-start lines survive in sign-off's count, which still passes (29 of 30, and 16 of 20 control mutants, on `578cf02`): `have_buf[0]` stuck at 0 in `v_need` and `v_ctx[0]` stuck at 0 in `lead_fit`. No test of either was found, and neither is proved equivalent (runs/late_starts.rst).
 - The cutter's `src_hdr < 64` control mutant survives and reaches a port (`dma_cpl_ready` one cycle early in `backpressure` seed 2, `make mutant-ports`), in a cycle that the specification does not set, so no check can be derived. `~cur_valid` in `cur_load_idle` changes only `mac_tdata` while `mac_tvalid` is low, which the interface leaves undefined (runs/surviving_mutants.rst).
 - `dma_cpl_ready` falls in some cycles in which neither the store nor the segment queue is full, which the specification's payload buffer section rules out: while the MAC stalls the reader, its repeated read keeps its bank, so the writer's held word for that bank waits (`backpressure` seed 2 at 20,761 ns, about 10 of 512 words in use). With `mac_tready` held low, a plain job of 300 bytes followed by one of 1,400 bytes keeps `dma_cpl_ready` low for about 3,300 cycles with 5 words in use, found by a probe run by hand, and a run that held `mac_tready` low through the first MSS 16,256 job stopped the writer with 264 words held. A bench check of the rule would fail on the RTL, so none is in the bench.
