@@ -168,8 +168,9 @@ each reset does at the ports is given in "Malawi-TSO interface", section
    * - ``reg_rst_n``
      - ``reg_clk``
      - The register port's side of the crossing: ``reg_ack`` falls and the
-       access in flight is abandoned. The registers keep their values and the
-       core keeps running.
+       access in flight is abandoned. An abandoned write takes effect or not,
+       with its own address and data, so software writes it again. The
+       registers keep their values and the core keeps running.
 
 Either reset may later be asserted alone, but power-up needs both. Neither
 reset clears the SRAMs, so software must load every template slot and
