@@ -8,43 +8,46 @@ every packet, and sends the packets to the MAC as a 512-bit AXI4-Stream at one
 beat per cycle. The block `malawi_tso` is built flat on ASAP7 at 1.0 GHz with
 ten SRAM macros, through OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Placed layout of trial P3: eight payload SRAMs in facing pairs, the template and counter SRAMs in the centre with the template staging between them, the descriptor queue along the north edge above it and the cutter's region beneath](runs/malawi_tso_placed.png)
+![Placed layout of trial R1: eight payload SRAMs in facing pairs, the template and counter SRAMs in the centre with the template staging between them, the descriptor queue along the north edge above it and the cutter's region beneath](runs/malawi_tso_placed.png)
 
-The picture is trial P3 after detailed placement (runs/staging_density.rst): flops coloured by unit, the cutter's cells red in its region, SRAMs grey. Its routed picture, with the router's 952 violations in magenta, is runs/malawi_tso_routed.png.
+The picture is trial R1, the present RTL, after detailed placement (runs/revised_rtl_layout.rst): flops coloured by unit, the cutter's cells red in its region, SRAMs grey. runs/malawi_tso_routed.png shows the detailed router's 3,936 violations after its fifth iteration in magenta, on the global route's database.
 
-The block is not signed off. The full sign-off on trial P3's database ended `SIGNOFF FAIL` (failed: gatesim, equiv, power, slack; open: rtl, routing, ir, drc, lvs, clocks, electrical), because the equivalence, gate-level and power misses were new. With them in signoff/pending, a second full run on the same database ended `SIGNOFF OPEN` (18 passed, the record check among them; open: gatesim, equiv, rtl, routing, power, ir, drc, lvs, slack, clocks, electrical).
+The block is not signed off. The present RTL has not reached a routed database: trial R1's detailed routing was stopped in its eighth iteration with 3,551 violations. The last full sign-off ran on trial P3, the RTL before the revision of runs/port_defects.rst. It ended `SIGNOFF FAIL` (failed: gatesim, equiv, power, slack; open: rtl, routing, ir, drc, lvs, clocks, electrical), because the equivalence, gate-level and power misses were new, and with them in signoff/pending a second full run on the same database ended `SIGNOFF OPEN` (18 passed, the record check among them; open: gatesim, equiv, rtl, routing, power, ir, drc, lvs, slack, clocks, electrical).
 
 ## Targets and measured figures
 
-"Trial P3" gives the layout figures. It is the RTL of `578cf02` at the flow of
-`f5ad911`, from synthesis to GDS, with detailed routing bounded to eight
-iterations, and `signoff run signoff/malawi_tso.toml --record` on its final
-database (runs/staging_density.rst). Its netlist carries a fault of the flow's
-scan reorder, fixed in `flow/scripts/scan_reorder.tcl` after the run, so its
-final netlist is not equivalent to the RTL, and power and IR drop were not
-judged. The "sign-off pass" is the frozen RTL of `73b9490` at the flow of
+"Trial R1" is the present RTL (that of `0a56608`) at the present flow (that
+of `0583178`), from synthesis into detailed routing, which was stopped
+(runs/revised_rtl_layout.rst). "Trial P3" gives the sign-off figures. It is the
+RTL of `578cf02`, before the revision, at the flow of `f5ad911`, from synthesis
+to GDS, with detailed routing bounded to eight iterations, and `signoff run
+signoff/malawi_tso.toml --record` on its final database
+(runs/staging_density.rst). Its netlist carries a fault of the flow's scan
+reorder, fixed in `flow/scripts/scan_reorder.tcl` after the run, so its final
+netlist is not equivalent to the RTL, and power and IR drop were not judged.
+Trial R1 passes sign-off's equivalence check after the tree. The "sign-off pass" is the frozen RTL of `73b9490` at the flow of
 `8add559` (runs/first_signoff.rst). CI's figures come from `make ci` on a fresh
 clone. Every other run is in runs/runs.csv with a record each.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.0 ns at SS with OCV | -413.6 ps at SS in `func` (2,877 of 31,490 endpoints, TNS -312.3 ns), -142.9 ps at TT, -2.6 ps at FF; worst `u_header.build_ctx` to `bus_patch_word` at the unfinished routing; after the tree, on placement parasitics, -83.7 ps (376 endpoints) | trial P3 |
+| clock | 1.0 ns at SS with OCV | -413.6 ps at SS in `func` (2,877 of 31,490 endpoints, TNS -312.3 ns), -142.9 ps at TT, -2.6 ps at FF; worst `u_header.build_ctx` to `bus_patch_word` at the unfinished routing; after the tree, on placement parasitics, -83.7 ps (376 endpoints). Trial R1 has not been timed by sign-off | trial P3 |
 | hold | met at SS and FF | -29.6 ps at FF and -18.0 ps at TT, one scan input (`u_header.ident_value[6]`); +3.2 ps at SS | trial P3 |
 | throughput | `bench_mac_beat_pct` = 100 | 100 over MSS 64 to 16,256; the input rules `cpl_accept_pct` and `read_issue_pct` 100 | bench, workload run |
 | header latency | first beat <= max(A + 10, E + 1) | **Missed after a template change.** A job that fetches its template (after a template change, a template write or a core reset) starts its first segment by max(A + 10, E + 1, a + 18, S + ceil(H / 32) + 10), the block's own bound in "Malawi-TSO interface". `make header-latency` counts 9,301 starts late against max(A + 10, E + 1) over 24,000 random jobs on six templates, 0.46 a job on a new template, worst 9 cycles in 8 jobs, and 2 starts one cycle late against the block's own bound. Every other segment is held to max(A + 10, E + 1): in every bench run, and with no late start over the 18,000 random jobs of `make random-jobs` | bench, `make random-jobs`, `make header-latency` (runs/port_defects.rst, runs/late_starts.rst) |
 | cut loop | output identical to the first version, cycle by cycle | `make compare` clean over all 12 runs against tag `cutter-v2`, assertions on | CI |
-| size | about 48,000 cells | 87,066 cells and 14,950 registers at synthesis of `578cf02` (the plan's revision sets about 88,000 as the planned size); 96,731 placed cells | trial P3 |
+| size | about 48,000 cells | 87,087 cells and 14,971 registers at synthesis (the plan's revision sets about 88,000 as the planned size); 95,694 cells after the tree | trial R1 |
 | `HDR_CONTEXTS` | 2 or 3, nearer 48,000 cells | 2 (89,717 cells against 100,896 with 3) | runs/synthesis.rst |
-| utilisation | 52% with macros at RTL freeze | 52.0% at the outline, core 440.748 x 112.320 um (die 0.0519 mm2); 55.8% on the final database | CI placement, trial P3 |
-| SLVT share | at most 28% of cells | 6.8% on the final database | trial P3 (`make measure`) |
+| utilisation | 52% with macros at RTL freeze | 52.0% at the outline, core 440.748 x 112.320 um (die 0.0519 mm2); 55.4% after the tree | CI placement, trial R1 (`make measure`) |
+| SLVT share | at most 28% of cells | 7.6% after the tree | trial R1 (`make measure`) |
 | scan | 16 chains, one for `reg_clk` | 15 chains of 967 to 1,018 `core_clk` flops and one of 86 `reg_clk` flops, ordered by clock leaf after the tree; `make scan-sim` passes on trial P3's final netlist | CI placement, trial P3 |
-| clock tree | skew under 30 ps between taps | Column means 61.0 ps apart at SS with extracted parasitics: the west column's 47 registers at 706.1 ps, the other five within 18.8 ps; insertion mean 657.8 ps. Sign-off: port registers up to 63.4 ps from the mean arrival at SS (limit 50, 13 of 1,830 over), clock slew 87.1 ps at TT (limit 60, 23 pins) | trial P3 |
-| routing | signals on M1 to M7, no overflow, no violations | Global routing ends with 0 overflow after 24 rounds without `-allow_congestion`. Detailed routing, bounded to eight iterations, left 952 violations, 870 of them at the staging region's east edge beside the counter SRAM; unbounded it had reached 866 after nine and fell 9 to 13% an iteration. Sign-off: 91 LVS shorts, 59 deck violations in the 108 of 540 windows it ran | trial P3 |
+| clock tree | skew under 30 ps between taps | Column means 60.0 ps apart at SS after the tree, on placement parasitics: the west column's 46 registers at 735.7 ps, the other five within 26.7 ps; insertion mean 683.8 ps; port registers within 38.2 ps of the mean arrival (trial R1). Sign-off on trial P3: port registers up to 63.4 ps from the mean arrival at SS (limit 50, 13 of 1,830 over), clock slew 87.1 ps at TT (limit 60, 23 pins) | trial R1 (`make measure`), trial P3 |
+| routing | signals on M1 to M7, no overflow, no violations | Global routing ends with 0 overflow after 10 rounds without `-allow_congestion` (1,354,452 um). Detailed routing was stopped in its eighth iteration with 3,551 violations; after its fifth, 3,786 of its 3,936 markers lay at the staging region's west edge beside the template channel (trial R1). Trial P3's, bounded to eight iterations, left 952, 870 of them at the region's east edge; sign-off read 91 LVS shorts and 59 deck violations in the 108 of 540 windows it ran | trial R1, trial P3 |
 | IR drop | 2% per rail | Not judged on trial P3 (its workload fails on the final netlist). Own estimate on trial N's placed database of the present grid: 0.73% on VDD, 0.58% on VSS. Sign-off pass: 15.47% on VDD, 15.15% on VSS, before the SRAM straps | trial N (`make ir-estimate`), sign-off pass |
 | power | estimated 100 to 130 mW | 77.95 mW at TT on the workload, 56.2 mW of it in the SRAMs' views (an estimate: typical-only SRAM views); not measured on trial P3 | sign-off pass |
 | ECO | at most 300 instances | 136 added, 0 moved, all in the cutter's region, on the sign-off pass's database; the cut loop's setup slack at SS fell from -78.6 to -288.9 ps on placement parasitics; not routed | runs/eco_trial.rst |
 
-A dry run of `.ci/run` from a fresh clone of `f6dbe70` with an empty home folder gave 20 passed, 0 failed, in 46 minutes. After it the flow's settings and `flow/scripts/pin_edge_reserve.tcl` changed, so CI's four flow steps (`make place`, early sign-off on the placed database, `make check-floorplan` and `make check-floorplan-fails`) ran again on a fresh clone of `f5ad911` with an empty home folder, and passed; the other sixteen steps, whose inputs did not change, were not run again. `flow/scripts/scan_reorder.tcl` runs in the clock tree stage, which CI does not reach.
+A dry run of `.ci/run` from a fresh clone of `24a6f90` with an empty home folder gave 21 passed, 0 failed, in 52 minutes, on a machine that ran trial R1's clock tree stage at the same time. The commits after it change only documents and run records. `flow/scripts/scan_reorder.tcl` runs in the clock tree stage, which CI does not reach.
 
 ## What is closed and open
 
@@ -63,16 +66,17 @@ Closed:
 - The sign-off pass reached GDS from an empty build folder, and the full sign-off ran on it in both modes at SS, TT and FF. With every miss as a row of signoff/pending, its verdict was `SIGNOFF OPEN` (open: rtl, routing, ir, drc, lvs, slack, clocks, electrical).
 
 Open (each stands in signoff/pending with its figure, or in runs/):
-- Trial P3's final netlist is not equivalent to the RTL: 19 registers of the writer's checksum tree differ, so every gate-level bench run on it fails and power and IR drop could not be judged. The scan reorder after the tree had moved a repair buffer's input, which also drove input bit 21 of lane group 0, to another flop. `flow/scripts/scan_reorder.tcl` now moves only a pin whose net carries nothing else, and with it the tree stage run again from P3's placed database passes sign-off's equivalence check; the block has not been routed again with it (runs/staging_density.rst).
-- Detailed routing is not clean. Trial P3, bounded to eight iterations, left 952 violations, 870 of them at the staging region's east edge beside the counter SRAM, where the repair's buffers of the nets to lane groups 2 and 3 stack (630 of them in a 12 x 60 um box). Unbounded it fell only 9 to 13% an iteration from the sixth. The former hot squares inside the region are gone (runs/staging_density.rst). Sign-off reads 91 LVS shorts and 59 deck violations on it.
+- The present RTL has no routed database, GDS or sign-off run. Trial R1 reached global routing with no overflow and passes sign-off's equivalence check after the tree, and its detailed routing was stopped in its eighth iteration with 3,551 violations (runs/revised_rtl_layout.rst). The pending rows below give trial P3's figures, on the RTL before the revision.
+- Trial P3's final netlist is not equivalent to the RTL: 19 registers of the writer's checksum tree differ, so every gate-level bench run on it fails and power and IR drop could not be judged. The scan reorder after the tree had moved a repair buffer's input, which also drove input bit 21 of lane group 0, to another flop. `flow/scripts/scan_reorder.tcl` now moves only a pin whose net carries nothing else, and with it the tree stage run again from P3's placed database passes sign-off's equivalence check, and so does trial R1's database after the tree (runs/staging_density.rst, runs/revised_rtl_layout.rst).
+- Detailed routing is not clean. The dense strip of the staging region moves between its two long edges from one placement to the next: trial R1's markers lay at its west edge beside the template channel, where the global route's database holds cells at 84 to 88% of the area in 5 um squares against 65.8% for the region. Trial P3, bounded to eight iterations, left 952 violations, 870 of them at the staging region's east edge beside the counter SRAM, where the repair's buffers of the nets to lane groups 2 and 3 stack (630 of them in a 12 x 60 um box). Unbounded it fell only 9 to 13% an iteration from the sixth. The former hot squares inside the region are gone (runs/staging_density.rst). Sign-off reads 91 LVS shorts and 59 deck violations on it.
 - Setup and hold. Trial P3 misses setup in `func` by 413.6 ps at SS (2,877 endpoints), 142.9 ps at TT and 2.6 ps at FF, worst on the header builder's patch path through the unfinished routing. After the tree it was -83.7 ps on placement parasitics, from clock skew between the writer's lane registers and its combine registers in lane group 1. No setup repair runs after the tree's, and none yet on the routed database. Hold misses by 29.6 ps at FF on one scan input that the hold repair after global routing could not fix.
-- Clock tree. The west column's 47 registers (the register crossing) arrive 42 to 61 ps after the other columns, which lie within 18.8 ps of each other, and port skew is 63.4 ps at SS against 50 on 13 of those registers. Clock slew is 87.1 ps at TT against 60 on 23 pins. Insertion is 657.8 ps against the plan's 450.
+- Clock tree. Trial R1's west column (the register crossing's 46 registers) arrives 33 to 60 ps after the other columns after the tree. On trial P3 the west column's 47 registers arrived 42 to 61 ps after the other columns, which lay within 18.8 ps of each other, and port skew is 63.4 ps at SS against 50 on 13 of those registers. Clock slew is 87.1 ps at TT against 60 on 23 pins. Insertion is 657.8 ps against the plan's 450.
 - Static IR drop has not been judged by sign-off on the present grid. The grid is sized in the specification for 28 mW of macros and 21.7 mW of cells (about 7.8 mV, 1.1%), and the own estimate reads 0.73% on trial N's placed database.
 - Sign-off's rtl check: 19 of 15,139 registers differ on trial P3's final netlist, all from the scan reorder fault above; every other register is proved.
 - Header latency after a template change misses the 10-cycle bound: a job that fetches its template never starts before 18 cycles after its descriptor is accepted, nor before S + ceil(H / 32) + 10. `make header-latency` counts 9,301 starts late against max(A + 10, E + 1) over 24,000 random jobs, worst 9 cycles (runs/port_defects.rst, signoff/pending `header_latency`).
 - The stall window of `make random-stalls` counts a segment whose last payload beat arrives from 4 cycles before to 2 cycles after a cycle with `mac_tready` low as waiting only from its first beat, because the stall can hold the payload writer. Those limits were set by measurement, not derived.
 - Late header starts beyond the fixed seeds. `make header-latency` finds 2 segments one cycle late against the block's own bound, a second packet after a first whose patched chunk reached only its own context. 400 more seeds run by hand (`random_jobs.py --first 100 --runs 400`, 72,000 jobs) start 2 segments one cycle late (15 with the header builder of `c8b6450`), on plain H 104 and Geneve H 112 after a job at MSS 64, and two small cases found by hand start one cycle late after plain H 54 at MSS 64. None is in a bench run or traced on the new header builder (runs/late_starts.rst).
-- Two control mutants on the late-start lines survive in sign-off's count, which still passes (29 of 30, and 16 of 20 control mutants, on `578cf02`): `have_buf[0]` stuck at 0 in `v_need` and `v_ctx[0]` stuck at 0 in `lead_fit`. No test of either was found, and neither is proved equivalent (runs/late_starts.rst).
+- Two control mutants on the late-start lines survive in sign-off's count, which still passes (29 of 30, and 16 of 20 control mutants; the same five mutants survive on the revised RTL): `have_buf[0]` stuck at 0 in `v_need` and `v_ctx[0]` stuck at 0 in `lead_fit`. No test of either was found, and neither is proved equivalent (runs/late_starts.rst).
 - The cutter's `src_hdr < 64` control mutant survives and reaches a port (`dma_cpl_ready` one cycle early in `backpressure` seed 2, `make mutant-ports`), in a cycle that the specification does not set, so no check can be derived. `~cur_valid` in `cur_load_idle` changes only `mac_tdata` while `mac_tvalid` is low, which the interface leaves undefined (runs/surviving_mutants.rst).
 - `dma_cpl_ready` falls in some cycles in which neither the store nor the segment queue is full, which the specification's payload buffer section rules out: while the MAC stalls the reader, its repeated read keeps its bank, so the writer's held word for that bank waits (`backpressure` seed 2 at 20,761 ns, about 10 of 512 words in use). With `mac_tready` held low, a plain job of 300 bytes followed by one of 1,400 bytes keeps `dma_cpl_ready` low for about 3,300 cycles with 5 words in use, found by a probe run by hand, and a run that held `mac_tready` low through the first MSS 16,256 job stopped the writer with 264 words held. A bench check of the rule would fail on the RTL, so none is in the bench.
 - runs/signoff.csv now holds trial P3's figures, which have no power figure.
