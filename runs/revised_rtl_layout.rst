@@ -110,6 +110,65 @@ target density for global placement inside the region or a wider region, and
 be judged at the global route's database by the densest 5 um squares along
 both edges before routing.
 
+The density of the 5 um squares at the west edge, taken from R1's databases
+after each stage (cell area over the square's area):
+
+.. list-table::
+   :header-rows: 1
+
+   * - square (um)
+     - global placement
+     - detailed placement
+     - global routing
+   * - x 195 to 200, y 40 to 55
+     - 64%
+     - 72%
+     - 84%
+   * - x 200 to 205, y 40 to 55
+     - 85%
+     - 87%
+     - 87%
+   * - x 200 to 205, y 85 to 100
+     - 64%
+     - 76%
+     - 88%
+
+The square just inside the fence at y = 40 to 55 um is at 85% after global
+placement, against its target density of 72%, and the repairs bring the others
+up to it.
+
+Trial X1: lower target density
+------------------------------
+
+To see whether a lower target density for global placement lowers the edge,
+trial X1 placed R1's floorplan again with ``PLACE_DENSITY`` 0.66 on the command
+line (8 threads). ``make density`` counts the 5 um squares of the placed
+database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - squares at 90% or more
+     - at 80% or more
+     - placement, flow's mode
+   * - R1, ``PLACE_DENSITY`` 0.72
+     - 52
+     - 87
+     - -39.1 ps, TNS -365.3 ps
+   * - X1, ``PLACE_DENSITY`` 0.66
+     - 42
+     - 78
+     - -128.9 ps, TNS -40,437.6 ps
+
+The square at x = 200 to 205, y = 40 to 55 um fell from 85% to 75% after
+global placement, but the densest squares of the placed database are still at
+the west edge (0.94 to 0.97 at x = 202 to 212 um), and setup at placement got
+worse by 90 ps. The lower target was dropped and X1 was not taken further. The
+edge's own cause, the staging cells that pull towards the template SRAM and its
+channel, is the next thing to relieve: the channel holds its cells at 25.8%
+beside the dense edge.
+
 What was not run
 ----------------
 

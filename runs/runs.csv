@@ -59,3 +59,4 @@ staging density trial P2,as P1 with GLOBAL_PLACEMENT_ARGS -overflow 0.05 (not co
 staging density trial P3,f5ad911 (RTL of 578cf02),global routing,-352.2 (after global-route hold repair; flow's mode; func at SS on placement parasitics after the tree -83.7; tree -221.1; placement -21.1),-231005.7 (after global-route hold repair; tree -22824.8; placement -529.2),-55.5 (after global-route hold repair; one scan input; tree +13.6),0 (after 24 extra iterations; placed database 108),see the next row,26803 (design area after the tree; SRAMs included),staging_density.rst
 staging density trial P3 to GDS,f5ad911 with DETAILED_ROUTE_END_ITERATION 7 on the command line (RTL of 578cf02),GDS and full sign-off (SIGNOFF FAIL),-413.6 (sign-off; func at SS; TT -142.9; FF -2.6),-312300 (sign-off; func at SS; 2877 endpoints),-29.6 (sign-off; FF; one scan input; TT -18.0),0,952 (router violations after iteration 7; 866 after iteration 8 of the unbounded run; sign-off 91 LVS shorts and 59 deck violations in 108 of 540 windows),13934.4 (sign-off cell area),staging_density.rst
 revised RTL trial R1,0a56608 with the flow of 0583178; DETAILED_ROUTE_END_ITERATION 15 on the command line,detailed routing (stopped in iteration 7),-269.2 (after global-route repair; flow's mode; tree -227.3; placement -39.1),-112322.0 (after global-route repair; tree -26396.3; placement -365.3),+18.3 (after global-route repair; tree +10.5),0 (after 10 extra iterations),3551 (router violations after iteration 6; 3936 after iteration 5 with 3786 of them at x = 195 to 210 um),13932.2 (cells and taps after the tree; make measure),revised_rtl_layout.rst
+lower target density trial X1,R1 (0a56608 with the flow of 0583178) with PLACE_DENSITY 0.66 on the command line,placement (from R1's floorplan),-128.9 (placement; flow's mode),-40437.6 (placement),not measured,not measured,not routed (42 5 um squares at 90% or more against R1's 52),not measured,revised_rtl_layout.rst
