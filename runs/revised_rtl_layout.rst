@@ -164,10 +164,10 @@ database:
 The square at x = 200 to 205, y = 40 to 55 um fell from 85% to 75% after
 global placement, but the densest squares of the placed database are still at
 the west edge (0.94 to 0.97 at x = 202 to 212 um), and setup at placement got
-worse by 90 ps. The lower target was dropped and X1 was not taken further. The
-edge's own cause, the staging cells that pull towards the template SRAM and its
-channel, is the next thing to relieve: the channel holds its cells at 25.8%
-beside the dense edge.
+worse by 90 ps. The lower target was dropped and X1 was not taken further.
+Which staging cells fill the edge, and whether they pull towards the template
+SRAM's pins, was not traced. The template channel beside the edge holds its
+own cells at 25.8%.
 
 What was not run
 ----------------
