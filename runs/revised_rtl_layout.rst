@@ -165,9 +165,13 @@ The square at x = 200 to 205, y = 40 to 55 um fell from 85% to 75% after
 global placement, but the densest squares of the placed database are still at
 the west edge (0.94 to 0.97 at x = 202 to 212 um), and setup at placement got
 worse by 90 ps. The lower target was dropped and X1 was not taken further.
-Which staging cells fill the edge, and whether they pull towards the template
-SRAM's pins, was not traced. The template channel beside the edge holds its
-own cells at 25.8%.
+After R1's global placement the square at x = 200 to 206, y = 40 to 56 um
+holds the header builder's template fields and the logic around them:
+``next_fields`` (30 registers and 31 gates that drive them, which include the
+new limits on H, MTU and kind), ``bus_mask``, ``bus_source``, ``plan_mtu``,
+``plan_outer`` and ``bus_patch``, besides 273 gates that drive only other gates.
+Why they gather at the west edge rather than across the region was not traced.
+The template channel beside the edge holds its own cells at 25.8%.
 
 What was not run
 ----------------
