@@ -62,7 +62,9 @@ P3 (61.0 ps).
 Sign-off's equivalence check passes on the database after the tree
 (``--only equiv`` on a copy of the configuration that points at
 ``4_cts.odb``, 6 of 6 items), so the scan reorder's fix holds on a new
-placement.
+placement. ``make scan-sim`` with ``SCAN_ODB`` set to the same database shifts a
+pattern through all sixteen chains, reordered after the tree (15 chains of 992
+or 993 ``core_clk`` flops and one of 86 ``reg_clk`` flops, 0 mismatches, 894 s).
 
 Detailed routing
 ----------------
