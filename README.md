@@ -40,7 +40,7 @@ clone. Every other run is in runs/runs.csv with a record each.
 | `HDR_CONTEXTS` | 2 or 3, nearer 48,000 cells | 2 (89,717 cells against 100,896 with 3) | runs/synthesis.rst |
 | utilisation | 52% with macros at RTL freeze | 52.0% at the outline, core 440.748 x 112.320 um (die 0.0519 mm2); 55.4% after the tree | CI placement, trial R1 (`make measure`) |
 | SLVT share | at most 28% of cells | 7.6% after the tree | trial R1 (`make measure`) |
-| scan | 16 chains, one for `reg_clk` | 15 chains of 967 to 1,018 `core_clk` flops and one of 86 `reg_clk` flops, ordered by clock leaf after the tree; `make scan-sim` passes on trial P3's final netlist | CI placement, trial P3 |
+| scan | 16 chains, one for `reg_clk` | 15 chains of 967 to 1,018 `core_clk` flops and one of 86 `reg_clk` flops, ordered by clock leaf after the tree; `make scan-sim` passes on trial P3's final netlist and on trial R1's database after the tree (15 chains of 992 or 993 flops and one of 86) | CI placement, trial P3, trial R1 |
 | clock tree | skew under 30 ps between taps | Column means 60.0 ps apart at SS after the tree, on placement parasitics: the west column's 46 registers at 735.7 ps, the other five within 26.7 ps; insertion mean 683.8 ps; port registers within 38.2 ps of the mean arrival (trial R1). Sign-off on trial P3: port registers up to 63.4 ps from the mean arrival at SS (limit 50, 13 of 1,830 over), clock slew 87.1 ps at TT (limit 60, 23 pins) | trial R1 (`make measure`), trial P3 |
 | routing | signals on M1 to M7, no overflow, no violations | Global routing ends with 0 overflow after 10 rounds without `-allow_congestion` (1,354,452 um). Detailed routing was stopped in its eighth iteration with 3,551 violations; after its fifth, 3,786 of its 3,936 markers lay at the staging region's west edge beside the template channel (trial R1). Trial P3's, bounded to eight iterations, left 952, 870 of them at the region's east edge; sign-off read 91 LVS shorts and 59 deck violations in the 108 of 540 windows it ran | trial R1, trial P3 |
 | IR drop | 2% per rail | Not judged on trial P3 (its workload fails on the final netlist). Own estimate on trial N's placed database of the present grid: 0.73% on VDD, 0.58% on VSS. Sign-off pass: 15.47% on VDD, 15.15% on VSS, before the SRAM straps | trial N (`make ir-estimate`), sign-off pass |
