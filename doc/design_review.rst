@@ -330,8 +330,9 @@ passed, and what is still open with the run or check that will cover it.
        ahead of the bus register. On the revised RTL that flow left 24,486 of
        global-route overflow.
      - V, S, their fields and the bus controls join the staging region, and
-       the centre column is 160 um, so that the region stays near 60%. Each
-       lane group keeps 32.7 um of logic between its SRAMs.
+       the centre column is 168 um, so that the region stays near 60%. The
+       west column gives up 12 um for it, and each lane group keeps 32.6 um
+       of logic between its SRAMs.
      - Trials F and I of runs/revised_placement.rst: the column's overflow
        fell from 8,871 to 313 and 278, the total to 10,844 and 10,607. Open:
        the template channel's east edge, and setup after the tree

@@ -708,7 +708,8 @@ A lane group carries bytes 16g to 16g + 15 of both 512-bit buses. Each is a
 facing pair of payload SRAMs with its lane logic between them, bank 0's SRAM
 mirrored (MY) on the west and bank 1's (R0) on the east, pins inward.
 
-The centre column is 160 µm wide, more than twice the 70 µm first planned. Its two SRAMs
+The centre column is 168 µm wide, more than twice the 70 µm first planned, and the
+west column only 8 µm, because it holds about 90 µm² of cells. Its two SRAMs
 take 33.25 + 16.72 = 49.97 µm. The template SRAM's read-data and write-data
 pins sit on every M4 track of its east edge, and each of their 512 nets turns on
 M5 or M3 at the edge, which takes 12.3 µm of M5 tracks a group. A fenced
@@ -717,7 +718,7 @@ holds only the 884 cells on its signal pins, the fetch register's first stage
 and the read-modify-write and field muxes, at 26%. It stays fenced to the end,
 so repair and hold buffers keep out of it. The descriptor queue and the read
 requester (969 flops, four clock gates and the gates between them, 690 µm²) are
-fenced along the north edge between the channel and the counter SRAM, 11.3 µm
+fenced along the north edge between the channel and the counter SRAM, 10.8 µm
 tall at 65%, next to the ``dma_desc_data`` and ``dma_rd`` pins. The queue's
 copies of its head entries belong there, because each of their bits selects
 among four entry bits. Left outside, the copies and the requester were placed in
@@ -725,8 +726,8 @@ lane groups 2 and 3 and drew about 490 nets across the SRAM column east of the
 centre. The
 template's side of the header builder, about 3,600 µm² of staging copies, fetch
 sums, register window, the packet stages V and S with their fields, and the bus
-register with its controls, is held at 65.5% in an exclusive region of one box,
-94.0 x 58.6 µm, which fills the gap between the channel and the counter SRAM
+register with its controls, is held at 59.6% in an exclusive region of one box,
+102.0 x 59.1 µm, which fills the gap between the channel and the counter SRAM
 from the cutter's region up to the descriptor queue's region. It holds them during
 global placement and is released after it, so that repair buffers can stand
 among its cells. The region must be a single rectangle, because global
@@ -739,11 +740,13 @@ the staging region's utilisation. Below it, placement diverged and fell back to
 a snapshot at 19% overflow. At 68.8% the region's east end held the header
 builder's checksum adders and patch muxes at 80 to 100% in 7 to 12 µm squares,
 where detailed routing left 1,445 violations after fourteen iterations, so the
-region was made 3 µm taller.
-The cutter's region spans the column 21 µm below the centre SRAMs' halo, 150.0 x
-8.6 µm at 55% (58% with the ECO's 300 instances), so that the staging region
+region was made 3 µm taller. At 65.8% in a 94.0 µm gap the router's markers
+still gathered along one of the region's long edges, while the lane logic held
+only 30 to 50% of its area, so 8 µm of the west column went to the centre.
+The cutter's region spans the column 21 µm below the centre SRAMs' halo, 157.9 x
+8.4 µm at 54% (57% with the ECO's 300 instances), so that the staging region
 gets back below what the descriptor queue's region takes above. The
-wider centre leaves each lane group about 32.7 µm of lane logic. V and S are
+wider centre leaves each lane group 32.6 µm of lane logic. V and S are
 in the region because, left outside it, they were pushed over the lane logic
 of groups 0 and 1 and their patch logic crossed the SRAM column west of the
 centre. The run records "Centre revision, grid and clock trials" and "Placement
@@ -758,7 +761,7 @@ bands of its two SRAMs. Word w of chunk k holds header bytes 32k + 2w and
 32k + 2w + 1, which the merge sends on output lane group
 ((32k + 2w) mod 64) / 16. A group holds 512 context flops and 32 clock gates
 (384 and 24 in group 3, whose chunk 3 words end at byte 120), about 195 µm², at
-60% in a 30.9 µm wide box. Without the regions global placement drew the
+60% in a 20.6 µm wide box. Without the regions global placement drew the
 contexts of all four groups west of the centre, after the staging logic. The
 lane groups' aligner and port registers and the header builder's control are
 left to global placement, which clusters the aligner under the centre column.

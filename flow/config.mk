@@ -48,10 +48,14 @@ export TSO_UTILIZATION    = 52
 export TSO_ASPECT_RATIO   = 4
 export TSO_CORE_SIZE      = 440.748 112.320
 export TSO_DIE_MARGIN     = 2.16
-export TSO_WEST_COLUMN    = 20
-# The centre column is widened beyond the plan so that the template staging and the header builder's
-# packet stages fit between its SRAMs. Each lane group keeps 32.7 um of logic between its SRAMs.
-export TSO_CENTRE_COLUMN  = 160
+# The west column holds only the register crossing, the clock and reset entry and the scan ports, about
+# 90 um2 of cells, so 8 um is enough. The centre column is widened beyond the plan so that the template
+# staging and the header builder's packet stages fit between its SRAMs. At 160 um the staging region held
+# 65.8% and the lane logic 30 to 50%, and the router's markers gathered at the region's edges. The 12 um
+# taken from the west column go 8 to the centre and 1 to each lane group, which keeps 32.6 um of logic
+# between its SRAMs.
+export TSO_WEST_COLUMN    = 8
+export TSO_CENTRE_COLUMN  = 168
 export FOOTPRINT_TCL      = $(TSO_ROOT)/flow/scripts/pin_place.tcl
 export TSO_PIN_ORDER      = $(TSO_ROOT)/flow/pin_order.csv
 export POST_FLOORPLAN_TCL = $(TSO_ROOT)/flow/scripts/scan_swap.tcl
