@@ -1,5 +1,5 @@
-Layout of the revised RTL (trial R1)
-====================================
+Layout of the revised RTL (trials R1 and R2)
+============================================
 
 Trial R1 takes the RTL revision of runs/port_defects.rst (the RTL of
 ``0a56608``) from synthesis to GDS with the flow of ``0583178``, whose only
@@ -174,6 +174,140 @@ new limits on H, MTU and kind), ``bus_mask``, ``bus_source``, ``plan_mtu``,
 ``plan_outer`` and ``bus_patch``, besides 273 gates that drive only other gates.
 Why they gather at the west edge rather than across the region was not traced.
 The template channel beside the edge holds its own cells at 25.8%.
+
+Trial R2: a wider centre column
+-------------------------------
+
+Trial R1's dense strip was not one edge's fault. Cell area over free area,
+column by column, on R1's global route database:
+
+.. code-block:: text
+
+   x    2.2-  22.0 (west column)        density   5.4%
+   x   38.9-  70.5 (lane group 0 logic) density  36.4%
+   x  104.0- 135.6 (lane group 1 logic) density  49.8%
+   x  199.6- 293.5 (staging gap)        density  69.4%
+   x  329.0- 360.7 (lane group 2 logic) density  41.6%
+   x  394.0- 425.7 (lane group 3 logic) density  29.6%
+
+The staging region was placed at 69.8% of its area by the global placer, which
+counts the cells with their padding, against a target density of 0.72. So
+almost nothing was left to spread with, and whatever the placer pressed
+against the fence stayed there. The west column holds only the register
+crossing, the clock and reset entry and the scan ports (about 90 µm²). Trial
+R2 therefore takes 12 µm from the west column (20 to 8 µm) and gives 8 to the
+centre (160 to 168 µm) and 1 to each lane group. The SRAMs of lane groups 0
+and 1 and the template SRAM move 12 µm west, and the counter SRAM stays. A
+variant at 172 µm (all 12 µm to the centre) was placed alongside at 8 threads
+and left more dense squares (35 against 13 at 90% or more) and worse setup
+(-100.6 ps), so it was not taken further.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - trial R1 (centre 160 µm)
+     - trial R2 (centre 168 µm)
+   * - staging region
+     - 94.0 x 58.0 µm at 65.8%
+     - 102.0 x 59.1 µm at 59.6%
+   * - cutter's region
+     - 150.0 x 8.6 µm at 55.1%
+     - 157.9 x 8.4 µm at 54.0%
+   * - 5 µm squares at 90% or more, x = 185 to 300 µm, placed
+     - 51
+     - 13
+   * - the same after the tree
+     - 74
+     - 50
+   * - placement, flow's mode
+     - -39.1 ps, TNS -365.3 ps
+     - -74.0 ps, TNS -9.5 ns (worst ``u_desc_queue.cut_q[22]`` in the repair)
+   * - clock tree, flow's mode
+     - -227.3 ps, TNS -26.4 ns, hold +10.5 ps
+     - -272.6 ps, TNS -43.3 ns, hold +11.0 ps
+   * - global routing
+     - 0 overflow after 10 rounds, 1,354,452 µm
+     - 0 overflow after 7 rounds, 1,319,884 µm
+   * - after its repair, flow's mode
+     - -269.2 ps, TNS -112.3 ns, hold +18.3 ps
+     - -327.8 ps, TNS -103.1 ns, hold -24.8 ps
+   * - stage times (floorplan, placement, tree, global routing)
+     - 11, 22, 26, 25 min
+     - 13, 30, 24, 36 min
+
+R2's placement ran at 7 threads while the variant took 8. ``make place`` of
+the same settings at 8 threads gave the same global placement trace and the
+same slack after detailed placement (-73.99 ps), so the committed flow at 8
+threads rebuilds it. ``make check-floorplan`` passes on R2's placed database
+(8 of 8).
+
+``make measure`` on R2's database after the tree (placement parasitics) reads
+95,676 cells, SLVT 8.0% and utilisation 55.4%, and passes every measured
+target. No register is left in the 8 µm west column, and the column means lie
+15.5 ps apart at SS and 29.8 ps at FF, against R1's 60.0 ps at SS:
+
+.. code-block:: text
+
+   measure: core_clk registers 14895: insertion mean 660.1 ps, min 590.2, max 733.4, skew 143.2 ps
+   measure: skew between column means 15.5 ps (limit 30 ps)
+   measure: port registers 1567: farthest 22.5 ps from the mean arrival
+   measure: skew between column means 29.8 ps (limit 30 ps)      (FF)
+   measure: port registers 1567: farthest 25.9 ps from the mean arrival      (FF)
+
+The densest squares after the tree are still at the region's west edge
+(0.95 to 0.98 at x = 192 to 197 µm, y = 47 to 52 µm) and along y = 72 to 77 µm,
+where the staging copies lie, but fewer. The hold repair after global routing
+stopped at -27.6 ps on ``u_header.cur_sums[14]`` (RSZ-0064, 1,020 iterations,
+905 s). Its clock comes through the ``u_cur_sums_gate`` branch about 80 ps after
+the launching ``next_sums`` register's leaf, and the repair made no progress on
+it after its first pass.
+
+Detailed routing of trial R2
+----------------------------
+
+Detailed routing ran at 14 threads with ``DETAILED_ROUTE_END_ITERATION=14`` on
+the command line, chosen so that fill, GDS and sign-off could follow in the
+session. Violations after each iteration, with trials R1 and P3:
+
+.. code-block:: text
+
+   R2  47935 14057 13049 4454 3529 3219 3068 2984 2734 2499
+   R1  55093 17010 16733 5937 4448 3936 3551
+   P3  56373 15956 15112 3338 1587 1201 1045 952 866
+
+Iterations 0 to 3 took about 60 minutes, 4 to 9 about 5 minutes each, and the
+tenth 13 minutes, at up to 40 GB. The report after iteration 5 puts 3,194 of
+its 3,219 markers in the 5 µm columns at x = 185 and 190 µm, and most of them
+at y = 70 to 95 µm:
+
+.. code-block:: text
+
+   markers 3219
+   by type Lef58EolKeepOut 1441, Short 901, Lef58SpacingEndOfLine 317, Metal Spacing 252, Lef58CutSpacingTable 223, Cut Short 45, Rect Only 21, Recheck 19
+   by layer M2 982, M3 771, M4 906, M5 193, M6 87, M7 12, V2 33, V3 128, V4 91, V5 10, V6 6
+   by column 50:3 95:3 110:3 185:1758 190:1436 215:3 225:6 290:1 355:3 395:3
+
+That is where the template channel (x = 177.7 to 189.6 µm, above y = 67.8 µm)
+meets the staging region, not the densest squares of the region, which lie
+elsewhere with almost no markers. So the wider centre lowered the count at
+that edge only from R1's 3,786 to 3,194 after iteration 5. The markers' nets are
+mostly the template SRAM's read data: ``tmpl_rdata`` appears 840 times among
+the nets of the markers in the box x = 183 to 195, y = 65 to 100 µm, besides
+unnamed gates' nets and the repair's and hold repair's buffers. On the global
+route's database each of the 256 ``tmpl_rdata`` nets has three or four
+loads (357 ``AO21x1`` of the read-modify-write and field muxes, 161 ``HB4xp67``
+hold cells, 95 ``fetch_data`` registers, NAND2, INV and AND2 gates), spread
+over x = 178 to 192 µm. The box also holds 243 ``fetch_data`` registers, 132
+hold cells and about 300 repair buffers. Every read data net thus runs from
+the SRAM's pin through the channel to loads on both sides of the fence line,
+and the hold cells that the early template clock calls for stand at the
+region's edge among them, on M2 to M4 where the cells' pins are reached.
+
+The next trial must thin that crossing rather than the region as a whole: for
+example, take each read data bit to one register in the channel and fan it out
+from there, keep the hold cells of those registers inside the channel, and
+widen the channel by what they take.
 
 What was not run
 ----------------

@@ -8,17 +8,18 @@ every packet, and sends the packets to the MAC as a 512-bit AXI4-Stream at one
 beat per cycle. The block `malawi_tso` is built flat on ASAP7 at 1.0 GHz with
 ten SRAM macros, through OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Placed layout of trial R1: eight payload SRAMs in facing pairs, the template and counter SRAMs in the centre with the template staging between them, the descriptor queue along the north edge above it and the cutter's region beneath](runs/malawi_tso_placed.png)
+![Placed layout of trial R2: eight payload SRAMs in facing pairs, the template and counter SRAMs in the centre with the template staging between them, the descriptor queue along the north edge above it and the cutter's region beneath](runs/malawi_tso_placed.png)
 
-The picture is trial R1, the present RTL, after detailed placement (runs/revised_rtl_layout.rst): flops coloured by unit, the cutter's cells red in its region, SRAMs grey. runs/malawi_tso_routed.png shows the detailed router's 3,936 violations after its fifth iteration in magenta, on the global route's database.
+The picture is trial R2, the present RTL and flow, after detailed placement (runs/revised_rtl_layout.rst): flops coloured by unit, the cutter's cells red in its region, SRAMs grey. runs/malawi_tso_routed.png shows trial R1's detailed router violations after its fifth iteration in magenta, on R1's global route database.
 
-The block is not signed off. The present RTL has not reached a routed database: trial R1's detailed routing was stopped in its eighth iteration with 3,551 violations. The last full sign-off ran on trial P3, the RTL before the revision of runs/port_defects.rst. It ended `SIGNOFF FAIL` (failed: gatesim, equiv, power, slack; open: rtl, routing, ir, drc, lvs, clocks, electrical), because the equivalence, gate-level and power misses were new, and with them in signoff/pending a second full run on the same database ended `SIGNOFF OPEN` (18 passed, the record check among them; open: gatesim, equiv, rtl, routing, power, ir, drc, lvs, slack, clocks, electrical).
+The block is not signed off. The present RTL has not reached a clean routed database: trial R2's detailed routing, bounded to fifteen iterations, still had 2,113 violations after its eleventh, nearly all where the template SRAM's pin channel meets the staging region. The last full sign-off ran on trial P3, the RTL before the revision of runs/port_defects.rst. It ended `SIGNOFF FAIL` (failed: gatesim, equiv, power, slack; open: rtl, routing, ir, drc, lvs, clocks, electrical), because the equivalence, gate-level and power misses were new, and with them in signoff/pending a second full run on the same database ended `SIGNOFF OPEN` (18 passed, the record check among them; open: gatesim, equiv, rtl, routing, power, ir, drc, lvs, slack, clocks, electrical).
 
 ## Targets and measured figures
 
-"Trial R1" is the present RTL (that of `0a56608`) at the present flow (that
-of `0583178`), from synthesis into detailed routing, which was stopped
-(runs/revised_rtl_layout.rst). "Trial P3" gives the sign-off figures. It is the
+"Trial R2" is the present RTL (that of `0a56608`) at the present flow (that
+of `27c98ea`, with the west column narrowed to 8 um and the centre widened to
+168 um), from synthesis into detailed routing (runs/revised_rtl_layout.rst).
+"Trial R1" is the same RTL at the flow of `0583178`, with the 160 um centre. "Trial P3" gives the sign-off figures. It is the
 RTL of `578cf02`, before the revision, at the flow of `f5ad911`, from synthesis
 to GDS, with detailed routing bounded to eight iterations, and `signoff run
 signoff/malawi_tso.toml --record` on its final database
@@ -36,12 +37,12 @@ clone. Every other run is in runs/runs.csv with a record each.
 | throughput | `bench_mac_beat_pct` = 100 | 100 over MSS 64 to 16,256; the input rules `cpl_accept_pct` and `read_issue_pct` 100 | bench, workload run |
 | header latency | first beat <= max(A + 10, E + 1) | **Missed after a template change.** A job that fetches its template (after a template change, a template write or a core reset) starts its first segment by max(A + 10, E + 1, a + 18, S + ceil(H / 32) + 10), the block's own bound in "Malawi-TSO interface". `make header-latency` counts 9,301 starts late against max(A + 10, E + 1) over 24,000 random jobs on six templates, 0.46 a job on a new template, worst 9 cycles in 8 jobs, and 2 starts one cycle late against the block's own bound. Every other segment is held to max(A + 10, E + 1): in every bench run, and with no late start over the 18,000 random jobs of `make random-jobs` | bench, `make random-jobs`, `make header-latency` (runs/port_defects.rst, runs/late_starts.rst) |
 | cut loop | output identical to the first version, cycle by cycle | `make compare` clean over all 12 runs against tag `cutter-v2`, assertions on | CI |
-| size | about 48,000 cells | 87,087 cells and 14,971 registers at synthesis (the plan's revision sets about 88,000 as the planned size); 95,694 cells after the tree | trial R1 |
+| size | about 48,000 cells | 87,087 cells and 14,971 registers at synthesis (the plan's revision sets about 88,000 as the planned size); 95,676 cells after the tree | trial R2 (`make measure`) |
 | `HDR_CONTEXTS` | 2 or 3, nearer 48,000 cells | 2 (89,717 cells against 100,896 with 3) | runs/synthesis.rst |
-| utilisation | 52% with macros at RTL freeze | 52.0% at the outline, core 440.748 x 112.320 um (die 0.0519 mm2); 55.4% after the tree | CI placement, trial R1 (`make measure`) |
-| SLVT share | at most 28% of cells | 7.6% after the tree | trial R1 (`make measure`) |
+| utilisation | 52% with macros at RTL freeze | 52.0% at the outline, core 440.748 x 112.320 um (die 0.0519 mm2); 55.4% after the tree | CI placement, trial R2 (`make measure`) |
+| SLVT share | at most 28% of cells | 8.0% after the tree | trial R2 (`make measure`) |
 | scan | 16 chains, one for `reg_clk` | 15 chains of 967 to 1,018 `core_clk` flops and one of 86 `reg_clk` flops, ordered by clock leaf after the tree; `make scan-sim` passes on trial P3's final netlist and on trial R1's database after the tree (15 chains of 992 or 993 flops and one of 86) | CI placement, trial P3, trial R1 |
-| clock tree | skew under 30 ps between taps | Column means 60.0 ps apart at SS after the tree, on placement parasitics: the west column's 46 registers at 735.7 ps, the other five within 26.7 ps; insertion mean 683.8 ps; port registers within 38.2 ps of the mean arrival (trial R1). Sign-off on trial P3: port registers up to 63.4 ps from the mean arrival at SS (limit 50, 13 of 1,830 over), clock slew 87.1 ps at TT (limit 60, 23 pins) | trial R1 (`make measure`), trial P3 |
+| clock tree | skew under 30 ps between taps | Column means 15.5 ps apart at SS and 29.8 ps at FF after the tree, on placement parasitics, with no register left in the narrowed west column; insertion mean 660.1 ps at SS; port registers within 22.5 ps of the mean arrival at SS and 25.9 ps at FF (trial R2). Sign-off on trial P3: port registers up to 63.4 ps from the mean arrival at SS (limit 50, 13 of 1,830 over), clock slew 87.1 ps at TT (limit 60, 23 pins) | trial R2 (`make measure`), trial P3 |
 | routing | signals on M1 to M7, no overflow, no violations | Global routing ends with 0 overflow after 10 rounds without `-allow_congestion` (1,354,452 um). Detailed routing was stopped in its eighth iteration with 3,551 violations; after its fifth, 3,786 of its 3,936 markers lay at the staging region's west edge beside the template channel (trial R1). Trial P3's, bounded to eight iterations, left 952, 870 of them at the region's east edge; sign-off read 91 LVS shorts and 59 deck violations in the 108 of 540 windows it ran | trial R1, trial P3 |
 | IR drop | 2% per rail | Not judged on trial P3 (its workload fails on the final netlist). Own estimate on trial N's placed database of the present grid: 0.73% on VDD, 0.58% on VSS. Sign-off pass: 15.47% on VDD, 15.15% on VSS, before the SRAM straps | trial N (`make ir-estimate`), sign-off pass |
 | power | estimated 100 to 130 mW | 77.95 mW at TT on the workload, 56.2 mW of it in the SRAMs' views (an estimate: typical-only SRAM views); not measured on trial P3 | sign-off pass |
