@@ -272,12 +272,12 @@ session. Violations after each iteration, with trials R1 and P3:
 
 .. code-block:: text
 
-   R2  47935 14057 13049 4454 3529 3219 3068 2984 2734 2499
+   R2  47935 14057 13049 4454 3529 3219 3068 2984 2734 2499 2113 1815 1644
    R1  55093 17010 16733 5937 4448 3936 3551
    P3  56373 15956 15112 3338 1587 1201 1045 952 866
 
-Iterations 0 to 3 took about 60 minutes, 4 to 9 about 5 minutes each, and the
-tenth 13 minutes, at up to 40 GB. The report after iteration 5 puts 3,194 of
+Iterations 0 to 3 took about 60 minutes, 4 to 9 about 5 minutes each, and
+10 to 12 about 13 minutes each, at up to 40 GB. The report after iteration 5 puts 3,194 of
 its 3,219 markers in the 5 µm columns at x = 185 and 190 µm, and most of them
 at y = 70 to 95 µm:
 
@@ -304,6 +304,16 @@ the SRAM's pin through the channel to loads on both sides of the fence line,
 and the hold cells that the early template clock calls for stand at the
 region's edge among them, on M2 to M4 where the cells' pins are reached.
 
+The report after iteration 10 has the same shape, 2,091 of its 2,113 markers
+in the same two columns:
+
+.. code-block:: text
+
+   markers 2113
+   by type Lef58EolKeepOut 1019, Short 492, Lef58SpacingEndOfLine 242, Metal Spacing 185, Lef58CutSpacingTable 107, Recheck 33, Rect Only 18, Cut Short 17
+   by layer M2 754, M3 413, M4 636, M5 130, M6 51, M7 5, V2 11, V3 60, V4 47, V5 3, V6 3
+   by column 50:3 95:3 185:1133 190:958 195:4 215:3 225:3 355:3 395:3
+
 The next trial must thin that crossing rather than the region as a whole: for
 example, take each read data bit to one register in the channel and fan it out
 from there, keep the hold cells of those registers inside the channel, and
@@ -312,7 +322,8 @@ widen the channel by what they take.
 What was not run
 ----------------
 
-Trial R1 has no routed database, GDS or sign-off run. Its timing, clock tree,
-power and IR drop were therefore not judged by sign-off. The figures in the
-README's table that come from a sign-off run are still trial P3's, on the RTL
-before the revision.
+Neither trial R1 nor trial R2 has had a sign-off run, so the timing, clock
+tree, power and IR drop of the revised RTL have not been judged by sign-off.
+The figures in the README's table that come from a sign-off run are still
+trial P3's, on the RTL before the revision. R1's detailed routing was stopped
+before it wrote a database.
