@@ -272,12 +272,16 @@ session. Violations after each iteration, with trials R1 and P3:
 
 .. code-block:: text
 
-   R2  47935 14057 13049 4454 3529 3219 3068 2984 2734 2499 2113 1815 1644
+   R2  47935 14057 13049 4454 3529 3219 3068 2984 2734 2499 2113 1815 1644 1484
    R1  55093 17010 16733 5937 4448 3936 3551
    P3  56373 15956 15112 3338 1587 1201 1045 952 866
 
 Iterations 0 to 3 took about 60 minutes, 4 to 9 about 5 minutes each, and
-10 to 12 about 13 minutes each, at up to 40 GB. The report after iteration 5 puts 3,194 of
+10 to 13 about 13 minutes each, at up to 40 GB. From the tenth the count fell
+by 9 to 14% an iteration. The last iteration (14) was still running, at 40%
+after 13 minutes, when these records were written, so the bounded run's
+database, its fill, GDS and a sign-off run of the revised RTL are still to
+come. The report after iteration 5 puts 3,194 of
 its 3,219 markers in the 5 µm columns at x = 185 and 190 µm, and most of them
 at y = 70 to 95 µm:
 

@@ -60,4 +60,4 @@ staging density trial P3,f5ad911 (RTL of 578cf02),global routing,-352.2 (after g
 staging density trial P3 to GDS,f5ad911 with DETAILED_ROUTE_END_ITERATION 7 on the command line (RTL of 578cf02),GDS and full sign-off (SIGNOFF FAIL),-413.6 (sign-off; func at SS; TT -142.9; FF -2.6),-312300 (sign-off; func at SS; 2877 endpoints),-29.6 (sign-off; FF; one scan input; TT -18.0),0,952 (router violations after iteration 7; 866 after iteration 8 of the unbounded run; sign-off 91 LVS shorts and 59 deck violations in 108 of 540 windows),13934.4 (sign-off cell area),staging_density.rst
 revised RTL trial R1,0a56608 with the flow of 0583178; DETAILED_ROUTE_END_ITERATION 15 on the command line,detailed routing (stopped in iteration 7),-269.2 (after global-route repair; flow's mode; tree -227.3; placement -39.1),-112322.0 (after global-route repair; tree -26396.3; placement -365.3),+18.3 (after global-route repair; tree +10.5),0 (after 10 extra iterations),3551 (router violations after iteration 6; 3936 after iteration 5 with 3786 of them at x = 195 to 210 um),13932.2 (cells and taps after the tree; make measure),revised_rtl_layout.rst
 lower target density trial X1,R1 (0a56608 with the flow of 0583178) with PLACE_DENSITY 0.66 on the command line,placement (from R1's floorplan),-128.9 (placement; flow's mode),-40437.6 (placement),not measured,not measured,not routed (42 5 um squares at 90% or more against R1's 52),not measured,revised_rtl_layout.rst
-revised RTL trial R2,27c98ea (RTL of 0a56608); DETAILED_ROUTE_END_ITERATION 14 on the command line,detailed routing (bounded),-327.8 (after global-route repair; flow's mode; tree -272.6; placement -74.0),-103134.3 (after global-route repair; tree -43284.3; placement -9451.6),-24.8 (after global-route repair; u_header.cur_sums[14]; tree +11.0),0 (after 7 extra iterations),2113 (router violations after iteration 10; 3219 after iteration 5 with 3194 of them at x = 185 to 195 um),13919.1 (cells and taps after the tree; make measure),revised_rtl_layout.rst
+revised RTL trial R2,27c98ea (RTL of 0a56608); DETAILED_ROUTE_END_ITERATION 14 on the command line,detailed routing (bounded; in its last iteration at landing),-327.8 (after global-route repair; flow's mode; tree -272.6; placement -74.0),-103134.3 (after global-route repair; tree -43284.3; placement -9451.6),-24.8 (after global-route repair; u_header.cur_sums[14]; tree +11.0),0 (after 7 extra iterations),1484 (router violations after iteration 13 of 15; 2113 after iteration 10 with 2091 of them at x = 185 to 195 um),13919.1 (cells and taps after the tree; make measure),revised_rtl_layout.rst

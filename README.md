@@ -12,7 +12,7 @@ ten SRAM macros, through OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 The picture is trial R2, the present RTL and flow, after detailed placement (runs/revised_rtl_layout.rst): flops coloured by unit, the cutter's cells red in its region, SRAMs grey. runs/malawi_tso_routed.png shows trial R1's detailed router violations after its fifth iteration in magenta, on R1's global route database.
 
-The block is not signed off. The present RTL has not reached a clean routed database: trial R2's detailed routing, bounded to fifteen iterations, still had 2,113 violations after its eleventh, nearly all where the template SRAM's pin channel meets the staging region. The last full sign-off ran on trial P3, the RTL before the revision of runs/port_defects.rst. It ended `SIGNOFF FAIL` (failed: gatesim, equiv, power, slack; open: rtl, routing, ir, drc, lvs, clocks, electrical), because the equivalence, gate-level and power misses were new, and with them in signoff/pending a second full run on the same database ended `SIGNOFF OPEN` (18 passed, the record check among them; open: gatesim, equiv, rtl, routing, power, ir, drc, lvs, slack, clocks, electrical).
+The block is not signed off. The present RTL has not reached a clean routed database: trial R2's detailed routing, bounded to fifteen iterations, still had 1,484 violations after its fourteenth, nearly all where the template SRAM's pin channel meets the staging region, and was still in its last iteration when this README was written. The last full sign-off ran on trial P3, the RTL before the revision of runs/port_defects.rst. It ended `SIGNOFF FAIL` (failed: gatesim, equiv, power, slack; open: rtl, routing, ir, drc, lvs, clocks, electrical), because the equivalence, gate-level and power misses were new, and with them in signoff/pending a second full run on the same database ended `SIGNOFF OPEN` (18 passed, the record check among them; open: gatesim, equiv, rtl, routing, power, ir, drc, lvs, slack, clocks, electrical).
 
 ## Targets and measured figures
 
@@ -43,7 +43,7 @@ clone. Every other run is in runs/runs.csv with a record each.
 | SLVT share | at most 28% of cells | 8.0% after the tree | trial R2 (`make measure`) |
 | scan | 16 chains, one for `reg_clk` | 15 chains of 967 to 1,018 `core_clk` flops and one of 86 `reg_clk` flops, ordered by clock leaf after the tree; `make scan-sim` passes on trial P3's final netlist and on trial R1's database after the tree (15 chains of 992 or 993 flops and one of 86) | CI placement, trial P3, trial R1 |
 | clock tree | skew under 30 ps between taps | Column means 15.5 ps apart at SS and 29.8 ps at FF after the tree, on placement parasitics, with no register left in the narrowed west column; insertion mean 660.1 ps at SS; port registers within 22.5 ps of the mean arrival at SS and 25.9 ps at FF (trial R2). Sign-off on trial P3: port registers up to 63.4 ps from the mean arrival at SS (limit 50, 13 of 1,830 over), clock slew 87.1 ps at TT (limit 60, 23 pins) | trial R2 (`make measure`), trial P3 |
-| routing | signals on M1 to M7, no overflow, no violations | Global routing ends with 0 overflow after 7 rounds without `-allow_congestion` (1,319,884 um). Detailed routing, bounded to fifteen iterations, had 2,113 violations after its eleventh; after its fifth, 3,194 of its 3,219 markers lay where the template channel meets the staging region (trial R2). Trial P3's, bounded to eight iterations, left 952, 870 of them at the region's east edge; sign-off read 91 LVS shorts and 59 deck violations in the 108 of 540 windows it ran | trial R2, trial P3 |
+| routing | signals on M1 to M7, no overflow, no violations | Global routing ends with 0 overflow after 7 rounds without `-allow_congestion` (1,319,884 um). Detailed routing, bounded to fifteen iterations, had 1,484 violations after its fourteenth; after its fifth, 3,194 of its 3,219 markers lay where the template channel meets the staging region (trial R2). Trial P3's, bounded to eight iterations, left 952, 870 of them at the region's east edge; sign-off read 91 LVS shorts and 59 deck violations in the 108 of 540 windows it ran | trial R2, trial P3 |
 | IR drop | 2% per rail | Not judged on trial P3 (its workload fails on the final netlist). Own estimate on trial N's placed database of the present grid: 0.73% on VDD, 0.58% on VSS. Sign-off pass: 15.47% on VDD, 15.15% on VSS, before the SRAM straps | trial N (`make ir-estimate`), sign-off pass |
 | power | estimated 100 to 130 mW | 77.95 mW at TT on the workload, 56.2 mW of it in the SRAMs' views (an estimate: typical-only SRAM views); not measured on trial P3 | sign-off pass |
 | ECO | at most 300 instances | 136 added, 0 moved, all in the cutter's region, on the sign-off pass's database; the cut loop's setup slack at SS fell from -78.6 to -288.9 ps on placement parasitics; not routed | runs/eco_trial.rst |
@@ -67,7 +67,7 @@ Closed:
 - The sign-off pass reached GDS from an empty build folder, and the full sign-off ran on it in both modes at SS, TT and FF. With every miss as a row of signoff/pending, its verdict was `SIGNOFF OPEN` (open: rtl, routing, ir, drc, lvs, slack, clocks, electrical).
 
 Open (each stands in signoff/pending with its figure, or in runs/):
-- The present RTL has no clean routed database, GDS or sign-off run. Trial R1 reached global routing with no overflow and passes sign-off's equivalence check after the tree, and its detailed routing was stopped in its eighth iteration with 3,551 violations. Trial R2, with a centre column 8 um wider, reached global routing with no overflow, and its detailed routing fell to 2,113 violations after its eleventh iteration (runs/revised_rtl_layout.rst). The pending rows below give trial P3's figures, on the RTL before the revision.
+- The present RTL has no clean routed database, GDS or sign-off run. Trial R1 reached global routing with no overflow and passes sign-off's equivalence check after the tree, and its detailed routing was stopped in its eighth iteration with 3,551 violations. Trial R2, with a centre column 8 um wider, reached global routing with no overflow, and its detailed routing fell to 1,484 violations after its fourteenth iteration, falling 9 to 14% an iteration (runs/revised_rtl_layout.rst). The pending rows below give trial P3's figures, on the RTL before the revision.
 - Trial P3's final netlist is not equivalent to the RTL: 19 registers of the writer's checksum tree differ, so every gate-level bench run on it fails and power and IR drop could not be judged. The scan reorder after the tree had moved a repair buffer's input, which also drove input bit 21 of lane group 0, to another flop. `flow/scripts/scan_reorder.tcl` now moves only a pin whose net carries nothing else, and with it the tree stage run again from P3's placed database passes sign-off's equivalence check, and so does trial R1's database after the tree (runs/staging_density.rst, runs/revised_rtl_layout.rst).
 - Detailed routing is not clean. Trial R2's markers lie where the template SRAM's pin channel meets the staging region (3,194 of 3,219 after the fifth iteration at x = 185 to 195 um), on the SRAM's read data nets, whose three or four loads each, hold cells among them, stand on both sides of the fence line. Widening the region from 94 to 102 um took its placed density from 65.8% to 59.6% but lowered the markers there only from 3,786 to 3,194. Trial R1's markers lay at the same edge, where the global route's database holds cells at 84 to 88% of the area in 5 um squares. Trial P3, bounded to eight iterations, left 952 violations, 870 of them at the staging region's east edge beside the counter SRAM, where the repair's buffers of the nets to lane groups 2 and 3 stack (630 of them in a 12 x 60 um box). Unbounded it fell only 9 to 13% an iteration from the sixth. The former hot squares inside the region are gone (runs/staging_density.rst). Sign-off reads 91 LVS shorts and 59 deck violations on it.
 - Setup and hold. Trial P3 misses setup in `func` by 413.6 ps at SS (2,877 endpoints), 142.9 ps at TT and 2.6 ps at FF, worst on the header builder's patch path through the unfinished routing. After the tree it was -83.7 ps on placement parasitics, from clock skew between the writer's lane registers and its combine registers in lane group 1. No setup repair runs after the tree's, and none yet on the routed database. Hold misses by 29.6 ps at FF on one scan input that the hold repair after global routing could not fix.
