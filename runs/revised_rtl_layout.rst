@@ -278,8 +278,8 @@ session. Violations after each iteration, with trials R1 and P3:
 
 Iterations 0 to 3 took about 60 minutes, 4 to 9 about 5 minutes each, and
 10 to 13 about 13 minutes each, at up to 40 GB. From the tenth the count fell
-by 9 to 14% an iteration. The last iteration (14) was still running, at 40%
-after 13 minutes, when these records were written, so the bounded run's
+by 9 to 14% an iteration. The last iteration (14) was still running, at 70%
+(1,432 violations) after 37 minutes, when these records were written, so the bounded run's
 database, its fill, GDS and a sign-off run of the revised RTL are still to
 come. The report after iteration 5 puts 3,194 of
 its 3,219 markers in the 5 µm columns at x = 185 and 190 µm, and most of them
