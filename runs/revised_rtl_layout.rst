@@ -267,8 +267,8 @@ Detailed routing of trial R2
 ----------------------------
 
 Detailed routing ran at 14 threads with ``DETAILED_ROUTE_END_ITERATION=14`` on
-the command line, chosen so that fill, GDS and sign-off could follow in the
-session. Violations after each iteration, with trials R1 and P3:
+the command line, chosen so that fill, GDS and sign-off could follow the same
+day. Violations after each iteration, with trials R1 and P3:
 
 .. code-block:: text
 
