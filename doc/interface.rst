@@ -506,6 +506,11 @@ accepted. A template change after a job with less output than the template
 fetch can therefore idle the MAC, and so can a job whose first segment's last
 payload beat is accepted less than 8 cycles after its descriptor.
 
+If ``mac_tready`` is low in any cycle from A - 2 to A + 4, the segment's last
+payload word can wait in the block until the stall ends, and A then counts
+from the first cycle after the stall in which ``mac_tready`` is high (again if
+``mac_tready`` falls within the four cycles after it).
+
 Throughput at the inputs
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
