@@ -219,6 +219,7 @@ module tso_header_builder #(
   logic        win_served;
   logic        win_start;
   logic        win_busy;
+  logic        win_merge;
   logic        win_is_template;
   logic        win_is_write;
   logic [9:0]  win_at;
@@ -229,19 +230,25 @@ module tso_header_builder #(
   logic        template_dirty_set;
 
   // Serve one window access at a time, and hold off the next until win_req falls
-  // An access reads in its first cycle and, for a write, writes the merged word
-  // back in its second, so a template fetch waits no more than two cycles. A
-  // counter access never starts between a segment's read and write-back.
-  assign win_start = win_req & ~win_served & ~win_busy & ~(~win_template & (ident_seg_hold | ident_seg_write));
+  // An access reads in its first cycle. A counter write merges the word back in
+  // the second. A template access takes the word into the fetch register in the
+  // second and answers, or merges it back for a write, in the third, so that
+  // each template read-data pin drives that one register alone. A template
+  // fetch therefore waits no more than two cycles. A counter access never
+  // starts between a segment's read and write-back.
+  assign win_start = win_req & ~win_served & ~win_busy & ~win_merge
+                     & ~(~win_template & (ident_seg_hold | ident_seg_write));
 
   always_ff @(posedge clk) begin
     if (rst) begin
       win_served <= 1'b0;
       win_busy   <= 1'b0;
+      win_merge  <= 1'b0;
       win_ack    <= 1'b0;
     end else begin
-      win_busy <= win_start;
-      win_ack  <= win_busy;
+      win_busy  <= win_start;
+      win_merge <= win_busy & win_is_template;
+      win_ack   <= (win_busy & ~win_is_template) | win_merge;
       if (!win_req)
         win_served <= 1'b0;
       else if (win_start)
@@ -258,14 +265,16 @@ module tso_header_builder #(
     end
   end
 
-  // Read data of the window, from the SRAM output in the cycle after the read
+  // Read data of the window
+  // A counter word comes from the SRAM output in the cycle after the read, a
+  // template word from the fetch register a cycle later.
+  logic [255:0] fetch_data;
+
   always_ff @(posedge clk) begin
-    if (win_busy) begin
-      if (win_is_template)
-        win_rdata <= tmpl_rdata[32*win_at[2:0] +: 32];
-      else
-        win_rdata <= {16'd0, ident_rdata[16*win_at[1:0] +: 16]};
-    end
+    if (win_merge)
+      win_rdata <= fetch_data[32*win_at[2:0] +: 32];
+    else if (win_busy && !win_is_template)
+      win_rdata <= {16'd0, ident_rdata[16*win_at[1:0] +: 16]};
   end
 
   logic win_tmpl_read;
@@ -274,7 +283,7 @@ module tso_header_builder #(
   logic win_ident_write;
 
   assign win_tmpl_read   = win_start & win_template;
-  assign win_tmpl_write  = win_busy & win_is_template & win_is_write;
+  assign win_tmpl_write  = win_merge & win_is_write;
   assign win_ident_read  = win_start & ~win_template;
   assign win_ident_write = win_busy & ~win_is_template & win_is_write;
   assign template_dirty_set = win_tmpl_write;
@@ -325,7 +334,7 @@ module tso_header_builder #(
 
   always_comb begin
     for (int lane = 0; lane < 8; lane++)
-      window_merged[32*lane +: 32] = (win_at[2:0] == 3'(lane)) ? win_data : tmpl_rdata[32*lane +: 32];
+      window_merged[32*lane +: 32] = (win_at[2:0] == 3'(lane)) ? win_data : fetch_data[32*lane +: 32];
   end
 
   assign tmpl_we    = win_tmpl_write;
@@ -337,7 +346,6 @@ module tso_header_builder #(
   logic [1:0]   read_word;
   logic         data_valid;
   logic [1:0]   data_word;
-  logic [255:0] fetch_data;
   logic         fetch_clk;
   logic         data_first;
   logic         data_last;
@@ -367,7 +375,7 @@ module tso_header_builder #(
 
   tso_clock_gate u_fetch_gate (
     .clk         (clk),
-    .enable      (read_valid),
+    .enable      (read_valid | (win_busy & win_is_template)),
     .test_enable (scan_en),
     .gclk        (fetch_clk)
   );

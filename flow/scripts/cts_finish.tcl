@@ -139,6 +139,9 @@ repair_timing_helper -hold
 foreach cell $::env(TSO_HOLD_CELLS) {
   set_dont_use [get_lib_cells */$cell]
 }
+
+# Keep the template SRAM's repair cells in its channel
+source [file dirname [info script]]/channel_buffers.tcl
 detailed_placement {*}$::env(TSO_DETAIL_PLACEMENT_ARGS)
 check_placement -verbose
 
