@@ -194,9 +194,15 @@ write-back is still in flight takes the new value from the write, to avoid
 sending one identification twice.
 
 Register writes to either window are a read-modify-write of the macro word,
-because neither macro has a write mask. Such an access holds the port for two
-cycles, so a job's fetch waits at most two cycles for it, the delay that
-"Malawi-TSO interface" allows for a template access under "Template memory".
+because neither macro has a write mask. A counter access reads in its first
+cycle and answers, or writes the merged word back, in its second. A template
+access reads in its first cycle, takes the word into the fetch register in its
+second, and answers or writes back from that register in its third. Each
+template read-data pin therefore drives the fetch register alone, apart from
+bits 192 to 255, which also feed the field decode of a fetch. Either access
+holds the SRAM port for two cycles, so a job's fetch waits at most two cycles
+for it, the delay that "Malawi-TSO interface" allows for a template access
+under "Template memory".
 
 Cuts in a beat
 --------------
