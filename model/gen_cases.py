@@ -954,7 +954,25 @@ def template_change():
     case.submit(5, 201, 64)
     case.submit(11, 109, 64)
     case.command("wait_idle")
-    case.finish(flows=(4, 5, 6, 7, 8, 9, 10, 11, 12, *range(21, 35)))
+
+    # Send a one-beat job on a new template to an idle output, its payload 4 and then 1 cycle after its read
+    # Its template fetch and sums must not delay it past A + 10, which the strict check holds it to.
+    case.mode("desc_gap", 0)
+    case.load_template(0, plain_template(0))
+    case.load_template(1, vxlan_template(1, 1500, 35))
+    case.set_counter(35, 0x3500)
+    for latency in (4, 1):
+        case.command("note", f"VXLAN H 104, then a one-beat job on plain H 54 with its completion {latency} "
+                             f"cycle{'s' if latency > 1 else ''} after its read")
+        case.mode("cpl_latency", 6, 6)
+        case.submit(1, 200, 1448)
+        case.command("wait_idle")
+        case.mode("cpl_latency", latency, latency)
+        case.mode("latency_strict", 1)
+        case.submit(0, 64, 64)
+        case.command("wait_idle")
+        case.mode("latency_strict", 0)
+    case.finish(flows=(4, 5, 6, 7, 8, 9, 10, 11, 12, *range(21, 36)))
     return case
 
 

@@ -178,6 +178,8 @@ module malawi_tso #(
   logic [13:0] job_mss;
   logic        job_next_valid;
   logic [3:0]  job_next_template;
+  logic        arrive_valid;
+  logic [3:0]  arrive_template;
   logic [15:0] job_next_length;
   logic [13:0] job_next_mss;
   logic [15:0] cut_length;
@@ -217,6 +219,8 @@ module malawi_tso #(
     .cut_length        (cut_length),
     .cut_mss           (cut_mss),
     .job_next          (job_next),
+    .arrive_valid      (arrive_valid),
+    .arrive_template   (arrive_template),
     .count             (st_desc_count)
   );
 
@@ -506,6 +510,8 @@ module malawi_tso #(
     .job_next_valid    (job_next_valid),
     .job_next_template (job_next_template),
     .job_next          (job_next),
+    .arrive_valid      (arrive_valid),
+    .arrive_template   (arrive_template),
     .plan_valid        (plan_job_valid),
     .plan_length       (plan_length),
     .plan_mss          (plan_mss),

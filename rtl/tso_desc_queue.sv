@@ -40,6 +40,10 @@ module tso_desc_queue (
   output logic [13:0]  cut_mss,
   input  logic         job_next,
 
+  // header builder, the descriptor taken in the cycle before
+  output logic         arrive_valid,
+  output logic [3:0]   arrive_template,
+
   output logic [2:0]   count
 );
 
@@ -108,6 +112,19 @@ module tso_desc_queue (
     else
       taken <= dma_desc_valid & dma_desc_ready;
   end
+
+  // Copy the template number of the descriptor being taken for the header builder
+  // The builder starts the template fetch from this copy a cycle before the
+  // entry reaches its ports, with taken as the valid.
+  logic [3:0] taken_template;
+
+  always_ff @(posedge clk) begin
+    if (dma_desc_ready)
+      taken_template <= dma_desc_data[47:44];
+  end
+
+  assign arrive_valid    = taken;
+  assign arrive_template = taken_template;
 
   // Release the oldest entry once every reader has passed it
   assign release_head = (head != tail) && (rq_ptr != head) && (in_ptr != head) && (job_ptr != head);

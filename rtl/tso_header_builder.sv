@@ -18,6 +18,10 @@ module tso_header_builder #(
   input  logic [3:0]   job_next_template,
   output logic         job_next,
 
+  // the descriptor taken in the cycle before, a cycle ahead of the ports above
+  input  logic         arrive_valid,
+  input  logic [3:0]   arrive_template,
+
   // job parameters for the packet planner
   output logic         plan_valid,
   output logic [15:0]  plan_length,
@@ -153,12 +157,12 @@ module tso_header_builder #(
   endfunction
 
   // Reduce four values to a carry and a sum word, in carry-save form
-  function automatic logic [39:0] compress4(input logic [19:0] a, input logic [19:0] b, input logic [19:0] c,
-                                            input logic [19:0] d);
-    logic [19:0] sum_abc;
-    logic [19:0] carry_abc;
-    logic [19:0] sum_all;
-    logic [19:0] carry_all;
+  function automatic logic [47:0] compress4(input logic [23:0] a, input logic [23:0] b, input logic [23:0] c,
+                                            input logic [23:0] d);
+    logic [23:0] sum_abc;
+    logic [23:0] carry_abc;
+    logic [23:0] sum_all;
+    logic [23:0] carry_all;
     sum_abc   = a ^ b ^ c;
     carry_abc = ((a & b) | (a & c) | (b & c)) << 1;
     sum_all   = sum_abc ^ carry_abc ^ d;
@@ -168,15 +172,15 @@ module tso_header_builder #(
 
   // Add two values through a parallel-prefix carry network
   // The mapped adders otherwise ripple through most of their width.
-  function automatic logic [21:0] add_prefix(input logic [21:0] a, input logic [21:0] b);
-    logic [21:0] generate_bits;
-    logic [21:0] propagate_bits;
-    logic [21:0] generate_next;
-    logic [21:0] propagate_next;
+  function automatic logic [23:0] add_prefix(input logic [23:0] a, input logic [23:0] b);
+    logic [23:0] generate_bits;
+    logic [23:0] propagate_bits;
+    logic [23:0] generate_next;
+    logic [23:0] propagate_next;
     generate_bits  = a & b;
     propagate_bits = a | b;
-    for (int span = 1; span < 22; span = span * 2) begin
-      for (int i = 0; i < 22; i++) begin
+    for (int span = 1; span < 24; span = span * 2) begin
+      for (int i = 0; i < 24; i++) begin
         if (i >= span) begin
           generate_next[i]  = generate_bits[i] | (propagate_bits[i] & generate_bits[i-span]);
           propagate_next[i] = propagate_bits[i] & propagate_bits[i-span];
@@ -188,21 +192,21 @@ module tso_header_builder #(
       generate_bits  = generate_next;
       propagate_bits = propagate_next;
     end
-    return a ^ b ^ {generate_bits[20:0], 1'b0};
+    return a ^ b ^ {generate_bits[22:0], 1'b0};
   endfunction
 
   // Add four values in one carry-save step and one carry-propagate adder
-  function automatic logic [19:0] add4(input logic [19:0] a, input logic [19:0] b, input logic [19:0] c,
-                                       input logic [19:0] d);
-    logic [39:0] reduced;
+  function automatic logic [23:0] add4(input logic [23:0] a, input logic [23:0] b, input logic [23:0] c,
+                                       input logic [23:0] d);
+    logic [47:0] reduced;
     reduced = compress4(a, b, c, d);
-    return 20'(add_prefix(22'(reduced[39:20]), 22'(reduced[19:0])));
+    return add_prefix(reduced[47:24], reduced[23:0]);
   endfunction
 
   // Add three values in one carry-save step and one carry-propagate adder
-  function automatic logic [21:0] add3(input logic [21:0] a, input logic [21:0] b, input logic [21:0] c);
-    logic [21:0] sum_abc;
-    logic [21:0] carry_abc;
+  function automatic logic [23:0] add3(input logic [23:0] a, input logic [23:0] b, input logic [23:0] c);
+    logic [23:0] sum_abc;
+    logic [23:0] carry_abc;
     sum_abc   = a ^ b ^ c;
     carry_abc = ((a & b) | (a & c) | (b & c)) << 1;
     return add_prefix(sum_abc, carry_abc);
@@ -343,8 +347,6 @@ module tso_header_builder #(
   logic         data_last;
   logic         part_valid;
   logic         part_last;
-  logic         word_last;
-  logic         word_valid;
   logic         fetch_sums_done;
 
   always_ff @(posedge clk) begin
@@ -355,7 +357,7 @@ module tso_header_builder #(
     end else begin
       read_valid      <= fetch_read;
       data_valid      <= read_valid;
-      fetch_sums_done <= word_last;
+      fetch_sums_done <= part_last;
     end
   end
 
@@ -383,7 +385,7 @@ module tso_header_builder #(
   logic fetch_reads_busy;
 
   assign fetch_reads_busy = fetch_active | read_valid | (data_valid & ~data_last);
-  assign fetch_pending    = fetch_reads_busy | data_valid | part_valid | word_valid | fetch_sums_done;
+  assign fetch_pending    = fetch_reads_busy | data_valid | part_valid | fetch_sums_done;
 
   // Copy the fetched words into staging
   // Two staging copies are used in turn. Each keeps its template until the
@@ -428,8 +430,8 @@ module tso_header_builder #(
 
   // Sum the template words that every packet shares
   // Word 3 comes first and brings the fields with it. Each class is summed in
-  // quads of four words, registered, then in the next two cycles the quads of
-  // a word are added and the words accumulated.
+  // quads of four words, registered, then in the next cycle the quads of a
+  // word are added into the accumulation.
   fields_t     fetch_fields;
   fields_t     sum_fields;
   logic [3:0][17:0] quad_ip;
@@ -515,12 +517,12 @@ module tso_header_builder #(
   end
 
   for (genvar n = 0; n < 4; n++) begin : g_quad
-    assign quad_ip[n]    = 18'(add4(20'(take_ip[4*n]), 20'(take_ip[4*n+1]), 20'(take_ip[4*n+2]),
-                                    20'(take_ip[4*n+3])));
-    assign quad_tcp[n]   = 18'(add4(20'(take_tcp[4*n]), 20'(take_tcp[4*n+1]), 20'(take_tcp[4*n+2]),
-                                    20'(take_tcp[4*n+3])));
-    assign quad_outer[n] = 18'(add4(20'(take_outer[4*n]), 20'(take_outer[4*n+1]), 20'(take_outer[4*n+2]),
-                                    20'(take_outer[4*n+3])));
+    assign quad_ip[n]    = 18'(add4(24'(take_ip[4*n]), 24'(take_ip[4*n+1]), 24'(take_ip[4*n+2]),
+                                    24'(take_ip[4*n+3])));
+    assign quad_tcp[n]   = 18'(add4(24'(take_tcp[4*n]), 24'(take_tcp[4*n+1]), 24'(take_tcp[4*n+2]),
+                                    24'(take_tcp[4*n+3])));
+    assign quad_outer[n] = 18'(add4(24'(take_outer[4*n]), 24'(take_outer[4*n+1]), 24'(take_outer[4*n+2]),
+                                    24'(take_outer[4*n+3])));
   end
 
   always_ff @(posedge clk) begin
@@ -549,25 +551,6 @@ module tso_header_builder #(
     end
   end
 
-  // Add the quads of each word, then the words into the template's sums
-  // Protocol 6 of the pseudo-header starts the TCP sum.
-  logic [39:0] word_ip;
-  logic [39:0] word_tcp;
-  logic [39:0] word_outer;
-  logic        word_first;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      word_valid <= 1'b0;
-      word_first <= 1'b0;
-      word_last  <= 1'b0;
-    end else begin
-      word_valid <= part_valid;
-      word_first <= part_first;
-      word_last  <= part_last;
-    end
-  end
-
   // Keep the fetch's extracted words, which an overlapping fetch may soon replace
   logic [15:0] final_tcp_flags;
   logic [1:0]  final_outer_flags;
@@ -579,24 +562,21 @@ module tso_header_builder #(
     end
   end
 
-  // Keep each word's sum in carry-save form, and resolve it in the accumulation
-  always_ff @(posedge clk) begin
-    if (part_valid) begin
-      word_ip    <= compress4(20'(part_ip[0]), 20'(part_ip[1]), 20'(part_ip[2]), 20'(part_ip[3]));
-      word_tcp   <= compress4(20'(part_tcp[0]), 20'(part_tcp[1]), 20'(part_tcp[2]), 20'(part_tcp[3]));
-      word_outer <= compress4(20'(part_outer[0]), 20'(part_outer[1]), 20'(part_outer[2]), 20'(part_outer[3]));
-    end
-  end
+  // Add the quads of each word into the template's sums, the word in carry-save form first
+  // Protocol 6 of the pseudo-header starts the TCP sum. The accumulator
+  // enters only the last carry-save step, so the loop keeps its depth of one
+  // carry-save step and an adder.
+  logic [2:0][21:0] acc_now;
+  logic [2:0][47:0] word_now;
+  logic [2:0][21:0] acc_sum;
+
+  assign acc_now     = {acc_outer, acc_tcp, acc_ip};
+  assign word_now[0] = compress4(24'(part_ip[0]), 24'(part_ip[1]), 24'(part_ip[2]), 24'(part_ip[3]));
+  assign word_now[1] = compress4(24'(part_tcp[0]), 24'(part_tcp[1]), 24'(part_tcp[2]), 24'(part_tcp[3]));
+  assign word_now[2] = compress4(24'(part_outer[0]), 24'(part_outer[1]), 24'(part_outer[2]), 24'(part_outer[3]));
 
   // Accumulate with the carry network written out and every level kept
   // Synthesis otherwise maps the loop as a ripple through most of its width.
-  logic [2:0][21:0] acc_now;
-  logic [2:0][39:0] word_now;
-  logic [2:0][21:0] acc_sum;
-
-  assign acc_now  = {acc_outer, acc_tcp, acc_ip};
-  assign word_now = {word_outer, word_tcp, word_ip};
-
   for (genvar s = 0; s < 3; s++) begin : g_acc
     localparam logic [21:0] START = (s == 1) ? 22'd6 : 22'd0;
 
@@ -608,9 +588,9 @@ module tso_header_builder #(
     (* keep *) logic [5:0][21:0] carry;
     (* keep *) logic [5:0][21:0] pass;
 
-    assign first     = word_first ? START : acc_now[s];
-    assign high      = 22'(word_now[s][39:20]);
-    assign low       = 22'(word_now[s][19:0]);
+    assign first     = part_first ? START : acc_now[s];
+    assign high      = 22'(word_now[s][47:24]);
+    assign low       = 22'(word_now[s][23:0]);
     assign sum_abc   = first ^ high ^ low;
     assign carry_abc = ((first & high) | (first & low) | (high & low)) << 1;
     assign carry[0]  = sum_abc & carry_abc;
@@ -634,7 +614,7 @@ module tso_header_builder #(
   end
 
   always_ff @(posedge clk) begin
-    if (word_valid) begin
+    if (part_valid) begin
       acc_ip    <= acc_sum[0];
       acc_tcp   <= acc_sum[1];
       acc_outer <= acc_sum[2];
@@ -740,9 +720,16 @@ module tso_header_builder #(
 
   // Prepare the job behind the current one
   // A job whose template is the one used last, with no template write since,
-  // reuses the parameters and the staging copy of the job before it.
-  assign prep_target_valid = cur_valid ? job_next_valid : job_valid;
-  assign prep_template     = cur_valid ? job_next_template : job_template;
+  // reuses the parameters and the staging copy of the job before it. When no
+  // queued job waits, the descriptor taken in the cycle before is the next
+  // one, and it is prepared a cycle before it reaches the ports above.
+  logic prep_queued;
+  logic prep_arrive;
+
+  assign prep_queued       = cur_valid ? job_next_valid : job_valid;
+  assign prep_arrive       = ~prep_queued & arrive_valid;
+  assign prep_target_valid = prep_queued | arrive_valid;
+  assign prep_template     = prep_arrive ? arrive_template : (cur_valid ? job_next_template : job_template);
   assign prep_same = last_valid & ~dirty & ~template_dirty_set & (prep_template == last_template);
   assign prep_go = (next_state == NEXT_EMPTY) & prep_target_valid
                    & (prep_same ? ~fetch_pending : (~fetch_reads_busy & staging_free));
@@ -762,13 +749,20 @@ module tso_header_builder #(
   // A job that reuses the template needs nothing new, so jobs of one packet
   // each can follow each other in every cycle. This is prep_go with the
   // template reused, written without the fetch terms, which wait for the bus.
-  assign job_keep = job_done & (next_state == NEXT_EMPTY) & prep_target_valid & prep_same & ~fetch_pending;
+  // It may also keep the parameters while their sums are still being
+  // fetched, because the kept job then waits for the same sums.
+  logic prep_take;
+
+  assign job_keep  = job_done & (next_state == NEXT_EMPTY) & prep_target_valid & prep_same
+                     & (~fetch_pending | ~cur_sums_valid);
+  assign prep_take = prep_go | job_keep;
   assign fetch_start_template = prep_template;
 
   logic       sums_to_next;
   logic       sums_to_cur;
   logic [1:0] fetch_job;
   logic [1:0] sums_job;
+  logic       v_orphan;
 
   always_ff @(posedge clk) begin
     if (fetch_start)
@@ -779,7 +773,7 @@ module tso_header_builder #(
 
   // Deliver the sums to whichever set holds the fetched job by then
   assign sums_to_next = fetch_sums_done & (next_state != NEXT_EMPTY) & (next_job_id == sums_job);
-  assign sums_to_cur  = fetch_sums_done & ~sums_to_next;
+  assign sums_to_cur  = fetch_sums_done & ~sums_to_next & ~(v_orphan & cur_valid);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -794,8 +788,10 @@ module tso_header_builder #(
       if (template_dirty_set)
         dirty <= 1'b1;
 
-      if (prep_go) begin
+      if (prep_take)
         prep_job_id <= prep_job_id + 2'd1;
+
+      if (prep_go) begin
         last_valid  <= 1'b1;
         if (prep_same) begin
           next_state      <= NEXT_READY;
@@ -817,10 +813,10 @@ module tso_header_builder #(
         cur_valid      <= 1'b1;
         cur_sums_valid <= next_sums_valid | sums_to_next;
         next_state     <= NEXT_EMPTY;
-      end else if (job_keep) begin
-        next_state <= NEXT_EMPTY;
       end else begin
-        if (job_done)
+        if (job_keep)
+          next_state <= NEXT_EMPTY;
+        else if (job_done)
           cur_valid <= 1'b0;
         if (sums_to_cur)
           cur_sums_valid <= 1'b1;
@@ -925,19 +921,36 @@ module tso_header_builder #(
   // all use one flow, so a tunnel segment then costs two cycles, not three.
   // The planner's valid enters the start, the SRAM address and the enable last
   logic            cur_tunnel;
+  logic            ident_free;
+  logic            ident_first;
+  logic            ident_ahead;
   (* keep *) logic ident_start_rest;
   (* keep *) logic ident_read_rest;
 
   assign cur_tunnel       = cur_fields.kind == 2'd1 || cur_fields.kind == 2'd2;
   assign ident_need       = pkt_valid & pkt_seg_first & cur_tunnel;
-  assign ident_start_rest = pkt_seg_first & cur_tunnel & ~ident_done & ~ident_seg_hold & ~ident_seg_write
-                            & ~win_ident_read & ~(win_busy & ~win_is_template);
-  assign ident_start      = pkt_valid & ident_start_rest;
+  assign ident_free       = cur_tunnel & ~ident_done & ~ident_seg_hold & ~ident_seg_write & ~win_ident_read
+                            & ~(win_busy & ~win_is_template);
+  assign ident_start_rest = pkt_seg_first & ident_free;
+  assign ident_ahead      = ident_first & ident_free;
+  assign ident_start      = (pkt_valid & ident_start_rest) | ident_ahead;
   assign ident_hit        = ident_cached & (ident_addr_hold == cur_fields.flow[9:2]);
   assign ident_read_rest  = ident_start_rest & ~ident_hit;
 
-  assign ident_seg_read  = pkt_valid & ident_read_rest;
+  assign ident_seg_read  = (pkt_valid & ident_read_rest) | (ident_ahead & ~ident_hit);
   assign ident_from_word = ident_start & ident_hit;
+
+  // Read the counter of a newly loaded tunnel job's first segment before its record comes
+  // The record follows the job's load by a cycle, so its packet can enter V
+  // with the write-back a cycle sooner, in time for a template just fetched.
+  always_ff @(posedge clk) begin
+    if (rst)
+      ident_first <= 1'b0;
+    else if (cur_load)
+      ident_first <= next_fields.kind == 2'd1 || next_fields.kind == 2'd2;
+    else if (ident_start)
+      ident_first <= 1'b0;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1011,11 +1024,18 @@ module tso_header_builder #(
   logic [15:0] v_tcp_len;
   logic [15:0] v_outer_len;
   logic [15:0] v_outer_id;
-  logic [15:0] v_flag_off;
+  logic [13:0] v_frag_field;
+  logic [1:0]  v_outer_flags;
   logic [15:0] v_udp_len;
   logic [15:0] v_ip_base;
   logic [15:0] v_tcp_base;
   logic [15:0] v_outer_base;
+  logic        v_seg_job_first;
+  logic        v_seg_job_last;
+  logic        v_sums;
+  logic        v_sums_now;
+  logic        sums_to_v;
+  logic        v_move;
   fields_t     v_fields;
   logic        v_buf;
   logic        v_job_last;
@@ -1036,12 +1056,12 @@ module tso_header_builder #(
                     pkt_seg_first, pkt_payload, pkt_hdr_bytes};
 
   // The counter value is registered before its write-back, so the packet can go with the write
-  // Let the planner's valid enter V's load last
+  // Let the planner's valid enter V's load last. A packet may enter V before
+  // its template's sums are done, and then moves on to S only with them.
   (* keep *) logic v_load_rest;
 
   assign ident_ok    = ~ident_need | ident_done | ident_seg_write;
-  assign v_load_rest = cur_valid & cur_sums_valid & v_free
-                       & (~(pkt_seg_first & cur_tunnel) | ident_done | ident_seg_write);
+  assign v_load_rest = cur_valid & v_free & (~(pkt_seg_first & cur_tunnel) | ident_done | ident_seg_write);
   assign v_load      = pkt_valid & v_load_rest;
   assign pkt_ready = v_load;
 
@@ -1049,9 +1069,20 @@ module tso_header_builder #(
   assign id_now  = !pkt_seg_first ? seg_id : (pkt_seg_job_first ? job_ip_id : seg_id + 16'd1);
   assign outer_id_now = pkt_seg_first ? ident_value : seg_outer_id;
 
+  // Take the template's sums from the current job, or from the fetch when they are done in this cycle
+  // A packet in V without its sums takes them from the fetch that delivers
+  // them next, which is its own job's or, for a job of the same template,
+  // the fetch before it.
+  sums_t v_sums_src;
+
+  assign v_sums_src = cur_sums_valid ? cur_sums : fetched_sums;
+
   // Clear FIN and PSH but on the job's last segment, and CWR but on its first
-  assign flags_now = cur_sums.tcp_flags[7:0] & ~(pkt_seg_job_last ? 8'h00 : 8'h09)
-                     & ~(pkt_seg_job_first ? 8'h00 : 8'h80);
+  function automatic logic [7:0] flags_kept(input logic [7:0] flags, input logic job_first, input logic job_last);
+    return flags & ~(job_last ? 8'h00 : 8'h09) & ~(job_first ? 8'h00 : 8'h80);
+  endfunction
+
+  assign flags_now = flags_kept(v_sums_src.tcp_flags[7:0], pkt_seg_job_first, pkt_seg_job_last);
 
   // Clock V's registers through a gate on the load
   // The load comes late from the planner, so it reaches one gate instead of
@@ -1078,24 +1109,64 @@ module tso_header_builder #(
       v_valid <= 1'b0;
     else if (v_load)
       v_valid <= 1'b1;
-    else if (s_free)
+    else if (v_move)
       v_valid <= 1'b0;
+  end
+
+  // Mark whether V holds its sums, and whether its job has left the planner without them
+  // Such a job's sums go to V, and to the current job's registers only while
+  // they are empty, for a job of the same template prepared after them. A
+  // current job by then is on another template, whose fetch follows.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      v_sums   <= 1'b0;
+      v_orphan <= 1'b0;
+    end else begin
+      if (v_load)
+        v_sums <= cur_sums_valid | sums_to_cur;
+      else if (sums_to_v)
+        v_sums <= 1'b1;
+      if (v_load && pkt_job_last && !cur_sums_valid && !sums_to_cur && !job_keep)
+        v_orphan <= 1'b1;
+      else if (sums_to_v)
+        v_orphan <= 1'b0;
+    end
+  end
+
+  assign sums_to_v  = fetch_sums_done & ~sums_to_next & v_valid & ~v_sums;
+  assign v_sums_now = v_sums | sums_to_v;
+
+  // Clock V's sums through a gate of their own, which also loads them when they arrive late
+  logic v_sums_clk;
+
+  tso_clock_gate u_v_sums_gate (
+    .clk         (clk),
+    .enable      (v_load | sums_to_v),
+    .test_enable (scan_en),
+    .gclk        (v_sums_clk)
+  );
+
+  always_ff @(posedge v_sums_clk) begin
+    v_ip_base     <= v_sums_src.ip_base;
+    v_tcp_base    <= v_sums_src.tcp_base;
+    v_outer_base  <= v_sums_src.outer_base;
+    v_tcp_flags   <= {v_sums_src.tcp_flags[15:8],
+                      v_load ? flags_now : flags_kept(v_sums_src.tcp_flags[7:0], v_seg_job_first, v_seg_job_last)};
+    v_outer_flags <= v_sums_src.outer_flags;
   end
 
   always_ff @(posedge v_clk) begin
     v_inner_len <= {9'd0, cur_fields.hdr_len, 1'b0} - {9'd0, cur_fields.inner_ip, 1'b0} + {2'd0, pkt_seg_len};
     v_inner_id  <= id_now;
     v_seq       <= seq_now;
-    v_tcp_flags <= {cur_sums.tcp_flags[15:8], flags_now};
     v_tcp_len   <= {9'd0, cur_fields.hdr_len, 1'b0} - {9'd0, cur_fields.tcp, 1'b0} + {2'd0, pkt_seg_len};
     v_outer_len <= {9'd0, cur_fields.outer_l4, 1'b0} - {9'd0, cur_fields.outer_ip, 1'b0}
                    + {2'd0, pkt_outer_payload};
     v_outer_id  <= outer_id_now;
-    v_flag_off  <= {cur_sums.outer_flags, pkt_mf, pkt_frag_off};
+    v_frag_field <= {pkt_mf, pkt_frag_off};
     v_udp_len   <= {9'd0, cur_fields.hdr_len, 1'b0} - {9'd0, cur_fields.outer_l4, 1'b0} + {2'd0, pkt_seg_len};
-    v_ip_base    <= cur_sums.ip_base;
-    v_tcp_base   <= cur_sums.tcp_base;
-    v_outer_base <= cur_sums.outer_base;
+    v_seg_job_first <= pkt_seg_job_first;
+    v_seg_job_last  <= pkt_seg_job_last;
     v_fields    <= cur_fields;
     v_buf       <= cur_buf;
     v_job_last  <= pkt_job_last;
@@ -1130,36 +1201,54 @@ module tso_header_builder #(
   // Keep a copy of S's staging copy for the control logic, apart from the wide data selects
   (* keep *)
   always_ff @(posedge clk) begin
-    if (v_valid && s_free)
+    if (v_move)
       s_buf_ctl <= v_buf;
   end
 
-  // Reduce the TCP pre-sum's words in carry-save form
-  logic [39:0] tcp_reduced;
+  // Take the template's sums from V, or straight from the accumulators when they are done as V moves
+  // The accumulators are taken unfolded, because a fold in front of the
+  // header checksums would lengthen this stage. Their one's-complement value
+  // is the same.
+  logic [21:0] s_from_ip;
+  logic [21:0] s_from_tcp;
+  logic [21:0] s_from_outer;
+  logic [15:0] s_from_flags;
+  logic [15:0] s_from_flag_off;
 
-  assign tcp_reduced = compress4(20'(v_tcp_base), 20'(v_seq[31:16]), 20'(v_seq[15:0]), 20'(v_tcp_flags));
+  assign s_from_ip       = v_sums ? 22'(v_ip_base) : acc_ip;
+  assign s_from_tcp      = v_sums ? 22'(v_tcp_base) : acc_tcp;
+  assign s_from_outer    = v_sums ? 22'(v_outer_base) : acc_outer;
+  assign s_from_flags    = v_sums ? v_tcp_flags
+                                  : {final_tcp_flags[15:8],
+                                     flags_kept(final_tcp_flags[7:0], v_seg_job_first, v_seg_job_last)};
+  assign s_from_flag_off = {v_sums ? v_outer_flags : final_outer_flags, v_frag_field};
+
+  // Reduce the TCP pre-sum's words in carry-save form
+  logic [47:0] tcp_reduced;
+
+  assign tcp_reduced = compress4(24'(s_from_tcp), 24'(v_seq[31:16]), 24'(v_seq[15:0]), 24'(s_from_flags));
 
   always_ff @(posedge clk) begin
     if (rst)
       s_valid <= 1'b0;
-    else if (v_valid && s_free)
+    else if (v_move)
       s_valid <= 1'b1;
     else if (build)
       s_valid <= 1'b0;
   end
 
   always_ff @(posedge clk) begin
-    if (v_valid && s_free) begin
+    if (v_move) begin
       s_inner_len  <= v_inner_len;
       s_inner_id   <= v_inner_id;
-      s_inner_csum <= ~fold16({8'd0, v_ip_base} + {8'd0, v_inner_len} + {8'd0, v_inner_id});
+      s_inner_csum <= ~fold16({2'd0, s_from_ip} + {8'd0, v_inner_len} + {8'd0, v_inner_id});
       s_seq        <= v_seq;
-      s_tcp_flags  <= v_tcp_flags;
-      s_tcp_pre    <= fold16({2'd0, add3(22'(tcp_reduced[39:20]), 22'(tcp_reduced[19:0]), 22'(v_tcp_len))});
+      s_tcp_flags  <= s_from_flags;
+      s_tcp_pre    <= fold16(add3(tcp_reduced[47:24], tcp_reduced[23:0], 24'(v_tcp_len)));
       s_outer_len  <= v_outer_len;
       s_outer_id   <= v_outer_id;
-      s_flag_off   <= v_flag_off;
-      s_outer_csum <= ~fold16({4'd0, add4(20'(v_outer_base), 20'(v_outer_len), 20'(v_outer_id), 20'(v_flag_off))});
+      s_flag_off   <= s_from_flag_off;
+      s_outer_csum <= ~fold16(add4(24'(s_from_outer), 24'(v_outer_len), 24'(v_outer_id), 24'(s_from_flag_off)));
       s_udp_len    <= v_udp_len;
       s_fields     <= v_fields;
       s_buf        <= v_buf;
@@ -1292,7 +1381,7 @@ module tso_header_builder #(
   end
 
   always_ff @(posedge clk) begin
-    if (v_valid && s_free) begin
+    if (v_move) begin
       for (int f = 0; f < FIELDS; f++) begin
         s_field_chunk[f] <= v_field_chunk[f];
         s_field_word[f]  <= v_field_word[f];
@@ -1510,9 +1599,15 @@ module tso_header_builder #(
   // Write each chunk into every other context that lacks it and is free or released at the next advance
   // A write into a context not yet released waits in the bus register for the
   // release, as a hand-over's does. The last whole chunk of a packet on a new
-  // header then also reaches the context of the packet behind it.
+  // header then also reaches the context of the packet behind it. Only the
+  // last step may wait so. An earlier one would hold the packet's own later
+  // steps, and behind a stopped MAC the packet's first beat can reach the
+  // merge stage right after that release, before those steps land.
+  logic step_one;
+
   for (genvar c = 0; c < N; c++) begin : g_target
-    assign targets_now[c] = (own_ctx == c[1:0]) | (~patch_now & ctx_soon[c] & ~have_s[c][chunk_now]);
+    assign targets_now[c] = (own_ctx == c[1:0])
+                            | (~patch_now & ctx_soon[c] & ~have_s[c][chunk_now] & (~occupied[c] | step_one));
   end
 
   // Send a patched word 3 first, then words 0 to 2, and an unpatched word 3 last
@@ -1574,7 +1669,6 @@ module tso_header_builder #(
   // Patch groups fill from group 0, so a packet has one group unless group 1
   // is used.
   logic need_one;
-  logic step_one;
 
   assign need_one  = (chunk_need & (chunk_need - 4'd1)) == 4'd0;
   assign step_one  = xfer_active ? xfer_one : (patch_ok ? ~s_group_used[1] : need_one);
@@ -1666,9 +1760,9 @@ module tso_header_builder #(
   (* keep *) logic [3:0] fill_header_idle;
   (* keep *) logic [3:0] fill_header_load;
 
-  assign s_valid_next  = (v_valid & s_free) | (s_valid & ~build);
-  assign s_buf_next    = (v_valid && s_free) ? v_buf : s_buf_ctl;
-  assign s_header_next = (v_valid && s_free) ? v_chunk_header : s_chunk_header;
+  assign s_valid_next  = v_move | (s_valid & ~build);
+  assign s_buf_next    = v_move ? v_buf : s_buf_ctl;
+  assign s_header_next = v_move ? v_chunk_header : s_chunk_header;
   assign cur_load_idle = ~cur_valid & (next_state == NEXT_READY);
 
   assign fill_buf_if[0] = s_valid_next ? s_buf_next : (cur_load_idle ? next_buf : cur_buf);
@@ -1806,7 +1900,7 @@ module tso_header_builder #(
     logic same_here;
 
     assign fetch_here = fetch_start && fetch_buf == b[0];
-    assign same_here  = prep_go && prep_same && fetch_buf != b[0];
+    assign same_here  = prep_take && prep_same && fetch_buf != b[0];
     assign staging_done[b] = xfer_go && s_job_last && s_buf == b[0] && build_job == staging_job[b];
 
     assign staging_full_next[b] = fetch_here ? 1'b0 : ((data_last && write_buf == b[0]) | staging_full[b]);
@@ -1879,16 +1973,12 @@ module tso_header_builder #(
   // started at least two advances earlier and is released within two advances
   // of this start, so both groups land before the merges that read them. This
   // lets a short packet follow two packets that each need four whole chunks.
-  logic [3:0] have_v;
-
   // While a transfer runs, the conditions on V, its staging copy and the next
   // context can turn true but never false again, so they are taken from the
   // cycle before.
   logic       early_fit;
   logic [3:0] v_need;
   logic       v_steps_fit;
-
-  assign have_v = (have_buf[build_ctx] == v_buf) ? have[build_ctx] : 4'd0;
 
   // Count the chunk that S's last whole step sends next as held by V's context too
   // That step writes it into V's context when the context is free or is
@@ -1921,8 +2011,7 @@ module tso_header_builder #(
   // never reads the count before the chunk is sent.
   logic [3:0] v_sent;
 
-  assign v_sent = (xfer_active & ~xfer_one & ~patch_now & ~bus_stale & targets_now[v_ctx]) ? (4'd1 << chunk_now)
-                                                                                      : 4'd0;
+  assign v_sent = (xfer_want & ~step_one & ~patch_now & ~bus_stale & targets_now[v_ctx]) ? (4'd1 << chunk_now) : 4'd0;
 
   // Allow whole chunks too when at most three cross and chunks 0 and 1 go first
   // They then land before the merges that read them, four and five advances
@@ -1936,9 +2025,9 @@ module tso_header_builder #(
     if (rst)
       early_fit <= 1'b0;
     else
-      early_fit <= v_valid & (v_buf == s_buf) & staging_ready
-                   & ((xfer_active & ~handover[build_ctx]
-                       & ((v_chunk_header & ~(have_v | v_shared | v_sent)) == 4'd0)
+      early_fit <= v_valid & v_sums_now & (v_buf == s_buf) & staging_ready
+                   & ((xfer_want & ~handover[v_ctx]
+                       & ((v_chunk_header & ~(have_from(v_ctx, v_buf) | v_shared | v_sent)) == 4'd0)
                        & ~v_group_used[2])
                       | (xfer_want & v_steps_fit));
   end
@@ -1952,15 +2041,30 @@ module tso_header_builder #(
   // of S's steps go.
   logic       lead_fit;
   logic [1:0] s_ctx;
+  logic       v_ctx_free;
+  logic [3:0] v_lead_sent;
 
   assign s_ctx = xfer_active ? xfer_ctx : build_ctx;
+
+  always_comb begin
+    v_ctx_free = 1'b0;
+    for (int c = 0; c < N; c++) begin
+      if (v_ctx == 2'(c))
+        v_ctx_free = ~occupied[c];
+    end
+  end
+
+  // Count the whole chunks that S sends now and in its later steps as held, when V's context is free
+  // Each of them is also written into that context, the last one before V's
+  // first merge and before V's own groups.
+  assign v_lead_sent = (xfer_on & ~patch_now & ~bus_stale & v_ctx_free) ? chunks_now : 4'd0;
 
   always_ff @(posedge clk) begin
     if (rst)
       lead_fit <= 1'b0;
     else
-      lead_fit <= v_valid & (v_buf == s_buf) & staging_ready & ~handover[v_ctx] & ~handover[s_ctx]
-                  & ((v_chunk_header & ~have_from(v_ctx, v_buf)) == 4'd0)
+      lead_fit <= v_valid & v_sums_now & (v_buf == s_buf) & staging_ready & ~handover[v_ctx] & ~handover[s_ctx]
+                  & ((v_chunk_header & ~(have_from(v_ctx, v_buf) | v_lead_sent)) == 4'd0)
                   & ~v_group_used[2] & ~(v_group_used[1] & (|v_group[1][1:0]));
   end
 
@@ -1989,14 +2093,13 @@ module tso_header_builder #(
   logic       v_fit;
   logic [1:0] s_ctx_next;
   logic [1:0] v_ctx_next;
-  logic       v_move;
   logic       cur_two;
   logic       fit_move;
   logic       fit_stay;
   logic       fit_load;
   logic       fit_keep;
 
-  assign v_move     = v_valid & s_free;
+  assign v_move     = v_valid & s_free & v_sums_now;
   assign s_ctx_next = xfer_go ? ctx_after(build_ctx) : build_ctx;
   assign v_ctx_next = ctx_after(s_ctx_next);
   assign cur_two    = |place_group[1];
@@ -2018,7 +2121,7 @@ module tso_header_builder #(
         s_fit <= fit_move;
       else
         s_fit <= s_valid & ~xfer_go & ~xfer_active & fit_stay;
-      v_fit <= v_load ? fit_load : fit_keep;
+      v_fit <= v_load ? (fit_load & (cur_sums_valid | sums_to_cur)) : (fit_keep & v_sums_now);
     end
   end
 
@@ -2208,7 +2311,8 @@ module tso_header_builder #(
   // and behind a last step whose write is let go. The advance enters last, to
   // keep it near V's load.
   assign s_leaves = xfer_start & s_fit & ~hold_sure;
-  assign v_free   = ~v_valid | ~s_valid | (((xfer_active & xfer_one & ~hold_sure) | s_leaves) & (~hold_lift | beat_adv));
+  assign v_free   = ~v_valid | (v_sums_now & (~s_valid | (((xfer_active & xfer_one & ~hold_sure) | s_leaves)
+                                                         & (~hold_lift | beat_adv))));
 
   always_ff @(posedge clk) begin
     if (rst)

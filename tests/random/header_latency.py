@@ -82,14 +82,12 @@ def make_case(seed, kind, folder):
     return case.name, jobs
 
 
-def block_bound(arrived, end, previous, accepted, hdr_len, fetched, slack):
+def block_bound(arrived, end, previous, hdr_len, fetched, slack):
     """The block's own bound on a segment's first beat: max(A + 10, E + 1), and for a job that fetches its template
-    also a + 18 and S + ceil(H / 32) + 10, with 2 cycles more near a template register access."""
+    also S + ceil(H / 32) + 10, with 2 cycles more near a template register access."""
     bound = max(arrived + 10, end + 1)
-    if fetched:
-        bound = max(bound, accepted + 18)
-        if previous >= 0:
-            bound = max(bound, previous + (hdr_len + 31) // 32 + 10)
+    if fetched and previous >= 0:
+        bound = max(bound, previous + (hdr_len + 31) // 32 + 10)
     return bound + slack
 
 
@@ -112,8 +110,7 @@ def run_one(seed, kind):
         written = packet == 0 and not changed and (write_end > accepted_before or write_start > write_end)
         late.append({"job": job, "packet": packet, "cycle": cycle, "past": past, "A": arrived, "E": end,
                      "S": previous, "a": accepted, "H": jobs[job][1], "changed": changed, "written": written,
-                     "beyond": cycle - block_bound(arrived, end, previous, accepted, jobs[job][1], changed or written,
-                                                   slack)})
+                     "beyond": cycle - block_bound(arrived, end, previous, jobs[job][1], changed or written, slack)})
     for suffix in (".stim", ".expect"):
         (folder / f"{name}{suffix}").unlink()
     return {"seed": seed, "kind": kind, "name": name, "passed": passed, "jobs": len(jobs),
@@ -182,8 +179,8 @@ def main():
     print(f"latency:   late starts per job {len(late) / max(jobs, 1):.3f}, "
           f"per job after a template change {groups['first packet after a template change'] / max(changes, 1):.3f}")
     beyond = [entry for entry in late if entry["beyond"] > 0]
-    print(f"latency:   {len(beyond)} late starts beyond the block's own bound (a + 18 and S + ceil(H / 32) + 10 "
-          f"also for a job that fetches its template, 2 more near template accesses), "
+    print(f"latency:   {len(beyond)} late starts beyond the block's own bound (S + ceil(H / 32) + 10 also for a job "
+          f"that fetches its template, 2 more near template accesses), "
           + ", ".join(f"{sum(1 for entry in beyond if entry['beyond'] == past)} by {past} cycles"
                       for past in sorted({entry['beyond'] for entry in beyond})))
 
