@@ -972,7 +972,39 @@ def template_change():
         case.submit(0, 64, 64)
         case.command("wait_idle")
         case.mode("latency_strict", 0)
-    case.finish(flows=(4, 5, 6, 7, 8, 9, 10, 11, 12, *range(21, 36)))
+    case.finish(flows=(4, 5, 6, 7, 8, 9, 10, 11, 12, *range(21, 36)), end=False)
+
+    # Follow a fragmented IPIP job with a job at MSS 64 on another IPIP header, from an idle block after a core reset
+    # Every chunk of the second header holds a patched field, and the context of the second job's second segment still
+    # holds the first job's header while the first segment's transfer sends the new one, so it takes only part of it.
+    case.model.core_reset()
+    case.command("core_reset", 8)
+    case.write(REG_CUT_CFG, 0x1)
+    case.enable()
+    case.load_template(1, build_template([
+        ("l2", ethernet(mac_address(1), mac_address(0x900 + 1), stretch=2)),
+        ("outer_ip", ipv4([198, 51, 101, 1], [203, 0, 114, 1], 4)),
+        ("outer_l4", bytes(range(0xA0, 0xAA))),
+        ("inner_ip", ipv4([10, 7, 1, 1], [10, 6, 1, 2], 6, options=bytes(range(28)))),
+        ("tcp", tcp(53001, 22, 0x45000001, TCP_ALL_PATCHED, 0x0800)),
+    ], KIND_IP_TUNNEL, mtu=640, flow=36))
+    case.load_template(5, build_template([
+        ("l2", ethernet(mac_address(5), mac_address(0x900 + 5))),
+        ("outer_ip", ipv4([198, 51, 101, 5], [203, 0, 114, 5], 4, options=ROUTER_ALERT + bytes(12))),
+        ("outer_l4", bytes(range(0xB0, 0xB8))),
+        ("inner_ip", ipv4([10, 7, 5, 1], [10, 6, 5, 2], 6, options=bytes(range(20)))),
+        ("tcp", tcp(53005, 22, 0x45000005, TCP_ACK_PSH, 0x0800)),
+    ], KIND_IP_TUNNEL, mtu=613, flow=37))
+    case.set_counter(36, 0x3600)
+    case.set_counter(37, 0x3700)
+    case.command("note", "IPIP H 116 at MTU 640, 558 bytes at MSS 555, then IPIP H 118, 143 bytes at MSS 64")
+    case.mode("cpl_latency", 2, 2)
+    case.mode("latency_strict", 1)
+    case.submit(1, 558, 555)
+    case.submit(5, 143, 64)
+    case.command("wait_idle")
+    case.mode("latency_strict", 0)
+    case.finish(flows=(36, 37))
     return case
 
 

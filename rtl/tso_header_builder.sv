@@ -1564,6 +1564,7 @@ module tso_header_builder #(
   logic [3:0]   chunk_sel;
   logic         patch_ok;
   logic         patch_now;
+  logic         groups_now;
   logic         xfer_patch;
   logic         staging_ready;
   logic         staging_ready_q;
@@ -1584,7 +1585,59 @@ module tso_header_builder #(
   // Otherwise every chunk in need crosses whole. The steps of a transfer are
   // then its groups or its chunks.
   assign patch_ok   = (s_chunk_header & ~have_here) == 4'd0;
-  assign patch_now  = xfer_active ? xfer_patch : patch_ok;
+  assign groups_now = xfer_active ? xfer_patch : patch_ok;
+
+  // Patch the held chunks in one step of their own when the context lacks others
+  // A transfer of whole chunks then sends the missing chunks whole and, in
+  // the place of the lowest held chunk with a patched field, one step with the
+  // patched words of every such chunk, when no two of them share a word
+  // position. It goes in chunk order, and only when two or more held chunks
+  // need patches, so that it is shorter than the whole transfer.
+  logic [3:0] held_patch;
+  logic       held_clash;
+  logic       mix_ok;
+  logic [1:0] mix_slot;
+  logic [3:0] mix_steps;
+  logic       xfer_mixed;
+  logic [1:0] xfer_pslot;
+  logic [3:0] xfer_psel;
+  logic       mixed_now;
+  logic [1:0] pslot_now;
+  logic [3:0] psel_now;
+  logic       pstep_now;
+
+  function automatic logic [1:0] lowest(input logic [3:0] chunks);
+    if (chunks[0])
+      lowest = 2'd0;
+    else if (chunks[1])
+      lowest = 2'd1;
+    else if (chunks[2])
+      lowest = 2'd2;
+    else
+      lowest = 2'd3;
+  endfunction
+
+  function automatic logic clash(input logic [3:0] chunks, input logic [3:0][15:0] masks);
+    clash = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      for (int j = k + 1; j < 4; j++) begin
+        if (chunks[k] && chunks[j] && (masks[k] & masks[j]) != 16'd0)
+          clash = 1'b1;
+      end
+    end
+  endfunction
+
+  assign held_patch = s_chunk_header & s_chunk_patched & have_here;
+  assign held_clash = clash(held_patch, s_word_mask);
+  assign mix_ok     = ~patch_ok & ctx_soon[build_ctx] & ((held_patch & (held_patch - 4'd1)) != 4'd0) & ~held_clash;
+  assign mix_slot   = lowest(held_patch);
+  assign mix_steps  = (s_chunk_header & ~have_here) | (4'd1 << mix_slot);
+
+  assign mixed_now  = xfer_active ? xfer_mixed : mix_ok;
+  assign pslot_now  = xfer_active ? xfer_pslot : mix_slot;
+  assign psel_now   = xfer_active ? xfer_psel : held_patch;
+  assign pstep_now  = mixed_now & (chunk_now == pslot_now);
+  assign patch_now  = groups_now | pstep_now;
 
   // Start a transfer of whole chunks into the lower half a cycle earlier
   // It sends chunks 0 and 1 first, and its later chunks wait in the bus
@@ -1594,20 +1647,26 @@ module tso_header_builder #(
   // loop, which finds the packet ready from the next cycle.
   assign low_need = ~patch_ok & (|chunk_need[1:0]) & (|chunk_need[3:2]);
   assign xfer_low = s_valid & ~xfer_active & ~ctx_soon[build_ctx] & low_soon[build_ctx] & low_need & staging_ready;
-  assign chunks_now = xfer_active ? xfer_left : (patch_ok ? s_group_used : chunk_need);
+  assign chunks_now = xfer_active ? xfer_left : (patch_ok ? s_group_used : (mix_ok ? mix_steps : chunk_need));
 
   // Write each chunk into every other context that lacks it and is free or released at the next advance
   // A write into a context not yet released waits in the bus register for the
   // release, as a hand-over's does. The last whole chunk of a packet on a new
   // header then also reaches the context of the packet behind it. Only the
-  // last step may wait so. An earlier one would hold the packet's own later
-  // steps, and behind a stopped MAC the packet's first beat can reach the
-  // merge stage right after that release, before those steps land.
+  // last step may wait so, or the step before a last one of chunk 2 or 3. A
+  // wait holds the packet's own later steps, and behind a stopped MAC the
+  // packet's first beat can reach the merge stage right after that release.
+  // A last step of chunk 2 or 3 then still lands before the second merge.
   logic step_one;
+  logic rest_high;
+
+  assign rest_high = ~groups_now & ((chunks_rest == 4'b0100) | (chunks_rest == 4'b1000))
+                     & ~(mixed_now & (chunks_rest == (4'd1 << pslot_now)));
 
   for (genvar c = 0; c < N; c++) begin : g_target
     assign targets_now[c] = (own_ctx == c[1:0])
-                            | (~patch_now & ctx_soon[c] & ~have_s[c][chunk_now] & (~occupied[c] | step_one));
+                            | (~patch_now & ctx_soon[c] & ~have_s[c][chunk_now]
+                               & (~occupied[c] | step_one | rest_high));
   end
 
   // Send a patched word 3 first, then words 0 to 2, and an unpatched word 3 last
@@ -1649,19 +1708,25 @@ module tso_header_builder #(
 
   logic low_now;
 
+  // A transfer with a patch step starts with the lowest chunk in need, which is also the lowest of its steps
   assign low_now     = xfer_active ? xfer_lower : ~ctx_soon[build_ctx];
   assign start_chunk = patch_ok ? 2'd0 : (low_now ? low_step(chunk_need, s_chunk_patched[3])
-                                                  : first_step(chunk_need, 1'b0, s_chunk_patched[3]));
+                                                  : (mix_ok ? lowest(chunk_need)
+                                                            : first_step(chunk_need, 1'b0, s_chunk_patched[3])));
   assign chunk_now   = xfer_active ? xfer_next : start_chunk;
-  assign chunk_sel   = xfer_active ? xfer_next_sel : (patch_ok ? s_group[0] : (4'd1 << start_chunk));
+  assign chunk_sel   = xfer_active ? xfer_next_sel
+                                   : (patch_ok ? s_group[0]
+                                               : ((mix_ok & (start_chunk == mix_slot)) ? held_patch
+                                                                                        : (4'd1 << start_chunk)));
   assign chunks_rest = chunks_now & ~(4'd1 << chunk_now);
-  assign rest_first  = (low_now & ~patch_now) ? low_step(chunks_rest, s_chunk_patched[3])
-                                              : first_step(chunks_rest, patch_now, s_chunk_patched[3]);
+  assign rest_first  = (low_now & ~groups_now) ? low_step(chunks_rest, s_chunk_patched[3])
+                                               : first_step(chunks_rest, groups_now | mixed_now, s_chunk_patched[3]);
 
   always_ff @(posedge clk) begin
     if (xfer_on) begin
       xfer_next     <= rest_first;
-      xfer_next_sel <= patch_now ? s_group[rest_first] : (4'd1 << rest_first);
+      xfer_next_sel <= groups_now ? s_group[rest_first]
+                                  : ((mixed_now & (rest_first == pslot_now)) ? psel_now : (4'd1 << rest_first));
     end
   end
 
@@ -1671,7 +1736,7 @@ module tso_header_builder #(
   logic need_one;
 
   assign need_one  = (chunk_need & (chunk_need - 4'd1)) == 4'd0;
-  assign step_one  = xfer_active ? xfer_one : (patch_ok ? ~s_group_used[1] : need_one);
+  assign step_one  = xfer_active ? xfer_one : (patch_ok ? ~s_group_used[1] : (~mix_ok & need_one));
   assign xfer_last = xfer_on & step_one;
 
   // Count the cycles since the beat loop started the last job's first packet
@@ -1726,6 +1791,9 @@ module tso_header_builder #(
       xfer_ctx   <= build_ctx;
       xfer_patch <= patch_ok;
       xfer_lower <= ~ctx_soon[build_ctx];
+      xfer_mixed <= mix_ok;
+      xfer_pslot <= mix_slot;
+      xfer_psel  <= held_patch;
     end
   end
 
@@ -1990,7 +2058,8 @@ module tso_header_builder #(
   logic [3:0] v_shared;
 
   assign s_last_whole = (~patch_now & ~bus_stale & (chunks_rest != 4'd0)
-                         & ((chunks_rest & (chunks_rest - 4'd1)) == 4'd0)) ? chunks_rest : 4'd0;
+                         & ((chunks_rest & (chunks_rest - 4'd1)) == 4'd0)
+                         & ~(mixed_now & (chunks_rest == (4'd1 << pslot_now)))) ? chunks_rest : 4'd0;
   assign v_ctx        = xfer_active ? build_ctx : ctx_after(build_ctx);
 
   always_comb begin
@@ -2021,15 +2090,31 @@ module tso_header_builder #(
   assign v_need      = v_chunk_header & (v_chunk_patched | ~(have_from(v_ctx, v_buf) | v_shared));
   assign v_steps_fit = steps_fit(v_need, v_chunk_patched[3]);
 
+  // Allow a transfer with a patch step too when it takes at most three steps
+  // It goes in chunk order, so chunks 0 and 1 are complete after its first
+  // two steps, as for whole chunks above.
+  logic [3:0] v_held;
+  logic [3:0] v_held_patch;
+  logic [3:0] v_mix_steps;
+  logic       v_mix_fit;
+
+  assign v_held       = have_from(v_ctx, v_buf) | v_shared | v_sent;
+  assign v_held_patch = v_chunk_header & v_chunk_patched & v_held;
+  assign v_mix_steps  = (v_chunk_header & ~v_held) | (4'd1 << lowest(v_held_patch));
+  assign v_mix_fit    = ((v_chunk_header & ~v_held) != 4'd0) & ((v_held_patch & (v_held_patch - 4'd1)) != 4'd0)
+                        & ~clash(v_held_patch, v_word_mask) & ~(&v_mix_steps);
+
   always_ff @(posedge clk) begin
     if (rst)
       early_fit <= 1'b0;
     else
-      early_fit <= v_valid & v_sums_now & (v_buf == s_buf) & staging_ready
+      early_fit <= v_valid & (v_buf == s_buf) & staging_ready
+                   & v_sums_now
                    & ((xfer_want & ~handover[v_ctx]
                        & ((v_chunk_header & ~(have_from(v_ctx, v_buf) | v_shared | v_sent)) == 4'd0)
                        & ~v_group_used[2])
-                      | (xfer_want & v_steps_fit));
+                      | (xfer_want & v_steps_fit)
+                      | (xfer_want & v_mix_fit));
   end
 
   // Start the packet in V two cycles before its transfer of patch groups
@@ -2057,7 +2142,8 @@ module tso_header_builder #(
   // Count the whole chunks that S sends now and in its later steps as held, when V's context is free
   // Each of them is also written into that context, the last one before V's
   // first merge and before V's own groups.
-  assign v_lead_sent = (xfer_on & ~patch_now & ~bus_stale & v_ctx_free) ? chunks_now : 4'd0;
+  assign v_lead_sent = (xfer_on & ~patch_now & ~bus_stale & v_ctx_free)
+                       ? (chunks_now & ~({4{mixed_now}} & (4'd1 << pslot_now))) : 4'd0;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -2238,7 +2324,7 @@ module tso_header_builder #(
                   && !(early_one && ctx_after(build_ctx) == c[1:0])));
         assert (!(early[c] && read_adv && !go_here));
         assert (!(early[c] && go_here && !(patch_ok && !s_group_used[2])
-                  && !(!patch_ok && steps_fit(chunk_need, s_chunk_patched[3]))));
+                  && !(!patch_ok && steps_fit(chunk_need, s_chunk_patched[3])) && !(mix_ok && !(&mix_steps))));
       end
     end
   end
