@@ -1479,13 +1479,16 @@ module tso_header_builder #(
   // A context whose last header beat is merged in this cycle takes writes at its end
   // A transfer may also start when that beat is one advance away, because its
   // first word reaches the context a cycle later. The context is then handed
-  // over, and its writes wait in the bus register until the release comes.
+  // over, and its writes wait in the bus register until the release comes. A
+  // shared write that waits for two contexts stops waiting for the one
+  // released first, which it has reached by then, because the other's release
+  // comes in a later cycle.
   for (genvar c = 0; c < N; c++) begin : g_free
     assign released[c] = beat_adv & last_in_merge[c];
     assign ctx_free[c] = ~occupied[c] | (released[c] & ~handover[c]);
     assign ctx_soon[c] = ~occupied[c] | (~handover[c] & (last_in_merge[c] | last_in_rotate[c]));
     assign ctx_wait[c] = handover[c] & ~released[c];
-    assign ctx_block[c] = ctx_wait[c] | (bus_soon[c] & ~released[c]);
+    assign ctx_block[c] = ctx_wait[c] | (bus_soon[c] & occupied[c] & ~released[c]);
   end
 
   // Open chunks 0 and 1 of a context once the first of its two header beats has merged
@@ -2245,11 +2248,12 @@ module tso_header_builder #(
 
   // Start the packet in S early when it sends one patch group, or whole chunks that fit as above
   // The beat loop reaches it only after the packet before it has started, and
-  // its context's previous packet is then at least in the read stage, and any
-  // bus write that waits is let go by the next advance. So its transfer goes
-  // at that advance. This brings the beat loop a packet ahead of S, as the
-  // start above needs.
-  assign early_s = s_valid & ~xfer_active & (s_fit | s_whole) & staging_ready;
+  // its context's previous packet is then at least in the read stage. A bus
+  // write that waits for another context's release behind a stopped MAC may
+  // outlast the next advance, so the start waits while one surely does.
+  // Otherwise its transfer goes at that advance. This brings the beat loop a
+  // packet ahead of S, as the start above needs.
+  assign early_s = s_valid & ~xfer_active & (s_fit | s_whole) & staging_ready & ~hold_sure;
 
   // Check the one-group prediction
   always_ff @(posedge clk) begin
@@ -2387,7 +2391,7 @@ module tso_header_builder #(
   assign bus_load = xfer_on | fill_go;
 
   assign bus_hold  = bus_valid & (|(bus_targets & ctx_block & ~({N{bus_lower}} & low_free)));
-  assign hold_sure = bus_valid & (|(bus_targets & (handover | bus_soon) & ~last_in_merge));
+  assign hold_sure = bus_valid & (|(bus_targets & (handover | (bus_soon & occupied)) & ~last_in_merge));
   assign hold_lift = bus_valid & (|(bus_targets & (handover | bus_soon) & last_in_merge));
 
   // Take a new packet into V when S is empty or its transfer sends its last step
