@@ -192,6 +192,22 @@ def stage_advances(text, revision):
     return text
 
 
+# Give an older header builder the ports of the descriptor taken in the cycle before, which it leaves unused
+# It then fetches each template from the queue's ports as it did.
+JOB_NEXT_PORT = "  output logic         job_next,\n"
+ARRIVE_PORTS = "  input  logic         arrive_valid,\n  input  logic [3:0]   arrive_template,\n"
+
+
+def arrive_ports(text, revision):
+    """Return the builder with the arrival ports, or stop if they do not apply."""
+    if "arrive_valid" in text:
+        return text
+    if text.count(JOB_NEXT_PORT) != 1:
+        stop(f"random: the arrival ports do not apply to the header builder of {revision}")
+    print(f"random: unused arrival ports added to the header builder of {revision}", flush=True)
+    return text.replace(JOB_NEXT_PORT, JOB_NEXT_PORT + ARRIVE_PORTS)
+
+
 def build(header_from, folder=BUILD, threads=2):
     """Build the bench with Verilator, with the header builder of another revision if asked."""
     design = json.loads((ROOT / "design.json").read_text())
@@ -202,7 +218,7 @@ def build(header_from, folder=BUILD, threads=2):
             stop(f"random: no {HEADER} at {header_from}: {shown.stderr.strip()}")
         copy = folder / "src" / Path(HEADER).name
         copy.parent.mkdir(parents=True, exist_ok=True)
-        copy.write_text(stage_advances(shown.stdout, header_from))
+        copy.write_text(arrive_ports(stage_advances(shown.stdout, header_from), header_from))
         sources = [copy if path == ROOT / HEADER else path for path in sources]
         print(f"random: header builder taken from {header_from}", flush=True)
     models = sorted((ROOT / "sim" / "models").glob("*.v")) + [KIT_CELLS]
