@@ -954,7 +954,57 @@ def template_change():
     case.submit(5, 201, 64)
     case.submit(11, 109, 64)
     case.command("wait_idle")
-    case.finish(flows=(4, 5, 6, 7, 8, 9, 10, 11, 12, *range(21, 35)))
+
+    # Send a one-beat job on a new template to an idle output, its payload 4 and then 1 cycle after its read
+    # Its template fetch and sums must not delay it past A + 10, which the strict check holds it to.
+    case.mode("desc_gap", 0)
+    case.load_template(0, plain_template(0))
+    case.load_template(1, vxlan_template(1, 1500, 35))
+    case.set_counter(35, 0x3500)
+    for latency in (4, 1):
+        case.command("note", f"VXLAN H 104, then a one-beat job on plain H 54 with its completion {latency} "
+                             f"cycle{'s' if latency > 1 else ''} after its read")
+        case.mode("cpl_latency", 6, 6)
+        case.submit(1, 200, 1448)
+        case.command("wait_idle")
+        case.mode("cpl_latency", latency, latency)
+        case.mode("latency_strict", 1)
+        case.submit(0, 64, 64)
+        case.command("wait_idle")
+        case.mode("latency_strict", 0)
+    case.finish(flows=(4, 5, 6, 7, 8, 9, 10, 11, 12, *range(21, 36)), end=False)
+
+    # Follow a fragmented IPIP job with a job at MSS 64 on another IPIP header, from an idle block after a core reset
+    # Every chunk of the second header holds a patched field, and the context of the second job's second segment still
+    # holds the first job's header while the first segment's transfer sends the new one, so it takes only part of it.
+    case.model.core_reset()
+    case.command("core_reset", 8)
+    case.write(REG_CUT_CFG, 0x1)
+    case.enable()
+    case.load_template(1, build_template([
+        ("l2", ethernet(mac_address(1), mac_address(0x900 + 1), stretch=2)),
+        ("outer_ip", ipv4([198, 51, 101, 1], [203, 0, 114, 1], 4)),
+        ("outer_l4", bytes(range(0xA0, 0xAA))),
+        ("inner_ip", ipv4([10, 7, 1, 1], [10, 6, 1, 2], 6, options=bytes(range(28)))),
+        ("tcp", tcp(53001, 22, 0x45000001, TCP_ALL_PATCHED, 0x0800)),
+    ], KIND_IP_TUNNEL, mtu=640, flow=36))
+    case.load_template(5, build_template([
+        ("l2", ethernet(mac_address(5), mac_address(0x900 + 5))),
+        ("outer_ip", ipv4([198, 51, 101, 5], [203, 0, 114, 5], 4, options=ROUTER_ALERT + bytes(12))),
+        ("outer_l4", bytes(range(0xB0, 0xB8))),
+        ("inner_ip", ipv4([10, 7, 5, 1], [10, 6, 5, 2], 6, options=bytes(range(20)))),
+        ("tcp", tcp(53005, 22, 0x45000005, TCP_ACK_PSH, 0x0800)),
+    ], KIND_IP_TUNNEL, mtu=613, flow=37))
+    case.set_counter(36, 0x3600)
+    case.set_counter(37, 0x3700)
+    case.command("note", "IPIP H 116 at MTU 640, 558 bytes at MSS 555, then IPIP H 118, 143 bytes at MSS 64")
+    case.mode("cpl_latency", 2, 2)
+    case.mode("latency_strict", 1)
+    case.submit(1, 558, 555)
+    case.submit(5, 143, 64)
+    case.command("wait_idle")
+    case.mode("latency_strict", 0)
+    case.finish(flows=(36, 37))
     return case
 
 
