@@ -407,7 +407,7 @@ random-jobs-fails:
 	fi
 
 # Random jobs with the MAC and the DMA engine stalled at random, which check every packet's data
-# The header builder of STALL_BAD sent a chunk from the next template in 14 of these 100 seeds, so the
+# The header builder of STALL_BAD fails the bench in 24 of these 100 seeds (a chunk from the next template), so the
 # refusal must be a bench failure, not a build failure.
 STALL_BAD ?= c8b6450
 

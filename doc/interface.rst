@@ -496,15 +496,13 @@ A segment's first packet leaves, with ``mac_tready`` held high, no later than
 cycle max(A + 10, E + 1), where A is the cycle in which the completion beat
 holding the segment's last payload byte was accepted and E is the cycle in
 which the previous packet's last beat was taken. The first segment of a job
-that fetches its template has two more bounds, a + 18 and S + ceil(H / 32) +
-10, where a is the cycle in which its descriptor was accepted and S the cycle in
-which the previous job's first packet began, and leaves no later than the
-largest of the four. A job fetches its template when it is the first job after
-a core reset, when its template differs from the previous job's, or when it
-follows a write to the template memory made after the previous job was
-accepted. A template change after a job with less output than the template
-fetch can therefore idle the MAC, and so can a job whose first segment's last
-payload beat is accepted less than 8 cycles after its descriptor.
+that fetches its template has one more bound, S + ceil(H / 32) + 10, where S
+is the cycle in which the previous job's first packet began, and leaves no
+later than the largest of the three. A job fetches its template when it is the
+first job after a core reset, when its template differs from the previous
+job's, or when it follows a write to the template memory made after the
+previous job was accepted. A template change after a job with less output than
+the template fetch can therefore idle the MAC.
 
 If ``mac_tready`` is low in any cycle from A - 2 to A + 4, the segment's last
 payload word can wait in the block until the stall ends, and A then counts

@@ -164,6 +164,18 @@ bytes takes ceil(H / 32) reads, which is at most 4 at H = 120. Each queued
 descriptor's template is fetched ahead into a staging copy, so the fetch is
 hidden behind the previous job's output.
 
+The descriptor queue registers the template number of each descriptor as it is
+taken, beside the entry. When no earlier job waits to be prepared, the header
+builder prepares the new job from that copy, so a job that needs a fetch issues
+its first read in cycle a + 1, for a descriptor accepted in cycle a. The quads
+of each fetched word are added into the accumulators in one cycle, and the sums
+are done in cycle a + 8. A packet may enter the packet stage V before its
+job's sums are done, and S takes them from the accumulators as they finish, so
+a one-beat job whose payload is accepted in cycle A = a + 4 leaves in cycle
+a + 14 = A + 10. A job whose last packet left V before its sums were done gets
+them in V alone, and a tunnel job's first counter read starts when the job is
+loaded.
+
 There are two staging copies, used in turn, and the job after the one being
 planned is fetched into the free one. A copy stays busy until the header
 transfer of its last job's last packet starts. A fetch into it may start while
@@ -428,7 +440,8 @@ payload sum waits in a register of its context until that release. One-beat
 packets then write each context in the cycle that releases the packet two
 ahead of them, so two contexts carry one packet a cycle. A job that uses the
 previous job's template takes over its parameters in the cycle that job ends,
-so this holds across job boundaries too.
+so this holds across job boundaries too. That hand-over waits for the job's
+template sums when they are not yet done.
 
 After a template change neither context holds the new header, so the first
 packet on the new template sends it whole into one context and the next packet
@@ -436,11 +449,23 @@ sends it whole into the other. A whole chunk is written into every context
 that lacks it and is free or is released at the next advance. A write into a
 context not yet released waits in the bus register for the release, as a
 hand-over's write does, so a chunk without a patched field crosses once for
-both packets. A packet whose transfer sends at most three whole chunks, chunks
+both packets. Such a wait is allowed only on a transfer's last step, or on the
+step before a last step of chunk 2 or 3, because a wait on an earlier step
+would hold the packet's own later steps past its merge behind a stopped MAC. A
+context that is no longer occupied never holds a write back. When two or more
+chunks that the context already holds need patches and no two of their patched
+words share a word position, the transfer sends the missing chunks whole and
+the patched words of the held chunks in a single step of their own, in chunk
+order. A second packet on a new header of over 96 bytes whose context holds two
+of its chunks then needs three steps, not four. A packet whose transfer sends at most three whole chunks, chunks
 0 and 1 first, can also be started a cycle before its transfer, whatever its
 patch groups. Chunks 0 and 1 then land before the first merge and the third
 chunk before the second merge, even when the first write waits for the
-context's release.
+context's release. The same early start at the last step of the transfer ahead
+takes a transfer of up to three steps that ends with such a step of held
+patches. The packet in S is not started early while a bus write is sure to wait
+for another context's release, since that wait can outlast the next advance
+behind a stopped MAC.
 
 Because the bus carries one chunk a cycle, the second packet's transfer can
 start only after the first one's ends, and a header over 96 bytes (VXLAN,
@@ -720,9 +745,10 @@ take 33.25 + 16.72 = 49.97 µm. The template SRAM's read-data and write-data
 pins sit on every M4 track of its east edge, and each of their 512 nets turns on
 M5 or M3 at the edge, which takes 12.3 µm of M5 tracks a group. A fenced
 channel of 12 µm in front of the edge (14 µm from the macro, halo included)
-holds only the 884 cells on its signal pins, the fetch register's first stage
-and the read-modify-write and field muxes, at 26%. It stays fenced to the end,
-so repair and hold buffers keep out of it. The descriptor queue and the read
+holds only the cells on its signal pins, at 23% in trial R3's floorplan (620
+cells: the fetch register, the write-back merge, the field decode and the
+address muxes), and the buffers and hold cells that repair later puts on those
+pins' nets. It stays fenced to the end, so every other cell keeps out of it. The descriptor queue and the read
 requester (969 flops, four clock gates and the gates between them, 690 µm²) are
 fenced along the north edge between the channel and the counter SRAM, 10.8 µm
 tall at 65%, next to the ``dma_desc_data`` and ``dma_rd`` pins. The queue's
@@ -1476,7 +1502,12 @@ runs, and its tables hold up to 8,192 packets and 16,384 output beats a run.
        (VXLAN H 112, plain H 76, IPIP H 78, IPIP H 86, IPIP H 88 or IPIP H
        100) is followed by short jobs on a header over 96 bytes (plain H 104,
        VXLAN H 104, 114 or 118, or Geneve H 112). The last of them needs a
-       transfer into a context's lower half.
+       transfer into a context's lower half. Three phases hold the strict bound
+       of max(A + 10, E + 1): a one-beat plain H 54 job after a VXLAN H 104
+       job, with its completion 4 and then 1 cycle after its read, and, after a
+       core reset, an IPIP job on H 116 (length 558, MSS 555) followed by one
+       on H 118 (length 143, MSS 64), whose second segment follows a packet
+       whose context held only two chunks of the new header.
    * - ``reset_core``
      - A ``core_clk`` reset alone in mid-traffic, with an access in the first
        cycle after it ends.
