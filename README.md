@@ -8,17 +8,22 @@ every packet, and sends the packets to the MAC as a 512-bit AXI4-Stream at one
 beat per cycle. The block `malawi_tso` is built flat on ASAP7 at 1.0 GHz with
 ten SRAM macros, through OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Placed layout of trial R2: eight payload SRAMs in facing pairs, the template and counter SRAMs in the centre with the template staging between them, the descriptor queue along the north edge above it and the cutter's region beneath](runs/malawi_tso_placed.png)
+![Placed layout of trial R4: eight payload SRAMs in facing pairs, the template and counter SRAMs in the centre with the template staging between them, the descriptor queue along the north edge above it and the cutter's region beneath](runs/malawi_tso_placed.png)
 
-The picture is trial R2, the present RTL and flow, after detailed placement (runs/revised_rtl_layout.rst): flops coloured by unit, the cutter's cells red in its region, SRAMs grey. runs/malawi_tso_routed.png shows trial R1's detailed router violations after its fifth iteration in magenta, on R1's global route database.
+The picture is trial R4, the present RTL and flow, after detailed placement (runs/template_read_data.rst): flops coloured by unit, the cutter's cells red in its region, SRAMs grey. runs/malawi_tso_routed.png shows trial R1's detailed router violations after its fifth iteration in magenta, on R1's global route database.
 
 The block is not signed off. The present RTL has not reached a clean routed database: trial R2's detailed routing, bounded to fifteen iterations, still had 1,484 violations after its fourteenth, nearly all where the template SRAM's pin channel meets the staging region, and was still in its last iteration when this README was written. The last full sign-off ran on trial P3, the RTL before the revision of runs/port_defects.rst. It ended `SIGNOFF FAIL` (failed: gatesim, equiv, power, slack; open: rtl, routing, ir, drc, lvs, clocks, electrical), because the equivalence, gate-level and power misses were new, and with them in signoff/pending a second full run on the same database ended `SIGNOFF OPEN` (18 passed, the record check among them; open: gatesim, equiv, rtl, routing, power, ir, drc, lvs, slack, clocks, electrical).
 
 ## Targets and measured figures
 
-"Trial R2" is the present RTL (that of `0a56608`) at the present flow (that
-of `27c98ea`, with the west column narrowed to 8 um and the centre widened to
-168 um), from synthesis into detailed routing (runs/revised_rtl_layout.rst).
+"Trial R4" is the present RTL (that of `45739da`, with the header latency
+mends) at the present flow, through placement, where it was stopped for its
+timing. "Trial R3" is the RTL and flow of `cd71b1d`, before those mends, with
+the template's read data taken into one register a pin and the hold cells on
+the template SRAM's nets kept in its channel, from synthesis into detailed
+routing (runs/template_read_data.rst). "Trial R2" is the RTL of `0a56608` at
+the flow of `27c98ea` (the west column narrowed to 8 um and the centre widened
+to 168 um), from synthesis into detailed routing (runs/revised_rtl_layout.rst).
 "Trial R1" is the same RTL at the flow of `0583178`, with the 160 um centre. "Trial P3" gives the sign-off figures. It is the
 RTL of `578cf02`, before the revision, at the flow of `f5ad911`, from synthesis
 to GDS, with detailed routing bounded to eight iterations, and `signoff run
@@ -37,7 +42,7 @@ clone. Every other run is in runs/runs.csv with a record each.
 | throughput | `bench_mac_beat_pct` = 100 | 100 over MSS 64 to 16,256; the input rules `cpl_accept_pct` and `read_issue_pct` 100 | bench, workload run |
 | header latency | first beat <= max(A + 10, E + 1) | **Missed after a template change that follows a short job.** A job that fetches its template (after a template change, a template write or a core reset) starts its first segment by max(A + 10, E + 1, S + ceil(H / 32) + 10), the block's own bound in "Malawi-TSO interface". `make header-latency` counts 1,840 starts late against max(A + 10, E + 1) over 24,000 random jobs on six templates (9,301 before the template fetch was moved to the descriptor's arrival), 0.092 a job on a new template, worst 8 cycles in 1 job, and none late against the block's own bound. Every other segment is held to max(A + 10, E + 1): in every bench run, and with no late start over the 18,000 random jobs of `make random-jobs` | bench, `make random-jobs`, `make header-latency` on the RTL of `45739da` (runs/port_defects.rst, runs/late_starts.rst) |
 | cut loop | output identical to the first version, cycle by cycle | `make compare` clean over all 12 runs against tag `cutter-v2`, assertions on | CI |
-| size | about 48,000 cells | 87,087 cells and 14,971 registers at synthesis (the plan's revision sets about 88,000 as the planned size); 95,676 cells after the tree | trial R2 (`make measure`) |
+| size | about 48,000 cells | 87,312 cells and 14,882 registers at synthesis (trial R4; the plan's revision sets about 88,000 as the planned size); 95,676 cells after the tree (trial R2) | trial R4, trial R2 (`make measure`) |
 | `HDR_CONTEXTS` | 2 or 3, nearer 48,000 cells | 2 (89,717 cells against 100,896 with 3) | runs/synthesis.rst |
 | utilisation | 52% with macros at RTL freeze | 52.0% at the outline, core 440.748 x 112.320 um (die 0.0519 mm2); 55.4% after the tree | CI placement, trial R2 (`make measure`) |
 | SLVT share | at most 28% of cells | 8.0% after the tree | trial R2 (`make measure`) |
