@@ -180,6 +180,10 @@ module malawi_tso #(
   logic [3:0]  job_next_template;
   logic        arrive_valid;
   logic [3:0]  arrive_template;
+  logic [3:0]  prep_last_template;
+  logic        job_same;
+  logic        job_next_same;
+  logic        arrive_same;
   logic [15:0] job_next_length;
   logic [13:0] job_next_mss;
   logic [15:0] cut_length;
@@ -221,6 +225,10 @@ module malawi_tso #(
     .job_next          (job_next),
     .arrive_valid      (arrive_valid),
     .arrive_template   (arrive_template),
+    .last_template     (prep_last_template),
+    .job_same          (job_same),
+    .job_next_same     (job_next_same),
+    .arrive_same       (arrive_same),
     .count             (st_desc_count)
   );
 
@@ -512,6 +520,10 @@ module malawi_tso #(
     .job_next          (job_next),
     .arrive_valid      (arrive_valid),
     .arrive_template   (arrive_template),
+    .prep_last_template (prep_last_template),
+    .job_same          (job_same),
+    .job_next_same     (job_next_same),
+    .arrive_same       (arrive_same),
     .plan_valid        (plan_job_valid),
     .plan_length       (plan_length),
     .plan_mss          (plan_mss),

@@ -44,6 +44,12 @@ module tso_desc_queue (
   output logic         arrive_valid,
   output logic [3:0]   arrive_template,
 
+  // header builder, its last template compared with each of the three above
+  input  logic [3:0]   last_template,
+  output logic         job_same,
+  output logic         job_next_same,
+  output logic         arrive_same,
+
   output logic [2:0]   count
 );
 
@@ -125,6 +131,18 @@ module tso_desc_queue (
 
   assign arrive_valid    = taken;
   assign arrive_template = taken_template;
+
+  // Compare the template being taken with the builder's last template, for the builder's next cycle
+  // The builder compares only while it prepares no job, and its last
+  // template then holds the value of the cycle before.
+  logic taken_same;
+
+  always_ff @(posedge clk) begin
+    if (dma_desc_ready)
+      taken_same <= dma_desc_data[47:44] == last_template;
+  end
+
+  assign arrive_same = taken_same;
 
   // Release the oldest entry once every reader has passed it
   assign release_head = (head != tail) && (rq_ptr != head) && (in_ptr != head) && (job_ptr != head);
@@ -248,6 +266,20 @@ module tso_desc_queue (
     job_entry_q <= job_next ? job_entry_step : job_entry_stay;
     job_after_q <= job_next ? job_after_step : job_after_stay;
   end
+
+  // Compare both jobs' templates with the builder's last template the same way
+  (* keep *) logic [1:0] same_stay;
+  (* keep *) logic [1:0] same_step;
+  logic [1:0]            same_q;
+
+  assign same_stay = {job_after_stay[3:0] == last_template, job_entry_stay[47:44] == last_template};
+  assign same_step = {job_after_step[3:0] == last_template, job_entry_step[47:44] == last_template};
+
+  always_ff @(posedge clk)
+    same_q <= job_next ? same_step : same_stay;
+
+  assign job_same      = same_q[0];
+  assign job_next_same = same_q[1];
 
   // Copy the job's length and MSS for the cutter
   // The planner's segment sums start from them, so the copy is placed by its

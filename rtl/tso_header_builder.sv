@@ -22,6 +22,12 @@ module tso_header_builder #(
   input  logic         arrive_valid,
   input  logic [3:0]   arrive_template,
 
+  // the last template prepared, and its compares with the three templates above from the cycle before
+  output logic [3:0]   prep_last_template,
+  input  logic         job_same,
+  input  logic         job_next_same,
+  input  logic         arrive_same,
+
   // job parameters for the packet planner
   output logic         plan_valid,
   output logic [15:0]  plan_length,
@@ -738,7 +744,17 @@ module tso_header_builder #(
   assign prep_arrive       = ~prep_queued & arrive_valid;
   assign prep_target_valid = prep_queued | arrive_valid;
   assign prep_template     = prep_arrive ? arrive_template : (cur_valid ? job_next_template : job_template);
-  assign prep_same = last_valid & ~dirty & ~template_dirty_set & (prep_template == last_template);
+
+  // Take the template compare from the descriptor queue, which makes it a cycle ahead
+  // Each compare is against the last template of the cycle before. A job is
+  // prepared only with next_state empty, and the last template then has not
+  // changed since, because a preparation on a new template leaves
+  // next_state waiting.
+  logic prep_match;
+
+  assign prep_last_template = last_template;
+  assign prep_match = prep_arrive ? arrive_same : (cur_valid ? job_next_same : job_same);
+  assign prep_same  = last_valid & ~dirty & ~template_dirty_set & prep_match;
   assign prep_go = (next_state == NEXT_EMPTY) & prep_target_valid
                    & (prep_same ? ~fetch_pending : (~fetch_reads_busy & staging_free));
   assign fetch_start = prep_go & ~prep_same;
@@ -749,7 +765,7 @@ module tso_header_builder #(
   logic prep_kept;
   logic fetch_ask;
 
-  assign prep_kept = last_valid & ~dirty & (prep_template == last_template);
+  assign prep_kept = last_valid & ~dirty & prep_match;
   assign fetch_ask = (next_state == NEXT_EMPTY) & prep_target_valid & ~prep_kept & ~fetch_reads_busy & staging_free;
   assign tmpl_ce   = win_tmpl_read | win_tmpl_write | fetch_active | fetch_ask;
 
@@ -841,7 +857,7 @@ module tso_header_builder #(
   always_ff @(posedge clk) begin
     if (prep_go) begin
       last_template <= prep_template;
-      next_new      <= last_valid & (prep_template != last_template);
+      next_new      <= last_valid & ~prep_match;
       next_buf      <= prep_same ? ~fetch_buf : fetch_buf;
       next_job_id   <= prep_job_id;
       if (prep_same) begin
@@ -1125,6 +1141,8 @@ module tso_header_builder #(
   // Such a job's sums go to V, and to the current job's registers only while
   // they are empty, for a job of the same template prepared after them. A
   // current job by then is on another template, whose fetch follows.
+  logic [1:0] v_sums_pick;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       v_sums   <= 1'b0;
@@ -1139,6 +1157,17 @@ module tso_header_builder #(
       else if (sums_to_v)
         v_orphan <= 1'b0;
     end
+  end
+
+  // Copy the flag for S's sum selects, which load two halves of S apart from V's control
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst)
+      v_sums_pick <= '0;
+    else if (v_load)
+      v_sums_pick <= {2{cur_sums_valid | sums_to_cur}};
+    else if (sums_to_v)
+      v_sums_pick <= 2'b11;
   end
 
   assign sums_to_v  = fetch_sums_done & ~sums_to_next & v_valid & ~v_sums;
@@ -1213,28 +1242,48 @@ module tso_header_builder #(
       s_buf_ctl <= v_buf;
   end
 
-  // Take the template's sums from V, or straight from the accumulators when they are done as V moves
+  // Work out S's sums from V's registers and from the accumulators side by side
   // The accumulators are taken unfolded, because a fold in front of the
   // header checksums would lengthen this stage. Their one's-complement value
-  // is the same.
-  logic [21:0] s_from_ip;
-  logic [21:0] s_from_tcp;
-  logic [21:0] s_from_outer;
-  logic [15:0] s_from_flags;
-  logic [15:0] s_from_flag_off;
+  // is the same. The packet takes the accumulators when its sums are done as
+  // V moves, and that pick follows the folds, so the flag drives no adder.
+  function automatic logic [47:0] s_sums(input logic [21:0] ip, input logic [21:0] tcp, input logic [21:0] outer,
+                                         input logic [15:0] flags, input logic [15:0] flag_off,
+                                         input logic [15:0] inner_len, input logic [15:0] inner_id,
+                                         input logic [31:0] seq, input logic [15:0] tcp_len,
+                                         input logic [15:0] outer_len, input logic [15:0] outer_id);
+    logic [47:0] reduced;
+    logic [15:0] inner_csum;
+    logic [15:0] tcp_pre;
+    logic [15:0] outer_csum;
+    reduced    = compress4(24'(tcp), 24'(seq[31:16]), 24'(seq[15:0]), 24'(flags));
+    inner_csum = ~fold16({2'd0, ip} + {8'd0, inner_len} + {8'd0, inner_id});
+    tcp_pre    = fold16(add3(reduced[47:24], reduced[23:0], 24'(tcp_len)));
+    outer_csum = ~fold16(add4(24'(outer), 24'(outer_len), 24'(outer_id), 24'(flag_off)));
+    return {outer_csum, tcp_pre, inner_csum};
+  endfunction
 
-  assign s_from_ip       = v_sums ? 22'(v_ip_base) : acc_ip;
-  assign s_from_tcp      = v_sums ? 22'(v_tcp_base) : acc_tcp;
-  assign s_from_outer    = v_sums ? 22'(v_outer_base) : acc_outer;
-  assign s_from_flags    = v_sums ? v_tcp_flags
-                                  : {final_tcp_flags[15:8],
-                                     flags_kept(final_tcp_flags[7:0], v_seg_job_first, v_seg_job_last)};
-  assign s_from_flag_off = {v_sums ? v_outer_flags : final_outer_flags, v_frag_field};
+  logic [15:0]            held_flags;
+  logic [15:0]            held_flag_off;
+  logic [15:0]            acc_flags;
+  logic [15:0]            acc_flag_off;
+  (* keep *) logic [47:0] held_sums;
+  (* keep *) logic [47:0] acc_sums;
+  logic [15:0]            s_from_flags;
+  logic [15:0]            s_from_flag_off;
 
-  // Reduce the TCP pre-sum's words in carry-save form
-  logic [47:0] tcp_reduced;
+  assign held_flags    = v_tcp_flags;
+  assign held_flag_off = {v_outer_flags, v_frag_field};
+  assign acc_flags     = {final_tcp_flags[15:8], flags_kept(final_tcp_flags[7:0], v_seg_job_first, v_seg_job_last)};
+  assign acc_flag_off  = {final_outer_flags, v_frag_field};
 
-  assign tcp_reduced = compress4(24'(s_from_tcp), 24'(v_seq[31:16]), 24'(v_seq[15:0]), 24'(s_from_flags));
+  assign held_sums = s_sums(22'(v_ip_base), 22'(v_tcp_base), 22'(v_outer_base), held_flags, held_flag_off,
+                            v_inner_len, v_inner_id, v_seq, v_tcp_len, v_outer_len, v_outer_id);
+  assign acc_sums  = s_sums(acc_ip, acc_tcp, acc_outer, acc_flags, acc_flag_off,
+                            v_inner_len, v_inner_id, v_seq, v_tcp_len, v_outer_len, v_outer_id);
+
+  assign s_from_flags    = v_sums_pick[0] ? held_flags : acc_flags;
+  assign s_from_flag_off = v_sums_pick[1] ? held_flag_off : acc_flag_off;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -1249,14 +1298,14 @@ module tso_header_builder #(
     if (v_move) begin
       s_inner_len  <= v_inner_len;
       s_inner_id   <= v_inner_id;
-      s_inner_csum <= ~fold16({2'd0, s_from_ip} + {8'd0, v_inner_len} + {8'd0, v_inner_id});
+      s_inner_csum <= v_sums_pick[1] ? held_sums[15:0] : acc_sums[15:0];
       s_seq        <= v_seq;
       s_tcp_flags  <= s_from_flags;
-      s_tcp_pre    <= fold16(add3(tcp_reduced[47:24], tcp_reduced[23:0], 24'(v_tcp_len)));
+      s_tcp_pre    <= v_sums_pick[0] ? held_sums[31:16] : acc_sums[31:16];
       s_outer_len  <= v_outer_len;
       s_outer_id   <= v_outer_id;
       s_flag_off   <= s_from_flag_off;
-      s_outer_csum <= ~fold16(add4(24'(s_from_outer), 24'(v_outer_len), 24'(v_outer_id), 24'(s_from_flag_off)));
+      s_outer_csum <= v_sums_pick[1] ? held_sums[47:32] : acc_sums[47:32];
       s_udp_len    <= v_udp_len;
       s_fields     <= v_fields;
       s_buf        <= v_buf;
