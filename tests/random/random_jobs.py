@@ -193,19 +193,28 @@ def stage_advances(text, revision):
 
 
 # Give an older header builder the ports of the descriptor taken in the cycle before, which it leaves unused
-# It then fetches each template from the queue's ports as it did.
+# It then fetches each template from the queue's ports as it did. It also gets the ports of the queue's template
+# compares, and leaves its last template to the queue undriven.
 JOB_NEXT_PORT = "  output logic         job_next,\n"
 ARRIVE_PORTS = "  input  logic         arrive_valid,\n  input  logic [3:0]   arrive_template,\n"
+ARRIVE_TEMPLATE_PORT = "  input  logic [3:0]   arrive_template,\n"
+COMPARE_PORTS = ("  output logic [3:0]   prep_last_template,\n  input  logic         job_same,\n"
+                 "  input  logic         job_next_same,\n  input  logic         arrive_same,\n")
 
 
 def arrive_ports(text, revision):
-    """Return the builder with the arrival ports, or stop if they do not apply."""
-    if "arrive_valid" in text:
+    """Return the builder with the arrival and compare ports, or stop if they do not apply."""
+    if "prep_last_template" in text:
         return text
-    if text.count(JOB_NEXT_PORT) != 1:
-        stop(f"random: the arrival ports do not apply to the header builder of {revision}")
-    print(f"random: unused arrival ports added to the header builder of {revision}", flush=True)
-    return text.replace(JOB_NEXT_PORT, JOB_NEXT_PORT + ARRIVE_PORTS)
+    if "arrive_valid" not in text:
+        if text.count(JOB_NEXT_PORT) != 1:
+            stop(f"random: the arrival ports do not apply to the header builder of {revision}")
+        text = text.replace(JOB_NEXT_PORT, JOB_NEXT_PORT + ARRIVE_PORTS)
+        print(f"random: unused arrival ports added to the header builder of {revision}", flush=True)
+    if text.count(ARRIVE_TEMPLATE_PORT) != 1:
+        stop(f"random: the compare ports do not apply to the header builder of {revision}")
+    print(f"random: unused compare ports added to the header builder of {revision}", flush=True)
+    return text.replace(ARRIVE_TEMPLATE_PORT, ARRIVE_TEMPLATE_PORT + COMPARE_PORTS)
 
 
 def build(header_from, folder=BUILD, threads=2):
