@@ -737,13 +737,29 @@ module tso_header_builder #(
   // reuses the parameters and the staging copy of the job before it. When no
   // queued job waits, the descriptor taken in the cycle before is the next
   // one, and it is prepared a cycle before it reaches the ports above.
-  logic prep_queued;
-  logic prep_arrive;
 
-  assign prep_queued       = cur_valid ? job_next_valid : job_valid;
-  assign prep_arrive       = ~prep_queued & arrive_valid;
+  // Select between a queued job and the arrival by the queued valid alone
+  // The arrival's valid, which comes from the queue's region, then enters
+  // only the last gates of the preparation and of the SRAM enable. Where
+  // neither is valid, nothing is prepared, so the choice does not matter.
+  // A copy of cur_valid placed by these selects drives them.
+  logic            prep_queued;
+  logic            cur_valid_prep;
+  (* keep *) logic prep_ready;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst)
+      cur_valid_prep <= 1'b0;
+    else if (cur_load)
+      cur_valid_prep <= 1'b1;
+    else if (job_done && !job_keep)
+      cur_valid_prep <= 1'b0;
+  end
+
+  assign prep_queued       = cur_valid_prep ? job_next_valid : job_valid;
   assign prep_target_valid = prep_queued | arrive_valid;
-  assign prep_template     = prep_arrive ? arrive_template : (cur_valid ? job_next_template : job_template);
+  assign prep_template     = prep_queued ? (cur_valid_prep ? job_next_template : job_template) : arrive_template;
 
   // Take the template compare from the descriptor queue, which makes it a cycle ahead
   // Each compare is against the last template of the cycle before. A job is
@@ -753,20 +769,22 @@ module tso_header_builder #(
   logic prep_match;
 
   assign prep_last_template = last_template;
-  assign prep_match = prep_arrive ? arrive_same : (cur_valid ? job_next_same : job_same);
+  assign prep_match = prep_queued ? (cur_valid_prep ? job_next_same : job_same) : arrive_same;
   assign prep_same  = last_valid & ~dirty & ~template_dirty_set & prep_match;
-  assign prep_go = (next_state == NEXT_EMPTY) & prep_target_valid
-                   & (prep_same ? ~fetch_pending : (~fetch_reads_busy & staging_free));
+  assign prep_ready = (next_state == NEXT_EMPTY) & (prep_same ? ~fetch_pending : (~fetch_reads_busy & staging_free));
+  assign prep_go    = prep_target_valid & prep_ready;
   assign fetch_start = prep_go & ~prep_same;
 
   // Enable the template SRAM from a fetch start that ignores this cycle's template write
   // That write enables the SRAM itself, so the write's path through the
   // template compare is left out of the enable.
-  logic prep_kept;
-  logic fetch_ask;
+  logic            prep_kept;
+  logic            fetch_ask;
+  (* keep *) logic fetch_ready;
 
-  assign prep_kept = last_valid & ~dirty & prep_match;
-  assign fetch_ask = (next_state == NEXT_EMPTY) & prep_target_valid & ~prep_kept & ~fetch_reads_busy & staging_free;
+  assign prep_kept   = last_valid & ~dirty & prep_match;
+  assign fetch_ready = (next_state == NEXT_EMPTY) & ~prep_kept & ~fetch_reads_busy & staging_free;
+  assign fetch_ask   = prep_target_valid & fetch_ready;
   assign tmpl_ce   = win_tmpl_read | win_tmpl_write | fetch_active | fetch_ask;
 
   // Keep the parameters for the job behind when it is prepared as the current job ends
