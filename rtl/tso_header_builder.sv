@@ -1158,9 +1158,12 @@ module tso_header_builder #(
   // Mark whether V holds its sums, and whether its job has left the planner without them
   // Such a job's sums go to V, and to the current job's registers only while
   // they are empty, for a job of the same template prepared after them. A
-  // current job by then is on another template, whose fetch follows.
+  // current job by then is on another template, whose fetch follows. The
+  // flag is kept apart from its copy below, which synthesis would otherwise
+  // merge into one flop.
   logic [1:0] v_sums_pick;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (rst) begin
       v_sums   <= 1'b0;
