@@ -167,12 +167,19 @@ hidden behind the previous job's output.
 The descriptor queue registers the template number of each descriptor as it is
 taken, beside the entry. When no earlier job waits to be prepared, the header
 builder prepares the new job from that copy, so a job that needs a fetch issues
-its first read in cycle a + 1, for a descriptor accepted in cycle a. The quads
+its first read in cycle a + 1, for a descriptor accepted in cycle a. The queue
+also compares the arriving number, and the numbers of the two entries that the
+builder takes next, with the template of the last job prepared, a cycle ahead,
+and sends the builder registered flags. The builder's choice between a fetch
+and a reuse then needs no compare across the two regions, and the arrival
+enters only its last gates. The quads
 of each fetched word are added into the accumulators in one cycle, and the sums
 are done in cycle a + 8. A packet may enter the packet stage V before its
 job's sums are done, and S takes them from the accumulators as they finish, so
 a one-beat job whose payload is accepted in cycle A = a + 4 leaves in cycle
-a + 14 = A + 10. A job whose last packet left V before its sums were done gets
+a + 14 = A + 10. S works out its checksums both from V's held sums and from the
+accumulators, and chooses after the fold, so that the choice does not lead the
+adders. A job whose last packet left V before its sums were done gets
 them in V alone, and a tunnel job's first counter read starts when the job is
 loaded.
 

@@ -74,6 +74,7 @@ Closed:
 
 Open (each stands in signoff/pending with its figure, or in runs/):
 - The present RTL has no clean routed database, GDS or sign-off run. Trial R1 reached global routing with no overflow and passes sign-off's equivalence check after the tree, and its detailed routing was stopped in its eighth iteration with 3,551 violations. Trial R2, with a centre column 8 um wider, reached global routing with no overflow, and its detailed routing fell to 1,484 violations after its fourteenth iteration, falling 9 to 14% an iteration (runs/revised_rtl_layout.rst). The pending rows below give trial P3's figures, on the RTL before the revision.
+- The header latency mends (`45739da`) are not yet fit for layout. Trial R4 misses setup by 418.6 ps after the placement stage's repair (trial R3, before the mends, by 42.6 ps), on the header builder's job preparation, fetch and template sums, where the mends put long nets between the descriptor queue's region and the staging region, and a select of fanout 100, ahead of deep logic. Before that repair the worst endpoints lie 500 to 800 ps below R3's (runs/template_read_data.rst). The RTL must be restructured for timing, with the same cycle behaviour, before it is laid out.
 - Trial P3's final netlist is not equivalent to the RTL: 19 registers of the writer's checksum tree differ, so every gate-level bench run on it fails and power and IR drop could not be judged. The scan reorder after the tree had moved a repair buffer's input, which also drove input bit 21 of lane group 0, to another flop. `flow/scripts/scan_reorder.tcl` now moves only a pin whose net carries nothing else, and with it the tree stage run again from P3's placed database passes sign-off's equivalence check, and so does trial R1's database after the tree (runs/staging_density.rst, runs/revised_rtl_layout.rst).
 - Detailed routing is not clean. Trial R2's markers lie where the template SRAM's pin channel meets the staging region (3,194 of 3,219 after the fifth iteration at x = 185 to 195 um), on the SRAM's read data nets, whose three or four loads each, hold cells among them, stand on both sides of the fence line. Widening the region from 94 to 102 um took its placed density from 65.8% to 59.6% but lowered the markers there only from 3,786 to 3,194. Trial R1's markers lay at the same edge, where the global route's database holds cells at 84 to 88% of the area in 5 um squares. Trial P3, bounded to eight iterations, left 952 violations, 870 of them at the staging region's east edge beside the counter SRAM, where the repair's buffers of the nets to lane groups 2 and 3 stack (630 of them in a 12 x 60 um box). Unbounded it fell only 9 to 13% an iteration from the sixth. The former hot squares inside the region are gone (runs/staging_density.rst). Sign-off reads 91 LVS shorts and 59 deck violations on it.
 - Setup and hold. Trial P3 misses setup in `func` by 413.6 ps at SS (2,877 endpoints), 142.9 ps at TT and 2.6 ps at FF, worst on the header builder's patch path through the unfinished routing. After the tree it was -83.7 ps on placement parasitics, from clock skew between the writer's lane registers and its combine registers in lane group 1. No setup repair runs after the tree's, and none yet on the routed database. Hold misses by 29.6 ps at FF on one scan input that the hold repair after global routing could not fix.
