@@ -1278,7 +1278,7 @@ module tso_header_builder #(
     logic [15:0] tcp_pre;
     logic [15:0] outer_csum;
     reduced    = compress4(24'(tcp), 24'(seq[31:16]), 24'(seq[15:0]), 24'(flags));
-    inner_csum = ~fold16({2'd0, ip} + {8'd0, inner_len} + {8'd0, inner_id});
+    inner_csum = ~fold16(add3(24'(ip), 24'(inner_len), 24'(inner_id)));
     tcp_pre    = fold16(add3(reduced[47:24], reduced[23:0], 24'(tcp_len)));
     outer_csum = ~fold16(add4(24'(outer), 24'(outer_len), 24'(outer_id), 24'(flag_off)));
     return {outer_csum, tcp_pre, inner_csum};
