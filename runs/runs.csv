@@ -61,3 +61,7 @@ staging density trial P3 to GDS,f5ad911 with DETAILED_ROUTE_END_ITERATION 7 on t
 revised RTL trial R1,0a56608 with the flow of 0583178; DETAILED_ROUTE_END_ITERATION 15 on the command line,detailed routing (stopped in iteration 7),-269.2 (after global-route repair; flow's mode; tree -227.3; placement -39.1),-112322.0 (after global-route repair; tree -26396.3; placement -365.3),+18.3 (after global-route repair; tree +10.5),0 (after 10 extra iterations),3551 (router violations after iteration 6; 3936 after iteration 5 with 3786 of them at x = 195 to 210 um),13932.2 (cells and taps after the tree; make measure),revised_rtl_layout.rst
 lower target density trial X1,R1 (0a56608 with the flow of 0583178) with PLACE_DENSITY 0.66 on the command line,placement (from R1's floorplan),-128.9 (placement; flow's mode),-40437.6 (placement),not measured,not measured,not routed (42 5 um squares at 90% or more against R1's 52),not measured,revised_rtl_layout.rst
 revised RTL trial R2,27c98ea (RTL of 0a56608); DETAILED_ROUTE_END_ITERATION 14 on the command line,detailed routing (bounded; in its last iteration at landing),-327.8 (after global-route repair; flow's mode; tree -272.6; placement -74.0),-103134.3 (after global-route repair; tree -43284.3; placement -9451.6),-24.8 (after global-route repair; u_header.cur_sums[14]; tree +11.0),0 (after 7 extra iterations),1484 (router violations after iteration 13 of 15; 2113 after iteration 10 with 2091 of them at x = 185 to 195 um),13919.1 (cells and taps after the tree; make measure),revised_rtl_layout.rst
+template read data trial R3,cd71b1d; ROUTE_CORES 10 and DETAILED_ROUTE_END_ITERATION 20 on the command line,detailed routing (stopped in iteration 12),-332.4 (after global-route repair; flow's mode; tree -304.7; placement -42.6),-175979.8 (after global-route repair; tree -25376.0; placement -438.5),+6.3 (after global-route repair; tree +15.4),0 (after 13 extra iterations),1905 (router violations after iteration 11; 2126 after iteration 10 with 1000 at x = 185 to 195 um and 1076 at x = 280 to 295 um),11197.2 (synthesis cell area),template_read_data.rst
+header latency mends trial R4,RTL of 45739da at the flow of cd71b1d,placement (stopped for timing),-418.6 (placement; flow's mode; u_header.s_tcp_pre[2]; -1002.7 before the placement repair),-284117.8 (placement),not measured,not routed,not routed,11230.8 (synthesis cell area),template_read_data.rst
+timing restructure trial R4b,RTL of f887b82 at the flow of cd71b1d,placement (stopped),-153.2 (placement; flow's mode; u_header.s_inner_csum),-2453.0 (placement),not measured,not routed,not routed,not measured,template_read_data.rst
+timing restructure trial R4c,a7d7e9a,placement (stopped for timing),-276.6 (placement; flow's mode; u_header.early_fit; 1202 endpoints in func),-61112.5 (placement),not measured,not routed,not routed,11371.8 (synthesis cell area; 89,088 cells),template_read_data.rst

@@ -24,7 +24,8 @@ followed, both in ``cd71b1d``:
 Trial R3 is the RTL and flow of ``cd71b1d`` from synthesis, with every stage at
 8 threads but detailed routing. Trial R4 is the RTL of ``45739da``, which adds
 the two header latency mends (the template fetch from the descriptor's
-arrival, and the held-patch step), at the same flow, through placement.
+arrival, and the held-patch step), at the same flow, through placement. Trials
+R4b and R4c place two later states of that RTL, restructured for timing.
 
 Synthesis to global routing
 ---------------------------
@@ -126,9 +127,86 @@ At synthesis, with ideal wires, the same groups lose only about 70 ps
 nets between the regions and wide selects ahead of deep logic. The RTL must
 be restructured for timing, with the same cycle behaviour, before its layout.
 
+Trial R4b: the control restructured for timing
+----------------------------------------------
+
+The RTL of ``f887b82`` restructures the mended control with the same cycle
+behaviour. The descriptor queue compares the arriving template number, and
+those of the two entries that the header builder takes next, with the last
+prepared template a cycle ahead and sends registered flags, so the arrival
+enters only the last gates of the builder's choice. S works out its checksums
+from both V's held sums and the accumulators and chooses after the fold,
+under two copies of V's sums flag. The bench, ``make check-cases``, ``make
+compare``, ``make random-jobs``, ``make random-stalls``, ``make
+header-latency`` (exactly 1,840 late starts, as before) and ``make
+assert-fails`` pass on it.
+
+Placed from synthesis at the same flow (trial R4b), it ends the placement
+stage at -153.2 ps, TNS -2.45 ns, in the flow's mode. On that database the
+worst endpoint groups in ``func`` are ``u_header.s_inner_csum`` at -153.2 ps
+(R3 met), ``u_desc_queue.job_entry_q`` at -45.7 ps and the counter SRAM's
+address at -33.8 ps (R3 -4.9 ps), and 118 endpoints miss (R3 78). The
+``s_inner_csum`` path runs from ``v_inner_len`` through a three-operand sum
+written with ``+``, which synthesis mapped as a ripple of about 28 levels.
+``a7d7e9a`` takes it through the carry-save adder that the TCP and outer sums
+use, with the same result, since the values fit 24 bits.
+
+Synthesis of ``a7d7e9a`` gives 89,088 cells, 14,888 registers and
+11,371.8 um2 (SLVT 12.1%), about 1,800 cells more than R4 after the
+restructure, which works out S's sums twice (not broken down further). Placed from synthesis (trial R4c), the placement
+stage ends at -276.6 ps, TNS -61.1 ns, and 1,202 endpoints miss in ``func``
+(R4b 118). The worst is ``u_header.early_fit`` at -276.6 ps, whose last gate
+drives 31.9 fF to a register placed far from its logic, and the next are
+spread over the header builder's bus and S sums (-108 to -139 ps), the
+writer's skid select and the cutter (about -100 ps). The one-line change of
+``a7d7e9a`` moved the placement that much, so several of the mended control's
+paths still lie close enough to the limit that an ordinary placement variation
+decides them. The groups that the restructure of ``f887b82`` left alone
+(``early_fit``, ``lead_fit``, ``v_fit`` and the ``have`` flags, whose slack at
+synthesis fell by 25 to 60 ps across it, ``early_fit`` from 163 to 126 ps,
+for a cause not found) are the next to restructure,
+and the mended RTL is not laid out further until its placement is near R3's.
+
+Detailed routing of trial R3
+----------------------------
+
+Detailed routing ran at 10 threads, beside R4's placement, with
+``DETAILED_ROUTE_END_ITERATION=20`` on the command line, and was stopped in its
+twelfth iteration. Violations after each
+iteration, with trial R2:
+
+.. code-block:: text
+
+   R3  54614 17086 15685 5265 4052 3534 3292 3022 2887 2675 2126 1905
+   R2  47935 14057 13049 4454 3529 3219 3068 2984 2734 2499 2113 1815 1644 1484
+
+The counts are as R2's, but the markers moved. After iteration 5, 1,749 of
+3,534 lie in the 5 um columns at x = 185 and 190 um, where the template channel
+meets the staging region (R2 3,194 of 3,219), and 1,625 at x = 285 and 290 um,
+y = 50 to 75 um (R2 none), in the passage under the counter SRAM through which
+the nets from the staging region to lane groups 2 and 3 run. After iteration
+10 the split is 1,000 and 1,076 of 2,126:
+
+.. code-block:: text
+
+   markers 2126
+   by type Lef58EolKeepOut 978, Short 503, Lef58SpacingEndOfLine 231, Metal Spacing 209, Lef58CutSpacingTable 168, Rect Only 18, Cut Short 17, Recheck 2
+   by column 50:3 105:6 185:692 190:308 200:30 205:3 250:1 265:1 275:3 280:25 285:257 290:794 395:3
+
+The box x = 283 to 296 um, y = 48 to 78 um holds 597 of the placement
+repair's buffers in R3 against 362 in R2, on the long nets from the staging
+region's bus register to the contexts of lane groups 2 and 3: the pile that
+trial P3 left at the same place (runs/staging_density.rst). The template read
+data change halved the markers at the channel, and the passage under the
+counter SRAM, which varies with placement, needs its own fix before the next
+full run: for example a region or a fixed row of buffers for those nets in
+the passage, sized from the number of nets that cross it.
+
 What was not run
 ----------------
 
-Trial R4 was stopped after placement, so the clock tree, global routing and
-detailed routing of the mended RTL have not run. Neither R3 nor R4 has had a
-sign-off run.
+Trials R4, R4b and R4c stopped after placement, so the clock tree, global
+routing and detailed routing of the mended RTL have not run. Trial R3's
+detailed routing was stopped in its twelfth iteration (at 40%, 1,903
+violations), to free the machine for the landing's checks, so its database
+was never written. None of these trials has had a sign-off run.

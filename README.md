@@ -8,17 +8,18 @@ every packet, and sends the packets to the MAC as a 512-bit AXI4-Stream at one
 beat per cycle. The block `malawi_tso` is built flat on ASAP7 at 1.0 GHz with
 ten SRAM macros, through OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Placed layout of trial R4: eight payload SRAMs in facing pairs, the template and counter SRAMs in the centre with the template staging between them, the descriptor queue along the north edge above it and the cutter's region beneath](runs/malawi_tso_placed.png)
+![Placed layout of trial R4c: eight payload SRAMs in facing pairs, the template and counter SRAMs in the centre with the template staging between them, the descriptor queue along the north edge above it and the cutter's region beneath](runs/malawi_tso_placed.png)
 
-The picture is trial R4, the present RTL and flow, after detailed placement (runs/template_read_data.rst): flops coloured by unit, the cutter's cells red in its region, SRAMs grey. runs/malawi_tso_routed.png shows trial R1's detailed router violations after its fifth iteration in magenta, on R1's global route database.
+The picture is trial R4c, the present RTL and flow, after detailed placement (runs/template_read_data.rst): flops coloured by unit, the cutter's cells red in its region, SRAMs grey. runs/malawi_tso_routed.png shows trial R1's detailed router violations after its fifth iteration in magenta, on R1's global route database.
 
-The block is not signed off. The present RTL has not reached a clean routed database: trial R2's detailed routing, bounded to fifteen iterations, still had 1,484 violations after its fourteenth, nearly all where the template SRAM's pin channel meets the staging region, and was still in its last iteration when this README was written. The last full sign-off ran on trial P3, the RTL before the revision of runs/port_defects.rst. It ended `SIGNOFF FAIL` (failed: gatesim, equiv, power, slack; open: rtl, routing, ir, drc, lvs, clocks, electrical), because the equivalence, gate-level and power misses were new, and with them in signoff/pending a second full run on the same database ended `SIGNOFF OPEN` (18 passed, the record check among them; open: gatesim, equiv, rtl, routing, power, ir, drc, lvs, slack, clocks, electrical).
+The block is not signed off. The present RTL, with the header latency mends, has only been placed (trial R4c), and misses setup there by 276.6 ps, so it was not taken further. The RTL before those mends, with the template's read data in one register a pin (trial R3), reached detailed routing with as many violations as trial R2 (1,905 after its eleventh iteration against R2's 1,815): half as many at the template channel's edge, and a new pile in the passage under the counter SRAM. No run of the revised RTL has a clean routed database. The last full sign-off ran on trial P3, the RTL before the revision of runs/port_defects.rst. It ended `SIGNOFF FAIL` (failed: gatesim, equiv, power, slack; open: rtl, routing, ir, drc, lvs, clocks, electrical), because the equivalence, gate-level and power misses were new, and with them in signoff/pending a second full run on the same database ended `SIGNOFF OPEN` (18 passed, the record check among them; open: gatesim, equiv, rtl, routing, power, ir, drc, lvs, slack, clocks, electrical).
 
 ## Targets and measured figures
 
-"Trial R4" is the present RTL (that of `45739da`, with the header latency
-mends) at the present flow, through placement, where it was stopped for its
-timing. "Trial R3" is the RTL and flow of `cd71b1d`, before those mends, with
+"Trial R4c" is the present RTL and flow (`a7d7e9a`: the header latency
+mends, restructured for timing) through placement, where it was stopped for
+its timing; trials R4 (`45739da`) and R4b (`f887b82`) placed earlier states
+of the mended RTL. "Trial R3" is the RTL and flow of `cd71b1d`, before those mends, with
 the template's read data taken into one register a pin and the hold cells on
 the template SRAM's nets kept in its channel, from synthesis into detailed
 routing (runs/template_read_data.rst). "Trial R2" is the RTL of `0a56608` at
@@ -42,7 +43,7 @@ clone. Every other run is in runs/runs.csv with a record each.
 | throughput | `bench_mac_beat_pct` = 100 | 100 over MSS 64 to 16,256; the input rules `cpl_accept_pct` and `read_issue_pct` 100 | bench, workload run |
 | header latency | first beat <= max(A + 10, E + 1) | **Missed after a template change that follows a short job.** A job that fetches its template (after a template change, a template write or a core reset) starts its first segment by max(A + 10, E + 1, S + ceil(H / 32) + 10), the block's own bound in "Malawi-TSO interface". `make header-latency` counts 1,840 starts late against max(A + 10, E + 1) over 24,000 random jobs on six templates (9,301 before the template fetch was moved to the descriptor's arrival), 0.092 a job on a new template, worst 8 cycles in 1 job, and none late against the block's own bound. Every other segment is held to max(A + 10, E + 1): in every bench run, and with no late start over the 18,000 random jobs of `make random-jobs` | bench, `make random-jobs`, `make header-latency` on the RTL of `45739da` (runs/port_defects.rst, runs/late_starts.rst) |
 | cut loop | output identical to the first version, cycle by cycle | `make compare` clean over all 12 runs against tag `cutter-v2`, assertions on | CI |
-| size | about 48,000 cells | 87,312 cells and 14,882 registers at synthesis (trial R4; the plan's revision sets about 88,000 as the planned size); 95,676 cells after the tree (trial R2) | trial R4, trial R2 (`make measure`) |
+| size | about 48,000 cells | 89,088 cells and 14,888 registers at synthesis (trial R4c; the plan's revision sets about 88,000 as the planned size); 95,676 cells after the tree (trial R2) | trial R4c, trial R2 (`make measure`) |
 | `HDR_CONTEXTS` | 2 or 3, nearer 48,000 cells | 2 (89,717 cells against 100,896 with 3) | runs/synthesis.rst |
 | utilisation | 52% with macros at RTL freeze | 52.0% at the outline, core 440.748 x 112.320 um (die 0.0519 mm2); 55.4% after the tree | CI placement, trial R2 (`make measure`) |
 | SLVT share | at most 28% of cells | 8.0% after the tree | trial R2 (`make measure`) |
@@ -73,10 +74,10 @@ Closed:
 - The sign-off pass reached GDS from an empty build folder, and the full sign-off ran on it in both modes at SS, TT and FF. With every miss as a row of signoff/pending, its verdict was `SIGNOFF OPEN` (open: rtl, routing, ir, drc, lvs, slack, clocks, electrical).
 
 Open (each stands in signoff/pending with its figure, or in runs/):
-- The present RTL has no clean routed database, GDS or sign-off run. Trial R1 reached global routing with no overflow and passes sign-off's equivalence check after the tree, and its detailed routing was stopped in its eighth iteration with 3,551 violations. Trial R2, with a centre column 8 um wider, reached global routing with no overflow, and its detailed routing fell to 1,484 violations after its fourteenth iteration, falling 9 to 14% an iteration (runs/revised_rtl_layout.rst). The pending rows below give trial P3's figures, on the RTL before the revision.
-- The header latency mends (`45739da`) are not yet fit for layout. Trial R4 misses setup by 418.6 ps after the placement stage's repair (trial R3, before the mends, by 42.6 ps), on the header builder's job preparation, fetch and template sums, where the mends put long nets between the descriptor queue's region and the staging region, and a select of fanout 100, ahead of deep logic. Before that repair the worst endpoints lie 500 to 800 ps below R3's (runs/template_read_data.rst). The RTL must be restructured for timing, with the same cycle behaviour, before it is laid out.
+- The present RTL has no clean routed database, GDS or sign-off run. Trial R1 reached global routing with no overflow and passes sign-off's equivalence check after the tree, and its detailed routing was stopped in its eighth iteration with 3,551 violations. Trial R2, with a centre column 8 um wider, reached global routing with no overflow, and its detailed routing fell to 1,484 violations after its fourteenth iteration, falling 9 to 14% an iteration (runs/revised_rtl_layout.rst). Trial R3 (`cd71b1d`) met hold after global routing (+6.3 ps) with no overflow, and its detailed routing, at 10 threads, read 1,905 violations after its eleventh iteration and was stopped in its twelfth, so it wrote no database (runs/template_read_data.rst). The pending rows below give trial P3's figures, on the RTL before the revision.
+- The header latency mends are not yet fit for layout. As merged (`45739da`, trial R4) they missed setup by 418.6 ps after the placement stage's repair (trial R3, before the mends, by 42.6 ps), on the header builder's job preparation, fetch and template sums, where they put long nets between the descriptor queue's region and the staging region, and a select of fanout 100, ahead of deep logic. Restructured with the same cycle behaviour (the queue's registered template flags, S's sums chosen after the fold, `f887b82` and `a7d7e9a`), placement reached -153.2 ps once (trial R4b) and -276.6 ps with 1,202 failing endpoints after a one-line change (trial R4c), so several paths of the mended control (`early_fit` first) still lie close enough to the limit that placement variation decides them (runs/template_read_data.rst). They need another restructure before the layout run.
 - Trial P3's final netlist is not equivalent to the RTL: 19 registers of the writer's checksum tree differ, so every gate-level bench run on it fails and power and IR drop could not be judged. The scan reorder after the tree had moved a repair buffer's input, which also drove input bit 21 of lane group 0, to another flop. `flow/scripts/scan_reorder.tcl` now moves only a pin whose net carries nothing else, and with it the tree stage run again from P3's placed database passes sign-off's equivalence check, and so does trial R1's database after the tree (runs/staging_density.rst, runs/revised_rtl_layout.rst).
-- Detailed routing is not clean. Trial R2's markers lie where the template SRAM's pin channel meets the staging region (3,194 of 3,219 after the fifth iteration at x = 185 to 195 um), on the SRAM's read data nets, whose three or four loads each, hold cells among them, stand on both sides of the fence line. Widening the region from 94 to 102 um took its placed density from 65.8% to 59.6% but lowered the markers there only from 3,786 to 3,194. Trial R1's markers lay at the same edge, where the global route's database holds cells at 84 to 88% of the area in 5 um squares. Trial P3, bounded to eight iterations, left 952 violations, 870 of them at the staging region's east edge beside the counter SRAM, where the repair's buffers of the nets to lane groups 2 and 3 stack (630 of them in a 12 x 60 um box). Unbounded it fell only 9 to 13% an iteration from the sixth. The former hot squares inside the region are gone (runs/staging_density.rst). Sign-off reads 91 LVS shorts and 59 deck violations on it.
+- Detailed routing is not clean. Trial R3 halved the markers at the template channel's edge (1,749 of 3,534 after the fifth iteration at x = 185 to 195 um, against R2's 3,194 of 3,219), but as many (1,625) gathered in the passage under the counter SRAM (x = 285 to 295 um, y = 50 to 75 um), where 597 of the placement repair's buffers on the nets from the staging region to lane groups 2 and 3 stand (R2 362), the pile that trial P3 also left there (runs/template_read_data.rst). Trial R2's markers lay where the template SRAM's pin channel meets the staging region (3,194 of 3,219 after the fifth iteration at x = 185 to 195 um), on the SRAM's read data nets, whose three or four loads each, hold cells among them, stand on both sides of the fence line. Widening the region from 94 to 102 um took its placed density from 65.8% to 59.6% but lowered the markers there only from 3,786 to 3,194. Trial R1's markers lay at the same edge, where the global route's database holds cells at 84 to 88% of the area in 5 um squares. Trial P3, bounded to eight iterations, left 952 violations, 870 of them at the staging region's east edge beside the counter SRAM, where the repair's buffers of the nets to lane groups 2 and 3 stack (630 of them in a 12 x 60 um box). Unbounded it fell only 9 to 13% an iteration from the sixth. The former hot squares inside the region are gone (runs/staging_density.rst). Sign-off reads 91 LVS shorts and 59 deck violations on it.
 - Setup and hold. Trial P3 misses setup in `func` by 413.6 ps at SS (2,877 endpoints), 142.9 ps at TT and 2.6 ps at FF, worst on the header builder's patch path through the unfinished routing. After the tree it was -83.7 ps on placement parasitics, from clock skew between the writer's lane registers and its combine registers in lane group 1. No setup repair runs after the tree's, and none yet on the routed database. Hold misses by 29.6 ps at FF on one scan input that the hold repair after global routing could not fix.
 - Clock tree. With the 8 um west column no register is left there, and trial R2's column means lie 15.5 ps apart at SS and 29.8 ps at FF after the tree, on placement parasitics; not yet measured on a routed, extracted database. On trial P3 the west column's 47 registers arrived 42 to 61 ps after the other columns, which lay within 18.8 ps of each other, and port skew is 63.4 ps at SS against 50 on 13 of those registers. Clock slew is 87.1 ps at TT against 60 on 23 pins. Insertion is 657.8 ps against the plan's 450.
 - Static IR drop has not been judged by sign-off on the present grid. The grid is sized in the specification for 28 mW of macros and 21.7 mW of cells (about 7.8 mV, 1.1%), and the own estimate reads 0.73% on trial N's placed database.
