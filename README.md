@@ -41,7 +41,7 @@ clone. Every other run is in runs/runs.csv with a record each.
 | clock | 1.0 ns at SS with OCV | -413.6 ps at SS in `func` (2,877 of 31,490 endpoints, TNS -312.3 ns), -142.9 ps at TT, -2.6 ps at FF; worst `u_header.build_ctx` to `bus_patch_word` at the unfinished routing; after the tree, on placement parasitics, -83.7 ps (376 endpoints). Trial R1 has not been timed by sign-off | trial P3 |
 | hold | met at SS and FF | -29.6 ps at FF and -18.0 ps at TT, one scan input (`u_header.ident_value[6]`); +3.2 ps at SS | trial P3 |
 | throughput | `bench_mac_beat_pct` = 100 | 100 over MSS 64 to 16,256; the input rules `cpl_accept_pct` and `read_issue_pct` 100 | bench, workload run |
-| header latency | first beat <= max(A + 10, E + 1) | **Missed after a template change that follows a short job.** A job that fetches its template (after a template change, a template write or a core reset) starts its first segment by max(A + 10, E + 1, S + ceil(H / 32) + 10), the block's own bound in "Malawi-TSO interface". `make header-latency` counts 1,840 starts late against max(A + 10, E + 1) over 24,000 random jobs on six templates (9,301 before the template fetch was moved to the descriptor's arrival), 0.092 a job on a new template, worst 8 cycles in 1 job, and none late against the block's own bound. Every other segment is held to max(A + 10, E + 1): in every bench run, and with no late start over the 18,000 random jobs of `make random-jobs` | bench, `make random-jobs`, `make header-latency` on the RTL of `45739da` (runs/port_defects.rst, runs/late_starts.rst) |
+| header latency | first beat <= max(A + 10, E + 1) | **Missed after a template change that follows a short job.** A job that fetches its template (after a template change, a template write or a core reset) starts its first segment by max(A + 10, E + 1, S + ceil(H / 32) + 10), the block's own bound in "Malawi-TSO interface". `make header-latency` counts 1,840 starts late against max(A + 10, E + 1) over 24,000 random jobs on six templates (9,301 before the template fetch was moved to the descriptor's arrival), 0.092 a job on a new template, worst 8 cycles in 1 job, and none late against the block's own bound. Every other segment is held to max(A + 10, E + 1): in every bench run, and with no late start over the 18,000 random jobs of `make random-jobs` | bench, `make random-jobs`, `make header-latency` on the RTL of `a7d7e9a` (runs/fetch_latency.rst, runs/late_starts.rst) |
 | cut loop | output identical to the first version, cycle by cycle | `make compare` clean over all 12 runs against tag `cutter-v2`, assertions on | CI |
 | size | about 48,000 cells | 89,088 cells and 14,888 registers at synthesis (trial R4c; the plan's revision sets about 88,000 as the planned size); 95,676 cells after the tree (trial R2) | trial R4c, trial R2 (`make measure`) |
 | `HDR_CONTEXTS` | 2 or 3, nearer 48,000 cells | 2 (89,717 cells against 100,896 with 3) | runs/synthesis.rst |
@@ -65,7 +65,7 @@ Closed:
 - Template reuse: `OUT_JOB_COUNT` (0x0030) counts each job once its last header has left the staging copy. The `reg_inflight` run rewrites template 3 as soon as the count allows, with job D held behind a stopped MAC, and D leaves with its own header; `make reuse-fails` shows the phase failing with the rewrite at D's `dma_done_valid`.
 - Late header starts and stalled runs: `make random-jobs` counts no late start over its 18,000 random mixed-template jobs, and `make random-stalls` runs the same seeds with the MAC and the DMA engine stalled at random and checks every packet; both run in CI, and their `-fails` targets refuse header builders of before the fixes (runs/late_starts.rst).
 - Five defects found at the ports after RTL freeze are mended in one RTL revision, each with a bench test that failed on the frozen RTL (runs/port_defects.rst): a read whose page crossed a 2^44 boundary lost its carry into `ADDR_HI` (the `backpressure` runs); a descriptor or template outside the ranges corrupted or stopped later jobs (`plain_sizes`, `mtu_options`, and `make range-cases` with 35 faults); a `reg_clk` reset could land a waiting write with what the master drove after the abandon (`reset_reg`); a slot left empty by a MAC stall reached the port after it (`make random-stalls`); and a segment after a four-chunk header transfer started one cycle late (`template_change`).
-- Two header latency defects of that revision are mended, each with a phase of `template_change` under the strict bound that fails on the RTL before the mend: a job that fetched its template never left before 18 cycles after its descriptor, because the fetch started only when the job was prepared (the fetch now starts in the cycle after the descriptor is accepted, from a copy of its template number that the descriptor queue registers, and the sums are done 8 cycles after it); and a second packet whose context held only two chunks of a new header over 96 bytes left one cycle after E + 1 (the held chunks' patches now cross in one step of their own). `make header-latency` finds no start late against the block's own bound.
+- Two header latency defects of that revision are mended, each with a phase of `template_change` under the strict bound that fails on the RTL before the mend: a job that fetched its template never left before 18 cycles after its descriptor, because the fetch started only when the job was prepared (the fetch now starts in the cycle after the descriptor is accepted, from a copy of its template number that the descriptor queue registers, and the sums are done 8 cycles after it); and a second packet whose context held only two chunks of a new header over 96 bytes left one cycle after E + 1 (the held chunks' patches now cross in one step of their own). `make header-latency` finds no start late against the block's own bound (runs/fetch_latency.rst).
 - RTL freeze, with the outline fixed in the floorplan script (runs/rtl_freeze.rst). The reference model with its own tests, generated cases, constraints by mode and interface, and early sign-off on the placed database.
 - The flow with its own hooks: the fixed outline, macro placement by lane group, pins from `flow/pin_order.csv`, the cutter's region, the template SRAM's fenced pin channel, the descriptor queue and read requester fenced along the north edge, the template staging region, a context region in each lane group, the power grid to M9 with M7 straps over the SRAMs, taps, the scan flop swap, scan stitching and the scan-enable tree by odb script, the clock trunk with six taps, leaf trees, branch balancing and SRAM clocks hung on ungated leaves, hold repair with the kit's delay cells, and checks that stop it on an unmatched constraint, an unconstrained endpoint, an illegal macro or an unconnected supply.
 - Global routing of the revised RTL ends with no overflow (trial N after 11 rounds, trial P3 on the RTL of `578cf02` after 24). The descriptor queue's copies of its head entries and the read requester had been placed in lane groups 2 and 3, 100 um east of the entries and pins, and drew about 490 nets across the SRAM column east of the centre; fenced beside the entries, and with M6 straps at twice the pitch, the overflow after the tree fell from 366 to 35 after five rounds and to 0 after eleven (runs/descriptor_block.rst, runs/placement_convergence.rst).
