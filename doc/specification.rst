@@ -177,9 +177,9 @@ of each fetched word are added into the accumulators in one cycle, and the sums
 are done in cycle a + 8. A packet may enter the packet stage V before its
 job's sums are done, and S takes them from the accumulators as they finish, so
 a one-beat job whose payload is accepted in cycle A = a + 4 leaves in cycle
-a + 14 = A + 10. S works out its checksums both from V's held sums and from the
-accumulators, and chooses after the fold, so that the choice does not lead the
-adders. A job whose last packet left V before its sums were done gets
+a + 14 = A + 10. S adds its checksums from V's held sums or from the
+accumulators, as a flag registered with V's load selects, so one set of
+adders serves both. A job whose last packet left V before its sums were done gets
 them in V alone, and a tunnel job's first counter read starts when the job is
 loaded.
 
@@ -435,7 +435,9 @@ header in 32-byte chunks that are patched as they pass. A 120-byte image crosses
 in ceil(960 / 256) = 4 cycles, the same as its fetch. A context keeps its image
 between packets of one job, and each 16-byte word has its own clock gate. A
 packet whose context already holds the header sends only its patched words,
-grouped so that no two in one bus cycle share a word position. A plain header
+grouped so that no two in one bus cycle share a word position. The groups
+depend only on the template's fields, so they are worked out as a job's fields
+load and travel with them to the packet stages. A plain header
 (H = 54) then costs one bus cycle a packet, and VXLAN and IPIP headers with
 outer options two. The bus word and the per-context, per-word writes are
 registered next to the staging copies before they cross the strip, so every

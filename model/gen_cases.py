@@ -972,6 +972,26 @@ def template_change():
         case.submit(0, 64, 64)
         case.command("wait_idle")
         case.mode("latency_strict", 0)
+
+    # Send one-beat jobs on templates whose TCP words are nearly all ones, with 4 to 40 bytes of options
+    # Each job's TCP pre-sum comes from the accumulators, because its template is fetched after a VXLAN job, and reaches
+    # bits 17 to 20. Six jobs with random sequence numbers on each of the three largest templates move the carries
+    # through every bit of S's adder.
+    for length in range(4, 44, 4):
+        case.load_template(2, build_template([
+            ("l2", ethernet(mac_address(2), mac_address(0x100 + 2))),
+            ("inner_ip", ipv4([255, 255, 255, 254], [255, 255, 255, 253], 6, dont_fragment=True)),
+            ("tcp", tcp(0xFFFF, 0xFFFE, 0xFFFFFFFF, TCP_ACK_PSH, 0xFFFF, bytes(length * [0xFF]))),
+        ], KIND_PLAIN, mtu=9216, flow=1023))
+        case.command("note", f"VXLAN H 104, then one-beat jobs on plain H {54 + length} with {length} bytes of "
+                             f"all-ones TCP options, each completion 1 cycle after its read")
+        for repeat in range(6 if length >= 32 else 1):
+            case.mode("cpl_latency", 6, 6)
+            case.submit(1, 200, 1448)
+            case.command("wait_idle")
+            case.mode("cpl_latency", 1, 1)
+            case.submit(2, 64 - length - repeat, 64)
+            case.command("wait_idle")
     case.finish(flows=(4, 5, 6, 7, 8, 9, 10, 11, 12, *range(21, 36)), end=False)
 
     # Follow a fragmented IPIP job with a job at MSS 64 on another IPIP header, from an idle block after a core reset

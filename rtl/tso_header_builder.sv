@@ -162,6 +162,100 @@ module tso_header_builder #(
     return legal;
   endfunction
 
+  // Bus words of the fields that the bus patches
+  // The TCP flags are merged on the way out instead (see the merge below).
+  localparam int FIELDS = 10;
+
+  function automatic logic [FIELDS-1:0][5:0] field_at(input fields_t f);
+    field_at[0] = f.inner_ip + 6'd1;
+    field_at[1] = f.inner_ip + 6'd2;
+    field_at[2] = f.inner_ip + 6'd5;
+    field_at[3] = f.tcp + 6'd2;
+    field_at[4] = f.tcp + 6'd3;
+    field_at[5] = f.outer_ip + 6'd1;
+    field_at[6] = f.outer_ip + 6'd2;
+    field_at[7] = f.outer_ip + 6'd3;
+    field_at[8] = f.outer_ip + 6'd5;
+    field_at[9] = f.outer_l4 + 6'd2;
+  endfunction
+
+  function automatic logic [FIELDS-1:0] field_on(input fields_t f);
+    logic tunnel;
+    tunnel = f.kind == 2'd1 || f.kind == 2'd2;
+    field_on[4:0] = 5'b11111;
+    field_on[5]   = tunnel;
+    field_on[6]   = tunnel;
+    field_on[7]   = tunnel;
+    field_on[8]   = tunnel;
+    field_on[9]   = f.kind == 2'd1;
+  endfunction
+
+  // Mark the patched words of each 32-byte chunk
+  function automatic logic [3:0][15:0] field_masks(input fields_t f);
+    logic [FIELDS-1:0][5:0] at;
+    logic [FIELDS-1:0]      on;
+    at = field_at(f);
+    on = field_on(f);
+    field_masks = '0;
+    for (int k = 0; k < 4; k++) begin
+      for (int n = 0; n < FIELDS; n++) begin
+        if (on[n] && at[n][5:4] == 2'(k))
+          field_masks[k][at[n][3:0]] = 1'b1;
+      end
+    end
+  endfunction
+
+  // Mark the pairs of chunks whose patched words share a position
+  // Pairs are 0-1, 0-2, 0-3, 1-2, 1-3 and 2-3.
+  function automatic logic [5:0] mask_pairs(input logic [3:0][15:0] masks);
+    mask_pairs[0] = (masks[0] & masks[1]) != 16'd0;
+    mask_pairs[1] = (masks[0] & masks[2]) != 16'd0;
+    mask_pairs[2] = (masks[0] & masks[3]) != 16'd0;
+    mask_pairs[3] = (masks[1] & masks[2]) != 16'd0;
+    mask_pairs[4] = (masks[1] & masks[3]) != 16'd0;
+    mask_pairs[5] = (masks[2] & masks[3]) != 16'd0;
+  endfunction
+
+  // Group the patched chunks whose words do not collide
+  // A context that holds every chunk of its header takes only the patched
+  // words. The chunks of one group share a bus cycle, each word at its own
+  // place in the bus, and each chunk goes to the first group that holds no
+  // chunk it collides with.
+  function automatic logic [3:0][3:0] chunk_groups(input logic [3:0][15:0] masks);
+    logic [5:0]      pairs;
+    logic [3:0][3:0] collide;
+    logic            placed;
+    logic            hit;
+    pairs = mask_pairs(masks);
+    collide = '0;
+    collide[0][1] = pairs[0];
+    collide[0][2] = pairs[1];
+    collide[0][3] = pairs[2];
+    collide[1][2] = pairs[3];
+    collide[1][3] = pairs[4];
+    collide[2][3] = pairs[5];
+    chunk_groups = '0;
+    for (int k = 0; k < 4; k++) begin
+      placed = masks[k] == 16'd0;
+      for (int n = 0; n < 4; n++) begin
+        hit = 1'b0;
+        for (int j = 0; j < k; j++)
+          hit = hit | (chunk_groups[n][j] & collide[j][k]);
+        if (!placed && !hit) begin
+          chunk_groups[n][k] = 1'b1;
+          placed = 1'b1;
+        end
+      end
+    end
+  endfunction
+
+  // Find whether any two of the chunks collide
+  function automatic logic clash(input logic [3:0] chunks, input logic [5:0] pairs);
+    clash = (chunks[0] & chunks[1] & pairs[0]) | (chunks[0] & chunks[2] & pairs[1])
+            | (chunks[0] & chunks[3] & pairs[2]) | (chunks[1] & chunks[2] & pairs[3])
+            | (chunks[1] & chunks[3] & pairs[4]) | (chunks[2] & chunks[3] & pairs[5]);
+  endfunction
+
   // Reduce four values to a carry and a sum word, in carry-save form
   function automatic logic [47:0] compress4(input logic [23:0] a, input logic [23:0] b, input logic [23:0] c,
                                             input logic [23:0] d);
@@ -699,6 +793,7 @@ module tso_header_builder #(
 
   logic       cur_valid;
   fields_t    cur_fields;
+  logic [3:0][3:0] cur_group;
   sums_t      cur_sums;
   logic       cur_sums_valid;
   logic       cur_buf;
@@ -911,6 +1006,7 @@ module tso_header_builder #(
 
   always_ff @(posedge cur_clk) begin
     cur_fields <= next_fields;
+    cur_group  <= chunk_groups(field_masks(next_fields));
     cur_buf    <= next_buf;
   end
 
@@ -1161,7 +1257,7 @@ module tso_header_builder #(
   // current job by then is on another template, whose fetch follows. The
   // flag is kept apart from its copy below, which synthesis would otherwise
   // merge into one flop.
-  logic [1:0] v_sums_pick;
+  logic [4:0] v_sums_pick;
 
   (* keep *)
   always_ff @(posedge clk) begin
@@ -1180,15 +1276,17 @@ module tso_header_builder #(
     end
   end
 
-  // Copy the flag for S's sum selects, which load two halves of S apart from V's control
+  // Copy the flag for each of S's five sum sources, apart from V's control
+  // A single flag drove about a hundred select inputs through a buffer tree
+  // that took 300 ps of the stage.
   (* keep *)
   always_ff @(posedge clk) begin
     if (rst)
       v_sums_pick <= '0;
     else if (v_load)
-      v_sums_pick <= {2{cur_sums_valid | sums_to_cur}};
+      v_sums_pick <= {5{cur_sums_valid | sums_to_cur}};
     else if (sums_to_v)
-      v_sums_pick <= 2'b11;
+      v_sums_pick <= '1;
   end
 
   assign sums_to_v  = fetch_sums_done & ~sums_to_next & v_valid & ~v_sums;
@@ -1263,11 +1361,12 @@ module tso_header_builder #(
       s_buf_ctl <= v_buf;
   end
 
-  // Work out S's sums from V's registers and from the accumulators side by side
+  // Work out S's sums from V's registers or from the accumulators
   // The accumulators are taken unfolded, because a fold in front of the
   // header checksums would lengthen this stage. Their one's-complement value
   // is the same. The packet takes the accumulators when its sums are done as
-  // V moves, and that pick follows the folds, so the flag drives no adder.
+  // V moves. The pick is a register, so it selects the adders' inputs and one
+  // set of adders serves both sources.
   function automatic logic [47:0] s_sums(input logic [21:0] ip, input logic [21:0] tcp, input logic [21:0] outer,
                                          input logic [15:0] flags, input logic [15:0] flag_off,
                                          input logic [15:0] inner_len, input logic [15:0] inner_id,
@@ -1284,27 +1383,30 @@ module tso_header_builder #(
     return {outer_csum, tcp_pre, inner_csum};
   endfunction
 
-  logic [15:0]            held_flags;
-  logic [15:0]            held_flag_off;
-  logic [15:0]            acc_flags;
-  logic [15:0]            acc_flag_off;
-  (* keep *) logic [47:0] held_sums;
-  (* keep *) logic [47:0] acc_sums;
-  logic [15:0]            s_from_flags;
-  logic [15:0]            s_from_flag_off;
+  logic [15:0] held_flags;
+  logic [15:0] held_flag_off;
+  logic [15:0] acc_flags;
+  logic [15:0] acc_flag_off;
+  logic [21:0] s_from_ip;
+  logic [21:0] s_from_tcp;
+  logic [21:0] s_from_outer;
+  logic [15:0] s_from_flags;
+  logic [15:0] s_from_flag_off;
+  logic [47:0] s_sums_next;
 
   assign held_flags    = v_tcp_flags;
   assign held_flag_off = {v_outer_flags, v_frag_field};
   assign acc_flags     = {final_tcp_flags[15:8], flags_kept(final_tcp_flags[7:0], v_seg_job_first, v_seg_job_last)};
   assign acc_flag_off  = {final_outer_flags, v_frag_field};
 
-  assign held_sums = s_sums(22'(v_ip_base), 22'(v_tcp_base), 22'(v_outer_base), held_flags, held_flag_off,
-                            v_inner_len, v_inner_id, v_seq, v_tcp_len, v_outer_len, v_outer_id);
-  assign acc_sums  = s_sums(acc_ip, acc_tcp, acc_outer, acc_flags, acc_flag_off,
-                            v_inner_len, v_inner_id, v_seq, v_tcp_len, v_outer_len, v_outer_id);
+  assign s_from_ip       = v_sums_pick[0] ? 22'(v_ip_base) : acc_ip;
+  assign s_from_tcp      = v_sums_pick[1] ? 22'(v_tcp_base) : acc_tcp;
+  assign s_from_outer    = v_sums_pick[2] ? 22'(v_outer_base) : acc_outer;
+  assign s_from_flags    = v_sums_pick[3] ? held_flags : acc_flags;
+  assign s_from_flag_off = v_sums_pick[4] ? held_flag_off : acc_flag_off;
 
-  assign s_from_flags    = v_sums_pick[0] ? held_flags : acc_flags;
-  assign s_from_flag_off = v_sums_pick[1] ? held_flag_off : acc_flag_off;
+  assign s_sums_next = s_sums(s_from_ip, s_from_tcp, s_from_outer, s_from_flags, s_from_flag_off,
+                              v_inner_len, v_inner_id, v_seq, v_tcp_len, v_outer_len, v_outer_id);
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -1319,14 +1421,14 @@ module tso_header_builder #(
     if (v_move) begin
       s_inner_len  <= v_inner_len;
       s_inner_id   <= v_inner_id;
-      s_inner_csum <= v_sums_pick[1] ? held_sums[15:0] : acc_sums[15:0];
+      s_inner_csum <= s_sums_next[15:0];
       s_seq        <= v_seq;
       s_tcp_flags  <= s_from_flags;
-      s_tcp_pre    <= v_sums_pick[0] ? held_sums[31:16] : acc_sums[31:16];
+      s_tcp_pre    <= s_sums_next[31:16];
       s_outer_len  <= v_outer_len;
       s_outer_id   <= v_outer_id;
       s_flag_off   <= s_from_flag_off;
-      s_outer_csum <= v_sums_pick[1] ? held_sums[47:32] : acc_sums[47:32];
+      s_outer_csum <= s_sums_next[47:32];
       s_udp_len    <= v_udp_len;
       s_fields     <= v_fields;
       s_buf        <= v_buf;
@@ -1336,9 +1438,6 @@ module tso_header_builder #(
   end
 
   // Fields that the bus patches, placed as the packet enters V
-  // The TCP flags are merged on the way out instead (see the merge below).
-  localparam int FIELDS = 10;
-
   logic [FIELDS-1:0][5:0] place_at;
   logic [FIELDS-1:0] place_on;
   logic [3:0]  place_patched;
@@ -1350,6 +1449,7 @@ module tso_header_builder #(
   logic [FIELDS-1:5] v_outer_on;
   logic [3:0]  v_chunk_patched;
   logic [3:0][15:0] v_word_mask;
+  logic [5:0]  v_mask_pairs;
   logic [3:0][3:0] v_group;
   logic [3:0]  v_group_used;
   logic [FIELDS-1:0][1:0] s_field_chunk;
@@ -1360,6 +1460,7 @@ module tso_header_builder #(
   logic [3:0]  s_chunk_header;
   logic [3:0]  v_chunk_header;
   logic [3:0][15:0] s_word_mask;
+  logic [5:0]  s_mask_pairs;
   logic [3:0][3:0] s_group;
   logic [3:0]  s_group_used;
   logic [FIELDS-1:0][15:0] field_value;
@@ -1371,62 +1472,22 @@ module tso_header_builder #(
       header_chunks[k] = 3'(k) < count;
   endfunction
 
-  always_comb begin
-    logic tunnel;
-    tunnel = cur_fields.kind == 2'd1 || cur_fields.kind == 2'd2;
-    place_at[0] = cur_fields.inner_ip + 6'd1;
-    place_at[1] = cur_fields.inner_ip + 6'd2;
-    place_at[2] = cur_fields.inner_ip + 6'd5;
-    place_at[3] = cur_fields.tcp + 6'd2;
-    place_at[4] = cur_fields.tcp + 6'd3;
-    place_at[5] = cur_fields.outer_ip + 6'd1;
-    place_at[6] = cur_fields.outer_ip + 6'd2;
-    place_at[7] = cur_fields.outer_ip + 6'd3;
-    place_at[8] = cur_fields.outer_ip + 6'd5;
-    place_at[9] = cur_fields.outer_l4 + 6'd2;
-    place_on[0] = 1'b1;
-    place_on[1] = 1'b1;
-    place_on[2] = 1'b1;
-    place_on[3] = 1'b1;
-    place_on[4] = 1'b1;
-    place_on[5] = tunnel;
-    place_on[6] = tunnel;
-    place_on[7] = tunnel;
-    place_on[8] = tunnel;
-    place_on[9] = cur_fields.kind == 2'd1;
-    for (int k = 0; k < 4; k++) begin
-      place_patched[k] = 1'b0;
-      place_mask[k] = '0;
-      for (int f = 0; f < FIELDS; f++) begin
-        if (place_on[f] && place_at[f][5:4] == 2'(k)) begin
-          place_patched[k] = 1'b1;
-          place_mask[k][place_at[f][3:0]] = 1'b1;
-        end
-      end
-    end
+  // Take the chunk groups from their own registers
+  // They are worked out as the fields load, so that V's load and the
+  // one-group prediction start from flops.
+  assign place_at   = field_at(cur_fields);
+  assign place_on   = field_on(cur_fields);
+  assign place_mask = field_masks(cur_fields);
+
+  for (genvar k = 0; k < 4; k++) begin : g_place_patched
+    assign place_patched[k] = place_mask[k] != 16'd0;
   end
 
-  // Group the patched chunks whose words do not collide
-  // A context that holds every chunk of its header takes only the patched
-  // words. The chunks of one group share a bus cycle, each word at its own
-  // place in the bus, and each chunk goes to the first group that has room.
-  always_comb begin
-    logic [3:0][15:0] taken;
-    logic        placed;
-    for (int n = 0; n < 4; n++) begin
-      place_group[n] = '0;
-      taken[n] = '0;
-    end
-    for (int k = 0; k < 4; k++) begin
-      placed = !place_patched[k];
-      for (int n = 0; n < 4; n++) begin
-        if (!placed && (taken[n] & place_mask[k]) == 16'd0) begin
-          place_group[n][k] = 1'b1;
-          taken[n] = taken[n] | place_mask[k];
-          placed = 1'b1;
-        end
-      end
-    end
+  assign place_group = cur_group;
+
+  always_ff @(posedge clk) begin
+    if (!rst && cur_valid)
+      assert (cur_group == chunk_groups(place_mask));
   end
 
   // Register only the enables of the outer fields
@@ -1446,6 +1507,7 @@ module tso_header_builder #(
       v_word_mask[n] <= place_mask[n];
       v_group[n]     <= place_group[n];
     end
+    v_mask_pairs <= mask_pairs(place_mask);
   end
 
   // Keep the used groups on the ungated clock
@@ -1467,6 +1529,7 @@ module tso_header_builder #(
       s_outer_on      <= v_outer_on;
       s_chunk_patched <= v_chunk_patched;
       s_chunk_header  <= v_chunk_header;
+      s_mask_pairs    <= v_mask_pairs;
       for (int n = 0; n < 4; n++) begin
         s_word_mask[n]  <= v_word_mask[n];
         s_group[n]      <= v_group[n];
@@ -1698,18 +1761,8 @@ module tso_header_builder #(
       lowest = 2'd3;
   endfunction
 
-  function automatic logic clash(input logic [3:0] chunks, input logic [3:0][15:0] masks);
-    clash = 1'b0;
-    for (int k = 0; k < 4; k++) begin
-      for (int j = k + 1; j < 4; j++) begin
-        if (chunks[k] && chunks[j] && (masks[k] & masks[j]) != 16'd0)
-          clash = 1'b1;
-      end
-    end
-  endfunction
-
   assign held_patch = s_chunk_header & s_chunk_patched & have_here;
-  assign held_clash = clash(held_patch, s_word_mask);
+  assign held_clash = clash(held_patch, s_mask_pairs);
   assign mix_ok     = ~patch_ok & ctx_soon[build_ctx] & ((held_patch & (held_patch - 4'd1)) != 4'd0) & ~held_clash;
   assign mix_slot   = lowest(held_patch);
   assign mix_steps  = (s_chunk_header & ~have_here) | (4'd1 << mix_slot);
@@ -2183,7 +2236,7 @@ module tso_header_builder #(
   assign v_held_patch = v_chunk_header & v_chunk_patched & v_held;
   assign v_mix_steps  = (v_chunk_header & ~v_held) | (4'd1 << lowest(v_held_patch));
   assign v_mix_fit    = ((v_chunk_header & ~v_held) != 4'd0) & ((v_held_patch & (v_held_patch - 4'd1)) != 4'd0)
-                        & ~clash(v_held_patch, v_word_mask) & ~(&v_mix_steps);
+                        & ~clash(v_held_patch, v_mask_pairs) & ~(&v_mix_steps);
 
   always_ff @(posedge clk) begin
     if (rst)
