@@ -107,7 +107,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY         = 0.72
 export HOLD_SLACK_MARGIN     = 20
 export POST_GLOBAL_PLACE_TCL = $(TSO_ROOT)/flow/scripts/global_place_check.tcl
-export POST_RESIZE_TCL       = $(TSO_ROOT)/flow/scripts/channel_buffers.tcl
+export POST_RESIZE_TCL       = $(TSO_ROOT)/flow/scripts/repair_buffers.tcl
 
 # Scan chains
 # The global placement checks stitch the chains first, while cells have places and before repair.
@@ -198,13 +198,13 @@ tso_stamp_3_3_place_gp = $(TSO_SCRIPTS)/pin_edge_reserve.tcl $(TSO_SCRIPTS)/glob
   $(TSO_SCRIPTS)/scan_stitch.tcl $(TSO_SCRIPTS)/checks.tcl TSO_SCAN_CHAINS \
   TSO_PIN_EDGE_BAND TSO_PIN_EDGE_DENSITY TSO_RESERVE_CELL TSO_MACRO_HALO \
   GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN PLACE_DENSITY CORNERS DONT_USE_CELLS
-tso_stamp_3_4_place_resized = $(TSO_SCRIPTS)/channel_buffers.tcl CORNERS DONT_USE_CELLS
-tso_stamp_3_5_place_dp = $(TSO_SCRIPTS)/place_check.tcl $(TSO_SCRIPTS)/checks.tcl DETAIL_PLACEMENT_ARGS TNS_END_PERCENT CORNERS DONT_USE_CELLS
+tso_stamp_3_4_place_resized = $(TSO_SCRIPTS)/repair_buffers.tcl $(TSO_SCRIPTS)/channel_buffers.tcl $(TSO_SCRIPTS)/region_buffers.tcl CORNERS DONT_USE_CELLS
+tso_stamp_3_5_place_dp = $(TSO_SCRIPTS)/place_check.tcl $(TSO_SCRIPTS)/checks.tcl $(TSO_SCRIPTS)/repair_buffers.tcl $(TSO_SCRIPTS)/channel_buffers.tcl $(TSO_SCRIPTS)/region_buffers.tcl DETAIL_PLACEMENT_ARGS TNS_END_PERCENT CORNERS DONT_USE_CELLS
 
-tso_stamp_4_1_cts = TSO_DETAIL_PLACEMENT_ARGS $(TSO_SCRIPTS)/cts_prepare.tcl $(TSO_SCRIPTS)/cts_finish.tcl $(TSO_SCRIPTS)/channel_buffers.tcl $(TSO_SCRIPTS)/checks.tcl \
+tso_stamp_4_1_cts = TSO_DETAIL_PLACEMENT_ARGS $(TSO_SCRIPTS)/cts_prepare.tcl $(TSO_SCRIPTS)/cts_finish.tcl $(TSO_SCRIPTS)/repair_buffers.tcl $(TSO_SCRIPTS)/channel_buffers.tcl $(TSO_SCRIPTS)/region_buffers.tcl $(TSO_SCRIPTS)/checks.tcl \
   $(TSO_SCRIPTS)/clock_trunk.tcl $(TSO_SCRIPTS)/clock_balance.tcl $(TSO_SCRIPTS)/clock_arrival.tcl $(TSO_SCRIPTS)/scan_reorder.tcl \
   $(TSO_SCRIPTS)/columns.tcl TSO_CLOCK_TRUNK TSO_TRUNK_BUFFER TSO_PAD_BUFFER TSO_TEMPLATE_CLOCK_LEVELS TSO_CLOCK_BALANCE_PCT SKIP_CTS_REPAIR_TIMING CTS_BUF_LIST TNS_END_PERCENT TSO_SETUP_REPAIR TSO_HOLD_CELLS HOLD_SLACK_MARGIN CORNERS DONT_USE_CELLS
-tso_stamp_5_1_grt = $(TSO_SCRIPTS)/grt_prepare.tcl $(TSO_SCRIPTS)/grt_repair.tcl $(TSO_SCRIPTS)/channel_buffers.tcl $(TSO_SCRIPTS)/fastroute.tcl MIN_ROUTING_LAYER MAX_ROUTING_LAYER GLOBAL_ROUTE_ARGS \
+tso_stamp_5_1_grt = $(TSO_SCRIPTS)/grt_prepare.tcl $(TSO_SCRIPTS)/grt_repair.tcl $(TSO_SCRIPTS)/repair_buffers.tcl $(TSO_SCRIPTS)/channel_buffers.tcl $(TSO_SCRIPTS)/region_buffers.tcl $(TSO_SCRIPTS)/fastroute.tcl MIN_ROUTING_LAYER MAX_ROUTING_LAYER GLOBAL_ROUTE_ARGS \
   ROUTING_LAYER_ADJUSTMENT SKIP_INCREMENTAL_REPAIR TSO_GRT_SETUP_REPAIR TSO_HOLD_CELLS TSO_GRT_ALLOW_CONGESTION SKIP_ANTENNA_REPAIR
 tso_stamp_6_report = $(TSO_SCRIPTS)/final_rc.tcl
 

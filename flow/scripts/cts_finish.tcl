@@ -140,8 +140,8 @@ foreach cell $::env(TSO_HOLD_CELLS) {
   set_dont_use [get_lib_cells */$cell]
 }
 
-# Keep the template SRAM's repair cells in its channel
-source [file dirname [info script]]/channel_buffers.tcl
+# Keep the repair cells in the regions of their loads
+source [file dirname [info script]]/repair_buffers.tcl
 detailed_placement {*}$::env(TSO_DETAIL_PLACEMENT_ARGS)
 check_placement -verbose
 

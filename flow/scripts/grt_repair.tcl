@@ -18,7 +18,7 @@ puts "grt_repair: released $released clock gates for repair"
 # Repair slew, capacitance and fanout
 estimate_parasitics -global_routing
 repair_design_helper
-source [file dirname [info script]]/channel_buffers.tcl
+source [file dirname [info script]]/repair_buffers.tcl
 global_route -start_incremental
 detailed_placement {*}$::env(TSO_DETAIL_PLACEMENT_ARGS)
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
@@ -35,7 +35,7 @@ repair_timing_helper -hold
 foreach cell $::env(TSO_HOLD_CELLS) {
   set_dont_use [get_lib_cells */$cell]
 }
-source [file dirname [info script]]/channel_buffers.tcl
+source [file dirname [info script]]/repair_buffers.tcl
 global_route -start_incremental
 detailed_placement {*}$::env(TSO_DETAIL_PLACEMENT_ARGS)
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt

@@ -9,6 +9,7 @@ source [file dirname [info script]]/checks.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 repair_timing_helper -setup
+source [file dirname [info script]]/repair_buffers.tcl
 detailed_placement {*}$::env(TSO_DETAIL_PLACEMENT_ARGS)
 estimate_parasitics -placement
 report_worst_slack -max
