@@ -73,6 +73,9 @@ export MACRO_ROWS_HALO_Y       = $(TSO_MACRO_HALO)
 # muxes at 80 to 100%, where detailed routing did not converge, so it now has 58.6 um at 65.5%.
 export TSO_CUTTER_UTILIZATION  = 58
 export TSO_CUTTER_SPARE        = 300
+# The cutter's repair cells join its region (about 930 after the placement stage), so the region is also
+# sized for 1,000 of them at the cutter's mean cell area, and the ECO's 300 instances still fit after repair.
+export TSO_CUTTER_REPAIR       = 1000
 export TSO_STAGING_UTILIZATION = 70
 export TSO_NORTH_PORT_BAND     = 14
 export TSO_STAGING_STRIP       = 21
@@ -107,6 +110,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY         = 0.72
 export HOLD_SLACK_MARGIN     = 20
 export POST_GLOBAL_PLACE_TCL = $(TSO_ROOT)/flow/scripts/global_place_check.tcl
+export TSO_OUTLIER_MARGIN    = 20
 export POST_RESIZE_TCL       = $(TSO_ROOT)/flow/scripts/repair_buffers.tcl
 
 # Scan chains
@@ -191,11 +195,11 @@ tso_stamp_2_1_floorplan = $(TSO_SCRIPTS)/floorplan_outline.tcl $(TSO_SCRIPTS)/fa
   TSO_UTILIZATION TSO_ASPECT_RATIO TSO_CORE_SIZE TSO_DIE_MARGIN TSO_WEST_COLUMN TSO_CENTRE_COLUMN \
   DONT_USE_CELLS CORNERS
 tso_stamp_2_2_floorplan_macro = $(TSO_SCRIPTS)/macro_place.tcl $(TSO_SCRIPTS)/centre_regions.tcl $(TSO_SCRIPTS)/cutter_region.tcl $(TSO_SCRIPTS)/template_channel.tcl $(TSO_SCRIPTS)/descriptor_region.tcl $(TSO_SCRIPTS)/staging_region.tcl $(TSO_SCRIPTS)/context_region.tcl $(TSO_SCRIPTS)/regions.tcl $(TSO_SCRIPTS)/columns.tcl $(TSO_SCRIPTS)/checks.tcl \
-  MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y TSO_CUTTER_UTILIZATION TSO_CUTTER_SPARE TSO_STAGING_UTILIZATION TSO_NORTH_PORT_BAND TSO_STAGING_STRIP TSO_TEMPLATE_CHANNEL TSO_TEMPLATE_CHANNEL_UTILIZATION TSO_DESCRIPTOR_UTILIZATION TSO_CONTEXT_UTILIZATION TSO_PIN_EDGE_BAND
+  MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y TSO_CUTTER_UTILIZATION TSO_CUTTER_SPARE TSO_CUTTER_REPAIR TSO_STAGING_UTILIZATION TSO_NORTH_PORT_BAND TSO_STAGING_STRIP TSO_TEMPLATE_CHANNEL TSO_TEMPLATE_CHANNEL_UTILIZATION TSO_DESCRIPTOR_UTILIZATION TSO_CONTEXT_UTILIZATION TSO_PIN_EDGE_BAND
 tso_stamp_2_3_floorplan_tapcell = $(TSO_SCRIPTS)/tapcell.tcl MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y TSO_TAP_DISTANCE TSO_ROW_MIN_WIDTH
 tso_stamp_2_4_floorplan_pdn = $(TSO_SCRIPTS)/pdn.tcl $(TSO_SCRIPTS)/supply_check.tcl $(TSO_SCRIPTS)/checks.tcl
 tso_stamp_3_3_place_gp = $(TSO_SCRIPTS)/pin_edge_reserve.tcl $(TSO_SCRIPTS)/global_place_check.tcl $(TSO_SCRIPTS)/scan_enable_tree.tcl \
-  $(TSO_SCRIPTS)/scan_stitch.tcl $(TSO_SCRIPTS)/checks.tcl TSO_SCAN_CHAINS \
+  $(TSO_SCRIPTS)/scan_stitch.tcl $(TSO_SCRIPTS)/outlier_cells.tcl $(TSO_SCRIPTS)/checks.tcl TSO_SCAN_CHAINS TSO_OUTLIER_MARGIN \
   TSO_PIN_EDGE_BAND TSO_PIN_EDGE_DENSITY TSO_RESERVE_CELL TSO_MACRO_HALO \
   GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN PLACE_DENSITY CORNERS DONT_USE_CELLS
 tso_stamp_3_4_place_resized = $(TSO_SCRIPTS)/repair_buffers.tcl $(TSO_SCRIPTS)/channel_buffers.tcl $(TSO_SCRIPTS)/region_buffers.tcl CORNERS DONT_USE_CELLS

@@ -24,12 +24,13 @@ if {![llength $cells]} {
 set mean_area [expr {$cell_area / [llength $cells]}]
 
 # Size the region
-# It holds the cutter and the ECO's added instances at the cutter's mean cell area, at the set utilisation.
+# It holds the cutter, its repair cells and the ECO's added instances at the cutter's mean cell area, at the
+# set utilisation.
 # It spans the centre column less a channel on each side and hangs below the lower centre SRAM's halo,
 # less a strip that the template staging region takes.
 set spare $::env(TSO_CUTTER_SPARE)
 set utilization [expr {$::env(TSO_CUTTER_UTILIZATION) / 100.0}]
-set area [expr {($cell_area + $spare * $mean_area) / $utilization}]
+set area [expr {($cell_area + ($spare + $::env(TSO_CUTTER_REPAIR)) * $mean_area) / $utilization}]
 set site [[lindex [$block getRows] 0] getSite]
 set row_height [$site getHeight]
 set step [$site getWidth]

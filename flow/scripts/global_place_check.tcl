@@ -15,6 +15,9 @@ if {$staging ne "NULL"} {
   puts "Staging region released"
 }
 
+# Bring the cells that the fences pushed away back between their connections
+source [file dirname [info script]]/outlier_cells.tcl
+
 # Build the scan-enable tree
 source [file dirname [info script]]/scan_enable_tree.tcl
 
