@@ -785,8 +785,8 @@ region was made 3 µm taller. At 65.8% in a 94.0 µm gap the router's markers
 still gathered along one of the region's long edges, while the lane logic held
 only 30 to 50% of its area, so 8 µm of the west column went to the centre.
 The cutter's region spans the column 21 µm below the centre SRAMs' halo, 157.9 x
-8.4 µm at 54% (57% with the ECO's 300 instances), so that the staging region
-gets back below what the descriptor queue's region takes above. The
+9.7 µm at 46.5% before repair (48.9% with the ECO's 300 instances), so that the
+staging region gets back below what the descriptor queue's region takes above. The
 wider centre leaves each lane group 32.6 µm of lane logic. V and S are
 in the region because, left outside it, they were pushed over the lane logic
 of groups 0 and 1 and their patch logic crossed the SRAM column west of the
@@ -910,11 +910,13 @@ The cutter's region
 
 The cutter sits in its own exclusive placement region in the centre column,
 because the ECO must land there. The region spans the column less a 5 µm channel
-on each side (60 µm) and hangs below the template SRAM's halo. Its height holds
-the cutter's cells and 300 more instances of the cutter's mean cell area at 50%
-utilisation. At the block's average of 7,050 / 48,000 = 0.147 µm² an instance,
-the 300 take about 45 µm². The last stage of the register read-data mux is
-placed in the same region (see "The ECO").
+on each side and hangs below the staging region. Its height holds the cutter's
+cells, 1,000 repair cells and 300 more instances, each at the cutter's mean
+cell area, at 58% utilisation. The repair cells of the cutter's own nets join
+the region, about 930 of them after placement. At the cutter's mean of
+0.121 µm² a cell, the 300 take about 36 µm² and the repair allowance about
+121 µm². The last stage of the register read-data mux is placed in the same
+region (see "The ECO").
 
 Horizontal tracks
 ~~~~~~~~~~~~~~~~~
@@ -1298,6 +1300,16 @@ which the platform otherwise bars with its other cells below unit drive. The cut
 loop closes through restructured RTL and placement, with no multicycle path. The
 flow saves a database after each stage and restarts from the stage whose inputs
 changed.
+
+Every fence but the staging region's stays exclusive through the flow, and the
+centre column is fenced from the north edge down to the cutter. Two steps keep
+cells near their connections despite that. After global placement, with the
+staging fence released, a free cell that stands more than 20 µm outside the
+box of the cells it connects to is moved to their median, because global
+placement pushes a gate between two fenced regions along the rows into the
+lane groups. After every repair, a repair cell whose loads all lie in one
+fenced region joins that region, because legalisation would otherwise move it
+out of the fence.
 
 The ECO
 -------

@@ -8,18 +8,21 @@ every packet, and sends the packets to the MAC as a 512-bit AXI4-Stream at one
 beat per cycle. The block `malawi_tso` is built flat on ASAP7 at 1.0 GHz with
 ten SRAM macros, through OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Placed layout of trial R4c: eight payload SRAMs in facing pairs, the template and counter SRAMs in the centre with the template staging between them, the descriptor queue along the north edge above it and the cutter's region beneath](runs/malawi_tso_placed.png)
+![Placed layout of trial R10: eight payload SRAMs in facing pairs, the template and counter SRAMs in the centre with the template staging between them, the descriptor queue along the north edge above it and the cutter's region beneath](runs/malawi_tso_placed.png)
 
-The picture is trial R4c, the present RTL and flow, after detailed placement (runs/template_read_data.rst): flops coloured by unit, the cutter's cells red in its region, SRAMs grey. runs/malawi_tso_routed.png shows trial R1's detailed router violations after its fifth iteration in magenta, on R1's global route database.
+The picture is trial R10, the present RTL and flow, after detailed placement (runs/mended_control_timing.rst): flops coloured by unit, the cutter's cells red in its region, SRAMs grey. runs/malawi_tso_routed.png shows trial R1's detailed router violations after its fifth iteration in magenta, on R1's global route database.
 
-The block is not signed off. The present RTL, with the header latency mends, has only been placed (trial R4c), and misses setup there by 276.6 ps, so it was not taken further. The RTL before those mends, with the template's read data in one register a pin (trial R3), reached detailed routing with as many violations as trial R2 (1,905 after its eleventh iteration against R2's 1,815): half as many at the template channel's edge, and a new pile in the passage under the counter SRAM. No run of the revised RTL has a clean routed database. The last full sign-off ran on trial P3, the RTL before the revision of runs/port_defects.rst. It ended `SIGNOFF FAIL` (failed: gatesim, equiv, power, slack; open: rtl, routing, ir, drc, lvs, clocks, electrical), because the equivalence, gate-level and power misses were new, and with them in signoff/pending a second full run on the same database ended `SIGNOFF OPEN` (18 passed, the record check among them; open: gatesim, equiv, rtl, routing, power, ir, drc, lvs, slack, clocks, electrical).
+The block is not signed off. The present RTL, with the header latency mends restructured for timing, and the present flow have only been placed (trial R10), where setup misses by 70.9 ps (TNS 4.5 ns) after the placement stage's repair; the clock tree and routing have not run on them. The RTL before those mends, with the template's read data in one register a pin (trial R3), reached detailed routing with as many violations as trial R2 (1,905 after its eleventh iteration against R2's 1,815): half as many at the template channel's edge, and a new pile in the passage under the counter SRAM. No run of the revised RTL has a clean routed database. The last full sign-off ran on trial P3, the RTL before the revision of runs/port_defects.rst. It ended `SIGNOFF FAIL` (failed: gatesim, equiv, power, slack; open: rtl, routing, ir, drc, lvs, clocks, electrical), because the equivalence, gate-level and power misses were new, and with them in signoff/pending a second full run on the same database ended `SIGNOFF OPEN` (18 passed, the record check among them; open: gatesim, equiv, rtl, routing, power, ir, drc, lvs, slack, clocks, electrical).
 
 ## Targets and measured figures
 
-"Trial R4c" is the present RTL and flow (`a7d7e9a`: the header latency
-mends, restructured for timing) through placement, where it was stopped for
-its timing; trials R4 (`45739da`) and R4b (`f887b82`) placed earlier states
-of the mended RTL. "Trial R3" is the RTL and flow of `cd71b1d`, before those mends, with
+"Trial R10" is the present RTL and flow (`6f01efd`: the header latency
+mends restructured for timing in `39fd648`, repair cells kept in their loads'
+fenced region, outlier cells moved back between their connections after
+global placement) through placement; trials R5 to R9 placed the steps towards
+it (runs/mended_control_timing.rst). "Trial R4c" is the mended RTL of
+`a7d7e9a` at the flow before those steps, through placement; trials R4
+(`45739da`) and R4b (`f887b82`) placed earlier states of the mended RTL. "Trial R3" is the RTL and flow of `cd71b1d`, before those mends, with
 the template's read data taken into one register a pin and the hold cells on
 the template SRAM's nets kept in its channel, from synthesis into detailed
 routing (runs/template_read_data.rst). "Trial R2" is the RTL of `0a56608` at
@@ -41,9 +44,9 @@ clone. Every other run is in runs/runs.csv with a record each.
 | clock | 1.0 ns at SS with OCV | -413.6 ps at SS in `func` (2,877 of 31,490 endpoints, TNS -312.3 ns), -142.9 ps at TT, -2.6 ps at FF; worst `u_header.build_ctx` to `bus_patch_word` at the unfinished routing; after the tree, on placement parasitics, -83.7 ps (376 endpoints). Trial R1 has not been timed by sign-off | trial P3 |
 | hold | met at SS and FF | -29.6 ps at FF and -18.0 ps at TT, one scan input (`u_header.ident_value[6]`); +3.2 ps at SS | trial P3 |
 | throughput | `bench_mac_beat_pct` = 100 | 100 over MSS 64 to 16,256; the input rules `cpl_accept_pct` and `read_issue_pct` 100 | bench, workload run |
-| header latency | first beat <= max(A + 10, E + 1) | **Missed after a template change that follows a short job.** A job that fetches its template (after a template change, a template write or a core reset) starts its first segment by max(A + 10, E + 1, S + ceil(H / 32) + 10), the block's own bound in "Malawi-TSO interface". `make header-latency` counts 1,840 starts late against max(A + 10, E + 1) over 24,000 random jobs on six templates (9,301 before the template fetch was moved to the descriptor's arrival), 0.092 a job on a new template, worst 8 cycles in 1 job, and none late against the block's own bound. Every other segment is held to max(A + 10, E + 1): in every bench run, and with no late start over the 18,000 random jobs of `make random-jobs` | bench, `make random-jobs`, `make header-latency` on the RTL of `a7d7e9a` (runs/fetch_latency.rst, runs/late_starts.rst) |
+| header latency | first beat <= max(A + 10, E + 1) | **Missed after a template change that follows a short job.** A job that fetches its template (after a template change, a template write or a core reset) starts its first segment by max(A + 10, E + 1, S + ceil(H / 32) + 10), the block's own bound in "Malawi-TSO interface". `make header-latency` counts 1,840 starts late against max(A + 10, E + 1) over 24,000 random jobs on six templates (9,301 before the template fetch was moved to the descriptor's arrival), 0.092 a job on a new template, worst 8 cycles in 1 job, and none late against the block's own bound. Every other segment is held to max(A + 10, E + 1): in every bench run, and with no late start over the 18,000 random jobs of `make random-jobs` | bench, `make random-jobs`, `make header-latency` on the RTL of `39fd648` (runs/fetch_latency.rst, runs/late_starts.rst) |
 | cut loop | output identical to the first version, cycle by cycle | `make compare` clean over all 12 runs against tag `cutter-v2`, assertions on | CI |
-| size | about 48,000 cells | 89,088 cells and 14,888 registers at synthesis (trial R4c; the plan's revision sets about 88,000 as the planned size); 95,676 cells after the tree (trial R2) | trial R4c, trial R2 (`make measure`) |
+| size | about 48,000 cells | 88,555 cells and 14,907 registers at synthesis (trial R10; the plan's revision sets about 88,000 as the planned size); 95,676 cells after the tree (trial R2) | trial R10, trial R2 (`make measure`) |
 | `HDR_CONTEXTS` | 2 or 3, nearer 48,000 cells | 2 (89,717 cells against 100,896 with 3) | runs/synthesis.rst |
 | utilisation | 52% with macros at RTL freeze | 52.0% at the outline, core 440.748 x 112.320 um (die 0.0519 mm2); 55.4% after the tree | CI placement, trial R2 (`make measure`) |
 | SLVT share | at most 28% of cells | 8.0% after the tree | trial R2 (`make measure`) |
@@ -59,15 +62,15 @@ A dry run of `.ci/run` from a fresh clone of `fe5838c` with an empty home folder
 ## What is closed and open
 
 Closed:
-- The full RTL at full size (every unit, ten SRAMs) passes all twelve bench runs, with `mac_beat_pct` 100 on the workload and every throughput window at 100%, and `make compare` is clean against the first cut-loop version with the RTL's 11 assertions on; `make assert-fails` fires each assertion alone on a fault planted for it.
+- The full RTL at full size (every unit, ten SRAMs) passes all twelve bench runs, with `mac_beat_pct` 100 on the workload and every throughput window at 100%, and `make compare` is clean against the first cut-loop version with the RTL's 12 assertions on; `make assert-fails` fires each assertion alone on a fault planted for it.
 - The workload spans MSS 64 to 16,256 and checks the interface's input rules, `cpl_accept_pct` and `read_issue_pct`, both 100; a writer or a read requester at half rate fails them (`make input-checks-fails`).
-- Coverage (100% of lines and branches) and mutants run in CI and pass (29 of 30, and 16 of 20 control mutants, with 2 more proved equivalent and 1 set aside). The `part_last` mutant is proved equivalent at the header builder's ports by `make mutant-proofs` (outside CI; runs/surviving_mutants.rst).
+- Coverage (100% of lines and branches) and mutants run in CI and pass (29 of 30, and 17 of 20 control mutants with 2 more proved equivalent, on `39fd648`). A mutant of the prefix adder in S's TCP pre-sum survived every bench run until the one-beat jobs on all-ones TCP templates were added to `template_change` (runs/mended_control_timing.rst). The `part_last` mutant is proved equivalent at the header builder's ports by `make mutant-proofs` (outside CI; runs/surviving_mutants.rst).
 - Template reuse: `OUT_JOB_COUNT` (0x0030) counts each job once its last header has left the staging copy. The `reg_inflight` run rewrites template 3 as soon as the count allows, with job D held behind a stopped MAC, and D leaves with its own header; `make reuse-fails` shows the phase failing with the rewrite at D's `dma_done_valid`.
 - Late header starts and stalled runs: `make random-jobs` counts no late start over its 18,000 random mixed-template jobs, and `make random-stalls` runs the same seeds with the MAC and the DMA engine stalled at random and checks every packet; both run in CI, and their `-fails` targets refuse header builders of before the fixes (runs/late_starts.rst).
 - Five defects found at the ports after RTL freeze are mended in one RTL revision, each with a bench test that failed on the frozen RTL (runs/port_defects.rst): a read whose page crossed a 2^44 boundary lost its carry into `ADDR_HI` (the `backpressure` runs); a descriptor or template outside the ranges corrupted or stopped later jobs (`plain_sizes`, `mtu_options`, and `make range-cases` with 35 faults); a `reg_clk` reset could land a waiting write with what the master drove after the abandon (`reset_reg`); a slot left empty by a MAC stall reached the port after it (`make random-stalls`); and a segment after a four-chunk header transfer started one cycle late (`template_change`).
 - Two header latency defects of that revision are mended, each with a phase of `template_change` under the strict bound that fails on the RTL before the mend: a job that fetched its template never left before 18 cycles after its descriptor, because the fetch started only when the job was prepared (the fetch now starts in the cycle after the descriptor is accepted, from a copy of its template number that the descriptor queue registers, and the sums are done 8 cycles after it); and a second packet whose context held only two chunks of a new header over 96 bytes left one cycle after E + 1 (the held chunks' patches now cross in one step of their own). `make header-latency` finds no start late against the block's own bound (runs/fetch_latency.rst).
 - RTL freeze, with the outline fixed in the floorplan script (runs/rtl_freeze.rst). The reference model with its own tests, generated cases, constraints by mode and interface, and early sign-off on the placed database.
-- The flow with its own hooks: the fixed outline, macro placement by lane group, pins from `flow/pin_order.csv`, the cutter's region, the template SRAM's fenced pin channel, the descriptor queue and read requester fenced along the north edge, the template staging region, a context region in each lane group, the power grid to M9 with M7 straps over the SRAMs, taps, the scan flop swap, scan stitching and the scan-enable tree by odb script, the clock trunk with six taps, leaf trees, branch balancing and SRAM clocks hung on ungated leaves, hold repair with the kit's delay cells, and checks that stop it on an unmatched constraint, an unconstrained endpoint, an illegal macro or an unconnected supply.
+- The flow with its own hooks: the fixed outline, macro placement by lane group, pins from `flow/pin_order.csv`, the cutter's region, the template SRAM's fenced pin channel, the descriptor queue and read requester fenced along the north edge, the template staging region, a context region in each lane group, repair cells kept in the fenced region of their loads, outlier cells moved back between their connections after global placement, the power grid to M9 with M7 straps over the SRAMs, taps, the scan flop swap, scan stitching and the scan-enable tree by odb script, the clock trunk with six taps, leaf trees, branch balancing and SRAM clocks hung on ungated leaves, hold repair with the kit's delay cells, and checks that stop it on an unmatched constraint, an unconstrained endpoint, an illegal macro or an unconnected supply.
 - Global routing of the revised RTL ends with no overflow (trial N after 11 rounds, trial P3 on the RTL of `578cf02` after 24). The descriptor queue's copies of its head entries and the read requester had been placed in lane groups 2 and 3, 100 um east of the entries and pins, and drew about 490 nets across the SRAM column east of the centre; fenced beside the entries, and with M6 straps at twice the pitch, the overflow after the tree fell from 366 to 35 after five rounds and to 0 after eleven (runs/descriptor_block.rst, runs/placement_convergence.rst).
 - The hand-off views of both revisions (`make handoff`, `make eco-handoff`): GDS, LEF, netlists with and without supplies, timing models at SS, TT and FF each written in a session of its own from an SDC without port drivers, SPEF, and flat SDCs of each mode. On the sign-off pass's database every view passes `make handoff-check`, which also holds the LEF pins to `flow/pin_order.csv` as placed and mirrored, and `make handoff-fails` refuses 13 spoiled copies (runs/handoff.rst). "Malawi-TSO integration" gives the pin order for both neighbours and the mirrored copy, the supply pins, the clock insertion at each corner, the resets and their power-up order, and the register map with the ECO bit awaiting approval.
 - The project's own checks: the floorplan and scan check, the four-state reset simulation (`make xprop-sim`), the scan-shift simulation (`make scan-sim`), the scan-enable tree check, the drop estimate and the cell and clock measurements (`make measure`), each with a bad-input case that it refuses.
@@ -75,7 +78,7 @@ Closed:
 
 Open (each stands in signoff/pending with its figure, or in runs/):
 - The present RTL has no clean routed database, GDS or sign-off run. Trial R1 reached global routing with no overflow and passes sign-off's equivalence check after the tree, and its detailed routing was stopped in its eighth iteration with 3,551 violations. Trial R2, with a centre column 8 um wider, reached global routing with no overflow, and its detailed routing fell to 1,484 violations after its fourteenth iteration, falling 9 to 14% an iteration (runs/revised_rtl_layout.rst). Trial R3 (`cd71b1d`) met hold after global routing (+6.3 ps) with no overflow, and its detailed routing, at 10 threads, read 1,905 violations after its eleventh iteration and was stopped in its twelfth, so it wrote no database (runs/template_read_data.rst). The pending rows below give trial P3's figures, on the RTL before the revision.
-- The header latency mends are not yet fit for layout. As merged (`45739da`, trial R4) they missed setup by 418.6 ps after the placement stage's repair (trial R3, before the mends, by 42.6 ps), on the header builder's job preparation, fetch and template sums, where they put long nets between the descriptor queue's region and the staging region, and a select of fanout 100, ahead of deep logic. Restructured with the same cycle behaviour (the queue's registered template flags, S's sums chosen after the fold, `f887b82` and `a7d7e9a`), placement reached -153.2 ps once (trial R4b) and -276.6 ps with 1,202 failing endpoints after a one-line change (trial R4c), so several paths of the mended control (`early_fit` first) still lie close enough to the limit that placement variation decides them (runs/template_read_data.rst). They need another restructure before the layout run.
+- The header latency mends still miss setup at placement. As merged (`45739da`, trial R4) they missed by 418.6 ps after the placement stage's repair (trial R3, before the mends, by 42.6 ps). Restructured with the same cycle behaviour (`f887b82`, `a7d7e9a`, `39fd648`: registered template flags, chunk groups and collision pairs from registers, one set of S adders), and with the flow's repair cells kept in their regions and outlier cells moved back (`0ea8122`, `6f01efd`), `early_fit` is off the worst paths and trial R10 ends the placement stage at -70.9 ps with 237 failing endpoints, most of them the bus register's patch words (runs/mended_control_timing.rst).
 - Trial P3's final netlist is not equivalent to the RTL: 19 registers of the writer's checksum tree differ, so every gate-level bench run on it fails and power and IR drop could not be judged. The scan reorder after the tree had moved a repair buffer's input, which also drove input bit 21 of lane group 0, to another flop. `flow/scripts/scan_reorder.tcl` now moves only a pin whose net carries nothing else, and with it the tree stage run again from P3's placed database passes sign-off's equivalence check, and so does trial R1's database after the tree (runs/staging_density.rst, runs/revised_rtl_layout.rst).
 - Detailed routing is not clean. Trial R3 halved the markers at the template channel's edge (1,749 of 3,534 after the fifth iteration at x = 185 to 195 um, against R2's 3,194 of 3,219), but as many (1,625) gathered in the passage under the counter SRAM (x = 285 to 295 um, y = 50 to 75 um), where 597 of the placement repair's buffers on the nets from the staging region to lane groups 2 and 3 stand (R2 362), the pile that trial P3 also left there (runs/template_read_data.rst). Trial R2's markers lay where the template SRAM's pin channel meets the staging region (3,194 of 3,219 after the fifth iteration at x = 185 to 195 um), on the SRAM's read data nets, whose three or four loads each, hold cells among them, stand on both sides of the fence line. Widening the region from 94 to 102 um took its placed density from 65.8% to 59.6% but lowered the markers there only from 3,786 to 3,194. Trial R1's markers lay at the same edge, where the global route's database holds cells at 84 to 88% of the area in 5 um squares. Trial P3, bounded to eight iterations, left 952 violations, 870 of them at the staging region's east edge beside the counter SRAM, where the repair's buffers of the nets to lane groups 2 and 3 stack (630 of them in a 12 x 60 um box). Unbounded it fell only 9 to 13% an iteration from the sixth. The former hot squares inside the region are gone (runs/staging_density.rst). Sign-off reads 91 LVS shorts and 59 deck violations on it.
 - Setup and hold. Trial P3 misses setup in `func` by 413.6 ps at SS (2,877 endpoints), 142.9 ps at TT and 2.6 ps at FF, worst on the header builder's patch path through the unfinished routing. After the tree it was -83.7 ps on placement parasitics, from clock skew between the writer's lane registers and its combine registers in lane group 1. No setup repair runs after the tree's, and none yet on the routed database. Hold misses by 29.6 ps at FF on one scan input that the hold repair after global routing could not fix.
@@ -85,7 +88,7 @@ Open (each stands in signoff/pending with its figure, or in runs/):
 - Header latency after a template change misses the 10-cycle bound when the previous job's output is shorter than the new template's fetch: such a job starts no later than S + ceil(H / 32) + 10. `make header-latency` counts 1,840 starts late against max(A + 10, E + 1) over 24,000 random jobs, worst 8 cycles (signoff/pending `header_latency`).
 - The stall window of `make random-stalls` counts a segment whose last payload beat arrives from 4 cycles before to 2 cycles after a cycle with `mac_tready` low as waiting only from its first beat, because the stall can hold the payload writer. Those limits were set by measurement, not derived.
 - Late header starts beyond the fixed seeds. 400 more seeds of `make random-jobs` run by hand on the header builder of `1f608b5` (72,000 jobs) start 2 segments one cycle late (seed 0x5EED2084 job 56 and seed 0x5EED2096 job 3), in the same cycles as on the builder before it. Neither is in a bench run or traced.
-- Two control mutants on the late-start lines survive in sign-off's count, which still passes (29 of 30, and 16 of 20 control mutants; the same five mutants survive on the revised RTL): `have_buf[0]` stuck at 0 in `v_need` and `v_ctx[0]` stuck at 0 in `lead_fit`. No test of either was found, and neither is proved equivalent (runs/late_starts.rst).
+- Two mutants on the late-start lines survive in sign-off's count, which still passes (29 of 30, and 17 of 20 control mutants with 2 more proved equivalent, on `39fd648`): `have_buf[0]` stuck at 0 in `v_need` and `v_ctx[0]` stuck at 0 in `lead_fit`. No test of either was found, and neither is proved equivalent (runs/late_starts.rst).
 - The cutter's `src_hdr < 64` control mutant survives and reaches a port (`dma_cpl_ready` one cycle early in `backpressure` seed 2, `make mutant-ports`), in a cycle that the specification does not set, so no check can be derived. `~cur_valid` in `cur_load_idle` changes only `mac_tdata` while `mac_tvalid` is low, which the interface leaves undefined (runs/surviving_mutants.rst).
 - `dma_cpl_ready` falls in some cycles in which neither the store nor the segment queue is full, which the specification's payload buffer section rules out: while the MAC stalls the reader, its repeated read keeps its bank, so the writer's held word for that bank waits (`backpressure` seed 2 at 20,761 ns, about 10 of 512 words in use). With `mac_tready` held low, a plain job of 300 bytes followed by one of 1,400 bytes keeps `dma_cpl_ready` low for about 3,300 cycles with 5 words in use, found by a probe run by hand, and a run that held `mac_tready` low through the first MSS 16,256 job stopped the writer with 264 words held. A bench check of the rule would fail on the RTL, so none is in the bench.
 - runs/signoff.csv now holds trial P3's figures, which have no power figure.
@@ -101,7 +104,7 @@ Open (each stands in signoff/pending with its figure, or in runs/):
 | `make cts`, `make grt`, `make route`, `make finish` | the clock tree, global and detailed routing, and the final stage with GDS (detailed routing at 14 threads, every other stage at 8) |
 | `make compare` | every bench run through the first cut-loop version (tag `cutter-v2`) and the current RTL in lockstep, with the RTL's assertions on |
 | `make input-checks-fails` | the workload on a copy of the RTL whose payload writer, then read requester, runs at half rate, which the input rules must refuse |
-| `make assert-fails` | each of the RTL's 11 assertions on a fault planted for it in a copy of the RTL, which must fire it alone |
+| `make assert-fails` | each of the RTL's 12 assertions on a fault planted for it in a copy of the RTL, which must fire it alone |
 | `make reuse-fails` | the template reuse phase of `reg_inflight` with template 3 rewritten at job D's `dma_done_valid`, which the bench must fail on D's header |
 | `make random-jobs` | 18,000 random mixed-template jobs at full rate through the bench, counting late header starts against the count in `tests/random/known_late_starts.txt` (about 2 minutes at 2 threads); `make random-jobs-fails` shows it refused for late starts with the header builder of `509bac7`, and fails on any other outcome |
 | `make random-stalls` | the same 100 seeds with the MAC and the DMA engine stalled at random, checking every packet's data and failing on any cycle with `mac_tready` high and no beat while a summed segment waits (about 1.5 minutes); `make random-stalls-fails` shows them refusing the header builder of `c8b6450` |
