@@ -57,7 +57,7 @@ clone. Every other run is in runs/runs.csv with a record each.
 | power | estimated 100 to 130 mW | 77.95 mW at TT on the workload, 56.2 mW of it in the SRAMs' views (an estimate: typical-only SRAM views); not measured on trial P3 | sign-off pass |
 | ECO | at most 300 instances | 136 added, 0 moved, all in the cutter's region, on the sign-off pass's database; the cut loop's setup slack at SS fell from -78.6 to -288.9 ps on placement parasitics; not routed | runs/eco_trial.rst |
 
-A dry run of `.ci/run` from a fresh clone of `fe5838c` with an empty home folder gave 21 passed, 0 failed, in 77 minutes, most of it in the placement stage's timing repair. The commits after it change only documents and run records. `flow/scripts/scan_reorder.tcl` runs in the clock tree stage, which CI does not reach.
+A dry run of `.ci/run` from a fresh clone of `6f01efd` with an empty home folder gave 21 passed, 0 failed, in 70 minutes (`make place` 45 minutes, beside another placement run for most of it); its placement ended at -70.86 ps and TNS -4,481 ps, as trial R10's did. The commits after it change only documents and run records. `flow/scripts/scan_reorder.tcl` runs in the clock tree stage, which CI does not reach.
 
 ## What is closed and open
 
