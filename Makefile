@@ -351,7 +351,7 @@ handoff-fails:
 	done
 
 # Checks of the project's own
-.PHONY: ci check-cases compare compare-fails reuse-fails input-checks-fails assert-fails random-jobs random-jobs-fails \
+.PHONY: ci check-cases compare compare-fails reuse-fails input-checks-fails assert-fails bench-contexts3 random-jobs random-jobs-fails \
   random-stalls random-stalls-fails header-latency header-latency-fails range-cases range-cases-fails
 
 # Run every continuous-integration step
@@ -386,6 +386,10 @@ input-checks-fails:
 # Show that each RTL assertion fires, alone, on a fault planted for it
 assert-fails:
 	$(PYTHON) tests/plant/plant.py assertions
+
+# Every bench run with three header contexts, against the runs listed as failing in tests/contexts
+bench-contexts3:
+	$(PYTHON) tests/contexts/run_contexts.py --contexts 3
 
 # The ECO revision
 include eco/eco.mk

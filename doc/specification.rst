@@ -445,7 +445,10 @@ long wire has a full cycle. A transfer may start one advance before its
 context is released, and its writes wait in that register until the release.
 A packet that sends a single patch group can also be started by the output a
 cycle before its transfer, which then goes at the next advance, and its
-payload sum waits in a register of its context until that release. One-beat
+payload sum waits in a register of its context until that release. Whether a
+packet sends a single group is worked out a cycle ahead, from the chunks that
+its context holds in the cycle of the start, which include a chunk sent in
+the cycle before. One-beat
 packets then write each context in the cycle that releases the packet two
 ahead of them, so two contexts carry one packet a cycle. A job that uses the
 previous job's template takes over its parameters in the cycle that job ends,
@@ -470,7 +473,13 @@ of its chunks then needs three steps, not four. A packet whose transfer sends at
 0 and 1 first, can also be started a cycle before its transfer, whatever its
 patch groups. Chunks 0 and 1 then land before the first merge and the third
 chunk before the second merge, even when the first write waits for the
-context's release. The same early start at the last step of the transfer ahead
+context's release. When the chunks that its context lacked reach it before
+the transfer goes, the transfer sends the patch groups instead, up to three.
+The third group lands when a third whole chunk would, before the second
+merge, and it never holds a word of chunks 0 and 1, because chunk 0 always
+goes to group 0 and chunk 1 to group 0 or 1. A header that needs four groups
+has a patched chunk 3 whose words share positions with every other chunk, so
+no early start is offered for it. The same early start at the last step of the transfer ahead
 takes a transfer of up to three steps that ends with such a step of held
 patches. The packet in S is not started early while a bus write is sure to wait
 for another context's release, since that wait can outlast the next advance
@@ -519,11 +528,18 @@ E + 1 is its bound. Two such packets of two beats each need eight bus cycles
 between the first context's release and the second packet's last merge,
 where the releases alone leave seven.
 
-Some cases still start one cycle after max(A + 10, E + 1). Two were found by
-hand after a job on a plain header of 54 bytes at MSS 64, whose packets read
-only the lower half of their context (a Geneve H 112 job of 324 bytes at MSS
-64, and two short jobs on a plain H 104 header). ``make random-jobs`` counts
-late starts (see "Verification").
+Some cases still start one cycle after max(A + 10, E + 1). Two short jobs on
+a plain H 104 header after a job at MSS 64 on a plain header of 54 bytes,
+whose packets read only the lower half of their context, start the second job
+late. Random runs of short jobs at MSS 64 on six random templates find a few
+more with two contexts. With three contexts, a job whose every chunk holds a
+patched field in three patch groups needs its header whole in the third
+context too, so the bus falls a step behind the output on each of its
+packets that sends whole chunks, and on a last packet shorter than three
+beats. A job on a new header that follows such a job can then start one cycle
+after both E + 1 and its template-change bound. ``make random-jobs`` counts
+late starts, and ``make bench-contexts3`` runs the bench with three contexts
+(see "Verification").
 
 The segment queue has four entries. It must not hold the writer while the output
 could run short. Two entries belong to the segments whose headers occupy the two
@@ -1592,6 +1608,12 @@ an earlier header builder, and fails when the run stops for any other reason,
 such as a bench that does not build. ``--header-from`` gives such a header
 builder the stage advances of the current pipeline. For runs by hand,
 ``random_jobs.py --first N`` takes the seeds after the fixed ones.
+
+``make bench-contexts3`` builds the bench with ``HDR_CONTEXTS`` set to 3 and
+runs all twelve bench runs, with assertions on. Each run must pass, except
+those listed with their first error in ``tests/contexts/known_misses.txt``,
+which must fail with exactly that error. The step fails when a listed run
+passes.
 
 ``make random-stalls`` runs the same seeds with ``random_jobs.py --stalls``.
 It holds ``mac_tready`` and ``dma_rd_ready`` low at random, adds MAC stalls of

@@ -1024,8 +1024,87 @@ def template_change():
     case.submit(5, 143, 64)
     case.command("wait_idle")
     case.mode("latency_strict", 0)
-    case.finish(flows=(36, 37))
+    case.finish(flows=(36, 37), end=False)
+
+    # Follow a job of three segments on IPIP H 74 with short jobs on plain H 54, from an idle block after a core reset
+    # The one-beat packet and the two segments behind it fill both contexts with the plain header. When the fourth
+    # job's first segment enters V, the chunk that its context still lacks is on the bus, and the segment must start
+    # from V while the segment ahead sends its one patch group.
+    core_restart(case)
+    case.load_template(5, build_template([
+        ("l2", ethernet(mac_address(5), mac_address(0xA00 + 5))),
+        ("outer_ip", ipv4([198, 51, 102, 5], [203, 0, 115, 5], 4)),
+        ("inner_ip", ipv4([10, 7, 9, 1], [10, 6, 9, 2], 6)),
+        ("tcp", tcp(53105, 22, 0x46000005, TCP_ACK_PSH, 0x0800)),
+    ], KIND_IP_TUNNEL, mtu=9216, flow=38))
+    case.load_template(0, plain_template(0))
+    case.set_counter(38, 0x3800)
+    case.command("note", "IPIP H 74, 179 bytes at MSS 64, then plain H 54 jobs of 1, 73 and 255 bytes at MSS 64")
+    case.mode("cpl_latency", 2, 2)
+    case.mode("latency_strict", 1)
+    for slot, length in ((5, 179), (0, 1), (0, 73), (0, 255)):
+        case.submit(slot, length, 64)
+    case.command("wait_idle")
+    case.mode("latency_strict", 0)
+    case.finish(flows=(38,), end=False)
+
+    # Follow IPIP H 104 segments with a one-beat job and short segments on IPIP H 120, from an idle block
+    # The one-beat packet starts a cycle before its transfer of whole chunks. By then its context holds the whole
+    # header, so the transfer sends three patch groups, of which the third holds chunk 2 alone.
+    core_restart(case)
+    case.load_template(5, build_template([
+        ("l2", ethernet(mac_address(5), mac_address(0xB00 + 5), stretch=1)),
+        ("outer_ip", ipv4([198, 51, 103, 5], [203, 0, 116, 5], 4, options=RECORD_ROUTE[:28])),
+        ("inner_ip", ipv4([10, 7, 10, 1], [10, 6, 10, 2], 6)),
+        ("tcp", tcp(53205, 22, 0x47000005, TCP_ACK_PSH, 0x0800)),
+    ], KIND_IP_TUNNEL, mtu=9216, flow=39))
+    case.load_template(2, build_template([
+        ("l2", ethernet(mac_address(2), mac_address(0xB00 + 2))),
+        ("outer_ip", ipv4([198, 51, 103, 2], [203, 0, 116, 2], 4, options=ROUTER_ALERT + bytes(8))),
+        ("outer_l4", bytes(range(0xC0, 0xC6))),
+        ("inner_ip", ipv4([10, 7, 11, 1], [10, 6, 11, 2], 6, options=bytes(range(8)))),
+        ("tcp", tcp(53202, 22, 0x47000002, TCP_ALL_PATCHED, 0x0800, SACK_BLOCKS[:20])),
+    ], KIND_IP_TUNNEL, mtu=9216, flow=40))
+    case.set_counter(39, 0x3900)
+    case.set_counter(40, 0xFFFF)
+    case.command("note", "IPIP H 104, 259 bytes at MSS 64, then IPIP H 120 jobs of 4 and 226 bytes at MSS 64")
+    case.mode("latency_strict", 1)
+    for slot, length in ((5, 259), (2, 4), (2, 226)):
+        case.submit(slot, length, 64)
+    case.command("wait_idle")
+    case.mode("latency_strict", 0)
+    case.finish(flows=(39, 40), end=False)
+
+    # Follow short jobs on VXLAN H 112 and plain H 54 with a job on VXLAN H 118 whose last segment is two beats long
+    # Every chunk of H 118 holds a patched field, in three patch groups. The job behind, back on H 112, has the
+    # template-change bound, which here equals E + 1. Kept last, because it is late with three contexts (see
+    # tests/contexts/known_misses.txt), and the bench stops at a late start.
+    core_restart(case)
+    case.load_template(0, plain_template(0))
+    case.load_template(1, vxlan_template(1, 9216, 41, stretch=4, tcp_reserved=3))
+    case.load_template(4, build_template([
+        ("l2", ethernet(mac_address(4), mac_address(0xC00 + 4), stretch=1)),
+        ("outer_ip", ipv4([192, 168, 4, 4], [192, 168, 5, 4], 17)),
+        ("outer_l4", udp(0xC004, 4789) + vxlan(0x1004) + ethernet(mac_address(0xD04), mac_address(0xE04)) + bytes(4)),
+        ("inner_ip", ipv4([172, 20, 4, 1], [172, 21, 4, 2], 6, options=ROUTER_ALERT + bytes(4))),
+        ("tcp", tcp(50004, 443, 0x78000004, TCP_ACK_PSH, 0x2000)),
+    ], KIND_UDP_TUNNEL, mtu=9216, flow=42))
+    case.set_counter(41, 0x4100)
+    case.set_counter(42, 0x4200)
+    case.command("note", "VXLAN H 112 and plain H 54 at MSS 64, then VXLAN H 118 and H 112 jobs at MSS 64")
+    for slot, length in ((1, 49), (1, 191), (0, 244), (4, 259), (1, 147)):
+        case.submit(slot, length, 64)
+    case.finish(flows=(41, 42))
     return case
+
+
+def core_restart(case):
+    """Reset the core alone with the block idle, and enable it again with completions two cycles after each read."""
+    case.model.core_reset()
+    case.command("core_reset", 8)
+    case.write(REG_CUT_CFG, 0x1)
+    case.enable()
+    case.mode("cpl_latency", 2, 2)
 
 
 def reset_core():

@@ -2054,12 +2054,12 @@ module tso_header_builder #(
   end
 
   logic [N-1:0][3:0] write_now;
+  logic [N-1:0][3:0] have_next;
+  logic [N-1:0]      have_buf_next;
 
   for (genvar c = 0; c < N; c++) begin : g_have
     logic       written;
     logic [3:0] chunk_bit;
-    logic [3:0] have_next;
-    logic       have_buf_next;
 
     assign written   = (xfer_on & ~patch_now & targets_now[c]) | (fill_go & fill_lack[c][fill_chunk]);
     assign chunk_bit = 4'd1 << bus_chunk;
@@ -2067,29 +2067,29 @@ module tso_header_builder #(
 
     always_comb begin
       if (rst)
-        have_next = '0;
+        have_next[c] = '0;
       else if (written && bus_stale)
-        have_next = '0;
+        have_next[c] = '0;
       else if (written)
-        have_next = (have_buf[c] == bus_buf) ? have[c] | chunk_bit : chunk_bit;
+        have_next[c] = (have_buf[c] == bus_buf) ? have[c] | chunk_bit : chunk_bit;
       else if (fetch_start && fetch_buf == have_buf[c])
-        have_next = '0;
+        have_next[c] = '0;
       else
-        have_next = have[c];
+        have_next[c] = have[c];
     end
 
-    assign have_buf_next = written ? bus_buf : have_buf[c];
+    assign have_buf_next[c] = written ? bus_buf : have_buf[c];
 
     always_ff @(posedge clk) begin
-      have[c]     <= have_next;
-      have_buf[c] <= have_buf_next;
+      have[c]     <= have_next[c];
+      have_buf[c] <= have_buf_next[c];
     end
 
     // Compare the context's staging copy with S's and the fill's a cycle ahead
     // This keeps the compare out of the transfer's chunk choice and the fill.
     always_ff @(posedge clk) begin
-      have_s_q[c]    <= (have_buf_next == s_buf_next) ? have_next : 4'd0;
-      have_fill_q[c] <= (have_buf_next == fill_buf_next) ? have_next : 4'd0;
+      have_s_q[c]    <= (have_buf_next[c] == s_buf_next) ? have_next[c] : 4'd0;
+      have_fill_q[c] <= (have_buf_next[c] == fill_buf_next) ? have_next[c] : 4'd0;
     end
   end
 
@@ -2294,9 +2294,10 @@ module tso_header_builder #(
   // Predict one-group transfers a cycle ahead
   // s_fit marks a packet in S that sends one patch group into build_ctx, and
   // v_fit a packet in V that sends one into the context after that. Both are
-  // taken from the held chunks of the cycle before, which can only grow
-  // while the bus carries the same staging copy and no stale write or fetch
-  // comes. This keeps the held-chunk compare off V's load and the offer.
+  // taken in the cycle before from the chunks held in the cycle of use, that
+  // is with the chunk sent now, and these can only grow while the bus carries
+  // the same staging copy and no stale write or fetch comes. This keeps the
+  // held-chunk compare off V's load and the offer.
   function automatic logic [1:0] ctx_after(input logic [1:0] c);
     return (c == 2'(N - 1)) ? 2'd0 : c + 2'd1;
   endfunction
@@ -2306,6 +2307,14 @@ module tso_header_builder #(
     for (int k = 0; k < N; k++) begin
       if (c == 2'(k) && have_buf[k] == buffer)
         have_from = have[k];
+    end
+  endfunction
+
+  function automatic logic [3:0] have_next_from(input logic [1:0] c, input logic buffer);
+    have_next_from = '0;
+    for (int k = 0; k < N; k++) begin
+      if (c == 2'(k) && have_buf_next[k] == buffer)
+        have_next_from = have_next[k];
     end
   endfunction
 
@@ -2324,12 +2333,12 @@ module tso_header_builder #(
   assign v_ctx_next = ctx_after(s_ctx_next);
   assign cur_two    = |place_group[1];
 
-  assign fit_move = ((v_chunk_header & ~have_from(s_ctx_next, v_buf)) == 4'd0) & ~v_group_used[1]
+  assign fit_move = ((v_chunk_header & ~have_next_from(s_ctx_next, v_buf)) == 4'd0) & ~v_group_used[1]
                     & (bus_buf == v_buf) & ~bus_stale & ~(fetch_start & (fetch_buf == v_buf));
   assign fit_stay = patch_ok & ~s_group_used[1] & ~bus_stale;
-  assign fit_load = ((cur_chunk_header & ~have_from(v_ctx_next, cur_buf)) == 4'd0) & ~cur_two
+  assign fit_load = ((cur_chunk_header & ~have_next_from(v_ctx_next, cur_buf)) == 4'd0) & ~cur_two
                     & (bus_buf == cur_buf) & ~bus_stale & ~(fetch_start & (fetch_buf == cur_buf));
-  assign fit_keep = ((v_chunk_header & ~have_from(v_ctx_next, v_buf)) == 4'd0) & ~v_group_used[1]
+  assign fit_keep = ((v_chunk_header & ~have_next_from(v_ctx_next, v_buf)) == 4'd0) & ~v_group_used[1]
                     & (bus_buf == v_buf) & ~bus_stale & ~(fetch_start & (fetch_buf == v_buf));
 
   always_ff @(posedge clk) begin
@@ -2358,7 +2367,7 @@ module tso_header_builder #(
   logic whole_move;
   logic whole_stay;
 
-  assign whole_move = steps_fit(v_chunk_header & (v_chunk_patched | ~have_from(s_ctx_next, v_buf)), v_chunk_patched[3])
+  assign whole_move = steps_fit(v_chunk_header & (v_chunk_patched | ~have_next_from(s_ctx_next, v_buf)), v_chunk_patched[3])
                       & (bus_buf == v_buf) & ~bus_stale & ~(fetch_start & (fetch_buf == v_buf));
   assign whole_stay = steps_fit(chunk_need, s_chunk_patched[3]) & ~bus_stale;
 
@@ -2449,16 +2458,29 @@ module tso_header_builder #(
         ready_rec[c] <= 1'b0;
     end
 
+    // Mark a packet started two cycles before its transfer until the transfer starts
+    logic led;
+
+    always_ff @(posedge clk) begin
+      if (rst || go_here)
+        led <= 1'b0;
+      else if (lead[c])
+        led <= 1'b1;
+    end
+
     // Check that a packet starts only with or after its transfer, or just before it
     // A packet started early has its transfer go by the next advance, with at
-    // most two patch groups, or with at most three whole chunks that send
-    // chunks 0 and 1 first.
+    // most three whole chunks that send chunks 0 and 1 first, or with at most
+    // three patch groups. The third group lands before the second merge, as a
+    // third whole chunk does, and it never holds a word of chunks 0 and 1,
+    // because chunk 0 always goes to group 0 and chunk 1 to group 0 or 1. A
+    // packet started two cycles ahead has at most two groups.
     always_ff @(posedge clk) begin
       if (!rst) begin
         assert (!(start_here && !ready[c] && !go_here && !((early_ok || early_s) && build_ctx == c[1:0])
                   && !(early_one && ctx_after(build_ctx) == c[1:0])));
         assert (!(early[c] && read_adv && !go_here));
-        assert (!(early[c] && go_here && !(patch_ok && !s_group_used[2])
+        assert (!(early[c] && go_here && !(patch_ok && !s_group_used[2]) && !(patch_ok && !led && !s_group_used[3])
                   && !(!patch_ok && steps_fit(chunk_need, s_chunk_patched[3])) && !(mix_ok && !(&mix_steps))));
       end
     end

@@ -35,6 +35,7 @@ step compare-fails make compare-fails
 step reuse-fails make reuse-fails
 step input-checks-fails make input-checks-fails
 step assert-fails make assert-fails
+step bench-contexts3 make bench-contexts3
 step eco-bench make eco-bench
 step eco-compare make eco-compare
 step eco-compare-fails make eco-compare-fails

@@ -1,0 +1,161 @@
+Early starts and the header bus after a template change
+=======================================================
+
+Three header latency defects were reproduced at the ports of ``43820a4`` with
+``mac_tready`` high in every cycle, ``CUT_CFG`` and ``ADDR_HI`` at their reset
+values, descriptors offered back to back and each read's completion beats
+offered from two cycles after the read. Cycle numbers count from t, the cycle
+in which the first descriptor is accepted. Each case became a phase of
+``template_change``, after a core reset of its own, with the strict bound of
+max(A + 10, E + 1) where no template-change bound applies.
+
+A one-group start from V missed a chunk on the bus
+--------------------------------------------------
+
+With two contexts, a job of three segments on IPIP H 74 was followed by plain
+H 54 jobs of 1, 73 and 255 bytes at MSS 64. The fourth job's segment 0
+(A = t + 11) left in t + 27, with no beat in t + 26 = E + 1. When it entered V,
+its context held chunk 0 of the plain header, and chunk 1 was on the bus in
+that cycle. The one-group prediction ``v_fit`` was loaded from the chunks held
+in that cycle, so it stayed 0, the start from V while S sends its one group
+(``early_one``) was not taken, and the packet started from S a cycle later.
+
+The predictions of a one-group transfer (``fit_load``, ``fit_keep``,
+``fit_move``) and of a whole-chunk transfer that fits an early start
+(``whole_move``) now read the chunks that the context will hold in the cycle
+of use, ``have_next``, which counts the chunk sent in the cycle of the
+prediction. That is the state that ``have`` holds in the next cycle, so the
+conditions under which the prediction stays true are unchanged.
+
+.. code-block:: text
+
+   43820a4: header latency: job 192 packet 0 started at cycle 187681, bound 187680, BENCH FAIL
+   this revision: template_change BENCH PASS
+
+An early start whose transfer became three patch groups
+-------------------------------------------------------
+
+With two contexts, a job on IPIP H 104 (259 bytes at MSS 64) was followed by
+jobs of 4 and 226 bytes at MSS 64 on IPIP H 120. The one-beat job's packet
+was started a cycle before its transfer, predicted as whole chunks, and by the
+time the transfer went its context held the whole header, so it sent three
+patch groups (``s_group_used`` 0111). The third assertion of the early-start
+checks fired in t + 29, and again for the next job's first two segments. With
+the assertion turned into a print, every packet was right and on time.
+
+The third patch group lands when a third whole chunk of the same transfer
+would, before the second merge, also when the first write waits for the
+context's release. The chunk groups are filled in chunk order, chunk 0 always
+into group 0 and chunk 1 into group 0 or 1, so the third group never holds a
+word that the first merge reads. A header of four groups needs a patched
+chunk 3 whose words share a position with every other chunk, and none of the
+early starts is offered for such a packet. The assertion now accepts up to
+three groups after a start a cycle ahead, and keeps the limit of two groups
+after a start two cycles ahead, which a flag of each context marks until the
+transfer goes. The design is unchanged, so no packet moves.
+
+.. code-block:: text
+
+   43820a4: Assertion failed in malawi_tso_tb.dut.u_header.g_state[1] (tso_header_builder.sv:2461), $stop
+   this revision: BENCH PASS, no assertion
+
+A job after a job of three patch groups, with three contexts
+------------------------------------------------------------
+
+With three contexts, jobs on VXLAN H 112, plain H 54 and VXLAN H 118 at MSS 64
+were followed by a job back on H 112 (147 bytes). Every chunk of H 118 holds a
+patched field, in three patch groups. Job 4's five segments started in t + 34
+to t + 46, the last of them two beats long, and job 5's segment 0 left in
+t + 49, one cycle after E + 1 and after its template-change bound
+S + ceil(112 / 32) + 10, which are both t + 48.
+
+The header bus is the limit here. After the template change no context holds
+H 118, and the contexts that job 4's first packets go to are still held by
+job 3's packets when the first whole transfers run, so the shared writes give
+each of them only the chunks of the last two steps. Job 4's first three
+packets therefore send four whole chunks each and its last two send three
+patch groups each, 18 steps from t + 31 to t + 48, while its output takes 14
+cycles. Job 5's packet needs four whole chunks into a context that lacks them
+and starts with the first of them, in t + 49. With two contexts the same input
+is on time, because the second packet's whole transfer fills the last context.
+
+This defect is not mended. Its shortest mend found on paper is a transfer of
+the missing chunks whole with the held chunks' patches in more than one step:
+job 4's third packet would then send one whole chunk and two patch groups,
+and job 5 would start in t + 48. That changes the transfer's step choice and
+the early-start rules that count its steps, so it was left for a revision of
+its own. The phase is the last of ``template_change``, so that the bench with
+three contexts checks every phase before it, and ``make bench-contexts3`` lists
+the run's failure in ``tests/contexts/known_misses.txt``.
+
+.. code-block:: text
+
+   43820a4 and this revision, HDR_CONTEXTS 3: header latency: job 200 packet 0 started at cycle 208001, bound 208000
+   43820a4 and this revision, HDR_CONTEXTS 2: BENCH PASS
+
+Checks
+------
+
+On the RTL of this revision, in the work tree, one at a time beside a clock
+tree run:
+
+- ``signoff run signoff/malawi_tso.toml --only
+  lock,design,bench,coverage,mutants`` passes: bench 16 of 16, coverage 3 of
+  3, mutants 30 of 30 caught and 17 of 20 control mutants caught with 2 more
+  proved equivalent. The survivors are the cutter's ``src_hdr < 64``, ``v_ctx``
+  bit 0 in ``lead_fit`` and ``~cur_valid`` in ``cur_load_idle``. The mutant of
+  ``have_buf`` in ``v_need`` that survived on ``39fd648`` is caught.
+- ``make compare``, ``make assert-fails`` (12 of 12), ``make eco-bench`` and
+  ``make header-latency-fails`` pass. ``make bench-contexts3`` passes with
+  ``template_change`` failing as listed, and fails with two contexts, where the
+  listed run passes.
+- ``make header-latency`` counts 1,839 starts late against max(A + 10, E + 1)
+  over its 24,000 jobs, one fewer than before, and none beyond the block's own
+  bound.
+- ``make random-jobs`` and ``make random-stalls`` count no late start. The 400
+  seeds after the fixed ones (``random_jobs.py --first 100 --runs 400``) count
+  the same 2 late starts as before (seed 0x5EED2084 job 56, seed 0x5EED2096
+  job 3).
+
+Short jobs at MSS 64 were also run by hand, with a generator of this session
+(a copy of ``random_jobs.py`` with every job of 1 to 299 bytes at MSS 64 on
+the six random templates, seeds 0x36360000 on):
+
+.. list-table::
+   :header-rows: 1
+
+   * - runs
+     - contexts
+     - MAC
+     - late starts, 43820a4
+     - late starts, this revision
+     - assertions
+   * - 160 of 400 jobs
+     - 2
+     - ready
+     - 4 in 4 runs
+     - 4 in 4 runs, the same
+     - none
+   * - 160 of 400 jobs
+     - 3
+     - ready
+     - 0
+     - 0
+     - none
+   * - 200 of 200 jobs
+     - 2
+     - random stalls
+     - not run
+     - 0
+     - none
+   * - 200 of 200 jobs
+     - 3
+     - random stalls
+     - not run
+     - 0
+     - none
+
+The four late starts of that generator are one cycle each, on headers of 98
+to 112 bytes (seeds 0x36360005, 0x3636001F, 0x36360034, 0x3636003C), and were
+not traced. The generator found no firing of the assertion above on either
+revision, so the random cases in which it fired were not reproduced here.

@@ -44,7 +44,7 @@ clone. Every other run is in runs/runs.csv with a record each.
 | clock | 1.0 ns at SS with OCV | -413.6 ps at SS in `func` (2,877 of 31,490 endpoints, TNS -312.3 ns), -142.9 ps at TT, -2.6 ps at FF; worst `u_header.build_ctx` to `bus_patch_word` at the unfinished routing; after the tree, on placement parasitics, -83.7 ps (376 endpoints). Trial R1 has not been timed by sign-off | trial P3 |
 | hold | met at SS and FF | -29.6 ps at FF and -18.0 ps at TT, one scan input (`u_header.ident_value[6]`); +3.2 ps at SS | trial P3 |
 | throughput | `bench_mac_beat_pct` = 100 | 100 over MSS 64 to 16,256; the input rules `cpl_accept_pct` and `read_issue_pct` 100 | bench, workload run |
-| header latency | first beat <= max(A + 10, E + 1) | **Missed after a template change that follows a short job.** A job that fetches its template (after a template change, a template write or a core reset) starts its first segment by max(A + 10, E + 1, S + ceil(H / 32) + 10), the block's own bound in "Malawi-TSO interface". `make header-latency` counts 1,840 starts late against max(A + 10, E + 1) over 24,000 random jobs on six templates (9,301 before the template fetch was moved to the descriptor's arrival), 0.092 a job on a new template, worst 8 cycles in 1 job, and none late against the block's own bound. Every other segment is held to max(A + 10, E + 1): in every bench run, and with no late start over the 18,000 random jobs of `make random-jobs` | bench, `make random-jobs`, `make header-latency` on the RTL of `39fd648` (runs/fetch_latency.rst, runs/late_starts.rst) |
+| header latency | first beat <= max(A + 10, E + 1) | **Missed after a template change that follows a short job.** A job that fetches its template (after a template change, a template write or a core reset) starts its first segment by max(A + 10, E + 1, S + ceil(H / 32) + 10), the block's own bound in "Malawi-TSO interface". `make header-latency` counts 1,839 starts late against max(A + 10, E + 1) over 24,000 random jobs on six templates (9,301 before the template fetch was moved to the descriptor's arrival), 0.092 a job on a new template, worst 8 cycles in 1 job, and none late against the block's own bound. Every other segment is held to max(A + 10, E + 1): in every bench run, and with no late start over the 18,000 random jobs of `make random-jobs`. With `HDR_CONTEXTS` 3, one phase of `template_change` starts a job one cycle after both bounds (listed in `tests/contexts/known_misses.txt`) | bench, `make random-jobs`, `make header-latency`, `make bench-contexts3` on the RTL of this revision (runs/fetch_latency.rst, runs/late_starts.rst, runs/early_start_schedule.rst) |
 | cut loop | output identical to the first version, cycle by cycle | `make compare` clean over all 12 runs against tag `cutter-v2`, assertions on | CI |
 | size | about 48,000 cells | 88,555 cells and 14,907 registers at synthesis (trial R10; the plan's revision sets about 88,000 as the planned size); 95,676 cells after the tree (trial R2) | trial R10, trial R2 (`make measure`) |
 | `HDR_CONTEXTS` | 2 or 3, nearer 48,000 cells | 2 (89,717 cells against 100,896 with 3) | runs/synthesis.rst |
@@ -64,11 +64,12 @@ A dry run of `.ci/run` from a fresh clone of `6f01efd` with an empty home folder
 Closed:
 - The full RTL at full size (every unit, ten SRAMs) passes all twelve bench runs, with `mac_beat_pct` 100 on the workload and every throughput window at 100%, and `make compare` is clean against the first cut-loop version with the RTL's 12 assertions on; `make assert-fails` fires each assertion alone on a fault planted for it.
 - The workload spans MSS 64 to 16,256 and checks the interface's input rules, `cpl_accept_pct` and `read_issue_pct`, both 100; a writer or a read requester at half rate fails them (`make input-checks-fails`).
-- Coverage (100% of lines and branches) and mutants run in CI and pass (29 of 30, and 17 of 20 control mutants with 2 more proved equivalent, on `39fd648`). A mutant of the prefix adder in S's TCP pre-sum survived every bench run until the one-beat jobs on all-ones TCP templates were added to `template_change` (runs/mended_control_timing.rst). The `part_last` mutant is proved equivalent at the header builder's ports by `make mutant-proofs` (outside CI; runs/surviving_mutants.rst).
+- Coverage (100% of lines and branches) and mutants run in CI and pass (30 of 30, and 17 of 20 control mutants with 2 more proved equivalent, on the RTL of this revision). A mutant of the prefix adder in S's TCP pre-sum survived every bench run until the one-beat jobs on all-ones TCP templates were added to `template_change` (runs/mended_control_timing.rst). The `part_last` mutant is proved equivalent at the header builder's ports by `make mutant-proofs` (outside CI; runs/surviving_mutants.rst).
 - Template reuse: `OUT_JOB_COUNT` (0x0030) counts each job once its last header has left the staging copy. The `reg_inflight` run rewrites template 3 as soon as the count allows, with job D held behind a stopped MAC, and D leaves with its own header; `make reuse-fails` shows the phase failing with the rewrite at D's `dma_done_valid`.
 - Late header starts and stalled runs: `make random-jobs` counts no late start over its 18,000 random mixed-template jobs, and `make random-stalls` runs the same seeds with the MAC and the DMA engine stalled at random and checks every packet; both run in CI, and their `-fails` targets refuse header builders of before the fixes (runs/late_starts.rst).
 - Five defects found at the ports after RTL freeze are mended in one RTL revision, each with a bench test that failed on the frozen RTL (runs/port_defects.rst): a read whose page crossed a 2^44 boundary lost its carry into `ADDR_HI` (the `backpressure` runs); a descriptor or template outside the ranges corrupted or stopped later jobs (`plain_sizes`, `mtu_options`, and `make range-cases` with 35 faults); a `reg_clk` reset could land a waiting write with what the master drove after the abandon (`reset_reg`); a slot left empty by a MAC stall reached the port after it (`make random-stalls`); and a segment after a four-chunk header transfer started one cycle late (`template_change`).
 - Two header latency defects of that revision are mended, each with a phase of `template_change` under the strict bound that fails on the RTL before the mend: a job that fetched its template never left before 18 cycles after its descriptor, because the fetch started only when the job was prepared (the fetch now starts in the cycle after the descriptor is accepted, from a copy of its template number that the descriptor queue registers, and the sums are done 8 cycles after it); and a second packet whose context held only two chunks of a new header over 96 bytes left one cycle after E + 1 (the held chunks' patches now cross in one step of their own). `make header-latency` finds no start late against the block's own bound (runs/fetch_latency.rst).
+- Two more header latency defects are mended, each with a phase of `template_change` that fails on the RTL before the mend: a packet in V missed its one-group start because its context's last chunk was on the bus in the cycle of the prediction (the predictions now count the chunk sent in that cycle), and an assertion fired on legal input when a packet started a cycle before a transfer predicted as whole chunks sent three patch groups instead (the third group never holds a word of chunks 0 and 1 and lands before the second merge, and the assertion now accepts it). A third case, with three header contexts, is open below (runs/early_start_schedule.rst).
 - RTL freeze, with the outline fixed in the floorplan script (runs/rtl_freeze.rst). The reference model with its own tests, generated cases, constraints by mode and interface, and early sign-off on the placed database.
 - The flow with its own hooks: the fixed outline, macro placement by lane group, pins from `flow/pin_order.csv`, the cutter's region, the template SRAM's fenced pin channel, the descriptor queue and read requester fenced along the north edge, the template staging region, a context region in each lane group, repair cells kept in the fenced region of their loads, outlier cells moved back between their connections after global placement, the power grid to M9 with M7 straps over the SRAMs, taps, the scan flop swap, scan stitching and the scan-enable tree by odb script, the clock trunk with six taps, leaf trees, branch balancing and SRAM clocks hung on ungated leaves, hold repair with the kit's delay cells, and checks that stop it on an unmatched constraint, an unconstrained endpoint, an illegal macro or an unconnected supply.
 - Global routing of the revised RTL ends with no overflow (trial N after 11 rounds, trial P3 on the RTL of `578cf02` after 24). The descriptor queue's copies of its head entries and the read requester had been placed in lane groups 2 and 3, 100 um east of the entries and pins, and drew about 490 nets across the SRAM column east of the centre; fenced beside the entries, and with M6 straps at twice the pitch, the overflow after the tree fell from 366 to 35 after five rounds and to 0 after eleven (runs/descriptor_block.rst, runs/placement_convergence.rst).
@@ -85,10 +86,11 @@ Open (each stands in signoff/pending with its figure, or in runs/):
 - Clock tree. With the 8 um west column no register is left there, and trial R2's column means lie 15.5 ps apart at SS and 29.8 ps at FF after the tree, on placement parasitics; not yet measured on a routed, extracted database. On trial P3 the west column's 47 registers arrived 42 to 61 ps after the other columns, which lay within 18.8 ps of each other, and port skew is 63.4 ps at SS against 50 on 13 of those registers. Clock slew is 87.1 ps at TT against 60 on 23 pins. Insertion is 657.8 ps against the plan's 450.
 - Static IR drop has not been judged by sign-off on the present grid. The grid is sized in the specification for 28 mW of macros and 21.7 mW of cells (about 7.8 mV, 1.1%), and the own estimate reads 0.73% on trial N's placed database.
 - Sign-off's rtl check: 19 of 15,139 registers differ on trial P3's final netlist, all from the scan reorder fault above; every other register is proved.
-- Header latency after a template change misses the 10-cycle bound when the previous job's output is shorter than the new template's fetch: such a job starts no later than S + ceil(H / 32) + 10. `make header-latency` counts 1,840 starts late against max(A + 10, E + 1) over 24,000 random jobs, worst 8 cycles (signoff/pending `header_latency`).
+- Header latency after a template change misses the 10-cycle bound when the previous job's output is shorter than the new template's fetch: such a job starts no later than S + ceil(H / 32) + 10. `make header-latency` counts 1,839 starts late against max(A + 10, E + 1) over 24,000 random jobs, worst 8 cycles (signoff/pending `header_latency`).
+- With three header contexts a job on a new header can start one cycle after both E + 1 and its template-change bound, when the job before it has a header whose every chunk holds a patched field in three patch groups: the header must cross whole into the third context too, and the header bus falls behind the output. It is the last phase of `template_change`, which passes with two contexts and fails so with three; `make bench-contexts3` lists it (runs/early_start_schedule.rst). The block is built with two contexts.
 - The stall window of `make random-stalls` counts a segment whose last payload beat arrives from 4 cycles before to 2 cycles after a cycle with `mac_tready` low as waiting only from its first beat, because the stall can hold the payload writer. Those limits were set by measurement, not derived.
-- Late header starts beyond the fixed seeds. 400 more seeds of `make random-jobs` run by hand on the header builder of `1f608b5` (72,000 jobs) start 2 segments one cycle late (seed 0x5EED2084 job 56 and seed 0x5EED2096 job 3), in the same cycles as on the builder before it. Neither is in a bench run or traced.
-- Two mutants on the late-start lines survive in sign-off's count, which still passes (29 of 30, and 17 of 20 control mutants with 2 more proved equivalent, on `39fd648`): `have_buf[0]` stuck at 0 in `v_need` and `v_ctx[0]` stuck at 0 in `lead_fit`. No test of either was found, and neither is proved equivalent (runs/late_starts.rst).
+- Late header starts beyond the fixed seeds. 400 more seeds of `make random-jobs` run by hand on the RTL of this revision (72,000 jobs) start 2 segments one cycle late (seed 0x5EED2084 job 56 and seed 0x5EED2096 job 3), as on the builders before it. Runs by hand of short jobs at MSS 64 (1 to 299 bytes on six random templates) count 4 one-cycle late starts in 160 runs of 400 jobs with two contexts, the same as on `43820a4`, none with three, and none in 200 runs of 200 jobs under random MAC stalls with either. None of these is in a bench run or traced (runs/early_start_schedule.rst).
+- A control mutant on the late-start lines survives in sign-off's count, which still passes (30 of 30, and 17 of 20 control mutants with 2 more proved equivalent): `v_ctx[0]` stuck at 0 in `lead_fit`. No test of it was found, and it is not proved equivalent (runs/late_starts.rst). The mutant of `have_buf[0]` in `v_need`, which survived on `39fd648`, is caught on this revision.
 - The cutter's `src_hdr < 64` control mutant survives and reaches a port (`dma_cpl_ready` one cycle early in `backpressure` seed 2, `make mutant-ports`), in a cycle that the specification does not set, so no check can be derived. `~cur_valid` in `cur_load_idle` changes only `mac_tdata` while `mac_tvalid` is low, which the interface leaves undefined (runs/surviving_mutants.rst).
 - `dma_cpl_ready` falls in some cycles in which neither the store nor the segment queue is full, which the specification's payload buffer section rules out: while the MAC stalls the reader, its repeated read keeps its bank, so the writer's held word for that bank waits (`backpressure` seed 2 at 20,761 ns, about 10 of 512 words in use). With `mac_tready` held low, a plain job of 300 bytes followed by one of 1,400 bytes keeps `dma_cpl_ready` low for about 3,300 cycles with 5 words in use, found by a probe run by hand, and a run that held `mac_tready` low through the first MSS 16,256 job stopped the writer with 264 words held. A bench check of the rule would fail on the RTL, so none is in the bench.
 - runs/signoff.csv now holds trial P3's figures, which have no power figure.
@@ -99,12 +101,13 @@ Open (each stands in signoff/pending with its figure, or in runs/):
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off of the lock, design, bench, coverage and mutants, the model's tests, the cut-loop comparison with assertions on, the planted input and assertion faults, the template reuse check, the random mixed-template jobs with and without stalls, the strict header latency count, the ECO revision's bench and lockstep comparison with its bad input, the flow through placement with its checks, the four-state simulation, early sign-off on the placed database, and the floorplan check with its bad inputs |
+| `make ci` | the test command: sign-off of the lock, design, bench, coverage and mutants, the model's tests, the cut-loop comparison with assertions on, the planted input and assertion faults, the template reuse check, every bench run with three header contexts, the random mixed-template jobs with and without stalls, the strict header latency count, the ECO revision's bench and lockstep comparison with its bad input, the flow through placement with its checks, the four-state simulation, early sign-off on the placed database, and the floorplan check with its bad inputs |
 | `make synth`, `make floorplan`, `make place` | the flow stages, with results under `build/flow/` |
 | `make cts`, `make grt`, `make route`, `make finish` | the clock tree, global and detailed routing, and the final stage with GDS (detailed routing at 14 threads, every other stage at 8) |
 | `make compare` | every bench run through the first cut-loop version (tag `cutter-v2`) and the current RTL in lockstep, with the RTL's assertions on |
 | `make input-checks-fails` | the workload on a copy of the RTL whose payload writer, then read requester, runs at half rate, which the input rules must refuse |
 | `make assert-fails` | each of the RTL's 12 assertions on a fault planted for it in a copy of the RTL, which must fire it alone |
+| `make bench-contexts3` | all twelve bench runs with `HDR_CONTEXTS` 3 and assertions on, each passing or failing with exactly the error listed in `tests/contexts/known_misses.txt` |
 | `make reuse-fails` | the template reuse phase of `reg_inflight` with template 3 rewritten at job D's `dma_done_valid`, which the bench must fail on D's header |
 | `make random-jobs` | 18,000 random mixed-template jobs at full rate through the bench, counting late header starts against the count in `tests/random/known_late_starts.txt` (about 2 minutes at 2 threads); `make random-jobs-fails` shows it refused for late starts with the header builder of `509bac7`, and fails on any other outcome |
 | `make random-stalls` | the same 100 seeds with the MAC and the DMA engine stalled at random, checking every packet's data and failing on any cycle with `mac_tready` high and no beat while a summed segment waits (about 1.5 minutes); `make random-stalls-fails` shows them refusing the header builder of `c8b6450` |
