@@ -1257,7 +1257,7 @@ module tso_header_builder #(
   // current job by then is on another template, whose fetch follows. The
   // flag is kept apart from its copy below, which synthesis would otherwise
   // merge into one flop.
-  logic [4:0] v_sums_pick;
+  logic [9:0] v_sums_pick;
 
   (* keep *)
   always_ff @(posedge clk) begin
@@ -1276,15 +1276,15 @@ module tso_header_builder #(
     end
   end
 
-  // Copy the flag for each of S's five sum sources, apart from V's control
+  // Copy the flag for each half of S's five sum sources, apart from V's control
   // A single flag drove about a hundred select inputs through a buffer tree
-  // that took 300 ps of the stage.
+  // that took 300 ps of the stage, and one copy a source still took 70 ps.
   (* keep *)
   always_ff @(posedge clk) begin
     if (rst)
       v_sums_pick <= '0;
     else if (v_load)
-      v_sums_pick <= {5{cur_sums_valid | sums_to_cur}};
+      v_sums_pick <= {10{cur_sums_valid | sums_to_cur}};
     else if (sums_to_v)
       v_sums_pick <= '1;
   end
@@ -1399,11 +1399,16 @@ module tso_header_builder #(
   assign acc_flags     = {final_tcp_flags[15:8], flags_kept(final_tcp_flags[7:0], v_seg_job_first, v_seg_job_last)};
   assign acc_flag_off  = {final_outer_flags, v_frag_field};
 
-  assign s_from_ip       = v_sums_pick[0] ? 22'(v_ip_base) : acc_ip;
-  assign s_from_tcp      = v_sums_pick[1] ? 22'(v_tcp_base) : acc_tcp;
-  assign s_from_outer    = v_sums_pick[2] ? 22'(v_outer_base) : acc_outer;
-  assign s_from_flags    = v_sums_pick[3] ? held_flags : acc_flags;
-  assign s_from_flag_off = v_sums_pick[4] ? held_flag_off : acc_flag_off;
+  assign s_from_ip       = {v_sums_pick[5] ? 11'(v_ip_base >> 11) : acc_ip[21:11],
+                            v_sums_pick[0] ? v_ip_base[10:0] : acc_ip[10:0]};
+  assign s_from_tcp      = {v_sums_pick[6] ? 11'(v_tcp_base >> 11) : acc_tcp[21:11],
+                            v_sums_pick[1] ? v_tcp_base[10:0] : acc_tcp[10:0]};
+  assign s_from_outer    = {v_sums_pick[7] ? 11'(v_outer_base >> 11) : acc_outer[21:11],
+                            v_sums_pick[2] ? v_outer_base[10:0] : acc_outer[10:0]};
+  assign s_from_flags    = {v_sums_pick[8] ? held_flags[15:8] : acc_flags[15:8],
+                            v_sums_pick[3] ? held_flags[7:0] : acc_flags[7:0]};
+  assign s_from_flag_off = {v_sums_pick[9] ? held_flag_off[15:8] : acc_flag_off[15:8],
+                            v_sums_pick[4] ? held_flag_off[7:0] : acc_flag_off[7:0]};
 
   assign s_sums_next = s_sums(s_from_ip, s_from_tcp, s_from_outer, s_from_flags, s_from_flag_off,
                               v_inner_len, v_inner_id, v_seq, v_tcp_len, v_outer_len, v_outer_id);
@@ -1672,18 +1677,13 @@ module tso_header_builder #(
   // The held chunks as seen from S's staging copy and from the fill's come from flops (see g_have)
   logic [N-1:0][3:0] have_s_q;
   logic [N-1:0][3:0] have_fill_q;
+  logic [3:0]        have_here_q;
 
   for (genvar c = 0; c < N; c++) begin : g_have_s
     assign have_s[c] = have_s_q[c];
   end
 
-  always_comb begin
-    have_here = '0;
-    for (int c = 0; c < N; c++) begin
-      if (build_ctx == 2'(c))
-        have_here = have_s[c];
-    end
-  end
+  assign have_here = have_here_q;
 
   assign chunk_need = s_chunk_header & (s_chunk_patched | ~have_here);
 
@@ -2088,8 +2088,27 @@ module tso_header_builder #(
     // Compare the context's staging copy with S's and the fill's a cycle ahead
     // This keeps the compare out of the transfer's chunk choice and the fill.
     always_ff @(posedge clk) begin
-      have_s_q[c]    <= (have_buf_next[c] == s_buf_next) ? have_next[c] : 4'd0;
+      have_s_q[c]    <= have_s_next[c];
       have_fill_q[c] <= (have_buf_next[c] == fill_buf_next) ? have_next[c] : 4'd0;
+    end
+  end
+
+  // Register the held chunks of S's context too, from the context that build_ctx holds next
+  // The transfer's chunk choice then starts from a flop instead of a select by build_ctx.
+  logic [1:0]        build_ctx_next;
+  logic [N-1:0][3:0] have_s_next;
+
+  assign build_ctx_next = rst ? 2'd0 : (xfer_go ? ctx_after(build_ctx) : build_ctx);
+
+  for (genvar c = 0; c < N; c++) begin : g_have_s_next
+    assign have_s_next[c] = (have_buf_next[c] == s_buf_next) ? have_next[c] : 4'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    have_here_q <= '0;
+    for (int c = 0; c < N; c++) begin
+      if (build_ctx_next == 2'(c))
+        have_here_q <= have_s_next[c];
     end
   end
 
