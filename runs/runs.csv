@@ -64,10 +64,12 @@ revised RTL trial R2,27c98ea (RTL of 0a56608); DETAILED_ROUTE_END_ITERATION 14 o
 template read data trial R3,cd71b1d; ROUTE_CORES 10 and DETAILED_ROUTE_END_ITERATION 20 on the command line,detailed routing (stopped in iteration 12),-332.4 (after global-route repair; flow's mode; tree -304.7; placement -42.6),-175979.8 (after global-route repair; tree -25376.0; placement -438.5),+6.3 (after global-route repair; tree +15.4),0 (after 13 extra iterations),1905 (router violations after iteration 11; 2126 after iteration 10 with 1000 at x = 185 to 195 um and 1076 at x = 280 to 295 um),11197.2 (synthesis cell area),template_read_data.rst
 header latency mends trial R4,RTL of 45739da at the flow of cd71b1d,placement (stopped for timing),-418.6 (placement; flow's mode; u_header.s_tcp_pre[2]; -1002.7 before the placement repair),-284117.8 (placement),not measured,not routed,not routed,11230.8 (synthesis cell area),template_read_data.rst
 timing restructure trial R4b,RTL of f887b82 at the flow of cd71b1d,placement (stopped),-153.2 (placement; flow's mode; u_header.s_inner_csum),-2453.0 (placement),not measured,not routed,not routed,not measured,template_read_data.rst
-timing restructure trial R4c,a7d7e9a,placement (stopped for timing),-276.6 (placement; flow's mode; u_header.early_fit; 1202 endpoints in func),-61112.5 (placement),not measured,not routed,not routed,11371.8 (synthesis cell area; 89,088 cells),template_read_data.rst
-mended control trial R5,working RTL before 39fd648 (chunk groups from the fetched fields; collision pairs; one set of S adders; early start flags in the staging region) at the flow of b91cf7d,placement (stopped for timing),-241.6 (placement; flow's mode; u_desc_queue.job_entry_q; -706.7 before the placement repair),-185246.9 (placement),not measured,not routed,not routed,11266.4 (synthesis cell area; 88,080 cells),mended_control_timing.rst
-mended control trial R6,as R5 without the early start flags in the staging region,placement (stopped for timing),-234.5 (placement; flow's mode; u_cutter/frag_left; -811.9 before the placement repair),-131218.7 (placement),not measured,not routed,not routed,11266.4 (synthesis cell area; 88,080 cells),mended_control_timing.rst
-mended control trial R7,working RTL of 39fd648 with two pick copies; flow of 0ea8122 (repair cells into their loads' region),placement (stopped for timing),-187.1 (placement; flow's mode; u_cutter/frag_left; -650.2 before the placement repair),-102872.6 (placement),not measured,not routed,not routed,11345.0 (synthesis cell area; 89,168 cells),mended_control_timing.rst
-mended control trial R8,39fd648 at the flow of 0ea8122,placement (stopped for timing),-234.3 (placement; flow's mode; u_header.s_tcp_pre; -942.4 before the placement repair),-172756.6 (placement),not measured,not routed,not routed,11288.9 (synthesis cell area; 88,555 cells),mended_control_timing.rst
-outlier cells trial R9,39fd648 at the flow of 0ea8122 with flow/scripts/outlier_cells.tcl,placement,-122.1 (placement; flow's mode; u_header.s_tcp_pre; -746.7 before the placement repair; 584 endpoints),-19995.4 (placement),not measured,not routed,not routed,11288.9 (synthesis cell area; 88,555 cells),mended_control_timing.rst
-mended control trial R10,6f01efd,placement,-70.9 (placement; flow's mode; u_header.bus_patch_word; -473.9 before the placement repair; 237 endpoints),-4481.1 (placement),not measured,not routed,not routed,11288.9 (synthesis cell area; 88,555 cells),mended_control_timing.rst
+timing restructure trial R4c,a7d7e9a,placement (stopped for timing),-276.6 (placement; flow's mode; u_header.early_fit; 1202 endpoints in func),-61112.5 (placement),not measured,not routed,not routed,11371.8 (synthesis cell area; 89088 cells),template_read_data.rst
+mended control trial R5,working RTL before 39fd648 (chunk groups from the fetched fields; collision pairs; one set of S adders; early start flags in the staging region) at the flow of b91cf7d,placement (stopped for timing),-241.6 (placement; flow's mode; u_desc_queue.job_entry_q; -706.7 before the placement repair),-185246.9 (placement),not measured,not routed,not routed,11266.4 (synthesis cell area; 88080 cells),mended_control_timing.rst
+mended control trial R6,as R5 without the early start flags in the staging region,placement (stopped for timing),-234.5 (placement; flow's mode; u_cutter/frag_left; -811.9 before the placement repair),-131218.7 (placement),not measured,not routed,not routed,11266.4 (synthesis cell area; 88080 cells),mended_control_timing.rst
+mended control trial R7,working RTL of 39fd648 with two pick copies; flow of 0ea8122 (repair cells into their loads' region),placement (stopped for timing),-187.1 (placement; flow's mode; u_cutter/frag_left; -650.2 before the placement repair),-102872.6 (placement),not measured,not routed,not routed,11345.0 (synthesis cell area; 89168 cells),mended_control_timing.rst
+mended control trial R8,39fd648 at the flow of 0ea8122,placement (stopped for timing),-234.3 (placement; flow's mode; u_header.s_tcp_pre; -942.4 before the placement repair),-172756.6 (placement),not measured,not routed,not routed,11288.9 (synthesis cell area; 88555 cells),mended_control_timing.rst
+outlier cells trial R9,39fd648 at the flow of 0ea8122 with flow/scripts/outlier_cells.tcl,placement,-122.1 (placement; flow's mode; u_header.s_tcp_pre; -746.7 before the placement repair; 584 endpoints),-19995.4 (placement),not measured,not routed,not routed,11288.9 (synthesis cell area; 88555 cells),mended_control_timing.rst
+mended control trial R10,6f01efd,placement,-70.9 (placement; flow's mode; u_header.bus_patch_word; -473.9 before the placement repair; 237 endpoints),-4481.1 (placement),not measured,not routed,not routed,11288.9 (synthesis cell area; 88555 cells),mended_control_timing.rst
+mended control trial R10 through the tree,6f01efd,global route (stopped in the repair after routing),-300.0 (after the tree; flow's mode; u_reg_cdc.port_wdata SE from scan_en); func with 5% OCV on placement parasitics (own STA): -167.2 on u_header.s_tcp_pre,-10765.1 (after the tree's repair; flow's mode),+10.6 (after the tree's hold repair; 5254 hold cells),0 (after 21 extra iterations; 1501569 um),not routed,27033 (design area after the tree),clock_tree_trials.rst
+header register trial R11,73cc96d,global route,-5.5 (placement; flow's mode; 43 endpoints); -54.7 after the tree (func; 5% OCV; placement parasitics; own STA; 477 endpoints); -280.7 after global routing (flow's report; bus wire to a context; no setup repair),-88.1 (placement); -7054.6 (after the tree; func; own STA); -135182.3 (after global routing; flow's mode),+12.3 after the tree; -6.2 after global routing (flow's report),0 (after 10 extra iterations; 1420450 um),not routed,11299.9 (synthesis cell area; 88387 cells; 14916 flops),clock_tree_trials.rst
