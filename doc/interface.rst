@@ -504,6 +504,12 @@ job's, or when it follows a write to the template memory made after the
 previous job was accepted. A template change after a job with less output than
 the template fetch can therefore idle the MAC.
 
+The block as built has two header contexts. With ``HDR_CONTEXTS`` set to 3, the
+first segment of a job that fetches its template can leave one cycle after
+these bounds when the previous job also fetched its template and that
+header's patched fields lie in every 32-byte chunk at word positions that
+need three bus steps.
+
 If ``mac_tready`` is low in any cycle from A - 2 to A + 4, the segment's last
 payload word can wait in the block until the stall ends, and A then counts
 from the first cycle after the stall in which ``mac_tready`` is high (again if
