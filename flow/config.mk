@@ -146,8 +146,8 @@ export TSO_CLOCK_BALANCE_PCT  = 90
 
 # Routing
 # The stock repair after global routing is replaced by the hook's, which runs setup repair only where it
-# is switched on. It is off here, since on global-route parasitics it took 25 minutes to bring 2,021 failing
-# endpoints from -156.7 to -105.7 ps and had not ended. Setup is left to a repair on the routed database.
+# is switched on. It is on: on trial R11's global route it took 34 minutes at 8 threads and took the
+# functional slack from -274.2 to -231.8 ps and the failing endpoints from 2,548 to 1,474 (5% OCV, SS).
 # The floorplan stage reads the track derating, so the placer sees it too.
 export FASTROUTE_TCL           = $(TSO_ROOT)/flow/scripts/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL    = $(TSO_ROOT)/flow/scripts/grt_prepare.tcl
@@ -166,7 +166,7 @@ export TSO_GRT_ALLOW_CONGESTION = 1
 # are still checked after detailed routing.
 export SKIP_ANTENNA_REPAIR      = 1
 export POST_GLOBAL_ROUTE_TCL   = $(TSO_ROOT)/flow/scripts/grt_repair.tcl
-export TSO_GRT_SETUP_REPAIR    = 0
+export TSO_GRT_SETUP_REPAIR    = 1
 # With no diode to insert, each round of antenna repair after detailed routing could only route again.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export TSO_REPORT_GRT_ITERATIONS = 5

@@ -124,8 +124,8 @@ there (``TSO_GRT_SETUP_REPAIR`` 0).
 
 On global-route parasitics the trunk is faster than the placement estimate
 had it: lane group 3's tap arrives at 306 ps instead of 514 ps. The flow's
-report (its own mode) reads -280.7 ps and TNS -135.2 ns, worst on the bus
-word into a context of lane group 1:
+report written right after routing, before its repair, reads -280.7 ps and
+TNS -135.2 ns, worst on the bus word into a context of lane group 1:
 
 .. code-block:: text
 
@@ -140,3 +140,54 @@ The mux of the bus word after the bus register drives a long route with no
 buffer near it. Design repair ran on this net before the incremental routing
 and placement that follow it, so the route that the report reads may not be
 the one that repair sized.
+
+R11 with setup repair after global routing
+------------------------------------------
+
+The global route's parasitics are far worse than the placement's estimate.
+Own STA in ``func`` (SS, 5% OCV) on R11's database after global routing, with
+the parasitics of its stored routes, reads -274.2 ps, TNS -148.3 ns and 2,548
+failing endpoints, against -54.7 ps and 477 after the tree on placement
+parasitics. The flow's setup repair after global routing was off
+(``TSO_GRT_SETUP_REPAIR`` 0), set when it took 25 minutes on 2,021 endpoints
+of an earlier trial without finishing. The stage was run again on R11's tree
+with it on (trial R12): the repair ran 34 minutes at 8 threads and ended with
+349 endpoints in its own count, and the hold repair that follows inserted 3
+hold cells. 95 repair buffers then joined the template channel and 154 the
+cutter's and descriptor queue's regions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - after global routing, func, own STA
+     - R11 (no setup repair)
+     - R12 (setup repair)
+   * - worst slack
+     - -274.2 ps
+     - -231.8 ps
+   * - total negative slack
+     - -148.3 ns
+     - -82.2 ns
+   * - failing endpoints
+     - 2,548
+     - 1,474
+   * - hold at SS
+     - +24.0 ps
+     - +24.0 ps
+
+.. code-block:: text
+
+   R12, worst groups after global routing (func, SS, 5% OCV):
+   u_header.part_tcp[*]/D                 18   -231.8
+   u_cutter/job_left[*]/D                 16   -205.3
+   u_cutter/plan_split[*]/D                7   -197.4
+   u_cutter/seg_left[*]/D                 14   -196.4
+   u_header.bus_source[*]/D              215   -186.9
+   u_buf_b0_g3.u_macro/addr_in[*]          5   -172.7
+
+The setup repair stays on in ``flow/config.mk``. The difference of about
+180 ps between the placement's estimate and the global route's parasitics,
+spread over the header, the cut loop, the payload buffer's addresses and the
+descriptor queue, is the next work: the placement stage closes against an
+estimate that routing does not reach. Detailed routing was not started,
+because timing is not nearly met.

@@ -12,7 +12,7 @@ ten SRAM macros, through OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 The picture is trial R11, the present RTL and flow, after detailed placement (runs/clock_tree_trials.rst): flops coloured by unit, the cutter's cells red in its region, SRAMs grey. runs/malawi_tso_routed.png shows trial R1's detailed router violations after its fifth iteration in magenta, on R1's global route database.
 
-The block is not signed off. The present RTL and flow (trial R11, `73cc96d`) have been placed, taken through the clock tree and globally routed. Placement ends at -5.5 ps (43 endpoints, TNS 88 ps). After the tree, the functional mode at SS with 5% OCV misses by 54.7 ps on placement parasitics (477 endpoints, own STA), and global routing ends with no overflow; with its parasitics the worst paths are long wires from the header's bus register to the contexts (-280.7 ps in the flow's own report, before any setup repair on them). Detailed routing has not run on it. The RTL before those mends, with the template's read data in one register a pin (trial R3), reached detailed routing with as many violations as trial R2 (1,905 after its eleventh iteration against R2's 1,815): half as many at the template channel's edge, and a new pile in the passage under the counter SRAM. No run of the revised RTL has a clean routed database. The last full sign-off ran on trial P3, the RTL before the revision of runs/port_defects.rst. It ended `SIGNOFF FAIL` (failed: gatesim, equiv, power, slack; open: rtl, routing, ir, drc, lvs, clocks, electrical), because the equivalence, gate-level and power misses were new, and with them in signoff/pending a second full run on the same database ended `SIGNOFF OPEN` (18 passed, the record check among them; open: gatesim, equiv, rtl, routing, power, ir, drc, lvs, slack, clocks, electrical).
+The block is not signed off. The present RTL and flow (trial R11, `73cc96d`) have been placed, taken through the clock tree and globally routed. Placement ends at -5.5 ps (43 endpoints, TNS 88 ps). After the tree, the functional mode at SS with 5% OCV misses by 54.7 ps on placement parasitics (477 endpoints, own STA), and global routing ends with no overflow. On the global route's parasitics the functional mode misses by 274.2 ps (2,548 endpoints, TNS -148.3 ns), and by 231.8 ps (1,474 endpoints, TNS -82.2 ns) once setup is repaired there, which the flow now does. Detailed routing has not run on it. The RTL before those mends, with the template's read data in one register a pin (trial R3), reached detailed routing with as many violations as trial R2 (1,905 after its eleventh iteration against R2's 1,815): half as many at the template channel's edge, and a new pile in the passage under the counter SRAM. No run of the revised RTL has a clean routed database. The last full sign-off ran on trial P3, the RTL before the revision of runs/port_defects.rst. It ended `SIGNOFF FAIL` (failed: gatesim, equiv, power, slack; open: rtl, routing, ir, drc, lvs, clocks, electrical), because the equivalence, gate-level and power misses were new, and with them in signoff/pending a second full run on the same database ended `SIGNOFF OPEN` (18 passed, the record check among them; open: gatesim, equiv, rtl, routing, power, ir, drc, lvs, slack, clocks, electrical).
 
 ## Targets and measured figures
 
@@ -43,7 +43,7 @@ clone. Every other run is in runs/runs.csv with a record each.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.0 ns at SS with OCV | -413.6 ps at SS in `func` (2,877 of 31,490 endpoints, TNS -312.3 ns), -142.9 ps at TT, -2.6 ps at FF; worst `u_header.build_ctx` to `bus_patch_word` at the unfinished routing; after the tree, on placement parasitics, -83.7 ps (376 endpoints). Trial R1 has not been timed by sign-off. Trial R11, the present RTL: -5.5 ps after placement (43 endpoints); after the tree -54.7 ps in `func` on placement parasitics (477 endpoints, TNS -7.05 ns, own STA), worst a wire from the header's bus register to a context in lane group 0; after global routing -280.7 ps in the flow's own report on the same kind of wire, with no setup repair after routing | trial P3, trial R11 |
+| clock | 1.0 ns at SS with OCV | -413.6 ps at SS in `func` (2,877 of 31,490 endpoints, TNS -312.3 ns), -142.9 ps at TT, -2.6 ps at FF; worst `u_header.build_ctx` to `bus_patch_word` at the unfinished routing; after the tree, on placement parasitics, -83.7 ps (376 endpoints). Trial R1 has not been timed by sign-off. Trial R11, the present RTL: -5.5 ps after placement (43 endpoints); after the tree -54.7 ps in `func` on placement parasitics (477 endpoints, TNS -7.05 ns, own STA), worst a wire from the header's bus register to a context in lane group 0; after global routing, on its parasitics, -274.2 ps (2,548 endpoints), and -231.8 ps (1,474 endpoints, TNS -82.2 ns) with the setup repair there that the flow now runs, worst the header's `part_tcp`, the cut loop's `job_left` and `plan_split` and the bus register's source words (own STA) | trial P3, trial R11 |
 | hold | met at SS and FF | -29.6 ps at FF and -18.0 ps at TT, one scan input (`u_header.ident_value[6]`); +3.2 ps at SS. Trial R11: +12.3 ps at the flow's corners after the tree's 5,498 hold cells, -6.2 ps after global routing (`u_header.bus_source`, which the repair left at -12.4 ps against its 20 ps margin) | trial P3, trial R11 |
 | throughput | `bench_mac_beat_pct` = 100 | 100 over MSS 64 to 16,256; the input rules `cpl_accept_pct` and `read_issue_pct` 100 | bench, workload run |
 | header latency | first beat <= max(A + 10, E + 1) | **Missed after a template change that follows a short job.** A job that fetches its template (after a template change, a template write or a core reset) starts its first segment by max(A + 10, E + 1, S + ceil(H / 32) + 10), the block's own bound in "Malawi-TSO interface". `make header-latency` counts 1,839 starts late against max(A + 10, E + 1) over 24,000 random jobs on six templates (9,301 before the template fetch was moved to the descriptor's arrival), 0.092 a job on a new template, worst 8 cycles in 1 job, and none late against the block's own bound. Every other segment is held to max(A + 10, E + 1): in every bench run, and with no late start over the 18,000 random jobs of `make random-jobs`. With `HDR_CONTEXTS` 3, one phase of `template_change` starts a job one cycle after both bounds (listed in `tests/contexts/known_misses.txt`) | bench, `make random-jobs`, `make header-latency`, `make bench-contexts3` on the RTL of this revision (runs/fetch_latency.rst, runs/late_starts.rst, runs/early_start_schedule.rst) |
@@ -59,7 +59,7 @@ clone. Every other run is in runs/runs.csv with a record each.
 | power | estimated 100 to 130 mW | 77.95 mW at TT on the workload, 56.2 mW of it in the SRAMs' views (an estimate: typical-only SRAM views); not measured on trial P3 | sign-off pass |
 | ECO | at most 300 instances | 136 added, 0 moved, all in the cutter's region, on the sign-off pass's database; the cut loop's setup slack at SS fell from -78.6 to -288.9 ps on placement parasitics; not routed | runs/eco_trial.rst |
 
-A dry run of `.ci/run` from a fresh clone of `73cc96d` with an empty home folder gave 22 passed, 0 failed, in 70 minutes (`make place` 43 minutes, beside a global routing run); its placement ended at -5.51 ps and TNS -88.13 ps, as trial R11's did. The commits after it change only documents and run records. `flow/scripts/scan_reorder.tcl` runs in the clock tree stage, which CI does not reach.
+A dry run of `.ci/run` from a fresh clone of `73cc96d` with an empty home folder gave 22 passed, 0 failed, in 70 minutes (`make place` 43 minutes, beside a global routing run); its placement ended at -5.51 ps and TNS -88.13 ps, as trial R11's did. The commits after it change only documents, run records and the setup repair after global routing, which CI does not reach. `flow/scripts/scan_reorder.tcl` runs in the clock tree stage, which CI does not reach.
 
 ## What is closed and open
 
@@ -81,7 +81,7 @@ Closed:
 
 Open (each stands in signoff/pending with its figure, or in runs/):
 - The present RTL has no clean routed database, GDS or sign-off run. Trial R1 reached global routing with no overflow and passes sign-off's equivalence check after the tree, and its detailed routing was stopped in its eighth iteration with 3,551 violations. Trial R2, with a centre column 8 um wider, reached global routing with no overflow, and its detailed routing fell to 1,484 violations after its fourteenth iteration, falling 9 to 14% an iteration (runs/revised_rtl_layout.rst). Trial R3 (`cd71b1d`) met hold after global routing (+6.3 ps) with no overflow, and its detailed routing, at 10 threads, read 1,905 violations after its eleventh iteration and was stopped in its twelfth, so it wrote no database (runs/template_read_data.rst). The pending rows below give trial P3's figures, on the RTL before the revision.
-- Setup of the present RTL is not closed. As merged (`45739da`, trial R4) the header latency mends missed by 418.6 ps after the placement stage's repair (trial R3, before the mends, by 42.6 ps). Restructured with the same cycle behaviour (`f887b82`, `a7d7e9a`, `39fd648`, `73cc96d`: registered template flags, chunk groups and collision pairs, one set of S adders, S's held chunks and the sum picks from registers), and with the flow's repair cells kept in their regions and outlier cells moved back (`0ea8122`, `6f01efd`), trial R11 ends the placement stage at -5.5 ps (43 endpoints). After the tree it misses by 54.7 ps in `func` on placement parasitics, on long wires from the header's bus register to the contexts, `prep_last_template` and the writer's checksum tree, and by 294 ps of clock skew the enables of clock gates are the tightest paths into them. After global routing the bus wires to the contexts fail by up to 280.7 ps with slews over 1 ns, and the flow runs no setup repair there (`TSO_GRT_SETUP_REPAIR` 0, chosen when that repair had 2,021 endpoints to work on). The flow's own worst slack after the tree, -258.7 ps, is a path of its constraints alone, from `scan_en` to the `reg_clk` registers' scan enables, which counts the reference register's clock arrival against the crossing's `set_max_delay` (runs/clock_tree_trials.rst, runs/mended_control_timing.rst).
+- Setup of the present RTL is not closed. As merged (`45739da`, trial R4) the header latency mends missed by 418.6 ps after the placement stage's repair (trial R3, before the mends, by 42.6 ps). Restructured with the same cycle behaviour (`f887b82`, `a7d7e9a`, `39fd648`, `73cc96d`: registered template flags, chunk groups and collision pairs, one set of S adders, S's held chunks and the sum picks from registers), and with the flow's repair cells kept in their regions and outlier cells moved back (`0ea8122`, `6f01efd`), trial R11 ends the placement stage at -5.5 ps (43 endpoints). After the tree it misses by 54.7 ps in `func` on placement parasitics, on long wires from the header's bus register to the contexts, `prep_last_template` and the writer's checksum tree, and by 294 ps of clock skew the enables of clock gates are the tightest paths into them. On the global route's parasitics it misses by 274.2 ps (2,548 endpoints); the setup repair after global routing, now switched on (`TSO_GRT_SETUP_REPAIR` 1), brings it to -231.8 ps and 1,474 endpoints in 34 minutes, worst the header's `part_tcp`, the cut loop's `job_left`, `plan_split` and `seg_left`, and the bus register's source words. The gap between the placement's estimate and the global route's parasitics (about 180 ps) is the next work. The flow's own worst slack after the tree, -258.7 ps, is a path of its constraints alone, from `scan_en` to the `reg_clk` registers' scan enables, which counts the reference register's clock arrival against the crossing's `set_max_delay` (runs/clock_tree_trials.rst, runs/mended_control_timing.rst).
 - Trial P3's final netlist is not equivalent to the RTL: 19 registers of the writer's checksum tree differ, so every gate-level bench run on it fails and power and IR drop could not be judged. The scan reorder after the tree had moved a repair buffer's input, which also drove input bit 21 of lane group 0, to another flop. `flow/scripts/scan_reorder.tcl` now moves only a pin whose net carries nothing else, and with it the tree stage run again from P3's placed database passes sign-off's equivalence check, and so does trial R1's database after the tree (runs/staging_density.rst, runs/revised_rtl_layout.rst).
 - Detailed routing is not clean. Trial R3 halved the markers at the template channel's edge (1,749 of 3,534 after the fifth iteration at x = 185 to 195 um, against R2's 3,194 of 3,219), but as many (1,625) gathered in the passage under the counter SRAM (x = 285 to 295 um, y = 50 to 75 um), where 597 of the placement repair's buffers on the nets from the staging region to lane groups 2 and 3 stand (R2 362), the pile that trial P3 also left there (runs/template_read_data.rst). Trial R2's markers lay where the template SRAM's pin channel meets the staging region (3,194 of 3,219 after the fifth iteration at x = 185 to 195 um), on the SRAM's read data nets, whose three or four loads each, hold cells among them, stand on both sides of the fence line. Widening the region from 94 to 102 um took its placed density from 65.8% to 59.6% but lowered the markers there only from 3,786 to 3,194. Trial R1's markers lay at the same edge, where the global route's database holds cells at 84 to 88% of the area in 5 um squares. Trial P3, bounded to eight iterations, left 952 violations, 870 of them at the staging region's east edge beside the counter SRAM, where the repair's buffers of the nets to lane groups 2 and 3 stack (630 of them in a 12 x 60 um box). Unbounded it fell only 9 to 13% an iteration from the sixth. The former hot squares inside the region are gone (runs/staging_density.rst). Sign-off reads 91 LVS shorts and 59 deck violations on it.
 - Setup and hold. Trial P3 misses setup in `func` by 413.6 ps at SS (2,877 endpoints), 142.9 ps at TT and 2.6 ps at FF, worst on the header builder's patch path through the unfinished routing. After the tree it was -83.7 ps on placement parasitics, from clock skew between the writer's lane registers and its combine registers in lane group 1. No setup repair runs after the tree's, and none yet on the routed database. Hold misses by 29.6 ps at FF on one scan input that the hold repair after global routing could not fix.
