@@ -496,6 +496,15 @@ first packet without a gap. The hold uses the template-change bound of
 first packet in its records, counts the cycles since the previous job's first
 packet started, and ends the hold in time for that bound.
 
+The starts from V at the last step of the transfer ahead, described above, are
+also taken when the packet in V uses the other staging copy, once that copy is
+full. None of the chunks that the transfer ahead sends then counts as held for
+V's context, because they come from the other copy, and V's transfer reads its
+own copy from the cycle after it moves to S, as every transfer after a move
+does. A job's first packet on a new template keeps the hold that it would have
+in S. A job on a new header then follows a job whose last packets keep the bus
+busy to their last step without a gap.
+
 The packet in V can also start a cycle before its transfer of up to two patch
 groups into a context that its previous packet still holds. That packet
 started two packets earlier, so it is released no later than two

@@ -1075,6 +1075,35 @@ def template_change():
     case.mode("latency_strict", 0)
     case.finish(flows=(39, 40), end=False)
 
+    # Follow the same IPIP H 104 and H 120 jobs with a job on plain H 54, from an idle block
+    # The H 120 job's last three packets send three patch groups each and keep the bus busy to the end of the last
+    # one. The plain job's template waits in the other staging copy, and its first packet, which needs two whole
+    # chunks, must start a cycle before its transfer, at E + 1, which is also its template-change bound.
+    core_restart(case)
+    case.load_template(5, build_template([
+        ("l2", ethernet(mac_address(5), mac_address(0xB00 + 5), stretch=1)),
+        ("outer_ip", ipv4([198, 51, 103, 5], [203, 0, 116, 5], 4, options=RECORD_ROUTE[:28])),
+        ("inner_ip", ipv4([10, 7, 10, 1], [10, 6, 10, 2], 6)),
+        ("tcp", tcp(53205, 22, 0x47000005, TCP_ACK_PSH, 0x0800)),
+    ], KIND_IP_TUNNEL, mtu=9216, flow=39))
+    case.load_template(2, build_template([
+        ("l2", ethernet(mac_address(2), mac_address(0xB00 + 2))),
+        ("outer_ip", ipv4([198, 51, 103, 2], [203, 0, 116, 2], 4, options=ROUTER_ALERT + bytes(8))),
+        ("outer_l4", bytes(range(0xC0, 0xC6))),
+        ("inner_ip", ipv4([10, 7, 11, 1], [10, 6, 11, 2], 6, options=bytes(range(8)))),
+        ("tcp", tcp(53202, 22, 0x47000002, TCP_ALL_PATCHED, 0x0800, SACK_BLOCKS[:20])),
+    ], KIND_IP_TUNNEL, mtu=9216, flow=40))
+    case.load_template(3, plain_template(3))
+    case.set_counter(39, 0x3A00)
+    case.set_counter(40, 0x4000)
+    case.command("note", "IPIP H 104, 259 bytes, IPIP H 120 jobs of 4 and 226 bytes, then plain H 54, 253 bytes, at MSS 64")
+    case.mode("latency_strict", 1)
+    for slot, length in ((5, 259), (2, 4), (2, 226), (3, 253)):
+        case.submit(slot, length, 64)
+    case.command("wait_idle")
+    case.mode("latency_strict", 0)
+    case.finish(flows=(39, 40), end=False)
+
     # Follow short jobs on VXLAN H 112 and plain H 54 with a job on VXLAN H 118 whose last segment is two beats long
     # Every chunk of H 118 holds a patched field, in three patch groups. The job behind, back on H 112, has the
     # template-change bound, which here equals E + 1. Kept last, because it is late with three contexts (see
