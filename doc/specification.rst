@@ -540,15 +540,20 @@ where the releases alone leave seven.
 Some cases still start one cycle after max(A + 10, E + 1). Two short jobs on
 a plain H 104 header after a job at MSS 64 on a plain header of 54 bytes,
 whose packets read only the lower half of their context, start the second job
-late. Random runs of short jobs at MSS 64 on six random templates find a few
-more with two contexts. With three contexts, a job whose every chunk holds a
-patched field in three patch groups needs its header whole in the third
-context too, so the bus falls a step behind the output on each of its
-packets that sends whole chunks, and on a last packet shorter than three
-beats. A job on a new header that follows such a job can then start one cycle
-after both E + 1 and its template-change bound. ``make random-jobs`` counts
-late starts, and ``make bench-contexts3`` runs the bench with three contexts
-(see "Verification").
+late. After a template change, two short jobs whose packets both need the new
+header whole can take more bus steps than output cycles: two one-beat packets
+on a plain header need four steps, and two two-beat packets on a header over
+96 bytes need eight, when the second context was still occupied as the first
+packet's chunks crossed. The first segment of the job behind them then starts
+one cycle after E + 1. Random runs of short jobs at MSS 64 on six random
+templates find such cases, with two contexts and with three. With three
+contexts, a job whose every chunk holds a patched field in three patch groups
+needs its header whole in the third context too, so the bus falls a step
+behind the output on each of its packets that sends whole chunks, and on a
+last packet shorter than three beats. A job on a new header that follows such
+a job can then start one cycle after both E + 1 and its template-change bound.
+``make random-jobs`` counts late starts, and ``make bench-contexts3`` runs the
+bench with three contexts (see "Verification").
 
 The segment queue has four entries. It must not hold the writer while the output
 could run short. Two entries belong to the segments whose headers occupy the two

@@ -159,3 +159,76 @@ The four late starts of that generator are one cycle each, on headers of 98
 to 112 bytes (seeds 0x36360005, 0x3636001F, 0x36360034, 0x3636003C), and were
 not traced. The generator found no firing of the assertion above on either
 revision, so the random cases in which it fired were not reproduced here.
+
+A job on a new header behind three-group packets, with two contexts
+-------------------------------------------------------------------
+
+With two contexts, jobs on IPIP H 104 (259 bytes) and IPIP H 120 (4 and 226
+bytes) at MSS 64 were followed by a plain H 54 job of 253 bytes. The H 120
+job's last three packets each send three patch groups, one bus step each, so
+the bus has no idle cycle until the last of them ends in t + 37. The plain
+job's template waits in the other staging copy, and its first packet needs two
+whole chunks, which fits a start a cycle before its transfer. That start was
+offered from V only when V's packet used S's staging copy (``early_fit`` was
+loaded with ``v_buf == s_buf``), so the packet started only with its own first
+step, a cycle after the slot that the H 120 job's last packet left, and its
+first beat left in t + 43 against E + 1 = t + 42, which is also its
+template-change bound S + ceil(54 / 32) + 10.
+
+The starts from V at the last step of S's transfer (all chunks held, at most
+three whole chunks, or a mixed transfer of at most three steps) are now also
+offered for a packet on the other staging copy (``early_other``), once that
+copy is full. Only the chunks that V's context holds of its own copy count,
+since S's transfer sends chunks of the other copy, and a job's first packet on
+a new template keeps the hold that it would have in S (``v_hold``, the same
+end as ``s_hold``). V's transfer reads its own copy from the cycle after it
+moves to S, as every transfer after a move does, so the chunk landing times
+that the start relies on are the same as for S's copy. The case is a phase of
+``template_change`` under the strict bound (job 199).
+
+.. code-block:: text
+
+   697e080, HDR_CONTEXTS 2: header latency: job 199 packet 0 started at cycle 208006, bound 208005 (A=207986, E=208004, S=207993)
+   e8204d8, HDR_CONTEXTS 2: template_change BENCH PASS
+   e8204d8, HDR_CONTEXTS 3: job 199 on time; the listed miss is now job 204 at 219981, bound 219980
+
+Late starts of short jobs after a template change
+-------------------------------------------------
+
+Short jobs at MSS 64 were run by hand with a generator of this session (every
+job of 1 to 260 bytes at MSS 64, six random templates of ``random_jobs.py``,
+completions one to three cycles after each read, ``mac_tready`` high, 400 jobs
+a run, seeds 0x36370000 on). With two contexts 2 of 600 runs start one segment
+one cycle late, on 697e080 and on e8204d8 alike (seed 0x3637004F job 139,
+seed 0x3637021E job 141). Both were traced in the header builder, and both are
+the same pattern: a template change followed by two short jobs whose packets
+both need the new header whole, because neither context holds it and the
+context of the second one was still occupied when the first one's chunks
+crossed.
+
+- Seed 0x3637021E: plain H 54 jobs of 3 and 10 bytes (one beat each) after a
+  VXLAN H 104 job. The two one-beat packets need four whole steps for two
+  output cycles, and the next job's first segment (two beats, one patch group)
+  can start only at the last step of the transfer ahead. One output slot stays
+  empty.
+- Seed 0x3637004F: VXLAN H 110 jobs of 10 and 2 bytes (two beats each) after a
+  job on another template. The first packet is held to its transfer's last
+  step by the template-change hold, and the second needs all four chunks
+  whole, so the next job's first segment again waits one cycle.
+
+The bus carries one chunk a cycle, and the shared write that would have sent
+each chunk into both contexts at once is allowed only into a context that is
+free or released at the next advance. A start two cycles before the transfer,
+taken in the first step of a two-step transfer from S, was tried on the first
+seed. It removed the empty slot, but the segment's TCP checksum, which a
+plain header carries in its first beat, was then ready in its flop a cycle
+after the merge that reads it (the pre-sum comes with the transfer's first
+write, three cycles after the start), and the bench failed on that checksum:
+
+.. code-block:: text
+
+   ERROR: MAC beat mismatch in job 141 packet 0 beat 0 of 2 (118 bytes)
+     packet byte 50 (lane 50): expected a4, seen 1e
+     packet byte 51 (lane 51): expected 1c, seen 45
+
+The attempt was dropped. These late starts stay open, with the bounds unchanged.
