@@ -2257,6 +2257,38 @@ module tso_header_builder #(
   assign v_mix_fit    = ((v_chunk_header & ~v_held) != 4'd0) & ((v_held_patch & (v_held_patch - 4'd1)) != 4'd0)
                         & ~clash(v_held_patch, v_mask_pairs) & ~(&v_mix_steps);
 
+  // Allow the same starts for a packet in V on the other staging copy once that copy is full
+  // S's transfer reads S's copy, so none of its chunks count as held for V.
+  // V's transfer reads its own copy from the cycle after it moves to S, as
+  // any transfer after a move does. A job's first packet on a new template
+  // keeps the hold that it would have in S (see s_hold), taken from the count
+  // that since_job will hold in the cycle of the start. Both cases load one
+  // flop, so that the start itself reads no more than before.
+  logic [3:0] v_held_other;
+  logic [3:0] v_need_other;
+  logic [3:0] v_patch_other;
+  logic       v_other_fit;
+  logic [4:0] v_hold_end;
+  logic [3:0] since_after;
+  logic       v_hold_after;
+
+  assign v_held_other  = have_from(v_ctx, v_buf);
+  assign v_need_other  = v_chunk_header & (v_chunk_patched | ~v_held_other);
+  assign v_patch_other = v_chunk_header & v_chunk_patched & v_held_other;
+  assign v_other_fit   = v_valid & (v_buf != s_buf) & staging_full_next[v_buf] & ~(fetch_start & (fetch_buf == v_buf))
+                         & v_sums_now & xfer_want
+                         & ((~handover[v_ctx] & ((v_chunk_header & ~v_held_other) == 4'd0) & ~v_group_used[2])
+                            | steps_fit(v_need_other, v_chunk_patched[3])
+                            | (((v_chunk_header & ~v_held_other) != 4'd0)
+                               & ((v_patch_other & (v_patch_other - 4'd1)) != 4'd0)
+                               & ~clash(v_patch_other, v_mask_pairs)
+                               & ~(&((v_chunk_header & ~v_held_other) | (4'd1 << lowest(v_patch_other))))));
+
+  assign v_hold_end   = 5'd9 + 5'(v_chunk_header[0]) + 5'(v_chunk_header[1]) + 5'(v_chunk_header[2])
+                        + 5'(v_chunk_header[3]);
+  assign since_after  = (since_job == 4'd15) ? 4'd15 : since_job + 4'd1;
+  assign v_hold_after = {1'b0, since_after} <= v_hold_end;
+
   always_ff @(posedge clk) begin
     if (rst)
       early_fit <= 1'b0;
@@ -2267,42 +2299,9 @@ module tso_header_builder #(
                        & ((v_chunk_header & ~(have_from(v_ctx, v_buf) | v_shared | v_sent)) == 4'd0)
                        & ~v_group_used[2])
                       | (xfer_want & v_steps_fit)
-                      | (xfer_want & v_mix_fit));
+                      | (xfer_want & v_mix_fit))
+                   | (v_other_fit & ~(v_new & (v_hold_after | job_started)));
   end
-
-  // Allow the same starts for a packet in V on the other staging copy once that copy is full
-  // S's transfer reads S's copy, so none of its chunks count as held for V.
-  // V's transfer reads its own copy from the cycle after it moves to S, as
-  // any transfer after a move does. A job's first packet on a new template
-  // keeps the hold that it would have in S (see s_hold).
-  logic       early_other;
-  logic       v_hold;
-  logic [4:0] v_hold_end;
-  logic [3:0] v_held_other;
-  logic [3:0] v_need_other;
-  logic [3:0] v_patch_other;
-
-  assign v_held_other  = have_from(v_ctx, v_buf);
-  assign v_need_other  = v_chunk_header & (v_chunk_patched | ~v_held_other);
-  assign v_patch_other = v_chunk_header & v_chunk_patched & v_held_other;
-
-  always_ff @(posedge clk) begin
-    if (rst)
-      early_other <= 1'b0;
-    else
-      early_other <= v_valid & (v_buf != s_buf) & staging_full_next[v_buf] & ~(fetch_start & (fetch_buf == v_buf))
-                     & v_sums_now & xfer_want
-                     & ((~handover[v_ctx] & ((v_chunk_header & ~v_held_other) == 4'd0) & ~v_group_used[2])
-                        | steps_fit(v_need_other, v_chunk_patched[3])
-                        | (((v_chunk_header & ~v_held_other) != 4'd0)
-                           & ((v_patch_other & (v_patch_other - 4'd1)) != 4'd0)
-                           & ~clash(v_patch_other, v_mask_pairs)
-                           & ~(&((v_chunk_header & ~v_held_other) | (4'd1 << lowest(v_patch_other))))));
-  end
-
-  assign v_hold_end = 5'd9 + 5'(v_chunk_header[0]) + 5'(v_chunk_header[1]) + 5'(v_chunk_header[2])
-                      + 5'(v_chunk_header[3]);
-  assign v_hold     = v_new & ({1'b0, since_job} <= v_hold_end);
 
   // Start the packet in V two cycles before its transfer of patch groups
   // S's transfer then has two steps left, and V's context holds its whole
@@ -2342,7 +2341,7 @@ module tso_header_builder #(
   end
 
   assign early_lead = xfer_active & xfer_two & ~hold_sure & lead_fit;
-  assign early_ok   = (xfer_active & xfer_one & ~hold_sure & (early_fit | (early_other & ~v_hold))) | early_lead;
+  assign early_ok   = (xfer_active & xfer_one & ~hold_sure & early_fit) | early_lead;
 
   // Predict one-group transfers a cycle ahead
   // s_fit marks a packet in S that sends one patch group into build_ctx, and

@@ -232,3 +232,52 @@ write, three cycles after the start), and the bench failed on that checksum:
      packet byte 51 (lane 51): expected 1c, seen 45
 
 The attempt was dropped. These late starts stay open, with the bounds unchanged.
+
+The same generator was run with short MAC stalls (``mac_tready`` high in each
+cycle with a chance of 80%, jobs of 1 to 300 bytes, 200 jobs a run, seeds
+0x36380000 on), where the bench counts a late start in its stall window:
+
+.. list-table::
+   :header-rows: 1
+
+   * - runs
+     - contexts
+     - MAC
+     - 697e080
+     - e8204d8
+   * - 600 of 400 jobs
+     - 2
+     - ready
+     - 2 late starts in 2 runs
+     - the same 2
+   * - 600 of 400 jobs
+     - 3
+     - ready
+     - not run
+     - 0
+   * - 300 of 200 jobs
+     - 2
+     - stalls
+     - 3 late starts in 3 runs
+     - the same 3
+   * - 300 of 200 jobs
+     - 3
+     - stalls
+     - not run
+     - 2 late starts in 2 runs, and one run stopped by an assertion
+
+In seed 0x36380041 with three contexts and MAC stalls, the assertion that a
+packet started a cycle before its transfer has that transfer go before its
+first read advance (``early[c] && read_adv && !go_here``) fires at 24,689 ns,
+on 697e080 and on e8204d8 alike. The trace shows the start predicted as a
+mixed transfer (``v_mix_fit``) while V's context held chunks 0 and 1: chunks 2
+and 3 whole and one step of the held chunks' patches, three steps. The last
+step of the transfer ahead, chunk 2, was also written into that context, but
+the write waited three cycles in the bus register behind the stalled MAC and
+landed in the cycle of the transfer's start. With chunk 2 held, the patched
+words of chunks 0 to 2 share word positions, so no mixed step was allowed
+(``mix_ok`` 0), and the transfer sent all four chunks whole. A chunk that
+lands can thus lengthen a transfer, against the rule that the held chunks
+only shorten it. With the assertions switched off (``+verilator+noassert``)
+the run passes, every packet right and no late start, but the start broke the
+rule that the assertion checks. It is not mended.
