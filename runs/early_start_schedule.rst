@@ -186,6 +186,17 @@ moves to S, as every transfer after a move does, so the chunk landing times
 that the start relies on are the same as for S's copy. The case is a phase of
 ``template_change`` under the strict bound (job 199).
 
+The first version of the mend (``e8204d8``) gave the start its own flop and
+took the hold from ``since_job`` in the cycle of the start, which put a
+compare into the offer to the beat loop. A placement of it (the CI dry run of
+``725d6a2``) ended at -192 ps on the cut loop (``u_cutter/frag_left``, -780 ps
+before repair), against -5.5 ps for ``697e080``. ``79a48cf`` takes the hold
+from the count that ``since_job`` will hold and loads ``early_fit`` for both
+copies, so the offer reads the same flop as before. Its twelve bench runs
+with two and with three contexts print the same logs as ``e8204d8``'s, and
+its placement (``make place`` from a fresh clone, as in CI) ends at -6.17 ps
+and TNS -44.69 ps.
+
 .. code-block:: text
 
    697e080, HDR_CONTEXTS 2: header latency: job 199 packet 0 started at cycle 208006, bound 208005 (A=207986, E=208004, S=207993)
@@ -281,3 +292,18 @@ lands can thus lengthen a transfer, against the rule that the held chunks
 only shorten it. With the assertions switched off (``+verilator+noassert``)
 the run passes, every packet right and no late start, but the start broke the
 rule that the assertion checks. It is not mended.
+
+Checks of the other-copy start
+------------------------------
+
+On ``79a48cf``, in a work tree beside the layout of trial R13:
+``signoff run signoff/malawi_tso.toml --only design,bench,coverage,mutants``
+passes (bench 16 of 16, coverage 3 of 3, mutants with the same three control
+survivors as before); ``make compare`` is clean over 12 runs; ``make
+assert-fails`` fires each of the 12 assertions alone; ``make bench-contexts3``
+passes with ``template_change`` failing as listed (job 204);
+``make eco-bench``, ``make eco-compare`` and ``make eco-compare-fails`` pass;
+``make random-jobs`` and ``make random-stalls`` count no late start; ``make
+header-latency`` counts 1,839, as listed; ``make xprop-sim`` passes. A dry run
+of ``.ci/run`` from a fresh clone of ``725d6a2`` (the first version of the
+mend) with an empty home folder gave 22 passed, 0 failed, in 44 minutes.

@@ -72,6 +72,7 @@ Closed:
 - Five defects found at the ports after RTL freeze are mended in one RTL revision, each with a bench test that failed on the frozen RTL (runs/port_defects.rst): a read whose page crossed a 2^44 boundary lost its carry into `ADDR_HI` (the `backpressure` runs); a descriptor or template outside the ranges corrupted or stopped later jobs (`plain_sizes`, `mtu_options`, and `make range-cases` with 35 faults); a `reg_clk` reset could land a waiting write with what the master drove after the abandon (`reset_reg`); a slot left empty by a MAC stall reached the port after it (`make random-stalls`); and a segment after a four-chunk header transfer started one cycle late (`template_change`).
 - Two header latency defects of that revision are mended, each with a phase of `template_change` under the strict bound that fails on the RTL before the mend: a job that fetched its template never left before 18 cycles after its descriptor, because the fetch started only when the job was prepared (the fetch now starts in the cycle after the descriptor is accepted, from a copy of its template number that the descriptor queue registers, and the sums are done 8 cycles after it); and a second packet whose context held only two chunks of a new header over 96 bytes left one cycle after E + 1 (the held chunks' patches now cross in one step of their own). `make header-latency` finds no start late against the block's own bound (runs/fetch_latency.rst).
 - Two more header latency defects are mended, each with a phase of `template_change` that fails on the RTL before the mend: a packet in V missed its one-group start because its context's last chunk was on the bus in the cycle of the prediction (the predictions now count the chunk sent in that cycle), and an assertion fired on legal input when a packet started a cycle before a transfer predicted as whole chunks sent three patch groups instead (the third group never holds a word of chunks 0 and 1 and lands before the second merge, and the assertion now accepts it). A third case, with three header contexts, is open below (runs/early_start_schedule.rst).
+- A job on a new header behind a job whose last packets send three patch groups each (IPIP H 104, then IPIP H 120 jobs of 4 and 226 bytes, then plain H 54 at MSS 64) started one cycle after E + 1, its template-change bound too, because the start a cycle before the transfer was offered from V only for a packet on S's staging copy. It is now offered for the other copy as well, once that copy is full, with the new-template hold kept (`79a48cf`). The case is a phase of `template_change` that fails on `697e080` and passes with two and three contexts. The layout below (trial R13) is of the RTL of `697e080` and does not carry this change (runs/early_start_schedule.rst).
 - RTL freeze, with the outline fixed in the floorplan script (runs/rtl_freeze.rst). The reference model with its own tests, generated cases, constraints by mode and interface, and early sign-off on the placed database.
 - The flow with its own hooks: the fixed outline, macro placement by lane group, pins from `flow/pin_order.csv`, the cutter's region, the template SRAM's fenced pin channel, the descriptor queue and read requester fenced along the north edge, the template staging region, a context region in each lane group, repair cells kept in the fenced region of their loads, outlier cells moved back between their connections after global placement, the power grid to M9 with M7 straps over the SRAMs, taps, the scan flop swap, scan stitching and the scan-enable tree by odb script, the clock trunk with six taps, leaf trees, branch balancing and SRAM clocks hung on ungated leaves, hold repair with the kit's delay cells, and checks that stop it on an unmatched constraint, an unconstrained endpoint, an illegal macro or an unconnected supply.
 - Global routing of the revised RTL ends with no overflow (trial N after 11 rounds, trial P3 on the RTL of `578cf02` after 24). The descriptor queue's copies of its head entries and the read requester had been placed in lane groups 2 and 3, 100 um east of the entries and pins, and drew about 490 nets across the SRAM column east of the centre; fenced beside the entries, and with M6 straps at twice the pitch, the overflow after the tree fell from 366 to 35 after five rounds and to 0 after eleven (runs/descriptor_block.rst, runs/placement_convergence.rst).
@@ -91,7 +92,8 @@ Open (each stands in signoff/pending with its figure, or in runs/):
 - Header latency after a template change misses the 10-cycle bound when the previous job's output is shorter than the new template's fetch: such a job starts no later than S + ceil(H / 32) + 10. `make header-latency` counts 1,839 starts late against max(A + 10, E + 1) over 24,000 random jobs, worst 8 cycles (signoff/pending `header_latency`).
 - With three header contexts a job on a new header can start one cycle after both E + 1 and its template-change bound, when the job before it has a header whose every chunk holds a patched field in three patch groups: the header must cross whole into the third context too, and the header bus falls behind the output. It is the last phase of `template_change`, which passes with two contexts and fails so with three; `make bench-contexts3` lists it (runs/early_start_schedule.rst). The block is built with two contexts.
 - The stall window of `make random-stalls` counts a segment whose last payload beat arrives from 4 cycles before to 2 cycles after a cycle with `mac_tready` low as waiting only from its first beat, because the stall can hold the payload writer. Those limits were set by measurement, not derived.
-- Late header starts beyond the fixed seeds. 400 more seeds of `make random-jobs` run by hand on the RTL of this revision (72,000 jobs) start 2 segments one cycle late (seed 0x5EED2084 job 56 and seed 0x5EED2096 job 3), as on the builders before it. Runs by hand of short jobs at MSS 64 (1 to 299 bytes on six random templates) count 4 one-cycle late starts in 160 runs of 400 jobs with two contexts, the same as on `43820a4`, none with three, and none in 200 runs of 200 jobs under random MAC stalls with either. None of these is in a bench run or traced (runs/early_start_schedule.rst).
+- Late header starts of short jobs after a template change. Runs by hand of short jobs at MSS 64 (1 to 260 bytes on six random templates, completions one to three cycles after each read) start a segment one cycle late in 2 of 600 runs of 400 jobs with two contexts and in none of 600 with three; under short random MAC stalls (1 to 300 bytes, 200 jobs a run) in 3 of 300 runs with two contexts and 2 of 300 with three. Both traced cases are two short jobs on a new header whose packets both need it whole, so that the header bus needs more steps than the output has cycles: two one-beat packets on a plain header need four, two two-beat packets on a header over 96 bytes eight. The figures with two contexts are the same on `697e080`. A start two cycles ahead in the first step of such a transfer was tried and dropped, because the TCP checksum of a plain header was then ready a cycle after its merge. 400 more seeds of `make random-jobs` start 2 segments one cycle late (seed 0x5EED2084 job 56 and seed 0x5EED2096 job 3), as on the builders before it. None of these is in a bench run (runs/early_start_schedule.rst).
+- An assertion fires on legal input with three header contexts under MAC stalls (seed 0x36380041 of the short-job runs, on `697e080` and on this revision): a packet started a cycle before a transfer predicted as a mixed transfer of three steps, the chunk that the transfer ahead wrote into its context landed late behind the stall, and with that chunk held the held chunks' patches shared word positions, so the transfer sent four whole chunks and went after the packet's first read advance. With the assertions off every packet of the run is right and none starts late. Not mended (runs/early_start_schedule.rst).
 - A control mutant on the late-start lines survives in sign-off's count, which still passes (30 of 30, and 17 of 20 control mutants with 2 more proved equivalent): `v_ctx[0]` stuck at 0 in `lead_fit`. No test of it was found, and it is not proved equivalent (runs/late_starts.rst). The mutant of `have_buf[0]` in `v_need`, which survived on `39fd648`, is caught on this revision.
 - The cutter's `src_hdr < 64` control mutant survives and reaches a port (`dma_cpl_ready` one cycle early in `backpressure` seed 2, `make mutant-ports`), in a cycle that the specification does not set, so no check can be derived. `~cur_valid` in `cur_load_idle` changes only `mac_tdata` while `mac_tvalid` is low, which the interface leaves undefined (runs/surviving_mutants.rst).
 - `dma_cpl_ready` falls in some cycles in which neither the store nor the segment queue is full, which the specification's payload buffer section rules out: while the MAC stalls the reader, its repeated read keeps its bank, so the writer's held word for that bank waits (`backpressure` seed 2 at 20,761 ns, about 10 of 512 words in use). With `mac_tready` held low, a plain job of 300 bytes followed by one of 1,400 bytes keeps `dma_cpl_ready` low for about 3,300 cycles with 5 words in use, found by a probe run by hand, and a run that held `mac_tready` low through the first MSS 16,256 job stopped the writer with 264 words held. A bench check of the rule would fail on the RTL, so none is in the bench.
