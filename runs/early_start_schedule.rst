@@ -189,7 +189,7 @@ that the start relies on are the same as for S's copy. The case is a phase of
 The first version of the mend (``e8204d8``) gave the start its own flop and
 took the hold from ``since_job`` in the cycle of the start, which put a
 compare into the offer to the beat loop. A placement of it (the CI dry run of
-``725d6a2``) ended at -192 ps on the cut loop (``u_cutter/frag_left``, -780 ps
+``725d6a2``) ended at -217.4 ps, the cut loop at -191.9 ps after repair (``u_cutter/frag_left``, -780 ps
 before repair), against -5.5 ps for ``697e080``. ``79a48cf`` takes the hold
 from the count that ``since_job`` will hold and loads ``early_fit`` for both
 copies, so the offer reads the same flop as before. Its twelve bench runs

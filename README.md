@@ -8,17 +8,22 @@ every packet, and sends the packets to the MAC as a 512-bit AXI4-Stream at one
 beat per cycle. The block `malawi_tso` is built flat on ASAP7 at 1.0 GHz with
 ten SRAM macros, through OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Placed layout of trial R11: eight payload SRAMs in facing pairs, the template and counter SRAMs in the centre with the template staging between them, the descriptor queue along the north edge above it and the cutter's region beneath](runs/malawi_tso_placed.png)
+![Placed layout of trial R13: eight payload SRAMs in facing pairs, the template and counter SRAMs in the centre with the template staging between them, the descriptor queue along the north edge above it and the cutter's region beneath](runs/malawi_tso_placed.png)
 
-The picture is trial R11, the present RTL and flow, after detailed placement (runs/clock_tree_trials.rst): flops coloured by unit, the cutter's cells red in its region, SRAMs grey. runs/malawi_tso_routed.png shows trial R1's detailed router violations after its fifth iteration in magenta, on R1's global route database.
+The picture is trial R13 after detailed placement, the same placement as trial R11 (runs/clock_tree_trials.rst): flops coloured by unit, the cutter's cells red in its region, SRAMs grey. runs/malawi_tso_routed.png shows trial R13's final layout with the detailed router's markers in magenta.
 
-The block is not signed off. The present RTL and flow (trial R11, `73cc96d`) have been placed, taken through the clock tree and globally routed. Placement ends at -5.5 ps (43 endpoints, TNS 88 ps). After the tree, the functional mode at SS with 5% OCV misses by 54.7 ps on placement parasitics (477 endpoints, own STA), and global routing ends with no overflow. On the global route's parasitics the functional mode misses by 274.2 ps (2,548 endpoints, TNS -148.3 ns), and by 231.8 ps (1,474 endpoints, TNS -82.2 ns) once setup is repaired there, which the flow now does. Detailed routing has not run on it. The RTL before those mends, with the template's read data in one register a pin (trial R3), reached detailed routing with as many violations as trial R2 (1,905 after its eleventh iteration against R2's 1,815): half as many at the template channel's edge, and a new pile in the passage under the counter SRAM. No run of the revised RTL has a clean routed database. The last full sign-off ran on trial P3, the RTL before the revision of runs/port_defects.rst. It ended `SIGNOFF FAIL` (failed: gatesim, equiv, power, slack; open: rtl, routing, ir, drc, lvs, clocks, electrical), because the equivalence, gate-level and power misses were new, and with them in signoff/pending a second full run on the same database ended `SIGNOFF OPEN` (18 passed, the record check among them; open: gatesim, equiv, rtl, routing, power, ir, drc, lvs, slack, clocks, electrical).
+The block is not signed off. Trial R13 is the layout of the mended RTL: the RTL and flow of `697e080`, built from an empty build folder, placed, taken through the clock tree and global routing with no overflow, detail-routed with the router bounded to sixteen iterations, and taken to GDS (runs/mended_layout.rst). Detailed routing left @DRT@ violations, most of them where the template SRAM's pin channel meets the staging region. @SIGNOFF@ The header builder change of `79a48cf` (the start a cycle ahead for a packet on the other staging copy) is in the RTL but not in this layout. Before R13, the last layout taken to GDS and sign-off was trial P3, the RTL of `578cf02` before the revision of runs/port_defects.rst, which lacks every mend of that revision.
 
 ## Targets and measured figures
 
-"Trial R11" is the present RTL and flow (`73cc96d`: the header builder's
-held chunks and sum picks from registers of their own) through the clock tree
-and global routing (runs/clock_tree_trials.rst). "Trial R10" is `6f01efd`
+"Trial R13" gives the sign-off figures of the mended RTL: the RTL and flow of
+`697e080` from an empty build folder to GDS, with detailed routing bounded to
+sixteen iterations, and `signoff run signoff/malawi_tso.toml --record` on its
+final database (runs/mended_layout.rst). Its placement, tree and global route
+equal trial R11's and R12's. "Trial R11" is the RTL of `73cc96d` (the header
+builder's held chunks and sum picks from registers of their own, the RTL of
+`697e080`) through the clock tree and global routing, and trial R12 its global
+route again with the setup repair after it (runs/clock_tree_trials.rst). "Trial R10" is `6f01efd`
 (the header latency mends restructured for timing in `39fd648`, repair cells
 kept in their loads' fenced region, outlier cells moved back between their
 connections after global placement) through placement and the tree; trials R5
@@ -30,7 +35,7 @@ the template SRAM's nets kept in its channel, from synthesis into detailed
 routing (runs/template_read_data.rst). "Trial R2" is the RTL of `0a56608` at
 the flow of `27c98ea` (the west column narrowed to 8 um and the centre widened
 to 168 um), from synthesis into detailed routing (runs/revised_rtl_layout.rst).
-"Trial R1" is the same RTL at the flow of `0583178`, with the 160 um centre. "Trial P3" gives the sign-off figures. It is the
+"Trial R1" is the same RTL at the flow of `0583178`, with the 160 um centre. "Trial P3" gave the sign-off figures before R13. It is the
 RTL of `578cf02`, before the revision, at the flow of `f5ad911`, from synthesis
 to GDS, with detailed routing bounded to eight iterations, and `signoff run
 signoff/malawi_tso.toml --record` on its final database
@@ -59,7 +64,7 @@ clone. Every other run is in runs/runs.csv with a record each.
 | power | estimated 100 to 130 mW | 77.95 mW at TT on the workload, 56.2 mW of it in the SRAMs' views (an estimate: typical-only SRAM views); not measured on trial P3 | sign-off pass |
 | ECO | at most 300 instances | 136 added, 0 moved, all in the cutter's region, on the sign-off pass's database; the cut loop's setup slack at SS fell from -78.6 to -288.9 ps on placement parasitics; not routed | runs/eco_trial.rst |
 
-A dry run of `.ci/run` from a fresh clone of `73cc96d` with an empty home folder gave 22 passed, 0 failed, in 70 minutes (`make place` 43 minutes, beside a global routing run); its placement ended at -5.51 ps and TNS -88.13 ps, as trial R11's did. The commits after it change only documents, run records and the setup repair after global routing, which CI does not reach. `flow/scripts/scan_reorder.tcl` runs in the clock tree stage, which CI does not reach.
+A dry run of `.ci/run` from a fresh clone of `725d6a2` (the first version of the other-copy start) with an empty home folder gave 22 passed, 0 failed, in 44 minutes. Its placement ended at -217.4 ps (TNS -75.0 ns), because that version put a compare into the offer to the cut loop; `79a48cf` moved it into a flop, and `make place` from a fresh clone of `79a48cf` ends at -6.17 ps and TNS -44.69 ps (`697e080`: -5.51 ps, TNS -88.13 ps, as in trials R11 and R13). The commits after `79a48cf` change only documents and run records. `flow/scripts/scan_reorder.tcl` runs in the clock tree stage, which CI does not reach.
 
 ## What is closed and open
 
