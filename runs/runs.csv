@@ -74,3 +74,4 @@ mended control trial R10,6f01efd,placement,-70.9 (placement; flow's mode; u_head
 mended control trial R10 through the tree,6f01efd,global route (stopped in the repair after routing),-300.0 (after the tree; flow's mode; u_reg_cdc.port_wdata SE from scan_en); func with 5% OCV on placement parasitics (own STA): -167.2 on u_header.s_tcp_pre,-10765.1 (after the tree's repair; flow's mode),+10.6 (after the tree's hold repair; 5254 hold cells),0 (after 21 extra iterations; 1501569 um),not routed,27033 (design area after the tree),clock_tree_trials.rst
 header register trial R11,73cc96d,global route,-5.5 (placement; flow's mode; 43 endpoints); -54.7 after the tree (func; 5% OCV; placement parasitics; own STA; 477 endpoints); -274.2 after global routing (func; global route parasitics; own STA; 2548 endpoints; no setup repair),-88.1 (placement); -7054.6 (after the tree; func; own STA); -148266.3 (after global routing; func; own STA),+12.3 after the tree; -6.2 after global routing (flow's report),0 (after 10 extra iterations; 1420450 um),not routed,11299.9 (synthesis cell area; 88387 cells; 14916 flops),clock_tree_trials.rst
 setup repair after global routing trial R12,73cc96d with TSO_GRT_SETUP_REPAIR 1 (from R11's tree),global route,-231.8 (after global routing; func; 5% OCV; global route parasitics; own STA; 1474 endpoints; R11 without the repair -274.2 and 2548),-82152.1 (func; own STA; R11 -148266.3),+24.0 (SS; own STA); -10.9 in the flow's final report,0,not routed,same cells as R11 plus the repair's,clock_tree_trials.rst
+mended layout trial R13,697e080 (make finish; DETAILED_ROUTE_END_ITERATION=15 on the command line),GDS and full sign-off (SIGNOFF FAIL),-310.7 (sign-off; func at SS; 2891 endpoints; TT -4.9); -5.51 after placement; -231.8 on global route parasitics (R12; own STA),-205900 (sign-off; func at SS),-33.3 (sign-off; FF; 161 endpoints; SS -17.3),0 (1420450 um),2350 (router violations after 16 iterations; 155 LVS shorts),28075 (design area in the final report; 57% utilisation),mended_layout.rst

@@ -12,7 +12,7 @@ ten SRAM macros, through OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 The picture is trial R13 after detailed placement, the same placement as trial R11 (runs/clock_tree_trials.rst): flops coloured by unit, the cutter's cells red in its region, SRAMs grey. runs/malawi_tso_routed.png shows trial R13's final layout with the detailed router's markers in magenta.
 
-The block is not signed off. Trial R13 is the layout of the mended RTL: the RTL and flow of `697e080`, built from an empty build folder, placed, taken through the clock tree and global routing with no overflow, detail-routed with the router bounded to sixteen iterations, and taken to GDS (runs/mended_layout.rst). Detailed routing left @DRT@ violations, most of them where the template SRAM's pin channel meets the staging region. @SIGNOFF@ The header builder change of `79a48cf` (the start a cycle ahead for a packet on the other staging copy) is in the RTL but not in this layout. Before R13, the last layout taken to GDS and sign-off was trial P3, the RTL of `578cf02` before the revision of runs/port_defects.rst, which lacks every mend of that revision.
+The block is not signed off. Trial R13 is the layout of the mended RTL: the RTL and flow of `697e080`, built from an empty build folder, placed, taken through the clock tree and global routing with no overflow, detail-routed with the router bounded to sixteen iterations, and taken to GDS (runs/mended_layout.rst). Detailed routing left 2,350 violations, most of them where the template SRAM's pin channel meets the staging region. The full sign-off on it ended `SIGNOFF FAIL`: setup -310.7 ps at SS in `func` (2,891 endpoints, TNS -205.9 ns), -4.9 ps at TT; hold -33.3 ps at FF, -17.3 ps at SS; 2,138 pins over the slew limit; 155 LVS shorts and deck violations at the router's violations; a combinational loop through `scan_out[15]` from a slew repair buffer, which also makes `u_reg_cdc.port_wdata[25]` differ from the synthesised netlist and fails `reset_reg` at gate level; and 5,191 registers not proved against the RTL. Placement, grid, bench, coverage, mutants, crossings, parasitics, corners, macros, power and IR drop passed, and eleven of the twelve gate-level runs. The misses are now rows of signoff/pending; a second run with them was not made. The header builder change of `79a48cf` (the start a cycle ahead for a packet on the other staging copy) is in the RTL but not in this layout. Before R13, the last layout taken to GDS and sign-off was trial P3, the RTL of `578cf02` before the revision of runs/port_defects.rst, which lacks every mend of that revision.
 
 ## Targets and measured figures
 
@@ -86,7 +86,7 @@ Closed:
 - The sign-off pass reached GDS from an empty build folder, and the full sign-off ran on it in both modes at SS, TT and FF. With every miss as a row of signoff/pending, its verdict was `SIGNOFF OPEN` (open: rtl, routing, ir, drc, lvs, slack, clocks, electrical).
 
 Open (each stands in signoff/pending with its figure, or in runs/):
-- The present RTL has no clean routed database, GDS or sign-off run. Trial R1 reached global routing with no overflow and passes sign-off's equivalence check after the tree, and its detailed routing was stopped in its eighth iteration with 3,551 violations. Trial R2, with a centre column 8 um wider, reached global routing with no overflow, and its detailed routing fell to 1,484 violations after its fourteenth iteration, falling 9 to 14% an iteration (runs/revised_rtl_layout.rst). Trial R3 (`cd71b1d`) met hold after global routing (+6.3 ps) with no overflow, and its detailed routing, at 10 threads, read 1,905 violations after its eleventh iteration and was stopped in its twelfth, so it wrote no database (runs/template_read_data.rst). The pending rows below give trial P3's figures, on the RTL before the revision.
+- The mended RTL has no clean routed database. Trial R13 (the RTL of `697e080`) reached GDS and full sign-off (`SIGNOFF FAIL`) with detailed routing bounded to sixteen iterations: 2,350 router violations left, most at x = 185 to 190 um where the template SRAM's pin channel meets the staging region (5,233 of 7,905 markers after iteration 5, three times trial R3's count there), 155 LVS shorts and deck violations at the same place, setup -310.7 ps at SS, hold -33.3 ps at FF, 2,138 pins over the slew limit, no repair after detailed routing, and a combinational loop through `scan_out[15]` from a slew repair buffer that makes `u_reg_cdc.port_wdata[25]` differ and fails `reset_reg` at gate level. The rtl check leaves 5,191 registers unproved (94 RTL registers without a partner). Each miss is a row of signoff/pending (runs/mended_layout.rst). Trials R1 to R3 and P3 are earlier states (runs/revised_rtl_layout.rst, runs/template_read_data.rst, runs/staging_density.rst).
 - Setup of the present RTL is not closed. As merged (`45739da`, trial R4) the header latency mends missed by 418.6 ps after the placement stage's repair (trial R3, before the mends, by 42.6 ps). Restructured with the same cycle behaviour (`f887b82`, `a7d7e9a`, `39fd648`, `73cc96d`: registered template flags, chunk groups and collision pairs, one set of S adders, S's held chunks and the sum picks from registers), and with the flow's repair cells kept in their regions and outlier cells moved back (`0ea8122`, `6f01efd`), trial R11 ends the placement stage at -5.5 ps (43 endpoints). After the tree it misses by 54.7 ps in `func` on placement parasitics, on long wires from the header's bus register to the contexts, `prep_last_template` and the writer's checksum tree, and by 294 ps of clock skew the enables of clock gates are the tightest paths into them. On the global route's parasitics it misses by 274.2 ps (2,548 endpoints); the setup repair after global routing, now switched on (`TSO_GRT_SETUP_REPAIR` 1), brings it to -231.8 ps and 1,474 endpoints in 34 minutes, worst the header's `part_tcp`, the cut loop's `job_left`, `plan_split` and `seg_left`, and the bus register's source words. The gap between the placement's estimate and the global route's parasitics (about 180 ps) is the next work. The flow's own worst slack after the tree, -258.7 ps, is a path of its constraints alone, from `scan_en` to the `reg_clk` registers' scan enables, which counts the reference register's clock arrival against the crossing's `set_max_delay` (runs/clock_tree_trials.rst, runs/mended_control_timing.rst).
 - Trial P3's final netlist is not equivalent to the RTL: 19 registers of the writer's checksum tree differ, so every gate-level bench run on it fails and power and IR drop could not be judged. The scan reorder after the tree had moved a repair buffer's input, which also drove input bit 21 of lane group 0, to another flop. `flow/scripts/scan_reorder.tcl` now moves only a pin whose net carries nothing else, and with it the tree stage run again from P3's placed database passes sign-off's equivalence check, and so does trial R1's database after the tree (runs/staging_density.rst, runs/revised_rtl_layout.rst).
 - Detailed routing is not clean. Trial R3 halved the markers at the template channel's edge (1,749 of 3,534 after the fifth iteration at x = 185 to 195 um, against R2's 3,194 of 3,219), but as many (1,625) gathered in the passage under the counter SRAM (x = 285 to 295 um, y = 50 to 75 um), where 597 of the placement repair's buffers on the nets from the staging region to lane groups 2 and 3 stand (R2 362), the pile that trial P3 also left there (runs/template_read_data.rst). Trial R2's markers lay where the template SRAM's pin channel meets the staging region (3,194 of 3,219 after the fifth iteration at x = 185 to 195 um), on the SRAM's read data nets, whose three or four loads each, hold cells among them, stand on both sides of the fence line. Widening the region from 94 to 102 um took its placed density from 65.8% to 59.6% but lowered the markers there only from 3,786 to 3,194. Trial R1's markers lay at the same edge, where the global route's database holds cells at 84 to 88% of the area in 5 um squares. Trial P3, bounded to eight iterations, left 952 violations, 870 of them at the staging region's east edge beside the counter SRAM, where the repair's buffers of the nets to lane groups 2 and 3 stack (630 of them in a 12 x 60 um box). Unbounded it fell only 9 to 13% an iteration from the sixth. The former hot squares inside the region are gone (runs/staging_density.rst). Sign-off reads 91 LVS shorts and 59 deck violations on it.
