@@ -94,10 +94,16 @@ signoff/pending still giving trial P3's rows:
    OPEN  gatesim      23 of 24 items passed
            fail final/test=reset_reg: fails from seed2
    OPEN  drc          3 of 15 items passed
+   OPEN  routing      3 of 37 items passed
+   FAIL  clocks       14 of 17 items passed
+           fail slew/func/TT: 85.316 ps (at most 60), u_header.v_tcp_base[11]$_DFF_P_/CLK; 18 of 14915 pins over
+   SIGNOFF FAIL malawi_tso (not signed off): 16 passed; failed: equiv, rtl, structure, power, ir, slack, clocks; open: gatesim, routing, drc, lvs, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Placement, size, grid, bench, crossings, design, coverage, mutants,
-parasitics, corners, macros, power and IR drop passed (power and IR drop
-failed only on P3's rows, which nothing fails under any more).
+parasitics, corners, macros, exceptions, constrained, sdc and goals passed.
+Power and IR drop, and the port skew of the clocks check, failed only on P3's
+rows, which nothing fails under any more, and those rows are removed. The run
+wrote runs/signoff.csv.
 
 The loop is a slew repair buffer, ``load_slew31288``, whose input is the net
 that drives ``scan_out[15]`` and whose output, through ``wire23231``, drives

@@ -12,7 +12,7 @@ ten SRAM macros, through OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 The picture is trial R13 after detailed placement, the same placement as trial R11 (runs/clock_tree_trials.rst): flops coloured by unit, the cutter's cells red in its region, SRAMs grey. runs/malawi_tso_routed.png shows trial R13's final layout with the detailed router's markers in magenta.
 
-The block is not signed off. Trial R13 is the layout of the mended RTL: the RTL and flow of `697e080`, built from an empty build folder, placed, taken through the clock tree and global routing with no overflow, detail-routed with the router bounded to sixteen iterations, and taken to GDS (runs/mended_layout.rst). Detailed routing left 2,350 violations, most of them where the template SRAM's pin channel meets the staging region. The full sign-off on it ended `SIGNOFF FAIL`: setup -310.7 ps at SS in `func` (2,891 endpoints, TNS -205.9 ns), -4.9 ps at TT; hold -33.3 ps at FF, -17.3 ps at SS; 2,138 pins over the slew limit; 155 LVS shorts and deck violations at the router's violations; a combinational loop through `scan_out[15]` from a slew repair buffer, which also makes `u_reg_cdc.port_wdata[25]` differ from the synthesised netlist and fails `reset_reg` at gate level; and 5,191 registers not proved against the RTL. Placement, grid, bench, coverage, mutants, crossings, parasitics, corners, macros, power and IR drop passed, and eleven of the twelve gate-level runs. The misses are now rows of signoff/pending; a second run with them was not made. The header builder change of `79a48cf` (the start a cycle ahead for a packet on the other staging copy) is in the RTL but not in this layout. Before R13, the last layout taken to GDS and sign-off was trial P3, the RTL of `578cf02` before the revision of runs/port_defects.rst, which lacks every mend of that revision.
+The block is not signed off. Trial R13 is the layout of the mended RTL: the RTL and flow of `697e080`, built from an empty build folder, placed, taken through the clock tree and global routing with no overflow, detail-routed with the router bounded to sixteen iterations, and taken to GDS (runs/mended_layout.rst). Detailed routing left 2,350 violations, most of them where the template SRAM's pin channel meets the staging region. The full sign-off on it ended `SIGNOFF FAIL`: setup -310.7 ps at SS in `func` (2,891 endpoints, TNS -205.9 ns), -4.9 ps at TT; hold -33.3 ps at FF, -17.3 ps at SS; 2,138 pins over the slew limit and clock slew 85.3 ps at TT on 18 pins; 155 LVS shorts and deck violations at the router's violations; a combinational loop through `scan_out[15]` from a slew repair buffer, which also makes `u_reg_cdc.port_wdata[25]` differ from the synthesised netlist and fails `reset_reg` at gate level; and 5,191 registers not proved against the RTL. Placement, grid, bench, coverage, mutants, crossings, parasitics, corners, macros, constraints and port skew passed, and eleven of the twelve gate-level runs; power and IR drop failed only on rows of trial P3 that nothing fails under any more (removed). The misses are now rows of signoff/pending; a second run with them was not made. The header builder change of `79a48cf` (the start a cycle ahead for a packet on the other staging copy) is in the RTL but not in this layout. Before R13, the last layout taken to GDS and sign-off was trial P3, the RTL of `578cf02` before the revision of runs/port_defects.rst, which lacks every mend of that revision.
 
 ## Targets and measured figures
 
